@@ -1,0 +1,243 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and ordering rules
+.. ===========================================================================
+
+================================
+Nozzle Data Engine Interface
+================================
+
+1. Ports
+========
+
+The engine has the ports in the following table. Every input is sampled and
+every output is driven on the rising edge of the clock named beside it.
+
+==================  =====  ======  ========  ==================================================
+Port                Dir    Width   Clock     Function
+==================  =====  ======  ========  ==================================================
+clk                 in     1                 Core clock, 115 MHz
+rst_n               in     1       (async)   Core reset, active low
+head_clk            in     1                 Head-fire clock, 60 MHz
+head_rst_n          in     1       (async)   Head-side reset, active low
+reg_clk             in     1                 Housekeeping clock, 20 MHz
+reg_rst_n           in     1       (async)   Register-side reset, active low
+raster_valid        in     1       clk       Raster word offered
+raster_data         in     64      clk       Raster word, eight pixels
+raster_ready        out    1       clk       Raster word taken when valid is also high
+enc_tick            in     1       clk       Encoder tick, one cycle high
+reg_req             in     1       reg_clk   Register request
+reg_wr              in     1       reg_clk   1 for a write
+reg_addr            in     12      reg_clk   Byte address (bits 1 and 0 ignored)
+reg_wdata           in     32      reg_clk   Write data
+reg_ack             out    1       reg_clk   Register acknowledge
+reg_rdata           out    32      reg_clk   Read data, valid while reg_ack is high
+head_valid          out    1       head_clk  Head word offered
+head_data           out    8       head_clk  Drop sizes of one position in four segments
+head_last           out    1       head_clk  Last word of a line
+head_ready          in     1       head_clk  Head word taken when valid is also high
+test_mode           in     1       static    Reset synchronizer bypass for test
+scan_en             in     1       static    Scan shift enable and clock-gate test enable
+scan_in             in     8       chain     Scan chain inputs
+scan_out            out    8       chain     Scan chain outputs
+==================  =====  ======  ========  ==================================================
+
+In functional mode test_mode and scan_en are 0.
+
+2. Transfers
+============
+
+2.1 Raster port
+---------------
+
+A word moves when raster_valid and raster_ready are both high at a rising
+edge of clk. raster_data must be stable while raster_valid is high and the
+word has not moved. A line is 256 words, counted from a core reset or START.
+The image pipeline sends a line in 256 cycles. raster_ready may be low at any
+time, and the line buffer's bank sharing can stretch a line to 512 cycles.
+raster_ready is low during a core reset, during the error-row clear that
+follows it, while no print is running, and while the raster is a line ahead
+of the line start.
+
+The image pipeline runs on the core clock and its reset. After rst_n, both
+start at a line boundary, so a core reset in mid-line costs that line's
+framing only until the pipeline restarts its line.
+
+2.2 Encoder tick
+----------------
+
+enc_tick is high for one cycle for each encoder tick. Ticks must be at least
+two cycles apart.
+
+2.3 Register port
+-----------------
+
+The register port uses a four-phase handshake on reg_clk:
+
+#. The host raises reg_req with reg_wr, reg_addr and reg_wdata, and holds all
+   four stable.
+#. The engine performs the access and raises reg_ack. For a read, reg_rdata
+   is valid while reg_ack is high. For a write, reg_rdata is 0.
+#. The host lowers reg_req.
+#. The engine lowers reg_ack. The host may raise reg_req again once reg_ack
+   is low.
+
+An ordinary access takes about eight reg_clk cycles from reg_req to reg_ack.
+A dead-flag access also waits for the error row (section 4.1).
+
+2.4 Head port
+-------------
+
+A word moves when head_valid and head_ready are both high at a rising edge of
+head_clk. head_data and head_last are stable while head_valid is high and the
+word has not moved. Every line is 512 words, with head_last on word 511. The
+head side may hold head_ready low for at most 12 head_clk cycles a line for
+the line bound of 576 cycles to hold. Longer pauses fill the FIFO and stall
+the lanes, which delays the end of the line and makes later strobes wait.
+
+3. Registers
+============
+
+The registers are 32 bits wide and sit in the core clock domain. The map is in
+the following table. Unused bits read as 0 and ignore writes. An address that
+is not in the map reads as 0, ignores writes and is acknowledged.
+
+===============  ===========  =====  ===========  ================================================
+Address          Name         Type   Reset        Contents
+===============  ===========  =====  ===========  ================================================
+0x000            ID           RO     0x4E440104   [31:16] 0x4E44, [15:8] version 1, [7:0] LANES
+0x004            CTRL         RW     0x00000003   [0] COMP_EN, [1] DIFF_EN
+0x008            CMD          WO     0            [0] START (reads 0)
+0x00C            PRINT_LEN    RW     0            [15:0] print length P in lines
+0x010            LINE_PITCH   RW     0x00000100   [15:0] encoder ticks a line, Q8.8
+0x014            DELAYS       RW     0            [4r+3:4r] delay of row r (0 to 14)
+0x018            LEVELS       RW     0xFFAA5500   [8k+7:8k] drop level L(k)
+0x01C            STATUS       mixed  0            See below
+0x020            LINE_COUNT   RO     0            [15:0] line starts in this print
+0x024            DROP_COUNT   RO     0            [15:0] strobes dropped in this print
+0x028            LATE_COUNT   RO     0            [15:0] late lines in this print
+0x02C            ENC_PERIOD   RO     0x0000FFFF   [15:0] encoder period T in core cycles
+0x030            LINE_TIME    RW1C   0            [15:0] longest line time since cleared
+0x034            LATENCY      RO     0            [15:0] latency of the last line
+0x038            FIFO_PEAK    RW1C   0            [8:0] highest head FIFO fill since cleared
+0x800 to 0xFFC   FLAGS        RW     0            [3:0] dead flags of position (addr - 0x800) / 4
+===============  ===========  =====  ===========  ================================================
+
+The ID register's low byte is LANES (0x04 or 0x02).
+
+A write of 15 to a delay field stores 14. DELAYS, LEVELS and CTRL are sampled
+at each line start, so a write during a line takes effect at the next one.
+PRINT_LEN and LINE_PITCH are sampled at START. A write to LINE_PITCH during a
+print takes effect at the next START.
+
+CMD.START starts a print when no print is running and PRINT_LEN is not 0.
+Otherwise it is ignored. START clears LINE_COUNT, DROP_COUNT, LATE_COUNT, the
+sixteen complete flags and the raster's line and word counters.
+
+The STATUS register has the following bits.
+
+=====  ===============  =====  ====================================================
+Bit    Name             Type   Meaning
+=====  ===============  =====  ====================================================
+0      BUSY             RO     A print is running
+1      LINE_ACTIVE      RO     A line is in progress
+8      STROBE_WAITED    W1C    A strobe arrived while a line was in progress
+9      STROBE_DROPPED   W1C    A strobe was dropped
+10     LATE_LINE        W1C    A line was incomplete at its own line start
+11     FLAG_TIMEOUT     W1C    A flag access timed out and had no effect
+=====  ===============  =====  ====================================================
+
+A sticky bit that is set by an event in the same cycle as a write of 1 stays
+set. Counters saturate at 0xFFFF.
+
+LINE_TIME is the longest number of core cycles from a line start to the
+writing of the line's last word into the head FIFO, or its discarding after a
+head reset. LATENCY is the number of core cycles from the last line start to
+the writing of that line's first word into the head FIFO. FIFO_PEAK is the
+highest number of words that the core side has seen in the head FIFO. Writing
+any value to LINE_TIME or FIFO_PEAK clears it. A measurement in the same cycle
+as the clear is kept.
+
+The FLAGS window holds one register for each position ``p`` from 0 to 511.
+Bit ``s`` is the dead flag of nozzle ``512 s + p``. A write replaces all four
+flags of the position, and the down errors are kept.
+
+4. Ordering rules
+=================
+
+4.1 Flag access and line start
+------------------------------
+
+A flag access is served only when no line is in progress and no strobe is
+waiting, and takes at most 3 cycles. The outcomes are as follows:
+
+* An access that is in flight when a strobe arrives finishes first. The line
+  starts up to 3 cycles later and uses the new flags.
+* An access that arrives during a line, or while a strobe is waiting, waits
+  for the end of the line. It is then served before the next line starts, and
+  that line uses the new flags.
+* Every line uses either all old or all new flags of a position. A line that
+  starts after reg_ack rises uses the new flags. For a line that starts while
+  the access is pending the order is free.
+* An access that has waited 2,434 core cycles is acknowledged without effect.
+  A read then returns 0. FLAG_TIMEOUT is set.
+
+4.2 Bank reads and raster writes
+--------------------------------
+
+Bank reads take priority over raster writes on the same bank. A read and a
+write never meet on one address, because the raster only writes the slot that
+no row reads. The order of a read and a write on different addresses is
+free, and neither changes the other's data. The raster can be held to half of
+one bank's cycles, which bounds its line at 512 cycles.
+
+4.3 Strobes
+-----------
+
+A strobe during a line waits for the line's end, and a further one is
+dropped (section 2.8 of the specification). Strobes while no print is running
+are ignored. START during a print is ignored.
+
+4.4 Register writes during a line
+---------------------------------
+
+CTRL, DELAYS and LEVELS written during a line act from the next line start.
+A write in the same cycle as a line start acts from that line.
+
+5. Resets
+=========
+
+Each clock domain has its own reset. Each reset is asserted asynchronously
+and released through a two-flop synchronizer, so the logic leaves reset two
+cycles of its clock after the port rises. The table gives what a reset of one
+domain alone does.
+
+===============  ==================================================================
+Reset            Outcome
+===============  ==================================================================
+rst_n            Every core register returns to its reset value and the print
+                 stops. The error row is cleared in 512 cycles, and the register
+                 and raster ports accept nothing until the clear ends. The whole
+                 head FIFO is reset, so the head side ends the current line at
+                 once, without head_last. A register request that is pending
+                 waits until the clear ends and is then served.
+head_rst_n       The whole head FIFO is reset and head_valid is low. The core side
+                 discards the rest of the current line, and the lanes finish it
+                 without stalling, so the error row stays in step. Output resumes
+                 at the first line start after the head side has left reset.
+reg_rst_n        reg_ack drops and the handshake returns to idle. The core
+                 completes an access in flight without acknowledging it.
+===============  ==================================================================
+
+A register access whose acknowledge was still in the core-to-register
+synchronizer when a core reset came is performed again after the clear. Every
+register write is repeatable without harm except CMD.START, which then starts
+a print again.
+
+The head FIFO is reset as a whole by either side's reset, each synchronized
+into the other domain, so both pointers clear together, and head_valid stays
+low until both sides are out of reset.
+
+The first cycle after each reset ends is served as follows. A register request
+that is high then is served, after the clear for a core reset. A raster word
+offered in the first cycle after the clear is taken if a print is running. The
+head side offers no word until a line starts.

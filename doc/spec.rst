@@ -1,0 +1,524 @@
+.. ===========================================================================
+.. spec.rst : nozzle data engine specification
+.. ===========================================================================
+
+==========================================
+Nozzle Data Engine (NDE) Specification
+==========================================
+
+1. Design
+=========
+
+The nozzle data engine turns 8-bit contone raster into 2-bit drop sizes for
+one ink channel of a single-pass print bar. The controller carries four
+engines, one for each ink channel, and each engine feeds a head of 2,048
+nozzles. The block is implemented flat as one level, ``nde``, with the top
+module ``nde_top``, on IHP SG13G2 at 115 MHz. A second configuration,
+``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
+its own memory, clock-gate and synchronizer wrappers and is synthesized only.
+
+The ports, registers and the order of events at the ports are specified in
+the interface specification (``interface.rst``). This document gives the
+function, the architecture and the physical plan.
+
+1.1 Bar geometry
+----------------
+
+The bar has 2,048 nozzles in four staggered nozzle rows and four segments.
+Nozzle ``n`` sits in row ``n mod 4``, in segment ``s = n / 512`` at position
+``p = n mod 512``. Because 512 is a multiple of four, the row of a nozzle is
+also ``p mod 4``.
+
+1.2 Line timing
+---------------
+
+The line-rate interpolator turns encoder ticks into line strobes. A strobe
+starts a line when no line is in progress, as described in section 3. At the
+line start of line ``N``, nozzle row ``r`` prints raster line ``N - d(r)``,
+where ``d(r)`` is the row's whole-line delay (0 to 14). Every line start
+produces exactly 512 head words, one for each position, unless a reset cuts
+the line short.
+
+The line buffer holds 16 lines. During line period ``N`` the raster writes
+line ``N + 1``, whose slot no row reads, so a delay of 15 is not allowed and
+a written 15 is stored as 14.
+
+2. Function
+===========
+
+2.1 Print sequence
+------------------
+
+A print is started by the START command with a print length of ``P`` lines
+(``P`` from 1 to 65,535). It consists of exactly ``P + 14`` line starts,
+numbered 0 to ``P + 13``, so that a row with the largest delay also prints
+every raster line. The print ends when line ``P + 13`` is complete, and the
+engine is then idle. Strobes while idle are ignored and not counted.
+
+For row ``r`` at line ``N``, the printed line is ``M = N - d(r)``. The row is
+blank (every pixel 0) when any of the following holds at the line start:
+
+* ``M < 0`` (before the start of the print);
+* ``M >= P`` (after its last line);
+* the slot of line ``M`` is not complete.
+
+Blank lines after the last line are not counted as late.
+
+2.2 Raster and slots
+--------------------
+
+Raster line ``M`` of a print is held in slot ``L = M mod 16``. Slot ``L`` is
+in bank ``L mod 8``, in half ``L / 8``, and word ``k`` of a line (``k`` from
+0 to 255) is at bank address ``{half, k}``. Word ``k`` holds pixels ``8k`` to
+``8k + 7`` of the line, pixel ``8k + i`` in bits ``8i + 7`` to ``8i``.
+
+The raster port has no framing bit. A line is 256 words by count. The raster
+line counter and word counter are cleared by a core reset and by START. The
+raster accepts a word of line ``M`` only while a print is running, ``M < P``
+and ``M <= N + 1``, where ``N`` is the number of the last line start (-1
+before the first one). The raster thus runs at most one line ahead of the
+line start.
+
+Each slot has a complete flag. START clears all sixteen. The line start of
+line ``N`` clears the flag of slot ``(N + 1) mod 16``, which hands that slot to
+the raster. When the raster accepts the last word of line ``M``, it sets the
+flag of slot ``M mod 16``, but only if ``M >= N - 14``. An older line has lost
+its slot to a newer one, and its words are written but never marked complete.
+
+Late lines are counted at their own line start. At the line start of ``N``,
+with ``0 <= N < P``, if the slot of line ``N`` is not complete, the late-line
+counter is incremented and the sticky LATE_LINE bit is set. A line is thus
+counted once, however long it stays late. It is blank for every row that
+reaches it while it is incomplete, and printed normally by rows that reach it
+later.
+
+2.3 Pixel selection
+-------------------
+
+For segment ``s`` and position ``p``, nozzle ``n = 512 s + p`` has row
+``r = p mod 4`` and takes pixel ``n`` of line ``N - d(r)``, or 0 when that row
+is blank.
+
+2.4 Dead-nozzle compensation
+----------------------------
+
+Compensation applies when COMP_EN was set at the line start. Each nozzle has
+a dead flag ``f``. Within each segment, for each dead nozzle at position ``p``
+with pixel ``D``:
+
+* the left share is ``D >> 1`` and the right share is ``D - (D >> 1)``;
+* the left target is the nearest live nozzle among ``p - 1`` and ``p - 2``
+  inside the segment, and the right target likewise among ``p + 1`` and
+  ``p + 2``;
+* a share whose side has no target goes to the other side's target;
+* when neither side has a target, the density is lost.
+
+The compensated value ``c(p)`` of a live nozzle is its own pixel plus every
+share it receives. The compensated value of a dead nozzle is 0, and its drop
+size is forced to 0. No share crosses a segment edge. The largest compensated
+value is ``255 + 4 x 128 = 767``.
+
+With COMP_EN clear, ``c(p)`` is the pixel, and the dead flags are ignored.
+
+2.5 Error diffusion and quantization
+------------------------------------
+
+Each segment is quantized along increasing position with Floyd and
+Steinberg's weights. All values are integers, and ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity). For each position ``p`` of a
+segment:
+
+.. code-block:: text
+
+   carry(0)   = 0
+   carry(p)   = (7 * e(p - 1)) >>> 4                     for p >= 1
+   v(p)       = c(p) + carry(p) + down(p)
+   T1..T3     = (L0 + L1 + 1) >> 1, (L1 + L2 + 1) >> 1, (L2 + L3 + 1) >> 1
+   k(p)       = [v >= T1] + [v >= T2] + [v >= T3]        (0 for a dead nozzle)
+   e(p)       = v(p) - L(k(p))
+
+``L0`` to ``L3`` are the drop levels and ``k`` is the drop size.
+``down(p)`` is the down error that the previous line left for this nozzle,
+read from the error row.
+
+The down error written back for the next line folds the shares that would
+cross a segment edge into the edge nozzle:
+
+.. code-block:: text
+
+   S(p)       = 5 e(p) + 3 e(p + 1) + e(p - 1)         for 1 <= p <= 510
+   S(0)       = 8 e(0) + 3 e(1)
+   S(511)     = 13 e(511) + e(510)
+   down'(p)   = clamp(S(p) >>> 4, -255, 255)
+
+With DIFF_EN clear, ``carry`` and ``down`` are taken as 0 and ``down'`` is
+written as 0. The clamp holds a tone that the drop levels cannot print, and a
+dead nozzle's surplus, within the field.
+
+The largest values follow from these bounds: ``e`` lies in -907 to 1,817,
+``carry`` in -397 to 794 and ``S`` in -12,698 to 25,438, so a 12-bit error
+and a 16-bit sum suffice.
+
+2.6 Head words
+--------------
+
+Head word ``j`` of a line (``j`` from 0 to 511) holds the drop sizes of
+position ``j`` of the four segments, segment ``s`` in bits ``2s + 1`` to
+``2s``. Word 511 is marked last. Words leave in order of position.
+
+2.7 Line-rate interpolator
+--------------------------
+
+The interpolator follows the direct digital period synthesis method
+(*Conception d'un processeur à vitesse variable et synthèse d'horloge à
+période ajustable*, section 2.1.3): an accumulator that is updated by its own
+output pulses places each strobe to a fraction of a cycle and carries the
+remainder to the next one. Here the period is the line period, which is the
+measured encoder period times the line pitch, and the position is corrected
+at every encoder tick.
+
+The encoder period ``T`` is the number of core cycles between the sampling
+edges of two successive ticks, saturating at 65,535. The first tick after a
+core reset gives 65,535. The line pitch ``PITCH`` is a Q8.8 number of encoder
+ticks (LINE_PITCH, 0 read as 1/256).
+
+The interpolator keeps the distance ``D`` from the position of the last tick
+to the next line, in 1/256 of a tick, and the time ``A`` to the next strobe,
+in 1/256 of a cycle. START sets ``D = 256``. On every core cycle of a print:
+
+.. code-block:: text
+
+   if a tick is sampled:
+       D = D - 256
+       A = D * T                       (T just measured)
+       strobe if D <= 0
+   else:
+       A = A - 256
+       strobe if A <= 0 and D < 256
+   on a strobe:
+       D = D + PITCH
+       A = A + PITCH * T
+
+At most one strobe is issued on a cycle. ``D < 256`` means that the line lies
+before the next expected tick, so interpolation never runs past it and
+strobes stop when the encoder stops. With a steady encoder, line ``i`` falls
+``i x PITCH`` ticks after the first tick of the print, and its strobe comes on
+the first cycle at or after that point. A constant pipeline delay of at most
+four cycles lies between the sampled tick and the strobe.
+
+2.8 Strobes and line starts
+---------------------------
+
+A strobe that arrives while no line is in progress starts a line, after an
+error-row access in flight, if any, has finished (at most 3 cycles). A strobe
+that arrives while a line is in progress waits and sets the sticky
+STROBE_WAITED bit. A strobe that arrives while one is already waiting is
+dropped, counted in DROP_COUNT and sets the sticky STROBE_DROPPED bit. A line
+is in progress from its line start until its last head word has been written
+into the head FIFO and its down errors have been written back.
+
+Register values that shape a line (delays, drop levels, COMP_EN and DIFF_EN)
+are sampled at its line start. The raster's one-line lead, the slot hand-over
+and the late-line count follow the line start, never the arrival of the
+strobe.
+
+2.9 Error row
+-------------
+
+The error row holds, for every nozzle, the down error and the dead flag. It
+is cleared to zero (no dead nozzles, no down error) in 512 cycles after a
+core reset. The register port and the raster port accept nothing until the
+clear ends. START does not clear the error row, so the down error of the last
+line of one print carries into the next print.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The engine has the units in the following table. Each is one module in its
+own file. Memories, clock gates and synchronizers sit behind wrappers with one
+version for each kit.
+
+=================  ===================  ==================  ================================================
+Unit               Module               Clock               Function
+=================  ===================  ==================  ================================================
+Register port      ``nde_regs``         reg_clk, clk        Request and acknowledge front end, handshake
+                                                            crossing, register file
+Interpolator       ``nde_interp``       clk                 Encoder period, period accumulator, strobe,
+                                                            print and line sequencing, register snapshot
+Raster write path  ``nde_raster``       clk                 Input FIFO, line and word counters, complete
+                                                            flags, bank write requests
+Line buffer        ``nde_linebuf``,     clk                 Eight single-port 512x64 banks, address
+                   ``nde_bank``                             select, registered read data
+Gather             ``nde_gather``       clk                 Word requests, coalescing, bank queues and
+                                                            arbitration, read return, lane staging
+Diffusion lane     ``nde_lane``         clk                 Compensation, quantizer, row carry, down
+                                                            error
+Error row          ``nde_errrow``       clk                 Two two-port 512x32 macros, clear after
+                                                            reset, flag access
+Head output        ``nde_headout``      clk, head_clk       Word packing, asynchronous FIFO, head
+                                                            handshake
+=================  ===================  ==================  ================================================
+
+3.2 Lanes
+---------
+
+The parameter ``LANES`` is 4 or 2. With four lanes, lane ``i`` works segment
+``i`` at one position a cycle, and the lanes run in lockstep at one position,
+because one error-row word holds position ``p`` of all four segments. With
+two lanes, lane ``i`` interleaves segments ``2i`` and ``2i + 1`` and keeps one
+carry for each, so the print result does not depend on ``LANES``. Three lanes
+are not offered, since the head word and the error-row word fix four
+segments.
+
+3.3 Gather
+----------
+
+Positions are handled in groups of eight, one bank word. For group ``g`` of
+segment ``s`` the lane needs word ``64 s + g`` of each distinct line among its
+four rows, and rows with equal delays share one read. Each lane keeps three
+groups of staging (eight pixels each), and the gather issues requests two
+groups ahead of the lanes. Bank reads have priority over raster writes on the
+same bank.
+
+The busiest bank case is two rows whose delays differ by 8, which puts both
+lines in one bank. That bank then serves eight reads a group, one every
+cycle. A row with delay 7 reads the bank that the raster writes, which then
+serves four reads a group, and the raster keeps the other half of that bank's
+cycles. A raster line may thus take up to 512 cycles.
+
+3.4 Line budget
+---------------
+
+A line is 512 positions for each of four lanes. The time from line start to
+the last word written into the head FIFO is budgeted as follows.
+
+============================================  ======
+Item                                          Cycles
+============================================  ======
+Lane positions                                512
+First group fetch in the busiest bank case    8
+Pipeline depth, gather to FIFO write          12
+Scheduling loss allowed                       44
+Total, the specification's bound              576
+============================================  ======
+
+Against the line period of 1,217 cycles (1,200 dpi at 2.0 m/s at 115 MHz),
+the line leaves 641 cycles for the error-row write-back to drain and for
+register access to the dead flags. With two lanes a line takes about 1,060
+cycles.
+
+3.5 Latency budget
+------------------
+
+The latency from line start to the first head word written into the head
+FIFO is at most 16 cycles when no bank serves two needed lines and the raster
+is not writing a needed bank. It is budgeted as follows.
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+Delay snapshot and line selection                        1
+Request                                                  1
+Bank access                                              1
+Read register                                            1
+Four lanes' reads of one line, serialized on its bank    3
+Staging select                                           1
+Compensation                                             1
+Error precompute                                         1
+Diffusion loop                                           1
+Packing                                                  1
+FIFO write                                               1
+Total                                                    13
+=======================================================  ======
+
+Three cycles are held in reserve against the bound of 16.
+
+3.6 Diffusion loop
+------------------
+
+The carried error must close in one cycle. Outside the loop each nozzle's
+thresholds are turned into carry thresholds ``Ti - c - down`` and its
+candidate errors into ``c + down - L(k)``. The loop then compares the carry
+with the carry thresholds, selects a candidate and adds the carry. The clamp
+of the down error lies outside the loop, at write-back.
+
+3.7 Head FIFO
+-------------
+
+The head side drains one word per 60 MHz cycle, so a line leaves in 8.53 us
+against a line period of 10.58 us. The FIFO fills most on the fastest line,
+512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
+peak is 245 words plus about five for the pointer synchronizers. The FIFO has
+256 entries of 9 bits (drop word and last flag) with four lanes. That leaves
+the head side a pause allowance of about 12 head cycles a line. With two lanes
+the lanes write 57.5 M words/s, below the 60 M drain, and 16 entries serve.
+The lanes stall while the FIFO cannot take the words that their pipeline
+holds. The 576-cycle bound holds while the head side keeps within its pause
+allowance.
+
+4. Memories
+===========
+
+Each memory has one wrapper for each kit. The RTL sees a port with one access
+a cycle for a bank, and one read port and one write port for the error row.
+
+=======================  =================================  ====================================  =======================================
+Memory                   IHP macro                          sky130 reference                      Use
+=======================  =================================  ====================================  =======================================
+Line buffer bank 0 to 7  RM_IHPSG13_1P_512x64_c2_bm_bist    two sky130_sram_2kbyte_1rw1r_32x512_8  Two line slots of 256 words
+Error row 0 and 1        RM_IHPSG13_2P_512x32_c2_bm_bist    one sky130_sram_2kbyte_1rw1r_32x512_8  Position p of segments 0-1 (row 0)
+                                                                                                   and 2-3 (row 1)
+=======================  =================================  ====================================  =======================================
+
+Error-row word ``p`` holds one 16-bit field per segment, segment ``s`` in bits
+``16 s + 15`` to ``16 s`` of the 64-bit word (row 0 holds bits 31 to 0). A
+field holds the dead flag in bit 15 and the down error, a 10-bit two's
+complement number, in bits 9 to 0. Bits 14 to 10 are written as 0.
+
+The lanes read position ``p`` a few positions ahead and write the whole word
+back, flag included, a few positions behind, so a read and a write never meet
+on one address in a cycle. A line starts only after the previous line's
+write-back has drained. Register access to the flags is a read-modify-write of
+the whole word, so no bit mask is needed and the sky130 byte mask cannot
+corrupt a field. Bit masks are tied to ones, and the IHP macros' A_DLY and
+B_DLY pins are tied to 1.
+
+The error row has one owner at a time. A flag access starts only when no line
+is in progress and no strobe is waiting. An access that is waiting at the end
+of a line is served before the next line starts, and a line start waits for an
+access in flight. An access that has waited 2,434 cycles (two line periods at
+the nominal speed, as with a stalled head side) is acknowledged without effect
+and sets the sticky FLAG_TIMEOUT bit.
+
+5. Clocks, resets and modes
+===========================
+
+The three clocks are mutually asynchronous. Clock names in the constraints
+equal the port names.
+
+==========  =================  =============  ====================
+Clock       Functional period  Shift period   Uncertainty (hold,
+                                              setup)
+==========  =================  =============  ====================
+clk         8.695 ns (115 MHz)  50 ns         0.05, 0.26 ns
+head_clk    16.666 ns (60 MHz)  50 ns         0.05, 0.26 ns
+reg_clk     50 ns (20 MHz)      50 ns         0.05, 0.26 ns
+==========  =================  =============  ====================
+
+The modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
+(scan_en = 1, test_mode = 1). Each clock has its own active-low reset port,
+asserted asynchronously and released through a two-flop synchronizer, which
+test_mode bypasses. What a reset of one domain alone does is specified in the
+interface specification.
+
+The crossings are the register handshake (request and acknowledge through
+two-flop synchronizers, address and data held stable and qualified), the head
+FIFO (Gray pointers through two-flop synchronizers, words qualified), the
+reset synchronizers and the two resets that cross into the other side of the
+head FIFO. Every flop is on a scan chain. Clock gates are kit cells with a
+test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1) driven by scan_en.
+There are eight chains: six on clk, one on head_clk and one on reg_clk. No
+chain ends on a synchronizer's first stage.
+
+6. Internal interfaces
+======================
+
+The units exchange the signals below, all in the core clock domain. Pulses
+last one cycle. Unit outputs are registered unless the table says otherwise.
+
+=====================  =================  ==========================================================
+Signal                 From, to           Meaning
+=====================  =================  ==========================================================
+line_start             interp, all        Pulse at the line start
+line_number[15:0]      interp             ``N`` of the current line, valid from line_start
+row_slot[4][3:0]       interp, gather     Slot read by each row in the current line
+row_blank[3:0]         interp, gather     Row prints blank in the current line
+snap_levels[31:0]      interp, lanes      L0 to L3 as sampled at the line start
+snap_comp_en           interp, lanes      COMP_EN as sampled
+snap_diff_en           interp, lanes      DIFF_EN as sampled
+rast_valid             raster, linebuf    A write of one raster word is offered
+rast_bank[2:0]         raster, linebuf    Its bank
+rast_addr[8:0]         raster, linebuf    Its bank address ``{half, k}``
+rast_data[63:0]        raster, linebuf    Its data
+bank_read[7:0]         gather, linebuf    Banks read by the gather in this cycle
+rast_taken             linebuf, raster    The write is performed in this cycle (combinational,
+                                          ``rast_valid`` and not ``bank_read[rast_bank]``)
+word_valid             lanes, headout     A head word is offered and must be taken
+word_data[7:0]         lanes, headout     The word
+word_last              lanes, headout     Word 511 of the line
+fifo_hold              headout, lanes     The FIFO has fewer than 8 free entries. At most 7
+                                          words may follow the cycle in which it is seen high
+first_written          headout, interp    Word 0 of a line was written or discarded
+last_written           headout, interp    Word 511 of a line was written or discarded
+fifo_level[8:0]        headout, regs      FIFO fill as the core side sees it
+lanes_idle             lanes, interp      No position or write-back of a line is pending
+flag_req               regs, errrow       A flag access is pending (held until flag_ack)
+flag_wr                regs, errrow       It is a write
+flag_pos[8:0]          regs, errrow       Its position
+flag_wdata[3:0]        regs, errrow       Its data
+flag_ack               errrow, regs       Pulse, the access is done
+flag_rdata[3:0]        errrow, regs       Read data, with flag_ack
+flag_timeout           errrow, regs       With flag_ack, the access timed out
+flag_grant             interp, errrow     No line is in progress, so an access may start
+flag_busy              errrow, interp     An access is in flight (at most 3 cycles)
+clearing               errrow, all        The error row is being cleared after reset
+=====================  =================  ==========================================================
+
+A line is in progress from line_start until last_written has been seen and
+lanes_idle is high. A line start needs a waiting strobe, no line in progress,
+flag_busy low and flag_req low, so an access that is pending at the end of a
+line is served first.
+
+7. Physical plan
+================
+
+7.1 Outline
+-----------
+
+The outline follows from 52% utilization, counted as standard-cell area
+(fill, decap and taps aside) plus macro area over the core less the keep-out,
+with an aspect ratio of 1.6 (width to height). The ten macros take
+1.502 mm2. With about 0.75 mm2 of cells, 52% needs about 2,855 by 1,784 um,
+and the keep-out (15% of the outline, about 890 by 860 um) fills the
+southeast corner, with no cells and no Metal1 to Metal4. The exact outline is
+computed at RTL freeze from the first full pass's cell area.
+
+7.2 Macro placement
+-------------------
+
+The eight banks form two columns of four rows in the southwest, with a gather
+spine of about 300 um between the columns. Rows pair up with their pin edges
+facing a shared channel of about 160 um (upper row R0, lower row MX).
+Channel A carries banks 0 to 3 and channel B banks 4 to 7, and the rows
+between them sit back to back. Each bank's bus runs at most one macro width
+(784 um) along its channel to the spine, where the bank arbiters, read
+registers and the read return sit. The raster enters on the west edge into the
+channels' west ends.
+
+The two error-row macros sit side by side at the north edge above the spine,
+in R0 with their pins facing south. The lanes lie in the band between the bank
+array and the error row. The head FIFO and head interface sit at the east edge
+above the keep-out, and the interpolator and register port sit in the
+northeast beside their pins. Macros are placed only in R0 or MX.
+
+7.3 Pins
+--------
+
+Raster pins are on the west edge, head pins (with head_clk and head_rst_n) on
+the east edge, and the encoder, register port, the other clocks and resets
+and the test pins on the north edge.
+
+7.4 Power and routing
+---------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
+horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes
+crossing each macro's Metal4 supply pins. The block's supply pins are the
+TopMetal1 stripes, and TopMetal2 belongs to the chip. Static IR drop is at
+most 3% per rail, fed at the crossings of the chip's TopMetal2 straps. The
+design is one level, so the block takes the whole 3% from those feed points.
+Core clock insertion delay, counted to flop and macro clock pins, is at most
+3.0 ns.
