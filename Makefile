@@ -1,0 +1,29 @@
+# ============================================================================
+# Makefile : nozzle data engine build, checks and hand-off
+# ============================================================================
+
+SHELL    := /bin/bash
+BUILD    ?= build
+THREADS  ?= 8
+
+# ----------------------------------------------------------------------------
+# Tool bindings and flow stages
+# ----------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include flow.mk
+
+# ----------------------------------------------------------------------------
+# Function: testbench on the RTL of both kits
+# ----------------------------------------------------------------------------
+
+.PHONY: bench bench-sky130 mutants
+
+bench:
+	signoff run signoff/nde.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-sky130:
+	signoff run signoff/nde_sky130.toml --only lock,design,bench --out $(BUILD)/signoff/bench_sky130
+
+mutants:
+	signoff run signoff/nde.toml --only mutants --out $(BUILD)/signoff/mutants
