@@ -1,0 +1,172 @@
+.. ===========================================================================
+.. design_review.rst : review of the architecture plan
+.. ===========================================================================
+
+==================================
+Nozzle Data Engine Design Review
+==================================
+
+1. Review
+=========
+
+The architecture plan was reviewed against the customer's requirements before
+design work started, by reviewers who had no part in writing it and who had
+only the requirements and the plan. They worked concrete cases through the
+plan step by step and recomputed its budgets, and every finding below comes
+with the case that shows it. The specification was then changed, and the
+references in the table point to the sections that now hold each fix.
+
+2. Findings
+===========
+
+The twelve findings are given in the following table, each with the severity
+that the review gave it. Section references are to the specification (spec),
+the interface specification (interface) and the integration notes
+(integration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The core side has written 300 words and the head side has sent 100.
+       A core reset alone clears the write pointer, so the head side sees
+       412 words waiting and sends stale ones. A head reset alone leaves the
+       core side seeing 300 words in 256 entries, and the FIFO never reads
+       as full.
+     - High
+     - Either reset, synchronized into the other domain, resets the whole
+       head FIFO. head_valid stays low until both sides are out of reset. A
+       core reset ends the head line at once, and a head reset makes the
+       core side discard the rest of its line (interface 5).
+     - reset_core, reset_head
+   * - 2
+     - The raster port has no framing bit. A core reset after word 100 of a
+       line, with the image pipeline still sending, stores word 100 as word
+       0 and shifts every later line by 800 pixels.
+     - High
+     - The image pipeline runs on clk and is reset by rst_n, and both start
+       at a line boundary after rst_n (interface 2.1, integration 4).
+     - reset_core
+   * - 3
+     - Solid 255 with drop levels 0, 80, 160 and 240 leaves 15 units on
+       every nozzle of every line that cannot be printed. The stored down error leaves
+       its field after about 75 lines and wraps. A dead nozzle at a segment
+       edge does the same in about 100 lines.
+     - High
+     - The down error is clamped to -255 to 255 at write-back, outside the
+       diffusion loop, in the RTL and the reference model alike (spec 2.5,
+       3.6).
+     - clamp, dead_edges
+   * - 4
+     - With nozzles 510 and 511 dead, 382 of the 510 units that the pair
+       hands on land on dead nozzles.
+     - Medium
+     - Each share goes to the nearest live nozzle within two positions on
+       its side inside the segment, or else to the other side. A longer dead
+       run loses its density (spec 2.4).
+     - dead_edges
+   * - 5
+     - A flag write reads word 1 while the lanes are idle, and a strobe
+       arrives a cycle later. The lanes read the old flag and write it back,
+       so the acknowledged write is lost. A stalled head side, or
+       back-to-back lines with two lanes, also keeps the lanes busy, and a
+       flag access then waits without limit and blocks every other register
+       access.
+     - Medium
+     - The error row has one owner at a time. A flag access starts only
+       with no line in progress and no strobe waiting, one that is pending
+       at a line end is served before the next line starts, and a line start
+       waits for an access in flight (at most 3 cycles). After 2,434 cycles
+       an access is acknowledged without effect and sets FLAG_TIMEOUT
+       (spec 2.8, 4, interface 4.1).
+     - flags, head_stall
+   * - 6
+     - With delays 0, 4, 8 and 12, the rows read slot (E + 1) mod 16 after
+       the last raster line E, and that slot still holds line E - 15 with
+       its complete flag set. A line that is still incomplete a period later
+       is read half written.
+     - Medium
+     - A slot's complete flag is cleared at the line start that hands the
+       slot to the raster. An incomplete line is blank and counted once in
+       LATE_COUNT. PRINT_LEN ends the print after P + 14 line starts, and
+       the lines after the last one are blank and not counted (spec 2.1,
+       2.2).
+     - late_end
+   * - 7
+     - A row with delay 7 reads four words a group from the bank that the
+       raster writes. Reads have priority, so the raster gets half of that
+       bank and its 256 words take 512 cycles.
+     - Medium
+     - 256 cycles a line is the image pipeline's sending rate. raster_ready
+       may stretch a line to 512 cycles, which still ends well within the
+       1,217-cycle line period (spec 3.3, interface 2.1, 4.2).
+     - workload, with a delay-7 row and the raster's longest line time
+       printed
+   * - 8
+     - A chip drop of 10 mV above a block that uses its whole 32 mV leaves
+       cells 3.9% below the supply.
+     - Medium
+     - No change. The block is one level and the 3% is its own limit,
+       measured from the crossings of the chip's TopMetal2 straps with the
+       block's TopMetal1 stripes. The drop above those points is the chip's
+       budget, and the assumed strap pitch is stated (spec 7.4,
+       integration 6).
+     - sign-off ir check, fed at the crossings only
+   * - 9
+     - With double-buffered staging, the bank that serves two lines idles
+       one cycle in every group. The 64 cycles lost exceed the 44 cycles of
+       scheduling loss in the 576-cycle line bound.
+     - Medium
+     - Each lane's staging holds three groups, and the gather requests two
+       groups ahead of the lanes (spec 3.3).
+     - workload, with line_cycles at most 576
+   * - 10
+     - The fastest line writes 512 words in 512 core cycles while the head
+       side drains 267, so the head FIFO peaks at about 250 of 256 entries,
+       not at the 212 derived from the slowest line.
+     - Low
+     - The depth follows from the fastest line and from LANES (256 entries
+       with four lanes, 16 with two). The head side's pause allowance of
+       about 12 head cycles a line is stated, and fifo_hold leaves room for
+       the lanes' skid (spec 3.7, 6, interface 2.4).
+     - workload, with the FIFO high-water mark, and head_stall
+   * - 11
+     - Strobe N arrives while line N - 1 runs over its period. A raster that
+       counted arrived strobes would overwrite slot (N + 1) mod 16, which
+       the delay-14 row of the running line still reads.
+     - Low
+     - The raster's one-line lead, the slot hand-over and every register
+       snapshot follow the line start, never the arrival of the strobe
+       (spec 2.2, 2.8).
+     - overrun
+   * - 12
+     - The plan's outline of 2,880 by 1,800 um, with its cell and macro
+       areas, gives 51.1% utilization.
+     - Low
+     - 52% needs about 2,855 by 1,784 um. The exact outline is computed at
+       RTL freeze from the cell area of the first full pass (spec 7.1).
+     - utilization check
+
+3. Found sound
+==============
+
+The reviewers also worked the following parts of the plan through and found
+no fault in them:
+
+* the mapping of slots to banks and halves, and the exclusion of delay 15;
+* at most two needed lines in one bank, and no raster write on an address
+  that is read in the same cycle;
+* the 13-cycle latency sum, and the error row's read-ahead and write-behind;
+* the segment mapping of head words and error-row words;
+* a line time of about 1,060 cycles with two lanes;
+* a register-side reset alone;
+* macro fit and orientation, channel track counts and pins per edge;
+* the SRAM read path (6.45 ns clock to output at the slow corner) and the
+  one-cycle diffusion loop;
+* the port budgets, and an insertion delay estimate of about 2.4 ns.
