@@ -1,0 +1,209 @@
+.. ===========================================================================
+.. integration.rst : notes for placing nde in the chip top
+.. ===========================================================================
+
+=======================================
+Nozzle Data Engine Integration Notes
+=======================================
+
+1. Block
+========
+
+The nozzle data engine is delivered as one flat hard block, ``nde``, with the
+top module ``nde_top``, on IHP SG13G2. The chip carries four instances, one
+for each ink channel. The block contains ten SRAM macros and about 31,000
+placed cells. Its timing target is 115 MHz at the slow corner (1.08 V,
+125 C) with 5% on-chip variation, and hold is also met at the fast corner.
+
+The outline is sized for 52% utilization, counted as cell and macro area over
+the core less the keep-out, with an aspect ratio of 1.6. The macros take
+1.502 mm2 and the cells about 0.75 mm2, so the core less the keep-out is
+about 4.33 mm2 and the whole outline about 5.09 mm2. The resulting figures are
+given in the following table. They are the specification's estimate
+(section 7.1) and hold only until the first full pass, whose cell area fixes
+the exact outline.
+
+==========================  ==================  ===========================
+Item                        Value               Source
+==========================  ==================  ===========================
+Width                       about 2,855 um      specification's estimate
+Height                      about 1,784 um      specification's estimate
+Fuse-bank keep-out          about 890 x 860 um  specification's estimate
+Macros                      10                  specification
+Utilization                 52%                 specification's limit
+==========================  ==================  ===========================
+
+2. Pins
+=======
+
+Pins are placed on the west, north and east edges. The south edge and the
+edges of the keep-out carry none, so the head pins on the east edge lie north
+of the keep-out. The pin groups and their budgets in functional mode are
+listed in the following table. A budget is the share of the period that the
+chip may use outside the block.
+
+================  ======================================  =====  ========  ==========  ==========
+Group             Ports                                   Edge   Clock     Input       Output
+================  ======================================  =====  ========  ==========  ==========
+Raster            raster_valid, raster_data[63:0],        West   clk       3.5 ns      3.5 ns
+                  raster_ready
+Encoder           enc_tick                                North  clk       4.8 ns
+Register          reg_req, reg_wr, reg_addr[11:0],        North  reg_clk   20 ns       20 ns
+                  reg_wdata[31:0], reg_ack,
+                  reg_rdata[31:0]
+Head              head_valid, head_data[7:0],             East   head_clk  7.5 ns      7.5 ns
+                  head_last, head_ready
+Core clock        clk, rst_n                              North
+Register clock    reg_clk, reg_rst_n                      North
+Head clock        head_clk, head_rst_n                    East
+Test              test_mode, scan_en                      North  static
+Scan              scan_in[7:0], scan_out[7:0]             North  chain     4.35 ns     4.35 ns
+================  ======================================  =====  ========  ==========  ==========
+
+Budgets count from the mean arrival of the clock at the block's registers,
+not from the clock port. The chip must therefore balance its own clock tree
+to the block's insertion delay, which is at most 3.0 ns on clk and is given
+for each corner in the Liberty model. raster_ready and head_ready have no
+budget of their own in the requirements and take that of their interface's
+other direction. The 4.35 ns on the scan pins is half the core period and
+applies in functional mode only.
+
+Every input is timed as driven by a sg13g2_buf_4 and every output as driving
+20 fF. A chip net that is longer or more heavily loaded must be buffered at
+the chip level. In shift mode every port is held to 20 ns of the 50 ns
+period.
+
+3. Clocks
+=========
+
+The block has three clocks, listed in the following table. They are mutually
+asynchronous, and every crossing between them lies inside the block (the
+register handshake, the head FIFO and the reset synchronizers). The chip's
+timing must treat the three as asynchronous groups, and the Liberty model has
+no path from one to another.
+
+==========  =====  ==================  ============  =====================================
+Clock       Edge   Functional          Shift         Chip logic on this clock
+==========  =====  ==================  ============  =====================================
+clk         North  8.695 ns (115 MHz)  50 ns         Image pipeline, motion block
+head_clk    East   16.666 ns (60 MHz)  50 ns         Head interface
+reg_clk     North  50 ns (20 MHz)      50 ns         Register host
+==========  =====  ==================  ============  =====================================
+
+The image pipeline and the motion block launch raster_data, raster_valid and
+enc_tick from clk, and the head interface and register host work on the
+clocks delivered at the block's head_clk and reg_clk ports. Where the chip
+derives one of these clocks by division, its generated clock is defined at
+the block's port, so that the block and its partner see the same clock.
+
+4. Resets and traffic
+=====================
+
+Each clock has its own active-low reset (rst_n, head_rst_n, reg_rst_n). A
+reset is asserted asynchronously and released through a two-flop synchronizer,
+so the logic leaves reset two cycles of its clock after the port rises. Each
+clock must therefore run while its reset is released. test_mode bypasses the
+synchronizers. Each domain may be reset alone, with the outcomes that the
+interface specification gives in section 5. After rst_n the error row is
+cleared in 512 clk cycles, and the register and raster ports accept nothing
+until the clear has ended.
+
+The chip must keep the following rules, which the block cannot check:
+
+* The image pipeline runs on clk and is reset by rst_n. After rst_n, both the
+  pipeline and the block start at a line boundary, because the raster port
+  has no framing bit and a line is 256 words by count.
+* The pipeline sends exactly ``P`` lines for a print of ``P`` lines, and sends
+  a line in 256 cycles when raster_ready allows. raster_ready can stretch a
+  line to 512 cycles.
+* enc_tick is high for one clk cycle for each tick, and ticks are at least
+  two cycles apart.
+* The head side holds head_ready low for at most about 12 head_clk cycles in
+  a line. Longer pauses fill the head FIFO, stall the lanes and delay the end
+  of the line, so later strobes wait or are dropped.
+* The register host keeps to the four-phase handshake and holds reg_wr,
+  reg_addr and reg_wdata stable while reg_req is high.
+* test_mode and scan_en are held low in functional mode.
+
+5. Floorplan and routing
+========================
+
+The southeast corner of the outline, 15% of its area, is kept out for the
+chip's fuse bank. The block places no cells and draws no Metal1 to Metal4 in
+it, and the LEF abstract has no Metal1 to Metal4 obstruction there. The chip
+may place the fuse bank in the corner and route to it on Metal1 to Metal4
+across the corner's south and east sides, which are edges of the outline.
+Its north and west sides face the block's own cells. A project script checks
+the routed database for cells and for Metal1 to Metal4 shapes in the corner.
+
+The use of each routing layer is given in the following table.
+
+================  ==================================================  =========================
+Layer             Block                                               Chip
+================  ==================================================  =========================
+Metal1            Signals, followpins                                 Only inside the keep-out
+Metal2 to Metal4  Signals                                             Only inside the keep-out
+Metal5            Signals, horizontal supply stripes                  None over the block
+TopMetal1         Vertical supply stripes, which are the supply pins  None over the block
+TopMetal2         None                                                Supply straps and signals
+================  ==================================================  =========================
+
+6. Power
+========
+
+The block's supply pins (VDD and VSS) are its TopMetal1 stripes. The chip's
+horizontal TopMetal2 straps cross them, and the vias at each crossing are the
+only feed points of the block. The block assumes straps of each net at a
+pitch of 100 um or less. Over the height of about 1,784 um this gives each
+stripe at least 17 feed points, and no point of a stripe is farther than
+50 um from one. A coarser pitch lengthens the TopMetal1 runs between feeds,
+and their extra drop would have to come out of the block's 3%.
+
+Static IR drop is at most 3% on each rail. The block is one level and takes
+the whole 3% for itself, measured from the crossings, and sign-off feeds each
+net at those crossings only, never along the whole stripes. The drop that the
+chip's own grid and package add above the crossings is the chip's budget.
+Drops of the two levels add, so a cell sees the chip's drop at the crossings
+plus up to 3% below them, and the chip must hold its own share to its own
+limit.
+
+7. Scan
+=======
+
+The block has eight scan chains, each on a single clock, as listed in the
+following table. Chain lengths come from scan insertion and are open until
+its first run.
+
+=======  ===========================  ========  ======
+Chain    Ports                        Clock     Length
+=======  ===========================  ========  ======
+0 to 5   scan_in[0:5], scan_out[0:5]  clk       open
+6        scan_in[6], scan_out[6]      head_clk  open
+7        scan_in[7], scan_out[7]      reg_clk   open
+=======  ===========================  ========  ======
+
+In shift mode scan_en and test_mode are both 1 and held static, and all three
+clocks run at 50 ns. scan_en also enables every clock gate, so the gated
+clocks run during shift. No chain ends on the first stage of a synchronizer.
+Shift is the only test mode that is timed.
+
+8. Hand-off views
+=================
+
+The Makefile builds the views in the following table from the routed
+database. None exists before the first full pass. The port record from
+sky130 to IHP is handed over with them.
+
+==============  ================================================  =================================
+View            Content                                           Corners or modes
+==============  ================================================  =================================
+GDS             Full layout, SRAM macros merged                   Not applicable
+LEF abstract    Outline, pins, supply stripes, obstructions,      Not applicable
+                keep-out opening
+Liberty model   Port timing, clock insertion delay, pin loads     Slow (1.08 V, 125 C), typical
+                                                                  (1.20 V, 25 C), fast (1.32 V,
+                                                                  -40 C)
+Netlist         Gate-level Verilog, macros as instances           Not applicable
+SPEF            Extracted parasitics                              Maximum and minimum RC
+SDC             Clocks, port budgets, drivers, loads              func, shift
+==============  ================================================  =================================
