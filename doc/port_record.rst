@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. port_record.rst : sky130 to IHP SG13G2 port of nde
+.. ===========================================================================
+
+==================================
+Nozzle Data Engine Port Record
+==================================
+
+1. Port
+=======
+
+The nozzle data engine is ported from sky130 to IHP SG13G2. The IHP block,
+``nde``, targets 115 MHz and is laid out to GDS. The sky130 reference,
+``nde_sky130``, runs at the original 80 MHz and is synthesized only. Both
+configurations build the same RTL with the top module ``nde_top`` and must
+pass the same testbench.
+
+Everything that depends on the kit sits behind four wrapper modules, two for
+memories and two for clock cells. Each wrapper has one version for each kit
+with the same module name and ports, and each configuration compiles its own
+kit's version. No other RTL file names a kit cell.
+
+The sky130 part had a separate read port on each line-buffer bank. The shared
+RTL now uses one port on each bank, so raster writes take bank cycles from
+the gather on both kits, and the second sky130 port is held idle.
+
+2. Memories
+===========
+
+Every memory of the block is listed in the following table with its macros on
+both kits. Macro sizes are taken from the kits' LEF views.
+
+=================  ===============  ===================================  =====  ====================================  =====
+Memory             Wrapper          IHP macro (size in um)               Count  sky130 macro (size in um)             Count
+=================  ===============  ===================================  =====  ====================================  =====
+Line buffer bank   nde_bank_sram    RM_IHPSG13_1P_512x64_c2_bm_bist      8      sky130_sram_2kbyte_1rw1r_32x512_8     16
+0 to 7                              (784.48 x 191.34)                           (683.1 x 416.54), two for each bank
+Error row 0 and 1  nde_errrow_sram  RM_IHPSG13_2P_512x32_c2_bm_bist      2      sky130_sram_2kbyte_1rw1r_32x512_8     2
+                                    (685.49 x 219.77)                           (683.1 x 416.54)
+Total                                                                    10                                            18
+=================  ===============  ===================================  =====  ====================================  =====
+
+The macros are connected as follows.
+
+* ``nde_bank_sram`` presents one port of 512 words of 64 bits. On IHP it is
+  one single-port macro. On sky130 it is two macros side by side (bits 31 to
+  0 and 63 to 32) on their read-write port 0, with port 1 deselected.
+* ``nde_errrow_sram`` presents one read port and one write port of 512 words
+  of 32 bits. On IHP one port of the two-port macro reads and the other
+  writes. On sky130 the write uses port 0 and the read uses port 1, which can
+  only read.
+* Bit and byte masks are tied to ones on both kits, because every write
+  carries the whole word. On IHP every A_DLY and B_DLY pin is tied to 1 and
+  the BIST inputs are tied inactive.
+
+The IHP macros have slow, typical and fast timing views. The sky130 macro has
+a typical view only (1.8 V, 25 C), so every sky130 figure that involves a
+macro is an estimate.
+
+3. Clock cells
+==============
+
+The clock gates and synchronizer flops are listed in the following table.
+Both are instantiated only through their wrappers.
+
+=======================  ================  ================  ==========================
+Function                 Wrapper           IHP cell          sky130 cell
+=======================  ================  ================  ==========================
+Clock gate with test     nde_clock_gate    sg13g2_slgcp_1    sky130_fd_sc_hd__sdlclkp_1
+enable
+Synchronizer flop        nde_synchronizer  sg13g2_dfrbpq_1   sky130_fd_sc_hd__dfrtp_1
+=======================  ================  ================  ==========================
+
+The clock gate's test enable (SCE) is driven by scan_en on both kits.
+``nde_synchronizer`` is a two-flop synchronizer with an asynchronous clear.
+It serves the register handshake (request and acknowledge), the Gray
+pointers of the head FIFO, the three reset synchronizers and the two resets
+that cross into the other side of the head FIFO.
+
+4. Constraints
+==============
+
+The constraints of both configurations are compared in the following table.
+The IHP corners are slow 1.08 V 125 C, typical 1.20 V 25 C and fast 1.32 V
+-40 C, and the sky130 corners are ss 1.60 V 100 C, tt 1.80 V 25 C and
+ff 1.95 V -40 C. Budgets count from the mean clock arrival at the registers.
+
+==========================================  ==================  ==========================
+Constraint                                  IHP (nde)           sky130 (nde_sky130)
+==========================================  ==================  ==========================
+clk period, functional                      8.695 ns (115 MHz)  12.5 ns (80 MHz)
+head_clk period, functional                 16.666 ns           16.666 ns
+reg_clk period, functional                  50 ns               50 ns
+Every clock, shift mode                     50 ns               50 ns
+Clock uncertainty, hold and setup           0.05, 0.26 ns       0.05, 0.26 ns
+Derate on cells and nets, early and late    5%                  5%
+Derate on SRAM macros, early and late       5%                  10%
+Raster ports, input and output              3.5, 3.5 ns         3.5, 3.5 ns
+enc_tick, input                             4.8 ns              4.8 ns
+Register ports, input and output            20, 20 ns           20, 20 ns
+Head ports, input and output                7.5, 7.5 ns         7.5, 7.5 ns
+Scan ports in functional mode               4.35 ns             6.25 ns
+Every port, shift mode                      20 ns               20 ns
+Input driver cell                           sg13g2_buf_4        sky130_fd_sc_hd__buf_4
+Output load                                 20 fF               20 fF
+rst_n to its synchronizer, maximum delay    8.695 ns            12.5 ns
+head_rst_n, reg_rst_n, maximum delay        16.666, 50 ns       16.666, 50 ns
+Core clock insertion delay                  3.0 ns at most      not applicable
+Static IR drop on each rail                 3% at most          not applicable
+Utilization, aspect ratio                   52%, 1.6            not applicable
+==========================================  ==================  ==========================
+
+The scan port budget in functional mode is half the core period on each kit,
+which is the only port budget that changes with the kit. The sky130 SRAM
+takes the larger derate because it has a typical view alone. A reset port is
+bounded to one period of its own clock and has no hold check, because its
+release passes through a synchronizer. Both configurations set scan_en and
+test_mode to 0 in functional mode and to 1 in shift mode.
+
+5. Results
+==========
+
+The figures of both configurations are given in the following table. A
+figure is entered with the run that made it, recorded in the run table. No
+run has been made yet, so every figure is open. The nde figures will come
+from the routed sign-off run and the nde_sky130 figures from the reference
+synthesis.
+
+=============================================  ========  ==========
+Figure                                         nde       nde_sky130
+=============================================  ========  ==========
+Testbench, twelve runs                         open      open
+Standard cells (fill, decap and taps aside)    open      open
+Standard-cell area (um2)                       open      open
+Clock gates                                    open      open
+Synchronizer flops                             open      open
+Worst setup slack, functional, slow corner     open      open
+Worst hold slack, functional, fast corner      open      not run
+Foreign cells in the netlist                   open      not run
+=============================================  ========  ==========
+
+Hold is not checked on sky130, because the reference has no clock tree. Its
+setup slack comes from the synthesized netlist without a layout and rests on
+the typical-only SRAM view, so it is an estimate. The foreign-cell check
+applies to the IHP netlist only.
+
+6. Foreign cells
+================
+
+No sky130 cell may appear in the IHP netlist. The foreign-cell check, a
+project script, reads every IHP netlist that the flow writes and fails on any
+instance whose master is neither an IHP SG13G2 standard cell nor one of the
+two IHP SRAM macros above. Its result is entered in the results table with
+the run that made it.
