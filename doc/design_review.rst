@@ -159,14 +159,14 @@ the interface specification (interface) and the integration notes
 The reviewers also worked the following parts of the plan through and found
 no fault in them:
 
-* the mapping of slots to banks and halves, and the exclusion of delay 15;
+* the mapping of slots to banks and halves, and the exclusion of delay 15
 * at most two needed lines in one bank, and no raster write on an address
-  that is read in the same cycle;
-* the 13-cycle latency sum, and the error row's read-ahead and write-behind;
-* the segment mapping of head words and error-row words;
-* a line time of about 1,060 cycles with two lanes;
-* a register-side reset alone;
-* macro fit and orientation, channel track counts and pins per edge;
+  that is read in the same cycle
+* the 13-cycle latency sum, and the error row's read-ahead and write-behind
+* the segment mapping of head words and error-row words
+* a line time of about 1,060 cycles with two lanes
+* a register-side reset alone
+* macro fit and orientation, channel track counts and pins per edge
 * the SRAM read path (6.45 ns clock to output at the slow corner) and the
-  one-cycle diffusion loop;
+  one-cycle diffusion loop
 * the port budgets, and an insertion delay estimate of about 2.4 ns.

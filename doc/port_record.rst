@@ -20,7 +20,7 @@ memories and two for clock cells. Each wrapper has one version for each kit
 with the same module name and ports, and each configuration compiles its own
 kit's version. No other RTL file names a kit cell.
 
-The sky130 part had a separate read port on each line-buffer bank. The shared
+The sky130 part had a separate read port on each line-buffer bank. The common
 RTL now uses one port on each bank, so raster writes take bank cycles from
 the gather on both kits, and the second sky130 port is held idle.
 
