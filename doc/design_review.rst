@@ -169,4 +169,4 @@ no fault in them:
 * macro fit and orientation, channel track counts and pins per edge
 * the SRAM read path (6.45 ns clock to output at the slow corner) and the
   one-cycle diffusion loop
-* the port budgets, and an insertion delay estimate of about 2.4 ns.
+* the port budgets, and an insertion delay estimate of about 2.4 ns
