@@ -241,3 +241,29 @@ The first cycle after each reset ends is served as follows. A register request
 that is high then is served, after the clear for a core reset. A raster word
 offered in the first cycle after the clear is taken if a print is running. The
 head side offers no word until a line starts.
+
+6. Port timing
+==============
+
+Port budgets count from the mean clock arrival at the registers of the port's
+clock. The budgets in functional mode are given in the following table.
+
+=================================================  ========  ==========  ===========
+Ports                                              Clock     Input (ns)  Output (ns)
+=================================================  ========  ==========  ===========
+raster_valid, raster_data, raster_ready            clk       3.5         3.5
+enc_tick                                           clk       4.8
+reg_req, reg_wr, reg_addr, reg_wdata               reg_clk   20.0
+reg_ack, reg_rdata                                 reg_clk               20.0
+head_ready                                         head_clk  7.5
+head_valid, head_data, head_last                   head_clk              7.5
+scan_in, scan_out                                  clk       4.35        4.35
+=================================================  ========  ==========  ===========
+
+The specification gives no budget for raster_ready or head_ready, so each
+takes its interface's other direction. The encoder tick has the larger budget
+because the motion block sits across the die. In shift mode every clock runs
+at 50 ns and every port has 20 ns of the period. Every input is driven by
+sg13g2_buf_4 (sky130_fd_sc_hd__buf_4 on the reference), and every output
+drives 20 fF. The resets are asynchronous and have no budget. On the sky130
+reference the core clock is 12.5 ns and the scan ports have 6.25 ns.

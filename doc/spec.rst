@@ -17,8 +17,8 @@ module ``nde_top``, on IHP SG13G2 at 115 MHz. A second configuration,
 ``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
 its own memory, clock-gate and synchronizer wrappers and is synthesized only.
 
-The ports, registers and the order of events at the ports are specified in
-the interface specification (``interface.rst``). This document gives the
+The ports, registers, port budgets and the order of events at the ports are
+specified in the *Nozzle Data Engine Interface*. This document gives the
 function, the architecture and the physical plan.
 
 1.1 Bar geometry
@@ -334,7 +334,11 @@ FIFO write                                               1
 Total                                                    13
 =======================================================  ======
 
-Three cycles are held in reserve against the bound of 16.
+Three cycles are held in reserve against the bound of 16. When no line is in
+progress and no flag access is in flight, a line starts in the cycle of its
+strobe, so the latency from the strobe equals the latency from the line
+start. A flag access in flight can delay the line start by up to 3 cycles,
+which the reserve covers.
 
 3.6 Diffusion loop
 ------------------
@@ -351,13 +355,22 @@ of the down error lies outside the loop, at write-back.
 The head side drains one word per 60 MHz cycle, so a line leaves in 8.53 us
 against a line period of 10.58 us. The FIFO fills most on the fastest line,
 512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
-peak is 245 words plus about five for the pointer synchronizers. The FIFO has
-256 entries of 9 bits (drop word and last flag) with four lanes. That leaves
-the head side a pause allowance of about 12 head cycles a line. With two lanes
-the lanes write 57.5 M words/s, below the 60 M drain, and 16 entries serve.
-The lanes stall while the FIFO cannot take the words that their pipeline
-holds. The 576-cycle bound holds while the head side keeps within its pause
-allowance.
+peak is 245 words. The core side sees the read pointer about five words late
+through the synchronizers. The FIFO has 256 entries of 9 bits (drop word and
+last flag) with four lanes, and the lanes are held while fewer than 8 entries
+are free as the core side sees them. At most 7 words follow the hold, because
+the lane pipeline behind the hold point drains into the FIFO.
+
+Without a pause the hold is not reached. A head pause of ``x`` head cycles
+raises the fill by ``x`` words, and the hold then throttles the last words of
+the line to the head side's rate, 1.92 core cycles a word. With ``x = 12`` the
+fill reaches the hold threshold at about word 485, and the last 27 words cost
+about 25 extra cycles. The line then takes about 558 cycles, within the bound
+of 576 with the 44 cycles of scheduling loss. The head side's pause allowance
+is therefore 12 head cycles a line.
+
+With two lanes the lanes write 57.5 M words/s, below the 60 M drain, and 16
+entries serve.
 
 4. Memories
 ===========
@@ -365,13 +378,15 @@ allowance.
 Each memory has one wrapper for each kit. The RTL sees a port with one access
 a cycle for a bank, and one read port and one write port for the error row.
 
-=======================  =================================  ====================================  =======================================
-Memory                   IHP macro                          sky130 reference                      Use
-=======================  =================================  ====================================  =======================================
-Line buffer bank 0 to 7  RM_IHPSG13_1P_512x64_c2_bm_bist    two sky130_sram_2kbyte_1rw1r_32x512_8  Two line slots of 256 words
-Error row 0 and 1        RM_IHPSG13_2P_512x32_c2_bm_bist    one sky130_sram_2kbyte_1rw1r_32x512_8  Position p of segments 0-1 (row 0)
-                                                                                                   and 2-3 (row 1)
-=======================  =================================  ====================================  =======================================
+The memories are listed in the following table.
+
+=======================  ===============================  =======================================  ================================
+Memory                   IHP macro                        sky130 reference                         Use
+=======================  ===============================  =======================================  ================================
+Line buffer bank 0 to 7  RM_IHPSG13_1P_512x64_c2_bm_bist  Two sky130_sram_2kbyte_1rw1r_32x512_8    Two line slots of 256 words
+Error row 0 and 1        RM_IHPSG13_2P_512x32_c2_bm_bist  One sky130_sram_2kbyte_1rw1r_32x512_8    Segments 0 and 1 (row 0), 2 and
+                                                                                                   3 (row 1)
+=======================  ===============================  =======================================  ================================
 
 Error-row word ``p`` holds one 16-bit field per segment, segment ``s`` in bits
 ``16 s + 15`` to ``16 s`` of the 64-bit word (row 0 holds bits 31 to 0). A
@@ -399,14 +414,15 @@ and sets the sticky FLAG_TIMEOUT bit.
 The three clocks are mutually asynchronous. Clock names in the constraints
 equal the port names.
 
-==========  =================  =============  ====================
-Clock       Functional period  Shift period   Uncertainty (hold,
-                                              setup)
-==========  =================  =============  ====================
-clk         8.695 ns (115 MHz)  50 ns         0.05, 0.26 ns
-head_clk    16.666 ns (60 MHz)  50 ns         0.05, 0.26 ns
-reg_clk     50 ns (20 MHz)      50 ns         0.05, 0.26 ns
-==========  =================  =============  ====================
+The clocks are listed in the following table.
+
+==========  ===================  ============  ===========================
+Clock       Functional period    Shift period  Uncertainty (hold, setup)
+==========  ===================  ============  ===========================
+clk         8.695 ns (115 MHz)   50 ns         0.05, 0.26 ns
+head_clk    16.666 ns (60 MHz)   50 ns         0.05, 0.26 ns
+reg_clk     50 ns (20 MHz)       50 ns         0.05, 0.26 ns
+==========  ===================  ============  ===========================
 
 The modes are ``func`` (scan_en = 0, test_mode = 0) and ``shift``
 (scan_en = 1, test_mode = 1). Each clock has its own active-low reset port,
