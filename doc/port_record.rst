@@ -33,19 +33,19 @@ both kits. Macro sizes are taken from the kits' LEF views.
 =================  ===============  ===================================  =====  ====================================  =====
 Memory             Wrapper          IHP macro (size in um)               Count  sky130 macro (size in um)             Count
 =================  ===============  ===================================  =====  ====================================  =====
-Line buffer bank   nde_bank_sram    RM_IHPSG13_1P_512x64_c2_bm_bist      8      sky130_sram_2kbyte_1rw1r_32x512_8     16
+Line buffer bank   nde_bank_mem     RM_IHPSG13_1P_512x64_c2_bm_bist      8      sky130_sram_2kbyte_1rw1r_32x512_8     16
 0 to 7                              (784.48 x 191.34)                           (683.1 x 416.54), two for each bank
-Error row 0 and 1  nde_errrow_sram  RM_IHPSG13_2P_512x32_c2_bm_bist      2      sky130_sram_2kbyte_1rw1r_32x512_8     2
+Error row 0 and 1  nde_err_mem      RM_IHPSG13_2P_512x32_c2_bm_bist      2      sky130_sram_2kbyte_1rw1r_32x512_8     2
                                     (685.49 x 219.77)                           (683.1 x 416.54)
 Total                                                                    10                                            18
 =================  ===============  ===================================  =====  ====================================  =====
 
 The macros are connected as follows.
 
-* ``nde_bank_sram`` presents one port of 512 words of 64 bits. On IHP it is
+* ``nde_bank_mem`` presents one port of 512 words of 64 bits. On IHP it is
   one single-port macro. On sky130 it is two macros side by side (bits 31 to
   0 and 63 to 32) on their read-write port 0, with port 1 deselected.
-* ``nde_errrow_sram`` presents one read port and one write port of 512 words
+* ``nde_err_mem`` presents one read port and one write port of 512 words
   of 32 bits. On IHP one port of the two-port macro reads and the other
   writes. On sky130 the write uses port 0 and the read uses port 1, which can
   only read.
@@ -66,13 +66,15 @@ Both are instantiated only through their wrappers.
 =======================  ================  ================  ==========================
 Function                 Wrapper           IHP cell          sky130 cell
 =======================  ================  ================  ==========================
-Clock gate with test     nde_clock_gate    sg13g2_slgcp_1    sky130_fd_sc_hd__sdlclkp_1
+Clock gate with test     nde_clkgate       sg13g2_slgcp_1    sky130_fd_sc_hd__sdlclkp_1
 enable
-Synchronizer flop        nde_synchronizer  sg13g2_dfrbpq_1   sky130_fd_sc_hd__dfrtp_1
+Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__dfrtp_1
 =======================  ================  ================  ==========================
 
 The clock gate's test enable (SCE) is driven by scan_en on both kits.
-``nde_synchronizer`` is a two-flop synchronizer with an asynchronous clear.
+``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
+``nde_rst_sync`` is the same pair with its input tied high and a bypass for
+test_mode.
 It serves the register handshake (request and acknowledge), the Gray
 pointers of the head FIFO, the three reset synchronizers and the two resets
 that cross into the other side of the head FIFO.
