@@ -74,8 +74,7 @@ Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__df
 The clock gate's test enable (SCE) is driven by scan_en on both kits.
 ``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
 ``nde_rst_sync`` is the same pair with its input tied high and a bypass for
-test_mode.
-It serves the register handshake (request and acknowledge), the Gray
+test_mode. The pairs serve the register handshake (request and acknowledge), the Gray
 pointers of the head FIFO, the three reset synchronizers and the two resets
 that cross into the other side of the head FIFO.
 
