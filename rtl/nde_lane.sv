@@ -1,0 +1,514 @@
+// ============================================================================
+// nde_lane.sv : diffusion lane, compensation and quantizer
+// ============================================================================
+
+module nde_lane #(
+    parameter  int LANES    = 4,
+    localparam int SEGMENTS = 4 / LANES
+) (
+    input  logic                     clk,
+    input  logic                     rst_n,
+    input  logic                     scan_en,
+
+    input  logic                     line_start,
+    input  logic                     comp_en,
+    input  logic                     diff_en,
+    input  logic [31:0]              levels,
+    input  logic [23:0]              thresholds,
+    input  logic [43:0]              levels_times7,
+
+    input  logic                     pixel_step,
+    input  logic                     pixel_first,
+    input  logic [SEGMENTS*8-1:0]    pixel_pull,
+    input  logic [SEGMENTS*16-1:0]   pixel_head,
+    input  logic                     error_step,
+    input  logic [SEGMENTS*11-1:0]   error_pull,
+
+    input  logic                     enter,
+    input  logic                     enter_context,
+    input  logic                     enter_first,
+    input  logic                     enter_last,
+
+    output logic                     drop_valid,
+    output logic                     drop_context,
+    output logic                     drop_last,
+    output logic [1:0]               drop,
+
+    output logic                     back_valid,
+    output logic [SEGMENTS*16-1:0]   back_field
+);
+
+    // ========================================================================
+    // Windows
+    // ========================================================================
+
+    // Pixels p-2 to p+2 in entries 0 to 4. Flags p-4 to p+4 in entries 0 to 8,
+    // where a place outside the segment reads as a dead nozzle with pixel 0.
+    // Down errors p to p+4 in entries 0 to 4.
+    logic [7:0]  pixel_window [SEGMENTS][5];
+    logic [8:0]  dead_window  [SEGMENTS];
+    logic [9:0]  down_window  [SEGMENTS][5];
+
+    logic        pixel_clock;
+    logic        error_clock;
+    logic        error_load;
+
+    assign error_load = error_step | line_start;
+
+    nde_clkgate u_pixel_gate (
+        .clk     (clk),
+        .en      (pixel_step),
+        .test_en (scan_en),
+        .gclk    (pixel_clock)
+    );
+
+    nde_clkgate u_error_gate (
+        .clk     (clk),
+        .en      (error_load),
+        .test_en (scan_en),
+        .gclk    (error_clock)
+    );
+
+    always_ff @(posedge pixel_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                for (int i = 0; i < 5; i++) begin
+                    pixel_window[s][i] <= '0;
+                end
+            end
+        end else begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                if (pixel_first) begin
+                    pixel_window[s][0] <= '0;
+                    pixel_window[s][1] <= '0;
+                    pixel_window[s][2] <= pixel_head[16*s +: 8];
+                    pixel_window[s][3] <= pixel_head[16*s+8 +: 8];
+                end else begin
+                    pixel_window[s][0] <= pixel_window[s][1];
+                    pixel_window[s][1] <= pixel_window[s][2];
+                    pixel_window[s][2] <= pixel_window[s][3];
+                    pixel_window[s][3] <= pixel_window[s][4];
+                end
+                pixel_window[s][4] <= pixel_pull[8*s +: 8];
+            end
+        end
+    end
+
+    always_ff @(posedge error_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                dead_window[s] <= '1;
+                for (int i = 0; i < 5; i++) begin
+                    down_window[s][i] <= '0;
+                end
+            end
+        end else if (line_start) begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                dead_window[s] <= '1;
+            end
+        end else begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                dead_window[s] <= {error_pull[11*s+10], dead_window[s][8:1]};
+                for (int i = 0; i < 4; i++) begin
+                    down_window[s][i] <= down_window[s][i+1];
+                end
+                down_window[s][4] <= error_pull[11*s +: 10];
+            end
+        end
+    end
+
+    // ========================================================================
+    // Position pipeline
+    // ========================================================================
+
+    logic valid_0;
+    logic context_0;
+    logic first_0;
+    logic last_0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_0   <= 1'b0;
+            context_0 <= 1'b0;
+            first_0   <= 1'b0;
+            last_0    <= 1'b0;
+        end else begin
+            valid_0   <= enter;
+            context_0 <= enter_context;
+            first_0   <= enter_first;
+            last_0    <= enter_last;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Compensation
+    // ------------------------------------------------------------------------
+
+    logic        segment_0;
+    logic [7:0]  pixel [-2:2];
+    logic        dead  [-4:4];
+    logic [9:0]  down_now;
+
+    assign segment_0 = (SEGMENTS == 2) && context_0;
+
+    always_comb begin
+        for (int i = -2; i <= 2; i++) begin
+            pixel[i] = pixel_window[segment_0][i+2];
+        end
+        for (int i = -4; i <= 4; i++) begin
+            dead[i] = dead_window[segment_0][i+4];
+        end
+        down_now = down_window[segment_0][0];
+    end
+
+    // Shares that a dead neighbour hands to this nozzle. A neighbour whose far
+    // side has no live nozzle hands over its whole pixel.
+    logic [7:0]  share_right_1;
+    logic [7:0]  share_right_2;
+    logic [7:0]  share_left_1;
+    logic [7:0]  share_left_2;
+    logic [10:0] compensated;
+    logic        dead_now;
+    logic [11:0] level_sum;
+
+    always_comb begin
+        share_right_1 = '0;
+        if (dead[1]) begin
+            share_right_1 = (dead[2] && dead[3]) ? pixel[1] : {1'b0, pixel[1][7:1]};
+        end
+
+        share_right_2 = '0;
+        if (dead[2] && dead[1]) begin
+            share_right_2 = (dead[3] && dead[4]) ? pixel[2] : {1'b0, pixel[2][7:1]};
+        end
+
+        share_left_1 = '0;
+        if (dead[-1]) begin
+            share_left_1 = (dead[-2] && dead[-3]) ? pixel[-1] : {1'b0, pixel[-1][7:1]} + 8'(pixel[-1][0]);
+        end
+
+        share_left_2 = '0;
+        if (dead[-2] && dead[-1]) begin
+            share_left_2 = (dead[-3] && dead[-4]) ? pixel[-2] : {1'b0, pixel[-2][7:1]} + 8'(pixel[-2][0]);
+        end
+    end
+
+    assign dead_now = comp_en && dead[0];
+
+    always_comb begin
+        if (!comp_en) begin
+            compensated = 11'(pixel[0]);
+        end else if (dead[0]) begin
+            compensated = '0;
+        end else begin
+            compensated = 11'(pixel[0]) + 11'(share_right_1) + 11'(share_right_2)
+                        + 11'(share_left_1) + 11'(share_left_2);
+        end
+    end
+
+    assign level_sum = diff_en ? $signed({1'b0, compensated}) + 12'($signed(down_now))
+                               : {1'b0, compensated};
+
+    logic              valid_1;
+    logic              context_1;
+    logic              first_1;
+    logic              last_1;
+    logic              dead_1;
+    logic              flag_1;
+    logic signed [11:0] level_sum_1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1     <= 1'b0;
+            context_1   <= 1'b0;
+            first_1     <= 1'b0;
+            last_1      <= 1'b0;
+            dead_1      <= 1'b0;
+            flag_1      <= 1'b0;
+            level_sum_1 <= '0;
+        end else begin
+            valid_1     <= valid_0;
+            context_1   <= context_0;
+            first_1     <= first_0;
+            last_1      <= last_0;
+            dead_1      <= dead_now;
+            flag_1      <= dead[0];
+            level_sum_1 <= level_sum;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Thresholds and candidates outside the loop
+    // ------------------------------------------------------------------------
+
+    // The loop compares the carry with Ti - c - down and adds 7 * (c + down -
+    // L(k)) to 7 * carry. A dead nozzle gets thresholds that no carry reaches.
+    logic signed [11:0] carry_threshold [3];
+    logic signed [14:0] candidate_times7 [4];
+
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            if (dead_1) begin
+                carry_threshold[i] = 12'sd2047;
+            end else begin
+                carry_threshold[i] = $signed({4'b0, thresholds[8*i +: 8]}) - level_sum_1;
+            end
+        end
+        for (int k = 0; k < 4; k++) begin
+            candidate_times7[k] = ($signed(15'(level_sum_1)) <<< 3) - 15'(level_sum_1)
+                                - $signed({4'b0, levels_times7[11*k +: 11]});
+        end
+    end
+
+    logic               valid_2;
+    logic               context_2;
+    logic               first_2;
+    logic               last_2;
+    logic               flag_2;
+    logic               zero_carry_2;
+    logic signed [11:0] level_sum_2;
+    logic signed [11:0] threshold_2 [3];
+    logic signed [14:0] candidate_2 [4];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_2      <= 1'b0;
+            context_2    <= 1'b0;
+            first_2      <= 1'b0;
+            last_2       <= 1'b0;
+            flag_2       <= 1'b0;
+            zero_carry_2 <= 1'b0;
+            level_sum_2  <= '0;
+            for (int i = 0; i < 3; i++) begin
+                threshold_2[i] <= '0;
+            end
+            for (int k = 0; k < 4; k++) begin
+                candidate_2[k] <= '0;
+            end
+        end else begin
+            valid_2      <= valid_1;
+            context_2    <= context_1;
+            first_2      <= first_1;
+            last_2       <= last_1;
+            flag_2       <= flag_1;
+            zero_carry_2 <= first_1 || !diff_en;
+            level_sum_2  <= level_sum_1;
+            for (int i = 0; i < 3; i++) begin
+                threshold_2[i] <= carry_threshold[i];
+            end
+            for (int k = 0; k < 4; k++) begin
+                candidate_2[k] <= candidate_times7[k];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Diffusion loop
+    // ------------------------------------------------------------------------
+
+    // carry_store[0] takes the new carry. With two segments a lane the entries
+    // alternate, so the carry of the entering segment is the older one.
+    logic signed [10:0] carry_store [SEGMENTS];
+    logic signed [10:0] carry_in;
+    logic [2:0]         above;
+    logic signed [10:0] carry_next [4];
+    logic [1:0]         size;
+
+    assign carry_in = zero_carry_2 ? 11'sd0 : carry_store[SEGMENTS-1];
+
+    always_comb begin
+        for (int i = 0; i < 3; i++) begin
+            above[i] = 12'(carry_in) >= threshold_2[i];
+        end
+        for (int k = 0; k < 4; k++) begin
+            carry_next[k] = 11'((candidate_2[k] + (15'(carry_in) <<< 3) - 15'(carry_in)) >>> 4);
+        end
+        size = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < SEGMENTS; s++) begin
+                carry_store[s] <= '0;
+            end
+        end else if (valid_2) begin
+            carry_store[0] <= carry_next[size];
+            for (int s = 1; s < SEGMENTS; s++) begin
+                carry_store[s] <= carry_store[s-1];
+            end
+        end
+    end
+
+    logic               valid_3;
+    logic               context_3;
+    logic               first_3;
+    logic               last_3;
+    logic               flag_3;
+    logic [1:0]         size_3;
+    logic signed [10:0] carry_3;
+    logic signed [11:0] level_sum_3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_3     <= 1'b0;
+            context_3   <= 1'b0;
+            first_3     <= 1'b0;
+            last_3      <= 1'b0;
+            flag_3      <= 1'b0;
+            size_3      <= '0;
+            carry_3     <= '0;
+            level_sum_3 <= '0;
+        end else begin
+            valid_3     <= valid_2;
+            context_3   <= context_2;
+            first_3     <= first_2;
+            last_3      <= last_2;
+            flag_3      <= flag_2;
+            size_3      <= size;
+            carry_3     <= carry_in;
+            level_sum_3 <= level_sum_2;
+        end
+    end
+
+    assign drop_valid   = valid_3;
+    assign drop_context = context_3;
+    assign drop_last    = last_3;
+    assign drop         = size_3;
+
+    // ------------------------------------------------------------------------
+    // Quantization error
+    // ------------------------------------------------------------------------
+
+    logic signed [11:0] error_now;
+
+    assign error_now = level_sum_3 + 12'(carry_3) - $signed({4'b0, levels[8*size_3 +: 8]});
+
+    logic               valid_4;
+    logic               context_4;
+    logic               first_4;
+    logic               last_4;
+    logic               flag_4;
+    logic signed [11:0] error_4;
+    logic               tail;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_4   <= 1'b0;
+            context_4 <= 1'b0;
+            first_4   <= 1'b0;
+            last_4    <= 1'b0;
+            flag_4    <= 1'b0;
+            error_4   <= '0;
+            tail      <= 1'b0;
+        end else begin
+            valid_4   <= valid_3;
+            context_4 <= context_3;
+            first_4   <= first_3;
+            last_4    <= last_3;
+            flag_4    <= flag_3;
+            error_4   <= error_now;
+            tail      <= valid_4 && last_4 && (int'(context_4) == SEGMENTS - 1);
+        end
+    end
+
+    // ========================================================================
+    // Down error write-back
+    // ========================================================================
+
+    // Each segment keeps e(p-1) and e(p-2). The arrival of e(p) gives the sum
+    // for p-1, and the cycle after the last arrival gives the sum for 511.
+    for (genvar s = 0; s < SEGMENTS; s++) begin : g_back
+        logic               arrive;
+        logic               step;
+        logic signed [11:0] error_last;
+        logic signed [11:0] error_before;
+        logic               first_last;
+        logic               flag_last;
+        logic signed [15:0] term_own;
+        logic signed [15:0] term_next;
+        logic signed [15:0] term_before;
+        logic               sum_valid;
+        logic               sum_flag;
+        logic signed [11:0] sum_shifted;
+        logic [9:0]         down_clamped;
+        logic [15:0]        field;
+
+        assign arrive = valid_4 && (int'(context_4) == s);
+        assign step   = (arrive && !first_4) || tail;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                error_last   <= '0;
+                error_before <= '0;
+                first_last   <= 1'b0;
+                flag_last    <= 1'b0;
+            end else if (arrive) begin
+                error_last   <= error_4;
+                error_before <= error_last;
+                first_last   <= first_4;
+                flag_last    <= flag_4;
+            end
+        end
+
+        // 5, 3, 1 inside the segment, 8, 3, 0 at position 0, 13, 0, 1 at 511
+        always_comb begin
+            if (tail) begin
+                term_own    = (16'(error_last) <<< 3) + (16'(error_last) <<< 2) + 16'(error_last);
+                term_next   = '0;
+                term_before = 16'(error_before);
+            end else begin
+                if (first_last) begin
+                    term_own    = 16'(error_last) <<< 3;
+                    term_before = '0;
+                end else begin
+                    term_own    = (16'(error_last) <<< 2) + 16'(error_last);
+                    term_before = 16'(error_before);
+                end
+                term_next = (16'(error_4) <<< 1) + 16'(error_4);
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                sum_valid   <= 1'b0;
+                sum_flag    <= 1'b0;
+                sum_shifted <= '0;
+            end else begin
+                sum_valid   <= step;
+                sum_flag    <= flag_last;
+                sum_shifted <= 12'((term_own + term_next + term_before) >>> 4);
+            end
+        end
+
+        always_comb begin
+            if (sum_shifted > 12'sd255) begin
+                down_clamped = 10'd255;
+            end else if (sum_shifted < -12'sd255) begin
+                down_clamped = -10'sd255;
+            end else begin
+                down_clamped = sum_shifted[9:0];
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                field <= '0;
+            end else if (sum_valid) begin
+                field <= {sum_flag, 5'b0, diff_en ? down_clamped : 10'd0};
+            end
+        end
+
+        assign back_field[16*s +: 16] = field;
+    end
+
+    // With two segments a lane the first field is ready a cycle early and
+    // holds until the second joins it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_valid <= 1'b0;
+        end else begin
+            back_valid <= g_back[SEGMENTS-1].sum_valid;
+        end
+    end
+
+endmodule
