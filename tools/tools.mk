@@ -1,0 +1,36 @@
+# ==============================================================================
+# tools.mk : commands of the installed synthesis, layout and proof tools
+# ==============================================================================
+
+SYNTH_TOOL  ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL    ?= poppy
+EQUIV_TOOL  ?= eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,BLOCK,OUT_DIR,SOURCES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+	|| { tail -30 $(2)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# $(call layout,SCRIPT,LOG): the layout tool runs one stage script and exits.
+layout = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -40 $(2); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(call reference,TOP,OUT_FILE,LIBS,REMOVED_PORTS,SOURCES)
+reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	--findings $(2).found -o $(2) $(5)
+
+# $(call prove,JOB_DIR): run from the job's own folder, which eqcheck needs.
+prove = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	tail -20 eqcheck.log; exit $$status
