@@ -1,0 +1,157 @@
+# ==============================================================================
+# flow.mk : synthesis, layout and check targets
+# ==============================================================================
+
+ifndef LAYOUT_TOOL
+include tools/tools.mk
+endif
+
+BLOCK        ?= nde
+FLOW_THREADS ?= $(or $(THREADS),8)
+PYTHON       ?= python3
+SYNTH_DIR     = build/synth/$(BLOCK)
+FLOW_DIR      = build/flow/$(BLOCK)
+EQUIV_DIR     = build/eqcheck/$(BLOCK)
+NDE_KIT_nde        = ihp-sg13g2
+NDE_KIT_nde_sky130 = sky130hd
+
+export NDE_KIT   = $(NDE_KIT_$(BLOCK))
+export FLOW_BLOCK = $(BLOCK)
+export FLOW_DIR
+export SYNTH_NETLIST = $(SYNTH_DIR)/synth.v
+
+# RTL comes from the design description unless given on the command line.
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(BLOCK).json 2>/dev/null)
+
+CONSTRAINTS   = $(wildcard constraints/*.sdc)
+MODES         = func shift
+BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
+COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
+
+.PHONY: synth floorplan place checks check-cases eqcheck early picture ci-flow clean-flow FORCE
+comma := ,
+space := $(empty) $(empty)
+
+# ------------------------------------------------------------------------------
+# Content keys
+# ------------------------------------------------------------------------------
+
+# A stage runs again only when the text of its inputs changes: its key file
+# is rewritten, and so gets a new time, only when the hash differs.
+define content_key
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+$(SYNTH_DIR)/synth.key: $(RTL_FILES) tools/synth.tcl $(BLOCK_SETUP) $(CONSTRAINTS) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files for $(BLOCK)"; exit 1; }
+	$(content_key)
+
+$(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/synth.key $(COMMON_TCL) $(BLOCK_SETUP) flow/common/run_floorplan.tcl \
+		flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl $(CONSTRAINTS) FORCE
+	$(content_key)
+
+$(FLOW_DIR)/global.key: $(FLOW_DIR)/floorplan.key flow/common/run_place.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/repair.key: $(FLOW_DIR)/global.key flow/common/run_repair.tcl flow/common/check_mode.tcl FORCE
+	$(content_key)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_DIR)/synth.v
+
+# Run-time copies of kit views that need a correction (IHP alone).
+KIT_COPIES_nde = build/kit/nde.stamp
+KIT_COPIES     = $(KIT_COPIES_$(BLOCK))
+
+build/kit/%.stamp: flow/%/setup.tcl flow/common/kit_copies.tcl
+	tclsh flow/common/kit_copies.tcl
+	@touch $@
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.key $(KIT_COPIES)
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(BLOCK),$(SYNTH_DIR),$(RTL_FILES))
+	@cat $(SYNTH_DIR)/area.rpt
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.key $(SYNTH_DIR)/synth.v
+	$(call layout,flow/common/run_floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+	@$(call run_check,macros,$(FLOW_DIR)/2_floorplan.def,$(FLOW_DIR)/check_floorplan_macros.log)
+
+$(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/global.key $(FLOW_DIR)/2_floorplan.odb
+	$(call layout,flow/common/run_place.tcl,$(FLOW_DIR)/3_global.log)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/repair.key $(FLOW_DIR)/3_global.odb
+	$(call layout,flow/common/run_repair.tcl,$(FLOW_DIR)/3_place.log)
+	@cat $(FLOW_DIR)/reports/3_place_summary.rpt
+	@for mode in $(MODES); do \
+		FLOW_MODE=$$mode $(call layout,flow/common/check_mode.tcl,$(FLOW_DIR)/3_place_$$mode.log); \
+		tail -1 $(FLOW_DIR)/3_place_$$mode.log; \
+	done
+
+place: $(FLOW_DIR)/3_place.odb checks
+
+# ------------------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------------------
+
+OPENROAD ?= openroad
+CHECKS    = utilization keepout macros pins chains layers
+
+# $(call run_check,NAME,DEF,LOG): passes only on the check's own PASS line.
+run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
+	status=$$?; grep -E '^(CHECK|FAIL)' $(3) | head -20; grep -q "^CHECK $(1) PASS" $(3) && exit $$status; exit 1
+
+checks: $(FLOW_DIR)/3_place.odb
+	@failed=""; for check in $(CHECKS); do \
+		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
+	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
+
+# Each check must fail on its own small bad case, named check_NAME_*.def.
+check-cases:
+	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
+		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
+		if ( $(call run_check,$$check,$$case,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
+	done; test -z "$$failed" || { echo "checks passed a bad case:$$failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+EQUIV_LIBS = $(realpath $(shell cat $(SYNTH_DIR)/libs.txt))
+
+eqcheck: $(FLOW_DIR)/3_place.odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call reference,nde_top,$(EQUIV_DIR)/in/ref.v,$(EQUIV_LIBS),scan_out,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
+	PROOF_NETLIST=$(EQUIV_DIR)/in/net.v $(call layout,flow/common/proof_netlist.tcl,$(EQUIV_DIR)/netlist.log)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|TOP|nde_top|; s|LIBS|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|; s|CLOCKS|clk, head_clk, reg_clk|" \
+		tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	$(call prove,$$(realpath $(EQUIV_DIR)))
+
+# ------------------------------------------------------------------------------
+# Sign-off's early run, picture and CI
+# ------------------------------------------------------------------------------
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def
+
+picture: $(FLOW_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(FLOW_DIR)/3_place.def \
+		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=2.0 \
+		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
+
+ci-flow: place eqcheck early
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR)

@@ -1,0 +1,133 @@
+# ==============================================================================
+# procs.tcl : shared procedures of the layout flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+proc snap_up {value pitch {origin 0.0}} {
+    expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}
+}
+
+proc snap_down {value pitch {origin 0.0}} {
+    expr {$origin + floor(($value - $origin) / $pitch + 1e-9) * $pitch}
+}
+
+proc bus_bits {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend bits "$name\[$bit\]" }
+    return $bits
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+proc macros_of {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
+    }
+    if {![llength $found]} { error "no instance of $master in the design" }
+    return $found
+}
+
+# The generate index behind a scope name, such as 3 for g_bank[3] in a
+# flattened instance name.
+proc index_in {name scope} {
+    if {![regexp "${scope}\\\\?\\\[(\[0-9\]+)\\\\?\\\]" $name -> index]} {
+        error "$name has no $scope index"
+    }
+    return $index
+}
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+
+# Shortens every row that starts below top so that it ends left of x, and
+# removes rows that would be left with nothing.
+proc trim_rows {block x top} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $top || [$box xMax] <= $x} continue
+        set site   [$row getSite]
+        set width  [$site getWidth]
+        set origin [$row getOrigin]
+        set sites  [expr {([lindex $origin 0] < $x) ? ($x - [lindex $origin 0]) / $width : 0}]
+        set name   [$row getName]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $width
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Design loading
+# ------------------------------------------------------------------------------
+
+proc read_kit {corner} {
+    global tech_lef cell_lef macro_lefs libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib $libs($corner) { read_liberty $lib }
+}
+
+# Reads constraint files with every object query made strict: a pattern that
+# matches nothing stops the run instead of leaving a constraint without effect.
+proc read_constraints {files} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    try {
+        foreach file $files { read_sdc $file }
+    } finally {
+        foreach query $queries {
+            rename ::$query {}
+            rename ::loose_$query ::$query
+        }
+    }
+}
+
+proc require_constrained {} {
+    if {![check_setup -unconstrained_endpoints -no_clock -loops]} {
+        error "timing: unconstrained endpoints, unclocked registers or loops (see check_setup above)"
+    }
+}
+
+# Every supply pin of every instance must sit on a supply net, and each net
+# must form one connected grid that reaches all of them.
+proc require_supplies {block} {
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+                incr open
+            }
+        }
+    }
+    if {$open} { error "supply: $open supply pins are not connected" }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+proc write_stage {name} {
+    set dir $::env(FLOW_DIR)
+    write_db  $dir/$name.odb
+    write_def $dir/$name.def
+}

@@ -1,0 +1,23 @@
+# ==============================================================================
+# run_place.tcl : global placement and scan stitching stage
+# ==============================================================================
+
+source flow/common/procs.tcl
+source flow/common/scan.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $thread_count
+
+foreach lib $libs(slow) { read_liberty $lib }
+read_db $::env(FLOW_DIR)/2_floorplan.odb
+read_constraints $sdc_files(func)
+source $rc_script
+set_routing_layers -signal $route_min_layer-$route_max_layer
+set_dont_use $repair_dont_use
+
+global_placement -timing_driven -density $place_density
+
+# Chains follow the placement, so the stitch comes after it.
+scan_stitch [ord::get_db_block] $scan_chains $scan_band
+require_constrained
+
+write_stage 3_global

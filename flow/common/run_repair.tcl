@@ -1,0 +1,42 @@
+# ==============================================================================
+# run_repair.tcl : placed timing repair and report stage
+# ==============================================================================
+
+source flow/common/procs.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $thread_count
+
+foreach lib $libs(slow) { read_liberty $lib }
+read_db $::env(FLOW_DIR)/3_global.odb
+read_constraints $sdc_files(func)
+source $rc_script
+set_routing_layers -signal $route_min_layer-$route_max_layer
+set_dont_use $repair_dont_use
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+require_constrained
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/3_place_setup.rpt
+report_checks -path_delay max -format end -group_path_count 200 > $reports/3_place_endpoints.rpt
+report_wns -digits 3 > $reports/3_place_summary.rpt
+report_tns -digits 3 >> $reports/3_place_summary.rpt
+report_design_area >> $reports/3_place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+write_stage 3_place
+write_verilog $::env(FLOW_DIR)/3_place.v

@@ -1,0 +1,179 @@
+# ==============================================================================
+# floorplan.tcl : nde outline, keep-out, macros and pins
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The outline is sized for 52% utilization, counted as cell area plus macro
+# area over the core less the keep-out, at an aspect of 1.6. The cell area is
+# the placed figure (scan, repair and tie cells in), not the synthesized one.
+set utilization     0.52
+set aspect          1.6
+set keepout_share   0.15
+set keepout_shape   [expr {890.0 / 860.0}]
+set cell_area       690000.0
+set site_width      0.48
+set row_height      3.78
+set margin_x        7.68
+set margin_y        7.56
+
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+# The keep-out's share of the core depends on the margins, so the outline is
+# found by a few rounds of fixed-point iteration.
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set outline [expr {$needed / (1.0 - $keepout_share)}]
+for {set round 0} {$round < 20} {incr round} {
+    set height [expr {sqrt($outline / $aspect)}]
+    set width  [expr {$aspect * $height}]
+    set keepout_w [expr {sqrt($keepout_share * $outline * $keepout_shape)}]
+    set keepout_h [expr {$keepout_share * $outline / $keepout_w}]
+    set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
+    set keepout_in_core [expr {($keepout_w - $margin_x) * ($keepout_h - $margin_y)}]
+    set outline [expr {$outline * $needed / ($core - $keepout_in_core)}]
+}
+
+# Snap the core to whole sites and rows, and the keep-out to the same grid.
+set core_sites [expr {round(($width - 2 * $margin_x) / $site_width)}]
+set core_rows  [expr {round(($height - 2 * $margin_y) / $row_height)}]
+set die_w [expr {$core_sites * $site_width + 2 * $margin_x}]
+set die_h [expr {$core_rows * $row_height + 2 * $margin_y}]
+set keepout_w [expr {round($keepout_w / $site_width) * $site_width}]
+set keepout_h [expr {round(($keepout_h - $margin_y) / $row_height) * $row_height + $margin_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$die_w - $margin_x}] [expr {$die_h - $margin_y}]]
+
+# Tracks on the cells' own grid: 0.48 um across, 0.42 um up, Metal1 to Metal5.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$die_w - $margin_x}]
+set core_ury [expr {$die_h - $margin_y}]
+puts [format "outline %.2f x %.2f um, keep-out %.2f x %.2f um, macros %.0f um2" \
+    $die_w $die_h $keepout_w $keepout_h $macro_area]
+
+# ------------------------------------------------------------------------------
+# Keep-out
+# ------------------------------------------------------------------------------
+
+# The chip's fuse bank takes the southeast corner: no cells, no Metal1 to
+# Metal4. Rows end at its west edge so that no followpin rail enters it.
+set keepout [list [expr {$die_w - $keepout_w}] 0.0 $die_w $keepout_h]
+lassign $keepout keepout_llx keepout_lly keepout_urx keepout_ury
+odb::dbBlockage_create $block \
+    [expr {round($keepout_llx * $dbu)}] 0 [expr {round($die_w * $dbu)}] [expr {round($keepout_ury * $dbu)}]
+foreach layer {Metal1 Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($keepout_llx * $dbu)}] 0 [expr {round($die_w * $dbu)}] [expr {round($keepout_ury * $dbu)}]
+}
+trim_rows $block [expr {round($keepout_llx * $dbu)}] [expr {round($keepout_ury * $dbu)}]
+
+# ------------------------------------------------------------------------------
+# Line-buffer banks
+# ------------------------------------------------------------------------------
+
+# Two columns of four rows in the southwest with the gather spine between
+# them. Rows pair up across a channel into which their pins face: the upper
+# row of a pair is R0 (pins down), the lower one MX (pins up). Pair A holds
+# banks 0 to 3, pair B banks 4 to 7, and the pairs sit back to back.
+set bank_w        [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / double($dbu)}]
+set bank_h        [expr {[[[ord::get_db] findMaster $bank_master] getHeight] / double($dbu)}]
+set spine_w       300.0
+set channel_h     160.0
+set column_x(0)   $core_llx
+set column_x(1)   [snap_up [expr {$core_llx + $bank_w + $spine_w}] $site_width]
+set row_y(0)      $core_lly
+set row_y(1)      [snap_up [expr {$row_y(0) + $bank_h + $channel_h}] $row_height $core_lly]
+set row_y(2)      [snap_up [expr {$row_y(1) + $bank_h}] $row_height $core_lly]
+set row_y(3)      [snap_up [expr {$row_y(2) + $bank_h + $channel_h}] $row_height $core_lly]
+set row_orient    {MX R0 MX R0}
+
+# Bank b: pair b / 4, column (b / 2) % 2, upper row of its pair if b is odd.
+foreach inst [macros_of $block $bank_master] {
+    set bank [index_in [$inst getName] g_bank]
+    set pair   [expr {$bank / 4}]
+    set column [expr {($bank / 2) % 2}]
+    set row    [expr {2 * $pair + $bank % 2}]
+    place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] \
+        -orientation [lindex $row_orient $row] -exact
+}
+
+set array_top [expr {$row_y(3) + $bank_h}]
+set spine_llx [expr {$column_x(0) + $bank_w}]
+set spine_urx $column_x(1)
+set spine_mid [expr {($spine_llx + $spine_urx) / 2.0}]
+set channel_a [list [expr {$row_y(0) + $bank_h}] $row_y(1)]
+set channel_b [list [expr {$row_y(2) + $bank_h}] $row_y(3)]
+
+# ------------------------------------------------------------------------------
+# Error-row macros
+# ------------------------------------------------------------------------------
+
+# Side by side on the north edge, centred over the spine, pins facing south to
+# the lanes. The gap between them carries the core clock and reset from their
+# pins straight down to the spine.
+set errrow_w      [expr {[[[ord::get_db] findMaster $errrow_master] getWidth] / double($dbu)}]
+set errrow_h      [expr {[[[ord::get_db] findMaster $errrow_master] getHeight] / double($dbu)}]
+set errrow_gap    30.72
+set errrow_y      [snap_down [expr {$core_ury - $errrow_h}] $row_height $core_lly]
+set errrow_x(0)   [snap_down [expr {$spine_mid - $errrow_gap / 2.0 - $errrow_w}] $site_width]
+set errrow_x(1)   [snap_up   [expr {$spine_mid + $errrow_gap / 2.0}] $site_width]
+foreach inst [macros_of $block $errrow_master] {
+    set half [index_in [$inst getName] g_half]
+    place_macro -macro_name [$inst getName] -location [list $errrow_x($half) $errrow_y] \
+        -orientation R0 -exact
+}
+set errrow_llx $errrow_x(0)
+set errrow_urx [expr {$errrow_x(1) + $errrow_w}]
+
+cut_rows -halo_width_x 4.8 -halo_width_y 3.78 -row_min_width 10
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Raster data enters the channels' west ends, half a word into each channel.
+set raster_low  [list raster_valid raster_ready {*}[bus_bits raster_data 0 31]]
+set raster_high [bus_bits raster_data 32 63]
+set_io_pin_constraint -pin_names $raster_low  -region [format "left:%.2f-%.2f" {*}$channel_a]
+set_io_pin_constraint -pin_names $raster_high -region [format "left:%.2f-%.2f" {*}$channel_b]
+
+# Head side on the east edge above the keep-out.
+set head_pins [list head_clk head_rst_n head_valid head_last head_ready {*}[bus_bits head_data 0 7]]
+set_io_pin_constraint -pin_names $head_pins \
+    -region [format "right:%.2f-%.2f" [expr {$keepout_ury + 20.0}] [expr {$core_ury - 20.0}]]
+
+# Core clock and reset between the error-row macros, over the spine.
+place_pin -pin_name clk   -layer $pin_ver_layer -location [list [expr {$spine_mid - 3.84}] $die_h] -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_ver_layer -location [list [expr {$spine_mid + 3.84}] $die_h] -force_to_die_boundary
+
+# Encoder, register port and its clock in the northeast, east of the error row.
+set register_pins [list enc_tick reg_clk reg_rst_n reg_req reg_wr reg_ack \
+    {*}[bus_bits reg_addr 0 11] {*}[bus_bits reg_wdata 0 31] {*}[bus_bits reg_rdata 0 31]]
+set_io_pin_constraint -pin_names $register_pins \
+    -region [format "top:%.2f-%.2f" [expr {$errrow_urx + 20.0}] [expr {$core_urx - 20.0}]]
+
+# Test ports in the northwest, west of the error row.
+set test_pins [list test_mode scan_en {*}[bus_bits scan_in 0 7] {*}[bus_bits scan_out 0 7]]
+set_io_pin_constraint -pin_names $test_pins \
+    -region [format "top:%.2f-%.2f" [expr {$core_llx + 20.0}] [expr {$errrow_llx - 20.0}]]
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks

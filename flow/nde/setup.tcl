@@ -1,0 +1,112 @@
+# ==============================================================================
+# setup.tcl : nde kit, libraries and settings by stage
+# ==============================================================================
+
+set design_top      nde_top
+set design_name     nde
+set kit             ihp-sg13g2
+set thread_count    8
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the flow platform's views where it has them and the kit's
+# otherwise, so the layout is made from the same files.
+set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef        $platform_dir/lef/sg13g2_tech.lef
+set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script       $platform_dir/setRC.tcl
+
+set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
+set errrow_master   RM_IHPSG13_2P_512x32_c2_bm_bist
+set macro_masters   [list $bank_master $errrow_master]
+
+proc kit_view {kind name} {
+    set platform $::platform_dir/$kind/$name
+    if {[file exists $platform]} { return $platform }
+    return $::sram_dir/$kind/$name
+}
+set macro_lefs [lmap master $macro_masters { kit_view lef $master.lef }]
+
+# Corner name, cell corner, SRAM corner. The SRAM views stop at -55 C where the
+# cells' fast corner is -40 C, which is the colder and so the safer hold view.
+set corners {
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    typ   typ_1p20V_25C    typ_1p20V_25C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
+}
+
+# The bank view limits A_DOUT to 6.4e-14 pF, a unit slip for the 0.064 pF at
+# which its own delay tables end. Synthesis and layout read run-time copies
+# in build/kit with that figure; sign-off reads the kit's view.
+set kit_copy_dir    build/kit
+foreach {corner cell_corner sram_corner} $corners {
+    set libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib]
+    foreach master $macro_masters {
+        set kit_libs($master,$corner) [kit_view lib ${master}_$sram_corner.lib]
+        lappend libs($corner) $kit_copy_dir/${master}_$sram_corner.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Scan twins wait for the swap after the floorplan, clock gates come from the
+# RTL's own wrappers, and the three-state and probe cells have no use here.
+set synth_dont_use {
+    sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_*
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate*
+    sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+}
+set synth_tie_high  {sg13g2_tiehi L_HI}
+set synth_tie_low   {sg13g2_tielo L_LO}
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+set sdc_files(func)  {constraints/nde_func.sdc constraints/nde_crossings.sdc}
+set sdc_files(shift) {constraints/nde_shift.sdc constraints/nde_crossings.sdc}
+set repair_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site            CoreSite
+set signal_layers   Metal1-Metal5
+set route_min_layer Metal2
+set route_max_layer Metal5
+set pin_hor_layer   Metal3
+set pin_ver_layer   Metal2
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_pairs {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains {
+    clk       6
+    head_clk  1
+    reg_clk   1
+}
+set scan_band       40.0
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set place_density   0.60
+set setup_margin    0.0
