@@ -31,6 +31,10 @@ layout = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
 	--findings $(2).found -o $(2) $(5)
 
-# $(call prove,JOB_DIR): run from the job's own folder, which eqcheck needs.
-prove = cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	tail -20 eqcheck.log; exit $$status
+# $(call prove,JOB_DIR,TOP,LIBS,CLOCKS): fills the job and runs it from the
+# job's own folder, with the inputs one folder below, as eqcheck needs.
+comma := ,
+space := $(empty) $(empty)
+prove = sed -e "s|TOP|$(2)|; s|LIBS|$(subst $(space),$(comma)$(space),$(strip $(3)))|; s|CLOCKS|$(subst $(space),$(comma)$(space),$(strip $(4)))|" \
+	tools/eqcheck.yaml > $(1)/job.yaml && cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -3 eqcheck.log | cut -c1-400; exit $$status
