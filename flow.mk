@@ -11,7 +11,7 @@ FLOW_THREADS ?= $(or $(THREADS),8)
 PYTHON       ?= python3
 SYNTH_DIR     = build/synth/$(BLOCK)
 FLOW_DIR      = build/flow/$(BLOCK)
-EQUIV_DIR     = build/eqcheck/$(BLOCK)
+EQUIV_DIR     = build/equiv/$(BLOCK)
 NDE_KIT_nde        = ihp-sg13g2
 NDE_KIT_nde_sky130 = sky130hd
 
@@ -29,8 +29,6 @@ BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
 .PHONY: synth floorplan place checks check-cases eqcheck early picture ci-flow clean-flow FORCE
-comma := ,
-space := $(empty) $(empty)
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -134,9 +132,7 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 	$(call reference,nde_top,$(EQUIV_DIR)/in/ref.v,$(EQUIV_LIBS),scan_out,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
 	PROOF_NETLIST=$(EQUIV_DIR)/in/net.v $(call layout,flow/common/proof_netlist.tcl,$(EQUIV_DIR)/netlist.log)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e "s|TOP|nde_top|; s|LIBS|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|; s|CLOCKS|clk, head_clk, reg_clk|" \
-		tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	$(call prove,$$(realpath $(EQUIV_DIR)))
+	$(call prove,$(EQUIV_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk)
 
 # ------------------------------------------------------------------------------
 # Sign-off's early run, picture and CI
