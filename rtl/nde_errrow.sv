@@ -134,6 +134,7 @@ module nde_errrow (
     assign flag_reading = (flag_state == FLAG_READ);
     assign flag_writing = (flag_state == FLAG_WRITE) && flag_write_q;
 
+    // new flags over the word as read
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             flag_word[16*s +: 16] = {flag_wdata_q[s], lane_read_data[16*s +: 15]};
@@ -143,6 +144,7 @@ module nde_errrow (
     assign memory_read      = lane_read || flag_reading;
     assign memory_read_addr = flag_reading ? flag_pos_q : lane_read_addr;
 
+    // write owner: clear, flag access, lanes
     always_comb begin
         if (clearing) begin
             memory_write      = 1'b1;

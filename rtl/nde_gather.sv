@@ -53,6 +53,7 @@ module nde_gather #(
     logic [7:0] bank_used;
     logic [7:0] bank_used_now;
 
+    // halves that rows need
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             for (int h = 0; h < 2; h++) begin
@@ -68,6 +69,7 @@ module nde_gather #(
         end
     end
 
+    // rows of this line
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 0; r < ROWS; r++) begin
@@ -90,7 +92,7 @@ module nde_gather #(
         end
     end
 
-    // Thresholds and 7 * L(k), taken by every lane
+    // thresholds and 7 * L(k)
     logic [23:0] thresholds;
     logic [43:0] levels_times7;
 
@@ -114,8 +116,7 @@ module nde_gather #(
 
     // Each bank walks its own list: for every group, the halves that rows
     // need, and the four segments of each. A bank runs ahead while a staging
-    // slot is marked to do for it, and its reads come before raster writes.
-    // Slot numbers are one-hot.
+    // slot is marked to do for it. Slot numbers are one-hot.
     logic [7:0] slot_todo [SLOTS];
     logic [7:0] slot_owed [SLOTS];
     logic       allocate;
@@ -132,6 +133,8 @@ module nde_gather #(
     logic       issue_half  [BANKS];
     logic       issue_last  [BANKS];
 
+    // The walk starts from the new rows in the cycle of line_start itself,
+    // which saves a cycle of latency.
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             step_now[b]   = line_start ? 3'd0 : issue_step[b];
@@ -144,6 +147,7 @@ module nde_gather #(
         end
     end
 
+    // read requests, straight to the banks
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_read      <= '0;
@@ -227,7 +231,7 @@ module nde_gather #(
     // ------------------------------------------------------------------------
 
     // Group g of every segment sits in slot g mod 3. A slot is to do for the
-    // banks that still have to send its reads and owed by those whose reads
+    // banks that still have to send its reads, and owed by those whose reads
     // have not yet returned.
     logic [7:0] todo_next [SLOTS];
     logic [7:0] owed_next [SLOTS];
@@ -283,6 +287,7 @@ module nde_gather #(
         end
     end
 
+    // staging words, bytes r and r + 4 of each group
     wire  [15:0] stage [4][SLOTS][ROWS];
 
     for (genvar s = 0; s < 4; s++) begin : g_segment
@@ -340,6 +345,7 @@ module nde_gather #(
     logic       error_arrive;
     logic [2:0] slot_ready;
 
+    // entry conditions
     always_comb begin
         for (int j = 0; j < SLOTS; j++) begin
             slot_ready[j] = (slot_owed[j] == 8'd0);
@@ -352,9 +358,12 @@ module nde_gather #(
     assign enter_position = running && !second_pending && prime_count[2] && pixels_ready && errors_ready && !fifo_hold;
     assign prime          = running && !prime_count[2] && word_ready;
     assign pop            = prime || (enter_position && (position < 10'd508));
-    assign allocate       = enter_position && (pull_position[2:0] == 3'd7) && (pull_position[9:3] <= 7'd60);
     assign allocate_slot  = pull_slot;
 
+    // Pulling the last pixel of group h frees its slot for group h + 3.
+    assign allocate = enter_position && (pull_position[2:0] == 3'd7) && (pull_position[9:3] <= 7'd60);
+
+    // position counters
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running        <= 1'b0;
@@ -426,7 +435,8 @@ module nde_gather #(
     // ------------------------------------------------------------------------
 
     // Reads run ahead of the lanes while the words in flight and in the queue
-    // fit the queue, so a stall never loses a word.
+    // fit the queue, so a stall never loses a word. Three entries cover the
+    // read latency at one word a cycle.
     logic [9:0]  read_position;
     logic        read_pending;
     logic [2:0]  outstanding;
@@ -450,6 +460,7 @@ module nde_gather #(
     assign fifo_fill    = fifo_shift ? fifo_count - 2'd1 : fifo_count;
     assign outside_step = enter_position && (position >= 10'd508);
 
+    // flag and down error of each segment
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             arrive_field[s] = {error_read_data[16*s+15], error_read_data[16*s +: 10]};
@@ -458,6 +469,7 @@ module nde_gather #(
         end
     end
 
+    // read issue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_read      <= 1'b0;
@@ -482,6 +494,7 @@ module nde_gather #(
         end
     end
 
+    // queue of arrived words
     always_comb begin
         fifo_next = fifo;
         if (fifo_shift) begin

@@ -69,6 +69,7 @@ module nde_lane #(
         .gclk    (error_clock)
     );
 
+    // pixel window
     always_ff @(posedge pixel_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < SEGMENTS; s++) begin
@@ -94,6 +95,7 @@ module nde_lane #(
         end
     end
 
+    // flag and down-error window
     always_ff @(posedge error_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < SEGMENTS; s++) begin
@@ -151,6 +153,7 @@ module nde_lane #(
 
     assign segment_0 = (SEGMENTS == 2) && context_0;
 
+    // window of the entering segment
     always_comb begin
         for (int i = -2; i <= 2; i++) begin
             pixel[i] = pixel_window[segment_0][i+2];
@@ -161,7 +164,7 @@ module nde_lane #(
         down_now = down_window[segment_0][0];
     end
 
-    // Shares that a dead neighbour hands to this nozzle. A neighbour whose far
+    // Shares that a dead neighbor hands to this nozzle. A neighbor whose far
     // side has no live nozzle hands over its whole pixel.
     logic [7:0]  share_right_1;
     logic [7:0]  share_right_2;
@@ -195,6 +198,7 @@ module nde_lane #(
 
     assign dead_now = comp_en && dead[0];
 
+    // own pixel plus shares
     always_comb begin
         if (!comp_en) begin
             compensated = 11'(pixel[0]);
@@ -316,6 +320,7 @@ module nde_lane #(
 
     assign carry_in = zero_carry_2 ? 11'sd0 : carry_store[SEGMENTS-1];
 
+    // compare and select
     always_comb begin
         for (int i = 0; i < 3; i++) begin
             above[i] = 12'(carry_in) >= threshold_2[i];
@@ -436,6 +441,7 @@ module nde_lane #(
         assign arrive = valid_4 && (int'(context_4) == s);
         assign step   = (arrive && !first_4) || tail;
 
+        // last two errors
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 error_last   <= '0;
@@ -480,6 +486,7 @@ module nde_lane #(
             end
         end
 
+        // clamp
         always_comb begin
             if (sum_shifted > 12'sd255) begin
                 down_clamped = 10'd255;
