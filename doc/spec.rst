@@ -116,7 +116,8 @@ with pixel ``D``:
 The compensated value ``c(p)`` of a live nozzle is its own pixel plus every
 share it receives. The compensated value of a dead nozzle is 0, and its drop
 size is forced to 0. No share crosses a segment edge. The largest compensated
-value is ``255 + 4 x 128 = 767``.
+value is ``5 x 255 = 1,275``, reached by a live nozzle between two dead pairs
+whose far sides have no live nozzle within reach.
 
 With COMP_EN clear, ``c(p)`` is the pixel, and the dead flags are ignored.
 
@@ -155,9 +156,11 @@ With DIFF_EN clear, ``carry`` and ``down`` are taken as 0 and ``down'`` is
 written as 0. The clamp holds a tone that the drop levels cannot print, and a
 dead nozzle's surplus, within the field.
 
-The largest values follow from these bounds: ``e`` lies in -907 to 1,817,
-``carry`` in -397 to 794 and ``S`` in -12,698 to 25,438, so a 12-bit error
-and a 16-bit sum suffice.
+The largest values follow from these bounds. A compensated value above 765
+needs dead neighbours on the left, whose forced zero drops pass on little of
+the carry, so ``e`` lies in -907 to 1,926, ``carry`` in -397 to 842 and ``S``
+within 26,964 of zero. An 11-bit compensated value, a 12-bit error and a
+16-bit sum suffice.
 
 2.6 Head words
 --------------
@@ -460,6 +463,15 @@ rast_bank[2:0]         raster, linebuf    Its bank
 rast_addr[8:0]         raster, linebuf    Its bank address ``{half, k}``
 rast_data[63:0]        raster, linebuf    Its data
 bank_read[7:0]         gather, linebuf    Banks read by the gather in this cycle
+bank_read_addr[71:0]   gather, linebuf    Read address of bank ``b`` in bits ``9b + 8`` to ``9b``
+bank_read_data[511:0]  linebuf, gather    Registered read data of bank ``b`` in bits ``64b + 63``
+                                          to ``64b``, two cycles after the request
+error_read             gather, errrow     The lanes read one error-row word
+error_read_addr[8:0]   gather, errrow     Its position
+error_read_data[63:0]  errrow, gather     Registered read data, two cycles after the request
+error_write            gather, errrow     The lanes write one error-row word back
+error_write_addr[8:0]  gather, errrow     Its position
+error_write_data[63:0] gather, errrow     The word, dead flags included
 rast_taken             linebuf, raster    The write is performed in this cycle (combinational,
                                           ``rast_valid`` and not ``bank_read[rast_bank]``)
 word_valid             lanes, headout     A head word is offered and must be taken
