@@ -448,52 +448,52 @@ chain ends on a synchronizer's first stage.
 The units exchange the signals below, all in the core clock domain. Pulses
 last one cycle. Unit outputs are registered unless the table says otherwise.
 
-=====================  =================  ==========================================================
-Signal                 From, to           Meaning
-=====================  =================  ==========================================================
-line_start             interp, all        Pulse at the line start
-line_number[15:0]      interp             ``N`` of the current line, valid from line_start
-row_slot[4][3:0]       interp, gather     Slot read by each row in the current line
-row_blank[3:0]         interp, gather     Row prints blank in the current line
-snap_levels[31:0]      interp, lanes      L0 to L3 as sampled at the line start
-snap_comp_en           interp, lanes      COMP_EN as sampled
-snap_diff_en           interp, lanes      DIFF_EN as sampled
-rast_valid             raster, linebuf    A write of one raster word is offered
-rast_bank[2:0]         raster, linebuf    Its bank
-rast_addr[8:0]         raster, linebuf    Its bank address ``{half, k}``
-rast_data[63:0]        raster, linebuf    Its data
-bank_read[7:0]         gather, linebuf    Banks read by the gather in this cycle
-bank_read_addr[71:0]   gather, linebuf    Read address of bank ``b`` in bits ``9b + 8`` to ``9b``
-bank_read_data[511:0]  linebuf, gather    Registered read data of bank ``b`` in bits ``64b + 63``
-                                          to ``64b``, two cycles after the request
-error_read             gather, errrow     The lanes read one error-row word
-error_read_addr[8:0]   gather, errrow     Its position
-error_read_data[63:0]  errrow, gather     Registered read data, two cycles after the request
-error_write            gather, errrow     The lanes write one error-row word back
-error_write_addr[8:0]  gather, errrow     Its position
-error_write_data[63:0] gather, errrow     The word, dead flags included
-rast_taken             linebuf, raster    The write is performed in this cycle (combinational,
-                                          ``rast_valid`` and not ``bank_read[rast_bank]``)
-word_valid             lanes, headout     A head word is offered and must be taken
-word_data[7:0]         lanes, headout     The word
-word_last              lanes, headout     Word 511 of the line
-fifo_hold              headout, lanes     The FIFO has fewer than 8 free entries. At most 7
-                                          words may follow the cycle in which it is seen high
-first_written          headout, interp    Word 0 of a line was written or discarded
-last_written           headout, interp    Word 511 of a line was written or discarded
-fifo_level[8:0]        headout, regs      FIFO fill as the core side sees it
-lanes_idle             lanes, interp      No position or write-back of a line is pending
-flag_req               regs, errrow       A flag access is pending (held until flag_ack)
-flag_wr                regs, errrow       It is a write
-flag_pos[8:0]          regs, errrow       Its position
-flag_wdata[3:0]        regs, errrow       Its data
-flag_ack               errrow, regs       Pulse, the access is done
-flag_rdata[3:0]        errrow, regs       Read data, with flag_ack
-flag_timeout           errrow, regs       With flag_ack, the access timed out
-flag_grant             interp, errrow     No line is in progress, so an access may start
-flag_busy              errrow, interp     An access is in flight (at most 3 cycles)
-clearing               errrow, all        The error row is being cleared after reset
-=====================  =================  ==========================================================
+=======================  =================  ==========================================================
+Signal                   From, to           Meaning
+=======================  =================  ==========================================================
+line_start               interp, all        Pulse at the line start
+line_number[15:0]        interp             ``N`` of the current line, valid from line_start
+row_slot[4][3:0]         interp, gather     Slot read by each row in the current line
+row_blank[3:0]           interp, gather     Row prints blank in the current line
+snap_levels[31:0]        interp, lanes      L0 to L3 as sampled at the line start
+snap_comp_en             interp, lanes      COMP_EN as sampled
+snap_diff_en             interp, lanes      DIFF_EN as sampled
+rast_valid               raster, linebuf    A write of one raster word is offered
+rast_bank[2:0]           raster, linebuf    Its bank
+rast_addr[8:0]           raster, linebuf    Its bank address ``{half, k}``
+rast_data[63:0]          raster, linebuf    Its data
+bank_read[7:0]           gather, linebuf    Banks read by the gather in this cycle
+bank_read_addr[71:0]     gather, linebuf    Read address of bank ``b`` in bits ``9b + 8`` to ``9b``
+bank_read_data[511:0]    linebuf, gather    Registered read data of bank ``b`` in bits ``64b + 63``
+                                            to ``64b``, two cycles after the request
+error_read               gather, errrow     The lanes read one error-row word
+error_read_addr[8:0]     gather, errrow     Its position
+error_read_data[63:0]    errrow, gather     Registered read data, two cycles after the request
+error_write              gather, errrow     The lanes write one error-row word back
+error_write_addr[8:0]    gather, errrow     Its position
+error_write_data[63:0]   gather, errrow     The word, dead flags included
+rast_taken               linebuf, raster    The write is performed in this cycle (combinational,
+                                            ``rast_valid`` and not ``bank_read[rast_bank]``)
+word_valid               gather, headout     A head word is offered and must be taken
+word_data[7:0]           gather, headout     The word
+word_last                gather, headout     Word 511 of the line
+fifo_hold                headout, gather    The FIFO has fewer than 8 free entries. At most 7
+                                            words may follow the cycle in which it is seen high
+first_written            headout, interp    Word 0 of a line was written or discarded
+last_written             headout, interp    Word 511 of a line was written or discarded
+fifo_level[8:0]          headout, regs      FIFO fill as the core side sees it
+lanes_idle               gather, interp      No position or write-back of a line is pending
+flag_req                 regs, errrow       A flag access is pending (held until flag_ack)
+flag_wr                  regs, errrow       It is a write
+flag_pos[8:0]            regs, errrow       Its position
+flag_wdata[3:0]          regs, errrow       Its data
+flag_ack                 errrow, regs       Pulse, the access is done
+flag_rdata[3:0]          errrow, regs       Read data, with flag_ack
+flag_timeout             errrow, regs       With flag_ack, the access timed out
+flag_grant               interp, errrow     No line is in progress, so an access may start
+flag_busy                errrow, interp     An access is in flight (at most 3 cycles)
+clearing                 errrow, all        The error row is being cleared after reset
+=======================  =================  ==========================================================
 
 A line is in progress from line_start until last_written has been seen and
 lanes_idle is high. A line start needs a waiting strobe, no line in progress,
