@@ -138,8 +138,15 @@ eqcheck: $(FLOW_DIR)/3_place.odb
 # Sign-off's early run, picture and CI
 # ------------------------------------------------------------------------------
 
-early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(FLOW_DIR)/3_place.def
+# The IHP block is judged on its placed DEF, the sky130 reference, which is
+# synthesized only, on its netlist.
+EARLY_INPUT_nde        = $(FLOW_DIR)/3_place.def
+EARLY_INPUT_nde_sky130 = $(SYNTH_DIR)/synth.v
+
+early: $(EARLY_INPUT_$(BLOCK))
+	signoff run signoff/$(BLOCK).toml --early $<
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 
 picture: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(FLOW_DIR)/3_place.def \
@@ -147,7 +154,8 @@ picture: $(FLOW_DIR)/3_place.odb
 		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
 
-ci-flow: place eqcheck early
+ci-flow: place check-cases eqcheck early
+	$(MAKE) -f flow.mk BLOCK=nde_sky130 synth early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR)
