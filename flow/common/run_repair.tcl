@@ -33,7 +33,7 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $reports/3_place_setup.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $reports/3_place_endpoints.rpt
-report_wns -digits 3 > $reports/3_place_summary.rpt
+report_worst_slack -max -digits 3 > $reports/3_place_summary.rpt
 report_tns -digits 3 >> $reports/3_place_summary.rpt
 report_design_area >> $reports/3_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
