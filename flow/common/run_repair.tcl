@@ -40,3 +40,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 write_stage 3_place
 write_verilog $::env(FLOW_DIR)/3_place.v
+
+# ------------------------------------------------------------------------------
+# Congestion estimate
+# ------------------------------------------------------------------------------
+
+# A global route after the stage is written, to judge the channels and the
+# spine at placement. Its routes are not kept.
+set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt

@@ -110,3 +110,4 @@ set scan_band       40.0
 
 set place_density   0.60
 set setup_margin    0.0
+set route_adjustment 0.10
