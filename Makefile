@@ -27,3 +27,11 @@ bench-sky130:
 
 mutants:
 	signoff run signoff/nde.toml --only mutants --out $(BUILD)/signoff/mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci
+
+ci: bench bench-sky130 mutants ci-flow

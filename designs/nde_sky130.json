@@ -1,0 +1,102 @@
+{
+  "top": "nde_top",
+  "files": [
+    "rtl/sky130/nde_sync2.sv",
+    "rtl/sky130/nde_rst_sync.sv",
+    "rtl/sky130/nde_clkgate.sv",
+    "rtl/sky130/nde_bank_mem.sv",
+    "rtl/sky130/nde_err_mem.sv",
+    "rtl/nde_mult.sv",
+    "rtl/nde_regs.sv",
+    "rtl/nde_interp.sv",
+    "rtl/nde_raster.sv",
+    "rtl/nde_bank.sv",
+    "rtl/nde_linebuf.sv",
+    "rtl/nde_lane.sv",
+    "rtl/nde_gather.sv",
+    "rtl/nde_errrow.sv",
+    "rtl/nde_headout.sv",
+    "rtl/nde_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "head_clk",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "head_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nde_tb",
+    "files": [
+      "model/nde_model.sv",
+      "tb/nde_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_head",
+      "+test=reset_reg",
+      "+test=flags",
+      "+test=dead_edges",
+      "+test=late_end",
+      "+test=encoder",
+      "+test=overrun",
+      "+test=head_stall",
+      "+test=clamp"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nde_model.sv",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/nde_sky130/setup.tcl",
+    "sdc": [
+      "constraints/nde_func.sdc",
+      "constraints/nde_crossings.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
