@@ -53,7 +53,8 @@ A print is started by the START command with a print length of ``P`` lines
 (``P`` from 1 to 65,535). It consists of exactly ``P + 14`` line starts,
 numbered 0 to ``P + 13``, so that a row with the largest delay also prints
 every raster line. The print ends when line ``P + 13`` is complete, and the
-engine is then idle. Strobes while idle are ignored and not counted.
+engine is then idle. Strobes after the last line start and while idle are
+ignored: they neither wait nor count as dropped.
 
 For row ``r`` at line ``N``, the printed line is ``M = N - d(r)``. The row is
 blank (every pixel 0) when any of the following holds at the line start:
@@ -81,8 +82,8 @@ line start.
 
 Each slot has a complete flag. START clears all sixteen. The line start of
 line ``N`` clears the flag of slot ``(N + 1) mod 16``, which hands that slot to
-the raster. When the raster accepts the last word of line ``M``, it sets the
-flag of slot ``M mod 16``, but only if ``M >= N - 14``. An older line has lost
+the raster. When the last word of line ``M`` has been written into its bank,
+the raster sets the flag of slot ``M mod 16``, but only if ``M >= N - 14``. An older line has lost
 its slot to a newer one, and its words are written but never marked complete.
 
 Late lines are counted at their own line start. At the line start of ``N``,
@@ -202,7 +203,9 @@ in 1/256 of a cycle. START sets ``D = 256``. On every core cycle of a print:
        D = D + PITCH
        A = A + PITCH * T
 
-At most one strobe is issued on a cycle. ``D < 256`` means that the line lies
+At most one strobe is issued on a cycle. ``D`` is held in 18 bits and ``A``
+in 36 bits. ``A`` stops falling at -2^34 while the encoder stands still, a
+limit that no line period of one cycle or more reaches. ``D < 256`` means that the line lies
 before the next expected tick, so interpolation never runs past it and
 strobes stop when the encoder stops. With a steady encoder, line ``i`` falls
 ``i x PITCH`` ticks after the first tick of the print, and its strobe comes on
@@ -215,7 +218,8 @@ four cycles lies between the sampled tick and the strobe.
 A strobe that arrives while no line is in progress starts a line, after an
 error-row access in flight, if any, has finished (at most 3 cycles). A strobe
 that arrives while a line is in progress waits and sets the sticky
-STROBE_WAITED bit. A strobe that arrives while one is already waiting is
+STROBE_WAITED bit. A strobe that waits only for a flag access in flight does
+not set it. A strobe that arrives while one is already waiting is
 dropped, counted in DROP_COUNT and sets the sticky STROBE_DROPPED bit. A line
 is in progress from its line start until its last head word has been written
 into the head FIFO and its down errors have been written back.
@@ -360,7 +364,7 @@ against a line period of 10.58 us. The FIFO fills most on the fastest line,
 512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
 peak is 245 words. The core side sees the read pointer about five words late
 through the synchronizers. The FIFO has 256 entries of 9 bits (drop word and
-last flag) with four lanes, and the lanes are held while fewer than 8 entries
+last flag) with four lanes, and the lanes are held while 8 entries or fewer
 are free as the core side sees them. At most 7 words follow the hold, because
 the lane pipeline behind the hold point drains into the FIFO.
 
@@ -445,14 +449,15 @@ chain ends on a synchronizer's first stage.
 6. Internal interfaces
 ======================
 
-The units exchange the signals below, all in the core clock domain. Pulses
+The lanes are instantiated inside the gather (``u_gather.g_lane[i]``), which
+also packs their drop sizes into head words. The units exchange the signals
+below, all in the core clock domain. Pulses
 last one cycle. Unit outputs are registered unless the table says otherwise.
 
 =======================  =================  ==========================================================
 Signal                   From, to           Meaning
 =======================  =================  ==========================================================
 line_start               interp, all        Pulse at the line start
-line_number[15:0]        interp             ``N`` of the current line, valid from line_start
 row_slot[4][3:0]         interp, gather     Slot read by each row in the current line
 row_blank[3:0]           interp, gather     Row prints blank in the current line
 snap_levels[31:0]        interp, lanes      L0 to L3 as sampled at the line start
@@ -477,7 +482,7 @@ rast_taken               linebuf, raster    The write is performed in this cycle
 word_valid               gather, headout     A head word is offered and must be taken
 word_data[7:0]           gather, headout     The word
 word_last                gather, headout     Word 511 of the line
-fifo_hold                headout, gather    The FIFO has fewer than 8 free entries. At most 7
+fifo_hold                headout, gather    The FIFO has 8 free entries or fewer. At most 7
                                             words may follow the cycle in which it is seen high
 first_written            headout, interp    Word 0 of a line was written or discarded
 last_written             headout, interp    Word 511 of a line was written or discarded
