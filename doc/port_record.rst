@@ -74,9 +74,15 @@ Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__df
 The clock gate's test enable (SCE) is driven by scan_en on both kits.
 ``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
 ``nde_rst_sync`` is the same pair with its input tied high and a bypass for
-test_mode. The pairs serve the register handshake (request and acknowledge), the Gray
-pointers of the head FIFO, the three reset synchronizers and the two resets
-that cross into the other side of the head FIFO.
+test_mode. The pairs serve the register handshake (request and
+acknowledge), the Gray pointers of the head FIFO and four reset
+synchronizers: the core and register-side resets, and one reset for each side
+of the head FIFO, which rst_n and head_rst_n both clear.
+
+On sky130 the bank's read data is valid only in the cycle after the read,
+because the macro's model drives unknown values at each rising edge, while the
+IHP macro holds its output. The datapath registers the read data at once, so
+both kits behave alike.
 
 4. Constraints
 ==============
