@@ -11,7 +11,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
-# the placed figure (scan, repair and tie cells in), not the synthesized one.
+# the placed figure of the first full pass (scan, repair and tie cells in),
+# not the synthesized one, and is measured again at RTL freeze.
 set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
