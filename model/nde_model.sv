@@ -128,6 +128,15 @@ package nde_model_pkg;
       reset();
     endfunction
 
+    function void copy_from(nde_registers other);
+      ctrl       = other.ctrl;
+      print_len  = other.print_len;
+      line_pitch = other.line_pitch;
+      delays     = other.delays;
+      levels     = other.levels;
+      lanes      = other.lanes;
+    endfunction
+
     function void reset();
       ctrl       = CTRL_RESET;
       print_len  = 0;
@@ -232,6 +241,7 @@ package nde_model_pkg;
     int          comp[SEGMENTS][POSITIONS];
     int          drop[SEGMENTS][POSITIONS];
     int          error[SEGMENTS][POSITIONS];
+    int          down_in[SEGMENTS][POSITIONS];
 
     function new();
       clear();
@@ -362,20 +372,21 @@ package nde_model_pkg;
         int value[POSITIONS];
         int size[POSITIONS];
         int err[POSITIONS];
-        int down_in[POSITIONS];
+        int previous[POSITIONS];
         int down_out[POSITIONS];
 
         for (int p = 0; p < POSITIONS; p++) begin
           nde_raster_line line = setup.source[p % ROWS];
-          pixel[p]   = (line == null) ? 0 : int'(line.pixel[POSITIONS * s + p]);
-          off[p]     = setup.comp_en && dead[s][p];
-          down_in[p] = down[s][p];
+          pixel[p]  = (line == null) ? 0 : int'(line.pixel[POSITIONS * s + p]);
+          off[p]    = setup.comp_en && dead[s][p];
+          previous[p] = down[s][p];
         end
 
         compensate(pixel, off, value);
-        quantize(value, off, down_in, setup.levels, setup.diff_en, size, err, down_out);
+        quantize(value, off, previous, setup.levels, setup.diff_en, size, err, down_out);
 
         for (int p = 0; p < POSITIONS; p++) begin
+          this.down_in[s][p] = down[s][p];
           down[s][p]  = down_out[p];
           comp[s][p]  = value[p];
           drop[s][p]  = size[p];
