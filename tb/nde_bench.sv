@@ -1,0 +1,1632 @@
+// ===========================================================================
+// nde_bench.sv : stimulus, port checks and runs of the testbench
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+package nde_bench_pkg;
+  import nde_model_pkg::*;
+  import nde_tb_pkg::*;
+
+  localparam int HEAD_STEADY    = 0;
+  localparam int HEAD_ALLOWANCE = 1;
+
+  class nde_bench;
+
+    // run
+    real            clk_ns            = 8.695;
+    real            head_ns           = 16.666;
+    string          test              = "workload";
+    int             seed              = 1;
+    int             lines_arg         = 0;
+    int             lanes             = 4;
+    int             fifo_depth        = 256;
+    int             errors            = 0;
+    int             messages          = 0;
+    string          figures[$];
+
+    // rising edges so far, and an event on each
+    longint         now               = 0;
+    longint         head_now          = 0;
+    longint         reg_now           = 0;
+    event           core_edge;
+    event           head_edge;
+    event           reg_edge;
+
+    // values the module puts on the inputs at the next falling edge
+    bit             out_tick          = 0;
+    bit             out_valid         = 0;
+    logic [63:0]    out_data          = 0;
+    bit             out_head_ready    = 0;
+    bit             out_req           = 0;
+    bit             out_wr            = 0;
+    logic [11:0]    out_addr          = 0;
+    logic [31:0]    out_wdata         = 0;
+    bit             out_rst_n         = 0;
+    bit             out_head_rst_n    = 0;
+    bit             out_reg_rst_n     = 0;
+
+    // models
+    nde_scoreboard   sb;
+    nde_interpolator interp;
+    nde_random       rng;
+    nde_random       junk;
+    nde_registers    port_regs;
+    logic [3:0]      port_flags[POSITIONS];
+
+    // core side
+    longint         core_reset_last   = 0;      // last rising edge with rst_n low
+    bit             print_may_run     = 0;
+    bit             encoder_on        = 0;
+    longint         tick_next         = 0;
+    int             tick_period       = 1000;
+    longint         tick_extra        = -1;
+    longint         tick_last         = -100;
+
+    // raster driver
+    nde_raster_line raster_pool[$];
+    bit             raster_on         = 0;
+    int             raster_count      = 0;
+    int             raster_line       = 0;
+    int             raster_word       = 0;
+    int             raster_stop_line  = -1;
+    int             raster_stop_word  = 0;
+    bit             raster_stopped    = 0;
+    longint         raster_hold_until = 0;
+    bit             raster_line_held  = 0;
+    longint         raster_line_first = 0;
+    int             raster_longest    = 0;
+
+    // head side
+    int             head_mode         = HEAD_STEADY;
+    longint         head_cycle        = 0;
+    longint         stall_until       = 0;      // head cycles
+    int             pause_run         = 0;
+    int             pause_at[2];
+    int             pause_length[2];
+    int             head_index        = 0;
+    longint         head_reset_last   = 0;
+    bit             head_cut_open     = 0;
+    bit             head_quiet        = 1;
+    longint         quiet_release     = NEVER;
+    int             core_low_heads    = 0;
+    bit             head_prev_valid   = 0;
+    bit             head_prev_moved   = 0;
+    logic [8:0]     head_prev_word    = 0;
+    longint         head_words        = 0;
+
+    // register port
+    logic           seen_ack          = 0;
+    logic [31:0]    seen_rdata        = 0;
+    bit             seen_reg_rst_n    = 0;
+    bit             reg_busy          = 0;
+    longint         reg_reset_last    = 0;
+    bit             reg_prev_ack      = 0;
+    logic [31:0]    reg_prev_rdata    = 0;
+    longint         core_fell_reg     = -100;   // register cycle when rst_n fell
+    bit             core_was_low      = 0;
+    longint         last_req          = 0;
+    longint         last_ack          = 0;
+    longint         last_write_ack    = 0;
+    longint         print_start_ack   = NEVER;
+
+    typedef struct {
+      longint      req;
+      longint      ack;
+      logic [31:0] value;
+    } status_read_t;
+
+    typedef struct {
+      longint req;
+      longint ack;
+    } access_t;
+
+    status_read_t   status_reads[$];
+    access_t        flag_accesses[$];
+
+    // what the bench knows of the sticky bits: 0, 1, or -1 for either
+    int             sticky_waited     = 0;
+    int             sticky_dropped    = 0;
+    int             sticky_late       = 0;
+    int             sticky_timeout    = 0;
+
+    function void fail(string text);
+      errors++;
+      if (messages < 40)
+        $display("ERROR cycle %0d: %s", now, text);
+      messages++;
+    endfunction
+
+    function void note(string text);
+      $display("%0d: %s", now, text);
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(core_edge);
+    endtask
+
+    task wait_until(longint cycle);
+      while (now < cycle)
+        @(core_edge);
+    endtask
+
+    // =========================================================================
+    // Core side: encoder, raster and the interpolator model
+    // =========================================================================
+
+    function void drive_core();
+      longint c    = now + 1;
+      bit     tick = 0;
+
+      if (encoder_on && c >= tick_next) begin
+        tick = 1;
+        tick_next = c + tick_period;
+      end
+      if (c == tick_extra)
+        tick = 1;
+      out_tick = tick;
+
+      out_valid = 0;
+      out_data  = {junk.next(), junk.next()};
+      if (raster_on && raster_line < raster_count && c >= raster_hold_until) begin
+        if (raster_line == raster_stop_line && raster_word == raster_stop_word) begin
+          raster_stopped   = 1;
+          raster_line_held = 1;
+        end else begin
+          out_valid = 1;
+          out_data  = raster_pool[raster_line].word(raster_word);
+        end
+      end
+    endfunction
+
+    // one rising edge of clk, with the values that the design takes
+    function void sample_core(logic rst_n, logic enc_tick, logic raster_valid, logic raster_ready);
+      longint c;
+
+      now++;
+      c = now;
+      sample_core_edge(c, rst_n, enc_tick, raster_valid, raster_ready);
+      -> core_edge;
+    endfunction
+
+    function void sample_core_edge(longint c, logic rst_n, logic enc_tick, logic raster_valid,
+                                   logic raster_ready);
+
+      if (!rst_n) begin
+        core_reset_last = c;
+        print_may_run   = 0;
+        raster_on       = 0;
+        raster_line     = 0;
+        raster_word     = 0;
+        raster_stop_line = -1;
+      end
+
+      if (enc_tick)
+        tick_last = c;
+      if (c <= core_reset_last + 2)
+        interp.reset();
+      else if (interp.step(enc_tick)) begin
+        sb.add_strobe(c, $realtime);
+        if (head_quiet && c >= quiet_release)
+          head_quiet = 0;
+      end
+
+      // outputs are judged from the third edge on, once the reset has acted
+      if (c <= 2)
+        ;
+      else if (raster_ready === 1'b1) begin
+        if (c <= core_reset_last + 1)
+          fail("raster_ready high during a core reset");
+        else if (!print_may_run)
+          fail("raster_ready high while no print is running");
+        else if (raster_line >= sb.length)
+          fail($sformatf("raster_ready high after the print's %0d lines", sb.length));
+        else if (raster_line > sb.strobe.size())
+          fail($sformatf("raster_ready high for line %0d before line start %0d",
+                         raster_line, raster_line - 1));
+      end else if (raster_ready !== 1'b0 && c > core_reset_last + 1) begin
+        fail("raster_ready unknown");
+      end
+
+      if (raster_valid && raster_ready === 1'b1 && rst_n) begin
+        sb.raster_word(raster_line, raster_word, c);
+        if (raster_word == 0)
+          raster_line_first = c;
+        if (raster_word == LINE_WORDS - 1) begin
+          if (!raster_line_held && c - raster_line_first + 1 > raster_longest)
+            raster_longest = int'(c - raster_line_first + 1);
+          if (!raster_line_held && c - raster_line_first + 1 > 512)
+            fail($sformatf("raster line %0d took %0d cycles", raster_line,
+                           c - raster_line_first + 1));
+          raster_line++;
+          raster_word = 0;
+          raster_line_held = 0;
+        end else begin
+          raster_word++;
+        end
+      end
+    endfunction
+
+    task encoder_start(int period, int first = 20);
+      tick_period = period;
+      tick_next   = now + first;
+      encoder_on  = 1;
+    endtask
+
+    // new period from the next tick on
+    task encoder_set(int period);
+      tick_period = period;
+      if (tick_last + period > now + 2)
+        tick_next = tick_last + period;
+      else
+        tick_next = now + 2;
+    endtask
+
+    task encoder_stop();
+      encoder_on = 0;
+    endtask
+
+    // keep the next tick clear of a register access that must not meet one
+    task wait_tick_gap(int gap);
+      while (encoder_on && (tick_next - now < gap || now - tick_last < 4))
+        @(core_edge);
+    endtask
+
+    task raster_arm(int count);
+      raster_count      = count;
+      raster_line       = 0;
+      raster_word       = 0;
+      raster_stop_line  = -1;
+      raster_stopped    = 0;
+      raster_hold_until = 0;
+      raster_line_held  = 0;
+      raster_on         = 1;
+    endtask
+
+    // hold the raster at a word until released
+    task raster_stop_at(int line, int word);
+      raster_stopped   = 0;
+      raster_stop_word = word;
+      raster_stop_line = line;
+    endtask
+
+    task raster_resume_at(longint cycle);
+      raster_hold_until = cycle;
+      raster_stop_line  = -1;
+    endtask
+
+    // =========================================================================
+    // Head side
+    // =========================================================================
+
+    function void drive_head();
+      bit ready = 1;
+      longint next_cycle = head_now + 1;
+      if (next_cycle < stall_until)
+        ready = 0;
+      else if (head_mode == HEAD_ALLOWANCE && pause_run > 0) begin
+        ready = 0;
+        pause_run--;
+      end
+      out_head_ready = ready;
+    endfunction
+
+    // pauses of at most 12 head cycles in all for each line
+    function void plan_pauses();
+      int first = rng.range(0, 12);
+      pause_at[0]     = rng.range(0, 500);
+      pause_at[1]     = rng.range(0, 500);
+      pause_length[0] = first;
+      pause_length[1] = 12 - first;
+    endfunction
+
+    function void sample_head(logic rst_n, logic head_rst_n, logic head_valid,
+                              logic [7:0] head_data, logic head_last, logic head_ready);
+      head_now++;
+      head_cycle = head_now;
+      sample_head_edge(rst_n, head_rst_n, head_valid, head_data, head_last, head_ready);
+      -> head_edge;
+    endfunction
+
+    function void sample_head_edge(logic rst_n, logic head_rst_n, logic head_valid,
+                                   logic [7:0] head_data, logic head_last, logic head_ready);
+      bit moved;
+
+      if (!head_rst_n) begin
+        head_reset_last = head_cycle;
+        if (!head_cut_open) begin
+          sb.head_cut(now);
+          head_cut_open = 1;
+          head_quiet    = 1;
+          quiet_release = NEVER;
+          head_index    = 0;
+        end
+        if (head_valid !== 1'b0 && head_cycle > 2)
+          fail("head_valid not low during a head reset");
+        head_prev_valid = 0;
+        return;
+      end
+      if (head_cut_open) begin
+        head_cut_open = 0;
+        sb.head_release(now);
+        quiet_release = now - 8;
+      end
+
+      if (!rst_n)
+        core_low_heads++;
+      else
+        core_low_heads = 0;
+      if (core_low_heads == 4) begin
+        sb.head_cut(now);
+        sb.core_reset();
+        head_quiet    = 1;
+        quiet_release = NEVER;
+        head_index    = 0;
+      end
+
+      if (head_cycle <= head_reset_last + 2 && head_valid !== 1'b0)
+        fail("head_valid not low while the head side leaves reset");
+      if (core_low_heads > 4 && head_valid !== 1'b0)
+        fail("head_valid not low during a core reset");
+      if (head_quiet && head_valid === 1'b1 && core_low_heads == 0)
+        fail("head word offered before a line start after a reset");
+      if (head_valid !== 1'b0 && head_valid !== 1'b1 && head_cycle > head_reset_last + 2)
+        fail("head_valid unknown");
+
+      if (head_prev_valid && !head_prev_moved && core_low_heads == 0) begin
+        if (head_valid !== 1'b1)
+          fail("head_valid fell before its word moved");
+        else if ({head_last, head_data} !== head_prev_word)
+          fail("head word changed before it moved");
+      end
+
+      moved = (head_valid === 1'b1) && head_ready;
+      if (moved) begin
+        if ($isunknown({head_last, head_data}))
+          fail("head word unknown");
+        sb.head_word(head_data, head_last, now, $realtime);
+        head_words++;
+        if (head_index == 0)
+          plan_pauses();
+        if (head_mode == HEAD_ALLOWANCE)
+          for (int i = 0; i < 2; i++)
+            if (head_index == pause_at[i])
+              pause_run += pause_length[i];
+        head_index = (head_last || head_index == POSITIONS - 1) ? 0 : head_index + 1;
+      end
+      head_prev_valid = (head_valid === 1'b1);
+      head_prev_moved = moved;
+      head_prev_word  = {head_last, head_data};
+    endfunction
+
+    // stall the head side for a number of core cycles
+    task head_stall(int core_cycles);
+      stall_until = head_now + longint'($ceil(core_cycles * clk_ns / head_ns));
+    endtask
+
+    // =========================================================================
+    // Register port
+    // =========================================================================
+
+    function void monitor_reg(logic rst_n, logic reg_rst_n, logic reg_req, logic reg_wr,
+                              logic reg_ack, logic [31:0] reg_rdata);
+      reg_now++;
+      seen_ack       = reg_ack;
+      seen_rdata     = reg_rdata;
+      seen_reg_rst_n = reg_rst_n;
+      check_reg(reg_now, rst_n, reg_rst_n, reg_req, reg_wr, reg_ack, reg_rdata);
+      -> reg_edge;
+    endfunction
+
+    function void check_reg(longint rc, logic rst_n, logic reg_rst_n, logic reg_req, logic reg_wr,
+                            logic reg_ack, logic [31:0] reg_rdata);
+
+      if (!rst_n && !core_was_low)
+        core_fell_reg = rc;
+      core_was_low = !rst_n;
+
+      if (!reg_rst_n) begin
+        reg_reset_last = rc;
+        if (reg_ack !== 1'b0 && rc > 2)
+          fail("reg_ack not low during a register reset");
+        reg_prev_ack = 0;
+        return;
+      end
+      if (rc <= reg_reset_last + 2) begin
+        if (reg_ack !== 1'b0)
+          fail("reg_ack not low while the register side leaves reset");
+        reg_prev_ack = 0;
+        return;
+      end
+      if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+        fail("reg_ack unknown");
+
+      if (reg_ack && !reg_prev_ack) begin
+        if (!reg_req)
+          fail("reg_ack rose with no request");
+        if (rc > core_fell_reg + 3 && (!rst_n || now <= core_reset_last + 2 + 512))
+          fail("reg_ack rose during a core reset or the error-row clear");
+        if (reg_wr && reg_rdata !== 0)
+          fail($sformatf("write acknowledged with reg_rdata %08h", reg_rdata));
+      end
+      if (reg_ack && reg_prev_ack && reg_rdata !== reg_prev_rdata)
+        fail("reg_rdata changed while reg_ack was high");
+      if (!reg_ack && reg_prev_ack && reg_req)
+        fail("reg_ack fell while reg_req was high");
+      reg_prev_ack   = reg_ack;
+      reg_prev_rdata = reg_rdata;
+    endfunction
+
+    // one four-phase access; a register-side reset cuts it
+    task reg_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                      output logic [31:0] rdata, output longint req_cycle,
+                      output longint ack_cycle, output bit acked, output nde_event ev);
+      int     limit = 2000;
+      longint req_reg;
+
+      while (reg_busy)
+        @(reg_edge);
+      reg_busy  = 1;
+      out_req   = 1;
+      out_wr    = write;
+      out_addr  = addr;
+      out_wdata = wdata;
+      @(reg_edge);
+      req_cycle = now;
+      req_reg   = reg_now;
+      ev = null;
+      if (write && (nde_registers::is_flags(addr) || shapes_lines(addr)))
+        ev = sb.open_write(addr, wdata, now);
+
+      acked = 0;
+      for (int n = 0; n < limit; n++) begin
+        if (!seen_reg_rst_n)
+          break;
+        if (seen_ack === 1'b1) begin
+          acked = 1;
+          break;
+        end
+        @(reg_edge);
+      end
+      ack_cycle = now;
+      rdata = seen_rdata;
+      if (!acked && seen_reg_rst_n)
+        fail($sformatf("no acknowledge for %s of %03h", write ? "a write" : "a read", addr));
+      if (acked && !nde_registers::is_flags(addr) && reg_now - req_reg > 16 &&
+          core_reset_last + 2 + 512 < req_cycle)
+        fail($sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg));
+
+      out_req = 0;
+      if (acked) begin
+        int n = 0;
+        do begin
+          @(reg_edge);
+          n++;
+        end while (seen_ack === 1'b1 && n < 40);
+        if (n >= 40)
+          fail("reg_ack stayed high after the request fell");
+      end else begin
+        @(reg_edge);
+      end
+      reg_busy = 0;
+    endtask
+
+    function bit shapes_lines(logic [11:0] addr);
+      return addr[11:2] == ADDR_CTRL[11:2] || addr[11:2] == ADDR_DELAYS[11:2] ||
+             addr[11:2] == ADDR_LEVELS[11:2];
+    endfunction
+
+    task write_reg(logic [11:0] addr, logic [31:0] data, bit may_time_out = 0);
+      logic [31:0] rdata;
+      longint      req_cycle, ack_cycle;
+      bit          acked, void_access;
+      nde_event    ev;
+
+      reg_transfer(1, addr, data, rdata, req_cycle, ack_cycle, acked, ev);
+      last_write_ack = ack_cycle;
+      void_access = nde_registers::is_flags(addr) && (ack_cycle - req_cycle >= FLAG_WAIT);
+      if (ev != null)
+        sb.close_write(ev, acked ? ack_cycle : NEVER, void_access);
+      if (!acked)
+        return;
+      if (nde_registers::is_flags(addr))
+        flag_accesses.push_back('{req_cycle, ack_cycle});
+      if (void_access && !may_time_out)
+        fail($sformatf("flag write to %03h timed out", addr));
+      if (void_access)
+        return;
+      if (nde_registers::is_flags(addr))
+        port_flags[nde_registers::flag_position(addr)] = data[3:0];
+      else
+        port_regs.write(addr, data);
+      if (addr[11:2] == ADDR_STATUS[11:2])
+        sticky_clear(data);
+    endtask
+
+    // expected value of a register whose content the bench knows
+    function bit port_expected(logic [11:0] addr, output logic [31:0] value);
+      if (nde_registers::is_flags(addr)) begin
+        value = {28'b0, port_flags[nde_registers::flag_position(addr)]};
+        return 1;
+      end
+      if (nde_registers::is_static(addr) || nde_registers::is_unmapped(addr) ||
+          addr[11:2] == ADDR_ID[11:2] || addr[11:2] == ADDR_CMD[11:2]) begin
+        value = port_regs.read(addr);
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    task read_reg(logic [11:0] addr, output logic [31:0] data, input bit may_time_out = 0,
+                  input bit check = 1);
+      longint      req_cycle, ack_cycle;
+      bit          acked, void_access;
+      logic [31:0] expected;
+      nde_event    ev;
+
+      reg_transfer(0, addr, 0, data, req_cycle, ack_cycle, acked, ev);
+      last_req = req_cycle;
+      last_ack = ack_cycle;
+      if (!acked)
+        return;
+      void_access = nde_registers::is_flags(addr) && (ack_cycle - req_cycle >= FLAG_WAIT);
+      if (nde_registers::is_flags(addr))
+        flag_accesses.push_back('{req_cycle, ack_cycle});
+      if (void_access && !may_time_out)
+        fail($sformatf("flag read of %03h timed out", addr));
+      if ($isunknown(data))
+        fail($sformatf("read of %03h returned unknown bits %08h", addr, data));
+      if (void_access) begin
+        if (data !== 0)
+          fail($sformatf("timed-out flag read returned %08h", data));
+      end else if (check && port_expected(addr, expected)) begin
+        if (data !== expected)
+          fail($sformatf("read of %03h: expected %08h, seen %08h", addr, expected, data));
+      end
+      if (addr[11:2] == ADDR_STATUS[11:2]) begin
+        status_reads.push_back('{req_cycle, ack_cycle, data});
+        if (data & ~32'h0000_0F03)
+          fail($sformatf("STATUS unused bits set: %08h", data));
+      end
+    endtask
+
+    task expect_reg(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+      logic [31:0] data;
+      read_reg(addr, data);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("register %03h: expected %08h, seen %08h (mask %08h)", addr,
+                       expected, data, mask));
+    endtask
+
+    // =========================================================================
+    // Sticky status bits and counters
+    // =========================================================================
+
+    function void sticky_clear(logic [31:0] data);
+      if (data[STATUS_WAITED])  sticky_waited  = 0;
+      if (data[STATUS_DROPPED]) sticky_dropped = 0;
+      if (data[STATUS_LATE])    sticky_late    = 0;
+      if (data[STATUS_TIMEOUT]) sticky_timeout = 0;
+    endfunction
+
+    function void sticky_reset();
+      sticky_waited  = 0;
+      sticky_dropped = 0;
+      sticky_late    = 0;
+      sticky_timeout = 0;
+    endfunction
+
+    task expect_sticky();
+      logic [31:0] data;
+      read_reg(ADDR_STATUS, data);
+      check_sticky("STROBE_WAITED",  data[STATUS_WAITED],  sticky_waited);
+      check_sticky("STROBE_DROPPED", data[STATUS_DROPPED], sticky_dropped);
+      check_sticky("LATE_LINE",      data[STATUS_LATE],    sticky_late);
+      check_sticky("FLAG_TIMEOUT",   data[STATUS_TIMEOUT], sticky_timeout);
+    endtask
+
+    function void check_sticky(string name, bit seen, int expected);
+      if (expected >= 0 && seen != expected[0])
+        fail($sformatf("STATUS %s is %0d, expected %0d", name, seen, expected));
+    endfunction
+
+    // BUSY and LINE_ACTIVE of the reads taken during the print just ended
+    function void check_status_reads();
+      longint last_end = NEVER;
+      int     last = sb.last_line();
+
+      if (sb.line_last_word.exists(last))
+        last_end = sb.line_last_word[last];
+      foreach (status_reads[i]) begin
+        status_read_t r = status_reads[i];
+        bit busy   = r.value[STATUS_BUSY];
+        bit active = r.value[STATUS_ACTIVE];
+        if (sb.surely_active(r.req + 4, r.ack) && !active)
+          fail($sformatf("STATUS read at %0d: LINE_ACTIVE low during a line", r.req));
+        if (sb.surely_idle(r.req, r.ack, 64) && active)
+          fail($sformatf("STATUS read at %0d: LINE_ACTIVE high between lines", r.req));
+        if (r.req > print_start_ack + 4 && sb.strobe.size() > last && r.ack < sb.strobe[last] &&
+            !busy)
+          fail($sformatf("STATUS read at %0d: BUSY low during a print", r.req));
+        if (last_end != NEVER && r.req > last_end + 64 && busy)
+          fail($sformatf("STATUS read at %0d: BUSY high after the print", r.req));
+      end
+      status_reads.delete();
+    endfunction
+
+    // a flag access that arrived during a line waits for its end
+    function void check_flag_waits();
+      foreach (flag_accesses[i])
+        foreach (sb.line_hi[n])
+          if (sb.line_seen.exists(n) && sb.line_hi[n] + 4 < flag_accesses[i].req &&
+              flag_accesses[i].req + 4 < sb.line_lo[n] + sb.line_min &&
+              flag_accesses[i].ack < sb.line_lo[n] + sb.line_min)
+            fail($sformatf("flag access at %0d acknowledged at %0d, inside line %0d",
+                           flag_accesses[i].req, flag_accesses[i].ack, n));
+      flag_accesses.delete();
+    endfunction
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    task clear_after_reset();
+      port_regs.reset();
+      foreach (port_flags[p])
+        port_flags[p] = 0;
+      sticky_reset();
+      status_reads.delete();
+      flag_accesses.delete();
+      print_start_ack = NEVER;
+    endtask
+
+    task reset_all();
+      out_rst_n      = 0;
+      out_head_rst_n = 0;
+      out_reg_rst_n  = 0;
+      encoder_on     = 0;
+      clear_after_reset();
+      repeat (6) @(reg_edge);
+      out_reg_rst_n = 1;
+      @(head_edge);
+      out_head_rst_n = 1;
+      @(core_edge);
+      out_rst_n = 1;
+      wait_cycles(2 + 512 + 4);
+    endtask
+
+    // core reset alone; returns the last rising edge in reset
+    task core_reset_pulse(int cycles, output longint last_low);
+      out_rst_n = 0;
+      clear_after_reset();
+      repeat (cycles) @(core_edge);
+      out_rst_n = 1;
+      last_low = now;
+    endtask
+
+    // =========================================================================
+    // Prints
+    // =========================================================================
+
+    function nde_raster_line random_line();
+      nde_raster_line line = new();
+      line.fill_random(rng);
+      return line;
+    endfunction
+
+    function nde_raster_line tone_line(int tone);
+      nde_raster_line line = new();
+      line.fill(tone);
+      return line;
+    endfunction
+
+    function void fill_pool(int count);
+      raster_pool.delete();
+      for (int m = 0; m < count; m++)
+        raster_pool.push_back(random_line());
+    endfunction
+
+    task program_print(logic [31:0] delays, logic [31:0] levels, logic [31:0] ctrl,
+                                 int length, logic [31:0] pitch);
+      write_reg(ADDR_DELAYS, delays);
+      write_reg(ADDR_LEVELS, levels);
+      write_reg(ADDR_CTRL, ctrl);
+      write_reg(ADDR_PRINT_LEN, length);
+      write_reg(ADDR_LINE_PITCH, pitch);
+    endtask
+
+    task write_flags(int position, logic [3:0] flags);
+      write_reg(ADDR_FLAGS + 12'(4 * position), {28'b0, flags});
+    endtask
+
+    // START with the raster pool as the print's lines
+    task begin_print(int extra_lines = 0);
+      int          length = int'(port_regs.print_len);
+      logic [31:0] data;
+      longint      req_cycle, ack_cycle;
+      bit          acked;
+      nde_event    ev;
+
+      wait_tick_gap(200);
+      print_may_run = 1;
+      status_reads.delete();
+      flag_accesses.delete();
+      sb.start(length, raster_pool, now);
+      interp.start(port_regs.line_pitch);
+      raster_arm(length + extra_lines);
+      quiet_release = now;
+      reg_transfer(1, ADDR_CMD, 1, data, req_cycle, ack_cycle, acked, ev);
+      print_start_ack = ack_cycle;
+      if (encoder_on && tick_last >= req_cycle - 1 && tick_last <= ack_cycle + 1)
+        fail("an encoder tick met the START write");
+    endtask
+
+    task wait_lines(int count, int limit = 400000);
+      longint deadline = now + limit;
+      while (sb.next_line < count && now < deadline)
+        @(core_edge);
+      if (sb.next_line < count)
+        fail($sformatf("only %0d of %0d lines reached the head port", sb.next_line, count));
+    endtask
+
+    // words of the current line seen at the head port
+    task wait_head_words(int line, int words, int limit = 100000);
+      longint deadline = now + limit;
+      while (!(sb.next_line == line && sb.collected.size() >= words) && sb.next_line <= line &&
+             now < deadline)
+        @(core_edge);
+      if (sb.next_line != line || sb.collected.size() < words)
+        fail($sformatf("word %0d of line %0d not seen", words, line));
+    endtask
+
+    // count of strobes up to a cycle
+    function int strobes_by(longint cycle);
+      int count = 0;
+      foreach (sb.strobe[i])
+        if (sb.strobe[i] <= cycle)
+          count++;
+      return count;
+    endfunction
+
+    task wait_print_end(bit overrun = 0, int limit = 400000);
+      logic [31:0] data;
+      int          total = sb.length + HISTORY;
+      int          last  = sb.last_line();
+      int          drops, drops_lo, drops_hi;
+
+      wait_lines(total, limit);
+      wait_cycles(300);
+      read_reg(ADDR_STATUS, data);
+      if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
+        fail($sformatf("STATUS %08h after the print's last line", data));
+      print_may_run = 0;
+      raster_on     = 0;
+
+      // counters
+      expect_reg(ADDR_LINE_COUNT, total);
+      read_reg(ADDR_LATE_COUNT, data);
+      note($sformatf("print of %0d lines ended, LATE_COUNT %0d", sb.length, data));
+      if (data < sb.late_min || data > sb.late_max)
+        fail($sformatf("LATE_COUNT %0d, expected %0d to %0d", data, sb.late_min, sb.late_max));
+      if (sb.late_min > 0)
+        sticky_late = 1;
+      else if (sb.late_max > 0 && sticky_late == 0)
+        sticky_late = -1;
+
+      // every strobe up to the last line start started a line or was dropped
+      drops_lo = 0;
+      drops_hi = 0;
+      if (sb.line_lo.exists(last) && sb.line_last_word.exists(last)) begin
+        drops_lo = strobes_by(sb.line_lo[last]) - total;
+        drops_hi = strobes_by(sb.line_last_word[last] + 64) - total;
+      end
+      if (drops_lo < 0)
+        drops_lo = 0;
+      if (drops_hi < 0)
+        drops_hi = 0;
+      read_reg(ADDR_DROP_COUNT, data);
+      drops = int'(data);
+      note($sformatf("DROP_COUNT %0d", drops));
+      if (drops < drops_lo || drops > drops_hi)
+        fail($sformatf("DROP_COUNT %0d, expected %0d to %0d", drops, drops_lo, drops_hi));
+
+      if (overrun) begin
+        sticky_waited = 1;
+        if (drops > 0)
+          sticky_dropped = 1;
+      end else begin
+        if (drops != 0)
+          fail("strobes dropped with no overrun");
+        read_reg(ADDR_LINE_TIME, data);
+        check_line_time(int'(data), print_start_ack);
+        if (lanes == 4 && data > 576)
+          fail($sformatf("LINE_TIME %0d over the bound of 576", data));
+      end
+      expect_sticky();
+      check_status_reads();
+      check_flag_waits();
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    // LINE_TIME against what the ports show of the lines started since a cycle
+    function void check_line_time(int line_time, longint since);
+      longint longest = 0;
+      longint least   = POSITIONS * SEGMENTS / lanes - 1;
+
+      foreach (sb.line_last_word[n]) begin
+        if (!sb.line_lo.exists(n) || sb.line_lo[n] < since)
+          continue;
+        if (sb.line_last_word[n] - sb.line_lo[n] > longest)
+          longest = sb.line_last_word[n] - sb.line_lo[n];
+        if (sb.line_tail.exists(n) && sb.line_tail[n] != NEVER &&
+            sb.line_tail[n] - sb.line_hi[n] > least)
+          least = sb.line_tail[n] - sb.line_hi[n];
+      end
+      if (line_time < least || line_time > longest)
+        fail($sformatf("LINE_TIME %0d outside %0d to %0d seen at the ports", line_time, least,
+                       longest));
+    endfunction
+
+    task check_measurements(output int line_time, output int fifo_peak, output int latency);
+      logic [31:0] data;
+      int          last = sb.last_line();
+
+      read_reg(ADDR_LINE_TIME, data);
+      line_time = int'(data);
+      read_reg(ADDR_FIFO_PEAK, data);
+      fifo_peak = int'(data);
+      read_reg(ADDR_LATENCY, data);
+      latency = int'(data);
+
+      check_line_time(line_time, 0);
+      if (fifo_peak < 1 || fifo_peak > fifo_depth)
+        fail($sformatf("FIFO_PEAK %0d outside 1 to %0d", fifo_peak, fifo_depth));
+      if (latency < 1 || latency > sb.line_first_word[last] - sb.line_lo[last])
+        fail($sformatf("LATENCY %0d outside 1 to %0d seen at the ports", latency,
+                       sb.line_first_word[last] - sb.line_lo[last]));
+    endtask
+
+    task run_workload();
+      int length = (lines_arg > 0) ? lines_arg : 12;
+      int line_time, fifo_peak, latency;
+
+      encoder_start(2434);
+      program_print(32'h3780, LEVELS_RESET, 32'h3, length, 32'h0080);
+      for (int i = 0; i < 24; i++)
+        write_flags(rng.range(0, POSITIONS - 1), 4'(1 << rng.range(0, 3)));
+      fill_pool(length);
+      wait_cycles(2434);
+      begin_print();
+      wait_print_end();
+
+      check_measurements(line_time, fifo_peak, latency);
+      if (raster_longest < LINE_WORDS)
+        fail($sformatf("longest raster line %0d cycles, under 256", raster_longest));
+      figures.push_back($sformatf("FIGURE line_cycles %0d", line_time));
+      figures.push_back($sformatf("FIGURE fifo_peak %0d", fifo_peak));
+      figures.push_back($sformatf("FIGURE raster_cycles %0d", raster_longest));
+    endtask
+
+    task run_latency();
+      int          length = 6;
+      real         offsets[$];
+      int          latency[int];
+      logic [31:0] data;
+      int          latency_max = 0;
+
+      encoder_start(450);
+      program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0170);
+      fill_pool(length);
+      wait_cycles(1000);
+      begin_print();
+
+      // lines that read the bank, each read before the next line starts
+      for (int n = 3; n <= length + 1; n++) begin
+        wait_head_words(n, 8);
+        read_reg(ADDR_LATENCY, data);
+        latency[n] = int'(data);
+        if (data > 16)
+          fail($sformatf("LATENCY %0d over 16 with no bank contention", data));
+        if (data > latency_max)
+          latency_max = int'(data);
+      end
+      wait_print_end();
+
+      foreach (latency[n]) begin
+        longint offset = sb.line_first_word[n] - sb.strobe[n];
+        offsets.push_back(offset_ns(n));
+        if (offset < latency[n] || offset > latency[n] + 8)
+          fail($sformatf("line %0d: first word %0d cycles after its strobe, LATENCY %0d", n,
+                         offset, latency[n]));
+      end
+      check_offsets(offsets);
+      read_reg(ADDR_LATENCY, data);
+      if (data > 16)
+        fail($sformatf("LATENCY %0d over 16 on a blank line", data));
+      figures.push_back($sformatf("FIGURE latency_cycles %0d", latency_max));
+    endtask
+
+    // Strobe to first word is constant when no line waits. Measured in ns,
+    // it varies only by the head clock's phase, which is less than one core
+    // cycle in the runs that use it.
+    function void check_offsets(real offsets[$]);
+      real low = 1.0e9, high = -1.0e9;
+      if (sb.verbose)
+        $display("strobe to first word, ns: %p", offsets);
+      foreach (offsets[i]) begin
+        if (offsets[i] < low)
+          low = offsets[i];
+        if (offsets[i] > high)
+          high = offsets[i];
+      end
+      if (offsets.size() < 3)
+        fail("too few lines to judge strobe placement");
+      else if (high - low > head_ns + 0.1)
+        fail($sformatf("strobe to first word varies from %.2f to %.2f ns", low, high));
+    endfunction
+
+    function real offset_ns(int number);
+      return sb.line_first_ns[number] - sb.strobe_ns[number];
+    endfunction
+
+    task run_encoder();
+      int          length = 4;
+      real         blank_offsets[$];
+      real         full_offsets[$];
+      logic [31:0] data;
+
+      encoder_start(800);
+      program_print(32'h5555, LEVELS_RESET, 32'h3, length, 32'h0180);
+      fill_pool(length);
+      wait_cycles(1700);
+      begin_print();
+
+      // pitch written during a print waits for the next START
+      wait_lines(2);
+      write_reg(ADDR_LINE_PITCH, 32'h0100);
+
+      wait_lines(5);
+      encoder_set(520);
+      wait_cycles(3 * 520);
+      wait_tick_gap(150);
+      expect_reg(ADDR_ENC_PERIOD, 520);
+
+      // strobes stop with the encoder and the count matches the model
+      wait_lines(10);
+      encoder_stop();
+      wait_cycles(4000);
+      read_reg(ADDR_LINE_COUNT, data);
+      if (data != sb.strobe.size())
+        fail($sformatf("LINE_COUNT %0d after the encoder stopped, model %0d", data,
+                       sb.strobe.size()));
+      if (sb.next_line != sb.strobe.size())
+        fail($sformatf("%0d lines at the head port, model %0d", sb.next_line, sb.strobe.size()));
+      expect_reg(ADDR_ENC_PERIOD, 520);
+
+      encoder_start(700, 5);
+      wait_print_end();
+
+      for (int n = 1; n <= sb.last_line(); n++) begin
+        bit blank = (n - 5 < 0) || (n - 5 >= length);
+        if (!sb.line_seen.exists(n) || !sb.line_last_word.exists(n - 1) ||
+            sb.line_last_word[n - 1] >= sb.strobe[n])
+          continue;
+        if (blank)
+          blank_offsets.push_back(offset_ns(n));
+        else
+          full_offsets.push_back(offset_ns(n));
+      end
+      check_offsets(blank_offsets);
+      check_offsets(full_offsets);
+    endtask
+
+    // a random monotonic set of drop levels
+    function logic [31:0] random_levels();
+      int level[4];
+      level[0] = rng.range(0, 40);
+      level[1] = rng.range(level[0], 120);
+      level[2] = rng.range(level[1], 200);
+      level[3] = rng.range(level[2], 255);
+      return {8'(level[3]), 8'(level[2]), 8'(level[1]), 8'(level[0])};
+    endfunction
+
+    function logic [31:0] random_delays(bit allow_fifteen = 1);
+      logic [31:0] value = 0;
+      for (int r = 0; r < ROWS; r++)
+        value[4 * r +: 4] = 4'(rng.range(0, allow_fifteen ? 15 : 14));
+      return value;
+    endfunction
+
+    task run_regs();
+      logic [31:0] data;
+      logic [31:0] previous;
+      int          length = 6;
+      longint      cut_at;
+
+      // reset values and the map
+      expect_reg(ADDR_ID, ID_UPPER | lanes);
+      expect_reg(ADDR_CTRL, CTRL_RESET);
+      expect_reg(ADDR_CMD, 0);
+      expect_reg(ADDR_PRINT_LEN, 0);
+      expect_reg(ADDR_LINE_PITCH, PITCH_RESET);
+      expect_reg(ADDR_DELAYS, 0);
+      expect_reg(ADDR_LEVELS, LEVELS_RESET);
+      expect_reg(ADDR_STATUS, 0);
+      expect_reg(ADDR_LINE_COUNT, 0);
+      expect_reg(ADDR_DROP_COUNT, 0);
+      expect_reg(ADDR_LATE_COUNT, 0);
+      expect_reg(ADDR_ENC_PERIOD, 32'hFFFF);
+      expect_reg(ADDR_LINE_TIME, 0);
+      expect_reg(ADDR_LATENCY, 0);
+      expect_reg(ADDR_FIFO_PEAK, 0);
+      expect_reg(ADDR_FLAGS, 0);
+      expect_reg(ADDR_FLAGS + 12'h7FC, 0);
+      expect_reg(12'h03C, 0);
+      expect_reg(12'h040, 0);
+      expect_reg(12'h400, 0);
+      expect_reg(12'h7FC, 0);
+
+      // masks, the stored delay of 15 and ignored writes
+      write_reg(ADDR_CTRL, 32'hFFFF_FFFC);
+      expect_reg(ADDR_CTRL, 0);
+      write_reg(ADDR_CTRL, 32'hFFFF_FFFF);
+      expect_reg(ADDR_CTRL, 3);
+      write_reg(ADDR_PRINT_LEN, 32'hFFFF_FFFF);
+      expect_reg(ADDR_PRINT_LEN, 32'hFFFF);
+      write_reg(ADDR_LINE_PITCH, 32'h1234_5678);
+      expect_reg(ADDR_LINE_PITCH, 32'h5678);
+      write_reg(ADDR_DELAYS, 32'hFFFF_FFFF);
+      expect_reg(ADDR_DELAYS, 32'hEEEE);
+      write_reg(ADDR_DELAYS, 32'h1234_F7E1);
+      expect_reg(ADDR_DELAYS, 32'hE7E1);
+      write_reg(ADDR_DELAYS + 12'h3, 32'h0000_0F0D);
+      expect_reg(ADDR_DELAYS + 12'h2, 32'h0E0D);
+      write_reg(ADDR_LEVELS, 32'h1234_5678);
+      expect_reg(ADDR_LEVELS, 32'h1234_5678);
+      for (int a = 0; a < 4; a++) begin
+        logic [11:0] addr;
+        addr = (a == 0) ? ADDR_ID : (a == 1) ? ADDR_LINE_COUNT :
+               (a == 2) ? ADDR_ENC_PERIOD : ADDR_LATENCY;
+        read_reg(addr, previous);
+        write_reg(addr, 32'h5A5A_A5A5);
+        expect_reg(addr, previous);
+      end
+      write_reg(ADDR_DROP_COUNT, 32'h1);
+      expect_reg(ADDR_DROP_COUNT, 0);
+      write_reg(ADDR_LATE_COUNT, 32'h1);
+      expect_reg(ADDR_LATE_COUNT, 0);
+      write_reg(12'h040, 32'hFFFF_FFFF);
+      write_reg(12'h7FC, 32'hFFFF_FFFF);
+      expect_reg(12'h040, 0);
+      expect_reg(12'h7FC, 0);
+      expect_reg(ADDR_CTRL, 3);
+      write_reg(ADDR_FLAGS + 12'h14, 32'hFFFF_FFF5);
+      expect_reg(ADDR_FLAGS + 12'h16, 32'h5);
+      write_flags(5, 0);
+      write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+      expect_reg(ADDR_STATUS, 0);
+
+      // START with no print length is ignored
+      encoder_start(1000);
+      write_reg(ADDR_PRINT_LEN, 0);
+      fill_pool(2);
+      raster_arm(2);
+      write_reg(ADDR_CMD, 1);
+      wait_cycles(2500);
+      expect_reg(ADDR_STATUS, 0);
+      expect_reg(ADDR_LINE_COUNT, 0);
+      raster_on = 0;
+
+      // a print with a late line and register writes during it
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      expect_reg(ADDR_STATUS, 1, 1);
+
+      raster_stop_at(2, 100);
+      fork
+        begin
+          while (!raster_stopped)
+            @(core_edge);
+          wait_tick_gap(2);
+          raster_resume_at(tick_next + 350);
+        end
+        begin
+          for (int i = 0; i < 14; i++) begin
+            logic [11:0] addr;
+            logic [31:0] value;
+            case (rng.range(0, 2))
+              0: begin addr = ADDR_DELAYS; value = random_delays(); end
+              1: begin addr = ADDR_LEVELS; value = random_levels(); end
+              default: begin addr = ADDR_CTRL; value = rng.range(0, 3); end
+            endcase
+            if (rng.chance(60)) begin
+              // land near the strobe of the next tick
+              wait_tick_gap(2);
+              wait_until(tick_next - rng.range(10, 80));
+            end else begin
+              wait_cycles(rng.range(100, 900));
+            end
+            write_reg(addr, value);
+            if (rng.chance(30))
+              expect_reg(ADDR_STATUS, 1, 1);
+          end
+        end
+      join
+
+      // START during the print is ignored
+      read_reg(ADDR_LINE_COUNT, previous);
+      write_reg(ADDR_CMD, 1);
+      wait_cycles(1200);
+      read_reg(ADDR_LINE_COUNT, data);
+      if (data <= previous)
+        fail($sformatf("LINE_COUNT went from %0d to %0d after START during a print", previous,
+                       data));
+
+      // register-side reset alone: a write cut short is not acknowledged
+      fork
+        write_reg(ADDR_PRINT_LEN, 32'h77);
+        begin
+          repeat (3) @(reg_edge);
+          out_reg_rst_n = 0;
+          repeat (3) @(reg_edge);
+          out_reg_rst_n = 1;
+        end
+      join
+      repeat (40) @(reg_edge);
+      read_reg(ADDR_PRINT_LEN, data, 0, 0);
+      if (data != length && data != 32'h77)
+        fail($sformatf("PRINT_LEN %08h after a cut write", data));
+      port_regs.print_len = data;
+      write_reg(ADDR_PRINT_LEN, length);
+
+      // and a request in the first cycle after the reset ends is served
+      fork
+        begin
+          logic [31:0] id;
+          @(reg_edge);
+          cut_at = now;
+          repeat (3) @(reg_edge);
+          read_reg(ADDR_ID, id);
+        end
+        begin
+          @(reg_edge);
+          out_reg_rst_n = 0;
+          @(reg_edge);
+          out_reg_rst_n = 1;
+        end
+      join
+
+      wait_print_end();
+
+      // write one to clear
+      write_reg(ADDR_STATUS, 32'h0000_0B00);
+      expect_sticky();
+      read_reg(ADDR_STATUS, data);
+      if (!data[STATUS_LATE])
+        fail("LATE_LINE not set by the late line");
+      write_reg(ADDR_STATUS, 32'h0000_0400);
+      expect_sticky();
+      read_reg(ADDR_LINE_TIME, data);
+      if (data == 0)
+        fail("LINE_TIME zero after a print");
+      write_reg(ADDR_LINE_TIME, 0);
+      expect_reg(ADDR_LINE_TIME, 0);
+      read_reg(ADDR_FIFO_PEAK, data);
+      if (data == 0)
+        fail("FIFO_PEAK zero after a print");
+      write_reg(ADDR_FIFO_PEAK, 32'hFFFF_FFFF);
+      expect_reg(ADDR_FIFO_PEAK, 0);
+      read_reg(ADDR_LATENCY, previous);
+      write_reg(ADDR_LATENCY, 0);
+      expect_reg(ADDR_LATENCY, previous);
+      encoder_stop();
+    endtask
+
+    task run_flags();
+      int length = 8;
+      int written[$];
+
+      encoder_start(1000);
+      program_print(random_delays(0), LEVELS_RESET, 32'h3, length, 32'h0100);
+      for (int i = 0; i < 16; i++) begin
+        written.push_back(rng.range(0, POSITIONS - 1));
+        write_flags(written[i], 4'(rng.range(0, 15)));
+      end
+      fill_pool(length);
+      begin_print();
+
+      while (sb.next_line < length + HISTORY - 2) begin
+        int          position;
+        logic [3:0]  flags;
+        logic [31:0] data;
+        case (rng.range(0, 4))
+          0, 1: begin
+            // just before the strobe of the next tick
+            wait_tick_gap(2);
+            wait_until(tick_next - rng.range(5, 70));
+          end
+          2: wait_until(tick_last + rng.range(100, 400));
+          3: wait_until(tick_last + rng.range(650, 900));
+          default: ;
+        endcase
+        case (rng.range(0, 9))
+          0: write_reg(ADDR_DELAYS, random_delays());
+          1: read_reg(ADDR_STATUS, data);
+          2, 3: read_reg(ADDR_FLAGS + 12'(4 * written[rng.range(0, written.size() - 1)]), data);
+          default: begin
+            position = rng.chance(50) ? written[rng.range(0, written.size() - 1)]
+                                      : rng.range(0, POSITIONS - 1);
+            flags    = 4'(rng.range(0, 15) & rng.range(0, 15));
+            written.push_back(position);
+            write_flags(position, flags);
+          end
+        endcase
+      end
+      wait_print_end();
+    endtask
+
+    task run_reset_core();
+      int          length = 6;
+      longint      last_low;
+      logic [31:0] data;
+      logic [31:0] levels = 32'hC0A0_4010;
+      longint      ack_seen;
+
+      encoder_start(1000);
+      program_print(32'h3780, LEVELS_RESET, 32'h1, length, 32'h0100);
+      for (int i = 0; i < 8; i++)
+        write_flags(16 * i + 3, 4'hF);
+      fill_pool(length);
+      begin_print();
+
+      // core reset in mid-line, with a register request pending through it
+      wait_head_words(4, 200);
+      fork
+        begin
+          core_reset_pulse(24, last_low);
+          encoder_stop();
+          tick_extra = last_low + 3;
+        end
+        begin
+          repeat (8) @(core_edge);
+          write_reg(ADDR_LEVELS, levels);
+          ack_seen = last_write_ack;
+        end
+        begin
+          // the raster offers a word in the first cycle after the clear
+          while (out_rst_n)
+            @(core_edge);
+          while (!out_rst_n)
+            @(core_edge);
+          wait_cycles(2 + 512);
+          fill_pool(1);
+          raster_arm(1);
+          wait_cycles(40);
+          raster_on = 0;
+        end
+      join
+      if (ack_seen < last_low + 2 + 512)
+        fail($sformatf("request pending in a core reset acknowledged %0d cycles after it",
+                       ack_seen - last_low));
+
+      // the tick in the first cycle after the reset was the first one
+      begin
+        longint second;
+        expect_reg(ADDR_ENC_PERIOD, 32'hFFFF);
+        second = now + 40;
+        tick_extra = second;
+        wait_until(second + 20);
+        expect_reg(ADDR_ENC_PERIOD, 32'(second - (last_low + 3)));
+      end
+
+      // reset values, flags cleared, the pending write served
+      expect_reg(ADDR_LEVELS, levels);
+      expect_reg(ADDR_CTRL, CTRL_RESET);
+      expect_reg(ADDR_DELAYS, 0);
+      expect_reg(ADDR_PRINT_LEN, 0);
+      expect_reg(ADDR_LINE_COUNT, 0);
+      expect_reg(ADDR_STATUS, 0);
+      expect_reg(ADDR_LINE_TIME, 0);
+      expect_reg(ADDR_FIFO_PEAK, 0);
+      for (int i = 0; i < 8; i++)
+        expect_reg(ADDR_FLAGS + 12'(4 * (16 * i + 3)), 0);
+
+      // a new print is exact from its first line
+      encoder_start(1000, 100);
+      program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
+      fill_pool(4);
+      begin_print();
+      wait_print_end();
+    endtask
+
+    task run_reset_head();
+      int length = 6;
+
+      // lines 1,500 cycles apart leave the head side idle between them
+      encoder_start(1500);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+
+      // in mid-line, with words in the FIFO
+      wait_head_words(2, 150);
+      head_reset_pulse(5);
+
+      // between lines, with the FIFO empty
+      wait_lines(5);
+      wait_cycles(100);
+      head_reset_pulse(4);
+
+      // across a line start, which loses that line
+      wait_lines(8);
+      wait_tick_gap(2);
+      wait_until(tick_next - 12);
+      out_head_rst_n = 0;
+      wait_cycles(40);
+      out_head_rst_n = 1;
+      wait_print_end();
+    endtask
+
+    task head_reset_pulse(int cycles);
+      out_head_rst_n = 0;
+      repeat (cycles) @(head_edge);
+      out_head_rst_n = 1;
+    endtask
+
+    task run_dead_edges();
+      int length = 12;
+      int dead[$] = '{0, 100, 200, 201, 300, 301, 302, 510, 511,
+                      512, 513, 767, 768, 769,
+                      1026, 1300, 1301, 1302, 1303, 1304, 1535,
+                      1536, 1700, 1702, 2045, 2046, 2047};
+      logic [3:0] flags[POSITIONS];
+
+      foreach (flags[p])
+        flags[p] = 0;
+      foreach (dead[i])
+        flags[dead[i] % POSITIONS][dead[i] / POSITIONS] = 1;
+
+      encoder_start(1000);
+      program_print(32'h3210, 32'hF0A0_5000, 32'h3, length, 32'h0100);
+      for (int p = 0; p < POSITIONS; p++)
+        if (flags[p] != 0)
+          write_flags(p, flags[p]);
+      raster_pool.delete();
+      for (int m = 0; m < length; m++)
+        raster_pool.push_back((m < 4 && m % 2 == 0) ? random_line() : tone_line(255));
+      begin_print();
+
+      // compensation off, then diffusion off, for a line or two each
+      wait_lines(5);
+      write_reg(ADDR_CTRL, 32'h2);
+      wait_lines(7);
+      write_reg(ADDR_CTRL, 32'h1);
+      wait_lines(8);
+      write_reg(ADDR_CTRL, 32'h3);
+      wait_print_end();
+    endtask
+
+    task run_clamp();
+      int length = 22;
+
+      encoder_start(700);
+      program_print(32'h0000, 32'hF0A0_5000, 32'h3, length, 32'h0100);
+      raster_pool.delete();
+      for (int m = 0; m < length; m++)
+        raster_pool.push_back(tone_line(255));
+      begin_print();
+
+      // empty lines under a raised lowest level drive the error down
+      wait_lines(length + 1);
+      write_reg(ADDR_LEVELS, 32'hF0A0_5030);
+      wait_print_end();
+    endtask
+
+    task run_late_end();
+      int length = 20;
+      int period = 800;
+
+      encoder_start(period);
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length + 1);
+      begin_print(1);
+
+      // line 5 late for under a period
+      raster_stop_at(5, 128);
+      while (!raster_stopped)
+        @(core_edge);
+      wait_tick_gap(2);
+      raster_resume_at(tick_next + 400 - 128);
+
+      // line 10 late for two line starts, lines 11 and 12 behind it
+      raster_stop_at(10, 128);
+      while (!raster_stopped)
+        @(core_edge);
+      wait_tick_gap(2);
+      raster_resume_at(tick_next + period + 120 - 128);
+
+      // spread delays for the print end
+      wait_lines(14);
+      wait_cycles(300);
+      write_reg(ADDR_DELAYS, 32'hC840);
+
+      wait_print_end();
+
+      // strobes after the print are ignored
+      wait_cycles(3 * period);
+      expect_reg(ADDR_LINE_COUNT, length + HISTORY);
+      expect_reg(ADDR_DROP_COUNT, 0);
+      expect_reg(ADDR_STATUS, 0, 32'h0000_0303);
+      if (sb.late_min < 2)
+        fail($sformatf("only %0d late lines made", sb.late_min));
+      encoder_stop();
+    endtask
+
+    task run_overrun();
+      int          length = 8;
+      logic [31:0] data;
+
+      encoder_start(1000);
+      program_print(32'hA50E, LEVELS_RESET, 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+
+      // strobes faster than lines while the delay-14 row prints
+      wait_lines(13);
+      encoder_set(400);
+      wait_cycles(12 * 400);
+      encoder_set(1217);
+      wait_print_end(1);
+
+      // one bit at a time
+      read_reg(ADDR_DROP_COUNT, data);
+      if (data == 0)
+        fail("no strobe dropped by the overrun");
+      write_reg(ADDR_STATUS, 32'h0000_0200);
+      expect_sticky();
+      write_reg(ADDR_STATUS, 32'h0000_0100);
+      expect_sticky();
+      encoder_stop();
+    endtask
+
+    task run_head_stall();
+      int          length = 10;
+      int          line_time, fifo_peak, latency;
+      logic [31:0] data;
+      int          position = 77;
+      longint      req_cycle;
+      longint      cleared;
+
+      encoder_start(2434);
+      program_print(32'h3780, LEVELS_RESET, 32'h3, length, 32'h0080);
+      write_flags(position, 4'b0100);
+      fill_pool(length);
+      wait_cycles(2 * 2434);
+      head_mode = HEAD_ALLOWANCE;
+      begin_print();
+
+      // pauses within the allowance keep the line bound
+      wait_lines(9);
+      read_reg(ADDR_LINE_TIME, data);
+      if (lanes == 4 && data > 576)
+        fail($sformatf("LINE_TIME %0d over 576 with head pauses within the allowance", data));
+      write_reg(ADDR_LINE_TIME, 0);
+      cleared = last_write_ack;
+      head_mode = HEAD_STEADY;
+
+      // a long stall: the lanes wait, flag accesses time out
+      wait_head_words(9, 250);
+      head_stall(6200);
+      while (sb.strobe.size() <= 10)
+        @(core_edge);
+      wait_cycles(100);
+      req_cycle = now;
+      write_reg(ADDR_FLAGS + 12'(4 * position), 32'hF, 1);
+      check_timeout(req_cycle, last_write_ack, "write");
+      read_reg(ADDR_STATUS, data);
+      read_reg(ADDR_FLAGS + 12'(4 * position), data, 1);
+      check_timeout(last_req, last_ack, "read");
+      sticky_timeout = 1;
+      wait_print_end(1);
+      read_reg(ADDR_LINE_TIME, data);
+      check_line_time(int'(data), cleared);
+
+      expect_reg(ADDR_FLAGS + 12'(4 * position), 4'b0100);
+      // the lanes hold with fewer than 8 entries free, and at most 7 words follow
+      read_reg(ADDR_FIFO_PEAK, data);
+      if (data > fifo_depth || data < fifo_depth - 7)
+        fail($sformatf("FIFO_PEAK %0d after a stall, depth %0d", data, fifo_depth));
+      write_reg(ADDR_STATUS, 32'h0000_0800);
+      expect_sticky();
+      encoder_stop();
+    endtask
+
+    task check_timeout(longint req_cycle, longint ack_cycle, string what);
+      longint taken = ack_cycle - req_cycle;
+      if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
+        fail($sformatf("flag %s during a stall acknowledged after %0d cycles", what, taken));
+    endtask
+
+    task finish_bench();
+      int total = errors + sb.errors;
+      foreach (figures[i])
+        $display("%s", figures[i]);
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", total);
+      $finish;
+    endtask
+
+
+    // =========================================================================
+    // Main
+    // =========================================================================
+
+    function void read_args();
+      real value;
+      if ($value$plusargs("test=%s", test)) ;
+      if ($value$plusargs("seed=%d", seed)) ;
+      if ($value$plusargs("lines=%d", lines_arg)) ;
+      if ($value$plusargs("head_ns=%f", value))
+        head_ns = value;
+      if ($value$plusargs("period_ns=%f", value))
+        clk_ns = value;
+
+      rng       = new(seed);
+      junk      = new(seed + 1000);
+      interp    = new();
+      sb        = new(4);
+      sb.verbose = $test$plusargs("verbose");
+      port_regs = new(4);
+      foreach (port_flags[p])
+        port_flags[p] = 0;
+    endfunction
+
+    task main();
+      int          failures;
+      logic [31:0] id;
+
+      failures = selfcheck();
+      if (failures > 0)
+        fail($sformatf("reference model self-check: %0d failures", failures));
+      note($sformatf("run %s, seed %0d, clk %.3f ns, head_clk %.3f ns", test, seed, clk_ns,
+                     head_ns));
+      reset_all();
+
+      read_reg(ADDR_ID, id);
+      lanes = int'(id[7:0]);
+      if (id[31:8] != ID_UPPER[31:8] || (lanes != 4 && lanes != 2)) begin
+        fail($sformatf("ID %08h", id));
+        lanes = 4;
+      end
+      fifo_depth = (lanes == 4) ? 256 : 16;
+      sb.configure(lanes);
+      port_regs.lanes = lanes;
+
+      case (test)
+        "workload":   run_workload();
+        "latency":    run_latency();
+        "encoder":    run_encoder();
+        "regs":       run_regs();
+        "flags":      run_flags();
+        "reset_core": run_reset_core();
+        "reset_head": run_reset_head();
+        "dead_edges": run_dead_edges();
+        "clamp":      run_clamp();
+        "late_end":   run_late_end();
+        "overrun":    run_overrun();
+        "head_stall": run_head_stall();
+        default:      fail($sformatf("no run named %s", test));
+      endcase
+      wait_cycles(50);
+      note($sformatf("%0d head words checked", head_words));
+      finish_bench();
+    endtask
+  endclass
+
+endpackage
