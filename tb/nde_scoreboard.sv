@@ -513,11 +513,15 @@ package nde_tb_pkg;
       if (verbose) begin
         nde_line_setup shown = setup_of(found[0].state, number);
         string         rows  = "";
+        int            held  = 0;
         for (int r = 0; r < ROWS; r++)
           rows = {rows, (shown.source[r] == null) ? "-" : "x"};
-        $display("line %0d: start %0d..%0d, delays %04h, levels %08h, ctrl %0d, rows %s, %0d words%s",
+        foreach (found[0].state.engine.down[s, p])
+          if (found[0].state.engine.down[s][p] == DOWN_LIMIT || found[0].state.engine.down[s][p] == -DOWN_LIMIT)
+            held++;
+        $display("line %0d: start %0d..%0d, delays %04h, levels %08h, ctrl %0d, rows %s, %0d at the clamp, %0d words%s",
                  number, lo, hi, shown.delays[15:0], shown.levels, {shown.diff_en, shown.comp_en},
-                 rows, count, (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "");
+                 rows, held, count, (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "");
       end
 
       readings = found;
