@@ -21,6 +21,7 @@ package nde_bench_pkg;
     int             lines_arg         = 0;
     int             lanes             = 4;
     int             fifo_depth        = 256;
+    int             stretch           = 1;        // line periods scale with the line time
     int             errors            = 0;
     int             messages          = 0;
     string          figures[$];
@@ -917,7 +918,7 @@ package nde_bench_pkg;
       logic [31:0] data;
       int          latency_max = 0;
 
-      encoder_start(450);
+      encoder_start(stretch * 450);
       program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0170);
       fill_pool(length);
       wait_cycles(1000);
@@ -978,10 +979,10 @@ package nde_bench_pkg;
       real         full_offsets[$];
       logic [31:0] data;
 
-      encoder_start(800);
+      encoder_start(stretch * 800);
       program_print(32'h5555, LEVELS_RESET, 32'h3, length, 32'h0180);
       fill_pool(length);
-      wait_cycles(1700);
+      wait_cycles(stretch * 1700);
       begin_print();
 
       // pitch written during a print waits for the next START
@@ -989,24 +990,24 @@ package nde_bench_pkg;
       write_reg(ADDR_LINE_PITCH, 32'h0100);
 
       wait_lines(5);
-      encoder_set(520);
-      wait_cycles(3 * 520);
+      encoder_set(stretch * 520);
+      wait_cycles(stretch * 3 * 520);
       wait_tick_gap(150);
-      expect_reg(ADDR_ENC_PERIOD, 520);
+      expect_reg(ADDR_ENC_PERIOD, stretch * 520);
 
       // strobes stop with the encoder and the count matches the model
       wait_lines(10);
       encoder_stop();
-      wait_cycles(4000);
+      wait_cycles(stretch * 4000);
       read_reg(ADDR_LINE_COUNT, data);
       if (data != sb.strobe.size())
         fail($sformatf("LINE_COUNT %0d after the encoder stopped, model %0d", data,
                        sb.strobe.size()));
       if (sb.next_line != sb.strobe.size())
         fail($sformatf("%0d lines at the head port, model %0d", sb.next_line, sb.strobe.size()));
-      expect_reg(ADDR_ENC_PERIOD, 520);
+      expect_reg(ADDR_ENC_PERIOD, stretch * 520);
 
-      encoder_start(700, 5);
+      encoder_start(stretch * 700, 5);
       wait_print_end();
 
       for (int n = 1; n <= sb.last_line(); n++) begin
@@ -1110,7 +1111,7 @@ package nde_bench_pkg;
       expect_reg(ADDR_STATUS, 0);
 
       // START with no print length is ignored
-      encoder_start(1000);
+      encoder_start(stretch * 1000);
       write_reg(ADDR_PRINT_LEN, 0);
       fill_pool(2);
       raster_arm(2);
@@ -1160,7 +1161,7 @@ package nde_bench_pkg;
       // START during the print is ignored
       read_reg(ADDR_LINE_COUNT, previous);
       write_reg(ADDR_CMD, 1);
-      wait_cycles(1200);
+      wait_cycles(tick_period + 200);
       read_reg(ADDR_LINE_COUNT, data);
       if (data <= previous)
         fail($sformatf("LINE_COUNT went from %0d to %0d after START during a print", previous,
@@ -1230,7 +1231,7 @@ package nde_bench_pkg;
       int length = 8;
       int written[$];
 
-      encoder_start(1000);
+      encoder_start(stretch * 1000);
       program_print(random_delays(0), LEVELS_RESET, 32'h3, length, 32'h0100);
       for (int i = 0; i < 16; i++) begin
         written.push_back(rng.range(0, POSITIONS - 1));
@@ -1276,7 +1277,7 @@ package nde_bench_pkg;
       logic [31:0] levels = 32'hC0A0_4010;
       longint      ack_seen;
 
-      encoder_start(1000);
+      encoder_start(stretch * 1000);
       program_print(32'h3780, LEVELS_RESET, 32'h1, length, 32'h0100);
       for (int i = 0; i < 8; i++)
         write_flags(16 * i + 3, 4'hF);
@@ -1336,7 +1337,7 @@ package nde_bench_pkg;
         expect_reg(ADDR_FLAGS + 12'(4 * (16 * i + 3)), 0);
 
       // a new print is exact from its first line
-      encoder_start(1000, 100);
+      encoder_start(stretch * 1000, 100);
       program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
       fill_pool(4);
       begin_print();
@@ -1347,7 +1348,7 @@ package nde_bench_pkg;
       int length = 6;
 
       // lines 1,500 cycles apart leave the head side idle between them
-      encoder_start(1500);
+      encoder_start(stretch * 1500);
       program_print(32'h3210, LEVELS_RESET, 32'h3, length, 32'h0100);
       fill_pool(length);
       begin_print();
@@ -1390,7 +1391,7 @@ package nde_bench_pkg;
       foreach (dead[i])
         flags[dead[i] % POSITIONS][dead[i] / POSITIONS] = 1;
 
-      encoder_start(1000);
+      encoder_start(stretch * 1000);
       program_print(32'h3210, 32'hF0A0_5000, 32'h3, length, 32'h0100);
       for (int p = 0; p < POSITIONS; p++)
         if (flags[p] != 0)
@@ -1413,7 +1414,7 @@ package nde_bench_pkg;
     task run_clamp();
       int length = 22;
 
-      encoder_start(700);
+      encoder_start(stretch * 700);
       program_print(32'h0000, 32'hF0A0_5000, 32'h3, length, 32'h0100);
       raster_pool.delete();
       for (int m = 0; m < length; m++)
@@ -1428,7 +1429,7 @@ package nde_bench_pkg;
 
     task run_late_end();
       int length = 20;
-      int period = 800;
+      int period = stretch * 800;
 
       encoder_start(period);
       program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
@@ -1440,7 +1441,7 @@ package nde_bench_pkg;
       while (!raster_stopped)
         @(core_edge);
       wait_tick_gap(2);
-      raster_resume_at(tick_next + 400 - 128);
+      raster_resume_at(tick_next + period / 2 - 128);
 
       // line 10 late for two line starts, lines 11 and 12 behind it
       raster_stop_at(10, 128);
@@ -1470,7 +1471,7 @@ package nde_bench_pkg;
       int          length = 8;
       logic [31:0] data;
 
-      encoder_start(1000);
+      encoder_start(stretch * 1000);
       program_print(32'hA50E, LEVELS_RESET, 32'h3, length, 32'h0100);
       fill_pool(length);
       begin_print();
@@ -1598,13 +1599,14 @@ package nde_bench_pkg;
                      head_ns));
       reset_all();
 
-      read_reg(ADDR_ID, id);
+      read_reg(ADDR_ID, id, 0, 0);
       lanes = int'(id[7:0]);
       if (id[31:8] != ID_UPPER[31:8] || (lanes != 4 && lanes != 2)) begin
         fail($sformatf("ID %08h", id));
         lanes = 4;
       end
       fifo_depth = (lanes == 4) ? 256 : 16;
+      stretch    = 4 / lanes;
       sb.configure(lanes);
       port_regs.lanes = lanes;
 
