@@ -57,24 +57,26 @@
     "top": "nde_tb",
     "files": [
       "model/nde_model.sv",
+      "tb/nde_scoreboard.sv",
+      "tb/nde_bench.sv",
       "tb/nde_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +head_ns=2.5",
+      "+test=encoder +head_ns=4",
+      "+test=regs",
+      "+test=flags",
       "+test=reset_core",
       "+test=reset_head",
-      "+test=reset_reg",
-      "+test=flags",
       "+test=dead_edges",
-      "+test=late_end",
-      "+test=encoder",
+      "+test=clamp +head_ns=8",
+      "+test=late_end +head_ns=8",
       "+test=overrun",
-      "+test=head_stall",
-      "+test=clamp"
+      "+test=head_stall"
     ],
     "timescale": "1ns/1ps"
   },
