@@ -12,6 +12,7 @@ THREADS  ?= 8
 
 -include tools/tools.mk
 -include flow.mk
+-include checks.mk
 
 # ----------------------------------------------------------------------------
 # Function: testbench on the RTL of both kits
@@ -34,4 +35,4 @@ mutants:
 
 .PHONY: ci
 
-ci: bench bench-sky130 mutants ci-flow
+ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
