@@ -50,7 +50,7 @@ $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/synth.key $(COMMON_TCL) $(BLOCK_SETUP) f
 		flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl $(CONSTRAINTS) FORCE
 	$(content_key)
 
-$(FLOW_DIR)/global.key: $(FLOW_DIR)/floorplan.key flow/common/run_place.tcl FORCE
+$(FLOW_DIR)/global.key: $(FLOW_DIR)/floorplan.key flow/common/run_place.tcl flow/$(BLOCK)/place.tcl FORCE
 	$(content_key)
 
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/global.key flow/common/run_repair.tcl flow/common/check_mode.tcl FORCE
@@ -150,7 +150,7 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 
 picture: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(FLOW_DIR)/3_place.def \
-		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=2.0 \
+		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=1.5 \
 		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
 

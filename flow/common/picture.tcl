@@ -10,11 +10,10 @@ read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# The display controls need the GUI, so the supply wires are dropped from this
+# session instead: the followpins would hide every cell.
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

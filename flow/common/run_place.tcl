@@ -14,6 +14,7 @@ source $rc_script
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
+source flow/$::env(FLOW_BLOCK)/place.tcl
 global_placement -timing_driven -density $place_density
 
 # Chains follow the placement, so the stitch comes after it.

@@ -97,10 +97,15 @@ trim_rows $block [expr {round($keepout_llx * $dbu)}] [expr {round($keepout_ury *
 # banks 0 to 3, pair B banks 4 to 7, and the pairs sit back to back.
 set bank_w        [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / double($dbu)}]
 set bank_h        [expr {[[[ord::get_db] findMaster $bank_master] getHeight] / double($dbu)}]
-set spine_w       300.0
 set channel_h     160.0
+
+# The east column stands just clear of the keep-out, so the spine takes all
+# the width that the array leaves. A gap east of the array would carry only
+# the channels' east ends, which hold nothing but their own bank pins.
+set east_gap      9.6
 set column_x(0)   $core_llx
-set column_x(1)   [snap_up [expr {$core_llx + $bank_w + $spine_w}] $site_width]
+set column_x(1)   [snap_down [expr {$keepout_llx - $east_gap - $bank_w}] $site_width]
+set spine_w       [expr {$column_x(1) - $column_x(0) - $bank_w}]
 set row_y(0)      $core_lly
 set row_y(1)      [snap_up [expr {$row_y(0) + $bank_h + $channel_h}] $row_height $core_lly]
 set row_y(2)      [snap_up [expr {$row_y(1) + $bank_h}] $row_height $core_lly]
@@ -121,6 +126,7 @@ set array_top [expr {$row_y(3) + $bank_h}]
 set spine_llx [expr {$column_x(0) + $bank_w}]
 set spine_urx $column_x(1)
 set spine_mid [expr {($spine_llx + $spine_urx) / 2.0}]
+puts [format "spine %.2f um wide, east gap %.2f um" $spine_w [expr {$keepout_llx - $column_x(1) - $bank_w}]]
 set channel_a [list [expr {$row_y(0) + $bank_h}] $row_y(1)]
 set channel_b [list [expr {$row_y(2) + $bank_h}] $row_y(3)]
 
