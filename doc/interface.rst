@@ -52,11 +52,13 @@ In functional mode test_mode and scan_en are 0.
 A word moves when raster_valid and raster_ready are both high at a rising
 edge of clk. raster_data must be stable while raster_valid is high and the
 word has not moved. A line is 256 words, counted from a core reset or START.
-The image pipeline sends a line in 256 cycles. raster_ready may be low at any
-time, and the line buffer's bank sharing can stretch a line to 512 cycles.
-raster_ready is low during a core reset, during the error-row clear that
-follows it, while no print is running, and while the raster is a line ahead
-of the line start.
+The image pipeline sends a line in 256 cycles. raster_ready is low during a
+core reset, during the error-row clear that follows it, while no print is
+running, and while the raster is a line ahead of the line start. Within a
+line it falls only when gather reads take the bank that the raster writes,
+which happens only while a row reads a line of that bank, and can stretch the
+line to 512 cycles. Otherwise a line sent without gaps takes exactly 256
+cycles.
 
 The image pipeline runs on the core clock and its reset. After rst_n, both
 start at a line boundary, so a core reset in mid-line costs that line's

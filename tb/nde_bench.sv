@@ -912,7 +912,7 @@ package nde_bench_pkg;
     endtask
 
     task run_latency();
-      int          length = 6;
+      int          length = 10;
       real         offsets[$];
       int          latency[int];
       logic [31:0] data;
@@ -947,6 +947,11 @@ package nde_bench_pkg;
       read_reg(ADDR_LATENCY, data);
       if (data > 16)
         fail($sformatf("LATENCY %0d over 16 on a blank line", data));
+
+      // No row reads the bank that the raster writes, so no gather read may
+      // take a cycle from the raster. Ten lines put the raster on every bank.
+      if (raster_longest != LINE_WORDS)
+        fail($sformatf("raster line took %0d cycles with no row on its bank", raster_longest));
       figures.push_back($sformatf("FIGURE latency_cycles %0d", latency_max));
     endtask
 
