@@ -27,7 +27,7 @@ bench-sky130:
 	signoff run signoff/nde_sky130.toml --only lock,design,bench --out $(BUILD)/signoff/bench_sky130
 
 mutants:
-	signoff run signoff/nde.toml --only mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/nde.toml --only mutants,coverage --out $(BUILD)/signoff/mutants
 
 # ----------------------------------------------------------------------------
 # Continuous integration
