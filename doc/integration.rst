@@ -171,16 +171,16 @@ limit.
 =======
 
 The block has eight scan chains, each on a single clock, as listed in the
-following table. Chain lengths come from scan insertion and are open until
-its first run.
+following table. The lengths are those of the placed run r01, traced from the
+netlist by the scan flush.
 
-=======  ===========================  ========  ======
+=======  ===========================  ========  ===========
 Chain    Ports                        Clock     Length
-=======  ===========================  ========  ======
-0 to 5   scan_in[0:5], scan_out[0:5]  clk       open
-6        scan_in[6], scan_out[6]      head_clk  open
-7        scan_in[7], scan_out[7]      reg_clk   open
-=======  ===========================  ========  ======
+=======  ===========================  ========  ===========
+0 to 5   scan_in[0:5], scan_out[0:5]  clk       1,109-1,110
+6        scan_in[6], scan_out[6]      head_clk  48
+7        scan_in[7], scan_out[7]      reg_clk   82
+=======  ===========================  ========  ===========
 
 In shift mode scan_en and test_mode are both 1 and held static, and all three
 clocks run at 50 ns. scan_en also enables every clock gate, so the gated
