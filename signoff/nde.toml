@@ -1,6 +1,6 @@
 # Nozzle data engine on IHP SG13G2: files, modes, macros and crossings
 
-include = "signoff/nde.limits.toml"
+include = ["signoff/nde.limits.toml", "signoff/nde.feeds.toml"]
 design = "designs/nde.json"
 
 [files]

@@ -20,8 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The TopMetal1 stripes are the block's supply pins; TopMetal2 is the chip's.
 # Metal1 rails and TopMetal1 cross and meet by stacked vias. The core has no
-# Metal5 stripes of its own: running over the rails of the other net, they
-# cut those via stacks, and the rails lost their feed in whole channels.
+# Metal5 stripes of its own. Running over the rails of the other net, they cut
+# those via stacks, and the rails lost their feed in whole channels. The
+# static drop from the chip's strap crossings stays far under the limit
+# without them, and Metal5 is the only layer that crosses the banks, so its
+# tracks are kept for signals.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.6 -offset 13.6

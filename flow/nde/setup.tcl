@@ -18,6 +18,7 @@ set sram_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef
 set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script       $platform_dir/setRC.tcl
+set rcx_rules       $platform_dir/rcx_patterns.rules
 
 set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set errrow_master   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -29,6 +30,13 @@ proc kit_view {kind name} {
     return $::sram_dir/$kind/$name
 }
 set macro_lefs [lmap master $macro_masters { kit_view lef $master.lef }]
+set cell_gds        $platform_dir/gds/sg13g2_stdcell.gds
+set macro_gds       [lmap master $macro_masters { kit_view gds $master.gds }]
+set layer_map       $platform_dir/sg13g2.map
+
+# The SRAM layouts place leaf cells of the bit-cell kit that are empty by
+# design.
+set empty_cells     {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 
 # Corner name, cell corner, SRAM corner. The SRAM views stop at -55 C where the
 # cells' fast corner is -40 C, which is the colder and so the safer hold view.
@@ -86,6 +94,15 @@ set route_min_layer Metal2
 set route_max_layer Metal5
 set pin_hor_layer   Metal3
 set pin_ver_layer   Metal2
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The chip's TopMetal2 straps of each net cross the supply pins at this pitch
+# or less, and feed the block only there.
+set supply_pin_layer TopMetal1
+set strap_pitch     100.0
 
 # ------------------------------------------------------------------------------
 # Scan
