@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place checks check-cases eqcheck early picture ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final checks checks-final check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -54,6 +54,22 @@ $(FLOW_DIR)/global.key: $(FLOW_DIR)/floorplan.key flow/common/run_place.tcl flow
 	$(content_key)
 
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/global.key flow/common/run_repair.tcl flow/common/check_mode.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/repair.key flow/common/run_cts.tcl flow/$(BLOCK)/clock.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.key flow/common/run_grt.tcl flow/$(BLOCK)/route.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/route.key: $(FLOW_DIR)/grt.key flow/common/run_route.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/eco.key: $(FLOW_DIR)/route.key flow/common/run_eco.tcl flow/$(BLOCK)/eco.tcl FORCE
+	$(content_key)
+
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/eco.key flow/common/run_final.tcl flow/common/stream.tcl \
+		flow/common/def2gds.py FORCE
 	$(content_key)
 
 # ------------------------------------------------------------------------------
@@ -99,6 +115,48 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/repair.key $(FLOW_DIR)/3_global.odb
 place: $(FLOW_DIR)/3_place.odb checks
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and the final database
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
+final: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/3_place.odb
+	$(call layout,flow/common/run_cts.tcl,$(FLOW_DIR)/4_cts.log)
+	@cat $(FLOW_DIR)/reports/4_cts_summary.rpt
+
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/grt.key $(FLOW_DIR)/4_cts.odb
+	$(call layout,flow/common/run_grt.tcl,$(FLOW_DIR)/5_grt.log)
+	@cat $(FLOW_DIR)/reports/5_grt_summary.rpt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/5_grt.odb
+	$(call layout,flow/common/run_route.tcl,$(FLOW_DIR)/5_route.log)
+
+# Hold is repaired on extracted wires in each mode in turn, twice over: the
+# shift mode has paths of its own from the reset ports through the bypassed
+# synchronizers, and each round's new wires move the other mode's slack a
+# little. A round that finds nothing to repair only copies the database.
+ECO_ROUNDS = 1 2
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/5_route.odb
+	@from=$(FLOW_DIR)/5_route.odb; for round in $(ECO_ROUNDS); do for mode in $(MODES); do \
+		step=5_eco_$${round}_$$mode; \
+		ECO_FROM=$$from ECO_TO=$(FLOW_DIR)/$$step.odb FLOW_MODE=$$mode \
+			$(call layout,flow/common/run_eco.tcl,$(FLOW_DIR)/$$step.log); \
+		grep '^eco ' $(FLOW_DIR)/$$step.log; from=$(FLOW_DIR)/$$step.odb; \
+	done; done; cp $$from $@
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key $(FLOW_DIR)/5_eco.odb
+	$(call layout,flow/common/run_final.tcl,$(FLOW_DIR)/6_final.log)
+	@cat $(FLOW_DIR)/reports/6_final_summary.rpt
+	tclsh flow/common/stream.tcl > $(FLOW_DIR)/6_stream.log 2>&1 || { tail -20 $(FLOW_DIR)/6_stream.log; exit 1; }
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------------------------
 
@@ -120,6 +178,15 @@ check-cases:
 		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
 		if ( $(call run_check,$$check,$$case,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
 	done; test -z "$$failed" || { echo "checks passed a bad case:$$failed"; exit 1; }
+
+# The routed database meets the same checks, and the clock's insertion delay
+# is measured on its extracted wires.
+ROUTED_CHECKS = $(CHECKS) latency
+
+checks-final: $(FLOW_DIR)/6_final.gds
+	@failed=""; for check in $(ROUTED_CHECKS); do \
+		( $(call run_check,$$check,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/final_check_$$check.log) ) || failed="$$failed $$check"; \
+	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -153,6 +220,30 @@ picture: $(FLOW_DIR)/3_place.odb
 		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=1.5 \
 		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
+
+# ------------------------------------------------------------------------------
+# Supply feed points and sign-off
+# ------------------------------------------------------------------------------
+
+# The drop check's feed points follow the supply pins of the floorplan.
+feeds: $(FLOW_DIR)/2_floorplan.odb
+	FLOW_BLOCK=$(BLOCK) FEED_DEF=$(FLOW_DIR)/2_floorplan.def FEED_FILE=signoff/$(BLOCK).feeds.toml \
+		$(OPENROAD) -no_init -exit flow/common/feed_points.tcl
+
+# Rebuilds the block from its sources alone, then runs every check of the
+# sign-off command and the project's own scripts. Each part runs even where
+# an earlier one failed, and the target fails if any did.
+SIGNOFF_OUT  = build/signoff/$(BLOCK)
+OWN_TARGETS  = checks-final check-cases $(if $(wildcard checks.mk),own-checks)
+
+signoff:
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) build/kit
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
+	@failed=""; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for target in $(OWN_TARGETS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
 ci-flow: place check-cases eqcheck early
 	$(MAKE) -f flow.mk BLOCK=nde_sky130 synth early

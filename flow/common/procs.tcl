@@ -69,6 +69,24 @@ proc trim_rows {block x top} {
 # Design loading
 # ------------------------------------------------------------------------------
 
+# Both corners, so that repairs see setup at the slow one and hold at the
+# fast one.
+proc read_corners {} {
+    global libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $libs($corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+# Behind the clock tree, port budgets count from the mean arrival at the
+# registers and the clocks are propagated.
+proc read_constraints_after_tree {files} {
+    set ::clock_tree_built 1
+    read_constraints $files
+    set_propagated_clock [all_clocks]
+}
+
 proc read_kit {corner} {
     global tech_lef cell_lef macro_lefs libs
     read_lef $tech_lef
@@ -102,7 +120,7 @@ proc read_constraints {files} {
 }
 
 proc require_constrained {} {
-    if {![check_setup -unconstrained_endpoints -no_clock -loops]} {
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
         error "timing: unconstrained endpoints, unclocked registers or loops (see check_setup above)"
     }
 }
@@ -124,6 +142,26 @@ proc require_supplies {block} {
     }
     if {$open} { error "supply: $open supply pins are not connected" }
     foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+# Gcell edges that the congestion report lists as over capacity.
+proc congested_edges {report} {
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# One line a corner with setup and hold slack, then the design area.
+proc write_summary {file corners} {
+    set summary [open $file w]
+    foreach corner $corners {
+        puts $summary [format "%-5s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    close $summary
+    report_design_area >> $file
 }
 
 proc write_stage {name} {

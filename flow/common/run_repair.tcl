@@ -17,6 +17,8 @@ set_dont_use $repair_dont_use
 # Repair
 # ------------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own before any logic.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin

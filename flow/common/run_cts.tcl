@@ -1,0 +1,68 @@
+# ==============================================================================
+# run_cts.tcl : clock tree and repair at both corners
+# ==============================================================================
+
+source flow/common/procs.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/clock.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+foreach lib $libs(slow) { read_liberty -corner slow $lib }
+foreach lib $libs(fast) { read_liberty -corner fast $lib }
+read_db $::env(FLOW_DIR)/3_place.odb
+read_constraints $sdc_files(func)
+require_constrained
+source $rc_script
+set_routing_layers -signal $route_min_layer-$route_max_layer
+set_dont_use $repair_dont_use
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+read_constraints $sdc_files(func)
+set_propagated_clock [all_clocks]
+foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Reported in the functional mode, with the case analysis back in force. The
+# endpoints were checked before the tree: behind it the layout tool takes an
+# input without loads (reg_addr[1:0]) for an open end, which the timer of
+# sign-off does not.
+read_constraints $sdc_files(func)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_cts -out_file $reports/4_cts_tree.rpt
+write_summary $reports/4_cts_summary.rpt {slow fast}
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 3 > $reports/4_cts_latency_$corner.rpt
+    report_clock_skew -corner $corner -digits 3 > $reports/4_cts_skew_$corner.rpt
+    report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/4_cts_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/4_cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+
+write_stage 4_cts

@@ -1,0 +1,68 @@
+# ==============================================================================
+# run_eco.tcl : hold repair of one mode on the routed database
+# ==============================================================================
+
+source flow/common/procs.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/clock.tcl
+source flow/$::env(FLOW_BLOCK)/route.tcl
+source flow/$::env(FLOW_BLOCK)/eco.tcl
+set_thread_count $thread_count
+
+set mode $::env(FLOW_MODE)
+read_corners
+read_db $::env(ECO_FROM)
+read_constraints_after_tree $sdc_files($mode)
+if {$mode eq "func"} {
+    foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
+}
+source $rc_script
+set_routing_layers -signal $route_min_layer-$route_max_layer
+set_dont_use $repair_dont_use
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $::env(FLOW_DIR)/eco_$mode.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(FLOW_DIR)/eco_$mode.spef }
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set worst [worst_slack -min]
+puts [format "eco %s: hold WNS %.3f ns before repair" $mode $worst]
+if {$worst >= $eco_hold_margin} {
+    write_db $::env(ECO_TO)
+    exit
+}
+
+set places {}
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Wires of every net on a new or moved cell are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco $mode: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $route_max_layer -verbose 1 \
+    -output_drc $::env(FLOW_DIR)/reports/5_eco_${mode}_drc.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $::env(ECO_TO)
