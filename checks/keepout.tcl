@@ -53,5 +53,35 @@ foreach net [$block getNets] {
 }
 if {$shapes} { fault "$shapes supply shapes on [join $keepout_layers {, }] in the keep-out" }
 
+# No routed signal wire or via on the low layers.
+proc path_shape_layers {shape layer} {
+    if {![$shape isVia]} { return [list [$layer getName]] }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { return [list [$layer getName]] }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set routed 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set layer [odb::dbWirePathShape_layer_get $path_shape]
+            set low [lmap name [path_shape_layers $shape $layer] { expr {$name in $keepout_layers ? $name : [continue]} }]
+            if {![llength $low]} continue
+            if {[overlap_area [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $region] > 0} {
+                if {!$routed} { fault "net [$net getName] has a [join $low /] shape in the keep-out" }
+                incr routed
+            }
+        }
+    }
+}
+if {$routed} { fault "$routed signal shapes on [join $keepout_layers {, }] in the keep-out" }
+
 verdict keepout [format "keep-out %.2f x %.2f um, %.2f%% of the outline" \
     [microns $block [$keepout getDX]] [microns $block [$keepout getDY]] $share]

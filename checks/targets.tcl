@@ -23,3 +23,8 @@ set pin_edges {
 
 # Chains per clock.
 set target_chains {clk 6 head_clk 1 reg_clk 1}
+
+# Core clock insertion delay at the slow corner, counted to flop and SRAM
+# clock pins.
+set latency_clock       clk
+set latency_limit       3.0
