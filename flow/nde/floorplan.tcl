@@ -106,9 +106,12 @@ set east_gap      9.6
 set column_x(0)   $core_llx
 set column_x(1)   [snap_down [expr {$keepout_llx - $east_gap - $bank_w}] $site_width]
 set spine_w       [expr {$column_x(1) - $column_x(0) - $bank_w}]
+# The SRAMs' n-wells reach their edges, so back-to-back rows keep the kit's
+# 1.8 um of p-well between n-wells of different nets (NW.b1).
+set well_gap      1.8
 set row_y(0)      $core_lly
 set row_y(1)      [snap_up [expr {$row_y(0) + $bank_h + $channel_h}] $row_height $core_lly]
-set row_y(2)      [snap_up [expr {$row_y(1) + $bank_h}] $row_height $core_lly]
+set row_y(2)      [snap_up [expr {$row_y(1) + $bank_h + $well_gap}] $row_height $core_lly]
 set row_y(3)      [snap_up [expr {$row_y(2) + $bank_h + $channel_h}] $row_height $core_lly]
 set row_orient    {MX R0 MX R0}
 
@@ -152,6 +155,33 @@ set errrow_llx $errrow_x(0)
 set errrow_urx [expr {$errrow_x(1) + $errrow_w}]
 
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78 -row_min_width 10
+
+# ------------------------------------------------------------------------------
+# Array ends
+# ------------------------------------------------------------------------------
+
+# The strips between the bank rows and the die's west edge or the keep-out
+# are too narrow for a bus, yet the router took them as shortcuts between the
+# channels and overflowed them. Vertical routing is closed there, so that
+# every such net climbs the spine.
+set row_spans [list \
+    [list $row_y(0) [expr {$row_y(0) + $bank_h}]] \
+    [list $row_y(1) [expr {$row_y(2) + $bank_h}]] \
+    [list $row_y(3) [expr {$row_y(3) + $bank_h}]]]
+set east_end [expr {$column_x(1) + $bank_w}]
+foreach span $row_spans {
+    lassign $span bottom top
+    set strips [list [list 0.0 $column_x(0)]]
+    if {$top <= $keepout_ury} { lappend strips [list $east_end $keepout_llx] }
+    foreach strip $strips {
+        lassign $strip left right
+        foreach layer {Metal2 Metal4} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+                [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Pins
