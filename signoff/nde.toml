@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after placement; the RTL ties scan_out low"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its bits 1 and 0 are ignored, as the interface specification states"
+
 # Kit views
 [[timing.macro_pin]]
 name = ["u_linebuf.g_bank*.u_bank.u_mem.u_sram/A_DOUT*"]
