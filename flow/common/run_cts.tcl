@@ -22,7 +22,8 @@ set_dont_use $repair_dont_use
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree exists.

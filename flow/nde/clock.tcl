@@ -12,7 +12,12 @@
 # runs ahead of the flops.
 set cts_cluster_size    8
 set cts_max_skew        0.15
-set insertion_limit     3.0
+
+# The trunk from the north pin to channel A runs about 1.6 mm. The largest
+# buffer at the root and in the tree keeps its stages few: with the library's
+# own choice the latest flop came 0.5 ns later, close to the limit.
+set cts_root_buffer     sg13g2_buf_16
+set cts_tree_buffer     sg13g2_buf_16
 
 # ------------------------------------------------------------------------------
 # Repair behind the tree
