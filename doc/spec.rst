@@ -522,14 +522,23 @@ computed at RTL freeze from the first full pass's cell area.
 7.2 Macro placement
 -------------------
 
-The eight banks form two columns of four rows in the southwest, with a gather
-spine of about 300 um between the columns. Rows pair up with their pin edges
-facing a shared channel of about 160 um (upper row R0, lower row MX).
-Channel A carries banks 0 to 3 and channel B banks 4 to 7, and the rows
-between them sit back to back. Each bank's bus runs at most one macro width
-(784 um) along its channel to the spine, where the bank arbiters, read
-registers and the read return sit. The raster enters on the west edge into the
-channels' west ends.
+The eight banks form two columns of four rows in the southwest, with the
+gather spine between the columns. Rows pair up with their pin edges facing a
+shared channel of 160 um (upper row R0, lower row MX). Channel A carries
+banks 0 to 3 and channel B banks 4 to 7. The rows between the channels sit
+back to back, one row height (3.78 um) plus the kit's 1.8 um of p-well apart,
+because the SRAMs' n-wells reach their edges. Each bank's bus runs at most one
+macro width (784 um) along its channel to the spine, where the bank arbiters,
+read registers and the read return sit. The raster enters on the west edge
+into the channels' west ends.
+
+The east column stands 9.6 um clear of the keep-out, so the spine takes all
+the width that the array leaves, about 366 um instead of the 300 um first
+planned. The SRAMs block Metal1 to Metal4, so every vertical route between
+the bank array and the lane band climbs the spine. The trial placement (run
+r01) showed 8% of the die over routing capacity with a 300 um spine. Vertical
+routing is closed in the narrow strips between the bank rows and the die edge
+or the keep-out, which are too narrow for a bus.
 
 The two error-row macros sit side by side at the north edge above the spine,
 in R0 with their pins facing south. The lanes lie in the band between the bank
@@ -547,10 +556,14 @@ and the test pins on the north edge.
 7.4 Power and routing
 ---------------------
 
-Signals route on Metal1 to Metal5. The grid uses Metal1 followpins, Metal5
-horizontal stripes and TopMetal1 vertical stripes, with Metal5 stripes
-crossing each macro's Metal4 supply pins. The block's supply pins are the
-TopMetal1 stripes, and TopMetal2 belongs to the chip. Static IR drop is at
+Signals route on Metal1 to Metal5. The grid uses Metal1 followpins and
+TopMetal1 vertical stripes (2.2 um at a 75.6 um pitch), with Metal5 stripes
+(2 um at a 20 um pitch) over each SRAM, crossing its Metal4 supply pins. The
+core has no Metal5 stripes of its own. Metal5 is the only signal layer that
+crosses the SRAMs, and core stripes over the rails of the other net would
+cut the via stacks from the rails to TopMetal1, while the static drop at
+placement without them was 0.3% on VDD and 0.4% on VSS. The block's supply
+pins are the TopMetal1 stripes, and TopMetal2 belongs to the chip. Static IR drop is at
 most 3% per rail, fed at the crossings of the chip's TopMetal2 straps. The
 design is one level, so the block takes the whole 3% from those feed points.
 Core clock insertion delay, counted to flop and macro clock pins, is at most
