@@ -157,15 +157,14 @@ only feed points of the block. The block assumes straps of each net at a
 pitch of 100 um or less. Over the height of about 1,784 um this gives each
 stripe at least 17 feed points, and no point of a stripe is farther than
 50 um from one. A coarser pitch lengthens the TopMetal1 runs between feeds,
-and their extra drop would have to come out of the block's 3%.
+and their extra drop would have to come out of the block's share.
 
-Static IR drop is at most 3% on each rail. The block is one level and takes
-the whole 3% for itself, measured from the crossings, and sign-off feeds each
-net at those crossings only, never along the whole stripes. The drop that the
-chip's own grid and package add above the crossings is the chip's budget.
-Drops of the two levels add, so a cell sees the chip's drop at the crossings
-plus up to 3% below them, and the chip must hold its own share to its own
-limit.
+Static IR drop is at most 3% on each rail, counted from the pads to the
+cells. The drops of the chip's grid and of the block add, so the 3% is split
+between the two levels: the block holds its drop to 1.5% on each rail,
+measured from the crossings, and the chip's straps, pads and package take the
+other 1.5% above them. Sign-off feeds each net at the crossings only, never
+along the whole stripes, and judges the block against its 1.5%.
 
 7. Scan
 =======

@@ -514,10 +514,16 @@ line is served first.
 The outline follows from 52% utilization, counted as standard-cell area
 (fill, decap and taps aside) plus macro area over the core less the keep-out,
 with an aspect ratio of 1.6 (width to height). The ten macros take
-1.502 mm2. With about 0.75 mm2 of cells, 52% needs about 2,855 by 1,784 um,
-and the keep-out (15% of the outline, about 890 by 860 um) fills the
-southeast corner, with no cells and no Metal1 to Metal4. The exact outline is
-computed at RTL freeze from the first full pass's cell area.
+1.502 mm2. The keep-out (15% of the outline) fills the southeast corner, with
+no cells and no Metal1 to Metal4.
+
+The trial floorplans used 0.69 mm2 of cells, the placed area of the first
+placement, which gives 2,835.84 by 1,772.82 um with a keep-out of 883.20 by
+854.28 um. The first routed pass (run r06, RTL at commit 3207d50) has
+0.737 mm2 of cells, clock tree and repair included, which fills that outline
+to 53.1%. At RTL freeze the outline for 52% is therefore about 2,866 by
+1,791 um, with a keep-out of about 893 by 863 um, snapped to the site and row
+grid by the floorplan script.
 
 7.2 Macro placement
 -------------------
@@ -526,8 +532,8 @@ The eight banks form two columns of four rows in the southwest, with the
 gather spine between the columns. Rows pair up with their pin edges facing a
 shared channel of 160 um (upper row R0, lower row MX). Channel A carries
 banks 0 to 3 and channel B banks 4 to 7. The rows between the channels sit
-back to back, one row height (3.78 um) plus the kit's 1.8 um of p-well apart,
-because the SRAMs' n-wells reach their edges. Each bank's bus runs at most one
+back to back at least the kit's 1.8 um of p-well apart (5.22 um on the row
+grid), because the SRAMs' n-wells reach their edges. Each bank's bus runs at most one
 macro width (784 um) along its channel to the spine, where the bank arbiters,
 read registers and the read return sit. The raster enters on the west edge
 into the channels' west ends.
@@ -564,7 +570,9 @@ crosses the SRAMs, and core stripes over the rails of the other net would
 cut the via stacks from the rails to TopMetal1, while the static drop at
 placement without them was 0.3% on VDD and 0.4% on VSS. The block's supply
 pins are the TopMetal1 stripes, and TopMetal2 belongs to the chip. Static IR drop is at
-most 3% per rail, fed at the crossings of the chip's TopMetal2 straps. The
-design is one level, so the block takes the whole 3% from those feed points.
+most 3% per rail. The block and the chip above it are two levels whose drops
+add, so the block takes half, 1.5% per rail measured from the crossings of
+the chip's TopMetal2 straps, and leaves 1.5% to the chip's straps and
+package.
 Core clock insertion delay, counted to flop and macro clock pins, is at most
 3.0 ns.
