@@ -153,7 +153,67 @@ the interface specification (interface) and the integration notes
        RTL freeze from the cell area of the first full pass (spec 7.1).
      - utilization check
 
-3. Found sound
+3. Changes to the physical plan
+===============================
+
+The floorplan and grid changes of the first layout runs (a spine of about
+366 um, the row gap for the well rule, no core Metal5 stripes, closed
+vertical routing beside the bank rows, and the placed cell count) were
+reviewed in the same way, by a reviewer who had no part in them and worked
+cases from the requirements and the specification. The findings are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 13
+     - The row pieces between the two error-row macros, 21.55 um wide from
+       y = 1,538 um up, lie between TopMetal1 stripes of the 75.6 um pitch,
+       so their rails could float under the clk and rst_n input buffers.
+     - Medium
+     - No change to this pass. The grid check of sign-off found every
+       supply pin connected (run r06). The gap is to be closed by a
+       placement blockage when the outline changes at RTL freeze.
+     - sign-off grid check
+   * - 14
+     - The specification gave the back-to-back row gap as 5.58 um, but the
+       rows snap to 5.22 um.
+     - Low
+     - Text corrected: at least 1.8 um of p-well, 5.22 um on the row grid
+       (spec 7.2).
+     - sign-off drc check
+   * - 15
+     - Section 7.1 sized the outline from 0.75 mm2 of cells while the
+       floorplan used 0.69 mm2.
+     - Low
+     - Section 7.1 now gives the trial figure, the routed cell area of the
+       first pass and the outline for 52% at RTL freeze.
+     - utilization check
+   * - 16
+     - A block that takes the whole 3% of static drop leaves none to the
+       chip's straps and package, whose drop adds to it.
+     - Low
+     - The 3% is split: 1.5% for the block from the TopMetal2 crossings,
+       1.5% for the chip (spec 7.4, integration 6). This replaces the
+       decision of finding 8.
+     - sign-off ir check
+   * - 17
+     - The placed block has about 39,600 cells against about 31,000 in the
+       requirements, 2,170 of them tie cells, one per tied SRAM pin, where
+       the fanout limit of 8 would allow about 272.
+     - Low
+     - LANES stays 4, because the specification's line bound of 576 cycles
+       fails with two lanes (about 1,040 cycles). Sharing the tie cells is
+       open.
+     - workload, run record r01
+
+4. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found
