@@ -36,3 +36,13 @@ mutants:
 .PHONY: ci
 
 ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
+
+# ----------------------------------------------------------------------------
+# sky130 reference: the checks that a synthesized-only design can take
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-reference
+
+signoff-reference:
+	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde_sky130 synth
+	signoff run signoff/nde_sky130.toml --only lock,design,bench,gatesim,size --out $(BUILD)/signoff/nde_sky130
