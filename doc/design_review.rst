@@ -202,7 +202,7 @@ the following table.
      - The 3% is split: 1.5% for the block from the TopMetal2 crossings,
        1.5% for the chip (spec 7.4, integration 6). This replaces the
        decision of finding 8.
-     - sign-off ir check
+     - sign-off ir check, with a goal of 1.5% on its figure
    * - 17
      - The placed block has about 39,600 cells against about 31,000 in the
        requirements, 2,170 of them tie cells, one per tied SRAM pin, where

@@ -66,3 +66,8 @@ scheme = "other"
 from = ["rst_n", "head_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as timed inputs"
+
+# Block share of the static drop: half of the 3%, the chip takes the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
