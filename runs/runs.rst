@@ -11,14 +11,48 @@ Slacks are at the slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns
 setup uncertainty. Overflow is the global-route estimate. Cells are placed
 instances, macros included.
 
-=====  =======  =========  ========  ========  ========  ==============  =====  ===============  ======
-Run    Commit   Stage      WNS (ns)  TNS (ns)  Hold      Overflow        DRC    Area (um2)       Cells
-=====  =======  =========  ========  ========  ========  ==============  =====  ===============  ======
-r01    4665f3c  placement  +0.631    0.000     not run   8% of die,      n/a    2,196,643        35,658
-                                                         peak 235%
-=====  =======  =========  ========  ========  ========  ==============  =====  ===============  ======
+=====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
+Run    Commit    Stage       WNS (ns)  TNS (ns)  Hold      Overflow        DRC       Area (um2)       Cells
+=====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
+r01    4665f3c   placement   +0.631    0.000     not run   8% of die,      n/a       2,196,643        35,658
+                                                           peak 235%
+r02    c6ca321,  placement   -6.048    -689.234  not run   19% of die,     n/a       2,203,790        not
+       changed                                             peak 346%                                  kept
+r03    092d751   placement   +0.937    0.000     not run   20 edges,       n/a       2,196,931        35,659
+                                                           1 track
+r04    draft of  route,      +0.233    0.000     -0.090    13 edges,       router 0  2,235,295        not
+       7af41f1   sign-off                                  1 track                                    kept
+                 slack
+r05    draft of  route,      +0.692    0.000     -0.058    not kept        router 0  2,237,989        not
+       7af41f1   sign-off                                                                             kept
+                 slack
+r06    7af41f1   GDS, full   +0.691    0.000     +0.087    11 edges,       520       2,239,546        39,574
+                 sign-off                                  1 track
+r07    ba55ef2   GDS, flow   +0.674    0.000     +0.100    13 edges,       0 n-well  2,241,333        not
+                 figures                                   1 track         by hand                    kept
+r08    d9450f6   GDS, full   +0.263    0.000     +0.089    26 edges,       0         2,248,340        39,148
+                 sign-off                                  1 track
+=====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
+
+From r04 on, WNS and hold are sign-off's worst over both modes and all
+corners where sign-off ran, and the flow's own extraction for r07. Hold is
+the worst of the fast corner. Overflow is the global route after the clock
+tree. Area is cell and macro area, fill aside.
 
 The records are:
 
 * ``r01_trial_placement.rst``: first full-size synthesis, LANES, and the
   trial placement on the designed floorplan.
+* ``r02_placement_guides.rst``: partial blockages and far regions, which made
+  timing and congestion worse and were reverted.
+* ``r03_spine_and_gather.rst``: the cause of the congestion, the trials, and
+  the spine kept clear with the gather held above it.
+* ``r04_first_route.rst``: first clock tree and route, port buffers and hold
+  misses.
+* ``r05_routed_hold.rst``: hold repair on extracted wires, and its margin.
+* ``r06_first_signoff.rst``: every sign-off check on the first complete
+  layout, NW.b1 at the bank seam, and the power grid.
+* ``r07_well_gap.rst``: the seam widened, and the array's ends closed to
+  vertical routing.
+* ``r08_signoff_pass.rst``: larger clock buffers and the first run that
+  passed every check.
