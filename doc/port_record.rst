@@ -127,29 +127,35 @@ test_mode to 0 in functional mode and to 1 in shift mode.
 5. Results
 ==========
 
-The figures of both configurations are given in the following table. A
-figure is entered with the run that made it, recorded in the run table. No
-run has been made yet, so every figure is open. The nde figures will come
-from the routed sign-off run and the nde_sky130 figures from the reference
-synthesis.
+The figures of both configurations are given in the following table. The nde
+figures come from the sign-off run r08 on the routed layout (layout flow at
+commit d9450f6, RTL at commit 3207d50), unless the row says synthesis. The
+nde_sky130 figures come from its synthesis and from the sign-off checks that
+a synthesized-only design can take (run sky130_ref, same RTL).
 
-=============================================  ========  ==========
-Figure                                         nde       nde_sky130
-=============================================  ========  ==========
-Testbench, twelve runs                         open      open
-Standard cells (fill, decap and taps aside)    open      open
-Standard-cell area (um2)                       open      open
-Clock gates                                    open      open
-Synchronizer flops                             open      open
-Worst setup slack, functional, slow corner     open      open
-Worst hold slack, functional, fast corner      open      not run
-Foreign cells in the netlist                   open      not run
-=============================================  ========  ==========
+=============================================  ====================  =======================
+Figure                                         nde                   nde_sky130
+=============================================  ====================  =======================
+Core clock                                     8.695 ns (115 MHz)    12.5 ns (80 MHz)
+Testbench, twelve runs                         12 pass               12 pass
+Gate simulation, synthesized netlist           12 pass               12 pass
+Synthesized cells, macros aside                28,291                21,355
+Synthesized standard-cell area (um2)           541,221               269,313
+Placed cells (fill aside)                      39,148                not placed
+Placed standard-cell area (um2)                746,221               not placed
+Clock gates                                    321                   321
+Synchronizer flops                             48                    48
+Worst setup slack, functional, slow corner     +0.263 ns             -3.172 ns (see below)
+Worst hold slack, fast corner                  +0.089 ns             not run
+Foreign cells in the netlist                   0                     not applicable
+=============================================  ====================  =======================
 
-Hold is not checked on sky130, because the reference has no clock tree. Its
-setup slack comes from the synthesized netlist without a layout and rests on
-the typical-only SRAM view, so it is an estimate. The foreign-cell check
-applies to the IHP netlist only.
+The sky130 slack is the synthesis tool's own figure with ideal clocks and
+wires by fan-out alone, before any buffering, where the core reset alone
+drives 4,294 loads. The same tool's estimate of a buffered layout meets
+12.5 ns by 0.03 ns. Both rest on the sky130 SRAM's typical-only view, so they
+are estimates. Hold is not checked on sky130, because the reference has no
+clock tree.
 
 6. Foreign cells
 ================

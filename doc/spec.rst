@@ -519,11 +519,11 @@ no cells and no Metal1 to Metal4.
 
 The trial floorplans used 0.69 mm2 of cells, the placed area of the first
 placement, which gives 2,835.84 by 1,772.82 um with a keep-out of 883.20 by
-854.28 um. The first routed pass (run r06, RTL at commit 3207d50) has
-0.737 mm2 of cells, clock tree and repair included, which fills that outline
-to 53.1%. At RTL freeze the outline for 52% is therefore about 2,866 by
-1,791 um, with a keep-out of about 893 by 863 um, snapped to the site and row
-grid by the floorplan script.
+854.28 um. The routed pass that first passed sign-off (run r08, RTL at
+commit 3207d50) has 0.746 mm2 of cells, clock tree and repair included, which
+fills that outline to 53.3%. At RTL freeze the outline for 52% is therefore
+about 2,872 by 1,795 um, with a keep-out of about 894 by 864 um (15.0%),
+snapped to the site and row grid by the floorplan script.
 
 7.2 Macro placement
 -------------------
