@@ -112,7 +112,7 @@ under `$PDK_ROOT`. Build outputs go to `build/`.
 |---|---|
 | rtl/ | SystemVerilog RTL, with kit wrappers in rtl/ihp and rtl/sky130 |
 | model/ | Reference model |
-| tb/ | Testbench and cell models for simulation |
+| tb/ | Testbench |
 | constraints/ | Constraints for the functional and shift modes |
 | flow/ | Layout scripts by stage and block |
 | checks/ | The project's own checks on the layout and netlists |
