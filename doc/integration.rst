@@ -11,26 +11,25 @@ Nozzle Data Engine Integration Notes
 
 The nozzle data engine is delivered as one flat hard block, ``nde``, with the
 top module ``nde_top``, on IHP SG13G2. The chip carries four instances, one
-for each ink channel. The block contains ten SRAM macros and about 31,000
-placed cells. Its timing target is 115 MHz at the slow corner (1.08 V,
+for each ink channel. The block contains ten SRAM macros and 39,148 placed
+cells (run r08). Its timing target is 115 MHz at the slow corner (1.08 V,
 125 C) with 5% on-chip variation, and hold is also met at the fast corner.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
-the core less the keep-out, with an aspect ratio of 1.6. The macros take
-1.502 mm2 and the cells about 0.75 mm2, so the core less the keep-out is
-about 4.33 mm2 and the whole outline about 5.09 mm2. The resulting figures are
-given in the following table. They are the specification's estimate
-(section 7.1) and hold only until the first full pass, whose cell area fixes
-the exact outline.
+the core less the keep-out, with an aspect ratio of 1.6. The figures are
+given in the following table. The layout that passed sign-off (run r08) was
+built on the trial outline. The outline at RTL freeze, computed from r08's
+routed cell area of 0.746 mm2, replaces it in the next pass, and the LEF
+abstract handed over will carry that one.
 
 ==========================  ==================  ===========================
-Item                        Value               Source
+Item                        Run r08             At RTL freeze
 ==========================  ==================  ===========================
-Width                       about 2,855 um      specification's estimate
-Height                      about 1,784 um      specification's estimate
-Fuse-bank keep-out          about 890 x 860 um  specification's estimate
-Macros                      10                  specification
-Utilization                 52%                 specification's limit
+Width                       2,835.84 um         about 2,872 um
+Height                      1,772.82 um         about 1,795 um
+Fuse-bank keep-out          883.20 x 854.28 um  about 894 x 864 um
+Utilization                 53.3%               52%
+Macros                      10                  10
 ==========================  ==================  ===========================
 
 2. Pins
