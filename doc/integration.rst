@@ -188,8 +188,12 @@ Shift is the only test mode that is timed.
 8. Hand-off views
 =================
 
-The Makefile builds the views in the following table from the routed
-database. None exists before the first full pass. The port record from
+The views in the following table are handed over from the routed database.
+The flow writes the GDS and the netlist today (``make final``), and the
+sign-off run extracts the SPEF at each corner. The make target that collects
+every view, the LEF abstract and the Liberty model of each corner (each
+written in a session with one corner loaded) is not written yet, and the
+views are to be built on the outline at RTL freeze. The port record from
 sky130 to IHP is handed over with them.
 
 ==============  ================================================  =================================

@@ -84,6 +84,12 @@ Open:
   with the outline change (review finding 13).
 * Assertions in the gather can fire before the first reset when a simulation
   starts from random register values.
+* The hand-off views (LEF abstract, Liberty model for each corner, SDC and
+  SPEF collected by one make target) are not built yet. The GDS and the
+  netlist come from `make final`.
+* `make signoff` from a clean checkout was started at the end of the session
+  and had not finished. Run r08 was built by `make final` and judged by
+  `signoff run --record` on the same tree.
 
 ## Build and test
 
