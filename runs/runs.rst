@@ -32,6 +32,10 @@ r07    ba55ef2   GDS, flow   +0.674    0.000     +0.100    13 edges,       0 n-w
                  figures                                   1 track         by hand                    kept
 r08    d9450f6   GDS, full   +0.263    0.000     +0.089    26 edges,       0         2,248,340        39,148
                  sign-off                                  1 track
+r09    87ec990   clean       +0.263    0.000     +0.089    26 edges,       0         2,248,340        39,148
+                 build,                                    1 track
+                 make
+                 signoff
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -56,3 +60,5 @@ The records are:
   vertical routing.
 * ``r08_signoff_pass.rst``: larger clock buffers and the first run that
   passed every check.
+* ``r09_clean_signoff.rst``: ``make signoff`` from a clean build, which
+  reproduced r08 and passed every check and the project's own scripts.
