@@ -209,8 +209,9 @@ the following table.
        the fanout limit of 8 would allow about 272.
      - Low
      - LANES stays 4, because the specification's line bound of 576 cycles
-       fails with two lanes (about 1,040 cycles). Sharing the tie cells is
-       open.
+       fails with two lanes (about 1,040 cycles). Sharing the tie cells was
+       tried, and the layout tool's repair gives each macro pin its own tie
+       cell again, so they stay.
      - workload, run record r01
 
 4. Found sound

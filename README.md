@@ -22,7 +22,8 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 
 Run r08 passed every check of the sign-off command (`SIGNOFF PASS`) and the
 project's own checks on the routed layout of the flow at commit d9450f6 with
-the RTL at commit 3207d50. The table gives each target of the specification
+the RTL at commit 3207d50. Run r09, `make signoff` from a clean build at
+commit 87ec990, reproduced it exactly. The table gives each target of the specification
 against the figure measured, with the run that gave it. Timing is sign-off's
 own, on extracted parasitics with 5% derates, in both modes at the slow,
 typical and fast corners.
@@ -74,7 +75,8 @@ Open:
   1,528 clock-tree buffers and 2,170 tie cells on the SRAMs' BIST and mask pins
   are among them. LANES stays 4, because with two lanes a line takes about
   1,040 cycles against the bound of 576. Sharing the tie cells up to the
-  fanout limit of 8 would save about 1,900 cells and is not done yet.
+  fanout limit of 8 was tried, but the layout tool's repair gives every macro
+  pin its own tie cell again, so the 2,170 tie cells stay.
 * One mutant survives: an inverted index bit of a read-data select, which the
   simulator wraps back into range, so no test can observe it.
 * The sky130 reference has no routed netlist for gate simulation, because it
@@ -87,9 +89,12 @@ Open:
 * The hand-off views (LEF abstract, Liberty model for each corner, SDC and
   SPEF collected by one make target) are not built yet. The GDS and the
   netlist come from `make final`.
-* `make signoff` from a clean checkout was started at the end of the session
-  and had not finished. Run r08 was built by `make final` and judged by
-  `signoff run --record` on the same tree.
+* The tree builder does not meet its skew bound of 0.15 ns: sign-off reads
+  0.56 ns over all clk registers, and the port registers' skew of 0.431 ns
+  has the least room against its 0.5 ns. The insertion delay moved 0.6 ns
+  between two nearly equal placements (r07, r08), so it is checked again
+  after every change.
+* The kit's density rules did not run, because the block has no metal fill.
 
 ## Build and test
 
