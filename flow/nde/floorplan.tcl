@@ -76,7 +76,9 @@ puts [format "outline %.2f x %.2f um, keep-out %.2f x %.2f um, macros %.0f um2" 
 # ------------------------------------------------------------------------------
 
 # The chip's fuse bank takes the southeast corner: no cells, no Metal1 to
-# Metal4. Rows end at its west edge so that no followpin rail enters it.
+# Metal4. Rows end at its west edge so that no followpin rail enters it. The
+# first row above it ends there too, because the rail on its lower edge
+# reaches half a rail width into the corner.
 set keepout [list [expr {$die_w - $keepout_w}] 0.0 $die_w $keepout_h]
 lassign $keepout keepout_llx keepout_lly keepout_urx keepout_ury
 odb::dbBlockage_create $block \
@@ -85,7 +87,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         [expr {round($keepout_llx * $dbu)}] 0 [expr {round($die_w * $dbu)}] [expr {round($keepout_ury * $dbu)}]
 }
-trim_rows $block [expr {round($keepout_llx * $dbu)}] [expr {round($keepout_ury * $dbu)}]
+trim_rows $block [expr {round($keepout_llx * $dbu)}] [expr {round(($keepout_ury + $row_height) * $dbu)}]
 
 # ------------------------------------------------------------------------------
 # Line-buffer banks
@@ -155,6 +157,19 @@ set errrow_llx $errrow_x(0)
 set errrow_urx [expr {$errrow_x(1) + $errrow_w}]
 
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78 -row_min_width 10
+
+# The row pieces in the gap between the error-row macros lie between two
+# TopMetal1 stripes, so their rails would reach the grid only through the
+# cells on them. They are removed, and the gap carries only wires.
+set gap_llx [expr {round(($errrow_x(0) + $errrow_w) * $dbu)}]
+set gap_urx [expr {round($errrow_x(1) * $dbu)}]
+set gap_lly [expr {round(($errrow_y - 2 * $row_height) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_llx && [$box xMax] <= $gap_urx && [$box yMin] >= $gap_lly} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Array ends
