@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final checks checks-final check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views checks checks-final check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -154,7 +154,50 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/final.key $(FLOW_DIR)/5_eco.odb
 	@cat $(FLOW_DIR)/reports/6_final_summary.rpt
 	tclsh flow/common/stream.tcl > $(FLOW_DIR)/6_stream.log 2>&1 || { tail -20 $(FLOW_DIR)/6_stream.log; exit 1; }
 
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR    = build/views
+VIEW_CORNERS = slow typ fast
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .sdc _nominal.spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+VIEW_INPUTS  = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common/views_timing.tcl \
+	$(CONSTRAINTS) $(KIT_COPIES)
+export VIEWS_DIR
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(BLOCK).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(BLOCK).v: $(FLOW_DIR)/6_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The flow's extraction rules hold a single nominal model, which the flow
+# reads at every corner.
+$(VIEWS_DIR)/$(BLOCK)_nominal.spef: $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(BLOCK).lef: $(FLOW_DIR)/6_final.odb flow/common/views_abstract.tcl
+	$(call layout,flow/common/views_abstract.tcl,$(FLOW_DIR)/7_abstract.log)
+	@grep '^keep-out' $(FLOW_DIR)/7_abstract.log
+
+# $(call write_model,CORNER): one layout session for each corner. The slow
+# corner's session also writes the chip constraints.
+write_model = VIEW_CORNER=$(1) $(call layout,flow/common/views_timing.tcl,$(FLOW_DIR)/7_model_$(1).log)
+
+$(VIEWS_DIR)/$(BLOCK)_slow.lib $(VIEWS_DIR)/$(BLOCK).sdc &: $(VIEW_INPUTS)
+	$(call write_model,slow)
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
+	$(call write_model,$*)
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design
@@ -237,7 +280,7 @@ SIGNOFF_OUT  = build/signoff/$(BLOCK)
 OWN_TARGETS  = checks-final check-cases $(if $(wildcard checks.mk),own-checks)
 
 signoff:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) build/kit
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
 	@failed=""; \
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
@@ -249,4 +292,4 @@ ci-flow: place check-cases eqcheck early
 	$(MAKE) -f flow.mk BLOCK=nde_sky130 synth early
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR)
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR)
