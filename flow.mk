@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final views checks checks-final check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views checks checks-final checks-views check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -215,11 +215,16 @@ checks: $(FLOW_DIR)/3_place.odb
 		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 
-# Each check must fail on its own small bad case, named check_NAME_*.def.
+# Each check must fail on its own small bad case, named check_NAME_*.def, or
+# for the timing models check_models_*_CORNER.lib.
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
 		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
 		if ( $(call run_check,$$check,$$case,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
+	done; \
+	for case in tests/cases/check_models_*_fast.lib; do \
+		name=$$(basename $$case _fast.lib); \
+		if ( CHECK_MODELS=$${case%_fast.lib} $(call run_check,models,,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
 	done; test -z "$$failed" || { echo "checks passed a bad case:$$failed"; exit 1; }
 
 # The routed database meets the same checks, and the clock's insertion delay
@@ -230,6 +235,17 @@ checks-final: $(FLOW_DIR)/6_final.gds
 	@failed=""; for check in $(ROUTED_CHECKS); do \
 		( $(call run_check,$$check,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/final_check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
+
+# The abstract is held to the routed DEF, and the timing models of the three
+# corners to each other.
+checks-views: $(VIEW_FILES)
+	@failed=""; \
+	( CHECK_LEF=$(VIEWS_DIR)/$(BLOCK).lef $(call run_check,abstract,$(FLOW_DIR)/6_final.def,$(FLOW_DIR)/views_check_abstract.log) ) \
+		|| failed="$$failed abstract"; \
+	( CHECK_MODELS=$(VIEWS_DIR)/$(BLOCK) $(call run_check,models,,$(FLOW_DIR)/views_check_models.log) ) \
+		|| failed="$$failed models"; \
+	sed -n '/^ns, outputs/,/^CHECK/p' $(FLOW_DIR)/views_check_models.log | grep -v '^CHECK'; \
+	test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -277,7 +293,7 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 # sign-off command and the project's own scripts. Each part runs even where
 # an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT  = build/signoff/$(BLOCK)
-OWN_TARGETS  = checks-final check-cases $(if $(wildcard checks.mk),own-checks)
+OWN_TARGETS  = checks-final check-cases views checks-views $(if $(wildcard checks.mk),own-checks)
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit

@@ -28,3 +28,8 @@ set target_chains {clk 6 head_clk 1 reg_clk 1}
 # clock pins.
 set latency_clock       clk
 set latency_limit       3.0
+
+# Ports whose clock-to-output must fall from the slow to the fast corner in
+# the timing models, read at the port load of the constraints.
+set model_ports         {head_valid reg_ack}
+set model_load_pf       0.020
