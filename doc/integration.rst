@@ -188,24 +188,98 @@ Shift is the only test mode that is timed.
 8. Hand-off views
 =================
 
-The views in the following table are handed over from the routed database.
-The flow writes the GDS and the netlist today (``make final``), and the
-sign-off run extracts the SPEF at each corner. The make target that collects
-every view, the LEF abstract and the Liberty model of each corner (each
-written in a session with one corner loaded) is not written yet, and the
-views are to be built on the outline at RTL freeze. The port record from
-sky130 to IHP is handed over with them.
+The views are written from the final routed database by ``make views``,
+which builds the layout first where it is out of date, and are collected in
+``build/views``. The port record from sky130 to IHP (``doc/port_record.rst``)
+is handed over with them. The files are listed in the following table.
 
-==============  ================================================  =================================
-View            Content                                           Corners or modes
-==============  ================================================  =================================
-GDS             Full layout, SRAM macros merged                   Not applicable
-LEF abstract    Outline, pins, supply stripes, obstructions,      Not applicable
-                keep-out opening
-Liberty model   Port timing, clock insertion delay, pin loads     Slow (1.08 V, 125 C), typical
-                                                                  (1.20 V, 25 C), fast (1.32 V,
-                                                                  -40 C)
-Netlist         Gate-level Verilog, macros as instances           Not applicable
-SPEF            Extracted parasitics                              Maximum and minimum RC
-SDC             Clocks, port budgets, drivers, loads              func, shift
-==============  ================================================  =================================
+================  ================================================  ===============================
+File              Content                                           Use at the chip level
+================  ================================================  ===============================
+nde.gds           Full layout, SRAM macros merged                   Stream-in, DRC and LVS
+nde.lef           Abstract with outline, pins with antenna          Floorplan, placement, routing
+                  areas, obstructions and the keep-out opening
+nde_slow.lib      Timing model at 1.08 V, 125 C                     Setup
+nde_typ.lib       Timing model at 1.20 V, 25 C                      Typical timing
+nde_fast.lib      Timing model at 1.32 V, -40 C                     Hold
+nde.v             Gate-level Verilog, macros as instances           LVS, flat timing
+nde_nominal.spef  Parasitics of the flow's nominal extraction       Flat timing
+nde.sdc           Functional constraints as one file                Port budgets, flat timing
+================  ================================================  ===============================
+
+8.1 Abstract
+------------
+
+The abstract closes every layer from Metal1 to TopMetal1 over the outline,
+so that the chip routes nothing across the block. On Metal1 to Metal4 the
+keep-out is left open for the fuse bank. The block's own routing
+obstructions over the keep-out are removed before the abstract is written,
+because they would close it to the chip. The supply pins are the TopMetal1
+stripes, and every pin has the layer and position of the routed DEF.
+
+8.2 Timing models and constraints
+---------------------------------
+
+Each Liberty model is written in a layout session of its own with one corner
+loaded, from the functional constraints and the final SPEF. With several
+corners loaded, the fast model was seen to take the slow corner's minimum
+period for every clock. The models and ``nde.sdc`` carry no driving cells,
+because a driver at a clock port would be counted into every arc of the
+model. The chip times its own drivers at the block's ports, and the 20 fF
+output loads are kept. The models carry the block's 5% derates and the
+insertion delay of each clock as clock tree path arcs. They leave out the
+exceptions with ``-through`` or ``-to`` points, which can make them tighter
+than the block.
+
+``nde.sdc`` is the functional mode with every variable and helper of
+``constraints/`` resolved, written from the slow corner's session. Each port
+budget counts from one named register clock pin (``-reference_pin``), the
+one nearest the mean arrival of its clock. The shift mode stays in
+``constraints/nde_shift.sdc``.
+
+The flow's extraction rules hold a single nominal model, which the flow reads
+at every corner, so one SPEF is handed over. Sign-off extracts its own
+parasitics at maximum and minimum RC.
+
+8.3 Checks
+----------
+
+``make checks-views`` holds the views to the routed layout, and ``make
+signoff`` runs ``views`` and ``checks-views`` after its other checks. The
+checks are listed in the following table.
+
+========  =====================================================================
+Check     Holds
+========  =====================================================================
+abstract  SIZE equal to the die, every DEF pin on the same layer and position
+          and no other pin, supply pins on TopMetal1, no Metal1 to Metal4
+          obstruction or pin in the keep-out, nothing on TopMetal2, and
+          Metal1 to TopMetal1 closed over the rest of the outline
+models    Clock-to-output of head_valid and reg_ack at 20 fF and the minimum
+          period of each clock falling from slow to typical to fast
+========  =====================================================================
+
+The views of run r09's database were written in 25 s. Their clock-to-output
+figures at 20 fF (late, rising) and the minimum periods are given in the
+following table.
+
+=================  =========  =========  =========
+Figure             Slow       Typical    Fast
+=================  =========  =========  =========
+head_valid         1.151 ns   0.729 ns   0.487 ns
+reg_ack            0.923 ns   0.585 ns   0.392 ns
+raster_ready       2.888 ns   1.895 ns   1.341 ns
+clk period         7.797 ns   4.988 ns   3.370 ns
+head_clk period    8.370 ns   5.241 ns   3.462 ns
+reg_clk period     3.311 ns   2.185 ns   1.508 ns
+=================  =========  =========  =========
+
+The models pass. The abstract fails on one fault of the layout. The first
+row above the keep-out (y = 854.28 um) runs on across it, and the VSS rails
+of its filler cells reach 0.22 um below the row, on Metal1, over 875.52 um
+of the keep-out's width. The abstract shows this strip as a Metal1
+obstruction inside the keep-out. The keep-out check of the routed layout
+compares cell outlines only and does not see it. The fault stays listed in
+``signoff/pending`` until the floorplan ends that row at the keep-out's west
+edge, as it does for the rows below. The views of r09 carry the trial
+outline, and are written again on the outline at RTL freeze.

@@ -86,9 +86,12 @@ Open:
   with the outline change (review finding 13).
 * Assertions in the gather can fire before the first reset when a simulation
   starts from random register values.
-* The hand-off views (LEF abstract, Liberty model for each corner, SDC and
-  SPEF collected by one make target) are not built yet. The GDS and the
-  netlist come from `make final`.
+* `make views` writes the hand-off views (GDS, LEF abstract, Liberty model
+  for each corner, netlist, SPEF and SDC), and `make checks-views` holds them
+  to the routed layout. On r09's database the abstract check fails: the
+  first cell row above the keep-out runs across it, and the Metal1 rails of
+  its filler cells reach 0.22 um into the keep-out (signoff/pending,
+  [doc/integration.rst](doc/integration.rst) section 8).
 * The tree builder does not meet its skew bound of 0.15 ns: sign-off reads
   0.56 ns over all clk registers, and the port registers' skew of 0.431 ns
   has the least room against its 0.5 ns. The insertion delay moved 0.6 ns
@@ -109,8 +112,8 @@ four-state reset check and the foreign-cell check, in about seven minutes.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
 whole sign-off and the project's own checks (about 100 minutes), and `make
 signoff-reference` runs the sky130 reference's checks. Other targets:
-`make bench`, `make synth`, `make place`, `make final`, `make picture`,
-`make own-checks`.
+`make bench`, `make synth`, `make place`, `make final`, `make views`,
+`make picture`, `make own-checks`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
