@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final views checks checks-final checks-views check-cases eqcheck early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views checks checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -253,7 +253,7 @@ checks-views: $(VIEW_FILES)
 
 EQUIV_LIBS = $(realpath $(shell cat $(SYNTH_DIR)/libs.txt))
 
-eqcheck: $(FLOW_DIR)/3_place.odb
+equivalence: $(FLOW_DIR)/3_place.odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call reference,nde_top,$(EQUIV_DIR)/in/ref.v,$(EQUIV_LIBS),scan_out,$(RTL_FILES)) > $(EQUIV_DIR)/reference.log 2>&1
 	PROOF_NETLIST=$(EQUIV_DIR)/in/net.v $(call layout,flow/common/proof_netlist.tcl,$(EQUIV_DIR)/netlist.log)
@@ -304,7 +304,7 @@ signoff:
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
-ci-flow: place check-cases eqcheck early
+ci-flow: place check-cases equivalence early
 	$(MAKE) -f flow.mk BLOCK=nde_sky130 synth early
 
 clean-flow:
