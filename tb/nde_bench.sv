@@ -11,6 +11,10 @@ package nde_bench_pkg;
   localparam int HEAD_STEADY    = 0;
   localparam int HEAD_ALLOWANCE = 1;
 
+  // words of a line that can still move from the FIFO after a core reset,
+  // ahead of the zero words that complete it
+  localparam int PAD_SLACK      = 8;
+
   class nde_bench;
 
     // run
@@ -91,6 +95,8 @@ package nde_bench_pkg;
     bit             head_quiet        = 1;
     longint         quiet_release     = NEVER;
     int             core_low_heads    = 0;
+    bit             pad_open          = 0;
+    int             pad_from          = 0;
     bit             head_prev_valid   = 0;
     bit             head_prev_moved   = 0;
     logic [8:0]     head_prev_word    = 0;
@@ -357,24 +363,29 @@ package nde_bench_pkg;
         core_low_heads++;
       else
         core_low_heads = 0;
+
+      // The head side does not see a core reset, so its own word count goes
+      // on. A line open at the reset must be completed with zero words,
+      // after the few that were on their way.
       if (core_low_heads == 4) begin
         sb.head_cut(now);
         sb.core_reset();
         head_quiet    = 1;
         quiet_release = NEVER;
-        head_index    = 0;
+        pad_open      = (head_index != 0) || (head_valid === 1'b1);
+        pad_from      = head_index + PAD_SLACK;
       end
 
       if (head_cycle <= head_reset_last + 2 && head_valid !== 1'b0)
         fail("head_valid not low while the head side leaves reset");
-      if (core_low_heads > 4 && head_valid !== 1'b0)
-        fail("head_valid not low during a core reset");
-      if (head_quiet && head_valid === 1'b1 && core_low_heads == 0)
+      if (core_low_heads > 4 && !pad_open && head_valid !== 1'b0)
+        fail("head_valid not low during a core reset with no line open");
+      if (head_quiet && !pad_open && head_valid === 1'b1 && core_low_heads == 0)
         fail("head word offered before a line start after a reset");
       if (head_valid !== 1'b0 && head_valid !== 1'b1 && head_cycle > head_reset_last + 2)
         fail("head_valid unknown");
 
-      if (head_prev_valid && !head_prev_moved && core_low_heads == 0) begin
+      if (head_prev_valid && !head_prev_moved) begin
         if (head_valid !== 1'b1)
           fail("head_valid fell before its word moved");
         else if ({head_last, head_data} !== head_prev_word)
@@ -385,7 +396,16 @@ package nde_bench_pkg;
       if (moved) begin
         if ($isunknown({head_last, head_data}))
           fail("head word unknown");
-        sb.head_word(head_data, head_last, now, $realtime);
+        if (head_last !== (head_index == POSITIONS - 1))
+          fail($sformatf("head_last %0b on word %0d of a line", head_last, head_index));
+        if (pad_open) begin
+          if (head_index >= pad_from && head_data !== 8'd0)
+            fail($sformatf("word %0d completing a line cut by a core reset is %02h, not 0",
+                           head_index, head_data));
+          if (head_last)
+            pad_open = 0;
+        end else
+          sb.head_word(head_data, head_last, now, $realtime);
         head_words++;
         if (head_index == 0)
           plan_pauses();
@@ -953,6 +973,26 @@ package nde_bench_pkg;
       if (raster_longest != LINE_WORDS)
         fail($sformatf("raster line took %0d cycles with no row on its bank", raster_longest));
       figures.push_back($sformatf("FIGURE latency_cycles %0d", latency_max));
+
+      // A core reset in mid-line finds the FIFO empty with its pointers away
+      // from zero, because this head side drains faster than the lanes write.
+      begin
+        longint last_low;
+
+        program_print(32'h2222, 32'hF0A0_5000, 32'h3, 4, 32'h0170);
+        fill_pool(4);
+        begin_print();
+        wait_head_words(1, 100);
+        core_reset_pulse(6, last_low);
+        encoder_stop();
+        wait_cycles(2 + 512 + 4);
+
+        encoder_start(stretch * 450, 100);
+        program_print(32'h2222, 32'hF0A0_5000, 32'h3, 3, 32'h0170);
+        fill_pool(3);
+        begin_print();
+        wait_print_end();
+      end
     endtask
 
     // Strobe to first word is constant when no line waits. Measured in ns,

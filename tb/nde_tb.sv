@@ -109,6 +109,18 @@ module nde_tb;
   always @(posedge reg_clk)
     bench.monitor_reg(rst_n, reg_rst_n, reg_req, reg_wr, reg_ack, reg_rdata);
 
+  // The head port changes only on head_clk edges, except where head_rst_n
+  // clears it.
+  realtime head_edge_time = 0.0;
+
+  always @(posedge head_clk)
+    head_edge_time = $realtime;
+
+  always @(head_valid or head_data or head_last)
+    if (head_rst_n === 1'b1 && $realtime > head_edge_time + 0.05)
+      bench.fail($sformatf("head port changed %.3f ns after a head_clk edge",
+                           $realtime - head_edge_time));
+
   always @(negedge clk) begin
     bench.drive_core();
     rst_n        = bench.out_rst_n;
