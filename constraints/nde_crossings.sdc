@@ -53,3 +53,20 @@ set_false_path -hold -from [get_clocks head_clk] -to $read_pointer_sync
 set_max_delay $crossing_ns -ignore_clock_latency -from $fifo_words -to [get_clocks head_clk]
 # A word is stable while it is read, so no hold relation exists.
 set_false_path -hold -from $fifo_words -to [get_clocks head_clk]
+
+# ------------------------------------------------------------------------------
+# Head FIFO flush handshake
+# ------------------------------------------------------------------------------
+
+set flush_request_sync [get_pins u_headout.u_request_sync.stage0/D]
+set flush_ack_sync     [get_pins {u_headout.u_ack_sync.stage0/D u_headout.u_head_running.stage0/D}]
+
+# Flush request into head_clk. Its bound keeps it within a head cycle of the
+# last write pointer change ahead of it, which the head side waits out.
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk] -to $flush_request_sync
+# Flush request synchronizer: asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_clocks clk] -to $flush_request_sync
+# Flush acknowledge and head-side run state into clk.
+set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks head_clk] -to $flush_ack_sync
+# Acknowledge synchronizers: asynchronous, so no hold relation exists.
+set_false_path -hold -from [get_clocks head_clk] -to $flush_ack_sync

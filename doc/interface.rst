@@ -155,7 +155,8 @@ LINE_TIME is the longest number of core cycles from a line start to the
 writing of the line's last word into the head FIFO, or its discarding after a
 head reset. LATENCY is the number of core cycles from the last line start to
 the writing of that line's first word into the head FIFO. FIFO_PEAK is the
-highest number of words that the core side has seen in the head FIFO. Writing
+highest number of words that the core side has seen in the head FIFO, not
+counting words left from before a reset. Writing
 any value to LINE_TIME or FIFO_PEAK clears it. A measurement in the same cycle
 as the clear is kept.
 
@@ -218,11 +219,14 @@ Reset            Outcome
 ===============  ==================================================================
 rst_n            Every core register returns to its reset value and the print
                  stops. The error row is cleared in 512 cycles, and the register
-                 and raster ports accept nothing until the clear ends. The whole
-                 head FIFO is reset, so the head side ends the current line at
-                 once, without head_last. A register request that is pending
-                 waits until the clear ends and is then served.
-head_rst_n       The whole head FIFO is reset and head_valid is low. The core side
+                 and raster ports accept nothing until the clear ends. A register
+                 request that is pending waits until the clear ends and is then
+                 served. The head side is not reset. A word on offer stays until
+                 it moves, the rest of the current line is sent as zero words
+                 (no drops) up to word 511 with head_last, and the words left in
+                 the FIFO are discarded.
+head_rst_n       head_valid is low, and the head side's word count restarts at
+                 word 0. The words left in the FIFO are discarded. The core side
                  discards the rest of the current line, and the lanes finish it
                  without stalling, so the error row stays in step. Output resumes
                  at the first line start after the head side has left reset.
@@ -235,14 +239,18 @@ synchronizer when a core reset came is performed again after the clear. Every
 register write is repeatable without harm except CMD.START, which then starts
 a print again.
 
-The head FIFO is reset as a whole by either side's reset, each synchronized
-into the other domain, so both pointers clear together, and head_valid stays
-low until both sides are out of reset.
+rst_n and head_rst_n must be asserted together at power-up, which clears the
+head FIFO's pointers. A reset of one side alone empties the FIFO through a
+flush handshake between the two sides (section 3.7 of the specification). The
+head port thus receives whole lines of 512 words, with head_last on word 511,
+whatever the core resets. head_valid, head_data and head_last change only on
+rising edges of head_clk, except when head_rst_n clears them.
 
 The first cycle after each reset ends is served as follows. A register request
 that is high then is served, after the clear for a core reset. A raster word
-offered in the first cycle after the clear is taken if a print is running. The
-head side offers no word until a line starts.
+offered in the first cycle after the clear is taken if a print is running. Apart from
+the zero words that complete a line cut by a core reset, the head side offers
+no word until a line starts.
 
 6. Port timing
 ==============

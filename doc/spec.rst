@@ -36,8 +36,9 @@ The line-rate interpolator turns encoder ticks into line strobes. A strobe
 starts a line when no line is in progress, as described in section 3. At the
 line start of line ``N``, nozzle row ``r`` prints raster line ``N - d(r)``,
 where ``d(r)`` is the row's whole-line delay (0 to 14). Every line start
-produces exactly 512 head words, one for each position, unless a reset cuts
-the line short.
+produces exactly 512 head words, one for each position. A line that a core
+reset cuts short is completed at the head port with zero words (section
+3.7).
 
 The line buffer holds 16 lines. During line period ``N`` the raster writes
 line ``N + 1``, whose slot no row reads, so a delay of 15 is not allowed and
@@ -337,11 +338,12 @@ Compensation                                             1
 Error precompute                                         1
 Diffusion loop                                           1
 Packing                                                  1
+FIFO input register                                      1
 FIFO write                                               1
-Total                                                    13
+Total                                                    14
 =======================================================  ======
 
-Three cycles are held in reserve against the bound of 16. When no line is in
+Two cycles are held in reserve against the bound of 16. When no line is in
 progress and no flag access is in flight, a line starts in the cycle of its
 strobe, so the latency from the strobe equals the latency from the line
 start. A flag access in flight can delay the line start by up to 3 cycles,
@@ -363,10 +365,12 @@ The head side drains one word per 60 MHz cycle, so a line leaves in 8.53 us
 against a line period of 10.58 us. The FIFO fills most on the fastest line,
 512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
 peak is 245 words. The core side sees the read pointer about five words late
-through the synchronizers. The FIFO has 256 entries of 9 bits (drop word and
-last flag) with four lanes, and the lanes are held while 8 entries or fewer
-are free as the core side sees them. At most 7 words follow the hold, because
-the lane pipeline behind the hold point drains into the FIFO.
+through the synchronizers. The FIFO has 256 entries of 8 bits with four
+lanes, and the lanes are held while 9 entries or fewer are free as the core
+side sees them. At most 7 words follow the hold, because the lane pipeline
+behind the hold point drains into the FIFO, and the FIFO's input register
+holds one more. The head side counts the words of each line and raises
+head_last on word 511, so no last flag is stored.
 
 Without a pause the hold is not reached. A head pause of ``x`` head cycles
 raises the fill by ``x`` words, and the hold then throttles the last words of
@@ -378,6 +382,32 @@ is therefore 12 head cycles a line.
 
 With two lanes the lanes write 57.5 M words/s, below the 60 M drain, and 16
 entries serve.
+
+The FIFO's pointers are cleared only while rst_n and head_rst_n are asserted
+together. A reset of one side alone empties the FIFO by a flush handshake
+instead, so a Gray pointer never changes by more than one bit while the other
+side samples it:
+
+#. The core side sees the reset, through a synchronizer for either reset,
+   stops writing and raises the flush request.
+#. The head side sees the request and stops taking words. A word on offer
+   stays until it moves. The words left in the FIFO are read out and
+   discarded, one a head cycle, and an open line is completed with zero
+   words up to word 511.
+#. One head cycle after it has seen the request, once the FIFO reads empty
+   and the line is closed, the head side raises the acknowledge. The extra
+   cycle covers a write that crosses one cycle behind the request.
+#. The core side lowers the request once it sees the acknowledge and both
+   sides are out of reset. The head side then lowers the acknowledge and
+   takes words again.
+#. The core side writes again from the first line start after it has seen
+   the acknowledge fall, so the FIFO holds only whole lines.
+
+The core side takes each word into an input register that the core reset
+does not clear. A core reset can take the lanes' word_valid low at any time,
+and this register resolves it into a whole write or none, so the write
+pointer never takes a partial increment. A word taken in the cycle of the
+reset can lose drops, and it belongs to the line that the reset cuts.
 
 4. Memories
 ===========
@@ -440,8 +470,8 @@ interface specification.
 The crossings are the register handshake (request and acknowledge through
 two-flop synchronizers, address and data held stable and qualified), the head
 FIFO (Gray pointers through two-flop synchronizers, words qualified), the
-reset synchronizers and the two resets that cross into the other side of the
-head FIFO. Every flop is on a scan chain. Clock gates are kit cells with a
+FIFO's flush request and acknowledge and the head side's reset state, each
+through a two-flop synchronizer, and the reset synchronizers. Every flop is on a scan chain. Clock gates are kit cells with a
 test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1) driven by scan_en.
 There are eight chains: six on clk, one on head_clk and one on reg_clk. No
 chain ends on a synchronizer's first stage.
@@ -482,11 +512,12 @@ rast_taken               linebuf, raster    The write is performed in this cycle
 word_valid               gather, headout     A head word is offered and must be taken
 word_data[7:0]           gather, headout     The word
 word_last                gather, headout     Word 511 of the line
-fifo_hold                headout, gather    The FIFO has 8 free entries or fewer. At most 7
+fifo_hold                headout, gather    The FIFO has 9 free entries or fewer. At most 7
                                             words may follow the cycle in which it is seen high
 first_written            headout, interp    Word 0 of a line was written or discarded
 last_written             headout, interp    Word 511 of a line was written or discarded
-fifo_level[8:0]          headout, regs      FIFO fill as the core side sees it
+fifo_level[8:0]          headout, regs      FIFO fill as the core side sees it, 0 while words left
+                                            from before a reset are discarded
 lanes_idle               gather, interp      No position or write-back of a line is pending
 flag_req                 regs, errrow       A flag access is pending (held until flag_ack)
 flag_wr                  regs, errrow       It is a write

@@ -21,6 +21,7 @@ module nde_headout #(
 
     input  logic       head_clk,
     input  logic       head_rst_n,
+    input  logic       head_fifo_rst_n,
     output logic       head_valid,
     output logic [7:0] head_data,
     output logic       head_last,
@@ -31,10 +32,12 @@ module nde_headout #(
     localparam int DEPTH = (LANES > 2) ? 256 : 16;
     localparam int ABITS = $clog2(DEPTH);
 
-    // The hold is set while 8 entries or fewer are free after this cycle's
+    // The hold is set while 9 entries or fewer are free after this cycle's
     // write, because the lanes still write in the cycle in which they see it
-    // and up to 7 words behind it.
-    localparam logic [ABITS:0] HOLD_LEVEL = (ABITS + 1)'(DEPTH - 8);
+    // and up to 7 words behind it, and the input register holds one more.
+    localparam logic [ABITS:0] HOLD_LEVEL = (ABITS + 1)'(DEPTH - 9);
+
+    localparam logic [8:0] LAST_POSITION = 9'd511;
 
     function automatic logic [ABITS:0] to_gray(input logic [ABITS:0] value);
         return value ^ (value >> 1);
@@ -48,32 +51,103 @@ module nde_headout #(
         return binary;
     endfunction
 
-    logic [8:0]     stored [DEPTH];
+    logic [7:0]     stored [DEPTH];
     logic [ABITS:0] read_gray;
+    logic           flush_request;
+    logic           flush_ack;
+    logic           head_running;
 
     // ------------------------------------------------------------------------
     // Core side
     // ------------------------------------------------------------------------
 
+    // The pointers and the flush handshake are cleared only when both resets
+    // are asserted together. A reset of one side alone empties the FIFO by
+    // the handshake, so no Gray pointer ever jumps while the other side reads
+    // it.
+    logic             core_running;
+    logic             head_running_seen;
+    logic             flush_ack_seen;
+    logic             flush_release;
+    logic             reset_pending;
     logic             discard;
-    logic             expect_first;
-    logic             write;
-    logic [ABITS:0]   write_pointer;
-    logic [ABITS:0]   write_pointer_next;
-    logic [ABITS:0]   write_gray;
-    logic [ABITS:0]   read_gray_seen;
-    logic [ABITS:0]   read_pointer_seen;
-    logic [ABITS:0]   level_next;
 
-    // After a FIFO reset the rest of the line is taken and dropped, and
-    // writing resumes at the first line start.
+    nde_sync2 u_core_running (
+        .clk   (clk),
+        .rst_n (fifo_rst_n),
+        .d     (rst_n),
+        .q     (core_running)
+    );
+
+    nde_sync2 u_head_running (
+        .clk   (clk),
+        .rst_n (fifo_rst_n),
+        .d     (head_running),
+        .q     (head_running_seen)
+    );
+
+    nde_sync2 u_ack_sync (
+        .clk   (clk),
+        .rst_n (fifo_rst_n),
+        .d     (flush_ack),
+        .q     (flush_ack_seen)
+    );
+
+    assign reset_pending = !core_running || !head_running_seen;
+
+    // flush handshake, four phases
+    always_ff @(posedge clk or negedge fifo_rst_n)
+        if (!fifo_rst_n) begin
+            flush_request <= 1'b1;
+            flush_release <= 1'b0;
+        end else if (flush_request) begin
+            if (flush_ack_seen && !reset_pending) begin
+                flush_request <= 1'b0;
+                flush_release <= 1'b1;
+            end
+        end else if (flush_release) begin
+            if (!flush_ack_seen)
+                flush_release <= 1'b0;
+        end else if (reset_pending) begin
+            flush_request <= 1'b1;
+        end
+
+    // Words are dropped from a reset until the first line start after the
+    // flush, so the FIFO only ever holds whole lines.
     always_ff @(posedge clk or negedge fifo_rst_n)
         if (!fifo_rst_n)
+            discard <= 1'b1;
+        else if (reset_pending || flush_request || flush_release)
             discard <= 1'b1;
         else if (line_start)
             discard <= 1'b0;
 
-    assign write = word_valid && !discard;
+    // Input register, off the core reset. A core reset can take word_valid
+    // low near a clock edge, and this flop resolves that into a whole write
+    // or none, so the pointer never takes a partial increment.
+    logic           input_valid;
+    logic [7:0]     input_data;
+    logic           input_last;
+    logic           write;
+    logic [ABITS:0] write_pointer;
+    logic [ABITS:0] write_pointer_next;
+    logic [ABITS:0] write_gray;
+    logic [ABITS:0] read_gray_seen;
+    logic [ABITS:0] read_pointer_seen;
+    logic [ABITS:0] level_next;
+
+    always_ff @(posedge clk or negedge fifo_rst_n)
+        if (!fifo_rst_n) begin
+            input_valid <= 1'b0;
+            input_data <= 8'd0;
+            input_last <= 1'b0;
+        end else begin
+            input_valid <= word_valid;
+            input_data <= word_data;
+            input_last <= word_last;
+        end
+
+    assign write = input_valid && !discard;
     assign write_pointer_next = write_pointer + {{ABITS{1'b0}}, write};
 
     always_ff @(posedge clk or negedge fifo_rst_n)
@@ -100,6 +174,7 @@ module nde_headout #(
         else
             read_pointer_seen <= from_gray(read_gray_seen);
 
+    // Words left from before a reset are not counted in the fill.
     assign level_next = write_pointer_next - read_pointer_seen;
 
     always_ff @(posedge clk or negedge fifo_rst_n)
@@ -107,21 +182,23 @@ module nde_headout #(
             fifo_level <= 9'd0;
             fifo_hold <= 1'b0;
         end else begin
-            fifo_level <= 9'(level_next);
+            fifo_level <= discard ? 9'd0 : 9'(level_next);
             fifo_hold <= !discard && level_next >= HOLD_LEVEL;
         end
 
     // Line framing, discarded words included
+    logic expect_first;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             expect_first <= 1'b1;
             first_written <= 1'b0;
             last_written <= 1'b0;
         end else begin
-            if (word_valid)
-                expect_first <= word_last;
-            first_written <= word_valid && expect_first;
-            last_written <= word_valid && word_last;
+            if (input_valid)
+                expect_first <= input_last;
+            first_written <= input_valid && expect_first;
+            last_written <= input_valid && input_last;
         end
 
     // ------------------------------------------------------------------------
@@ -129,10 +206,11 @@ module nde_headout #(
     // ------------------------------------------------------------------------
 
     // Each entry takes the word through its own clock gate, so the entries
-    // need no load multiplexers.
+    // need no load multiplexers. The head side counts positions, so no last
+    // flag is stored.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic       entry_clk;
-        logic [8:0] entry_word;
+        logic [7:0] entry_word;
 
         nde_clkgate u_gate (
             .clk     (clk),
@@ -142,7 +220,7 @@ module nde_headout #(
         );
 
         always_ff @(posedge entry_clk)
-            entry_word <= {word_last, word_data};
+            entry_word <= input_data;
 
         assign stored[i] = entry_word;
     end
@@ -154,22 +232,62 @@ module nde_headout #(
     logic [ABITS:0] read_pointer;
     logic [ABITS:0] read_pointer_next;
     logic [ABITS:0] write_gray_seen;
+    logic           request_seen;
+    logic           request_settled;
+    logic           flushing;
+    logic           empty;
+    logic           advance;
     logic           take;
+    logic           pad;
+    logic           drain;
+    logic [8:0]     position;
+    logic [8:0]     next_position;
 
     for (genvar b = 0; b <= ABITS; b++) begin : g_write_sync
         nde_sync2 u_sync (
             .clk   (head_clk),
-            .rst_n (head_rst_n),
+            .rst_n (head_fifo_rst_n),
             .d     (write_gray[b]),
             .q     (write_gray_seen[b])
         );
     end
 
-    assign take = read_gray != write_gray_seen && (!head_valid || head_ready);
-    assign read_pointer_next = read_pointer + {{ABITS{1'b0}}, take};
+    nde_sync2 u_request_sync (
+        .clk   (head_clk),
+        .rst_n (head_fifo_rst_n),
+        .d     (flush_request),
+        .q     (request_seen)
+    );
 
+    // A write can reach this side one cycle after the request that follows
+    // it, so the FIFO counts as drained only a cycle after the request.
+    always_ff @(posedge head_clk or negedge head_fifo_rst_n)
+        if (!head_fifo_rst_n)
+            request_settled <= 1'b0;
+        else
+            request_settled <= request_seen;
+
+    // head_rst_n as this side sees it, sent to the core side
     always_ff @(posedge head_clk or negedge head_rst_n)
-        if (!head_rst_n) begin
+        if (!head_rst_n)
+            head_running <= 1'b0;
+        else
+            head_running <= 1'b1;
+
+    assign flushing = request_seen || request_settled || flush_ack;
+    assign empty = read_gray == write_gray_seen;
+
+    // An offered word stays until it moves. After a flush the open line is
+    // completed with zero words, so the head always receives 512 words a line.
+    assign advance = !head_valid || head_ready;
+    assign next_position = (head_valid && head_last) ? 9'd0 : position + 9'(head_valid);
+    assign take = !flushing && !empty && advance;
+    assign pad = flushing && advance && next_position != 9'd0;
+    assign drain = flushing && !empty;
+    assign read_pointer_next = read_pointer + {{ABITS{1'b0}}, take || drain};
+
+    always_ff @(posedge head_clk or negedge head_fifo_rst_n)
+        if (!head_fifo_rst_n) begin
             read_pointer <= '0;
             read_gray <= '0;
         end else begin
@@ -177,16 +295,42 @@ module nde_headout #(
             read_gray <= to_gray(read_pointer_next);
         end
 
+    always_ff @(posedge head_clk or negedge head_fifo_rst_n)
+        if (!head_fifo_rst_n)
+            flush_ack <= 1'b0;
+        else
+            flush_ack <= request_settled && (flush_ack || (empty && !head_valid && position == 9'd0));
+
+    // position counts the words of the line that have moved
     always_ff @(posedge head_clk or negedge head_rst_n)
         if (!head_rst_n) begin
+            position <= 9'd0;
             head_valid <= 1'b0;
             head_data <= 8'd0;
             head_last <= 1'b0;
-        end else if (take) begin
-            head_valid <= 1'b1;
-            {head_last, head_data} <= stored[read_pointer[ABITS-1:0]];
-        end else if (head_ready) begin
-            head_valid <= 1'b0;
+        end else begin
+            if (head_valid && head_ready)
+                position <= head_last ? 9'd0 : position + 9'd1;
+            if (take || pad) begin
+                head_valid <= 1'b1;
+                head_data <= take ? stored[read_pointer[ABITS-1:0]] : 8'd0;
+                head_last <= next_position == LAST_POSITION;
+            end else if (head_ready) begin
+                head_valid <= 1'b0;
+            end
         end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    a_write_gray_step : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        $countones(write_gray ^ $past(write_gray)) <= 1);
+
+    a_read_gray_step : assert property (@(posedge head_clk) disable iff (!head_fifo_rst_n)
+        $countones(read_gray ^ $past(read_gray)) <= 1);
+
+    a_no_write_in_flush : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        flush_request |-> !write);
 
 endmodule

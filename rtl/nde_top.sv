@@ -47,6 +47,7 @@ module nde_top #(
     logic reg_side_rst_n;
     logic fifo_core_rst_n;
     logic fifo_head_rst_n;
+    logic head_side_rst_n;
 
     nde_rst_sync u_core_reset (
         .clk       (clk),
@@ -62,18 +63,26 @@ module nde_top #(
         .rst_n     (reg_side_rst_n)
     );
 
-    // Either reset clears the whole head FIFO, so both are joined ahead of
-    // the synchronizer on each side of it.
+    nde_rst_sync u_head_reset (
+        .clk       (head_clk),
+        .arst_n    (head_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (head_side_rst_n)
+    );
+
+    // The head FIFO's pointers are cleared only while both resets are
+    // asserted, as at power-up. A reset of one side alone flushes the FIFO
+    // through a handshake instead.
     nde_rst_sync u_fifo_reset (
         .clk       (clk),
-        .arst_n    (rst_n && head_rst_n),
+        .arst_n    (rst_n || head_rst_n),
         .test_mode (test_mode),
         .rst_n     (fifo_core_rst_n)
     );
 
-    nde_rst_sync u_head_reset (
+    nde_rst_sync u_head_fifo_reset (
         .clk       (head_clk),
-        .arst_n    (rst_n && head_rst_n),
+        .arst_n    (rst_n || head_rst_n),
         .test_mode (test_mode),
         .rst_n     (fifo_head_rst_n)
     );
@@ -332,24 +341,25 @@ module nde_top #(
     nde_headout #(
         .LANES (LANES)
     ) u_headout (
-        .clk           (clk),
-        .rst_n         (core_rst_n),
-        .fifo_rst_n    (fifo_core_rst_n),
-        .scan_en       (scan_en),
-        .word_valid    (word_valid),
-        .word_data     (word_data),
-        .word_last     (word_last),
-        .line_start    (line_start),
-        .fifo_hold     (fifo_hold),
-        .first_written (first_written),
-        .last_written  (last_written),
-        .fifo_level    (fifo_level),
-        .head_clk      (head_clk),
-        .head_rst_n    (fifo_head_rst_n),
-        .head_valid    (head_valid),
-        .head_data     (head_data),
-        .head_last     (head_last),
-        .head_ready    (head_ready)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .fifo_rst_n      (fifo_core_rst_n),
+        .scan_en         (scan_en),
+        .word_valid      (word_valid),
+        .word_data       (word_data),
+        .word_last       (word_last),
+        .line_start      (line_start),
+        .fifo_hold       (fifo_hold),
+        .first_written   (first_written),
+        .last_written    (last_written),
+        .fifo_level      (fifo_level),
+        .head_clk        (head_clk),
+        .head_rst_n      (head_side_rst_n),
+        .head_fifo_rst_n (fifo_head_rst_n),
+        .head_valid      (head_valid),
+        .head_data       (head_data),
+        .head_last       (head_last),
+        .head_ready      (head_ready)
     );
 
 endmodule
