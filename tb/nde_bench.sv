@@ -1381,6 +1381,23 @@ package nde_bench_pkg;
       for (int i = 0; i < 8; i++)
         expect_reg(ADDR_FLAGS + 12'(4 * (16 * i + 3)), 0);
 
+      // A core reset while the head holds back the first word of a line. With
+      // lines 700 cycles apart that word is on offer as soon as the line
+      // before it has moved. It must move after the reset, followed by 511
+      // zero words.
+      encoder_start(stretch * 700, 100);
+      program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
+      fill_pool(4);
+      begin_print();
+      while (sb.next_line < 3)
+        @(head_edge);
+      head_stall(3000);
+      core_reset_pulse(24, last_low);
+      encoder_stop();
+      wait_cycles(3000 + 1200);
+      if (head_index != 0)
+        fail($sformatf("head line still open at word %0d after a core reset", head_index));
+
       // a new print is exact from its first line
       encoder_start(stretch * 1000, 100);
       program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
