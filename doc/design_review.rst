@@ -214,7 +214,48 @@ the following table.
        cell again, so they stay.
      - workload, run record r01
 
-4. Found sound
+4. Cases from a second review of the plan
+==========================================
+
+A second review of the plan against the requirements worked four further
+cases through it. Each was then made into a directed test or assertion and
+run on the design as it stood, and each failed there. The cases are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - The head has taken 200 words of a line when rst_n alone is asserted.
+       The head FIFO was reset, so the line ended without head_last, and
+       the head, which does not see rst_n, took the first 312 words of the
+       next line as the rest of the old one.
+     - High
+     - The head side is no longer reset by rst_n. It counts the words of
+       each line and completes a cut line with zero words up to word 511
+       with head_last, so every line at the head port is 512 words
+       (spec 3.7, interface 5). This replaces the fix of finding 1.
+     - reset_core, latency, framing check on every head word
+   * - 21
+     - The FIFO is empty with both pointers at 100 and head_ready high. A
+       core reset cleared the write pointer asynchronously, so several Gray
+       bits changed at once while the head side sampled them, and head_valid
+       fell at a time unrelated to head_clk.
+     - High
+     - The pointers are cleared only while both resets are asserted. A
+       reset of one side alone empties the FIFO by a request and acknowledge
+       handshake, and the core side writes through an input register that
+       is off the core reset (spec 3.7).
+     - Gray-step assertions, head port edge check in the testbench,
+       reset_core, reset_head, latency
+
+5. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found
