@@ -75,7 +75,7 @@
       "+test=dead_edges",
       "+test=clamp +head_ns=8",
       "+test=late_end +head_ns=8",
-      "+test=overrun",
+      "+test=overrun,drop_strobe",
       "+test=head_stall"
     ],
     "timescale": "1ns/1ps"

@@ -149,7 +149,8 @@ Bit    Name             Type   Meaning
 =====  ===============  =====  ====================================================
 
 A sticky bit that is set by an event in the same cycle as a write of 1 stays
-set. Counters saturate at 0xFFFF.
+set. Counters saturate at 0xFFFF. At the end of a print LINE_COUNT and
+DROP_COUNT add up to ``P + 14``, one for each line number.
 
 LINE_TIME is the longest number of core cycles from a line start to the
 writing of the line's last word into the head FIFO, or its discarding after a
@@ -196,8 +197,11 @@ one bank's cycles, which bounds its line at 512 cycles.
 -----------
 
 A strobe during a line waits for the line's end, and a further one is
-dropped (section 2.8 of the specification). Strobes while no print is running
-are ignored. START during a print is ignored.
+dropped (section 2.8 of the specification). Every strobe of a print takes the
+next line number, also when it waits or is dropped, so a dropped strobe leaves
+a gap in the numbers of the line starts and later lines stay in step with the
+encoder. Strobes while no print is running and after number ``P + 13`` has
+been taken are ignored. START during a print is ignored.
 
 4.4 Register writes during a line
 ---------------------------------

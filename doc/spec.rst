@@ -32,12 +32,14 @@ also ``p mod 4``.
 1.2 Line timing
 ---------------
 
-The line-rate interpolator turns encoder ticks into line strobes. A strobe
-starts a line when no line is in progress, as described in section 3. At the
-line start of line ``N``, nozzle row ``r`` prints raster line ``N - d(r)``,
-where ``d(r)`` is the row's whole-line delay (0 to 14). Every line start
-produces exactly 512 head words, one for each position, unless a reset cuts
-the line short.
+The line-rate interpolator turns encoder ticks into line strobes. Each strobe
+of a print carries the next line number ``N``, and it starts line ``N`` when
+no line is in progress, as described in section 2.8. At the line start of
+line ``N``, nozzle row ``r`` prints raster line ``N - d(r)``, where ``d(r)`` is
+the row's whole-line delay (0 to 14). Because the numbers follow the strobes,
+the rows stay in step with the encoder even when a strobe is dropped. Every
+line start produces exactly 512 head words, one for each position, unless a
+reset cuts the line short.
 
 The line buffer holds 16 lines. During line period ``N`` the raster writes
 line ``N + 1``, whose slot no row reads, so a delay of 15 is not allowed and
@@ -50,11 +52,19 @@ a written 15 is stored as 14.
 ------------------
 
 A print is started by the START command with a print length of ``P`` lines
-(``P`` from 1 to 65,535). It consists of exactly ``P + 14`` line starts,
-numbered 0 to ``P + 13``, so that a row with the largest delay also prints
-every raster line. The print ends when line ``P + 13`` is complete, and the
-engine is then idle. Strobes after the last line start and while idle are
-ignored: they neither wait nor count as dropped.
+(``P`` from 1 to 65,535). Its line numbers run from 0 to ``P + 13``, so that a
+row with the largest delay also prints every raster line. Every strobe of the
+print that is not ignored takes the next number on arrival, whether it starts
+a line, waits or is dropped (section 2.8). A waiting strobe keeps the number
+that it took. The number of a dropped strobe is skipped, and no line start
+carries it. Without dropped strobes a print thus has exactly ``P + 14`` line
+starts.
+
+Strobes while idle and after number ``P + 13`` has been taken are ignored.
+They neither wait nor count as dropped. The print ends when number ``P + 13``
+has been taken and no line is in progress or waiting, and the engine is then
+idle. When strobe ``P + 13`` is dropped, the print thus ends after the line of
+the waiting strobe.
 
 For row ``r`` at line ``N``, the printed line is ``M = N - d(r)``. The row is
 blank (every pixel 0) when any of the following holds at the line start:
@@ -81,17 +91,22 @@ before the first one). The raster thus runs at most one line ahead of the
 line start.
 
 Each slot has a complete flag. START clears all sixteen. The line start of
-line ``N`` clears the flag of slot ``(N + 1) mod 16``, which hands that slot to
-the raster. When the last word of line ``M`` has been written into its bank,
-the raster sets the flag of slot ``M mod 16``, but only if ``M >= N - 14``. An older line has lost
-its slot to a newer one, and its words are written but never marked complete.
+line ``N`` hands the slots of lines ``Q + 2`` to ``N + 1`` to the raster and
+clears their flags, where ``Q`` is the number of the previous line start (-1
+at the first line start of a print). Without a skipped number this is the one
+slot ``(N + 1) mod 16``. When the range covers 16 lines or more, all sixteen
+flags are cleared. The flags cleared by a line start count as clear for its
+own rows and late-line count. When the last word of line ``M`` has been written
+into its bank, the raster sets the flag of slot ``M mod 16``, but only if
+``M >= N - 14``. An older line has lost its slot to a newer one, and its words
+are written but never marked complete.
 
 Late lines are counted at their own line start. At the line start of ``N``,
 with ``0 <= N < P``, if the slot of line ``N`` is not complete, the late-line
 counter is incremented and the sticky LATE_LINE bit is set. A line is thus
 counted once, however long it stays late. It is blank for every row that
 reaches it while it is incomplete, and printed normally by rows that reach it
-later.
+later. A skipped number has no line start and is not counted.
 
 2.3 Pixel selection
 -------------------
@@ -222,7 +237,14 @@ STROBE_WAITED bit. A strobe that waits only for a flag access in flight does
 not set it. A strobe that arrives while one is already waiting is
 dropped, counted in DROP_COUNT and sets the sticky STROBE_DROPPED bit. A line
 is in progress from its line start until its last head word has been written
-into the head FIFO and its down errors have been written back.
+into the head FIFO and its down errors have been written back. Each of these
+strobes has taken its line number on arrival (section 2.1).
+
+For example, the head side stalls during line 100 for more than two line
+periods. Strobe 101 waits and strobe 102 is dropped. Line 101 starts when line
+100 ends, and strobe 103 starts the next line, line 103, which hands over the
+slots of lines 103 and 104. Its rows print lines ``103 - d(r)``, and the row with delay 0
+is blank, since line 103 cannot have been written yet.
 
 Register values that shape a line (delays, drop levels, COMP_EN and DIFF_EN)
 are sampled at its line start. The raster's one-line lead, the slot hand-over

@@ -405,20 +405,35 @@ package nde_model_pkg;
   endclass
 
   // =========================================================================
-  // Print sequence: row selection, slots and counts
+  // Print sequence: line numbers, slots and counts
   // =========================================================================
 
+  typedef enum int {STROBE_IGNORED, STROBE_STARTS, STROBE_WAITS, STROBE_DROPPED} strobe_outcome_e;
+
   class nde_print;
-    int  length;         // P
-    int  started;        // line starts so far
-    int  late_count;
+    int  length;          // P
+    int  taken;           // numbers taken, so the next strobe's number
+    int  current;         // number of the last line start, -1 before the first
+    int  waiting;         // number of the waiting strobe, -1 for none
+    bit  active;
     bit  running;
+    bit  complete[SLOTS];
+    int  line_count;
+    int  drop_count;
+    int  late_count;
 
     function void start(int print_length);
       length     = print_length;
-      started    = 0;
-      late_count = 0;
+      taken      = 0;
+      current    = -1;
+      waiting    = -1;
+      active     = 0;
       running    = 1;
+      line_count = 0;
+      drop_count = 0;
+      late_count = 0;
+      foreach (complete[s])
+        complete[s] = 0;
     endfunction
 
     function void stop();
@@ -429,27 +444,69 @@ package nde_model_pkg;
       return length + HISTORY - 1;
     endfunction
 
-    // printed line of a row, or -1 for a blank row
-    function int row_line(int number, int delay, bit complete);
-      int m = number - delay;
-      if (m < 0 || m >= length || !complete)
+    // A strobe takes its number on arrival, also when it waits or is dropped
+    function strobe_outcome_e strobe();
+      int number;
+      if (!running || taken > last_line())
+        return STROBE_IGNORED;
+      number = taken;
+      taken++;
+      if (waiting >= 0) begin
+        if (drop_count < TICK_SAT)
+          drop_count++;
+        return STROBE_DROPPED;
+      end
+      if (active) begin
+        waiting = number;
+        return STROBE_WAITS;
+      end
+      begin_line(number);
+      return STROBE_STARTS;
+    endfunction
+
+    function void line_end();
+      active = 0;
+      if (waiting >= 0) begin
+        begin_line(waiting);
+        waiting = -1;
+      end else if (taken > last_line()) begin
+        running = 0;
+      end
+    endfunction
+
+    // slots of lines current + 2 to number + 1 go to the raster
+    function void begin_line(int number);
+      for (int m = current + 2; m <= number + 1 && m < current + 2 + SLOTS; m++)
+        complete[m % SLOTS] = 0;
+      current = number;
+      active  = 1;
+      if (line_count < TICK_SAT)
+        line_count++;
+      if (counts_late(number) && late_count < TICK_SAT)
+        late_count++;
+    endfunction
+
+    function bit raster_allowed(int line);
+      return running && line < length && line <= current + 1;
+    endfunction
+
+    // an older line has lost its slot and is not marked
+    function void raster_done(int line);
+      if (line >= current - MAX_DELAY)
+        complete[line % SLOTS] = 1;
+    endfunction
+
+    // printed line of a row at the last line start, or -1 for a blank row
+    function int row_line(int delay);
+      int m = current - delay;
+      if (m < 0 || m >= length || !complete[m % SLOTS])
         return -1;
       return m;
     endfunction
 
     // a line is late when its slot is incomplete at its own line start
-    function bit counts_late(int number, bit complete);
-      return number >= 0 && number < length && !complete;
-    endfunction
-
-    function void line_started(bit late);
-      started++;
-      if (late && late_count < TICK_SAT)
-        late_count++;
-    endfunction
-
-    function bit finished();
-      return started >= length + HISTORY;
+    function bit counts_late(int number);
+      return number >= 0 && number < length && !complete[number % SLOTS];
     endfunction
   endclass
 
@@ -727,6 +784,7 @@ package nde_model_pkg;
     failures += expect_value("dead e(2)", error[2], 17);
 
     failures += selfcheck_words();
+    failures += selfcheck_print();
     failures += selfcheck_interpolator();
     return failures;
   endfunction
@@ -770,6 +828,76 @@ package nde_model_pkg;
     engine.run_line(setup);
     failures += expect_value("flags ignored", int'(engine.word[7]), 'h0C9);
     failures += expect_value("flag kept", int'(engine.read_flags(7)), 2);
+    return failures;
+  endfunction
+
+  // line numbers across waiting and dropped strobes
+  function automatic int selfcheck_print();
+    int       failures = 0;
+    nde_print print = new();
+
+    // head stall during line 100, where 101 waits and 102 is dropped
+    print.start(200);
+    print.raster_done(0);
+    for (int n = 0; n <= 100; n++) begin
+      failures += expect_value("in step", int'(print.strobe()), int'(STROBE_STARTS));
+      print.raster_done(n + 1);
+      if (n < 100)
+        print.line_end();
+    end
+    failures += expect_value("strobe 101", int'(print.strobe()), int'(STROBE_WAITS));
+    failures += expect_value("strobe 102", int'(print.strobe()), int'(STROBE_DROPPED));
+    print.line_end();
+    failures += expect_value("late start", print.current, 101);
+    print.raster_done(102);
+    print.line_end();
+    failures += expect_value("strobe 103", int'(print.strobe()), int'(STROBE_STARTS));
+    failures += expect_value("after the gap", print.current, 103);
+    failures += expect_value("slot of 87 handed over", int'(print.complete[7]), 0);
+    failures += expect_value("delay 0 blank", print.row_line(0), -1);
+    failures += expect_value("delay 1", print.row_line(1), 102);
+    failures += expect_value("delay 3", print.row_line(3), 100);
+    failures += expect_value("delay 14", print.row_line(14), 89);
+    failures += expect_value("gap late", print.late_count, 1);
+    failures += expect_value("gap drops", print.drop_count, 1);
+    failures += expect_value("gap starts", print.line_count, 103);
+    failures += expect_value("lead after the gap", int'(print.raster_allowed(104)), 1);
+    failures += expect_value("no further lead", int'(print.raster_allowed(105)), 0);
+    print.raster_done(103);
+    print.raster_done(104);
+    print.line_end();
+    void'(print.strobe());
+    failures += expect_value("back in step", print.row_line(0), 104);
+
+    // sixteen drops in a row release every slot
+    failures += expect_value("long wait", int'(print.strobe()), int'(STROBE_WAITS));
+    for (int k = 0; k < 16; k++)
+      void'(print.strobe());
+    print.line_end();
+    print.raster_done(106);
+    print.line_end();
+    failures += expect_value("after a long gap", int'(print.strobe()), int'(STROBE_STARTS));
+    failures += expect_value("long gap number", print.current, 122);
+    for (int d = 0; d <= MAX_DELAY; d++)
+      failures += expect_value("long gap blank", print.row_line(d), -1);
+    print.raster_done(106);
+    failures += expect_value("old line unmarked", int'(print.complete[106 % SLOTS]), 0);
+
+    // the last number dropped ends the print after the waiting line
+    print.start(3);
+    for (int n = 0; n < 15; n++) begin
+      void'(print.strobe());
+      if (n < 14)
+        print.line_end();
+    end
+    failures += expect_value("last waits", int'(print.strobe()), int'(STROBE_WAITS));
+    failures += expect_value("last dropped", int'(print.strobe()), int'(STROBE_DROPPED));
+    failures += expect_value("after the last", int'(print.strobe()), int'(STROBE_IGNORED));
+    print.line_end();
+    failures += expect_value("still running", int'(print.running), 1);
+    print.line_end();
+    failures += expect_value("ended", int'(print.running), 0);
+    failures += expect_value("all numbers", print.line_count + print.drop_count, 17);
     return failures;
   endfunction
 

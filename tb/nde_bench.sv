@@ -636,8 +636,8 @@ package nde_bench_pkg;
       longint last_end = NEVER;
       int     last = sb.last_line();
 
-      if (sb.line_last_word.exists(last))
-        last_end = sb.line_last_word[last];
+      if (sb.line_last_word.exists(sb.last_seen))
+        last_end = sb.line_last_word[sb.last_seen];
       foreach (status_reads[i]) begin
         status_read_t r = status_reads[i];
         bit busy   = r.value[STATUS_BUSY];
@@ -780,22 +780,27 @@ package nde_bench_pkg;
         fail($sformatf("word %0d of line %0d not seen", words, line));
     endtask
 
-    // count of strobes up to a cycle
-    function int strobes_by(longint cycle);
-      int count = 0;
-      foreach (sb.strobe[i])
-        if (sb.strobe[i] <= cycle)
-          count++;
-      return count;
-    endfunction
+    // until the last line of the print has reached the head port
+    task wait_print_done(int limit);
+      longint deadline = now + limit;
+      while (!sb.finished && now < deadline) begin
+        if (sb.print_may_end() && sb.collected.size() == 0 && now > sb.last_word + PRINT_QUIET)
+          sb.close_print();
+        else
+          @(core_edge);
+      end
+      if (!sb.finished)
+        fail($sformatf("print not finished, last line seen %0d of numbers up to %0d",
+                       sb.last_seen, sb.last_line()));
+    endtask
 
     task wait_print_end(bit overrun = 0, int limit = 400000);
       logic [31:0] data;
       int          total = sb.length + HISTORY;
-      int          last  = sb.last_line();
-      int          drops, drops_lo, drops_hi;
+      int          starts, starts_lo, starts_hi;
+      int          drops;
 
-      wait_lines(total, limit);
+      wait_print_done(limit);
       wait_cycles(300);
       read_reg(ADDR_STATUS, data);
       if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
@@ -804,7 +809,11 @@ package nde_bench_pkg;
       raster_on     = 0;
 
       // counters
-      expect_reg(ADDR_LINE_COUNT, total);
+      read_reg(ADDR_LINE_COUNT, data);
+      starts = int'(data);
+      sb.starts_range(starts_lo, starts_hi);
+      if (starts < starts_lo || starts > starts_hi)
+        fail($sformatf("LINE_COUNT %0d, expected %0d to %0d", starts, starts_lo, starts_hi));
       read_reg(ADDR_LATE_COUNT, data);
       note($sformatf("print of %0d lines ended, LATE_COUNT %0d", sb.length, data));
       if (data < sb.late_min || data > sb.late_max)
@@ -814,22 +823,13 @@ package nde_bench_pkg;
       else if (sb.late_max > 0 && sticky_late == 0)
         sticky_late = -1;
 
-      // every strobe up to the last line start started a line or was dropped
-      drops_lo = 0;
-      drops_hi = 0;
-      if (sb.line_lo.exists(last) && sb.line_last_word.exists(last)) begin
-        drops_lo = strobes_by(sb.line_lo[last]) - total;
-        drops_hi = strobes_by(sb.line_last_word[last] + 64) - total;
-      end
-      if (drops_lo < 0)
-        drops_lo = 0;
-      if (drops_hi < 0)
-        drops_hi = 0;
+      // every number of the print started a line or was dropped
       read_reg(ADDR_DROP_COUNT, data);
       drops = int'(data);
-      note($sformatf("DROP_COUNT %0d", drops));
-      if (drops < drops_lo || drops > drops_hi)
-        fail($sformatf("DROP_COUNT %0d, expected %0d to %0d", drops, drops_lo, drops_hi));
+      note($sformatf("LINE_COUNT %0d, DROP_COUNT %0d", starts, drops));
+      if (starts + drops != total)
+        fail($sformatf("LINE_COUNT %0d and DROP_COUNT %0d do not make the print's %0d numbers",
+                       starts, drops, total));
 
       if (overrun) begin
         sticky_waited = 1;
@@ -873,7 +873,7 @@ package nde_bench_pkg;
 
     task check_measurements(output int line_time, output int fifo_peak, output int latency);
       logic [31:0] data;
-      int          last = sb.last_line();
+      int          last = sb.last_seen;
 
       read_reg(ADDR_LINE_TIME, data);
       line_time = int'(data);
@@ -1551,6 +1551,61 @@ package nde_bench_pkg;
       encoder_stop();
     endtask
 
+    // Head stalls of more than two line periods in a print. After each, the
+    // lines must carry the numbers of their strobes, with the dropped ones
+    // skipped, and no row may print an older line.
+    task run_drop_strobe();
+      int          length = 48;
+      int          period = stretch * 1217;
+      int          last   = length + HISTORY - 1;
+      int          first_gap = 0;
+      int          long_gap  = 0;
+      int          run       = 0;
+      logic [31:0] data;
+
+      encoder_start(2 * period);
+      program_print(32'hC730, random_levels(), 32'h3, length, 32'h0080);
+      fill_pool(length);
+      wait_cycles(4 * period);
+      begin_print();
+
+      // one strobe waits and at least one is dropped, once every slot has
+      // held a line
+      wait_head_words(18, 100, 40 * period);
+      head_stall(3 * period + period / 8);
+
+      // sixteen or more dropped in a row, so every slot is handed over
+      wait_head_words(24, 100, 20 * period);
+      head_stall(19 * period);
+
+      // number P + 13 dropped while P + 12 waits
+      wait_head_words(last - 2, 100, 80 * period);
+      head_stall(5 * period / 2);
+      wait_print_end(1);
+
+      for (int n = 19; n < 24; n++)
+        if (sb.line_dropped.exists(n))
+          first_gap++;
+      for (int n = 25; n < last; n++) begin
+        run = sb.line_dropped.exists(n) ? run + 1 : 0;
+        if (run > long_gap)
+          long_gap = run;
+      end
+      note($sformatf("%0d numbers skipped after the first stall, %0d in a row after the long one",
+                     first_gap, long_gap));
+      if (first_gap == 0)
+        fail("no strobe dropped in the stall during line 18");
+      if (long_gap < 16)
+        fail($sformatf("only %0d strobes dropped in a row in the long stall", long_gap));
+      if (!sb.line_dropped.exists(last) || sb.last_seen != last - 1)
+        fail($sformatf("last line seen %0d, number %0d not dropped", sb.last_seen, last));
+      read_reg(ADDR_DROP_COUNT, data);
+      if (data != sb.line_dropped.size())
+        fail($sformatf("DROP_COUNT %0d, %0d numbers skipped at the head port", data,
+                       sb.line_dropped.size()));
+      encoder_stop();
+    endtask
+
     task check_timeout(longint req_cycle, longint ack_cycle, string what);
       longint taken = ack_cycle - req_cycle;
       if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
@@ -1593,9 +1648,20 @@ package nde_bench_pkg;
         port_flags[p] = 0;
     endfunction
 
+    // a run may name several tests, separated by commas, done in turn
+    function void split_tests(string text, ref string names[$]);
+      int from = 0;
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == ",") begin
+          names.push_back(text.substr(from, i - 1));
+          from = i + 1;
+        end
+    endfunction
+
     task main();
       int          failures;
       logic [31:0] id;
+      string       names[$];
 
       failures = selfcheck();
       if (failures > 0)
@@ -1615,21 +1681,24 @@ package nde_bench_pkg;
       sb.configure(lanes);
       port_regs.lanes = lanes;
 
-      case (test)
-        "workload":   run_workload();
-        "latency":    run_latency();
-        "encoder":    run_encoder();
-        "regs":       run_regs();
-        "flags":      run_flags();
-        "reset_core": run_reset_core();
-        "reset_head": run_reset_head();
-        "dead_edges": run_dead_edges();
-        "clamp":      run_clamp();
-        "late_end":   run_late_end();
-        "overrun":    run_overrun();
-        "head_stall": run_head_stall();
-        default:      fail($sformatf("no run named %s", test));
-      endcase
+      split_tests(test, names);
+      foreach (names[i])
+        case (names[i])
+          "workload":    run_workload();
+          "latency":     run_latency();
+          "encoder":     run_encoder();
+          "regs":        run_regs();
+          "flags":       run_flags();
+          "reset_core":  run_reset_core();
+          "reset_head":  run_reset_head();
+          "dead_edges":  run_dead_edges();
+          "clamp":       run_clamp();
+          "late_end":    run_late_end();
+          "overrun":     run_overrun();
+          "head_stall":  run_head_stall();
+          "drop_strobe": run_drop_strobe();
+          default:       fail($sformatf("no run named %s", names[i]));
+        endcase
       wait_cycles(50);
       note($sformatf("%0d head words checked", head_words));
       finish_bench();

@@ -17,6 +17,9 @@ package nde_tb_pkg;
   // Longest wait of a line start behind its strobe with no line in progress
   localparam int START_SLACK    = 7;
 
+  // Quiet time at the head port after which a print may have ended
+  localparam int PRINT_QUIET    = 4000;
+
   // Readings of the events kept at once
   localparam int READINGS       = 16;
 
@@ -94,17 +97,39 @@ package nde_tb_pkg;
     nde_state state;
     nde_event pending[$];
     int       late;
+    int       number;       // last line start, -1 before the first
+    int       starts;
+    int       silent;       // lines started before it that never reached the head port
+    longint   start_lo;     // window of the last line start
+    longint   start_hi;
+    longint   free_from;    // earliest start of the next line
 
     function new();
       state = new();
       late  = 0;
+      restart(0);
+    endfunction
+
+    function void restart(longint cycle);
+      number    = -1;
+      starts    = 0;
+      silent    = 0;
+      start_lo  = cycle;
+      start_hi  = cycle;
+      free_from = cycle;
     endfunction
 
     function nde_reading clone();
       nde_reading other = new();
-      other.state   = state.clone();
-      other.pending = pending;
-      other.late    = late;
+      other.state     = state.clone();
+      other.pending   = pending;
+      other.late      = late;
+      other.number    = number;
+      other.starts    = starts;
+      other.silent    = silent;
+      other.start_lo  = start_lo;
+      other.start_hi  = start_hi;
+      other.free_from = free_from;
       return other;
     endfunction
 
@@ -118,7 +143,8 @@ package nde_tb_pkg;
     endfunction
 
     function bit same_as(nde_reading other);
-      if (late != other.late || pending.size() != other.pending.size())
+      if (late != other.late || number != other.number || starts != other.starts ||
+          pending.size() != other.pending.size())
         return 0;
       foreach (pending[i])
         if (pending[i] != other.pending[i])
@@ -163,6 +189,9 @@ package nde_tb_pkg;
     longint           line_tail[int];       // word 511 - depth, after which the last can be written
     real              line_first_ns[int];
     bit               line_seen[int];
+    bit               line_dropped[int];
+    int               last_seen;            // number of the last line seen
+    longint           last_word;
     longint           start_cycle;
 
     // head words of the line being collected
@@ -230,6 +259,9 @@ package nde_tb_pkg;
       line_first_word.delete();
       line_last_word.delete();
       line_seen.delete();
+      line_dropped.delete();
+      last_seen = -1;
+      last_word = 0;
     endfunction
 
     function void start(int print_length, nde_raster_line lines[$], longint cycle);
@@ -245,6 +277,7 @@ package nde_tb_pkg;
         nde_event kept[$];
         readings[r].state.complete.delete();
         readings[r].late = 0;
+        readings[r].restart(cycle);
         foreach (readings[r].pending[i])
           if (readings[r].pending[i].kind != EVENT_RASTER)
             kept.push_back(readings[r].pending[i]);
@@ -322,6 +355,7 @@ package nde_tb_pkg;
         collected_tail     = NEVER;
       end
       collected.push_back({last, data});
+      last_word = cycle;
       if (collected.size() == POSITIONS - depth)
         collected_tail = cycle;
       if (last || collected.size() == POSITIONS) begin
@@ -334,10 +368,11 @@ package nde_tb_pkg;
     // Line resolution
     // -----------------------------------------------------------------------
 
-    function longint window_lo(int number);
+    // A line starts no earlier than its strobe and the end of the line before
+    function longint window_lo(nde_reading reading, int number);
       longint lo = (number < strobe.size()) ? strobe[number] : NEVER;
-      if (line_lo.exists(number - 1) && line_lo[number - 1] + line_min > lo)
-        lo = line_lo[number - 1] + line_min;
+      if (reading.number >= 0 && reading.free_from > lo)
+        lo = reading.free_from;
       return lo;
     endfunction
 
@@ -346,6 +381,78 @@ package nde_tb_pkg;
       if (raster_first.exists(number + 1) && raster_first[number + 1] < hi)
         hi = raster_first[number + 1];
       return hi;
+    endfunction
+
+    // Every strobe takes a number, and the next line start carries that of
+    // the first strobe at or after the last line start. Strobes between
+    // were dropped while that line waited. Its start is known only within
+    // a window, so a range of numbers is tried.
+    function void next_numbers(nde_reading reading, output int first, output int last);
+      first = reading.number + 1;
+      if (reading.number >= 0)
+        while (first < strobe.size() && strobe[first] + START_SLACK < reading.start_lo)
+          first++;
+      last = first;
+      if (reading.number >= 0)
+        while (last + 1 < strobe.size() && strobe[last] <= reading.start_hi + START_SLACK)
+          last++;
+      if (last >= strobe.size())
+        last = strobe.size() - 1;
+      if (last > last_line())
+        last = last_line();
+    endfunction
+
+    // The print ends after this line when it carries number P + 13, or when
+    // that strobe was dropped while this line waited (surely for must_end,
+    // possibly for may_end).
+    function bit must_end(nde_reading reading);
+      int last = last_line();
+      return reading.number >= last ||
+             (last < strobe.size() && strobe[last] + START_SLACK < reading.start_lo);
+    endfunction
+
+    function bit may_end(nde_reading reading);
+      int last = last_line();
+      return reading.number >= last || (last < strobe.size() && strobe[last] <= reading.start_hi);
+    endfunction
+
+    function bit print_may_end();
+      foreach (readings[r])
+        if (may_end(readings[r]))
+          return 1;
+      return 0;
+    endfunction
+
+    // no further line came, so only readings that may end stand
+    function void close_print();
+      nde_reading kept[$];
+      foreach (readings[r])
+        if (may_end(readings[r]))
+          kept.push_back(readings[r]);
+      if (kept.size() == 0)
+        fail($sformatf("print ended after line %0d, before its last number %0d", last_seen,
+                       last_line()));
+      else
+        readings = kept;
+      finished = 1;
+      drop_trailing();
+    endfunction
+
+    // numbers after the last line seen, dropped while it waited
+    function void drop_trailing();
+      for (int k = last_seen + 1; k <= last_line(); k++)
+        line_dropped[k] = 1;
+    endfunction
+
+    function void starts_range(output int low, output int high);
+      low  = readings[0].starts;
+      high = readings[0].starts;
+      foreach (readings[r]) begin
+        if (readings[r].starts < low)
+          low = readings[r].starts;
+        if (readings[r].starts > high)
+          high = readings[r].starts;
+      end
     endfunction
 
     function nde_line_setup setup_of(nde_state state, int number);
@@ -384,16 +491,30 @@ package nde_tb_pkg;
       end
     endfunction
 
-    // a line that started but never reached the head port
+    // the reading after the line start of a number
+    function void started(nde_reading reading, int number, longint lo, longint hi,
+                          longint tail);
+      if (print_late(reading.state, number))
+        reading.late++;
+      reading.number    = number;
+      reading.starts++;
+      reading.start_lo  = lo;
+      reading.start_hi  = hi;
+      reading.free_from = lo + line_min;
+      if (tail != NEVER && tail > reading.free_from)
+        reading.free_from = tail;
+    endfunction
+
+    // A line that started but never reached the head port. Such lines are
+    // taken to follow each other without a dropped strobe.
     function void run_silent(nde_reading reading, int number);
       nde_event sure[$], port[$], lines[$];
-      longint   lo = window_lo(number);
+      longint   lo = window_lo(reading, number);
       split_events(reading, lo, lo + START_SLACK, sure, port, lines);
       foreach (sure[i])
         reading.take(sure[i]);
       reading.state.engine.run_line(setup_of(reading.state, number));
-      if (print_late(reading.state, number))
-        reading.late++;
+      started(reading, number, lo, lo + START_SLACK, NEVER);
     endfunction
 
     function bit words_match(nde_engine engine, int count);
@@ -411,42 +532,57 @@ package nde_tb_pkg;
         found.push_back(reading);
     endfunction
 
-    // every reading of the events that gives the words seen
-    function void try_line(int number, longint lo, longint hi, int skip, int count,
-                           ref nde_reading found[$]);
-      foreach (readings[r]) begin
-        nde_reading base = readings[r].clone();
-        nde_event   sure[$], port[$], lines[$];
+    // every reading of the events that gives the words seen for one number
+    function void try_number(nde_reading base, int number, int silent, int count, bit cut,
+                             ref nde_reading found[$]);
+      longint   lo = window_lo(base, number);
+      longint   hi = window_hi(number, collected_first);
+      nde_event sure[$], port[$], lines[$];
 
-        for (int k = 0; k < skip; k++)
-          run_silent(base, next_line + k);
-        split_events(base, lo, hi, sure, port, lines);
-        foreach (sure[i])
-          base.take(sure[i]);
+      if (lo > hi)
+        return;
+      split_events(base, lo, hi, sure, port, lines);
+      foreach (sure[i])
+        base.take(sure[i]);
 
-        for (int a = port.size(); a >= 0; a--)
-          for (int b = lines.size(); b >= 0; b--) begin
-            nde_reading trial = base.clone();
-            for (int i = 0; i < a; i++)
-              trial.take(port[i]);
-            for (int i = 0; i < b; i++)
-              trial.take(lines[i]);
-            trial.state.engine.run_line(setup_of(trial.state, number));
-            if (words_match(trial.state.engine, count)) begin
-              if (print_late(trial.state, number))
-                trial.late++;
-              keep_reading(found, trial);
-            end
+      for (int a = port.size(); a >= 0; a--)
+        for (int b = lines.size(); b >= 0; b--) begin
+          nde_reading trial = base.clone();
+          for (int i = 0; i < a; i++)
+            trial.take(port[i]);
+          for (int i = 0; i < b; i++)
+            trial.take(lines[i]);
+          trial.state.engine.run_line(setup_of(trial.state, number));
+          if (words_match(trial.state.engine, count)) begin
+            started(trial, number, lo, hi, cut ? NEVER : collected_tail);
+            trial.silent = silent;
+            keep_reading(found, trial);
           end
+        end
+    endfunction
+
+    // lines that may have started while the head side was in reset
+    function void silent_range(nde_reading reading, bit cut, output int min_skip,
+                               output int max_skip);
+      min_skip = 0;
+      max_skip = 0;
+      if (!after_cut)
+        return;
+      for (int k = reading.number + 1; k < strobe.size(); k++) begin
+        if (strobe[k] + START_SLACK < cut_release)
+          min_skip++;
+        if (strobe[k] < cut_release + RELEASE_MARGIN)
+          max_skip++;
       end
+      if (cut)
+        max_skip = min_skip;
     endfunction
 
     function void finish_line(bit cut);
       int         count = collected.size();
-      int         min_skip = 0;
-      int         max_skip = 0;
+      int         previous = last_seen;
       int         number;
-      longint     lo, hi;
+      int         most_skip = 0;
       nde_reading found[$];
 
       if (!running || finished) begin
@@ -454,61 +590,83 @@ package nde_tb_pkg;
         return;
       end
 
-      // lines that may have started while the head side was in reset
-      if (after_cut) begin
-        for (int k = next_line; k < strobe.size(); k++) begin
-          if (strobe[k] + START_SLACK < cut_release)
-            min_skip++;
-          if (strobe[k] < cut_release + RELEASE_MARGIN)
-            max_skip++;
-        end
-        if (cut)
-          max_skip = min_skip;
+      foreach (readings[r]) begin
+        int min_skip, max_skip;
+        silent_range(readings[r], cut, min_skip, max_skip);
+        if (max_skip > most_skip)
+          most_skip = max_skip;
       end
 
-      for (int skip = min_skip; skip <= max_skip && found.size() == 0; skip++) begin
-        number = next_line + skip;
-        if (number > last_line())
-          break;
-        lo = window_lo(number);
+      for (int skip = 0; skip <= most_skip && found.size() == 0; skip++)
+        foreach (readings[r]) begin
+          nde_reading base;
+          int         min_skip, max_skip, first, last;
+          silent_range(readings[r], cut, min_skip, max_skip);
+          if (skip < min_skip || skip > max_skip)
+            continue;
+          base = readings[r].clone();
+          for (int k = 1; k <= skip; k++)
+            run_silent(base, readings[r].number + k);
+          if (skip > 0) begin
+            first = base.number + 1;
+            last  = first;
+          end else begin
+            next_numbers(base, first, last);
+          end
+          for (int n = first; n <= last && n <= last_line(); n++)
+            try_number(base.clone(), n, skip, count, cut, found);
+        end
+
+      if (found.size() == 0) begin
+        // keep checking from the plainest reading
+        nde_reading plain = readings[0].clone();
+        nde_event   sure[$], port[$], lines[$];
+        int         min_skip, max_skip, last;
+        longint     lo, hi;
+
+        silent_range(plain, cut, min_skip, max_skip);
+        for (int k = 1; k <= min_skip; k++)
+          run_silent(plain, readings[0].number + k);
+        if (min_skip > 0)
+          number = plain.number + 1;
+        else
+          next_numbers(plain, number, last);
+        lo = window_lo(plain, number);
         hi = window_hi(number, collected_first);
         if (lo == NEVER) begin
           fail($sformatf("line %0d reached the head port at cycle %0d with no strobe",
                          number, collected_first));
           lo = collected_first;
         end
-        try_line(number, lo, hi, skip, count, found);
-      end
-
-      if (found.size() == 0) begin
-        // keep checking from the plainest reading
-        nde_reading plain = readings[0].clone();
-        nde_event   sure[$], port[$], lines[$];
-        number = next_line + min_skip;
-        for (int k = 0; k < min_skip; k++)
-          run_silent(plain, next_line + k);
-        lo = window_lo(number);
-        hi = window_hi(number, collected_first);
+        if (hi < lo)
+          fail($sformatf("line %0d: first word at cycle %0d, before its earliest start %0d",
+                         number, hi, lo));
         split_events(plain, lo, hi, sure, port, lines);
         foreach (sure[i])
           plain.take(sure[i]);
         report_mismatch(plain.state, number, count, cut, lo, hi);
+        report_fitting(plain.state, number, count);
         plain.state.engine.run_line(setup_of(plain.state, number));
-        if (print_late(plain.state, number))
-          plain.late++;
+        started(plain, number, lo, hi, cut ? NEVER : collected_tail);
+        plain.silent = min_skip;
         found.push_back(plain);
       end
 
-      // lines skipped over were started too
-      for (int k = next_line; k < number; k++) begin
-        line_lo[k] = window_lo(k);
-        line_hi[k] = line_lo[k] + START_SLACK;
+      // lines started before it that never reached the head port, and
+      // numbers that no line start carried
+      number = found[0].number;
+      for (int k = previous + 1; k < number; k++) begin
+        if (k <= previous + found[0].silent) begin
+          line_lo[k] = (k < strobe.size()) ? strobe[k] : collected_first;
+          if (line_lo.exists(k - 1) && line_lo[k - 1] + line_min > line_lo[k])
+            line_lo[k] = line_lo[k - 1] + line_min;
+          line_hi[k] = line_lo[k] + START_SLACK;
+        end else begin
+          line_dropped[k] = 1;
+        end
       end
 
-      if (hi < lo)
-        fail($sformatf("line %0d: first word at cycle %0d, before its earliest start %0d",
-                       number, hi, lo));
-      check_latency(number);
+      check_latency(number, previous);
 
       if (verbose) begin
         nde_line_setup shown = setup_of(found[0].state, number);
@@ -520,21 +678,25 @@ package nde_tb_pkg;
           if (found[0].state.engine.down[s][p] == DOWN_LIMIT || found[0].state.engine.down[s][p] == -DOWN_LIMIT)
             held++;
         $display("line %0d: start %0d..%0d, delays %04h, levels %08h, ctrl %0d, rows %s, %0d at the clamp, %0d words%s",
-                 number, lo, hi, shown.delays[15:0], shown.levels, {shown.diff_en, shown.comp_en},
-                 rows, held, count, (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "");
+                 number, found[0].start_lo, found[0].start_hi, shown.delays[15:0], shown.levels,
+                 {shown.diff_en, shown.comp_en}, rows, held, count,
+                 (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "");
       end
 
       readings = found;
       late_min = readings[0].late;
       late_max = readings[0].late;
+      finished = 1;
       foreach (readings[r]) begin
         if (readings[r].late < late_min)
           late_min = readings[r].late;
         if (readings[r].late > late_max)
           late_max = readings[r].late;
+        if (!must_end(readings[r]))
+          finished = 0;
       end
-      line_lo[number]         = lo;
-      line_hi[number]         = hi;
+      line_lo[number]         = found[0].start_lo;
+      line_hi[number]         = found[0].start_hi;
       line_first_word[number] = collected_first;
       line_first_ns[number]   = collected_first_ns;
       line_seen[number]       = 1;
@@ -543,18 +705,19 @@ package nde_tb_pkg;
         line_tail[number]      = collected_tail;
       end
       next_line = number + 1;
+      last_seen = number;
       after_cut = 0;
       collected.delete();
-      if (next_line > last_line())
-        finished = 1;
+      if (finished)
+        drop_trailing();
     endfunction
 
     // the first word follows its strobe closely when the head FIFO is empty
-    function void check_latency(int number);
+    function void check_latency(int number, int previous);
       if (number >= strobe.size())
         return;
-      if (number > 0 && !(line_last_word.exists(number - 1) &&
-                          line_last_word[number - 1] < strobe[number]))
+      if (previous >= 0 && !(line_last_word.exists(previous) &&
+                             line_last_word[previous] < strobe[number]))
         return;
       foreach (readings[0].pending[i]) begin
         nde_event ev = readings[0].pending[i];
@@ -580,6 +743,22 @@ package nde_tb_pkg;
           return;
         end
       fail($sformatf("line %0d: no reading of the events around its start fits", number));
+    endfunction
+
+    // the numbers whose rows would give the words seen, to show a line
+    // printed out of step with the encoder
+    function void report_fitting(nde_state base, int number, int count);
+      string fits = "";
+      for (int n = number - 3; n <= number + 3; n++) begin
+        nde_state trial = base.clone();
+        if (n < 0 || n == number)
+          continue;
+        trial.engine.run_line(setup_of(trial, n));
+        if (words_match(trial.engine, count))
+          fits = {fits, $sformatf(" %0d", n)};
+      end
+      if (fits != "")
+        $display("  the words of line %0d fit the rows of line%s", number, fits);
     endfunction
 
     // model values around a mismatch
@@ -620,6 +799,8 @@ package nde_tb_pkg;
       for (int n = 0; n <= last_line() && n < strobe.size(); n++) begin
         if (strobe[n] > to)
           break;
+        if (line_dropped.exists(n))
+          continue;
         if (!line_last_word.exists(n) || line_last_word[n] + margin >= from)
           return 0;
       end
