@@ -33,7 +33,8 @@ module nde_interp (
     output logic            busy,
     output logic            line_active,
     output logic [15:0]     print_lines,
-    output logic [16:0]     lines_started,
+    output logic [16:0]     line_next,
+    output logic [15:0]     slot_handover,
     output logic [15:0]     enc_period,
     output logic [15:0]     line_count,
     output logic [15:0]     drop_count,
@@ -206,23 +207,32 @@ module nde_interp (
     // Print and line sequencing
     // ------------------------------------------------------------------------
 
-    logic signed [17:0] lines_beyond;
-    logic               all_started;
-    logic               final_line;
+    // Every strobe of a print takes the next line number on arrival, also
+    // when it waits or is dropped, so the numbers of the line starts stay in
+    // step with the encoder.
+    logic [16:0]        taken;
+    logic signed [17:0] taken_beyond;
+    logic [16:0]        waiting_number;
+    logic [16:0]        lines_started;
+    logic               all_taken;
     logic               waiting;
     logic               last_seen;
     logic               strobe_taken;
     logic               start_now;
     logic               line_end;
     logic               line_active_next;
+    logic [16:0]        start_number;
+    logic signed [17:0] start_beyond;
 
-    // lines_beyond is lines_started - P and reaches 14 with the last line start
-    assign final_line = lines_beyond == 18'sd13;
-    assign all_started = lines_beyond == 18'sd14;
-    assign strobe_taken = strobe && busy && !all_started;
-    assign start_now = busy && !all_started && (strobe_taken || waiting) && !line_active && !flag_busy && !flag_req;
+    // taken_beyond is taken - P and reaches 14 once number P + 13 is taken
+    assign all_taken = taken_beyond == 18'sd14;
+    assign strobe_taken = strobe && busy && !all_taken;
+    assign start_now = busy && (strobe_taken || waiting) && !line_active && !flag_busy && !flag_req;
     assign line_end = line_active && last_seen && lanes_idle;
     assign line_active_next = start_now || (line_active && !line_end);
+
+    assign start_number = waiting ? waiting_number : taken;
+    assign start_beyond = $signed({1'b0, start_number}) - $signed({2'b00, print_lines});
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -233,20 +243,32 @@ module nde_interp (
             busy <= 1'b1;
             print_lines <= print_len;
             pitch <= (line_pitch == 16'd0) ? 16'd1 : line_pitch;
-        end else if (all_started && line_end) begin
+        end else if (all_taken && line_end && !waiting) begin
             busy <= 1'b0;
         end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            taken <= 17'd0;
+            taken_beyond <= 18'sd0;
+        end else if (start) begin
+            taken <= 17'd0;
+            taken_beyond <= -$signed({2'b00, print_len});
+        end else if (strobe_taken) begin
+            taken <= taken + 17'd1;
+            taken_beyond <= taken_beyond + 18'sd1;
+        end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
             lines_started <= 17'd0;
-            lines_beyond <= 18'sd0;
+            line_next <= 17'd0;
         end else if (start) begin
             lines_started <= 17'd0;
-            lines_beyond <= -$signed({2'b00, print_len});
+            line_next <= 17'd0;
         end else if (start_now) begin
             lines_started <= lines_started + 17'd1;
-            lines_beyond <= lines_beyond + 18'sd1;
+            line_next <= start_number + 17'd1;
         end
 
     assign line_count = lines_started[16] ? 16'hFFFF : lines_started[15:0];
@@ -268,12 +290,11 @@ module nde_interp (
         else if (last_written)
             last_seen <= 1'b1;
 
-    // Waiting and dropped strobes. A strobe that comes with the print's last
-    // line start finds no line to start and is ignored.
+    // Waiting and dropped strobes
     logic wait_now;
     logic drop_now;
 
-    assign wait_now = strobe_taken && (start_now ? waiting && !final_line : !waiting);
+    assign wait_now = strobe_taken && (start_now ? waiting : !waiting);
     assign drop_now = strobe_taken && !start_now && waiting;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -283,6 +304,12 @@ module nde_interp (
             waiting <= 1'b0;
         else if (start_now || strobe_taken)
             waiting <= wait_now || (waiting && !start_now);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            waiting_number <= 17'd0;
+        else if (wait_now)
+            waiting_number <= taken;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -302,10 +329,38 @@ module nde_interp (
             drop_count <= drop_count + 16'd1;
 
     // ------------------------------------------------------------------------
+    // Slot hand-over
+    // ------------------------------------------------------------------------
+
+    // The line start of N hands the slots of lines Q + 2 to N + 1 to the
+    // raster, Q being the last line start (line_next is Q + 1). After dropped
+    // strobes these are several slots, and all sixteen from a gap of 16 on.
+    logic [16:0] gap;
+    logic [3:0]  first_slot;
+    logic [15:0] handover_now;
+    logic [15:0] slot_ready;
+
+    assign gap = start_number + 17'd1 - line_next;
+    assign first_slot = line_next[3:0] + 4'd1;
+
+    for (genvar s = 0; s < 16; s++) begin : g_handover
+        assign handover_now[s] = (gap[16:4] != 13'd0) || (4'(s) - first_slot) < gap[3:0];
+    end
+
+    // a handed-over slot is incomplete for the rows of this same line start
+    assign slot_ready = slot_complete & ~handover_now;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            slot_handover <= 16'd0;
+        else if (start_now)
+            slot_handover <= handover_now;
+
+    // ------------------------------------------------------------------------
     // Line start snapshot
     // ------------------------------------------------------------------------
 
-    // Row r prints line M = N - d(r), with N = lines_started
+    // Row r prints line M = N - d(r), with N = start_number
     logic [3:0] printed_slot [4];
     logic [3:0] blank_now;
     logic       late_now;
@@ -316,13 +371,13 @@ module nde_interp (
         logic       after_print;
 
         assign delay = delays_next[4*r +: 4];
-        assign printed_slot[r] = lines_started[3:0] - delay;
-        assign before_print = lines_started < {13'd0, delay};
-        assign after_print = lines_beyond >= $signed({14'd0, delay});
-        assign blank_now[r] = before_print || after_print || !slot_complete[printed_slot[r]];
+        assign printed_slot[r] = start_number[3:0] - delay;
+        assign before_print = start_number < {13'd0, delay};
+        assign after_print = start_beyond >= $signed({14'd0, delay});
+        assign blank_now[r] = before_print || after_print || !slot_ready[printed_slot[r]];
     end
 
-    assign late_now = lines_beyond < 18'sd0 && !slot_complete[lines_started[3:0]];
+    assign late_now = start_beyond < 18'sd0 && !slot_ready[start_number[3:0]];
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)

@@ -15,7 +15,8 @@ module nde_raster (
     input  logic        clearing,
     input  logic [15:0] print_lines,
     input  logic        line_start,
-    input  logic [16:0] lines_started,
+    input  logic [16:0] line_next,
+    input  logic [15:0] slot_handover,
 
     output logic        rast_valid,
     output logic [2:0]  rast_bank,
@@ -64,8 +65,8 @@ module nde_raster (
     logic        ready_if_not;
 
     assign line_after = (port_word == 8'hFF) ? port_line + 16'd1 : port_line;
-    assign allowed_now = busy && !start && !clearing && port_line < print_lines && {1'b0, port_line} <= lines_started;
-    assign allowed_after = busy && !start && !clearing && line_after < print_lines && {1'b0, line_after} <= lines_started;
+    assign allowed_now = busy && !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next;
+    assign allowed_after = busy && !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next;
     assign held_after = {1'b0, rast_valid} + {1'b0, skid_valid} - {1'b0, rast_taken};
     assign ready_if_taken = allowed_after && held_after == 2'd0;
     assign ready_if_not = allowed_now && held_after != 2'd2;
@@ -134,16 +135,15 @@ module nde_raster (
     assign rast_bank = write_line[2:0];
     assign rast_addr = {write_line[3], write_word};
 
-    // Slot flags. lines_started is N + 1 from the cycle of line_start on, so
-    // the slot handed over is lines_started mod 16, and a written line M
-    // keeps its slot while M >= N - 14.
+    // Slot flags. line_next is N + 1 from the cycle of line_start on, and a
+    // written line M keeps its slot while M >= N - 14.
     logic [15:0] slot_cleared;
     logic [15:0] slot_set;
 
-    assign line_written = rast_taken && write_word == 8'hFF && {1'b0, write_line} + 17'd15 >= lines_started;
+    assign line_written = rast_taken && write_word == 8'hFF && {1'b0, write_line} + 17'd15 >= line_next;
 
     for (genvar s = 0; s < 16; s++) begin : g_slot
-        assign slot_cleared[s] = line_start && lines_started[3:0] == 4'(s);
+        assign slot_cleared[s] = line_start && slot_handover[s];
         assign slot_set[s] = line_written && write_line[3:0] == 4'(s);
     end
 

@@ -93,7 +93,8 @@ module nde_top #(
     logic            busy;
     logic            line_active;
     logic [15:0]     print_lines;
-    logic [16:0]     lines_started;
+    logic [16:0]     line_next;
+    logic [15:0]     slot_handover;
     logic [15:0]     enc_period;
     logic [15:0]     line_count;
     logic [15:0]     drop_count;
@@ -221,7 +222,8 @@ module nde_top #(
         .busy            (busy),
         .line_active     (line_active),
         .print_lines     (print_lines),
-        .lines_started   (lines_started),
+        .line_next       (line_next),
+        .slot_handover   (slot_handover),
         .enc_period      (enc_period),
         .line_count      (line_count),
         .drop_count      (drop_count),
@@ -248,7 +250,8 @@ module nde_top #(
         .clearing      (clearing),
         .print_lines   (print_lines),
         .line_start    (line_start),
-        .lines_started (lines_started),
+        .line_next     (line_next),
+        .slot_handover (slot_handover),
         .rast_valid    (rast_valid),
         .rast_bank     (rast_bank),
         .rast_addr     (rast_addr),
