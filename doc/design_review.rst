@@ -19,10 +19,11 @@ references in the table point to the sections that now hold each fix.
 2. Findings
 ===========
 
-The twelve findings are given in the following table, each with the severity
-that the review gave it. Section references are to the specification (spec),
-the interface specification (interface) and the integration notes
-(integration).
+The twelve findings of the plan review are given in the following table, each
+with the severity that the review gave it. Finding 18 came from a later
+review of the line sequencing in the RTL and is listed with them. Section
+references are to the specification (spec), the interface specification
+(interface) and the integration notes (integration).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +153,23 @@ the interface specification (interface) and the integration notes
      - 52% needs about 2,855 by 1,784 um. The exact outline is computed at
        RTL freeze from the cell area of the first full pass (spec 7.1).
      - utilization check
+   * - 18
+     - The head side stalls during line 100 for more than two line periods.
+       Strobe 101 waits and strobe 102 is dropped. Numbered by line starts,
+       the line of strobe 103 becomes line 102, so this channel prints every
+       later line one line out of register with the other three. Numbered by
+       strobes alone, slot 7 is not handed over at the missing line start
+       102, and its flag for line 87 prints that line as line 103 in the row
+       with delay 0.
+     - High
+     - Every strobe of a print takes the next line number on arrival, and a
+       dropped strobe's number is skipped. The line start of N hands over
+       the slots of lines Q + 2 to N + 1 after the previous line start Q,
+       all sixteen from a range of 16 on. The print ends once number P + 13
+       is taken and no line is in progress or waiting (spec 2.1, 2.2, 2.8,
+       interface 4.3).
+     - drop_strobe, with 2 and 18 strobes dropped in a row and number
+       P + 13 dropped, and overrun and head_stall
 
 3. Changes to the physical plan
 ===============================

@@ -485,6 +485,7 @@ row_blank[3:0]           interp, gather     Row prints blank in the current line
 snap_levels[31:0]        interp, lanes      L0 to L3 as sampled at the line start
 snap_comp_en             interp, lanes      COMP_EN as sampled
 snap_diff_en             interp, lanes      DIFF_EN as sampled
+slot_handover[15:0]      interp, raster     Slots handed to the raster at the last line start
 rast_valid               raster, linebuf    A write of one raster word is offered
 rast_bank[2:0]           raster, linebuf    Its bank
 rast_addr[8:0]           raster, linebuf    Its bank address ``{half, k}``
