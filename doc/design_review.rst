@@ -19,10 +19,11 @@ references in the table point to the sections that now hold each fix.
 2. Findings
 ===========
 
-The twelve findings are given in the following table, each with the severity
-that the review gave it. Section references are to the specification (spec),
-the interface specification (interface) and the integration notes
-(integration).
+The twelve findings of the plan review are given in the following table, each
+with the severity that the review gave it. Finding 18 came from a later
+review of the line sequencing in the RTL and is listed with them. Section
+references are to the specification (spec), the interface specification
+(interface) and the integration notes (integration).
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +178,9 @@ the following table.
        y = 1,538 um up, lie between TopMetal1 stripes of the 75.6 um pitch,
        so their rails could float under the clk and rst_n input buffers.
      - Medium
-     - No change to this pass. The grid check of sign-off found every
-       supply pin connected (run r06). The gap is to be closed by a
-       placement blockage when the outline changes at RTL freeze.
+     - No change to the first pass, whose grid check found every supply
+       pin connected (run r06). The floorplan script now removes the row
+       pieces in the gap, which carries only wires.
      - sign-off grid check
    * - 14
      - The specification gave the back-to-back row gap as 5.58 um, but the
@@ -220,7 +221,8 @@ the following table.
 A second review of the plan against the requirements worked four further
 cases through it. Each was then made into a directed test or assertion and
 run on the design as it stood, and each failed there. The cases are given in
-the following table.
+the following table. Finding 13 is closed in the same change: the row pieces
+between the error-row macros are removed by the floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +233,23 @@ the following table.
      - Severity
      - Fix or reason for none
      - Covered by
+   * - 19
+     - The head side stalls during line 100 for more than two line periods.
+       Strobe 101 waits and strobe 102 is dropped. Numbered by line starts,
+       the line of strobe 103 becomes line 102, so this channel prints every
+       later line one line out of register with the other three. Numbered by
+       strobes alone, slot 7 is not handed over at the missing line start
+       102, and its flag for line 87 prints that line as line 103 in the row
+       with delay 0.
+     - High
+     - Every strobe of a print takes the next line number on arrival, and a
+       dropped strobe's number is skipped. The line start of N hands over
+       the slots of lines Q + 2 to N + 1 after the previous line start Q,
+       all sixteen from a range of 16 on. The print ends once number P + 13
+       is taken and no line is in progress or waiting (spec 2.1, 2.2, 2.8,
+       interface 4.3).
+     - drop_strobe (run with overrun), with 2 and 18 strobes dropped in a
+       row and number P + 13 dropped, and head_stall
    * - 20
      - The head has taken 200 words of a line when rst_n alone is asserted.
        The head FIFO was reset, so the line ended without head_last, and
