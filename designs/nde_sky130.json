@@ -72,7 +72,7 @@
       "+test=flags",
       "+test=reset_core",
       "+test=reset_head",
-      "+test=dead_edges",
+      "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
       "+test=late_end +head_ns=8",
       "+test=overrun",

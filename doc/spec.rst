@@ -104,15 +104,22 @@ is blank.
 ----------------------------
 
 Compensation applies when COMP_EN was set at the line start. Each nozzle has
-a dead flag ``f``. Within each segment, for each dead nozzle at position ``p``
-with pixel ``D``:
+a dead flag ``f``. Within each segment, for each dead nozzle at position ``p``:
 
-* the left share is ``D >> 1`` and the right share is ``D - (D >> 1)``;
 * the left target is the nearest live nozzle among ``p - 1`` and ``p - 2``
   inside the segment, and the right target likewise among ``p + 1`` and
   ``p + 2``;
-* a share whose side has no target goes to the other side's target;
+* a target ``q`` takes pixel ``D`` of position ``p`` from the raster line
+  that ``q`` prints, line ``N - d(q mod 4)``, or 0 when that row is blank;
+* the left target takes ``D >> 1`` and the right target ``D - (D >> 1)``;
+* a target whose other side has no target takes the whole of ``D``;
 * when neither side has a target, the density is lost.
+
+Every neighbour within two positions sits in another row, so the two targets
+of a dead nozzle take ``D`` from different raster lines, each at the line
+start at which it prints that line. The shares of one raster line's pixel
+therefore add up to ``D`` over the line starts of the two targets, not within
+one line start.
 
 The compensated value ``c(p)`` of a live nozzle is its own pixel plus every
 share it receives. The compensated value of a dead nozzle is 0, and its drop

@@ -283,17 +283,18 @@ package nde_model_pkg;
     // Dead-nozzle compensation of one segment
     // ---------------------------------------------------------------------
 
-    static function void compensate(input int pixel[POSITIONS], input bit off[POSITIONS],
+    // A share from dead nozzle p to live nozzle q is taken from pixel p of
+    // the line that q prints, pixel[q % ROWS][p], so the two targets of one
+    // dead nozzle may take it from different raster lines.
+    static function void compensate(input int pixel[ROWS][POSITIONS], input bit off[POSITIONS],
                                     output int value[POSITIONS]);
       for (int p = 0; p < POSITIONS; p++)
-        value[p] = off[p] ? 0 : pixel[p];
+        value[p] = off[p] ? 0 : pixel[p % ROWS][p];
 
       for (int p = 0; p < POSITIONS; p++) begin
-        int left_share, right_share, left, right;
+        int left, right, left_pixel, right_pixel;
         if (!off[p])
           continue;
-        left_share  = pixel[p] >> 1;
-        right_share = pixel[p] - left_share;
 
         left = -1;
         if (p >= 1 && !off[p - 1])
@@ -306,13 +307,16 @@ package nde_model_pkg;
         else if (p + 2 < POSITIONS && !off[p + 2])
           right = p + 2;
 
+        left_pixel  = (left >= 0) ? pixel[left % ROWS][p] : 0;
+        right_pixel = (right >= 0) ? pixel[right % ROWS][p] : 0;
+
         if (left >= 0 && right >= 0) begin
-          value[left]  += left_share;
-          value[right] += right_share;
+          value[left]  += left_pixel >> 1;
+          value[right] += right_pixel - (right_pixel >> 1);
         end else if (left >= 0) begin
-          value[left] += pixel[p];
+          value[left] += left_pixel;
         end else if (right >= 0) begin
-          value[right] += pixel[p];
+          value[right] += right_pixel;
         end
       end
     endfunction
@@ -367,7 +371,7 @@ package nde_model_pkg;
 
     function void run_line(nde_line_setup setup);
       for (int s = 0; s < SEGMENTS; s++) begin
-        int pixel[POSITIONS];
+        int pixel[ROWS][POSITIONS];
         bit off[POSITIONS];
         int value[POSITIONS];
         int size[POSITIONS];
@@ -375,10 +379,13 @@ package nde_model_pkg;
         int previous[POSITIONS];
         int down_out[POSITIONS];
 
+        // every row's line at every position
+        for (int r = 0; r < ROWS; r++)
+          for (int p = 0; p < POSITIONS; p++)
+            pixel[r][p] = (setup.source[r] == null) ? 0 : int'(setup.source[r].pixel[POSITIONS * s + p]);
+
         for (int p = 0; p < POSITIONS; p++) begin
-          nde_raster_line line = setup.source[p % ROWS];
-          pixel[p]  = (line == null) ? 0 : int'(line.pixel[POSITIONS * s + p]);
-          off[p]    = setup.comp_en && dead[s][p];
+          off[p]      = setup.comp_en && dead[s][p];
           previous[p] = down[s][p];
         end
 
@@ -586,9 +593,16 @@ package nde_model_pkg;
     return 0;
   endfunction
 
+  // one raster line for every row, as with equal delays
+  function automatic void same_line(input int line[POSITIONS], output int pixel[ROWS][POSITIONS]);
+    foreach (pixel[r])
+      pixel[r] = line;
+  endfunction
+
   function automatic int selfcheck();
     int failures = 0;
-    int pixel[POSITIONS];
+    int line[POSITIONS];
+    int pixel[ROWS][POSITIONS];
     bit off[POSITIONS];
     int value[POSITIONS];
     int zero[POSITIONS];
@@ -601,13 +615,14 @@ package nde_model_pkg;
       zero[p] = 0;
 
     // lone dead nozzle and dead segment edges
-    foreach (pixel[p]) begin
-      pixel[p] = 40;
-      off[p]   = 0;
+    foreach (line[p]) begin
+      line[p] = 40;
+      off[p]  = 0;
     end
-    pixel[100] = 201;  off[100] = 1;
-    pixel[0]   = 201;  off[0]   = 1;
-    pixel[511] = 99;   off[511] = 1;
+    line[100] = 201;  off[100] = 1;
+    line[0]   = 201;  off[0]   = 1;
+    line[511] = 99;   off[511] = 1;
+    same_line(line, pixel);
     nde_engine::compensate(pixel, off, value);
     failures += expect_value("lone dead left",  value[99],  140);
     failures += expect_value("lone dead self",  value[100], 0);
@@ -617,23 +632,24 @@ package nde_model_pkg;
     failures += expect_value("edge 511 left",   value[510], 139);
 
     // dead pair and triple inside, run of five, pair at the edge
-    foreach (pixel[p]) begin
-      pixel[p] = 40;
-      off[p]   = 0;
+    foreach (line[p]) begin
+      line[p] = 40;
+      off[p]  = 0;
     end
-    pixel[200] = 100;  off[200] = 1;
-    pixel[201] = 80;   off[201] = 1;
+    line[200] = 100;  off[200] = 1;
+    line[201] = 80;   off[201] = 1;
     for (int p = 300; p <= 302; p++) begin
-      pixel[p] = 100;
-      off[p]   = 1;
+      line[p] = 100;
+      off[p]  = 1;
     end
     for (int p = 400; p <= 404; p++) begin
-      pixel[p] = 100;
-      off[p]   = 1;
+      line[p] = 100;
+      off[p]  = 1;
     end
-    pixel[510] = 255;  off[510] = 1;
-    pixel[511] = 255;  off[511] = 1;
-    pixel[509] = 255;
+    line[510] = 255;  off[510] = 1;
+    line[511] = 255;  off[511] = 1;
+    line[509] = 255;
+    same_line(line, pixel);
     nde_engine::compensate(pixel, off, value);
     failures += expect_value("pair left",      value[199], 130);
     failures += expect_value("pair right",     value[202], 130);
@@ -646,15 +662,37 @@ package nde_model_pkg;
     failures += expect_value("edge pair next", value[508], 40);
 
     // four dead neighbours feed one live nozzle
-    foreach (pixel[p]) begin
-      pixel[p] = 255;
-      off[p]   = 0;
+    foreach (line[p]) begin
+      line[p] = 255;
+      off[p]  = 0;
     end
     off[98] = 1;  off[99] = 1;  off[101] = 1;  off[102] = 1;
+    same_line(line, pixel);
     nde_engine::compensate(pixel, off, value);
     failures += expect_value("four into one", value[100], 765);
     failures += expect_value("outer left",    value[97],  509);
     failures += expect_value("outer right",   value[103], 511);
+
+    // Each target takes the dead nozzle's pixel from its own row's line:
+    // nozzle 100 (row 0) dead, 101 (row 1) and 99 (row 3) on other lines
+    foreach (pixel[r, p]) begin
+      pixel[r][p] = 40;
+      off[p]      = 0;
+    end
+    pixel[0][100] = 200;
+    pixel[1][100] = 201;
+    pixel[2][100] = 0;
+    pixel[3][100] = 90;
+    off[100] = 1;
+    pixel[1][510] = 100;
+    pixel[1][511] = 60;
+    off[510] = 1;  off[511] = 1;
+    nde_engine::compensate(pixel, off, value);
+    failures += expect_value("rows left",      value[99],  85);
+    failures += expect_value("rows right",     value[101], 141);
+    failures += expect_value("rows self",      value[100], 0);
+    failures += expect_value("rows far",       value[98],  40);
+    failures += expect_value("rows edge pair", value[509], 200);
 
     // quantizer with the reset levels 0, 85, 170, 255
     foreach (value[p]) begin

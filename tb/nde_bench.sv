@@ -1416,6 +1416,115 @@ package nde_bench_pkg;
       wait_print_end();
     endtask
 
+    // Delays 0, 4, 8 and 12 put every neighbour of a nozzle on another
+    // raster line. Random lines are cleared within two positions of each dead
+    // nozzle, so that only the rule prints there.
+    task run_dead_rows();
+      int             length  = 26;
+      int             rule    = 12;
+      int             tone    = 100;
+      logic [31:0]    delays  = 32'hC840;
+      logic [31:0]    levels  = 32'hF0A0_5000;
+      int             dead[$] = '{1, 100, 258, 259, 510,
+                                  512, 812, 814, 1022,
+                                  1029, 1030, 1031, 1535,
+                                  1537, 1939, 1940, 1941, 1942, 1943, 2045, 2047};
+      logic [3:0]     flags[POSITIONS];
+      bit             near[SEGMENTS][POSITIONS];
+      nde_raster_line line;
+
+      foreach (flags[p])
+        flags[p] = 0;
+      foreach (near[s, p])
+        near[s][p] = 0;
+      foreach (dead[i]) begin
+        int s = dead[i] / POSITIONS;
+        int p = dead[i] % POSITIONS;
+        flags[p][s] = 1;
+        for (int q = p - 2; q <= p + 2; q++)
+          if (q >= 0 && q < POSITIONS)
+            near[s][q] = 1;
+      end
+
+      // rule among random lines
+      raster_pool.delete();
+      for (int m = 0; m < length; m++) begin
+        line = (m == rule) ? tone_line(tone) : random_line();
+        if (m != rule)
+          foreach (near[s, p])
+            if (near[s][p])
+              line.pixel[POSITIONS * s + p] = 0;
+        raster_pool.push_back(line);
+      end
+
+      encoder_start(stretch * 1000);
+      for (int p = 0; p < POSITIONS; p++)
+        if (flags[p] != port_flags[p])
+          write_flags(p, flags[p]);
+
+      // with diffusion, against the model
+      program_print(delays, levels, 32'h3, length, 32'h0100);
+      begin_print();
+      wait_print_end();
+
+      // without diffusion, where a drop follows from its own line alone
+      program_print(delays, levels, 32'h1, length, 32'h0100);
+      begin_print();
+      wait_print_end();
+      check_rule_drops(flags, near, tone, rule, delays, levels);
+      encoder_stop();
+    endtask
+
+    // Near a dead nozzle a nozzle may print only at the line start at which
+    // its own row prints the rule, and then with the shares that it takes.
+    function void check_rule_drops(logic [3:0] flags[POSITIONS], bit near[SEGMENTS][POSITIONS],
+                                   int tone, int rule, logic [31:0] delays, logic [31:0] levels);
+      int line[POSITIONS];
+      int pixel[ROWS][POSITIONS];
+      bit off[POSITIONS];
+      int value[POSITIONS];
+      int expected[SEGMENTS][POSITIONS];
+      int threshold[3];
+      int checked = 0;
+
+      for (int i = 0; i < 3; i++)
+        threshold[i] = (int'(levels[8 * i +: 8]) + int'(levels[8 * i + 8 +: 8]) + 1) >> 1;
+      foreach (line[p])
+        line[p] = tone;
+      same_line(line, pixel);
+
+      // drop sizes on the rule
+      for (int s = 0; s < SEGMENTS; s++) begin
+        foreach (off[p])
+          off[p] = flags[p][s];
+        nde_engine::compensate(pixel, off, value);
+        foreach (value[p])
+          expected[s][p] = off[p] ? 0 : int'(value[p] >= threshold[0]) +
+                                        int'(value[p] >= threshold[1]) +
+                                        int'(value[p] >= threshold[2]);
+      end
+
+      for (int n = 0; n < sb.length + HISTORY; n++) begin
+        if (!sb.printed.exists(n) || sb.printed[n].size() != POSITIONS) begin
+          fail($sformatf("line %0d not printed whole", n));
+          continue;
+        end
+        foreach (near[s, p]) begin
+          int drop;
+          int want;
+          if (!near[s][p])
+            continue;
+          drop = int'(sb.printed[n][p][2 * s +: 2]);
+          want = (n - int'(delays[4 * (p % ROWS) +: 4]) == rule) ? expected[s][p] : 0;
+          checked++;
+          if (drop != want)
+            fail($sformatf("line start %0d nozzle %0d (row %0d): drop %0d, expected %0d", n,
+                           POSITIONS * s + p, p % ROWS, drop, want));
+        end
+      end
+      note($sformatf("%0d drops near dead nozzles checked", checked));
+    endfunction
+
     task run_clamp();
       int length = 22;
 
@@ -1593,6 +1702,35 @@ package nde_bench_pkg;
         port_flags[p] = 0;
     endfunction
 
+    // A run may hold several tests in order, their names apart by commas.
+    task run_tests();
+      int first = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          run_test(test.substr(first, i - 1));
+          first = i + 1;
+        end
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload":   run_workload();
+        "latency":    run_latency();
+        "encoder":    run_encoder();
+        "regs":       run_regs();
+        "flags":      run_flags();
+        "reset_core": run_reset_core();
+        "reset_head": run_reset_head();
+        "dead_edges": run_dead_edges();
+        "dead_rows":  run_dead_rows();
+        "clamp":      run_clamp();
+        "late_end":   run_late_end();
+        "overrun":    run_overrun();
+        "head_stall": run_head_stall();
+        default:      fail($sformatf("no run named %s", name));
+      endcase
+    endtask
+
     task main();
       int          failures;
       logic [31:0] id;
@@ -1615,21 +1753,7 @@ package nde_bench_pkg;
       sb.configure(lanes);
       port_regs.lanes = lanes;
 
-      case (test)
-        "workload":   run_workload();
-        "latency":    run_latency();
-        "encoder":    run_encoder();
-        "regs":       run_regs();
-        "flags":      run_flags();
-        "reset_core": run_reset_core();
-        "reset_head": run_reset_head();
-        "dead_edges": run_dead_edges();
-        "clamp":      run_clamp();
-        "late_end":   run_late_end();
-        "overrun":    run_overrun();
-        "head_stall": run_head_stall();
-        default:      fail($sformatf("no run named %s", test));
-      endcase
+      run_tests();
       wait_cycles(50);
       note($sformatf("%0d head words checked", head_words));
       finish_bench();

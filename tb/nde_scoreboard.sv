@@ -161,6 +161,7 @@ package nde_tb_pkg;
     longint           line_first_word[int];
     longint           line_last_word[int];
     longint           line_tail[int];       // word 511 - depth, after which the last can be written
+    logic [8:0]       printed[int][$];      // head words of each whole line
     real              line_first_ns[int];
     bit               line_seen[int];
     longint           start_cycle;
@@ -230,6 +231,7 @@ package nde_tb_pkg;
       line_first_word.delete();
       line_last_word.delete();
       line_seen.delete();
+      printed.delete();
     endfunction
 
     function void start(int print_length, nde_raster_line lines[$], longint cycle);
@@ -541,6 +543,7 @@ package nde_tb_pkg;
       if (!cut) begin
         line_last_word[number] = collected_last;
         line_tail[number]      = collected_tail;
+        printed[number]        = collected;
       end
       next_line = number + 1;
       after_cut = 0;
