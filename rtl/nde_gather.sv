@@ -271,31 +271,32 @@ module nde_gather #(
         end
     end
 
-    // Row r takes bytes r and r + 4 of a word from its line. Rows that share a
-    // line take the same read.
+    // Each row stages the whole word of its line, because a nozzle takes the
+    // pixels of its dead neighbours from its own row's line as well. Rows
+    // that share a line take the same read.
     logic        row_hit     [ROWS];
     logic [1:0]  row_segment [ROWS];
     logic [2:0]  row_slot_in [ROWS];
-    logic [15:0] row_data    [ROWS];
+    logic [63:0] row_data    [ROWS];
 
     always_comb begin
         for (int r = 0; r < ROWS; r++) begin
             row_hit[r]     = read_return[row_bank[r]] && (return_half[row_bank[r]] == row_half[r]) && !row_empty[r];
             row_segment[r] = return_segment[row_bank[r]];
             row_slot_in[r] = return_slot[row_bank[r]];
-            row_data[r]    = {bank_read_data[64*row_bank[r] + 8*r + 32 +: 8], bank_read_data[64*row_bank[r] + 8*r +: 8]};
+            row_data[r]    = bank_read_data[64*row_bank[r] +: 64];
         end
     end
 
-    // staging words, bytes r and r + 4 of each group
-    wire  [15:0] stage [4][SLOTS][ROWS];
+    // staging words of each row's line
+    wire  [63:0] stage [4][SLOTS][ROWS];
 
     for (genvar s = 0; s < 4; s++) begin : g_segment
         for (genvar j = 0; j < SLOTS; j++) begin : g_slot
             for (genvar r = 0; r < ROWS; r++) begin : g_row
                 logic        write;
                 logic        stage_clock;
-                logic [15:0] word;
+                logic [63:0] word;
 
                 assign write = row_hit[r] && (row_segment[r] == 2'(s)) && row_slot_in[r][j];
 
@@ -405,28 +406,34 @@ module nde_gather #(
     // Pixels from staging
     // ------------------------------------------------------------------------
 
-    logic [1:0]  pull_row;
-    logic [15:0] pull_word [4];
-    logic [7:0]  pixel_pull [4];
-    logic [15:0] pixel_head [4];
-
-    assign pull_row = pull_position[1:0];
+    // Lane window k takes pixel q + 2 of the line that row (q + k) mod 4
+    // prints, q being the entering position, so the lanes never choose a row.
+    logic [1:0]  pull_row   [ROWS];
+    logic [63:0] pull_word  [4][ROWS];
+    logic [7:0]  row_pixel  [4][ROWS];
+    logic [31:0] pixel_pull [4];
+    logic [63:0] pixel_head [4];
 
     always_comb begin
+        for (int k = 0; k < ROWS; k++) begin
+            pull_row[k] = pull_position[1:0] + 2'd2 + 2'(k);
+        end
         for (int s = 0; s < 4; s++) begin
-            pull_word[s] = '0;
-            for (int j = 0; j < SLOTS; j++) begin
-                pull_word[s] = pull_word[s] | ({16{pull_slot[j]}} & stage[s][j][pull_row]);
+            for (int r = 0; r < ROWS; r++) begin
+                pull_word[s][r] = '0;
+                for (int j = 0; j < SLOTS; j++) begin
+                    pull_word[s][r] = pull_word[s][r] | ({64{pull_slot[j]}} & stage[s][j][r]);
+                end
+                if (pull_position[9] || row_empty[r]) begin
+                    row_pixel[s][r] = '0;
+                end else begin
+                    row_pixel[s][r] = pull_word[s][r][8*pull_position[2:0] +: 8];
+                end
+                pixel_head[s][16*r +: 16] = row_empty[r] ? 16'd0 : stage[s][0][r][15:0];
             end
-            if (pull_position[9] || row_empty[pull_row]) begin
-                pixel_pull[s] = '0;
-            end else if (pull_position[2]) begin
-                pixel_pull[s] = pull_word[s][15:8];
-            end else begin
-                pixel_pull[s] = pull_word[s][7:0];
+            for (int k = 0; k < ROWS; k++) begin
+                pixel_pull[s][8*k +: 8] = row_pixel[s][pull_row[k]];
             end
-            pixel_head[s][7:0]  = row_empty[0] ? 8'd0 : stage[s][0][0][7:0];
-            pixel_head[s][15:8] = row_empty[1] ? 8'd0 : stage[s][0][1][7:0];
         end
     end
 
@@ -545,13 +552,13 @@ module nde_gather #(
     assign error_step  = prime || enter_position;
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-        logic [SEGMENTS*8-1:0]  lane_pixel_pull;
-        logic [SEGMENTS*16-1:0] lane_pixel_head;
+        logic [SEGMENTS*32-1:0] lane_pixel_pull;
+        logic [SEGMENTS*64-1:0] lane_pixel_head;
         logic [SEGMENTS*11-1:0] lane_error_pull;
 
         for (genvar c = 0; c < SEGMENTS; c++) begin : g_context
-            assign lane_pixel_pull[8*c +: 8]   = pixel_pull[SEGMENTS*i + c];
-            assign lane_pixel_head[16*c +: 16] = pixel_head[SEGMENTS*i + c];
+            assign lane_pixel_pull[32*c +: 32] = pixel_pull[SEGMENTS*i + c];
+            assign lane_pixel_head[64*c +: 64] = pixel_head[SEGMENTS*i + c];
             assign lane_error_pull[11*c +: 11] = error_pull[SEGMENTS*i + c];
         end
 

@@ -19,8 +19,8 @@ module nde_lane #(
 
     input  logic                     pixel_step,
     input  logic                     pixel_first,
-    input  logic [SEGMENTS*8-1:0]    pixel_pull,
-    input  logic [SEGMENTS*16-1:0]   pixel_head,
+    input  logic [SEGMENTS*32-1:0]   pixel_pull,
+    input  logic [SEGMENTS*64-1:0]   pixel_head,
     input  logic                     error_step,
     input  logic [SEGMENTS*11-1:0]   error_pull,
 
@@ -42,10 +42,14 @@ module nde_lane #(
     // Windows
     // ========================================================================
 
-    // Pixels p-2 to p+2 in entries 0 to 4. Flags p-4 to p+4 in entries 0 to 8,
-    // where a place outside the segment reads as a dead nozzle with pixel 0.
-    // Down errors p to p+4 in entries 0 to 4.
-    logic [7:0]  pixel_window [SEGMENTS][5];
+    // Pixel window k holds pixels p-2 to p+2, in entries 0 to 4, of the line
+    // that position p + k prints, so window 0 is the line of the entering
+    // nozzle's row. Entries below k are never read and are not kept. Flags
+    // p-4 to p+4 in entries 0 to 8, where a place outside the segment reads
+    // as a dead nozzle with pixel 0. Down errors p to p+4 in entries 0 to 4.
+    localparam int ROWS = 4;
+
+    logic [7:0]  pixel_window [SEGMENTS][ROWS][5];
     logic [8:0]  dead_window  [SEGMENTS];
     logic [9:0]  down_window  [SEGMENTS][5];
 
@@ -69,28 +73,29 @@ module nde_lane #(
         .gclk    (error_clock)
     );
 
-    // pixel window
+    // Each step moves window k + 1 one place down into window k, and the
+    // newest pixel of window 0 into window 3.
     always_ff @(posedge pixel_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < SEGMENTS; s++) begin
-                for (int i = 0; i < 5; i++) begin
-                    pixel_window[s][i] <= '0;
+                for (int k = 0; k < ROWS; k++) begin
+                    for (int i = k; i < 5; i++) begin
+                        pixel_window[s][k][i] <= '0;
+                    end
                 end
             end
         end else begin
             for (int s = 0; s < SEGMENTS; s++) begin
-                if (pixel_first) begin
-                    pixel_window[s][0] <= '0;
-                    pixel_window[s][1] <= '0;
-                    pixel_window[s][2] <= pixel_head[16*s +: 8];
-                    pixel_window[s][3] <= pixel_head[16*s+8 +: 8];
-                end else begin
-                    pixel_window[s][0] <= pixel_window[s][1];
-                    pixel_window[s][1] <= pixel_window[s][2];
-                    pixel_window[s][2] <= pixel_window[s][3];
-                    pixel_window[s][3] <= pixel_window[s][4];
+                for (int k = 0; k < ROWS; k++) begin
+                    for (int i = k; i < 4; i++) begin
+                        if (pixel_first) begin
+                            pixel_window[s][k][i] <= (i < 2) ? 8'd0 : pixel_head[64*s + 16*k + 8*(i-2) +: 8];
+                        end else begin
+                            pixel_window[s][k][i] <= pixel_window[s][(k+1) % ROWS][i+1];
+                        end
+                    end
+                    pixel_window[s][k][4] <= pixel_pull[32*s + 8*k +: 8];
                 end
-                pixel_window[s][4] <= pixel_pull[8*s +: 8];
             end
         end
     end
@@ -156,7 +161,7 @@ module nde_lane #(
     // window of the entering segment
     always_comb begin
         for (int i = -2; i <= 2; i++) begin
-            pixel[i] = pixel_window[segment_0][i+2];
+            pixel[i] = pixel_window[segment_0][0][i+2];
         end
         for (int i = -4; i <= 4; i++) begin
             dead[i] = dead_window[segment_0][i+4];
