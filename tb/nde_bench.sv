@@ -1422,13 +1422,17 @@ package nde_bench_pkg;
     task run_dead_rows();
       int             length  = 26;
       int             rule    = 12;
-      int             tone    = 100;
       logic [31:0]    delays  = 32'hC840;
-      logic [31:0]    levels  = 32'hF0A0_5000;
       int             dead[$] = '{1, 100, 258, 259, 510,
                                   512, 812, 814, 1022,
                                   1029, 1030, 1031, 1535,
-                                  1537, 1939, 1940, 1941, 1942, 1943, 2045, 2047};
+                                  1536, 1939, 1940, 1941, 1942, 1943, 2045, 2047};
+
+      // A nozzle that takes the whole pixel of a dead neighbour prints 198,
+      // exactly the top threshold, so a share that is one off changes its
+      // drop. A share alone still prints a drop of 1.
+      int             tone    = 99;
+      logic [31:0]    levels  = 32'hECA0_5000;
       logic [3:0]     flags[POSITIONS];
       bit             near[SEGMENTS][POSITIONS];
       nde_raster_line line;
