@@ -19,10 +19,11 @@ references in the table point to the sections that now hold each fix.
 2. Findings
 ===========
 
-The twelve findings are given in the following table, each with the severity
-that the review gave it. Section references are to the specification (spec),
-the interface specification (interface) and the integration notes
-(integration).
+The findings are given in the following table, each with the severity that
+the review gave it. Finding 18 came from a later review of the compensation
+rule, after RTL freeze, and changed the specification, the reference model
+and the RTL. Section references are to the specification (spec), the
+interface specification (interface) and the integration notes (integration).
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +153,23 @@ the interface specification (interface) and the integration notes
      - 52% needs about 2,855 by 1,784 um. The exact outline is computed at
        RTL freeze from the cell area of the first full pass (spec 7.1).
      - utilization check
+   * - 18
+     - Delays 0, 4, 8 and 12, nozzle 100 (row 0) dead, and a rule one raster
+       line thick on line 200. At line start 200 the pixel of nozzle 100 is
+       split between nozzles 99 and 101, which print lines 188 and 196 at
+       that moment. Stray dots appear 12 and 4 lines from the rule, and its
+       gap is not filled. The model took the same rule, and runs with equal
+       delays or flat tones could not show it.
+     - High
+     - Each target takes the dead nozzle's pixel from the line that it
+       prints, so the two shares of a pixel add up over the two targets'
+       line starts (spec 2.4). The staging keeps the whole word of each
+       row's line, and each lane keeps one window for each line (spec 3.3).
+       Line time, latency and FIFO peak are unchanged. Synthesis grows from
+       28,301 to 35,023 cells, and the gather no longer fits its placement
+       region (signoff/pending).
+     - dead_rows, with delays 0, 4, 8 and 12, which also checks the line
+       start of every drop near a dead nozzle
 
 3. Changes to the physical plan
 ===============================

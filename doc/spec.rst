@@ -292,10 +292,19 @@ segments.
 
 Positions are handled in groups of eight, one bank word. For group ``g`` of
 segment ``s`` the lane needs word ``64 s + g`` of each distinct line among its
-four rows, and rows with equal delays share one read. Each lane keeps three
-groups of staging (eight pixels each), and the gather issues requests two
-groups ahead of the lanes. Bank reads have priority over raster writes on the
-same bank.
+four rows, and rows with equal delays share one read. The staging keeps the
+whole word of every row's line, because a nozzle takes the pixels of its dead
+neighbours from the line that it prints (section 2.4). Each segment has three
+groups of staging, four words each, and the gather issues requests two groups
+ahead of the lanes. Bank reads have priority over raster writes on the same
+bank.
+
+At each position the gather hands the lane the next pixel of all four lines.
+The lane keeps a window of pixels ``p - 2`` to ``p + 2`` for each line, and
+the windows move down by one row at each position. The window of row
+``p mod 4`` thus always lies in the same registers, and the compensation adder
+has no row select in its path. With four lanes the staging holds 3,072
+flip-flops and the windows 448.
 
 The busiest bank case is two rows whose delays differ by 8, which puts both
 lines in one bank. That bank then serves eight reads a group, one every
