@@ -19,11 +19,10 @@ references in the table point to the sections that now hold each fix.
 2. Findings
 ===========
 
-The twelve findings of the plan review are given in the following table, each
-with the severity that the review gave it. Finding 18 came from a later
-review of the line sequencing in the RTL and is listed with them. Section
-references are to the specification (spec), the interface specification
-(interface) and the integration notes (integration).
+The twelve findings are given in the following table, each with the severity
+that the review gave it. Section references are to the specification (spec),
+the interface specification (interface) and the integration notes
+(integration).
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +232,23 @@ between the error-row macros are removed by the floorplan script.
      - Severity
      - Fix or reason for none
      - Covered by
+   * - 18
+     - Delays 0, 4, 8 and 12, nozzle 100 (row 0) dead, and a rule one raster
+       line thick on line 200. At line start 200 the pixel of nozzle 100 is
+       split between nozzles 99 and 101, which print lines 188 and 196 at
+       that moment. Stray dots appear 12 and 4 lines from the rule, and its
+       gap is not filled. The model took the same rule, and runs with equal
+       delays or flat tones could not show it.
+     - High
+     - Each target takes the dead nozzle's pixel from the line that it
+       prints, so the two shares of a pixel add up over the two targets'
+       line starts (spec 2.4). The staging keeps the whole word of each
+       row's line, and each lane keeps one window for each line (spec 3.3).
+       Line time and FIFO peak are unchanged. Synthesis grows from 28,301
+       to 35,023 cells, so the outline and the gather's placement region
+       grow with it (spec 7.1).
+     - dead_rows, with delays 0, 4, 8 and 12, which also checks the line
+       start of every drop near a dead nozzle
    * - 19
      - The head side stalls during line 100 for more than two line periods.
        Strobe 101 waits and strobe 102 is dropped. Numbered by line starts,

@@ -120,15 +120,22 @@ is blank.
 ----------------------------
 
 Compensation applies when COMP_EN was set at the line start. Each nozzle has
-a dead flag ``f``. Within each segment, for each dead nozzle at position ``p``
-with pixel ``D``:
+a dead flag ``f``. Within each segment, for each dead nozzle at position ``p``:
 
-* the left share is ``D >> 1`` and the right share is ``D - (D >> 1)``;
 * the left target is the nearest live nozzle among ``p - 1`` and ``p - 2``
   inside the segment, and the right target likewise among ``p + 1`` and
   ``p + 2``;
-* a share whose side has no target goes to the other side's target;
+* a target ``q`` takes pixel ``D`` of position ``p`` from the raster line
+  that ``q`` prints, line ``N - d(q mod 4)``, or 0 when that row is blank;
+* the left target takes ``D >> 1`` and the right target ``D - (D >> 1)``;
+* a target whose other side has no target takes the whole of ``D``;
 * when neither side has a target, the density is lost.
+
+Every neighbour within two positions sits in another row, so the two targets
+of a dead nozzle take ``D`` from different raster lines, each at the line
+start at which it prints that line. The shares of one raster line's pixel
+therefore add up to ``D`` over the line starts of the two targets, not within
+one line start.
 
 The compensated value ``c(p)`` of a live nozzle is its own pixel plus every
 share it receives. The compensated value of a dead nozzle is 0, and its drop
@@ -308,10 +315,19 @@ segments.
 
 Positions are handled in groups of eight, one bank word. For group ``g`` of
 segment ``s`` the lane needs word ``64 s + g`` of each distinct line among its
-four rows, and rows with equal delays share one read. Each lane keeps three
-groups of staging (eight pixels each), and the gather issues requests two
-groups ahead of the lanes. Bank reads have priority over raster writes on the
-same bank.
+four rows, and rows with equal delays share one read. The staging keeps the
+whole word of every row's line, because a nozzle takes the pixels of its dead
+neighbours from the line that it prints (section 2.4). Each segment has three
+groups of staging, four words each, and the gather issues requests two groups
+ahead of the lanes. Bank reads have priority over raster writes on the same
+bank.
+
+At each position the gather hands the lane the next pixel of all four lines.
+The lane keeps a window of pixels ``p - 2`` to ``p + 2`` for each line, and
+the windows move down by one row at each position. The window of row
+``p mod 4`` thus always lies in the same registers, and the compensation adder
+has no row select in its path. With four lanes the staging holds 3,072
+flip-flops and the windows 448.
 
 The busiest bank case is two rows whose delays differ by 8, which puts both
 lines in one bank. That bank then serves eight reads a group, one every
