@@ -333,4 +333,7 @@ module nde_headout #(
     a_no_write_in_flush : assert property (@(posedge clk) disable iff (!fifo_rst_n)
         flush_request |-> !write);
 
+    a_no_overflow : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        write |-> (write_pointer - read_pointer_seen) < (ABITS + 1)'(DEPTH));
+
 endmodule
