@@ -590,10 +590,14 @@ no cells and no Metal1 to Metal4.
 The trial floorplans used 0.69 mm2 of cells, the placed area of the first
 placement, which gives 2,835.84 by 1,772.82 um with a keep-out of 883.20 by
 854.28 um. The routed pass that first passed sign-off (run r08, RTL at
-commit 3207d50) has 0.746 mm2 of cells, clock tree and repair included, which
-fills that outline to 53.3%. At RTL freeze the outline for 52% is therefore
-about 2,872 by 1,795 um, with a keep-out of about 894 by 864 um (15.0%),
-snapped to the site and row grid by the floorplan script.
+commit 3207d50) had 0.746 mm2 of cells, clock tree and repair included, 1.38
+times its synthesized cell area. The RTL of the second review (section 3.3)
+synthesizes to 0.702 mm2 with 9,221 registers. With its scan flops and the
+same share of tree and repair, the routed cell area is estimated at
+0.957 mm2, which gives 3,002.40 by 1,874.88 um with a keep-out of 935.04 by
+903.42 um (15.0%), snapped to the site and row grid by the floorplan script.
+That outline places the RTL at 51.0% (run r10), and the tree and repair are
+expected to add about one point.
 
 7.2 Macro placement
 -------------------

@@ -11,13 +11,15 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
-# the placed figure of the first full pass (scan, repair and tie cells in),
-# not the synthesized one, and is measured again at RTL freeze.
+# the routed figure (scan, clock tree, repair and tie cells in), not the
+# synthesized one: 746,221 um2 in run r08, 1.38 times its synthesized area,
+# and here estimated by the same ratio with the scan flops added for the
+# RTL of the second review (702,126 um2 synthesized, 9,221 registers).
 set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
 set keepout_shape   [expr {890.0 / 860.0}]
-set cell_area       690000.0
+set cell_area       957000.0
 set site_width      0.48
 set row_height      3.78
 set margin_x        7.68

@@ -45,17 +45,62 @@ create_blockage -region [list $spine_llx $core_lly $spine_urx $array_top] -soft
 # B and its words crossed the banks, where no vertical track is left. Only
 # registers keep their module names after synthesis, so the group holds those
 # and their logic follows them. The lanes stay outside, around the region.
-set gather_margin  100.0
 set gather_height  300.0
-set gather_box     [list [expr {$spine_llx - $gather_margin}] $array_top \
-                        [expr {$spine_urx + $gather_margin}] [expr {$array_top + $gather_height}]]
+set gather_density 0.55
 
 set region [odb::dbRegion_create $block gather]
-odb::dbBox_create $region {*}[lmap value $gather_box { expr {round($value * $dbu)} }]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region gather]
+set group  [odb::dbGroup_create $region gather]
+set gather_area 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_gather.* $name] && ![string match u_gather.g_lane* $name]} { $group addInst $inst }
+    if {[string match u_gather.* $name] && ![string match u_gather.g_lane* $name]} {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
 }
-puts [format "region gather: %d instances in %.2f %.2f %.2f %.2f um" [llength [$group getInsts]] {*}$gather_box]
+
+# The selection of each row's bank word in front of the staging is unnamed
+# logic after synthesis. Left free, the placer put it beside the read
+# registers in the channels, and each row word then drew its eight banks' bits
+# across the array. The cells in the fan-in of the staging registers, back to
+# the read registers, join the group.
+set frontier {}
+foreach inst [$group getInsts] {
+    set data [$inst findITerm D]
+    if {![string match u_gather.g_segment* [$inst getName]] || $data eq "NULL"} continue
+    if {[$data getNet] ne "NULL"} { lappend frontier [$data getNet] }
+}
+set fanin_cells 0
+for {set level 0} {$level < 12 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
+            $group addInst $inst
+            incr fanin_cells
+            set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+            }
+        }
+    }
+    set frontier $next
+}
+puts "region gather: $fanin_cells cells of row selection added"
+
+# The region is centred on the spine and sized for its members at the density
+# below. A low, wide region leaves the band above it to the lanes, which sit
+# between the staging and the error row that they read. Taller regions (360
+# and 520 um) crowded the spine's north end more.
+set spine_mid    [expr {($spine_llx + $spine_urx) / 2.0}]
+set gather_width [expr {max($spine_urx - $spine_llx, $gather_area / ($gather_density * $gather_height))}]
+set gather_box   [list [expr {$spine_mid - $gather_width / 2.0}] $array_top \
+                      [expr {$spine_mid + $gather_width / 2.0}] [expr {$array_top + $gather_height}]]
+odb::dbBox_create $region {*}[lmap value $gather_box { expr {round($value * $dbu)} }]
+$region setRegionType INCLUSIVE
+puts [format "region gather: %d instances, %.0f um2, in %.2f %.2f %.2f %.2f um" \
+    [llength [$group getInsts]] $gather_area {*}$gather_box]
