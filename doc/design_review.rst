@@ -246,7 +246,7 @@ between the error-row macros are removed by the floorplan script.
        row's line, and each lane keeps one window for each line (spec 3.3).
        Line time and FIFO peak are unchanged. Synthesis grows from 28,301
        to 35,023 cells, so the outline and the gather's placement region
-       grow with it (spec 7.1).
+       grow with it (spec 7.1). That layout does not yet route (run r10).
      - dead_rows, with delays 0, 4, 8 and 12, which also checks the line
        start of every drop near a dead nozzle
    * - 19

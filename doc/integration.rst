@@ -11,24 +11,26 @@ Nozzle Data Engine Integration Notes
 
 The nozzle data engine is delivered as one flat hard block, ``nde``, with the
 top module ``nde_top``, on IHP SG13G2. The chip carries four instances, one
-for each ink channel. The block contains ten SRAM macros and 39,148 placed
-cells (run r08). Its timing target is 115 MHz at the slow corner (1.08 V,
-125 C) with 5% on-chip variation, and hold is also met at the fast corner.
+for each ink channel. The block contains ten SRAM macros. Its timing target
+is 115 MHz at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and
+hold is also met at the fast corner.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
 the core less the keep-out, with an aspect ratio of 1.6. The figures are
 given in the following table. The layout that passed sign-off (run r08) was
-built on the trial outline. The outline at RTL freeze, computed from r08's
-routed cell area of 0.746 mm2, replaces it in the next pass, and the LEF
-abstract handed over will carry that one.
+built on the trial outline with the RTL of commit 3207d50. The RTL of the
+second review needs a larger outline (specification section 7.1), on which
+it places at 51.0% but does not yet route (run r10). The abstract handed
+over will carry the larger outline.
 
 ==========================  ==================  ===========================
-Item                        Run r08             At RTL freeze
+Item                        Run r08             Current outline (r10)
 ==========================  ==================  ===========================
-Width                       2,835.84 um         about 2,872 um
-Height                      1,772.82 um         about 1,795 um
-Fuse-bank keep-out          883.20 x 854.28 um  about 894 x 864 um
-Utilization                 53.3%               52%
+Width                       2,835.84 um         3,002.40 um
+Height                      1,772.82 um         1,874.88 um
+Fuse-bank keep-out          883.20 x 854.28 um  935.04 x 903.42 um
+Utilization                 53.3% routed        51.0% placed
+Cells                       39,148 placed       44,358 placed
 Macros                      10                  10
 ==========================  ==================  ===========================
 
@@ -279,7 +281,7 @@ row above the keep-out (y = 854.28 um) runs on across it, and the VSS rails
 of its filler cells reach 0.22 um below the row, on Metal1, over 875.52 um
 of the keep-out's width. The abstract shows this strip as a Metal1
 obstruction inside the keep-out. The keep-out check of the routed layout
-compares cell outlines only and does not see it. The fault stays listed in
-``signoff/pending`` until the floorplan ends that row at the keep-out's west
-edge, as it does for the rows below. The views of r09 carry the trial
-outline, and are written again on the outline at RTL freeze.
+compares cell outlines only and does not see it. The floorplan now ends that
+row at the keep-out's west edge, as it does for the rows below, but the
+current RTL has no routed layout to write the views from, so the fault stays
+listed in ``signoff/pending``. The views of r09 carry the trial outline.

@@ -127,35 +127,35 @@ test_mode to 0 in functional mode and to 1 in shift mode.
 5. Results
 ==========
 
-The figures of both configurations are given in the following table. The nde
-figures come from the sign-off run r08 on the routed layout (layout flow at
-commit d9450f6, RTL at commit 3207d50), unless the row says synthesis. The
-nde_sky130 figures come from its synthesis and from the sign-off checks that
-a synthesized-only design can take (run sky130_ref, same RTL).
+The figures of both configurations are given in the following table. The
+synthesized figures are of the RTL after the second review (commit 28c9e20).
+The nde layout figures come from the sign-off run r08 on the routed layout of
+the RTL at commit 3207d50, because the current RTL does not route yet (run
+r10). The nde_sky130 figures come from its synthesis and from the sign-off
+checks that a synthesized-only design can take (run sky130_ref).
 
 =============================================  ====================  =======================
 Figure                                         nde                   nde_sky130
 =============================================  ====================  =======================
 Core clock                                     8.695 ns (115 MHz)    12.5 ns (80 MHz)
 Testbench, twelve runs                         12 pass               12 pass
-Gate simulation, synthesized netlist           12 pass               12 pass
-Synthesized cells, macros aside                28,291                21,355
-Synthesized standard-cell area (um2)           541,221               269,313
-Placed cells (fill aside)                      39,148                not placed
-Placed standard-cell area (um2)                746,221               not placed
-Clock gates                                    321                   321
-Synchronizer flops                             48                    48
-Worst setup slack, functional, slow corner     +0.263 ns             -3.172 ns (see below)
-Worst hold slack, fast corner                  +0.089 ns             not run
+Gate simulation, synthesized netlist           not run               12 pass
+Synthesized cells, macros aside                34,834                27,425
+Synthesized standard-cell area (um2)           702,126               357,415
+Registers                                      9,221                 9,225
+Synthesis slack estimate, clk                  +0.054 ns             +0.017 ns
+Placed cells, macros included (r10)            44,358                not placed
+Routed cells, RTL 3207d50 (r08)                39,148                not placed
+Routed standard-cell area, RTL 3207d50 (r08)   746,221               not placed
+Worst setup slack, RTL 3207d50 (r08)           +0.263 ns             not run
+Worst hold slack, RTL 3207d50 (r08)            +0.089 ns             not run
 Foreign cells in the netlist                   0                     not applicable
 =============================================  ====================  =======================
 
-The sky130 slack is the synthesis tool's own figure with ideal clocks and
-wires by fan-out alone, before any buffering, where the core reset alone
-drives 4,294 loads. The same tool's estimate of a buffered layout meets
-12.5 ns by 0.03 ns. Both rest on the sky130 SRAM's typical-only view, so they
-are estimates. Hold is not checked on sky130, because the reference has no
-clock tree.
+The slack estimates are the synthesis tool's own, for a buffered layout with
+wires estimated from fan-out and placement density. The sky130 figure rests on
+the sky130 SRAM's typical-only view, so it is an estimate. Hold is not checked
+on sky130, because the reference has no clock tree.
 
 6. Foreign cells
 ================

@@ -613,12 +613,19 @@ read registers and the read return sit. The raster enters on the west edge
 into the channels' west ends.
 
 The east column stands 9.6 um clear of the keep-out, so the spine takes all
-the width that the array leaves, about 366 um instead of the 300 um first
-planned. The SRAMs block Metal1 to Metal4, so every vertical route between
+the width that the array leaves, 366 um on the trial outline and 481 um on
+the outline of section 7.1, instead of the 300 um first planned. The SRAMs block Metal1 to Metal4, so every vertical route between
 the bank array and the lane band climbs the spine. The trial placement (run
 r01) showed 8% of the die over routing capacity with a 300 um spine. Vertical
 routing is closed in the narrow strips between the bank rows and the die edge
 or the keep-out, which are too narrow for a bus.
+
+The gather's registers and the row selection in front of its staging are
+held in a region 300 um high directly above the spine, centred on it and as
+wide as 55% density needs (1,530 um for the RTL of commit b4bba23). The read
+buses thus end where the spine ends, and only pixel and error words run on
+to the lanes around the region. The placement of that RTL still overflows
+the global route at the spine's north end (run r10).
 
 The two error-row macros sit side by side at the north edge above the spine,
 in R0 with their pins facing south. The lanes lie in the band between the bank

@@ -36,6 +36,10 @@ r09    87ec990   clean       +0.263    0.000     +0.089    26 edges,       0    
                  build,                                    1 track
                  make
                  signoff
+r10    28c9e20   global      +1.036    0.000     +0.100    547 edges       router    2,462,696        44,358
+                 route,                                                    stopped
+                 16 place-                                                 at
+                 ments                                                     40,131
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -62,3 +66,5 @@ The records are:
   passed every check.
 * ``r09_clean_signoff.rst``: ``make signoff`` from a clean build, which
   reproduced r08 and passed every check and the project's own scripts.
+* ``r10_review_rtl_placement.rst``: the RTL of the second review on a larger
+  outline, and sixteen placements of the gather, none of which routes.
