@@ -95,6 +95,7 @@ package nde_bench_pkg;
     bit             head_quiet        = 1;
     longint         quiet_release     = NEVER;
     int             core_low_heads    = 0;
+    bit             head_glitch       = 0;
     bit             pad_open          = 0;
     int             pad_from          = 0;
     bit             head_prev_valid   = 0;
@@ -374,6 +375,8 @@ package nde_bench_pkg;
         quiet_release = NEVER;
         pad_open      = (head_index != 0) || (head_valid === 1'b1);
         pad_from      = head_index + PAD_SLACK;
+        if (pad_open)
+          sb.pad_end = NEVER;
       end
 
       if (head_cycle <= head_reset_last + 2 && head_valid !== 1'b0)
@@ -402,8 +405,10 @@ package nde_bench_pkg;
           if (head_index >= pad_from && head_data !== 8'd0)
             fail($sformatf("word %0d completing a line cut by a core reset is %02h, not 0",
                            head_index, head_data));
-          if (head_last)
-            pad_open = 0;
+          if (head_last) begin
+            pad_open   = 0;
+            sb.pad_end = now;
+          end
         end else
           sb.head_word(head_data, head_last, now, $realtime);
         head_words++;
@@ -949,8 +954,10 @@ package nde_bench_pkg;
         wait_head_words(n, 8);
         read_reg(ADDR_LATENCY, data);
         latency[n] = int'(data);
-        if (data > 16)
-          fail($sformatf("LATENCY %0d over 16 with no bank contention", data));
+        // A flag access in flight can delay the line start by 3 cycles, so the
+        // latency from the line start must leave them within the bound of 16.
+        if (data > 13)
+          fail($sformatf("LATENCY %0d over 13 with no bank contention", data));
         if (data > latency_max)
           latency_max = int'(data);
       end
@@ -1394,16 +1401,18 @@ package nde_bench_pkg;
       head_stall(3000);
       core_reset_pulse(24, last_low);
       encoder_stop();
-      wait_cycles(3000 + 1200);
-      if (head_index != 0)
-        fail($sformatf("head line still open at word %0d after a core reset", head_index));
+      wait_cycles(2 + 512 + 40);
 
-      // a new print is exact from its first line
+      // A new print starts while the head still holds that line back, and
+      // its words wait behind the completion of the cut line. The held head
+      // makes its first line long and strobes wait.
       encoder_start(stretch * 1000, 100);
       program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
       fill_pool(4);
       begin_print();
-      wait_print_end();
+      wait_print_end(1);
+      if (head_index != 0)
+        fail($sformatf("head line still open at word %0d after a core reset", head_index));
     endtask
 
     task run_reset_head();
@@ -1418,6 +1427,13 @@ package nde_bench_pkg;
       // in mid-line, with words in the FIFO
       wait_head_words(2, 150);
       head_reset_pulse(5);
+
+      // A reset of 5 ns ends before the core side has answered it, and the
+      // words of the cut line are still in the FIFO.
+      wait_lines(4);
+      wait_head_words(4, 100);
+      head_glitch = 1;
+      wait_cycles(20);
 
       // between lines, with the FIFO empty
       wait_lines(5);

@@ -129,10 +129,18 @@ module nde_tb;
     raster_data  = bench.out_data;
   end
 
+  // A head reset glitch of 5 ns across one rising edge of head_clk
   always @(negedge head_clk) begin
     bench.drive_head();
     head_rst_n = bench.out_head_rst_n;
     head_ready = bench.out_head_ready;
+    if (bench.head_glitch) begin
+      bench.head_glitch = 0;
+      #(bench.head_ns / 2.0 - 4.0);
+      head_rst_n = 0;
+      #5.0;
+      head_rst_n = bench.out_head_rst_n;
+    end
   end
 
   always @(negedge reg_clk) begin
