@@ -59,7 +59,7 @@ set_false_path -hold -from $fifo_words -to [get_clocks head_clk]
 # ------------------------------------------------------------------------------
 
 set flush_request_sync [get_pins u_headout.u_request_sync.stage0/D]
-set flush_ack_sync     [get_pins {u_headout.u_ack_sync.stage0/D u_headout.u_head_running.stage0/D}]
+set flush_ack_sync     [get_pins {u_headout.u_ack_sync.stage0/D u_headout.u_head_pending.stage0/D}]
 
 # Flush request into head_clk. Its bound keeps it within a head cycle of the
 # last write pointer change ahead of it, which the head side waits out.

@@ -8,6 +8,7 @@ module nde_gather #(
 ) (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          word_rst_n,
     input  logic          scan_en,
 
     input  logic          line_start,
@@ -598,11 +599,14 @@ module nde_gather #(
     // ========================================================================
 
     // With two lanes the first segment of each pair waits one cycle for the
-    // second.
+    // second. These registers feed the head FIFO's write pointer and are off
+    // the core reset: a core reset can take drop_valid low near a clock edge,
+    // and word_valid resolves that into a whole write or none, so the pointer
+    // never takes a partial increment.
     logic [1:0] drop_held [LANES];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge word_rst_n) begin
+        if (!word_rst_n) begin
             word_valid <= 1'b0;
             word_data  <= '0;
             word_last  <= 1'b0;

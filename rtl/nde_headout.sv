@@ -32,10 +32,10 @@ module nde_headout #(
     localparam int DEPTH = (LANES > 2) ? 256 : 16;
     localparam int ABITS = $clog2(DEPTH);
 
-    // The hold is set while 9 entries or fewer are free after this cycle's
+    // The hold is set while 8 entries or fewer are free after this cycle's
     // write, because the lanes still write in the cycle in which they see it
-    // and up to 7 words behind it, and the input register holds one more.
-    localparam logic [ABITS:0] HOLD_LEVEL = (ABITS + 1)'(DEPTH - 9);
+    // and up to 7 words behind it.
+    localparam logic [ABITS:0] HOLD_LEVEL = (ABITS + 1)'(DEPTH - 8);
 
     localparam logic [8:0] LAST_POSITION = 9'd511;
 
@@ -55,7 +55,7 @@ module nde_headout #(
     logic [ABITS:0] read_gray;
     logic           flush_request;
     logic           flush_ack;
-    logic           head_running;
+    logic           head_pending;
 
     // ------------------------------------------------------------------------
     // Core side
@@ -66,7 +66,7 @@ module nde_headout #(
     // the handshake, so no Gray pointer ever jumps while the other side reads
     // it.
     logic             core_running;
-    logic             head_running_seen;
+    logic             head_pending_seen;
     logic             flush_ack_seen;
     logic             flush_release;
     logic             reset_pending;
@@ -79,11 +79,11 @@ module nde_headout #(
         .q     (core_running)
     );
 
-    nde_sync2 u_head_running (
+    nde_sync2 u_head_pending (
         .clk   (clk),
         .rst_n (fifo_rst_n),
-        .d     (head_running),
-        .q     (head_running_seen)
+        .d     (head_pending),
+        .q     (head_pending_seen)
     );
 
     nde_sync2 u_ack_sync (
@@ -93,7 +93,7 @@ module nde_headout #(
         .q     (flush_ack_seen)
     );
 
-    assign reset_pending = !core_running || !head_running_seen;
+    assign reset_pending = !core_running || head_pending_seen;
 
     // flush handshake, four phases
     always_ff @(posedge clk or negedge fifo_rst_n)
@@ -122,12 +122,6 @@ module nde_headout #(
         else if (line_start)
             discard <= 1'b0;
 
-    // Input register, off the core reset. A core reset can take word_valid
-    // low near a clock edge, and this flop resolves that into a whole write
-    // or none, so the pointer never takes a partial increment.
-    logic           input_valid;
-    logic [7:0]     input_data;
-    logic           input_last;
     logic           write;
     logic [ABITS:0] write_pointer;
     logic [ABITS:0] write_pointer_next;
@@ -136,18 +130,8 @@ module nde_headout #(
     logic [ABITS:0] read_pointer_seen;
     logic [ABITS:0] level_next;
 
-    always_ff @(posedge clk or negedge fifo_rst_n)
-        if (!fifo_rst_n) begin
-            input_valid <= 1'b0;
-            input_data <= 8'd0;
-            input_last <= 1'b0;
-        end else begin
-            input_valid <= word_valid;
-            input_data <= word_data;
-            input_last <= word_last;
-        end
-
-    assign write = input_valid && !discard;
+    // word_valid comes from registers off the core reset (see the gather).
+    assign write = word_valid && !discard;
     assign write_pointer_next = write_pointer + {{ABITS{1'b0}}, write};
 
     always_ff @(posedge clk or negedge fifo_rst_n)
@@ -195,10 +179,10 @@ module nde_headout #(
             first_written <= 1'b0;
             last_written <= 1'b0;
         end else begin
-            if (input_valid)
-                expect_first <= input_last;
-            first_written <= input_valid && expect_first;
-            last_written <= input_valid && input_last;
+            if (word_valid)
+                expect_first <= word_last;
+            first_written <= word_valid && expect_first;
+            last_written <= word_valid && word_last;
         end
 
     // ------------------------------------------------------------------------
@@ -220,7 +204,7 @@ module nde_headout #(
         );
 
         always_ff @(posedge entry_clk)
-            entry_word <= input_data;
+            entry_word <= word_data;
 
         assign stored[i] = entry_word;
     end
@@ -235,6 +219,7 @@ module nde_headout #(
     logic           request_seen;
     logic           request_settled;
     logic           flushing;
+    logic           padding;
     logic           empty;
     logic           advance;
     logic           take;
@@ -267,22 +252,34 @@ module nde_headout #(
         else
             request_settled <= request_seen;
 
-    // head_rst_n as this side sees it, sent to the core side
+    // This side's own reset, held until the core side has answered it with a
+    // request. Until then the words left in the FIFO may belong to a line cut
+    // by the reset, so none is taken.
     always_ff @(posedge head_clk or negedge head_rst_n)
         if (!head_rst_n)
-            head_running <= 1'b0;
-        else
-            head_running <= 1'b1;
+            head_pending <= 1'b1;
+        else if (request_seen)
+            head_pending <= 1'b0;
 
-    assign flushing = request_seen || request_settled || flush_ack;
+    assign flushing = request_seen || request_settled || flush_ack || head_pending;
     assign empty = read_gray == write_gray_seen;
 
-    // An offered word stays until it moves. After a flush the open line is
-    // completed with zero words, so the head always receives 512 words a line.
+    // An offered word stays until it moves. A line that is open when a flush
+    // starts is completed with zero words, so the head always receives 512
+    // words a line. The completion runs on after the flush, and new words wait
+    // behind it in the FIFO.
+    always_ff @(posedge head_clk or negedge head_rst_n)
+        if (!head_rst_n)
+            padding <= 1'b0;
+        else if (head_valid && head_ready && head_last)
+            padding <= 1'b0;
+        else if (flushing && (head_valid || position != 9'd0))
+            padding <= 1'b1;
+
     assign advance = !head_valid || head_ready;
     assign next_position = (head_valid && head_last) ? 9'd0 : position + 9'(head_valid);
-    assign take = !flushing && !empty && advance;
-    assign pad = flushing && advance && next_position != 9'd0;
+    assign take = !flushing && !padding && !empty && advance;
+    assign pad = padding && advance && next_position != 9'd0;
     assign drain = flushing && !empty;
     assign read_pointer_next = read_pointer + {{ABITS{1'b0}}, take || drain};
 
@@ -299,7 +296,7 @@ module nde_headout #(
         if (!head_fifo_rst_n)
             flush_ack <= 1'b0;
         else
-            flush_ack <= request_settled && (flush_ack || (empty && !head_valid && position == 9'd0));
+            flush_ack <= request_settled && (flush_ack || empty);
 
     // position counts the words of the line that have moved
     always_ff @(posedge head_clk or negedge head_rst_n)

@@ -292,6 +292,7 @@ module nde_top #(
     ) u_gather (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .word_rst_n       (fifo_core_rst_n),
         .scan_en          (scan_en),
         .line_start       (line_start),
         .row_slot         (row_slot),

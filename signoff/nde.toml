@@ -47,7 +47,7 @@ reason = "the bank view limits A_DOUT to 6.4e-14 pF, a unit slip for the 0.064 p
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.ack", "u_headout.write_gray", "u_headout.read_gray", "u_headout.flush_request", "u_headout.flush_ack", "u_headout.head_running"]
+from = ["u_regs.request", "u_regs.ack", "u_headout.write_gray", "u_headout.read_gray", "u_headout.flush_request", "u_headout.flush_ack", "u_headout.head_pending"]
 reason = "register handshake request and acknowledge, the head FIFO's Gray pointers, and its flush request, acknowledge and head-side run state, each through a two-flop synchronizer"
 
 [[crossing]]

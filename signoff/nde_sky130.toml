@@ -24,7 +24,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.ack", "u_headout.write_gray", "u_headout.read_gray", "u_headout.flush_request", "u_headout.flush_ack", "u_headout.head_running"]
+from = ["u_regs.request", "u_regs.ack", "u_headout.write_gray", "u_headout.read_gray", "u_headout.flush_request", "u_headout.flush_ack", "u_headout.head_pending"]
 reason = "register handshake request and acknowledge, the head FIFO's Gray pointers, and its flush request, acknowledge and head-side run state, each through a two-flop synchronizer"
 
 [[crossing]]
