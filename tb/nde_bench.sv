@@ -427,7 +427,8 @@ package nde_bench_pkg;
 
     // stall the head side for a number of core cycles
     task head_stall(int core_cycles);
-      stall_until = head_now + longint'($ceil(core_cycles * clk_ns / head_ns));
+      stall_until  = head_now + longint'($ceil(core_cycles * clk_ns / head_ns));
+      sb.stall_end = now + core_cycles;
     endtask
 
     // =========================================================================

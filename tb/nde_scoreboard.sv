@@ -163,6 +163,7 @@ package nde_tb_pkg;
     int               depth;          // head FIFO entries
     int               latency_bound;  // strobe to first word at the head port
     longint           pad_end = -1;   // last zero word after a core reset
+    longint           stall_end = -1; // end of the last head stall
     int               errors;
     int               messages;
     bit               verbose;
@@ -728,8 +729,8 @@ package nde_tb_pkg;
         if (ev.kind == EVENT_FLAGS && ev.first <= strobe[number] && ev.last + 8 >= strobe[number])
           return;
       end
-      // the head port was still completing a line cut by a core reset
-      if (pad_end >= strobe[number])
+      // the head port was held, or still completing a line cut by a core reset
+      if (pad_end >= strobe[number] || stall_end >= strobe[number])
         return;
       if (collected_first - strobe[number] > latency_bound)
         fail($sformatf("line %0d: first word at the head port %0d cycles after its strobe",
