@@ -333,4 +333,7 @@ module nde_headout #(
     a_no_overflow : assert property (@(posedge clk) disable iff (!fifo_rst_n)
         write |-> (write_pointer - read_pointer_seen) < (ABITS + 1)'(DEPTH));
 
+    a_level_in_range : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        level_next <= (ABITS + 1)'(DEPTH));
+
 endmodule
