@@ -290,7 +290,97 @@ between the error-row macros are removed by the floorplan script.
      - Gray-step assertions, head port edge check in the testbench,
        reset_core, reset_head, latency
 
-5. Found sound
+5. Review of the changed plan
+=============================
+
+The plan as changed for findings 18 to 21 was reviewed again by a reviewer
+who had no part in the changes and had only the requirements and the
+specification. The findings are given in the following table. Each that
+applied to the RTL was made into a test first and seen to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 22
+     - A flag access in flight delays the line start by 3 cycles, and the
+       FIFO's new input register made the latency from the line start 14,
+       so the first head word came 17 cycles after the strobe.
+     - High
+     - The gather's head-word register is taken off the core reset and does
+       the input register's job, so the latency is 13 again (spec 3.5, 3.7).
+     - latency, which now holds LATENCY to 13
+   * - 23
+     - Strobes dropped in a print's last lines end the print before the
+       raster has taken its last lines, and the next START takes them as
+       its first lines.
+     - High
+     - Settled in the specification, not changed in the RTL: the controller
+       restarts the image pipeline with a core reset after such a print
+       (spec 2.1). Listed as open.
+     - none
+   * - 24
+     - A line that starts while a cut line is still completed with zero
+       words, after a core reset, was discarded without notice.
+     - High
+     - The head side acknowledges the flush once the FIFO is empty and
+       completes the cut line on its own, and new words wait behind it
+       (spec 3.7, interface 5).
+     - reset_core, a print started while the head holds the cut line
+   * - 25
+     - The flush request could be read as rising with rst_n, so that the
+       last write crossed after the head side had counted the FIFO empty.
+     - High
+     - Wording only: the request rises from a two-flop view of the core
+       reset, at least one cycle after the last write, in the same edge
+       that stops writing (spec 3.7).
+     - Gray-step and no-write-in-flush assertions
+   * - 26
+     - A head reset shorter than the core side's answer let the head side
+       take a word of the cut line as word 0.
+     - Medium
+     - The head side holds a pending flag from its own reset until it sees
+       the request that answers it, and takes no word meanwhile (spec 3.7).
+     - reset_head, a 5 ns head_rst_n glitch in mid-line
+   * - 27
+     - A raster line finished in the cycle of a line start could have its
+       flag set and cleared at once.
+     - Medium
+     - None needed: the set uses the new line number, and the raster has
+       taken only lines up to Q + 1, so the two never meet (spec 2.2).
+     - overrun, drop_strobe
+   * - 28
+     - A pending flag access and a waiting strobe could block each other.
+     - Medium
+     - None needed in the RTL, which grants an access whenever no line is in
+       progress. The interface wrongly named the waiting strobe (4.1).
+     - flags
+   * - 29
+     - The words that may follow the hold were counted two ways, and the
+       hold is reached on the fastest line.
+     - Medium
+     - One count, 8 entries with the input register gone, and the fastest
+       line's hold stated (spec 3.7).
+     - assertion that no write meets a full FIFO
+   * - 30
+     - LINE_COUNT saturates above P = 65,521, and line numbers need 17 bits.
+     - Low
+     - The sum rule holds below saturation, and the widths are stated
+       (spec 2.2, interface 3).
+     - none
+   * - 31
+     - What the head port receives after a core reset was not exact.
+     - Low
+     - Any run of the open line's own words from its start, then zero words
+       (interface 5).
+     - reset_core, the testbench's completion check
+
+6. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found

@@ -150,7 +150,8 @@ Bit    Name             Type   Meaning
 
 A sticky bit that is set by an event in the same cycle as a write of 1 stays
 set. Counters saturate at 0xFFFF. At the end of a print LINE_COUNT and
-DROP_COUNT add up to ``P + 14``, one for each line number.
+DROP_COUNT add up to ``P + 14``, one for each line number, unless one of them
+has saturated.
 
 LINE_TIME is the longest number of core cycles from a line start to the
 writing of the line's last word into the head FIFO, or its discarding after a
@@ -171,8 +172,9 @@ flags of the position, and the down errors are kept.
 4.1 Flag access and line start
 ------------------------------
 
-A flag access is served only when no line is in progress and no strobe is
-waiting, and takes at most 3 cycles. The outcomes are as follows:
+A flag access is served only when no line is in progress, and takes at most
+3 cycles. A line does not start while an access is pending or in flight. The
+outcomes are as follows:
 
 * An access that is in flight when a strobe arrives finishes first. The line
   starts up to 3 cycles later and uses the new flags.
@@ -225,15 +227,20 @@ rst_n            Every core register returns to its reset value and the print
                  stops. The error row is cleared in 512 cycles, and the register
                  and raster ports accept nothing until the clear ends. A register
                  request that is pending waits until the clear ends and is then
-                 served. The head side is not reset. A word on offer stays until
-                 it moves, the rest of the current line is sent as zero words
-                 (no drops) up to word 511 with head_last, and the words left in
-                 the FIFO are discarded.
+                 served. The head side is not reset. The line open at the head
+                 port is sent on as a run of its own words from its start (a
+                 word on offer, and those that cross before the head side sees
+                 the reset), then zero words (no drops) up to word 511 with
+                 head_last. That line can be the one the reset cut or an earlier
+                 one whose tail was still in the FIFO. The other words left in
+                 the FIFO are discarded. The words of a new print wait behind
+                 the completed line.
 head_rst_n       head_valid is low, and the head side's word count restarts at
                  word 0. The words left in the FIFO are discarded. The core side
                  discards the rest of the current line, and the lanes finish it
                  without stalling, so the error row stays in step. Output resumes
-                 at the first line start after the head side has left reset.
+                 at the first line start after the head side has left reset and
+                 the flush that follows it has ended, a few cycles later.
 reg_rst_n        reg_ack drops and the handshake returns to idle. The core
                  completes an access in flight without acknowledging it.
 ===============  ==================================================================

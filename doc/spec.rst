@@ -67,6 +67,13 @@ has been taken and no line is in progress or waiting, and the engine is then
 idle. When strobe ``P + 13`` is dropped, the print thus ends after the line of
 the waiting strobe.
 
+A print whose last strobes are dropped can end before the raster has taken
+its last lines, because the raster runs at most one line ahead of the last
+line start. Those lines stay in the image pipeline, and the next START would
+take them as the first lines of the next print. The controller must restart
+the image pipeline, with a core reset, before it starts a print after one
+that reports dropped strobes in its last 16 lines.
+
 For row ``r`` at line ``N``, the printed line is ``M = N - d(r)``. The row is
 blank (every pixel 0) when any of the following holds at the line start:
 
@@ -99,8 +106,12 @@ slot ``(N + 1) mod 16``. When the range covers 16 lines or more, all sixteen
 flags are cleared. The flags cleared by a line start count as clear for its
 own rows and late-line count. When the last word of line ``M`` has been written
 into its bank, the raster sets the flag of slot ``M mod 16``, but only if
-``M >= N - 14``. An older line has lost its slot to a newer one, and its words
-are written but never marked complete.
+``M >= N - 14``. In the cycle of a line start ``N`` is the new line's number.
+An older line has lost its slot to a newer one, and its words are written but
+never marked complete. A line that the raster finishes can never be one that
+the same line start hands over, because the raster has taken only lines up
+to ``Q + 1``, so a flag is never set and cleared in one cycle. Line numbers
+``N``, ``Q`` and ``M`` are 17 bits wide, since ``P + 13`` reaches 65,548.
 
 Late lines are counted at their own line start. At the line start of ``N``,
 with ``0 <= N < P``, if the slot of line ``N`` is not complete, the late-line
@@ -376,12 +387,11 @@ Compensation                                             1
 Error precompute                                         1
 Diffusion loop                                           1
 Packing                                                  1
-FIFO input register                                      1
 FIFO write                                               1
-Total                                                    14
+Total                                                    13
 =======================================================  ======
 
-Two cycles are held in reserve against the bound of 16. When no line is in
+Three cycles are held in reserve against the bound of 16. When no line is in
 progress and no flag access is in flight, a line starts in the cycle of its
 strobe, so the latency from the strobe equals the latency from the line
 start. A flag access in flight can delay the line start by up to 3 cycles,
@@ -404,19 +414,20 @@ against a line period of 10.58 us. The FIFO fills most on the fastest line,
 512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
 peak is 245 words. The core side sees the read pointer about five words late
 through the synchronizers. The FIFO has 256 entries of 8 bits with four
-lanes, and the lanes are held while 9 entries or fewer are free as the core
+lanes, and the lanes are held while 8 entries or fewer are free as the core
 side sees them. At most 7 words follow the hold, because the lane pipeline
-behind the hold point drains into the FIFO, and the FIFO's input register
-holds one more. The head side counts the words of each line and raises
-head_last on word 511, so no last flag is stored.
+behind the hold point drains into the FIFO. The head side counts the words of
+each line and raises head_last on word 511, so no last flag is stored.
 
-Without a pause the hold is not reached. A head pause of ``x`` head cycles
+On the fastest line the fill as the core side sees it reaches the hold
+threshold of 248 near the end of the line (a peak of 249 in the workload
+run), and the hold costs a few cycles. A head pause of ``x`` head cycles
 raises the fill by ``x`` words, and the hold then throttles the last words of
 the line to the head side's rate, 1.92 core cycles a word. With ``x = 12`` the
 fill reaches the hold threshold at about word 485, and the last 27 words cost
-about 25 extra cycles. The line then takes about 558 cycles, within the bound
-of 576 with the 44 cycles of scheduling loss. The head side's pause allowance
-is therefore 12 head cycles a line.
+about 25 extra cycles. The line then takes about 560 to 566 cycles, within
+the bound of 576 with the 44 cycles of scheduling loss. The head side's pause
+allowance is therefore 12 head cycles a line.
 
 With two lanes the lanes write 57.5 M words/s, below the 60 M drain, and 16
 entries serve.
@@ -426,26 +437,35 @@ together. A reset of one side alone empties the FIFO by a flush handshake
 instead, so a Gray pointer never changes by more than one bit while the other
 side samples it:
 
-#. The core side sees the reset, through a synchronizer for either reset,
-   stops writing and raises the flush request.
+#. The core side sees a core reset through a two-flop synchronizer of its
+   own, and a head reset through the head side's pending flag. It then stops
+   writing and raises the flush request in the same clock edge, at least one
+   cycle after its last write.
 #. The head side sees the request and stops taking words. A word on offer
    stays until it moves. The words left in the FIFO are read out and
-   discarded, one a head cycle, and an open line is completed with zero
-   words up to word 511.
-#. One head cycle after it has seen the request, once the FIFO reads empty
-   and the line is closed, the head side raises the acknowledge. The extra
-   cycle covers a write that crosses one cycle behind the request.
+   discarded, one a head cycle. A line that is open at the head port is
+   completed with zero words up to word 511.
+#. One head cycle after it has seen the request, once the FIFO reads empty,
+   the head side raises the acknowledge. The extra cycle covers a write that
+   crosses one cycle behind the request.
 #. The core side lowers the request once it sees the acknowledge and both
-   sides are out of reset. The head side then lowers the acknowledge and
-   takes words again.
+   sides are out of reset. The head side then lowers the acknowledge.
 #. The core side writes again from the first line start after it has seen
-   the acknowledge fall, so the FIFO holds only whole lines.
+   the acknowledge fall, so the FIFO holds only whole lines. The head side
+   takes them once the completion of a cut line has ended.
 
-The core side takes each word into an input register that the core reset
-does not clear. A core reset can take the lanes' word_valid low at any time,
-and this register resolves it into a whole write or none, so the write
-pointer never takes a partial increment. A word taken in the cycle of the
-reset can lose drops, and it belongs to the line that the reset cuts.
+The head side's own reset sets its pending flag, which the core side sees
+through a synchronizer. The head side takes no word while the flag is set,
+and clears it when it sees the request that answers it, so a short head reset
+never lets it take a word of the cut line.
+
+The gather's head-word register is not cleared by the core reset (only by
+both resets together). A core reset can take the lanes' outputs low at any
+time, and this register resolves that into a whole write or none, so the
+write pointer never takes a partial increment. A word written in the cycle
+of the reset can lose drops, and it belongs to the line that the reset cuts.
+After a core reset the drain of the FIFO ends within 256 head cycles, during
+the error-row clear, so no line of a new print is lost to the flush.
 
 4. Memories
 ===========
@@ -477,7 +497,7 @@ corrupt a field. Bit masks are tied to ones, and the IHP macros' A_DLY and
 B_DLY pins are tied to 1.
 
 The error row has one owner at a time. A flag access starts only when no line
-is in progress and no strobe is waiting. An access that is waiting at the end
+is in progress. An access that is waiting at the end
 of a line is served before the next line starts, and a line start waits for an
 access in flight. An access that has waited 2,434 cycles (two line periods at
 the nominal speed, as with a stalled head side) is acknowledged without effect
