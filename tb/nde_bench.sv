@@ -1448,6 +1448,14 @@ package nde_bench_pkg;
       out_head_rst_n = 0;
       wait_cycles(40);
       out_head_rst_n = 1;
+
+      // Between lines, 400 cycles ahead of a line start, with the pointers
+      // away from zero after the cut lines. The flush must end before the
+      // line starts, so that the line is printed.
+      wait_lines(10);
+      wait_tick_gap(2);
+      wait_until(tick_next - 400);
+      head_reset_pulse(2);
       wait_print_end();
     endtask
 
