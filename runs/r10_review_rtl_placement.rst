@@ -72,9 +72,12 @@ at the fast corner. Its global route reported:
    limit 100
 
 With the limit lifted, detailed routing of F reported 98,891, 68,336,
-49,559 and 40,131 violations after its first four optimization iterations,
-about four minutes each, and was stopped: at that rate it would not end in
-the time of a sign-off pass.
+49,559, 40,131 and 16,959 violations after its first five optimization
+iterations, about four to eight minutes each. The RTL of commit 02b58fa,
+which fixed three cases of the review of the changed plan (findings 22, 24
+and 26) and changes little logic, placed with the same guides gave 5,780
+edges over capacity and a setup slack of -0.179 ns after the clock tree, so
+F's count is not a stable property of these guides.
 
 3. Result
 =========

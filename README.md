@@ -25,10 +25,12 @@ sign-off command (`SIGNOFF PASS`) and the project's own checks on the routed
 layout of the RTL at commit 3207d50, and run r09 (`make signoff` from a clean
 build at commit 87ec990) reproduced it. A second review of the plan then found
 four faults, and the RTL was changed after freeze to fix them (review findings
-18 to 21). The new RTL passes the testbench, mutants and coverage, places at
+18 to 21); a review of the changed plan then found ten more, of which three
+changed the RTL again (findings 22 to 31). The new RTL passes the testbench, mutants and coverage, places at
 51.0% on a larger outline, and passes the CI checks through placement, but
-its global route after the clock tree leaves 547 gcell edges over capacity
-(limit 100), so it has no routed layout yet (run r10, `signoff/pending`).
+its global route after the clock tree leaves thousands of gcell edges over
+capacity (limit 100; 547 on the best placement tried), so it has no routed
+layout yet (run r10, `signoff/pending`).
 
 The table gives each target of the specification against the figures
 measured. The r08 column is the last signed-off layout; the other column is
@@ -47,8 +49,8 @@ layout tool's estimate after the clock tree.
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement | CI |
 | Utilization, cells and macros over core less keep-out | 52% | 53.33% routed | 51.01% placed | r10, CI |
 | Aspect ratio, keep-out | 1.6, 15% | 1.600, 15.01% | 1.601, 15.01% | CI |
-| Line time, busiest bank case | <= 576 cycles | 530 cycles | 531 cycles | bench |
-| Latency, strobe to first head word | <= 16 cycles | 13 cycles | 14 cycles | bench |
+| Line time, busiest bank case | <= 576 cycles | 530 cycles | 530 cycles | bench |
+| Latency, strobe to first head word | <= 16 cycles | 13 cycles | 13 cycles | bench |
 | Raster line with a delay-7 row | <= 512 cycles | 511 cycles | 511 cycles | bench |
 | Head FIFO peak | <= 256 entries | 249 entries | 249 entries | bench |
 | Coverage | 90% lines and branches | 99.2%, 97.2% | 99.23%, 97.45% | mutants |
@@ -85,10 +87,14 @@ Open:
 
 * The current RTL does not route at 52% utilization: the gather's staging and
   pixel selection crowd the spine's north end. Sixteen placements were tried
-  (run r10), and the best leaves 547 gcell edges over capacity; detailed
-  routing of it stood at 40,131 violations after four iterations. Without a
-  routed layout, the sign-off checks after placement, the GDS and the views
-  of the current RTL are not run (`signoff/pending`, row `route`).
+  (run r10); the best left 547 gcell edges over capacity and its detailed
+  route stood at 16,959 violations after five iterations, and the current
+  RTL with the kept guides leaves 5,780. Without a routed layout, the
+  sign-off checks after placement, the GDS and the views of the current RTL
+  are not run (`signoff/pending`, row `route`).
+* A print whose last strobes are dropped can end before the raster has taken
+  its last lines; the specification asks the controller to restart the image
+  pipeline with a core reset after such a print (review finding 23).
 * The last hand-off views (r09) are of the old RTL on the trial outline. The
   abstract check found filler rails 0.22 um into the keep-out there; the
   floorplan now trims that row, which is not yet seen on a routed layout
