@@ -77,7 +77,9 @@ iterations, about four to eight minutes each. The RTL of commit 02b58fa,
 which fixed three cases of the review of the changed plan (findings 22, 24
 and 26) and changes little logic, placed with the same guides gave 5,780
 edges over capacity and a setup slack of -0.179 ns after the clock tree, so
-F's count is not a stable property of these guides.
+F's count is not a stable property of these guides. On that RTL, with four
+threads, routability-driven global placement gave 2,866 edges and a
+placement density of 0.55 gave 1,620.
 
 3. Result
 =========
