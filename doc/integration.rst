@@ -30,7 +30,7 @@ Width                       2,835.84 um         3,002.40 um
 Height                      1,772.82 um         1,874.88 um
 Fuse-bank keep-out          883.20 x 854.28 um  935.04 x 903.42 um
 Utilization                 53.3% routed        51.0% placed
-Cells                       39,148 placed       44,358 placed
+Cells                       39,148 placed       44,272 placed
 Macros                      10                  10
 ==========================  ==================  ===========================
 

@@ -128,7 +128,7 @@ test_mode to 0 in functional mode and to 1 in shift mode.
 ==========
 
 The figures of both configurations are given in the following table. The
-synthesized figures are of the RTL after the second review (commit 28c9e20).
+synthesized figures are of the RTL after both reviews (commit f6df8d4).
 The nde layout figures come from the sign-off run r08 on the routed layout of
 the RTL at commit 3207d50, because the current RTL does not route yet (run
 r10). The nde_sky130 figures come from its synthesis and from the sign-off
@@ -140,11 +140,11 @@ Figure                                         nde                   nde_sky130
 Core clock                                     8.695 ns (115 MHz)    12.5 ns (80 MHz)
 Testbench, twelve runs                         12 pass               12 pass
 Gate simulation, synthesized netlist           not run               12 pass
-Synthesized cells, macros aside                34,834                27,425
-Synthesized standard-cell area (um2)           702,126               357,415
-Registers                                      9,221                 9,225
-Synthesis slack estimate, clk                  +0.054 ns             +0.017 ns
-Placed cells, macros included (r10)            44,358                not placed
+Synthesized cells, macros aside                34,791                27,355
+Synthesized standard-cell area (um2)           703,065               356,705
+Registers                                      9,216                 9,216
+Synthesis slack estimate, clk                  +0.025 ns             +0.001 ns
+Placed cells, macros included (r10)            44,272                not placed
 Routed cells, RTL 3207d50 (r08)                39,148                not placed
 Routed standard-cell area, RTL 3207d50 (r08)   746,221               not placed
 Worst setup slack, RTL 3207d50 (r08)           +0.263 ns             not run

@@ -34,31 +34,31 @@ layout yet (run r10, `signoff/pending`).
 
 The table gives each target of the specification against the figures
 measured. The r08 column is the last signed-off layout; the other column is
-the current RTL (commit 28c9e20 and later), with the run that gave it. Timing
+the current RTL (commit f6df8d4), with the run that gave it. Timing
 in r08 is sign-off's own, on extracted parasitics with 5% derates, in both
 modes at the slow, typical and fast corners; timing of the current RTL is the
 layout tool's estimate after the clock tree.
 
 | Target | Limit | r08, RTL 3207d50 | Current RTL | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | +0.263 ns (func, slow) | +1.036 ns after the tree, not routed | r10 (F) |
-| Hold slack, every mode and corner | >= 0 | +0.089 ns (fast) | +0.100 ns after the tree, not routed | r10 (F) |
+| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | +0.263 ns (func, slow) | -0.179 ns after the tree, not routed | r10 |
+| Hold slack, every mode and corner | >= 0 | +0.089 ns (fast) | +0.100 ns after the tree, not routed | r10 |
 | Core clock insertion delay | <= 3.0 ns | 1.571 to 2.210 ns | not measured | |
 | Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.138% | not run | |
-| DRC, LVS, antenna, router | clean | clean | not routed: 547 gcell edges over capacity | r10 |
+| DRC, LVS, antenna, router | clean | clean | not routed: 5,780 gcell edges over capacity | r10 |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement | CI |
-| Utilization, cells and macros over core less keep-out | 52% | 53.33% routed | 51.01% placed | r10, CI |
+| Utilization, cells and macros over core less keep-out | 52% | 53.33% routed | 50.98% placed | CI |
 | Aspect ratio, keep-out | 1.6, 15% | 1.600, 15.01% | 1.601, 15.01% | CI |
 | Line time, busiest bank case | <= 576 cycles | 530 cycles | 530 cycles | bench |
 | Latency, strobe to first head word | <= 16 cycles | 13 cycles | 13 cycles | bench |
 | Raster line with a delay-7 row | <= 512 cycles | 511 cycles | 511 cycles | bench |
 | Head FIFO peak | <= 256 entries | 249 entries | 249 entries | bench |
-| Coverage | 90% lines and branches | 99.2%, 97.2% | 99.23%, 97.45% | mutants |
+| Coverage | 90% lines and branches | 99.2%, 97.2% | 99.23%, 97.46% | mutants |
 | Mutants caught | 85% of 30, 70% of 20 control | 96.7%, 100% | 100%, 100% | mutants |
-| Cells | about 31,000 placed | 39,148 placed | 34,844 synthesized, 44,358 placed | r10 |
+| Cells | about 31,000 placed | 39,148 placed | 34,801 synthesized, 44,272 placed | r10 |
 | Power, workload run | | 35.9 mW | not run | |
 | sky130 reference: testbench and gate simulation | pass | 12 of 12 runs each | 12 of 12 runs each | sky130_ref |
-| sky130 reference: cells | | 21,355 | 27,425 | sky130_ref |
+| sky130 reference: synthesized cells, macros aside | | 21,355 | 27,355 | CI |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -99,7 +99,7 @@ Open:
   abstract check found filler rails 0.22 um into the keep-out there; the
   floorplan now trims that row, which is not yet seen on a routed layout
   (`signoff/pending`, row `abstract`).
-* The block has 44,358 placed cells against about 31,000 in the requirements:
+* The block has 44,272 placed cells against about 31,000 in the requirements:
   the staging of whole words, 1,528 clock-tree buffers in r08 and 2,170 tie
   cells on the SRAMs' BIST and mask pins are among them. LANES stays 4,
   because with two lanes a line takes about 1,040 cycles against the bound
