@@ -337,8 +337,8 @@ applied to the RTL was made into a test first and seen to fail.
        last write crossed after the head side had counted the FIFO empty.
      - High
      - Wording only: the request rises from a two-flop view of the core
-       reset, at least one cycle after the last write, in the same edge
-       that stops writing (spec 3.7).
+       reset, in the same edge that stops writing, and the head side's
+       extra cycle covers the last write (spec 3.7).
      - Gray-step and no-write-in-flush assertions
    * - 26
      - A head reset shorter than the core side's answer let the head side

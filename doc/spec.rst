@@ -439,15 +439,16 @@ side samples it:
 
 #. The core side sees a core reset through a two-flop synchronizer of its
    own, and a head reset through the head side's pending flag. It then stops
-   writing and raises the flush request in the same clock edge, at least one
-   cycle after its last write.
+   writing and raises the flush request in the same clock edge. A write in
+   that edge is the last one, and after a core reset the last write comes a
+   cycle earlier still.
 #. The head side sees the request and stops taking words. A word on offer
    stays until it moves. The words left in the FIFO are read out and
    discarded, one a head cycle. A line that is open at the head port is
    completed with zero words up to word 511.
 #. One head cycle after it has seen the request, once the FIFO reads empty,
-   the head side raises the acknowledge. The extra cycle covers a write that
-   crosses one cycle behind the request.
+   the head side raises the acknowledge. The extra cycle covers the last
+   write, which can cross one head cycle behind the request.
 #. The core side lowers the request once it sees the acknowledge and both
    sides are out of reset. The head side then lowers the acknowledge.
 #. The core side writes again from the first line start after it has seen
