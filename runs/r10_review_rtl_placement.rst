@@ -72,8 +72,11 @@ at the fast corner. Its global route reported:
    limit 100
 
 With the limit lifted, detailed routing of F reported 98,891, 68,336,
-49,559, 40,131 and 16,959 violations after its first five optimization
-iterations, about four to eight minutes each. The RTL of commit 02b58fa,
+49,559, 40,131, 16,959, 6,820, 4,687, 3,099 and 1,822 violations after its
+first nine optimization iterations, about 70 minutes in all on six threads,
+the later ones about 15 minutes each. It was still falling by about 40% an
+iteration when the session ended, so F may route in some hours, but not
+within a sign-off pass's time. The RTL of commit 02b58fa,
 which fixed three cases of the review of the changed plan (findings 22, 24
 and 26) and changes little logic, placed with the same guides gave 5,780
 edges over capacity and a setup slack of -0.179 ns after the clock tree, so

@@ -37,9 +37,9 @@ r09    87ec990   clean       +0.263    0.000     +0.089    26 edges,       0    
                  make
                  signoff
 r10    28c9e20   global      +1.036    0.000     +0.100    547 edges       router    2,462,696        44,358
-                 route,                                                    stopped
-                 16 place-                                                 at
-                 ments                                                     40,131
+                 route,                                                    at 1,822
+                 16 place-                                                 after 9
+                 ments                                                     passes
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all

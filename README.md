@@ -88,8 +88,8 @@ Open:
 * The current RTL does not route at 52% utilization: the gather's staging and
   pixel selection crowd the spine's north end. Sixteen placements were tried
   (run r10); the best left 547 gcell edges over capacity and its detailed
-  route stood at 16,959 violations after five iterations, and the current
-  RTL with the kept guides leaves 5,780. Without a routed layout, the
+  route stood at 1,822 violations after nine iterations (70 minutes, still
+  falling), and the current RTL with the kept guides leaves 5,780. Without a routed layout, the
   sign-off checks after placement, the GDS and the views of the current RTL
   are not run (`signoff/pending`, row `route`).
 * A print whose last strobes are dropped can end before the raster has taken
