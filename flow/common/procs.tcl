@@ -33,6 +33,17 @@ proc macros_of {block master} {
     return $found
 }
 
+# Area of the instances in a list, in um2
+proc instance_area {insts} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    return $area
+}
+
 # The generate index behind a scope name, such as 3 for g_bank[3] in a
 # flattened instance name.
 proc index_in {name scope} {

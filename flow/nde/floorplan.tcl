@@ -25,13 +25,11 @@ set row_height      3.78
 set margin_x        7.68
 set margin_y        7.56
 
-set macro_area 0.0
+set macros {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set master [$inst getMaster]
-        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
+set macro_area [instance_area $macros]
 
 # The keep-out's share of the core depends on the margins, so the outline is
 # found by a few rounds of fixed-point iteration.

@@ -50,14 +50,9 @@ set gather_density 0.55
 
 set region [odb::dbRegion_create $block gather]
 set group  [odb::dbGroup_create $region gather]
-set gather_area 0.0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_gather.* $name] && ![string match u_gather.g_lane* $name]} {
-        $group addInst $inst
-        set master [$inst getMaster]
-        set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
+    if {[string match u_gather.* $name] && ![string match u_gather.g_lane* $name]} { $group addInst $inst }
 }
 
 # The selection of each row's bank word in front of the staging is unnamed
@@ -82,7 +77,6 @@ for {set level 0} {$level < 12 && [llength $frontier]} {incr level} {
             if {[$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
             $group addInst $inst
             incr fanin_cells
-            set gather_area [expr {$gather_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
             }
@@ -96,6 +90,7 @@ puts "region gather: $fanin_cells cells of row selection added"
 # below. A low, wide region leaves the band above it to the lanes, which sit
 # between the staging and the error row that they read. Taller regions (360
 # and 520 um) crowded the spine's north end more.
+set gather_area  [instance_area [$group getInsts]]
 set spine_mid    [expr {($spine_llx + $spine_urx) / 2.0}]
 set gather_width [expr {max($spine_urx - $spine_llx, $gather_area / ($gather_density * $gather_height))}]
 set gather_box   [list [expr {$spine_mid - $gather_width / 2.0}] $array_top \
