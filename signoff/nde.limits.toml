@@ -89,3 +89,9 @@ max = 576
 [[goal]]
 figure = "bench_max_latency_cycles" # strobe to first word, no bank contention
 max = 16
+
+# Outline for 52% utilization at aspect 1.6 (3,002.40 x 1,874.88 um, keep-out
+# 15% in the southeast corner), a ceiling on the die
+[[goal]]
+figure = "die_area_um2"
+max = 5640000
