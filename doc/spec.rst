@@ -325,26 +325,44 @@ segments.
 ----------
 
 Positions are handled in groups of eight, one bank word. For group ``g`` of
-segment ``s`` the lane needs word ``64 s + g`` of each distinct line among its
-four rows, and rows with equal delays share one read. The staging keeps the
-whole word of every row's line, because a nozzle takes the pixels of its dead
-neighbours from the line that it prints (section 2.4). Each segment has three
-groups of staging, four words each, and the gather issues requests two groups
-ahead of the lanes. Bank reads have priority over raster writes on the same
-bank.
+segment ``s`` the rows need word ``64 s + g`` of each distinct line among
+them, and rows with equal delays share one read. One walk serves every bank.
+Each group takes four steps, one for each segment, and all banks read in
+the same step. When a bank holds two needed lines (delays that differ by 8),
+every group takes eight steps, the lines in half 0 first. The walk runs up to
+two groups ahead of the lanes. Bank reads have priority over raster writes on
+the same bank.
 
-At each position the gather hands the lane the next pixel of all four lines.
-The lane keeps a window of pixels ``p - 2`` to ``p + 2`` for each line, and
-the windows move down by one row at each position. The window of row
-``p mod 4`` thus always lies in the same registers, and the compensation adder
-has no row select in its path. With four lanes the staging holds 3,072
-flip-flops and the windows 448.
+A nozzle takes the pixels of its dead neighbours from the line that it prints
+(section 2.4), and that line is present at the read return. Each row
+therefore has a compensation unit behind its bank select, which forms the
+compensated values of the row's two nozzles in block ``g``, positions
+``8g - 2`` to ``8g + 5``, from the word just read and the last pixels of the
+previous word of the same line and segment. The units write one 12-bit entry
+for each nozzle (the compensated value and the dead flag) into the staging,
+which holds three blocks of eight entries for each segment. A last block,
+block 64, is formed without bank reads from zero pixels and gives positions
+510 and 511. The lanes take one entry a position, with no pixel window and
+no row select. With four lanes the staging holds 1,152 flip-flops, and the
+previous-word pixels 320.
+
+The units need the dead flags of positions ``8g - 6`` to ``8g + 9`` when
+block ``g`` is read. The error row stores each down error 32 words after its
+position (section 4), so the lanes' read of word ``(q + 32) mod 512`` for
+position ``q`` carries the flag of position ``q + 32``. These flags fill a
+ring of eight groups for each segment (256 flip-flops). At the end of a line
+the reads of words 0 to 31 put the flags of positions 0 to 31 into the ring
+for the next line, and a flag write between lines updates the ring as well,
+so no flag is read ahead at a line start. The walk starts a block only when
+the ring holds the flags it needs, a wait that only the start of a line can
+meet.
 
 The busiest bank case is two rows whose delays differ by 8, which puts both
 lines in one bank. That bank then serves eight reads a group, one every
-cycle. A row with delay 7 reads the bank that the raster writes, which then
-serves four reads a group, and the raster keeps the other half of that bank's
-cycles. A raster line may thus take up to 512 cycles.
+cycle, and the walk keeps pace with the lanes. A row with delay 7 reads the
+bank that the raster writes, which then serves four reads a group, and the
+raster keeps the other half of that bank's cycles. A raster line may thus
+take up to 512 cycles.
 
 3.4 Line budget
 ---------------
@@ -381,9 +399,9 @@ Delay snapshot and line selection                        1
 Request                                                  1
 Bank access                                              1
 Read register                                            1
-Four lanes' reads of one line, serialized on its bank    3
-Staging select                                           1
-Compensation                                             1
+Four segments' reads of one line, serialized on its bank 3
+Compensation at the read return                          1
+Staging select and down error                            1
 Error precompute                                         1
 Diffusion loop                                           1
 Packing                                                  1
@@ -391,7 +409,9 @@ FIFO write                                               1
 Total                                                    13
 =======================================================  ======
 
-Three cycles are held in reserve against the bound of 16. When no line is in
+No flag is read ahead at the line start, because the flag ring already holds
+positions 0 to 31 (section 3.3). Three cycles are held in reserve against the
+bound of 16. When no line is in
 progress and no flag access is in flight, a line starts in the cycle of its
 strobe, so the latency from the strobe equals the latency from the line
 start. A flag access in flight can delay the line start by up to 3 cycles,
@@ -484,14 +504,16 @@ Error row 0 and 1        RM_IHPSG13_2P_512x32_c2_bm_bist  One sky130_sram_2kbyte
                                                                                                    3 (row 1)
 =======================  ===============================  =======================================  ================================
 
-Error-row word ``p`` holds one 16-bit field per segment, segment ``s`` in bits
+Error-row word ``a`` holds one 16-bit field per segment, segment ``s`` in bits
 ``16 s + 15`` to ``16 s`` of the 64-bit word (row 0 holds bits 31 to 0). A
-field holds the dead flag in bit 15 and the down error, a 10-bit two's
-complement number, in bits 9 to 0. Bits 14 to 10 are written as 0.
+field holds the dead flag of position ``a`` in bit 15 and the down error of
+position ``(a - 32) mod 512``, a 10-bit two's complement number, in bits 9 to
+0. Bits 14 to 10 are written as 0. The offset lets one read serve the lanes'
+down error and the flags that the gather needs 32 positions ahead.
 
-The lanes read position ``p`` a few positions ahead and write the whole word
-back, flag included, a few positions behind, so a read and a write never meet
-on one address in a cycle. A line starts only after the previous line's
+For position ``q`` the lanes read word ``(q + 32) mod 512`` a few positions
+ahead and write the same word back, with its flag as read, a few positions
+behind, so a read and a write never meet on one address in a cycle. A line starts only after the previous line's
 write-back has drained. Register access to the flags is a read-modify-write of
 the whole word, so no bit mask is needed and the sky130 byte mask cannot
 corrupt a field. Bit masks are tied to ones, and the IHP macros' A_DLY and
@@ -588,6 +610,9 @@ flag_rdata[3:0]          errrow, regs       Read data, with flag_ack
 flag_timeout             errrow, regs       With flag_ack, the access timed out
 flag_grant               interp, errrow     No line is in progress, so an access may start
 flag_busy                errrow, interp     An access is in flight (at most 3 cycles)
+flag_update              errrow, gather     Pulse, a flag write is performed
+flag_update_pos[8:0]     errrow, gather     Its position
+flag_update_data[3:0]    errrow, gather     Its flags, segment ``s`` in bit ``s``
 clearing                 errrow, all        The error row is being cleared after reset
 =======================  =================  ==========================================================
 
