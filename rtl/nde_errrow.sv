@@ -23,6 +23,9 @@ module nde_errrow (
     output logic         flag_timeout,
     input  logic         flag_grant,
     output logic         flag_busy,
+    output logic         flag_update,
+    output logic [8:0]   flag_update_pos,
+    output logic [3:0]   flag_update_data,
 
     output logic         clearing
 );
@@ -140,6 +143,10 @@ module nde_errrow (
             flag_word[16*s +: 16] = {flag_wdata_q[s], lane_read_data[16*s +: 15]};
         end
     end
+
+    assign flag_update      = flag_writing;
+    assign flag_update_pos  = flag_pos_q;
+    assign flag_update_data = flag_wdata_q;
 
     assign memory_read      = lane_read || flag_reading;
     assign memory_read_addr = flag_reading ? flag_pos_q : lane_read_addr;

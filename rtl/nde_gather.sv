@@ -1,5 +1,5 @@
 // ============================================================================
-// nde_gather.sv : bank requests, lane staging and lane sequencing
+// nde_gather.sv : bank walk, compensation, staging and lane sequencing
 // ============================================================================
 
 module nde_gather #(
@@ -29,6 +29,10 @@ module nde_gather #(
     output logic [8:0]    error_write_addr,
     output logic [63:0]   error_write_data,
 
+    input  logic          flag_update,
+    input  logic [8:0]    flag_update_pos,
+    input  logic [3:0]    flag_update_data,
+
     output logic          word_valid,
     output logic [7:0]    word_data,
     output logic          word_last,
@@ -40,7 +44,10 @@ module nde_gather #(
     localparam int BANKS      = 8;
     localparam int ROWS       = 4;
     localparam int SLOTS      = 3;
+    localparam int RING       = 8;
     localparam int FIFO_DEPTH = 3;
+    localparam int LEAD       = 32;
+    localparam int LAST_GROUP = 64;
 
     // ========================================================================
     // Line configuration
@@ -51,11 +58,12 @@ module nde_gather #(
     logic       row_empty [ROWS];
     logic [1:0] bank_need [BANKS];
     logic [1:0] need_now  [BANKS];
-    logic [7:0] bank_used;
-    logic [7:0] bank_used_now;
+    logic       eight;
+    logic       eight_now;
 
     // halves that rows need
     always_comb begin
+        eight_now = 1'b0;
         for (int b = 0; b < BANKS; b++) begin
             for (int h = 0; h < 2; h++) begin
                 need_now[b][h] = 1'b0;
@@ -65,8 +73,9 @@ module nde_gather #(
                     end
                 end
             end
-            bank_used_now[b] = |need_now[b];
-            bank_used[b]     = |bank_need[b];
+            if (&need_now[b]) begin
+                eight_now = 1'b1;
+            end
         end
     end
 
@@ -81,6 +90,7 @@ module nde_gather #(
             for (int b = 0; b < BANKS; b++) begin
                 bank_need[b] <= '0;
             end
+            eight <= 1'b0;
         end else if (line_start) begin
             for (int r = 0; r < ROWS; r++) begin
                 row_bank[r]  <= row_slot[4*r +: 3];
@@ -90,6 +100,7 @@ module nde_gather #(
             for (int b = 0; b < BANKS; b++) begin
                 bank_need[b] <= need_now[b];
             end
+            eight <= eight_now;
         end
     end
 
@@ -112,67 +123,97 @@ module nde_gather #(
     end
 
     // ========================================================================
-    // Bank requests
+    // Bank walk
     // ========================================================================
 
-    // Each bank walks its own list: for every group, the halves that rows
-    // need, and the four segments of each. A bank runs ahead while a staging
-    // slot is marked to do for it. Slot numbers are one-hot.
-    logic [7:0] slot_todo [SLOTS];
-    logic [7:0] slot_owed [SLOTS];
-    logic       allocate;
-    logic [2:0] allocate_slot;
+    // Every bank takes the same step: a group is four steps, one for each
+    // segment, or eight when a bank holds two needed lines, half 0 first.
+    // Group 64 reads nothing and forms positions 510 and 511.
+    logic [6:0]  walk_group;
+    logic [2:0]  walk_step;
+    logic [2:0]  walk_slot;
+    logic        walk_on;
+    logic [2:0]  slot_busy;
+    logic [2:0]  slot_ready;
+    logic [9:0]  flag_count;
 
-    logic [2:0] issue_step  [BANKS];
-    logic [2:0] issue_slot  [BANKS];
-    logic [5:0] issue_group [BANKS];
-    logic [2:0] step_now    [BANKS];
-    logic [2:0] slot_now    [BANKS];
-    logic [5:0] group_now   [BANKS];
-    logic [1:0] need_use    [BANKS];
-    logic       issue       [BANKS];
-    logic       issue_half  [BANKS];
-    logic       issue_last  [BANKS];
+    logic [6:0]  group_now;
+    logic [2:0]  step_now;
+    logic [2:0]  slot_now;
+    logic        eight_use;
+    logic [1:0]  need_use [BANKS];
+    logic        flags_in;
+    logic        walk_issue;
+    logic        walk_last;
+    logic [7:0]  issue;
+    logic        issue_half [BANKS];
+
+    // A block needs the flags of positions 8g - 6 to 8g + 9. The last two
+    // blocks need no flag past 511.
+    always_comb begin
+        if (walk_group >= 7'd63) begin
+            flags_in = (flag_count == 10'd512);
+        end else begin
+            flags_in = (flag_count >= {walk_group[5:0], 3'd0} + 10'd10);
+        end
+    end
 
     // The walk starts from the new rows in the cycle of line_start itself,
     // which saves a cycle of latency.
     always_comb begin
+        group_now = line_start ? 7'd0 : walk_group;
+        step_now  = line_start ? 3'd0 : walk_step;
+        slot_now  = line_start ? 3'b001 : walk_slot;
+        eight_use = line_start ? eight_now : eight;
         for (int b = 0; b < BANKS; b++) begin
-            step_now[b]   = line_start ? 3'd0 : issue_step[b];
-            slot_now[b]   = line_start ? 3'b001 : issue_slot[b];
-            group_now[b]  = line_start ? 6'd0 : issue_group[b];
-            need_use[b]   = line_start ? need_now[b] : bank_need[b];
-            issue[b]      = line_start ? bank_used_now[b] : |(slot_now[b] & {slot_todo[2][b], slot_todo[1][b], slot_todo[0][b]});
-            issue_half[b] = (&need_use[b]) ? step_now[b][2] : need_use[b][1];
-            issue_last[b] = (&need_use[b]) ? (step_now[b] == 3'd7) : (step_now[b][1:0] == 2'd3);
+            need_use[b] = line_start ? need_now[b] : bank_need[b];
+        end
+
+        if (line_start) begin
+            walk_issue = 1'b1;
+        end else if (walk_step != 3'd0) begin
+            walk_issue = walk_on;
+        end else begin
+            walk_issue = walk_on && !(|(walk_slot & slot_busy)) && flags_in;
+        end
+
+        walk_last = eight_use ? (step_now == 3'd7) : (step_now[1:0] == 2'd3);
+
+        for (int b = 0; b < BANKS; b++) begin
+            issue_half[b] = eight_use ? step_now[2] : need_use[b][1];
+            issue[b]      = walk_issue && !group_now[6] && need_use[b][issue_half[b]];
         end
     end
 
-    // read requests, straight to the banks
+    // requests, straight to the banks
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_read      <= '0;
             bank_read_addr <= '0;
-            for (int b = 0; b < BANKS; b++) begin
-                issue_step[b]  <= '0;
-                issue_slot[b]  <= 3'b001;
-                issue_group[b] <= '0;
-            end
+            walk_group     <= '0;
+            walk_step      <= '0;
+            walk_slot      <= 3'b001;
+            walk_on        <= 1'b0;
         end else begin
+            bank_read <= issue;
             for (int b = 0; b < BANKS; b++) begin
-                bank_read[b]             <= issue[b];
-                bank_read_addr[9*b +: 9] <= {issue_half[b], step_now[b][1:0], group_now[b]};
-                issue_step[b]            <= step_now[b];
-                issue_slot[b]            <= slot_now[b];
-                issue_group[b]           <= group_now[b];
-                if (issue[b]) begin
-                    if (issue_last[b]) begin
-                        issue_step[b]  <= '0;
-                        issue_slot[b]  <= {slot_now[b][1:0], slot_now[b][2]};
-                        issue_group[b] <= group_now[b] + 6'd1;
-                    end else begin
-                        issue_step[b] <= step_now[b] + 3'd1;
+                bank_read_addr[9*b +: 9] <= {issue_half[b], step_now[1:0], group_now[5:0]};
+            end
+            if (line_start) begin
+                walk_on <= 1'b1;
+            end
+            if (walk_issue) begin
+                if (walk_last) begin
+                    walk_group <= group_now + 7'd1;
+                    walk_step  <= '0;
+                    walk_slot  <= {slot_now[1:0], slot_now[2]};
+                    if (group_now == 7'(LAST_GROUP)) begin
+                        walk_on <= 1'b0;
                     end
+                end else begin
+                    walk_group <= group_now;
+                    walk_step  <= step_now + 3'd1;
+                    walk_slot  <= slot_now;
                 end
             end
         end
@@ -182,124 +223,182 @@ module nde_gather #(
     // Read return
     // ------------------------------------------------------------------------
 
-    // The bank answers in the order of its requests, so the return side
-    // repeats the walk instead of carrying a tag with each read.
-    logic [7:0] read_sent;
-    logic [7:0] read_return;
-    logic [2:0] return_step    [BANKS];
-    logic [2:0] return_slot    [BANKS];
-    logic       return_half    [BANKS];
-    logic [1:0] return_segment [BANKS];
-    logic       return_last    [BANKS];
-
-    always_comb begin
-        for (int b = 0; b < BANKS; b++) begin
-            return_half[b]    = (&bank_need[b]) ? return_step[b][2] : bank_need[b][1];
-            return_segment[b] = return_step[b][1:0];
-            return_last[b]    = (&bank_need[b]) ? (return_step[b] == 3'd7) : (return_step[b][1:0] == 2'd3);
-        end
-    end
+    // Read data is registered two cycles after the request, so the step
+    // follows the request by three registers.
+    logic       step_valid [3];
+    logic [6:0] step_group [3];
+    logic [2:0] step_index [3];
+    logic [2:0] step_slot  [3];
+    logic       step_last  [3];
+    logic       step_eight [3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_sent   <= '0;
-            read_return <= '0;
-            for (int b = 0; b < BANKS; b++) begin
-                return_step[b] <= '0;
-                return_slot[b] <= 3'b001;
+            for (int i = 0; i < 3; i++) begin
+                step_valid[i] <= 1'b0;
+                step_group[i] <= '0;
+                step_index[i] <= '0;
+                step_slot[i]  <= '0;
+                step_last[i]  <= 1'b0;
+                step_eight[i] <= 1'b0;
             end
         end else begin
-            read_sent   <= bank_read;
-            read_return <= read_sent;
-            for (int b = 0; b < BANKS; b++) begin
-                if (line_start) begin
-                    return_step[b] <= '0;
-                    return_slot[b] <= 3'b001;
-                end else if (read_return[b]) begin
-                    if (return_last[b]) begin
-                        return_step[b] <= '0;
-                        return_slot[b] <= {return_slot[b][1:0], return_slot[b][2]};
-                    end else begin
-                        return_step[b] <= return_step[b] + 3'd1;
-                    end
-                end
+            step_valid[0] <= walk_issue;
+            step_group[0] <= group_now;
+            step_index[0] <= step_now;
+            step_slot[0]  <= slot_now;
+            step_last[0]  <= walk_issue && walk_last;
+            step_eight[0] <= eight_use;
+            for (int i = 1; i < 3; i++) begin
+                step_valid[i] <= step_valid[i-1];
+                step_group[i] <= step_group[i-1];
+                step_index[i] <= step_index[i-1];
+                step_slot[i]  <= step_slot[i-1];
+                step_last[i]  <= step_last[i-1];
+                step_eight[i] <= step_eight[i-1];
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Staging slots
-    // ------------------------------------------------------------------------
+    logic       return_valid;
+    logic [6:0] return_group;
+    logic [1:0] return_segment;
+    logic [2:0] return_slot;
+    logic       return_first;
 
-    // Group g of every segment sits in slot g mod 3. A slot is to do for the
-    // banks that still have to send its reads, and owed by those whose reads
-    // have not yet returned.
-    logic [7:0] todo_next [SLOTS];
-    logic [7:0] owed_next [SLOTS];
+    assign return_valid   = step_valid[2];
+    assign return_group   = step_group[2];
+    assign return_segment = step_index[2][1:0];
+    assign return_slot    = step_slot[2];
+    assign return_first   = (return_group == 7'd0);
 
-    always_comb begin
-        for (int j = 0; j < SLOTS; j++) begin
-            todo_next[j] = line_start ? bank_used_now : slot_todo[j];
-            owed_next[j] = line_start ? bank_used_now : slot_owed[j];
-        end
-        for (int j = 0; j < SLOTS; j++) begin
-            for (int b = 0; b < BANKS; b++) begin
-                if (issue[b] && issue_last[b] && slot_now[b][j]) begin
-                    todo_next[j][b] = 1'b0;
-                end
-                if (read_return[b] && return_last[b] && return_slot[b][j]) begin
-                    owed_next[j][b] = 1'b0;
-                end
-            end
-            if (allocate && allocate_slot[j]) begin
-                todo_next[j] = bank_used;
-                owed_next[j] = bank_used;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int j = 0; j < SLOTS; j++) begin
-                slot_todo[j] <= '0;
-                slot_owed[j] <= '0;
-            end
-        end else begin
-            for (int j = 0; j < SLOTS; j++) begin
-                slot_todo[j] <= todo_next[j];
-                slot_owed[j] <= owed_next[j];
-            end
-        end
-    end
-
-    // Each row stages the whole word of its line, because a nozzle takes the
-    // pixels of its dead neighbours from its own row's line as well. Rows
-    // that share a line take the same read.
-    logic        row_hit     [ROWS];
-    logic [1:0]  row_segment [ROWS];
-    logic [2:0]  row_slot_in [ROWS];
-    logic [63:0] row_data    [ROWS];
+    // rows formed in this step
+    logic        row_form [ROWS];
+    logic        row_read [ROWS];
+    logic [63:0] row_word [ROWS];
 
     always_comb begin
         for (int r = 0; r < ROWS; r++) begin
-            row_hit[r]     = read_return[row_bank[r]] && (return_half[row_bank[r]] == row_half[r]) && !row_empty[r];
-            row_segment[r] = return_segment[row_bank[r]];
-            row_slot_in[r] = return_slot[row_bank[r]];
-            row_data[r]    = bank_read_data[64*row_bank[r] +: 64];
+            row_form[r] = return_valid && (!step_eight[2] || (row_half[r] == step_index[2][2]));
+            row_read[r] = !row_empty[r] && !return_group[6];
+            row_word[r] = row_read[r] ? bank_read_data[64*row_bank[r] +: 64] : 64'd0;
         end
     end
 
-    // staging words of each row's line
-    wire  [63:0] stage [4][SLOTS][ROWS];
+    // ------------------------------------------------------------------------
+    // Flag ring
+    // ------------------------------------------------------------------------
 
-    for (genvar s = 0; s < 4; s++) begin : g_segment
-        for (genvar j = 0; j < SLOTS; j++) begin : g_slot
-            for (genvar r = 0; r < ROWS; r++) begin : g_row
+    // Entry (j, i) of a segment holds the flag of position 8 j' + i for the
+    // group j' with j' mod 8 = j. The lanes' read of word (q + 32) mod 512
+    // brings the flag of position q + 32. The reads of words 0 to 31 at the
+    // end of a line leave positions 0 to 31 in place for the next line.
+    logic [7:0] ring [4][RING];
+    logic [9:0] arrive_count;
+    logic       error_arrive;
+    logic [8:0] arrive_word;
+
+    assign arrive_word = arrive_count[8:0] + 9'(LEAD);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int j = 0; j < RING; j++) begin
+                    ring[s][j] <= '0;
+                end
+            end
+        end else begin
+            for (int s = 0; s < 4; s++) begin
+                if (error_arrive) begin
+                    ring[s][arrive_word[5:3]][arrive_word[2:0]] <= error_read_data[16*s+15];
+                end
+                if (flag_update && (flag_update_pos < 9'(LEAD))) begin
+                    ring[s][flag_update_pos[5:3]][flag_update_pos[2:0]] <= flag_update_data[s];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrive_count <= '0;
+            flag_count   <= 10'd512;
+        end else if (line_start) begin
+            arrive_count <= '0;
+            flag_count   <= 10'(LEAD);
+        end else if (error_arrive) begin
+            arrive_count <= arrive_count + 10'd1;
+            if (flag_count != 10'd512) begin
+                flag_count <= flag_count + 10'd1;
+            end
+        end
+    end
+
+    // Flags of positions 8g - 6 to 8g + 9 of the returning segment. Places
+    // outside the segment read as dead nozzles.
+    logic [15:0] flag_span;
+    logic [2:0]  ring_group;
+
+    always_comb begin
+        ring_group = return_group[2:0];
+        flag_span[5:0]   = return_first ? 6'h3f : ring[return_segment][ring_group - 3'd1][7:2];
+        flag_span[13:6]  = return_group[6] ? 8'hff : ring[return_segment][ring_group];
+        flag_span[15:14] = (return_group >= 7'd63) ? 2'b11 : ring[return_segment][ring_group + 3'd1][1:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Compensation and staging
+    // ------------------------------------------------------------------------
+
+    // Row r forms entries (r + 2) mod 4 and that plus 4 of block g, positions
+    // 8g - 2 + e. Its nozzles need up to four pixels of the previous word,
+    // which each row keeps for every segment.
+    wire [11:0] stage [4][SLOTS][8];
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+        localparam int FIRST = (r + 2) % 4;
+        localparam int TAIL  = 4 - FIRST;
+
+        logic [8*TAIL-1:0] tail      [4];
+        logic [8*TAIL-1:0] tail_now;
+        logic [95:0]       pixels;
+        logic [11:0]       entry [2];
+
+        // pixels 8g - 4 to 8g + 7, the older ones zero at the segment start
+        always_comb begin
+            tail_now = return_first ? '0 : tail[return_segment];
+            pixels   = {row_word[r], tail_now, {8*(4-TAIL){1'b0}}};
+        end
+
+        for (genvar k = 0; k < 2; k++) begin : g_nozzle
+            localparam int E = FIRST + 4 * k;
+
+            nde_comp u_comp (
+                .comp_en     (snap_comp_en),
+                .pixels      (pixels[8*E +: 40]),
+                .dead        (flag_span[E +: 9]),
+                .entry       (entry[k])
+            );
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                for (int s = 0; s < 4; s++) begin
+                    tail[s] <= '0;
+                end
+            end else if (row_form[r]) begin
+                tail[return_segment] <= row_word[r][63 -: 8*TAIL];
+            end
+        end
+
+        for (genvar s = 0; s < 4; s++) begin : g_segment
+            for (genvar j = 0; j < SLOTS; j++) begin : g_slot
                 logic        write;
                 logic        stage_clock;
-                logic [63:0] word;
+                logic [11:0] entry_a;
+                logic [11:0] entry_b;
 
-                assign write = row_hit[r] && (row_segment[r] == 2'(s)) && row_slot_in[r][j];
+                assign write = row_form[r] && (return_segment == 2'(s)) && return_slot[j];
 
                 nde_clkgate u_gate (
                     .clk     (clk),
@@ -310,13 +409,16 @@ module nde_gather #(
 
                 always_ff @(posedge stage_clock or negedge rst_n) begin
                     if (!rst_n) begin
-                        word <= '0;
+                        entry_a <= '0;
+                        entry_b <= '0;
                     end else begin
-                        word <= row_data[r];
+                        entry_a <= entry[0];
+                        entry_b <= entry[1];
                     end
                 end
 
-                assign stage[s][j][r] = word;
+                assign stage[s][j][FIRST]     = entry_a;
+                assign stage[s][j][FIRST + 4] = entry_b;
             end
         end
     end
@@ -325,75 +427,51 @@ module nde_gather #(
     // Lane sequencing
     // ========================================================================
 
-    // Entering position q shifts pixel q + 2 into the lanes and the error-row
-    // word of q + 4. Position 0 also takes pixels 0 and 1, and four priming
-    // steps put words 0 to 3 in place before it.
+    // Position q takes entry (q + 2) mod 8 of block (q + 2) / 8, in slot
+    // block mod 3.
     logic       running;
     logic [9:0] position;
-    logic [9:0] pull_position;
+    logic [2:0] entry_index;
     logic [2:0] pull_slot;
-    logic [2:0] prime_count;
     logic       second_pending;
     logic       pair_first;
     logic       pair_last;
 
     logic       word_ready;
-    logic       pixels_ready;
-    logic       errors_ready;
     logic       enter_position;
-    logic       prime;
     logic       pop;
     logic [1:0] fifo_count;
-    logic       error_arrive;
-    logic [2:0] slot_ready;
-
-    // entry conditions
-    always_comb begin
-        for (int j = 0; j < SLOTS; j++) begin
-            slot_ready[j] = (slot_owed[j] == 8'd0);
-        end
-    end
+    logic       block_done;
 
     assign word_ready     = (fifo_count != 2'd0) || error_arrive;
-    assign pixels_ready   = pull_position[9] || |(pull_slot & slot_ready);
-    assign errors_ready   = (position >= 10'd508) || word_ready;
-    assign enter_position = running && !second_pending && prime_count[2] && pixels_ready && errors_ready && !fifo_hold;
-    assign prime          = running && !prime_count[2] && word_ready;
-    assign pop            = prime || (enter_position && (position < 10'd508));
-    assign allocate_slot  = pull_slot;
-
-    // Pulling the last pixel of group h frees its slot for group h + 3.
-    assign allocate = enter_position && (pull_position[2:0] == 3'd7) && (pull_position[9:3] <= 7'd60);
+    assign enter_position = running && !second_pending && |(pull_slot & slot_ready) && word_ready && !fifo_hold;
+    assign pop            = enter_position;
+    assign block_done     = enter_position && ((entry_index == 3'd7) || (position == 10'd511));
 
     // position counters
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running        <= 1'b0;
             position       <= '0;
-            pull_position  <= '0;
+            entry_index    <= 3'd2;
             pull_slot      <= 3'b001;
-            prime_count    <= '0;
             second_pending <= 1'b0;
             pair_first     <= 1'b0;
             pair_last      <= 1'b0;
         end else if (line_start) begin
             running        <= 1'b1;
             position       <= '0;
-            pull_position  <= 10'd2;
+            entry_index    <= 3'd2;
             pull_slot      <= 3'b001;
-            prime_count    <= '0;
             second_pending <= 1'b0;
         end else begin
             second_pending <= (SEGMENTS == 2) && enter_position;
-            if (prime) begin
-                prime_count <= prime_count + 3'd1;
-            end
             if (enter_position) begin
-                position      <= position + 10'd1;
-                pull_position <= pull_position + 10'd1;
-                pair_first    <= (position == 10'd0);
-                pair_last     <= (position == 10'd511);
-                if (pull_position[2:0] == 3'd7) begin
+                position    <= position + 10'd1;
+                entry_index <= entry_index + 3'd1;
+                pair_first  <= (position == 10'd0);
+                pair_last   <= (position == 10'd511);
+                if (entry_index == 3'd7) begin
                     pull_slot <= {pull_slot[1:0], pull_slot[2]};
                 end
                 if (position == 10'd511) begin
@@ -403,43 +481,47 @@ module nde_gather #(
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Pixels from staging
-    // ------------------------------------------------------------------------
+    // A slot is busy from the start of its block's walk until the lanes have
+    // taken its last entry, and ready once its last step has been formed.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_busy  <= '0;
+            slot_ready <= '0;
+        end else if (line_start) begin
+            slot_busy  <= 3'b001;
+            slot_ready <= '0;
+        end else begin
+            for (int j = 0; j < SLOTS; j++) begin
+                if (walk_issue && (walk_step == 3'd0) && walk_slot[j]) begin
+                    slot_busy[j] <= 1'b1;
+                end else if (block_done && pull_slot[j]) begin
+                    slot_busy[j] <= 1'b0;
+                end
+                if (return_valid && step_last[2] && return_slot[j]) begin
+                    slot_ready[j] <= 1'b1;
+                end else if (block_done && pull_slot[j]) begin
+                    slot_ready[j] <= 1'b0;
+                end
+            end
+        end
+    end
 
-    // Lane window k takes pixel q + 2 of the line that row (q + k) mod 4
-    // prints, q being the entering position, so the lanes never choose a row.
-    logic [1:0]  pull_row   [ROWS];
-    logic [63:0] pull_word  [4][ROWS];
-    logic [7:0]  row_pixel  [4][ROWS];
-    logic [31:0] pixel_pull [4];
-    logic [63:0] pixel_head [4];
+    // entries of the entering position
+    logic [11:0] value_pull [4];
 
     always_comb begin
-        for (int k = 0; k < ROWS; k++) begin
-            pull_row[k] = pull_position[1:0] + 2'd2 + 2'(k);
-        end
         for (int s = 0; s < 4; s++) begin
-            for (int r = 0; r < ROWS; r++) begin
-                pull_word[s][r] = '0;
-                for (int j = 0; j < SLOTS; j++) begin
-                    pull_word[s][r] = pull_word[s][r] | ({64{pull_slot[j]}} & stage[s][j][r]);
+            value_pull[s] = '0;
+            for (int j = 0; j < SLOTS; j++) begin
+                if (pull_slot[j]) begin
+                    value_pull[s] = value_pull[s] | stage[s][j][entry_index];
                 end
-                if (pull_position[9] || row_empty[r]) begin
-                    row_pixel[s][r] = '0;
-                end else begin
-                    row_pixel[s][r] = pull_word[s][r][8*pull_position[2:0] +: 8];
-                end
-                pixel_head[s][16*r +: 16] = row_empty[r] ? 16'd0 : stage[s][0][r][15:0];
-            end
-            for (int k = 0; k < ROWS; k++) begin
-                pixel_pull[s][8*k +: 8] = row_pixel[s][pull_row[k]];
             end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Error-row read-ahead
+    // Error-row read
     // ------------------------------------------------------------------------
 
     // Reads run ahead of the lanes while the words in flight and in the queue
@@ -455,25 +537,21 @@ module nde_gather #(
     logic [10:0] fifo_next [FIFO_DEPTH][4];
     logic        fifo_shift;
     logic [1:0]  fifo_fill;
-    logic [10:0] pop_field [4];
     logic [10:0] error_pull [4];
     logic        push;
-    logic        outside_step;
 
-    assign outstanding  = 3'(fifo_count) + 3'(error_read) + 3'(read_pending) + 3'(error_arrive);
-    assign read_room    = (outstanding < 3'(FIFO_DEPTH)) || ((outstanding == 3'(FIFO_DEPTH)) && pop);
-    assign read_issue   = !read_position[9] && read_room;
-    assign push         = error_arrive && !(pop && (fifo_count == 2'd0));
-    assign fifo_shift   = pop && (fifo_count != 2'd0);
-    assign fifo_fill    = fifo_shift ? fifo_count - 2'd1 : fifo_count;
-    assign outside_step = enter_position && (position >= 10'd508);
+    assign outstanding = 3'(fifo_count) + 3'(error_read) + 3'(read_pending) + 3'(error_arrive);
+    assign read_room   = (outstanding < 3'(FIFO_DEPTH)) || ((outstanding == 3'(FIFO_DEPTH)) && pop);
+    assign read_issue  = !read_position[9] && read_room;
+    assign push        = error_arrive && !(pop && (fifo_count == 2'd0));
+    assign fifo_shift  = pop && (fifo_count != 2'd0);
+    assign fifo_fill   = fifo_shift ? fifo_count - 2'd1 : fifo_count;
 
-    // flag and down error of each segment
+    // flag of the word read and down error of its position
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             arrive_field[s] = {error_read_data[16*s+15], error_read_data[16*s +: 10]};
-            pop_field[s]    = (fifo_count != 2'd0) ? fifo[0][s] : arrive_field[s];
-            error_pull[s]   = outside_step ? {1'b1, 10'd0} : pop_field[s];
+            error_pull[s]   = (fifo_count != 2'd0) ? fifo[0][s] : arrive_field[s];
         end
     end
 
@@ -490,12 +568,12 @@ module nde_gather #(
             error_arrive <= read_pending;
             if (line_start) begin
                 error_read      <= 1'b1;
-                error_read_addr <= '0;
+                error_read_addr <= 9'(LEAD);
                 read_position   <= 10'd1;
             end else begin
                 error_read <= read_issue;
                 if (read_issue) begin
-                    error_read_addr <= read_position[8:0];
+                    error_read_addr <= read_position[8:0] + 9'(LEAD);
                     read_position   <= read_position + 10'd1;
                 end
             end
@@ -540,7 +618,6 @@ module nde_gather #(
     logic       enter;
     logic       enter_first;
     logic       enter_last;
-    logic       error_step;
     logic       drop_valid   [LANES];
     logic       drop_context [LANES];
     logic       drop_last    [LANES];
@@ -550,16 +627,13 @@ module nde_gather #(
     assign enter       = enter_position || second_pending;
     assign enter_first = second_pending ? pair_first : (position == 10'd0);
     assign enter_last  = second_pending ? pair_last : (position == 10'd511);
-    assign error_step  = prime || enter_position;
 
     for (genvar i = 0; i < LANES; i++) begin : g_lane
-        logic [SEGMENTS*32-1:0] lane_pixel_pull;
-        logic [SEGMENTS*64-1:0] lane_pixel_head;
+        logic [SEGMENTS*12-1:0] lane_value_pull;
         logic [SEGMENTS*11-1:0] lane_error_pull;
 
         for (genvar c = 0; c < SEGMENTS; c++) begin : g_context
-            assign lane_pixel_pull[32*c +: 32] = pixel_pull[SEGMENTS*i + c];
-            assign lane_pixel_head[64*c +: 64] = pixel_head[SEGMENTS*i + c];
+            assign lane_value_pull[12*c +: 12] = value_pull[SEGMENTS*i + c];
             assign lane_error_pull[11*c +: 11] = error_pull[SEGMENTS*i + c];
         end
 
@@ -568,18 +642,13 @@ module nde_gather #(
         ) u_lane (
             .clk           (clk),
             .rst_n         (rst_n),
-            .scan_en       (scan_en),
-            .line_start    (line_start),
             .comp_en       (snap_comp_en),
             .diff_en       (snap_diff_en),
             .levels        (snap_levels),
             .thresholds    (thresholds),
             .levels_times7 (levels_times7),
-            .pixel_step    (enter_position),
-            .pixel_first   (position == 10'd0),
-            .pixel_pull    (lane_pixel_pull),
-            .pixel_head    (lane_pixel_head),
-            .error_step    (error_step),
+            .pull_step     (enter_position),
+            .value_pull    (lane_value_pull),
             .error_pull    (lane_error_pull),
             .enter         (enter),
             .enter_context (second_pending),
@@ -632,10 +701,11 @@ module nde_gather #(
     // Error-row write-back
     // ========================================================================
 
+    // The word written for position q is the word read for it.
     logic [9:0] write_position;
 
     assign error_write      = back_valid[0];
-    assign error_write_addr = write_position[8:0];
+    assign error_write_addr = write_position[8:0] + 9'(LEAD);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -656,18 +726,48 @@ module nde_gather #(
     // Checks
     // ========================================================================
 
-    a_line_after_idle : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // Registers start at random values, so the checks wait for the first
+    // reset.
+    bit reset_applied = 1'b0;
+
+    always @(negedge rst_n) begin
+        reset_applied <= 1'b1;
+    end
+
+    // lowest group whose block may still be formed
+    logic [6:0] group_pending;
+
+    assign group_pending = step_valid[2] ? step_group[2]
+                         : step_valid[1] ? step_group[1]
+                         : step_valid[0] ? step_group[0]
+                         : walk_group;
+
+    a_line_after_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
         line_start |-> lanes_idle);
 
-    a_queue_fits : assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_fits : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
         push |-> (fifo_count != 2'(FIFO_DEPTH)) || fifo_shift);
 
-    a_pop_has_word : assert property (@(posedge clk) disable iff (!rst_n)
+    a_pop_has_word : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
         pop |-> word_ready);
 
+    // A flag of group h overwrites group h - 8, which block h - 7 is the
+    // last to need.
+    a_ring_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+        error_arrive |-> (7'(arrive_count[9:3]) + 7'd4 <= group_pending + 7'd6));
+
+    a_flags_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+        (return_valid && !return_group[6] && (return_group < 7'd63))
+            |-> (flag_count >= {return_group[5:0], 3'd0} + 10'd10));
+
+    a_slot_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+        (walk_issue && (step_now == 3'd0) && !line_start) |-> !(|(walk_slot & slot_busy)));
+
     for (genvar r = 0; r < ROWS; r++) begin : g_check
-        a_slot_owed : assert property (@(posedge clk) disable iff (!rst_n)
-            row_hit[r] |-> |(row_slot_in[r] & {slot_owed[2][row_bank[r]], slot_owed[1][row_bank[r]], slot_owed[0][row_bank[r]]}));
+        a_row_was_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+            (row_form[r] && row_read[r]) |-> $past(bank_read[row_bank[r]], 2));
     end
+`endif
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// nde_lane.sv : diffusion lane, compensation and quantizer
+// nde_lane.sv : diffusion lane and quantizer
 // ============================================================================
 
 module nde_lane #(
@@ -8,20 +8,15 @@ module nde_lane #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
-    input  logic                     scan_en,
 
-    input  logic                     line_start,
     input  logic                     comp_en,
     input  logic                     diff_en,
     input  logic [31:0]              levels,
     input  logic [23:0]              thresholds,
     input  logic [43:0]              levels_times7,
 
-    input  logic                     pixel_step,
-    input  logic                     pixel_first,
-    input  logic [SEGMENTS*32-1:0]   pixel_pull,
-    input  logic [SEGMENTS*64-1:0]   pixel_head,
-    input  logic                     error_step,
+    input  logic                     pull_step,
+    input  logic [SEGMENTS*12-1:0]   value_pull,
     input  logic [SEGMENTS*11-1:0]   error_pull,
 
     input  logic                     enter,
@@ -39,184 +34,44 @@ module nde_lane #(
 );
 
     // ========================================================================
-    // Windows
+    // Position entry
     // ========================================================================
 
-    // Pixel window k holds pixels p-2 to p+2, in entries 0 to 4, of the line
-    // that position p + k prints, so window 0 is the line of the entering
-    // nozzle's row. Entries below k are never read and are not kept. Flags
-    // p-4 to p+4 in entries 0 to 8, where a place outside the segment reads
-    // as a dead nozzle with pixel 0. Down errors p to p+4 in entries 0 to 4.
-    localparam int ROWS = 4;
-
-    logic [7:0]  pixel_window [SEGMENTS][ROWS][5];
-    logic [8:0]  dead_window  [SEGMENTS];
-    logic [9:0]  down_window  [SEGMENTS][5];
-
-    logic        pixel_clock;
-    logic        error_clock;
-    logic        error_load;
-
-    assign error_load = error_step | line_start;
-
-    nde_clkgate u_pixel_gate (
-        .clk     (clk),
-        .en      (pixel_step),
-        .test_en (scan_en),
-        .gclk    (pixel_clock)
-    );
-
-    nde_clkgate u_error_gate (
-        .clk     (clk),
-        .en      (error_load),
-        .test_en (scan_en),
-        .gclk    (error_clock)
-    );
-
-    // Each step moves window k + 1 one place down into window k, and the
-    // newest pixel of window 0 into window 3.
-    always_ff @(posedge pixel_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int s = 0; s < SEGMENTS; s++) begin
-                for (int k = 0; k < ROWS; k++) begin
-                    for (int i = k; i < 5; i++) begin
-                        pixel_window[s][k][i] <= '0;
-                    end
-                end
-            end
-        end else begin
-            for (int s = 0; s < SEGMENTS; s++) begin
-                for (int k = 0; k < ROWS; k++) begin
-                    for (int i = k; i < 4; i++) begin
-                        if (pixel_first) begin
-                            pixel_window[s][k][i] <= (i < 2) ? 8'd0 : pixel_head[64*s + 16*k + 8*(i-2) +: 8];
-                        end else begin
-                            pixel_window[s][k][i] <= pixel_window[s][(k+1) % ROWS][i+1];
-                        end
-                    end
-                    pixel_window[s][k][4] <= pixel_pull[32*s + 8*k +: 8];
-                end
-            end
-        end
-    end
-
-    // flag and down-error window
-    always_ff @(posedge error_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int s = 0; s < SEGMENTS; s++) begin
-                dead_window[s] <= '1;
-                for (int i = 0; i < 5; i++) begin
-                    down_window[s][i] <= '0;
-                end
-            end
-        end else if (line_start) begin
-            for (int s = 0; s < SEGMENTS; s++) begin
-                dead_window[s] <= '1;
-            end
-        end else begin
-            for (int s = 0; s < SEGMENTS; s++) begin
-                dead_window[s] <= {error_pull[11*s+10], dead_window[s][8:1]};
-                for (int i = 0; i < 4; i++) begin
-                    down_window[s][i] <= down_window[s][i+1];
-                end
-                down_window[s][4] <= error_pull[11*s +: 10];
-            end
-        end
-    end
-
-    // ========================================================================
-    // Position pipeline
-    // ========================================================================
-
-    logic valid_0;
-    logic context_0;
-    logic first_0;
-    logic last_0;
+    // The staging entry holds the compensated value and the dead flag. The
+    // error word holds the flag of the error-row word to write back and the
+    // down error of this position. With two segments a lane the second waits
+    // one cycle in a holding register.
+    logic [11:0] entry_value;
+    logic [10:0] entry_error;
+    logic [11:0] value_hold;
+    logic [10:0] error_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_0   <= 1'b0;
-            context_0 <= 1'b0;
-            first_0   <= 1'b0;
-            last_0    <= 1'b0;
-        end else begin
-            valid_0   <= enter;
-            context_0 <= enter_context;
-            first_0   <= enter_first;
-            last_0    <= enter_last;
+            value_hold <= '0;
+            error_hold <= '0;
+        end else if (pull_step) begin
+            value_hold <= value_pull[SEGMENTS*12-1 -: 12];
+            error_hold <= error_pull[SEGMENTS*11-1 -: 11];
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Compensation
-    // ------------------------------------------------------------------------
-
-    logic        segment_0;
-    logic [7:0]  pixel [-2:2];
-    logic        dead  [-4:4];
-    logic [9:0]  down_now;
-
-    assign segment_0 = (SEGMENTS == 2) && context_0;
-
-    // window of the entering segment
     always_comb begin
-        for (int i = -2; i <= 2; i++) begin
-            pixel[i] = pixel_window[segment_0][0][i+2];
+        if ((SEGMENTS == 2) && enter_context) begin
+            entry_value = value_hold;
+            entry_error = error_hold;
+        end else begin
+            entry_value = value_pull[11:0];
+            entry_error = error_pull[10:0];
         end
-        for (int i = -4; i <= 4; i++) begin
-            dead[i] = dead_window[segment_0][i+4];
-        end
-        down_now = down_window[segment_0][0];
     end
 
-    // Shares that a dead neighbor hands to this nozzle. A neighbor whose far
-    // side has no live nozzle hands over its whole pixel.
-    logic [7:0]  share_right_1;
-    logic [7:0]  share_right_2;
-    logic [7:0]  share_left_1;
-    logic [7:0]  share_left_2;
-    logic [10:0] compensated;
     logic        dead_now;
     logic [11:0] level_sum;
 
-    always_comb begin
-        share_right_1 = '0;
-        if (dead[1]) begin
-            share_right_1 = (dead[2] && dead[3]) ? pixel[1] : {1'b0, pixel[1][7:1]};
-        end
-
-        share_right_2 = '0;
-        if (dead[2] && dead[1]) begin
-            share_right_2 = (dead[3] && dead[4]) ? pixel[2] : {1'b0, pixel[2][7:1]};
-        end
-
-        share_left_1 = '0;
-        if (dead[-1]) begin
-            share_left_1 = (dead[-2] && dead[-3]) ? pixel[-1] : {1'b0, pixel[-1][7:1]} + 8'(pixel[-1][0]);
-        end
-
-        share_left_2 = '0;
-        if (dead[-2] && dead[-1]) begin
-            share_left_2 = (dead[-3] && dead[-4]) ? pixel[-2] : {1'b0, pixel[-2][7:1]} + 8'(pixel[-2][0]);
-        end
-    end
-
-    assign dead_now = comp_en && dead[0];
-
-    // own pixel plus shares
-    always_comb begin
-        if (!comp_en) begin
-            compensated = 11'(pixel[0]);
-        end else if (dead[0]) begin
-            compensated = '0;
-        end else begin
-            compensated = 11'(pixel[0]) + 11'(share_right_1) + 11'(share_right_2)
-                        + 11'(share_left_1) + 11'(share_left_2);
-        end
-    end
-
-    assign level_sum = diff_en ? $signed({1'b0, compensated}) + 12'($signed(down_now))
-                               : {1'b0, compensated};
+    assign dead_now  = comp_en && entry_value[11];
+    assign level_sum = diff_en ? $signed({1'b0, entry_value[10:0]}) + 12'($signed(entry_error[9:0]))
+                               : {1'b0, entry_value[10:0]};
 
     logic              valid_1;
     logic              context_1;
@@ -236,12 +91,12 @@ module nde_lane #(
             flag_1      <= 1'b0;
             level_sum_1 <= '0;
         end else begin
-            valid_1     <= valid_0;
-            context_1   <= context_0;
-            first_1     <= first_0;
-            last_1      <= last_0;
+            valid_1     <= enter;
+            context_1   <= enter_context;
+            first_1     <= enter_first;
+            last_1      <= enter_last;
             dead_1      <= dead_now;
-            flag_1      <= dead[0];
+            flag_1      <= entry_error[10];
             level_sum_1 <= level_sum;
         end
     end

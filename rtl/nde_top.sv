@@ -156,6 +156,9 @@ module nde_top #(
     logic            flag_timeout;
     logic            flag_grant;
     logic            flag_busy;
+    logic            flag_update;
+    logic [8:0]      flag_update_pos;
+    logic [3:0]      flag_update_data;
     logic            clearing;
 
     // ------------------------------------------------------------------------
@@ -309,6 +312,9 @@ module nde_top #(
         .error_write      (error_write),
         .error_write_addr (error_write_addr),
         .error_write_data (error_write_data),
+        .flag_update      (flag_update),
+        .flag_update_pos  (flag_update_pos),
+        .flag_update_data (flag_update_data),
         .word_valid       (word_valid),
         .word_data        (word_data),
         .word_last        (word_last),
@@ -335,6 +341,9 @@ module nde_top #(
         .flag_timeout    (flag_timeout),
         .flag_grant      (flag_grant),
         .flag_busy       (flag_busy),
+        .flag_update     (flag_update),
+        .flag_update_pos (flag_update_pos),
+        .flag_update_data(flag_update_data),
         .clearing        (clearing)
     );
 
