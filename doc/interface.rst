@@ -172,12 +172,12 @@ flags of the position, and the down errors are kept.
 4.1 Flag access and line start
 ------------------------------
 
-A flag access is served only when no line is in progress, and takes at most
-3 cycles. A line does not start while an access is pending or in flight. The
-outcomes are as follows:
+A flag access is served only when no line is in progress, and is in flight
+for 3 cycles. A line does not start while an access is requested or in
+flight. The outcomes are as follows:
 
-* An access that is in flight when a strobe arrives finishes first. The line
-  starts up to 3 cycles later and uses the new flags.
+* An access that is requested or in flight when a strobe arrives finishes
+  first. The line starts up to 4 cycles later and uses the new flags.
 * An access that arrives during a line, or while a strobe is waiting, waits
   for the end of the line. It is then served before the next line starts, and
   that line uses the new flags.
@@ -185,7 +185,8 @@ outcomes are as follows:
   starts after reg_ack rises uses the new flags. For a line that starts while
   the access is pending the order is free.
 * An access that has waited 2,434 core cycles is acknowledged without effect.
-  A read then returns 0. FLAG_TIMEOUT is set.
+  A read then returns 0. FLAG_TIMEOUT is set. An access that may start in the
+  cycle in which its count reaches 2,434 is served instead.
 
 4.2 Bank reads and raster writes
 --------------------------------

@@ -249,11 +249,12 @@ four cycles lies between the sampled tick and the strobe.
 2.8 Strobes and line starts
 ---------------------------
 
-A strobe that arrives while no line is in progress starts a line, after an
-error-row access in flight, if any, has finished (at most 3 cycles). A strobe
+A strobe that arrives while no line is in progress starts a line, after a
+flag access that is requested or in flight, if any, has finished (at most 4
+cycles). A strobe
 that arrives while a line is in progress waits and sets the sticky
-STROBE_WAITED bit. A strobe that waits only for a flag access in flight does
-not set it. A strobe that arrives while one is already waiting is
+STROBE_WAITED bit. A strobe that waits only for a flag access does not set
+it. A strobe that arrives while one is already waiting is
 dropped, counted in DROP_COUNT and sets the sticky STROBE_DROPPED bit. A line
 is in progress from its line start until its last head word has been written
 into the head FIFO and its down errors have been written back. Each of these
@@ -353,9 +354,16 @@ position ``q`` carries the flag of position ``q + 32``. These flags fill a
 ring of eight groups for each segment (256 flip-flops). At the end of a line
 the reads of words 0 to 31 put the flags of positions 0 to 31 into the ring
 for the next line, and a flag write between lines updates the ring as well,
-so no flag is read ahead at a line start. The walk starts a block only when
-the ring holds the flags it needs, a wait that only the start of a line can
-meet.
+so no flag is read ahead at a line start. The walk never waits for a flag.
+It starts block ``g`` only once the lanes have taken position ``8g - 19``,
+whose error-row read brought the flag of position ``8g + 13``, and the ring
+holds positions 0 to 31 for the first three blocks.
+
+Positions outside 0 to 511 count as dead nozzles with pixel 0 in every unit,
+whatever the ring and the previous-word pixels hold there, so they are never
+a target and hand over nothing. Only a flag write at positions 0 to 31 updates
+the ring. A write at a higher position reaches the ring when the next line
+reads its word.
 
 The busiest bank case is two rows whose delays differ by 8, which puts both
 lines in one bank. That bank then serves eight reads a group, one every
@@ -404,18 +412,18 @@ Compensation at the read return                          1
 Staging select and down error                            1
 Error precompute                                         1
 Diffusion loop                                           1
-Packing                                                  1
-FIFO write                                               1
-Total                                                    13
+Packing into the head-word register, which writes FIFO   1
+Total                                                    12
 =======================================================  ======
 
 No flag is read ahead at the line start, because the flag ring already holds
-positions 0 to 31 (section 3.3). Three cycles are held in reserve against the
-bound of 16. When no line is in
-progress and no flag access is in flight, a line starts in the cycle of its
-strobe, so the latency from the strobe equals the latency from the line
-start. A flag access in flight can delay the line start by up to 3 cycles,
-which the reserve covers.
+positions 0 to 31 (section 3.3). Four cycles are held in reserve against the
+bound of 16. When no line is in progress and no flag access is requested or
+in flight, a line starts in the cycle of its strobe, so the latency from the
+strobe equals the latency from the line start. A flag access delays the line
+start by at most 4 cycles, when its request and the strobe arrive together
+(the cycle in which the access starts and its three cycles in flight), which
+the reserve covers. The acknowledge cycle does not hold the line start.
 
 3.6 Diffusion loop
 ------------------
@@ -520,11 +528,12 @@ corrupt a field. Bit masks are tied to ones, and the IHP macros' A_DLY and
 B_DLY pins are tied to 1.
 
 The error row has one owner at a time. A flag access starts only when no line
-is in progress. An access that is waiting at the end
-of a line is served before the next line starts, and a line start waits for an
-access in flight. An access that has waited 2,434 cycles (two line periods at
-the nominal speed, as with a stalled head side) is acknowledged without effect
-and sets the sticky FLAG_TIMEOUT bit.
+is in progress. An access that is waiting at the end of a line is served
+before the next line starts, and a line start waits for an access in flight.
+An access that has waited 2,434 cycles (two line periods at the nominal
+speed, as with a stalled head side) is acknowledged without effect and sets
+the sticky FLAG_TIMEOUT bit. In the cycle in which the count reaches 2,434 an
+access that may start is served and does not time out.
 
 5. Clocks, resets and modes
 ===========================
@@ -594,8 +603,9 @@ rast_taken               linebuf, raster    The write is performed in this cycle
 word_valid               gather, headout     A head word is offered and must be taken
 word_data[7:0]           gather, headout     The word
 word_last                gather, headout     Word 511 of the line
-fifo_hold                headout, gather    The FIFO has 9 free entries or fewer. At most 7
-                                            words may follow the cycle in which it is seen high
+fifo_hold                headout, gather    The FIFO has 8 free entries or fewer as the core side
+                                            sees it (a fill of 248 or more). At most 7 words may
+                                            follow the cycle in which it is seen high
 first_written            headout, interp    Word 0 of a line was written or discarded
 last_written             headout, interp    Word 511 of a line was written or discarded
 fifo_level[8:0]          headout, regs      FIFO fill as the core side sees it, 0 while words left
@@ -609,8 +619,10 @@ flag_ack                 errrow, regs       Pulse, the access is done
 flag_rdata[3:0]          errrow, regs       Read data, with flag_ack
 flag_timeout             errrow, regs       With flag_ack, the access timed out
 flag_grant               interp, errrow     No line is in progress, so an access may start
-flag_busy                errrow, interp     An access is in flight (at most 3 cycles)
-flag_update              errrow, gather     Pulse, a flag write is performed
+flag_busy                errrow, interp     An access is in flight (3 cycles)
+flag_wait                errrow, interp     An access is requested and not yet started
+flag_update              errrow, gather     Pulse, a flag write is performed (the gather keeps
+                                            positions 0 to 31)
 flag_update_pos[8:0]     errrow, gather     Its position
 flag_update_data[3:0]    errrow, gather     Its flags, segment ``s`` in bit ``s``
 clearing                 errrow, all        The error row is being cleared after reset
@@ -618,7 +630,7 @@ clearing                 errrow, all        The error row is being cleared after
 
 A line is in progress from line_start until last_written has been seen and
 lanes_idle is high. A line start needs a waiting strobe, no line in progress,
-flag_busy low and flag_req low, so an access that is pending at the end of a
+flag_busy low and flag_wait low, so an access that is pending at the end of a
 line is served first.
 
 7. Physical plan

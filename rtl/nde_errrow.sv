@@ -23,6 +23,7 @@ module nde_errrow (
     output logic         flag_timeout,
     input  logic         flag_grant,
     output logic         flag_busy,
+    output logic         flag_wait,
     output logic         flag_update,
     output logic [8:0]   flag_update_pos,
     output logic [3:0]   flag_update_data,
@@ -119,6 +120,11 @@ module nde_errrow (
 
     assign flag_busy = (flag_state == FLAG_READ) || (flag_state == FLAG_CAPTURE) || (flag_state == FLAG_WRITE);
     assign flag_ack  = (flag_state == FLAG_ACK);
+
+    // A request not yet started holds off a line start, so that an access
+    // pending at the end of a line is served first. The acknowledge cycle
+    // does not, which keeps the line start within four cycles of a request.
+    assign flag_wait = (flag_state == FLAG_IDLE) && flag_req;
 
     // ========================================================================
     // Memory port

@@ -129,34 +129,27 @@ module nde_gather #(
     // Every bank takes the same step: a group is four steps, one for each
     // segment, or eight when a bank holds two needed lines, half 0 first.
     // Group 64 reads nothing and forms positions 510 and 511.
+    //
+    // Block g needs the flags up to position 8g + 9. The walk starts it only
+    // once the lanes have taken position 8g - 19, whose error word brought
+    // the flag of 8g + 13, and the ring holds 0 to 31 at the line start, so
+    // the walk never waits for a flag (a_flags_present).
     logic [6:0]  walk_group;
     logic [2:0]  walk_step;
     logic [2:0]  walk_slot;
     logic        walk_on;
     logic [2:0]  slot_busy;
     logic [2:0]  slot_ready;
-    logic [9:0]  flag_count;
 
     logic [6:0]  group_now;
     logic [2:0]  step_now;
     logic [2:0]  slot_now;
     logic        eight_use;
     logic [1:0]  need_use [BANKS];
-    logic        flags_in;
     logic        walk_issue;
     logic        walk_last;
     logic [7:0]  issue;
     logic        issue_half [BANKS];
-
-    // A block needs the flags of positions 8g - 6 to 8g + 9. The last two
-    // blocks need no flag past 511.
-    always_comb begin
-        if (walk_group >= 7'd63) begin
-            flags_in = (flag_count == 10'd512);
-        end else begin
-            flags_in = (flag_count >= {walk_group[5:0], 3'd0} + 10'd10);
-        end
-    end
 
     // The walk starts from the new rows in the cycle of line_start itself,
     // which saves a cycle of latency.
@@ -174,7 +167,7 @@ module nde_gather #(
         end else if (walk_step != 3'd0) begin
             walk_issue = walk_on;
         end else begin
-            walk_issue = walk_on && !(|(walk_slot & slot_busy)) && flags_in;
+            walk_issue = walk_on && !(|(walk_slot & slot_busy));
         end
 
         walk_last = eight_use ? (step_now == 3'd7) : (step_now[1:0] == 2'd3);
@@ -322,15 +315,10 @@ module nde_gather #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrive_count <= '0;
-            flag_count   <= 10'd512;
         end else if (line_start) begin
             arrive_count <= '0;
-            flag_count   <= 10'(LEAD);
         end else if (error_arrive) begin
             arrive_count <= arrive_count + 10'd1;
-            if (flag_count != 10'd512) begin
-                flag_count <= flag_count + 10'd1;
-            end
         end
     end
 
@@ -735,6 +723,19 @@ module nde_gather #(
         reset_applied <= 1'b1;
     end
 
+    // flags in the ring for this line
+    logic [9:0] flag_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_count <= 10'd512;
+        end else if (line_start) begin
+            flag_count <= 10'(LEAD);
+        end else if (error_arrive && (flag_count != 10'd512)) begin
+            flag_count <= flag_count + 10'd1;
+        end
+    end
+
     // lowest group whose block may still be formed
     logic [6:0] group_pending;
 
@@ -758,8 +759,8 @@ module nde_gather #(
         error_arrive |-> (7'(arrive_count[9:3]) + 7'd4 <= group_pending + 7'd6));
 
     a_flags_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-        (return_valid && !return_group[6] && (return_group < 7'd63))
-            |-> (flag_count >= {return_group[5:0], 3'd0} + 10'd10));
+        return_valid |-> ((return_group >= 7'd63) ? (flag_count == 10'd512)
+                                                  : (flag_count >= {return_group[5:0], 3'd0} + 10'd10)));
 
     a_slot_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
         (walk_issue && (step_now == 3'd0) && !line_start) |-> !(|(walk_slot & slot_busy)));

@@ -19,7 +19,7 @@ module nde_interp (
     input  logic            first_written,
     input  logic            last_written,
     input  logic            lanes_idle,
-    input  logic            flag_req,
+    input  logic            flag_wait,
     input  logic            flag_busy,
     output logic            flag_grant,
 
@@ -227,7 +227,7 @@ module nde_interp (
     // taken_beyond is taken - P and reaches 14 once number P + 13 is taken
     assign all_taken = taken_beyond == 18'sd14;
     assign strobe_taken = strobe && busy && !all_taken;
-    assign start_now = busy && (strobe_taken || waiting) && !line_active && !flag_busy && !flag_req;
+    assign start_now = busy && (strobe_taken || waiting) && !line_active && !flag_busy && !flag_wait;
     assign line_end = line_active && last_seen && lanes_idle;
     assign line_active_next = start_now || (line_active && !line_end);
 

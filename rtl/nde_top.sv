@@ -156,6 +156,7 @@ module nde_top #(
     logic            flag_timeout;
     logic            flag_grant;
     logic            flag_busy;
+    logic            flag_wait;
     logic            flag_update;
     logic [8:0]      flag_update_pos;
     logic [3:0]      flag_update_data;
@@ -222,7 +223,7 @@ module nde_top #(
         .first_written   (first_written),
         .last_written    (last_written),
         .lanes_idle      (lanes_idle),
-        .flag_req        (flag_req),
+        .flag_wait       (flag_wait),
         .flag_busy       (flag_busy),
         .flag_grant      (flag_grant),
         .line_start      (line_start),
@@ -341,6 +342,7 @@ module nde_top #(
         .flag_timeout    (flag_timeout),
         .flag_grant      (flag_grant),
         .flag_busy       (flag_busy),
+        .flag_wait       (flag_wait),
         .flag_update     (flag_update),
         .flag_update_pos (flag_update_pos),
         .flag_update_data(flag_update_data),
