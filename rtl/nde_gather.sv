@@ -265,16 +265,35 @@ module nde_gather #(
     assign return_slot    = step_slot[2];
     assign return_first   = (return_group == 7'd0);
 
-    // rows formed in this step
-    logic        row_form [ROWS];
-    logic        row_read [ROWS];
-    logic [63:0] row_word [ROWS];
+    // Each row's bank select is decoded a cycle ahead, since every select
+    // line fans out to the 64 bits of its word. A blank row and block 64
+    // select no bank and take zero pixels.
+    logic        row_form   [ROWS];
+    logic [7:0]  row_select [ROWS];
+    logic [63:0] row_word   [ROWS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int r = 0; r < ROWS; r++) begin
+                row_select[r] <= '0;
+            end
+        end else begin
+            for (int r = 0; r < ROWS; r++) begin
+                row_select[r] <= '0;
+                if (step_valid[1] && !row_empty[r] && !step_group[1][6]) begin
+                    row_select[r][row_bank[r]] <= 1'b1;
+                end
+            end
+        end
+    end
 
     always_comb begin
         for (int r = 0; r < ROWS; r++) begin
             row_form[r] = return_valid && (!step_eight[2] || (row_half[r] == step_index[2][2]));
-            row_read[r] = !row_empty[r] && !return_group[6];
-            row_word[r] = row_read[r] ? bank_read_data[64*row_bank[r] +: 64] : 64'd0;
+            row_word[r] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                row_word[r] = row_word[r] | ({64{row_select[r][b]}} & bank_read_data[64*b +: 64]);
+            end
         end
     end
 
@@ -767,7 +786,7 @@ module nde_gather #(
 
     for (genvar r = 0; r < ROWS; r++) begin : g_check
         a_row_was_read : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-            (row_form[r] && row_read[r]) |-> $past(bank_read[row_bank[r]], 2));
+            (row_form[r] && !row_empty[r] && !return_group[6]) |-> $past(bank_read[row_bank[r]], 2));
     end
 `endif
 
