@@ -211,7 +211,7 @@ run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit check
 	status=$$?; grep -E '^(CHECK|FAIL)' $(3) | head -20; grep -q "^CHECK $(1) PASS" $(3) && exit $$status; exit 1
 
 checks: $(FLOW_DIR)/3_place.odb
-	@failed=""; for check in $(CHECKS); do \
+	@export CHECK_STAGE=placed; failed=""; for check in $(CHECKS); do \
 		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 set target_utilization  52.0
-set utilization_slack   1.5
+set utilization_slack   0.5
+set tree_share          1.5
 set target_aspect       1.6
 set aspect_slack        0.01
 set keepout_share       15.0

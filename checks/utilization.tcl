@@ -23,8 +23,15 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_slack} {
-    fault [format "utilization %.2f%%, target %.1f%% +/- %.1f" $utilization $target_utilization $utilization_slack]
+
+# A placement has yet to take the clock tree and its repair, which add up to
+# tree_share points, so it may lie that much lower.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "routed"}]
+set low  [expr {$target_utilization - $utilization_slack}]
+set high [expr {$target_utilization + $utilization_slack}]
+if {$stage eq "placed"} { set low [expr {$low - $tree_share}] }
+if {$utilization < $low || $utilization > $high} {
+    fault [format "utilization %.2f%% at the %s stage, allowed %.1f%% to %.1f%%" $utilization $stage $low $high]
 }
 
 verdict utilization [format "die %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \

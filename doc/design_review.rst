@@ -380,7 +380,73 @@ applied to the RTL was made into a test first and seen to fail.
        (interface 5).
      - reset_core, the testbench's completion check
 
-6. Found sound
+6. Review of the gather redesign
+================================
+
+The staging of whole words for finding 18 made a layout that does not route
+(run r10). The gather was redesigned (spec 3.3): compensation moved to the
+read return, the staging holds one entry a nozzle, and the flags come from a
+ring filled by an error-row read that runs 32 positions ahead, with each down
+error stored 32 words after its position. The changed plan was reviewed by a
+reviewer who had no part in it and had only the requirements and the
+specification. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 32
+     - Position 0 dead, 1 live, 511 live. Block 0 reads the ring's slot of
+       positions -6 to -1, which holds the flags of 506 to 511, and blocks
+       63 and 64 read the next line's flags. Read as live, they give a dead
+       edge nozzle a target outside the segment.
+     - High
+     - The RTL masks every position outside 0 to 511 as dead with pixel 0,
+       and the specification now says so (spec 3.3).
+     - dead_edges, which failed with the mask of either edge removed
+   * - 33
+     - A flag write at position 64 between lines, read as a ring update
+       for every position, marks position 0 dead in the next line.
+     - Medium
+     - Only positions 0 to 31 update the ring, as the RTL does (spec 3.3,
+       6).
+     - workload, flags and dead_edges, which failed with the update taken
+       for every position
+   * - 34
+     - A flag request and a strobe arrive in one cycle with no line in
+       progress. The line start waited for the request to fall, four
+       cycles after the access, and the first head word came 17 cycles
+       after the strobe.
+     - High
+     - The line start waits for a request only until the access starts,
+       and no longer for the acknowledge cycle, so it comes at most 4
+       cycles after the strobe, and the latency from the line start is now
+       12 (spec 2.8, 3.5, interface 4.1).
+     - see section 8
+   * - 35
+     - A flag access whose wait reaches 2,434 cycles in the cycle in which
+       the line ends could be read as served or as timed out.
+     - Low
+     - Served, as the RTL does (spec 4, interface 4.1).
+     - none
+   * - 36
+     - The hold threshold of the head FIFO was given as 8 free entries in
+       one place and 9 in another.
+     - Low
+     - 8 free entries, a fill of 248 as the core side sees it (spec 6).
+     - none
+
+The reviewer found the ring's size, the end-of-line capture of the flags of
+positions 0 to 31, the offset of the down errors, blank rows, equal delays,
+the eight-step walk against the line bound and the raster's share, COMP_EN
+and DIFF_EN, and two lanes to hold.
+
+7. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found

@@ -12,14 +12,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
 # the routed figure (scan, clock tree, repair and tie cells in), not the
-# synthesized one: 746,221 um2 in run r08, 1.38 times its synthesized area,
-# and here estimated by the same ratio with the scan flops added for the
-# RTL of the second review (702,126 um2 synthesized, 9,221 registers).
+# synthesized one. Run r10 placed 1.29 times its synthesized area and its
+# tree and repair were expected to add a point, so the gather of run r11
+# (585,533 um2 synthesized) is first sized at 1.33 times.
 set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
 set keepout_shape   [expr {890.0 / 860.0}]
-set cell_area       957000.0
+set cell_area       778000.0
 set site_width      0.48
 set row_height      3.78
 set margin_x        7.68

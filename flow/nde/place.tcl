@@ -55,15 +55,15 @@ foreach inst [$block getInsts] {
     if {[string match u_gather.* $name] && ![string match u_gather.g_lane* $name]} { $group addInst $inst }
 }
 
-# The selection of each row's bank word in front of the staging is unnamed
-# logic after synthesis. Left free, the placer put it beside the read
+# The selection of each row's bank word and the compensation units in front
+# of the staging are unnamed logic after synthesis. Left free, the placer put it beside the read
 # registers in the channels, and each row word then drew its eight banks' bits
 # across the array. The cells in the fan-in of the staging registers, back to
 # the read registers, join the group.
 set frontier {}
 foreach inst [$group getInsts] {
     set data [$inst findITerm D]
-    if {![string match u_gather.g_segment* [$inst getName]] || $data eq "NULL"} continue
+    if {![string match u_gather.g_row*.entry* [$inst getName]] || $data eq "NULL"} continue
     if {[$data getNet] ne "NULL"} { lappend frontier [$data getNet] }
 }
 set fanin_cells 0
@@ -99,3 +99,9 @@ odb::dbBox_create $region {*}[lmap value $gather_box { expr {round($value * $dbu
 $region setRegionType INCLUSIVE
 puts [format "region gather: %d instances, %.0f um2, in %.2f %.2f %.2f %.2f um" \
     [llength [$group getInsts]] $gather_area {*}$gather_box]
+
+# Spine mouth: the read buses leave the spine here and fan out to the
+# compensation units. Packed at the region's density, its gcells were the
+# first to overflow (1,795 edges over capacity in run r11, 893 with the
+# density held to 30%).
+create_blockage -region [list [expr {$spine_llx - 60.0}] $array_top [expr {$spine_urx + 60.0}] [expr {$array_top + 120.0}]] -max_density 30
