@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final views checks checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -214,6 +214,11 @@ checks: $(FLOW_DIR)/3_place.odb
 	@failed=""; for check in $(CHECKS); do \
 		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
+
+# The clock tree is held to its limits on the stage's own DEF, with estimated
+# wires.
+checks-cts: $(FLOW_DIR)/4_cts.odb
+	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log)
 
 # Each check must fail on its own small bad case, named check_NAME_*.def, or
 # for the timing models check_models_*_CORNER.lib.

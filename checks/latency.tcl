@@ -34,31 +34,55 @@ if {$routed} {
 # Arrivals at flop and SRAM clock pins
 # ------------------------------------------------------------------------------
 
-set arrivals {}
+set arrivals [dict create flop {} sram {}]
+set timed_macros {}
 foreach pin [all_registers -clock $latency_clock -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival > 1e6} {
         fault "[get_full_name $pin] has no arrival of $latency_clock"
         continue
     }
-    set kind [expr {[get_property [$pin instance] ref_name] in $macro_masters ? "sram" : "flop"}]
-    dict lappend arrivals $kind $arrival
+    set instance [$pin instance]
+    if {[get_property $instance ref_name] in $macro_masters} {
+        dict lappend arrivals sram [list $arrival [get_full_name $pin]]
+        lappend timed_macros [[sta::sta_to_db_pin $pin] getInst]
+    } else {
+        dict lappend arrivals flop [list $arrival [get_full_name $pin]]
+    }
 }
-if {![dict exists $arrivals flop]} { fault "no flop clock pin on $latency_clock"; verdict latency "" }
+if {![llength [dict get $arrivals flop]]} { fault "no flop clock pin on $latency_clock"; verdict latency "" }
 
-set all [concat {*}[dict values $arrivals]]
-set latest [tcl::mathfunc::max {*}$all]
-set earliest [tcl::mathfunc::min {*}$all]
-if {$latest > $latency_limit} {
-    fault [format "insertion delay %.3f ns, limit %.1f ns" $latest $latency_limit]
+# An SRAM that the clock does not reach would drop out of both figures.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters && $inst ni $timed_macros} {
+        fault "SRAM [$inst getName] has no clock pin timed on $latency_clock"
+    }
 }
 
-set figures [format "%s at %d pins: %.3f to %.3f ns, skew %.3f ns" \
-    $latency_clock [llength $all] $earliest $latest [expr {$latest - $earliest}]]
-foreach kind {flop sram} {
-    if {![dict exists $arrivals $kind]} continue
-    set times [dict get $arrivals $kind]
-    append figures [format "; %s %d pins %.3f to %.3f ns" $kind [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+# ------------------------------------------------------------------------------
+# Insertion delay and skew
+# ------------------------------------------------------------------------------
+
+set figures $latency_clock
+set separator ""
+foreach {kind label} {flop flops sram SRAMs} {
+    set pins [lsort -real -index 0 [dict get $arrivals $kind]]
+    if {![llength $pins]} continue
+    lassign [lindex $pins 0] earliest earliest_pin
+    lassign [lindex $pins end] latest latest_pin
+    puts [format "%s earliest %.3f ns at %s" $kind $earliest $earliest_pin]
+    puts [format "%s latest %.3f ns at %s" $kind $latest $latest_pin]
+    if {$latest > $latency_limit} {
+        fault [format "insertion delay %.3f ns, limit %.1f ns" $latest $latency_limit]
+    }
+    append figures [format "%s %s %d pins %.3f to %.3f ns" $separator $label [llength $pins] $earliest $latest]
+    set separator ","
+    if {$kind eq "flop"} {
+        set skew [expr {$latest - $earliest}]
+        if {$skew > $skew_limit} {
+            fault [format "skew over the flops %.3f ns, limit %.2f ns" $skew $skew_limit]
+        }
+        append figures [format ", skew %.3f ns" $skew]
+    }
 }
 verdict latency $figures

@@ -25,9 +25,10 @@ set pin_edges {
 set target_chains {clk 6 head_clk 1 reg_clk 1}
 
 # Core clock insertion delay at the slow corner, counted to flop and SRAM
-# clock pins.
+# clock pins, and skew over the flops of that clock.
 set latency_clock       clk
 set latency_limit       3.0
+set skew_limit          0.40
 
 # Ports whose clock-to-output must fall from the slow to the fast corner in
 # the timing models, read at the port load of the constraints.
