@@ -18,12 +18,59 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
 # ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# A region admits no cell outside its group, clock and repair buffers
+# included, so the registers inside it got their leaf buffers from beyond its
+# edge, some across a row of banks. The placement is done, so the regions are
+# removed and the buffers can stand beside the registers that they drive.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+    odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The placer leaves each clock gate beside its enable logic, which can lie
+# far from the registers that the gate clocks. Each gate is moved to the
+# middle of its registers, so that its branch spreads both ways from it.
+set moved 0.0
+set gate_count 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $cts_gate_master} continue
+    set llx 1e18; set lly 1e18; set urx -1e18; set ury -1e18
+    foreach iterm [[[$gate findITerm $cts_gate_output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set llx [expr {min($llx, [$box xMin])}]
+        set lly [expr {min($lly, [$box yMin])}]
+        set urx [expr {max($urx, [$box xMax])}]
+        set ury [expr {max($ury, [$box yMax])}]
+    }
+    if {$urx < $llx} continue
+    set gate_box [$gate getBBox]
+    set x [expr {($llx + $urx - [$gate_box getDX]) / 2}]
+    set y [expr {($lly + $ury - [$gate_box getDY]) / 2}]
+    set moved [expr {$moved + abs($x - [$gate_box xMin]) + abs($y - [$gate_box yMin])}]
+    incr gate_count
+    $gate setLocation $x $y
+}
+detailed_placement
+puts [format "clock gates: %d moved, %.0f um on average" $gate_count \
+    [expr {$gate_count ? $moved / $gate_count / [$block getDbUnitsPerMicron] : 0}]]
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew \
+    -root_buf $cts_root_buffer -buf_list $cts_buffers
 
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree exists.
