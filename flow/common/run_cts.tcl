@@ -59,9 +59,15 @@ foreach gate [$block getInsts] {
     incr gate_count
     $gate setLocation $x $y
 }
-detailed_placement
 puts [format "clock gates: %d moved, %.0f um on average" $gate_count \
     [expr {$gate_count ? $moved / $gate_count / [$block getDbUnitsPerMicron] : 0}]]
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+place_clock_trunk $block
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Tree
