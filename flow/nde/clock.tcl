@@ -11,7 +11,7 @@
 # separate macro tree runs ahead of the flops. A leaf spans at most 100 um, so
 # that its wire loads it no more than its eight clock pins do (0.02 pF).
 # Without that bound leaves reached 740 um, and the tree came out two levels
-# deeper and 0.26 ns later for 360 buffers fewer.
+# deeper and 0.23 ns later for 360 buffers fewer.
 set cts_cluster_size     8
 set cts_cluster_diameter 100
 set cts_max_skew         0.15
