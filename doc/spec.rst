@@ -676,5 +676,64 @@ most 3% per rail. The block and the chip above it are two levels whose drops
 add, so the block takes half, 1.5% per rail measured from the crossings of
 the chip's TopMetal2 straps, and leaves 1.5% to the chip's straps and
 package.
-Core clock insertion delay, counted to flop and macro clock pins, is at most
-3.0 ns.
+
+7.5 Clock tree
+--------------
+
+The core clock enters on the north edge between the error-row macros. A
+root buffer at the pin, just below the error row, drives two taps: one in
+the middle of the sinks north of the bank array (gather, lanes, error row,
+head FIFO, interpolator and register port), and one at the spine's north end
+for the sinks in the array (the SRAM clock pins, the banks' read registers
+and the raster's write path). The trunk is placed by the flow, and the tree
+builder grows a balanced tree under each tap. The SRAMs' clock pins are
+sinks of the same tree as the flops.
+
+The RTL gates 70% of the core clock's registers through 321 clock gates
+(sg13g2_slgcp_1), all one level below the tree. Each gate is moved to the
+middle of the registers that it clocks before the tree is built, because a
+gate stands beside its enable logic after placement. The gather's 48 staging
+gates each clock a 64-bit word spread over up to 1.4 mm of the gather
+region, and such a gate was up to 1.5 mm from its farthest register. The
+gather region of section 7.2 holds the placement only and is removed before
+the tree, since a region admits no clock buffer.
+
+The tree is built from the cells in the following table, with their counts
+on clk in run r11.
+
+===============  ==============================================  =====
+Cell             Use                                             r11
+===============  ==============================================  =====
+sg13g2_buf_16    Root, taps, long wires and heavy loads            378
+sg13g2_buf_8     Inner buffers and leaves, sized by load           594
+sg13g2_buf_4     Inner buffers and leaves, sized by load         1,033
+===============  ==============================================  =====
+
+A leaf drives at most eight sinks, IHP's Liberty fanout limit, spread over at
+most 100 um, so that its wire loads it no more than its eight clock pins
+(0.02 pF).
+
+Insertion delay is the latest arrival of clk at the slow corner with the
+late derate, counted to every flop and SRAM clock pin. It is at most
+3.0 ns, the budget of the chip top. Skew is the latest less the earliest
+arrival over the flops of clk, and is at most 0.40 ns. The port registers
+are among these flops, and sign-off holds their skew to 0.5 ns, so 0.1 ns is
+left for routing and extraction. Clock gate pins are not counted, because
+their enables are timed as clock gating checks. The project's latency check
+measures both on a clock-tree or routed DEF.
+
+The tree of run r11, measured at the clock-tree stage of commit 4cb1bc1 on
+estimated wires, gave the figures in the following table.
+
+==================================  ===============  ===================
+Figure                              Limit            r11
+==================================  ===============  ===================
+Clock buffers on clk                                 2,005
+Cells from the pin to each sink                      11, gate included
+Insertion delay to flops            at most 3.0 ns   2.120 to 2.368 ns
+Insertion delay to SRAMs            at most 3.0 ns   2.058 to 2.235 ns
+Margin of insertion delay to limit                   0.632 ns
+Skew over the flops                 at most 0.40 ns  0.248 ns
+Setup slack after the tree, slow    at least 0       +0.799 ns
+Hold slack after the tree, fast     at least 0       +0.102 ns
+==================================  ===============  ===================
