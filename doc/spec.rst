@@ -736,7 +736,7 @@ gather region of section 7.2 holds the placement only and is removed before
 the tree, since a region admits no clock buffer.
 
 The tree is built from the cells in the following table, with their counts
-on clk in run r11.
+on clk in run r12.
 
 ===============  ==============================================  =====
 Cell             Use                                             r11

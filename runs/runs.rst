@@ -40,7 +40,7 @@ r10    28c9e20   global      +1.036    0.000     +0.100    547 edges       route
                  route,                                                    at 1,822
                  16 place-                                                 after 9
                  ments                                                     passes
-r11    4cb1bc1   clock       +0.799    0.000     +0.102    2,844 edges     n/a       2,469,452        47,827
+r12    4cb1bc1   clock       +0.799    0.000     +0.102    2,844 edges     n/a       2,469,452        47,827
                  tree,
                  global
                  route
@@ -72,5 +72,5 @@ The records are:
   reproduced r08 and passed every check and the project's own scripts.
 * ``r10_review_rtl_placement.rst``: the RTL of the second review on a larger
   outline, and sixteen placements of the gather, none of which routes.
-* ``r11_clock_tree.rst``: the core clock tree's causes on the current RTL,
+* ``r12_clock_tree.rst``: the core clock tree's causes on the current RTL,
   and a tree designed for them, with a fixed trunk.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r11_clock_tree.rst : core clock tree designed from its causes
+.. r12_clock_tree.rst : core clock tree designed from its causes
 .. ===========================================================================
 
 =================================
-r11: Core Clock Tree from Causes
+r12: Core Clock Tree from Causes
 =================================
 
 1. Cause

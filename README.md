@@ -41,12 +41,12 @@ layout tool's estimate after the clock tree.
 
 | Target | Limit | r08, RTL 3207d50 | Current RTL | Run |
 |---|---|---|---|---|
-| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | +0.263 ns (func, slow) | +0.799 ns after the tree, not routed | r11 |
-| Hold slack, every mode and corner | >= 0 | +0.089 ns (fast) | +0.102 ns after the tree, not routed | r11 |
-| Core clock insertion delay | <= 3.0 ns | 1.571 to 2.210 ns | 2.058 to 2.368 ns after the tree, not routed | r11 |
-| Core clock skew over the flops | <= 0.40 ns | 0.558 ns | 0.248 ns after the tree, not routed | r11 |
+| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | +0.263 ns (func, slow) | +0.799 ns after the tree, not routed | r12 |
+| Hold slack, every mode and corner | >= 0 | +0.089 ns (fast) | +0.102 ns after the tree, not routed | r12 |
+| Core clock insertion delay | <= 3.0 ns | 1.571 to 2.210 ns | 2.058 to 2.368 ns after the tree, not routed | r12 |
+| Core clock skew over the flops | <= 0.40 ns | 0.558 ns | 0.248 ns after the tree, not routed | r12 |
 | Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.138% | not run | |
-| DRC, LVS, antenna, router | clean | clean | not routed: 2,844 gcell edges over capacity | r11 |
+| DRC, LVS, antenna, router | clean | clean | not routed: 2,844 gcell edges over capacity | r12 |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement | CI |
 | Utilization, cells and macros over core less keep-out | 52% | 53.33% routed | 50.98% placed | CI |
 | Aspect ratio, keep-out | 1.6, 15% | 1.600, 15.01% | 1.601, 15.01% | CI |
@@ -114,7 +114,7 @@ Open:
 * In r08 the tree builder missed its own skew bound of 0.15 ns (0.56 ns over
   all clk registers; port registers 0.431 ns of 0.5 ns), and the kit's
   density rules did not run, because the block has no metal fill. The tree
-  is now designed for the causes found in run r11, with a fixed trunk
+  is now designed for the causes found in run r12, with a fixed trunk
   (specification section 7.5), but its skew is known only from estimated
   wires.
 
