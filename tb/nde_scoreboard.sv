@@ -14,6 +14,10 @@ package nde_tb_pkg;
   // Window in which the core side sees the head side leave reset
   localparam int RELEASE_MARGIN = 16;
 
+  // Cycles from the last head word written to the last down error written
+  // back, beyond the line time
+  localparam int WRITE_BACK     = 16;
+
   // Longest wait of a line start behind its strobe with no line in progress
   localparam int START_SLACK    = 7;
 
@@ -22,6 +26,9 @@ package nde_tb_pkg;
 
   // Readings of the events kept at once
   localparam int READINGS       = 16;
+
+  // Readings of the lines that ran unseen in a head reset, tried at once
+  localparam int UNSEEN         = 512;
 
   // =========================================================================
   // Events that a line start may or may not have seen
@@ -99,10 +106,13 @@ package nde_tb_pkg;
     int       late;
     int       number;       // last line start, -1 before the first
     int       starts;
-    int       silent;       // lines started before it that never reached the head port
+    int       unseen[$];    // lines started before it that never reached the head port
+    longint   unseen_lo[$];
+    longint   unseen_hi[$];
     longint   start_lo;     // window of the last line start
     longint   start_hi;
     longint   free_from;    // earliest start of the next line
+    longint   busy_until;   // latest end of the last line
 
     function new();
       state = new();
@@ -111,25 +121,35 @@ package nde_tb_pkg;
     endfunction
 
     function void restart(longint cycle);
-      number    = -1;
-      starts    = 0;
-      silent    = 0;
-      start_lo  = cycle;
-      start_hi  = cycle;
-      free_from = cycle;
+      number     = -1;
+      starts     = 0;
+      start_lo   = cycle;
+      start_hi   = cycle;
+      free_from  = cycle;
+      busy_until = cycle;
+      forget_unseen();
+    endfunction
+
+    function void forget_unseen();
+      unseen.delete();
+      unseen_lo.delete();
+      unseen_hi.delete();
     endfunction
 
     function nde_reading clone();
       nde_reading other = new();
-      other.state     = state.clone();
-      other.pending   = pending;
-      other.late      = late;
-      other.number    = number;
-      other.starts    = starts;
-      other.silent    = silent;
-      other.start_lo  = start_lo;
-      other.start_hi  = start_hi;
-      other.free_from = free_from;
+      other.state      = state.clone();
+      other.pending    = pending;
+      other.late       = late;
+      other.number     = number;
+      other.starts     = starts;
+      other.unseen     = unseen;
+      other.unseen_lo  = unseen_lo;
+      other.unseen_hi  = unseen_hi;
+      other.start_lo   = start_lo;
+      other.start_hi   = start_hi;
+      other.free_from  = free_from;
+      other.busy_until = busy_until;
       return other;
     endfunction
 
@@ -144,7 +164,7 @@ package nde_tb_pkg;
 
     function bit same_as(nde_reading other);
       if (late != other.late || number != other.number || starts != other.starts ||
-          pending.size() != other.pending.size())
+          pending.size() != other.pending.size() || unseen != other.unseen)
         return 0;
       foreach (pending[i])
         if (pending[i] != other.pending[i])
@@ -162,6 +182,7 @@ package nde_tb_pkg;
     int               line_min;       // shortest possible line, core cycles
     int               depth;          // head FIFO entries
     int               latency_bound;  // strobe to first word at the head port
+    int               line_max;       // longest line with the head side out of the way
     longint           pad_end = -1;   // last zero word after a core reset
     longint           stall_end = -1; // end of the last head stall
     int               errors;
@@ -206,6 +227,7 @@ package nde_tb_pkg;
 
     // head-side reset in the way
     bit               after_cut;
+    longint           cut_at;
     longint           cut_release;
 
     function new(int lane_count);
@@ -221,6 +243,7 @@ package nde_tb_pkg;
       line_min      = POSITIONS * SEGMENTS / lanes;
       depth         = (lanes == 4) ? 256 : 16;
       latency_bound = 80;
+      line_max      = line_min * 9 / 8 + WRITE_BACK;
       foreach (readings[r])
         readings[r].state.regs.lanes = lanes;
     endfunction
@@ -338,6 +361,7 @@ package nde_tb_pkg;
     endfunction
 
     function void head_cut(longint cycle);
+      cut_at = cycle;
       if (collected.size() > 0)
         finish_line(1);
       after_cut   = 1;
@@ -495,30 +519,33 @@ package nde_tb_pkg;
       end
     endfunction
 
-    // the reading after the line start of a number
+    // the reading after the line start of a number, which ends by busy
     function void started(nde_reading reading, int number, longint lo, longint hi,
-                          longint tail);
+                          longint tail, longint busy);
       if (print_late(reading.state, number))
         reading.late++;
-      reading.number    = number;
+      reading.number     = number;
       reading.starts++;
-      reading.start_lo  = lo;
-      reading.start_hi  = hi;
-      reading.free_from = lo + line_min;
+      reading.start_lo   = lo;
+      reading.start_hi   = hi;
+      reading.free_from  = lo + line_min;
       if (tail != NEVER && tail > reading.free_from)
         reading.free_from = tail;
+      reading.busy_until = busy;
     endfunction
 
-    // A line that started but never reached the head port. Such lines are
-    // taken to follow each other without a dropped strobe.
-    function void run_silent(nde_reading reading, int number);
-      nde_event sure[$], port[$], lines[$];
-      longint   lo = window_lo(reading, number);
-      split_events(reading, lo, lo + START_SLACK, sure, port, lines);
-      foreach (sure[i])
-        reading.take(sure[i]);
-      reading.state.engine.run_line(setup_of(reading.state, number));
-      started(reading, number, lo, lo + START_SLACK, NEVER);
+    // latest start of a line that only its strobe and the line before held
+    function longint latest_start(nde_reading reading, int number);
+      longint hi = strobe[number];
+      if (reading.number >= 0 && reading.busy_until > hi)
+        hi = reading.busy_until;
+      return hi + START_SLACK;
+    endfunction
+
+    // Once the core side sees a head reset the lanes no longer stall, so a
+    // line ends within a line time of its start or of the reset.
+    function longint free_end(longint hi);
+      return ((hi > cut_at) ? hi : cut_at) + line_max;
     endfunction
 
     function bit words_match(nde_engine engine, int count);
@@ -536,13 +563,23 @@ package nde_tb_pkg;
         found.push_back(reading);
     endfunction
 
+    // After a head reset only a line that started after the release can
+    // reach the head port.
+    function bit may_be_seen(nde_reading reading, int number);
+      return !after_cut || number >= strobe.size() || latest_start(reading, number) >= cut_release;
+    endfunction
+
     // every reading of the events that gives the words seen for one number
-    function void try_number(nde_reading base, int number, int silent, int count, bit cut,
+    function void try_number(nde_reading base, int number, int count, bit cut,
                              ref nde_reading found[$]);
       longint   lo = window_lo(base, number);
       longint   hi = window_hi(number, collected_first);
       nde_event sure[$], port[$], lines[$];
 
+      if (!may_be_seen(base, number))
+        return;
+      if (after_cut && lo < cut_release)
+        lo = cut_release;
       if (lo > hi)
         return;
       split_events(base, lo, hi, sure, port, lines);
@@ -558,35 +595,110 @@ package nde_tb_pkg;
             trial.take(lines[i]);
           trial.state.engine.run_line(setup_of(trial.state, number));
           if (words_match(trial.state.engine, count)) begin
-            started(trial, number, lo, hi, cut ? NEVER : collected_tail);
-            trial.silent = silent;
+            started(trial, number, lo, hi, cut ? NEVER : collected_tail,
+                    cut ? free_end(hi) : collected_last + WRITE_BACK);
             keep_reading(found, trial);
           end
         end
     endfunction
 
-    // lines that may have started while the head side was in reset
-    function void silent_range(nde_reading reading, bit cut, output int min_skip,
-                               output int max_skip);
-      min_skip = 0;
-      max_skip = 0;
-      if (!after_cut)
-        return;
-      for (int k = reading.number + 1; k < strobe.size(); k++) begin
-        if (strobe[k] + START_SLACK < cut_release)
-          min_skip++;
-        if (strobe[k] < cut_release + RELEASE_MARGIN)
-          max_skip++;
+    // The line after the last start carries number n only when that start
+    // came after strobe n - 1 and no later than strobe n. The start window
+    // shrinks to match, or the reading is dropped when nothing is left of it.
+    function nde_reading followed_by(nde_reading base, int number);
+      nde_reading next;
+      longint     lo = base.start_lo;
+      longint     hi = base.start_hi;
+      int         last = base.unseen.size() - 1;
+
+      if (base.number < 0)
+        return base.clone();
+      if (number - 1 > base.number && strobe[number - 1] - START_SLACK > lo)
+        lo = strobe[number - 1] - START_SLACK;
+      if (strobe[number] + START_SLACK < hi)
+        hi = strobe[number] + START_SLACK;
+      if (lo > hi)
+        return null;
+
+      next = base.clone();
+      next.start_lo = lo;
+      next.start_hi = hi;
+      if (lo + line_min > next.free_from)
+        next.free_from = lo + line_min;
+      if (free_end(hi) < next.busy_until)
+        next.busy_until = free_end(hi);
+      if (last >= 0 && next.unseen[last] == base.number) begin
+        next.unseen_lo[last] = lo;
+        next.unseen_hi[last] = hi;
       end
-      if (cut)
-        max_skip = min_skip;
+      return next;
+    endfunction
+
+    // one line that ran unseen, for each reading of the events at its start
+    function void run_unseen(nde_reading base, int number, longint lo, longint hi,
+                             ref nde_reading todo[$]);
+      nde_reading first = base.clone();
+      nde_event   sure[$], port[$], lines[$];
+
+      split_events(first, lo, hi, sure, port, lines);
+      foreach (sure[i])
+        first.take(sure[i]);
+      for (int a = port.size(); a >= 0; a--)
+        for (int b = lines.size(); b >= 0; b--) begin
+          nde_reading trial = first.clone();
+          bit         known = 0;
+          for (int i = 0; i < a; i++)
+            trial.take(port[i]);
+          for (int i = 0; i < b; i++)
+            trial.take(lines[i]);
+          trial.state.engine.run_line(setup_of(trial.state, number));
+          started(trial, number, lo, hi, NEVER, free_end(hi));
+          trial.unseen.push_back(number);
+          trial.unseen_lo.push_back(lo);
+          trial.unseen_hi.push_back(hi);
+          foreach (todo[i])
+            if (todo[i].same_as(trial))
+              known = 1;
+          if (!known)
+            todo.push_back(trial);
+        end
+    endfunction
+
+    // While the head side is in reset or flushing, lines start from their
+    // strobes and run on unseen. One strobe waits behind each and the rest
+    // are dropped, as at any other time. Every chain of such lines that fits
+    // the strobes is listed, the shortest first.
+    function void unseen_lines(nde_reading reading, ref nde_reading chains[$]);
+      nde_reading todo[$];
+      int         first, last;
+
+      todo.push_back(reading.clone());
+      while (todo.size() > 0) begin
+        nde_reading base = todo.pop_front();
+        if (chains.size() == UNSEEN) begin
+          fail($sformatf("more than %0d readings of the lines in a head reset", UNSEEN));
+          return;
+        end
+        chains.push_back(base);
+        next_numbers(base, first, last);
+        for (int n = first; n <= last && n <= last_line(); n++) begin
+          nde_reading prior = followed_by(base, n);
+          longint     lo;
+          if (prior == null)
+            continue;
+          lo = window_lo(prior, n);
+          if (lo < cut_release + RELEASE_MARGIN)
+            run_unseen(prior, n, lo, latest_start(prior, n), todo);
+        end
+      end
     endfunction
 
     function void finish_line(bit cut);
       int         count = collected.size();
       int         previous = last_seen;
       int         number;
-      int         most_skip = 0;
+      int         last;
+      nde_reading bases[$];
       nde_reading found[$];
 
       if (!running || finished) begin
@@ -594,48 +706,41 @@ package nde_tb_pkg;
         return;
       end
 
-      foreach (readings[r]) begin
-        int min_skip, max_skip;
-        silent_range(readings[r], cut, min_skip, max_skip);
-        if (max_skip > most_skip)
-          most_skip = max_skip;
+      foreach (readings[r])
+        if (after_cut)
+          unseen_lines(readings[r], bases);
+        else
+          bases.push_back(readings[r].clone());
+
+      foreach (bases[i]) begin
+        int first;
+        next_numbers(bases[i], first, last);
+        for (int n = first; n <= last && n <= last_line(); n++)
+          if (!after_cut)
+            try_number(bases[i].clone(), n, count, cut, found);
+          else if (followed_by(bases[i], n) != null)
+            try_number(followed_by(bases[i], n), n, count, cut, found);
       end
 
-      for (int skip = 0; skip <= most_skip && found.size() == 0; skip++)
-        foreach (readings[r]) begin
-          nde_reading base;
-          int         min_skip, max_skip, first, last;
-          silent_range(readings[r], cut, min_skip, max_skip);
-          if (skip < min_skip || skip > max_skip)
-            continue;
-          base = readings[r].clone();
-          for (int k = 1; k <= skip; k++)
-            run_silent(base, readings[r].number + k);
-          if (skip > 0) begin
-            first = base.number + 1;
-            last  = first;
-          end else begin
-            next_numbers(base, first, last);
-          end
-          for (int n = first; n <= last && n <= last_line(); n++)
-            try_number(base.clone(), n, skip, count, cut, found);
-        end
-
       if (found.size() == 0) begin
-        // keep checking from the plainest reading
-        nde_reading plain = readings[0].clone();
+        // keep checking from the plainest reading that the line can follow
+        nde_reading plain = null;
         nde_event   sure[$], port[$], lines[$];
-        int         min_skip, max_skip, last;
         longint     lo, hi;
 
-        silent_range(plain, cut, min_skip, max_skip);
-        for (int k = 1; k <= min_skip; k++)
-          run_silent(plain, readings[0].number + k);
-        if (min_skip > 0)
-          number = plain.number + 1;
-        else
-          next_numbers(plain, number, last);
+        foreach (bases[i])
+          if (plain == null) begin
+            next_numbers(bases[i], number, last);
+            if (may_be_seen(bases[i], number))
+              plain = bases[i];
+          end
+        if (plain == null)
+          plain = bases[0];
+        plain = plain.clone();
+        next_numbers(plain, number, last);
         lo = window_lo(plain, number);
+        if (after_cut && lo < cut_release)
+          lo = cut_release;
         hi = window_hi(number, collected_first);
         if (lo == NEVER) begin
           fail($sformatf("line %0d reached the head port at cycle %0d with no strobe",
@@ -651,8 +756,8 @@ package nde_tb_pkg;
         report_mismatch(plain.state, number, count, cut, lo, hi);
         report_fitting(plain.state, number, count);
         plain.state.engine.run_line(setup_of(plain.state, number));
-        started(plain, number, lo, hi, cut ? NEVER : collected_tail);
-        plain.silent = min_skip;
+        started(plain, number, lo, hi, cut ? NEVER : collected_tail,
+                cut ? free_end(hi) : collected_last + WRITE_BACK);
         found.push_back(plain);
       end
 
@@ -660,11 +765,10 @@ package nde_tb_pkg;
       // numbers that no line start carried
       number = found[0].number;
       for (int k = previous + 1; k < number; k++) begin
-        if (k <= previous + found[0].silent) begin
-          line_lo[k] = (k < strobe.size()) ? strobe[k] : collected_first;
-          if (line_lo.exists(k - 1) && line_lo[k - 1] + line_min > line_lo[k])
-            line_lo[k] = line_lo[k - 1] + line_min;
-          line_hi[k] = line_lo[k] + START_SLACK;
+        int at[$] = found[0].unseen.find_first_index(x) with (x == k);
+        if (at.size() > 0) begin
+          line_lo[k] = found[0].unseen_lo[at[0]];
+          line_hi[k] = found[0].unseen_hi[at[0]];
         end else begin
           line_dropped[k] = 1;
         end
@@ -674,19 +778,25 @@ package nde_tb_pkg;
 
       if (verbose) begin
         nde_line_setup shown = setup_of(found[0].state, number);
-        string         rows  = "";
-        int            held  = 0;
+        string         rows   = "";
+        string         unseen = "";
+        int            held   = 0;
         for (int r = 0; r < ROWS; r++)
           rows = {rows, (shown.source[r] == null) ? "-" : "x"};
         foreach (found[0].state.engine.down[s, p])
           if (found[0].state.engine.down[s][p] == DOWN_LIMIT || found[0].state.engine.down[s][p] == -DOWN_LIMIT)
             held++;
-        $display("line %0d: start %0d..%0d, delays %04h, levels %08h, ctrl %0d, rows %s, %0d at the clamp, %0d words%s",
+        foreach (found[0].unseen[i])
+          unseen = {unseen, $sformatf(" %0d", found[0].unseen[i])};
+        $display("line %0d: start %0d..%0d, delays %04h, levels %08h, ctrl %0d, rows %s, %0d at the clamp, %0d words%s%s",
                  number, found[0].start_lo, found[0].start_hi, shown.delays[15:0], shown.levels,
                  {shown.diff_en, shown.comp_en}, rows, held, count,
-                 (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "");
+                 (found.size() > 1) ? $sformatf(", %0d readings", found.size()) : "",
+                 (unseen != "") ? {", unseen lines", unseen} : "");
       end
 
+      foreach (found[i])
+        found[i].forget_unseen();
       readings = found;
       late_min = readings[0].late;
       late_max = readings[0].late;
