@@ -71,7 +71,7 @@
       "+test=regs",
       "+test=flags",
       "+test=reset_core",
-      "+test=reset_head",
+      "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
       "+test=late_end +head_ns=8",

@@ -1459,6 +1459,73 @@ package nde_bench_pkg;
       wait_print_end();
     endtask
 
+    // Strobes faster than lines while the head side is in reset. Lines run on
+    // unseen, one strobe waits and the others are dropped, and after the
+    // release every line must carry the number of its own strobe.
+    task run_reset_drop();
+      int          length      = 6;
+      int          period      = stretch * 1217;
+      int          fast        = stretch * 300;
+      int          last        = length + HISTORY - 1;
+      int          first_after = -1;
+      int          taken       = 0;
+      int          dropped     = 0;
+      longint      cut_from;
+      longint      cut_to;
+      logic [31:0] data;
+
+      encoder_start(period);
+      program_print(32'hEA50, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+
+      // in mid-line, then eight fast strobes
+      wait_head_words(3, 150);
+      out_head_rst_n = 0;
+      cut_from = now;
+      encoder_set(fast);
+      wait_cycles(8 * fast);
+
+      // The lines in progress and waiting end within two line times. The
+      // release then comes well clear of any strobe.
+      encoder_set(4 * period);
+      wait_until(tick_last + 3 * period);
+      out_head_rst_n = 1;
+      cut_to = now;
+      wait_until(tick_next + 2);
+      encoder_set(period);
+      wait_print_end(1);
+
+      // numbers taken in the reset, and those dropped
+      for (int n = 0; n < sb.strobe.size() && n <= last; n++) begin
+        if (sb.strobe[n] > cut_from && sb.strobe[n] < cut_to) begin
+          taken++;
+          if (sb.line_dropped.exists(n))
+            dropped++;
+        end
+        if (sb.strobe[n] > cut_to && first_after < 0)
+          first_after = n;
+      end
+      note($sformatf("%0d numbers taken in the head reset, %0d of them dropped", taken, dropped));
+      if (dropped == 0)
+        fail("no strobe dropped during the head reset");
+
+      // after the release, every number starts its own line at its strobe
+      if (first_after < 0)
+        fail("no strobe after the head reset");
+      else
+        for (int n = first_after; n <= last; n++)
+          if (!sb.line_seen.exists(n))
+            fail($sformatf("line %0d not seen after the head reset", n));
+          else if (sb.line_first_word[n] - sb.strobe[n] > sb.latency_bound)
+            fail($sformatf("line %0d: first word %0d cycles after strobe %0d", n,
+                           sb.line_first_word[n] - sb.strobe[n], n));
+      read_reg(ADDR_DROP_COUNT, data);
+      if (data != dropped)
+        fail($sformatf("DROP_COUNT %0d, %0d numbers dropped in the head reset", data, dropped));
+      encoder_stop();
+    endtask
+
     task head_reset_pulse(int cycles);
       out_head_rst_n = 0;
       repeat (cycles) @(head_edge);
@@ -1862,6 +1929,7 @@ package nde_bench_pkg;
         "flags":       run_flags();
         "reset_core":  run_reset_core();
         "reset_head":  run_reset_head();
+        "reset_drop":  run_reset_drop();
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
         "clamp":       run_clamp();
