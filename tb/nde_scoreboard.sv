@@ -715,11 +715,11 @@ package nde_tb_pkg;
       foreach (bases[i]) begin
         int first;
         next_numbers(bases[i], first, last);
-        for (int n = first; n <= last && n <= last_line(); n++)
-          if (!after_cut)
-            try_number(bases[i].clone(), n, count, cut, found);
-          else if (followed_by(bases[i], n) != null)
-            try_number(followed_by(bases[i], n), n, count, cut, found);
+        for (int n = first; n <= last && n <= last_line(); n++) begin
+          nde_reading prior = after_cut ? followed_by(bases[i], n) : bases[i].clone();
+          if (prior != null)
+            try_number(prior, n, count, cut, found);
+        end
       end
 
       if (found.size() == 0) begin
