@@ -70,7 +70,7 @@
       "+test=encoder +head_ns=4",
       "+test=regs",
       "+test=flags",
-      "+test=reset_core",
+      "+test=reset_core,reset_restart",
       "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",

@@ -1416,6 +1416,37 @@ package nde_bench_pkg;
         fail($sformatf("head line still open at word %0d after a core reset", head_index));
     endtask
 
+    // A core reset early in a line leaves the head side a long run of zero
+    // words to complete it. The flush must still end within the error-row
+    // clear, so a print started as soon as the clear ends loses no line.
+    task run_reset_restart();
+      int     period = stretch * 1100;
+      longint last_low;
+
+      encoder_start(period);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 8);
+      core_reset_pulse(24, last_low);
+      encoder_stop();
+
+      // The length is written during the clear and served as it ends.
+      fork
+        write_reg(ADDR_PRINT_LEN, 2);
+        wait_cycles(2);
+      join
+      fill_pool(2);
+      begin_print();
+
+      // the second strobe surely waits behind the first line
+      encoder_start(300, 10);
+      wait_cycles(320);
+      encoder_set(period);
+      wait_print_end(1);
+      encoder_stop();
+    endtask
+
     task run_reset_head();
       int length = 6;
 
@@ -1930,6 +1961,7 @@ package nde_bench_pkg;
         "reset_core":  run_reset_core();
         "reset_head":  run_reset_head();
         "reset_drop":  run_reset_drop();
+        "reset_restart": run_reset_restart();
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
         "clamp":       run_clamp();
