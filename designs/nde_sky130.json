@@ -74,7 +74,7 @@
       "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
-      "+test=late_end +head_ns=8",
+      "+test=late_end,raster_end +head_ns=8",
       "+test=overrun,drop_strobe",
       "+test=head_stall"
     ],

@@ -227,6 +227,8 @@ package nde_bench_pkg;
           fail("raster_ready high during a core reset");
         else if (!print_may_run)
           fail("raster_ready high while no print is running");
+        else if (sb.finished && c > sb.last_word + WRITE_BACK + 2)
+          fail("raster_ready high after the print's last line");
         else if (raster_line >= sb.length)
           fail($sformatf("raster_ready high after the print's %0d lines", sb.length));
         else if (raster_line > sb.strobe.size())
@@ -1899,6 +1901,33 @@ package nde_bench_pkg;
       encoder_stop();
     endtask
 
+    // A print whose last number is dropped ends before the image pipeline
+    // has sent its last lines, and raster_ready must fall with its end.
+    task run_raster_end();
+      int length = 4;
+      int period = stretch * 1217;
+      int last   = length + HISTORY - 1;
+
+      encoder_start(period);
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      raster_stop_at(1, 0);
+
+      // number P + 13 dropped while P + 12 waits
+      wait_head_words(last - 2, 100, 40 * period);
+      head_stall(5 * period / 2);
+
+      // The three held lines take 768 cycles from shortly after the last
+      // line start, so the print ends while they are being taken.
+      wait_head_words(last - 1, 50, 10 * period);
+      raster_resume_at(now);
+      wait_print_end(1);
+      if (raster_line >= length)
+        fail("the raster took every line before the print ended");
+      encoder_stop();
+    endtask
+
     task check_timeout(longint req_cycle, longint ack_cycle, string what);
       longint taken = ack_cycle - req_cycle;
       if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
@@ -1969,6 +1998,7 @@ package nde_bench_pkg;
         "overrun":     run_overrun();
         "head_stall":  run_head_stall();
         "drop_strobe": run_drop_strobe();
+        "raster_end":  run_raster_end();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
