@@ -66,7 +66,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency +head_ns=2.5",
+      "+test=latency,strobe_steps +head_ns=2.5",
       "+test=encoder +head_ns=4",
       "+test=regs",
       "+test=flags",

@@ -1079,6 +1079,29 @@ package nde_bench_pkg;
       check_offsets(full_offsets);
     endtask
 
+    // A pitch of 1 + 1/256 ticks at 769 cycles a tick leaves strobe k with
+    // k/256 of a cycle to spare, since 769 is 1 more than 3 x 256. A product
+    // of the interpolator that loses one of its low bits moves the strobe of
+    // line 1, 2, 4 or 8 by a whole cycle.
+    task run_strobe_steps();
+      int  length = 1;
+      real offsets[$];
+
+      encoder_start(769);
+      program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0101);
+      fill_pool(length);
+      wait_cycles(3 * 769);
+      begin_print();
+      wait_print_end();
+
+      // the one printed line has a latency of its own
+      for (int n = 1; n <= sb.last_line(); n++)
+        if (sb.line_seen.exists(n) && n - 2 != 0)
+          offsets.push_back(offset_ns(n));
+      check_offsets(offsets);
+      encoder_stop();
+    endtask
+
     // a random monotonic set of drop levels
     function logic [31:0] random_levels();
       int level[4];
@@ -1985,6 +2008,7 @@ package nde_bench_pkg;
         "workload":    run_workload();
         "latency":     run_latency();
         "encoder":     run_encoder();
+        "strobe_steps": run_strobe_steps();
         "regs":        run_regs();
         "flags":       run_flags();
         "reset_core":  run_reset_core();
