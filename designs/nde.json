@@ -69,7 +69,7 @@
       "+test=latency,strobe_steps +head_ns=2.5",
       "+test=encoder +head_ns=4",
       "+test=regs",
-      "+test=flags",
+      "+test=flags,dead_spread",
       "+test=reset_core,reset_restart",
       "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",

@@ -1621,6 +1621,35 @@ package nde_bench_pkg;
       wait_print_end();
     endtask
 
+    // Lone dead nozzles at every pixel of a bank word in each of the three
+    // staging groups, dead pairs, and a dead first nozzle in every segment,
+    // on random lines that differ by row
+    task run_dead_spread();
+      int         length = 6;
+      logic [3:0] flags[POSITIONS];
+
+      foreach (flags[p])
+        flags[p] = 0;
+      for (int i = 0; i < 8; i++)
+        for (int j = 0; j < 3; j++)
+          flags[8 * (3 * i + j + 3) + i] = 4'hF;
+      for (int k = 0; k < 8; k++) begin
+        flags[256 + 17 * k]     = 4'hF;
+        flags[256 + 17 * k + 1] = 4'hF;
+      end
+      flags[0] = 4'hF;
+
+      encoder_start(stretch * 1000);
+      for (int p = 0; p < POSITIONS; p++)
+        if (flags[p] != port_flags[p])
+          write_flags(p, flags[p]);
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      wait_print_end();
+      encoder_stop();
+    endtask
+
     // Delays 0, 4, 8 and 12 put every neighbour of a nozzle on another
     // raster line. Random lines are cleared within two positions of each dead
     // nozzle, so that only the rule prints there.
@@ -2017,6 +2046,7 @@ package nde_bench_pkg;
         "reset_restart": run_reset_restart();
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
+        "dead_spread": run_dead_spread();
         "clamp":       run_clamp();
         "late_end":    run_late_end();
         "overrun":     run_overrun();
