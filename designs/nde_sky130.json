@@ -67,15 +67,15 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=latency +head_ns=2.5",
+      "+test=latency,strobe_steps +head_ns=2.5",
       "+test=encoder +head_ns=4",
       "+test=regs",
-      "+test=flags",
-      "+test=reset_core",
-      "+test=reset_head",
+      "+test=flags,dead_spread",
+      "+test=reset_core,reset_restart",
+      "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
-      "+test=late_end +head_ns=8",
+      "+test=late_end,raster_end +head_ns=8",
       "+test=overrun,drop_strobe",
       "+test=head_stall"
     ],

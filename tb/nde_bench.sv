@@ -227,6 +227,8 @@ package nde_bench_pkg;
           fail("raster_ready high during a core reset");
         else if (!print_may_run)
           fail("raster_ready high while no print is running");
+        else if (sb.finished && c > sb.last_word + WRITE_BACK + 2)
+          fail("raster_ready high after the print's last line");
         else if (raster_line >= sb.length)
           fail($sformatf("raster_ready high after the print's %0d lines", sb.length));
         else if (raster_line > sb.strobe.size())
@@ -1077,6 +1079,29 @@ package nde_bench_pkg;
       check_offsets(full_offsets);
     endtask
 
+    // A pitch of 1 + 1/256 ticks at 769 cycles a tick leaves strobe k with
+    // k/256 of a cycle to spare, since 769 is 1 more than 3 x 256. A product
+    // of the interpolator that loses one of its low bits moves the strobe of
+    // line 1, 2, 4 or 8 by a whole cycle.
+    task run_strobe_steps();
+      int  length = 1;
+      real offsets[$];
+
+      encoder_start(769);
+      program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0101);
+      fill_pool(length);
+      wait_cycles(3 * 769);
+      begin_print();
+      wait_print_end();
+
+      // the one printed line has a latency of its own
+      for (int n = 1; n <= sb.last_line(); n++)
+        if (sb.line_seen.exists(n) && n - 2 != 0)
+          offsets.push_back(offset_ns(n));
+      check_offsets(offsets);
+      encoder_stop();
+    endtask
+
     // a random monotonic set of drop levels
     function logic [31:0] random_levels();
       int level[4];
@@ -1416,6 +1441,37 @@ package nde_bench_pkg;
         fail($sformatf("head line still open at word %0d after a core reset", head_index));
     endtask
 
+    // A core reset early in a line leaves the head side a long run of zero
+    // words to complete it. The flush must still end within the error-row
+    // clear, so a print started as soon as the clear ends loses no line.
+    task run_reset_restart();
+      int     period = stretch * 1100;
+      longint last_low;
+
+      encoder_start(period);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 8);
+      core_reset_pulse(24, last_low);
+      encoder_stop();
+
+      // The length is written during the clear and served as it ends.
+      fork
+        write_reg(ADDR_PRINT_LEN, 2);
+        wait_cycles(2);
+      join
+      fill_pool(2);
+      begin_print();
+
+      // the second strobe surely waits behind the first line
+      encoder_start(300, 10);
+      wait_cycles(320);
+      encoder_set(period);
+      wait_print_end(1);
+      encoder_stop();
+    endtask
+
     task run_reset_head();
       int length = 6;
 
@@ -1459,6 +1515,73 @@ package nde_bench_pkg;
       wait_print_end();
     endtask
 
+    // Strobes faster than lines while the head side is in reset. Lines run on
+    // unseen, one strobe waits and the others are dropped, and after the
+    // release every line must carry the number of its own strobe.
+    task run_reset_drop();
+      int          length      = 6;
+      int          period      = stretch * 1217;
+      int          fast        = stretch * 300;
+      int          last        = length + HISTORY - 1;
+      int          first_after = -1;
+      int          taken       = 0;
+      int          dropped     = 0;
+      longint      cut_from;
+      longint      cut_to;
+      logic [31:0] data;
+
+      encoder_start(period);
+      program_print(32'hEA50, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+
+      // in mid-line, then eight fast strobes
+      wait_head_words(3, 150);
+      out_head_rst_n = 0;
+      cut_from = now;
+      encoder_set(fast);
+      wait_cycles(8 * fast);
+
+      // The lines in progress and waiting end within two line times. The
+      // release then comes well clear of any strobe.
+      encoder_set(4 * period);
+      wait_until(tick_last + 3 * period);
+      out_head_rst_n = 1;
+      cut_to = now;
+      wait_until(tick_next + 2);
+      encoder_set(period);
+      wait_print_end(1);
+
+      // numbers taken in the reset, and those dropped
+      for (int n = 0; n < sb.strobe.size() && n <= last; n++) begin
+        if (sb.strobe[n] > cut_from && sb.strobe[n] < cut_to) begin
+          taken++;
+          if (sb.line_dropped.exists(n))
+            dropped++;
+        end
+        if (sb.strobe[n] > cut_to && first_after < 0)
+          first_after = n;
+      end
+      note($sformatf("%0d numbers taken in the head reset, %0d of them dropped", taken, dropped));
+      if (dropped == 0)
+        fail("no strobe dropped during the head reset");
+
+      // after the release, every number starts its own line at its strobe
+      if (first_after < 0)
+        fail("no strobe after the head reset");
+      else
+        for (int n = first_after; n <= last; n++)
+          if (!sb.line_seen.exists(n))
+            fail($sformatf("line %0d not seen after the head reset", n));
+          else if (sb.line_first_word[n] - sb.strobe[n] > sb.latency_bound)
+            fail($sformatf("line %0d: first word %0d cycles after strobe %0d", n,
+                           sb.line_first_word[n] - sb.strobe[n], n));
+      read_reg(ADDR_DROP_COUNT, data);
+      if (data != dropped)
+        fail($sformatf("DROP_COUNT %0d, %0d numbers dropped in the head reset", data, dropped));
+      encoder_stop();
+    endtask
+
     task head_reset_pulse(int cycles);
       out_head_rst_n = 0;
       repeat (cycles) @(head_edge);
@@ -1496,6 +1619,35 @@ package nde_bench_pkg;
       wait_lines(8);
       write_reg(ADDR_CTRL, 32'h3);
       wait_print_end();
+    endtask
+
+    // Lone dead nozzles at every pixel of a bank word in each of the three
+    // staging groups, dead pairs, and a dead first nozzle in every segment,
+    // on random lines that differ by row
+    task run_dead_spread();
+      int         length = 6;
+      logic [3:0] flags[POSITIONS];
+
+      foreach (flags[p])
+        flags[p] = 0;
+      for (int i = 0; i < 8; i++)
+        for (int j = 0; j < 3; j++)
+          flags[8 * (3 * i + j + 3) + i] = 4'hF;
+      for (int k = 0; k < 8; k++) begin
+        flags[256 + 17 * k]     = 4'hF;
+        flags[256 + 17 * k + 1] = 4'hF;
+      end
+      flags[0] = 4'hF;
+
+      encoder_start(stretch * 1000);
+      for (int p = 0; p < POSITIONS; p++)
+        if (flags[p] != port_flags[p])
+          write_flags(p, flags[p]);
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      wait_print_end();
+      encoder_stop();
     endtask
 
     // Delays 0, 4, 8 and 12 put every neighbour of a nozzle on another
@@ -1801,6 +1953,33 @@ package nde_bench_pkg;
       encoder_stop();
     endtask
 
+    // A print whose last number is dropped ends before the image pipeline
+    // has sent its last lines, and raster_ready must fall with its end.
+    task run_raster_end();
+      int length = 4;
+      int period = stretch * 1217;
+      int last   = length + HISTORY - 1;
+
+      encoder_start(period);
+      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      raster_stop_at(1, 0);
+
+      // number P + 13 dropped while P + 12 waits
+      wait_head_words(last - 2, 100, 40 * period);
+      head_stall(5 * period / 2);
+
+      // The three held lines take 768 cycles from shortly after the last
+      // line start, so the print ends while they are being taken.
+      wait_head_words(last - 1, 50, 10 * period);
+      raster_resume_at(now);
+      wait_print_end(1);
+      if (raster_line >= length)
+        fail("the raster took every line before the print ended");
+      encoder_stop();
+    endtask
+
     task check_timeout(longint req_cycle, longint ack_cycle, string what);
       longint taken = ack_cycle - req_cycle;
       if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
@@ -1858,17 +2037,22 @@ package nde_bench_pkg;
         "workload":    run_workload();
         "latency":     run_latency();
         "encoder":     run_encoder();
+        "strobe_steps": run_strobe_steps();
         "regs":        run_regs();
         "flags":       run_flags();
         "reset_core":  run_reset_core();
         "reset_head":  run_reset_head();
+        "reset_drop":  run_reset_drop();
+        "reset_restart": run_reset_restart();
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
+        "dead_spread": run_dead_spread();
         "clamp":       run_clamp();
         "late_end":    run_late_end();
         "overrun":     run_overrun();
         "head_stall":  run_head_stall();
         "drop_strobe": run_drop_strobe();
+        "raster_end":  run_raster_end();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
