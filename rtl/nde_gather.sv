@@ -341,16 +341,26 @@ module nde_gather #(
         end
     end
 
-    // Flags of positions 8g - 6 to 8g + 9 of the returning segment. Places
-    // outside the segment read as dead nozzles.
+    // Flags of positions 8g - 6 to 8g + 9 of the returning segment, chosen a
+    // cycle ahead, so that the ring's select is off the compensation path.
+    // Places outside the segment read as dead nozzles.
     logic [15:0] flag_span;
+    logic [6:0]  span_group;
+    logic [1:0]  span_segment;
     logic [2:0]  ring_group;
 
-    always_comb begin
-        ring_group = return_group[2:0];
-        flag_span[5:0]   = return_first ? 6'h3f : ring[return_segment][ring_group - 3'd1][7:2];
-        flag_span[13:6]  = return_group[6] ? 8'hff : ring[return_segment][ring_group];
-        flag_span[15:14] = (return_group >= 7'd63) ? 2'b11 : ring[return_segment][ring_group + 3'd1][1:0];
+    assign span_group   = step_group[1];
+    assign span_segment = step_index[1][1:0];
+    assign ring_group   = span_group[2:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flag_span <= '0;
+        end else if (step_valid[1]) begin
+            flag_span[5:0]   <= (span_group == 7'd0) ? 6'h3f : ring[span_segment][ring_group - 3'd1][7:2];
+            flag_span[13:6]  <= span_group[6] ? 8'hff : ring[span_segment][ring_group];
+            flag_span[15:14] <= (span_group >= 7'd63) ? 2'b11 : ring[span_segment][ring_group + 3'd1][1:0];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -778,8 +788,8 @@ module nde_gather #(
         error_arrive |-> (7'(arrive_count[9:3]) + 7'd4 <= group_pending + 7'd6));
 
     a_flags_present : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-        return_valid |-> ((return_group >= 7'd63) ? (flag_count == 10'd512)
-                                                  : (flag_count >= {return_group[5:0], 3'd0} + 10'd10)));
+        step_valid[1] |-> ((span_group >= 7'd63) ? (flag_count == 10'd512)
+                                                 : (flag_count >= {span_group[5:0], 3'd0} + 10'd10)));
 
     a_slot_free : assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
         (walk_issue && (step_now == 3'd0) && !line_start) |-> !(|(walk_slot & slot_busy)));
