@@ -265,23 +265,28 @@ module nde_gather #(
     assign return_slot    = step_slot[2];
     assign return_first   = (return_group == 7'd0);
 
-    // Each row's bank select is decoded a cycle ahead, since every select
-    // line fans out to the 64 bits of its word. A blank row and block 64
-    // select no bank and take zero pixels.
+    // Each row's bank select is decoded a cycle ahead and kept once for each
+    // byte of the word. A single select line drove all 64 bits through a
+    // buffer tree of 1.0 ns, on the compensation path (run r13). A blank row
+    // and block 64 select no bank and take zero pixels.
     logic        row_form   [ROWS];
-    logic [7:0]  row_select [ROWS];
+    logic [7:0]  row_select [ROWS][8];
     logic [63:0] row_word   [ROWS];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int r = 0; r < ROWS; r++) begin
-                row_select[r] <= '0;
+                for (int y = 0; y < 8; y++) begin
+                    row_select[r][y] <= '0;
+                end
             end
         end else begin
             for (int r = 0; r < ROWS; r++) begin
-                row_select[r] <= '0;
-                if (step_valid[1] && !row_empty[r] && !step_group[1][6]) begin
-                    row_select[r][row_bank[r]] <= 1'b1;
+                for (int y = 0; y < 8; y++) begin
+                    row_select[r][y] <= '0;
+                    if (step_valid[1] && !row_empty[r] && !step_group[1][6]) begin
+                        row_select[r][y][row_bank[r]] <= 1'b1;
+                    end
                 end
             end
         end
@@ -291,8 +296,10 @@ module nde_gather #(
         for (int r = 0; r < ROWS; r++) begin
             row_form[r] = return_valid && (!step_eight[2] || (row_half[r] == step_index[2][2]));
             row_word[r] = '0;
-            for (int b = 0; b < BANKS; b++) begin
-                row_word[r] = row_word[r] | ({64{row_select[r][b]}} & bank_read_data[64*b +: 64]);
+            for (int y = 0; y < 8; y++) begin
+                for (int b = 0; b < BANKS; b++) begin
+                    row_word[r][8*y +: 8] = row_word[r][8*y +: 8] | ({8{row_select[r][y][b]}} & bank_read_data[64*b + 8*y +: 8]);
+                end
             end
         end
     end
