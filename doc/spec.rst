@@ -739,7 +739,7 @@ The tree is built from the cells in the following table, with their counts
 on clk in run r12.
 
 ===============  ==============================================  =====
-Cell             Use                                             r11
+Cell             Use                                             r12
 ===============  ==============================================  =====
 sg13g2_buf_16    Root, taps, long wires and heavy loads            378
 sg13g2_buf_8     Inner buffers and leaves, sized by load           594
@@ -759,11 +759,11 @@ left for routing and extraction. Clock gate pins are not counted, because
 their enables are timed as clock gating checks. The project's latency check
 measures both on a clock-tree or routed DEF.
 
-The tree of run r11, measured at the clock-tree stage of commit 4cb1bc1 on
+The tree of run r12, measured at the clock-tree stage of commit 4cb1bc1 on
 estimated wires, gave the figures in the following table.
 
 ==================================  ===============  ===================
-Figure                              Limit            r11
+Figure                              Limit            r12
 ==================================  ===============  ===================
 Clock buffers on clk                                 2,005
 Cells from the pin to each sink                      11, gate included

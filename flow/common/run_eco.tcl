@@ -29,9 +29,16 @@ set block [ord::get_db_block]
 # Repair
 # ------------------------------------------------------------------------------
 
-set worst [worst_slack -min]
-puts [format "eco %s: hold WNS %.3f ns before repair" $mode $worst]
-if {$worst >= $eco_hold_margin} {
+# Slew and capacitance are judged on the extracted wires, which the global
+# route's estimates missed on a few long nets, so the functional round repairs
+# them and any setup miss along with hold.
+set worst      [worst_slack -min]
+set worst_late [worst_slack -max]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                    + [sta::max_fanout_violation_count]}]
+puts [format "eco %s: hold WNS %.3f ns, setup WNS %.3f ns, %d slew, capacitance and fanout misses before repair" \
+    $mode $worst $worst_late $electrical]
+if {$worst >= $eco_hold_margin && ($mode ne "func" || ($electrical == 0 && $worst_late >= 0.0))} {
     write_db $::env(ECO_TO)
     exit
 }
@@ -41,6 +48,10 @@ foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocat
 
 remove_fillers
 global_route -start_incremental
+if {$mode eq "func"} {
+    repair_design
+    if {$worst_late < 0.0} { repair_timing -setup -setup_margin 0.0 }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

@@ -104,8 +104,9 @@ proc place_clock_trunk {block} {
 
 # Hold into the SRAMs' data and address pins is padded by 0.1 ns, because
 # their views give hold at one corner only and a smaller margin left misses at
-# sign-off.
-set cts_setup_margin    0.0
+# sign-off. Setup is padded by 0.3 ns, the amount by which the extracted wires
+# of run r13 read the compensation paths later than the global route did.
+set cts_setup_margin    0.3
 set cts_hold_margin     0.1
 
 # Scan enable and test mode are left free while repairing, so that the shift

@@ -12,14 +12,19 @@ set dbu   [$block getDbUnitsPerMicron]
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
 # the routed figure (scan, clock tree, repair and tie cells in), not the
-# synthesized one. Run r10 placed 1.29 times its synthesized area and its
-# tree and repair were expected to add a point, so the gather of run r11
-# (585,533 um2 synthesized) is first sized at 1.33 times.
+# synthesized one. Run r13 routed the RTL of commit 9b580d2 at 52.43% with
+# this script sized for 810,000 um2, and the row selects kept once for each
+# byte add about 14,000 um2 of scan flops.
+#
+# The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
+# spine's, and every vertical wire between the bank array and the north
+# climbs the spine, whose north end was the first place to overflow in run
+# r11 with a keep-out of 1.04 to 1.
 set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
-set keepout_shape   [expr {890.0 / 860.0}]
-set cell_area       778000.0
+set keepout_shape   0.63
+set cell_area       843000.0
 set site_width      0.48
 set row_height      3.78
 set margin_x        7.68
