@@ -645,17 +645,25 @@ with an aspect ratio of 1.6 (width to height). The ten macros take
 1.502 mm2. The keep-out (15% of the outline) fills the southeast corner, with
 no cells and no Metal1 to Metal4.
 
-The trial floorplans used 0.69 mm2 of cells, the placed area of the first
-placement, which gives 2,835.84 by 1,772.82 um with a keep-out of 883.20 by
-854.28 um. The routed pass that first passed sign-off (run r08, RTL at
-commit 3207d50) had 0.746 mm2 of cells, clock tree and repair included, 1.38
-times its synthesized cell area. The RTL of the second review (section 3.3)
-synthesizes to 0.702 mm2 with 9,221 registers. With its scan flops and the
-same share of tree and repair, the routed cell area is estimated at
-0.957 mm2, which gives 3,002.40 by 1,874.88 um with a keep-out of 935.04 by
-903.42 um (15.0%), snapped to the site and row grid by the floorplan script.
-That outline places the RTL at 51.0% (run r10), and the tree and repair are
-expected to add about one point.
+The cell area is the routed one, scan flops, clock tree and repair included,
+and it is taken from the last routed run of nearly the same RTL. Run r13
+routed the RTL of commit 9b580d2 at 52.43% on an outline sized for
+0.810 mm2 of cells. The RTL was then changed only by the row selects kept
+once for each byte (224 scan flops, about 0.014 mm2), so the floorplan script
+sizes the core for 0.843 mm2. It gives the outline and keep-out of the
+following table, snapped to the site and row grid.
+
+=====================  =====================
+Figure                 Value
+=====================  =====================
+Outline                2,932.32 by 1,833.30 um
+Keep-out               712.80 by 1,130.22 um (15.0%)
+Spine width            632.96 um
+=====================  =====================
+
+The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
+spine's (section 7.2), and the spine's north end was the first place to
+overflow in every placement of run r11 with a keep-out of 1.04 to 1.
 
 7.2 Macro placement
 -------------------
@@ -671,19 +679,23 @@ read registers and the read return sit. The raster enters on the west edge
 into the channels' west ends.
 
 The east column stands 9.6 um clear of the keep-out, so the spine takes all
-the width that the array leaves, 366 um on the trial outline and 481 um on
-the outline of section 7.1, instead of the 300 um first planned. The SRAMs block Metal1 to Metal4, so every vertical route between
+the width that the array leaves, 632.96 um on the outline of section 7.1,
+instead of the 300 um first planned. The SRAMs block Metal1 to Metal4, so every vertical route between
 the bank array and the lane band climbs the spine. The trial placement (run
 r01) showed 8% of the die over routing capacity with a 300 um spine. Vertical
 routing is closed in the narrow strips between the bank rows and the die edge
 or the keep-out, which are too narrow for a bus.
 
-The gather's registers and the row selection in front of its staging are
-held in a region 300 um high directly above the spine, centred on it and as
-wide as 55% density needs (1,530 um for the RTL of commit b4bba23). The read
-buses thus end where the spine ends, and only pixel and error words run on
-to the lanes around the region. The placement of that RTL still overflows
-the global route at the spine's north end (run r10).
+The gather's registers, the row selects and the compensation units in front
+of its staging are held in a region 300 um high directly above the spine,
+centred on it and as wide as 55% density needs. The units and selects are
+found as the cells on paths from the banks' read registers to the staging
+registers. The read buses thus end where the spine ends, and only staging
+entries and error words run on to the lanes around the region. The strip of
+120 um directly above the spine, 60 um wider on each side, is held to 30%
+cell density, because the read buses turn out of the spine there and fan
+out to the selects. Every arrangement that put cells into the spine or the
+channels' mouths overflowed more (run r11).
 
 The two error-row macros sit side by side at the north edge above the spine,
 in R0 with their pins facing south. The lanes lie in the band between the bank
