@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final kinds views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -290,6 +290,11 @@ picture: $(FLOW_DIR)/3_place.odb
 # ------------------------------------------------------------------------------
 
 # The drop check's feed points follow the supply pins of the floorplan.
+# Placed cells by kind, for the specification's size table.
+kinds: $(FLOW_DIR)/6_final.gds
+	FLOW_BLOCK=$(BLOCK) KINDS_DEF=$(FLOW_DIR)/6_final.def $(OPENROAD) -no_init -exit flow/common/cell_kinds.tcl \
+		> $(FLOW_DIR)/cell_kinds.log 2>&1; status=$$?; grep -v '^\[' $(FLOW_DIR)/cell_kinds.log | tail -12; exit $$status
+
 feeds: $(FLOW_DIR)/2_floorplan.odb
 	FLOW_BLOCK=$(BLOCK) FEED_DEF=$(FLOW_DIR)/2_floorplan.def FEED_FILE=signoff/$(BLOCK).feeds.toml \
 		$(OPENROAD) -no_init -exit flow/common/feed_points.tcl
