@@ -67,7 +67,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency,strobe_steps +head_ns=2.5",
+      "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
       "+test=encoder +head_ns=4",
       "+test=regs",
       "+test=flags,dead_spread",

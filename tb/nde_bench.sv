@@ -34,6 +34,8 @@ package nde_bench_pkg;
     longint         now               = 0;
     longint         head_now          = 0;
     longint         reg_now           = 0;
+    real            core_edge_ns      = 0.0;
+    real            reg_edge_ns       = 0.0;
     event           core_edge;
     event           head_edge;
     event           reg_edge;
@@ -192,6 +194,7 @@ package nde_bench_pkg;
       longint c;
 
       now++;
+      core_edge_ns = $realtime;
       c = now;
       sample_core_edge(c, rst_n, enc_tick, raster_valid, raster_ready);
       -> core_edge;
@@ -440,6 +443,7 @@ package nde_bench_pkg;
     function void monitor_reg(logic rst_n, logic reg_rst_n, logic reg_req, logic reg_wr,
                               logic reg_ack, logic [31:0] reg_rdata);
       reg_now++;
+      reg_edge_ns    = $realtime;
       seen_ack       = reg_ack;
       seen_rdata     = reg_rdata;
       seen_reg_rst_n = reg_rst_n;
@@ -1100,6 +1104,153 @@ package nde_bench_pkg;
           offsets.push_back(offset_ns(n));
       check_offsets(offsets);
       encoder_stop();
+    endtask
+
+    // A FLAGS write reaches the error row a fixed number of core cycles after
+    // the reg_clk edge that captures it. Each line of the sweep places its
+    // tick one core cycle later against that edge, so the strobes pass over
+    // the whole access. The first line that the access holds back is the one
+    // whose strobe met the request.
+    task run_flag_meets_strobe();
+      int          length   = 14;
+      int          gap      = stretch * 800;
+      int          position = 6;
+      int          first    = 4;
+      int          sweep    = 12;
+      int          lowest   = -2;
+      int          latency[int];
+      int          held[$];
+      int          met      = -1;
+      real         core_period, reg_period, base_ns, since, since_reg;
+      longint      capture, tick, edges, reg_edges;
+      logic [31:0] data;
+      bit          shown;
+      string       seen     = "";
+
+      program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+
+      // clock periods as simulated
+      since     = core_edge_ns;
+      edges     = now;
+      since_reg = reg_edge_ns;
+      reg_edges = reg_now;
+      wait_cycles(400);
+      core_period = (core_edge_ns - since) / real'(now - edges);
+      reg_period  = (reg_edge_ns - since_reg) / real'(reg_now - reg_edges);
+
+      // Line starts are found from the head port, in ns against lines with
+      // no access. A head clock under half the core period resolves them to
+      // the cycle.
+      if (head_ns > core_period / 2.0)
+        fail($sformatf("head_clk of %.3f ns, not under half the core period", head_ns));
+
+      // plain lines, 0 and 1 blank
+      for (int n = 0; n < first; n++) begin
+        tick = now + 4;
+        tick_extra = tick;
+        wait_cycles(100);
+        if (n >= 2) begin
+          read_reg(ADDR_LATENCY, data);
+          latency[n] = int'(data);
+        end
+        wait_until(tick + gap);
+      end
+      wait_line(first - 1, shown);
+      if (!shown || !sb.line_first_ns.exists(first - 2))
+        return;
+      base_ns = (offset_ns(first - 2) + offset_ns(first - 1)) / 2.0;
+      if (latency[first - 1] != latency[first - 2] ||
+          offset_ns(first - 1) - offset_ns(first - 2) > head_ns + 0.1 ||
+          offset_ns(first - 2) - offset_ns(first - 1) > head_ns + 0.1)
+        fail($sformatf("plain lines differ: LATENCY %0d, %0d, first word at %.2f, %.2f ns",
+                       latency[first - 2], latency[first - 1], offset_ns(first - 2),
+                       offset_ns(first - 1)));
+
+      // sweep
+      for (int i = 0; i < sweep; i++) begin
+        int n      = first + i;
+        int offset = lowest + i;
+        int total;
+
+        wait_capture_edge(core_period, reg_period, capture);
+        tick = capture + offset;
+        if (tick < now + 2)
+          fail($sformatf("tick at %0d comes too soon", tick));
+        tick_extra = tick;
+        write_flags(position, (i % 2 == 0) ? 4'b1001 : 4'b0000);
+        if (flag_accesses[$].req != capture)
+          fail($sformatf("FLAGS write captured at %0d, expected %0d", flag_accesses[$].req,
+                         capture));
+        read_reg(ADDR_LATENCY, data);
+        latency[n] = int'(data);
+        if (sb.strobe.size() != n + 1)
+          fail($sformatf("%0d strobes after the tick of line %0d", sb.strobe.size(), n));
+        wait_line(n, shown);
+        if (!shown)
+          return;
+
+        // strobe to first word written
+        total = latency[first - 2] + int'((offset_ns(n) - base_ns) / core_period);
+        held.push_back(total - latency[n]);
+        seen = {seen, $sformatf(" %0d", held[i])};
+        if (held[i] < 0)
+          fail($sformatf("line %0d started %0d cycles before its strobe", n, -held[i]));
+        if (held[i] > 4)
+          fail($sformatf("line %0d started %0d cycles after its strobe, over 4", n, held[i]));
+        if (total > 16)
+          fail($sformatf("line %0d: first head word written %0d cycles after its strobe, over 16",
+                         n, total));
+        if (met < 0 && i > 0 && held[i] > 0 && held[i - 1] == 0) begin
+          met = n;
+          note($sformatf("FLAGS write met the strobe of line %0d: start +%0d, first head word +%0d",
+                         n, held[i], total));
+        end
+        wait_until(tick + gap);
+      end
+      note($sformatf("line start behind the strobe, ticks %0d to %0d after the capture:%s",
+                     lowest, lowest + sweep - 1, seen));
+      if (met < 0)
+        fail("no FLAGS write met a strobe in the sweep");
+      else if (held[sweep - 1] != 0)
+        fail("the sweep ended while the FLAGS write still held the line start");
+
+      encoder_start(stretch * 700);
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // Waits for a reg_clk edge after which a request set at once is captured
+    // at least 0.5 ns from any core edge, and returns the core cycle of that
+    // capture. Closer to an edge, the synchronizer may take the request a
+    // cycle early or late. The edge times are those recorded at the edges,
+    // because a wait on an edge event can end early.
+    task wait_capture_edge(real core_period, real reg_period, output longint capture);
+      real cycles;
+      real apart;
+      bit  clear = 0;
+
+      for (int tries = 0; tries < 16 && !clear; tries++) begin
+        @(reg_edge);
+        cycles = (reg_edge_ns + reg_period - core_edge_ns) / core_period;
+        apart  = (cycles - $floor(cycles)) * core_period;
+        clear  = $realtime < reg_edge_ns + reg_period / 4.0 && apart >= 0.5 &&
+                 apart <= core_period - 0.5;
+      end
+      if (!clear)
+        fail("no reg_clk edge clear of the core edges");
+      capture = now + longint'($floor(cycles));
+    endtask
+
+    // until the head port has shown the whole line
+    task wait_line(int number, output bit shown);
+      longint deadline = now + 20000;
+      while (!sb.line_first_ns.exists(number) && now < deadline)
+        @(core_edge);
+      shown = sb.line_first_ns.exists(number);
+      if (!shown)
+        fail($sformatf("line %0d not seen at the head port", number));
     endtask
 
     // a random monotonic set of drop levels
@@ -2038,6 +2189,7 @@ package nde_bench_pkg;
         "latency":     run_latency();
         "encoder":     run_encoder();
         "strobe_steps": run_strobe_steps();
+        "flag_meets_strobe": run_flag_meets_strobe();
         "regs":        run_regs();
         "flags":       run_flags();
         "reset_core":  run_reset_core();
