@@ -427,7 +427,8 @@ specification. The findings are given in the following table.
        and no longer for the acknowledge cycle, so it comes at most 4
        cycles after the strobe, and the latency from the line start is now
        12 (spec 2.8, 3.5, interface 4.1).
-     - see section 8
+     - flag_meets_strobe, which failed with 17 cycles on the RTL before the
+       fix
    * - 35
      - A flag access whose wait reaches 2,434 cycles in the cycle in which
        the line ends could be read as served or as timed out.
