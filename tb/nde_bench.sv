@@ -1113,7 +1113,7 @@ package nde_bench_pkg;
     // whose strobe met the request.
     task run_flag_meets_strobe();
       int          length   = 14;
-      int          gap      = stretch * 800;
+      int          gap      = stretch * 700;
       int          position = 6;
       int          first    = 4;
       int          sweep    = 12;
@@ -1216,7 +1216,7 @@ package nde_bench_pkg;
       else if (held[sweep - 1] != 0)
         fail("the sweep ended while the FLAGS write still held the line start");
 
-      encoder_start(stretch * 700);
+      encoder_start(stretch * 600);
       wait_print_end();
       encoder_stop();
     endtask
