@@ -303,13 +303,15 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 # sign-off command and the project's own scripts. Each part runs even where
 # an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT  = build/signoff/$(BLOCK)
+# --record renews runs/signoff.csv from this run, after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 OWN_TARGETS  = checks-final check-cases views checks-views $(if $(wildcard checks.mk),own-checks)
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
 	@failed=""; \
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for target in $(OWN_TARGETS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

@@ -961,10 +961,10 @@ package nde_bench_pkg;
         wait_head_words(n, 8);
         read_reg(ADDR_LATENCY, data);
         latency[n] = int'(data);
-        // A flag access in flight can delay the line start by 3 cycles, so the
-        // latency from the line start must leave them within the bound of 16.
-        if (data > 13)
-          fail($sformatf("LATENCY %0d over 13 with no bank contention", data));
+        // A flag access can delay the line start by 4 cycles, so the latency
+        // from the line start must leave them within the bound of 16.
+        if (data > 12)
+          fail($sformatf("LATENCY %0d over 12 with no bank contention", data));
         if (data > latency_max)
           latency_max = int'(data);
       end
