@@ -125,6 +125,12 @@ The chip must keep the following rules, which the block cannot check:
 * The register host keeps to the four-phase handshake and holds reg_wr,
   reg_addr and reg_wdata stable while reg_req is high.
 * test_mode and scan_en are held low in functional mode.
+* A print whose last strobes are dropped can end before the raster has taken
+  its last lines, which then stay in the image pipeline. Before the next
+  START after a print that reports dropped strobes in its last 16 lines, the
+  controller restarts the image pipeline and the block with rst_n, so that
+  the next print does not begin with the old lines (specification 2.1,
+  review finding 23).
 
 5. Floorplan and routing
 ========================

@@ -40,10 +40,18 @@ r10    28c9e20   global      +1.036    0.000     +0.100    547 edges       route
                  route,                                                    at 1,822
                  16 place-                                                 after 9
                  ments                                                     passes
+r11    8e12aa6   route,      -1.053    -160.476  +0.124    688 edges       router 0  2,324,814        not
+       and the   flow                                                                                 kept
+       flow of   figures
+       44d0e9b
 r12    4cb1bc1   clock       +0.799    0.000     +0.102    2,844 edges     n/a       2,469,452        47,827
                  tree,
                  global
                  route
+r13    9b580d2   GDS, flow   -0.248    -2.046    +0.123    355 edges       router 0  2,329,069        not
+                 figures                                                                              kept
+r14    1cc42df   GDS, flow   +0.222    0.000     +0.129    465 edges       router 0  2,325,761        43,555
+                 figures
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -72,5 +80,10 @@ The records are:
   reproduced r08 and passed every check and the project's own scripts.
 * ``r10_review_rtl_placement.rst``: the RTL of the second review on a larger
   outline, and sixteen placements of the gather, none of which routes.
+* ``r11_gather_redesign.rst``: the gather redesigned for routability, its
+  crossbar counts against the earlier RTL, fourteen placements and the first
+  detailed route of the redesign.
 * ``r12_clock_tree.rst``: the core clock tree's causes on the current RTL,
   and a tree designed for them, with a fixed trunk.
+* ``r13_routed_gather.rst``: the first routed layouts of the redesign, the
+  compensation path's setup misses and their fixes, and the frozen RTL.
