@@ -12,6 +12,7 @@
     "rtl/nde_raster.sv",
     "rtl/nde_bank.sv",
     "rtl/nde_linebuf.sv",
+    "rtl/nde_share.sv",
     "rtl/nde_comp.sv",
     "rtl/nde_lane.sv",
     "rtl/nde_gather.sv",

@@ -349,24 +349,39 @@ module nde_gather #(
     end
 
     // Flags of positions 8g - 6 to 8g + 9 of the returning segment, chosen a
-    // cycle ahead, so that the ring's select is off the compensation path.
+    // cycle ahead and decoded there into each entry's shares, so that the
+    // ring's select and the share decode are off the compensation path.
     // Places outside the segment read as dead nozzles.
-    logic [15:0] flag_span;
+    logic [15:0] span_next;
     logic [6:0]  span_group;
     logic [1:0]  span_segment;
     logic [2:0]  ring_group;
+    logic [8:0]  share_select [8];
 
     assign span_group   = step_group[1];
     assign span_segment = step_index[1][1:0];
     assign ring_group   = span_group[2:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flag_span <= '0;
-        end else if (step_valid[1]) begin
-            flag_span[5:0]   <= (span_group == 7'd0) ? 6'h3f : ring[span_segment][ring_group - 3'd1][7:2];
-            flag_span[13:6]  <= span_group[6] ? 8'hff : ring[span_segment][ring_group];
-            flag_span[15:14] <= (span_group >= 7'd63) ? 2'b11 : ring[span_segment][ring_group + 3'd1][1:0];
+    always_comb begin
+        span_next[5:0]   = (span_group == 7'd0) ? 6'h3f : ring[span_segment][ring_group - 3'd1][7:2];
+        span_next[13:6]  = span_group[6] ? 8'hff : ring[span_segment][ring_group];
+        span_next[15:14] = (span_group >= 7'd63) ? 2'b11 : ring[span_segment][ring_group + 3'd1][1:0];
+    end
+
+    for (genvar e = 0; e < 8; e++) begin : g_share
+        logic [8:0] select_next;
+
+        nde_share u_share (
+            .dead   (span_next[e +: 9]),
+            .select (select_next)
+        );
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                share_select[e] <= '0;
+            end else if (step_valid[1]) begin
+                share_select[e] <= select_next;
+            end
         end
     end
 
@@ -400,7 +415,7 @@ module nde_gather #(
             nde_comp u_comp (
                 .comp_en     (snap_comp_en),
                 .pixels      (pixels[8*E +: 40]),
-                .dead        (flag_span[E +: 9]),
+                .select      (share_select[E]),
                 .entry       (entry[k])
             );
         end
