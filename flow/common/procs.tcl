@@ -180,3 +180,15 @@ proc write_stage {name} {
     write_db  $dir/$name.odb
     write_def $dir/$name.def
 }
+
+# Extraction with the technology LEF's cut resistances, which the estimate
+# script overrides.
+proc extract_routed {rules} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::cut_resistance {
+        set cut [$tech findLayer $layer]
+        if {$cut eq "NULL"} { error "extract_routed: no layer $layer" }
+        $cut setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rules
+}

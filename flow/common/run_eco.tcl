@@ -20,7 +20,7 @@ source $rc_script
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed $rcx_rules
 write_spef $::env(FLOW_DIR)/eco_$mode.spef
 foreach corner {slow fast} { read_spef -corner $corner $::env(FLOW_DIR)/eco_$mode.spef }
 set block [ord::get_db_block]
@@ -31,14 +31,14 @@ set block [ord::get_db_block]
 
 # Slew and capacitance are judged on the extracted wires, which the global
 # route's estimates missed on a few long nets, so the functional round repairs
-# them and any setup miss along with hold.
+# them and setup along with hold.
 set worst      [worst_slack -min]
 set worst_late [worst_slack -max]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                     + [sta::max_fanout_violation_count]}]
 puts [format "eco %s: hold WNS %.3f ns, setup WNS %.3f ns, %d slew, capacitance and fanout misses before repair" \
     $mode $worst $worst_late $electrical]
-if {$worst >= $eco_hold_margin && ($mode ne "func" || ($electrical == 0 && $worst_late >= 0.0))} {
+if {$worst >= $eco_hold_margin && ($mode ne "func" || ($electrical == 0 && $worst_late >= $eco_setup_margin))} {
     write_db $::env(ECO_TO)
     exit
 }
@@ -50,7 +50,7 @@ remove_fillers
 global_route -start_incremental
 if {$mode eq "func"} {
     repair_design
-    if {$worst_late < 0.0} { repair_timing -setup -setup_margin 0.0 }
+    if {$worst_late < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -26,7 +26,7 @@ write_verilog $::env(FLOW_DIR)/6_final.v
 # ------------------------------------------------------------------------------
 
 check_antennas -report_file $reports/6_final_antenna.rpt
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed $rcx_rules
 write_spef $::env(FLOW_DIR)/6_final.spef
 foreach corner {slow fast} { read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef }
 write_summary $reports/6_final_summary.rpt {slow fast}

@@ -6,3 +6,8 @@
 # nominal one, and hold into the SRAMs' pins moved by 0.06 ns between the
 # two, so the routed repair keeps 0.1 ns in hand.
 set eco_hold_margin  0.1
+
+# Sign-off read the routed compensation paths 0.32 to 0.36 ns later than the
+# flow's own extraction (runs r15 and r16), in cells sized for the lighter
+# loads, so the functional round repairs setup to a margin above that.
+set eco_setup_margin 0.4
