@@ -661,9 +661,9 @@ Keep-out               712.80 by 1,130.22 um (15.0%)
 Spine width            632.96 um
 =====================  =====================
 
-The RTL is frozen at commit 1cc42df, the RTL of run r14. A later change of
-the RTL needs a reason from a report, a review or a failing test, named in
-its commit message.
+The RTL is frozen at commit 22d8250, the RTL of run r17, the clean build
+whose figures the README gives. A later change of the RTL needs a reason from
+a report, a review or a failing test, named in its commit message.
 
 The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 spine's (section 7.2), and the spine's north end was the first place to
@@ -791,33 +791,34 @@ Setup slack after the tree, slow    at least 0       +0.799 ns
 Hold slack after the tree, fast     at least 0       +0.102 ns
 ==================================  ===============  ===================
 
-On the routed layout of the redesigned gather (run r14, RTL of commit
-1cc42df) the project's latency check read 1.569 to 1.901 ns to the flops,
-1.542 to 1.715 ns to the SRAMs and 0.332 ns of skew.
+On the routed layout of the frozen RTL (run r17) the project's latency check
+read 1.654 to 2.005 ns to the flops, 1.593 to 1.846 ns to the SRAMs and
+0.351 ns of skew.
 
 7.6 Size
 --------
 
 The customer's estimate was about 31,000 placed cells. The planned size is
 corrected to the placed cells of the routed layout, counted by kind in the
-following table (run r14, ``make kinds``, fill and tap cells aside).
+following table (run r17, ``make kinds``, fill and tap cells aside).
 
 ==================  ========  ================================================
 Kind                Cells     Note
 ==================  ========  ================================================
 Macros              10        eight banks and two error-row macros
-Registers           7,301     all scan flops, 1,744 of them in the gather's
-                              staging, previous-word pixels and flag ring
+Registers           7,357     all scan flops, 1,800 of them in the gather's
+                              staging, previous-word pixels, flag ring and
+                              share selects
 Clock gates         313       one for each staged word and head FIFO entry
-Logic               23,042    synthesized cells
+Logic               22,964    synthesized cells
 Tie cells           2,170     mostly the SRAMs' tied test and mask pins
-Clock tree          1,681     buffers of the three clocks
-Repair              9,026     buffers and resized cells of timing, slew,
+Clock tree          1,661     buffers of the three clocks
+Repair              9,906     buffers and resized cells of timing, slew,
                               capacitance and hold repair
-Antenna diodes      12
-Total               43,555
+Antenna diodes      3
+Total               44,384
 ==================  ========  ================================================
 
-Logic and registers, 30,656 cells, match the estimate. The tie cells and the
+Logic, registers and clock gates, 30,634 cells, match the estimate. The tie cells and the
 repair, a quarter of the total, come from the kit's SRAM pins and from the
 long wires of the spine, and no cell is added or removed to reach a size.

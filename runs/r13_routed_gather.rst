@@ -83,3 +83,54 @@ The outline of r14 overshot: its cells came to 51.55%, within the check's
 half point but 0.45 below 52.0, because the 0.3 ns margin and the wider
 repair took less area than the estimate allowed. It was kept, since a new
 outline means a new placement that has not been routed.
+
+5. Sign-off of r14's RTL (runs r15 and r16)
+===========================================
+
+Run r15 was ``make signoff`` from a clean checkout of commit 208a183, which
+rebuilt r14's layout exactly (the same ECO and final figures). Sign-off
+passed every check but one that had finished when it was read: setup at the
+slow corner missed by 0.138 ns on 22 endpoints, 1.19 ns in all.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 155 s
+         fail setup/func/slow_1p08V_125C: -0.13761 ns (at least 0),
+         u_gather.flag_span[10]$_DFFE_PP0P_/Q to
+         u_gather.g_row[0].g_segment[2].g_slot[2].entry_a[8]$_DFF_PP0_/D;
+         22 of 15629 endpoints miss, by 1.19 ns in all
+
+The path ran from the flag span through the share decode (an and2_2 with
+fanout 6 into a nand2_1 with 0.09 pF, 0.97 ns) and the adders into the
+staging. The flow's own extraction read it 0.36 ns earlier than sign-off
+did, so neither the repair at global route nor the ECO round saw it. Two
+causes were found and fixed:
+
+* The platform's estimate script lowers the vias' resistance tenfold (2 ohm
+  against the technology LEF's 20), and the flow's extraction ran after it.
+  Extraction now restores the LEF's cut resistances first. This closed
+  0.04 ns of the gap.
+* The share decode sat on the path. Each entry's shares are now decoded from
+  the flag span a cycle ahead and registered (72 flops in place of the
+  span's 16), commit 22d8250. The functional ECO round also repairs setup
+  to a margin of 0.4 ns.
+
+Run r16 built commit f63461f in the working build and ran sign-off's slack
+and electrical checks on it.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 107 s
+   PASS  slack        42 of 42 items passed, 107 s
+   figures: period_ns=8.695 setup_slack_ns=0.082412 hold_slack_ns=0.13078
+
+=================================  =================  =================
+Figure                             r15 (1cc42df)      r16 (22d8250)
+=================================  =================  =================
+Setup, flow's extraction, slow     +0.222 ns          +0.324 ns
+Setup, sign-off, worst             -0.138 ns          +0.082 ns
+Hold, sign-off, worst              not read           +0.131 ns
+Global route, edges over capacity  465                492
+Utilization (project's check)      51.55%             51.78%
+Skew over the flops                0.332 ns           0.351 ns
+=================================  =================  =================
