@@ -16,23 +16,23 @@ is 115 MHz at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and
 hold is also met at the fast corner.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
-the core less the keep-out, with an aspect ratio of 1.6. The figures are
-given in the following table. The layout that passed sign-off (run r08) was
-built on the trial outline with the RTL of commit 3207d50. The RTL of the
-second review needs a larger outline (specification section 7.1), on which
-it places at 51.0% but does not yet route (run r10). The abstract handed
-over will carry the larger outline.
+the core less the keep-out, with an aspect ratio of 1.6. The figures of the
+layout handed over, from the clean build of run r17 (frozen RTL of commit
+22d8250), are given in the following table.
 
-==========================  ==================  ===========================
-Item                        Run r08             Current outline (r10)
-==========================  ==================  ===========================
-Width                       2,835.84 um         3,002.40 um
-Height                      1,772.82 um         1,874.88 um
-Fuse-bank keep-out          883.20 x 854.28 um  935.04 x 903.42 um
-Utilization                 53.3% routed        51.0% placed
-Cells                       39,148 placed       44,272 placed
-Macros                      10                  10
-==========================  ==================  ===========================
+==========================  ==========================
+Item                        Run r17
+==========================  ==========================
+Width                       2,932.32 um
+Height                      1,833.30 um
+Fuse-bank keep-out          712.80 x 1,130.22 um
+Utilization                 51.78% routed
+Cells                       44,384 placed, fill aside
+Macros                      10
+==========================  ==========================
+
+The keep-out is narrower than it is tall (0.63 to 1), because its width sets
+the width of the routing spine between the bank columns.
 
 2. Pins
 =======
@@ -73,6 +73,38 @@ Every input is timed as driven by a sg13g2_buf_4 and every output as driving
 20 fF. A chip net that is longer or more heavily loaded must be buffered at
 the chip level. In shift mode every port is held to 20 ns of the 50 ns
 period.
+
+The pins of the abstract handed over (run r17) lie as given in the
+following table. A coordinate is the pin's centre along its edge, in um
+from the die's lower left corner. Pins stand at least 0.84 um apart on the
+west and east edges and 0.96 um apart on the north edge. The supply pins are the TopMetal1 stripes.
+
+================  =====  =========  ====  ============================
+Pins              Edge   Layer      Pins  Position along the edge (um)
+================  =====  =========  ====  ============================
+raster_valid      West   Metal3     1     y 330.96
+raster_ready      West   Metal3     1     y 331.80
+raster_data       West   Metal3     64    y 332.64 to 809.76
+scan_in           North  Metal2     8     x 27.84 to 34.56
+scan_out          North  Metal2     8     x 378.24 to 384.96
+test_mode         North  Metal2     1     x 385.92
+scan_en           North  Metal2     1     x 386.88
+clk, rst_n        North  Metal2     2     x 1,104.96 and 1,112.64
+enc_tick          North  Metal2     1     x 1,829.76
+reg_addr          North  Metal2     12    x 1,830.72 to 2,844.48
+reg_rdata         North  Metal2     32    x 1,838.40 to 1,893.12
+reg_wdata         North  Metal2     32    x 1,844.16 to 1,904.64
+reg_req, reg_ack  North  Metal2     2     x 1,858.56 and 1,862.40
+reg_wr            North  Metal2     1     x 1,905.60
+reg_rst_n         North  Metal2     1     x 1,872.00
+reg_clk           North  Metal2     1     x 1,877.76
+head_valid        East   Metal3     1     y 1,209.60
+head_ready        East   Metal3     1     y 1,213.80
+head_last         East   Metal3     1     y 1,214.64
+head_clk          East   Metal3     1     y 1,250.76
+head_data         East   Metal3     8     y 1,333.92 to 1,352.40
+head_rst_n        East   Metal3     1     y 1,353.24
+================  =====  =========  ====  ============================
 
 3. Clocks
 =========

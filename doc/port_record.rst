@@ -128,28 +128,26 @@ test_mode to 0 in functional mode and to 1 in shift mode.
 ==========
 
 The figures of both configurations are given in the following table. The
-synthesized figures are of the RTL after both reviews (commit f6df8d4).
-The nde layout figures come from the sign-off run r08 on the routed layout of
-the RTL at commit 3207d50, because the current RTL does not route yet (run
-r10). The nde_sky130 figures come from its synthesis and from the sign-off
-checks that a synthesized-only design can take (run sky130_ref).
+synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
+figures come from the sign-off of the clean build, run r17. The nde_sky130
+figures come from its synthesis and from the sign-off checks that a
+synthesized-only design can take (``make signoff-reference`` on the same RTL).
 
 =============================================  ====================  =======================
 Figure                                         nde                   nde_sky130
 =============================================  ====================  =======================
 Core clock                                     8.695 ns (115 MHz)    12.5 ns (80 MHz)
-Testbench, twelve runs                         12 pass               12 pass
-Gate simulation, synthesized netlist           not run               12 pass
-Synthesized cells, macros aside                34,791                27,355
-Synthesized standard-cell area (um2)           703,065               356,705
-Registers                                      9,216                 9,216
-Synthesis slack estimate, clk                  +0.025 ns             +0.001 ns
-Placed cells, macros included (r10)            44,272                not placed
-Routed cells, RTL 3207d50 (r08)                39,148                not placed
-Routed standard-cell area, RTL 3207d50 (r08)   746,221               not placed
-Worst setup slack, RTL 3207d50 (r08)           +0.263 ns             not run
-Worst hold slack, RTL 3207d50 (r08)            +0.089 ns             not run
-Foreign cells in the netlist                   0                     not applicable
+Testbench runs                                 12 pass               12 pass
+Gate simulation, synthesized netlist           pass (r17)            pass
+Gate simulation, routed netlist                pass (r17)            not placed
+Synthesized cells, macros aside                31,999                24,513
+Synthesized standard-cell area (um2)           599,829               302,376
+Registers                                      7,357                 7,301
+Synthesis slack estimate, clk                  +0.039 ns             +0.003 ns
+Placed cells, macros included (r17)            44,384                not placed
+Worst setup slack, sign-off (r17)              R17_SETUP             not run
+Worst hold slack, sign-off (r17)               R17_HOLD              not run
+Foreign cells in the netlist                   0 (r17)               not applicable
 =============================================  ====================  =======================
 
 The slack estimates are the synthesis tool's own, for a buffered layout with

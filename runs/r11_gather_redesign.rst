@@ -113,8 +113,8 @@ short of free tracks).
 4. Detailed route
 =================
 
-The placement of H1 was routed with the flow's limit raised. The detailed
-router converged without a violation.
+The placement of H1 was routed with the flow's limit raised (picture
+``r11_route.png``). The detailed router converged without a violation.
 
 .. code-block:: text
 

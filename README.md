@@ -20,30 +20,54 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 
 ## Targets and results
 
-STATUS_PARAGRAPH
+R17_VERDICT Run r17 rebuilt the frozen RTL (commit 22d8250) from a clean
+checkout of commit f63461f with `make signoff` and ran the sign-off command
+and the project's own scripts on it. The layout routes, but the plan's judge
+of the placement, 100 gcell edges over capacity after the clock tree, is
+missed (492 in r17, `signoff/pending` row `grt_overflow`).
 
 The table gives each target of the specification against the figures
-measured on the frozen RTL (commit 1cc42df), with the run that gave them.
+measured on the frozen RTL (commit 22d8250), with the run that gave them.
 Timing is sign-off's own, on extracted parasitics with 5% derates, in both
 modes at the slow, typical and fast corners. The figures come from the clean
-build of run r15 (`make signoff` at commit FIGCOMMIT).
+build of run r15 (`make signoff` at commit f63461f).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-TABLE_ROWS
+| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | R17_SETUP | r17 |
+| Hold slack, every mode and corner | >= 0 | R17_HOLD | r17 |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.654 to 2.005 ns to flops, 1.593 to 1.846 ns to SRAMs | r17 |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.351 ns | r17 |
+| Static IR drop, worst rail | <= 3% (block share 1.5%) | R17_IR | r17 |
+| DRC, LVS, antenna, router | clean | R17_DRC | r17 |
+| Keep-out clear of cells and Metal1 to Metal4 | clean | clean (project's check on the routed DEF) | r17 |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 51.78% | r17 |
+| Aspect ratio, keep-out | 1.6, 15% | 1.599, 14.99% | r17 |
+| Die area (specification's ceiling) | <= 5.64 mm2 | 5.376 mm2 (2,932.32 x 1,833.30 um) | r17 |
+| Global route after the clock tree | <= 100 gcell edges over capacity | 492, routed with no violation | r17 |
+| Line time, busiest bank case | <= 576 cycles | 529 cycles | bench |
+| Latency, strobe to first head word | <= 16 cycles | 12 cycles from the line start, 16 with a flag request meeting the strobe | bench |
+| Raster line with a delay-7 row | <= 512 cycles | 511 cycles | bench |
+| Head FIFO peak | <= 256 entries | 249 entries | bench |
+| Coverage | 90% lines and branches | R17_COV | r17 |
+| Mutants caught | 85% of 30, 70% of 20 control | R17_MUT | r17 |
+| Cells | about 31,000 placed | 44,384 placed (30,634 logic, registers and gates; specification 7.6) | r17 |
+| Power, workload run | | R17_POWER | r17 |
+| sky130 reference: testbench and gate simulation | pass | 12 of 12 runs each | sky130_ref |
+| sky130 reference: synthesized cells, macros aside | | 24,513 | sky130_ref |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Status
 
-The RTL is frozen at commit 1cc42df. Since the last signed-off RTL (commit
+The RTL is frozen at commit 22d8250. Since the last signed-off RTL (commit
 3207d50, runs r08 and r09) it changed for the second review's cases
 (findings 18 to 31) and then for routability: the gather forms each nozzle's
 compensated value at the read return and stages one entry a nozzle, with the
 dead flags from a ring that the error-row read fills 32 positions ahead
 (specification 3.3, run r11). That change was reviewed like the plan
-(findings 32 to 36), and the two routed layouts after it fixed two timing
-paths of the compensation units (run r13).
+(findings 32 to 36), and the routed layouts after it fixed three timing
+paths of the compensation units (runs r13 to r16).
 
 Closed: the specification, its review table and the reference model; the RTL
 with LANES = 4; the testbench on both kits, with each review case a directed
@@ -56,7 +80,27 @@ checks.
 
 Open:
 
-OPEN_ITEMS
+* The global route after the clock tree leaves 492 gcell edges over
+  capacity against the plan's 100. They lie at the spine's edges, within
+  the 10% of capacity that the global route keeps back, and the router
+  cleared every such placement to no violation in a few minutes (runs r11,
+  r13). The flow's gate stands at 1,000 (`signoff/pending`, `grt_overflow`).
+* Utilization is 51.78%, within the half point of 52.0% but below it: the
+  outline was sized before the last RTL change and kept, because a new
+  outline means a new placement.
+* A print whose last strobes are dropped can end before the raster has taken
+  its last lines; the controller must restart the image pipeline with a core
+  reset after such a print (review finding 23, integration notes 4).
+* The block has 44,384 placed cells against about 31,000 in the
+  requirements: logic, registers and clock gates come to 30,634, and repair
+  (9,906), tie cells on the SRAMs' test and mask pins (2,170) and the clock
+  tree (1,661) make up the rest. LANES stays 4, because with two lanes a
+  line takes about 1,040 cycles against the bound of 576.
+* The sky130 reference has no routed netlist for gate simulation, because it
+  is synthesized only (`signoff/pending`).
+* The kit's metal density rules were not run, because the block has no
+  metal fill; fill is the chip's (integration notes).
+R17_EXTRA_OPEN
 
 ## Build and test
 
