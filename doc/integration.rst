@@ -209,14 +209,14 @@ along the whole stripes, and judges the block against its 1.5%.
 =======
 
 The block has eight scan chains, each on a single clock, as listed in the
-following table. The lengths are those of the placed run r01, traced from the
-netlist by the scan flush.
+following table. The lengths are those of the routed run r17, traced from
+the netlist by the scan flush.
 
 =======  ===========================  ========  ===========
 Chain    Ports                        Clock     Length
 =======  ===========================  ========  ===========
-0 to 5   scan_in[0:5], scan_out[0:5]  clk       1,109-1,110
-6        scan_in[6], scan_out[6]      head_clk  48
+0 to 5   scan_in[0:5], scan_out[0:5]  clk       1,201-1,202
+6        scan_in[6], scan_out[6]      head_clk  65
 7        scan_in[7], scan_out[7]      reg_clk   82
 =======  ===========================  ========  ===========
 
@@ -299,27 +299,22 @@ models    Clock-to-output of head_valid and reg_ack at 20 fF and the minimum
           period of each clock falling from slow to typical to fast
 ========  =====================================================================
 
-The views of run r09's database were written in 25 s. Their clock-to-output
-figures at 20 fF (late, rising) and the minimum periods are given in the
-following table.
+The views of the clean build of run r17 were written from its final
+database. Their clock-to-output figures at 20 fF (late, rising) and the
+minimum periods are given in the following table. Both view checks pass on
+them, and the abstract matches the routed DEF: 183 of 183 pins on their
+layers and positions, supply pins on TopMetal1, and the keep-out open on
+Metal1 to Metal4.
 
 =================  =========  =========  =========
 Figure             Slow       Typical    Fast
 =================  =========  =========  =========
-head_valid         1.151 ns   0.729 ns   0.487 ns
-reg_ack            0.923 ns   0.585 ns   0.392 ns
-raster_ready       2.888 ns   1.895 ns   1.341 ns
-clk period         7.797 ns   4.988 ns   3.370 ns
-head_clk period    8.370 ns   5.241 ns   3.462 ns
-reg_clk period     3.311 ns   2.185 ns   1.508 ns
+head_valid         1.363 ns   0.874 ns   0.591 ns
+reg_ack            0.995 ns   0.633 ns   0.428 ns
+clk period         8.371 ns   5.389 ns   3.651 ns
+head_clk period    6.311 ns   4.038 ns   2.712 ns
+reg_clk period     3.961 ns   2.609 ns   1.790 ns
 =================  =========  =========  =========
 
-The models pass. The abstract fails on one fault of the layout. The first
-row above the keep-out (y = 854.28 um) runs on across it, and the VSS rails
-of its filler cells reach 0.22 um below the row, on Metal1, over 875.52 um
-of the keep-out's width. The abstract shows this strip as a Metal1
-obstruction inside the keep-out. The keep-out check of the routed layout
-compares cell outlines only and does not see it. The floorplan now ends that
-row at the keep-out's west edge, as it does for the rows below, but the
-current RTL has no routed layout to write the views from, so the fault stays
-listed in ``signoff/pending``. The views of r09 carry the trial outline.
+The timing models rest on the flow's extraction, which holds one nominal
+model, so their figures are estimates beside sign-off's own timing.

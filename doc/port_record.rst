@@ -144,9 +144,9 @@ Synthesized cells, macros aside                31,999                24,513
 Synthesized standard-cell area (um2)           599,829               302,376
 Registers                                      7,357                 7,301
 Synthesis slack estimate, clk                  +0.039 ns             +0.003 ns
-Placed cells, macros included (r17)            44,384                not placed
-Worst setup slack, sign-off (r17)              R17_SETUP             not run
-Worst hold slack, sign-off (r17)               R17_HOLD              not run
+Placed cells, macros included (r17)            44,374                not placed
+Worst setup slack, sign-off (r17)              +0.082 ns             not run
+Worst hold slack, sign-off (r17)               +0.131 ns              not run
 Foreign cells in the netlist                   0 (r17)               not applicable
 =============================================  ====================  =======================
 

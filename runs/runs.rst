@@ -52,6 +52,17 @@ r13    9b580d2   GDS, flow   -0.248    -2.046    +0.123    355 edges       route
                  figures                                                                              kept
 r14    1cc42df   GDS, flow   +0.222    0.000     +0.129    465 edges       router 0  2,325,761        43,555
                  figures
+r15    208a183   clean       -0.138    -1.190    +0.111    465 edges       0         2,325,761        43,545
+                 build,
+                 make
+                 signoff
+r16    f63461f   GDS,        +0.082    0.000     +0.131    492 edges       router 0  2,333,766        44,384
+                 sign-off
+                 slack
+r17    f63461f   clean       +0.082    0.000     +0.131    492 edges       0         2,336,236        44,374
+                 build,
+                 make
+                 signoff
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -86,4 +97,7 @@ The records are:
 * ``r12_clock_tree.rst``: the core clock tree's causes on the current RTL,
   and a tree designed for them, with a fixed trunk.
 * ``r13_routed_gather.rst``: the first routed layouts of the redesign, the
-  compensation path's setup misses and their fixes, and the frozen RTL.
+  compensation path's setup misses and their fixes, and the frozen RTL
+  (runs r13 to r16).
+* ``r17_clean_signoff.rst``: ``make signoff`` from a clean checkout of the
+  frozen RTL, the figures of the README.

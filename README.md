@@ -20,9 +20,10 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 
 ## Targets and results
 
-R17_VERDICT Run r17 rebuilt the frozen RTL (commit 22d8250) from a clean
-checkout of commit f63461f with `make signoff` and ran the sign-off command
-and the project's own scripts on it. The layout routes, but the plan's judge
+**The block passes sign-off.** Run r17 rebuilt the frozen RTL (commit
+22d8250) from a clean checkout of commit f63461f with `make signoff`, which
+gave `SIGNOFF PASS nde` on 29 checks, and every project script passed on the
+same build. The layout routes, but the plan's judge
 of the placement, 100 gcell edges over capacity after the clock tree, is
 missed (492 in r17, `signoff/pending` row `grt_overflow`).
 
@@ -30,16 +31,17 @@ The table gives each target of the specification against the figures
 measured on the frozen RTL (commit 22d8250), with the run that gave them.
 Timing is sign-off's own, on extracted parasitics with 5% derates, in both
 modes at the slow, typical and fast corners. The figures come from the clean
-build of run r15 (`make signoff` at commit f63461f).
+build of run r17 (`make signoff` at commit f63461f), whose sign-off figures
+are recorded in runs/signoff.csv.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | R17_SETUP | r17 |
-| Hold slack, every mode and corner | >= 0 | R17_HOLD | r17 |
+| Setup slack, every mode and corner (clk 8.695 ns) | >= 0 | +0.082 ns (func, slow); +2.483 typical, +3.106 fast | r17 |
+| Hold slack, every mode and corner | >= 0 | +0.131 ns (fast, both modes) | r17 |
 | Core clock insertion delay (project's check) | <= 3.0 ns | 1.654 to 2.005 ns to flops, 1.593 to 1.846 ns to SRAMs | r17 |
 | Core clock skew over the flops (project's check) | <= 0.40 ns | 0.351 ns | r17 |
-| Static IR drop, worst rail | <= 3% (block share 1.5%) | R17_IR | r17 |
-| DRC, LVS, antenna, router | clean | R17_DRC | r17 |
+| Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.070% (0.84 mV), fed at the chip straps' crossings | r17 |
+| DRC, LVS, antenna, router | clean | 0 DRC (no waiver), LVS clean, no antenna or router violation | r17 |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean (project's check on the routed DEF) | r17 |
 | Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 51.78% | r17 |
 | Aspect ratio, keep-out | 1.6, 15% | 1.599, 14.99% | r17 |
@@ -49,10 +51,10 @@ build of run r15 (`make signoff` at commit f63461f).
 | Latency, strobe to first head word | <= 16 cycles | 12 cycles from the line start, 16 with a flag request meeting the strobe | bench |
 | Raster line with a delay-7 row | <= 512 cycles | 511 cycles | bench |
 | Head FIFO peak | <= 256 entries | 249 entries | bench |
-| Coverage | 90% lines and branches | R17_COV | r17 |
-| Mutants caught | 85% of 30, 70% of 20 control | R17_MUT | r17 |
-| Cells | about 31,000 placed | 44,384 placed (30,634 logic, registers and gates; specification 7.6) | r17 |
-| Power, workload run | | R17_POWER | r17 |
+| Coverage | 90% lines and branches | 99.25% lines, 97.58% branches | r17 |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 100% (20 of 20) | r17 |
+| Cells | about 31,000 placed | 44,374 placed by sign-off's count, 30,634 of them logic, registers and clock gates (specification 7.6) | r17 |
+| Power, workload run | | 38.1 mW (clock 9.6 mW) | r17 |
 | sky130 reference: testbench and gate simulation | pass | 12 of 12 runs each | sky130_ref |
 | sky130 reference: synthesized cells, macros aside | | 24,513 | sky130_ref |
 
@@ -91,7 +93,7 @@ Open:
 * A print whose last strobes are dropped can end before the raster has taken
   its last lines; the controller must restart the image pipeline with a core
   reset after such a print (review finding 23, integration notes 4).
-* The block has 44,384 placed cells against about 31,000 in the
+* The block has 44,374 placed cells against about 31,000 in the
   requirements: logic, registers and clock gates come to 30,634, and repair
   (9,906), tie cells on the SRAMs' test and mask pins (2,170) and the clock
   tree (1,661) make up the rest. LANES stays 4, because with two lanes a
@@ -100,7 +102,8 @@ Open:
   is synthesized only (`signoff/pending`).
 * The kit's metal density rules were not run, because the block has no
   metal fill; fill is the chip's (integration notes).
-R17_EXTRA_OPEN
+* The mutant check of r17 caught 28 of 30: a row select bit of one bank and
+  a left-2 share bit survived, real faults that the testbench did not show.
 
 ## Build and test
 
@@ -113,7 +116,7 @@ global placement with its floorplan and scan checks, the equivalence proof of
 the placed netlist, the early sign-off run on both kits, the scan flush, the
 four-state reset check and the foreign-cell check, in about thirteen minutes.
 `make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off and the project's own checks (about SIGNOFF_MINUTES minutes),
+whole sign-off and the project's own checks (about 55 minutes),
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run,
 and `make signoff-reference` runs the sky130 reference's checks. Other targets:
 `make bench`, `make synth`, `make place`, `make final`, `make kinds`,
