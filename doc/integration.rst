@@ -27,7 +27,7 @@ Width                       2,932.32 um
 Height                      1,833.30 um
 Fuse-bank keep-out          712.80 x 1,130.22 um
 Utilization                 51.78% routed
-Cells                       44,384 placed, fill aside
+Cells                       44,374 placed, fill aside
 Macros                      10
 ==========================  ==========================
 
@@ -129,6 +129,21 @@ clocks delivered at the block's head_clk and reg_clk ports. Where the chip
 derives one of these clocks by division, its generated clock is defined at
 the block's port, so that the block and its partner see the same clock.
 
+The chip balances its own tree to the block's insertion delay, the mean
+arrival of each clock at the block's registers. Sign-off measured the
+figures of the following table on the routed layout of run r17, with the
+block's 5% derates. The core clock's latest arrival at any flop or SRAM
+clock pin is 2.005 ns at the slow corner, against the 3.0 ns that the chip
+top allows (project's latency check).
+
+==========  ========  ========  ========
+Clock       Slow      Typical   Fast
+==========  ========  ========  ========
+clk         1.757 ns  1.121 ns  0.761 ns
+head_clk    0.557 ns  0.351 ns  0.232 ns
+reg_clk     0.423 ns  0.268 ns  0.183 ns
+==========  ========  ========  ========
+
 4. Resets and traffic
 =====================
 
@@ -174,6 +189,12 @@ may place the fuse bank in the corner and route to it on Metal1 to Metal4
 across the corner's south and east sides, which are edges of the outline.
 Its north and west sides face the block's own cells. A project script checks
 the routed database for cells and for Metal1 to Metal4 shapes in the corner.
+
+The block carries no metal fill and no fill of Activ or GatPoly. The kit's
+density rules are judged over windows of the whole chip, and fill is
+inserted at the chip level, so the density rules were not run on the block.
+The chip's fill must keep out of the keep-out's fuse bank as the fuse bank's
+own rules ask, and may fill over the block on TopMetal2 only.
 
 The use of each routing layer is given in the following table.
 
