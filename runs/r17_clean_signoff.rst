@@ -81,3 +81,20 @@ Line, latency (bench)              530, 13 cycles      529, 12 cycles
   select bit of one bank and a left-2 share bit, are real faults that the
   testbench does not show, and a better test followed (see the README).
 * The kit's metal density rules were not run, because the block has no fill.
+
+4. Release run
+==============
+
+On the same clean build, ``signoff run signoff/nde.toml --release`` then ran
+every check again with the release bars, in which nothing may be open, and
+compared the run's figures with runs/signoff.csv as recorded above.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 281 s
+   PASS  drc          3 of 3 items passed, 961 s
+   PASS  lvs          11 of 11 items passed, 997 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of section 2 and of the README.

@@ -60,6 +60,27 @@ are recorded in runs/signoff.csv.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
+## Release 1.0
+
+Release 1.0 is commit f63461f, whose clean build (run r17) gave the figures
+above: `make signoff` from an empty folder with `SIGNOFF PASS nde` and every
+project script passing, then `signoff run signoff/nde.toml --release` on the
+same build with `SIGNOFF PASS nde` on 30 checks, its figures within the
+record of runs/signoff.csv. Commits after it change documents and the
+testbench only. The exit criteria and their evidence are as follows.
+
+| Exit criterion | Evidence |
+|---|---|
+| The IHP block passes sign-off at every target | r17 and its release run: SIGNOFF PASS, every target in the table above met but the plan's global-route judge |
+| The sky130 reference passes the testbench, and the port record is complete | `make signoff-reference`: bench 12 of 12 runs and gate simulation of the synthesized netlist pass; [doc/port_record.rst](doc/port_record.rst) with the r17 figures |
+| The routed database leaves the fuse-bank keep-out clear of cells and of Metal1 to Metal4 | project keep-out check on r17's routed DEF: PASS |
+| The abstract matches the floorplan, and one clean build meets every criterion | abstract check on r17: 183 of 183 pins matched, keep-out open on Metal1 to Metal4; all of the above from the one clean build r17 |
+
+The hand-off views (GDS, LEF abstract, Liberty at the slow, typical and fast
+corners, netlist, SPEF and SDC) are built by `make views` from the final
+database and checked by `make checks-views`; the integration notes say how
+each was made.
+
 ## Status
 
 The RTL is frozen at commit 22d8250. Since the last signed-off RTL (commit
