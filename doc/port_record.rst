@@ -140,10 +140,10 @@ Core clock                                     8.695 ns (115 MHz)    12.5 ns (80
 Testbench runs                                 12 pass               12 pass
 Gate simulation, synthesized netlist           pass (r17)            pass
 Gate simulation, routed netlist                pass (r17)            not placed
-Synthesized cells, macros aside                31,999                24,513
-Synthesized standard-cell area (um2)           599,829               302,376
-Registers                                      7,357                 7,301
-Synthesis slack estimate, clk                  +0.039 ns             +0.003 ns
+Synthesized cells, macros aside                31,999                24,789
+Synthesized standard-cell area (um2)           599,829               304,552
+Registers                                      7,357                 7,357
+Synthesis slack estimate, clk                  +0.039 ns             +0.020 ns
 Placed cells, macros included (r17)            44,374                not placed
 Worst setup slack, sign-off (r17)              +0.082 ns             not run
 Worst hold slack, sign-off (r17)               +0.131 ns              not run

@@ -55,8 +55,8 @@ are recorded in runs/signoff.csv.
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 100% (20 of 20) | r17 |
 | Cells | about 31,000 placed | 44,374 placed by sign-off's count, 30,634 of them logic, registers and clock gates (specification 7.6) | r17 |
 | Power, workload run | | 38.1 mW (clock 9.6 mW) | r17 |
-| sky130 reference: testbench and gate simulation | pass | 12 of 12 runs each | sky130_ref |
-| sky130 reference: synthesized cells, macros aside | | 24,513 | sky130_ref |
+| sky130 reference: testbench and gate simulation | pass | bench 12 of 12 runs, gate simulation of the synthesized netlist 12 of 12 | `make signoff-reference` on the frozen RTL |
+| sky130 reference: synthesized cells, macros aside | | 24,789 | `make signoff-reference` on the frozen RTL |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
