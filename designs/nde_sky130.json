@@ -71,7 +71,7 @@
       "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
       "+test=encoder +head_ns=4",
       "+test=regs",
-      "+test=flags,dead_spread",
+      "+test=flags,dead_spread,dead_banks",
       "+test=reset_core,reset_restart",
       "+test=reset_head,reset_drop",
       "+test=dead_edges,dead_rows",

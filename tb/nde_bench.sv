@@ -1914,6 +1914,84 @@ package nde_bench_pkg;
       note($sformatf("%0d drops near dead nozzles checked", checked));
     endfunction
 
+    // Runs of one to four dead nozzles from every position of a bank word,
+    // over sixteen lines, so that every row prints a line from each bank. A
+    // live nozzle that takes shares gets the pixel that puts its compensated
+    // value on a threshold or one below it. Without diffusion a share that is
+    // wrong in any bit of a dead pixel then changes a drop.
+    task run_dead_banks();
+      // Rows 0 and 2 have delays 8 apart, so their lines share a bank.
+      int             length = 16;
+      logic [31:0]    delays = 32'hB850;
+      logic [31:0]    levels = 32'hFEA0_4000;
+      int             threshold[3];
+      logic [3:0]     flags[POSITIONS];
+      bit             off[SEGMENTS][POSITIONS];
+      nde_raster_line line;
+
+      foreach (off[s, p])
+        off[s][p] = 0;
+      foreach (flags[p])
+        flags[p] = 0;
+
+      // runs of each length at each class, in another order in each segment
+      for (int s = 0; s < SEGMENTS; s++) begin
+        int next = 2;
+        for (int round = 0; round < 2; round++)
+          for (int count = 1; count <= 4; count++)
+            for (int step = 0; step < 8; step++) begin
+              int start = next + ((3 * s + 5 * round + step - next) % 8 + 8) % 8;
+              if (start + count + 2 > POSITIONS)
+                continue;
+              for (int p = start; p < start + count; p++)
+                off[s][p] = 1;
+              next = start + count + rng.range(1, 3);
+            end
+      end
+      foreach (off[s, p])
+        flags[p][s] = off[s][p];
+
+      for (int i = 0; i < 3; i++)
+        threshold[i] = (int'(levels[8 * i +: 8]) + int'(levels[8 * i + 8 +: 8]) + 1) >> 1;
+
+      // random dead pixels, live pixels set against the shares they take
+      raster_pool.delete();
+      for (int m = 0; m < length; m++) begin
+        line = random_line();
+        for (int s = 0; s < SEGMENTS; s++) begin
+          int pixel[ROWS][POSITIONS];
+          int dead_only[POSITIONS];
+          int shares[POSITIONS];
+          foreach (dead_only[p])
+            dead_only[p] = off[s][p] ? int'(line.pixel[POSITIONS * s + p]) : 0;
+          same_line(dead_only, pixel);
+          nde_engine::compensate(pixel, off[s], shares);
+          foreach (shares[p]) begin
+            int choices[$];
+            if (off[s][p] || shares[p] == 0)
+              continue;
+            for (int i = 0; i < 3; i++)
+              for (int below = 0; below <= 1; below++)
+                if (threshold[i] - below - shares[p] >= 0 &&
+                    threshold[i] - below - shares[p] <= 255)
+                  choices.push_back(threshold[i] - below - shares[p]);
+            if (choices.size() > 0)
+              line.pixel[POSITIONS * s + p] = byte'(choices[rng.range(0, choices.size() - 1)]);
+          end
+        end
+        raster_pool.push_back(line);
+      end
+
+      encoder_start(stretch * 1000);
+      for (int p = 0; p < POSITIONS; p++)
+        if (flags[p] != port_flags[p])
+          write_flags(p, flags[p]);
+      program_print(delays, levels, 32'h1, length, 32'h0100);
+      begin_print();
+      wait_print_end();
+      encoder_stop();
+    endtask
+
     task run_clamp();
       int length = 22;
 
@@ -2199,6 +2277,7 @@ package nde_bench_pkg;
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
         "dead_spread": run_dead_spread();
+        "dead_banks":  run_dead_banks();
         "clamp":       run_clamp();
         "late_end":    run_late_end();
         "overrun":     run_overrun();
