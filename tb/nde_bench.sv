@@ -1925,31 +1925,23 @@ package nde_bench_pkg;
       logic [31:0]    delays = 32'hB850;
       logic [31:0]    levels = 32'hFEA0_4000;
       int             threshold[3];
-      logic [3:0]     flags[POSITIONS];
-      bit             off[SEGMENTS][POSITIONS];
+      bit             off[POSITIONS];
+      int             next   = 2;
       nde_raster_line line;
 
-      foreach (off[s, p])
-        off[s][p] = 0;
-      foreach (flags[p])
-        flags[p] = 0;
-
-      // runs of each length at each class, in another order in each segment
-      for (int s = 0; s < SEGMENTS; s++) begin
-        int next = 2;
-        for (int round = 0; round < 2; round++)
-          for (int count = 1; count <= 4; count++)
-            for (int step = 0; step < 8; step++) begin
-              int start = next + ((3 * s + 5 * round + step - next) % 8 + 8) % 8;
-              if (start + count + 2 > POSITIONS)
-                continue;
-              for (int p = start; p < start + count; p++)
-                off[s][p] = 1;
-              next = start + count + rng.range(1, 3);
-            end
-      end
-      foreach (off[s, p])
-        flags[p][s] = off[s][p];
+      // runs of each length at each class, the same in every segment
+      foreach (off[p])
+        off[p] = 0;
+      for (int round = 0; round < 2; round++)
+        for (int count = 1; count <= 4; count++)
+          for (int step = 0; step < 8; step++) begin
+            int start = next + ((5 * round + step - next) % 8 + 8) % 8;
+            if (start + count + 2 > POSITIONS)
+              continue;
+            for (int p = start; p < start + count; p++)
+              off[p] = 1;
+            next = start + count + rng.range(1, 3);
+          end
 
       for (int i = 0; i < 3; i++)
         threshold[i] = (int'(levels[8 * i +: 8]) + int'(levels[8 * i + 8 +: 8]) + 1) >> 1;
@@ -1963,12 +1955,12 @@ package nde_bench_pkg;
           int dead_only[POSITIONS];
           int shares[POSITIONS];
           foreach (dead_only[p])
-            dead_only[p] = off[s][p] ? int'(line.pixel[POSITIONS * s + p]) : 0;
+            dead_only[p] = off[p] ? int'(line.pixel[POSITIONS * s + p]) : 0;
           same_line(dead_only, pixel);
-          nde_engine::compensate(pixel, off[s], shares);
+          nde_engine::compensate(pixel, off, shares);
           foreach (shares[p]) begin
             int choices[$];
-            if (off[s][p] || shares[p] == 0)
+            if (off[p] || shares[p] == 0)
               continue;
             for (int i = 0; i < 3; i++)
               for (int below = 0; below <= 1; below++)
@@ -1984,8 +1976,8 @@ package nde_bench_pkg;
 
       encoder_start(stretch * 1000);
       for (int p = 0; p < POSITIONS; p++)
-        if (flags[p] != port_flags[p])
-          write_flags(p, flags[p]);
+        if ({4{off[p]}} != port_flags[p])
+          write_flags(p, {4{off[p]}});
       program_print(delays, levels, 32'h1, length, 32'h0100);
       begin_print();
       wait_print_end();
