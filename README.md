@@ -52,7 +52,7 @@ are recorded in runs/signoff.csv.
 | Raster line with a delay-7 row | <= 512 cycles | 511 cycles | bench |
 | Head FIFO peak | <= 256 entries | 249 entries | bench |
 | Coverage | 90% lines and branches | 99.25% lines, 97.58% branches | r17 |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30), 100% (20 of 20) | r17 |
+| Mutants caught | 85% of 30, 70% of 20 control | 93.3% (28 of 30) and 100% (20 of 20) in r17; 100% and 100% with the dead_banks test added after it | r17, CI |
 | Cells | about 31,000 placed | 44,374 placed by sign-off's count, 30,634 of them logic, registers and clock gates (specification 7.6) | r17 |
 | Power, workload run | | 38.1 mW (clock 9.6 mW) | r17 |
 | sky130 reference: testbench and gate simulation | pass | bench 12 of 12 runs, gate simulation of the synthesized netlist 12 of 12 | `make signoff-reference` on the frozen RTL |
@@ -124,7 +124,10 @@ Open:
 * The kit's metal density rules were not run, because the block has no
   metal fill; fill is the chip's (integration notes).
 * The mutant check of r17 caught 28 of 30: a row select bit of one bank and
-  a left-2 share bit survived, real faults that the testbench did not show.
+  a whole left-2 share bit survived, real faults that the testbench did not
+  show. The directed test dead_banks, added after release 1.0, catches both
+  (30 of 30) and was seen to fail on each fault put in by hand; the release's
+  own bench and mutant figures are those of r17.
 
 ## Build and test
 
