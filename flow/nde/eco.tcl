@@ -7,7 +7,8 @@
 # two, so the routed repair keeps 0.1 ns in hand.
 set eco_hold_margin  0.1
 
-# Sign-off read the routed compensation paths 0.32 to 0.36 ns later than the
-# flow's own extraction (runs r15 and r16), in cells sized for the lighter
-# loads, so the functional round repairs setup to a margin above that.
+# Sign-off read the routed compensation paths 0.24 to 0.36 ns later than the
+# flow's own extraction (runs r16 and r15), so the functional round repairs
+# setup to a margin above that. On r16 it moved the worst path little, and the
+# fix of those paths was in the RTL.
 set eco_setup_margin 0.4

@@ -20,9 +20,10 @@ set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script       $platform_dir/setRC.tcl
 set rcx_rules       $platform_dir/rcx_patterns.rules
 
-# Cut resistances of the technology LEF, in ohms. The estimate script lowers
-# the vias' tenfold, and extraction with its values read the compensation
-# paths 0.36 ns kinder than sign-off did (run r15), so extraction restores them.
+# Cut resistances of the technology LEF, in ohms, as sign-off extracts with.
+# The estimate script lowers the vias' tenfold, and extraction after it read
+# the compensation paths 0.04 ns kinder (runs r15, r16), so extraction
+# restores them.
 set cut_resistance  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist

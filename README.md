@@ -66,8 +66,8 @@ Release 1.0 is commit f63461f, whose clean build (run r17) gave the figures
 above: `make signoff` from an empty folder with `SIGNOFF PASS nde` and every
 project script passing, then `signoff run signoff/nde.toml --release` on the
 same build with `SIGNOFF PASS nde` on 30 checks, its figures within the
-record of runs/signoff.csv. Commits after it change documents and the
-testbench only. The exit criteria and their evidence are as follows.
+record of runs/signoff.csv. Commits after it change documents, the comments
+of two flow settings and the testbench only. The exit criteria and their evidence are as follows.
 
 | Exit criterion | Evidence |
 |---|---|
