@@ -321,3 +321,25 @@ ci-flow: place check-cases equivalence early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Account of the cells without logic, and of power
+# ------------------------------------------------------------------------------
+
+# The account reads the stage DEFs as they stand and never rebuilds them, so
+# that it can be run on a kept build. The power table needs sign-off's power
+# of each cell and is left out when there is none.
+ACCOUNT_STAGES ?= 2_floorplan 3_global 3_place 4_cts 5_grt 5_route 6_final
+ACCOUNT_DEFS   ?= $(foreach stage,$(ACCOUNT_STAGES),$(FLOW_DIR)/$(stage).def)
+ACCOUNT_POWER  ?= $(wildcard $(SIGNOFF_OUT)/power/instances.tsv)
+ACCOUNT_REPORT ?= $(FLOW_DIR)/repair_account.rpt
+ACCOUNT_LOG    ?= build/account/$(BLOCK).log
+
+.PHONY: account
+
+account:
+	@mkdir -p $(dir $(ACCOUNT_REPORT)) $(dir $(ACCOUNT_LOG)); rm -f $(ACCOUNT_REPORT)
+	@FLOW_BLOCK=$(BLOCK) ACCOUNT_DEFS="$(ACCOUNT_DEFS)" ACCOUNT_POWER="$(ACCOUNT_POWER)" ACCOUNT_REPORT=$(ACCOUNT_REPORT) \
+		$(OPENROAD) -no_init -exit flow/common/repair_account.tcl > $(ACCOUNT_LOG) 2>&1; \
+		status=$$?; grep -E '^(FAIL|Error)' $(ACCOUNT_LOG); \
+		test $$status -eq 0 && test -s $(ACCOUNT_REPORT) && cat $(ACCOUNT_REPORT)
