@@ -31,10 +31,18 @@ layout = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
 	--findings $(2).found -o $(2) $(5)
 
-# $(call prove,JOB_DIR,TOP,LIBS,CLOCKS): fills the job and runs it from the
-# job's own folder, with the inputs one folder below, as eqcheck needs.
+PLACED_PROOF_JOB = tools/eqcheck.yaml
+FINAL_PROOF_JOB  = tools/eqcheck_final.yaml
+
+# $(call prove,JOB_DIR,TOP,LIBS,CLOCKS[,JOB]): fills the job and runs it from
+# the job's own folder, with the inputs one folder below, as eqcheck needs.
 comma := ,
 space := $(empty) $(empty)
 prove = sed -e "s|TOP|$(2)|; s|LIBS|$(subst $(space),$(comma)$(space),$(strip $(3)))|; s|CLOCKS|$(subst $(space),$(comma)$(space),$(strip $(4)))|" \
-	tools/eqcheck.yaml > $(1)/job.yaml && cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+	$(or $(5),$(PLACED_PROOF_JOB)) > $(1)/job.yaml && cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -3 eqcheck.log | cut -c1-400; exit $$status
+
+# $(call disprove,JOB_DIR,TOP,LIBS,CLOCKS,JOB): passes only where eqcheck
+# finds a difference (exit 1). A pass, no answer (2) or a refusal fails.
+disprove = ( $(call prove,$(1),$(2),$(3),$(4),$(5)) ); status=$$?; \
+	test $$status -eq 1 || { echo "expected a difference, got exit $$status"; exit 1; }
