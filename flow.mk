@@ -321,3 +321,34 @@ ci-flow: place check-cases equivalence early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The routed netlist is proved against the RTL itself, so the proof covers the
+# repair, hold and tree buffers, resized cells, diodes and tie cells that
+# layout adds after placement. It takes no synthesis stages.
+FINAL_EQUIV_DIR = build/equiv/$(BLOCK)_final
+FINAL_CASE_DIR  = build/equiv/$(BLOCK)_final_case
+
+.PHONY: equivalence-final equivalence-final-case
+
+# $(call final_proof_inputs,DIR): reference and routed netlist of one proof.
+define final_proof_inputs
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(call reference,nde_top,$(1)/in/ref.v,$(EQUIV_LIBS),scan_out,$(RTL_FILES)) > $(1)/reference.log 2>&1
+	PROOF_STAGE=6_final PROOF_NETLIST=$(1)/in/net.v $(call layout,flow/common/proof_netlist.tcl,$(1)/netlist.log)
+endef
+
+equivalence-final: $(FLOW_DIR)/6_final.gds
+	$(call final_proof_inputs,$(FINAL_EQUIV_DIR))
+	$(call prove,$(FINAL_EQUIV_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk,$(FINAL_PROOF_JOB))
+
+# The same proof on a copy of the routed netlist with one gate of a lane's
+# down sum changed must find the difference.
+equivalence-final-case: export PROOF_CASE = tests/cases/equiv_final_sum_gate.tcl
+equivalence-final-case: $(FLOW_DIR)/6_final.gds
+	$(call final_proof_inputs,$(FINAL_CASE_DIR))
+	@grep '^case' $(FINAL_CASE_DIR)/netlist.log
+	$(call disprove,$(FINAL_CASE_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk,$(FINAL_PROOF_JOB))
