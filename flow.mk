@@ -204,7 +204,7 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 # ------------------------------------------------------------------------------
 
 OPENROAD ?= openroad
-CHECKS    = utilization keepout macros pins chains layers
+CHECKS    = utilization keepout macros pins chains layers ties
 
 # $(call run_check,NAME,DEF,LOG): passes only on the check's own PASS line.
 run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
@@ -305,7 +305,7 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 SIGNOFF_OUT  = build/signoff/$(BLOCK)
 # --record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-OWN_TARGETS  = checks-final check-cases views checks-views $(if $(wildcard checks.mk),own-checks)
+OWN_TARGETS  = checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
@@ -344,6 +344,7 @@ account:
 		status=$$?; grep -E '^(FAIL|Error)' $(ACCOUNT_LOG); \
 		test $$status -eq 0 && test -s $(ACCOUNT_REPORT) && cat $(ACCOUNT_REPORT)
 
+# ------------------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
 # ------------------------------------------------------------------------------
 

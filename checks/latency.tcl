@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 foreach file $constraints { read_sdc $file }
 set_propagated_clock [all_clocks]
 source $rc_script
+source flow/common/procs.tcl
 
 # Routed wires are extracted, a placed case is estimated.
 set routed 0
@@ -24,8 +25,8 @@ if {$routed} {
     extract_parasitics -ext_model_file $rcx_rules
     set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] latency_[pid].spef]
     write_spef $spef
-    read_spef $spef
-    file delete $spef
+    read_spef [scaled_spef $spef slow]
+    file delete $spef [file rootname $spef]_slow.spef
 } else {
     estimate_parasitics -placement
 }

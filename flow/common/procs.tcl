@@ -181,9 +181,69 @@ proc write_stage {name} {
     write_def $dir/$name.def
 }
 
-# Extraction with the technology LEF's cut resistances, which the estimate
-# script overrides.
-proc extract_routed {rules} {
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Sources the platform's estimate values with each corner's capacitance scale
+# and the technology LEF's cut resistances. A session without corners of its
+# own gives one name, whose scale it takes.
+proc read_wire_rc {corners} {
+    foreach command {set_layer_rc set_wire_rc} {
+        rename ::$command ::platform_$command
+        proc ::$command {args} [string map [list COMMAND $command CORNERS [list $corners]] {
+            set cut [lsearch -exact $args -via]
+            if {$cut >= 0} {
+                set layer [lindex $args $cut+1]
+                if {![dict exists $::cut_resistance $layer]} { error "read_wire_rc: no resistance for $layer" }
+                set args [list -via $layer -resistance [expr {[dict get $::cut_resistance $layer] / 1000.0}]]
+            }
+            foreach corner CORNERS {
+                set scaled $args
+                set index [lsearch -exact $scaled -capacitance]
+                if {$index >= 0 && $cut < 0} {
+                    lset scaled $index+1 [expr {[lindex $scaled $index+1] * [dict get $::capacitance_scale $corner]}]
+                }
+                if {[llength CORNERS] > 1} { lappend scaled -corner $corner }
+                ::platform_COMMAND {*}$scaled
+            }
+        }]
+    }
+    try {
+        source $::rc_script
+    } finally {
+        foreach command {set_layer_rc set_wire_rc} {
+            rename ::$command {}
+            rename ::platform_$command ::$command
+        }
+    }
+}
+
+# A copy of an extracted SPEF with the capacitance scale of one corner, as
+# sign-off reads it: the rules of the kit are nominal only.
+proc scaled_spef {spef corner} {
+    set scale  [dict get $::capacitance_scale $corner]
+    set scaled [file rootname $spef]_$corner.spef
+    set input  [open $spef]
+    set output [open $scaled w]
+    set found  0
+    while {[gets $input line] >= 0} {
+        if {!$found && $line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $scale PF"
+            set found 1
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {!$found} { error "scaled_spef: $spef has no *C_UNIT 1 PF line" }
+    return $scaled
+}
+
+# Extracts the routed wires with the technology LEF's cut resistances, which
+# the estimate script overrides, and reads them at each corner with that
+# corner's scale. The SPEF written holds the rules' own values.
+proc extract_routed {rules spef corners} {
     set tech [ord::get_db_tech]
     foreach {layer ohms} $::cut_resistance {
         set cut [$tech findLayer $layer]
@@ -191,4 +251,204 @@ proc extract_routed {rules} {
         $cut setResistance $ohms
     }
     extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    foreach corner $corners { read_spef -corner $corner [scaled_spef $spef $corner] }
+}
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+
+# Gives the macro pins on each tie net shared tie cells: the pins of one macro
+# are taken in order along its edge, at most max_loads to a cell and over at
+# most max_span um, and each cell is put beside the middle of its pins. Loads
+# that are not macro pins stay on the tie cell of synthesis. The new nets are
+# kept from repair, which would otherwise give every pin its own cell again.
+proc share_ties {block max_loads max_span} {
+    set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+    set made  0
+    set moved 0
+    foreach tie [$block getInsts] {
+        set master [$tie getMaster]
+        if {![string match *tie* [$master getName]]} continue
+        set output [lindex [lmap iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![[$inst getMaster] isBlock]} continue
+            set box [$iterm getBBox]
+            lappend pins [list [$inst getName] [$box xCenter] [$box yCenter] $iterm]
+        }
+
+        set groups {}
+        set group  {}
+        foreach pin [lsort -index 0 [lsort -index 2 -real [lsort -index 1 -real $pins]]] {
+            lassign $pin macro x
+            if {[llength $group]} {
+                lassign [lindex $group 0] first_macro first_x
+                if {$macro ne $first_macro || [llength $group] >= $max_loads \
+                        || abs($x - $first_x) > $max_span * $dbu} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $pin
+        }
+        if {[llength $group]} { lappend groups $group }
+
+        foreach group $groups {
+            set name tie_shared_$made
+            set shared [odb::dbInst_create $block $master $name]
+            set shared_net [odb::dbNet_create $block ${name}_net]
+            [$shared findITerm [[$output getMTerm] getName]] connect $shared_net
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                lassign $pin macro pin_x pin_y iterm
+                $iterm disconnect
+                $iterm connect $shared_net
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+                incr moved
+            }
+            $shared_net setDoNotTouch 1
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+
+            # Beside the pins, on the side of the macro that they face
+            set macro_box [[[lindex $group 0 3] getInst] getBBox]
+            set gap [expr {4.0 * $dbu}]
+            if {$y <= [$macro_box yCenter]} {
+                set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}]
+            } else {
+                set y [expr {[$macro_box yMax] + $gap}]
+            }
+            $shared setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+            $shared setPlacementStatus PLACED
+            incr made
+        }
+
+        if {![llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "tie cells: $moved macro pins on $made shared cells, at most $max_loads a cell over $max_span um"
+}
+
+# Gives the cell loads of each tie cell of synthesis shared tie cells near
+# them, after the placement. Repair buffers and inverters that the placer put
+# behind a tie are taken out, and each load gets the value that reached it.
+# Loads are taken in bands of max_span um, in order along each band, at most
+# max_loads to a cell within a box of max_span um half perimeter.
+proc share_cell_ties {block max_loads max_span high low} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set masters [dict create 1 [lindex $high 0] 0 [lindex $low 0]]
+    set outputs [dict create 1 [lindex $high 1] 0 [lindex $low 1]]
+    set leaves  [dict create 0 {} 1 {}]
+    set removed 0
+
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in [dict values $masters] && ![string match tie_shared_* [$inst getName]]} {
+            lappend ties $inst
+        }
+    }
+    foreach tie $ties {
+        set cell [[$tie getMaster] getName]
+        set value [expr {$cell eq [dict get $masters 1]}]
+        set output [$tie findITerm [dict get $outputs $value]]
+        set front [list [list [$output getNet] $value]]
+        set chain {}
+        while {[llength $front]} {
+            set next {}
+            foreach entry $front {
+                lassign $entry net level
+                if {$net eq "NULL"} continue
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set load [[$inst getMaster] getName]
+                    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|split)[0-9]} [$inst getName]] \
+                            && [regexp {_(buf|inv)_[0-9]+$} $load]} {
+                        set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+                        lappend next [list [$out getNet] [expr {[string match *_inv_* $load] ? !$level : $level}]]
+                        lappend chain $inst
+                    } elseif {![[$inst getMaster] isBlock]} {
+                        dict lappend leaves $level $iterm
+                    }
+                }
+            }
+            set front $next
+        }
+        foreach level {0 1} {
+            foreach iterm [dict get $leaves $level] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+        }
+        foreach inst $chain {
+            set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+            set net [$out getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+        set net [$output getNet]
+        if {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+
+    set made 0
+    set count 0
+    foreach level {0 1} {
+        set master [[ord::get_db] findMaster [dict get $masters $level]]
+        set pins {}
+        foreach iterm [dict get $leaves $level] {
+            set box [$iterm getBBox]
+            set band [expr {int([$box yCenter] / ($max_span * $dbu))}]
+            set x [expr {($band % 2) ? -[$box xCenter] : [$box xCenter]}]
+            lappend pins [list $band $x [$box xCenter] [$box yCenter] $iterm]
+        }
+        set groups {}
+        set group {}
+        foreach pin [lsort -index 0 -integer [lsort -index 1 -real $pins]] {
+            lassign $pin band - x y
+            if {[llength $group]} {
+                set xs [lmap member [concat $group [list $pin]] { lindex $member 2 }]
+                set ys [lmap member [concat $group [list $pin]] { lindex $member 3 }]
+                set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {[llength $group] >= $max_loads || $band != [lindex $group 0 0] || $size > $max_span * $dbu} {
+                    lappend groups $group
+                    set group {}
+                }
+            }
+            lappend group $pin
+        }
+        if {[llength $group]} { lappend groups $group }
+
+        foreach group $groups {
+            set name tie_shared_cell_$made
+            set shared [odb::dbInst_create $block $master $name]
+            set shared_net [odb::dbNet_create $block ${name}_net]
+            [$shared findITerm [dict get $outputs $level]] connect $shared_net
+            set x 0.0
+            set y 0.0
+            foreach pin $group {
+                lassign $pin - - pin_x pin_y iterm
+                $iterm connect $shared_net
+                set x [expr {$x + $pin_x / [llength $group]}]
+                set y [expr {$y + $pin_y / [llength $group]}]
+                incr count
+            }
+            $shared_net setDoNotTouch 1
+            $shared setLocation [expr {round($x)}] [expr {round($y)}]
+            $shared setPlacementStatus PLACED
+            incr made
+        }
+    }
+    puts "tie cells: $count cell inputs on $made shared cells, $removed buffers and inverters behind ties taken out"
 }

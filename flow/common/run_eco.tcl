@@ -16,13 +16,11 @@ read_constraints_after_tree $sdc_files($mode)
 if {$mode eq "func"} {
     foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
 }
-source $rc_script
+read_wire_rc {slow fast}
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
-extract_routed $rcx_rules
-write_spef $::env(FLOW_DIR)/eco_$mode.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(FLOW_DIR)/eco_$mode.spef }
+extract_routed $rcx_rules $::env(FLOW_DIR)/eco_$mode.spef {slow fast}
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@ set_thread_count $thread_count
 read_corners
 read_db $::env(FLOW_DIR)/5_eco.odb
 read_constraints_after_tree $sdc_files(func)
-source $rc_script
+read_wire_rc {slow fast}
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
@@ -26,9 +26,7 @@ write_verilog $::env(FLOW_DIR)/6_final.v
 # ------------------------------------------------------------------------------
 
 check_antennas -report_file $reports/6_final_antenna.rpt
-extract_routed $rcx_rules
-write_spef $::env(FLOW_DIR)/6_final.spef
-foreach corner {slow fast} { read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef }
+extract_routed $rcx_rules $::env(FLOW_DIR)/6_final.spef {slow fast}
 write_summary $reports/6_final_summary.rpt {slow fast}
 foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3 > $reports/6_final_latency_$corner.rpt

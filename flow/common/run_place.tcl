@@ -10,11 +10,12 @@ set_thread_count $thread_count
 foreach lib $libs(slow) { read_liberty $lib }
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 read_constraints $sdc_files(func)
-source $rc_script
+read_wire_rc slow
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
 source flow/$::env(FLOW_BLOCK)/place.tcl
+share_ties [ord::get_db_block] $tie_max_loads $tie_max_span
 global_placement -timing_driven -density $place_density
 
 # Chains follow the placement, so the stitch comes after it.

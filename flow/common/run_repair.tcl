@@ -9,13 +9,15 @@ set_thread_count $thread_count
 foreach lib $libs(slow) { read_liberty $lib }
 read_db $::env(FLOW_DIR)/3_global.odb
 read_constraints $sdc_files(func)
-source $rc_script
+read_wire_rc slow
 set_routing_layers -signal $route_min_layer-$route_max_layer
 set_dont_use $repair_dont_use
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+share_cell_ties [ord::get_db_block] $tie_max_loads $tie_max_span $synth_tie_high $synth_tie_low
 
 # Every port that switches meets a buffer of its own before any logic.
 buffer_ports

@@ -19,7 +19,7 @@ rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {}
 read_constraints_after_tree $sdc_files(func)
 
-read_spef $::env(FLOW_DIR)/6_final.spef
+read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
 
 # ------------------------------------------------------------------------------
 # Views

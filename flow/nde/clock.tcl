@@ -102,12 +102,14 @@ proc place_clock_trunk {block} {
 # Repair behind the tree
 # ------------------------------------------------------------------------------
 
-# Hold into the SRAMs' data and address pins is padded by 0.1 ns, because
-# their views give hold at one corner only and a smaller margin left misses at
-# sign-off. Setup is padded by 0.3 ns, the amount by which the extracted wires
-# of run r13 read the compensation paths later than the global route did.
-set cts_setup_margin    0.3
-set cts_hold_margin     0.1
+# The estimates and the extracted wires are scaled as sign-off's corners are,
+# and the flow's extraction then read the 200 worst setup ends 0.04 to 0.16
+# ns later than sign-off and hold within 0.013 ns of it (run r17's layout).
+# Setup behind the tree is padded by 0.1 ns for the estimates of wires not
+# yet routed, and hold by 0.07 ns, sign-off's aim of 0.05 ns with that
+# difference on top.
+set cts_setup_margin    0.1
+set cts_hold_margin     0.07
 
 # Scan enable and test mode are left free while repairing, so that the shift
 # paths from each flop to the next get hold repair along with the functional

@@ -2,13 +2,9 @@
 # eco.tcl : nde hold repair on the routed database
 # ==============================================================================
 
-# Sign-off extracts at each corner's extreme RC where this repair sees the
-# nominal one, and hold into the SRAMs' pins moved by 0.06 ns between the
-# two, so the routed repair keeps 0.1 ns in hand.
-set eco_hold_margin  0.1
-
-# Sign-off read the routed compensation paths 0.24 to 0.36 ns later than the
-# flow's own extraction (runs r16 and r15), so the functional round repairs
-# setup to a margin above that. On r16 it moved the worst path little, and the
-# fix of those paths was in the RTL.
-set eco_setup_margin 0.4
+# With the corners scaled as sign-off's, the flow's extraction can read an
+# end up to 0.045 ns kinder than sign-off for setup and 0.013 ns for hold
+# (run r17's layout), so the routed repair aims at sign-off's 0.05 ns with
+# that on top.
+set eco_hold_margin  0.07
+set eco_setup_margin 0.1

@@ -21,10 +21,15 @@ set rc_script       $platform_dir/setRC.tcl
 set rcx_rules       $platform_dir/rcx_patterns.rules
 
 # Cut resistances of the technology LEF, in ohms, as sign-off extracts with.
-# The estimate script lowers the vias' tenfold, and extraction after it read
-# the compensation paths 0.04 ns kinder (runs r15, r16), so extraction
-# restores them.
+# The estimate script lowers them tenfold.
 set cut_resistance  {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# The kit's extraction rules are nominal only, and sign-off takes the slow
+# corner's capacitance 12% above them and the fast corner's 12% below. The
+# flow scales its estimates and its extracted wires alike. Before it did,
+# its routed timing read the worst compensation path 0.24 ns earlier than
+# sign-off (run r17).
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set errrow_master   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -134,3 +139,14 @@ set scan_band       40.0
 set place_density   0.60
 set setup_margin    0.0
 set route_adjustment 0.10
+
+# The SRAMs' unused BIST, mask and delay pins, and the reset pins of the
+# registers without a reset, share tie cells. Eight loads is the Liberty
+# fanout limit. A span of 80 um holds eight bit masks at their 11.24 um pitch
+# along an SRAM's pin edge, whose trees then route in 105 to 131 um. Each tie
+# net is held to 150 um of wire, three quarters of the length at which a
+# Metal2 wire left floating above one pin's 0.2 um2 gate would reach the
+# kit's antenna ratio of 200.
+set tie_max_loads   8
+set tie_max_span    80.0
+set tie_max_wire    150.0
