@@ -35,10 +35,10 @@ proc clock_port_of {iterm} {
 # Swap
 # ------------------------------------------------------------------------------
 
-# Each plain flop of the pairs is rebuilt as its scan twin under the same
-# name and nets, with the enable on scan_en. The twin has two pins more, which
-# rules out the database's own master swap. The scan data pins stay open until
-# the chains are stitched.
+# Each plain flop or clock gate of the pairs is rebuilt as its scan twin under
+# the same name and nets, with SCE on scan_en. The twin has one or two pins
+# more, which rules out the database's own master swap. The scan data pins
+# stay open until the chains are stitched.
 proc scan_swap {block pairs enable_port} {
     set db [ord::get_db]
     set enable [[$block findBTerm $enable_port] getNet]
@@ -57,7 +57,7 @@ proc scan_swap {block pairs enable_port} {
         [$twin findITerm SCE] connect $enable
         incr count
     }
-    puts "scan: $count flops swapped"
+    puts "scan: $count cells swapped"
     return $count
 }
 

@@ -68,16 +68,24 @@ foreach {corner cell_corner sram_corner} $corners {
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# Scan twins wait for the swap after the floorplan, clock gates come from the
-# RTL's own wrappers, and the three-state and probe cells have no use here.
+# Scan twins wait for the swap after the floorplan, and the three-state and
+# probe cells have no use here.
 set synth_dont_use {
     sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_*
-    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate*
     sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
 }
 set synth_tie_high  {sg13g2_tiehi L_HI}
 set synth_tie_low   {sg13g2_tielo L_LO}
+
+# Enables of four to eight registers get a clock gate. Eight is the Liberty
+# fanout limit and the tree's leaf cluster, so a gate's branch stays one leaf
+# deep. Below four, a gate and the buffer that the tree puts behind it take
+# more area than the multiplexers that they replace.
+set synth_gate_cell     sg13g2_lgcp_1
+set synth_gate_min_bits 4
+set synth_gate_max_bits 8
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -85,6 +93,7 @@ set synth_tie_low   {sg13g2_tielo L_LO}
 
 set sdc_files(func)  {constraints/nde_func.sdc constraints/nde_crossings.sdc}
 set sdc_files(shift) {constraints/nde_shift.sdc constraints/nde_crossings.sdc}
+set sdc_files(synth) [concat $sdc_files(func) constraints/nde_synth.sdc]
 set repair_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
@@ -114,11 +123,15 @@ set strap_pitch     100.0
 # Scan
 # ------------------------------------------------------------------------------
 
+# Synthesis infers plain clock gates, which would stop the clock of their
+# registers in shift. Each becomes the twin whose SCE joins scan_en, as the
+# RTL's own gates are wired.
 set scan_pairs {
     sg13g2_dfrbp_1   sg13g2_sdfrbp_1
     sg13g2_dfrbp_2   sg13g2_sdfrbp_2
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_lgcp_1    sg13g2_slgcp_1
 }
 set scan_chains {
     clk       6
