@@ -26,8 +26,15 @@ set_tie_cells -high $synth_tie_high -low $synth_tie_low
 set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
+
+# Inferred clock gates
+if {[info exists synth_gate_cell]} {
+    set_clock_gating -cells $synth_gate_cell -min_bits $synth_gate_min_bits -max_bits $synth_gate_max_bits
+}
+
 read_rtl -top $design_top {*}$sources
-foreach sdc $sdc_files(func) { read_sdc -read_dir /opt/signoff $sdc }
+if {![info exists sdc_files(synth)]} { set sdc_files(synth) $sdc_files(func) }
+foreach sdc $sdc_files(synth) { read_sdc -read_dir /opt/signoff $sdc }
 
 # ------------------------------------------------------------------------------
 # Build
@@ -35,6 +42,10 @@ foreach sdc $sdc_files(func) { read_sdc -read_dir /opt/signoff $sdc }
 
 synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/synth.v
+
+# The proof reads the hints of the gates from the stages.
+if {[info exists synth_gate_cell]} { write_hints $out_dir/stages }
+
 write_register_record $out_dir/registers.txt
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt
