@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
         set kind clock_gates
     } elseif {[regexp {^(clkbuf_|clock_|clkload)} $name]} {
         set kind clock_tree
-    } elseif {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|hold|input|output|split|wire|place)[0-9]} $name]} {
+    } elseif {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|hold|input|output|split|wire|place|tree_buffer_)[0-9]} $name]} {
         set kind repair
     } elseif {[string match u_* $name] && [regexp {_(sdf|df|dll)} $cell]} {
         set kind registers

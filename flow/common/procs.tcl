@@ -452,3 +452,129 @@ proc share_cell_ties {block max_loads max_span high low} {
     }
     puts "tie cells: $count cell inputs on $made shared cells, $removed buffers and inverters behind ties taken out"
 }
+
+# ------------------------------------------------------------------------------
+# Fanout trees
+# ------------------------------------------------------------------------------
+
+# Rebuilds the buffering of every net with more than min_sinks sinks as a
+# tree clustered by place: the repair buffers that the placer hung on it are
+# taken out, the sinks are split by halves along the longer side of their
+# box into groups of at most max_fanout, each group gets a buffer at its
+# middle, and the buffers are grouped again until the driver takes them.
+proc build_fanout_trees {block min_sinks max_fanout leaf_buffer inner_buffer inverter} {
+    set repair_name {^(rebuffer|fanout|load_slew|max_cap|split)[0-9]}
+    set roots {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver ne "" && [regexp $repair_name [[$driver getInst] getName]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend roots $net }
+    }
+
+    set made 0
+    set removed 0
+    set trees 0
+    foreach root $roots {
+        # Sinks behind the placer's buffers and inverters, by polarity
+        set sinks [dict create 0 {} 1 {}]
+        set chain {}
+        set front [list [list $root 0]]
+        while {[llength $front]} {
+            set next {}
+            foreach entry $front {
+                lassign $entry net inverted
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set cell [[$inst getMaster] getName]
+                    if {[regexp $repair_name [$inst getName]] && [regexp {_(buf|inv)_[0-9]+$} $cell]} {
+                        lappend chain $inst
+                        set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+                        lappend next [list [$out getNet] [expr {[string match *_inv_* $cell] ? !$inverted : $inverted}]]
+                    } else {
+                        dict lappend sinks $inverted $iterm
+                    }
+                }
+            }
+            set front $next
+        }
+        set all [concat [dict get $sinks 0] [dict get $sinks 1]]
+        if {[llength $all] <= $min_sinks} continue
+        if {[llength [lmap iterm $all { expr {[string match *CLK [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]]} continue
+
+        foreach iterm $all { $iterm disconnect }
+        foreach inst $chain {
+            set net [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+
+        foreach inverted {0 1} {
+            set group_sinks [dict get $sinks $inverted]
+            if {![llength $group_sinks]} continue
+            set points [lmap iterm $group_sinks {
+                set box [$iterm getBBox]
+                list [$box xCenter] [$box yCenter] $iterm
+            }]
+            set level 0
+            while {[llength $points] > $max_fanout || ($inverted && $level == 0)} {
+                set master [[ord::get_db] findMaster [expr {$level ? $inner_buffer : $leaf_buffer}]]
+                set next {}
+                foreach group [split_points $points $max_fanout] {
+                    set x 0.0
+                    set y 0.0
+                    foreach point $group {
+                        set x [expr {$x + [lindex $point 0] / double([llength $group])}]
+                        set y [expr {$y + [lindex $point 1] / double([llength $group])}]
+                    }
+                    set name tree_buffer_$made
+                    set buffer [odb::dbInst_create $block $master $name]
+                    set net [odb::dbNet_create $block ${name}_net]
+                    [lindex [lmap pin [$buffer getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $net
+                    foreach point $group { [lindex $point 2] connect $net }
+                    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+                    $buffer setPlacementStatus PLACED
+                    lappend next [list $x $y [$buffer findITerm A]]
+                    incr made
+                }
+                set points $next
+                incr level
+            }
+
+            # The inverted sinks hang on one inverter at the middle of their tree
+            if {$inverted} {
+                set x [expr {[tcl::mathfunc::max 0 {*}[lmap point $points { lindex $point 0 }]]}]
+                set name tree_buffer_$made
+                set flip [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                [$flip findITerm Y] connect $net
+                foreach point $points { [lindex $point 2] connect $net }
+                lassign [lindex $points 0] x y
+                $flip setLocation [expr {round($x)}] [expr {round($y)}]
+                $flip setPlacementStatus PLACED
+                set points [list [list $x $y [$flip findITerm A]]]
+                incr made
+            }
+            foreach point $points { [lindex $point 2] connect $root }
+        }
+        incr trees
+    }
+    puts "fanout trees: $trees nets of more than $min_sinks sinks, $removed placer buffers and inverters taken out, $made tree cells"
+}
+
+# Splits points {x y object} by halves along the longer side of their box
+# until no part holds more than size.
+proc split_points {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+                   >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sorted [lsort -real -index $index $points]
+    set groups [expr {int(ceil([llength $points] / double($size)))}]
+    set half [expr {int(ceil($groups / 2.0)) * $size}]
+    if {$half >= [llength $points]} { set half [expr {[llength $points] / 2}] }
+    return [concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]]
+}

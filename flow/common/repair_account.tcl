@@ -60,7 +60,7 @@ proc cell_kind {name master} {
     if {[string match *tie* $cell]} { return ties }
     if {[string match *lgcp* $cell]} { return clock_gates }
     if {[regexp {^(clkbuf_|clock_|clkload)} $name]} { return clock_tree }
-    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|hold|input|output|split|wire|place)[0-9]} $name]} { return repair }
+    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|hold|input|output|split|wire|place|tree_buffer_)[0-9]} $name]} { return repair }
     if {[string match u_* $name] && [regexp {_(sdf|df|dll)} $cell]} { return registers }
     if {[regexp {^(_[0-9]+_|remap[0-9]+)$} $name]} { return logic }
     return ""
@@ -77,6 +77,7 @@ set causes {
     rebuffer    {setup rebuffer}
     split       {setup split}
     hold        hold
+    tree_buffer_ {fanout tree}
     input       {port buffer}
     output      {port buffer}
     clock_      {clock trunk}

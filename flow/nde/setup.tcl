@@ -153,6 +153,16 @@ set place_density   0.60
 set setup_margin    0.0
 set route_adjustment 0.10
 
+# Nets of more than 64 sinks (scan_en, the core reset, the head FIFO's write
+# word) get trees clustered by place in place of the placer's buffers, which
+# strung the scan enable's 7,972 sinks on 1,839 buffers and the reset's 5,085
+# on 1,307, where eight to a buffer needs about 1,140 and 730.
+set tree_min_sinks    64
+set tree_max_fanout   8
+set tree_leaf_buffer  sg13g2_buf_4
+set tree_inner_buffer sg13g2_buf_8
+set tree_inverter     sg13g2_inv_8
+
 # The SRAMs' unused BIST, mask and delay pins, and the reset pins of the
 # registers without a reset, share tie cells. Eight loads is the Liberty
 # fanout limit. A span of 80 um holds eight bit masks at their 11.24 um pitch
