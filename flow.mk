@@ -162,7 +162,7 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 VIEWS_DIR    = build/views
 VIEW_CORNERS = slow typ fast
-VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .sdc _nominal.spef) \
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .sdc _nominal.spef _slow.spef _fast.spef) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 VIEW_INPUTS  = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common/views_timing.tcl \
 	$(CONSTRAINTS) $(KIT_COPIES)
@@ -179,11 +179,15 @@ $(VIEWS_DIR)/$(BLOCK).v: $(FLOW_DIR)/6_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The flow's extraction rules hold a single nominal model, which the flow
-# reads at every corner.
+# The kit's extraction rules hold a single nominal model. The slow and fast
+# files carry sign-off's capacitance scale of those corners in their C_UNIT.
 $(VIEWS_DIR)/$(BLOCK)_nominal.spef: $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+$(VIEWS_DIR)/$(BLOCK)_%.spef: $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final_$*.spef $@
 
 $(VIEWS_DIR)/$(BLOCK).lef: $(FLOW_DIR)/6_final.odb flow/common/views_abstract.tcl
 	$(call layout,flow/common/views_abstract.tcl,$(FLOW_DIR)/7_abstract.log)

@@ -14,17 +14,17 @@ set block [load_placed $::env(CHECK_DEF)]
 set ::clock_tree_built 1
 foreach file $constraints { read_sdc $file }
 set_propagated_clock [all_clocks]
-source $rc_script
 source flow/common/procs.tcl
+read_wire_rc slow
 
-# Routed wires are extracted, a placed case is estimated.
+# Routed wires are extracted, a placed case is estimated, both at the slow
+# corner's capacitance scale.
 set routed 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rcx_rules
     set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] latency_[pid].spef]
-    write_spef $spef
+    extract_routed $rcx_rules $spef {}
     read_spef [scaled_spef $spef slow]
     file delete $spef [file rootname $spef]_slow.spef
 } else {

@@ -102,14 +102,14 @@ proc place_clock_trunk {block} {
 # Repair behind the tree
 # ------------------------------------------------------------------------------
 
-# The estimates and the extracted wires are scaled as sign-off's corners are,
-# and the flow's extraction then read the 200 worst setup ends 0.04 to 0.16
-# ns later than sign-off and hold within 0.013 ns of it (run r17's layout).
-# Setup behind the tree is padded by 0.1 ns for the estimates of wires not
-# yet routed, and hold by 0.07 ns, sign-off's aim of 0.05 ns with that
-# difference on top.
+# The estimates and the extracted wires are scaled as sign-off's corners are.
+# On run r17's layout the flow's extraction then read the 200 worst setup
+# ends 0.04 to 0.16 ns later than sign-off, and was at most 0.045 ns kinder
+# on setup and 0.021 ns on hold over all ends. Setup behind the tree is
+# padded by 0.1 ns, and hold by 0.075 ns, sign-off's aim of 0.05 ns with the
+# hold difference on top.
 set cts_setup_margin    0.1
-set cts_hold_margin     0.07
+set cts_hold_margin     0.075
 
 # Scan enable and test mode are left free while repairing, so that the shift
 # paths from each flop to the next get hold repair along with the functional
