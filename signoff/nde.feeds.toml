@@ -175,16 +175,6 @@ sources.VDD = [
     ["TopMetal1", 2024.680, 1725.000], ["TopMetal1", 2100.280, 1725.000], ["TopMetal1", 2175.880, 1725.000], ["TopMetal1", 2251.480, 1725.000],
     ["TopMetal1", 2327.080, 1725.000], ["TopMetal1", 2402.680, 1725.000], ["TopMetal1", 2478.280, 1725.000], ["TopMetal1", 2553.880, 1725.000],
     ["TopMetal1", 2629.480, 1725.000], ["TopMetal1", 2705.080, 1725.000], ["TopMetal1", 2780.680, 1725.000], ["TopMetal1", 2856.280, 1725.000],
-    ["TopMetal1", 59.080, 1825.000], ["TopMetal1", 134.680, 1825.000], ["TopMetal1", 210.280, 1825.000], ["TopMetal1", 285.880, 1825.000],
-    ["TopMetal1", 361.480, 1825.000], ["TopMetal1", 437.080, 1825.000], ["TopMetal1", 512.680, 1825.000], ["TopMetal1", 588.280, 1825.000],
-    ["TopMetal1", 663.880, 1825.000], ["TopMetal1", 739.480, 1825.000], ["TopMetal1", 815.080, 1825.000], ["TopMetal1", 890.680, 1825.000],
-    ["TopMetal1", 966.280, 1825.000], ["TopMetal1", 1041.880, 1825.000], ["TopMetal1", 1117.480, 1825.000], ["TopMetal1", 1193.080, 1825.000],
-    ["TopMetal1", 1268.680, 1825.000], ["TopMetal1", 1344.280, 1825.000], ["TopMetal1", 1419.880, 1825.000], ["TopMetal1", 1495.480, 1825.000],
-    ["TopMetal1", 1571.080, 1825.000], ["TopMetal1", 1646.680, 1825.000], ["TopMetal1", 1722.280, 1825.000], ["TopMetal1", 1797.880, 1825.000],
-    ["TopMetal1", 1873.480, 1825.000], ["TopMetal1", 1949.080, 1825.000], ["TopMetal1", 2024.680, 1825.000], ["TopMetal1", 2100.280, 1825.000],
-    ["TopMetal1", 2175.880, 1825.000], ["TopMetal1", 2251.480, 1825.000], ["TopMetal1", 2327.080, 1825.000], ["TopMetal1", 2402.680, 1825.000],
-    ["TopMetal1", 2478.280, 1825.000], ["TopMetal1", 2553.880, 1825.000], ["TopMetal1", 2629.480, 1825.000], ["TopMetal1", 2705.080, 1825.000],
-    ["TopMetal1", 2780.680, 1825.000], ["TopMetal1", 2856.280, 1825.000],
 ]
 sources.VSS = [
     ["TopMetal1", 21.280, 75.000], ["TopMetal1", 96.880, 75.000], ["TopMetal1", 172.480, 75.000], ["TopMetal1", 248.080, 75.000],

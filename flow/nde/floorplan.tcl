@@ -12,9 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
 # the routed figure (scan, clock tree, repair and tie cells in), not the
-# synthesized one. Run r13 routed the RTL of commit 9b580d2 at 52.43% with
-# this script sized for 810,000 um2, and the row selects kept once for each
-# byte add about 14,000 um2 of scan flops.
+# synthesized one. Release 1.0 routed 834,116 um2. The recovery of release
+# 1.1 routed 813,600 um2 on an outline sized for 823,000 (run r19), and the
+# outline is sized for that figure.
 #
 # The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 # spine's, and every vertical wire between the bank array and the north
@@ -24,7 +24,7 @@ set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
 set keepout_shape   0.63
-set cell_area       843000.0
+set cell_area       813600.0
 set site_width      0.48
 set row_height      3.78
 set margin_x        7.68
