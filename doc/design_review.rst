@@ -447,7 +447,138 @@ positions 0 to 31, the offset of the down errors, blank rows, equal delays,
 the eight-step walk against the line bound and the raster's share, COMP_EN
 and DIFF_EN, and two lanes to hold.
 
-7. Found sound
+8. Review of the area and power recovery
+========================================
+
+The plan for release 1.1 recovers area and power with the function unchanged
+and no target relaxed. It scales the flow's wire estimates and extracted
+wires for each corner as sign-off does and lowers the repair margins, shares
+the SRAMs' tie cells, keeps none of the placer's buffers, lets synthesis
+infer clock gates for the 2,135 registers with an RTL enable on a free clock,
+and sizes a smaller outline for the recovered area. The review worked its
+cases on the layout of run r17 and on flow runs of the plan from r17's
+netlist, and timed them in a session of its own with the kit's extraction
+rules scaled as sign-off scales them. On r17 that session read the worst
+hold slack, 0.131 ns, exactly as sign-off did. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 37
+     - The shared tie cells are made ahead of the placed repair, which gives
+       the SRAM pins their own cells again. On r17's floorplan the 2,168
+       pins went onto 282 shared cells, and the repair then added 2,149 ties
+       (RSZ-9912), so the placed layout had 2,432 ties against 2,170 in r17.
+     - High
+     - The shared nets are kept from repair once their pins are connected.
+     - ties check of ``make place`` (587 ties, at most 8 loads, longest net
+       88.9 um with the fixes of 37 and 38)
+   * - 38
+     - With the shared nets kept from repair, the ties check failed at
+       placement (6 faults) and on the routed layout (30 faults) against its
+       100 um bound. The tie-low cell of synthesis kept one register input
+       600 um away once the scan stitch had removed the scan_out buffers
+       beside it. The repair gave the constant inputs of registers 262 ties
+       of eight loads with up to 555 um of wire. Sixteen shared SRAM nets of at
+       most 78.7 um span routed in 101 to 140 um.
+     - High
+     - The constant inputs of cells are shared like the SRAM pins, the
+       buffers and inverters that the placer put behind a tie are removed,
+       and the wire bound follows the routed span (150 um for a span of
+       80 um).
+     - ties check of ``make place`` and ``make checks-final``
+   * - 39
+     - Keeping none of the placer's buffers saves little and crowds the
+       routes. On r17's floorplan the routed cell area fell by 1.3%, from
+       834,116 to 823,542 um2. The placer's buffers were 50,927 um2 (6.1%,
+       not 10%), and repair added 20,797 um2 of slew buffers back, with
+       4,258 um2 more clock tree and 4,621 um2 more logic. Placement
+       overflow rose from 487 to 966 gcell edges and the global route's from
+       492 to 550 (667 tracks over capacity against 155). The router left
+       33,165 violations after its first repair pass against none in r17, and
+       took 29 CPU minutes against 5. Setup after placement was -0.90 ns on 206
+       endpoints, the core reset reached its registers through 28 slew
+       buffers (-0.72 ns of recovery), and the repair at the global route
+       ended at -0.655 ns.
+     - Medium
+     - The placer keeps its buffers. The area comes from the shared ties and
+       the buffers that the placer put behind them.
+     - a flow run to the global route, with its figures against r17 in a
+       run record
+   * - 40
+     - The floorplan takes every micron of width that the outline loses out
+       of the spine. An outline 2.8% smaller (sized for 780,000 um2 of
+       cells) narrows the spine from 632.96 to 603.20 um and the lane band
+       from 504 to 478 um. The plan's flow on that outline, with the cells
+       that findings 37 to 39 leave (about 53%), had 1,615 gcell edges over
+       capacity at placement and 1,036 after the tree, and stopped at its
+       gate of 1,000. With the area measured under finding 39, the outline
+       for 52% is only 0.4% smaller (5.352 mm2).
+     - High
+     - The outline is sized from a measured routed cell area only. The spine
+       is held at r17's 633 um by a narrower keep-out of the same 15%, and
+       each outline is judged at the global route.
+     - ``make grt`` with its gate, the utilization check, and the pending row
+       ``grt_overflow``
+   * - 41
+     - Clock gates inferred by synthesis stand outside the RTL, whose clock
+       gates the requirements put behind wrappers. The sky130 reference then
+       no longer has the same gating from the same RTL, and the port record
+       misses the new clock cells. Timing moves too. On r17 the gates' clock
+       pins arrive at a median of 1.398 ns against 1.806 ns at their
+       registers (slow corner, sign-off's parasitics), so a gate's enable is
+       checked about 0.4 ns before the D pin that it replaces. Of the 2,037
+       enable registers on clk, 10 have under 0.5 ns of setup slack at
+       sign-off (the interpolator products from 0.317 ns, lane 3's
+       carry_store at 0.430 ns). The 77 on reg_clk include the held request
+       words of a qualified crossing.
+     - Medium
+     - The gates go into the RTL through the existing wrapper, as an RTL
+       change with its reason, and both kits, the equivalence proof and the
+       port record follow. Registers whose enable has less than 0.6 ns of
+       slack and the held crossing words stay ungated.
+     - none until the RTL change, then the bench, the crossing and slack
+       checks of sign-off
+   * - 42
+     - The hold margin of 0.07 ns rests on the flow reading hold within
+       0.013 ns of sign-off. On r17, with the flow's extraction scaled, the
+       flow read hold up to 0.021 ns kinder over all 21,031 hold endpoints of
+       the shift mode and 21,021 of the functional one (0.021 ns on reset
+       removal, 0.018 ns on D pins, 0.015 ns on A_DIN), while the 200 worst
+       agree within 0.005 ns. An end repaired to 0.07 ns can read 0.049 ns at
+       sign-off.
+     - Low
+     - Hold margins of 0.075 ns behind the tree and in the ECO, with the
+       measured figures in their comments.
+     - slack check of sign-off in both modes
+   * - 43
+     - The hand-off SPEF stays nominal, and the chip's flat timing reads it
+       at every corner. On r17 the nominal SPEF read the block's worst setup
+       path at +0.325 ns where sign-off read +0.082 ns, and single endpoints
+       up to 0.64 ns early.
+     - Medium
+     - The slow and fast SPEF files are handed over with the capacitance
+       scales of 1.12 and 0.88 in their C_UNIT, and the integration notes
+       (8.2) say so.
+     - ``make checks-views``, extended to the SPEF files' C_UNIT
+   * - 44
+     - The latency check still times a placed or clock-tree DEF on the
+       platform's unscaled estimates, while the clock-tree stage now scales
+       them by 1.12. On a routed DEF it extracts after the estimate script
+       has set Via1 to 2 ohms, a tenth of the technology LEF's 20 ohms.
+     - Low
+     - The check reads its wires as the flow does, through ``read_wire_rc``
+       and ``extract_routed`` at the slow corner.
+     - ``make checks-cts`` and ``make checks-final``
+
+9. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found
@@ -464,3 +595,27 @@ no fault in them:
 * the SRAM read path (6.45 ns clock to output at the slow corner) and the
   one-cycle diffusion loop
 * the port budgets, and an insertion delay estimate of about 2.4 ns
+
+The review of the area and power recovery found no fault in the following:
+
+* the scales of the corners (slow 1.12, typical 1.0, fast 0.88) in the
+  estimates, the extracted wires and the timing models, one-corner sessions
+  taking the slow scale, and the flow's scaled extraction reading r17's 200
+  worst setup ends 0.037 to 0.162 ns later than sign-off
+* shift-mode hold at the lower margin. Scan inputs agree with sign-off within
+  0.012 ns (worst 0.137 ns). The removal paths from the reset ports through
+  the bypassed synchronizers are repaired by the shift round of the ECO,
+  which read them at -0.352 ns in r17 and at -0.087 ns in the plan's run.
+  The SRAM views give hold at all three corners on both edges, and the fast
+  corner binds (A_DIN 0.134 ns, B_DIN 0.132 ns). The plan's run on r17's
+  floorplan read 0.102 ns of shift hold, 0.118 ns of functional hold and
+  +0.183 ns of setup
+* the shared ties against the kit's antenna rules (cumulative ratio 20
+  against 200 on the longest net, none found by the antenna check), their
+  places after legalization (at most 17.1 um from their pins), their fanout
+  of at most 8, and no shared net reaching a second macro
+* the static drop on a smaller outline. A die 2.8% smaller has 1,368 feed
+  points against 1,424 at the same density, and r17's worst drop (0.070%
+  against the block's 1.5%) lies in the gather region between two strap rows
+* the count of 2,135 enable registers on a free clock (2,037 on clk, 21 on
+  head_clk, 77 on reg_clk)
