@@ -15,14 +15,12 @@ set grt_adjustments {
     Metal5  0.10
 }
 
-# The global route must leave no more edges over capacity than this before
-# detailed routing starts. The plan judges a placement at 100. The best
-# placements of the redesigned gather leave 570 to 700, all at the spine's
-# edges and within the capacity that the adjustments above keep back, and the
-# router cleared such a placement to no violation in ten minutes (run r11).
-# The miss stands in signoff/pending, and the flow stops only where the router
-# has not been seen to converge.
-set grt_overflow_limit  1000
+# The global route must leave no more gcell edges over capacity than the
+# plan's judge of a placement before detailed routing starts. Release 1.0
+# left 492 at the spine's edges and ran with a gate of 1,000. The fanout
+# trees and the smaller tree of repair buffers of release 1.1 leave 64 (run
+# r20).
+set grt_overflow_limit  100
 
 # ------------------------------------------------------------------------------
 # Antennas and fill
