@@ -71,3 +71,12 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives the 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# Release 1.1 recovers power and area from release 1.0 (38.06 mW, 5.376 mm2)
+[[goal]]
+figure = "power_mw"
+max = 36.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5375000
