@@ -447,7 +447,7 @@ positions 0 to 31, the offset of the down errors, blank rows, equal delays,
 the eight-step walk against the line bound and the raster's share, COMP_EN
 and DIFF_EN, and two lanes to hold.
 
-8. Review of the area and power recovery
+7. Review of the area and power recovery
 ========================================
 
 The plan for release 1.1 recovers area and power with the function unchanged
@@ -508,10 +508,9 @@ following table.
        buffers (-0.72 ns of recovery), and the repair at the global route
        ended at -0.655 ns.
      - Medium
-     - The placer keeps its buffers. The area comes from the shared ties and
-       the buffers that the placer put behind them.
-     - a flow run to the global route, with its figures against r17 in a
-       run record
+     - The placer keeps its buffers. Nets of more than 64 sinks get fanout
+       trees clustered by place instead of the placer's chains.
+     - run record r20 (attempt 1 of the repair target)
    * - 40
      - The floorplan takes every micron of width that the outline loses out
        of the spine. An outline 2.8% smaller (sized for 780,000 um2 of
@@ -522,11 +521,11 @@ following table.
        gate of 1,000. With the area measured under finding 39, the outline
        for 52% is only 0.4% smaller (5.352 mm2).
      - High
-     - The outline is sized from a measured routed cell area only. The spine
-       is held at r17's 633 um by a narrower keep-out of the same 15%, and
-       each outline is judged at the global route.
-     - ``make grt`` with its gate, the utilization check, and the pending row
-       ``grt_overflow``
+     - The outline is sized from a measured routed cell area only (813,600
+       um2 in run r19), which makes it 1.2% smaller, and each outline is
+       judged at the global route. The spine narrows from 632.96 to 619.52 um.
+     - run r20: 64 gcell edges over capacity after the tree, within the
+       plan's 100, and 52.11% by the utilization check
    * - 41
      - Clock gates inferred by synthesis stand outside the RTL, whose clock
        gates the requirements put behind wrappers. The sky130 reference then
@@ -540,12 +539,15 @@ following table.
        carry_store at 0.430 ns). The 77 on reg_clk include the held request
        words of a qualified crossing.
      - Medium
-     - The gates go into the RTL through the existing wrapper, as an RTL
-       change with its reason, and both kits, the equivalence proof and the
-       port record follow. Registers whose enable has less than 0.6 ns of
-       slack and the held crossing words stay ungated.
-     - none until the RTL change, then the bench, the crossing and slack
-       checks of sign-off
+     - Kept in synthesis, with the RTL frozen. The enables stay in the RTL,
+       each inferred gate becomes the kit's sg13g2_slgcp_1 with its test
+       enable on scan_en as the wrappers' gates are, and the netlist is
+       proved equal to the RTL. The reg_clk and head_clk registers, the held
+       crossing words and enables of fewer than four bits keep their
+       multiplexers. The sky130 reference keeps its multiplexers, and the
+       port record says so. Moving the gates into the RTL stays open.
+     - equivalence of the placed and routed netlists, sign-off's rtl,
+       crossings and slack checks (run r20 and the release run), scan flush
    * - 42
      - The hold margin of 0.07 ns rests on the flow reading hold within
        0.013 ns of sign-off. On r17, with the flow's extraction scaled, the
@@ -567,7 +569,8 @@ following table.
      - The slow and fast SPEF files are handed over with the capacitance
        scales of 1.12 and 0.88 in their C_UNIT, and the integration notes
        (8.2) say so.
-     - ``make checks-views``, extended to the SPEF files' C_UNIT
+     - ``make views`` (the files' C_UNIT lines were read, no check holds
+       them)
    * - 44
      - The latency check still times a placed or clock-tree DEF on the
        platform's unscaled estimates, while the clock-tree stage now scales
@@ -578,7 +581,7 @@ following table.
        and ``extract_routed`` at the slow corner.
      - ``make checks-cts`` and ``make checks-final``
 
-9. Found sound
+8. Found sound
 ==============
 
 The reviewers also worked the following parts of the plan through and found

@@ -645,21 +645,25 @@ with an aspect ratio of 1.6 (width to height). The ten macros take
 1.502 mm2. The keep-out (15% of the outline) fills the southeast corner, with
 no cells and no Metal1 to Metal4.
 
-The cell area is the routed one, scan flops, clock tree and repair included,
-and it is taken from the last routed run of nearly the same RTL. Run r13
-routed the RTL of commit 9b580d2 at 52.43% on an outline sized for
-0.810 mm2 of cells. The RTL was then changed only by the row selects kept
-once for each byte (224 scan flops, about 0.014 mm2), so the floorplan script
-sizes the core for 0.843 mm2. It gives the outline and keep-out of the
-following table, snapped to the site and row grid.
+The cell area is the routed one, scan flops, clock tree, ties and repair
+included, and it is taken from the last routed run of the same RTL and flow.
+Release 1.0 routed 0.834 mm2 of cells (run r17). The recovery of release 1.1
+(section 7.7) routed 0.8136 mm2 on an outline sized for 0.823 mm2 (run r19),
+so the floorplan script sizes the core for 0.8136 mm2. It gives the outline
+and keep-out of the following table, snapped to the site and row grid, and
+run r20 routed it at 52.11%.
 
-=====================  =====================
-Figure                 Value
-=====================  =====================
-Outline                2,932.32 by 1,833.30 um
-Keep-out               712.80 by 1,130.22 um (15.0%)
-Spine width            632.96 um
-=====================  =====================
+=====================  ========================  ========================
+Figure                 Release 1.1 (r20)         Release 1.0 (r17)
+=====================  ========================  ========================
+Outline                2,914.08 by 1,821.96 um   2,932.32 by 1,833.30 um
+Die area               5.309 mm2                 5.376 mm2
+Keep-out               708.00 by 1,122.66 um     712.80 by 1,130.22 um
+Spine width            619.52 um                 632.96 um
+=====================  ========================  ========================
+
+The floorplan script derives the bank array, spine, channels, pins, trunk
+and feed points from the outline, so every coordinate moved with it.
 
 The RTL is frozen at commit 22d8250, the RTL of run r17, the clean build
 whose figures the README gives. A later change of the RTL needs a reason from
@@ -683,7 +687,7 @@ read registers and the read return sit. The raster enters on the west edge
 into the channels' west ends.
 
 The east column stands 9.6 um clear of the keep-out, so the spine takes all
-the width that the array leaves, 632.96 um on the outline of section 7.1,
+the width that the array leaves, 619.52 um on the outline of section 7.1,
 instead of the 300 um first planned. The SRAMs block Metal1 to Metal4, so every vertical route between
 the bank array and the lane band climbs the spine. The trial placement (run
 r01) showed 8% of the die over routing capacity with a 300 um spine. Vertical
@@ -742,25 +746,41 @@ and the raster's write path). The trunk is placed by the flow, and the tree
 builder grows a balanced tree under each tap. The SRAMs' clock pins are
 sinks of the same tree as the flops.
 
-The RTL gates 70% of the core clock's registers through 321 clock gates
-(sg13g2_slgcp_1), all one level below the tree. Each gate is moved to the
-middle of the registers that it clocks before the tree is built, because a
-gate stands beside its enable logic after placement. The gather's 48 staging
-gates each clock a 64-bit word spread over up to 1.4 mm of the gather
-region, and such a gate was up to 1.5 mm from its farthest register. The
-gather region of section 7.2 holds the placement only and is removed before
-the tree, since a region admits no clock buffer.
+The RTL's own clock gates (sg13g2_slgcp_1 behind the nde_clkgate wrapper,
+313 of them) clock the gather's staging, the head FIFO's entries and the
+SRAMs' read registers. Synthesis puts a further 302 gates on the RTL's
+enables of four to eight registers of the core clock, and the scan swap
+after the floorplan turns each into sg13g2_slgcp_1 with its test enable on
+scan_en, as the wrapper's gates are wired, so that every register still
+shifts. Eight is the Liberty fanout limit and the leaf cluster of the tree.
+Below four, a gate and the buffer that the tree puts behind it take more
+area than the multiplexers that they replace. Synthesis reads the reset
+ports and test_mode as timed core-clock inputs (constraints/nde_synth.sdc),
+because it puts no gate on an enable whose registers' clears it cannot time.
+Layout and sign-off read the constraints of the two modes unchanged. The
+reg_clk and head_clk registers, the held words of the register-port
+crossing and enables of fewer than four bits keep their multiplexers. Of the
+7,210 core-clock registers, 5,777 are behind a gate (release 1.0: 3,776).
+
+Each gate is moved to the middle of the registers that it clocks before the
+tree is built, because a gate stands beside its enable logic after
+placement. The gather region of section 7.2 holds the placement only and is
+removed before the tree, since a region admits no clock buffer.
 
 The tree is built from the cells in the following table, with their counts
-on clk in run r12.
+on the three clocks in run r20 (release 1.0 in brackets).
 
-===============  ==============================================  =====
-Cell             Use                                             r12
-===============  ==============================================  =====
-sg13g2_buf_16    Root, taps, long wires and heavy loads            378
-sg13g2_buf_8     Inner buffers and leaves, sized by load           594
-sg13g2_buf_4     Inner buffers and leaves, sized by load         1,033
-===============  ==============================================  =====
+===============  ==============================================  ===============
+Cell             Use                                             r20 (r17)
+===============  ==============================================  ===============
+sg13g2_buf_16    Root, taps, long wires and heavy loads            661
+sg13g2_buf_8     Inner buffers and leaves, sized by load           344
+sg13g2_buf_4     Inner buffers and leaves, sized by load           991
+Total                                                            1,996 (1,661)
+===============  ==============================================  ===============
+
+The tree grew by 335 buffers because it puts a buffer behind most of the new
+gates, whose drive is that of a size-1 cell.
 
 A leaf drives at most eight sinks, IHP's Liberty fanout limit, spread over at
 most 100 um, so that its wire loads it no more than its eight clock pins
@@ -791,34 +811,73 @@ Setup slack after the tree, slow    at least 0       +0.799 ns
 Hold slack after the tree, fast     at least 0       +0.102 ns
 ==================================  ===============  ===================
 
-On the routed layout of the frozen RTL (run r17) the project's latency check
-read 1.654 to 2.005 ns to the flops, 1.593 to 1.846 ns to the SRAMs and
-0.351 ns of skew.
+On the routed layout of release 1.1 (run r20) the project's latency check
+read 1.664 to 1.999 ns to the flops, 1.607 to 1.778 ns to the SRAMs and
+0.335 ns of skew (release 1.0, run r17: 1.654 to 2.005 ns, 1.593 to 1.846 ns
+and 0.351 ns).
 
 7.6 Size
 --------
 
 The customer's estimate was about 31,000 placed cells. The planned size is
 corrected to the placed cells of the routed layout, counted by kind in the
-following table (run r17, ``make kinds``, fill and tap cells aside).
+following table (``make kinds``, fill and tap cells aside).
 
-==================  ========  ================================================
-Kind                Cells     Note
-==================  ========  ================================================
-Macros              10        eight banks and two error-row macros
-Registers           7,357     all scan flops, 1,800 of them in the gather's
-                              staging, previous-word pixels, flag ring and
-                              share selects
-Clock gates         313       one for each staged word and head FIFO entry
-Logic               22,964    synthesized cells
-Tie cells           2,170     mostly the SRAMs' tied test and mask pins
-Clock tree          1,661     buffers of the three clocks
-Repair              9,906     buffers and resized cells of timing, slew,
-                              capacitance and hold repair
-Antenna diodes      3
-Total               44,384
-==================  ========  ================================================
+==================  ========  ========  ==========================================
+Kind                r20       r17       Note
+==================  ========  ========  ==========================================
+Macros              10        10        eight banks and two error-row macros
+Registers           7,357     7,357     all scan flops
+Clock gates         615       313       313 of the RTL, 302 put in by synthesis
+Logic               20,161    22,964    synthesized cells
+Tie cells           592       2,170     shared, at most eight loads each
+Clock tree          1,996     1,661     buffers of the three clocks
+Repair              9,712     9,906     fanout trees, buffers and resized cells
+                                        of timing, slew, capacitance and hold
+Antenna diodes      12        3
+Total               40,455    44,384
+==================  ========  ========  ==========================================
 
-Logic, registers and clock gates, 30,634 cells, match the estimate. The tie cells and the
-repair, a quarter of the total, come from the kit's SRAM pins and from the
-long wires of the spine, and no cell is added or removed to reach a size.
+Logic, registers and clock gates, 28,133 cells, match the estimate. Of the
+repair cells, about 2,900 are the trees of scan_en and the core reset, which
+reach 13,057 register and gate pins under the Liberty fanout limit of 8, and
+no cell is added or removed to reach a size.
+
+7.7 Repair and margins
+----------------------
+
+The flow times every stage as sign-off does. The kit's extraction rules are
+nominal, and sign-off reads the slow corner's wire capacitance 12% above them
+and the fast corner's 12% below, so the flow's wire estimates and its
+extracted wires carry the same scale at each corner, with the technology
+LEF's cut resistances. On the routed layout of release 1.0 the flow's
+extraction, so scaled, read the 200 worst setup ends 0.04 to 0.16 ns later
+than sign-off and was at most 0.045 ns kinder on setup and 0.021 ns on hold
+at any end. The margins of the following table rest on those figures.
+
+=======================  ========  ========  =========================================
+Margin                   1.1       1.0       Reason
+=======================  ========  ========  =========================================
+Setup, tree and route    0.10 ns   0.30 ns   wires not yet routed
+Setup, routed ECO        0.10 ns   0.40 ns   0.045 ns kinder, sign-off's aim 0.05 ns
+Hold, tree and ECO       0.075 ns  0.10 ns   0.021 ns kinder, sign-off's aim 0.05 ns
+=======================  ========  ========  =========================================
+
+Slew, capacitance and fanout are repaired to the Liberty limits and no
+tighter: 2.507 ns of slew on cell inputs and 0.595 ns on SRAM inputs at the
+slow corner, each output pin's own capacitance limit (0.3 pF for a size-1
+cell, 0.064 pF on the bank SRAMs' read data, held by the constraints), and a
+fanout of 8. Nets of more than 64 sinks (scan_en, the core reset, the head
+FIFO's write word and 20 more) get fanout trees before the repair: the sinks
+are split by halves along the longer side of their box into groups of eight,
+each under a buffer at its middle, level by level.
+
+Unused SRAM pins and the reset pins of registers without a reset share tie
+cells. A tie cell holds at most eight pins, the Liberty fanout limit. The
+SRAM pins of one macro are taken in order along its edge over at most 80 um,
+which holds eight bit masks at their 11.24 um pitch, and the register pins
+in boxes of 80 um half perimeter. A tie net is held to 150 um of routed
+wire, three quarters of the 200 um at which a Metal2 wire (0.2 um wide) left
+floating above one pin's 0.2 um2 gate would reach the kit's antenna ratio of
+200. The project's ties check holds both bounds on the placed and routed
+layouts.
