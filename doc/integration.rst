@@ -17,19 +17,22 @@ hold is also met at the fast corner.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
 the core less the keep-out, with an aspect ratio of 1.6. The figures of the
-layout handed over, from the clean build of run r17 (frozen RTL of commit
-22d8250), are given in the following table.
+layouts handed over as release 1.0 (clean build of run r17) and release 1.1
+(clean build of run r21), both of the frozen RTL of commit 22d8250, are
+given in the following table. Release 1.1 recovered cell area, so its
+outline is smaller, and every pin coordinate, the keep-out and the feed
+points moved with it.
 
-==========================  ==========================
-Item                        Run r17
-==========================  ==========================
-Width                       2,932.32 um
-Height                      1,833.30 um
-Fuse-bank keep-out          712.80 x 1,130.22 um
-Utilization                 51.78% routed
-Cells                       44,374 placed, fill aside
-Macros                      10
-==========================  ==========================
+==========================  ==========================  ==========================
+Item                        Release 1.1 (r21)           Release 1.0 (r17)
+==========================  ==========================  ==========================
+Width                       2,914.08 um                 2,932.32 um
+Height                      1,821.96 um                 1,833.30 um
+Fuse-bank keep-out          708.00 x 1,122.66 um        712.80 x 1,130.22 um
+Utilization                 52.11% routed               51.78% routed
+Cells                       40,445 placed, fill aside   44,374 placed, fill aside
+Macros                      10                          10
+==========================  ==========================  ==========================
 
 The keep-out is narrower than it is tall (0.63 to 1), because its width sets
 the width of the routing spine between the bank columns.
@@ -74,37 +77,40 @@ Every input is timed as driven by a sg13g2_buf_4 and every output as driving
 the chip level. In shift mode every port is held to 20 ns of the 50 ns
 period.
 
-The pins of the abstract handed over (run r17) lie as given in the
-following table. A coordinate is the pin's centre along its edge, in um
-from the die's lower left corner. Pins stand at least 0.84 um apart on the
-west and east edges and 0.96 um apart on the north edge. The supply pins are the TopMetal1 stripes.
+The pins of the abstract of release 1.1 lie as given in the following
+table, with release 1.0's beside them. A coordinate is the pin's centre
+along its edge, in um from the die's lower left corner. Every coordinate
+changed with the smaller outline, so a chip floorplanned on release 1.0's
+abstract must take the new one. Pins stand at least 0.84 um apart on the
+west and east edges and 0.96 um apart on the north edge. The supply pins are
+the TopMetal1 stripes.
 
-================  =====  =========  ====  ============================
-Pins              Edge   Layer      Pins  Position along the edge (um)
-================  =====  =========  ====  ============================
-raster_valid      West   Metal3     1     y 330.96
-raster_ready      West   Metal3     1     y 331.80
-raster_data       West   Metal3     64    y 332.64 to 809.76
-scan_in           North  Metal2     8     x 27.84 to 34.56
-scan_out          North  Metal2     8     x 378.24 to 384.96
-test_mode         North  Metal2     1     x 385.92
-scan_en           North  Metal2     1     x 386.88
-clk, rst_n        North  Metal2     2     x 1,104.96 and 1,112.64
-enc_tick          North  Metal2     1     x 1,829.76
-reg_addr          North  Metal2     12    x 1,830.72 to 2,844.48
-reg_rdata         North  Metal2     32    x 1,838.40 to 1,893.12
-reg_wdata         North  Metal2     32    x 1,844.16 to 1,904.64
-reg_req, reg_ack  North  Metal2     2     x 1,858.56 and 1,862.40
-reg_wr            North  Metal2     1     x 1,905.60
-reg_rst_n         North  Metal2     1     x 1,872.00
-reg_clk           North  Metal2     1     x 1,877.76
-head_valid        East   Metal3     1     y 1,209.60
-head_ready        East   Metal3     1     y 1,213.80
-head_last         East   Metal3     1     y 1,214.64
-head_clk          East   Metal3     1     y 1,250.76
-head_data         East   Metal3     8     y 1,333.92 to 1,352.40
-head_rst_n        East   Metal3     1     y 1,353.24
-================  =====  =========  ====  ============================
+================  =====  =======  ====  ==========================  ==========================
+Pins              Edge   Layer    Pins  Release 1.1 (r21)           Release 1.0 (r17)
+================  =====  =======  ====  ==========================  ==========================
+raster_valid      West   Metal3   1     y 357.84                    y 330.96
+raster_ready      West   Metal3   1     y 358.68                    y 331.80
+raster_data       West   Metal3   64    y 312.48 to 794.64          y 332.64 to 809.76
+scan_in           North  Metal2   8     x 27.84 to 34.56            x 27.84 to 34.56
+scan_out          North  Metal2   8     x 370.56 to 379.20          x 378.24 to 384.96
+test_mode         North  Metal2   1     x 376.32                    x 385.92
+scan_en           North  Metal2   1     x 380.16                    x 386.88
+clk, rst_n        North  Metal2   2     x 1,098.24 and 1,105.92     x 1,104.96 and 1,112.64
+enc_tick          North  Metal2   1     x 1,823.04                  x 1,829.76
+reg_addr          North  Metal2   12    x 1,824.00 to 2,880.00      x 1,830.72 to 2,844.48
+reg_rdata         North  Metal2   32    x 1,829.76 to 1,878.72      x 1,838.40 to 1,893.12
+reg_wdata         North  Metal2   32    x 1,845.12 to 1,897.92      x 1,844.16 to 1,904.64
+reg_req, reg_ack  North  Metal2   2     x 1,851.84 and 1,868.16     x 1,858.56 and 1,862.40
+reg_wr            North  Metal2   1     x 1,898.88                  x 1,905.60
+reg_rst_n         North  Metal2   1     x 1,859.52                  x 1,872.00
+reg_clk           North  Metal2   1     x 1,862.40                  x 1,877.76
+head_valid        East   Metal3   1     y 1,439.76                  y 1,209.60
+head_ready        East   Metal3   1     y 1,437.24                  y 1,213.80
+head_last         East   Metal3   1     y 1,438.92                  y 1,214.64
+head_clk          East   Metal3   1     y 1,447.32                  y 1,250.76
+head_data         East   Metal3   8     y 1,412.04 to 1,417.92      y 1,333.92 to 1,352.40
+head_rst_n        East   Metal3   1     y 1,492.68                  y 1,353.24
+================  =====  =======  ====  ==========================  ==========================
 
 3. Clocks
 =========
@@ -131,18 +137,19 @@ the block's port, so that the block and its partner see the same clock.
 
 The chip balances its own tree to the block's insertion delay, the mean
 arrival of each clock at the block's registers. Sign-off measured the
-figures of the following table on the routed layout of run r17, with the
-block's 5% derates. The core clock's latest arrival at any flop or SRAM
-clock pin is 2.005 ns at the slow corner, against the 3.0 ns that the chip
-top allows (project's latency check).
+figures of the following table on the routed layout of release 1.1, with
+the block's 5% derates (release 1.0's in brackets). The core clock's latest
+arrival at any flop or SRAM clock pin is 1.999 ns at the slow corner, against
+the 3.0 ns that the chip top allows (project's latency check; 2.005 ns in
+release 1.0).
 
-==========  ========  ========  ========
-Clock       Slow      Typical   Fast
-==========  ========  ========  ========
-clk         1.757 ns  1.121 ns  0.761 ns
-head_clk    0.557 ns  0.351 ns  0.232 ns
-reg_clk     0.423 ns  0.268 ns  0.183 ns
-==========  ========  ========  ========
+==========  ==================  ==================  ==================
+Clock       Slow                Typical             Fast
+==========  ==================  ==================  ==================
+clk         1.711 ns (1.757)    1.094 ns (1.121)    0.744 ns (0.761)
+head_clk    0.529 ns (0.557)    0.334 ns (0.351)    0.223 ns (0.232)
+reg_clk     0.407 ns (0.423)    0.260 ns (0.268)    0.179 ns (0.183)
+==========  ==================  ==================  ==================
 
 4. Resets and traffic
 =====================
@@ -214,9 +221,9 @@ TopMetal2         None                                                Supply str
 The block's supply pins (VDD and VSS) are its TopMetal1 stripes. The chip's
 horizontal TopMetal2 straps cross them, and the vias at each crossing are the
 only feed points of the block. The block assumes straps of each net at a
-pitch of 100 um or less. Over the height of about 1,784 um this gives each
-stripe at least 17 feed points, and no point of a stripe is farther than
-50 um from one. A coarser pitch lengthens the TopMetal1 runs between feeds,
+pitch of 100 um or less. Over the core's height of about 1,807 um in release
+1.1 this gives each stripe at least 17 feed points (684 on VDD and 702 on
+VSS in all), and no point of a stripe is farther than 50 um from one. A coarser pitch lengthens the TopMetal1 runs between feeds,
 and their extra drop would have to come out of the block's share.
 
 Static IR drop is at most 3% on each rail, counted from the pads to the
@@ -264,7 +271,9 @@ nde_slow.lib      Timing model at 1.08 V, 125 C                     Setup
 nde_typ.lib       Timing model at 1.20 V, 25 C                      Typical timing
 nde_fast.lib      Timing model at 1.32 V, -40 C                     Hold
 nde.v             Gate-level Verilog, macros as instances           LVS, flat timing
-nde_nominal.spef  Parasitics of the flow's nominal extraction       Flat timing
+nde_nominal.spef  Parasitics of the kit's nominal extraction rules   Flat timing, typical
+nde_slow.spef     The same with the slow corner's scale (1.12)      Flat timing, setup
+nde_fast.spef     The same with the fast corner's scale (0.88)      Flat timing, hold
 nde.sdc           Functional constraints as one file                Port budgets, flat timing
 ================  ================================================  ===============================
 
@@ -298,9 +307,12 @@ budget counts from one named register clock pin (``-reference_pin``), the
 one nearest the mean arrival of its clock. The shift mode stays in
 ``constraints/nde_shift.sdc``.
 
-The flow's extraction rules hold a single nominal model, which the flow reads
-at every corner, so one SPEF is handed over. Sign-off extracts its own
-parasitics at maximum and minimum RC.
+The kit's extraction rules hold a single nominal model. Sign-off reads the
+slow corner's wire capacitance 12% above it and the fast corner's 12% below,
+and the flow and the timing models do the same, so the slow and fast SPEF
+files carry that scale in their ``*C_UNIT`` line. The nominal file read
+release 1.0's worst setup path 0.24 ns earlier than sign-off did, so the chip's
+flat timing must read the scaled files at those corners.
 
 8.3 Checks
 ----------
@@ -320,22 +332,25 @@ models    Clock-to-output of head_valid and reg_ack at 20 fF and the minimum
           period of each clock falling from slow to typical to fast
 ========  =====================================================================
 
-The views of the clean build of run r17 were written from its final
-database. Their clock-to-output figures at 20 fF (late, rising) and the
-minimum periods are given in the following table. Both view checks pass on
-them, and the abstract matches the routed DEF: 183 of 183 pins on their
-layers and positions, supply pins on TopMetal1, and the keep-out open on
-Metal1 to Metal4.
+The views of release 1.1 were written from the final database of run r20,
+whose layout the clean build r21 reproduces, and those of release 1.0 from
+run r17's. Their clock-to-output figures at 20 fF (late, rising) and the
+minimum periods are given in the following table (release 1.0's in
+brackets). Both view checks pass on them, and the abstract matches the
+routed DEF: 183 of 183 pins on their layers and positions, supply pins on
+TopMetal1, and the keep-out open on Metal1 to Metal4.
 
-=================  =========  =========  =========
-Figure             Slow       Typical    Fast
-=================  =========  =========  =========
-head_valid         1.363 ns   0.874 ns   0.591 ns
-reg_ack            0.995 ns   0.633 ns   0.428 ns
-clk period         8.371 ns   5.389 ns   3.651 ns
-head_clk period    6.311 ns   4.038 ns   2.712 ns
-reg_clk period     3.961 ns   2.609 ns   1.790 ns
-=================  =========  =========  =========
+=================  ==================  ==================  ==================
+Figure             Slow                Typical             Fast
+=================  ==================  ==================  ==================
+head_valid         1.353 ns (1.363)    0.845 ns (0.874)    0.556 ns (0.591)
+reg_ack            0.997 ns (0.995)    0.626 ns (0.633)    0.418 ns (0.428)
+clk period         8.519 ns (8.371)    5.194 ns (5.389)    3.357 ns (3.651)
+head_clk period    6.537 ns (6.311)    3.953 ns (4.038)    2.534 ns (2.712)
+reg_clk period     4.104 ns (3.961)    2.601 ns (2.609)    1.753 ns (1.790)
+=================  ==================  ==================  ==================
 
-The timing models rest on the flow's extraction, which holds one nominal
-model, so their figures are estimates beside sign-off's own timing.
+The timing models rest on the flow's extraction with sign-off's corner
+scale, which read the worst setup ends 0.06 to 0.12 ns later than sign-off
+on the layouts of release 1.1, so their figures are estimates beside
+sign-off's own timing.

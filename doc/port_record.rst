@@ -51,7 +51,8 @@ The macros are connected as follows.
   only read.
 * Bit and byte masks are tied to ones on both kits, because every write
   carries the whole word. On IHP every A_DLY and B_DLY pin is tied to 1 and
-  the BIST inputs are tied inactive.
+  the BIST inputs are tied inactive. Since release 1.1 the IHP pins of one
+  value share tie cells, at most eight pins each (specification 7.7).
 
 The IHP macros have slow, typical and fast timing views. The sky130 macro has
 a typical view only (1.8 V, 25 C), so every sky130 figure that involves a
@@ -72,6 +73,15 @@ Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__df
 =======================  ================  ================  ==========================
 
 The clock gate's test enable (SCE) is driven by scan_en on both kits.
+
+Since release 1.1, synthesis on IHP also puts a clock gate on each RTL
+enable of four to eight core-clock registers (302 gates). It maps them to
+sg13g2_lgcp_1, and the scan swap after the floorplan turns each into
+sg13g2_slgcp_1 with SCE on scan_en, so the IHP netlist holds 615
+sg13g2_slgcp_1 in all. These gates are not instantiated through the
+wrapper, and the sky130 reference, whose synthesis infers no gates, keeps
+its enable multiplexers, so the two kits no longer gate the same registers.
+
 ``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
 ``nde_rst_sync`` is the same pair with its input tied high and a bypass for
 test_mode. The pairs serve the register handshake (request and
@@ -129,31 +139,37 @@ test_mode to 0 in functional mode and to 1 in shift mode.
 
 The figures of both configurations are given in the following table. The
 synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
-figures come from the sign-off of the clean build, run r17. The nde_sky130
-figures come from its synthesis and from the sign-off checks that a
-synthesized-only design can take (``make signoff-reference`` on the same RTL).
+figures come from the sign-off of the clean builds of release 1.0 (run r17)
+and release 1.1 (run r21). The nde_sky130 figures come from its synthesis
+and from the sign-off checks that a synthesized-only design can take (``make
+signoff-reference`` on the same RTL); its synthesis did not change in
+release 1.1.
 
-=============================================  ====================  =======================
-Figure                                         nde                   nde_sky130
-=============================================  ====================  =======================
-Core clock                                     8.695 ns (115 MHz)    12.5 ns (80 MHz)
-Testbench runs                                 12 pass               12 pass
-Gate simulation, synthesized netlist           pass (r17)            pass
-Gate simulation, routed netlist                pass (r17)            not placed
-Synthesized cells, macros aside                31,999                24,789
-Synthesized standard-cell area (um2)           599,829               304,552
-Registers                                      7,357                 7,357
-Synthesis slack estimate, clk                  +0.039 ns             +0.020 ns
-Placed cells, macros included (r17)            44,374                not placed
-Worst setup slack, sign-off (r17)              +0.082 ns             not run
-Worst hold slack, sign-off (r17)               +0.131 ns              not run
-Foreign cells in the netlist                   0 (r17)               not applicable
-=============================================  ====================  =======================
+=============================================  ==========  ==========  ===========
+Figure                                         nde 1.0     nde 1.1     nde_sky130
+=============================================  ==========  ==========  ===========
+Core clock                                     8.695 ns    8.695 ns    12.5 ns
+Testbench runs                                 12 pass     12 pass     12 pass
+Gate simulation, synthesized netlist           pass        pass        pass
+Gate simulation, routed netlist                pass        pass        not placed
+Synthesized cells, macros aside                31,999      29,131      24,789
+Synthesized standard-cell area (um2)           599,829     580,022     304,552
+Registers                                      7,357       7,357       7,357
+Clock gates                                    313         615         313
+Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.020 ns
+Placed cells, macros aside                     44,374      40,445      not placed
+Worst setup slack, sign-off                    +0.082 ns   +0.232 ns   not run
+Worst hold slack, sign-off                     +0.131 ns   +0.112 ns   not run
+Foreign cells in the netlist                   0           0           not applicable
+=============================================  ==========  ==========  ===========
 
 The slack estimates are the synthesis tool's own, for a buffered layout with
-wires estimated from fan-out and placement density. The sky130 figure rests on
-the sky130 SRAM's typical-only view, so it is an estimate. Hold is not checked
-on sky130, because the reference has no clock tree.
+wires estimated from fan-out and placement density. The sky130 figure rests
+on the sky130 SRAM's typical-only view, so it is an estimate. Under the
+constraints that synthesis alone reads in release 1.1, its estimate also
+times head_rst_n into its synchronizer, at -0.230 ns, a path that the layout
+and sign-off constraints bound as a reset crossing instead. Hold is not
+checked on sky130, because the reference has no clock tree.
 
 6. Foreign cells
 ================
