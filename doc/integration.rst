@@ -237,8 +237,8 @@ along the whole stripes, and judges the block against its 1.5%.
 =======
 
 The block has eight scan chains, each on a single clock, as listed in the
-following table. The lengths are those of the routed run r17, traced from
-the netlist by the scan flush.
+following table. The lengths are those of the routed run r21, traced from
+the netlist by the scan flush, and equal release 1.0's.
 
 =======  ===========================  ========  ===========
 Chain    Ports                        Clock     Length

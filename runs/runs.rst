@@ -63,6 +63,19 @@ r17    f63461f   clean       +0.082    0.000     +0.131    492 edges       0    
                  build,
                  make
                  signoff
+r18    c0d537f   GDS, slack  +0.496    0.000     +0.079    not kept        router 0  2,320,467        40,570
+                 check
+r19    e3f9eb3,  GDS, slack  +0.230    0.000     +0.106    183 edges       router 0  2,317,090        40,325
+       outline   check
+       of r18
+r20    66cedf5   GDS, nine   +0.232    0.000     +0.112    64 edges        router 0  2,322,528        40,445
+                 sign-off
+                 checks
+r21    04e9da7   clean       +0.232    0.000     +0.112    64 edges        0         2,322,528        40,445
+                 build,
+                 make
+                 signoff
+                 --release
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -100,4 +113,14 @@ The records are:
   compensation path's setup misses and their fixes, and the frozen RTL
   (runs r13 to r16).
 * ``r17_clean_signoff.rst``: ``make signoff`` from a clean checkout of the
-  frozen RTL, the figures of the README.
+  frozen RTL, the figures of release 1.0.
+* ``r17_cell_account.rst``: the cells of r17 that do no logic, by name, stage
+  and root net, the tie cells, clock-gating coverage and power by kind, as
+  numbered lines for the recovery's changes to name.
+* ``r17_lane_proof.rst``: why sign-off's rtl check leaves 553 sum and
+  product points to random cycles, and the project's proofs of the placed
+  and routed netlists that cover them.
+* ``r20_recovery.rst``: the area and power recovery of release 1.1 (runs r18
+  to r20, with the attempts r18a to r18f on r17's outline).
+* ``r21_release.rst``: ``make signoff`` with the release bars from a clean
+  checkout, the figures of release 1.1.
