@@ -881,3 +881,64 @@ wire, three quarters of the 200 um at which a Metal2 wire (0.2 um wide) left
 floating above one pin's 0.2 um2 gate would reach the kit's antenna ratio of
 200. The project's ties check holds both bounds on the placed and routed
 layouts.
+
+7.8 Spare cells
+---------------
+
+The base layers carry spare cells, so that a functional fix after tape-out
+can be made in the metal masks alone. The spares are planned from the
+synthesized netlist of release 1.1 and not for a particular fix. Counted over
+the fan-in logic of the registers of the control units (gather outside the
+lanes, raster, register port, interpolator and head FIFO control), the most
+used functions are a22oi (26%), nor2 (10%), inv (9%), nand2 (8%), o21ai (8%),
+a21oi (7%), xnor2 (5%), buf (4%), nand4 (4%) and xor2 (3%), of 13,658
+cells. A spare module holds the following cells, with a multiplexer added for
+enables and a buffer of size 2 for the longer wires of a patch.
+
+==================  =====  ==========================================
+Cell                Count  Use
+==================  =====  ==========================================
+sg13g2_nand2_1      2      two-input NAND
+sg13g2_nor2_1       2      two-input NOR
+sg13g2_inv_1        2      inverters
+sg13g2_nand3_1      1      wider terms and decodes
+sg13g2_a21oi_1      1      AND-OR-invert
+sg13g2_o21ai_1      1      OR-AND-invert
+sg13g2_a22oi_1      1      AND-OR-invert, two pairs
+sg13g2_xor2_1       1      counters and compares
+sg13g2_xnor2_1      1      counters and compares
+sg13g2_mux2_1       1      enables and selects
+sg13g2_buf_2        1      long patch wires
+sg13g2_sdfrbpq_1    2      new state, with asynchronous reset
+Total               16
+==================  =====  ==========================================
+
+The block carries 35 modules, 560 cells, 2.0% of the 28,133 logic cells,
+registers and clock gates of release 1.1. They are spread over a grid of
+300 um on the core. Each tile takes a share of the modules by the number of
+logic cells that global placement put in it (largest remainder), and a tile
+with several modules splits its logic along x and puts one module at the
+middle of each part. Dense logic thus gets more spares, and a fix in the
+lanes or the gather finds them near its cone. The grid keeps every logic
+cell within about 300 um of a module. That is the wire that a patch may
+need, and a size-1 spare drives it in about 0.2 ns at the slow corner,
+where the control paths of the raster and register port have several
+nanoseconds of slack at 115 MHz. The modules are placed after global
+placement and scan stitching, so no module stands in the keep-out or on a
+macro, and the legalizer moves each cell to the nearest free site.
+
+Every spare input is tied low through the shared tie cells of section 7.7,
+within the same bounds of eight loads, 80 um and 150 um of wire, and every
+output is left open. The logic spares are kept from repair, resizing and
+removal. The spare flops are kept free, because the tree builder stops on a
+flop that may not be changed, and they are sinks of the core clock's tree
+like any other flop. Their data, scan data, scan enable and reset pins are
+tied low, so a spare flop is held in reset and draws only its clock pin's
+power. The spare flops join no scan chain, and a flop that a fix takes
+stays off the chains. Its state is then neither set nor read by the
+tester, and the faults that only it observes are lost to scan coverage.
+
+Cell names begin with spare_ and give the tile and module (spare_c3r2_0_nand2_0
+is the first NAND of module 0 in column 3, row 2). ``make kinds``, the cell
+account and the size table of section 7.6 count them as a kind of their own,
+and the utilization of section 7.1 includes them.
