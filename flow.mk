@@ -26,7 +26,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(ope
 CONSTRAINTS   = $(wildcard constraints/*.sdc)
 MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
-COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
+COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 .PHONY: synth floorplan place cts grt route eco final kinds views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 

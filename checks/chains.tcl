@@ -68,7 +68,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
     incr index
 }
 
+# Spare flops stay off the chains, since a metal-only fix may take one.
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL" && [$inst findITerm Q] ne "NULL" \
             && ![dict exists $on_chain $inst]} {
         fault "[$inst getName] is on no chain"

@@ -16,7 +16,7 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(KINDS_DEF)
 set block [ord::get_db_block]
 
-set kinds {macros registers clock_gates logic ties clock_tree repair antenna fill}
+set kinds {macros registers clock_gates logic spares ties clock_tree repair antenna fill}
 foreach kind $kinds { set count($kind) 0 }
 set unknown {}
 
@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
         set kind antenna
     } elseif {[string match *tie* $cell]} {
         set kind ties
+    } elseif {[string match spare_* $name]} {
+        set kind spares
     } elseif {[string match *lgcp* $cell]} {
         set kind clock_gates
     } elseif {[regexp {^(clkbuf_|clock_|clkload)} $name]} {

@@ -58,6 +58,7 @@ proc cell_kind {name master} {
     if {[string match *fill* $cell] || [string match *tap* $cell] || [string match *decap* $cell]} { return fill }
     if {[string match *antenna* $cell]} { return antenna }
     if {[string match *tie* $cell]} { return ties }
+    if {[string match spare_* $name]} { return spares }
     if {[string match *lgcp* $cell]} { return clock_gates }
     if {[regexp {^(clkbuf_|clock_|clkload)} $name]} { return clock_tree }
     if {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|hold|input|output|split|wire|place|tree_buffer_)[0-9]} $name]} { return repair }

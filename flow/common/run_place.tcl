@@ -4,6 +4,7 @@
 
 source flow/common/procs.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $thread_count
 
@@ -21,5 +22,8 @@ global_placement -timing_driven -density $place_density
 # Chains follow the placement, so the stitch comes after it.
 scan_stitch [ord::get_db_block] $scan_chains $scan_band
 require_constrained
+
+# Spares come after the stitch, so that their flops join no chain.
+place_spares [ord::get_db_block] $spare_module $spare_modules $spare_pitch $spare_clock $synth_tie_low
 
 write_stage 3_global

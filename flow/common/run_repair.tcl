@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common/procs.tcl
+source flow/common/spares.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $thread_count
 
@@ -19,6 +20,7 @@ set_dont_use $repair_dont_use
 
 share_cell_ties [ord::get_db_block] $tie_max_loads $tie_max_span $synth_tie_high $synth_tie_low
 build_fanout_trees [ord::get_db_block] $tree_min_sinks $tree_max_fanout $tree_leaf_buffer $tree_inner_buffer $tree_inverter
+hold_spares [ord::get_db_block]
 
 # Every port that switches meets a buffer of its own before any logic.
 buffer_ports

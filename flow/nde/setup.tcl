@@ -173,3 +173,27 @@ set tree_inverter     sg13g2_inv_8
 set tie_max_loads   8
 set tie_max_span    80.0
 set tie_max_wire    150.0
+
+# Spare modules for metal-only fixes, about 2% of the 28,133 logic cells,
+# registers and clock gates of release 1.1. The kinds are the functions that
+# the control units use most, with a multiplexer, both parities and scan
+# flops with reset. A 300 um grid keeps every logic cell within about 300 um
+# of a module, a wire that a size-1 spare drives in well under the slack of
+# the control paths.
+set spare_module {
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_inv_1      2
+    sg13g2_nand3_1    1
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_a22oi_1    1
+    sg13g2_xor2_1     1
+    sg13g2_xnor2_1    1
+    sg13g2_mux2_1     1
+    sg13g2_buf_2      1
+    sg13g2_sdfrbpq_1  2
+}
+set spare_modules 35
+set spare_pitch   300.0
+set spare_clock   clk
