@@ -225,7 +225,11 @@ checks-cts: $(FLOW_DIR)/4_cts.odb
 	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log)
 
 # Each check must fail on its own small bad case, named check_NAME_*.def, or
-# for the timing models check_models_*_CORNER.lib.
+# for the timing models check_models_*_CORNER.lib. The fanout tree builder
+# must keep the ports of its case, which sit behind placer buffers, on their
+# drivers with the same polarity.
+TREE_CASE = tests/cases/fanout_trees_port.tcl
+
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
 		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
@@ -234,7 +238,11 @@ check-cases:
 	for case in tests/cases/check_models_*_fast.lib; do \
 		name=$$(basename $$case _fast.lib); \
 		if ( CHECK_MODELS=$${case%_fast.lib} $(call run_check,models,,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
-	done; test -z "$$failed" || { echo "checks passed a bad case:$$failed"; exit 1; }
+	done; \
+	$(OPENROAD) -no_init -exit $(TREE_CASE) > build/cases/fanout_trees_port.log 2>&1; \
+	grep -E '^(CASE|FAIL)' build/cases/fanout_trees_port.log; \
+	grep -q '^CASE fanout_trees_port PASS' build/cases/fanout_trees_port.log || failed="$$failed fanout_trees_port"; \
+	test -z "$$failed" || { echo "bad cases not met:$$failed"; exit 1; }
 
 # The routed database meets the same checks, and the clock's insertion delay
 # is measured on its extracted wires.

@@ -300,34 +300,9 @@ proc share_ties {block max_loads max_span} {
         if {[llength $group]} { lappend groups $group }
 
         foreach group $groups {
-            set name tie_shared_$made
-            set shared [odb::dbInst_create $block $master $name]
-            set shared_net [odb::dbNet_create $block ${name}_net]
-            [$shared findITerm [[$output getMTerm] getName]] connect $shared_net
-            set x 0.0
-            set y 0.0
-            foreach pin $group {
-                lassign $pin macro pin_x pin_y iterm
-                $iterm disconnect
-                $iterm connect $shared_net
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-                incr moved
-            }
-            $shared_net setDoNotTouch 1
-            set x [expr {$x / [llength $group]}]
-            set y [expr {$y / [llength $group]}]
-
-            # Beside the pins, on the side of the macro that they face
-            set macro_box [[[lindex $group 0 3] getInst] getBBox]
-            set gap [expr {4.0 * $dbu}]
-            if {$y <= [$macro_box yCenter]} {
-                set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}]
-            } else {
-                set y [expr {[$macro_box yMax] + $gap}]
-            }
-            $shared setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
-            $shared setPlacementStatus PLACED
+            set pins [lmap pin $group { lindex $pin 3 }]
+            shared_tie $block $master [[$output getMTerm] getName] tie_shared_$made $pins [[lindex $pins 0] getInst]
+            incr moved [llength $pins]
             incr made
         }
 
@@ -361,39 +336,16 @@ proc share_cell_ties {block max_loads max_span high low} {
         set cell [[$tie getMaster] getName]
         set value [expr {$cell eq [dict get $masters 1]}]
         set output [$tie findITerm [dict get $outputs $value]]
-        set front [list [list [$output getNet] $value]]
-        set chain {}
-        while {[llength $front]} {
-            set next {}
-            foreach entry $front {
-                lassign $entry net level
-                if {$net eq "NULL"} continue
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set load [[$inst getMaster] getName]
-                    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|split)[0-9]} [$inst getName]] \
-                            && [regexp {_(buf|inv)_[0-9]+$} $load]} {
-                        set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-                        lappend next [list [$out getNet] [expr {[string match *_inv_* $load] ? !$level : $level}]]
-                        lappend chain $inst
-                    } elseif {![[$inst getMaster] isBlock]} {
-                        dict lappend leaves $level $iterm
-                    }
-                }
-            }
-            set front $next
-        }
+        set walk [placer_chain [$output getNet] $value]
+        set taken {}
         foreach level {0 1} {
-            foreach iterm [dict get $leaves $level] { if {[$iterm getNet] ne "NULL"} { $iterm disconnect } }
+            foreach iterm [dict get $walk loads $level] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                dict lappend leaves $level $iterm
+                lappend taken $iterm
+            }
         }
-        foreach inst $chain {
-            set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-            set net [$out getNet]
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} { odb::dbNet_destroy $net }
-            incr removed
-        }
+        incr removed [remove_chain [dict get $walk chain] $taken]
         set net [$output getNet]
         if {$net ne "NULL" && ![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
             odb::dbInst_destroy $tie
@@ -431,26 +383,107 @@ proc share_cell_ties {block max_loads max_span high low} {
         if {[llength $group]} { lappend groups $group }
 
         foreach group $groups {
-            set name tie_shared_cell_$made
-            set shared [odb::dbInst_create $block $master $name]
-            set shared_net [odb::dbNet_create $block ${name}_net]
-            [$shared findITerm [dict get $outputs $level]] connect $shared_net
-            set x 0.0
-            set y 0.0
-            foreach pin $group {
-                lassign $pin - - pin_x pin_y iterm
-                $iterm connect $shared_net
-                set x [expr {$x + $pin_x / [llength $group]}]
-                set y [expr {$y + $pin_y / [llength $group]}]
-                incr count
-            }
-            $shared_net setDoNotTouch 1
-            $shared setLocation [expr {round($x)}] [expr {round($y)}]
-            $shared setPlacementStatus PLACED
+            set pins [lmap pin $group { lindex $pin 4 }]
+            shared_tie $block $master [dict get $outputs $level] tie_shared_cell_$made $pins
+            incr count [llength $pins]
             incr made
         }
     }
     puts "tie cells: $count cell inputs on $made shared cells, $removed buffers and inverters behind ties taken out"
+}
+
+# Drives the pins from a new tie cell of master on a net of its own, which
+# repair leaves alone. The cell goes to the middle of the pins or, given their
+# macro, beside the edge of the macro that they face.
+proc shared_tie {block master pin name pins {macro NULL}} {
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm $pin] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    $net setDoNotTouch 1
+
+    set count [llength $pins]
+    if {$macro ne "NULL"} {
+        set x [expr {[tcl::mathop::+ {*}$xs] / double($count) - [$master getWidth] / 2.0}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double($count)}]
+        set macro_box [$macro getBBox]
+        set gap [expr {4.0 * [$block getDbUnitsPerMicron]}]
+        if {$y <= [$macro_box yCenter]} {
+            set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}]
+        } else {
+            set y [expr {[$macro_box yMax] + $gap}]
+        }
+    } else {
+        # Each pin's share is cut to whole DBU, as the placed cell ties have
+        # always had it, so that legalization puts them where it did.
+        set x [tcl::mathop::+ {*}[lmap value $xs { expr {$value / $count} }]]
+        set y [tcl::mathop::+ {*}[lmap value $ys { expr {$value / $count} }]]
+    }
+    $tie setLocation [expr {round($x)}] [expr {round($y)}]
+    $tie setPlacementStatus PLACED
+    return $tie
+}
+
+# ------------------------------------------------------------------------------
+# Placer buffers
+# ------------------------------------------------------------------------------
+
+proc output_of {inst} {
+    lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0
+}
+
+# The input pins on a net and behind the repair buffers and inverters that
+# the placer hung on it, by the polarity that reaches them from level, with
+# the ports behind those cells and the cells themselves.
+proc placer_chain {net level} {
+    set loads [dict create 0 {} 1 {}]
+    set ports [dict create 0 {} 1 {}]
+    set chain {}
+    set start $net
+    set front [list [list $net $level]]
+    while {[llength $front]} {
+        set next {}
+        foreach entry $front {
+            lassign $entry net level
+            if {$net eq "NULL"} continue
+            if {$net ne $start} {
+                foreach bterm [$net getBTerms] { dict lappend ports $level $bterm }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[regexp {^(rebuffer|fanout|load_slew|max_cap|split)[0-9]} [$inst getName]] \
+                        && [regexp {_(buf|inv)_[0-9]+$} $cell]} {
+                    lappend chain $inst
+                    lappend next [list [[output_of $inst] getNet] [expr {[string match *_inv_* $cell] ? !$level : $level}]]
+                } else {
+                    dict lappend loads $level $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    dict create loads $loads ports $ports chain $chain
+}
+
+# Disconnects the loads, then takes out the chain's cells and their nets.
+proc remove_chain {chain loads} {
+    foreach term $loads { if {[$term getNet] ne "NULL"} { $term disconnect } }
+    foreach inst $chain {
+        set net [[output_of $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    return [llength $chain]
 }
 
 # ------------------------------------------------------------------------------
@@ -476,47 +509,22 @@ proc build_fanout_trees {block min_sinks max_fanout leaf_buffer inner_buffer inv
     set removed 0
     set trees 0
     foreach root $roots {
-        # Sinks behind the placer's buffers and inverters, by polarity
-        set sinks [dict create 0 {} 1 {}]
-        set chain {}
-        set front [list [list $root 0]]
-        while {[llength $front]} {
-            set next {}
-            foreach entry $front {
-                lassign $entry net inverted
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set inst [$iterm getInst]
-                    set cell [[$inst getMaster] getName]
-                    if {[regexp $repair_name [$inst getName]] && [regexp {_(buf|inv)_[0-9]+$} $cell]} {
-                        lappend chain $inst
-                        set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
-                        lappend next [list [$out getNet] [expr {[string match *_inv_* $cell] ? !$inverted : $inverted}]]
-                    } else {
-                        dict lappend sinks $inverted $iterm
-                    }
-                }
-            }
-            set front $next
-        }
+        set walk [placer_chain $root 0]
+        set sinks [dict get $walk loads]
         set all [concat [dict get $sinks 0] [dict get $sinks 1]]
         if {[llength $all] <= $min_sinks} continue
         if {[llength [lmap iterm $all { expr {[string match *CLK [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]]} continue
 
-        foreach iterm $all { $iterm disconnect }
-        foreach inst $chain {
-            set net [[lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} { odb::dbNet_destroy $net }
-            incr removed
-        }
+        # Ports behind the placer's cells become sinks of their polarity
+        set ports [dict get $walk ports]
+        incr removed [remove_chain [dict get $walk chain] [concat $all [dict get $ports 0] [dict get $ports 1]]]
 
         foreach inverted {0 1} {
-            set group_sinks [dict get $sinks $inverted]
+            set group_sinks [concat [dict get $sinks $inverted] [dict get $ports $inverted]]
             if {![llength $group_sinks]} continue
-            set points [lmap iterm $group_sinks {
-                set box [$iterm getBBox]
-                list [$box xCenter] [$box yCenter] $iterm
+            set points [lmap term $group_sinks {
+                set box [$term getBBox]
+                list [$box xCenter] [$box yCenter] $term
             }]
             set level 0
             while {[llength $points] > $max_fanout || ($inverted && $level == 0)} {
@@ -532,7 +540,7 @@ proc build_fanout_trees {block min_sinks max_fanout leaf_buffer inner_buffer inv
                     set name tree_buffer_$made
                     set buffer [odb::dbInst_create $block $master $name]
                     set net [odb::dbNet_create $block ${name}_net]
-                    [lindex [lmap pin [$buffer getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] connect $net
+                    [output_of $buffer] connect $net
                     foreach point $group { [lindex $point 2] connect $net }
                     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
                     $buffer setPlacementStatus PLACED
@@ -545,7 +553,6 @@ proc build_fanout_trees {block min_sinks max_fanout leaf_buffer inner_buffer inv
 
             # The inverted sinks hang on one inverter at the middle of their tree
             if {$inverted} {
-                set x [expr {[tcl::mathfunc::max 0 {*}[lmap point $points { lindex $point 0 }]]}]
                 set name tree_buffer_$made
                 set flip [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] $name]
                 set net [odb::dbNet_create $block ${name}_net]
