@@ -11,6 +11,8 @@ file mkdir $out_dir
 # Libraries
 # ------------------------------------------------------------------------------
 
+# The make variable THREADS bounds synthesis as it bounds layout.
+if {[info exists ::env(SYNTH_THREADS)]} { set thread_count $::env(SYNTH_THREADS) }
 set_thread_count $thread_count
 read_liberty {*}$libs(slow)
 read_lef $tech_lef $cell_lef {*}$macro_lefs

@@ -12,7 +12,7 @@ EQUIV_TOOL  ?= eqcheck
 # ------------------------------------------------------------------------------
 
 # $(call synthesize,BLOCK,OUT_DIR,SOURCES)
-synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+synthesize = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	|| { tail -30 $(2)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
