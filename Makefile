@@ -44,5 +44,17 @@ ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
 .PHONY: signoff-reference
 
 signoff-reference:
-	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde_sky130 synth
-	signoff run signoff/nde_sky130.toml --only lock,design,bench,gatesim,size --out $(BUILD)/signoff/nde_sky130
+	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde_sky130 THREADS=$(THREADS) synth
+	signoff run signoff/nde_sky130.toml --only lock,design,bench,gatesim,size -j $(THREADS) --out $(BUILD)/signoff/nde_sky130
+
+# Registers behind a clock gate on one kit only. IHP's are listed first and
+# sky130's indented.
+.PHONY: clock-gates
+
+clock-gates:
+	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde THREADS=$(THREADS) gates
+	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde_sky130 THREADS=$(THREADS) gates
+	@LC_ALL=C comm -3 <(cut -d' ' -f1 $(BUILD)/synth/nde/gated_registers.txt | LC_ALL=C sort) \
+		<(cut -d' ' -f1 $(BUILD)/synth/nde_sky130/gated_registers.txt | LC_ALL=C sort) > $(BUILD)/synth/gated_one_kit.txt
+	@echo "gated on one kit only: $$(wc -l < $(BUILD)/synth/gated_one_kit.txt) registers"
+	@cat $(BUILD)/synth/gated_one_kit.txt

@@ -111,4 +111,9 @@ own-check-cases: $(CELL_MODELS)
 	tclsh checks/foreign_cells.tcl tests/cases/foreign_cells_sky130_buffer.v > $(CASE_DIR)/foreign_cells.log 2>&1; \
 	cat $(CASE_DIR)/foreign_cells.log; \
 	grep -q '^CHECK foreign_cells FAIL' $(CASE_DIR)/foreign_cells.log || failed="$$failed foreign_cells_sky130_buffer"; \
+	echo "case clock_gates_logic_clock"; \
+	FLOW_BLOCK=nde GATES_NETLIST=tests/cases/clock_gates_logic_clock.v GATES_LIST=$(CASE_DIR)/gated_registers.txt \
+		$(OPENROAD) -no_init -exit flow/common/clock_gates.tcl > $(CASE_DIR)/clock_gates.log 2>&1; \
+	grep '^FAIL' $(CASE_DIR)/clock_gates.log; \
+	grep -q '^GATES FAIL' $(CASE_DIR)/clock_gates.log || failed="$$failed clock_gates_logic_clock"; \
 	test -z "$$failed" || { echo "checks passed a bad case or could not run it:$$failed"; exit 1; }

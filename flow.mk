@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final kinds views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route eco final kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -90,6 +90,12 @@ $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.key $(KIT_COPIES)
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(BLOCK),$(SYNTH_DIR),$(RTL_FILES))
 	@cat $(SYNTH_DIR)/area.rpt
+
+# Clock gates and the registers behind them, from the synthesized netlist
+gates: $(SYNTH_DIR)/synth.v
+	@FLOW_BLOCK=$(BLOCK) GATES_NETLIST=$(SYNTH_DIR)/synth.v GATES_LIST=$(SYNTH_DIR)/gated_registers.txt \
+		$(OPENROAD) -no_init -exit flow/common/clock_gates.tcl > $(SYNTH_DIR)/clock_gates.log 2>&1; \
+		status=$$?; grep -v '^\[' $(SYNTH_DIR)/clock_gates.log | sed -n '/^netlist/,$$p'; exit $$status
 
 # ------------------------------------------------------------------------------
 # Layout through placement

@@ -544,10 +544,15 @@ following table.
        enable on scan_en as the wrappers' gates are, and the netlist is
        proved equal to the RTL. The reg_clk and head_clk registers, the held
        crossing words and enables of fewer than four bits keep their
-       multiplexers. The sky130 reference keeps its multiplexers, and the
-       port record says so. Moving the gates into the RTL stays open.
+       multiplexers. The sky130 reference infers gates on the same enables
+       with sky130_fd_sc_hd__dlclkp_1 and the same four to eight bits, and
+       the port record lists both kits' gates and gated registers. Moving
+       the gates into the RTL stays open.
      - equivalence of the placed and routed netlists, sign-off's rtl,
-       crossings and slack checks (run r20 and the release run), scan flush
+       crossings and slack checks (run r20 and the release run), scan flush,
+       ``make clock-gates`` (the same gated registers on both kits but the
+       nine bits of u_headout.write_pointer), gate simulation of the sky130
+       netlist in ``make signoff-reference``
    * - 42
      - The hold margin of 0.07 ns rests on the flow reading hold within
        0.013 ns of sign-off. On r17, with the flow's extraction scaled, the

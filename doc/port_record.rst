@@ -62,25 +62,52 @@ macro is an estimate.
 ==============
 
 The clock gates and synchronizer flops are listed in the following table.
-Both are instantiated only through their wrappers.
+The wrapper gates and the synchronizer flops are instantiated only through
+their wrappers. Synthesis infers the other gates on the RTL's enables of
+four to eight core-clock registers, on both kits alike.
 
 =======================  ================  ================  ==========================
 Function                 Wrapper           IHP cell          sky130 cell
 =======================  ================  ================  ==========================
 Clock gate with test     nde_clkgate       sg13g2_slgcp_1    sky130_fd_sc_hd__sdlclkp_1
 enable
+Inferred clock gate      none              sg13g2_lgcp_1,    sky130_fd_sc_hd__dlclkp_1
+                                           sg13g2_slgcp_1
+                                           after the swap
 Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__dfrtp_1
 =======================  ================  ================  ==========================
 
-The clock gate's test enable (SCE) is driven by scan_en on both kits.
+The wrapper gate's test enable (SCE) is driven by scan_en on both kits. On
+IHP the scan swap after the floorplan turns each inferred sg13g2_lgcp_1
+into sg13g2_slgcp_1 with SCE on scan_en, so the IHP layout holds 615
+sg13g2_slgcp_1 in all. The sky130 reference has no scan, and its inferred
+gates keep the plain sky130_fd_sc_hd__dlclkp_1.
 
-Since release 1.1, synthesis on IHP also puts a clock gate on each RTL
-enable of four to eight core-clock registers (302 gates). It maps them to
-sg13g2_lgcp_1, and the scan swap after the floorplan turns each into
-sg13g2_slgcp_1 with SCE on scan_en, so the IHP netlist holds 615
-sg13g2_slgcp_1 in all. These gates are not instantiated through the
-wrapper, and the sky130 reference, whose synthesis infers no gates, keeps
-its enable multiplexers, so the two kits no longer gate the same registers.
+The gates and the registers behind them are counted in the synthesized
+netlists by ``make clock-gates``, which runs
+``flow/common/clock_gates.tcl`` on each kit's netlist and compares the
+gated registers by name. The figures are given in the following table.
+
+=========================================  ===============  ===============
+Figure                                     IHP (nde)        sky130
+=========================================  ===============  ===============
+Wrapper gates                              313              313
+Registers behind wrapper gates             3,776            3,776
+Inferred gates                             302              300
+Registers behind inferred gates            2,001            1,992
+clk registers behind a gate                5,777 of 7,210   5,768 of 7,210
+head_clk and reg_clk registers behind one  0 of 147         0 of 147
+SRAM macros behind a gate                  0 of 10          0 of 18
+=========================================  ===============  ===============
+
+Every register gated on sky130 is gated on IHP by a gate of the same kind.
+The nine bits of ``u_headout.write_pointer`` are gated on IHP alone, behind
+two inferred gates of five and four bits. Their RTL has no enable, because
+the pointer takes write_pointer + write in every cycle. IHP synthesis draws
+the write strobe out of the sum as one enable of all nine bits. sky130
+synthesis leaves these bits in enable sets of fewer than four bits (64
+such bits against 55 on IHP), which keep their logic. Both netlists hold
+the same 7,357 registers.
 
 ``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
 ``nde_rst_sync`` is the same pair with its input tied high and a bypass for
@@ -122,6 +149,7 @@ Input driver cell                           sg13g2_buf_4        sky130_fd_sc_hd_
 Output load                                 20 fF               20 fF
 rst_n to its synchronizer, maximum delay    8.695 ns            12.5 ns
 head_rst_n, reg_rst_n, maximum delay        16.666, 50 ns       16.666, 50 ns
+Resets, test_mode on clk, synthesis only    input delay 0       input delay 0
 Core clock insertion delay                  3.0 ns at most      not applicable
 Static IR drop on each rail                 3% at most          not applicable
 Utilization, aspect ratio                   52%, 1.6            not applicable
@@ -132,7 +160,10 @@ which is the only port budget that changes with the kit. The sky130 SRAM
 takes the larger derate because it has a typical view alone. A reset port is
 bounded to one period of its own clock and has no hold check, because its
 release passes through a synchronizer. Both configurations set scan_en and
-test_mode to 0 in functional mode and to 1 in shift mode.
+test_mode to 0 in functional mode and to 1 in shift mode. For synthesis
+alone, both kits also read constraints/nde_synth.sdc, which lifts that bound
+and times the resets and test_mode as core-clock inputs, because synthesis
+gates no enable whose registers' clears it cannot time.
 
 5. Results
 ==========
@@ -141,9 +172,10 @@ The figures of both configurations are given in the following table. The
 synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
 figures come from the sign-off of the clean builds of release 1.0 (run r17)
 and release 1.1 (run r21). The nde_sky130 figures come from its synthesis
-and from the sign-off checks that a synthesized-only design can take (``make
-signoff-reference`` on the same RTL); its synthesis did not change in
-release 1.1.
+with inferred clock gates (``make -f flow.mk BLOCK=nde_sky130 synth``) and
+from the sign-off checks that a synthesized-only design can take (``make
+signoff-reference`` on the same RTL). The gated registers of both kits come
+from ``make clock-gates`` (section 3).
 
 =============================================  ==========  ==========  ===========
 Figure                                         nde 1.0     nde 1.1     nde_sky130
@@ -152,24 +184,36 @@ Core clock                                     8.695 ns    8.695 ns    12.5 ns
 Testbench runs                                 12 pass     12 pass     12 pass
 Gate simulation, synthesized netlist           pass        pass        pass
 Gate simulation, routed netlist                pass        pass        not placed
-Synthesized cells, macros aside                31,999      29,131      24,789
-Synthesized standard-cell area (um2)           599,829     580,022     304,552
+Synthesized cells, macros aside                31,999      29,131      22,931
+Synthesized standard-cell area (um2)           599,829     580,022     296,722
 Registers                                      7,357       7,357       7,357
-Clock gates                                    313         615         313
-Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.020 ns
+Clock gates                                    313         615         613
+Registers behind a clock gate                  3,776       5,777       5,768
+Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.016 ns
 Placed cells, macros aside                     44,374      40,445      not placed
 Worst setup slack, sign-off                    +0.082 ns   +0.232 ns   not run
 Worst hold slack, sign-off                     +0.131 ns   +0.112 ns   not run
 Foreign cells in the netlist                   0           0           not applicable
 =============================================  ==========  ==========  ===========
 
+Before its synthesis inferred gates, the sky130 reference had 24,789 cells,
+304,552 um2 of standard cells, the 313 wrapper gates alone and a slack
+estimate of +0.020 ns. The inferred gates replace the enable multiplexers
+of 1,992 registers, which saves 1,858 cells. ``make signoff-reference``
+records the same 22,931 synthesized cells, and its gate simulation passed
+every one of the 12 runs from three random starts and from all ones.
+
 The slack estimates are the synthesis tool's own, for a buffered layout with
 wires estimated from fan-out and placement density. The sky130 figure rests
-on the sky130 SRAM's typical-only view, so it is an estimate. Under the
-constraints that synthesis alone reads in release 1.1, its estimate also
-times head_rst_n into its synchronizer, at -0.230 ns, a path that the layout
-and sign-off constraints bound as a reset crossing instead. Hold is not
-checked on sky130, because the reference has no clock tree.
+on the sky130 SRAM's typical-only view, so it is an estimate. Its worst
+path runs from the tail register of lane 2 to its back-row sum
+(``u_gather.g_lane[2].u_lane.g_back[0].sum_shifted[11]``). Both kits'
+synthesis reads the reset ports and test_mode as timed core-clock inputs
+(section 4). On IHP the estimate then times head_rst_n into its
+synchronizer at -0.230 ns, a path that the layout and sign-off constraints
+bound as a reset crossing instead. On sky130 no reset path is among the
+late ones. Hold is not checked on sky130, because the reference has no
+clock tree.
 
 6. Foreign cells
 ================

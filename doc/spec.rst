@@ -761,6 +761,10 @@ Layout and sign-off read the constraints of the two modes unchanged. The
 reg_clk and head_clk registers, the held words of the register-port
 crossing and enables of fewer than four bits keep their multiplexers. Of the
 7,210 core-clock registers, 5,777 are behind a gate (release 1.0: 3,776).
+The sky130 reference infers gates on the same enables with
+sky130_fd_sc_hd__dlclkp_1, which has no test enable because the reference
+has no scan. Its gated registers differ from IHP's only in the nine bits of
+the head FIFO's write pointer (port record 3).
 
 Each gate is moved to the middle of the registers that it clocks before the
 tree is built, because a gate stands beside its enable logic after

@@ -37,11 +37,12 @@ foreach {corner cell_corner} $corners {
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# Clock gates come from the RTL's own wrappers; probes, three-state drivers
-# and the cells that only fill or tap rows have no use here.
+# The wrappers instantiate sdlclkp_1 themselves, and the inferred gates are
+# dlclkp_1 alone, as on IHP. Probes, three-state drivers and the cells that
+# only fill or tap rows have no use here.
 set synth_dont_use {
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__*probe*
-    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
+    sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4 sky130_fd_sc_hd__sdlclkp_*
     sky130_fd_sc_hd__ebuf* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__dlygate*
     sky130_fd_sc_hd__tap* sky130_fd_sc_hd__decap* sky130_fd_sc_hd__fill*
     sky130_fd_sc_hd__lpflow_*
@@ -49,9 +50,17 @@ set synth_dont_use {
 set synth_tie_high  {sky130_fd_sc_hd__conb_1 HI}
 set synth_tie_low   {sky130_fd_sc_hd__conb_1 LO}
 
+# Enables of four to eight core-clock registers get a clock gate, the same
+# registers as on IHP. The reference has no scan, so the gate has no test
+# enable.
+set synth_gate_cell     sky130_fd_sc_hd__dlclkp_1
+set synth_gate_min_bits 4
+set synth_gate_max_bits 8
+
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
 set sdc_files(func)  {constraints/nde_func.sdc constraints/nde_crossings.sdc}
 set sdc_files(shift) {constraints/nde_shift.sdc constraints/nde_crossings.sdc}
+set sdc_files(synth) [concat $sdc_files(func) constraints/nde_synth.sdc]

@@ -55,7 +55,7 @@ with 5% derates, in both modes at the slow, typical and fast corners.
 | Head FIFO peak | <= 256 entries | 249 entries | 249 entries |
 | Coverage | 90% lines and branches | 99.25% lines, 97.58% branches | 99.25% lines, 97.58% branches |
 | Mutants caught | 85% of 30, 70% of 20 control | 93.3% and 100% | 100% (30 of 30) and 100% (20 of 20) |
-| sky130 reference: testbench and gate simulation | pass | 12 of 12, 12 of 12 | not rerun: its synthesis gives the same 24,789 cells, and its bench passes in CI |
+| sky130 reference: testbench and gate simulation | pass | 12 of 12, 12 of 12 | 12 of 12, 12 of 12, rerun after its synthesis inferred clock gates (22,931 cells, `make signoff-reference`) |
 
 The bench figures are the same testbench's on the same RTL. Placed cells
 are sign-off's count, which leaves out the ten macros (`make kinds` counts
@@ -130,8 +130,10 @@ Open:
   limit of 8, and five other attempts are recorded in runs/r20_recovery.rst
   (`signoff/pending`, `repair_cells`).
 * The clock gates that synthesis puts on the RTL's enables stand outside
-  the RTL's wrappers, and the sky130 reference keeps its multiplexers. Moving
-  them into the RTL is a change of the frozen RTL (review finding 41).
+  the RTL's wrappers. The sky130 reference infers them on the same enables,
+  and its gated registers differ from IHP's only in the nine bits of the
+  head FIFO's write pointer (port record 3). Moving the gates into the RTL
+  is a change of the frozen RTL (review finding 41).
 * A print whose last strobes are dropped can end before the raster has taken
   its last lines; the controller must restart the image pipeline with a core
   reset after such a print (review finding 23, integration notes 4).
