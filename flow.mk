@@ -28,7 +28,8 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
-.PHONY: synth floorplan place cts grt route eco final kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
+PHONY_STAGES = synth floorplan place cts grt route repair-rounds eco final
+.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -127,7 +128,7 @@ place: $(FLOW_DIR)/3_place.odb checks
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_grt.odb
 route: $(FLOW_DIR)/5_route.odb
-eco: $(FLOW_DIR)/5_eco.odb
+repair-rounds: $(FLOW_DIR)/5_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/3_place.odb
@@ -392,3 +393,45 @@ equivalence-final-case: $(FLOW_DIR)/6_final.gds
 	$(call final_proof_inputs,$(FINAL_CASE_DIR))
 	@grep '^case' $(FINAL_CASE_DIR)/netlist.log
 	$(call disprove,$(FINAL_CASE_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk,$(FINAL_PROOF_JOB))
+
+# ------------------------------------------------------------------------------
+# Functional ECO on the routed base
+# ------------------------------------------------------------------------------
+
+# The patched RTL is synthesized, its changed registers' cones are taken back
+# to nets that the base already has, mapped onto the spare kinds and bound to
+# spares near their loads, and only the nets whose pins changed are routed,
+# with every other wire of the base held. The result is a stage directory of
+# its own, so that the final stage, the stream and the checks run on it as on
+# the base.
+ECO_DIR       = build/flow/$(BLOCK)_eco
+ECO_SYNTH_DIR = build/synth/$(BLOCK)_eco
+ECO_RTL_FILES = $(addprefix build/eco/src/,$(RTL_FILES))
+# A patch pin that held wires shut in sends the binding back to pick other
+# spares, at most this many times.
+ECO_ATTEMPTS  = 1 2 3 4
+ECO_LIBERTY   = $(firstword $(shell cat $(SYNTH_DIR)/libs.txt 2>/dev/null))
+
+eco: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources
+	rm -rf $(ECO_DIR) $(ECO_SYNTH_DIR) && mkdir -p $(ECO_DIR)/patch $(ECO_SYNTH_DIR)
+	$(call synthesize,$(BLOCK),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+	$(PYTHON) flow/common/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBERTY) $(ECO_DIR)/patch
+	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v)
+	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
+	@rm -f $(ECO_DIR)/blocked.txt; for attempt in $(ECO_ATTEMPTS); do \
+		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
+			$(call layout,flow/common/eco_bind.tcl,$(ECO_DIR)/eco_bind_$$attempt.log); \
+		grep '^eco ' $(ECO_DIR)/eco_bind_$$attempt.log; \
+		if ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/common/eco_route.tcl \
+				> $(ECO_DIR)/eco_route_$$attempt.log 2>&1; then cp $(ECO_DIR)/eco_route_$$attempt.log $(ECO_DIR)/eco_route.log; break; fi; \
+		sed -n 's/.*No access point for \([^/]*\)\/.*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
+		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells with shut-in pins passed over"; \
+		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { tail -5 $(ECO_DIR)/eco_route_$$attempt.log; exit 1; }; \
+	done
+	$(PYTHON) flow/common/eco_splice.py $(ECO_DIR)/eco_bound.def $(ECO_DIR)/eco_scratch.def $(ECO_DIR)/touched.txt \
+		$(ECO_DIR)/free.txt $(ECO_DIR)/eco_routed.def
+	ECO_OUT=$(ECO_DIR) $(call layout,flow/common/eco_import.tcl,$(ECO_DIR)/eco_import.log)
+	FLOW_DIR=$(ECO_DIR) $(call layout,flow/common/run_final.tcl,$(ECO_DIR)/6_final.log)
+	@cat $(ECO_DIR)/reports/6_final_summary.rpt
+	FLOW_DIR=$(ECO_DIR) tclsh flow/common/stream.tcl > $(ECO_DIR)/6_stream.log 2>&1 || { tail -20 $(ECO_DIR)/6_stream.log; exit 1; }

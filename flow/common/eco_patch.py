@@ -1,0 +1,490 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_patch.py : functional patch between a routed base and new RTL
+# ==============================================================================
+
+"""Finds what a functional change alters and writes the logic to build.
+
+Both netlists are simulated from the same random register, port and macro
+values. Registers are paired by name, so a register whose next state differs
+is a changed register. Each changed register's fan-in cone is taken from the
+new netlist back to nets whose signature some base net also carries, and the
+cone is written as a small RTL module whose inputs are those base nets.
+
+usage: eco_patch.py BASE.v NEW.v LIBERTY OUT_DIR
+       eco_patch.py --plan MAPPED.v OUT_DIR   (the cone mapped onto spare kinds,
+                                               written as a Tcl plan for binding)
+"""
+
+import json
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 65536
+MASK = (1 << WIDTH) - 1
+HELD_LOW = ("scan_en", "test_mode")
+
+
+# ------------------------------------------------------------------------------
+# Liberty functions
+# ------------------------------------------------------------------------------
+
+def read_liberty(path):
+    cells = {}
+    cell = None
+    pin = None
+    for line in open(path):
+        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            cell = cells.setdefault(match.group(1), {"outputs": {}, "inputs": [], "sequential": False})
+            pin = None
+            continue
+        if cell is None:
+            continue
+        if re.match(r"\s*(ff|latch|statetable)\s*\(", line):
+            cell["sequential"] = True
+        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
+        if match and pin:
+            if match.group(1) == "input":
+                cell["inputs"].append(pin)
+            elif match.group(1) == "output":
+                cell["outputs"].setdefault(pin, None)
+        match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+        if match and pin:
+            cell["outputs"][pin] = match.group(1)
+    return cells
+
+
+COMPILED = {}
+
+
+def evaluate(function, pins):
+    if function not in COMPILED:
+        text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        text = re.sub(r"\b([A-Za-z_]\w*)\b", r"pins['\1']", text)
+        COMPILED[function] = compile(text, function, "eval")
+    return eval(COMPILED[function], {}, {"pins": pins}) & MASK
+
+
+def verilog_expression(function, names):
+    text = function.replace("*", "&").replace("+", "|").replace("!", "~")
+    return re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: names[match.group(1)], text)
+
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        match = re.match(r"\\(\S+)\s*(\[\d+\])?", text)
+        return match.group(1) + (match.group(2) or "")
+    return re.sub(r"\s+", "", text)
+
+
+def read_netlist(path):
+    return read_netlist_text(re.sub(r"//[^\n]*", "", open(path).read()))
+
+
+def read_netlist_text(text):
+    ports = {}
+    for direction, width, names in re.findall(r"\b(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", text):
+        bits = None
+        if width:
+            high, low = map(int, width[1:-1].split(":"))
+            bits = range(min(high, low), max(high, low) + 1)
+        for name in names.split(","):
+            name = net_name(name)
+            if bits is None:
+                ports[name] = direction
+            else:
+                for bit in bits:
+                    ports[f"{name}[{bit}]"] = direction
+    instances = {}
+    body = text.split(");", 1)[1]
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+    for cell, name, connections in pattern.findall(body):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections):
+            if net.strip():
+                pins[pin] = net_name(net)
+        instances[net_name(name)] = (cell, pins)
+    return ports, instances
+
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Each group of patterns holds its inputs at 1 with its own probability, so
+# that wide compares and rare enables switch in some group.
+GROUPS = (("and", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("and", 1))
+GROUP_WIDTH = WIDTH // len(GROUPS)
+
+
+def seeded(key):
+    generator = random.Random(key)
+    value = 0
+    for index, (operation, words) in enumerate(GROUPS):
+        group = generator.getrandbits(GROUP_WIDTH)
+        for _ in range(words - 1):
+            word = generator.getrandbits(GROUP_WIDTH)
+            group = group & word if operation == "and" else group | word
+        value |= group << (index * GROUP_WIDTH)
+    return value
+
+
+def register_key(name):
+    return name.split("$", 1)[0]
+
+
+class Design:
+    def __init__(self, path, cells):
+        self.ports, self.instances = read_netlist(path)
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (cell, pins) in self.instances.items():
+            library = cells.get(cell)
+            if library is None and cell.startswith("RM_"):
+                outputs = {pin: None for pin in pins if re.match(r"[AB]_DOUT", pin)}
+                library = cells[cell] = {"outputs": outputs, "inputs": [pin for pin in pins if pin not in outputs],
+                                         "sequential": True}
+            if library is None:
+                raise SystemExit(f"FAIL: cell {cell} of {name} has no Liberty view")
+            for pin, net in pins.items():
+                if pin in library["outputs"]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.values = {}
+
+    def sequential(self, name):
+        library = self.cells[self.instances[name][0]]
+        return library["sequential"] or all(function is None for function in library["outputs"].values())
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0"):
+                self.values[current] = 0
+            elif current in ("1'b1", "1'h1"):
+                self.values[current] = MASK
+            elif current not in self.driver:
+                base = current.split("[")[0]
+                if self.ports.get(current) == "input" or self.ports.get(base) == "input":
+                    self.values[current] = 0 if base in HELD_LOW else seeded("port:" + current)
+                else:
+                    self.values[current] = 0
+            else:
+                name, pin = self.driver[current]
+                cell, pins = self.instances[name]
+                if cell.startswith("RM_"):
+                    self.values[current] = seeded("macro:" + name + "/" + pin)
+                elif self.sequential(name):
+                    value = seeded("state:" + register_key(name))
+                    self.values[current] = ~value & MASK if pin.endswith("_N") else value
+                else:
+                    inputs = [input_pin for input_pin in self.cells[cell]["inputs"] if input_pin in pins]
+                    missing = [pins[input_pin] for input_pin in inputs if pins[input_pin] not in self.values]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    values = {input_pin: self.values[pins[input_pin]] if input_pin in pins else 0
+                              for input_pin in self.cells[cell]["inputs"]}
+                    self.values[current] = evaluate(self.cells[cell]["outputs"][pin], values)
+            stack.pop()
+        return self.values[net]
+
+    def registers(self):
+        found = {}
+        for name, (cell, pins) in self.instances.items():
+            if cell.startswith("RM_") or "D" not in pins and "Q" not in pins:
+                continue
+            if self.cells[cell]["sequential"] and "lgcp" not in cell and "dll" not in cell:
+                found[register_key(name)] = name
+        return found
+
+    def enable(self, name):
+        """Signature of the clock enable of a register: all ones if ungated."""
+        net = self.instances[name][1].get("CLK")
+        seen = 0
+        while net in self.driver and seen < 64:
+            driver, pin = self.driver[net]
+            cell, pins = self.instances[driver]
+            if "lgcp" in cell:
+                return self.value(pins["GATE"]), driver
+            if not re.search(r"_(buf|inv)_", cell):
+                break
+            net = pins["A"]
+            seen += 1
+        return MASK, None
+
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+def tcl_list(items):
+    return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
+
+
+def plan(mapped_path, out_dir):
+    """Writes the mapped cone as Tcl lists: gates, inputs and outputs."""
+    patch = json.load(open(os.path.join(out_dir, "patch.json")))
+    text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", open(mapped_path).read()), flags=re.S)
+    alias = {}
+    for target, source in re.findall(r"assign\s+(\S+)\s*=\s*([^;]+);", text):
+        alias[net_name(target)] = net_name(source)
+    ports, instances = read_netlist_text(text)
+
+    def signal(net):
+        seen = 0
+        while net in alias and seen < 100:
+            net = alias[net]
+            seen += 1
+        if net in ("1'b0", "1'h0"):
+            return "const:0"
+        if net in ("1'b1", "1'h1"):
+            return "const:1"
+        if net in patch["inputs"]:
+            return "in:" + net
+        return "net:" + net
+
+    gates = []
+    for name, (cell, pins) in sorted(instances.items()):
+        gates.append([name, cell] + [f"{pin}={signal(net)}" for pin, net in sorted(pins.items())])
+    outputs = []
+    for port, target in sorted(patch["outputs"].items()):
+        outputs.append([target, signal(port)])
+    inputs = []
+    for port, entry in sorted(patch["inputs"].items()):
+        if entry["kind"] == "base":
+            inputs.append([port, "base"] + entry["nets"][:64])
+        else:
+            inputs.append([port, "new_register", entry["register"]])
+    with open(os.path.join(out_dir, "plan.tcl"), "w") as out:
+        out.write("# Generated by flow/common/eco_patch.py --plan from the mapped patch\n")
+        out.write("set eco_gates {\n" + "\n".join("    " + tcl_list(gate) for gate in gates) + "\n}\n")
+        out.write("set eco_inputs {\n" + "\n".join("    " + tcl_list(entry) for entry in inputs) + "\n}\n")
+        out.write("set eco_outputs {\n" + "\n".join("    " + tcl_list(entry) for entry in outputs) + "\n}\n")
+    kinds = defaultdict(int)
+    for gate in gates:
+        kinds[gate[1]] += 1
+    print("eco plan: " + ", ".join(f"{count} {cell}" for cell, count in sorted(kinds.items())))
+
+
+def main():
+    if sys.argv[1] == "--plan":
+        plan(sys.argv[2], sys.argv[3])
+        return
+    base_path, new_path, liberty, out_dir = sys.argv[1:5]
+    os.makedirs(out_dir, exist_ok=True)
+    cells = read_liberty(liberty)
+    base = Design(base_path, cells)
+    new = Design(new_path, cells)
+
+    # Base nets by signature
+    usable = defaultdict(list)
+    for net in list(base.driver) + [port for port, direction in base.ports.items() if direction == "input"]:
+        driver = base.driver.get(net)
+        if driver:
+            cell = base.instances[driver[0]][0]
+            if "tie" in cell or "lgcp" in cell or cell.startswith("RM_") and False:
+                continue
+            if re.match(r"clk|clock_|clknet", driver[0]) or net.startswith("clknet"):
+                continue
+        usable[base.value(net)].append(net)
+
+    # Changed registers
+    base_registers = base.registers()
+    new_registers = new.registers()
+    changed = []
+    added = []
+    for key, name in sorted(new_registers.items()):
+        pins = new.instances[name][1]
+        enable, gate = new.enable(name)
+        data = new.value(pins["D"])
+        if key not in base_registers:
+            added.append((key, name, enable, gate))
+            continue
+        base_name = base_registers[key]
+        base_enable, base_gate = base.enable(base_name)
+        base_data = base.value(base.instances[base_name][1]["D"])
+        if enable != base_enable:
+            raise SystemExit(f"FAIL: the clock enable of {key} changed (gate {gate} against {base_gate}); "
+                             "a metal-only patch moves no register between gates")
+        if (data ^ base_data) & enable:
+            changed.append((key, name, base_name))
+        reset = pins.get("RESET_B")
+        if reset and new.value(reset) != base.value(base.instances[base_name][1].get("RESET_B", "1'b1")):
+            raise SystemExit(f"FAIL: the reset of {key} changed")
+    removed = sorted(key for key in set(base_registers) - set(new_registers) if not key.startswith("spare_"))
+
+    # Output ports and macro inputs
+    outputs = []
+    for port, direction in sorted(new.ports.items()):
+        if direction != "output" or port.startswith("scan_out"):
+            continue
+        new_net = port
+        base_net = port
+        if new.value(new_net) != base.value(base_net):
+            outputs.append(port)
+    macro_pins = []
+    for name, (cell, pins) in sorted(new.instances.items()):
+        if not cell.startswith("RM_"):
+            continue
+        base_pins = base.instances[name][1]
+        for pin, net in pins.items():
+            if pin in cells[cell]["outputs"] or re.match(r"[AB]_CLK", pin):
+                continue
+            if new.value(net) != base.value(base_pins.get(pin, "1'b0")):
+                macro_pins.append(f"{name}/{pin}")
+
+    # Cones back to base signatures
+    leaves = {}
+    gates = []
+    seen = set()
+
+    def leaf_of(net):
+        value = new.value(net)
+        if value == 0 or value == MASK:
+            return ("const", "1" if value else "0")
+        if value in usable:
+            return ("base", value)
+        complement = ~value & MASK
+        if complement in usable:
+            return ("base_inverted", complement)
+        return None
+
+    def walk(net, root=False):
+        stack = [(net, root)]
+        while stack:
+            current, is_root = stack.pop()
+            if current in seen:
+                continue
+            leaf = None if is_root else leaf_of(current)
+            if leaf is not None:
+                leaves[current] = leaf
+                seen.add(current)
+                continue
+            driver = new.driver.get(current)
+            if driver is None:
+                raise SystemExit(f"FAIL: net {current} of the new netlist has no driver and no base twin")
+            name, pin = driver
+            if new.sequential(name):
+                key = register_key(name)
+                if key not in base_registers:
+                    leaves[current] = ("new_register", key)
+                    seen.add(current)
+                    continue
+                raise SystemExit(f"FAIL: register output {current} has no base twin")
+            seen.add(current)
+            gates.append(name)
+            cell, pins = new.instances[name]
+            for input_pin in cells[cell]["inputs"]:
+                if input_pin in pins:
+                    stack.append((pins[input_pin], False))
+
+    roots = {}
+    for key, name, base_name in changed:
+        net = new.instances[name][1]["D"]
+        roots[f"{base_name}/D"] = net
+        walk(net, root=True)
+    for key, name, enable, gate in added:
+        pins = new.instances[name][1]
+        roots[f"new:{key}/D"] = pins["D"]
+        walk(pins["D"], root=True)
+        if gate is not None:
+            gate_net = new.instances[gate][1]["GATE"]
+            roots[f"new:{key}/enable"] = gate_net
+            walk(gate_net)
+        roots[f"new:{key}/RESET_B"] = pins.get("RESET_B", "1'b1")
+        walk(roots[f"new:{key}/RESET_B"])
+    for port in outputs:
+        roots[f"port:{port}"] = port
+        walk(port, root=True)
+    for pin in macro_pins:
+        name, pin_name = pin.split("/")
+        roots[f"{pin}"] = new.instances[name][1][pin_name]
+        walk(roots[pin], root=True)
+
+    # Patch module
+    identifier = {}
+
+    def local(net):
+        if net not in identifier:
+            identifier[net] = f"n{len(identifier)}"
+        return identifier[net]
+
+    inputs = {}
+    lines = []
+    for net, leaf in sorted(leaves.items()):
+        kind = leaf[0]
+        if kind == "const":
+            lines.append(f"    assign {local(net)} = 1'b{leaf[1]};")
+        elif kind == "new_register":
+            inputs[f"q_{len(inputs)}"] = {"kind": "new_register", "register": leaf[1]}
+            lines.append(f"    assign {local(net)} = q_{len(inputs) - 1};")
+        else:
+            port = f"b_{len(inputs)}"
+            inputs[port] = {"kind": "base", "nets": sorted(usable[leaf[1]])}
+            inverted = "~" if kind == "base_inverted" else ""
+            lines.append(f"    assign {local(net)} = {inverted}{port};")
+    for name in gates:
+        cell, pins = new.instances[name]
+        names = {pin: local(pins[pin]) for pin in cells[cell]["inputs"] if pin in pins}
+        for pin, function in cells[cell]["outputs"].items():
+            if pin in pins and pins[pin] in seen:
+                lines.append(f"    assign {local(pins[pin])} = {verilog_expression(function, names)};")
+    outputs_of_patch = {}
+    for index, (target, net) in enumerate(sorted(roots.items())):
+        port = f"o_{index}"
+        outputs_of_patch[port] = target
+        if target.endswith("/D") and target.startswith("new:"):
+            key = target[4:-2]
+            enable_target = f"new:{key}/enable"
+            if enable_target in roots:
+                register = [i for i, entry in inputs.items() if entry.get("register") == key]
+                if not register:
+                    inputs[f"q_{len(inputs)}"] = {"kind": "new_register", "register": key}
+                    register = [f"q_{len(inputs) - 1}"]
+                lines.append(f"    assign {port} = {local(roots[enable_target])} ? {local(net)} : {register[0]};")
+                continue
+        lines.append(f"    assign {port} = {local(net)};")
+    for target in list(outputs_of_patch):
+        pass
+
+    with open(os.path.join(out_dir, "patch.sv"), "w") as out:
+        out.write("// Generated by flow/common/eco_patch.py: logic of a functional patch\n")
+        ports = [f"input logic {port}" for port in inputs] + [f"output logic {port}" for port in outputs_of_patch]
+        out.write("module eco_patch (\n    " + ",\n    ".join(ports) + "\n);\n")
+        for net in sorted(identifier, key=lambda item: int(identifier[item][1:])):
+            out.write(f"    logic {identifier[net]};\n")
+        out.write("\n".join(lines) + "\nendmodule\n")
+    with open(os.path.join(out_dir, "patch.json"), "w") as out:
+        json.dump({"inputs": inputs, "outputs": outputs_of_patch,
+                   "changed": [entry[0] for entry in changed], "added": [entry[0] for entry in added],
+                   "removed": removed, "ports": outputs, "macro_pins": macro_pins,
+                   "cone_gates": len(gates)}, out, indent=1)
+    print(f"eco patch: {len(changed)} changed registers, {len(added)} new, {len(removed)} removed, "
+          f"{len(outputs)} output ports, {len(macro_pins)} macro pins, {len(gates)} cone gates, "
+          f"{len(inputs)} inputs")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,124 @@
+# ==============================================================================
+# eco_route.tcl : route the nets of a patch, base wires held
+# ==============================================================================
+
+source flow/common/procs.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $::env(ECO_OUT)/eco_bound.def
+set block [ord::get_db_block]
+
+set touched {}
+set list [open $::env(ECO_OUT)/touched.txt]
+foreach name [split [string trim [read $list]] "\n"] { dict set touched $name 1 }
+close $list
+
+# ------------------------------------------------------------------------------
+# Held wires
+# ------------------------------------------------------------------------------
+
+# The router moves any regular wire that stands in its way, fixed or not, so
+# the nets to be held are made special, with their wires as special shapes of
+# the same rectangles and vias. Wires over a pin of the patch shut that pin
+# in, so the signal nets with a wire within reach of such a pin stay regular
+# and may be moved as well, unless they are clock nets or use Metal5. This
+# session is thrown away: only the wires of nets that it changed are taken.
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round($eco_pin_reach * $dbu)}]
+set bin   [expr {10 * $dbu}]
+set windows {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        for {set x [expr {[lindex $window 0] / $bin}]} {$x <= [lindex $window 2] / $bin} {incr x} {
+            for {set y [expr {[lindex $window 1] / $bin}]} {$y <= [lindex $window 3] / $bin} {incr y} {
+                dict lappend windows $x,$y $window
+            }
+        }
+    }
+}
+
+proc near_patch {box} {
+    global windows bin
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            if {![dict exists $windows $x,$y]} continue
+            foreach window [dict get $windows $x,$y] {
+                lassign $window llx lly urx ury
+                if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set held 0
+set free_nets 0
+set free_names {}
+set item [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        $net setSpecial
+        continue
+    }
+    set shapes {}
+    set near 0
+    set high 0
+    set walker [odb::new_dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $item]} {
+        if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} { set via [$item getVia] }
+            set origin [$via getBBox]
+            lappend shapes [list $via [expr {[$item xMin] - [$origin xMin]}] [expr {[$item yMin] - [$origin yMin]}]]
+            set layer [$via getTopLayer]
+        } else {
+            # A special box needs an even width and height, so an odd side
+            # grows by one unit; the router then keeps a nanometre more.
+            set layer [$item getTechLayer]
+            set x_max [expr {[$item xMax] + ([$item xMax] - [$item xMin]) % 2}]
+            set y_max [expr {[$item yMax] + ([$item yMax] - [$item yMin]) % 2}]
+            lappend shapes [list $layer [$item xMin] [$item yMin] $x_max $y_max]
+        }
+        if {[$layer getRoutingLevel] > $eco_max_level} { set high 1 }
+        if {!$near && [near_patch $item]} { set near 1 }
+    }
+    odb::delete_dbWireShapeItr $walker
+    if {$near && !$high} {
+        lappend free_names [$net getName]
+        incr free_nets
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach entry $shapes { odb::dbSBox_create $special {*}$entry NONE }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+}
+set list [open $::env(ECO_OUT)/free.txt w]
+puts $list [join $free_names "\n"]
+close $list
+puts "eco route: $held nets held as special wires, $free_nets neighbours left free, [dict size $touched] nets to route"
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# Metal5 and TopMetal1 stay as the base has them: the patch routes below.
+set_routing_layers -signal $route_min_layer-$eco_max_layer
+set_global_routing_layer_adjustment $route_min_layer-$eco_max_layer $route_adjustment
+global_route -allow_congestion -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt
+detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -bottom_routing_layer $route_min_layer \
+    -top_routing_layer $eco_max_layer -verbose 1
+write_def $::env(ECO_OUT)/eco_scratch.def
