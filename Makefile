@@ -13,6 +13,7 @@ THREADS  ?= 8
 -include tools/tools.mk
 -include flow.mk
 -include checks.mk
+-include eco.mk
 
 # ----------------------------------------------------------------------------
 # Function: testbench on the RTL of both kits
