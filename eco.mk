@@ -25,7 +25,7 @@ eco-sources:
 # ----------------------------------------------------------------------------
 
 eco-bench: eco-sources
-	signoff run signoff/nde_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_bench
+	signoff run signoff/nde_eco.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 
 eco-function: eco-sources
-	signoff run signoff/nde_eco.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_function
+	signoff run signoff/nde_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco_function

@@ -91,12 +91,12 @@
 +          drain_open      = 1;
 +        end
 +      end
-     endfunction
- 
-+    function bit drain_left();
-+      return drain_open && drain_line < drain_count;
 +    endfunction
 +
++    function bit drain_left();
++      return drain_open && drain_line < drain_count;
+     endfunction
+ 
 +    task drain_resume();
 +      drain_stop_line = -1;
 +    endtask
@@ -142,3 +142,206 @@
        print_may_run = 0;
        raster_on     = 0;
  
+@@ -2201,6 +2272,181 @@
+       encoder_stop();
+     endtask
+ 
++    // =========================================================================
++    // Drain of the lines that an ended print left
++    // =========================================================================
++
++    // number P + 13 dropped while P + 12 waits
++    task drop_last_number(int period);
++      int last = sb.length + HISTORY - 1;
++      wait_head_words(last - 2, 100, 40 * period);
++      head_stall(5 * period / 2);
++    endtask
++
++    // strobes 2 to P + 13 dropped behind a head stall in line 0
++    task drop_after_first(int period);
++      wait_head_words(0, 100, 10 * period);
++      head_stall(19 * period);
++    endtask
++
++    task expect_drain_status(bit busy, bit drain, string when);
++      logic [31:0] data;
++      read_reg(ADDR_STATUS, data);
++      if (data[STATUS_BUSY] != busy || data[STATUS_DRAIN] != drain || data[STATUS_ACTIVE])
++        fail($sformatf("STATUS %08h %s, expected BUSY %0d and DRAIN %0d", data, when, busy,
++                       drain));
++    endtask
++
++    // A print ends with its last strobe dropped while the image pipeline is
++    // three lines behind. The engine must take those lines before the next
++    // START, so that the next print begins with its own lines.
++    task run_drain_next();
++      int period = stretch * 1217;
++      int length = 4;
++
++      encoder_start(period);
++      program_print(32'h3210, random_levels(), 32'h3, length, 32'h0100);
++      fill_pool(length);
++      begin_print();
++      raster_stop_at(1, 0);
++      drop_last_number(period);
++      wait_print_end(1);
++      if (!drain_left() || drain_line != 1 || drain_word != 0)
++        fail($sformatf("print ended with the raster at word %0d of line %0d", raster_word,
++                       raster_line));
++      expect_drain_status(0, 1, "with three lines left");
++
++      drain_resume();
++      wait_drain(4 * LINE_WORDS + 64);
++      wait_cycles(4);
++      expect_drain_status(0, 0, "after the drain");
++
++      write_reg(ADDR_LINE_TIME, 0);
++      fill_pool(length);
++      begin_print();
++      wait_print_end();
++      encoder_stop();
++    endtask
++
++    // Sixteen numbers dropped at the end leave line 3 untaken, and the
++    // pipeline pauses in it. PRINT_LEN written during the drain leaves the
++    // drain as it is, and a START during it waits for its end.
++    task run_drain_start();
++      int          period = stretch * 1217;
++      logic [31:0] starts;
++      logic [31:0] data;
++
++      encoder_start(period);
++      program_print(32'hC840, random_levels(), 32'h3, 4, 32'h0100);
++      fill_pool(4);
++      begin_print();
++      raster_stop_at(3, 100);
++      drop_after_first(period);
++      wait_print_end(1);
++      encoder_stop();
++      read_reg(ADDR_LINE_COUNT, starts);
++      if (!drain_left() || drain_line != 3)
++        fail($sformatf("print ended with %0d lines taken, expected 3", raster_line));
++
++      write_reg(ADDR_PRINT_LEN, 2);
++      write_reg(ADDR_LINE_TIME, 0);
++      expect_drain_status(0, 1, "in the drain");
++      fill_pool(2);
++      begin_print();
++      expect_drain_status(1, 1, "with START held");
++      expect_reg(ADDR_LINE_COUNT, starts);
++      wait_cycles(600);
++      if (drain_word != 100)
++        fail($sformatf("drain moved to word %0d while the pipeline paused", drain_word));
++
++      drain_resume();
++      wait_drain(LINE_WORDS + 64);
++      wait_cycles(4);
++      expect_drain_status(1, 0, "after the drain");
++      expect_reg(ADDR_LINE_COUNT, 0);
++      encoder_start(period, 200);
++      wait_print_end();
++      encoder_stop();
++    endtask
++
++    // A print of one line ends while the pipeline pauses in it. A START in
++    // the drain is cancelled by PRINT_LEN 0, and the next START after the
++    // drain starts at once.
++    task run_drain_one();
++      int          period = stretch * 1217;
++      logic [31:0] starts;
++
++      encoder_start(period);
++      program_print(32'h3210, random_levels(), 32'h3, 1, 32'h0100);
++      fill_pool(1);
++      begin_print();
++      raster_stop_at(0, 100);
++      drop_last_number(period);
++      wait_print_end(1);
++      encoder_stop();
++      read_reg(ADDR_LINE_COUNT, starts);
++      if (!drain_left() || drain_word != 100)
++        fail($sformatf("print of one line ended at word %0d of line %0d", raster_word,
++                       raster_line));
++
++      write_reg(ADDR_CMD, 1);
++      expect_drain_status(1, 1, "with START held");
++      write_reg(ADDR_PRINT_LEN, 0);
++      expect_drain_status(0, 1, "with START cancelled");
++      drain_resume();
++      wait_drain(LINE_WORDS + 64);
++      wait_cycles(40);
++      expect_drain_status(0, 0, "after the drain");
++      expect_reg(ADDR_LINE_COUNT, starts);
++
++      write_reg(ADDR_LINE_TIME, 0);
++      encoder_start(period);
++      program_print(32'h3210, random_levels(), 32'h3, 3, 32'h0100);
++      fill_pool(3);
++      begin_print();
++      wait_print_end();
++      encoder_stop();
++    endtask
++
++    // A core reset in the drain ends it, with a STATUS read pending through
++    // the reset and served in the first cycle after the clear
++    task run_drain_reset();
++      int          period = stretch * 1217;
++      longint      last_low;
++      logic [31:0] data;
++
++      encoder_start(period);
++      program_print(32'hC840, random_levels(), 32'h3, 4, 32'h0100);
++      fill_pool(4);
++      begin_print();
++      raster_stop_at(3, 100);
++      drop_after_first(period);
++      wait_print_end(1);
++      encoder_stop();
++      expect_drain_status(0, 1, "in the drain");
++
++      fork
++        core_reset_pulse(24, last_low);
++        begin
++          repeat (8) @(core_edge);
++          read_reg(ADDR_STATUS, data);
++          if (data[2:0] != 0)
++            fail($sformatf("STATUS %08h in the first access after a core reset", data));
++          if (last_ack < last_low + 2 + 512)
++            fail("STATUS read answered inside the clear");
++        end
++      join
++      wait_cycles(600);
++      expect_drain_status(0, 0, "after a core reset");
++
++      encoder_start(period);
++      program_print(32'h3210, random_levels(), 32'h3, 2, 32'h0100);
++      fill_pool(2);
++      begin_print();
++      wait_print_end();
++      encoder_stop();
++    endtask
++
+     task check_timeout(longint req_cycle, longint ack_cycle, string what);
+       longint taken = ack_cycle - req_cycle;
+       if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
+@@ -2276,6 +2522,10 @@
+         "head_stall":  run_head_stall();
+         "drop_strobe": run_drop_strobe();
+         "raster_end":  run_raster_end();
++        "drain_next":  run_drain_next();
++        "drain_start": run_drain_start();
++        "drain_one":   run_drain_one();
++        "drain_reset": run_drain_reset();
+         default:       fail($sformatf("no run named %s", name));
+       endcase
+     endtask
+@@ -2293,7 +2543,8 @@
+ 
+       read_reg(ADDR_ID, id, 0, 0);
+       lanes = int'(id[7:0]);
+-      if (id[31:8] != ID_UPPER[31:8] || (lanes != 4 && lanes != 2)) begin
++      // the version field is left to the regs run
++      if (id[31:16] != ID_UPPER[31:16] || (lanes != 4 && lanes != 2)) begin
+         fail($sformatf("ID %08h", id));
+         lanes = 4;
+       end

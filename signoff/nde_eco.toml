@@ -61,3 +61,9 @@ scheme = "other"
 from = ["rst_n", "head_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as timed inputs"
+
+# Fault: the sources without the RTL patch, release 1.1's raster
+[[fault]]
+name = "no_drain"
+build = "make eco-sources ECO_PATCHES='eco/nde_drain_model.patch eco/nde_drain_tb.patch'"
+fails = "bench"
