@@ -320,10 +320,12 @@ applied to the RTL was made into a test first and seen to fail.
        raster has taken its last lines, and the next START takes them as
        its first lines.
      - High
-     - Settled in the specification, not changed in the RTL: the controller
-       restarts the image pipeline with a core reset after such a print
-       (spec 2.1). Listed as open.
-     - none
+     - Settled in the specification for releases 1.1 and 1.0, not changed
+       in their RTL: the controller restarts the image pipeline with a core
+       reset after such a print (spec 2.1). Release 1.2 drains the untaken
+       lines after the print's end and holds a START given meanwhile (spec
+       2.10, interface 4.5).
+     - drain_next, drain_start, drain_one and drain_reset (release 1.2)
    * - 24
      - A line that starts while a cut line is still completed with zero
        words, after a core reset, was discarded without notice.

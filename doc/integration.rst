@@ -179,12 +179,21 @@ The chip must keep the following rules, which the block cannot check:
 * The register host keeps to the four-phase handshake and holds reg_wr,
   reg_addr and reg_wdata stable while reg_req is high.
 * test_mode and scan_en are held low in functional mode.
-* A print whose last strobes are dropped can end before the raster has taken
-  its last lines, which then stay in the image pipeline. Before the next
-  START after a print that reports dropped strobes in its last 16 lines, the
-  controller restarts the image pipeline and the block with rst_n, so that
-  the next print does not begin with the old lines (specification 2.1,
-  review finding 23).
+* With releases 1.1 and 1.0, a print whose last strobes are dropped can end
+  before the raster has taken its last lines, which then stay in the image
+  pipeline. Before the next START after a print that reports dropped strobes
+  in its last 16 lines, the controller restarts the image pipeline and the
+  block with rst_n, so that the next print does not begin with the old lines
+  (specification 2.1, review finding 23).
+
+Release 1.2 withdraws the last rule. Its raster takes and discards the lines
+that an ended print left untaken before the next print starts, and holds a
+START that comes during this drain (interface specification, section 4.5).
+The controller may therefore write START as soon as BUSY reads 0, with no
+reset between prints. The pipeline must still send exactly ``P`` lines for
+every print, because the drain waits for the last of them. STATUS bit 2
+(DRAIN) shows the drain, and the ID register's version field tells the
+releases apart (2 for release 1.2, 1 for releases 1.1 and 1.0).
 
 5. Floorplan and routing
 ========================

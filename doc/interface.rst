@@ -9,6 +9,11 @@ Nozzle Data Engine Interface
 1. Ports
 ========
 
+This specification covers release 1.2, a metal-only ECO of release 1.1
+that adds the raster drain (section 4.5). The ports and their timing are
+the same in releases 1.0, 1.1 and 1.2. Where the older releases differ, the
+section says so.
+
 The engine has the ports in the following table. Every input is sampled and
 every output is driven on the rising edge of the clock named beside it.
 
@@ -54,7 +59,9 @@ edge of clk. raster_data must be stable while raster_valid is high and the
 word has not moved. A line is 256 words, counted from a core reset or START.
 The image pipeline sends a line in 256 cycles. raster_ready is low during a
 core reset, during the error-row clear that follows it, while no print is
-running, and while the raster is a line ahead of the line start. Within a
+running and no drain is open, and while the raster is a line ahead of the
+line start. During a drain raster_ready stays high until the ended print's
+last line has been taken. Within a
 line it falls only when gather reads take the bank that the raster writes,
 which happens only while a row reads a line of that bank, and can stretch the
 line to 512 cycles. Otherwise a line sent without gaps takes exactly 256
@@ -106,7 +113,7 @@ is not in the map reads as 0, ignores writes and is acknowledged.
 ===============  ===========  =====  ===========  ================================================
 Address          Name         Type   Reset        Contents
 ===============  ===========  =====  ===========  ================================================
-0x000            ID           RO     0x4E440104   [31:16] 0x4E44, [15:8] version 1, [7:0] LANES
+0x000            ID           RO     0x4E440204   [31:16] 0x4E44, [15:8] version 2, [7:0] LANES
 0x004            CTRL         RW     0x00000003   [0] COMP_EN, [1] DIFF_EN
 0x008            CMD          WO     0            [0] START (reads 0)
 0x00C            PRINT_LEN    RW     0            [15:0] print length P in lines
@@ -124,7 +131,8 @@ Address          Name         Type   Reset        Contents
 0x800 to 0xFFC   FLAGS        RW     0            [3:0] dead flags of position (addr - 0x800) / 4
 ===============  ===========  =====  ===========  ================================================
 
-The ID register's low byte is LANES (0x04 or 0x02).
+The ID register's low byte is LANES (0x04 or 0x02). The version field reads
+2 in release 1.2 and 1 in releases 1.1 and 1.0.
 
 A write of 15 to a delay field stores 14. DELAYS, LEVELS and CTRL are sampled
 at each line start, so a write during a line takes effect at the next one.
@@ -132,7 +140,8 @@ PRINT_LEN and LINE_PITCH are sampled at START. A write to LINE_PITCH during a
 print takes effect at the next START.
 
 CMD.START starts a print when no print is running and PRINT_LEN is not 0.
-Otherwise it is ignored. START clears LINE_COUNT, DROP_COUNT, LATE_COUNT, the
+Otherwise it is ignored. A START during a drain is held until the drain ends
+(section 4.5). START clears LINE_COUNT, DROP_COUNT, LATE_COUNT, the
 sixteen complete flags and the raster's line and word counters.
 
 The STATUS register has the following bits.
@@ -140,15 +149,17 @@ The STATUS register has the following bits.
 =====  ===============  =====  ====================================================
 Bit    Name             Type   Meaning
 =====  ===============  =====  ====================================================
-0      BUSY             RO     A print is running
+0      BUSY             RO     A print is running, or a START is held for the drain
 1      LINE_ACTIVE      RO     A line is in progress
+2      DRAIN            RO     Lines of the ended print are being taken and discarded
 8      STROBE_WAITED    W1C    A strobe arrived while a line was in progress
 9      STROBE_DROPPED   W1C    A strobe was dropped
 10     LATE_LINE        W1C    A line was incomplete at its own line start
 11     FLAG_TIMEOUT     W1C    A flag access timed out and had no effect
 =====  ===============  =====  ====================================================
 
-A sticky bit that is set by an event in the same cycle as a write of 1 stays
+DRAIN is new in release 1.2 and reads 0 in releases 1.1 and 1.0. A sticky
+bit that is set by an event in the same cycle as a write of 1 stays
 set. Counters saturate at 0xFFFF. At the end of a print LINE_COUNT and
 DROP_COUNT add up to ``P + 14``, one for each line number, unless one of them
 has saturated.
@@ -207,6 +218,50 @@ a gap in the numbers of the line starts and later lines stay in step with the
 encoder. Strobes while no print is running and after number ``P + 13`` has
 been taken are ignored. START during a print is ignored.
 
+4.5 Drain and START
+-------------------
+
+A print can end with fewer than ``P`` raster lines taken, when its final
+strobes are dropped or the image pipeline is late. In release 1.2 the raster
+then takes the rest of the print's ``P`` lines, from the word at which it
+stopped, and discards them. DRAIN reads 1 from the end of the print until
+the last word of line ``P - 1`` has been taken. The next
+print therefore begins with its own first line, and the controller needs no
+reset between prints. A print that takes all its lines before it ends has no
+drain and runs as in release 1.1.
+
+The outcomes where the drain meets another event are given in the following
+table.
+
+======================================  ==============================================================
+Event                                   Outcome
+======================================  ==============================================================
+START during the drain                  Acknowledged and held. It acts as a START written in the
+                                        cycle after the last drained word is taken, with PRINT_LEN
+                                        and LINE_PITCH as they then stand. STATUS reads BUSY 1 from
+                                        the write on. A further START changes nothing.
+START after the drain                   Starts the print at once, as in release 1.1.
+PRINT_LEN written during the drain      The drain still takes the ended print's lines. A held START
+                                        is cancelled when PRINT_LEN is 0 in any cycle before the
+                                        drain ends, and BUSY then reads 0.
+raster_valid low during the drain       The drain waits with raster_ready high and DRAIN set, for as
+                                        long as the pipeline needs. There is no time limit.
+Core reset (rst_n) during the drain     The drain ends and a held START is cancelled. The image
+                                        pipeline is reset with the engine (section 2.1).
+Register access in the first cycle      Served after the error-row clear. STATUS reads 0 in bits 2
+after that reset                        to 0.
+Strobes during the drain                Ignored, as every strobe while no print is running.
+======================================  ==============================================================
+
+The order of a START write and the last drained word is free. In both orders
+the print starts after the drain with its own first line.
+
+Releases 1.1 and 1.0 have no drain. Their raster_ready falls when the print
+ends, the untaken lines stay in the image pipeline, and the next START would
+take them as its first lines. With those releases the controller must reset
+the engine and the image pipeline with rst_n before the next START after a
+print that reports dropped strobes in its last 16 lines.
+
 4.4 Register writes during a line
 ---------------------------------
 
@@ -225,7 +280,7 @@ domain alone does.
 Reset            Outcome
 ===============  ==================================================================
 rst_n            Every core register returns to its reset value and the print
-                 stops. The error row is cleared in 512 cycles, and the register
+                 stops. A drain ends, and a START held for it is cancelled. The error row is cleared in 512 cycles, and the register
                  and raster ports accept nothing until the clear ends. A register
                  request that is pending waits until the clear ends and is then
                  served. The head side is not reset. The line open at the head

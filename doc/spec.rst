@@ -17,6 +17,11 @@ module ``nde_top``, on IHP SG13G2 at 115 MHz. A second configuration,
 ``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
 its own memory, clock-gate and synchronizer wrappers and is synthesized only.
 
+Release 1.2 is a metal-only functional ECO of release 1.1. It adds the raster
+drain of section 2.10, a STATUS bit that shows it, and version 2 in the ID
+register. Everything else, and every cycle of a print that leaves no line
+untaken, is as in release 1.1. Releases 1.1 and 1.0 have no drain.
+
 The ports, registers, port budgets and the order of events at the ports are
 specified in the *Nozzle Data Engine Interface*. This document gives the
 function, the architecture and the physical plan.
@@ -69,10 +74,13 @@ the waiting strobe.
 
 A print whose last strobes are dropped can end before the raster has taken
 its last lines, because the raster runs at most one line ahead of the last
-line start. Those lines stay in the image pipeline, and the next START would
-take them as the first lines of the next print. The controller must restart
-the image pipeline, with a core reset, before it starts a print after one
-that reports dropped strobes in its last 16 lines.
+line start. In release 1.2 the raster then takes and discards the rest of the
+print's ``P`` lines before the next print starts (section 2.10), so the next
+print begins with its own lines. In releases 1.1 and 1.0 those lines stay in
+the image pipeline, and the next START would take them as the first lines of
+the next print. With those releases the controller must restart the image
+pipeline and the engine, with a core reset, before it starts a print after
+one that reports dropped strobes in its last 16 lines.
 
 For row ``r`` at line ``N``, the printed line is ``M = N - d(r)``. The row is
 blank (every pixel 0) when any of the following holds at the line start:
@@ -96,7 +104,8 @@ line counter and word counter are cleared by a core reset and by START. The
 raster accepts a word of line ``M`` only while a print is running, ``M < P``
 and ``M <= N + 1``, where ``N`` is the number of the last line start (-1
 before the first one). The raster thus runs at most one line ahead of the
-line start.
+line start. After the print has ended, the raster of release 1.2 accepts the
+words of every line ``M < P`` that it has not yet taken (section 2.10).
 
 Each slot has a complete flag. START clears all sixteen. The line start of
 line ``N`` hands the slots of lines ``Q + 2`` to ``N + 1`` to the raster and
@@ -280,6 +289,63 @@ core reset. The register port and the raster port accept nothing until the
 clear ends. START does not clear the error row, so the down error of the last
 line of one print carries into the next print.
 
+2.10 Raster drain
+-----------------
+
+In release 1.2, a print that ends with fewer than ``P`` raster lines taken is
+followed by a drain. During the drain the raster accepts the words of the
+print's remaining lines, from the word at which it stopped, and discards
+them. The drain ends with the last word of line ``P - 1``, and the raster
+then accepts nothing until the next START. A print that has taken all ``P``
+lines by its end has no drain. This holds for every print without dropped
+strobes whose image pipeline keeps up with the line starts, so such prints
+run cycle for cycle as in release 1.1.
+
+The drained words are written into their slots like any raster word. No line
+reads them, and START clears the complete flags before the next print. The
+drain uses the print length sampled at START, and a PRINT_LEN written during
+the drain does not change it. raster_ready stays high through the drain,
+also while raster_valid is low, until the last line is taken. The drain has
+no time limit.
+
+A START that is written during the drain is held. It acts as a START
+written in the cycle after the last drained word is taken would act, with
+PRINT_LEN and LINE_PITCH as they stand then. If PRINT_LEN is 0 in any cycle
+before then, the held START is cancelled. STATUS shows BUSY from the START
+write on, so that a START is never seen as lost. A further START while one is
+held changes nothing. A core reset ends the drain and cancels a held START,
+because it clears the raster's counters and the sampled print length.
+
+The cases in which the drain meets another event are given in the following
+table.
+
+======================================  ==============================================================
+Case                                    Outcome in release 1.2
+======================================  ==============================================================
+No dropped strobe, pipeline in time     Every line is taken during the print. No drain, and every
+                                        figure and cycle is as in release 1.1.
+Last number ``P + 13`` dropped          The print ends after the line of the waiting strobe. Lines
+                                        that the raster has not taken then are drained.
+Several final numbers dropped           The print ends after the line of the waiting strobe, and the
+                                        raster may have taken only up to line ``N + 1`` of its last
+                                        line start ``N``. Lines ``N + 2`` to ``P - 1`` are drained.
+Print of one line (``P = 1``)           Line 0 may be taken before the first line start, and it is
+                                        drained only if the pipeline was late with it. A drain then
+                                        takes at most the rest of line 0.
+START during the drain                  Held, and acts in the cycle after the last drained word is
+                                        taken. STATUS reads BUSY and DRAIN meanwhile.
+PRINT_LEN written during the drain      The drain keeps the ended print's length. A held START takes
+                                        the value at the end of the drain, and 0 cancels it.
+raster_valid low during the drain       The drain waits, with raster_ready high, and DRAIN stays set.
+Core reset during the drain             The drain ends and a held START is cancelled. The reset
+                                        outcomes of the interface specification apply.
+Register access in the first cycle      Served after the error-row clear, as after every core reset.
+after that reset                        STATUS reads BUSY 0 and DRAIN 0.
+======================================  ==============================================================
+
+Releases 1.1 and 1.0 have no drain. Their raster accepts nothing once the
+print has ended, and their controller rule is given in section 2.1.
+
 3. Architecture
 ===============
 
@@ -298,7 +364,7 @@ Register port      ``nde_regs``         reg_clk, clk        Request and acknowle
 Interpolator       ``nde_interp``       clk                 Encoder period, period accumulator, strobe,
                                                             print and line sequencing, register snapshot
 Raster write path  ``nde_raster``       clk                 Input FIFO, line and word counters, complete
-                                                            flags, bank write requests
+                                                            flags, bank write requests, drain
 Line buffer        ``nde_linebuf``,     clk                 Eight single-port 512x64 banks, address
                    ``nde_bank``                             select, registered read data
 Gather             ``nde_gather``       clk                 Word requests, coalescing, bank queues and
@@ -496,6 +562,21 @@ of the reset can lose drops, and it belongs to the line that the reset cuts.
 After a core reset the drain of the FIFO ends within 256 head cycles, during
 the error-row clear, so no line of a new print is lost to the flush.
 
+3.8 Drain logic
+---------------
+
+The drain of release 1.2 is built from spare cells, with no new counter. The
+raster's line counter and the print length that the interpolator samples at
+START already tell whether lines are left, so the raster derives
+``draining`` (no print running and the line counter below the print length)
+from the comparison that its ready logic already makes. The ready logic
+drops the line-lead condition while no print is running, and START still
+clears the counters. The register unit has one new flop, which holds a START
+written during the drain. START is issued only while ``draining`` is low.
+STATUS bit 2 reads ``draining``, and BUSY reads the print's busy state, the
+start pulse and the held START. Registers behind clock gates keep their
+enables, and the register port's crossing is unchanged.
+
 4. Memories
 ===========
 
@@ -584,6 +665,8 @@ snap_levels[31:0]        interp, lanes      L0 to L3 as sampled at the line star
 snap_comp_en             interp, lanes      COMP_EN as sampled
 snap_diff_en             interp, lanes      DIFF_EN as sampled
 slot_handover[15:0]      interp, raster     Slots handed to the raster at the last line start
+draining                 raster, regs       Lines of the ended print are left untaken (combinational,
+                                            release 1.2)
 rast_valid               raster, linebuf    A write of one raster word is offered
 rast_bank[2:0]           raster, linebuf    Its bank
 rast_addr[8:0]           raster, linebuf    Its bank address ``{half, k}``
