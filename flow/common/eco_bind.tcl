@@ -4,6 +4,7 @@
 
 source flow/common/procs.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/patch.tcl
 
 read_db $::env(ECO_BASE)
 source $::env(ECO_PLAN)

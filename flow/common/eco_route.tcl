@@ -4,6 +4,7 @@
 
 source flow/common/procs.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/$::env(FLOW_BLOCK)/patch.tcl
 set_thread_count $thread_count
 
 read_lef $tech_lef
