@@ -407,8 +407,9 @@ equivalence-final-case: $(FLOW_DIR)/6_final.gds
 ECO_DIR       = build/flow/$(BLOCK)_eco
 ECO_SYNTH_DIR = build/synth/$(BLOCK)_eco
 ECO_RTL_FILES = $(addprefix build/eco/src/,$(RTL_FILES))
-# A patch pin that held wires shut in sends the binding back to pick other
-# spares, at most this many times.
+# A patch pin that held wires shut in sends the binding back: a spare or tie
+# cell with such a pin is passed over, and the wires around a base pin are
+# freed, at most this many times.
 ECO_ATTEMPTS  = 1 2 3 4
 ECO_LIBERTY   = $(firstword $(shell cat $(SYNTH_DIR)/libs.txt 2>/dev/null))
 
@@ -419,15 +420,19 @@ eco: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) flow/common/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBERTY) $(ECO_DIR)/patch
 	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v)
 	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
-	@rm -f $(ECO_DIR)/blocked.txt; for attempt in $(ECO_ATTEMPTS); do \
+	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/shut.txt; for attempt in $(ECO_ATTEMPTS); do \
 		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
 			$(call layout,flow/common/eco_bind.tcl,$(ECO_DIR)/eco_bind_$$attempt.log); \
 		grep '^eco ' $(ECO_DIR)/eco_bind_$$attempt.log; \
-		if ECO_OUT=$(ECO_DIR) $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/common/eco_route.tcl \
-				> $(ECO_DIR)/eco_route_$$attempt.log 2>&1; then cp $(ECO_DIR)/eco_route_$$attempt.log $(ECO_DIR)/eco_route.log; break; fi; \
-		sed -n 's/.*No access point for \([^/]*\)\/.*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
-		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells with shut-in pins passed over"; \
-		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { tail -5 $(ECO_DIR)/eco_route_$$attempt.log; exit 1; }; \
+		if ECO_OUT=$(ECO_DIR) ECO_SHUT=$(ECO_DIR)/shut.txt $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) \
+				flow/common/eco_route.tcl > $(ECO_DIR)/eco_route_$$attempt.log 2>&1; then \
+			cp $(ECO_DIR)/eco_bind_$$attempt.log $(ECO_DIR)/eco_bind.log; cp $(ECO_DIR)/eco_route_$$attempt.log $(ECO_DIR)/eco_route.log; \
+			echo "routed at attempt $$attempt"; break; fi; \
+		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { grep -E 'ERROR|Error' $(ECO_DIR)/eco_route_$$attempt.log | head -5; exit 1; }; \
+		sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log | sed 's/\\//g' > $(ECO_DIR)/shut_now.txt; \
+		grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt | sed 's|/[^/]*$$||' >> $(ECO_DIR)/blocked.txt; \
+		grep -vE '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
+		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells passed over, $$(sort -u $(ECO_DIR)/shut.txt | wc -l) base pins freed"; \
 	done
 	$(PYTHON) flow/common/eco_splice.py $(ECO_DIR)/eco_bound.def $(ECO_DIR)/eco_scratch.def $(ECO_DIR)/touched.txt \
 		$(ECO_DIR)/free.txt $(ECO_DIR)/eco_routed.def

@@ -144,6 +144,28 @@ proc take_spare {master point} {
     return $inst
 }
 
+# The nearest free spare within reach of a point, taken, or NULL
+proc spare_within {master point reach} {
+    global free
+    if {![info exists free($master)]} { return NULL }
+    set best -1
+    set best_distance $reach
+    set index 0
+    foreach inst $free($master) {
+        set box [$inst getBBox]
+        set gap [distance $point [list [$box xCenter] [$box yCenter]]]
+        if {$gap < $best_distance} {
+            set best $index
+            set best_distance $gap
+        }
+        incr index
+    }
+    if {$best < 0} { return NULL }
+    set inst [lindex $free($master) $best]
+    set free($master) [lreplace $free($master) $best $best]
+    return $inst
+}
+
 # ------------------------------------------------------------------------------
 # Plan
 # ------------------------------------------------------------------------------
@@ -286,8 +308,9 @@ proc gate_depth {name} {
 set order [lsort -integer -index 1 [lmap gate $eco_gates { list $gate [gate_depth [lindex $gate 0]] }]]
 
 # A gate away from the base pins goes to the middle of the spares that its
-# loads took, so that each path grows back from its pin in as few modules as
-# the kinds allow.
+# loads took, and not towards its base inputs, so that where a module has
+# run out of a kind the gate's own inputs follow it to the next module and
+# a path makes one long hop rather than running back and forth.
 array set spare_of {}
 foreach item $order {
     lassign [lindex $item 0] name master
@@ -301,22 +324,131 @@ foreach item $order {
         lappend points {*}[base_points $targets_of($output_of_gate($name))]
     }
     if {[llength $points]} { set place($name) [mean_point $points] }
-    foreach connection [lrange [lindex $item 0] 2 end] {
-        lassign [split $connection =] pin signal
-        if {![regexp {^in:(.*)$} $signal - port] || ![info exists input_nets($port)]} continue
-        set best {}
-        foreach net $input_nets($port) {
-            set point_of [driver_point $net]
-            if {[llength $point_of] && (![llength $best] || [distance $point_of $place($name)] < [distance $best $place($name)])} {
-                set best $point_of
-            }
-        }
-        if {[llength $best]} { lappend points $best }
-    }
-    if {[llength $points]} { set place($name) [mean_point $points] }
     set spare_of($name) [take_spare $master $place($name)]
     set box [$spare_of($name) getBBox]
     set place($name) [list [$box xCenter] [$box yCenter]]
+}
+
+# Refinement. Each gate in turn moves to, or swaps with, the spare of its
+# kind that gives the least sum of squared distances to the other pins of
+# its nets. Squares favour several short hops over one long wire, which a
+# size-1 spare drives slowly.
+array set gates_of_signal {}
+array set signals_of_gate {}
+array set kind_of {}
+foreach gate $eco_gates {
+    set name [lindex $gate 0]
+    set kind_of($name) [lindex $gate 1]
+    foreach connection [lrange $gate 2 end] {
+        lassign [split $connection =] pin signal
+        lappend gates_of_signal($signal) $name
+        lappend signals_of_gate($name) $signal
+    }
+}
+
+# Fixed pins of a signal: base pins that it drives, the driver of a base
+# input nearest the point given, and new flops.
+proc fixed_points {signal point} {
+    global targets_of input_nets input_register new_flop
+    set points {}
+    if {[info exists targets_of($signal)]} {
+        foreach target $targets_of($signal) {
+            if {[regexp {^new:(.*)/[A-Z_]+$} $target - register]} {
+                set box [$new_flop($register) getBBox]
+                lappend points [list [$box xCenter] [$box yCenter]]
+            } elseif {![string match port:* $target]} {
+                lappend points [pin_point [target_iterm $target]]
+            }
+        }
+    }
+    if {[regexp {^in:(.*)$} $signal - port]} {
+        if {[info exists input_register($port)]} {
+            set box [$new_flop($input_register($port)) getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        } else {
+            set best {}
+            foreach net $input_nets($port) {
+                set driver [driver_point $net]
+                if {[llength $driver] && (![llength $best] || [distance $driver $point] < [distance $best $point])} { set best $driver }
+            }
+            if {[llength $best]} { lappend points $best }
+        }
+    }
+    return $points
+}
+
+proc gate_cost {name point} {
+    global signals_of_gate gates_of_signal place
+    set cost 0.0
+    foreach signal $signals_of_gate($name) {
+        set points [fixed_points $signal $point]
+        foreach other $gates_of_signal($signal) {
+            if {$other ne $name} { lappend points $place($other) }
+        }
+        foreach other $points {
+            set gap [expr {[distance $point $other] / 1000.0}]
+            set cost [expr {$cost + $gap * $gap}]
+        }
+    }
+    return $cost
+}
+
+proc spare_point {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+array set gate_on {}
+foreach name [array names spare_of] { set gate_on([$spare_of($name) getName]) $name }
+for {set pass 0} {$pass < $eco_refine_passes} {incr pass} {
+    set moves 0
+    foreach gate $eco_gates {
+        set name [lindex $gate 0]
+        set master $kind_of($name)
+        set here $place($name)
+        set best NULL
+        set best_gain 0.0
+        set candidates [concat $free($master) [lmap other [array names spare_of] {
+            expr {$kind_of($other) eq $master && $other ne $name ? $spare_of($other) : [continue]} }]]
+        foreach spare $candidates {
+            set there [spare_point $spare]
+            if {[distance $there $here] > $eco_refine_reach * $dbu} continue
+            set gain [expr {[gate_cost $name $here] - [gate_cost $name $there]}]
+            if {[info exists gate_on([$spare getName])]} {
+                set other $gate_on([$spare getName])
+                set place($name) $there
+                set gain [expr {$gain + [gate_cost $other $there] - [gate_cost $other $here]}]
+                set place($name) $here
+            }
+            if {$gain > $best_gain + 1e-6} {
+                set best $spare
+                set best_gain $gain
+            }
+        }
+        if {$best eq "NULL"} continue
+        set there [spare_point $best]
+        set old $spare_of($name)
+        if {[info exists gate_on([$best getName])]} {
+            set other $gate_on([$best getName])
+            set spare_of($other) $old
+            set place($other) $here
+            set gate_on([$old getName]) $other
+        } else {
+            set index [lsearch -exact $free($master) $best]
+            set free($master) [lreplace $free($master) $index $index $old]
+            unset gate_on([$old getName])
+        }
+        set spare_of($name) $best
+        set place($name) $there
+        set gate_on([$best getName]) $name
+        incr moves
+    }
+    puts "refine pass $pass: $moves moves"
+    if {!$moves} break
+}
+foreach gate $eco_gates {
+    set name [lindex $gate 0]
+    puts [format "gate %-8s on %-34s" $name [$spare_of($name) getName]]
 }
 
 # ------------------------------------------------------------------------------
@@ -385,7 +517,7 @@ proc signal_net {signal point} {
         if {$best eq "NULL" || $best_distance > $nearest_distance + $::eco_split_gap * $::dbu} {
             set best [split_net $port $point]
         }
-        return $best
+        return [long_net $port $best $point]
     }
     set name eco_[regsub -all {[^A-Za-z0-9_]} [string range $signal 4 end] _]
     set patch_net($signal) [odb::dbNet_create $block $name]
@@ -423,6 +555,32 @@ proc split_net {port point} {
     lappend input_nets($port) $net
     puts "split [$best getName]: [$buffer getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName]"
     return $net
+}
+
+# A base net whose driver stands far from the gate reaches it through a
+# spare buffer beside that driver, so that a size-1 cell or flop of the base
+# does not drive the long wire. The buffered net serves later gates too.
+array set long_buffered {}
+proc long_net {port net point} {
+    global block input_nets long_buffered eco_long_wire eco_buffer_reach dbu
+    set driver [driver_point $net]
+    if {![llength $driver] || [distance $driver $point] <= $eco_long_wire * $dbu} { return $net }
+    foreach candidate $input_nets($port) {
+        if {[info exists long_buffered([$candidate getName])] && [load_count $candidate] < $::max_loads} { return $candidate }
+    }
+    if {[load_count $net] >= $::max_loads} { return $net }
+    set buffer [spare_within sg13g2_buf_2 $driver [expr {$eco_buffer_reach * $dbu}]]
+    if {$buffer eq "NULL"} {
+        puts "long: no spare buffer near the driver of [$net getName]"
+        return $net
+    }
+    set long [odb::dbNet_create $block eco_long_[$buffer getName]]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm X] $long
+    set long_buffered([$long getName]) 1
+    lappend input_nets($port) $long
+    puts "long: [$buffer getName] drives [$net getName] to the patch"
+    return $long
 }
 
 proc tie_net {value point} {
@@ -483,6 +641,31 @@ foreach entry $eco_outputs {
     if {[$iterm getNet] ne "NULL" && ![string match new:* $target]} { lappend old_nets [$iterm getNet] }
     move_pin $iterm $net
     puts "pin $target from $signal"
+}
+
+# A gate of the patch whose loads stand far away drives them through a spare
+# buffer beside it.
+foreach signal [lsort [array names patch_net]] {
+    set net $patch_net($signal)
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    set here [pin_point $driver]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [distance [pin_point $iterm] $here] > $eco_long_wire * $dbu} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set buffer [spare_within sg13g2_buf_2 $here [expr {$eco_buffer_reach * $dbu}]]
+    if {$buffer eq "NULL"} {
+        puts "long: no spare buffer near [[$driver getInst] getName]"
+        continue
+    }
+    set long [odb::dbNet_create $block eco_long_[$buffer getName]]
+    move_pin [$buffer findITerm A] $net
+    move_pin [$buffer findITerm X] $long
+    foreach iterm $far { move_pin $iterm $long }
+    puts "long: [$buffer getName] drives [llength $far] far loads of [$net getName]"
 }
 
 # ------------------------------------------------------------------------------

@@ -17,14 +17,14 @@ usage: eco_patch.py BASE.v NEW.v LIBERTY OUT_DIR
 """
 
 import json
+
+import numpy
 import os
 import random
 import re
 import sys
 from collections import defaultdict
 
-WIDTH = 65536
-MASK = (1 << WIDTH) - 1
 HELD_LOW = ("scan_en", "test_mode")
 
 
@@ -127,20 +127,40 @@ def read_netlist_text(text):
 # ------------------------------------------------------------------------------
 
 # Each group of patterns holds its inputs at 1 with its own probability, so
-# that wide compares and rare enables switch in some group.
-GROUPS = (("and", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("and", 1))
-GROUP_WIDTH = WIDTH // len(GROUPS)
+# that wide compares and rare enables switch in some group. In the last
+# groups every bus takes a small number, so that an address or a count meets
+# the constants that the logic decodes.
+GROUPS = (("and", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("and", 1),
+          ("small", 32), ("small", 8))
+GROUP_WIDTH = 8192
+WIDTH = GROUP_WIDTH * len(GROUPS)
+MASK = (1 << WIDTH) - 1
+SMALL = {}
+
+
+def small_bits(stem, index, limit):
+    key = (stem, limit)
+    if key not in SMALL:
+        generator = numpy.random.default_rng(list((stem + str(limit)).encode()))
+        SMALL[key] = generator.integers(0, limit, size=GROUP_WIDTH)
+    bits = (SMALL[key] >> index) & 1 if index < 63 else numpy.zeros(GROUP_WIDTH, dtype=numpy.int64)
+    return int.from_bytes(numpy.packbits(bits.astype(numpy.uint8), bitorder="little").tobytes(), "little")
 
 
 def seeded(key):
     generator = random.Random(key)
+    match = re.match(r"(.*)\[(\d+)\]$", key)
+    stem, index = (match.group(1), int(match.group(2))) if match else (key, 0)
     value = 0
-    for index, (operation, words) in enumerate(GROUPS):
-        group = generator.getrandbits(GROUP_WIDTH)
-        for _ in range(words - 1):
-            word = generator.getrandbits(GROUP_WIDTH)
-            group = group & word if operation == "and" else group | word
-        value |= group << (index * GROUP_WIDTH)
+    for position, (operation, words) in enumerate(GROUPS):
+        if operation == "small":
+            group = small_bits(stem, index, words)
+        else:
+            group = generator.getrandbits(GROUP_WIDTH)
+            for _ in range(words - 1):
+                word = generator.getrandbits(GROUP_WIDTH)
+                group = group & word if operation == "and" else group | word
+        value |= group << (position * GROUP_WIDTH)
     return value
 
 
@@ -168,6 +188,7 @@ class Design:
                 else:
                     self.loads[net].append((name, pin))
         self.values = {}
+        self.overrides = {}
 
     def sequential(self, name):
         library = self.cells[self.instances[name][0]]
@@ -200,12 +221,17 @@ class Design:
                     self.values[current] = ~value & MASK if pin.endswith("_N") else value
                 else:
                     inputs = [input_pin for input_pin in self.cells[cell]["inputs"] if input_pin in pins]
-                    missing = [pins[input_pin] for input_pin in inputs if pins[input_pin] not in self.values]
+                    missing = [pins[input_pin] for input_pin in inputs
+                               if (name, input_pin) not in self.overrides and pins[input_pin] not in self.values]
                     if missing:
                         stack.extend(missing)
                         continue
-                    values = {input_pin: self.values[pins[input_pin]] if input_pin in pins else 0
-                              for input_pin in self.cells[cell]["inputs"]}
+                    values = {}
+                    for input_pin in self.cells[cell]["inputs"]:
+                        if (name, input_pin) in self.overrides:
+                            values[input_pin] = self.overrides[(name, input_pin)]
+                        else:
+                            values[input_pin] = self.values[pins[input_pin]] if input_pin in pins else 0
                     self.values[current] = evaluate(self.cells[cell]["outputs"][pin], values)
             stack.pop()
         return self.values[net]
@@ -238,6 +264,101 @@ class Design:
 # ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Rectification points
+# ------------------------------------------------------------------------------
+
+def base_cone(design, root, depth):
+    """Nets of the combinational fan-in of root within depth gates, leaves first."""
+    order = []
+    seen = set()
+
+    def visit(net, level):
+        if net in seen:
+            return
+        seen.add(net)
+        driver = design.driver.get(net)
+        if driver and level < depth and not design.sequential(driver[0]) \
+                and not design.instances[driver[0]][0].startswith("RM_"):
+            cell, pins = design.instances[driver[0]]
+            for pin in design.cells[cell]["inputs"]:
+                if pin in pins:
+                    visit(pins[pin], level + 1)
+            order.append(net)
+
+    visit(root, 0)
+    return order
+
+
+def forced_root(design, order, root, net, value):
+    """The root's signature with one net of its cone forced to a value."""
+    values = {net: value}
+    for current in order:
+        if current in values:
+            continue
+        name, pin = design.driver[current]
+        cell, pins = design.instances[name]
+        inputs = {}
+        for input_pin in design.cells[cell]["inputs"]:
+            source = pins.get(input_pin, "1'b0")
+            inputs[input_pin] = values[source] if source in values else design.value(source)
+        values[current] = evaluate(design.cells[cell]["outputs"][pin], inputs)
+    return values.get(root, design.value(root))
+
+
+def cone_loads(design, order, net):
+    """Pins of gates within the cone that read net."""
+    inside = set(design.driver[current][0] for current in order)
+    return [(name, pin) for name, pin in design.loads.get(net, []) if name in inside]
+
+
+def rectify(base, new, base_root, new_root, care, size_of):
+    """Best single base net whose loads in the root's cone, fed a new signal,
+    make the root take its new function. Returns (net, signal, loads) or None."""
+    order = base_cone(base, base_root, 10)
+    target = new.value(new_root)
+    candidates = {}
+    for net in base_cone(new, new_root, 64) + [new_root]:
+        candidates.setdefault(new.value(net), net)
+    found = []
+    for net in [base_root] + list(reversed(order)):
+        if net == base_root:
+            low, high = 0, MASK
+        else:
+            low = forced_root(base, order, base_root, net, 0)
+            high = forced_root(base, order, base_root, net, MASK)
+        works_low = ~(low ^ target) & MASK
+        works_high = ~(high ^ target) & MASK
+        if (works_low | works_high) & care != care:
+            continue
+        decided = (works_low ^ works_high) & care
+        wanted = works_high & decided
+        loads = cone_loads(base, order, net) if net != base_root else None
+        depth = order.index(net) if net in order else len(order)
+        for value, signal in candidates.items():
+            if (value ^ wanted) & decided == 0:
+                found.append((size_of(signal), depth, net, signal, loads, "same"))
+                break
+
+        # The old signal kept and widened, or narrowed, by a new one
+        old = base.value(net)
+        forms = []
+        if (~wanted & old & decided) == 0:
+            forms.append(("or", decided & ~old))
+        if (wanted & ~old & decided) == 0:
+            forms.append(("and", decided & old))
+        for form, cared in forms:
+            for value, signal in candidates.items():
+                if (value ^ wanted) & cared == 0:
+                    found.append((size_of(signal) + 1, depth, net, signal, loads, form))
+                    break
+    if not found:
+        return None
+    found.sort(key=lambda item: (item[0], -item[1]))
+    size, _, net, signal, loads, form = found[0]
+    return net, signal, loads, size, form
+
 
 def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
@@ -360,6 +481,7 @@ def main():
     gates = []
     seen = set()
 
+
     def leaf_of(net):
         value = new.value(net)
         if value == 0 or value == MASK:
@@ -400,11 +522,138 @@ def main():
                 if input_pin in pins:
                     stack.append((pins[input_pin], False))
 
-    roots = {}
+    def size_of(net):
+        """Gates that a signal's cone needs, cut where base nets match."""
+        count = 0
+        visited = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            if leaf_of(current) is not None:
+                continue
+            driver = new.driver.get(current)
+            if driver is None or new.sequential(driver[0]):
+                continue
+            count += 1
+            cell, pins = new.instances[driver[0]]
+            stack.extend(pins[pin] for pin in cells[cell]["inputs"] if pin in pins)
+        return count
+
+    # Each changed register is mended at the base net of its cone that takes
+    # the fewest new gates: the loads of that net within the cone are fed the
+    # new signal, and the base gates between them and the register stay.
+    rectified = {}
     for key, name, base_name in changed:
+        base_root = base.instances[base_name][1]["D"]
+        new_root = new.instances[name][1]["D"]
+        care = new.enable(name)[0]
+        found = rectify(base, new, base_root, new_root, care, size_of)
+        if found and (found[2] is not None or found[4] != "same"):
+            rectified[key] = found
+    # A register that no net of its cone can mend keeps its base logic where
+    # the new function is the old one widened (or narrowed) by a term that
+    # holds only for one value of a signal of the cone (busy, say). The term
+    # is the new cone with that signal fixed, so that the base path to the
+    # register gains one gate and no more.
+    cofactored = {}
+    for key, name, base_name in changed:
+        if key in rectified:
+            continue
+        base_root = base.instances[base_name][1]["D"]
+        new_root = new.instances[name][1]["D"]
+        care = new.enable(name)[0]
+        old = base.value(base_root)
+        target = new.value(new_root)
+        order = base_cone(new, new_root, 64)
+        signals = []
+        for net in order:
+            cell, pins = new.instances[new.driver[net][0]]
+            signals.extend(pins[pin] for pin in cells[cell]["inputs"] if pin in pins)
+        signals = [net for net in dict.fromkeys(signals) if leaf_of(net) and leaf_of(net)[0] == "base"]
+        for signal in signals:
+            choice = None
+            for value in (0, 1):
+                factor = forced_root(new, order, new_root, signal, MASK if value else 0)
+                selected = new.value(signal) if value else ~new.value(signal) & MASK
+                if ((old | (factor & selected)) ^ target) & care == 0:
+                    choice = ("or", signal, value)
+                elif ((old & (factor | ~selected & MASK)) ^ target) & care == 0:
+                    choice = ("and", signal, value)
+                if choice:
+                    break
+            if choice:
+                cofactored[key] = choice
+                break
+
+    for attempt in range(len(rectified) + 1):
+        base.overrides = {}
+        for key, (net, signal, loads, size, form) in rectified.items():
+            value = new.value(signal)
+            if form == "or":
+                value |= base.value(net)
+            elif form == "and":
+                value &= base.value(net)
+            for load in loads or [(base_registers[key], "D")]:
+                base.overrides[load] = value
+        for key, (form, signal, level) in cofactored.items():
+            name = new_registers[key]
+            new_root = new.instances[name][1]["D"]
+            order = base_cone(new, new_root, 64)
+            factor = forced_root(new, order, new_root, signal, MASK if level else 0)
+            selected = new.value(signal) if level else ~new.value(signal) & MASK
+            old = base.value(base.instances[base_registers[key]][1]["D"])
+            base.overrides[(base_registers[key], "D")] = \
+                old | (factor & selected) if form == "or" else old & (factor | ~selected & MASK)
+        base.values = {}
+        wrong = []
+        for key, name in sorted(new_registers.items()):
+            if key not in base_registers:
+                continue
+            base_name = base_registers[key]
+            enable = new.enable(name)[0]
+            data = base.overrides.get((base_name, "D"))
+            if data is None:
+                data = base.value(base.instances[base_name][1]["D"])
+            difference = new.value(new.instances[name][1]["D"]) ^ data
+            if difference & enable and key not in [entry[0] for entry in changed
+                                                  if entry[0] not in rectified and entry[0] not in cofactored]:
+                wrong.append(key)
+        if not wrong:
+            break
+        if not rectified:
+            raise SystemExit(f"FAIL: the patch leaves {wrong[:5]} wrong")
+        culprit = next((key for key in wrong if key in rectified), next(iter(rectified)))
+        print(f"eco patch: mending {culprit} at a net of its cone upsets {wrong[:3]}; its whole cone is rebuilt")
+        del rectified[culprit]
+    base.overrides = {}
+    base.values = {}
+
+    roots = {}
+    kept = {}
+    for key, name, base_name in changed:
+        if key in rectified:
+            net, signal, loads, size, form = rectified[key]
+            walk(signal)
+            if form != "same":
+                kept[net] = base.value(net)
+                signal = (form, net, signal)
+            for load_name, load_pin in loads or [(base_name, "D")]:
+                roots[f"{load_name}/{load_pin}"] = signal
+            print(f"eco patch: {key} mended at {net} ({len(loads or [1])} loads, {form}), {size} new gates")
+            continue
         net = new.instances[name][1]["D"]
-        roots[f"{base_name}/D"] = net
         walk(net, root=True)
+        if key in cofactored:
+            form, signal, level = cofactored[key]
+            base_root = base.instances[base_name][1]["D"]
+            kept[base_root] = base.value(base_root)
+            roots[f"{base_name}/D"] = ("cofactor", form, base_root, net, signal, level)
+            print(f"eco patch: {key} keeps its base logic, {form} a term for {signal} = {level}")
+            continue
+        roots[f"{base_name}/D"] = net
     for key, name, enable, gate in added:
         pins = new.instances[name][1]
         roots[f"new:{key}/D"] = pins["D"]
@@ -452,9 +701,48 @@ def main():
             if pin in pins and pins[pin] in seen:
                 lines.append(f"    assign {local(pins[pin])} = {verilog_expression(function, names)};")
     outputs_of_patch = {}
-    for index, (target, net) in enumerate(sorted(roots.items())):
+    kept_port = {}
+    for net, value in sorted(kept.items()):
+        port = f"b_{len(inputs)}"
+        inputs[port] = {"kind": "base", "nets": sorted(set([net] + usable.get(value, [])))}
+        kept_port[net] = port
+    for index, (target, net) in enumerate(sorted(roots.items(), key=lambda item: item[0])):
         port = f"o_{index}"
         outputs_of_patch[port] = target
+        if isinstance(net, tuple) and net[0] == "cofactor":
+            _, form, base_net, root_net, signal, level = net
+            suffix = f"_{index}"
+
+            def term_name(item):
+                if item == signal:
+                    return "1'b1" if level else "1'b0"
+                return local(item) if item in leaves else local(item) + suffix
+
+            visited = set()
+            stack = [root_net]
+            while stack:
+                current = stack.pop()
+                if current in visited or current == signal or current in leaves:
+                    continue
+                visited.add(current)
+                gate, out_pin = new.driver[current]
+                cell, pins = new.instances[gate]
+                names = {pin: term_name(pins[pin]) for pin in cells[cell]["inputs"] if pin in pins}
+                lines.append(f"    logic {local(current)}{suffix};")
+                lines.append(f"    assign {local(current)}{suffix} = "
+                             f"{verilog_expression(cells[cell]['outputs'][out_pin], names)};")
+                stack.extend(pins[pin] for pin in cells[cell]["inputs"] if pin in pins)
+            selected = local(signal) if level else f"~{local(signal)}"
+            if form == "or":
+                lines.append(f"    assign {port} = {kept_port[base_net]} | ({term_name(root_net)} & {selected});")
+            else:
+                lines.append(f"    assign {port} = {kept_port[base_net]} & ({term_name(root_net)} | ~{selected});")
+            continue
+        if isinstance(net, tuple):
+            form, base_net, signal = net
+            operator = "|" if form == "or" else "&"
+            lines.append(f"    assign {port} = {kept_port[base_net]} {operator} {local(signal)};")
+            continue
         if target.endswith("/D") and target.startswith("new:"):
             key = target[4:-2]
             enable_target = f"new:{key}/enable"

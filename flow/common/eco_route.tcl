@@ -47,6 +47,32 @@ foreach name [dict keys $touched] {
     }
 }
 
+# Pins that an earlier try found shut in free every wire close around them.
+set shut_windows {}
+if {[info exists ::env(ECO_SHUT)] && [file exists $::env(ECO_SHUT)]} {
+    set list [open $::env(ECO_SHUT)]
+    foreach name [lsort -unique [split [string trim [read $list]] "\n"]] {
+        set pin  [lindex [split $name /] end]
+        set inst [$block findInst [string range $name 0 end-[expr {[string length $pin] + 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        set box [$iterm getBBox]
+        set margin [expr {round($eco_shut_reach * $dbu)}]
+        lappend shut_windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+
+proc near_shut {box} {
+    global shut_windows
+    foreach window $shut_windows {
+        lassign $window llx lly urx ury
+        if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
+    }
+    return 0
+}
+
 proc near_patch {box} {
     global windows bin
     for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
@@ -75,6 +101,7 @@ foreach net [$block getNets] {
     set shapes {}
     set near 0
     set high 0
+    set shut 0
     set walker [odb::new_dbWireShapeItr]
     $walker begin $wire
     while {[$walker next $item]} {
@@ -85,18 +112,20 @@ foreach net [$block getNets] {
             lappend shapes [list $via [expr {[$item xMin] - [$origin xMin]}] [expr {[$item yMin] - [$origin yMin]}]]
             set layer [$via getTopLayer]
         } else {
-            # A special box needs an even width and height, so an odd side
-            # grows by one unit; the router then keeps a nanometre more.
+            # A special box odd in both width and height can't be written,
+            # so such a box grows by one unit in x.
             set layer [$item getTechLayer]
-            set x_max [expr {[$item xMax] + ([$item xMax] - [$item xMin]) % 2}]
-            set y_max [expr {[$item yMax] + ([$item yMax] - [$item yMin]) % 2}]
+            set x_max [$item xMax]
+            set y_max [$item yMax]
+            if {([$item xMax] - [$item xMin]) % 2 && ([$item yMax] - [$item yMin]) % 2} { incr x_max }
             lappend shapes [list $layer [$item xMin] [$item yMin] $x_max $y_max]
         }
         if {[$layer getRoutingLevel] > $eco_max_level} { set high 1 }
         if {!$near && [near_patch $item]} { set near 1 }
+        if {!$shut && [llength $shut_windows] && [near_shut $item]} { set shut 1 }
     }
     odb::delete_dbWireShapeItr $walker
-    if {$near && !$high} {
+    if {($near && !$high) || $shut} {
         lappend free_names [$net getName]
         incr free_nets
         continue

@@ -11,3 +11,13 @@ set eco_max_level 4
 set eco_split_gap 100.0
 # Signal wires within this reach of a patch pin may be moved to reach it.
 set eco_pin_reach 8.0
+# A base pin that the held wires shut in frees every wire this close to it,
+# even one on Metal5, at the next try.
+set eco_shut_reach 1.0
+# A patch wire longer than this is driven by a spare buffer within reach of
+# its driver, since a size-1 spare loses about 1 ns a 300 um at the slow corner.
+set eco_long_wire    150.0
+set eco_buffer_reach 120.0
+# Refinement of the binding: passes, and how far a gate may move in one step.
+set eco_refine_passes 8
+set eco_refine_reach  900.0
