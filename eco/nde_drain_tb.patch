@@ -1,6 +1,6 @@
 --- a/tb/nde_bench.sv
 +++ b/tb/nde_bench.sv
-@@ -84,6 +84,18 @@
+@@ -84,6 +84,17 @@
      longint         raster_line_first = 0;
      int             raster_longest    = 0;
  
@@ -14,12 +14,11 @@
 +    int             drain_word        = 0;
 +    int             drain_stop_line   = -1;
 +    int             drain_stop_word   = 0;
-+    longint         drain_end         = 0;
 +
      // head side
      int             head_mode         = HEAD_STEADY;
      longint         head_cycle        = 0;
-@@ -178,7 +190,14 @@
+@@ -178,7 +189,14 @@
  
        out_valid = 0;
        out_data  = {junk.next(), junk.next()};
@@ -35,7 +34,7 @@
          if (raster_line == raster_stop_line && raster_word == raster_stop_word) begin
            raster_stopped   = 1;
            raster_line_held = 1;
-@@ -210,6 +229,8 @@
+@@ -210,6 +228,8 @@
          raster_line     = 0;
          raster_word     = 0;
          raster_stop_line = -1;
@@ -44,7 +43,7 @@
        end
  
        if (enc_tick)
-@@ -228,6 +249,8 @@
+@@ -228,6 +248,8 @@
        else if (raster_ready === 1'b1) begin
          if (c <= core_reset_last + 1)
            fail("raster_ready high during a core reset");
@@ -53,7 +52,7 @@
          else if (!print_may_run)
            fail("raster_ready high while no print is running");
          else if (sb.finished && c > sb.last_word + WRITE_BACK + 2)
-@@ -241,7 +264,15 @@
+@@ -241,7 +263,13 @@
          fail("raster_ready unknown");
        end
  
@@ -63,14 +62,12 @@
 +        if (drain_word == LINE_WORDS) begin
 +          drain_word = 0;
 +          drain_line++;
-+          if (drain_line == drain_count)
-+            drain_end = c;
 +        end
 +      end else if (raster_valid && raster_ready === 1'b1 && rst_n) begin
          sb.raster_word(raster_line, raster_word, c);
          if (raster_word == 0)
            raster_line_first = c;
-@@ -258,8 +289,42 @@
+@@ -258,8 +286,41 @@
            raster_word++;
          end
        end
@@ -87,7 +84,6 @@
 +          drain_word      = raster_word;
 +          drain_stop_line = raster_stop_line;
 +          drain_stop_word = raster_stop_word;
-+          drain_end       = NEVER;
 +          drain_open      = 1;
 +        end
 +      end
@@ -113,7 +109,7 @@
      task encoder_start(int period, int first = 20);
        tick_period = period;
        tick_next   = now + first;
-@@ -618,7 +683,7 @@
+@@ -618,7 +679,7 @@
        end
        if (addr[11:2] == ADDR_STATUS[11:2]) begin
          status_reads.push_back('{req_cycle, ack_cycle, data});
@@ -122,7 +118,7 @@
            fail($sformatf("STATUS unused bits set: %08h", data));
        end
      endtask
-@@ -782,6 +847,7 @@
+@@ -782,6 +843,7 @@
  
        wait_tick_gap(200);
        print_may_run = 1;
@@ -130,7 +126,7 @@
        status_reads.delete();
        flag_accesses.delete();
        sb.start(length, raster_pool, now);
-@@ -837,6 +903,11 @@
+@@ -837,6 +899,11 @@
        read_reg(ADDR_STATUS, data);
        if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
          fail($sformatf("STATUS %08h after the print's last line", data));
@@ -142,7 +138,7 @@
        print_may_run = 0;
        raster_on     = 0;
  
-@@ -2201,6 +2272,181 @@
+@@ -2201,6 +2268,181 @@
        encoder_stop();
      endtask
  
@@ -324,7 +320,7 @@
      task check_timeout(longint req_cycle, longint ack_cycle, string what);
        longint taken = ack_cycle - req_cycle;
        if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
-@@ -2276,6 +2522,10 @@
+@@ -2276,6 +2518,10 @@
          "head_stall":  run_head_stall();
          "drop_strobe": run_drop_strobe();
          "raster_end":  run_raster_end();
@@ -335,7 +331,7 @@
          default:       fail($sformatf("no run named %s", name));
        endcase
      endtask
-@@ -2293,7 +2543,8 @@
+@@ -2293,7 +2539,8 @@
  
        read_reg(ADDR_ID, id, 0, 0);
        lanes = int'(id[7:0]);
