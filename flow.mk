@@ -440,3 +440,53 @@ eco: $(FLOW_DIR)/6_final.gds
 	FLOW_DIR=$(ECO_DIR) $(call layout,flow/common/run_final.tcl,$(ECO_DIR)/6_final.log)
 	@cat $(ECO_DIR)/reports/6_final_summary.rpt
 	FLOW_DIR=$(ECO_DIR) tclsh flow/common/stream.tcl > $(ECO_DIR)/6_stream.log 2>&1 || { tail -20 $(ECO_DIR)/6_stream.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Checks of the functional ECO
+# ------------------------------------------------------------------------------
+
+# The ECO's layout meets the routed checks of the base. Its stage directory
+# has no stage keys of its own, so the make targets that need its database
+# take it as it stands (-o).
+ECO_MASKS     = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+ECO_AS_BUILT  = -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def -o $(ECO_DIR)/6_final.v \
+	-o $(ECO_DIR)/6_final.spef
+ECO_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_AS_BUILT) FLOW_DIR=$(ECO_DIR) \
+	RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views eco-own
+
+eco-checks:
+	@test -f $(ECO_DIR)/6_final.def || { echo "no ECO layout: run make eco"; exit 1; }
+	@failed=""; for check in $(ROUTED_CHECKS); do \
+		( $(call run_check,$$check,$(ECO_DIR)/6_final.def,$(ECO_DIR)/final_check_$$check.log) ) || failed="$$failed $$check"; \
+	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
+
+# $(call mask_check,BASE_GDS,ECO_GDS,LOG)
+mask_check = klayout -zz -r checks/masks.py -rd base=$(1) -rd eco=$(2) -rd map=$(MASK_MAP) \
+	-rd allowed="$(ECO_MASKS)" -rd out=$(3).rpt > $(3) 2>&1; status=$$?; grep -E '^(CHECK|FAIL)' $(3); \
+	grep -q '^CHECK masks PASS' $(3) && exit $$status; exit 1
+MASK_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+eco-masks:
+	@$(call mask_check,$(FLOW_DIR)/6_final.gds,$(ECO_DIR)/6_final.gds,$(ECO_DIR)/masks.log)
+	@cat $(ECO_DIR)/masks.log.rpt
+
+# The same check on a copy of the ECO's GDS with one Metal5 shape added
+# must fail.
+eco-masks-case:
+	@mkdir -p build/cases
+	klayout -zz -r tests/cases/masks_metal5.py -rd source=$(ECO_DIR)/6_final.gds -rd target=build/cases/masks_metal5.gds
+	@if ( $(call mask_check,$(FLOW_DIR)/6_final.gds,build/cases/masks_metal5.gds,build/cases/masks_metal5.log) ); then \
+		echo "masks passed a changed Metal5"; exit 1; fi; echo "masks case: failed as it must"
+
+eco-equivalence:
+	$(ECO_MAKE) FINAL_EQUIV_DIR=build/equiv/$(BLOCK)_eco_final equivalence-final
+
+eco-equivalence-case:
+	$(ECO_MAKE) FINAL_CASE_DIR=build/equiv/$(BLOCK)_eco_final_case equivalence-final-case
+
+eco-views:
+	$(ECO_MAKE) VIEWS_DIR=build/views_eco views checks-views
+
+eco-own: eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views

@@ -3,6 +3,18 @@
 include = ["signoff/nde.limits.toml", "signoff/nde.feeds.toml"]
 design = "designs/nde_eco.json"
 
+[files]
+synth = "build/synth/nde_eco/synth.v"
+def = "build/flow/nde_eco/6_final.def"
+gds = "build/flow/nde_eco/6_final.gds"
+
+# Metal-only change on the signed-off base
+[frozen]
+start = "build/flow/nde/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+reason = "the fix reconnects spare cells of the base in the metal masks alone; its nets route on Metal2 to Metal4, and the router reaches cell pins through Metal1 and Via1, so Via4, Metal5, TopVia1 and TopMetal1 keep the base's shapes"
+
 # Modes
 [[mode]]
 name = "func"
@@ -67,3 +79,33 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives the 
 name = "no_drain"
 build = "make eco-sources ECO_PATCHES='eco/nde_drain_model.patch eco/nde_drain_tb.patch'"
 fails = "bench"
+
+# Held as in release 1.1: the block's half of the static drop, power and die
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[goal]]
+figure = "power_mw"
+max = 36.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5375000
+
+# A metal-only fix adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
