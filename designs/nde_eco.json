@@ -70,10 +70,10 @@
       "+test=workload",
       "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
       "+test=encoder +head_ns=4",
-      "+test=regs,drain_one",
+      "+test=regs,drain_one,drain_pulse",
       "+test=flags,dead_spread,dead_banks",
       "+test=reset_core,reset_restart,drain_reset",
-      "+test=reset_head,reset_drop",
+      "+test=reset_head,reset_drop,drain_cancel",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
       "+test=late_end,raster_end,drain_next +head_ns=8",
