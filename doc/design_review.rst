@@ -629,3 +629,117 @@ The review of the area and power recovery found no fault in the following:
   against the block's 1.5%) lies in the gather region between two strap rows
 * the count of 2,135 enable registers on a free clock (2,037 on clk, 21 on
   head_clk, 77 on reg_clk)
+
+9. Review of the release 1.2 drain ECO
+======================================
+
+The drain of release 1.2 was reviewed as a change to the architecture. The
+review worked its cases on the patched sources (``make eco-sources``) and on
+the ECO's routed layout. Testbench cases were run on the patched copy, and
+an RTL fix was tried on a scratch copy only. The layout was timed in a
+session that sourced the flow's setup and read the ECO's final database,
+its slow and fast parasitics and the constraints of each mode. Wire lengths
+were read from the same database and from the base's. The findings are given in the
+following table. Findings 45 and 46 are open, because both need a change
+of the RTL patch or of the ECO's patch script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 45
+     - A START is held in the drain of a print of one line, and PRINT_LEN
+       0 is written in the cycle after the last drained word. That cycle
+       issues the start pulse against the old PRINT_LEN, and the
+       interpolator samples the new value of 0 at the pulse. A print of
+       zero lines then runs. STATUS reads 0x701 (BUSY 1) and the raster
+       takes none of the image pipeline's lines, which leaves the pipeline
+       a print out of step, as in finding 23.
+     - High
+     - Open. In the register unit, a register write in the cycle in which
+       a held START would act holds it for one more cycle
+       (``release_write = start_held && write``). ``start`` also needs
+       ``!release_write``, and ``start_held`` takes
+       ``draining || release_write`` in place of ``draining``. The START
+       then acts with the written PRINT_LEN and LINE_PITCH, and 0 cancels
+       it. This costs about three spare gates. Spec 2.10 and interface 4.5
+       must then say that such a write counts as made before the drain's
+       end.
+     - drain_cancel. It fails on the patched RTL and passes with the fix
+       on a scratch copy, where the other twelve runs also pass. The run is
+       listed in signoff/pending.
+   * - 46
+     - The ECO's routed netlist is not equal to the patched RTL at the data
+       input of u_raster.raster_ready. The equivalence check of the routed
+       netlist ends NOT-EQUIVALENT. The generated patch drives ``o_6`` as
+       ``b_44 | (n45_6 & n68)``, where ``n68`` is the cofactor's select
+       signal and is declared but never driven. Synthesis of the patch took
+       it as 0, so the flop's D pin only gets its old net again through a
+       spare buffer (spare_c5r2_0_buf_0). That net grew from 787 um to
+       1,453 um of wire.
+     - High
+     - Open. For a cofactor root, flow/common/eco_patch.py must make the
+       select signal a patch input when it is a base net, or emit its logic
+       when it is new. It must also fail on any patch net that is read but
+       never driven. ``make eco`` should then run the equivalence check of
+       its routed netlist before it writes the final views.
+     - ``make eco-equivalence``
+   * - 47
+     - The start pulse was missing from STATUS BUSY, and the drain's own
+       tests did not catch this mutant. It shows only in a STATUS read whose
+       access falls in the cycle of the start pulse after a held START.
+     - Low
+     - Testbench only. The read is now timed to that cycle, from the
+       capture edge of the register request and a last drained word that
+       the testbench releases at a chosen cycle.
+     - drain_pulse. It fails with the mutant (STATUS 0x700) and passes on
+       the patched RTL.
+
+The new tests add two runs' worth of cases to existing bench runs
+(``+test=regs,drain_one,drain_pulse`` and
+``+test=reset_head,reset_drop,drain_cancel``). The twelve runs took 36.9 s
+of simulation together in ``signoff run signoff/nde_eco.toml --only
+lock,design,bench``, against the limit of 40 s.
+
+The review found no fault in the following parts of the change:
+
+* START in the drain. It is held and acts two cycles after the last drained
+  word, and BUSY reads 1 without a gap from the START write until the
+  print's busy state rises.
+* A core reset in the drain, and a STATUS read in the first cycle after the
+  error-row clear (BUSY 0, DRAIN 0). PRINT_LEN written with a non-zero
+  value in the drain, pauses of raster_valid in the drain, a print of one
+  line, one and sixteen dropped final strobes, and prints without a drain.
+  These cases are the drain tests of the testbench, and their outcomes were
+  worked through the RTL.
+* Hold on the new nets in both modes. The session read the fast corner's
+  worst hold at the new endpoints as 0.376 ns in functional mode (reset
+  removal at the held-START flop) and 0.485 ns in shift mode. The D pins of
+  start, raster_ready and the held-START flop have at least 0.613 ns. The
+  whole block keeps a hold slack of 0.126 ns (functional) and 0.107 ns
+  (shift) at the fast corner.
+* Setup through spares far from the patch's centre. The worst path through
+  any used spare has 0.666 ns of slack at the slow corner (into
+  raster_ready). The farthest gate, spare_c6r3_0_a21oi_0, is about 330 um
+  from the centre and has 1.625 ns. The D pin of start lost 3.0 ns of slack
+  (5.429 to 2.414 ns), and raster_ready lost 0.36 ns (1.120 to 0.761 ns).
+  The block's worst setup slack stays at 0.102 ns.
+* Antennas. The final check of the ECO layout reported no net or pin
+  violation. The router put one jumper on one net. The longest ECO nets
+  have 1,453 um and 811 um of wire, and each ends on a spare input or on
+  base pins.
+* Fit in the spares. The patch used 23 gates, four buffers for long wires
+  and one flop of the 560 spares, from nine modules in columns 4 to 6 and
+  rows 2 to 5. Before the binding at least 32 spares of each kind were
+  free, and the patch took at most seven of one kind (buf_2).
+
+The functional ECO's final reports time the functional mode only. The shift
+mode figures above come from the review's own session and not from a
+sign-off run. The review did not run gate-level simulation of the ECO
+netlist, sign-off's slack, DRC or LVS checks on the ECO layout, or the
+release 1.1 bench for a comparison of its figures.
