@@ -2,7 +2,7 @@
 # eco_map.tcl : gatesyn mapping of a patch onto spare kinds
 # ==============================================================================
 
-lassign $argv block patch out
+lassign $argv block patch out constraints
 source flow/$block/setup.tcl
 
 read_liberty [lindex $libs(slow) 0]
@@ -20,7 +20,10 @@ foreach cell [get_lib_cells *] {
 }
 set_dont_use $barred
 
+# The base's arrival and required times at the patch's pins, so that the
+# late inputs enter near the outputs
 read_rtl -top eco_patch $patch
+if {$constraints ne ""} { read_sdc $constraints }
 synthesize -effort high
 write_netlist $out
 report_cell_usage
