@@ -410,15 +410,18 @@ ECO_RTL_FILES = $(addprefix build/eco/src/,$(RTL_FILES))
 # A patch pin that held wires shut in sends the binding back: a spare or tie
 # cell with such a pin is passed over, and the wires around a base pin are
 # freed, at most this many times.
-ECO_ATTEMPTS  = 1 2 3 4
+ECO_ATTEMPTS  = 1 2 3 4 5 6 7 8
 ECO_LIBERTY   = $(firstword $(shell cat $(SYNTH_DIR)/libs.txt 2>/dev/null))
 
 eco: $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources
 	rm -rf $(ECO_DIR) $(ECO_SYNTH_DIR) && mkdir -p $(ECO_DIR)/patch $(ECO_SYNTH_DIR)
 	$(call synthesize,$(BLOCK),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-	$(PYTHON) flow/common/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBERTY) $(ECO_DIR)/patch
-	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v)
+	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_late.log)
+	$(PYTHON) flow/common/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBERTY) $(ECO_DIR)/patch \
+		$(ECO_DIR)/patch/late_nets.txt
+	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_timing.log)
+	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v,$(ECO_DIR)/patch/patch.sdc)
 	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
 	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/shut.txt; for attempt in $(ECO_ATTEMPTS); do \
 		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
@@ -435,7 +438,7 @@ eco: $(FLOW_DIR)/6_final.gds
 		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells passed over, $$(sort -u $(ECO_DIR)/shut.txt | wc -l) base pins freed"; \
 	done
 	$(PYTHON) flow/common/eco_splice.py $(ECO_DIR)/eco_bound.def $(ECO_DIR)/eco_scratch.def $(ECO_DIR)/touched.txt \
-		$(ECO_DIR)/free.txt $(ECO_DIR)/eco_routed.def
+		$(ECO_DIR)/free.txt $(ECO_DIR)/kept_high.txt $(ECO_DIR)/eco_routed.def
 	ECO_OUT=$(ECO_DIR) $(call layout,flow/common/eco_import.tcl,$(ECO_DIR)/eco_import.log)
 	FLOW_DIR=$(ECO_DIR) $(call layout,flow/common/run_final.tcl,$(ECO_DIR)/6_final.log)
 	@cat $(ECO_DIR)/reports/6_final_summary.rpt

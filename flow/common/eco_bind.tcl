@@ -716,14 +716,10 @@ puts "eco dead gates: $dead, inputs left on their nets for want of a tie within 
 # Wires
 # ------------------------------------------------------------------------------
 
-# Every net whose pins changed loses its wires and is routed again.
+# Every net whose pins changed is routed again. The routing stage takes its
+# wires off, all but those on Metal5 and above.
 set list [open $out/touched.txt w]
-foreach name [lsort [array names touched]] {
-    set net $touched($name)
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts $list $name
-}
+foreach name [lsort [array names touched]] { puts $list $name }
 close $list
 set used [llength $eco_gates]
 puts "eco bound: $used gates and [array size new_flop] flops on spares, [array size touched] nets to route"

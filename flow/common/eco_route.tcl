@@ -87,6 +87,54 @@ proc near_patch {box} {
     return 0
 }
 
+# Nets of the patch lose their wires, but a wire of theirs above the patch's
+# layers stays as a special shape of the same net, which the router reaches
+# from below, so that Metal5 and its vias keep the base's shapes.
+set kept_high {}
+set keep_pins 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
+    set item [odb::dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    $walker begin $wire
+    set special NULL
+    while {[$walker next $item]} {
+        if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} { set via [$item getVia] }
+            if {[[$via getTopLayer] getRoutingLevel] <= $eco_max_level} continue
+            if {$special eq "NULL"} { set special [odb::dbSWire_create $net ROUTED] }
+            set origin [$via getBBox]
+            set x [expr {[$item xMin] - [$origin xMin]}]
+            set y [expr {[$item yMin] - [$origin yMin]}]
+            odb::dbSBox_create $special $via $x $y NONE
+
+            # The router reaches a special shape only as a pin, so the via's
+            # foot gets a pin of the net for this session alone.
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL" || $layer ne [$via getBottomLayer]} continue
+                set terminal [odb::dbBTerm_create $net eco_keep_[incr keep_pins]]
+                $terminal setIoType INOUT
+                set pin [odb::dbBPin_create $terminal]
+                odb::dbBox_create $pin $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                $pin setPlacementStatus FIRM
+            }
+        } elseif {[[$item getTechLayer] getRoutingLevel] > $eco_max_level} {
+            if {$special eq "NULL"} { set special [odb::dbSWire_create $net ROUTED] }
+            odb::dbSBox_create $special [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+        }
+    }
+    odb::delete_dbWireShapeItr $walker
+    odb::dbWire_destroy $wire
+    if {$special ne "NULL"} { lappend kept_high $name }
+}
+set list [open $::env(ECO_OUT)/kept_high.txt w]
+puts $list [join $kept_high "\n"]
+close $list
+
 set held 0
 set free_nets 0
 set free_names {}
@@ -139,7 +187,7 @@ foreach net [$block getNets] {
 set list [open $::env(ECO_OUT)/free.txt w]
 puts $list [join $free_names "\n"]
 close $list
-puts "eco route: $held nets held as special wires, $free_nets neighbours left free, [dict size $touched] nets to route"
+puts "eco route: $held nets held as special wires, $free_nets neighbours left free, [dict size $touched] nets to route, [llength $kept_high] of them keeping their Metal5 part"
 
 # ------------------------------------------------------------------------------
 # Route

@@ -3,11 +3,13 @@
 # eco_splice.py : copy a patch's routed nets into the bound DEF
 # ==============================================================================
 
-"""usage: eco_splice.py BOUND.def ROUTED.def TOUCHED.txt FREE.txt OUT.def
+"""usage: eco_splice.py BOUND.def ROUTED.def TOUCHED.txt FREE.txt KEPT.txt OUT.def
 
 Each net named in TOUCHED takes its entry from ROUTED, and so does every
 net of FREE whose routed entry differs, since the router may move the
-wires that it was not told to hold. Every other line of BOUND is kept as it is. A
+wires that it was not told to hold. A net of KEPT keeps its wires on Metal5
+and above from BOUND beside its new ones. Every other line of BOUND is kept
+as it is. A
 touched net missing from either file fails.
 """
 
@@ -39,8 +41,15 @@ def net_entries(lines):
     return entries
 
 
+def high_line(line):
+    """A routing statement on Metal5 or above, or a via up to it."""
+    return re.search(r"(ROUTED|NEW) (Metal5|TopMetal\d)\b", line) is not None \
+        or re.search(r"\) (Via4|TopVia\d)\w*", line) is not None
+
+
 def main():
-    bound_path, routed_path, touched_path, free_path, out_path = sys.argv[1:6]
+    bound_path, routed_path, touched_path, free_path, kept_path, out_path = sys.argv[1:7]
+    kept = set(name for name in open(kept_path).read().split() if name)
     free = set(name for name in open(free_path).read().split() if name)
     bound = open(bound_path).read().split("\n")
     routed = open(routed_path).read().split("\n")
@@ -57,7 +66,21 @@ def main():
         if key not in bound_entries or key not in routed_entries:
             sys.exit(f"FAIL: net {name} is missing from the bound or the routed DEF")
         start, end = routed_entries[key]
-        replace[bound_entries[key][0]] = (bound_entries[key][1], routed[start:end + 1])
+        lines = [re.sub(r"\s*\( PIN eco_keep_\d+ \)", "", line) for line in routed[start:end + 1]]
+        if name in kept:
+            old_start, old_end = bound_entries[key]
+            high = [re.sub(r"^(\s*)\+ ROUTED ", r"\1NEW ", line.rstrip(" ;"))
+                    for line in bound[old_start:old_end + 1] if high_line(line)]
+            if not high:
+                sys.exit(f"FAIL: net {name} kept no wire above the patch's layers")
+            last = lines[-1].rstrip()
+            if not last.endswith(";"):
+                sys.exit(f"FAIL: entry of net {name} does not end its statement")
+            if "ROUTED" not in "".join(lines):
+                high[0] = re.sub(r"^(\s*)NEW ", r"\1+ ROUTED ", high[0])
+            lines = lines[:-1] + [last[:-1].rstrip()] + ["      " + line.strip() for line in high]
+            lines[-1] += " ;"
+        replace[bound_entries[key][0]] = (bound_entries[key][1], lines)
 
     # Neighbours that the router was free to move and did
     moved = []

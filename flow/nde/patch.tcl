@@ -21,3 +21,7 @@ set eco_buffer_reach 120.0
 # Refinement of the binding: passes, and how far a gate may move in one step.
 set eco_refine_passes 8
 set eco_refine_reach  900.0
+# A patch is cut at base nets of logic that arrive by this time at the slow
+# corner, 70% of the period, and at registers otherwise, so that it is not
+# hung on the end of a base path that has no room left.
+set eco_late_arrival 6.0
