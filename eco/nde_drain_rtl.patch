@@ -10,28 +10,42 @@
  );
  
      // ------------------------------------------------------------------------
-@@ -58,6 +59,7 @@
-     // of this cycle's transfer are worked out ahead, and the late
-     // raster_valid only chooses between them.
-     logic [15:0] line_after;
-+    logic        lines_left;
-     logic        allowed_now;
-     logic        allowed_after;
-     logic [1:0]  held_after;
-@@ -65,8 +67,15 @@
+@@ -65,8 +66,37 @@
      logic        ready_if_not;
  
      assign line_after = (port_word == 8'hFF) ? port_line + 16'd1 : port_line;
 -    assign allowed_now = busy && !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next;
 -    assign allowed_after = busy && !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next;
-+    assign lines_left = port_line < print_lines;
-+    assign allowed_now = !start && !clearing && lines_left && (!busy || {1'b0, port_line} <= line_next);
-+    assign allowed_after = !start && !clearing && line_after < print_lines && (!busy || {1'b0, line_after} <= line_next);
++
++    // Lines left of the print, for the port's line and for the line after
++    // this cycle's word, registered from the counters' next values. The ready
++    // decision and the drain thus read no compare of their own, and the late
++    // raster_valid meets only the selection. In the cycle after START the
++    // flags still hold the old print's compare, while busy masks them.
++    logic        line_less;
++    logic        next_less;
++    logic        left_now;
++    logic        left_after;
++
++    assign line_less = port_line < print_lines;
++    assign next_less = {1'b0, port_line} + 17'd1 < {1'b0, print_lines};
++
++    always_ff @(posedge clk or negedge rst_n)
++        if (!rst_n) begin
++            left_now <= 1'b0;
++            left_after <= 1'b0;
++        end else begin
++            left_now <= (accept && port_word == 8'hFF) ? next_less : line_less;
++            left_after <= (port_word == 8'hFF || (accept && port_word == 8'hFE)) ? next_less : line_less;
++        end
++
++    assign allowed_now = !start && !clearing && (busy ? line_less && {1'b0, port_line} <= line_next : left_now);
++    assign allowed_after = !start && !clearing && (busy ? line_after < print_lines && {1'b0, line_after} <= line_next : left_after);
 +
 +    // Lines that an ended print left untaken are still taken and written
 +    // into their slots, where no line reads them, and START clears their
 +    // flags. print_lines holds the ended print's length until START.
-+    assign draining = !busy && lines_left;
++    assign draining = !busy && left_now;
 +
      assign held_after = {1'b0, rast_valid} + {1'b0, skid_valid} - {1'b0, rast_taken};
      assign ready_if_taken = allowed_after && held_after == 2'd0;
@@ -55,7 +69,7 @@
  
      // Word addresses (byte address bits 11 to 2)
      localparam logic [9:0] ADDR_ID         = 10'h000;
-@@ -236,8 +237,11 @@
+@@ -236,8 +237,18 @@
      logic [3:0]  sticky;
      logic [3:0]  sticky_set;
      logic [8:0]  fifo_peak;
@@ -64,15 +78,22 @@
  
      assign write = state == ACCESS && access_wr && !access_addr[9];
 +    assign start_asked = (write && access_addr == ADDR_CMD && access_wdata[0] && !busy) || start_held;
++
++    // A register write in the cycle in which a held START would act holds it
++    // one cycle more, so that START acts with the written values and a
++    // PRINT_LEN of 0 cancels it.
++    logic release_write;
++
++    assign release_write = start_held && write;
  
      // A delay of 15 is stored as 14
      for (genvar r = 0; r < 4; r++) begin : g_delay
-@@ -276,10 +280,18 @@
+@@ -276,10 +287,18 @@
              start <= 1'b0;
              line_time_clear <= 1'b0;
          end else begin
 -            start <= write && access_addr == ADDR_CMD && access_wdata[0] && !busy && print_len != 16'd0;
-+            start <= start_asked && !draining && print_len != 16'd0;
++            start <= start_asked && !draining && !release_write && print_len != 16'd0;
              line_time_clear <= write && access_addr == ADDR_LINE_TIME;
          end
  
@@ -82,12 +103,12 @@
 +        if (!rst_n)
 +            start_held <= 1'b0;
 +        else
-+            start_held <= start_asked && draining && print_len != 16'd0;
++            start_held <= start_asked && (draining || release_write) && print_len != 16'd0;
 +
      // Sticky status bits 8 to 11. An event in the cycle of a write of 1 wins.
      assign sticky_set = {flag_ack && flag_timeout, late_line, strobe_dropped, strobe_waited};
  
-@@ -299,6 +311,12 @@
+@@ -299,6 +318,12 @@
          else if (fifo_level > fifo_peak)
              fifo_peak <= fifo_level;
  
@@ -100,7 +121,7 @@
      // Read multiplexer
      always_comb begin
          read_value = 32'd0;
-@@ -310,7 +328,7 @@
+@@ -310,7 +335,7 @@
                  ADDR_LINE_PITCH: read_value = {16'd0, line_pitch};
                  ADDR_DELAYS:     read_value = {16'd0, delays};
                  ADDR_LEVELS:     read_value = levels;
