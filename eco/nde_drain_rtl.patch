@@ -10,37 +10,36 @@
  );
  
      // ------------------------------------------------------------------------
-@@ -65,8 +66,37 @@
+@@ -65,8 +66,36 @@
      logic        ready_if_not;
  
      assign line_after = (port_word == 8'hFF) ? port_line + 16'd1 : port_line;
 -    assign allowed_now = busy && !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next;
 -    assign allowed_after = busy && !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next;
 +
-+    // Lines left of the print, for the port's line and for the line after
-+    // this cycle's word, registered from the counters' next values. The ready
-+    // decision and the drain thus read no compare of their own, and the late
-+    // raster_valid meets only the selection. In the cycle after START the
-+    // flags still hold the old print's compare, while busy masks them.
-+    logic        line_less;
-+    logic        next_less;
-+    logic        left_now;
-+    logic        left_after;
-+
-+    assign line_less = port_line < print_lines;
-+    assign next_less = {1'b0, port_line} + 17'd1 < {1'b0, print_lines};
++    // Lines left of the print, registered from the port's line of the cycle
++    // before, so that the ready decision and the drain read no compare of
++    // their own and the late raster_valid meets only the selection. In the
++    // cycle after a line's last word the flag still holds the old line's
++    // compare, so no word is offered then, and none in the cycle of a line's
++    // last word, whose next line's compare is not known yet. In the cycle
++    // after START the flag holds the old print's compare, while busy masks it.
++    logic left_now;
++    logic line_wrapped;
 +
 +    always_ff @(posedge clk or negedge rst_n)
 +        if (!rst_n) begin
 +            left_now <= 1'b0;
-+            left_after <= 1'b0;
++            line_wrapped <= 1'b0;
 +        end else begin
-+            left_now <= (accept && port_word == 8'hFF) ? next_less : line_less;
-+            left_after <= (port_word == 8'hFF || (accept && port_word == 8'hFE)) ? next_less : line_less;
++            left_now <= port_line < print_lines;
++            line_wrapped <= accept && port_word == 8'hFF;
 +        end
 +
-+    assign allowed_now = !start && !clearing && (busy ? line_less && {1'b0, port_line} <= line_next : left_now);
-+    assign allowed_after = !start && !clearing && (busy ? line_after < print_lines && {1'b0, line_after} <= line_next : left_after);
++    assign allowed_now = busy ? !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next
++                              : !start && !clearing && left_now && !line_wrapped;
++    assign allowed_after = busy ? !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next
++                                : !start && !clearing && left_now && !line_wrapped && port_word != 8'hFF;
 +
 +    // Lines that an ended print left untaken are still taken and written
 +    // into their slots, where no line reads them, and START clears their
