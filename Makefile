@@ -36,7 +36,7 @@ mutants:
 
 .PHONY: ci
 
-ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
+ci: bench bench-sky130 mutants eco-bench ci-flow own-checks own-check-cases
 
 # ----------------------------------------------------------------------------
 # sky130 reference: the checks that a synthesized-only design can take

@@ -318,20 +318,29 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 	FLOW_BLOCK=$(BLOCK) FEED_DEF=$(FLOW_DIR)/2_floorplan.def FEED_FILE=signoff/$(BLOCK).feeds.toml \
 		$(OPENROAD) -no_init -exit flow/common/feed_points.tcl
 
-# Rebuilds the block from its sources alone, then runs every check of the
-# sign-off command and the project's own scripts. Each part runs even where
-# an earlier one failed, and the target fails if any did.
-SIGNOFF_OUT  = build/signoff/$(BLOCK)
+# Rebuilds the block and its functional ECO from their sources alone, then
+# runs every check of the sign-off command on both levels and the project's
+# own scripts. The two sign-off runs go side by side, the ECO's a minute
+# later, so that a --record of each writes runs/signoff.csv at another time.
+# Each part runs even where an earlier one failed, and the target fails if
+# any did.
+SIGNOFF_OUT     = build/signoff/$(BLOCK)
+ECO_SIGNOFF_OUT = build/signoff/$(BLOCK)_eco
 # --record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_TARGETS  = checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
+ECO_OWN_TARGETS = eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views
 
 signoff:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit $(ECO_DIR) $(ECO_SYNTH_DIR) build/eco build/views_eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
-	@failed=""; \
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for target in $(OWN_TARGETS); do \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
+	@failed=""; mkdir -p build/signoff; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
+	sleep 60; signoff run signoff/$(BLOCK)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed signoff"; tail -3 $(SIGNOFF_OUT).log; \
+	wait $$eco || failed="$$failed signoff-eco"; tail -3 $(ECO_SIGNOFF_OUT).log; \
+	for target in $(OWN_TARGETS) $(ECO_OWN_TARGETS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 

@@ -24,6 +24,43 @@ extract_routed $rcx_rules $::env(FLOW_DIR)/eco_$mode.spef {slow fast}
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------------------
+
+# Leaves whose flops clock earliest get a buffer in front of those flops.
+set balanced 0
+if {$mode eq "func" && [string match *_1_func.odb $::env(ECO_TO)]} {
+    set arrivals {}
+    foreach pin [all_registers -clock $balance_clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} { lappend arrivals [list $arrival $pin] }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 0 }]]
+    set leaves {}
+    foreach item $arrivals {
+        lassign $item arrival pin
+        if {$arrival >= $latest - $balance_aim} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend leaves [[$iterm getNet] getName] $pin
+    }
+    set places {}
+    foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    remove_fillers
+    global_route -start_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {name pins} $leaves {
+        set points [lmap pin $pins { [[sta::sta_to_db_pin $pin] getInst] getLocation }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]) / $dbu}]
+        insert_buffer -buffer_cell $balance_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_balance_$balanced -net_name clock_balance_$balanced
+        incr balanced
+    }
+    puts [format "eco clock: latest flop %.3f ns, %d leaves balanced" $latest $balanced]
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -36,16 +73,17 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
                     + [sta::max_fanout_violation_count]}]
 puts [format "eco %s: hold WNS %.3f ns, setup WNS %.3f ns, %d slew, capacitance and fanout misses before repair" \
     $mode $worst $worst_late $electrical]
-if {$worst >= $eco_hold_margin && ($mode ne "func" || ($electrical == 0 && $worst_late >= $eco_setup_margin))} {
+if {!$balanced && $worst >= $eco_hold_margin && ($mode ne "func" || ($electrical == 0 && $worst_late >= $eco_setup_margin))} {
     write_db $::env(ECO_TO)
     exit
 }
 
-set places {}
-foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
-
-remove_fillers
-global_route -start_incremental
+if {!$balanced} {
+    set places {}
+    foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+    remove_fillers
+    global_route -start_incremental
+}
 if {$mode eq "func"} {
     repair_design
     if {$worst_late < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }

@@ -8,3 +8,13 @@
 # that on top.
 set eco_hold_margin  0.075
 set eco_setup_margin 0.1
+
+# Clock balance in the first functional round. The skew limit over the core
+# clock's flops is 0.40 ns; the tree builder's own bound held only 0.425 ns on
+# the routed layout with the spare flops among its sinks, while a tighter
+# bound for the builder overflowed the global route (303 edges). So each
+# leaf whose earliest flop lies more than the aim below the latest gets a
+# buffer in front of its flops, once, on extracted wires.
+set balance_clock  clk
+set balance_aim    0.34
+set balance_buffer sg13g2_buf_4
