@@ -307,6 +307,22 @@ def forced_root(design, order, root, net, value):
     return values.get(root, design.value(root))
 
 
+def forced_values(design, order, net, value):
+    """Signatures of a cone's nets with one net of it forced to a value."""
+    values = {net: value}
+    for current in order:
+        if current in values:
+            continue
+        name, pin = design.driver[current]
+        cell, pins = design.instances[name]
+        inputs = {}
+        for input_pin in design.cells[cell]["inputs"]:
+            source = pins.get(input_pin, "1'b0")
+            inputs[input_pin] = values[source] if source in values else design.value(source)
+        values[current] = evaluate(design.cells[cell]["outputs"][pin], inputs)
+    return values
+
+
 def cone_loads(design, order, net):
     """Pins of gates within the cone that read net."""
     inside = set(design.driver[current][0] for current in order)
@@ -710,6 +726,7 @@ def main():
                 lines.append(f"    assign {local(pins[pin])} = {verilog_expression(function, names)};")
     outputs_of_patch = {}
     kept_port = {}
+    term_ports = {}
     for net, value in sorted(kept.items()):
         port = f"b_{len(inputs)}"
         inputs[port] = {"kind": "base", "nets": sorted(set([net] + usable.get(value, [])))}
@@ -721,16 +738,30 @@ def main():
             _, form, base_net, root_net, signal, level = net
             suffix = f"_{index}"
 
+            # The term is the cone with the signal fixed: a net that the fixed
+            # value makes constant, or equal to a base net, ends the walk.
+            forced = forced_values(new, base_cone(new, root_net, 64), signal, MASK if level else 0)
+
             def term_name(item):
                 if item == signal:
                     return "1'b1" if level else "1'b0"
-                return local(item) if item in leaves else local(item) + suffix
+                value = forced.get(item, new.value(item))
+                if value in (0, MASK):
+                    return "1'b1" if value else "1'b0"
+                if item in leaves:
+                    return local(item)
+                if value in usable:
+                    if value not in term_ports:
+                        term_ports[value] = f"b_{len(inputs)}"
+                        inputs[term_ports[value]] = {"kind": "base", "nets": sorted(usable[value])}
+                    return term_ports[value]
+                return local(item) + suffix
 
             visited = set()
             stack = [root_net]
             while stack:
                 current = stack.pop()
-                if current in visited or current == signal or current in leaves:
+                if current in visited or current == signal or term_name(current) != local(current) + suffix:
                     continue
                 visited.add(current)
                 gate, out_pin = new.driver[current]
