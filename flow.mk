@@ -432,8 +432,10 @@ eco: $(FLOW_DIR)/6_final.gds
 	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_timing.log)
 	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v,$(ECO_DIR)/patch/patch.sdc)
 	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
-	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/shut.txt; for attempt in $(ECO_ATTEMPTS); do \
+	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/blocked_nets.txt $(ECO_DIR)/shut.txt $(ECO_DIR)/free_boxes.txt; \
+	for attempt in $(ECO_ATTEMPTS); do \
 		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
+			ECO_BLOCKED_NETS=$(ECO_DIR)/blocked_nets.txt \
 			$(call layout,flow/common/eco_bind.tcl,$(ECO_DIR)/eco_bind_$$attempt.log); \
 		grep '^eco ' $(ECO_DIR)/eco_bind_$$attempt.log; \
 		if ECO_OUT=$(ECO_DIR) ECO_SHUT=$(ECO_DIR)/shut.txt $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) \
@@ -443,7 +445,10 @@ eco: $(FLOW_DIR)/6_final.gds
 		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { grep -E 'ERROR|Error' $(ECO_DIR)/eco_route_$$attempt.log | head -5; exit 1; }; \
 		sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log | sed 's/\\//g' > $(ECO_DIR)/shut_now.txt; \
 		grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt | sed 's|/[^/]*$$||' >> $(ECO_DIR)/blocked.txt; \
-		grep -vE '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
+		sed -n 's/^eco route: passing over //p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
+		grep -vE '^(spare_|tie_shared|PIN/)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
+		for pin in $$(sed -n 's|^PIN/\(eco_keep_[0-9]*\).*|\1|p' $(ECO_DIR)/shut_now.txt); do \
+			awk -v pin=$$pin '$$1 == pin { print $$2 }' $(ECO_DIR)/keep_pins.txt >> $(ECO_DIR)/blocked_nets.txt; done; \
 		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells passed over, $$(sort -u $(ECO_DIR)/shut.txt | wc -l) base pins freed"; \
 	done
 	$(PYTHON) flow/common/eco_splice.py $(ECO_DIR)/eco_bound.def $(ECO_DIR)/eco_scratch.def $(ECO_DIR)/touched.txt \
@@ -502,3 +507,13 @@ eco-views:
 	$(ECO_MAKE) VIEWS_DIR=build/views_eco views checks-views
 
 eco-own: eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views
+
+# Spare cells of the ECO's layout, for the chip team's later fixes
+SPARES_FILE ?= build/flow/$(BLOCK)_eco/spares.csv
+
+.PHONY: spares
+
+spares:
+	@FLOW_BLOCK=$(BLOCK) SPARES_DEF=$(ECO_DIR)/6_final.def SPARES_FILE=$(SPARES_FILE) \
+		$(OPENROAD) -no_init -exit flow/common/spare_list.tcl > $(ECO_DIR)/spares.log 2>&1; status=$$?; \
+		grep -E '^(spare list|FAIL)' $(ECO_DIR)/spares.log; exit $$status

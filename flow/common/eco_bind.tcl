@@ -96,11 +96,21 @@ if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
     close $list
 }
 
+# Nets whose Metal5 part the router could not reach from below, at a via off
+# the tracks, are left alone as well.
+set blocked_nets {}
+if {[info exists ::env(ECO_BLOCKED_NETS)] && [file exists $::env(ECO_BLOCKED_NETS)]} {
+    set list [open $::env(ECO_BLOCKED_NETS)]
+    foreach name [split [string trim [read $list]] "\n"] { dict set blocked_nets $name 1 }
+    close $list
+}
+
 # A net with a pin on such a cell is left alone, because every pin of a net
 # whose pins change is routed again.
 proc net_blocked {net} {
-    global blocked
+    global blocked blocked_nets
     if {$net eq "NULL"} { return 0 }
+    if {[dict exists $blocked_nets [$net getName]]} { return 1 }
     foreach iterm [$net getITerms] {
         if {[dict exists $blocked [[$iterm getInst] getName]]} { return 1 }
     }
@@ -267,9 +277,38 @@ foreach port [lsort [array names input_register]] { lappend registers $input_reg
 foreach entry $eco_outputs {
     if {[regexp {^new:(.*)/D$} [lindex $entry 0] - register] && $register ni $registers} { lappend registers $register }
 }
+# A new register goes to the middle of the base nets that its data cone
+# reads and of the base pins that its output reaches.
+proc data_points {register} {
+    global eco_outputs drivers_of input_nets
+    set front {}
+    foreach entry $eco_outputs {
+        if {[lindex $entry 0] eq "new:$register/D"} { lappend front [lindex $entry 1] }
+    }
+    set points {}
+    set seen {}
+    while {[llength $front]} {
+        set signal [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {[dict exists $seen $signal]} continue
+        dict set seen $signal 1
+        if {[regexp {^in:(.*)$} $signal - port] && [info exists input_nets($port)]} {
+            set point [driver_point [lindex $input_nets($port) 0]]
+            if {[llength $point]} { lappend points $point }
+        } elseif {[info exists drivers_of($signal)]} {
+            foreach connection [lrange [lindex [lsearch -inline -index 0 $::eco_gates $drivers_of($signal)] 0] 2 end] {
+                lassign [split $connection =] pin input
+                if {$pin ni {X Y}} { lappend front $input }
+            }
+        }
+    }
+    return $points
+}
+
 foreach register $registers {
     set port [lindex [lmap item [array names input_register] { expr {$input_register($item) eq $register ? $item : [continue]} }] 0]
-    set points [expr {$port ne "" ? [base_points [reached in:$port]] : {}}]
+    set points [data_points $register]
+    if {$port ne ""} { lappend points {*}[base_points [reached in:$port]] }
     set new_flop($register) [take_spare sg13g2_sdfrbpq_1 [expr {[llength $points] ? [mean_point $points] : $centre}]]
     puts "register $register on [$new_flop($register) getName]"
 }
@@ -305,7 +344,17 @@ proc gate_depth {name} {
     }
     return $depth
 }
-set order [lsort -integer -index 1 [lmap gate $eco_gates { list $gate [gate_depth [lindex $gate 0]] }]]
+# Gates on the paths to pins of the base bind first, nearest the pins first,
+# and the paths into new flops after them.
+proc to_new_flop {name} {
+    global output_of_gate
+    foreach target [reached $output_of_gate($name)] {
+        if {![string match new:* $target]} { return 0 }
+    }
+    return 1
+}
+set order [lsort -integer -index 2 [lsort -integer -index 1 \
+    [lmap gate $eco_gates { list $gate [gate_depth [lindex $gate 0]] [to_new_flop [lindex $gate 0]] }]]]
 
 # A gate away from the base pins goes to the middle of the spares that its
 # loads took, and not towards its base inputs, so that where a module has
@@ -406,10 +455,14 @@ for {set pass 0} {$pass < $eco_refine_passes} {incr pass} {
         set name [lindex $gate 0]
         set master $kind_of($name)
         set here $place($name)
+
+        # A gate that drives a pin of the base stays beside it.
+        if {[gate_depth $name] == 0 && ![to_new_flop $name]} continue
         set best NULL
         set best_gain 0.0
         set candidates [concat $free($master) [lmap other [array names spare_of] {
-            expr {$kind_of($other) eq $master && $other ne $name ? $spare_of($other) : [continue]} }]]
+            expr {$kind_of($other) eq $master && $other ne $name && !([gate_depth $other] == 0 && ![to_new_flop $other])
+                  ? $spare_of($other) : [continue]} }]]
         foreach spare $candidates {
             set there [spare_point $spare]
             if {[distance $there $here] > $eco_refine_reach * $dbu} continue
@@ -502,7 +555,10 @@ proc signal_net {signal point} {
         set best NULL
         set best_distance 1e18
         set nearest_distance 1e18
-        foreach net $input_nets($port) {
+        # A port's own net is taken only where no buffered copy of it is
+        # there, because its wire loads the driver outside the block.
+        set inside [lmap net $input_nets($port) { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
+        foreach net [expr {[llength $inside] ? $inside : $input_nets($port)}] {
             set point_of [driver_point $net]
             if {![llength $point_of] || [net_blocked $net]} continue
             if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "RESET"} continue
@@ -721,6 +777,20 @@ puts "eco dead gates: $dead, inputs left on their nets for want of a tie within 
 set list [open $out/touched.txt w]
 foreach name [lsort [array names touched]] { puts $list $name }
 close $list
+# Spares used and left, by kind
+array set used_kind {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![info exists used_kind($master)]} { set used_kind($master) {0 0} }
+    lassign $used_kind($master) taken left
+    if {[[output_of $inst] getNet] eq "NULL"} { incr left } else { incr taken }
+    set used_kind($master) [list $taken $left]
+}
+foreach master [lsort [array names used_kind]] {
+    puts [format "eco spares: %-18s used %3d left %3d" $master {*}$used_kind($master)]
+}
+
 set used [llength $eco_gates]
 puts "eco bound: $used gates and [array size new_flop] flops on spares, [array size touched] nets to route"
 write_db  $out/eco_bound.odb

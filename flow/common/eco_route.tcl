@@ -49,6 +49,7 @@ foreach name [dict keys $touched] {
 
 # Pins that an earlier try found shut in free every wire close around them.
 set shut_windows {}
+set crowd_windows {}
 if {[info exists ::env(ECO_SHUT)] && [file exists $::env(ECO_SHUT)]} {
     set list [open $::env(ECO_SHUT)]
     foreach name [lsort -unique [split [string trim [read $list]] "\n"]] {
@@ -62,6 +63,29 @@ if {[info exists ::env(ECO_SHUT)] && [file exists $::env(ECO_SHUT)]} {
         lappend shut_windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
+}
+
+# Places where an earlier try's router left shorts free every signal wire in
+# them that stays below Metal5, so that the router may move it.
+if {[file exists $::env(ECO_OUT)/free_boxes.txt]} {
+    set list [open $::env(ECO_OUT)/free_boxes.txt]
+    foreach line [split [string trim [read $list]] "\n"] {
+        if {[llength $line] != 4} continue
+        lassign $line x1 y1 x2 y2
+        set margin [expr {$eco_short_reach * $dbu}]
+        lappend crowd_windows [list [expr {round($x1 * $dbu - $margin)}] [expr {round($y1 * $dbu - $margin)}] \
+                                    [expr {round($x2 * $dbu + $margin)}] [expr {round($y2 * $dbu + $margin)}]]
+    }
+    close $list
+}
+
+proc near_crowd {box} {
+    global crowd_windows
+    foreach window $crowd_windows {
+        lassign $window llx lly urx ury
+        if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
+    }
+    return 0
 }
 
 proc near_shut {box} {
@@ -92,6 +116,8 @@ proc near_patch {box} {
 # from below, so that Metal5 and its vias keep the base's shapes.
 set kept_high {}
 set keep_pins 0
+set keep_list [open $::env(ECO_OUT)/keep_pins.txt w]
+set segment_list [open $::env(ECO_OUT)/kept_segments.txt w]
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
@@ -99,6 +125,8 @@ foreach name [dict keys $touched] {
     set walker [odb::new_dbWireShapeItr]
     $walker begin $wire
     set special NULL
+    set feet {}
+    set segments {}
     while {[$walker next $item]} {
         if {[$item isVia]} {
             set via [$item getTechVia]
@@ -109,28 +137,46 @@ foreach name [dict keys $touched] {
             set x [expr {[$item xMin] - [$origin xMin]}]
             set y [expr {[$item yMin] - [$origin yMin]}]
             odb::dbSBox_create $special $via $x $y NONE
-
-            # The router reaches a special shape only as a pin, so the via's
-            # foot gets a pin of the net for this session alone.
             foreach box [$via getBoxes] {
                 set layer [$box getTechLayer]
                 if {$layer eq "NULL" || $layer ne [$via getBottomLayer]} continue
-                set terminal [odb::dbBTerm_create $net eco_keep_[incr keep_pins]]
-                $terminal setIoType INOUT
-                set pin [odb::dbBPin_create $terminal]
-                odb::dbBox_create $pin $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                $pin setPlacementStatus FIRM
+                lappend feet [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
             }
         } elseif {[[$item getTechLayer] getRoutingLevel] > $eco_max_level} {
             if {$special eq "NULL"} { set special [odb::dbSWire_create $net ROUTED] }
             odb::dbSBox_create $special [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax] NONE
+        } elseif {[[$item getTechLayer] getRoutingLevel] == $eco_max_level} {
+            lappend segments [list [$item getTechLayer] [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
         }
     }
     odb::delete_dbWireShapeItr $walker
+
+    # The router reaches a special shape only as a pin, so each via's foot
+    # gets a pin of the net for this session alone. The base's wires on the
+    # foot's layer that touch it are kept with it, because a foot off the
+    # tracks is reached only along them.
+    foreach foot $feet {
+        lassign $foot layer x1 y1 x2 y2
+        set terminal [odb::dbBTerm_create $net eco_keep_[incr keep_pins]]
+        puts $keep_list "eco_keep_$keep_pins [$net getName]"
+        $terminal setIoType INOUT
+        set pin [odb::dbBPin_create $terminal]
+        odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+        foreach segment $segments {
+            lassign $segment - sx1 sy1 sx2 sy2
+            if {$sx2 < $x1 || $sx1 > $x2 || $sy2 < $y1 || $sy1 > $y2} continue
+            odb::dbBox_create $pin $layer $sx1 $sy1 $sx2 $sy2
+            odb::dbSBox_create $special $layer $sx1 $sy1 $sx2 $sy2 NONE
+            puts $segment_list "[$net getName] $sx1 $sy1 $sx2 $sy2"
+        }
+        $pin setPlacementStatus FIRM
+    }
     odb::dbWire_destroy $wire
     if {$special ne "NULL"} { lappend kept_high $name }
 }
+close $segment_list
+close $keep_list
 set list [open $::env(ECO_OUT)/kept_high.txt w]
 puts $list [join $kept_high "\n"]
 close $list
@@ -170,6 +216,7 @@ foreach net [$block getNets] {
         }
         if {[$layer getRoutingLevel] > $eco_max_level} { set high 1 }
         if {!$near && [near_patch $item]} { set near 1 }
+        if {!$near && [llength $crowd_windows] && [near_crowd $item]} { set near 1 }
         if {!$shut && [llength $shut_windows] && [near_shut $item]} { set shut 1 }
     }
     odb::delete_dbWireShapeItr $walker
@@ -197,6 +244,59 @@ puts "eco route: $held nets held as special wires, $free_nets neighbours left fr
 set_routing_layers -signal $route_min_layer-$eco_max_layer
 set_global_routing_layer_adjustment $route_min_layer-$eco_max_layer $route_adjustment
 global_route -allow_congestion -congestion_report_file $::env(ECO_OUT)/eco_congestion.rpt
-detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -bottom_routing_layer $route_min_layer \
-    -top_routing_layer $eco_max_layer -verbose 1
+# Shorts left after the router's last pass fail the try, and the spares of
+# the patch near them are passed over at the next one. The report's other
+# kinds are mostly the held special shapes' own (off grid, minimum area),
+# which the base's wires do not have, and sign-off's DRC judges the layout.
+proc shorts_left {report_file} {
+    set boxes {}
+    set kind ""
+    set report [open $report_file]
+    foreach line [split [read $report] "\n"] {
+        regexp {violation type: (.*)$} $line - kind
+        if {[string match *Short* $kind] \
+                && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $report
+    return $boxes
+}
+
+# The router stops where its count falls slowly; a further call goes on from
+# its wires, so it is called again while shorts are left.
+for {set call 0} {$call < $eco_route_calls} {incr call} {
+    detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -bottom_routing_layer $route_min_layer \
+        -top_routing_layer $eco_max_layer -verbose 1
+    set boxes [shorts_left $::env(ECO_OUT)/eco_route_drc.rpt]
+    puts "eco route: call [expr {$call + 1}], [llength $boxes] shorts left"
+    if {![llength $boxes]} break
+}
 write_def $::env(ECO_OUT)/eco_scratch.def
+
+if {[llength $boxes]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set near {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match spare_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            foreach violation $boxes {
+                lassign $violation x1 y1 x2 y2
+                if {[$box xMax] / double($dbu) + 30 >= $x1 && [$box xMin] / double($dbu) - 30 <= $x2 \
+                        && [$box yMax] / double($dbu) + 30 >= $y1 && [$box yMin] / double($dbu) - 30 <= $y2} {
+                    dict set near [$inst getName] 1
+                }
+            }
+        }
+    }
+    foreach name [dict keys $near] { puts "eco route: passing over $name" }
+    set list [open $::env(ECO_OUT)/free_boxes.txt a]
+    foreach violation $boxes { puts $list $violation }
+    close $list
+    puts "eco route: [llength $boxes] shorts left, [dict size $near] spares of the patch near them"
+    exit 1
+}

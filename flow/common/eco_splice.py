@@ -13,8 +13,10 @@ as it is. A
 touched net missing from either file fails.
 """
 
+import os
 import re
 import sys
+from collections import defaultdict
 
 
 def net_entries(lines):
@@ -47,9 +49,28 @@ def high_line(line):
         or re.search(r"\) (Via4|TopVia\d)\w*", line) is not None
 
 
+def kept_segment(line, boxes):
+    """A Metal4 wire statement whose centre line lies in a kept box."""
+    match = re.search(r"(ROUTED|NEW) Metal4 \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)\s*;?\s*$", line)
+    if not match or not boxes:
+        return False
+    x1, y1 = int(match.group(2)), int(match.group(3))
+    x2 = x1 if match.group(4) == "*" else int(match.group(4))
+    y2 = y1 if match.group(5) == "*" else int(match.group(5))
+    return any(bx1 <= min(x1, x2) and max(x1, x2) <= bx2 and by1 <= min(y1, y2) and max(y1, y2) <= by2
+               for bx1, by1, bx2, by2 in boxes)
+
+
 def main():
     bound_path, routed_path, touched_path, free_path, kept_path, out_path = sys.argv[1:7]
     kept = set(name for name in open(kept_path).read().split() if name)
+    segments = defaultdict(list)
+    segments_path = os.path.join(os.path.dirname(kept_path), "kept_segments.txt")
+    if os.path.exists(segments_path):
+        for line in open(segments_path):
+            fields = line.split()
+            if len(fields) == 5:
+                segments[fields[0]].append(tuple(int(value) for value in fields[1:]))
     free = set(name for name in open(free_path).read().split() if name)
     bound = open(bound_path).read().split("\n")
     routed = open(routed_path).read().split("\n")
@@ -70,7 +91,7 @@ def main():
         if name in kept:
             old_start, old_end = bound_entries[key]
             high = [re.sub(r"^(\s*)\+ ROUTED ", r"\1NEW ", line.rstrip(" ;"))
-                    for line in bound[old_start:old_end + 1] if high_line(line)]
+                    for line in bound[old_start:old_end + 1] if high_line(line) or kept_segment(line, segments[name])]
             if not high:
                 sys.exit(f"FAIL: net {name} kept no wire above the patch's layers")
             last = lines[-1].rstrip()

@@ -19,9 +19,21 @@ set eco_shut_reach 1.0
 set eco_long_wire    150.0
 set eco_buffer_reach 120.0
 # Refinement of the binding: passes, and how far a gate may move in one step.
-set eco_refine_passes 8
+set eco_refine_passes 0
 set eco_refine_reach  900.0
 # A patch is cut at base nets of logic that arrive by this time at the slow
 # corner, 70% of the period, and at registers otherwise, so that it is not
 # hung on the end of a base path that has no room left.
 set eco_late_arrival 6.0
+# Nor at base nets with less slack than this, since a tap's wire slowed the
+# raster_valid paths by up to 1.5 ns.
+set eco_least_slack 0.3
+# Calls of the detailed router in one try while shorts are left. Further
+# calls left the same 15 shorts at the spine mouth (three calls tried).
+set eco_route_calls 1
+# Around a short that a try left, wires this close are freed at the next.
+set eco_short_reach 15.0
+# The mapping leaves this much of each path's time to the patch's wires,
+# which run between modules 300 um apart, so that late inputs meet the
+# fewest gates.
+set eco_wire_allowance 1.5
