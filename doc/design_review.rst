@@ -640,8 +640,8 @@ an RTL fix was tried on a scratch copy only. The layout was timed in a
 session that sourced the flow's setup and read the ECO's final database,
 its slow and fast parasitics and the constraints of each mode. Wire lengths
 were read from the same database and from the base's. The findings are given in the
-following table. Findings 45 and 46 are open, because both need a change
-of the RTL patch or of the ECO's patch script.
+following table. Findings 45 and 46 were fixed after the review, in the RTL
+patch and in the ECO's patch script.
 
 .. list-table::
    :header-rows: 1
@@ -661,18 +661,13 @@ of the RTL patch or of the ECO's patch script.
        takes none of the image pipeline's lines, which leaves the pipeline
        a print out of step, as in finding 23.
      - High
-     - Open. In the register unit, a register write in the cycle in which
-       a held START would act holds it for one more cycle
-       (``release_write = start_held && write``). ``start`` also needs
-       ``!release_write``, and ``start_held`` takes
-       ``draining || release_write`` in place of ``draining``. The START
-       then acts with the written PRINT_LEN and LINE_PITCH, and 0 cancels
-       it. This costs about three spare gates. Spec 2.10 and interface 4.5
-       must then say that such a write counts as made before the drain's
-       end.
-     - drain_cancel. It fails on the patched RTL and passes with the fix
-       on a scratch copy, where the other twelve runs also pass. The run is
-       listed in signoff/pending.
+     - Fixed in the RTL patch. A register write in the cycle in which a
+       held START would act holds it one cycle more
+       (``release_write = start_held && write``), so the START acts with
+       the written PRINT_LEN and LINE_PITCH and 0 cancels it. Spec 2.10 and
+       interface 4.5 say so.
+     - drain_cancel. It failed on the patch before the fix and passes with
+       it, with the other eleven runs.
    * - 46
      - The ECO's routed netlist is not equal to the patched RTL at the data
        input of u_raster.raster_ready. The equivalence check of the routed
@@ -683,11 +678,10 @@ of the RTL patch or of the ECO's patch script.
        spare buffer (spare_c5r2_0_buf_0). That net grew from 787 um to
        1,453 um of wire.
      - High
-     - Open. For a cofactor root, flow/common/eco_patch.py must make the
-       select signal a patch input when it is a base net, or emit its logic
-       when it is new. It must also fail on any patch net that is read but
-       never driven. ``make eco`` should then run the equivalence check of
-       its routed netlist before it writes the final views.
+     - Fixed in flow/common/eco_patch.py. The select signal is walked as a
+       patch input, and a patch net that is read but never driven now
+       fails the stage. ``make signoff`` runs the proof of the ECO's routed
+       netlist (``make eco-equivalence``) with the other checks.
      - ``make eco-equivalence``
    * - 47
      - The start pulse was missing from STATUS BUSY, and the drain's own

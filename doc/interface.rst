@@ -225,7 +225,9 @@ A print can end with fewer than ``P`` raster lines taken, when its final
 strobes are dropped or the image pipeline is late. In release 1.2 the raster
 then takes the rest of the print's ``P`` lines, from the word at which it
 stopped, and discards them. DRAIN reads 1 from the end of the print until
-the last word of line ``P - 1`` has been taken. The next
+the cycle after the last word of line ``P - 1`` has been taken. raster_ready
+is low in the cycle after a drained line's last word is offered and in the
+cycle after it is taken. The next
 print therefore begins with its own first line, and the controller needs no
 reset between prints. A print that takes all its lines before it ends has no
 drain and runs as in release 1.1.
@@ -236,14 +238,16 @@ table.
 ======================================  ==============================================================
 Event                                   Outcome
 ======================================  ==============================================================
-START during the drain                  Acknowledged and held. It acts as a START written in the
-                                        cycle after the last drained word is taken, with PRINT_LEN
-                                        and LINE_PITCH as they then stand. STATUS reads BUSY 1 from
-                                        the write on. A further START changes nothing.
+START during the drain                  Acknowledged and held. It acts as a START written two
+                                        cycles after the last drained word is taken, with PRINT_LEN
+                                        and LINE_PITCH as they then stand. A register write in the
+                                        cycle in which it would act holds it one cycle more. STATUS
+                                        reads BUSY 1 from the write on. A further START changes
+                                        nothing.
 START after the drain                   Starts the print at once, as in release 1.1.
 PRINT_LEN written during the drain      The drain still takes the ended print's lines. A held START
-                                        is cancelled when PRINT_LEN is 0 in any cycle before the
-                                        drain ends, and BUSY then reads 0.
+                                        is cancelled when PRINT_LEN is 0 in any cycle before it acts,
+                                        and BUSY then reads 0.
 raster_valid low during the drain       The drain waits with raster_ready high and DRAIN set, for as
                                         long as the pipeline needs. There is no time limit.
 Core reset (rst_n) during the drain     The drain ends and a held START is cancelled. The image

@@ -305,13 +305,16 @@ The drained words are written into their slots like any raster word. No line
 reads them, and START clears the complete flags before the next print. The
 drain uses the print length sampled at START, and a PRINT_LEN written during
 the drain does not change it. raster_ready stays high through the drain,
-also while raster_valid is low, until the last line is taken. The drain has
-no time limit.
+also while raster_valid is low, except in the cycle after a line's last word
+is offered and the cycle after that word is taken, so a drained line takes
+at least 258 cycles. The drain has no time limit.
 
 A START that is written during the drain is held. It acts as a START
-written in the cycle after the last drained word is taken would act, with
-PRINT_LEN and LINE_PITCH as they stand then. If PRINT_LEN is 0 in any cycle
-before then, the held START is cancelled. STATUS shows BUSY from the START
+written two cycles after the last drained word is taken would act, with
+PRINT_LEN and LINE_PITCH as they stand then. A register write in the cycle
+in which the held START would act holds it one cycle more, so that the
+START acts with the written values. If PRINT_LEN is 0 in any cycle before
+then, the held START is cancelled. STATUS shows BUSY from the START
 write on, so that a START is never seen as lost. A further START while one is
 held changes nothing. A core reset ends the drain and cancels a held START,
 because it clears the raster's counters and the sampled print length.
@@ -332,11 +335,13 @@ Several final numbers dropped           The print ends after the line of the wai
 Print of one line (``P = 1``)           Line 0 may be taken before the first line start, and it is
                                         drained only if the pipeline was late with it. A drain then
                                         takes at most the rest of line 0.
-START during the drain                  Held, and acts in the cycle after the last drained word is
+START during the drain                  Held, and acts two cycles after the last drained word is
                                         taken. STATUS reads BUSY and DRAIN meanwhile.
 PRINT_LEN written during the drain      The drain keeps the ended print's length. A held START takes
-                                        the value at the end of the drain, and 0 cancels it.
+                                        the value at the end of the drain, and 0 cancels it, also
+                                        when written in the cycle in which the START would act.
 raster_valid low during the drain       The drain waits, with raster_ready high, and DRAIN stays set.
+                                        raster_ready is low for the two cycles at each line end.
 Core reset during the drain             The drain ends and a held START is cancelled. The reset
                                         outcomes of the interface specification apply.
 Register access in the first cycle      Served after the error-row clear, as after every core reset.
@@ -567,15 +572,25 @@ the error-row clear, so no line of a new print is lost to the flush.
 
 The drain of release 1.2 is built from spare cells, with no new counter. The
 raster's line counter and the print length that the interpolator samples at
-START already tell whether lines are left, so the raster derives
-``draining`` (no print running and the line counter below the print length)
-from the comparison that its ready logic already makes. The ready logic
-drops the line-lead condition while no print is running, and START still
-clears the counters. The register unit has one new flop, which holds a START
-written during the drain. START is issued only while ``draining`` is low.
-STATUS bit 2 reads ``draining``, and BUSY reads the print's busy state, the
-start pulse and the held START. Registers behind clock gates keep their
-enables, and the register port's crossing is unchanged.
+START tell whether lines are left. The raster registers that comparison
+each cycle (``left_now``, from the line counter of the cycle before) and
+marks the cycle after a line's last word (``line_wrapped``), in which the
+flag still holds the old line's comparison. With no print running, the
+ready logic offers a word only while ``left_now`` is set and neither that
+cycle nor a line's last cycle is at hand. The raster's ready decision, on
+which the late raster_valid acts, thus meets no comparison of its own, and
+a fix in the metal layers stays off that path. ``draining`` is ``left_now``
+with no print running. It ends one cycle after the last drained word, and a
+START held in it acts one cycle later still. During a print the ready logic
+is that of release 1.1.
+
+The register unit has one new flop, which holds a START written during the
+drain, and holds it one cycle more where a register write meets the cycle in
+which it would act. START is issued only while ``draining`` is low. STATUS
+bit 2 reads ``draining``, and BUSY reads the print's busy state, the start
+pulse and the held START. Registers behind clock gates keep their enables,
+and the register port's crossing is unchanged. The change thus has three
+new flops.
 
 4. Memories
 ===========
@@ -849,6 +864,15 @@ sky130_fd_sc_hd__dlclkp_1, which has no test enable because the reference
 has no scan. Its gated registers differ from IHP's only in the nine bits of
 the head FIFO's write pointer (port record 3).
 
+The spare flops of section 7.8 are sinks of the tree as well. With them the
+builder's own bound held 0.425 ns of skew on the routed layout of release
+1.2's base, over the limit below. A tighter bound for the builder (0.08 ns)
+and two other places for the spare flops each left the global route with
+300 or more edges over capacity. The first functional repair round after
+routing therefore balances the tree on extracted wires: each leaf whose
+earliest flop lies more than 0.34 ns before the latest flop gets a
+sg13g2_buf_4 in front of its flops (38 leaves in the base of release 1.2).
+
 Each gate is moved to the middle of the registers that it clocks before the
 tree is built, because a gate stands beside its enable logic after
 placement. The gather region of section 7.2 holds the placement only and is
@@ -908,27 +932,31 @@ and 0.351 ns).
 
 The customer's estimate was about 31,000 placed cells. The planned size is
 corrected to the placed cells of the routed layout, counted by kind in the
-following table (``make kinds``, fill and tap cells aside).
+following table (``make kinds``, fill and tap cells aside). Release 1.2's
+base differs from release 1.1 by its spare cells, their ties and the clock
+balance buffers of section 7.5.
 
-==================  ========  ========  ==========================================
-Kind                r20       r17       Note
-==================  ========  ========  ==========================================
-Macros              10        10        eight banks and two error-row macros
-Registers           7,357     7,357     all scan flops
-Clock gates         615       313       313 of the RTL, 302 put in by synthesis
-Logic               20,161    22,964    synthesized cells
-Tie cells           592       2,170     shared, at most eight loads each
-Clock tree          1,996     1,661     buffers of the three clocks
-Repair              9,712     9,906     fanout trees, buffers and resized cells
-                                        of timing, slew, capacitance and hold
-Antenna diodes      12        3
-Total               40,455    44,384
-==================  ========  ========  ==========================================
+==================  ========  ========  ========  ==========================================
+Kind                r22       r20       r17       Note
+==================  ========  ========  ========  ==========================================
+Macros              10        10        10        eight banks and two error-row macros
+Registers           7,357     7,357     7,357     all scan flops
+Clock gates         615       615       313       313 of the RTL, 302 put in by synthesis
+Logic               20,186    20,161    22,964    synthesized cells
+Spare cells         560                           35 modules of section 7.8
+Tie cells           766       592       2,170     shared, at most eight loads each
+Clock tree          2,069     1,996     1,661     buffers of the three clocks
+Repair              9,763     9,712     9,906     fanout trees, buffers and resized cells
+                                                  of timing, slew, capacitance and hold
+Antenna diodes      12        12        3
+Total               41,338    40,455    44,384
+==================  ========  ========  ========  ==========================================
 
-Logic, registers and clock gates, 28,133 cells, match the estimate. Of the
-repair cells, about 2,900 are the trees of scan_en and the core reset, which
-reach 13,057 register and gate pins under the Liberty fanout limit of 8, and
-no cell is added or removed to reach a size.
+Logic, registers and clock gates, 28,158 cells in r22, match the estimate.
+Of the repair cells, about 2,900 are the trees of scan_en and the core
+reset, which reach 13,057 register and gate pins under the Liberty fanout
+limit of 8, and no cell is added or removed to reach a size. The spares
+take 174 tie cells more, at eight inputs a tie.
 
 7.7 Repair and margins
 ----------------------
