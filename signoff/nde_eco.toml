@@ -12,8 +12,8 @@ gds = "build/flow/nde_eco/6_final.gds"
 [frozen]
 start = "build/flow/nde/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
-reason = "the fix reconnects spare cells of the base in the metal masks alone; its nets route on Metal2 to Metal4, and the router reaches cell pins through Metal1 and Via1, so Via4, Metal5, TopVia1 and TopMetal1 keep the base's shapes"
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the fix reconnects spare cells of the base in the metal masks alone; its nets route on Metal1 to Metal4 with Via1 to Via3, so the masks listed here, Metal5 over the SRAMs and the TopMetal1 grid with the vias to them, keep the base's shapes"
 
 # Modes
 [[mode]]

@@ -131,7 +131,7 @@ def read_netlist_text(text):
 # groups every bus takes a small number, so that an address or a count meets
 # the constants that the logic decodes.
 GROUPS = (("and", 1), ("and", 2), ("or", 2), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("and", 1),
-          ("small", 32), ("small", 8))
+          ("small", 32), ("small", 8), ("small", 2))
 GROUP_WIDTH = 8192
 WIDTH = GROUP_WIDTH * len(GROUPS)
 MASK = (1 << WIDTH) - 1
@@ -564,8 +564,20 @@ def main():
     # Each changed register is mended at the base net of its cone that takes
     # the fewest new gates: the loads of that net within the cone are fed the
     # new signal, and the base gates between them and the register stay.
+    # Registers whose mend the routed netlist's proof found wrong, though the
+    # random values passed it, have their whole cone rebuilt.
+    whole = set()
+    settings = os.path.join("flow", os.environ.get("FLOW_BLOCK", "nde"), "patch.tcl")
+    if os.path.exists(settings):
+        match = re.search(r"set eco_whole_registers \{([^}]*)\}", open(settings).read())
+        if match:
+            whole = set(match.group(1).split())
+
     rectified = {}
     for key, name, base_name in changed:
+        if key in whole:
+            print(f"eco patch: {key} rebuilt whole, as the settings ask")
+            continue
         base_root = base.instances[base_name][1]["D"]
         new_root = new.instances[name][1]["D"]
         care = new.enable(name)[0]
@@ -579,7 +591,7 @@ def main():
     # register gains one gate and no more.
     cofactored = {}
     for key, name, base_name in changed:
-        if key in rectified:
+        if key in rectified or key in whole:
             continue
         base_root = base.instances[base_name][1]["D"]
         new_root = new.instances[name][1]["D"]

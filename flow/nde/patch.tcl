@@ -37,3 +37,8 @@ set eco_short_reach 15.0
 # which run between modules 300 um apart, so that late inputs meet the
 # fewest gates.
 set eco_wire_allowance 1.5
+# Registers rebuilt whole rather than mended at a net of their cone. The
+# mend of rdata_held[8] at a base net passed the random values and failed the
+# proof of the routed netlist against the patched RTL (the ID register's
+# version bit).
+set eco_whole_registers {u_regs.rdata_held[8]}
