@@ -50,7 +50,12 @@ def high_line(line):
 
 
 def kept_segment(line, boxes):
-    """A Metal4 wire statement whose centre line lies in a kept box."""
+    """A Metal4 wire or patch statement that lies in a kept box."""
+    patch = re.search(r"(ROUTED|NEW) Metal4 \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+    if patch and boxes:
+        x, y, dx1, dy1, dx2, dy2 = (int(value) for value in patch.groups()[1:])
+        return any(bx1 <= x + dx1 and x + dx2 <= bx2 and by1 <= y + dy1 and y + dy2 <= by2
+                   for bx1, by1, bx2, by2 in boxes)
     match = re.search(r"(ROUTED|NEW) Metal4 \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)\s*;?\s*$", line)
     if not match or not boxes:
         return False
