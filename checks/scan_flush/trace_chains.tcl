@@ -112,8 +112,10 @@ while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
 
 if {$index == 0} { fault "no scan_in ports" }
 
+# Spare flops stay off the chains, a fix's flop too.
 set loose 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain $inst]} { incr loose }
 }
 if {$loose} { fault "$loose scan flops are on no chain" }
