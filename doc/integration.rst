@@ -17,22 +17,25 @@ hold is also met at the fast corner.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
 the core less the keep-out, with an aspect ratio of 1.6. The figures of the
-layouts handed over as release 1.0 (clean build of run r17) and release 1.1
-(clean build of run r21), both of the frozen RTL of commit 22d8250, are
-given in the following table. Release 1.1 recovered cell area, so its
-outline is smaller, and every pin coordinate, the keep-out and the feed
-points moved with it.
+layouts handed over as release 1.0 (clean build of run r17), release 1.1
+(run r21) and release 1.2 (run r22, the base with spare cells and its
+metal-only fix), all of the frozen RTL of commit 22d8250 and release 1.2
+with its patch, are given in the following table. Release 1.1 recovered
+cell area, so its outline is smaller, and every pin coordinate, the keep-out
+and the feed points moved with it. Release 1.2 keeps release 1.1's outline,
+pins, keep-out and feed points.
 
-==========================  ==========================  ==========================
-Item                        Release 1.1 (r21)           Release 1.0 (r17)
-==========================  ==========================  ==========================
-Width                       2,914.08 um                 2,932.32 um
-Height                      1,821.96 um                 1,833.30 um
-Fuse-bank keep-out          708.00 x 1,122.66 um        712.80 x 1,130.22 um
-Utilization                 52.11% routed               51.78% routed
-Cells                       40,445 placed, fill aside   44,374 placed, fill aside
-Macros                      10                          10
-==========================  ==========================  ==========================
+==========================  ==========================  ==========================  ==========================
+Item                        Release 1.2 (r22)           Release 1.1 (r21)           Release 1.0 (r17)
+==========================  ==========================  ==========================  ==========================
+Width                       2,914.08 um                 2,914.08 um                 2,932.32 um
+Height                      1,821.96 um                 1,821.96 um                 1,833.30 um
+Fuse-bank keep-out          708.00 x 1,122.66 um        708.00 x 1,122.66 um        712.80 x 1,130.22 um
+Utilization                 52.34% routed               52.11% routed               51.78% routed
+Cells                       41,338 placed, 560 of them  40,445 placed, fill aside   44,374 placed, fill aside
+                            spare, fill aside
+Macros                      10                          10                          10
+==========================  ==========================  ==========================  ==========================
 
 The keep-out is narrower than it is tall (0.63 to 1), because its width sets
 the width of the routing spine between the bank columns.
@@ -267,7 +270,10 @@ Shift is the only test mode that is timed.
 
 The views are written from the final routed database by ``make views``,
 which builds the layout first where it is out of date, and are collected in
-``build/views``. The port record from sky130 to IHP (``doc/port_record.rst``)
+``build/views``. Release 1.2 hands over the views of the ECO's database,
+which ``make eco-views`` writes to ``build/views_eco`` with the same names;
+the abstract is the base's, since the ECO changes no pin, outline or
+obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
 is handed over with them. The files are listed in the following table.
 
 ================  ================================================  ===============================
@@ -363,3 +369,45 @@ The timing models rest on the flow's extraction with sign-off's corner
 scale, which read the worst setup ends 0.06 to 0.12 ns later than sign-off
 on the layouts of release 1.1, so their figures are estimates beside
 sign-off's own timing.
+
+9. Spare cells
+==============
+
+From release 1.2 the block carries spare cells for later fixes in the metal
+masks alone (specification 7.8): 35 modules of 16 cells on a 300 um grid,
+weighted by the logic's density. Each module holds two nand2, two nor2, two
+inv, one each of nand3, a21oi, o21ai, a22oi, xor2, xnor2, mux2 and buf_2,
+and two scan flops with reset (sg13g2_sdfrbpq_1), all of size 1 but the
+buffer. Every spare input is tied low through shared tie cells, every
+output is open, and the spare flops are clocked by clk from the tree,
+held in reset and off the scan chains. A fix that takes a spare flop
+leaves it off the chains, so its state is not scanned.
+
+The drain of release 1.2 took some of them, and the rest stay free. The
+cells by kind, used and left, are given in the following table (the ECO's
+layout of the release build). ``make spares`` lists every spare cell with
+its place and use (``runs/r22_spares.csv``).
+
+==================  ========  ====  ====
+Cell                In base   Used  Left
+==================  ========  ====  ====
+sg13g2_nand2_1      70        5     65
+sg13g2_nor2_1       70        10    60
+sg13g2_inv_1        70        11    59
+sg13g2_nand3_1      35        4     31
+sg13g2_a21oi_1      35        7     28
+sg13g2_o21ai_1      35        3     32
+sg13g2_a22oi_1      35        6     29
+sg13g2_xor2_1       35        0     35
+sg13g2_xnor2_1      35        0     35
+sg13g2_mux2_1       35        0     35
+sg13g2_buf_2        35        13    22
+sg13g2_sdfrbpq_1    70        3     67
+Total               560       62    498
+==================  ========  ====  ====
+
+The drain took its cells from 14 modules in columns 4 to 6 of the grid,
+where the raster's and the register port's logic lie, and ten of the
+buffers went to long wires and full nets. Near the raster (tile c5r2) one module serves
+the raster_ready flop, and a fix there that needs more than one cell of a
+kind must reach into modules 300 um away, as the drain did (runs/r22_release12.rst).

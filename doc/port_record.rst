@@ -170,31 +170,39 @@ gates no enable whose registers' clears it cannot time.
 
 The figures of both configurations are given in the following table. The
 synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
-figures come from the sign-off of the clean builds of release 1.0 (run r17)
-and release 1.1 (run r21). The nde_sky130 figures come from its synthesis
+figures come from the sign-off of the clean builds of release 1.0 (run r17),
+release 1.1 (run r21) and release 1.2 (run r22). The nde_sky130 figures come from its synthesis
 with inferred clock gates (``make -f flow.mk BLOCK=nde_sky130 synth``) and
 from the sign-off checks that a synthesized-only design can take (``make
 signoff-reference`` on the same RTL). The gated registers of both kits come
 from ``make clock-gates`` (section 3).
 
-=============================================  ==========  ==========  ===========
-Figure                                         nde 1.0     nde 1.1     nde_sky130
-=============================================  ==========  ==========  ===========
-Core clock                                     8.695 ns    8.695 ns    12.5 ns
-Testbench runs                                 12 pass     12 pass     12 pass
-Gate simulation, synthesized netlist           pass        pass        pass
-Gate simulation, routed netlist                pass        pass        not placed
-Synthesized cells, macros aside                31,999      29,131      22,931
-Synthesized standard-cell area (um2)           599,829     580,022     296,722
-Registers                                      7,357       7,357       7,357
-Clock gates                                    313         615         613
-Registers behind a clock gate                  3,776       5,777       5,768
-Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.016 ns
-Placed cells, macros aside                     44,374      40,445      not placed
-Worst setup slack, sign-off                    +0.082 ns   +0.232 ns   not run
-Worst hold slack, sign-off                     +0.131 ns   +0.112 ns   not run
-Foreign cells in the netlist                   0           0           not applicable
-=============================================  ==========  ==========  ===========
+=============================================  ==========  ==========  ==========  ===========
+Figure                                         nde 1.0     nde 1.1     nde 1.2     nde_sky130
+=============================================  ==========  ==========  ==========  ===========
+Core clock                                     8.695 ns    8.695 ns    8.695 ns    12.5 ns
+Testbench runs                                 12 pass     12 pass     12 pass     12 pass
+Gate simulation, synthesized netlist           pass        pass        pass        pass
+Gate simulation, routed netlist                pass        pass        pass        not placed
+Synthesized cells, macros aside                31,999      29,131      29,131      22,931
+Synthesized standard-cell area (um2)           599,829     580,022     580,022     296,722
+Registers                                      7,357       7,357       7,357       7,357
+Clock gates                                    313         615         615         613
+Registers behind a clock gate                  3,776       5,777       5,777       5,768
+Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.385 ns   +0.016 ns
+Placed cells, macros aside                     44,374      40,445      41,328      not placed
+Spare cells                                    none        none        560         none
+Worst setup slack, sign-off                    +0.082 ns   +0.232 ns   +0.132 ns   not run
+Worst hold slack, sign-off                     +0.131 ns   +0.112 ns   +0.105 ns   not run
+Foreign cells in the netlist                   0           0           0           not applicable
+=============================================  ==========  ==========  ==========  ===========
+
+The nde 1.2 column is the base of release 1.2 (run r22), whose RTL is the
+frozen RTL of 1.1. Its metal-only fix, the level nde_eco, synthesizes the
+patched RTL to 29,559 cells for the equivalence check and adds no cell to
+the layout; sign-off timed it at -3.440 ns of setup (raster_ready, missed)
+and +0.105 ns of hold. The sky130 reference takes the drain only as RTL:
+its synthesis runs on the frozen RTL, and the patch is not applied to it.
 
 Before its synthesis inferred gates, the sky130 reference had 24,789 cells,
 304,552 um2 of standard cells, the 313 wrapper gates alone and a slack

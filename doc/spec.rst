@@ -1057,3 +1057,10 @@ Cell names begin with spare_ and give the tile and module (spare_c3r2_0_nand2_0
 is the first NAND of module 0 in column 3, row 2). ``make kinds``, the cell
 account and the size table of section 7.6 count them as a kind of their own,
 and the utilization of section 7.1 includes them.
+
+In release 1.2 the drain took 59 logic spares and 3 flops from 14 modules,
+and 498 spares stay free (integration notes 9, run r22). Its term before
+raster_ready needed two cells of a kind that the module beside that flop
+holds once, so it reached into a module 300 um away and missed setup there
+(runs/r22_release12.rst). A later plan would put more of the abundant kinds
+near the raster, or larger buffers among the spares.

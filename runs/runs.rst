@@ -76,6 +76,12 @@ r21    04e9da7   clean       +0.232    0.000     +0.112    64 edges        0    
                  make
                  signoff
                  --release
+r22    066f6fd   clean       +0.132    0.000     +0.105    73 edges        0         2,332,797        41,338
+                 build,
+                 base
+r22    ea28013   clean       -3.440    -4.216    +0.105    base's          8, then   2,332,797        41,338
+                 build,                                                    see rst
+                 ECO
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -122,5 +128,10 @@ The records are:
   and routed netlists that cover them.
 * ``r20_recovery.rst``: the area and power recovery of release 1.1 (runs r18
   to r20, with the attempts r18a to r18f on r17's outline).
+* ``r22_release12.rst``: release 1.2, the base with spare cells and its clock
+  balance, the drain made from spares alone, and the clean build with both
+  levels' sign-off (``r22_eco.png``, ``r22_spares.csv``, ``r22_masks.rpt``).
+* ``eco12_function.rst``: the drain's tests on the patched sources and their
+  failures on the base's RTL.
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.

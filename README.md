@@ -8,9 +8,12 @@ nozzle's density to its neighbours and quantizes with error diffusion in four
 lanes, and sends the drop words through an asynchronous FIFO to the 60 MHz head
 clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 at 115 MHz with ten SRAM macros. A sky130 reference configuration,
-`nde_sky130`, uses the same RTL at 80 MHz and is synthesized only.
+`nde_sky130`, uses the same RTL at 80 MHz and is synthesized only. Release
+1.2 adds spare cells to the base and a functional fix made in the metal
+masks alone, the level `nde_eco`: a print whose last strobes are dropped no
+longer leaves its untaken raster lines for the next print.
 
-![Routed layout, release 1.1](runs/r20_final.png)
+![Routed layout, release 1.2 after its metal-only fix (run r22)](runs/r22_eco.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
@@ -20,47 +23,81 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 
 ## Targets and results
 
-**Release 1.1 passes sign-off.** Run r21 rebuilt commit 04e9da7 from a clean
-checkout with `make signoff SIGNOFF_FLAGS=--record`, which gave `SIGNOFF
-PASS nde` on 29 checks, and every project script passed on the same build.
-`signoff run signoff/nde.toml --release` on that build then gave
-`SIGNOFF PASS nde` on 30 checks with the record of runs/signoff.csv (19 of 19 figures). Release 1.1 keeps the frozen RTL (commit 22d8250) and the
-locked testbench, and recovers power and area in synthesis and layout
-(specification 7.5 to 7.7, run record runs/r20_recovery.rst).
+**Release 1.2's base passes sign-off; its metal-only fix does not.** Run
+r22 rebuilt the block from a clean checkout of commit 066f6fd with `make
+signoff SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29 checks
+for the base with its spare cells. The fix, level `nde_eco`, passed 27
+checks there, among them the frozen check (no cell added, removed, moved or
+resized, and Via4, Metal5, TopVia1 and TopMetal1 unchanged), both
+equivalence checks, the patched testbench, mutants and coverage, LVS, the
+drop and the goals. It misses setup at raster_ready and the slew and
+capacitance limits on its long wires (`signoff/pending`, runs/r22_release12.rst).
+Its first build also left 8 Metal4 faults at kept Metal5 vias, mended at
+commit f9d03ae and rebuilt in the same checkout at ea28013 (section Release
+1.2).
 
-The table gives each target against release 1.0 (run r17, commit f63461f)
-and release 1.1 (run r21). Timing is sign-off's own, on extracted parasitics
-with 5% derates, in both modes at the slow, typical and fast corners.
+The table gives each target against release 1.1 (run r21, commit 04e9da7)
+and release 1.2 (run r22), for the base and the fix. Timing is sign-off's
+own, on extracted parasitics with 5% derates, in both modes at the slow,
+typical and fast corners.
 
-| Target | Limit | 1.0 (r17) | 1.1 (r21) |
-|---|---|---|---|
-| Setup slack, every mode and corner (clk 8.695 ns) | >= 0, 1.1 aims at +0.05 | +0.082 ns | +0.232 ns |
-| Hold slack, every mode and corner | >= 0, 1.1 aims at +0.05 | +0.131 ns | +0.112 ns |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.654 to 2.005 ns | 1.664 to 1.999 ns |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.351 ns | 0.335 ns |
-| Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.070% | 0.050% |
-| DRC, LVS, antenna, router | clean, no waiver | clean | 0 DRC (no waiver), LVS clean, no antenna or router violation |
-| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 51.78% | 52.11% |
-| Aspect ratio, keep-out | 1.6, 15% | 1.599, 14.99% | 1.599, 14.97% |
-| Die area | <= 5.64 mm2; 1.1 below 5.376 | 5.376 mm2 | 5.309 mm2 (2,914.08 x 1,821.96 um) |
-| Global route after the clock tree | <= 100 gcell edges over capacity | 492 (missed) | 64 |
-| Power, workload run | 1.1 at most 36.0 mW | 38.06 mW (clock 9.58) | 29.31 mW (clock 8.73) |
-| Repair and tie cells | 1.1 at most 7,000 | 12,076 | 10,304 (missed, `signoff/pending`) |
-| Placed cells | about 31,000 | 44,374 | 40,445 |
-| Logic, registers and clock gates | | 30,634 | 28,133 |
-| Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
-| Latency, strobe to first head word | <= 16 cycles | 12 (16 with a flag request) | 12 (16 with a flag request) |
-| Raster line with a delay-7 row | <= 512 cycles | 511 cycles | 511 cycles |
-| Head FIFO peak | <= 256 entries | 249 entries | 249 entries |
-| Coverage | 90% lines and branches | 99.25% lines, 97.58% branches | 99.25% lines, 97.58% branches |
-| Mutants caught | 85% of 30, 70% of 20 control | 93.3% and 100% | 100% (30 of 30) and 100% (20 of 20) |
-| sky130 reference: testbench and gate simulation | pass | 12 of 12, 12 of 12 | 12 of 12, 12 of 12, rerun after its synthesis inferred clock gates (22,931 cells, `make signoff-reference`) |
+| Target | Limit | 1.1 (r21) | 1.2 base (r22) | 1.2 fix (r22) |
+|---|---|---|---|---|
+| Setup slack, every mode and corner (clk 8.695 ns) | >= 0, aim +0.05 | +0.232 ns | +0.132 ns | -3.440 ns slow, -0.050 typical (missed) |
+| Hold slack, every mode and corner | >= 0, aim +0.05 | +0.112 ns | +0.105 ns | +0.105 ns |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.664 to 1.999 ns | 1.837 to 2.173 ns | 1.837 to 2.173 ns |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.335 ns | 0.336 ns | 0.336 ns |
+| Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.050% | 0.061% | 0.061% |
+| DRC, LVS, antenna, router | clean, no waiver | clean | clean | LVS, antenna clean; 8 Metal4 faults in the first build, see below |
+| Slew, capacitance, fanout | Liberty limits | clean | clean | 7 slew and 3 capacitance misses (missed) |
+| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean | clean |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.11% | 52.34% | 52.34% |
+| Die area | <= 5.64 mm2; 1.1 below 5.376 | 5.309 mm2 | 5.309 mm2 | 5.309 mm2 |
+| Global route after the clock tree | <= 100 edges over capacity | 64 | 73 | base's |
+| Power, workload run | at most 36.0 mW | 29.31 mW | 30.19 mW (clock 9.26) | 30.21 mW |
+| Repair and tie cells | at most 7,000 | 10,304 (missed) | 10,529 (missed) | base's |
+| Spare cells | about 2% of 28,133 | none | 560 in 35 modules | 36 gates and 3 flops taken |
+| Metal-only fix | no cell added, removed, moved, resized | | | 0, 0, 0, 0; 402 nets rerouted |
+| Masks changed by the fix | Metal1 to Metal4, Via1 to Via3 | | | Metal1 to Metal4, Via1 to Via3 (project's check) |
+| Equivalence of the routed netlist | proved | proved | proved | proved against the patched RTL |
+| Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles | 529 cycles |
+| Latency, strobe to first head word | <= 16 cycles | 12 | 12 | 12 |
+| Coverage | 90% lines and branches | 99.25%, 97.58% | 99.25%, 97.58% | 99.26%, 97.61% |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% | 100%, 100% |
+| Finding 23, lines left after late dropped strobes | no controller reset | controller rule | controller rule | drained by the block |
 
-The bench figures are the same testbench's on the same RTL. Placed cells
-are sign-off's count, which leaves out the ten macros (`make kinds` counts
-40,455). The placed cells by kind are in specification 7.6. The design is
-flat, so flat timing across a hierarchy does not apply.
+Placed cells by kind are in specification 7.6 (41,338 in the base by `make
+kinds`, 41,328 by sign-off's count). The design is flat, so flat timing
+across a hierarchy does not apply.
+
+## Release 1.2
+
+Release 1.2 is commit ea28013 (run r22, runs/r22_release12.rst). Its base
+is the clean build of commit 066f6fd; the fix was rebuilt in that checkout
+at ea28013, whose two commits change the fix's splice script and the scan
+flush's reading of spare flops, and no input of the base. Its changes against release 1.1 are:
+
+* Spare cells: 35 modules of 16 cells on a 300 um grid, weighted by the
+  logic's density, inputs on shared ties and flops on the clock tree
+  (specification 7.8, integration notes 9). The first routed repair round
+  balances the clock tree's early leaves (specification 7.5).
+* The drain (specification 2.10 and 3.8, interface 4.5): after a print that
+  ends with lines untaken, the raster takes and discards them, STATUS bit 2
+  shows it, a START during it is held, and the ID register's version reads
+  2. The controller no longer resets the block between such prints.
+* The drain is made from the base's spare cells alone by `make eco`: the
+  patched RTL (eco/) is synthesized, each changed register is mended at a
+  net of its cone or given a term beside its kept logic, the new logic is
+  mapped onto the spare kinds and bound to spares, and only the changed nets
+  are routed with every other wire held.
+* The sky130 reference infers clock gates on the same enables as IHP.
+
+Release 1.1 is rebuilt with
+
+    git checkout 04e9da7
+    make signoff
+
+in a clean checkout beside the same kits and tools (run r21 did so).
 
 ## Release 1.1
 
@@ -99,46 +136,60 @@ in the table above and in runs/r17_clean_signoff.rst.
 ## Proved and simulated
 
 Sign-off's rtl check proves the outputs, macro inputs, clocks and resets of
-the routed netlist equal to the RTL, and 533 of 25,668 compare points of the
-lanes', compensation units' and interpolator's sums and products rest on its
-20,000 random cycles. The project's own run `make equivalence-final` proves
-the routed netlist of the final database equal to the RTL from any start
-state, outputs and SRAM pins in every cycle with scan_en at 0, which covers
-those points, and `make equivalence-final-case` shows that proof failing on
-one changed gate of a lane's sum (runs/r17_lane_proof.rst). Shift mode,
-reset from an unknown state and clock glitches are not in either proof: they
-rest on the scan flush and reset simulations and on sign-off's crossing
-checks.
+the routed netlist equal to the RTL, and leaves some of the lanes',
+compensation units' and interpolator's sums and products to its 20,000
+random cycles. The project's own run `make equivalence-final` proves the
+routed netlist of the base equal to the frozen RTL from any start state,
+and `make eco-equivalence` the fix's routed netlist equal to the patched RTL
+(both passed in r22). Their bad case, `make equivalence-final-case` with
+one changed gate of a lane's sum, found the difference on release 1.1 and
+ends undecided on release 1.2 (open). Sign-off's equiv check compares the
+fix's netlist with the patched RTL's synthesis, register by register, and
+passed. Shift mode, reset from an unknown state and clock glitches are not
+in either proof: they rest on the scan flush and reset simulations and on
+sign-off's crossing checks.
 
 ## Status
 
-The RTL is frozen at commit 22d8250, and the testbench and model are locked.
+The RTL is frozen at commit 22d8250, and the RTL, testbench and model are
+locked. Release 1.2's function change lives in eco/ as patches that `make
+eco-sources` applies to a copy.
 
 Closed: the specification, its review table and the reference model; the RTL
 with LANES = 4; the testbench on both kits; mutants and coverage; the
 constraints of both modes; the flow to GDS on an outline sized for 52%, with
-a clock tree designed for its causes and an ECO round for hold, slew,
-capacitance and setup on the extracted wires; the project's own checks, the
-hand-off views and their checks; the recovery of release 1.1 with its
-review (findings 37 to 44).
+a clock tree designed for its causes and a balance of its early leaves, and
+an ECO round for hold, slew, capacitance and setup on the extracted wires;
+the project's own checks, the hand-off views and their checks; the
+recovery of release 1.1; the spare cells of release 1.2; the drain's RTL
+patch, its tests and its review (findings 45 to 47, the two serious ones
+fixed); the metal-only fix proved equal to the patched RTL, with no cell
+added, removed, moved or resized and Metal5 and TopMetal1 unchanged.
 
 Open:
 
-* The target of at most 7,000 repair and tie cells is missed: release 1.1
-  has 9,712 repair cells and 592 ties. The trees of scan_en and the core
-  reset alone take about 2,900 buffers for 13,057 pins under the fanout
-  limit of 8, and five other attempts are recorded in runs/r20_recovery.rst
-  (`signoff/pending`, `repair_cells`).
-* The clock gates that synthesis puts on the RTL's enables stand outside
-  the RTL's wrappers. The sky130 reference infers them on the same enables,
-  and its gated registers differ from IHP's only in the nine bits of the
-  head FIFO's write pointer (port record 3). Moving the gates into the RTL
-  is a change of the frozen RTL (review finding 41).
-* A print whose last strobes are dropped can end before the raster has taken
-  its last lines; the controller must restart the image pipeline with a core
-  reset after such a print (review finding 23, integration notes 4).
+* The fix misses setup at raster_ready (-3.440 ns at the slow corner,
+  -0.050 ns at the typical one) and the slew and capacitance limits on its
+  long wires (7 and 3 pins), because the term before that flop needs two
+  cells of a kind that the nearest spare module holds once
+  (`signoff/pending`, runs/r22_release12.rst). The fix is therefore not
+  signed off, and release 1.1 stays the tape-out database until a spare plan
+  with more cells near the raster.
+* The bad case of the routed netlist's proof ends undecided on release
+  1.2's base and fix, where release 1.1's found the difference; the proofs
+  themselves pass (`signoff/pending`, `equivalence_final_case`).
+* The target of at most 7,000 repair and tie cells is missed: the base of
+  release 1.2 has 9,763 repair cells and 766 ties. The trees of scan_en and
+  the core reset alone take about 2,900 buffers for 13,057 pins under the
+  fanout limit of 8 (`signoff/pending`, `repair_cells`).
+* Four base gates that the fix leaves dead keep 11 inputs on their nets,
+  for want of a tie cell within the ties check's bounds.
+* The ECO's binding rests on random simulation to pair the base's nets with
+  the patched netlist's; one such pairing was wrong in a build before r22,
+  and the proof of the routed netlist caught it. That register is rebuilt
+  whole by a setting (flow/nde/patch.tcl).
 * The sky130 reference has no routed netlist for gate simulation, because it
-  is synthesized only (`signoff/pending`).
+  is synthesized only, and the drain is not applied to it (`signoff/pending`).
 * The kit's metal density rules were not run, because the block has no
   metal fill; fill is the chip's (integration notes).
 * Crosstalk is not analysed by sign-off. The layout tool's own cures for
@@ -150,24 +201,26 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench on both kits, mutants and coverage, the flow through
-global placement with its floorplan, tie and scan checks, the equivalence
-proof of the placed netlist, the early sign-off run on both kits, the scan
-flush, the four-state reset check and the foreign-cell check, in about
-seven minutes. `make signoff` rebuilds the block from a clean checkout to GDS
-and runs the whole sign-off and the project's own checks, among them the
-routed netlist's proof. Its wall time has ranged from 54 to 98 minutes
-(release 1.1's clean build, run r21: 7 minutes to GDS, 42 of sign-off and
-12 of the project's scripts), most of it the DRC deck, which took 13 to 87
-minutes in the runs seen and slows most when other runs share the machine. `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv from that run, and `make signoff-reference` runs the sky130
-reference's checks. Other targets: `make bench`, `make synth`, `make place`,
-`make final`, `make kinds`, `make account`, `make views`, `make picture`,
-`make own-checks`, `make equivalence-final`.
+It runs the testbench on both kits and on the patched sources of release
+1.2, mutants and coverage, the flow through global placement with its
+floorplan, tie and scan checks, the equivalence proof of the placed
+netlist, the early sign-off run on both kits, the scan flush, the
+four-state reset check and the foreign-cell check, in about eight minutes.
+`make signoff` rebuilds the base and the fix from a clean checkout to GDS,
+runs both sign-off configurations side by side and the project's own
+checks, among them both routed netlists' proofs and the masks that the fix
+changed. Run r22 took 71 minutes in all, most of it the two DRC decks,
+which ran side by side for about 50 minutes. `make signoff
+SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run, and `make
+signoff-reference` runs the sky130 reference's checks. Other targets: `make
+bench`, `make eco-bench`, `make synth`, `make place`, `make final`, `make
+eco`, `make kinds`, `make account`, `make views`, `make eco-views`, `make
+spares`, `make picture`, `make own-checks`, `make equivalence-final`, `make
+eco-equivalence`, `make eco-masks`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
-OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 and sky130 kits
+OpenROAD, Verilator, KLayout, Python 3 with NumPy and `patch`, and the IHP SG13G2 and sky130 kits
 under `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Layout of the repository
@@ -177,6 +230,7 @@ under `$PDK_ROOT`. Build outputs go to `build/`.
 | rtl/ | SystemVerilog RTL, with kit wrappers in rtl/ihp and rtl/sky130 |
 | model/ | Reference model |
 | tb/ | Testbench |
+| eco/ | Release 1.2's patches to the RTL, model and testbench |
 | constraints/ | Constraints for the functional and shift modes |
 | flow/ | Layout scripts by stage and block |
 | checks/ | The project's own checks on the layout and netlists |
