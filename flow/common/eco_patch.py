@@ -291,22 +291,6 @@ def base_cone(design, root, depth):
     return order
 
 
-def forced_root(design, order, root, net, value):
-    """The root's signature with one net of its cone forced to a value."""
-    values = {net: value}
-    for current in order:
-        if current in values:
-            continue
-        name, pin = design.driver[current]
-        cell, pins = design.instances[name]
-        inputs = {}
-        for input_pin in design.cells[cell]["inputs"]:
-            source = pins.get(input_pin, "1'b0")
-            inputs[input_pin] = values[source] if source in values else design.value(source)
-        values[current] = evaluate(design.cells[cell]["outputs"][pin], inputs)
-    return values.get(root, design.value(root))
-
-
 def forced_values(design, order, net, value):
     """Signatures of a cone's nets with one net of it forced to a value."""
     values = {net: value}
@@ -321,6 +305,11 @@ def forced_values(design, order, net, value):
             inputs[input_pin] = values[source] if source in values else design.value(source)
         values[current] = evaluate(design.cells[cell]["outputs"][pin], inputs)
     return values
+
+
+def forced_root(design, order, root, net, value):
+    """The root's signature with one net of its cone forced to a value."""
+    return forced_values(design, order, net, value).get(root, design.value(root))
 
 
 def cone_loads(design, order, net):
