@@ -75,7 +75,11 @@ across a hierarchy does not apply.
 Release 1.2 is commit ea28013 (run r22, runs/r22_release12.rst). Its base
 is the clean build of commit 066f6fd; the fix was rebuilt in that checkout
 at ea28013, whose two commits change the fix's splice script and the scan
-flush's reading of spare flops, and no input of the base. Its changes against release 1.1 are:
+flush's reading of spare flops, and no input of the base. Commits after
+ea28013 change documents, the pending list and one refactor of the fix's
+cone script whose patch on r22's inputs is byte for byte the same.
+
+Its changes against release 1.1 are:
 
 * Spare cells: 35 modules of 16 cells on a 300 um grid, weighted by the
   logic's density, inputs on shared ties and flops on the clock tree
