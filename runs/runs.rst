@@ -79,9 +79,9 @@ r21    04e9da7   clean       +0.232    0.000     +0.112    64 edges        0    
 r22    066f6fd   clean       +0.132    0.000     +0.105    73 edges        0         2,332,797        41,338
                  build,
                  base
-r22    ea28013   clean       -3.440    -4.216    +0.105    base's          8, then   2,332,797        41,338
-                 build,                                                    see rst
-                 ECO
+r22    ea28013   clean       -3.440    -4.216    +0.105    base's          0         2,332,797        41,338
+                 build,                                                    (8 at
+                 ECO                                                       066f6fd)
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all

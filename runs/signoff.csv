@@ -3,16 +3,33 @@ nde,bench_fifo_peak,249
 nde,bench_latency_cycles,12
 nde,bench_line_cycles,529
 nde,bench_raster_cycles,511
-nde,cell_area_um2,820408
+nde,cell_area_um2,830678
 nde,core_area_um2,5.23752e+06
 nde,die_area_um2,5.30934e+06
 nde,excepted_endpoints,454
 nde,exceptions,24
-nde,hold_slack_ns,0.112452
+nde,hold_slack_ns,0.105282
 nde,max_delays_ns,58.695
 nde,period_ns,8.695
-nde,power_mw,29.3094
-nde,setup_slack_ns,0.231807
+nde,power_mw,30.195
+nde,setup_slack_ns,0.131524
 nde,synth_cells,29131
 nde,timed_endpoints,42669
-nde,wire_length_um,5.87748e+06
+nde,wire_length_um,5.83884e+06
+nde_eco,bench_fifo_peak,249
+nde_eco,bench_latency_cycles,12
+nde_eco,bench_line_cycles,529
+nde_eco,bench_raster_cycles,511
+nde_eco,cell_area_um2,830678
+nde_eco,core_area_um2,5.23752e+06
+nde_eco,die_area_um2,5.30934e+06
+nde_eco,excepted_endpoints,454
+nde_eco,exceptions,24
+nde_eco,hold_slack_ns,0.105282
+nde_eco,max_delays_ns,58.695
+nde_eco,period_ns,8.695
+nde_eco,power_mw,30.21
+nde_eco,setup_slack_ns,-3.4398
+nde_eco,synth_cells,29559
+nde_eco,timed_endpoints,42681
+nde_eco,wire_length_um,5.87884e+06

@@ -26,15 +26,15 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 **Release 1.2's base passes sign-off; its metal-only fix does not.** Run
 r22 rebuilt the block from a clean checkout of commit 066f6fd with `make
 signoff SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29 checks
-for the base with its spare cells. The fix, level `nde_eco`, passed 27
-checks there, among them the frozen check (no cell added, removed, moved or
-resized, and Via4, Metal5, TopVia1 and TopMetal1 unchanged), both
-equivalence checks, the patched testbench, mutants and coverage, LVS, the
-drop and the goals. It misses setup at raster_ready and the slew and
-capacitance limits on its long wires (`signoff/pending`, runs/r22_release12.rst).
-Its first build also left 8 Metal4 faults at kept Metal5 vias, mended at
-commit f9d03ae and rebuilt in the same checkout at ea28013 (section Release
-1.2).
+for the base with its spare cells, and `signoff run signoff/nde.toml
+--release` on that build gave `SIGNOFF PASS nde` on 30 checks with the
+record (19 of 19 figures). The fix, level `nde_eco`, was rebuilt in the same
+checkout at ea28013 and passed 29 checks with `--record`: the frozen check
+(no cell added, removed, moved or resized, and Via4, Metal5, TopVia1 and
+TopMetal1 unchanged), both equivalence checks, the patched testbench,
+mutants, coverage and its fault, DRC, LVS, routing, the drop and the goals.
+It misses setup at raster_ready and the slew and capacitance limits on its
+long wires, which stand in `signoff/pending` (runs/r22_release12.rst).
 
 The table gives each target against release 1.1 (run r21, commit 04e9da7)
 and release 1.2 (run r22), for the base and the fix. Timing is sign-off's
@@ -48,7 +48,7 @@ typical and fast corners.
 | Core clock insertion delay (project's check) | <= 3.0 ns | 1.664 to 1.999 ns | 1.837 to 2.173 ns | 1.837 to 2.173 ns |
 | Core clock skew over the flops (project's check) | <= 0.40 ns | 0.335 ns | 0.336 ns | 0.336 ns |
 | Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.050% | 0.061% | 0.061% |
-| DRC, LVS, antenna, router | clean, no waiver | clean | clean | LVS, antenna clean; 8 Metal4 faults in the first build, see below |
+| DRC, LVS, antenna, router | clean, no waiver | clean | clean | clean (8 Metal4 faults of the first build mended) |
 | Slew, capacitance, fanout | Liberty limits | clean | clean | 7 slew and 3 capacitance misses (missed) |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean | clean |
 | Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.11% | 52.34% | 52.34% |
