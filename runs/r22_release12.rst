@@ -138,7 +138,9 @@ rebuilt fix gave the same timing and no rule fault.
 With the pending rows of the release commit the same failures read as
 open. ``signoff run signoff/nde.toml --release`` on the base gave
 ``SIGNOFF PASS nde: 30 passed`` with the record (19 of 19 figures), in 19
-minutes. The project's scripts gave the following.
+minutes. A release run of nde_eco was started on the same build; the
+release bars admit no open item, so it cannot pass while the fix's setup
+and electrical rows stand, and its verdict was not waited for. The project's scripts gave the following.
 
 =============================  =============================================
 Script                         Result
