@@ -79,18 +79,8 @@ if {[file exists $::env(ECO_OUT)/free_boxes.txt]} {
     close $list
 }
 
-proc near_crowd {box} {
-    global crowd_windows
-    foreach window $crowd_windows {
-        lassign $window llx lly urx ury
-        if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
-    }
-    return 0
-}
-
-proc near_shut {box} {
-    global shut_windows
-    foreach window $shut_windows {
+proc in_windows {box windows} {
+    foreach window $windows {
         lassign $window llx lly urx ury
         if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
     }
@@ -216,8 +206,8 @@ foreach net [$block getNets] {
         }
         if {[$layer getRoutingLevel] > $eco_max_level} { set high 1 }
         if {!$near && [near_patch $item]} { set near 1 }
-        if {!$near && [llength $crowd_windows] && [near_crowd $item]} { set near 1 }
-        if {!$shut && [llength $shut_windows] && [near_shut $item]} { set shut 1 }
+        if {!$near && [llength $crowd_windows] && [in_windows $item $crowd_windows]} { set near 1 }
+        if {!$shut && [llength $shut_windows] && [in_windows $item $shut_windows]} { set shut 1 }
     }
     odb::delete_dbWireShapeItr $walker
     if {($near && !$high) || $shut} {

@@ -71,11 +71,15 @@ def main():
     kept = set(name for name in open(kept_path).read().split() if name)
     segments = defaultdict(list)
     segments_path = os.path.join(os.path.dirname(kept_path), "kept_segments.txt")
-    if os.path.exists(segments_path):
-        for line in open(segments_path):
-            fields = line.split()
-            if len(fields) == 5:
-                segments[fields[0]].append(tuple(int(value) for value in fields[1:]))
+    if not os.path.exists(segments_path):
+        sys.exit(f"FAIL: {segments_path}, the kept Metal4 stubs of the routing stage, is missing")
+    for line in open(segments_path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 5:
+            sys.exit(f"FAIL: unread line in {segments_path}: {line.strip()}")
+        segments[fields[0]].append(tuple(int(value) for value in fields[1:]))
     free = set(name for name in open(free_path).read().split() if name)
     bound = open(bound_path).read().split("\n")
     routed = open(routed_path).read().split("\n")

@@ -18,9 +18,6 @@ set eco_shut_reach 1.0
 # its driver, since a size-1 spare loses about 1 ns a 300 um at the slow corner.
 set eco_long_wire    150.0
 set eco_buffer_reach 120.0
-# Refinement of the binding: passes, and how far a gate may move in one step.
-set eco_refine_passes 0
-set eco_refine_reach  900.0
 # A patch is cut at base nets of logic that arrive by this time at the slow
 # corner, 70% of the period, and at registers otherwise, so that it is not
 # hung on the end of a base path that has no room left.
