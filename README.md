@@ -76,8 +76,11 @@ Release 1.2 is commit ea28013 (run r22, runs/r22_release12.rst). Its base
 is the clean build of commit 066f6fd; the fix was rebuilt in that checkout
 at ea28013, whose two commits change the fix's splice script and the scan
 flush's reading of spare flops, and no input of the base. Commits after
-ea28013 change documents, the pending list and one refactor of the fix's
-cone script whose patch on r22's inputs is byte for byte the same.
+ea28013 change documents, the pending list and the sign-off record, and
+tidy the fix's scripts (a shared forced-cone walk, the binding's disused
+refinement removed, one window test, a missing stub list made an error):
+`make eco` after them gave routed and final DEFs byte for byte equal to
+r22's.
 
 Its changes against release 1.1 are:
 
