@@ -432,7 +432,7 @@ eco: $(FLOW_DIR)/6_final.gds
 	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_timing.log)
 	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v,$(ECO_DIR)/patch/patch.sdc)
 	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
-	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/blocked_nets.txt $(ECO_DIR)/shut.txt $(ECO_DIR)/free_boxes.txt; \
+	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/blocked_nets.txt $(ECO_DIR)/shut.txt $(ECO_DIR)/free_boxes.txt $(ECO_DIR)/held_nets.txt; \
 	for attempt in $(ECO_ATTEMPTS); do \
 		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
 			ECO_BLOCKED_NETS=$(ECO_DIR)/blocked_nets.txt \
@@ -444,7 +444,9 @@ eco: $(FLOW_DIR)/6_final.gds
 			echo "routed at attempt $$attempt"; break; fi; \
 		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { grep -E 'ERROR|Error' $(ECO_DIR)/eco_route_$$attempt.log | head -5; exit 1; }; \
 		sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log | sed 's/\\//g' > $(ECO_DIR)/shut_now.txt; \
-		grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt | sed 's|/[^/]*$$||' >> $(ECO_DIR)/blocked.txt; \
+		for pin in $$(grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt); do \
+			if grep -qxF "$$pin" $(ECO_DIR)/shut.txt; then echo "$${pin%/*}" >> $(ECO_DIR)/blocked.txt; \
+			else echo "$$pin" >> $(ECO_DIR)/shut.txt; fi; done; \
 		sed -n 's/^eco route: passing over //p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
 		grep -vE '^(spare_|tie_shared|PIN/)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
 		for pin in $$(sed -n 's|^PIN/\(eco_keep_[0-9]*\).*|\1|p' $(ECO_DIR)/shut_now.txt); do \

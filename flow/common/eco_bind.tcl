@@ -56,6 +56,34 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc pin_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Pin of a net nearest a point, with its distance. A tap's branch starts
+# there, since the net keeps its wires.
+proc nearest_pin {net point} {
+    set best {}
+    set best_distance 1e18
+    foreach iterm [$net getITerms] {
+        if {[dict exists $::moving_pins [pin_key $iterm]]} continue
+        set gap [distance [pin_point $iterm] $point]
+        if {$gap < $best_distance} {
+            set best [pin_point $iterm]
+            set best_distance $gap
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set here [list [$box xCenter] [$box yCenter]]
+        if {[distance $here $point] < $best_distance} {
+            set best $here
+            set best_distance [distance $here $point]
+        }
+    }
+    list $best_distance $best
+}
+
 proc mean_point {points} {
     set x 0.0
     set y 0.0
@@ -181,7 +209,16 @@ proc spare_within {master point reach} {
 # ------------------------------------------------------------------------------
 
 array set input_nets {}
+array set inverse_nets {}
 array set input_register {}
+foreach entry $eco_inverse {
+    set nets {}
+    foreach name [lrange $entry 1 end] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    set inverse_nets([lindex $entry 0]) $nets
+}
 foreach entry $eco_inputs {
     set port [lindex $entry 0]
     if {[lindex $entry 1] eq "base"} {
@@ -201,7 +238,14 @@ foreach entry $eco_inputs {
     }
 }
 
-# Base pins that the patch drives give its centre.
+# Base pins that the patch drives give its centre. They leave their nets,
+# so no tap is taken at them.
+set moving_pins {}
+foreach entry $eco_outputs {
+    set target [lindex $entry 0]
+    if {[string match new:* $target] || [string match port:* $target]} continue
+    dict set moving_pins [pin_key [target_iterm $target]] 1
+}
 set anchors {}
 foreach entry $eco_outputs {
     set target [lindex $entry 0]
@@ -352,13 +396,71 @@ proc to_new_flop {name} {
     }
     return 1
 }
-set order [lsort -integer -index 2 [lsort -integer -index 1 \
-    [lmap gate $eco_gates { list $gate [gate_depth [lindex $gate 0]] [to_new_flop [lindex $gate 0]] }]]]
+# Arrival of each base input and required time of each output at the slow
+# corner, from the patch's constraints, and the latest input behind each
+# gate
+array set arrival {}
+set period 0.0
+set required_of {}
+set constraints [open [file dirname $::env(ECO_PLAN)]/patch.sdc]
+foreach line [split [read $constraints] "\n"] {
+    regexp {create_clock .*-period ([0-9.]+)} $line - period
+    if {[regexp {set_input_delay -clock \S+ ([-0-9.]+) \[get_ports (\S+)\]} $line - value port]} {
+        set arrival($port) $value
+    }
+    if {[regexp {set_output_delay -clock \S+ ([-0-9.]+) \[get_ports (\S+)\]} $line - value port]} {
+        dict set required_of $port [expr {$period - $value + $eco_wire_allowance}]
+    }
+}
+close $constraints
+array set gate_of {}
+foreach gate $eco_gates { set gate_of([lindex $gate 0]) $gate }
+proc latest_input {name} {
+    global gate_of drivers_of arrival latest_cache
+    if {[info exists latest_cache($name)]} { return $latest_cache($name) }
+    set latest 0.0
+    foreach connection [lrange $gate_of($name) 2 end] {
+        lassign [split $connection =] pin signal
+        if {$pin in {Y X}} continue
+        if {[regexp {^in:(.*)$} $signal - port] && [info exists arrival($port)]} {
+            set latest [expr {max($latest, $arrival($port))}]
+        } elseif {[info exists drivers_of($signal)]} {
+            set latest [expr {max($latest, [latest_input $drivers_of($signal)])}]
+        }
+    }
+    set latest_cache($name) $latest
+    return $latest
+}
+
+# Gates behind a late input bind first, so that they take the spares
+# nearest their base pins.
+set order [lsort -integer -index 3 [lsort -integer -index 2 [lsort -integer -index 1 \
+    [lmap gate $eco_gates { list $gate [gate_depth [lindex $gate 0]] [to_new_flop [lindex $gate 0]] \
+        [expr {[latest_input [lindex $gate 0]] > $eco_late_arrival ? 0 : 1}] }]]]]
+
+# Nearest pin to a point among the copies of a base input, in either
+# polarity
+proc input_anchor {port point} {
+    global input_nets inverse_nets
+    set best {}
+    set best_distance 1e18
+    set nets [expr {[info exists input_nets($port)] ? $input_nets($port) : {}}]
+    if {[info exists inverse_nets($port)]} { lappend nets {*}$inverse_nets($port) }
+    foreach net $nets {
+        lassign [nearest_pin $net $point] gap here
+        if {[llength $here] && $gap < $best_distance} {
+            set best $here
+            set best_distance $gap
+        }
+    }
+    return $best
+}
 
 # A gate away from the base pins goes to the middle of the spares that its
 # loads took, and not towards its base inputs, so that where a module has
 # run out of a kind the gate's own inputs follow it to the next module and
-# a path makes one long hop rather than running back and forth.
+# a path makes one long hop rather than running back and forth. A gate fed
+# by a late base input goes towards the nearest copy of that input as well.
 array set spare_of {}
 foreach item $order {
     lassign [lindex $item 0] name master
@@ -372,10 +474,250 @@ foreach item $order {
         lappend points {*}[base_points $targets_of($output_of_gate($name))]
     }
     if {[llength $points]} { set place($name) [mean_point $points] }
+    set anchors {}
+    foreach connection [lrange [lindex $item 0] 2 end] {
+        lassign [split $connection =] pin signal
+        if {$pin ni {Y X} && [regexp {^in:(.*)$} $signal - port] && [info exists arrival($port)]
+                && $arrival($port) > $eco_late_arrival && [llength [set anchor [input_anchor $port $place($name)]]]} {
+            lappend anchors $anchor
+        }
+    }
+    if {[llength $anchors]} { set place($name) [mean_point [list $place($name) {*}$anchors]] }
     set spare_of($name) [take_spare $master $place($name)]
     set box [$spare_of($name) getBBox]
     set place($name) [list [$box xCenter] [$box yCenter]]
 }
+
+# ------------------------------------------------------------------------------
+# Timed refinement
+# ------------------------------------------------------------------------------
+
+# The patch is timed on its spares' places at the slow corner: each gate
+# takes its kind's delay for the wire to its loads, a load gate a share of
+# the slew that this leaves it, and a base input adds a delay for its branch
+# from the nearest copy of either polarity.
+
+# Pins of every copy of each base input, and places of the new flops
+array set copy_points {}
+foreach port [array names input_nets] {
+    set nets $input_nets($port)
+    if {[info exists inverse_nets($port)]} { lappend nets {*}$inverse_nets($port) }
+    set points {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![dict exists $moving_pins [pin_key $iterm]]} { lappend points [pin_point $iterm] }
+        }
+    }
+    set copy_points($port) $points
+}
+foreach port [array names input_register] {
+    set box [$new_flop($input_register($port)) getBBox]
+    set copy_points($port) [list [list [$box xCenter] [$box yCenter]]]
+}
+
+# Loads and ends of each gate
+array set end_points {}
+array set end_required {}
+foreach entry $eco_outputs {
+    lassign $entry target signal
+    if {![info exists drivers_of($signal)] || ![regexp {^net:(.*)$} $signal - port]} continue
+    set gate $drivers_of($signal)
+    if {[regexp {^new:(.*)/[A-Z_]+$} $target - register]} {
+        set box [$new_flop($register) getBBox]
+        lappend end_points($gate) [list [$box xCenter] [$box yCenter]]
+    } elseif {![string match port:* $target]} {
+        lappend end_points($gate) [pin_point [target_iterm $target]]
+    }
+    if {[dict exists $required_of $port]} {
+        set value [dict get $required_of $port]
+        set end_required($gate) [expr {[info exists end_required($gate)] ? min($end_required($gate), $value) : $value}]
+    }
+}
+array set fanin {}
+array set fanout {}
+foreach gate $eco_gates {
+    set name [lindex $gate 0]
+    set fanin($name) {}
+    set fanout($name) [expr {[info exists loads_of($output_of_gate($name))] ? $loads_of($output_of_gate($name)) : {}}]
+    foreach connection [lrange $gate 2 end] {
+        lassign [split $connection =] pin signal
+        if {$pin in {Y X}} continue
+        if {[info exists drivers_of($signal)]} {
+            lappend fanin($name) [list gate $drivers_of($signal)]
+        } elseif {[regexp {^in:(.*)$} $signal - port] && [info exists copy_points($port)]} {
+            lappend fanin($name) [list port $port]
+        }
+    }
+}
+
+proc gate_delay {name} {
+    global place fanout end_points gate_of eco_drive eco_wire_cap eco_pin_cap
+    set points [list $place($name)]
+    foreach load $fanout($name) { lappend points $place($load) }
+    if {[info exists end_points($name)]} { lappend points {*}$end_points($name) }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set wire [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    lassign [dict get $eco_drive [lindex $gate_of($name) 1]] intrinsic slope
+    set ramp [expr {$slope * ($wire * $eco_wire_cap + ([llength $points] - 1) * $eco_pin_cap)}]
+    list [expr {$intrinsic + $ramp}] [expr {1.3 * $ramp}] $wire
+}
+
+array set branch_cache {}
+proc branch_arrival {port point} {
+    global arrival copy_points eco_branch_delay branch_cache
+    set key $port,[join $point ,]
+    if {![info exists branch_cache($key)]} {
+        set gap 1e18
+        foreach copy $copy_points($port) { set gap [expr {min($gap, [distance $copy $point])}] }
+        set branch_cache($key) [expr {$arrival($port) + $gap / $::dbu * $eco_branch_delay}]
+    }
+    return $branch_cache($key)
+}
+
+# Cost of the binding, worst slack of the patch and the gates within 10 ps
+# of it
+proc patch_slack {} {
+    global eco_gates fanin fanout end_required
+    set order {}
+    set pending {}
+    foreach gate $eco_gates { dict set pending [lindex $gate 0] [llength [lsearch -all -index 0 $fanin([lindex $gate 0]) gate]] }
+    set ready [dict keys [dict filter $pending value 0]]
+    while {[llength $ready]} {
+        set name [lindex $ready 0]
+        set ready [lrange $ready 1 end]
+        lappend order $name
+        foreach load $fanout($name) {
+            dict incr pending $load -1
+            if {[dict get $pending $load] == 0} { lappend ready $load }
+        }
+    }
+    array set delay {}
+    array set late {}
+    array set slew {}
+    set length 0.0
+    foreach name $order {
+        lassign [gate_delay $name] delay($name) slew($name) wire
+        set length [expr {$length + $wire}]
+        set latest 0.0
+        foreach source $fanin($name) {
+            lassign $source kind from
+            if {$kind eq "gate"} {
+                set value [expr {$late($from) + $::eco_slew_delay * $slew($from)}]
+            } else {
+                set value [branch_arrival $from $::place($name)]
+                set length [expr {$length + ($value - $::arrival($from)) / $::eco_branch_delay}]
+            }
+            set latest [expr {max($latest, $value)}]
+        }
+        set late($name) [expr {$latest + $delay($name)}]
+    }
+    array set need {}
+    foreach name [lreverse $order] {
+        set value [expr {[info exists end_required($name)] ? $end_required($name) - $::eco_slew_delay * $slew($name) : 1e9}]
+        foreach load $fanout($name) { set value [expr {min($value, $need($load) - $delay($load) - $::eco_slew_delay * $slew($name))}] }
+        set need($name) $value
+    }
+    set worst 1e9
+    set shortfall 0.0
+    foreach name $order {
+        set worst [expr {min($worst, $need($name) - $late($name))}]
+        if {[info exists end_required($name)]} {
+            set ending [expr {$late($name) + $::eco_slew_delay * $slew($name)}]
+            set shortfall [expr {$shortfall + max(0.0, $::eco_refine_aim - ($end_required($name) - $ending))}]
+        }
+    }
+    set critical {}
+    foreach name $order { if {$need($name) - $late($name) < $worst + 0.01} { lappend critical $name } }
+    list [expr {$shortfall + $::eco_refine_wire * $length}] $worst $critical
+}
+
+proc spare_point {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+# The search anneals: a move to a free spare of the gate's kind within
+# reach, or a trade of spares between two gates of one kind, is kept where
+# it lowers the cost, and now and then where it raises it a little, so that
+# a path of several gates can move together. The cost is the shortfall of
+# the patch's ends below the aim and a share of its wire, which keeps the
+# gates off paths that have slack from wandering. The best binding seen is
+# kept, and the random sequence is seeded, so the binding repeats.
+expr {srand(1)}
+lassign [patch_slack] cost worst critical
+set start $worst
+set best_cost $cost
+set best_worst $worst
+set best_spares [array get spare_of]
+set names [lsort [array names spare_of]]
+set moves 0
+for {set step 0} {$step < $eco_refine_steps} {incr step} {
+    set temperature [expr {$eco_refine_heat * (1.0 - double($step) / $eco_refine_steps)}]
+    if {rand() < 0.5 && [llength $critical]} {
+        set name [lindex $critical [expr {int(rand() * [llength $critical])}]]
+    } else {
+        set name [lindex $names [expr {int(rand() * [llength $names])}]]
+    }
+    set master [lindex $gate_of($name) 1]
+    set home $place($name)
+    set options {}
+    if {[info exists free($master)]} {
+        foreach inst $free($master) {
+            if {[distance [spare_point $inst] $home] <= $eco_refine_reach * $dbu} { lappend options [list free $inst] }
+        }
+    }
+    foreach other $names {
+        if {$other ne $name && [lindex $gate_of($other) 1] eq $master
+                && [distance $place($other) $home] <= $eco_refine_reach * $dbu} { lappend options [list trade $other] }
+    }
+    if {![llength $options]} continue
+    lassign [lindex $options [expr {int(rand() * [llength $options])}]] kind item
+    if {$kind eq "free"} {
+        set place($name) [spare_point $item]
+    } else {
+        set place($name) $place($item)
+        set place($item) $home
+    }
+    lassign [patch_slack] value value_worst value_critical
+    set change [expr {$value - $cost}]
+    if {$change <= 0 || ($temperature > 0 && rand() < exp(-$change / $temperature))} {
+        if {$kind eq "free"} {
+            set index [lsearch -exact $free($master) $item]
+            set free($master) [lreplace $free($master) $index $index $spare_of($name)]
+            set spare_of($name) $item
+        } else {
+            set held $spare_of($name)
+            set spare_of($name) $spare_of($item)
+            set spare_of($item) $held
+        }
+        set cost $value
+        set worst $value_worst
+        set critical $value_critical
+        incr moves
+        if {$cost < $best_cost - 1e-9} {
+            set best_cost $cost
+            set best_worst $worst
+            set best_spares [array get spare_of]
+        }
+    } else {
+        set place($name) $home
+        if {$kind eq "trade"} { set place($item) [spare_point $spare_of($item)] }
+    }
+}
+
+# The best binding seen, with the free lists to match
+foreach name $names { lappend free([lindex $gate_of($name) 1]) $spare_of($name) }
+array set spare_of $best_spares
+foreach name $names {
+    set master [lindex $gate_of($name) 1]
+    set index [lsearch -exact $free($master) $spare_of($name)]
+    set free($master) [lreplace $free($master) $index $index]
+    set place($name) [spare_point $spare_of($name)]
+}
+puts [format "eco refine: worst estimated slack %.3f ns, cost %.3f, from %.3f ns; %d moves kept" \
+    $best_worst $best_cost $start $moves]
 
 # ------------------------------------------------------------------------------
 # Connections
@@ -387,6 +729,16 @@ proc touch {net} {
     if {$net ne "NULL"} { set touched([$net getName]) $net }
 }
 
+# Base nets that only gain pins keep their wires, and the router adds a
+# branch to each new pin.
+set added_pins {}
+set lost_pins {}
+set created {}
+proc new_net {name} {
+    dict set ::created $name 1
+    odb::dbNet_create $::block $name
+}
+
 # Tie nets and logic spares are held from repair; the hold is lifted for the
 # move and put back on the nets.
 proc move_pin {iterm net} {
@@ -395,6 +747,7 @@ proc move_pin {iterm net} {
     set old [$iterm getNet]
     touch $old
     if {$old ne "NULL"} {
+        dict set ::lost_pins [$old getName] 1
         set held [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -404,6 +757,7 @@ proc move_pin {iterm net} {
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $held
+    dict lappend ::added_pins [$net getName] [pin_key $iterm]
     touch $net
 }
 
@@ -417,7 +771,7 @@ proc signal_net {signal point} {
         if {[info exists input_register($port)]} {
             set signal net:q_$input_register($port)
             if {![info exists patch_net($signal)]} {
-                set net [odb::dbNet_create $block eco_q_[regsub -all {[^A-Za-z0-9_]} $input_register($port) _]]
+                set net [new_net eco_q_[regsub -all {[^A-Za-z0-9_]} $input_register($port) _]]
                 [$new_flop($input_register($port)) findITerm Q] connect $net
                 set patch_net($signal) $net
             }
@@ -432,10 +786,9 @@ proc signal_net {signal point} {
         # there, because its wire loads the driver outside the block.
         set inside [lmap net $input_nets($port) { expr {[llength [$net getBTerms]] ? [continue] : $net} }]
         foreach net [expr {[llength $inside] ? $inside : $input_nets($port)}] {
-            set point_of [driver_point $net]
-            if {![llength $point_of] || [net_blocked $net]} continue
+            if {![llength [driver_point $net]] || [net_blocked $net]} continue
             if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "RESET"} continue
-            set gap [distance $point_of $point]
+            set gap [lindex [nearest_pin $net $point] 0]
             set nearest_distance [expr {min($nearest_distance, $gap)}]
             if {[load_count $net] >= $max_loads} continue
             if {$gap < $best_distance} {
@@ -443,14 +796,45 @@ proc signal_net {signal point} {
                 set best_distance $gap
             }
         }
+        set inverted [inverse_net $port $point [expr {min($best_distance, $nearest_distance + $::eco_split_gap * $::dbu)}]]
+        if {$inverted ne "NULL"} { return $inverted }
         if {$best eq "NULL" || $best_distance > $nearest_distance + $::eco_split_gap * $::dbu} {
             set best [split_net $port $point]
         }
         return [long_net $port $best $point]
     }
     set name eco_[regsub -all {[^A-Za-z0-9_]} [string range $signal 4 end] _]
-    set patch_net($signal) [odb::dbNet_create $block $name]
+    set patch_net($signal) [new_net $name]
     return $patch_net($signal)
+}
+
+# A copy of the input's complement that runs much nearer the gate than any
+# true copy is tapped through a spare inverter beside the gate, because a
+# late input such as raster_valid reaches the raster's logic in one polarity
+# only.
+proc inverse_net {port point reach} {
+    global inverse_nets input_nets max_loads
+    if {![info exists inverse_nets($port)]} { return NULL }
+    set best NULL
+    set best_distance [expr {$reach - $::eco_split_gap * $::dbu}]
+    foreach net $inverse_nets($port) {
+        if {[llength [$net getBTerms]] || [net_blocked $net] || [load_count $net] >= $max_loads} continue
+        if {![llength [driver_point $net]]} continue
+        set gap [lindex [nearest_pin $net $point] 0]
+        if {$gap < $best_distance} {
+            set best $net
+            set best_distance $gap
+        }
+    }
+    if {$best eq "NULL"} { return NULL }
+    set inverter [spare_within sg13g2_inv_1 $point [expr {$::eco_inverter_reach * $::dbu}]]
+    if {$inverter eq "NULL"} { return NULL }
+    set net [new_net eco_inverse_[$inverter getName]]
+    move_pin [$inverter findITerm A] $best
+    move_pin [$inverter findITerm Y] $net
+    lappend input_nets($port) $net
+    puts "inverse: [$inverter getName] takes $port from [$best getName]"
+    return $net
 }
 
 # Where every net of an input is at the load limit, a spare buffer on the
@@ -460,13 +844,16 @@ proc split_net {port point} {
     global block input_nets
     set best NULL
     set best_distance 1e18
-    foreach net $input_nets($port) {
-        set point_of [driver_point $net]
-        if {[net_blocked $net]} continue
-        if {[llength $point_of] && [distance $point_of $point] < $best_distance} {
-            set best $net
-            set best_distance [distance $point_of $point]
+    foreach pass {free any} {
+        foreach net $input_nets($port) {
+            set point_of [driver_point $net]
+            if {$pass eq "free" && [net_blocked $net]} continue
+            if {[llength $point_of] && [distance $point_of $point] < $best_distance} {
+                set best $net
+                set best_distance [distance $point_of $point]
+            }
         }
+        if {$best ne "NULL"} break
     }
     if {$best eq "NULL"} { fail "no base net of $port has a driver" }
     set buffer [take_spare sg13g2_buf_2 $point]
@@ -477,7 +864,7 @@ proc split_net {port point} {
         if {![$iterm isInputSignal]} continue
         if {$moved eq "NULL" || [distance [pin_point $iterm] $here] < [distance [pin_point $moved] $here]} { set moved $iterm }
     }
-    set net [odb::dbNet_create $block eco_split_[$buffer getName]]
+    set net [new_net eco_split_[$buffer getName]]
     move_pin [$buffer findITerm X] $net
     move_pin $moved $net
     move_pin [$buffer findITerm A] $best
@@ -486,24 +873,24 @@ proc split_net {port point} {
     return $net
 }
 
-# A base net whose driver stands far from the gate reaches it through a
-# spare buffer beside that driver, so that a size-1 cell or flop of the base
-# does not drive the long wire. The buffered net serves later gates too.
+# A base net whose nearest pin stands far from the gate reaches it through
+# a spare buffer beside that pin, so that the base driver does not take the
+# long branch. The buffered net serves later gates too.
 array set long_buffered {}
 proc long_net {port net point} {
     global block input_nets long_buffered eco_long_wire eco_buffer_reach dbu
-    set driver [driver_point $net]
-    if {![llength $driver] || [distance $driver $point] <= $eco_long_wire * $dbu} { return $net }
+    lassign [nearest_pin $net $point] gap tap
+    if {![llength $tap] || $gap <= $eco_long_wire * $dbu} { return $net }
     foreach candidate $input_nets($port) {
         if {[info exists long_buffered([$candidate getName])] && [load_count $candidate] < $::max_loads} { return $candidate }
     }
     if {[load_count $net] >= $::max_loads} { return $net }
-    set buffer [spare_within sg13g2_buf_2 $driver [expr {$eco_buffer_reach * $dbu}]]
+    set buffer [spare_within sg13g2_buf_2 $tap [expr {$eco_buffer_reach * $dbu}]]
     if {$buffer eq "NULL"} {
-        puts "long: no spare buffer near the driver of [$net getName]"
+        puts "long: no spare buffer near [$net getName] on the way to the gate"
         return $net
     }
-    set long [odb::dbNet_create $block eco_long_[$buffer getName]]
+    set long [new_net eco_long_[$buffer getName]]
     move_pin [$buffer findITerm A] $net
     move_pin [$buffer findITerm X] $long
     set long_buffered([$long getName]) 1
@@ -590,7 +977,7 @@ foreach signal [lsort [array names patch_net]] {
         puts "long: no spare buffer near [[$driver getInst] getName]"
         continue
     }
-    set long [odb::dbNet_create $block eco_long_[$buffer getName]]
+    set long [new_net eco_long_[$buffer getName]]
     move_pin [$buffer findITerm A] $net
     move_pin [$buffer findITerm X] $long
     foreach iterm $far { move_pin $iterm $long }
@@ -646,9 +1033,18 @@ puts "eco dead gates: $dead, inputs left on their nets for want of a tie within 
 # ------------------------------------------------------------------------------
 
 # Every net whose pins changed is routed again. The routing stage takes its
-# wires off, all but those on Metal5 and above.
+# wires off, all but those on Metal5 and above, except on base nets that
+# only gained pins, which keep every wire and gain branches.
 set list [open $out/touched.txt w]
-foreach name [lsort [array names touched]] { puts $list $name }
+set taps [open $out/taps.txt w]
+foreach name [lsort [array names touched]] {
+    puts $list $name
+    set net $touched($name)
+    if {[dict exists $created $name] || [dict exists $lost_pins $name] || ![dict exists $added_pins $name]} continue
+    if {[$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+    puts $taps [list $name {*}[dict get $added_pins $name]]
+}
+close $taps
 close $list
 # Spares used and left, by kind
 array set used_kind {}

@@ -318,7 +318,7 @@ def cone_loads(design, order, net):
     return [(name, pin) for name, pin in design.loads.get(net, []) if name in inside]
 
 
-def rectify(base, new, base_root, new_root, care, size_of):
+def rectify(base, new, base_root, new_root, care, size_of, barred):
     """Best single base net whose loads in the root's cone, fed a new signal,
     make the root take its new function. Returns (net, signal, loads) or None."""
     order = base_cone(base, base_root, 10)
@@ -328,6 +328,10 @@ def rectify(base, new, base_root, new_root, care, size_of):
         candidates.setdefault(new.value(net), net)
     found = []
     for net in [base_root] + list(reversed(order)):
+        # A mend inside the cone puts its gates on every path through the
+        # net, so a late net is mended at the register instead.
+        if net in barred and net != base_root:
+            continue
         if net == base_root:
             low, high = 0, MASK
         else:
@@ -398,9 +402,12 @@ def plan(mapped_path, out_dir):
     for port, target in sorted(patch["outputs"].items()):
         outputs.append([target, signal(port)])
     inputs = []
+    inverse = []
     for port, entry in sorted(patch["inputs"].items()):
         if entry["kind"] == "base":
             inputs.append([port, "base"] + entry["nets"][:64])
+            if entry.get("inverse"):
+                inverse.append([port] + entry["inverse"][:64])
         else:
             inputs.append([port, "new_register", entry["register"]])
     with open(os.path.join(out_dir, "plan.tcl"), "w") as out:
@@ -408,6 +415,7 @@ def plan(mapped_path, out_dir):
         out.write("set eco_gates {\n" + "\n".join("    " + tcl_list(gate) for gate in gates) + "\n}\n")
         out.write("set eco_inputs {\n" + "\n".join("    " + tcl_list(entry) for entry in inputs) + "\n}\n")
         out.write("set eco_outputs {\n" + "\n".join("    " + tcl_list(entry) for entry in outputs) + "\n}\n")
+        out.write("set eco_inverse {\n" + "\n".join("    " + tcl_list(entry) for entry in inverse) + "\n}\n")
     kinds = defaultdict(int)
     for gate in gates:
         kinds[gate[1]] += 1
@@ -556,11 +564,18 @@ def main():
     # Registers whose mend the routed netlist's proof found wrong, though the
     # random values passed it, have their whole cone rebuilt.
     whole = set()
+    disproved = defaultdict(set)
     settings = os.path.join("flow", os.environ.get("FLOW_BLOCK", "nde"), "patch.tcl")
     if os.path.exists(settings):
-        match = re.search(r"set eco_whole_registers \{([^}]*)\}", open(settings).read())
+        text = open(settings).read()
+        match = re.search(r"set eco_whole_registers \{([^}]*)\}", text)
         if match:
             whole = set(match.group(1).split())
+        match = re.search(r"set eco_disproved_mends \{([^}]*)\}", text)
+        if match:
+            for item in match.group(1).split():
+                register, net = item.split(":", 1)
+                disproved[register].add(net)
 
     rectified = {}
     for key, name, base_name in changed:
@@ -570,7 +585,7 @@ def main():
         base_root = base.instances[base_name][1]["D"]
         new_root = new.instances[name][1]["D"]
         care = new.enable(name)[0]
-        found = rectify(base, new, base_root, new_root, care, size_of)
+        found = rectify(base, new, base_root, new_root, care, size_of, late | disproved[key])
         if found and (found[2] is not None or found[4] != "same"):
             rectified[key] = found
     # A register that no net of its cone can mend keeps its base logic where
@@ -697,6 +712,41 @@ def main():
         roots[f"{pin}"] = new.instances[name][1][pin_name]
         walk(roots[pin], root=True)
 
+    # A base pin fed only through buffers and inverters is mended ahead of
+    # them, so that they keep driving their wires and the patch stays where
+    # the logic is. Past an odd number of inverters the patch drives the
+    # complement, and its kept base signal is the complement too.
+    redriven = set()
+    complemented = set()
+    for target in sorted(roots):
+        if target.startswith(("new:", "port:")) or not target.endswith("/D"):
+            continue
+        net = base.instances[target[:-2]][1]["D"]
+        moved = target
+        flips = 0
+        while len(base.loads.get(net, [])) == 1 and net in base.driver:
+            driver, _ = base.driver[net]
+            cell, pins = base.instances[driver]
+            if not re.search(r"_(buf|inv)_\d+$", cell) or driver.startswith("spare_"):
+                break
+            redriven.add(net)
+            flips += "_inv_" in cell
+            moved = f"{driver}/A"
+            net = pins["A"]
+        if moved == target:
+            continue
+        signal = roots.pop(target)
+        if isinstance(signal, tuple):
+            index = 2 if signal[0] == "cofactor" else 1
+            kept.pop(signal[index])
+            kept[net] = base.value(net)
+            signal = signal[:index] + (net,) + signal[index + 1:]
+        roots[moved] = signal
+        if flips % 2:
+            complemented.add(moved)
+        print(f"eco patch: {target} mended ahead of its buffers and inverters, at {moved}"
+              + (", complemented" if flips % 2 else ""))
+
     # Patch module
     identifier = {}
 
@@ -773,15 +823,19 @@ def main():
                              f"{verilog_expression(cells[cell]['outputs'][out_pin], names)};")
                 stack.extend(pins[pin] for pin in cells[cell]["inputs"] if pin in pins)
             selected = local(signal) if level else f"~{local(signal)}"
+            kept_signal = f"~{kept_port[base_net]}" if target in complemented else kept_port[base_net]
             if form == "or":
-                lines.append(f"    assign {port} = {kept_port[base_net]} | ({term_name(root_net)} & {selected});")
+                value = f"{kept_signal} | ({term_name(root_net)} & {selected})"
             else:
-                lines.append(f"    assign {port} = {kept_port[base_net]} & ({term_name(root_net)} | ~{selected});")
+                value = f"{kept_signal} & ({term_name(root_net)} | ~{selected})"
+            lines.append(f"    assign {port} = " + (f"~({value});" if target in complemented else f"{value};"))
             continue
         if isinstance(net, tuple):
             form, base_net, signal = net
             operator = "|" if form == "or" else "&"
-            lines.append(f"    assign {port} = {kept_port[base_net]} {operator} {local(signal)};")
+            kept_signal = f"~{kept_port[base_net]}" if target in complemented else kept_port[base_net]
+            value = f"{kept_signal} {operator} {local(signal)}"
+            lines.append(f"    assign {port} = " + (f"~({value});" if target in complemented else f"{value};"))
             continue
         if target.endswith("/D") and target.startswith("new:"):
             key = target[4:-2]
@@ -793,9 +847,18 @@ def main():
                     register = [f"q_{len(inputs) - 1}"]
                 lines.append(f"    assign {port} = {local(roots[enable_target])} ? {local(net)} : {register[0]};")
                 continue
-        lines.append(f"    assign {port} = {local(net)};")
-    for target in list(outputs_of_patch):
-        pass
+        lines.append(f"    assign {port} = " + (f"~{local(net)};" if target in complemented else f"{local(net)};"))
+
+    # Copies of each base input, in either polarity, less the nets that the
+    # patch now drives
+    for port, entry in inputs.items():
+        if entry["kind"] != "base":
+            continue
+        value = base.value(entry["nets"][0])
+        entry["nets"] = [net for net in entry["nets"] if net not in redriven]
+        entry["inverse"] = [net for net in sorted(usable.get(~value & MASK, [])) if net not in redriven]
+        if not entry["nets"]:
+            raise SystemExit(f"FAIL: every base net of {port} is driven anew by the patch")
 
     driven = set(re.findall(r"assign\s+(\w+)\s*=", "\n".join(lines))) | set(inputs)
     read = set(re.findall(r"\b(n\d+(?:_\d+)?)\b", "\n".join(line.split("=", 1)[1] for line in lines if "=" in line)))

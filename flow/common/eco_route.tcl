@@ -17,6 +17,13 @@ set touched {}
 set list [open $::env(ECO_OUT)/touched.txt]
 foreach name [split [string trim [read $list]] "\n"] { dict set touched $name 1 }
 close $list
+set taps {}
+set list [open $::env(ECO_OUT)/taps.txt]
+foreach line [split [string trim [read $list]] "\n"] {
+    if {[llength $line] < 2} continue
+    dict set taps [lindex $line 0] [lrange $line 1 end]
+}
+close $list
 
 # ------------------------------------------------------------------------------
 # Held wires
@@ -32,10 +39,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round($eco_pin_reach * $dbu)}]
 set bin   [expr {10 * $dbu}]
 set windows {}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
+        if {[dict exists $taps $name] && [pin_name $iterm] ni [dict get $taps $name]} continue
         set box [$iterm getBBox]
         set window [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
@@ -101,6 +112,100 @@ proc near_patch {box} {
     return 0
 }
 
+# Tap nets
+# A base net that only gains pins keeps every wire, held as special shapes
+# of its own. A pin over its wires nearest the new pins ends the branch, and
+# its base pins leave the net in this session, so that only the branch is
+# routed. Its Metal1 and pin vias are held by their Metal2 pads alone, since
+# the router takes a held shape over a pin of no net for a short.
+set tap_reach [expr {round($eco_tap_reach * $dbu)}]
+set tap_count 0
+foreach name [dict keys $taps] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+        puts "FAIL: tap net $name has no wire"
+        exit 1
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    set segments {}
+    set item [odb::dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $item]} {
+        if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} { set via [$item getVia] }
+            set origin [$via getBBox]
+            set x [expr {[$item xMin] - [$origin xMin]}]
+            set y [expr {[$item yMin] - [$origin yMin]}]
+            if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
+                odb::dbSBox_create $special $via $x $y NONE
+                continue
+            }
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne [$via getTopLayer]} continue
+                set x_max [expr {$x + [$box xMax]}]
+                if {([$box xMax] - [$box xMin]) % 2 && ([$box yMax] - [$box yMin]) % 2} { incr x_max }
+                odb::dbSBox_create $special [$via getTopLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    $x_max [expr {$y + [$box yMax]}] NONE
+            }
+            continue
+        }
+        set layer [$item getTechLayer]
+        if {[$layer getRoutingLevel] < 2} continue
+        set x_max [$item xMax]
+        if {([$item xMax] - [$item xMin]) % 2 && ([$item yMax] - [$item yMin]) % 2} { incr x_max }
+        odb::dbSBox_create $special $layer [$item xMin] [$item yMin] $x_max [$item yMax] NONE
+        set level [$layer getRoutingLevel]
+        if {$level >= 2 && $level <= $eco_max_level} {
+            lappend segments [list $layer [$item xMin] [$item yMin] $x_max [$item yMax]]
+        }
+    }
+    odb::delete_dbWireShapeItr $walker
+
+    set points {}
+    set base_pins {}
+    foreach iterm [$net getITerms] {
+        if {[pin_name $iterm] in [dict get $taps $name]} {
+            set box [$iterm getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        } else {
+            lappend base_pins $iterm
+        }
+    }
+    set gaps {}
+    foreach segment $segments {
+        lassign $segment - x1 y1 x2 y2
+        set gap 1e18
+        foreach point $points {
+            lassign $point x y
+            set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+            set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+            set gap [expr {min($gap, $dx + $dy)}]
+        }
+        lappend gaps $gap
+    }
+    if {![llength $segments] || ![llength $points]} {
+        puts "FAIL: tap net $name has no wire on Metal2 to Metal$eco_max_level or no new pin"
+        exit 1
+    }
+    set least [tcl::mathfunc::min {*}$gaps]
+    set terminal [odb::dbBTerm_create $net eco_tap_[incr tap_count]]
+    $terminal setIoType INOUT
+    set pin [odb::dbBPin_create $terminal]
+    foreach segment $segments gap $gaps {
+        if {$gap <= $least + $tap_reach} { odb::dbBox_create $pin {*}$segment }
+    }
+    $pin setPlacementStatus FIRM
+    $net setDoNotTouch 0
+    foreach iterm $base_pins {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+    }
+    odb::dbWire_destroy $wire
+}
+puts "eco route: $tap_count base nets keep their wires and gain branches"
+
 # Nets of the patch lose their wires, but a wire of theirs above the patch's
 # layers stays as a special shape of the same net, which the router reaches
 # from below, so that Metal5 and its vias keep the base's shapes.
@@ -109,6 +214,7 @@ set keep_pins 0
 set keep_list [open $::env(ECO_OUT)/keep_pins.txt w]
 set segment_list [open $::env(ECO_OUT)/kept_segments.txt w]
 foreach name [dict keys $touched] {
+    if {[dict exists $taps $name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} continue
     set item [odb::dbShape]
@@ -171,6 +277,14 @@ set list [open $::env(ECO_OUT)/kept_high.txt w]
 puts $list [join $kept_high "\n"]
 close $list
 
+# Neighbours that met a short at an earlier try keep their wires.
+set kept_neighbours {}
+if {[file exists $::env(ECO_OUT)/held_nets.txt]} {
+    set list [open $::env(ECO_OUT)/held_nets.txt]
+    foreach name [split [string trim [read $list]] "\n"] { dict set kept_neighbours $name 1 }
+    close $list
+}
+
 set held 0
 set free_nets 0
 set free_names {}
@@ -210,7 +324,7 @@ foreach net [$block getNets] {
         if {!$shut && [llength $shut_windows] && [in_windows $item $shut_windows]} { set shut 1 }
     }
     odb::delete_dbWireShapeItr $walker
-    if {($near && !$high) || $shut} {
+    if {![dict exists $kept_neighbours [$net getName]] && ($near || $shut) && !$high} {
         lappend free_names [$net getName]
         incr free_nets
         continue
@@ -239,11 +353,22 @@ global_route -allow_congestion -congestion_report_file $::env(ECO_OUT)/eco_conge
 # kinds are mostly the held special shapes' own (off grid, minimum area),
 # which the base's wires do not have, and sign-off's DRC judges the layout.
 proc shorts_left {report_file} {
+    global taps short_taps short_neighbours
     set boxes {}
     set kind ""
     set report [open $report_file]
     foreach line [split [read $report] "\n"] {
         regexp {violation type: (.*)$} $line - kind
+        if {[string match *Short* $kind] && [regexp {srcs: (.*)$} $line - sources]} {
+            foreach source $sources {
+                if {![regexp {^net:(.*)$} $source - name]} continue
+                set escaped [string map {\[ \\\[ \] \\\]} $name]
+                foreach key [list $name $escaped] {
+                    if {[dict exists $taps $key]} { dict set short_taps $key 1 }
+                    if {$key in $::free_names} { dict set short_neighbours $key 1 }
+                }
+            }
+        }
         if {[string match *Short* $kind] \
                 && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x1 y1 x2 y2]} {
             lappend boxes [list $x1 $y1 $x2 $y2]
@@ -252,6 +377,8 @@ proc shorts_left {report_file} {
     close $report
     return $boxes
 }
+set short_taps {}
+set short_neighbours {}
 
 # The router stops where its count falls slowly; a further call goes on from
 # its wires, so it is called again while shorts are left.
@@ -284,6 +411,21 @@ if {[llength $boxes]} {
         }
     }
     foreach name [dict keys $near] { puts "eco route: passing over $name" }
+
+    # A tap whose branch met a short is taken from another copy next time,
+    # and a neighbour that met one keeps its wires.
+    set list [open $::env(ECO_OUT)/blocked_nets.txt a]
+    foreach name [dict keys $short_taps] {
+        puts $list $name
+        puts "eco route: tap net $name left alone"
+    }
+    close $list
+    set list [open $::env(ECO_OUT)/held_nets.txt a]
+    foreach name [dict keys $short_neighbours] {
+        puts $list $name
+        puts "eco route: neighbour $name held"
+    }
+    close $list
     set list [open $::env(ECO_OUT)/free_boxes.txt a]
     foreach violation $boxes { puts $list $violation }
     close $list

@@ -8,9 +8,10 @@
 Each net named in TOUCHED takes its entry from ROUTED, and so does every
 net of FREE whose routed entry differs, since the router may move the
 wires that it was not told to hold. A net of KEPT keeps its wires on Metal5
-and above from BOUND beside its new ones. Every other line of BOUND is kept
-as it is. A
-touched net missing from either file fails.
+and above from BOUND beside its new ones, and a tap net (taps.txt beside
+KEPT) keeps its whole entry from BOUND with the routed branches added.
+Every other line of BOUND is kept as it is. A touched net missing from
+either file fails.
 """
 
 import os
@@ -80,6 +81,10 @@ def main():
         if len(fields) != 5:
             sys.exit(f"FAIL: unread line in {segments_path}: {line.strip()}")
         segments[fields[0]].append(tuple(int(value) for value in fields[1:]))
+    taps_path = os.path.join(os.path.dirname(kept_path), "taps.txt")
+    if not os.path.exists(taps_path):
+        sys.exit(f"FAIL: {taps_path}, the base nets that keep their wires, is missing")
+    taps = set(line.split()[0].strip("{}") for line in open(taps_path) if line.strip())
     free = set(name for name in open(free_path).read().split() if name)
     bound = open(bound_path).read().split("\n")
     routed = open(routed_path).read().split("\n")
@@ -96,6 +101,21 @@ def main():
         if key not in bound_entries or key not in routed_entries:
             sys.exit(f"FAIL: net {name} is missing from the bound or the routed DEF")
         start, end = routed_entries[key]
+        if name in taps:
+            # The base entry with its wires, and the routed branches after them
+            old_start, old_end = bound_entries[key]
+            text = "\n".join(routed[start:end + 1])
+            if "+ ROUTED" not in text:
+                sys.exit(f"FAIL: no branch was routed to the new pins of net {name}")
+            branch = ("NEW" + text.split("+ ROUTED", 1)[1]).rstrip().rstrip(";").rstrip().split("\n")
+            entry = "\n".join(bound[old_start:old_end + 1]).rstrip()
+            if "+ ROUTED" not in entry or not entry.endswith(";"):
+                sys.exit(f"FAIL: base entry of tap net {name} has no wire or no end")
+            lines = (entry[:-1].rstrip() + "\n      " + "\n".join(line.strip() for line in branch)).split("\n")
+            lines = [line if index == 0 or line.startswith(" ") else "      " + line for index, line in enumerate(lines)]
+            lines[-1] += " ;"
+            replace[old_start] = (old_end, lines)
+            continue
         lines = [re.sub(r"\s*\( PIN eco_keep_\d+ \)", "", line) for line in routed[start:end + 1]]
         if name in kept:
             old_start, old_end = bound_entries[key]

@@ -64,13 +64,14 @@ if {![file exists $::env(ECO_PATCH)/patch_io.tcl]} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq "" || [[[$driver getInst] getMaster] isSequential] || [[[$driver getInst] getMaster] isBlock]} continue
 
-        # Buffered and inverted copies stay usable, since a copy near the
-        # patch costs less than a long wire from an early one.
-        if {[regexp {_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} continue
+        # Buffered and inverted copies stay usable however late, since a
+        # copy near the patch costs less than a long wire from an early one,
+        # but not with too little slack for a tap's branch.
+        set copy [regexp {_(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]
         set pin [pin_named [[$driver getInst] getName]/[[$driver getMTerm] getName]]
         set arrival [worst $pin arrival]
         set slack [get_property $pin slack_max]
-        if {($arrival ne "" && $arrival > $eco_late_arrival)
+        if {(!$copy && $arrival ne "" && $arrival > $eco_late_arrival)
                 || ([string is double -strict $slack] && $slack < $eco_least_slack)} {
             puts $handle [$net getName]
             incr late
