@@ -671,7 +671,7 @@ patch and in the ECO's patch script.
    * - 46
      - The ECO's routed netlist is not equal to the patched RTL at the data
        input of u_raster.raster_ready. The equivalence check of the routed
-       netlist ends NOT-EQUIVALENT. The generated patch drives ``o_6`` as
+       netlist finds it unequal. The generated patch drives ``o_6`` as
        ``b_44 | (n45_6 & n68)``, where ``n68`` is the cofactor's select
        signal and is declared but never driven. Synthesis of the patch took
        it as 0, so the flop's D pin only gets its old net again through a

@@ -65,7 +65,7 @@ check.
    CHECK ties PASS 592 tie cells, at most 8 loads, longest net 131.5 um
    CHECK latency PASS clk flops 7210 pins 1.664 to 1.999 ns, skew 0.335 ns, SRAMs 12 pins 1.607 to 1.778 ns
    CHECK abstract PASS SIZE 2914.08 BY 1821.96 um, 183 of 183 DEF pins matched
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   routed netlist against the RTL: equivalent (proof exit 0)
 
 2. Figures
 ==========
