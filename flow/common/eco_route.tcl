@@ -90,26 +90,52 @@ if {[file exists $::env(ECO_OUT)/free_boxes.txt]} {
     close $list
 }
 
-proc in_windows {box windows} {
+proc in_windows {bounds windows} {
+    lassign $bounds x1 y1 x2 y2
     foreach window $windows {
         lassign $window llx lly urx ury
-        if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
+        if {$x2 >= $llx && $x1 <= $urx && $y2 >= $lly && $y1 <= $ury} { return 1 }
     }
     return 0
 }
 
-proc near_patch {box} {
+proc near_patch {bounds} {
     global windows bin
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-            if {![dict exists $windows $x,$y]} continue
-            foreach window [dict get $windows $x,$y] {
-                lassign $window llx lly urx ury
-                if {[$box xMax] >= $llx && [$box xMin] <= $urx && [$box yMax] >= $lly && [$box yMin] <= $ury} { return 1 }
-            }
+    lassign $bounds x1 y1 x2 y2
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+        for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+            if {[dict exists $windows $x,$y] && [in_windows $bounds [dict get $windows $x,$y]]} { return 1 }
         }
     }
     return 0
+}
+
+# Shapes of a wire as special boxes, each with its routing level and its
+# bounds: a via at its origin, on its top layer's level, or a rectangle. A
+# special box odd in both width and height can't be written, so such a box
+# grows by one unit in x.
+proc wire_shapes {wire} {
+    set shapes {}
+    set item [odb::dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    $walker begin $wire
+    while {[$walker next $item]} {
+        set bounds [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
+        if {[$item isVia]} {
+            set via [$item getTechVia]
+            if {$via eq "NULL"} { set via [$item getVia] }
+            set origin [$via getBBox]
+            set box [list $via [expr {[$item xMin] - [$origin xMin]}] [expr {[$item yMin] - [$origin yMin]}]]
+            lappend shapes [list $box [[$via getTopLayer] getRoutingLevel] $bounds]
+        } else {
+            set layer [$item getTechLayer]
+            set x_max [$item xMax]
+            if {([$item xMax] - [$item xMin]) % 2 && ([$item yMax] - [$item yMin]) % 2} { incr x_max }
+            lappend shapes [list [list $layer [$item xMin] [$item yMin] $x_max [$item yMax]] [$layer getRoutingLevel] $bounds]
+        }
+    }
+    odb::delete_dbWireShapeItr $walker
+    return $shapes
 }
 
 # Tap nets
@@ -128,40 +154,27 @@ foreach name [dict keys $taps] {
     }
     set special [odb::dbSWire_create $net ROUTED]
     set segments {}
-    set item [odb::dbShape]
-    set walker [odb::new_dbWireShapeItr]
-    $walker begin $wire
-    while {[$walker next $item]} {
-        if {[$item isVia]} {
-            set via [$item getTechVia]
-            if {$via eq "NULL"} { set via [$item getVia] }
-            set origin [$via getBBox]
-            set x [expr {[$item xMin] - [$origin xMin]}]
-            set y [expr {[$item yMin] - [$origin yMin]}]
+    foreach shape [wire_shapes $wire] {
+        lassign $shape box level
+        if {[llength $box] == 3} {
+            lassign $box via x y
             if {[[$via getBottomLayer] getRoutingLevel] >= 2} {
-                odb::dbSBox_create $special $via $x $y NONE
+                odb::dbSBox_create $special {*}$box NONE
                 continue
             }
-            foreach box [$via getBoxes] {
-                if {[$box getTechLayer] ne [$via getTopLayer]} continue
-                set x_max [expr {$x + [$box xMax]}]
-                if {([$box xMax] - [$box xMin]) % 2 && ([$box yMax] - [$box yMin]) % 2} { incr x_max }
-                odb::dbSBox_create $special [$via getTopLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    $x_max [expr {$y + [$box yMax]}] NONE
+            foreach pad [$via getBoxes] {
+                if {[$pad getTechLayer] ne [$via getTopLayer]} continue
+                set x_max [expr {$x + [$pad xMax]}]
+                if {([$pad xMax] - [$pad xMin]) % 2 && ([$pad yMax] - [$pad yMin]) % 2} { incr x_max }
+                odb::dbSBox_create $special [$via getTopLayer] [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
+                    $x_max [expr {$y + [$pad yMax]}] NONE
             }
             continue
         }
-        set layer [$item getTechLayer]
-        if {[$layer getRoutingLevel] < 2} continue
-        set x_max [$item xMax]
-        if {([$item xMax] - [$item xMin]) % 2 && ([$item yMax] - [$item yMin]) % 2} { incr x_max }
-        odb::dbSBox_create $special $layer [$item xMin] [$item yMin] $x_max [$item yMax] NONE
-        set level [$layer getRoutingLevel]
-        if {$level >= 2 && $level <= $eco_max_level} {
-            lappend segments [list $layer [$item xMin] [$item yMin] $x_max [$item yMax]]
-        }
+        if {$level < 2} continue
+        odb::dbSBox_create $special {*}$box NONE
+        if {$level <= $eco_max_level} { lappend segments $box }
     }
-    odb::delete_dbWireShapeItr $walker
 
     set points {}
     set base_pins {}
@@ -288,7 +301,6 @@ if {[file exists $::env(ECO_OUT)/held_nets.txt]} {
 set held 0
 set free_nets 0
 set free_names {}
-set item [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
@@ -296,41 +308,24 @@ foreach net [$block getNets] {
         $net setSpecial
         continue
     }
-    set shapes {}
+    set shapes [wire_shapes $wire]
     set near 0
     set high 0
     set shut 0
-    set walker [odb::new_dbWireShapeItr]
-    $walker begin $wire
-    while {[$walker next $item]} {
-        if {[$item isVia]} {
-            set via [$item getTechVia]
-            if {$via eq "NULL"} { set via [$item getVia] }
-            set origin [$via getBBox]
-            lappend shapes [list $via [expr {[$item xMin] - [$origin xMin]}] [expr {[$item yMin] - [$origin yMin]}]]
-            set layer [$via getTopLayer]
-        } else {
-            # A special box odd in both width and height can't be written,
-            # so such a box grows by one unit in x.
-            set layer [$item getTechLayer]
-            set x_max [$item xMax]
-            set y_max [$item yMax]
-            if {([$item xMax] - [$item xMin]) % 2 && ([$item yMax] - [$item yMin]) % 2} { incr x_max }
-            lappend shapes [list $layer [$item xMin] [$item yMin] $x_max $y_max]
-        }
-        if {[$layer getRoutingLevel] > $eco_max_level} { set high 1 }
-        if {!$near && [near_patch $item]} { set near 1 }
-        if {!$near && [llength $crowd_windows] && [in_windows $item $crowd_windows]} { set near 1 }
-        if {!$shut && [llength $shut_windows] && [in_windows $item $shut_windows]} { set shut 1 }
+    foreach shape $shapes {
+        lassign $shape - level bounds
+        if {$level > $eco_max_level} { set high 1 }
+        if {!$near && [near_patch $bounds]} { set near 1 }
+        if {!$near && [llength $crowd_windows] && [in_windows $bounds $crowd_windows]} { set near 1 }
+        if {!$shut && [llength $shut_windows] && [in_windows $bounds $shut_windows]} { set shut 1 }
     }
-    odb::delete_dbWireShapeItr $walker
     if {![dict exists $kept_neighbours [$net getName]] && ($near || $shut) && !$high} {
         lappend free_names [$net getName]
         incr free_nets
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    foreach entry $shapes { odb::dbSBox_create $special {*}$entry NONE }
+    foreach shape $shapes { odb::dbSBox_create $special {*}[lindex $shape 0] NONE }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
