@@ -329,7 +329,8 @@ def rectify(base, new, base_root, new_root, care, size_of, barred):
     found = []
     for net in [base_root] + list(reversed(order)):
         # A mend inside the cone puts its gates on every path through the
-        # net, so a late net is mended at the register instead.
+        # net, so a late net is mended at the register instead. A mend that
+        # the routed proof found wrong is barred the same way.
         if net in barred and net != base_root:
             continue
         if net == base_root:
