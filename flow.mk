@@ -445,7 +445,7 @@ eco: $(FLOW_DIR)/6_final.gds
 		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { grep -E 'ERROR|Error' $(ECO_DIR)/eco_route_$$attempt.log | head -5; exit 1; }; \
 		sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log | sed 's/\\//g' > $(ECO_DIR)/shut_now.txt; \
 		for pin in $$(grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt); do \
-			if grep -qxF "$$pin" $(ECO_DIR)/shut.txt; then echo "$${pin%/*}" >> $(ECO_DIR)/blocked.txt; \
+			if grep -qsxF "$$pin" $(ECO_DIR)/shut.txt; then echo "$${pin%/*}" >> $(ECO_DIR)/blocked.txt; \
 			else echo "$$pin" >> $(ECO_DIR)/shut.txt; fi; done; \
 		sed -n 's/^eco route: passing over //p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
 		grep -vE '^(spare_|tie_shared|PIN/)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
