@@ -18,15 +18,20 @@ hold is also met at the fast corner.
 The outline is sized for 52% utilization, counted as cell and macro area over
 the core less the keep-out, with an aspect ratio of 1.6. The figures of the
 layouts handed over as release 1.0 (clean build of run r17), release 1.1
-(run r21) and release 1.2 (run r22, the base with spare cells and its
-metal-only fix), all of the frozen RTL of commit 22d8250 and release 1.2
-with its patch, are given in the following table. Release 1.1 recovered
-cell area, so its outline is smaller, and every pin coordinate, the keep-out
-and the feed points moved with it. Release 1.2 keeps release 1.1's outline,
-pins, keep-out and feed points.
+(run r21), release 1.2 (run r22, the base with spare cells and its
+metal-only fix) and release 1.3 (run r23, the same base and the fix closed
+at sign-off), all of the frozen RTL of commit 22d8250 and releases 1.2
+and 1.3 with its patch, are given in the following table. Release 1.1
+recovered cell area, so its outline is smaller, and every pin coordinate,
+the keep-out and the feed points moved with it. Releases 1.2 and 1.3 keep
+release 1.1's outline, pins, keep-out and feed points. Release 1.2's fix
+missed setup by 3.44 ns at the slow corner and must not be used; release
+1.3's fix replaces it on the same base, and its figures are those of
+release 1.2's column but for the timing of section 3 and the spares of
+section 9.
 
 ==========================  ==========================  ==========================  ==========================
-Item                        Release 1.2 (r22)           Release 1.1 (r21)           Release 1.0 (r17)
+Item                        Releases 1.2 and 1.3        Release 1.1 (r21)           Release 1.0 (r17)
 ==========================  ==========================  ==========================  ==========================
 Width                       2,914.08 um                 2,914.08 um                 2,932.32 um
 Height                      1,821.96 um                 1,821.96 um                 1,833.30 um
@@ -144,7 +149,10 @@ figures of the following table on the routed layout of release 1.1, with
 the block's 5% derates (release 1.0's in brackets). The core clock's latest
 arrival at any flop or SRAM clock pin is 1.999 ns at the slow corner, against
 the 3.0 ns that the chip top allows (project's latency check; 2.005 ns in
-release 1.0).
+release 1.0). On the base of releases 1.2 and 1.3, whose tree also clocks
+the spare flops and balances its early leaves, the same check gives 1.837
+to 2.173 ns over the flops and 1.717 to 1.896 ns over the SRAMs (run r23);
+the means of the table were not measured again for them.
 
 ==========  ==================  ==================  ==================
 Clock       Slow                Typical             Fast
@@ -271,7 +279,8 @@ Shift is the only test mode that is timed.
 The views are written from the final routed database by ``make views``,
 which builds the layout first where it is out of date, and are collected in
 ``build/views``. Release 1.2 hands over the views of the ECO's database,
-which ``make eco-views`` writes to ``build/views_eco`` with the same names;
+which ``make eco-views`` writes to ``build/views_eco`` with the same names
+(release 1.3 hands over those of its own fix, run r23);
 the abstract is the base's, since the ECO changes no pin, outline or
 obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
 is handed over with them. The files are listed in the following table.
@@ -383,31 +392,34 @@ output is open, and the spare flops are clocked by clk from the tree,
 held in reset and off the scan chains. A fix that takes a spare flop
 leaves it off the chains, so its state is not scanned.
 
-The drain of release 1.2 took some of them, and the rest stay free. The
-cells by kind, used and left, are given in the following table (the ECO's
-layout of the release build). ``make spares`` lists every spare cell with
-its place and use (``runs/r22_spares.csv``).
+The drain took some of them, and the rest stay free. The cells by kind,
+used and left by release 1.3's fix, are given in the following table
+(the ECO's layout of run r23). ``make spares`` lists every spare cell with
+its place and use (``runs/r23_spares.csv``).
 
 ==================  ========  ====  ====
 Cell                In base   Used  Left
 ==================  ========  ====  ====
-sg13g2_nand2_1      70        5     65
-sg13g2_nor2_1       70        10    60
+sg13g2_nand2_1      70        6     64
+sg13g2_nor2_1       70        8     62
 sg13g2_inv_1        70        11    59
-sg13g2_nand3_1      35        4     31
-sg13g2_a21oi_1      35        7     28
+sg13g2_nand3_1      35        5     30
+sg13g2_a21oi_1      35        8     27
 sg13g2_o21ai_1      35        3     32
 sg13g2_a22oi_1      35        6     29
 sg13g2_xor2_1       35        0     35
 sg13g2_xnor2_1      35        0     35
 sg13g2_mux2_1       35        0     35
-sg13g2_buf_2        35        13    22
+sg13g2_buf_2        35        10    25
 sg13g2_sdfrbpq_1    70        3     67
-Total               560       62    498
+Total               560       60    500
 ==================  ========  ====  ====
 
-The drain took its cells from 14 modules in columns 4 to 6 of the grid,
-where the raster's and the register port's logic lie, and ten of the
-buffers went to long wires and full nets. Near the raster (tile c5r2) one module serves
-the raster_ready flop, and a fix there that needs more than one cell of a
-kind must reach into modules 300 um away, as the drain did (runs/r22_release12.rst).
+Release 1.3's fix took its cells from 12 modules in columns 4 to 7 of the
+grid, where the raster's and the register port's logic lie: 49 gates of
+the patch, seven buffers for long wires and full nets, and one inverter for
+a copy of raster_valid's accept of the other polarity. The term before
+raster_ready stands in module c6r3 beside the raster's own logic, ahead of
+the base's inverter and buffer that drive that flop. Release 1.2's fix had
+taken 59 logic spares and three flops from 14 modules and missed setup
+there (runs/r22_release12.rst, runs/r23_release13.rst).

@@ -198,11 +198,15 @@ Foreign cells in the netlist                   0           0           0        
 =============================================  ==========  ==========  ==========  ===========
 
 The nde 1.2 column is the base of release 1.2 (run r22), whose RTL is the
-frozen RTL of 1.1. Its metal-only fix, the level nde_eco, synthesizes the
-patched RTL to 29,559 cells for the equivalence check and adds no cell to
-the layout; sign-off timed it at -3.440 ns of setup (raster_ready, missed)
-and +0.105 ns of hold. The sky130 reference takes the drain only as RTL:
-its synthesis runs on the frozen RTL, and the patch is not applied to it.
+frozen RTL of 1.1, and it is also the base of release 1.3: run r23 rebuilt
+it with the same routed DEF. The metal-only fix, the level nde_eco,
+synthesizes the patched RTL to 29,559 cells for the equivalence check and
+adds no cell to the layout. Release 1.2's fix was timed by sign-off at
+-3.440 ns of setup (raster_ready, missed) and must not be used. Release
+1.3's fix on the same base was timed at +0.131 ns of setup (+0.162 ns at
+raster_ready) and +0.105 ns of hold, and passed every sign-off check (run
+r23). The sky130 reference takes the drain only as RTL: its synthesis runs
+on the frozen RTL, and the patch is not applied to it.
 
 Before its synthesis inferred gates, the sky130 reference had 24,789 cells,
 304,552 um2 of standard cells, the 313 wrapper gates alone and a slack

@@ -1036,11 +1036,17 @@ with several modules splits its logic along x and puts one module at the
 middle of each part. Dense logic thus gets more spares, and a fix in the
 lanes or the gather finds them near its cone. The grid keeps every logic
 cell within about 300 um of a module. That is the wire that a patch may
-need, and a size-1 spare drives it in about 0.2 ns at the slow corner,
-where the control paths of the raster and register port have several
-nanoseconds of slack at 115 MHz. The modules are placed after global
-placement and scan stitching, so no module stands in the keep-out or on a
-macro, and the legalizer moves each cell to the nearest free site.
+need between modules. At the slow corner 300 um of routed wire carries
+about 63 fF (0.21 fF/um in the extraction of run r22), and a size-1 spare
+drives it with one input pin in 0.42 ns (inv_1), 0.59 ns (nand2_1) or
+0.87 ns with 1.0 ns of output slew (o21ai_1), and buf_2 in 0.32 ns, from
+the Liberty tables at 0.2 ns of input slew. The estimate of 0.2 ns made
+when the spares were planned was two to four times too low. A hop between
+modules therefore belongs on a path with a nanosecond or more of slack,
+and a late input must meet the patch in the module next to the logic that
+it feeds. The modules are placed after global placement and scan
+stitching, so no module stands in the keep-out or on a macro, and the
+legalizer moves each cell to the nearest free site.
 
 Every spare input is tied low through the shared tie cells of section 7.7,
 within the same bounds of eight loads, 80 um and 150 um of wire, and every
@@ -1058,9 +1064,12 @@ is the first NAND of module 0 in column 3, row 2). ``make kinds``, the cell
 account and the size table of section 7.6 count them as a kind of their own,
 and the utilization of section 7.1 includes them.
 
-In release 1.2 the drain took 59 logic spares and 3 flops from 14 modules,
-and 498 spares stay free (integration notes 9, run r22). Its term before
-raster_ready needed two cells of a kind that the module beside that flop
-holds once, so it reached into a module 300 um away and missed setup there
-(runs/r22_release12.rst). A later plan would put more of the abundant kinds
-near the raster, or larger buffers among the spares.
+In release 1.2 the fix of the drain missed setup at raster_ready by 3.44
+ns. One o21ai_1 drove 1,332 um of wire (280 fF) between two modules 586
+um apart, because the router took detours around the held wires, and
+every base net that the patch tapped was routed again whole (net2468 grew
+from 356 um to 2,621 um). Release 1.3 closes the same fix on the same
+spares (run r23). Tapped base nets keep their wires and gain short
+branches, the patch meets raster_ready ahead of the base's inverter and
+buffer that drive the flop's long wire, and the late input enters the
+last gates in the module beside that logic. The plan itself is unchanged.

@@ -82,6 +82,15 @@ r22    066f6fd   clean       +0.132    0.000     +0.105    73 edges        0    
 r22    ea28013   clean       -3.440    -4.216    +0.105    base's          0         2,332,797        41,338
                  build,                                                    (8 at
                  ECO                                                       066f6fd)
+r23    draft of  ECO, two    +0.059    0.000     +0.105    base's          not run   2,332,797        41,338
+       7fef3eb   sign-off
+       (v25)     checks
+r23    3180e23   clean       +0.132    0.000     +0.105    73 edges        0         2,332,797        41,338
+                 build,
+                 base
+r23    3180e23   clean       +0.131    0.000     +0.105    base's          0         2,332,797        41,338
+                 build,
+                 ECO
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -131,6 +140,10 @@ The records are:
 * ``r22_release12.rst``: release 1.2, the base with spare cells and its clock
   balance, the drain made from spares alone, and the clean build with both
   levels' sign-off (``r22_eco.png``, ``r22_spares.csv``, ``r22_masks.rpt``).
+* ``r23_release13.rst``: release 1.3, the drain's fix closed on release
+  1.2's base: the failing path of 1.2 stage by stage, the ECO's changes and
+  27 versions, the same path after, and the clean build with both levels'
+  sign-off (``r23_eco.png``, ``r23_spares.csv``, ``r23_masks.rpt``).
 * ``eco12_function.rst``: the drain's tests on the patched sources and their
   failures on the base's RTL.
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean

@@ -25,11 +25,11 @@ nde_eco,core_area_um2,5.23752e+06
 nde_eco,die_area_um2,5.30934e+06
 nde_eco,excepted_endpoints,454
 nde_eco,exceptions,24
-nde_eco,hold_slack_ns,0.105282
+nde_eco,hold_slack_ns,0.105281
 nde_eco,max_delays_ns,58.695
 nde_eco,period_ns,8.695
-nde_eco,power_mw,30.21
-nde_eco,setup_slack_ns,-3.4398
+nde_eco,power_mw,30.2031
+nde_eco,setup_slack_ns,0.1306
 nde_eco,synth_cells,29559
 nde_eco,timed_endpoints,42681
-nde_eco,wire_length_um,5.87884e+06
+nde_eco,wire_length_um,5.85899e+06
