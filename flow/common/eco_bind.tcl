@@ -27,6 +27,11 @@ proc pin_point {iterm} {
     list [$box xCenter] [$box yCenter]
 }
 
+proc inst_point {inst} {
+    set box [$inst getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -169,8 +174,7 @@ proc take_spare {master point} {
     set best_distance 1e18
     set index 0
     foreach inst $free($master) {
-        set box [$inst getBBox]
-        set gap [distance $point [list [$box xCenter] [$box yCenter]]]
+        set gap [distance $point [inst_point $inst]]
         if {$gap < $best_distance} {
             set best $index
             set best_distance $gap
@@ -190,8 +194,7 @@ proc spare_within {master point reach} {
     set best_distance $reach
     set index 0
     foreach inst $free($master) {
-        set box [$inst getBBox]
-        set gap [distance $point [list [$box xCenter] [$box yCenter]]]
+        set gap [distance $point [inst_point $inst]]
         if {$gap < $best_distance} {
             set best $index
             set best_distance $gap
@@ -363,8 +366,7 @@ foreach gate $eco_gates {
     set points [base_points $targets]
     foreach target $targets {
         if {[regexp {^new:(.*)/[A-Z_]+$} $target - register]} {
-            set box [$new_flop($register) getBBox]
-            lappend points [list [$box xCenter] [$box yCenter]]
+            lappend points [inst_point $new_flop($register)]
         }
     }
     set place($name) [expr {[llength $points] ? [mean_point $points] : $centre}]
@@ -484,8 +486,7 @@ foreach item $order {
     }
     if {[llength $anchors]} { set place($name) [mean_point [list $place($name) {*}$anchors]] }
     set spare_of($name) [take_spare $master $place($name)]
-    set box [$spare_of($name) getBBox]
-    set place($name) [list [$box xCenter] [$box yCenter]]
+    set place($name) [inst_point $spare_of($name)]
 }
 
 # ------------------------------------------------------------------------------
@@ -511,8 +512,7 @@ foreach port [array names input_nets] {
     set copy_points($port) $points
 }
 foreach port [array names input_register] {
-    set box [$new_flop($input_register($port)) getBBox]
-    set copy_points($port) [list [list [$box xCenter] [$box yCenter]]]
+    set copy_points($port) [list [inst_point $new_flop($input_register($port))]]
 }
 
 # Loads and ends of each gate
@@ -523,8 +523,7 @@ foreach entry $eco_outputs {
     if {![info exists drivers_of($signal)] || ![regexp {^net:(.*)$} $signal - port]} continue
     set gate $drivers_of($signal)
     if {[regexp {^new:(.*)/[A-Z_]+$} $target - register]} {
-        set box [$new_flop($register) getBBox]
-        lappend end_points($gate) [list [$box xCenter] [$box yCenter]]
+        lappend end_points($gate) [inst_point $new_flop($register)]
     } elseif {![string match port:* $target]} {
         lappend end_points($gate) [pin_point [target_iterm $target]]
     }
@@ -576,28 +575,30 @@ proc branch_arrival {port point} {
     return $branch_cache($key)
 }
 
+# Gates in the order of their inputs
+set timing_order {}
+set pending {}
+foreach gate $eco_gates { dict set pending [lindex $gate 0] [llength [lsearch -all -index 0 $fanin([lindex $gate 0]) gate]] }
+set ready [dict keys [dict filter $pending value 0]]
+while {[llength $ready]} {
+    set name [lindex $ready 0]
+    set ready [lrange $ready 1 end]
+    lappend timing_order $name
+    foreach load $fanout($name) {
+        dict incr pending $load -1
+        if {[dict get $pending $load] == 0} { lappend ready $load }
+    }
+}
+
 # Cost of the binding, worst slack of the patch and the gates within 10 ps
 # of it
 proc patch_slack {} {
-    global eco_gates fanin fanout end_required
-    set order {}
-    set pending {}
-    foreach gate $eco_gates { dict set pending [lindex $gate 0] [llength [lsearch -all -index 0 $fanin([lindex $gate 0]) gate]] }
-    set ready [dict keys [dict filter $pending value 0]]
-    while {[llength $ready]} {
-        set name [lindex $ready 0]
-        set ready [lrange $ready 1 end]
-        lappend order $name
-        foreach load $fanout($name) {
-            dict incr pending $load -1
-            if {[dict get $pending $load] == 0} { lappend ready $load }
-        }
-    }
+    global timing_order fanin fanout end_required
     array set delay {}
     array set late {}
     array set slew {}
     set length 0.0
-    foreach name $order {
+    foreach name $timing_order {
         lassign [gate_delay $name] delay($name) slew($name) wire
         set length [expr {$length + $wire}]
         set latest 0.0
@@ -614,14 +615,14 @@ proc patch_slack {} {
         set late($name) [expr {$latest + $delay($name)}]
     }
     array set need {}
-    foreach name [lreverse $order] {
+    foreach name [lreverse $timing_order] {
         set value [expr {[info exists end_required($name)] ? $end_required($name) - $::eco_slew_delay * $slew($name) : 1e9}]
         foreach load $fanout($name) { set value [expr {min($value, $need($load) - $delay($load) - $::eco_slew_delay * $slew($name))}] }
         set need($name) $value
     }
     set worst 1e9
     set shortfall 0.0
-    foreach name $order {
+    foreach name $timing_order {
         set worst [expr {min($worst, $need($name) - $late($name))}]
         if {[info exists end_required($name)]} {
             set ending [expr {$late($name) + $::eco_slew_delay * $slew($name)}]
@@ -629,13 +630,8 @@ proc patch_slack {} {
         }
     }
     set critical {}
-    foreach name $order { if {$need($name) - $late($name) < $worst + 0.01} { lappend critical $name } }
+    foreach name $timing_order { if {$need($name) - $late($name) < $worst + 0.01} { lappend critical $name } }
     list [expr {$shortfall + $::eco_refine_wire * $length}] $worst $critical
-}
-
-proc spare_point {inst} {
-    set box [$inst getBBox]
-    list [$box xCenter] [$box yCenter]
 }
 
 # The search anneals: a move to a free spare of the gate's kind within
@@ -665,7 +661,7 @@ for {set step 0} {$step < $eco_refine_steps} {incr step} {
     set options {}
     if {[info exists free($master)]} {
         foreach inst $free($master) {
-            if {[distance [spare_point $inst] $home] <= $eco_refine_reach * $dbu} { lappend options [list free $inst] }
+            if {[distance [inst_point $inst] $home] <= $eco_refine_reach * $dbu} { lappend options [list free $inst] }
         }
     }
     foreach other $names {
@@ -675,7 +671,7 @@ for {set step 0} {$step < $eco_refine_steps} {incr step} {
     if {![llength $options]} continue
     lassign [lindex $options [expr {int(rand() * [llength $options])}]] kind item
     if {$kind eq "free"} {
-        set place($name) [spare_point $item]
+        set place($name) [inst_point $item]
     } else {
         set place($name) $place($item)
         set place($item) $home
@@ -703,7 +699,7 @@ for {set step 0} {$step < $eco_refine_steps} {incr step} {
         }
     } else {
         set place($name) $home
-        if {$kind eq "trade"} { set place($item) [spare_point $spare_of($item)] }
+        if {$kind eq "trade"} { set place($item) [inst_point $spare_of($item)] }
     }
 }
 
@@ -714,7 +710,7 @@ foreach name $names {
     set master [lindex $gate_of($name) 1]
     set index [lsearch -exact $free($master) $spare_of($name)]
     set free($master) [lreplace $free($master) $index $index]
-    set place($name) [spare_point $spare_of($name)]
+    set place($name) [inst_point $spare_of($name)]
 }
 puts [format "eco refine: worst estimated slack %.3f ns, cost %.3f, from %.3f ns; %d moves kept" \
     $best_worst $best_cost $start $moves]
@@ -857,8 +853,7 @@ proc split_net {port point} {
     }
     if {$best eq "NULL"} { fail "no base net of $port has a driver" }
     set buffer [take_spare sg13g2_buf_2 $point]
-    set box [$buffer getBBox]
-    set here [list [$box xCenter] [$box yCenter]]
+    set here [inst_point $buffer]
     set moved NULL
     foreach iterm [$best getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -914,8 +909,7 @@ proc tie_net {value point} {
         set ys [lmap item $points { lindex $item 1 }]
         set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {$size > $tie_max_span * $dbu} continue
-        set box [$inst getBBox]
-        set gap [distance $point [list [$box xCenter] [$box yCenter]]]
+        set gap [distance $point [inst_point $inst]]
         if {$gap < $best_distance} {
             set best $net
             set best_distance $gap
