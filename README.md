@@ -72,7 +72,10 @@ across a hierarchy does not apply.
 
 ## Release 1.3
 
-Release 1.3 is commit 38ce81b, and commits after it change documents only.
+Release 1.3 is commit 38ce81b. Commits after it change documents, and
+tidy the ECO's binding script (one cell-centre helper, the patch's gate
+order found once), after which `make eco` gave the same routed and final
+DEFs.
 Its figures come from run r23, the clean build of commit 3180e23
 (runs/r23_release13.rst). The commits between them fold two wire walks of
 the ECO's routing script into one, reword a comment, keep the ECO stage
