@@ -15,7 +15,7 @@ top_supply_layer = "TopMetal1"      # TopMetal2 belongs to the chip
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 8.695                   # 115 MHz
+period_ns = 7.692                   # 130 MHz, the speed grade of release 2.0 (115 MHz before)
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -64,8 +64,8 @@ output_ns = [0.0, 7.5]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
+input_ns = [0.0, 3.85]              # half the core period
+output_ns = [0.0, 3.85]
 optional = true
 
 # Ports, scan shift mode
