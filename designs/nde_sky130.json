@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
       "+test=encoder +head_ns=4",
-      "+test=regs",
+      "+test=regs,drain_one,drain_pulse",
       "+test=flags,dead_spread,dead_banks",
-      "+test=reset_core,reset_restart",
-      "+test=reset_head,reset_drop",
+      "+test=reset_core,reset_restart,drain_reset",
+      "+test=reset_head,reset_drop,drain_cancel",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",
-      "+test=late_end,raster_end +head_ns=8",
+      "+test=late_end,raster_end,drain_next +head_ns=8",
       "+test=overrun,drop_strobe",
-      "+test=head_stall"
+      "+test=head_stall,drain_start"
     ],
     "timescale": "1ns/1ps"
   },

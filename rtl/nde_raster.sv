@@ -24,7 +24,8 @@ module nde_raster (
     output logic [63:0] rast_data,
     input  logic        rast_taken,
 
-    output logic [15:0] slot_complete
+    output logic [15:0] slot_complete,
+    output logic        draining
 );
 
     // ------------------------------------------------------------------------
@@ -65,8 +66,36 @@ module nde_raster (
     logic        ready_if_not;
 
     assign line_after = (port_word == 8'hFF) ? port_line + 16'd1 : port_line;
-    assign allowed_now = busy && !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next;
-    assign allowed_after = busy && !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next;
+
+    // Lines left of the print, registered from the port's line of the cycle
+    // before, so that the ready decision and the drain read no compare of
+    // their own and the late raster_valid meets only the selection. In the
+    // cycle after a line's last word the flag still holds the old line's
+    // compare, so no word is offered then, and none in the cycle of a line's
+    // last word, whose next line's compare is not known yet. In the cycle
+    // after START the flag holds the old print's compare, while busy masks it.
+    logic left_now;
+    logic line_wrapped;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            left_now <= 1'b0;
+            line_wrapped <= 1'b0;
+        end else begin
+            left_now <= port_line < print_lines;
+            line_wrapped <= accept && port_word == 8'hFF;
+        end
+
+    assign allowed_now = busy ? !start && !clearing && port_line < print_lines && {1'b0, port_line} <= line_next
+                              : !start && !clearing && left_now && !line_wrapped;
+    assign allowed_after = busy ? !start && !clearing && line_after < print_lines && {1'b0, line_after} <= line_next
+                                : !start && !clearing && left_now && !line_wrapped && port_word != 8'hFF;
+
+    // Lines that an ended print left untaken are still taken and written
+    // into their slots, where no line reads them, and START clears their
+    // flags. print_lines holds the ended print's length until START.
+    assign draining = !busy && left_now;
+
     assign held_after = {1'b0, rast_valid} + {1'b0, skid_valid} - {1'b0, rast_taken};
     assign ready_if_taken = allowed_after && held_after == 2'd0;
     assign ready_if_not = allowed_now && held_after != 2'd2;

@@ -28,6 +28,7 @@ module nde_regs #(
 
     input  logic        busy,
     input  logic        line_active,
+    input  logic        draining,
     input  logic [15:0] enc_period,
     input  logic [15:0] line_count,
     input  logic [15:0] drop_count,
@@ -48,7 +49,7 @@ module nde_regs #(
     input  logic        flag_timeout
 );
 
-    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h01, 8'(LANES)};
+    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h02, 8'(LANES)};
 
     // Word addresses (byte address bits 11 to 2)
     localparam logic [9:0] ADDR_ID         = 10'h000;
@@ -236,8 +237,18 @@ module nde_regs #(
     logic [3:0]  sticky;
     logic [3:0]  sticky_set;
     logic [8:0]  fifo_peak;
+    logic        start_asked;
+    logic        start_held;
 
     assign write = state == ACCESS && access_wr && !access_addr[9];
+    assign start_asked = (write && access_addr == ADDR_CMD && access_wdata[0] && !busy) || start_held;
+
+    // A register write in the cycle in which a held START would act holds it
+    // one cycle more, so that START acts with the written values and a
+    // PRINT_LEN of 0 cancels it.
+    logic release_write;
+
+    assign release_write = start_held && write;
 
     // A delay of 15 is stored as 14
     for (genvar r = 0; r < 4; r++) begin : g_delay
@@ -276,9 +287,17 @@ module nde_regs #(
             start <= 1'b0;
             line_time_clear <= 1'b0;
         end else begin
-            start <= write && access_addr == ADDR_CMD && access_wdata[0] && !busy && print_len != 16'd0;
+            start <= start_asked && !draining && !release_write && print_len != 16'd0;
             line_time_clear <= write && access_addr == ADDR_LINE_TIME;
         end
+
+    // START during a drain is held until the drain ends, and a PRINT_LEN of
+    // 0 written meanwhile cancels it
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            start_held <= 1'b0;
+        else
+            start_held <= start_asked && (draining || release_write) && print_len != 16'd0;
 
     // Sticky status bits 8 to 11. An event in the cycle of a write of 1 wins.
     assign sticky_set = {flag_ack && flag_timeout, late_line, strobe_dropped, strobe_waited};
@@ -299,6 +318,12 @@ module nde_regs #(
         else if (fifo_level > fifo_peak)
             fifo_peak <= fifo_level;
 
+    // BUSY also covers a held START and its start pulse, so that a STATUS
+    // read never shows an accepted START as idle.
+    logic status_busy;
+
+    assign status_busy = busy || start || start_held;
+
     // Read multiplexer
     always_comb begin
         read_value = 32'd0;
@@ -310,7 +335,7 @@ module nde_regs #(
                 ADDR_LINE_PITCH: read_value = {16'd0, line_pitch};
                 ADDR_DELAYS:     read_value = {16'd0, delays};
                 ADDR_LEVELS:     read_value = levels;
-                ADDR_STATUS:     read_value = {20'd0, sticky, 6'd0, line_active, busy};
+                ADDR_STATUS:     read_value = {20'd0, sticky, 5'd0, draining, line_active, status_busy};
                 ADDR_LINE_COUNT: read_value = {16'd0, line_count};
                 ADDR_DROP_COUNT: read_value = {16'd0, drop_count};
                 ADDR_LATE_COUNT: read_value = {16'd0, late_count};

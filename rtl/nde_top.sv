@@ -101,6 +101,7 @@ module nde_top #(
 
     logic            busy;
     logic            line_active;
+    logic            draining;
     logic [15:0]     print_lines;
     logic [16:0]     line_next;
     logic [15:0]     slot_handover;
@@ -189,6 +190,7 @@ module nde_top #(
         .line_time_clear (line_time_clear),
         .busy            (busy),
         .line_active     (line_active),
+        .draining        (draining),
         .enc_period      (enc_period),
         .line_count      (line_count),
         .drop_count      (drop_count),
@@ -270,7 +272,8 @@ module nde_top #(
         .rast_addr     (rast_addr),
         .rast_data     (rast_data),
         .rast_taken    (rast_taken),
-        .slot_complete (slot_complete)
+        .slot_complete (slot_complete),
+        .draining      (draining)
     );
 
     nde_linebuf u_linebuf (
