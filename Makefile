@@ -13,7 +13,6 @@ THREADS  ?= 8
 -include tools/tools.mk
 -include flow.mk
 -include checks.mk
--include eco.mk
 
 # ----------------------------------------------------------------------------
 # Function: testbench on the RTL of both kits
@@ -36,7 +35,7 @@ mutants:
 
 .PHONY: ci
 
-ci: bench bench-sky130 mutants eco-bench ci-flow own-checks own-check-cases
+ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
 
 # ----------------------------------------------------------------------------
 # sky130 reference: the checks that a synthesized-only design can take

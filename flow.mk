@@ -28,7 +28,7 @@ MODES         = func shift
 BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
-PHONY_STAGES = synth floorplan place cts grt route repair-rounds eco final
+PHONY_STAGES = synth floorplan place cts grt route repair-rounds final
 .PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
 
 # ------------------------------------------------------------------------------
@@ -318,29 +318,21 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 	FLOW_BLOCK=$(BLOCK) FEED_DEF=$(FLOW_DIR)/2_floorplan.def FEED_FILE=signoff/$(BLOCK).feeds.toml \
 		$(OPENROAD) -no_init -exit flow/common/feed_points.tcl
 
-# Rebuilds the block and its functional ECO from their sources alone, then
-# runs every check of the sign-off command on both levels and the project's
-# own scripts. The two sign-off runs go side by side, the ECO's a minute
-# later, so that a --record of each writes runs/signoff.csv at another time.
-# Each part runs even where an earlier one failed, and the target fails if
-# any did.
+# Rebuilds the block from its sources alone, then runs every check of the
+# sign-off command and the project's own scripts. Each part runs even where
+# an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT     = build/signoff/$(BLOCK)
-ECO_SIGNOFF_OUT = build/signoff/$(BLOCK)_eco
 # --record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 OWN_TARGETS  = checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
-ECO_OWN_TARGETS = eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views
 
 signoff:
-	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit $(ECO_DIR) $(ECO_SYNTH_DIR) build/eco build/views_eco
+	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco
 	@failed=""; mkdir -p build/signoff; \
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & base=$$!; \
-	sleep 60; signoff run signoff/$(BLOCK)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	wait $$base || failed="$$failed signoff"; tail -3 $(SIGNOFF_OUT).log; \
-	wait $$eco || failed="$$failed signoff-eco"; tail -3 $(ECO_SIGNOFF_OUT).log; \
-	for target in $(OWN_TARGETS) $(ECO_OWN_TARGETS); do \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
+	tail -3 $(SIGNOFF_OUT).log; \
+	for target in $(OWN_TARGETS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
 
@@ -403,119 +395,12 @@ equivalence-final-case: $(FLOW_DIR)/6_final.gds
 	@grep '^case' $(FINAL_CASE_DIR)/netlist.log
 	$(call disprove,$(FINAL_CASE_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk,$(FINAL_PROOF_JOB))
 
-# ------------------------------------------------------------------------------
-# Functional ECO on the routed base
-# ------------------------------------------------------------------------------
-
-# The patched RTL is synthesized, its changed registers' cones are taken back
-# to nets that the base already has, mapped onto the spare kinds and bound to
-# spares near their loads, and only the nets whose pins changed are routed,
-# with every other wire of the base held. The result is a stage directory of
-# its own, so that the final stage, the stream and the checks run on it as on
-# the base.
-ECO_DIR       = build/flow/$(BLOCK)_eco
-ECO_SYNTH_DIR = build/synth/$(BLOCK)_eco
-ECO_RTL_FILES = $(addprefix build/eco/src/,$(RTL_FILES))
-# A patch pin that held wires shut in sends the binding back: a spare or tie
-# cell with such a pin is passed over, and the wires around a base pin are
-# freed, at most this many times.
-ECO_ATTEMPTS  = 1 2 3 4 5 6 7 8
-ECO_LIBERTY   = $(firstword $(shell cat $(SYNTH_DIR)/libs.txt 2>/dev/null))
-
-eco: $(FLOW_DIR)/6_final.gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-sources
-	rm -rf $(ECO_DIR) $(ECO_SYNTH_DIR) && mkdir -p $(ECO_DIR)/patch $(ECO_SYNTH_DIR)
-	$(call synthesize,$(BLOCK),$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_late.log)
-	$(PYTHON) flow/common/eco_patch.py $(FLOW_DIR)/6_final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_LIBERTY) $(ECO_DIR)/patch \
-		$(ECO_DIR)/patch/late_nets.txt
-	ECO_BASE=$(FLOW_DIR) ECO_PATCH=$(ECO_DIR)/patch $(call layout,flow/common/eco_timing.tcl,$(ECO_DIR)/eco_timing.log)
-	$(call map_patch,$(BLOCK),$(ECO_DIR)/patch/patch.sv,$(ECO_DIR)/patch/mapped.v,$(ECO_DIR)/patch/patch.sdc)
-	$(PYTHON) flow/common/eco_patch.py --plan $(ECO_DIR)/patch/mapped.v $(ECO_DIR)/patch
-	@rm -f $(ECO_DIR)/blocked.txt $(ECO_DIR)/blocked_nets.txt $(ECO_DIR)/shut.txt $(ECO_DIR)/free_boxes.txt $(ECO_DIR)/held_nets.txt; \
-	for attempt in $(ECO_ATTEMPTS); do \
-		ECO_BASE=$(FLOW_DIR)/6_final.odb ECO_PLAN=$(ECO_DIR)/patch/plan.tcl ECO_OUT=$(ECO_DIR) ECO_BLOCKED=$(ECO_DIR)/blocked.txt \
-			ECO_BLOCKED_NETS=$(ECO_DIR)/blocked_nets.txt \
-			$(call layout,flow/common/eco_bind.tcl,$(ECO_DIR)/eco_bind_$$attempt.log); \
-		grep '^eco ' $(ECO_DIR)/eco_bind_$$attempt.log; \
-		if ECO_OUT=$(ECO_DIR) ECO_SHUT=$(ECO_DIR)/shut.txt $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) \
-				flow/common/eco_route.tcl > $(ECO_DIR)/eco_route_$$attempt.log 2>&1; then \
-			cp $(ECO_DIR)/eco_bind_$$attempt.log $(ECO_DIR)/eco_bind.log; cp $(ECO_DIR)/eco_route_$$attempt.log $(ECO_DIR)/eco_route.log; \
-			echo "routed at attempt $$attempt"; break; fi; \
-		test $$attempt != $(lastword $(ECO_ATTEMPTS)) || { grep -E 'ERROR|Error' $(ECO_DIR)/eco_route_$$attempt.log | head -5; exit 1; }; \
-		sed -n 's/.*No access point for \([^ ]*\) .*/\1/p' $(ECO_DIR)/eco_route_$$attempt.log | sed 's/\\//g' > $(ECO_DIR)/shut_now.txt; \
-		for pin in $$(grep -E '^(spare_|tie_shared)' $(ECO_DIR)/shut_now.txt); do \
-			if grep -qsxF "$$pin" $(ECO_DIR)/shut.txt; then echo "$${pin%/*}" >> $(ECO_DIR)/blocked.txt; \
-			else echo "$$pin" >> $(ECO_DIR)/shut.txt; fi; done; \
-		sed -n 's/^eco route: passing over //p' $(ECO_DIR)/eco_route_$$attempt.log >> $(ECO_DIR)/blocked.txt; \
-		grep -vE '^(spare_|tie_shared|PIN/)' $(ECO_DIR)/shut_now.txt >> $(ECO_DIR)/shut.txt; \
-		for pin in $$(sed -n 's|^PIN/\(eco_keep_[0-9]*\).*|\1|p' $(ECO_DIR)/shut_now.txt); do \
-			awk -v pin=$$pin '$$1 == pin { print $$2 }' $(ECO_DIR)/keep_pins.txt >> $(ECO_DIR)/blocked_nets.txt; done; \
-		echo "attempt $$attempt: $$(sort -u $(ECO_DIR)/blocked.txt | wc -l) cells passed over, $$(sort -u $(ECO_DIR)/shut.txt | wc -l) base pins freed"; \
-	done
-	$(PYTHON) flow/common/eco_splice.py $(ECO_DIR)/eco_bound.def $(ECO_DIR)/eco_scratch.def $(ECO_DIR)/touched.txt \
-		$(ECO_DIR)/free.txt $(ECO_DIR)/kept_high.txt $(ECO_DIR)/eco_routed.def
-	ECO_OUT=$(ECO_DIR) $(call layout,flow/common/eco_import.tcl,$(ECO_DIR)/eco_import.log)
-	FLOW_DIR=$(ECO_DIR) $(call layout,flow/common/run_final.tcl,$(ECO_DIR)/6_final.log)
-	@cat $(ECO_DIR)/reports/6_final_summary.rpt
-	FLOW_DIR=$(ECO_DIR) tclsh flow/common/stream.tcl > $(ECO_DIR)/6_stream.log 2>&1 || { tail -20 $(ECO_DIR)/6_stream.log; exit 1; }
-
-# ------------------------------------------------------------------------------
-# Checks of the functional ECO
-# ------------------------------------------------------------------------------
-
-# The ECO's layout meets the routed checks of the base. Its stage directory
-# has no stage keys of its own, so the make targets that need its database
-# take it as it stands (-o).
-ECO_MASKS     = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
-ECO_AS_BUILT  = -o $(ECO_DIR)/6_final.gds -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.def -o $(ECO_DIR)/6_final.v \
-	-o $(ECO_DIR)/6_final.spef
-ECO_MAKE      = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_AS_BUILT) FLOW_DIR=$(ECO_DIR) \
-	RTL_FILES="$(ECO_RTL_FILES)"
-
-.PHONY: eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views eco-own
-
-eco-checks:
-	@test -f $(ECO_DIR)/6_final.def || { echo "no ECO layout: run make eco"; exit 1; }
-	@failed=""; for check in $(ROUTED_CHECKS); do \
-		( $(call run_check,$$check,$(ECO_DIR)/6_final.def,$(ECO_DIR)/final_check_$$check.log) ) || failed="$$failed $$check"; \
-	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
-
-# $(call mask_check,BASE_GDS,ECO_GDS,LOG)
-mask_check = klayout -zz -r checks/masks.py -rd base=$(1) -rd eco=$(2) -rd map=$(MASK_MAP) \
-	-rd allowed="$(ECO_MASKS)" -rd out=$(3).rpt > $(3) 2>&1; status=$$?; grep -E '^(CHECK|FAIL)' $(3); \
-	grep -q '^CHECK masks PASS' $(3) && exit $$status; exit 1
-MASK_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-
-eco-masks:
-	@$(call mask_check,$(FLOW_DIR)/6_final.gds,$(ECO_DIR)/6_final.gds,$(ECO_DIR)/masks.log)
-	@cat $(ECO_DIR)/masks.log.rpt
-
-# The same check on a copy of the ECO's GDS with one Metal5 shape added
-# must fail.
-eco-masks-case:
-	@mkdir -p build/cases
-	klayout -zz -r tests/cases/masks_metal5.py -rd source=$(ECO_DIR)/6_final.gds -rd target=build/cases/masks_metal5.gds
-	@if ( $(call mask_check,$(FLOW_DIR)/6_final.gds,build/cases/masks_metal5.gds,build/cases/masks_metal5.log) ); then \
-		echo "masks passed a changed Metal5"; exit 1; fi; echo "masks case: failed as it must"
-
-eco-equivalence:
-	$(ECO_MAKE) FINAL_EQUIV_DIR=build/equiv/$(BLOCK)_eco_final equivalence-final
-
-eco-equivalence-case:
-	$(ECO_MAKE) FINAL_CASE_DIR=build/equiv/$(BLOCK)_eco_final_case equivalence-final-case
-
-eco-views:
-	$(ECO_MAKE) VIEWS_DIR=build/views_eco views checks-views
-
-eco-own: eco-checks eco-masks eco-masks-case eco-equivalence eco-equivalence-case eco-views
-
-# Spare cells of the ECO's layout, for the chip team's later fixes
-SPARES_FILE ?= build/flow/$(BLOCK)_eco/spares.csv
+# Spare cells of the routed layout, for the chip team's later fixes
+SPARES_FILE ?= $(FLOW_DIR)/spares.csv
 
 .PHONY: spares
 
 spares:
-	@FLOW_BLOCK=$(BLOCK) SPARES_DEF=$(ECO_DIR)/6_final.def SPARES_FILE=$(SPARES_FILE) \
-		$(OPENROAD) -no_init -exit flow/common/spare_list.tcl > $(ECO_DIR)/spares.log 2>&1; status=$$?; \
-		grep -E '^(spare list|FAIL)' $(ECO_DIR)/spares.log; exit $$status
+	@FLOW_BLOCK=$(BLOCK) SPARES_DEF=$(FLOW_DIR)/6_final.def SPARES_FILE=$(SPARES_FILE) \
+		$(OPENROAD) -no_init -exit flow/common/spare_list.tcl > $(FLOW_DIR)/spares.log 2>&1; status=$$?; \
+		grep -E '^(spare list|FAIL)' $(FLOW_DIR)/spares.log; exit $$status

@@ -1,107 +1,0 @@
-{
-  "top": "nde_top",
-  "files": [
-    "build/eco/src/rtl/ihp/nde_sync2.sv",
-    "build/eco/src/rtl/ihp/nde_rst_sync.sv",
-    "build/eco/src/rtl/ihp/nde_clkgate.sv",
-    "build/eco/src/rtl/ihp/nde_bank_mem.sv",
-    "build/eco/src/rtl/ihp/nde_err_mem.sv",
-    "build/eco/src/rtl/nde_mult.sv",
-    "build/eco/src/rtl/nde_regs.sv",
-    "build/eco/src/rtl/nde_interp.sv",
-    "build/eco/src/rtl/nde_raster.sv",
-    "build/eco/src/rtl/nde_bank.sv",
-    "build/eco/src/rtl/nde_linebuf.sv",
-    "build/eco/src/rtl/nde_share.sv",
-    "build/eco/src/rtl/nde_comp.sv",
-    "build/eco/src/rtl/nde_lane.sv",
-    "build/eco/src/rtl/nde_gather.sv",
-    "build/eco/src/rtl/nde_errrow.sv",
-    "build/eco/src/rtl/nde_headout.sv",
-    "build/eco/src/rtl/nde_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 8.695,
-      "target_ns": 8.695
-    },
-    {
-      "port": "head_clk",
-      "period_ns": 16.666,
-      "target_ns": 16.666
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 50.0,
-      "target_ns": 50.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "head_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "nde_tb",
-    "files": [
-      "build/eco/src/model/nde_model.sv",
-      "build/eco/src/tb/nde_scoreboard.sv",
-      "build/eco/src/tb/nde_bench.sv",
-      "build/eco/src/tb/nde_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 20,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
-      "+test=encoder +head_ns=4",
-      "+test=regs,drain_one,drain_pulse",
-      "+test=flags,dead_spread,dead_banks",
-      "+test=reset_core,reset_restart,drain_reset",
-      "+test=reset_head,reset_drop,drain_cancel",
-      "+test=dead_edges,dead_rows",
-      "+test=clamp +head_ns=8",
-      "+test=late_end,raster_end,drain_next +head_ns=8",
-      "+test=overrun,drop_strobe",
-      "+test=head_stall,drain_start"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/nde_model.sv",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/nde/setup.tcl",
-    "sdc": [
-      "constraints/nde_func.sdc",
-      "constraints/nde_crossings.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_max_line_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
