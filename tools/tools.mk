@@ -46,7 +46,3 @@ prove = sed -e "s|TOP|$(2)|; s|LIBS|$(subst $(space),$(comma)$(space),$(strip $(
 # finds a difference (exit 1). A pass, no answer (2) or a refusal fails.
 disprove = ( $(call prove,$(1),$(2),$(3),$(4),$(5)) ); status=$$?; \
 	test $$status -eq 1 || { echo "expected a difference, got exit $$status"; exit 1; }
-
-# $(call map_patch,BLOCK,PATCH,OUT,SDC): the logic of a functional patch on
-# the spare kinds alone, timed by the constraints given.
-map_patch = $(SYNTH_TOOL) tools/eco_map.tcl $(1) $(2) $(3) $(4) > $(3).log 2>&1 || { tail -30 $(3).log; exit 1; }
