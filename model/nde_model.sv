@@ -35,9 +35,10 @@ package nde_model_pkg;
   localparam logic [11:0] ADDR_LINE_TIME  = 12'h030;
   localparam logic [11:0] ADDR_LATENCY    = 12'h034;
   localparam logic [11:0] ADDR_FIFO_PEAK  = 12'h038;
+  localparam logic [11:0] ADDR_FIFO_DEPTH = 12'h03C;
   localparam logic [11:0] ADDR_FLAGS      = 12'h800;
 
-  localparam logic [31:0] ID_UPPER        = 32'h4E44_0200;
+  localparam logic [31:0] ID_UPPER        = 32'h4E44_0300;
   localparam logic [31:0] CTRL_RESET      = 32'h0000_0003;
   localparam logic [31:0] PITCH_RESET     = 32'h0000_0100;
   localparam logic [31:0] LEVELS_RESET    = 32'hFFAA_5500;
@@ -123,6 +124,7 @@ package nde_model_pkg;
     logic [31:0] delays;
     logic [31:0] levels;
     int          lanes;
+    int          fifo_depth;
 
     function new(int lane_count = 4);
       lanes = lane_count;
@@ -136,6 +138,7 @@ package nde_model_pkg;
       delays     = other.delays;
       levels     = other.levels;
       lanes      = other.lanes;
+      fifo_depth = other.fifo_depth;
     endfunction
 
     function void reset();
@@ -174,7 +177,7 @@ package nde_model_pkg;
 
     // addresses that read as 0 and ignore writes
     static function bit is_unmapped(logic [11:0] addr);
-      return !addr[11] && (addr[10:2] > 9'd14);
+      return !addr[11] && (addr[10:2] > 9'd15);
     endfunction
 
     function void write(logic [11:0] addr, logic [31:0] data);
@@ -196,6 +199,7 @@ package nde_model_pkg;
         ADDR_LINE_PITCH: return line_pitch;
         ADDR_DELAYS:     return delays;
         ADDR_LEVELS:     return levels;
+        ADDR_FIFO_DEPTH: return 32'(fifo_depth);
         default:         return 0;
       endcase
     endfunction

@@ -18,13 +18,13 @@ package nde_bench_pkg;
   class nde_bench;
 
     // run
-    real            clk_ns            = 8.695;
+    real            clk_ns            = 7.692;
     real            head_ns           = 16.666;
     string          test              = "workload";
     int             seed              = 1;
     int             lines_arg         = 0;
     int             lanes             = 4;
-    int             fifo_depth        = 256;
+    int             fifo_depth        = 0;
     int             stretch           = 1;        // line periods scale with the line time
     int             errors            = 0;
     int             messages          = 0;
@@ -1377,7 +1377,7 @@ package nde_bench_pkg;
       expect_reg(ADDR_FIFO_PEAK, 0);
       expect_reg(ADDR_FLAGS, 0);
       expect_reg(ADDR_FLAGS + 12'h7FC, 0);
-      expect_reg(12'h03C, 0);
+      expect_reg(ADDR_FIFO_DEPTH, fifo_depth);
       expect_reg(12'h040, 0);
       expect_reg(12'h400, 0);
       expect_reg(12'h7FC, 0);
@@ -1399,10 +1399,10 @@ package nde_bench_pkg;
       expect_reg(ADDR_DELAYS + 12'h2, 32'h0E0D);
       write_reg(ADDR_LEVELS, 32'h1234_5678);
       expect_reg(ADDR_LEVELS, 32'h1234_5678);
-      for (int a = 0; a < 4; a++) begin
+      for (int a = 0; a < 5; a++) begin
         logic [11:0] addr;
         addr = (a == 0) ? ADDR_ID : (a == 1) ? ADDR_LINE_COUNT :
-               (a == 2) ? ADDR_ENC_PERIOD : ADDR_LATENCY;
+               (a == 2) ? ADDR_ENC_PERIOD : (a == 3) ? ADDR_LATENCY : ADDR_FIFO_DEPTH;
         read_reg(addr, previous);
         write_reg(addr, 32'h5A5A_A5A5);
         expect_reg(addr, previous);
@@ -2648,6 +2648,7 @@ package nde_bench_pkg;
     task main();
       int          failures;
       logic [31:0] id;
+      logic [31:0] data;
 
       failures = selfcheck();
       if (failures > 0)
@@ -2663,10 +2664,16 @@ package nde_bench_pkg;
         fail($sformatf("ID %08h", id));
         lanes = 4;
       end
-      fifo_depth = (lanes == 4) ? 256 : 16;
+      read_reg(ADDR_FIFO_DEPTH, data, 0, 0);
+      fifo_depth = int'(data[15:0]);
+      if (data[31:16] != 16'd0 || fifo_depth < 1 || fifo_depth > 511) begin
+        fail($sformatf("FIFO_DEPTH %08h", data));
+        fifo_depth = 511;
+      end
       stretch    = 4 / lanes;
-      sb.configure(lanes);
+      sb.configure(lanes, fifo_depth);
       port_regs.lanes = lanes;
+      port_regs.fifo_depth = fifo_depth;
 
       run_tests();
       wait_cycles(50);

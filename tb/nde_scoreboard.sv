@@ -238,10 +238,11 @@ package nde_tb_pkg;
       core_reset();
     endfunction
 
-    function void configure(int lane_count);
+    // The FIFO depth is the design's own, read from its FIFO_DEPTH register.
+    function void configure(int lane_count, int fifo_entries = 0);
       lanes         = lane_count;
       line_min      = POSITIONS * SEGMENTS / lanes;
-      depth         = (lanes == 4) ? 256 : 16;
+      depth         = fifo_entries;
       latency_bound = 80;
       line_max      = line_min * 9 / 8 + WRITE_BACK;
       foreach (readings[r])

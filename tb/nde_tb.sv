@@ -74,6 +74,7 @@ module nde_tb;
     bench.read_args();
     fork
       case (int'(bench.clk_ns * 1000.0))
+        7692:    forever #3.846  clk = ~clk;
         8695:    forever #4.3475 clk = ~clk;
         10000:   forever #5.0    clk = ~clk;
         12500:   forever #6.25   clk = ~clk;
