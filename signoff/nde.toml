@@ -72,11 +72,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester drives the 
 figure = "ir_drop_pct"
 max = 1.5
 
-# Release 1.1 recovers power and area from release 1.0 (38.06 mW, 5.376 mm2)
+# Power at 130 MHz: release 1.1's 36.0 mW goal scaled with the clock. The die
+# ceiling is the specification's.
 [[goal]]
 figure = "power_mw"
-max = 36.0
-
-[[goal]]
-figure = "die_area_um2"
-max = 5375000
+max = 40.0
