@@ -5,57 +5,89 @@
 module nde_headout #(
     parameter int LANES = 4
 ) (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       fifo_rst_n,
-    input  logic       scan_en,
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        fifo_rst_n,
+    input  logic        scan_en,
 
-    input  logic       word_valid,
-    input  logic [7:0] word_data,
-    input  logic       word_last,
-    input  logic       line_start,
-    output logic       fifo_hold,
-    output logic       first_written,
-    output logic       last_written,
-    output logic [8:0] fifo_level,
+    input  logic        word_valid,
+    input  logic [7:0]  word_data,
+    input  logic        word_last,
+    input  logic        line_start,
+    output logic        fifo_hold,
+    output logic        first_written,
+    output logic        last_written,
+    output logic [8:0]  fifo_level,
+    output logic [15:0] fifo_depth,
 
-    input  logic       head_clk,
-    input  logic       head_rst_n,
-    input  logic       head_fifo_rst_n,
-    output logic       head_valid,
-    output logic [7:0] head_data,
-    output logic       head_last,
-    input  logic       head_ready
+    input  logic        head_clk,
+    input  logic        head_rst_n,
+    input  logic        head_fifo_rst_n,
+    output logic        head_valid,
+    output logic [7:0]  head_data,
+    output logic        head_last,
+    input  logic        head_ready
 );
 
-    // Two lanes write slower than the head side drains, so 16 entries serve.
-    localparam int DEPTH = (LANES > 2) ? 256 : 16;
-    localparam int ABITS = $clog2(DEPTH);
+    localparam int DEPTH        = (LANES > 2) ? 320 : 64;
+    localparam int ADDRESS_BITS = $clog2(DEPTH);
+    localparam int POINTER_BITS = $clog2(2 * DEPTH);
+
+    // The pointers count through 2 x DEPTH values in the middle of the Gray
+    // sequence (192 to 831 at 320 entries). The reflected code is symmetric
+    // about its middle, so the wrap from the last value to the first changes
+    // only the top bit.
+    localparam int WINDOW_FIRST = ((1 << POINTER_BITS) - 2 * DEPTH) / 2;
+    localparam int WINDOW_LAST  = WINDOW_FIRST + 2 * DEPTH - 1;
+
+    localparam logic [POINTER_BITS-1:0] FIRST      = POINTER_BITS'(WINDOW_FIRST);
+    localparam logic [POINTER_BITS-1:0] LAST       = POINTER_BITS'(WINDOW_LAST);
+    localparam logic [POINTER_BITS-1:0] FIRST_CODE = FIRST ^ (FIRST >> 1);
 
     // The hold is set while 8 entries or fewer are free after this cycle's
     // write, because the lanes still write in the cycle in which they see it
     // and up to 7 words behind it.
-    localparam logic [ABITS:0] HOLD_LEVEL = (ABITS + 1)'(DEPTH - 8);
+    localparam logic [POINTER_BITS-1:0] HOLD_LEVEL = POINTER_BITS'(DEPTH - 8);
 
     localparam logic [8:0] LAST_POSITION = 9'd511;
 
-    function automatic logic [ABITS:0] to_gray(input logic [ABITS:0] value);
-        return value ^ (value >> 1);
+    // Codes are sent relative to the first value's code, so that a pointer
+    // and the synchronizers that carry it all reset to zero.
+    function automatic logic [POINTER_BITS-1:0] to_code(input logic [POINTER_BITS-1:0] pointer);
+        return pointer ^ (pointer >> 1) ^ FIRST_CODE;
     endfunction
 
-    function automatic logic [ABITS:0] from_gray(input logic [ABITS:0] value);
-        logic [ABITS:0] binary;
-        binary[ABITS] = value[ABITS];
-        for (int b = ABITS - 1; b >= 0; b--)
-            binary[b] = binary[b + 1] ^ value[b];
+    function automatic logic [POINTER_BITS-1:0] from_code(input logic [POINTER_BITS-1:0] code);
+        logic [POINTER_BITS-1:0] gray;
+        logic [POINTER_BITS-1:0] binary;
+        gray = code ^ FIRST_CODE;
+        binary[POINTER_BITS-1] = gray[POINTER_BITS-1];
+        for (int b = POINTER_BITS - 2; b >= 0; b--)
+            binary[b] = binary[b + 1] ^ gray[b];
         return binary;
     endfunction
 
-    logic [7:0]     stored [DEPTH];
-    logic [ABITS:0] read_gray;
-    logic           flush_request;
-    logic           flush_ack;
-    logic           head_pending;
+    function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
+        return (pointer == LAST) ? FIRST : pointer + 1'b1;
+    endfunction
+
+    function automatic logic [ADDRESS_BITS-1:0] step_address(input logic [ADDRESS_BITS-1:0] address);
+        return (address == ADDRESS_BITS'(DEPTH - 1)) ? '0 : address + 1'b1;
+    endfunction
+
+    // words from behind to ahead, modulo 2 x DEPTH
+    function automatic logic [POINTER_BITS-1:0] fill(input logic [POINTER_BITS-1:0] ahead,
+                                                     input logic [POINTER_BITS-1:0] behind);
+        return (ahead >= behind) ? ahead - behind : ahead - behind + POINTER_BITS'(2 * DEPTH);
+    endfunction
+
+    assign fifo_depth = 16'(DEPTH);
+
+    logic [7:0]              stored [DEPTH];
+    logic [POINTER_BITS-1:0] read_gray;
+    logic                    flush_request;
+    logic                    flush_ack;
+    logic                    head_pending;
 
     // ------------------------------------------------------------------------
     // Core side
@@ -122,28 +154,34 @@ module nde_headout #(
         else if (line_start)
             discard <= 1'b0;
 
-    logic           write;
-    logic [ABITS:0] write_pointer;
-    logic [ABITS:0] write_pointer_next;
-    logic [ABITS:0] write_gray;
-    logic [ABITS:0] read_gray_seen;
-    logic [ABITS:0] read_pointer_seen;
-    logic [ABITS:0] level_next;
+    logic                    write;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] write_pointer_next;
+    logic [POINTER_BITS-1:0] write_gray;
+    logic [ADDRESS_BITS-1:0] write_address;
+    logic [POINTER_BITS-1:0] read_gray_seen;
+    logic [POINTER_BITS-1:0] read_pointer_seen;
+    logic [POINTER_BITS-1:0] level_next;
 
     // word_valid comes from registers off the core reset (see the gather).
     assign write = word_valid && !discard;
-    assign write_pointer_next = write_pointer + {{ABITS{1'b0}}, write};
+    assign write_pointer_next = write ? step(write_pointer) : write_pointer;
 
+    // The entry address is counted beside the pointer, so that the entry
+    // decode starts from a register.
     always_ff @(posedge clk or negedge fifo_rst_n)
         if (!fifo_rst_n) begin
-            write_pointer <= '0;
+            write_pointer <= FIRST;
             write_gray <= '0;
+            write_address <= '0;
         end else begin
             write_pointer <= write_pointer_next;
-            write_gray <= to_gray(write_pointer_next);
+            write_gray <= to_code(write_pointer_next);
+            if (write)
+                write_address <= step_address(write_address);
         end
 
-    for (genvar b = 0; b <= ABITS; b++) begin : g_read_sync
+    for (genvar b = 0; b < POINTER_BITS; b++) begin : g_read_sync
         nde_sync2 u_sync (
             .clk   (clk),
             .rst_n (fifo_rst_n),
@@ -154,12 +192,12 @@ module nde_headout #(
 
     always_ff @(posedge clk or negedge fifo_rst_n)
         if (!fifo_rst_n)
-            read_pointer_seen <= '0;
+            read_pointer_seen <= FIRST;
         else
-            read_pointer_seen <= from_gray(read_gray_seen);
+            read_pointer_seen <= from_code(read_gray_seen);
 
     // Words left from before a reset are not counted in the fill.
-    assign level_next = write_pointer_next - read_pointer_seen;
+    assign level_next = fill(write_pointer_next, read_pointer_seen);
 
     always_ff @(posedge clk or negedge fifo_rst_n)
         if (!fifo_rst_n) begin
@@ -198,7 +236,7 @@ module nde_headout #(
 
         nde_clkgate u_gate (
             .clk     (clk),
-            .en      (write && write_pointer[ABITS-1:0] == ABITS'(i)),
+            .en      (write && write_address == ADDRESS_BITS'(i)),
             .test_en (scan_en),
             .gclk    (entry_clk)
         );
@@ -213,22 +251,23 @@ module nde_headout #(
     // Head side
     // ------------------------------------------------------------------------
 
-    logic [ABITS:0] read_pointer;
-    logic [ABITS:0] read_pointer_next;
-    logic [ABITS:0] write_gray_seen;
-    logic           request_seen;
-    logic           request_settled;
-    logic           flushing;
-    logic           padding;
-    logic           empty;
-    logic           advance;
-    logic           take;
-    logic           pad;
-    logic           drain;
-    logic [8:0]     position;
-    logic [8:0]     next_position;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] read_pointer_next;
+    logic [ADDRESS_BITS-1:0] read_address;
+    logic [POINTER_BITS-1:0] write_gray_seen;
+    logic                    request_seen;
+    logic                    request_settled;
+    logic                    flushing;
+    logic                    padding;
+    logic                    empty;
+    logic                    advance;
+    logic                    take;
+    logic                    pad;
+    logic                    drain;
+    logic [8:0]              position;
+    logic [8:0]              next_position;
 
-    for (genvar b = 0; b <= ABITS; b++) begin : g_write_sync
+    for (genvar b = 0; b < POINTER_BITS; b++) begin : g_write_sync
         nde_sync2 u_sync (
             .clk   (head_clk),
             .rst_n (head_fifo_rst_n),
@@ -281,15 +320,18 @@ module nde_headout #(
     assign take = !flushing && !padding && !empty && advance;
     assign pad = padding && advance && next_position != 9'd0;
     assign drain = flushing && !empty;
-    assign read_pointer_next = read_pointer + {{ABITS{1'b0}}, take || drain};
+    assign read_pointer_next = (take || drain) ? step(read_pointer) : read_pointer;
 
     always_ff @(posedge head_clk or negedge head_fifo_rst_n)
         if (!head_fifo_rst_n) begin
-            read_pointer <= '0;
+            read_pointer <= FIRST;
             read_gray <= '0;
+            read_address <= '0;
         end else begin
             read_pointer <= read_pointer_next;
-            read_gray <= to_gray(read_pointer_next);
+            read_gray <= to_code(read_pointer_next);
+            if (take || drain)
+                read_address <= step_address(read_address);
         end
 
     always_ff @(posedge head_clk or negedge head_fifo_rst_n)
@@ -310,7 +352,7 @@ module nde_headout #(
                 position <= head_last ? 9'd0 : position + 9'd1;
             if (take || pad) begin
                 head_valid <= 1'b1;
-                head_data <= take ? stored[read_pointer[ABITS-1:0]] : 8'd0;
+                head_data <= take ? stored[read_address] : 8'd0;
                 head_last <= next_position == LAST_POSITION;
             end else if (head_ready) begin
                 head_valid <= 1'b0;
@@ -331,11 +373,28 @@ module nde_headout #(
         flush_request |-> !write);
 
     a_no_overflow : assert property (@(posedge clk) disable iff (!fifo_rst_n)
-        write |-> (write_pointer - read_pointer_seen) < (ABITS + 1)'(DEPTH));
+        write |-> fill(write_pointer, read_pointer_seen) < POINTER_BITS'(DEPTH));
 
-    // An unknown fill passes, because a four-state simulation starts with the
+    a_flush_leaves_empty : assert property (@(posedge head_clk) disable iff (!head_fifo_rst_n)
+        flush_ack |-> read_gray == write_gray_seen);
+
+    // Unknown values pass, because a four-state simulation starts with the
     // resets and the pointers unknown.
+    a_write_window : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        $isunknown(write_pointer) || (write_pointer >= FIRST && write_pointer <= LAST));
+
+    a_read_window : assert property (@(posedge head_clk) disable iff (!head_fifo_rst_n)
+        $isunknown(read_pointer) || (read_pointer >= FIRST && read_pointer <= LAST));
+
+    a_write_address : assert property (@(posedge clk) disable iff (!fifo_rst_n)
+        $isunknown({write_pointer, write_address}) ||
+        write_address == ADDRESS_BITS'((write_pointer - FIRST) % POINTER_BITS'(DEPTH)));
+
+    a_read_address : assert property (@(posedge head_clk) disable iff (!head_fifo_rst_n)
+        $isunknown({read_pointer, read_address}) ||
+        read_address == ADDRESS_BITS'((read_pointer - FIRST) % POINTER_BITS'(DEPTH)));
+
     a_level_in_range : assert property (@(posedge clk) disable iff (!fifo_rst_n)
-        $isunknown(level_next) || level_next <= (ABITS + 1)'(DEPTH));
+        $isunknown(level_next) || level_next <= POINTER_BITS'(DEPTH));
 
 endmodule
