@@ -39,6 +39,7 @@ module nde_regs #(
     input  logic        strobe_dropped,
     input  logic        late_line,
     input  logic [8:0]  fifo_level,
+    input  logic [15:0] fifo_depth,
 
     output logic        flag_req,
     output logic        flag_wr,
@@ -49,7 +50,7 @@ module nde_regs #(
     input  logic        flag_timeout
 );
 
-    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h02, 8'(LANES)};
+    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h03, 8'(LANES)};
 
     // Word addresses (byte address bits 11 to 2)
     localparam logic [9:0] ADDR_ID         = 10'h000;
@@ -67,6 +68,7 @@ module nde_regs #(
     localparam logic [9:0] ADDR_LINE_TIME  = 10'h00C;
     localparam logic [9:0] ADDR_LATENCY    = 10'h00D;
     localparam logic [9:0] ADDR_FIFO_PEAK  = 10'h00E;
+    localparam logic [9:0] ADDR_FIFO_DEPTH = 10'h00F;
 
     logic        ack;
     logic [31:0] rdata_held;
@@ -343,6 +345,7 @@ module nde_regs #(
                 ADDR_LINE_TIME:  read_value = {16'd0, line_time};
                 ADDR_LATENCY:    read_value = {16'd0, latency};
                 ADDR_FIFO_PEAK:  read_value = {23'd0, fifo_peak};
+                ADDR_FIFO_DEPTH: read_value = {16'd0, fifo_depth};
                 default:         read_value = 32'd0;
             endcase
         end

@@ -146,6 +146,7 @@ module nde_top #(
     logic            first_written;
     logic            last_written;
     logic [8:0]      fifo_level;
+    logic [15:0]     fifo_depth;
     logic            lanes_idle;
 
     logic            flag_req;
@@ -201,6 +202,7 @@ module nde_top #(
         .strobe_dropped  (strobe_dropped),
         .late_line       (late_line),
         .fifo_level      (fifo_level),
+        .fifo_depth      (fifo_depth),
         .flag_req        (flag_req),
         .flag_wr         (flag_wr),
         .flag_pos        (flag_pos),
@@ -371,6 +373,7 @@ module nde_top #(
         .first_written   (first_written),
         .last_written    (last_written),
         .fifo_level      (fifo_level),
+        .fifo_depth      (fifo_depth),
         .head_clk        (head_clk),
         .head_rst_n      (head_side_rst_n),
         .head_fifo_rst_n (fifo_head_rst_n),
