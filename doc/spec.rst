@@ -471,21 +471,21 @@ The latency from line start to the first head word written into the head
 FIFO is at most 16 cycles when no bank serves two needed lines and the raster
 is not writing a needed bank. It is budgeted as follows.
 
-=======================================================  ======
-Step                                                     Cycles
-=======================================================  ======
-Delay snapshot and line selection                        1
-Request                                                  1
-Bank access                                              1
-Read register                                            1
-Four segments' reads of one line, serialized on its bank 3
-Compensation at the read return                          1
-Staging select and down error                            1
-Error precompute                                         1
-Diffusion loop                                           1
-Packing into the head-word register, which writes FIFO   1
-Total                                                    12
-=======================================================  ======
+========================================================  ======
+Step                                                      Cycles
+========================================================  ======
+Delay snapshot and line selection                         1
+Request                                                   1
+Bank access                                               1
+Read register                                             1
+Four segments' reads of one line, serialized on its bank  3
+Compensation at the read return                           1
+Staging select and down error                             1
+Error precompute                                          1
+Diffusion loop                                            1
+Packing into the head-word register, which writes FIFO    1
+Total                                                     12
+========================================================  ======
 
 No flag is read ahead at the line start, because the flag ring already holds
 positions 0 to 31 (section 3.3). Four cycles are held in reserve against the
@@ -1059,10 +1059,11 @@ power. The spare flops join no scan chain, and a flop that a fix takes
 stays off the chains. Its state is then neither set nor read by the
 tester, and the faults that only it observes are lost to scan coverage.
 
-Cell names begin with spare_ and give the tile and module (spare_c3r2_0_nand2_0
-is the first NAND of module 0 in column 3, row 2). ``make kinds``, the cell
-account and the size table of section 7.6 count them as a kind of their own,
-and the utilization of section 7.1 includes them.
+Cell names begin with ``spare_`` and give the tile and module
+(``spare_c3r2_0_nand2_0`` is the first NAND of module 0 in column 3, row 2).
+``make kinds``, the cell account and the size table of section 7.6 count
+them as a kind of their own, and the utilization of section 7.1 includes
+them.
 
 In release 1.2 the fix of the drain missed setup at raster_ready by 3.44
 ns. One o21ai_1 drove 1,332 um of wire (280 fF) between two modules 586
