@@ -13,9 +13,14 @@ The nozzle data engine turns 8-bit contone raster into 2-bit drop sizes for
 one ink channel of a single-pass print bar. The controller carries four
 engines, one for each ink channel, and each engine feeds a head of 2,048
 nozzles. The block is implemented flat as one level, ``nde``, with the top
-module ``nde_top``, on IHP SG13G2 at 115 MHz. A second configuration,
+module ``nde_top``, on IHP SG13G2 at 130 MHz. A second configuration,
 ``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
 its own memory, clock-gate and synchronizer wrappers and is synthesized only.
+
+Release 2.0 is a new base of the block with the core clock at 130 MHz
+(115 MHz in the 1.x releases). It carries the raster drain in its RTL,
+deepens the head FIFO for the new clock ratio (section 3.7) and adds the
+read-only FIFO_DEPTH register, with version 3 in the ID register.
 
 Release 1.2 is a metal-only functional ECO of release 1.1. It adds the raster
 drain of section 2.10, a STATUS bit that shows it, and version 2 in the ID
@@ -459,10 +464,11 @@ Scheduling loss allowed                       44
 Total, the specification's bound              576
 ============================================  ======
 
-Against the line period of 1,217 cycles (1,200 dpi at 2.0 m/s at 115 MHz),
-the line leaves 641 cycles for the error-row write-back to drain and for
+Against the line period of 1,376 cycles (1,200 dpi at 2.0 m/s at 130 MHz),
+the line leaves 800 cycles for the error-row write-back to drain and for
 register access to the dead flags. With two lanes a line takes about 1,060
-cycles.
+cycles. The bound holds while the head side keeps within its pause
+allowance (section 3.7).
 
 3.5 Latency budget
 ------------------
@@ -509,27 +515,63 @@ of the down error lies outside the loop, at write-back.
 -------------
 
 The head side drains one word per 60 MHz cycle, so a line leaves in 8.53 us
-against a line period of 10.58 us. The FIFO fills most on the fastest line,
-512 words in 512 core cycles (4.45 us), while the head side drains 267, so the
-peak is 245 words. The core side sees the read pointer about five words late
-through the synchronizers. The FIFO has 256 entries of 8 bits with four
-lanes, and the lanes are held while 8 entries or fewer are free as the core
-side sees them. At most 7 words follow the hold, because the lane pipeline
-behind the hold point drains into the FIFO. The head side counts the words of
-each line and raises head_last on word 511, so no last flag is stored.
+against a line period of 10.58 us. In core cycles the head side drains 60/130
+of a word a cycle. The FIFO fills most on the fastest line, 512 words in 512
+core cycles, and the core side sees the read pointer about five words late
+through the synchronizers. With four lanes the FIFO has 320 entries of 8
+bits, sized as in the following table.
 
-On the fastest line the fill as the core side sees it reaches the hold
-threshold of 248 near the end of the line (a peak of 249 in the workload
-run), and the hold costs a few cycles. A head pause of ``x`` head cycles
-raises the fill by ``x`` words, and the hold then throttles the last words of
-the line to the head side's rate, 1.92 core cycles a word. With ``x = 12`` the
-fill reaches the hold threshold at about word 485, and the last 27 words cost
-about 25 extra cycles. The line then takes about 560 to 566 cycles, within
-the bound of 576 with the 44 cycles of scheduling loss. The head side's pause
-allowance is therefore 12 head cycles a line.
+==================================================  =====
+Item                                                Words
+==================================================  =====
+Written on the fastest line                         512
+Drained by the head side in those 512 cycles        236
+Peak fill                                           276
+Read pointer lag through the synchronizers          5
+Peak fill as the core side sees it                  281
+Hold threshold, 320 less the lanes' skid of 8       312
+Margin, the head side's pause allowance             31
+==================================================  =====
 
-With two lanes the lanes write 57.5 M words/s, below the 60 M drain, and 16
-entries serve.
+The lanes are held while 8 entries or fewer are free as the core side sees
+them, that is at a fill of 312 or more. They still write in the cycle in
+which they see the hold, and at most 7 words follow it, because the lane
+pipeline behind the hold point drains into the FIFO. The head side counts the
+words of each line and raises head_last on word 511, so no last flag is
+stored. The workload run reaches a peak of 280 and a line time of 529 cycles.
+
+A head pause of ``x`` head cycles raises the fill by ``x`` words. Up to 31
+head cycles a line the fill stays below the hold threshold, the lanes are
+never held, and the line takes as long as an unpaused one. The head side's
+pause allowance is therefore 31 head cycles a line. A longer pause holds the
+lanes, which then write at the head side's rate of 2.17 core cycles a word.
+With the 256 entries of the 1.x releases the hold would throttle the end of
+every fastest line, and the workload's line would take about 598 cycles,
+over the bound of 576.
+
+With two lanes the lanes write one word every two cycles, 65 M words/s at
+130 MHz against the head side's 60 M, so the 16 entries of the 1.x releases
+no longer serve. The fastest two-lane line writes 512 words in 1,024 cycles
+while the head side drains 473. Its peak is 39 words, or 44 as the core side
+sees it. The FIFO has 64 entries at two lanes, which puts the hold threshold
+at 56 and leaves a pause allowance of 12 head cycles.
+
+The pointers cross the clock domains in Gray code. Because 320 is not a
+power of two, each pointer counts through a window of 640 values in the
+middle of the 10-bit reflected Gray sequence, from 192 to 831, and wraps
+from 831 to 192. The reflected code is symmetric about its middle, since the
+codes of ``i`` and ``1023 - i`` differ only in the top bit, so every step
+changes one bit, the wrap included. The codes are sent XORed with the code of
+192, so that both pointers and their synchronizers reset to zero. The entry
+address is the pointer's place in the window modulo 320. It is counted in a
+register of its own beside each pointer, so the entry decode starts from a
+register. The fill is the difference of the two pointers modulo 640. At two
+lanes the window is the whole 7-bit sequence.
+
+Against the 1.x releases the four-lane FIFO has 64 more entries, each of 8
+flip-flops behind its own clock gate, which adds 512 scan flops and 64
+gates. Each pointer and its synchronizer grow by one bit, and each side
+gains a 9-bit entry address.
 
 The FIFO's pointers are cleared only while rst_n and head_rst_n are asserted
 together. A reset of one side alone empties the FIFO by a flush handshake
@@ -564,8 +606,14 @@ both resets together). A core reset can take the lanes' outputs low at any
 time, and this register resolves that into a whole write or none, so the
 write pointer never takes a partial increment. A word written in the cycle
 of the reset can lose drops, and it belongs to the line that the reset cuts.
-After a core reset the drain of the FIFO ends within 256 head cycles, during
-the error-row clear, so no line of a new print is lost to the flush.
+After a core reset the drain reads out one word a head cycle, up to 320
+head cycles (5.33 us) for a full FIFO, while the error-row clear takes 512
+core cycles (3.94 us). With more than about 230 words left at the reset the
+flush ends after the clear, up to 194 core cycles after it for a full FIFO.
+The words of a line that starts before the flush has ended are discarded,
+and the head port receives no word of it, so a print started as soon as the
+clear ends can lose its first line. At 115 MHz the drain of at most 256 words
+ended within the clear.
 
 3.8 Drain logic
 ---------------
@@ -626,10 +674,10 @@ B_DLY pins are tied to 1.
 The error row has one owner at a time. A flag access starts only when no line
 is in progress. An access that is waiting at the end of a line is served
 before the next line starts, and a line start waits for an access in flight.
-An access that has waited 2,434 cycles (two line periods at the nominal
-speed, as with a stalled head side) is acknowledged without effect and sets
-the sticky FLAG_TIMEOUT bit. In the cycle in which the count reaches 2,434 an
-access that may start is served and does not time out.
+An access that has waited 2,434 cycles (18.7 us, about 1.8 line periods at
+the nominal speed, as with a stalled head side) is acknowledged without
+effect and sets the sticky FLAG_TIMEOUT bit. In the cycle in which the count
+reaches 2,434 an access that may start is served and does not time out.
 
 5. Clocks, resets and modes
 ===========================
@@ -642,7 +690,7 @@ The clocks are listed in the following table.
 ==========  ===================  ============  ===========================
 Clock       Functional period    Shift period  Uncertainty (hold, setup)
 ==========  ===================  ============  ===========================
-clk         8.695 ns (115 MHz)   50 ns         0.05, 0.26 ns
+clk         7.692 ns (130 MHz)   50 ns         0.05, 0.26 ns
 head_clk    16.666 ns (60 MHz)   50 ns         0.05, 0.26 ns
 reg_clk     50 ns (20 MHz)       50 ns         0.05, 0.26 ns
 ==========  ===================  ============  ===========================
@@ -702,12 +750,15 @@ word_valid               gather, headout     A head word is offered and must be 
 word_data[7:0]           gather, headout     The word
 word_last                gather, headout     Word 511 of the line
 fifo_hold                headout, gather    The FIFO has 8 free entries or fewer as the core side
-                                            sees it (a fill of 248 or more). At most 7 words may
-                                            follow the cycle in which it is seen high
+                                            sees it (a fill of 312 or more, 56 with two lanes). At
+                                            most 7 words may follow the cycle in which it is seen
+                                            high
 first_written            headout, interp    Word 0 of a line was written or discarded
 last_written             headout, interp    Word 511 of a line was written or discarded
 fifo_level[8:0]          headout, regs      FIFO fill as the core side sees it, 0 while words left
                                             from before a reset are discarded
+fifo_depth[15:0]         headout, regs      The FIFO's number of entries, a constant (320, or 64
+                                            with two lanes)
 lanes_idle               gather, interp      No position or write-back of a line is pending
 flag_req                 regs, errrow       A flag access is pending (held until flag_ack)
 flag_wr                  regs, errrow       It is a write
@@ -845,7 +896,7 @@ builder grows a balanced tree under each tap. The SRAMs' clock pins are
 sinks of the same tree as the flops.
 
 The RTL's own clock gates (sg13g2_slgcp_1 behind the nde_clkgate wrapper,
-313 of them) clock the gather's staging, the head FIFO's entries and the
+377 of them) clock the gather's staging, the head FIFO's entries and the
 SRAMs' read registers. Synthesis puts a further 302 gates on the RTL's
 enables of four to eight registers of the core clock, and the scan swap
 after the floorplan turns each into sg13g2_slgcp_1 with its test enable on
