@@ -9,10 +9,11 @@ Nozzle Data Engine Interface
 1. Ports
 ========
 
-This specification covers release 1.2, a metal-only ECO of release 1.1
-that adds the raster drain (section 4.5). The ports and their timing are
-the same in releases 1.0, 1.1 and 1.2. Where the older releases differ, the
-section says so.
+This specification covers release 2.0, which runs the core clock at
+130 MHz (115 MHz in the 1.x releases), deepens the head FIFO and adds the
+FIFO_DEPTH register. Release 1.2, a metal-only ECO of release 1.1, added the
+raster drain (section 4.5). The ports are the same in every release. Where an
+older release differs, the section says so.
 
 The engine has the ports in the following table. Every input is sampled and
 every output is driven on the rising edge of the clock named beside it.
@@ -20,7 +21,7 @@ every output is driven on the rising edge of the clock named beside it.
 ==================  =====  ======  ========  ==================================================
 Port                Dir    Width   Clock     Function
 ==================  =====  ======  ========  ==================================================
-clk                 in     1                 Core clock, 115 MHz
+clk                 in     1                 Core clock, 130 MHz
 rst_n               in     1       (async)   Core reset, active low
 head_clk            in     1                 Head-fire clock, 60 MHz
 head_rst_n          in     1       (async)   Head-side reset, active low
@@ -98,10 +99,12 @@ A dead-flag access also waits for the error row (section 4.1).
 
 A word moves when head_valid and head_ready are both high at a rising edge of
 head_clk. head_data and head_last are stable while head_valid is high and the
-word has not moved. Every line is 512 words, with head_last on word 511. The
-head side may hold head_ready low for at most 12 head_clk cycles a line for
-the line bound of 576 cycles to hold. Longer pauses fill the FIFO and stall
-the lanes, which delays the end of the line and makes later strobes wait.
+word has not moved. Every line is 512 words, with head_last on word 511.
+With four lanes the head side may hold head_ready low for up to 31 head_clk
+cycles a line without holding the lanes, so the line bound of 576 cycles
+holds. With two lanes the figure is 12 head_clk cycles. Longer pauses fill
+the FIFO and stall the lanes, which delays the end of the line and makes
+later strobes wait.
 
 3. Registers
 ============
@@ -113,7 +116,7 @@ is not in the map reads as 0, ignores writes and is acknowledged.
 ===============  ===========  =====  ===========  ================================================
 Address          Name         Type   Reset        Contents
 ===============  ===========  =====  ===========  ================================================
-0x000            ID           RO     0x4E440204   [31:16] 0x4E44, [15:8] version 2, [7:0] LANES
+0x000            ID           RO     0x4E440304   [31:16] 0x4E44, [15:8] version 3, [7:0] LANES
 0x004            CTRL         RW     0x00000003   [0] COMP_EN, [1] DIFF_EN
 0x008            CMD          WO     0            [0] START (reads 0)
 0x00C            PRINT_LEN    RW     0            [15:0] print length P in lines
@@ -128,11 +131,15 @@ Address          Name         Type   Reset        Contents
 0x030            LINE_TIME    RW1C   0            [15:0] longest line time since cleared
 0x034            LATENCY      RO     0            [15:0] latency of the last line
 0x038            FIFO_PEAK    RW1C   0            [8:0] highest head FIFO fill since cleared
+0x03C            FIFO_DEPTH   RO     0x00000140   [15:0] head FIFO entries
 0x800 to 0xFFC   FLAGS        RW     0            [3:0] dead flags of position (addr - 0x800) / 4
 ===============  ===========  =====  ===========  ================================================
 
 The ID register's low byte is LANES (0x04 or 0x02). The version field reads
-2 in release 1.2 and 1 in releases 1.1 and 1.0.
+3 in release 2.0, 2 in releases 1.2 and 1.3, and 1 in releases 1.1 and 1.0.
+FIFO_DEPTH reads 320 (0x140) with four lanes and 64 (0x40) with two. Earlier
+releases read 0 at its address, since their FIFO had 256 or 16 entries and no
+such register.
 
 A write of 15 to a delay field stores 14. DELAYS, LEVELS and CTRL are sampled
 at each line start, so a write during a line takes effect at the next one.
@@ -317,6 +324,11 @@ head port thus receives whole lines of 512 words, with head_last on word 511,
 whatever the core resets. head_valid, head_data and head_last change only on
 rising edges of head_clk, except when head_rst_n clears them.
 
+The flush reads out the words left in the FIFO at one a head_clk cycle.
+After a core reset with more than about 230 words in the FIFO it ends after
+the error-row clear, up to 194 core cycles after it, and the head port
+receives no word of a line that starts before the flush has ended.
+
 The first cycle after each reset ends is served as follows. A register request
 that is high then is served, after the clear for a core reset. A raster word
 offered in the first cycle after the clear is taken if a print is running. Apart from
@@ -338,7 +350,7 @@ reg_req, reg_wr, reg_addr, reg_wdata               reg_clk   20.0
 reg_ack, reg_rdata                                 reg_clk               20.0
 head_ready                                         head_clk  7.5
 head_valid, head_data, head_last                   head_clk              7.5
-scan_in, scan_out                                  clk       4.35        4.35
+scan_in, scan_out                                  clk       3.85        3.85
 =================================================  ========  ==========  ===========
 
 The specification gives no budget for raster_ready or head_ready, so each
