@@ -72,7 +72,7 @@
       "+test=encoder +head_ns=4",
       "+test=regs,drain_one,drain_pulse",
       "+test=flags,dead_spread,dead_banks",
-      "+test=reset_core,reset_restart,drain_reset",
+      "+test=reset_core,reset_restart,reset_full,drain_reset",
       "+test=reset_head,reset_drop,drain_cancel",
       "+test=dead_edges,dead_rows",
       "+test=clamp +head_ns=8",

@@ -336,6 +336,14 @@ package nde_bench_pkg;
                        drain_count));
     endtask
 
+    // Lines of steady prints come 1,000 cycles apart, or as far apart as the
+    // head side's line of 512 words and its pause allowance where the core
+    // clock is faster than that allows (1,177 cycles at 7.692 ns).
+    function int steady_period();
+      int head_line = int'($ceil((512 + pause_allowance()) * head_ns / clk_ns));
+      return stretch * ((head_line > 1000) ? head_line : 1000);
+    endfunction
+
     task encoder_start(int period, int first = 20);
       tick_period = period;
       tick_next   = now + first;
@@ -400,13 +408,18 @@ package nde_bench_pkg;
       out_head_ready = ready;
     endfunction
 
-    // pauses of at most 12 head cycles in all for each line
+    // head cycles a line that the head side may pause, as the interface states
+    function int pause_allowance();
+      return (lanes == 4) ? 31 : 12;
+    endfunction
+
+    // pauses of at most the allowance in all for each line
     function void plan_pauses();
-      int first = rng.range(0, 12);
+      int first = rng.range(0, pause_allowance());
       pause_at[0]     = rng.range(0, 500);
       pause_at[1]     = rng.range(0, 500);
       pause_length[0] = first;
-      pause_length[1] = 12 - first;
+      pause_length[1] = pause_allowance() - first;
     endfunction
 
     function void sample_head(logic rst_n, logic head_rst_n, logic head_valid,
@@ -1423,7 +1436,7 @@ package nde_bench_pkg;
       expect_reg(ADDR_STATUS, 0);
 
       // START with no print length is ignored
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       write_reg(ADDR_PRINT_LEN, 0);
       fill_pool(2);
       raster_arm(2);
@@ -1543,7 +1556,7 @@ package nde_bench_pkg;
       int length = 8;
       int written[$];
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       program_print(random_delays(0), LEVELS_RESET, 32'h3, length, 32'h0100);
       for (int i = 0; i < 16; i++) begin
         written.push_back(rng.range(0, POSITIONS - 1));
@@ -1589,7 +1602,7 @@ package nde_bench_pkg;
       logic [31:0] levels = 32'hC0A0_4010;
       longint      ack_seen;
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       program_print(32'h3780, LEVELS_RESET, 32'h1, length, 32'h0100);
       for (int i = 0; i < 8; i++)
         write_flags(16 * i + 3, 4'hF);
@@ -1666,7 +1679,7 @@ package nde_bench_pkg;
       // A new print starts while the head still holds that line back, and
       // its words wait behind the completion of the cut line. The held head
       // makes its first line long and strobes wait.
-      encoder_start(stretch * 1000, 100);
+      encoder_start(steady_period(), 100);
       program_print(32'h3780, levels, 32'h3, 4, 32'h0100);
       fill_pool(4);
       begin_print();
@@ -1702,6 +1715,39 @@ package nde_bench_pkg;
       encoder_start(300, 10);
       wait_cycles(320);
       encoder_set(period);
+      wait_print_end(1);
+      encoder_stop();
+    endtask
+
+    // A core reset while the head side holds the FIFO full. The flush of
+    // its words outlasts the error-row clear, so the ports must wait for it,
+    // and a print started as soon as they accept loses no line.
+    task run_reset_full();
+      int     period = stretch * 1100;
+      longint last_low;
+      longint opened;
+
+      encoder_start(period);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 8);
+      head_stall(1500);
+      wait_cycles(700);
+      core_reset_pulse(24, last_low);
+      encoder_stop();
+
+      fork
+        write_reg(ADDR_PRINT_LEN, 2);
+        wait_cycles(2);
+      join
+      opened = last_write_ack;
+      if (opened < last_low + 2 + 512 + (1500 - 700))
+        fail($sformatf("register write acknowledged %0d cycles after a core reset, before the flush of a full FIFO could end",
+                       opened - last_low));
+      fill_pool(2);
+      begin_print();
+      encoder_start(period, 10);
       wait_print_end(1);
       encoder_stop();
     endtask
@@ -1835,7 +1881,7 @@ package nde_bench_pkg;
       foreach (dead[i])
         flags[dead[i] % POSITIONS][dead[i] / POSITIONS] = 1;
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       program_print(32'h3210, 32'hF0A0_5000, 32'h3, length, 32'h0100);
       for (int p = 0; p < POSITIONS; p++)
         if (flags[p] != 0)
@@ -1873,7 +1919,7 @@ package nde_bench_pkg;
       end
       flags[0] = 4'hF;
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       for (int p = 0; p < POSITIONS; p++)
         if (flags[p] != port_flags[p])
           write_flags(p, flags[p]);
@@ -1929,7 +1975,7 @@ package nde_bench_pkg;
         raster_pool.push_back(line);
       end
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       for (int p = 0; p < POSITIONS; p++)
         if (flags[p] != port_flags[p])
           write_flags(p, flags[p]);
@@ -2057,7 +2103,7 @@ package nde_bench_pkg;
         raster_pool.push_back(line);
       end
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       for (int p = 0; p < POSITIONS; p++)
         if ({4{off[p]}} != port_flags[p])
           write_flags(p, {4{off[p]}});
@@ -2127,7 +2173,7 @@ package nde_bench_pkg;
       int          length = 8;
       logic [31:0] data;
 
-      encoder_start(stretch * 1000);
+      encoder_start(steady_period());
       program_print(32'hA50E, LEVELS_RESET, 32'h3, length, 32'h0100);
       fill_pool(length);
       begin_print();
@@ -2625,6 +2671,7 @@ package nde_bench_pkg;
         "reset_head":  run_reset_head();
         "reset_drop":  run_reset_drop();
         "reset_restart": run_reset_restart();
+        "reset_full":  run_reset_full();
         "dead_edges":  run_dead_edges();
         "dead_rows":   run_dead_rows();
         "dead_spread": run_dead_spread();
