@@ -162,11 +162,16 @@ module nde_top #(
     logic            flag_update;
     logic [8:0]      flag_update_pos;
     logic [3:0]      flag_update_data;
+    logic            row_clearing;
+    logic            reset_flush;
     logic            clearing;
 
     // ------------------------------------------------------------------------
     // Control
     // ------------------------------------------------------------------------
+
+    // Ports closed after a core reset
+    assign clearing = row_clearing || reset_flush;
 
     nde_regs #(
         .LANES (LANES)
@@ -351,7 +356,7 @@ module nde_top #(
         .flag_update     (flag_update),
         .flag_update_pos (flag_update_pos),
         .flag_update_data(flag_update_data),
-        .clearing        (clearing)
+        .clearing        (row_clearing)
     );
 
     // ------------------------------------------------------------------------
@@ -374,6 +379,7 @@ module nde_top #(
         .last_written    (last_written),
         .fifo_level      (fifo_level),
         .fifo_depth      (fifo_depth),
+        .reset_flush     (reset_flush),
         .head_clk        (head_clk),
         .head_rst_n      (head_side_rst_n),
         .head_fifo_rst_n (fifo_head_rst_n),
