@@ -28,7 +28,7 @@ module nde_errrow (
     output logic [8:0]   flag_update_pos,
     output logic [3:0]   flag_update_data,
 
-    output logic         clearing
+    output logic         row_clearing
 );
 
     localparam int unsigned FLAG_WAIT = 2434;
@@ -41,12 +41,12 @@ module nde_errrow (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clearing   <= 1'b1;
-            clear_addr <= '0;
-        end else if (clearing) begin
+            row_clearing <= 1'b1;
+            clear_addr   <= '0;
+        end else if (row_clearing) begin
             clear_addr <= clear_addr + 9'd1;
             if (clear_addr == 9'd511) begin
-                clearing <= 1'b0;
+                row_clearing <= 1'b0;
             end
         end
     end
@@ -73,8 +73,8 @@ module nde_errrow (
     logic        flag_start;
     logic        flag_expire;
 
-    assign flag_start  = (flag_state == FLAG_IDLE) && flag_req && !clearing && flag_grant;
-    assign flag_expire = (flag_state == FLAG_IDLE) && flag_req && !clearing && !flag_grant
+    assign flag_start  = (flag_state == FLAG_IDLE) && flag_req && !row_clearing && flag_grant;
+    assign flag_expire = (flag_state == FLAG_IDLE) && flag_req && !row_clearing && !flag_grant
                       && (wait_count == 12'(FLAG_WAIT - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +95,7 @@ module nde_errrow (
                     end else if (flag_expire) begin
                         flag_state <= FLAG_ACK;
                     end
-                    if (flag_req && !clearing && !flag_start) begin
+                    if (flag_req && !row_clearing && !flag_start) begin
                         wait_count <= wait_count + 12'd1;
                     end else begin
                         wait_count <= '0;
@@ -159,7 +159,7 @@ module nde_errrow (
 
     // write owner: clear, flag access, lanes
     always_comb begin
-        if (clearing) begin
+        if (row_clearing) begin
             memory_write      = 1'b1;
             memory_write_addr = clear_addr;
             memory_write_data = '0;
@@ -242,6 +242,6 @@ module nde_errrow (
         (memory_read && memory_write) |-> (memory_read_addr != memory_write_addr));
 
     a_one_owner : assert property (@(posedge clk) disable iff (!rst_n)
-        (lane_read || lane_write) |-> (!clearing && !flag_busy));
+        (lane_read || lane_write) |-> (!row_clearing && !flag_busy));
 
 endmodule

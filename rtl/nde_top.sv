@@ -356,7 +356,7 @@ module nde_top #(
         .flag_update     (flag_update),
         .flag_update_pos (flag_update_pos),
         .flag_update_data(flag_update_data),
-        .clearing        (row_clearing)
+        .row_clearing    (row_clearing)
     );
 
     // ------------------------------------------------------------------------
