@@ -171,8 +171,9 @@ so the logic leaves reset two cycles of its clock after the port rises. Each
 clock must therefore run while its reset is released. test_mode bypasses the
 synchronizers. Each domain may be reset alone, with the outcomes that the
 interface specification gives in section 5. After rst_n the error row is
-cleared in 512 clk cycles, and the register and raster ports accept nothing
-until the clear has ended.
+cleared in 512 clk cycles and the head FIFO is flushed, and the register and
+raster ports accept nothing until both have ended. The flush needs head_clk,
+so head_clk must run after rst_n unless head_rst_n is asserted.
 
 The chip must keep the following rules, which the block cannot check:
 

@@ -59,7 +59,7 @@ A word moves when raster_valid and raster_ready are both high at a rising
 edge of clk. raster_data must be stable while raster_valid is high and the
 word has not moved. A line is 256 words, counted from a core reset or START.
 The image pipeline sends a line in 256 cycles. raster_ready is low during a
-core reset, during the error-row clear that follows it, while no print is
+core reset, until the wait that follows it has ended (section 5), while no print is
 running and no drain is open, and while the raster is a line ahead of the
 line start. During a drain raster_ready stays high until the ended print's
 last line has been taken. Within a
@@ -259,7 +259,7 @@ raster_valid low during the drain       The drain waits with raster_ready high a
                                         long as the pipeline needs. There is no time limit.
 Core reset (rst_n) during the drain     The drain ends and a held START is cancelled. The image
                                         pipeline is reset with the engine (section 2.1).
-Register access in the first cycle      Served after the error-row clear. STATUS reads 0 in bits 2
+Register access in the first cycle      Served after the wait of section 5. STATUS reads 0 in bits 2
 after that reset                        to 0.
 Strobes during the drain                Ignored, as every strobe while no print is running.
 ======================================  ==============================================================
@@ -291,14 +291,14 @@ domain alone does.
 Reset            Outcome
 ===============  ==================================================================
 rst_n            Every core register returns to its reset value and the print
-                 stops. A drain ends, and a START held for it is cancelled. The error row is cleared in 512 cycles, and the register
-                 and raster ports accept nothing until the clear ends. A register
-                 request that is pending waits until the clear ends and is then
-                 served. The head side is not reset. The line open at the head
-                 port is sent on as a run of its own words from its start (a
-                 word on offer, and those that cross before the head side sees
-                 the reset), then zero words (no drops) up to word 511 with
-                 head_last. That line can be the one the reset cut or an earlier
+                 stops. A drain ends, and a START held for it is cancelled.
+                 The register and raster ports accept nothing until the wait
+                 given below the table has ended. A register request that is
+                 pending waits and is then served. The head side is not reset.
+                 The line open at the head port is sent on as a run of its own
+                 words from its start (a word on offer, and those that cross
+                 before the head side sees the reset), then zero words (no
+                 drops) up to word 511 with head_last. That line can be the one the reset cut or an earlier
                  one whose tail was still in the FIFO. The other words left in
                  the FIFO are discarded. The words of a new print wait behind
                  the completed line.
@@ -313,7 +313,7 @@ reg_rst_n        reg_ack drops and the handshake returns to idle. The core
 ===============  ==================================================================
 
 A register access whose acknowledge was still in the core-to-register
-synchronizer when a core reset came is performed again after the clear. Every
+synchronizer when a core reset came is performed again after the wait. Every
 register write is repeatable without harm except CMD.START, which then starts
 a print again.
 
@@ -324,16 +324,24 @@ head port thus receives whole lines of 512 words, with head_last on word 511,
 whatever the core resets. head_valid, head_data and head_last change only on
 rising edges of head_clk, except when head_rst_n clears them.
 
-The flush reads out the words left in the FIFO at one a head_clk cycle.
-After a core reset with more than about 230 words in the FIFO it ends after
-the error-row clear, up to 194 core cycles after it, and the head port
-receives no word of a line that starts before the flush has ended.
+After a core reset the register and raster ports wait until two things have
+ended: the error-row clear, 514 clk cycles after rst_n rises, and the flush
+of the head FIFO that the reset started. The flush reads out the words left
+in the FIFO at one a head_clk cycle and ends about ``N + 10`` head_clk cycles
+after rst_n falls, ``N`` being the words left. With a full FIFO of 320 words
+and a short reset the ports therefore open up to 715 clk cycles (5.5 us)
+after rst_n rises. Every line of a print started after the wait reaches the
+head port whole. Only a core reset starts the wait. A head reset during the
+wait ends it, and while the head side is in reset the ports do not wait for
+the flush. The head_rst_n rule of the table then applies. If head_clk stops
+while head_rst_n is high, the flush cannot end, and after a core reset the
+ports stay closed until head_clk runs again or head_rst_n is asserted.
 
 The first cycle after each reset ends is served as follows. A register request
-that is high then is served, after the clear for a core reset. A raster word
-offered in the first cycle after the clear is taken if a print is running. Apart from
-the zero words that complete a line cut by a core reset, the head side offers
-no word until a line starts.
+that is high then is served, after the wait for a core reset. A raster word
+offered in the first cycle after the wait is taken if a print is running.
+Apart from the zero words that complete a line cut by a core reset, the head
+side offers no word until a line starts.
 
 6. Port timing
 ==============

@@ -291,8 +291,9 @@ strobe.
 The error row holds, for every nozzle, the down error and the dead flag. It
 is cleared to zero (no dead nozzles, no down error) in 512 cycles after a
 core reset. The register port and the raster port accept nothing until the
-clear ends. START does not clear the error row, so the down error of the last
-line of one print carries into the next print.
+clear has ended and the head FIFO's flush that the reset started has ended
+(section 3.7). START does not clear the error row, so the down error of the
+last line of one print carries into the next print.
 
 2.10 Raster drain
 -----------------
@@ -349,8 +350,9 @@ raster_valid low during the drain       The drain waits, with raster_ready high,
                                         raster_ready is low for the two cycles at each line end.
 Core reset during the drain             The drain ends and a held START is cancelled. The reset
                                         outcomes of the interface specification apply.
-Register access in the first cycle      Served after the error-row clear, as after every core reset.
-after that reset                        STATUS reads BUSY 0 and DRAIN 0.
+Register access in the first cycle      Served once the error-row clear and the head FIFO's flush
+after that reset                        have ended, as after every core reset. STATUS reads BUSY 0
+                                        and DRAIN 0.
 ======================================  ==============================================================
 
 Releases 1.1 and 1.0 have no drain. Their raster accepts nothing once the
@@ -606,14 +608,42 @@ both resets together). A core reset can take the lanes' outputs low at any
 time, and this register resolves that into a whole write or none, so the
 write pointer never takes a partial increment. A word written in the cycle
 of the reset can lose drops, and it belongs to the line that the reset cuts.
-After a core reset the drain reads out one word a head cycle, up to 320
-head cycles (5.33 us) for a full FIFO, while the error-row clear takes 512
-core cycles (3.94 us). With more than about 230 words left at the reset the
-flush ends after the clear, up to 194 core cycles after it for a full FIFO.
-The words of a line that starts before the flush has ended are discarded,
-and the head port receives no word of it, so a print started as soon as the
-clear ends can lose its first line. At 115 MHz the drain of at most 256 words
-ended within the clear.
+
+After a core reset the register port and the raster port stay closed until
+the error-row clear and the flush have both ended. A print can therefore
+start only after the flush, and its first line reaches the head port whole.
+The core side of the FIFO holds a flag (``reset_flush``) that the core reset
+sets and that is cleared once the flush handshake is idle. The ports read
+``clearing``, which is the error-row clear or this flag.
+The flush of ``N`` words ends about ``N + 10`` head cycles after rst_n falls:
+``N`` for the read-out, and the rest for the request, the acknowledge and
+their synchronizers. The read-out does not wait for head_ready. The longest
+wait follows a short reset with a full FIFO, as derived in the following
+table.
+
+=====================================================  ============
+Item                                                   Core cycles
+=====================================================  ============
+Flush of 320 words, from rst_n falling (330 head)      715
+Error-row clear, from rst_n rising                     514
+Ports closed after rst_n rises, at most                715 (5.5 us)
+=====================================================  ============
+
+With more than about 230 words left at a reset of a few cycles the flush
+outlasts the clear. At 115 MHz the drain of at most 256 words ended within
+the clear, so the ports waited for the clear alone.
+
+Only the flush that a core reset starts holds the ports. The flush after a
+head reset alone does not, because the ports may be in mid-print, and the core
+side discards the rest of the line instead. The head side's pending flag is
+set asynchronously by head_rst_n through its reset synchronizer, so the core
+side sees a head reset also while head_clk is stopped. Once the core side
+sees the flag, the wait ends and the core side discards words until the
+first line start after the flush that follows the head side's release. A
+core reset while the head side is in reset therefore opens the ports after
+the clear. If head_clk stops while the head side is out of reset, the flush
+cannot end, so after a core reset the ports stay closed until head_clk runs
+again or head_rst_n is asserted.
 
 3.8 Drain logic
 ---------------
@@ -774,7 +804,10 @@ flag_update              errrow, gather     Pulse, a flag write is performed (th
                                             positions 0 to 31)
 flag_update_pos[8:0]     errrow, gather     Its position
 flag_update_data[3:0]    errrow, gather     Its flags, segment ``s`` in bit ``s``
-clearing                 errrow, all        The error row is being cleared after reset
+row_clearing             errrow, top        The error row is being cleared after a core reset
+reset_flush              headout, top       The head FIFO's flush after a core reset has not ended
+clearing                 top, regs, raster  row_clearing or reset_flush, so the ports accept nothing
+                                            (not registered)
 =======================  =================  ==========================================================
 
 A line is in progress from line_start until last_written has been seen and
