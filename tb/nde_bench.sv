@@ -344,6 +344,14 @@ package nde_bench_pkg;
       return stretch * ((head_line > 1000) ? head_line : 1000);
     endfunction
 
+    // After a core reset the ports wait for the error-row clear and for the
+    // flush of the head FIFO, which reads out at most its depth at one word
+    // a head cycle.
+    function longint ports_closed_until();
+      longint flush = longint'($ceil((fifo_depth + 12) * head_ns / clk_ns));
+      return core_reset_last + ((flush > 2 + 512) ? flush : 2 + 512);
+    endfunction
+
     task encoder_start(int period, int first = 20);
       tick_period = period;
       tick_next   = now + first;
@@ -615,7 +623,7 @@ package nde_bench_pkg;
       if (!acked && seen_reg_rst_n)
         fail($sformatf("no acknowledge for %s of %03h", write ? "a write" : "a read", addr));
       if (acked && !nde_registers::is_flags(addr) && reg_now - req_reg > 16 &&
-          core_reset_last + 2 + 512 < req_cycle)
+          ports_closed_until() < req_cycle)
         fail($sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg));
 
       out_req = 0;
@@ -1741,8 +1749,10 @@ package nde_bench_pkg;
         write_reg(ADDR_PRINT_LEN, 2);
         wait_cycles(2);
       join
+      // The flush reads out at least the hold level's words, one a head
+      // cycle from the reset's start, 24 cycles before its end.
       opened = last_write_ack;
-      if (opened < last_low + 2 + 512 + (1500 - 700))
+      if (opened < last_low - 24 + longint'($ceil((fifo_depth - 8) * head_ns / clk_ns)))
         fail($sformatf("register write acknowledged %0d cycles after a core reset, before the flush of a full FIFO could end",
                        opened - last_low));
       fill_pool(2);
