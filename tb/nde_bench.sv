@@ -2231,8 +2231,11 @@ package nde_bench_pkg;
       cleared = last_write_ack;
       head_mode = HEAD_STEADY;
 
-      // a long stall: the lanes wait, flag accesses time out
-      wait_head_words(9, 250);
+      // A long stall: the lanes wait, flag accesses time out. It falls in the
+      // first line that starts after LINE_TIME was cleared, before the head
+      // takes the word after which that line's last word can be written, so
+      // the line's time is bounded from below at the ports.
+      wait_head_words(10, POSITIONS - 1 - fifo_depth - 5);
       head_stall(6200);
       while (sb.strobe.size() <= 10)
         @(core_edge);
