@@ -737,3 +737,80 @@ mode figures above come from the review's own session and not from a
 sign-off run. The review did not run gate-level simulation of the ECO
 netlist, sign-off's slack, DRC or LVS checks on the ECO layout, or the
 release 1.1 bench for a comparison of its figures.
+
+10. Review of the 130 MHz speed grade
+=====================================
+
+The speed grade of release 2.0 (core clock 130 MHz, 7.692 ns) was reviewed
+as a change to the architecture, against the locked limits, the slow-corner
+Liberty views of the SRAMs, and the specification and testbench of release
+1.3. The findings are given in the following table, numbered on from the
+earlier sections. Findings 48 to 50 are fixed in the first step of the
+release, before the testbench is locked, and findings 51 and 52 are carried
+into the closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 48
+     - At 130 MHz the head side drains 60/130 of a word per core cycle, so
+       the fastest line (512 words in 512 cycles) peaks at 276 words. With
+       256 entries the lanes stall near word 450, and a line takes about
+       595 cycles, 621 with the head's pause allowance, against the bound
+       of 576 (529 measured at 115 MHz).
+     - High
+     - The head FIFO holds 320 entries at four lanes and 64 at two, with
+       pointers in a Gray code of one-bit steps at that depth, and its
+       depth reads in the FIFO_DEPTH register (spec 3.7, interface 4).
+     - workload (line_cycles within 576, FIFO peak), head_stall
+   * - 49
+     - The strobe-to-first-word path has no spare cycle. Spec 3.5 budgets
+       12 cycles and keeps the other 4 for a flag access that meets the
+       strobe, and the testbench fails a contention-free latency over 12
+       and a flag case over 16, so a register beside the macros' pins or
+       any added stage on that path fails the bench.
+     - High
+     - No cycle is added on that path. Macro reads close with early macro
+       clocks, and the path's logic is retimed within its stages. Paths off
+       it may take stages, each booked in the specification.
+     - latency, flag_meets_strobe (unchanged, at 7.692 ns)
+   * - 50
+     - The testbench generated the core clock only for 8.695, 10, 12.5 and
+       20 ns, defaulted to 8.695 ns and fixed the FIFO depth at 256, so its
+       line and FIFO figures were measured at the old ratio.
+     - High
+     - The testbench runs the core clock at 7.692 ns by default and reads
+       the depth from the FIFO_DEPTH register. No other check changed, and
+       each changed hunk of tb/ is listed with its reason in the run record
+       of the step.
+     - Every run's first note prints the 7.692 ns clock
+       (runs/speed130_function.rst)
+   * - 51
+     - The 512x32 macro's clock-to-output reaches 6.864 ns at the slow
+       corner, 7.207 ns with the 5% derate, which leaves 0.225 ns of the
+       7.432 ns window, under the scan flop's setup of 0.29 to 0.36 ns. At
+       realistic slews and loads a register at the pins keeps 0.16 to
+       0.20 ns. The macros' input setups reach 0.97 ns on WEN and MEN.
+     - Medium
+     - Every macro gets a designed early clock, with about 0.4 ns for the
+       error row and 0.5 ns for the banks as a first figure, and its
+       inputs are checked against 7.432 ns less the offset less their
+       setup. The offsets are set from the placed wires in the closure.
+     - The read and write windows of each macro in run r24
+       (runs/r24_trial130.rst); the integration notes will give each
+       macro's offset and insertion
+   * - 52
+     - Section 7 of the plan gave the block the whole 3% of static drop,
+       which invited dropping the block's goal of 1.5%, although the chip's
+       drop adds to the block's.
+     - Low
+     - The block's goal of 1.5% stays in signoff/nde.toml. At 130 MHz the
+       drop is estimated at about 0.07% from release 1.3's 0.061%.
+     - Sign-off's goals check on ir_drop_pct, in the closure's sign-off
+       run (not run in this step)

@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. speed130_function.rst : function at the 130 MHz clock ratio
+.. ===========================================================================
+
+=============================================
+Function at the 130 MHz Clock Ratio (step 1)
+=============================================
+
+1. Summary
+==========
+
+Release 2.0 runs the core clock at 7.692 ns. This step folded the raster
+drain of releases 1.2 and 1.3 into the RTL, testbench and model, deepened the
+head FIFO for the new ratio, and taught the testbench the new clock and the
+design's FIFO depth. The testbench and model are locked after it. The runs
+below were made with ``make bench``, ``make bench-sky130`` and ``make
+mutants`` on the commits named in each table, on this machine, with the
+simulator and sign-off versions of tools/README.rst.
+
+The workload figures at the old and new ratio are given in the following
+table. The 256-entry figures at 7.692 ns come from a build of the FIFO at
+its old depth on the deepened RTL's branch and were not committed.
+
+============================  ===============  ===============  ===============
+Figure (workload run)         1.3, 8.695 ns,   256 entries,     2.0, 7.692 ns,
+                              256 entries      7.692 ns         320 entries
+============================  ===============  ===============  ===============
+line_cycles (bound 576)       529              598 (missed)     529
+FIFO high-water mark          249              not kept         280
+Raster's longest line         511              511              511
+latency_cycles (bound 12)     12               12               12
+head_stall line time          within 576       618 (missed)     within 576
+============================  ===============  ===============  ===============
+
+The IHP bench passes all 12 runs (17 of 17 sign-off items) at 7.692 ns and
+the sky130 bench passes at its own 12.5 ns, both at commit 12d542f. Every
+run's first note prints ``clk 7.692 ns`` on IHP. Mutants and coverage at the
+same commit are given in the following table.
+
+==========================  ==============  ===================
+Figure                      Result          Threshold
+==========================  ==============  ===================
+Mutants, all                30 of 30        85%
+Mutants, control            20 of 20        70%
+Line coverage               99.27%          90%
+Branch coverage             97.70%          90%
+==========================  ==============  ===================
+
+2. Head FIFO
+============
+
+The FIFO holds 320 entries at four lanes and 64 at two (specification 3.7).
+Its pointers count over a window of twice the depth in the middle of a
+10-bit reflected Gray code, so that every step, the wrap included, changes
+one bit. The hold level stays at the depth less 8, for the lanes' skid. The
+fastest line peaks at 280 words, against a hold level of 312, which leaves
+the head side a pause allowance of 31 head_clk cycles a line (interface 2).
+
+3. Fault found at the new ratio
+===============================
+
+A core reset flushes the FIFO at one word a head_clk cycle. With 320 words
+that takes about 715 core cycles at 130 MHz, longer than the error-row clear
+of 514 cycles that closes the ports. A print started as the ports opened
+lost its first line, because the core side discards words until the first
+line start after the flush. At 115 MHz with 256 entries the flush always
+ended inside the clear. The new bench case reset_full (a core reset with the
+FIFO held full by the head, and a print as soon as the ports accept) failed
+on the RTL of commit a122bd1:
+
+.. code-block:: text
+
+   ERROR cycle 61370: register write acknowledged 538 cycles after a core reset, before the flush of a full FIFO could end
+   ERROR line 0 word 0: expected 000, seen 0fe (start in 61425..61639          )
+
+The ports now stay closed after a core reset until the clear and that flush
+have both ended (commit fe5fd76, specification 2.9 and 3.7, interface 5).
+reset_full passes on the fixed RTL, where the write was acknowledged 707
+cycles after the reset.
+
+4. Testbench changes
+====================
+
+The testbench changed from release 1.3 (commit 38ce81b) in the hunks listed
+in the following table, by their lines in ``tb/`` at commit 12d542f. The
+drain's hunks are release 1.2's patch, folded in unchanged, and the others
+are those of this step. No check was removed or loosened except where the
+table says so.
+
+=============================  ================================================  ==============================================
+Hunk (new lines)               Change                                            Reason
+=============================  ================================================  ==============================================
+nde_bench.sv 21                Default core clock 7.692 ns                       Release 2.0's period
+nde_tb.sv 77                   Clock branch for 7.692 ns                         Only 8.695, 10, 12.5 and 20 ns existed
+nde_bench.sv 27, 2727-2736     Depth read from FIFO_DEPTH, checked to lie in     The depth is the design's (interface 3), no
+                               1 to 511, given to the scoreboard and register    longer fixed at 256 or 16
+                               model
+nde_scoreboard.sv 241-245      configure() takes the depth                       As above
+nde_bench.sv 1401, 1423-1426   Regs run reads FIFO_DEPTH and checks that it      New register. 0x03C was an unmapped address
+                               ignores writes                                    read as 0 before
+nde_bench.sv 2722-2723         ID check compares bits 31 to 16 only              Drain patch. The version field is the regs
+                                                                                 run's
+nde_bench.sv 292-352 (part)    steady_period(): lines of steady prints 1,000     1,000 cycles is 7.69 us at 130 MHz, under the
+                               cycles apart, or (512 + allowance) head cycles    head's 8.53 us line, so the FIFO filled, the
+                               where that is longer (1,177 at 7.692 ns)          lanes slowed to the head and strobes dropped
+nde_bench.sv 1447, 1567,       stretch * 1000 replaced by steady_period()        As above (regs, flags, dead_edges and
+1613, 1690, 1894, 1932,                                                          dead_rows failed at 1,000)
+1988, 2116, 2186
+nde_bench.sv 419-430           Head pauses up to the interface's allowance,      The stated allowance is now 31 head cycles a
+                               31 head cycles at four lanes (12 at two)          line at four lanes
+nde_bench.sv 292-352 (part),   ports_closed_until(): the 16-cycle bound on a     The ports now wait for the flush after a core
+626                            register access starts after the clear and a      reset (section 3). The bound is the flush of
+                               full FIFO's flush (719 cycles)                    a full FIFO, so it is looser where the FIFO
+                                                                                 held few words
+nde_bench.sv 1730-1764, 2687   New case reset_full                               Section 3
+nde_bench.sv 2234-2238         head_stall's long stall falls in line 10 at       At 7.692 ns the LINE_TIME clear took more
+                               word 511 - depth - 5 (was line 9, word 250)       core cycles, line 9 started before it and the
+                                                                                 lower bound on the line time was lost (mutant
+                                                                                 103 survived). 250 was 511 - 256 - 5
+nde_bench.sv 87-98, 133,       Drain: the pipeline's untaken lines, STATUS       Release 1.2's patch (drain_next, drain_start,
+194-202, 234-235, 254-255,     DRAIN checks, STATUS bit 2 allowed, and the       drain_one, drain_reset, drain_pulse,
+269-275, 292-352 (part),       six drain cases                                   drain_cancel)
+656, 719, 883, 939-943,
+2346-2621, 2698-2703, 2711
+=============================  ================================================  ==============================================
+
+The model changed in the ID version (3), the FIFO_DEPTH register, which
+returns the depth that the bench read, and the drain's hunks of release 1.2.
+
+5. Not run, and open
+====================
+
+* The two-lane configuration was not simulated. Its depth of 64 and
+  allowance of 12 head cycles rest on arithmetic and a FIFO-only test
+  outside the repository.
+* The 12 IHP runs take 42 s of simulation on a quiet machine (49 s with the
+  layout running beside them), over the 40 s that the plan aims at. The
+  longer line periods of steady prints and reset_full account for it.
+* Netlist simulation and every layout check of the new RTL belong to the
+  trial (run r24) and the closure.
