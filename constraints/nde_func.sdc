@@ -9,9 +9,9 @@ if {$kit eq "sky130hd"} {
     set driver_cell    sky130_fd_sc_hd__buf_4
     set scan_port_ns   6.25
 } else {
-    set clk_period     8.695
+    set clk_period     7.692
     set driver_cell    sg13g2_buf_4
-    set scan_port_ns   4.35
+    set scan_port_ns   3.85
 }
 set head_period        16.666
 set reg_period         50.0

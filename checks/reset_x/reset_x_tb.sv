@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-    localparam real CORE_PERIOD = 8.695;
+    localparam real CORE_PERIOD = 7.692;
     localparam real HEAD_PERIOD = 16.666;
     localparam real REG_PERIOD  = 50.0;
 
