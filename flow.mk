@@ -29,7 +29,7 @@ BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 PHONY_STAGES = synth floorplan place cts grt route repair-rounds final
-.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow FORCE
+.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow path-groups FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -285,6 +285,17 @@ equivalence: $(FLOW_DIR)/3_place.odb
 	$(call prove,$(EQUIV_DIR),nde_top,$(EQUIV_LIBS),clk head_clk reg_clk)
 
 # ------------------------------------------------------------------------------
+# Setup by path group
+# ------------------------------------------------------------------------------
+
+# Worst slack, failing endpoints and the worst path's depth and wire share of
+# each group of flow/BLOCK/groups.tcl, and each SRAM's read and write windows,
+# on the placed design at the slow corner.
+path-groups: $(FLOW_DIR)/3_place.odb flow/common/path_groups.tcl flow/$(BLOCK)/groups.tcl
+	$(call layout,flow/common/path_groups.tcl,$(FLOW_DIR)/path_groups.log)
+	@cat $(FLOW_DIR)/reports/3_place_groups.rpt
+
+# ------------------------------------------------------------------------------
 # Sign-off's early run, picture and CI
 # ------------------------------------------------------------------------------
 
@@ -308,12 +319,15 @@ picture: $(FLOW_DIR)/3_place.odb
 # Supply feed points and sign-off
 # ------------------------------------------------------------------------------
 
-# The drop check's feed points follow the supply pins of the floorplan.
-# Placed cells by kind, for the specification's size table.
-kinds: $(FLOW_DIR)/6_final.gds
-	FLOW_BLOCK=$(BLOCK) KINDS_DEF=$(FLOW_DIR)/6_final.def $(OPENROAD) -no_init -exit flow/common/cell_kinds.tcl \
+# Placed cells by kind, for the specification's size table. KINDS_STAGE=3_place
+# counts a trial placement.
+KINDS_STAGE ?= 6_final
+
+kinds: $(FLOW_DIR)/$(KINDS_STAGE).def
+	FLOW_BLOCK=$(BLOCK) KINDS_DEF=$(FLOW_DIR)/$(KINDS_STAGE).def $(OPENROAD) -no_init -exit flow/common/cell_kinds.tcl \
 		> $(FLOW_DIR)/cell_kinds.log 2>&1; status=$$?; grep -v '^\[' $(FLOW_DIR)/cell_kinds.log | tail -12; exit $$status
 
+# The drop check's feed points follow the supply pins of the floorplan.
 feeds: $(FLOW_DIR)/2_floorplan.odb
 	FLOW_BLOCK=$(BLOCK) FEED_DEF=$(FLOW_DIR)/2_floorplan.def FEED_FILE=signoff/$(BLOCK).feeds.toml \
 		$(OPENROAD) -no_init -exit flow/common/feed_points.tcl
