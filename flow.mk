@@ -309,9 +309,12 @@ early: $(EARLY_INPUT_$(BLOCK))
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 
+# Microns a pixel: 1.5 for a close look, about 3.6 for an 800-pixel run record.
+PICTURE_RESOLUTION ?= 1.5
+
 picture: $(FLOW_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(FLOW_DIR)/3_place.def \
-		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=1.5 \
+		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
 
