@@ -28,6 +28,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Legalizing after the repair moved 2,253 cells more than 50 um (up to 655 um)
+# out of full rows beside the spine's mouth and into the gather region, and
+# took the worst slack from -0.105 to -0.889 ns at 7.692 ns (run r24). A second
+# repair on the legal placement mends those paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement
 require_constrained
 
