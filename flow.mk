@@ -290,10 +290,12 @@ equivalence: $(FLOW_DIR)/3_place.odb
 
 # Worst slack, failing endpoints and the worst path's depth and wire share of
 # each group of flow/BLOCK/groups.tcl, and each SRAM's read and write windows,
-# on the placed design at the slow corner.
-path-groups: $(FLOW_DIR)/3_place.odb flow/common/path_groups.tcl flow/$(BLOCK)/groups.tcl
-	$(call layout,flow/common/path_groups.tcl,$(FLOW_DIR)/path_groups.log)
-	@cat $(FLOW_DIR)/reports/3_place_groups.rpt
+# at the slow corner. GROUPS_STAGE=4_cts times the clock tree's stage.
+GROUPS_STAGE ?= 3_place
+
+path-groups: $(FLOW_DIR)/$(GROUPS_STAGE).odb flow/common/path_groups.tcl flow/$(BLOCK)/groups.tcl
+	GROUPS_STAGE=$(GROUPS_STAGE) $(call layout,flow/common/path_groups.tcl,$(FLOW_DIR)/path_groups_$(GROUPS_STAGE).log)
+	@cat $(FLOW_DIR)/reports/$(GROUPS_STAGE)_groups.rpt
 
 # ------------------------------------------------------------------------------
 # Sign-off's early run, picture and CI

@@ -1,5 +1,5 @@
 # ==============================================================================
-# path_groups.tcl : placed setup slack by path group and SRAM
+# path_groups.tcl : setup slack by path group and SRAM
 # ==============================================================================
 
 source flow/common/procs.tcl
@@ -7,9 +7,15 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/$::env(FLOW_BLOCK)/groups.tcl
 set_thread_count $thread_count
 
+# A placement is timed with ideal clocks, a later stage with its tree.
+set stage [expr {[info exists ::env(GROUPS_STAGE)] ? $::env(GROUPS_STAGE) : "3_place"}]
 foreach lib $libs(slow) { read_liberty $lib }
-read_db $::env(FLOW_DIR)/3_place.odb
-read_constraints $sdc_files(func)
+read_db $::env(FLOW_DIR)/$stage.odb
+if {$stage eq "3_place"} {
+    read_constraints $sdc_files(func)
+} else {
+    read_constraints_after_tree $sdc_files(func)
+}
 read_wire_rc slow
 set_routing_layers -signal $route_min_layer-$route_max_layer
 estimate_parasitics -placement
@@ -21,36 +27,63 @@ file mkdir $reports
 # Path parts
 # ------------------------------------------------------------------------------
 
+# Late arrival of the rising clock at the register or macro that drives a
+# pin, in ns. Ideal clocks arrive at 0.
+proc launch_clock {pin} {
+    foreach clock_pin [get_pins -of_objects [$pin instance]] {
+        if {[get_property $clock_pin lib_pin_name] ni {CLK A_CLK}} continue
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+        return [expr {[$path arrival] * 1e9}]
+    }
+    return 0.0
+}
+
 # Splits a path into its launch arc (clock to output, or nothing at a port),
-# the cells after it and the wires, in ns. Port paths count from the pin.
+# the cells after it and the wires, in ns. A stage after the launch (a cell and
+# the net that it drives) is wire-led where the net's wire capacitance exceeds
+# its pins'. Port paths count from the pin.
 proc path_parts {path_end} {
+    set corner  [sta::cmd_corner]
     set points  [get_property $path_end points]
     set first   [lindex $points 0]
     set arrival [get_property $first arrival]
+    set clock   0.0
     if {[[get_property $first pin] is_top_level_port]} {
-        set launch 0.0
+        set step 0.0
     } else {
-        set launch [expr {$arrival - [$path_end source_clk_latency] * 1e9}]
+        set clock [launch_clock [get_property $first pin]]
+        set step [expr {$arrival - $clock}]
     }
-    set cells 0.0
-    set wires 0.0
-    set depth 0
-    set buffers 0
-    foreach point [lrange $points 1 end] {
-        set pin  [get_property $point pin]
-        set step [expr {[get_property $point arrival] - $arrival}]
-        set arrival [get_property $point arrival]
+    set parts [dict create clock $clock launch $step cells 0.0 wires 0.0 depth 0 buffers 0 led 0.0 wire_pf 0.0]
+    set led_stage 0
+    foreach point $points {
+        set pin [get_property $point pin]
+        if {$point ne $first} {
+            set step [expr {[get_property $point arrival] - $arrival}]
+            set arrival [get_property $point arrival]
+        }
         if {[$pin is_load]} {
-            set wires [expr {$wires + $step}]
+            dict set parts wires [expr {[dict get $parts wires] + $step}]
+            if {$led_stage} { dict set parts led [expr {[dict get $parts led] + $step}] }
             continue
         }
-        set cells [expr {$cells + $step}]
-        incr depth
-        set cell [[$pin instance] liberty_cell]
-        if {[$cell is_buffer] || [$cell is_inverter]} { incr buffers }
+        if {$point ne $first} {
+            dict set parts cells [expr {[dict get $parts cells] + $step}]
+            dict incr parts depth
+            set cell [[$pin instance] liberty_cell]
+            if {[$cell is_buffer] || [$cell is_inverter]} { dict incr parts buffers }
+        }
+        set net [$pin net]
+        set led_stage 0
+        if {$net ne "NULL" && $net ne ""} {
+            set wire_cap [$net wire_capacitance $corner max]
+            dict set parts wire_pf [expr {[dict get $parts wire_pf] + $wire_cap * 1e12}]
+            set led_stage [expr {$wire_cap > [$net pin_capacitance $corner max]}]
+        }
+        if {$led_stage && $point ne $first} { dict set parts led [expr {[dict get $parts led] + $step}] }
     }
-    dict create launch $launch cells $cells wires $wires depth $depth buffers $buffers \
-        delay [expr {$launch + $cells + $wires}]
+    dict set parts delay [expr {[dict get $parts launch] + [dict get $parts cells] + [dict get $parts wires]}]
+    return $parts
 }
 
 proc pin_master {pin} {
@@ -97,12 +130,12 @@ foreach path_end $path_ends {
     }
 }
 
-set table [open $reports/3_place_groups.rpt w]
-puts $table "Setup at the slow corner on placed wires, [llength $path_ends] endpoints"
+set table [open $reports/${stage}_groups.rpt w]
+puts $table "Setup of $stage at the slow corner on placed wires, [llength $path_ends] endpoints"
 puts $table ""
-puts $table [format "%-31s %6s %6s %8s %6s %6s %8s %6s  %s" \
-    Group Ends Fail "WNS ns" Cells Bufs "Path ns" Wire "Latency step"]
-set paths $reports/3_place_group_paths.rpt
+puts $table [format "%-31s %6s %6s %8s %6s %6s %8s %6s %8s %8s  %s" \
+    Group Ends Fail "WNS ns" Cells Bufs "Path ns" Wire Wire-led "Wire pF" "Latency step"]
+set paths $reports/${stage}_group_paths.rpt
 file delete $paths
 foreach {group title step} $group_titles {
     if {![info exists worst($group)]} {
@@ -110,10 +143,12 @@ foreach {group title step} $group_titles {
         continue
     }
     set parts [path_parts $worst($group)]
-    puts $table [format "%-31s %6d %6d %8.3f %6d %6d %8.3f %5.0f%%  %s" \
+    set delay [expr {max([dict get $parts delay], 1e-6)}]
+    puts $table [format "%-31s %6d %6d %8.3f %6d %6d %8.3f %5.0f%% %7.0f%% %8.3f  %s" \
         $title $count($group) $failing($group) [get_property $worst($group) slack] \
         [dict get $parts depth] [dict get $parts buffers] [dict get $parts delay] \
-        [expr {100.0 * [dict get $parts wires] / max([dict get $parts delay], 1e-6)}] $step]
+        [expr {100.0 * [dict get $parts wires] / $delay}] [expr {100.0 * [dict get $parts led] / $delay}] \
+        [dict get $parts wire_pf] $step]
     set start [get_property $worst($group) startpoint]
     set end   [get_property $worst($group) endpoint]
     set file [open $paths a]
@@ -150,10 +185,10 @@ proc pin_class {pin} {
 }
 
 puts $table ""
-puts $table "SRAM windows: read from the macro clock, write into its pins, slack in ns"
+puts $table "SRAM windows in ns: late clock at the macro, early clock at the read register (Flop), read and write slack"
 puts $table ""
-puts $table [format "%-40s %6s %6s %6s %6s %7s %7s %7s %7s %7s %7s" \
-    Macro "Clk-Q" Wire Cells Setup Read Address Control Data Offset Left]
+puts $table [format "%-40s %6s %6s %6s %6s %6s %6s %7s %7s %7s %7s %7s %7s" \
+    Macro Clock "Clk-Q" Wire Cells Setup Flop Read Address Control Data Offset Left]
 foreach master $macro_masters {
     set by_name {}
     foreach cell [get_cells -hierarchical -filter "ref_name == $master"] { dict set by_name [get_full_name $cell] $cell }
@@ -166,17 +201,18 @@ foreach master $macro_masters {
         foreach class {address control data} { set write($class) 1e6 }
         foreach path_end [find_timing_paths -to $cell -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                 -unique_paths_to_endpoint] {
-            set class [pin_class [get_property $path_end endpoint]]
+            set pin [get_property $path_end endpoint]
+            set class [pin_class $pin]
             set write($class) [expr {min($write($class), [get_property $path_end slack])}]
         }
         set write_slack [expr {min($write(address), $write(control), $write(data))}]
         set offset [expr {max(0.0, -$read_slack)}]
 
-        puts $table [format "%-40s %6.3f %6.3f %6.3f %6.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" \
-            $inst [dict get $parts launch] [dict get $parts wires] [dict get $parts cells] \
-            [expr {[$read margin] * 1e9}] $read_slack $write(address) $write(control) $write(data) \
-            $offset [expr {$write_slack - $offset}]]
+        puts $table [format "%-40s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" \
+            $inst [dict get $parts clock] [dict get $parts launch] [dict get $parts wires] \
+            [dict get $parts cells] [expr {[$read margin] * 1e9}] [expr {[$read target_clk_delay] * 1e9}] \
+            $read_slack $write(address) $write(control) $write(data) $offset [expr {$write_slack - $offset}]]
     }
 }
 close $table
-puts "path groups in $reports/3_place_groups.rpt, worst paths in $paths"
+puts "path groups in $reports/${stage}_groups.rpt, worst paths in $paths"
