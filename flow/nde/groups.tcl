@@ -17,7 +17,7 @@ set group_titles {
     lanes       "Lanes and diffusion loop"        "staging select to packing"
     gather      "Gather and compensation"         "request, reads, compensation"
     interp      "Interpolator"                    "snapshot and line selection"
-    gates       "Clock-gate enables"              "every step"
+    gates       "Clock-gate enables"              "read register to FIFO write"
     regs_fifo   "Register port and head FIFO"     "FIFO write"
     recovery    "Reset recovery"                  off
     other       "Error row control, crossings"    off
