@@ -320,7 +320,6 @@ proc share_ties {block max_loads max_span} {
 # Loads are taken in bands of max_span um, in order along each band, at most
 # max_loads to a cell within a box of max_span um half perimeter.
 proc share_cell_ties {block max_loads max_span high low} {
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set masters [dict create 1 [lindex $high 0] 0 [lindex $low 0]]
     set outputs [dict create 1 [lindex $high 1] 0 [lindex $low 1]]
     set leaves  [dict create 0 {} 1 {}]
@@ -357,39 +356,85 @@ proc share_cell_ties {block max_loads max_span high low} {
     set count 0
     foreach level {0 1} {
         set master [[ord::get_db] findMaster [dict get $masters $level]]
-        set pins {}
-        foreach iterm [dict get $leaves $level] {
-            set box [$iterm getBBox]
-            set band [expr {int([$box yCenter] / ($max_span * $dbu))}]
-            set x [expr {($band % 2) ? -[$box xCenter] : [$box xCenter]}]
-            lappend pins [list $band $x [$box xCenter] [$box yCenter] $iterm]
-        }
-        set groups {}
-        set group {}
-        foreach pin [lsort -index 0 -integer [lsort -index 1 -real $pins]] {
-            lassign $pin band - x y
-            if {[llength $group]} {
-                set xs [lmap member [concat $group [list $pin]] { lindex $member 2 }]
-                set ys [lmap member [concat $group [list $pin]] { lindex $member 3 }]
-                set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-                if {[llength $group] >= $max_loads || $band != [lindex $group 0 0] || $size > $max_span * $dbu} {
-                    lappend groups $group
-                    set group {}
-                }
-            }
-            lappend group $pin
-        }
-        if {[llength $group]} { lappend groups $group }
-
-        foreach group $groups {
-            set pins [lmap pin $group { lindex $pin 4 }]
+        foreach pins [tie_groups [dict get $leaves $level] $max_loads $max_span] {
             shared_tie $block $master [dict get $outputs $level] tie_shared_cell_$made $pins
             incr count [llength $pins]
             incr made
         }
     }
     puts "tie cells: $count cell inputs on $made shared cells, $removed buffers and inverters behind ties taken out"
+}
+
+# Groups input pins for shared ties: in bands of max_span um, in order along
+# each band, at most max_loads to a group within a box of max_span um half
+# perimeter.
+proc tie_groups {iterms max_loads max_span} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set pins {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set band [expr {int([$box yCenter] / ($max_span * $dbu))}]
+        set x [expr {($band % 2) ? -[$box xCenter] : [$box xCenter]}]
+        lappend pins [list $band $x [$box xCenter] [$box yCenter] $iterm]
+    }
+    set groups {}
+    set group {}
+    foreach pin [lsort -index 0 -integer [lsort -index 1 -real $pins]] {
+        lassign $pin band - x y
+        if {[llength $group]} {
+            set xs [lmap member [concat $group [list $pin]] { lindex $member 2 }]
+            set ys [lmap member [concat $group [list $pin]] { lindex $member 3 }]
+            set size [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {[llength $group] >= $max_loads || $band != [lindex $group 0 0] || $size > $max_span * $dbu} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} { lappend groups $group }
+    lmap group $groups { lmap pin $group { lindex $pin 4 } }
+}
+
+# Legalizing after the repair can carry one load of a shared cell tie far from
+# the others. Each such net whose pins spread over more than max_wire um of
+# half perimeter has its loads shared again by place. Returns the number of
+# new tie cells.
+proc mend_tie_spans {block max_loads max_span max_wire} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set made 0
+    set mended 0
+    foreach tie [$block getInsts] {
+        if {![string match tie_shared_cell_* [$tie getName]]} continue
+        set output [output_of $tie]
+        set net [$output getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$spread <= $max_wire} continue
+
+        set master [$tie getMaster]
+        set pin    [[$output getMTerm] getName]
+        set loads  [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        $net setDoNotTouch 0
+        foreach iterm $loads { $iterm disconnect }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        foreach pins [tie_groups $loads $max_loads $max_span] {
+            shared_tie $block $master $pin tie_shared_cell_mend_$made $pins
+            incr made
+        }
+        incr mended
+    }
+    puts "tie cells: $mended shared nets over $max_wire um given $made new cells"
+    return $made
 }
 
 # Drives the pins from a new tie cell of master on a net of its own, which

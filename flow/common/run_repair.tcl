@@ -36,6 +36,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+if {[mend_tie_spans [ord::get_db_block] $tie_max_loads $tie_max_span $tie_max_wire]} { detailed_placement }
 check_placement
 require_constrained
 
