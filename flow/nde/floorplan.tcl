@@ -12,9 +12,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # The outline is sized for 52% utilization, counted as cell area plus macro
 # area over the core less the keep-out, at an aspect of 1.6. The cell area is
 # the routed figure (scan, clock tree, repair and tie cells in), not the
-# synthesized one. Release 1.0 routed 834,116 um2. The recovery of release
-# 1.1 routed 813,600 um2 on an outline sized for 823,000 (run r19), and the
-# outline is sized for that figure.
+# synthesized one. Release 1.0 routed 834,116 um2, and the recovery of
+# release 1.1 813,600 um2 (run r19). Release 2.0's deeper head FIFO and its
+# 130 MHz clock took the cells to 871,322 um2 at the clock tree (run r24),
+# and release 1.2's base grew by 16,023 um2 from its tree to its routed
+# layout, so the outline is sized for 887,300 um2 until a routed figure
+# replaces it.
 #
 # The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 # spine's, and every vertical wire between the bank array and the north
@@ -24,7 +27,7 @@ set utilization     0.52
 set aspect          1.6
 set keepout_share   0.15
 set keepout_shape   0.63
-set cell_area       813600.0
+set cell_area       887300.0
 set site_width      0.48
 set row_height      3.78
 set margin_x        7.68
