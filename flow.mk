@@ -311,7 +311,7 @@ early: $(EARLY_INPUT_$(BLOCK))
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 
-# Microns a pixel: 1.5 for a close look, about 3.6 for an 800-pixel run record.
+# Microns a pixel. Above about 3.7 the standard cells are no longer drawn.
 PICTURE_RESOLUTION ?= 1.5
 
 picture: $(FLOW_DIR)/3_place.odb
