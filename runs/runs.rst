@@ -91,12 +91,23 @@ r23    3180e23   clean       +0.132    0.000     +0.105    73 edges        0    
 r23    3180e23   clean       +0.131    0.000     +0.105    base's          0         2,332,797        41,338
                  build,
                  ECO
+r24a   c7b5329   placement,  -0.889    -30.101   +0.075    441 edges       n/a       2,268,415        37,626
+                 tree,
+                 global
+                 route
+                 stopped
+r24b   fd53066   as r24a     -0.075    -0.075    +0.076    451 edges       n/a       2,271,293        37,802
+r24c   5b65d68   as r24a     +0.025    0.000     +0.077    316 edges       n/a       2,316,361        39,383
+r24d   f478965   as r24a     -0.208    -0.208    +0.072    124 edges       n/a       2,324,551        40,106
+r24    ddc586a   as r24a     -0.156    -0.156    +0.075    416 edges       n/a       2,321,450        39,882
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
 corners where sign-off ran, and the flow's own extraction for r07. Hold is
 the worst of the fast corner. Overflow is the global route after the clock
-tree. Area is cell and macro area, fill aside.
+tree. Area is cell and macro area, fill aside. The r24 runs are timed at
+7.692 ns: WNS and TNS are the flow's at placement, hold is the fast
+corner's after the tree, and area and cells are those of the placement.
 
 The records are:
 
@@ -144,6 +155,11 @@ The records are:
   1.2's base: the failing path of 1.2 stage by stage, the ECO's changes and
   27 versions, the same path after, and the clean build with both levels'
   sign-off (``r23_eco.png``, ``r23_spares.csv``, ``r23_masks.rpt``).
+* ``r24_trial130.rst``: the trial of release 2.0 at 130 MHz through
+  placement and the clock tree (runs r24a to r24), the cells by kind against
+  r22, the outline sized again for the 320-entry FIFO, setup by path group,
+  the SRAMs' read and write windows, and the second placed repair
+  (``r24_place.png``).
 * ``eco12_function.rst``: the drain's tests on the patched sources and their
   failures on the base's RTL.
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
