@@ -12,8 +12,17 @@ Nozzle Data Engine Integration Notes
 The nozzle data engine is delivered as one flat hard block, ``nde``, with the
 top module ``nde_top``, on IHP SG13G2. The chip carries four instances, one
 for each ink channel. The block contains ten SRAM macros. Its timing target
-is 115 MHz at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and
+is 130 MHz from release 2.0 (115 MHz in the 1.x releases) at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation, and
 hold is also met at the fast corner.
+
+Release 2.0, in progress at the head of the repository, runs the core
+clock at 130 MHz (7.692 ns) with every other target unchanged, and has a
+head FIFO of 320 entries. Its trial (run r24) sized the outline again to
+2,959.68 by 1,848.42 um, so every pin coordinate, the keep-out and the feed
+points will move from release 1.3's. Its hand-off figures come with its
+closure. The figures below are those of the released layouts, and the
+clock and pin budgets of sections 2 and 3 are release 2.0's.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
 the core less the keep-out, with an aspect ratio of 1.6. The figures of the
@@ -69,7 +78,7 @@ Core clock        clk, rst_n                              North
 Register clock    reg_clk, reg_rst_n                      North
 Head clock        head_clk, head_rst_n                    East
 Test              test_mode, scan_en                      North  static
-Scan              scan_in[7:0], scan_out[7:0]             North  chain     4.35 ns     4.35 ns
+Scan              scan_in[7:0], scan_out[7:0]             North  chain     3.85 ns     3.85 ns
 ================  ======================================  =====  ========  ==========  ==========
 
 Budgets count from the mean arrival of the clock at the block's registers,
@@ -77,8 +86,8 @@ not from the clock port. The chip must therefore balance its own clock tree
 to the block's insertion delay, which is at most 3.0 ns on clk and is given
 for each corner in the Liberty model. raster_ready and head_ready have no
 budget of their own in the requirements and take that of their interface's
-other direction. The 4.35 ns on the scan pins is half the core period and
-applies in functional mode only.
+other direction. The 3.85 ns on the scan pins is half the core period (4.35 ns
+in the 1.x releases at 115 MHz) and applies in functional mode only.
 
 Every input is timed as driven by a sg13g2_buf_4 and every output as driving
 20 fF. A chip net that is longer or more heavily loaded must be buffered at
@@ -132,7 +141,7 @@ no path from one to another.
 ==========  =====  ==================  ============  =====================================
 Clock       Edge   Functional          Shift         Chip logic on this clock
 ==========  =====  ==================  ============  =====================================
-clk         North  8.695 ns (115 MHz)  50 ns         Image pipeline, motion block
+clk         North  7.692 ns (130 MHz)  50 ns         Image pipeline, motion block
 head_clk    East   16.666 ns (60 MHz)  50 ns         Head interface
 reg_clk     North  50 ns (20 MHz)      50 ns         Register host
 ==========  =====  ==================  ============  =====================================
@@ -185,8 +194,9 @@ The chip must keep the following rules, which the block cannot check:
   line to 512 cycles.
 * enc_tick is high for one clk cycle for each tick, and ticks are at least
   two cycles apart.
-* The head side holds head_ready low for at most about 12 head_clk cycles in
-  a line. Longer pauses fill the head FIFO, stall the lanes and delay the end
+* The head side holds head_ready low for at most 31 head_clk cycles in a
+  line (12 in the 1.x releases, whose FIFO had 256 entries at 115 MHz).
+  Longer pauses fill the head FIFO, stall the lanes and delay the end
   of the line, so later strobes wait or are dropped.
 * The register host keeps to the four-phase handshake and holds reg_wr,
   reg_addr and reg_wdata stable while reg_req is high.

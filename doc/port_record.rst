@@ -10,7 +10,8 @@ Nozzle Data Engine Port Record
 =======
 
 The nozzle data engine is ported from sky130 to IHP SG13G2. The IHP block,
-``nde``, targets 115 MHz and is laid out to GDS. The sky130 reference,
+``nde``, targets 130 MHz from release 2.0 (115 MHz in releases 1.0 to
+1.3) and is laid out to GDS. The sky130 reference,
 ``nde_sky130``, runs at the original 80 MHz and is synthesized only. Both
 configurations build the same RTL with the top module ``nde_top`` and must
 pass the same testbench.
@@ -132,7 +133,7 @@ ff 1.95 V -40 C. Budgets count from the mean clock arrival at the registers.
 ==========================================  ==================  ==========================
 Constraint                                  IHP (nde)           sky130 (nde_sky130)
 ==========================================  ==================  ==========================
-clk period, functional                      8.695 ns (115 MHz)  12.5 ns (80 MHz)
+clk period, functional                      7.692 ns (130 MHz)  12.5 ns (80 MHz)
 head_clk period, functional                 16.666 ns           16.666 ns
 reg_clk period, functional                  50 ns               50 ns
 Every clock, shift mode                     50 ns               50 ns
@@ -143,11 +144,11 @@ Raster ports, input and output              3.5, 3.5 ns         3.5, 3.5 ns
 enc_tick, input                             4.8 ns              4.8 ns
 Register ports, input and output            20, 20 ns           20, 20 ns
 Head ports, input and output                7.5, 7.5 ns         7.5, 7.5 ns
-Scan ports in functional mode               4.35 ns             6.25 ns
+Scan ports in functional mode               3.85 ns             6.25 ns
 Every port, shift mode                      20 ns               20 ns
 Input driver cell                           sg13g2_buf_4        sky130_fd_sc_hd__buf_4
 Output load                                 20 fF               20 fF
-rst_n to its synchronizer, maximum delay    8.695 ns            12.5 ns
+rst_n to its synchronizer, maximum delay    7.692 ns            12.5 ns
 head_rst_n, reg_rst_n, maximum delay        16.666, 50 ns       16.666, 50 ns
 Resets, test_mode on clk, synthesis only    input delay 0       input delay 0
 Core clock insertion delay                  3.0 ns at most      not applicable
@@ -155,7 +156,9 @@ Static IR drop on each rail                 3% at most          not applicable
 Utilization, aspect ratio                   52%, 1.6            not applicable
 ==========================================  ==================  ==========================
 
-The scan port budget in functional mode is half the core period on each kit,
+The IHP column gives release 2.0's constraints. Releases 1.0 to 1.3 had a
+core period of 8.695 ns, and so 4.35 ns on the scan ports and on rst_n. The
+scan port budget in functional mode is half the core period on each kit,
 which is the only port budget that changes with the kit. The sky130 SRAM
 takes the larger derate because it has a typical view alone. A reset port is
 bounded to one period of its own clock and has no hold check, because its
@@ -168,7 +171,9 @@ gates no enable whose registers' clears it cannot time.
 5. Results
 ==========
 
-The figures of both configurations are given in the following table. The
+The figures of both configurations are given in the following table. They
+are those of the released layouts at 115 MHz. Release 2.0's figures come
+with its closure, and its trial is run r24. The
 synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
 figures come from the sign-off of the clean builds of release 1.0 (run r17),
 release 1.1 (run r21) and release 1.2 (run r22). The nde_sky130 figures come from its synthesis

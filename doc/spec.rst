@@ -847,9 +847,23 @@ Spine width            619.52 um                 632.96 um
 The floorplan script derives the bank array, spine, channels, pins, trunk
 and feed points from the outline, so every coordinate moved with it.
 
-The RTL is frozen at commit 22d8250, the RTL of run r17, the clean build
-whose figures the README gives. A later change of the RTL needs a reason from
-a report, a review or a failing test, named in its commit message.
+Release 2.0 grew by the head FIFO's 64 entries and the repair of the shorter
+period. No layout of it has been routed yet, so its core is sized for an
+estimate of 0.8873 mm2: the 0.8713 mm2 of cells after the clock tree of the
+trial with the 320-entry FIFO on release 1.3's outline, plus the 0.0160 mm2
+that release 1.2's base grew from its tree to its routed layout (run r24).
+That gives 2,959.68 by 1,848.42 um (5.471 mm2, under the die ceiling of
+5.64 mm2), a keep-out of 719.52 by 1,141.56 um and a spine of 653.60 um.
+The west bank column keeps its place, and the pins keep their edges and the
+order of their groups. The outline is sized again from the first routed
+run of release 2.0.
+
+The RTL of releases 1.0 to 1.3 is that of commit 22d8250, with release
+1.2's patch for 1.2 and 1.3. Release 2.0's RTL adds the drain, the
+320-entry head FIFO with its FIFO_DEPTH register, and the ports' wait for
+the FIFO's flush after a core reset. A later change of the RTL needs a
+reason from a report, a review or a failing test, named in its commit
+message.
 
 The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 spine's (section 7.2), and the spine's north end was the first place to
@@ -1035,6 +1049,10 @@ Repair              9,763     9,712     9,906     fanout trees, buffers and resi
 Antenna diodes      12        12        3
 Total               41,338    40,455    44,384
 ==================  ========  ========  ========  ==========================================
+
+Release 2.0's trial placed 39,882 cells (run r24): 7,900 registers, 680
+clock gates, 21,154 logic cells, 560 spares, 853 ties and 8,725 repair cells
+before the clock tree. Its routed count comes with the closure.
 
 Logic, registers and clock gates, 28,158 cells in r22, match the estimate.
 Of the repair cells, about 2,900 are the trees of scan_en and the core
