@@ -130,6 +130,13 @@ returns the depth that the bench read, and the drain's hunks of release 1.2.
 5. Not run, and open
 ====================
 
+* A run of the sky130 configuration's own mutants at commit 12d542f
+  (``signoff run signoff/nde_sky130.toml --only mutants,coverage``, outside
+  CI) passed its thresholds with three survivors: 10, a clock inverted at
+  pin CLK of ``u_headout.g_entry[238].u_gate``; 15, the same at
+  ``u_headout.g_read_sync[0].u_sync.stage0``; and 14, test_mode stuck at 1
+  in the core reset synchronizer. No better test was written for them in
+  this step.
 * The two-lane configuration was not simulated. Its depth of 64 and
   allowance of 12 head cycles rest on arithmetic and a FIFO-only test
   outside the repository.

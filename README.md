@@ -7,14 +7,16 @@ eight line-buffer banks, gathers each nozzle row's delayed line, moves a dead
 nozzle's density to its neighbours and quantizes with error diffusion in four
 lanes, and sends the drop words through an asynchronous FIFO to the 60 MHz head
 clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
-at 115 MHz with ten SRAM macros. A sky130 reference configuration,
-`nde_sky130`, uses the same RTL at 80 MHz and is synthesized only. Release
-1.2 added spare cells to the base and a functional fix made in the metal
-masks alone, the level `nde_eco`: a print whose last strobes are dropped no
-longer leaves its untaken raster lines for the next print. Release 1.3
-closes that fix at sign-off on the same base.
+with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
+same RTL at 80 MHz and is synthesized only.
 
-![Routed layout, release 1.3 after its metal-only fix (run r23)](runs/r23_eco.png)
+Release 1.3 is the last release: commit 38ce81b, signed off at 115 MHz
+(run r23). The head of the repository holds release 2.0 in progress, a
+faster speed grade of the same block with the core clock at 130 MHz
+(7.692 ns) and every other target kept. Its first step is done here: the
+function at the new clock ratio and a trial placement. It is not signed off.
+
+![Placement of release 2.0's trial at 130 MHz (run r24)](runs/r24_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
@@ -24,93 +26,89 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 
 ## Targets and results
 
-**Release 1.3 passes sign-off for the base and for its metal-only fix.**
-Run r23 rebuilt the block from a clean checkout of commit 3180e23 with
-`make signoff SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29
-checks and `SIGNOFF PASS nde_eco` on 31 checks with every project script
-passing. `signoff run signoff/nde.toml --release` and `signoff run
-signoff/nde_eco.toml --release` on that build then gave `SIGNOFF PASS nde:
-30 passed` and `SIGNOFF PASS nde_eco: 32 passed`, each with the record (19
-of 19 figures). The base of r23 is release 1.2's base: its routed and final
-DEFs have the same checksums as run r22's. Release 1.2's fix missed setup
-by 3.44 ns and must not be used (runs/r23_release13.rst gives the cause).
+The table gives each target with release 2.0's limit, release 1.3's signed-off
+figures (run r23, 115 MHz, sign-off's own timing on extracted parasitics in
+both modes at three corners), and the head's figures. The head's function
+figures come from `make bench` and `make mutants` at commit 12d542f
+(runs/speed130_function.rst). Its layout figures come from trial run r24 at
+commit ddc586a, the flow's own estimates at placement and after the clock
+tree, with no routing and no sign-off run (runs/r24_trial130.rst).
 
-The table gives each target for release 1.2 (run r22), base and fix, and
-for release 1.3's fix (run r23). Timing is sign-off's own, on extracted
-parasitics with 5% derates, in both modes at the slow, typical and fast
-corners.
+| Target | Limit (release 2.0) | Release 1.3 (r23, 8.695 ns) | Head (2.0 step 1, 7.692 ns) |
+|---|---|---|---|
+| Setup slack, every mode and corner | >= 0 | +0.131 ns (signed off) | -0.156 ns placed, -0.182 ns after the tree, one bank read register (flow, not signed off) |
+| Hold slack, every mode and corner | >= 0 | +0.105 ns | +0.075 ns after the tree (flow) |
+| Slew, capacitance, fanout | Liberty limits | clean | not run |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 2.313 to 2.557 ns after the tree, estimated wires |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.244 ns after the tree |
+| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% | not run |
+| DRC, LVS, antenna | clean, no waiver | clean | not run |
+| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 50.57% placed, on an outline sized for an estimated routed area |
+| Die area | <= 5.64 mm2 | 5.309 mm2 | 5.471 mm2 |
+| Global route after the clock tree | <= 100 edges over capacity | 73 | 416 (missed) |
+| Power, workload run | <= 40.0 mW (36.0 at 115 MHz) | 30.20 mW | not run |
+| Repair and tie cells | at most 7,000 | 10,529 (missed) | 9,578 placed, before the tree (missed) |
+| Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
+| Head FIFO high-water mark | within its depth | 249 of 256 | 280 of 320 |
+| Latency, strobe to first head word | <= 12 (16 with a flag access) | 12 | 12 |
+| Coverage, lines and branches | 90% | 99.26%, 97.61% | 99.27%, 97.70% |
+| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
+| Equivalence of the placed netlist (CI) | proved | proved | see Status |
 
-| Target | Limit | 1.2 base (r22, = r23 base) | 1.2 fix (r22) | 1.3 fix (r23) |
-|---|---|---|---|---|
-| Setup slack, every mode and corner (clk 8.695 ns) | >= 0, aim +0.05 | +0.132 ns | -3.440 ns slow, -0.050 typical (missed) | +0.131 ns (base lane path); raster_ready +0.162 ns |
-| Hold slack, every mode and corner | >= 0, aim +0.05 | +0.105 ns | +0.105 ns | +0.105 ns |
-| Slew, capacitance, fanout | Liberty limits | clean | 7 slew and 3 capacitance misses (missed) | clean |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 1.837 to 2.173 ns | 1.837 to 2.173 ns |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.336 ns | 0.336 ns |
-| Static IR drop, worst rail | <= 3% (block share 1.5%) | 0.061% | 0.061% | 0.061% |
-| DRC, LVS, antenna, router | clean, no waiver | clean | clean | clean (3 antenna bridges on Metal4) |
-| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean | clean |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% | 52.34% | 52.34% |
-| Die area | <= 5.64 mm2 | 5.309 mm2 | 5.309 mm2 | 5.309 mm2 |
-| Global route after the clock tree | <= 100 edges over capacity | 73 | base's | base's |
-| Power, workload run | at most 36.0 mW | 30.19 mW | 30.21 mW | 30.20 mW |
-| Repair and tie cells | at most 7,000 | 10,529 (missed) | base's | base's |
-| Spare cells | about 2% of 28,133 | 560 in 35 modules | 59 logic and 3 flops taken | 57 logic and 3 flops taken |
-| Metal-only fix | no cell added, removed, moved, resized | | 0, 0, 0, 0; 402 nets rerouted | 0, 0, 0, 0; 231 nets rerouted |
-| Masks changed by the fix | Metal1 to Metal4, Via1 to Via3 | | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 (project's check) |
-| Equivalence of the routed netlist | proved | proved | proved against the patched RTL | proved against the patched RTL |
-| Bad case of that proof | difference found | undecided (open) | undecided (open) | difference found, base and fix |
-| Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles | 529 cycles |
-| Latency, strobe to first head word | <= 16 cycles | 12 | 12 | 12 |
-| Coverage | 90% lines and branches | 99.25%, 97.58% | 99.26%, 97.61% | 99.26%, 97.61% |
-| Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% | 100%, 100% |
-| Finding 23, lines left after late dropped strobes | no controller reset | controller rule | drained by the block | drained by the block |
+## Release 2.0, step 1
 
-Placed cells by kind are in specification 7.6 (41,338 in the base by `make
-kinds`, 41,328 by sign-off's count). The design is flat, so flat timing
-across a hierarchy does not apply.
+The head changes release 1.3 as follows.
+
+* The raster drain of releases 1.2 and 1.3 is in the RTL, testbench and
+  model, so the base no longer needs the metal-only fix. The level
+  `nde_eco`, its patches, its configuration and the ECO scripts that only
+  it ran have left the head; release 1.3's commit holds them.
+* The head FIFO holds 320 entries at four lanes (64 at two), with pointers
+  in a Gray code of one-bit steps at that depth, because at 130 MHz the
+  fastest line peaks at 276 words and 256 entries stalled the lanes (598
+  line cycles against the bound of 576). Its depth reads in the new
+  FIFO_DEPTH register, and the ID version is 3.
+* After a core reset the ports wait for the head FIFO's flush as well as
+  the error-row clear, because a full FIFO's flush (about 715 core cycles)
+  now outlasts the clear, and a print started before its end lost its
+  first line. The new bench case reset_full fails without the wait.
+* The testbench runs the core clock at 7.692 ns by default and reads the
+  FIFO depth from the design. Each changed hunk of tb/ is listed with its
+  reason in runs/speed130_function.rst; the testbench and model are locked
+  after this step.
+* The constraints of both modes are at 7.692 ns, the outline is sized again
+  for 52% (2,959.68 by 1,848.42 um, pins on the same edges in the same
+  order of groups), and the placed repair gains a second setup pass on the
+  legal placement. `make path-groups` gives the setup of each path group
+  and each SRAM's read and write windows (runs/r24_trial130.rst).
 
 ## Release 1.3
 
-Release 1.3 is commit 38ce81b. Commits after it change documents, and
-tidy the ECO's binding script (one cell-centre helper, the patch's gate
-order found once), after which `make eco` gave the same routed and final
-DEFs.
-Its figures come from run r23, the clean build of commit 3180e23
-(runs/r23_release13.rst). The commits between them fold two wire walks of
-the ECO's routing script into one, reword a comment, keep the ECO stage
-from printing a harmless error and add the tools' notes; `make eco` at
-38ce81b gave routed and final DEFs byte for byte equal to r23's, and CI
-passed there from a fresh clone.
-It keeps release 1.2's base, spare plan and RTL patch, and changes the
-ECO's scripts and settings:
+Release 1.3 is commit 38ce81b, the last release. Its figures come from run
+r23, the clean build of commit 3180e23 (runs/r23_release13.rst), which gave
+`SIGNOFF PASS nde` on 29 checks and `SIGNOFF PASS nde_eco` on 31 checks with
+every project script passing, and then `SIGNOFF PASS` on 30 and 32 checks
+with `--release`. It keeps release 1.2's base and closes the drain's
+metal-only fix, which release 1.2 missed by 3.44 ns.
 
-* A base net that the patch taps keeps its wires and gains a routed branch
-  to the new pin, where release 1.2 routed every such net again whole
-  among the held wires (one grew from 356 um to 2,621 um).
-* A register fed through buffers and inverters is mended ahead of them, so
-  raster_ready's fix sits beside the raster's logic and the base's chain
-  keeps driving the long wire to the flop.
-* The binding takes taps at the nearest copy of either polarity, puts gates
-  behind late inputs first and towards them, and then anneals the binding
-  on a slow-corner estimate of the patch's paths.
-* A routed branch over the antenna ratio gets a Metal4 bridge.
-* Free spare cells are left out of the netlist of the routed proofs, whose
-  bad case ends with the difference again.
+It is rebuilt with
 
-Release 1.2 is rebuilt with
-
-    git checkout ea28013
+    git checkout 38ce81b
     make signoff
 
-in a clean checkout beside the same kits and tools, which gives its base
-and its failing fix (run r22 did so from 066f6fd, whose base inputs are
-the same). Release 1.1 is rebuilt the same way from commit 04e9da7 (run
-r21 did so).
+in a clean checkout beside the same kits and tools. The locked limits are
+now release 2.0's, with the core clock at 7.692 ns, so sign-off's lock
+check of such a rebuild finds 1.3's copy of signoff/nde.limits.toml changed
+and fails for both levels; `signoff run signoff/nde.toml --only lock` at
+38ce81b gave `SIGNOFF FAIL nde` on that file alone. The layout that the
+rebuild makes is release 1.3's, and its timing against 8.695 ns is that of
+run r23. The rest of such a rebuild was not run.
 
 ## Release 1.2
 
-Release 1.2 is commit ea28013 (run r22, runs/r22_release12.rst). Its base
+Release 1.2 is commit ea28013 (run r22, runs/r22_release12.rst), rebuilt
+the same way as release 1.3 and with the same failing lock check. Its base
 is the base of release 1.3. Its fix missed setup at raster_ready by 3.440
 ns and the slew and capacitance limits on its long wires, so its fix must
 not be used; release 1.3 replaces it. Its changes against release 1.1 are:
@@ -123,8 +121,8 @@ not be used; release 1.3 replaces it. Its changes against release 1.1 are:
   ends with lines untaken, the raster takes and discards them, STATUS bit 2
   shows it, a START during it is held, and the ID register's version reads
   2. The controller no longer resets the block between such prints.
-* The drain is made from the base's spare cells alone by `make eco`: the
-  patched RTL (eco/) is synthesized, each changed register is mended at a
+* The drain is made from the base's spare cells alone by `make eco` (at
+  that commit): the patched RTL (eco/) is synthesized, each changed register is mended at a
   net of its cone or given a term beside its kept logic, the new logic is
   mapped onto the spare kinds and bound to spares, and only the changed nets
   are routed with every other wire held.
@@ -164,62 +162,59 @@ in runs/r17_clean_signoff.rst.
 
 ## Proved and simulated
 
-Sign-off's rtl check proves the outputs, macro inputs, clocks and resets of
-the routed netlist equal to the RTL, and leaves some of the lanes',
-compensation units' and interpolator's sums and products to its 20,000
-random cycles. The project's own run `make equivalence-final` proves the
-routed netlist of the base equal to the frozen RTL from any start state,
-and `make eco-equivalence` the fix's routed netlist equal to the patched RTL
-(both passed in r23). Their bad cases, `make equivalence-final-case` and
-`make eco-equivalence-case` with one changed gate of a lane's sum, found
-the difference in r23. The netlists that these proofs read leave out the
-spare cells that drive no net, since no compare point can see them; with
-release 1.2's 70 unpaired spare flops in, the bad case ended undecided.
-Sign-off's equiv check compares the fix's netlist with the patched RTL's
-synthesis, register by register. Shift mode, reset from an unknown state
-and clock glitches are not in either proof: they rest on the scan flush
-and reset simulations and on sign-off's crossing checks.
+The project's `make equivalence` proves the placed netlist equal to the RTL
+in CI, and `make equivalence-final` the routed netlist from any start
+state, with `make equivalence-final-case` as its bad case (release 1.3's
+figures: both passed in r23, and the bad case found its difference). No
+routed netlist of release 2.0 exists yet. Sign-off's rtl check leaves some
+of the lanes', compensation units' and interpolator's sums and products to
+its random cycles, which the project's routed proof covers. Shift mode,
+reset from an unknown state and clock glitches are not in the proofs: they
+rest on the scan flush and reset simulations and on sign-off's crossing
+checks.
 
 ## Status
 
-The RTL is frozen at commit 22d8250, and the RTL, testbench and model are
-locked. The drain lives in eco/ as patches that `make eco-sources` applies
-to a copy.
-
-Closed: the specification, its review table and the reference model; the RTL
-with LANES = 4; the testbench on both kits; mutants and coverage; the
-constraints of both modes; the flow to GDS on an outline sized for 52%, with
-a clock tree designed for its causes and a balance of its early leaves, and
-an ECO round for hold, slew, capacitance and setup on the extracted wires;
-the project's own checks, the hand-off views and their checks; the
-recovery of release 1.1; the spare cells of release 1.2; the drain's RTL
-patch, its tests and its review (findings 45 to 47, the two serious ones
-fixed); the metal-only fix of release 1.3, signed off, proved equal to the
-patched RTL, with no cell added, removed, moved or resized and Via4,
-Metal5, TopVia1 and TopMetal1 unchanged; the bad case of the routed proofs.
+Closed at the head (release 2.0, step 1): the drain in the RTL, testbench
+and model, and `nde_eco` removed from the head; the head FIFO of 320
+entries with its FIFO_DEPTH register; the ports' wait for the flush after
+a core reset, with its test; the testbench at 7.692 ns with the depth read
+from the design, all 12 runs passing on IHP and on the sky130 reference;
+mutants and coverage at the thresholds; constraints of both modes at 7.692
+ns; the trial to placement and the clock tree with its path-group and SRAM
+window tables and cell account (run r24); review rows 48 to 52 for the
+speed grade's findings.
 
 Open:
 
-* The target of at most 7,000 repair and tie cells is missed: the base of
-  releases 1.2 and 1.3 has 9,763 repair cells and 766 ties. The trees of
-  scan_en and the core reset alone take about 2,900 buffers for 13,057 pins
-  under the fanout limit of 8 (`signoff/pending`, `repair_cells`).
-* Three base gates that the fix leaves dead keep 10 inputs on their nets
-  (29.9 fF, 1.16 nW in all), for want of a tie cell within the ties
-  check's bounds.
-* The ECO pairs the base's nets with the patched netlist's by random
-  simulation, which passed two wrong mends; the proof of the routed
-  netlist caught both, and the settings in flow/nde/patch.tcl rebuild
-  rdata_held[8] whole and bar the wrong mend of rdata_held[9]. The fix's
-  binding rests on its own estimate of the patch's timing, which read
-  raster_ready's path about 0.3 ns kinder than sign-off, and the flow's
-  timing read it 0.09 ns kinder; the margin at raster_ready is +0.162 ns.
+* Setup at 7.692 ns is not met: one bank read register, drawn by the placer
+  1,200 um from its macro into the spine, reads -0.156 ns at placement and
+  -0.182 ns after the tree. The SRAM read windows, 0.087 to 0.404 ns after
+  the tree for the rest, call for the early macro clocks of the closure
+  (review finding 51), and the gather has +0.043 ns after the tree.
+* The global route after the tree has 416 gcell edges over capacity against
+  the flow's gate of 100, in the spine's east edge and beside the keep-out
+  (124 to 451 over the trial's runs, 217 for the 115 MHz flow of the same
+  RTL). Nothing of release 2.0 is routed or signed off.
+* The outline is sized from an estimated routed cell area, to be sized
+  again from the first routed run.
+* The target of at most 7,000 repair and tie cells is missed, as in every
+  release: 9,578 placed before the tree in r24, 10,529 routed in r22
+  (`signoff/pending`, `repair_cells`).
+* A run of the sky130 configuration's own mutants (`signoff run
+  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed its
+  thresholds with three survivors: a clock inverted at one head FIFO
+  entry's gate and at a read-pointer synchronizer stage, and test_mode
+  stuck at 1 at the core reset synchronizer. No better test was written for
+  them in this step. IHP's mutants, which CI
+  runs, are all caught.
+* The 12 runs take 42 s of simulation on a quiet machine, over the 40 s the
+  plan aims at. The two-lane configuration is not simulated.
 * The sky130 reference has no routed netlist for gate simulation, because it
-  is synthesized only, and the drain is not applied to it (`signoff/pending`).
-* The kit's metal density rules were not run, because the block has no
-  metal fill; fill is the chip's (integration notes).
-* Crosstalk is not analysed by sign-off. The layout tool's own cures for
-  nets near switching neighbours (reset pins, SRAM inputs) stay on.
+  is synthesized only (`signoff/pending`).
+* The kit's metal density rules are not run, because the block has no metal
+  fill; fill is the chip's (integration notes).
+* Crosstalk is not analysed by sign-off.
 
 ## Build and test
 
@@ -227,27 +222,23 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench on both kits and on the patched sources of release
-1.2, mutants and coverage, the flow through global placement with its
-floorplan, tie and scan checks, the equivalence proof of the placed
-netlist, the early sign-off run on both kits, the scan flush, the
-four-state reset check and the foreign-cell check, in about eight minutes.
-`make signoff` rebuilds the base and the fix from a clean checkout to GDS,
-runs both sign-off configurations side by side and the project's own
-checks, among them both routed netlists' proofs and the masks that the fix
-changed. Run r23 took 79 minutes in all, most of it the two DRC decks,
-which ran side by side. `make signoff
-SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run, and `make
-signoff-reference` runs the sky130 reference's checks. Other targets: `make
-bench`, `make eco-bench`, `make synth`, `make place`, `make final`, `make
-eco`, `make kinds`, `make account`, `make views`, `make eco-views`, `make
-spares`, `make picture`, `make own-checks`, `make equivalence-final`, `make
-eco-equivalence`, `make eco-masks`.
+It runs the testbench on both kits, mutants and coverage, the flow through
+global placement with its floorplan, tie and scan checks, the equivalence
+proof of the placed netlist, the early sign-off run on both kits, the scan
+flush, the four-state reset check and the foreign-cell check. `make
+signoff` rebuilds the block from a clean checkout to GDS, runs the sign-off
+configuration and the project's own checks, among them the routed
+netlist's proof; `make signoff SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv from that run (it still holds release 1.3's run r23), and
+`make signoff-reference` runs the sky130 reference's checks. Other targets:
+`make bench`, `make synth`, `make place`, `make cts`, `make grt`, `make
+final`, `make path-groups`, `make kinds`, `make account`, `make views`,
+`make spares`, `make picture`, `make own-checks`, `make equivalence-final`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
-OpenROAD, Verilator, KLayout, Python 3 with NumPy and `patch`, and the IHP SG13G2 and sky130 kits
-under `$PDK_ROOT`. Build outputs go to `build/`.
+OpenROAD, Verilator, KLayout, Python 3 with NumPy and `patch`, and the IHP
+SG13G2 and sky130 kits under `$PDK_ROOT`. Build outputs go to `build/`.
 
 ## Layout of the repository
 
@@ -256,7 +247,6 @@ under `$PDK_ROOT`. Build outputs go to `build/`.
 | rtl/ | SystemVerilog RTL, with kit wrappers in rtl/ihp and rtl/sky130 |
 | model/ | Reference model |
 | tb/ | Testbench |
-| eco/ | The drain's patches to the RTL, model and testbench |
 | constraints/ | Constraints for the functional and shift modes |
 | flow/ | Layout scripts by stage and block |
 | checks/ | The project's own checks on the layout and netlists |
