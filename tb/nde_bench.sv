@@ -68,6 +68,7 @@ package nde_bench_pkg;
     longint         tick_next         = 0;
     int             tick_period       = 1000;
     longint         tick_extra        = -1;
+    longint         tick_early        = -1;
     longint         tick_last         = -100;
 
     // raster driver
@@ -185,7 +186,7 @@ package nde_bench_pkg;
         tick = 1;
         tick_next = c + tick_period;
       end
-      if (c == tick_extra)
+      if (c == tick_extra || c == tick_early)
         tick = 1;
       out_tick = tick;
 
@@ -1621,9 +1622,14 @@ package nde_bench_pkg;
       wait_head_words(4, 200);
       fork
         begin
+          // A tick in the first cycle after rst_n rises meets the core still
+          // held by its reset synchronizer, so it must not be counted.
+          tick_early = now + 25;
           core_reset_pulse(24, last_low);
           encoder_stop();
           tick_extra = last_low + 3;
+          if (tick_early != last_low + 1)
+            fail($sformatf("early tick at %0d, rst_n last low at %0d", tick_early, last_low));
         end
         begin
           repeat (8) @(core_edge);
