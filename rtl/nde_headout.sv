@@ -84,7 +84,7 @@ module nde_headout #(
 
     assign fifo_depth = 16'(DEPTH);
 
-    logic [7:0]              stored [DEPTH];
+    logic [7:0]              stored [2 ** ADDRESS_BITS];
     logic [POINTER_BITS-1:0] read_gray;
     logic                    flush_request;
     logic                    flush_ack;
@@ -257,6 +257,13 @@ module nde_headout #(
             entry_word <= word_data;
 
         assign stored[i] = entry_word;
+    end
+
+    // The codes of the read address above the last entry read zero, because
+    // the equivalence proof compares the read for every address value and 320
+    // entries leave 192 of the 512 codes unused.
+    for (genvar i = DEPTH; i < 2 ** ADDRESS_BITS; i++) begin : g_unused
+        assign stored[i] = 8'd0;
     end
 
     // ------------------------------------------------------------------------
