@@ -333,4 +333,39 @@ was checked for its constraints only. Mutants, coverage and the gate-level
 simulations were not run. Every figure rests on the SRAMs' slow Liberty
 views and on placement estimates of the wires.
 
+10. The head after the FIFO's read fix (run r25)
+===============================================
+
+The 320-entry FIFO left 192 codes of its 9-bit read address outside the
+storage, so the read was unknown there and the placed proof could not
+pair head_data (section 8). Commit 0d03854 reads zero at those addresses
+from a storage view padded to 512 entries, with no register added. Run r25
+repeated r24's commands from synthesis at commit e6ff475, which holds that
+change and the testbench of the step, and then ran ``make equivalence``.
+Its figures against r24 are given in the following table.
+
+==============================  ===============  ===============
+Figure                          r24 (ddc586a)    r25 (e6ff475)
+==============================  ===============  ===============
+Placed WNS, failing ends        -0.156 ns, 1     +0.106 ns, 0
+Worst group, placed             bank read        bank read
+Tree WNS (slow), hold (fast)    -0.182, +0.075   +0.117, +0.076
+Gather after the tree           +0.043 ns        +0.492 ns
+Latency check after the tree    2.313 to 2.557   2.047 to 2.359 ns,
+                                ns, skew 0.244   skew 0.311
+Global route edges (gate 100)   416              177
+Placed cells                    39,882           39,245
+Repair, ties (placed)           8,725, 853       7,952, 860
+Placed utilization              50.57%           50.44%
+Placed proof                    no answer        EQUIVALENT
+==============================  ===============  ===============
+
+The bank read register that r24 drew into the spine stays beside its macro
+in r25, where bank 1 keeps +0.106 ns, so that endpoint depends on where the
+placer draws the read registers and not on the RTL. The read windows of
+r25 after the tree are +0.117 to +0.248 ns (``reports/4_cts_groups.rpt``),
+still thin for routed wires, so the early macro clocks of section 6 stay
+the closure's first step. The global route misses its gate again. ``make
+ci-flow`` passed at 0d03854 with the proof in 10 s.
+
 .. image:: r24_place.png

@@ -100,6 +100,7 @@ r24b   fd53066   as r24a     -0.075    -0.075    +0.076    451 edges       n/a  
 r24c   5b65d68   as r24a     +0.025    0.000     +0.077    316 edges       n/a       2,316,361        39,383
 r24d   f478965   as r24a     -0.208    -0.208    +0.072    124 edges       n/a       2,324,551        40,106
 r24    ddc586a   as r24a     -0.156    -0.156    +0.075    416 edges       n/a       2,321,450        39,882
+r25    e6ff475   as r24a     +0.106    0.000     +0.076    177 edges       n/a       2,315,637        39,245
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all

@@ -33,7 +33,8 @@ head_stall line time          within 576       618 (missed)     within 576
 ============================  ===============  ===============  ===============
 
 The IHP bench passes all 12 runs (17 of 17 sign-off items) at 7.692 ns and
-the sky130 bench passes at its own 12.5 ns, both at commit 12d542f. Every
+the sky130 bench passes at its own 12.5 ns, both at commit 12d542f and
+again at c252fd9 and 0d03854. Every
 run's first note prints ``clk 7.692 ns`` on IHP. Mutants and coverage at the
 same commit are given in the following table.
 
@@ -82,46 +83,50 @@ cycles after the reset.
 ====================
 
 The testbench changed from release 1.3 (commit 38ce81b) in the hunks listed
-in the following table, by their lines in ``tb/`` at commit 12d542f. The
-drain's hunks are release 1.2's patch, folded in unchanged, and the others
-are those of this step. No check was removed or loosened except where the
-table says so.
+in the following table, by their lines in ``tb/`` at commit c252fd9, the
+last change to tb/ in this step. The drain's hunks are release 1.2's patch,
+folded in unchanged, and the others are those of this step. No check was
+removed or loosened except where the table says so.
 
 =============================  ================================================  ==============================================
 Hunk (new lines)               Change                                            Reason
 =============================  ================================================  ==============================================
 nde_bench.sv 21                Default core clock 7.692 ns                       Release 2.0's period
 nde_tb.sv 77                   Clock branch for 7.692 ns                         Only 8.695, 10, 12.5 and 20 ns existed
-nde_bench.sv 27, 2727-2736     Depth read from FIFO_DEPTH, checked to lie in     The depth is the design's (interface 3), no
+nde_bench.sv 27, 2733-2742     Depth read from FIFO_DEPTH, checked to lie in     The depth is the design's (interface 3), no
                                1 to 511, given to the scoreboard and register    longer fixed at 256 or 16
                                model
 nde_scoreboard.sv 241-245      configure() takes the depth                       As above
-nde_bench.sv 1401, 1423-1426   Regs run reads FIFO_DEPTH and checks that it      New register. 0x03C was an unmapped address
+nde_bench.sv 1402, 1424-1427   Regs run reads FIFO_DEPTH and checks that it      New register. 0x03C was an unmapped address
                                ignores writes                                    read as 0 before
-nde_bench.sv 2722-2723         ID check compares bits 31 to 16 only              Drain patch. The version field is the regs
+nde_bench.sv 2728-2729         ID check compares bits 31 to 16 only              Drain patch. The version field is the regs
                                                                                  run's
-nde_bench.sv 292-352 (part)    steady_period(): lines of steady prints 1,000     1,000 cycles is 7.69 us at 130 MHz, under the
+nde_bench.sv 293-353 (part)    steady_period(): lines of steady prints 1,000     1,000 cycles is 7.69 us at 130 MHz, under the
                                cycles apart, or (512 + allowance) head cycles    head's 8.53 us line, so the FIFO filled, the
                                where that is longer (1,177 at 7.692 ns)          lanes slowed to the head and strobes dropped
-nde_bench.sv 1447, 1567,       stretch * 1000 replaced by steady_period()        As above (regs, flags, dead_edges and
-1613, 1690, 1894, 1932,                                                          dead_rows failed at 1,000)
-1988, 2116, 2186
-nde_bench.sv 419-430           Head pauses up to the interface's allowance,      The stated allowance is now 31 head cycles a
+nde_bench.sv 1448, 1568,       stretch * 1000 replaced by steady_period()        As above (regs, flags, dead_edges and
+1614, 1696, 1900, 1938,                                                          dead_rows failed at 1,000)
+1994, 2122, 2192
+nde_bench.sv 420-431           Head pauses up to the interface's allowance,      The stated allowance is now 31 head cycles a
                                31 head cycles at four lanes (12 at two)          line at four lanes
-nde_bench.sv 292-352 (part),   ports_closed_until(): the 16-cycle bound on a     The ports now wait for the flush after a core
-626                            register access starts after the clear and a      reset (section 3). The bound is the flush of
+nde_bench.sv 293-353 (part),   ports_closed_until(): the 16-cycle bound on a     The ports now wait for the flush after a core
+627                            register access starts after the clear and a      reset (section 3). The bound is the flush of
                                full FIFO's flush (719 cycles)                    a full FIFO, so it is looser where the FIFO
                                                                                  held few words
-nde_bench.sv 1730-1764, 2687   New case reset_full                               Section 3
-nde_bench.sv 2234-2238         head_stall's long stall falls in line 10 at       At 7.692 ns the LINE_TIME clear took more
+nde_bench.sv 1736-1770, 2693   New case reset_full                               Section 3
+nde_bench.sv 2240-2244         head_stall's long stall falls in line 10 at       At 7.692 ns the LINE_TIME clear took more
                                word 511 - depth - 5 (was line 9, word 250)       core cycles, line 9 started before it and the
                                                                                  lower bound on the line time was lost (mutant
                                                                                  103 survived). 250 was 511 - 256 - 5
-nde_bench.sv 87-98, 133,       Drain: the pipeline's untaken lines, STATUS       Release 1.2's patch (drain_next, drain_start,
-194-202, 234-235, 254-255,     DRAIN checks, STATUS bit 2 allowed, and the       drain_one, drain_reset, drain_pulse,
-269-275, 292-352 (part),       six drain cases                                   drain_cancel)
-656, 719, 883, 939-943,
-2346-2621, 2698-2703, 2711
+nde_bench.sv 71, 189,          A tick in the first cycle after rst_n rises,      A core reset synchronizer bypassed by
+1625-1627, 1631-1632           which the core's reset synchronizer still         test_mode stuck at 1 (mutant 14 of the sky130
+                               holds, must not be counted                        draw) passed the bench before, and fails
+                                                                                 reset_core now (ENC_PERIOD 2 for 0xFFFF)
+nde_bench.sv 88-99, 134,       Drain: the pipeline's untaken lines, STATUS       Release 1.2's patch (drain_next, drain_start,
+195-203, 235-236, 255-256,     DRAIN checks, STATUS bit 2 allowed, and the       drain_one, drain_reset, drain_pulse,
+270-276, 293-353 (part),       six drain cases                                   drain_cancel)
+657, 720, 884, 940-944,
+2352-2627, 2704-2709, 2717
 =============================  ================================================  ==============================================
 
 The model changed in the ID version (3), the FIFO_DEPTH register, which
