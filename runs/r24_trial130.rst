@@ -366,6 +366,8 @@ placer draws the read registers and not on the RTL. The read windows of
 r25 after the tree are +0.117 to +0.248 ns (``reports/4_cts_groups.rpt``),
 still thin for routed wires, so the early macro clocks of section 6 stay
 the closure's first step. The global route misses its gate again. ``make
-ci-flow`` passed at 0d03854 with the proof in 10 s.
+ci-flow`` passed at 0d03854 with the proof in 10 s. The picture of r25's
+placement is ``r25_place.png`` (``make picture PICTURE_RESOLUTION=1.5``,
+scaled to 800 pixels).
 
 .. image:: r24_place.png

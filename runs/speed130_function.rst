@@ -34,9 +34,9 @@ head_stall line time          within 576       618 (missed)     within 576
 
 The IHP bench passes all 12 runs (17 of 17 sign-off items) at 7.692 ns and
 the sky130 bench passes at its own 12.5 ns, both at commit 12d542f and
-again at c252fd9 and 0d03854. Every
+again at e6ff475, which the head keeps. Every
 run's first note prints ``clk 7.692 ns`` on IHP. Mutants and coverage at the
-same commit are given in the following table.
+same commit, and again at e6ff475, are given in the following table.
 
 ==========================  ==============  ===================
 Figure                      Result          Threshold
@@ -135,18 +135,25 @@ returns the depth that the bench read, and the drain's hunks of release 1.2.
 5. Not run, and open
 ====================
 
-* A run of the sky130 configuration's own mutants at commit 12d542f
-  (``signoff run signoff/nde_sky130.toml --only mutants,coverage``, outside
-  CI) passed its thresholds with three survivors: 10, a clock inverted at
-  pin CLK of ``u_headout.g_entry[238].u_gate``; 15, the same at
+* Runs of the sky130 configuration's own mutants (``signoff run
+  signoff/nde_sky130.toml --only mutants,coverage``, outside CI) at commits
+  12d542f and c252fd9 passed their thresholds with the same three
+  survivors: 10, a clock inverted at pin CLK of
+  ``u_headout.g_entry[238].u_gate``; 15, the same at
   ``u_headout.g_read_sync[0].u_sync.stage0``; and 14, test_mode stuck at 1
-  in the core reset synchronizer. No better test was written for them in
-  this step.
+  in the reset synchronizer whose output resets the register side (its
+  cone reaches ``u_regs.u_ack_sync``). The reset_core tick of section 4
+  was written for 14 and catches a bypass of the core's own synchronizer
+  (a hand-made copy of that fault on the IHP RTL fails reset_core and
+  passed before), but not the register side's, since the bench does not
+  time the register handshake against the two-cycle release. No test was
+  written for 10 and 15.
 * The two-lane configuration was not simulated. Its depth of 64 and
   allowance of 12 head cycles rest on arithmetic and a FIFO-only test
   outside the repository.
-* The 12 IHP runs take 42 s of simulation on a quiet machine (49 s with the
-  layout running beside them), over the 40 s that the plan aims at. The
-  longer line periods of steady prints and reset_full account for it.
+* The 12 IHP runs took 42 s of simulation at a122bd1 and 39.7 s at e6ff475
+  (49 s with the layout running beside them), at the 40 s that the plan
+  aims at. The longer line periods of steady prints and reset_full add to
+  it.
 * Netlist simulation and every layout check of the new RTL belong to the
   trial (run r24) and the closure.

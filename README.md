@@ -16,7 +16,7 @@ faster speed grade of the same block with the core clock at 130 MHz
 (7.692 ns) and every other target kept. Its first step is done here: the
 function at the new clock ratio and a trial placement. It is not signed off.
 
-![Placement of release 2.0's trial at 130 MHz (run r24)](runs/r24_place.png)
+![Placement of release 2.0 at the head, trial run r25 at 130 MHz](runs/r25_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
@@ -29,32 +29,34 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 The table gives each target with release 2.0's limit, release 1.3's signed-off
 figures (run r23, 115 MHz, sign-off's own timing on extracted parasitics in
 both modes at three corners), and the head's figures. The head's function
-figures come from `make bench` and `make mutants` at commit 12d542f
-(runs/speed130_function.rst). Its layout figures come from trial run r24 at
-commit ddc586a, the flow's own estimates at placement and after the clock
-tree, with no routing and no sign-off run (runs/r24_trial130.rst).
+figures come from `make bench` and `make mutants` at commit e6ff475, whose
+RTL, testbench and model the head keeps
+(runs/speed130_function.rst). Its layout figures come from trial run r25 at
+commit e6ff475, the flow's own estimates at placement and after the clock
+tree, with no routing and no sign-off run (runs/r24_trial130.rst, which
+also gives run r24's path groups and SRAM windows).
 
 | Target | Limit (release 2.0) | Release 1.3 (r23, 8.695 ns) | Head (2.0 step 1, 7.692 ns) |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | +0.131 ns (signed off) | -0.156 ns placed, -0.182 ns after the tree, one bank read register (flow, not signed off) |
-| Hold slack, every mode and corner | >= 0 | +0.105 ns | +0.075 ns after the tree (flow) |
+| Setup slack, every mode and corner | >= 0 | +0.131 ns (signed off) | +0.106 ns placed, +0.117 ns after the tree, a bank read (flow, not signed off); r24 read -0.156 ns with a read register drawn into the spine |
+| Hold slack, every mode and corner | >= 0 | +0.105 ns | +0.076 ns after the tree (flow) |
 | Slew, capacitance, fanout | Liberty limits | clean | not run |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 2.313 to 2.557 ns after the tree, estimated wires |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.244 ns after the tree |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 2.047 to 2.359 ns after the tree, estimated wires |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.311 ns after the tree |
 | Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% | not run |
 | DRC, LVS, antenna | clean, no waiver | clean | not run |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 50.57% placed, on an outline sized for an estimated routed area |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 50.44% placed, on an outline sized for an estimated routed area |
 | Die area | <= 5.64 mm2 | 5.309 mm2 | 5.471 mm2 |
-| Global route after the clock tree | <= 100 edges over capacity | 73 | 416 (missed) |
+| Global route after the clock tree | <= 100 edges over capacity | 73 | 177 (missed) |
 | Power, workload run | <= 40.0 mW (36.0 at 115 MHz) | 30.20 mW | not run |
-| Repair and tie cells | at most 7,000 | 10,529 (missed) | 9,578 placed, before the tree (missed) |
+| Repair and tie cells | at most 7,000 | 10,529 (missed) | 8,812 placed, before the tree (missed) |
 | Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
 | Head FIFO high-water mark | within its depth | 249 of 256 | 280 of 320 |
 | Latency, strobe to first head word | <= 12 (16 with a flag access) | 12 | 12 |
 | Coverage, lines and branches | 90% | 99.26%, 97.61% | 99.27%, 97.70% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
-| Equivalence of the placed netlist (CI) | proved | proved | see Status |
+| Equivalence of the placed netlist (CI) | proved | proved | proved (r25) |
 
 ## Release 2.0, step 1
 
@@ -182,34 +184,37 @@ a core reset, with its test; the testbench at 7.692 ns with the depth read
 from the design, all 12 runs passing on IHP and on the sky130 reference;
 mutants and coverage at the thresholds; constraints of both modes at 7.692
 ns; the trial to placement and the clock tree with its path-group and SRAM
-window tables and cell account (run r24); review rows 48 to 52 for the
-speed grade's findings.
+window tables and cell account (runs r24 and r25); the placed netlist
+proved equal to the RTL again once the FIFO's read was defined for every
+address value; review rows 48 to 52 for the speed grade's findings.
 
 Open:
 
-* Setup at 7.692 ns is not met: one bank read register, drawn by the placer
-  1,200 um from its macro into the spine, reads -0.156 ns at placement and
-  -0.182 ns after the tree. The SRAM read windows, 0.087 to 0.404 ns after
-  the tree for the rest, call for the early macro clocks of the closure
-  (review finding 51), and the gather has +0.043 ns after the tree.
-* The global route after the tree has 416 gcell edges over capacity against
-  the flow's gate of 100, in the spine's east edge and beside the keep-out
-  (124 to 451 over the trial's runs, 217 for the 115 MHz flow of the same
-  RTL). Nothing of release 2.0 is routed or signed off.
+* Setup at 7.692 ns is not closed. The flow's estimate of r25 meets it
+  (+0.106 ns placed, +0.117 ns after the tree), but the SRAM read windows
+  are thin (+0.117 to +0.248 ns after the tree), and in r24 the placer drew
+  one bank read register 1,200 um into the spine (-0.156 ns). The early
+  macro clocks of the closure answer it (review finding 51). Nothing of
+  release 2.0 is routed or signed off.
+* The global route after the tree has 177 gcell edges over capacity in r25
+  against the flow's gate of 100, along the spine's east edge and beside
+  the keep-out (124 to 451 over the trial's runs, 217 for the 115 MHz flow
+  of the same RTL; `signoff/pending`, `global_route_edges`).
 * The outline is sized from an estimated routed cell area, to be sized
   again from the first routed run.
 * The target of at most 7,000 repair and tie cells is missed, as in every
-  release: 9,578 placed before the tree in r24, 10,529 routed in r22
+  release: 8,812 placed before the tree in r25, 10,529 routed in r22
   (`signoff/pending`, `repair_cells`).
-* A run of the sky130 configuration's own mutants (`signoff run
-  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed its
-  thresholds with three survivors: a clock inverted at one head FIFO
+* Runs of the sky130 configuration's own mutants (`signoff run
+  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed
+  their thresholds with three survivors: a clock inverted at one head FIFO
   entry's gate and at a read-pointer synchronizer stage, and test_mode
-  stuck at 1 at the core reset synchronizer. No better test was written for
-  them in this step. IHP's mutants, which CI
+  stuck at 1 in the register side's reset synchronizer
+  (runs/speed130_function.rst). A new reset_core check catches the same
+  bypass of the core's synchronizer, but none was written for these three. IHP's mutants, which CI
   runs, are all caught.
-* The 12 runs take 42 s of simulation on a quiet machine, over the 40 s the
-  plan aims at. The two-lane configuration is not simulated.
+* The 12 runs take 39.7 to 42 s of simulation (e6ff475 and a122bd1), at the
+  40 s that the plan aims at. The two-lane configuration is not simulated.
 * The sky130 reference has no routed netlist for gate simulation, because it
   is synthesized only (`signoff/pending`).
 * The kit's metal density rules are not run, because the block has no metal
