@@ -814,3 +814,19 @@ into the closure.
        drop is estimated at about 0.07% from release 1.3's 0.061%.
      - Sign-off's goals check on ir_drop_pct, in the closure's sign-off
        run (not run in this step)
+   * - 53
+     - A core reset with the head FIFO full starts a flush of 320 words at
+       one a head_clk cycle, about 715 core cycles, which outlasts the
+       error-row clear of 514 cycles that closes the ports. A START written
+       as the ports open begins a print while the flush runs, and its first
+       line is discarded.
+     - High
+     - After a core reset the ports stay closed until the clear and that
+       flush have both ended (spec 2.9 and 3.7, interface 5). A head reset
+       ends the wait, so a print is never stalled by it.
+     - reset_full, which failed before the fix
+       (runs/speed130_function.rst)
+
+Finding 53 was found by the head FIFO's designer while sizing it, not by
+the reviewer of the speed grade, and its fix has not had an independent
+review.
