@@ -186,7 +186,8 @@ mutants and coverage at the thresholds; constraints of both modes at 7.692
 ns; the trial to placement and the clock tree with its path-group and SRAM
 window tables and cell account (runs r24 and r25); the placed netlist
 proved equal to the RTL again once the FIFO's read was defined for every
-address value; review rows 48 to 52 for the speed grade's findings.
+address value; review rows 48 to 52 for the speed grade's findings and
+row 53 for the flush fault.
 
 Open:
 
@@ -215,6 +216,8 @@ Open:
   runs, are all caught.
 * The 12 runs take 39.7 to 42 s of simulation (e6ff475 and a122bd1), at the
   40 s that the plan aims at. The two-lane configuration is not simulated.
+* The ports' wait for the flush after a core reset (review finding 53) was
+  found and fixed within this step and has had no independent review.
 * The sky130 reference has no routed netlist for gate simulation, because it
   is synthesized only (`signoff/pending`).
 * The kit's metal density rules are not run, because the block has no metal
