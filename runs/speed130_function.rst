@@ -151,9 +151,9 @@ returns the depth that the bench read, and the drain's hunks of release 1.2.
 * The two-lane configuration was not simulated. Its depth of 64 and
   allowance of 12 head cycles rest on arithmetic and a FIFO-only test
   outside the repository.
-* The 12 IHP runs took 42 s of simulation at a122bd1 and 39.7 s at e6ff475
-  (49 s with the layout running beside them), at the 40 s that the plan
-  aims at. The longer line periods of steady prints and reset_full add to
+* The 12 IHP runs took 42 s of simulation at a122bd1, 39.7 s at e6ff475,
+  47 s in the CI run of 53047bc and 49 s with the layout running beside
+  them, against the 40 s that the plan aims at. The longer line periods of steady prints and reset_full add to
   it.
 * Netlist simulation and every layout check of the new RTL belong to the
   trial (run r24) and the closure.

@@ -214,8 +214,8 @@ Open:
   (runs/speed130_function.rst). A new reset_core check catches the same
   bypass of the core's synchronizer, but none was written for these three. IHP's mutants, which CI
   runs, are all caught.
-* The 12 runs take 39.7 to 42 s of simulation (e6ff475 and a122bd1), at the
-  40 s that the plan aims at. The two-lane configuration is not simulated.
+* The 12 runs took 39.7 to 49 s of simulation in this step's runs (47 s in
+  the CI run of 53047bc), against the 40 s that the plan aims at. The two-lane configuration is not simulated.
 * The ports' wait for the flush after a core reset (review finding 53) was
   found and fixed within this step and has had no independent review.
 * The sky130 reference has no routed netlist for gate simulation, because it
