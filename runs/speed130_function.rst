@@ -83,8 +83,9 @@ cycles after the reset.
 ====================
 
 The testbench changed from release 1.3 (commit 38ce81b) in the hunks listed
-in the following table, by their lines in ``tb/`` at commit c252fd9, the
-last change to tb/ in this step. The drain's hunks are release 1.2's patch,
+in the following table, by their lines in ``tb/`` at commit c252fd9. The
+one later change folds its three conversions of head cycles into core
+cycles into one function, head_in_core(), with the same results. The drain's hunks are release 1.2's patch,
 folded in unchanged, and the others are those of this step. No check was
 removed or loosened except where the table says so.
 

@@ -337,11 +337,16 @@ package nde_bench_pkg;
                        drain_count));
     endtask
 
+    // core cycles that a number of head cycles take, rounded up
+    function longint head_in_core(int head_cycles);
+      return longint'($ceil(head_cycles * head_ns / clk_ns));
+    endfunction
+
     // Lines of steady prints come 1,000 cycles apart, or as far apart as the
     // head side's line of 512 words and its pause allowance where the core
     // clock is faster than that allows (1,177 cycles at 7.692 ns).
     function int steady_period();
-      int head_line = int'($ceil((512 + pause_allowance()) * head_ns / clk_ns));
+      int head_line = int'(head_in_core(POSITIONS + pause_allowance()));
       return stretch * ((head_line > 1000) ? head_line : 1000);
     endfunction
 
@@ -349,7 +354,7 @@ package nde_bench_pkg;
     // flush of the head FIFO, which reads out at most its depth at one word
     // a head cycle.
     function longint ports_closed_until();
-      longint flush = longint'($ceil((fifo_depth + 12) * head_ns / clk_ns));
+      longint flush = head_in_core(fifo_depth + 12);
       return core_reset_last + ((flush > 2 + 512) ? flush : 2 + 512);
     endfunction
 
@@ -1758,7 +1763,7 @@ package nde_bench_pkg;
       // The flush reads out at least the hold level's words, one a head
       // cycle from the reset's start, 24 cycles before its end.
       opened = last_write_ack;
-      if (opened < last_low - 24 + longint'($ceil((fifo_depth - 8) * head_ns / clk_ns)))
+      if (opened < last_low - 24 + head_in_core(fifo_depth - 8))
         fail($sformatf("register write acknowledged %0d cycles after a core reset, before the flush of a full FIFO could end",
                        opened - last_low));
       fill_pool(2);
