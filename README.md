@@ -29,8 +29,8 @@ in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 The table gives each target with release 2.0's limit, release 1.3's signed-off
 figures (run r23, 115 MHz, sign-off's own timing on extracted parasitics in
 both modes at three corners), and the head's figures. The head's function
-figures come from `make bench` and `make mutants` at commit e6ff475, whose
-RTL, testbench and model the head keeps
+figures come from `make bench` and `make mutants` at commit e6ff475, and
+the same figures came again at 3c81511, the head's testbench
 (runs/speed130_function.rst). Its layout figures come from trial run r25 at
 commit e6ff475, the flow's own estimates at placement and after the clock
 tree, with no routing and no sign-off run (runs/r24_trial130.rst, which
