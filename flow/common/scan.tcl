@@ -117,7 +117,7 @@ proc snake_order {units band} {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $unit]
     }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $entry 2 }]
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 # Splits the units of one clock into chains of nearly equal flop counts, in
