@@ -155,12 +155,27 @@ proc require_supplies {block} {
     foreach net {VDD VSS} { check_power_grid -net $net }
 }
 
-# Gcell edges that the congestion report lists as over capacity.
-proc congested_edges {report} {
-    set file [open $report]
-    set count [regexp -all {violation type:} [read $file]]
-    close $file
-    return $count
+# Gcell edges over capacity after a global route. The router writes its
+# congestion report only where some edge is over, so a report left by an
+# earlier run is removed first, and the router's own total from its final
+# table must agree with the report.
+proc global_route_overflow {report} {
+    file delete $report
+    tee -quiet -variable ::global_route_output [list global_route -allow_congestion -verbose -congestion_report_file $report]
+    set total_line [regexp -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+\s*$} $::global_route_output]
+    if {![llength $total_line]} { error "global route: no final congestion table in the router's output" }
+    set total_line [string trim [lindex $total_line 0]]
+    puts $total_line
+    set tracks [string trim [lindex [split $total_line /] end]]
+    set edges 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set edges [regexp -all {violation type:} [read $file]]
+        close $file
+    }
+    if {($tracks > 0) != ($edges > 0)} { error "global route: $tracks tracks over capacity, but $edges gcell edges in the report" }
+    puts "global route: $edges gcell edges over capacity by $tracks tracks"
+    return $edges
 }
 
 # One line a corner with setup and hold slack, then the design area.

@@ -24,8 +24,7 @@ file mkdir $reports
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt
-set crowded [congested_edges $reports/5_grt_congestion.rpt]
+set crowded [global_route_overflow $reports/5_grt_congestion.rpt]
 if {$crowded > $grt_overflow_limit} {
     error "global route: $crowded gcell edges over capacity, limit $grt_overflow_limit"
 }
