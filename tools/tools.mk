@@ -24,6 +24,18 @@ layout = $(LAYOUT_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 	|| { tail -40 $(2); exit 1; }
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call bench_run,TOP,LOG,SOURCES,PLUSARGS): builds the testbench at TOP, a
+# module or a configuration, from SOURCES and runs it once with PLUSARGS, on
+# one thread, in four states, with specify blocks off and FUNCTIONAL defined
+# as sign-off's bench has it. The verdict is the log's: a build that fails
+# exits non-zero, and a run ends on the bench's own PASS or FAIL line.
+bench_run = $(SIM_TOOL) sim --top $(1) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+	--threads 1 --build-threads 1 $(3) $(4) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
