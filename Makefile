@@ -30,6 +30,46 @@ mutants:
 	signoff run signoff/nde.toml --only mutants,coverage --out $(BUILD)/signoff/mutants
 
 # ----------------------------------------------------------------------------
+# Function: the two-lane configuration
+# ----------------------------------------------------------------------------
+
+# Sign-off's bench builds with no parameter override, so the two-lane design
+# (LANES = 2) runs the testbench under the simulator of tools/tools.mk, with
+# checks/two_lanes/nde_tb_two_lanes.sv setting LANES at the testbench's dut.
+# The files, the runs and the core period (added last, as sign-off adds it)
+# are read from designs/nde.json, so these are the runs of `make bench`. A run
+# passes as in sign-off: BENCH PASS as its last line, no BENCH FAIL or ERROR.
+# BENCH_TOP=nde_tb runs the four-lane design the same way, as a control.
+
+.PHONY: bench-two-lanes
+
+BENCH_TOP      ?= nde_tb_two_lanes
+BENCH_DESIGN    = designs/nde.json
+TWO_LANES_DIR   = $(BUILD)/bench_two_lanes/$(BENCH_TOP)
+bench_sources   = $(CELL_MODELS) $(shell jq -r '.files[], .bench.files[]' $(BENCH_DESIGN)) \
+	checks/two_lanes/nde_tb_two_lanes.sv
+
+bench-two-lanes: $(CELL_MODELS)
+	@rm -rf $(TWO_LANES_DIR) && mkdir -p $(TWO_LANES_DIR); \
+	period=$$(jq -r '.clocks[0].period_ns' $(BENCH_DESIGN)); \
+	mapfile -t runs < <(jq -r '.bench.plusargs[]' $(BENCH_DESIGN)); \
+	echo "bench at $(BENCH_TOP), $${#runs[@]} runs at $$period ns, logs in $(TWO_LANES_DIR)"; \
+	failed=0; start=$$SECONDS; \
+	for plusargs in "$${runs[@]}"; do \
+		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); log="$(TWO_LANES_DIR)/run.$$name.log"; \
+		began=$$SECONDS; \
+		$(call bench_run,$(BENCH_TOP),"$$log",$(bench_sources),$$plusargs +period_ns=$$period) < /dev/null; \
+		status=$$?; figures=$$(sed -n 's/^FIGURE //p' "$$log" | tr '\n' ' '); \
+		if [ $$status -eq 0 ] && [ "$$(tail -1 "$$log")" = "BENCH PASS" ] \
+			&& ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e '%Error' "$$log"; then verdict=PASS; \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf '%s  %s  %d s  %s\n' $$verdict "$$name" $$((SECONDS - began)) "$$figures"; \
+		[ $$verdict = PASS ] || grep -m 8 -e '^ERROR' -e 'BENCH FAIL' -e 'rror' "$$log" | sed 's/^/        /'; \
+	done; \
+	echo "$$(( $${#runs[@]} - failed )) of $${#runs[@]} runs passed in $$((SECONDS - start)) s"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
