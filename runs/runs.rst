@@ -163,5 +163,9 @@ The records are:
   (``r24_place.png``).
 * ``eco12_function.rst``: the drain's tests on the patched sources and their
   failures on the base's RTL.
+* ``two_lanes.rst``: the locked testbench's 12 runs on the two-lane design
+  at 7.692 ns (``make bench-two-lanes`` at b997a28, RTL only, no layout, so
+  no row in the table above): 9 pass, and latency, reset_core and
+  raster_end's runs fail.
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.

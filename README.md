@@ -215,7 +215,13 @@ Open:
   bypass of the core's synchronizer, but none was written for these three. IHP's mutants, which CI
   runs, are all caught.
 * The 12 runs took 39.7 to 49 s of simulation in this step's runs (47 s in
-  the CI run of 53047bc), against the 40 s that the plan aims at. The two-lane configuration is not simulated.
+  the CI run of 53047bc), against the 40 s that the plan aims at.
+* The two-lane configuration (LANES = 2) misses: `make bench-two-lanes`
+  passes 9 of the 12 runs (runs/two_lanes.rst). Its first head word comes
+  13 cycles after the line start (12 at four lanes), so a strobe that meets
+  a FLAGS write gets it after 17 cycles, over the specification's 16; the
+  strobe_steps, reset_core and raster_end cases fail on stimulus timed for
+  four lanes. It is not in CI.
 * The ports' wait for the flush after a core reset (review finding 53) was
   found and fixed within this step and has had no independent review.
 * The sky130 reference has no routed netlist for gate simulation, because it
@@ -241,7 +247,8 @@ runs/signoff.csv from that run (it still holds release 1.3's run r23), and
 `make signoff-reference` runs the sky130 reference's checks. Other targets:
 `make bench`, `make synth`, `make place`, `make cts`, `make grt`, `make
 final`, `make path-groups`, `make kinds`, `make account`, `make views`,
-`make spares`, `make picture`, `make own-checks`, `make equivalence-final`.
+`make spares`, `make picture`, `make own-checks`, `make equivalence-final`,
+`make bench-two-lanes`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
