@@ -641,9 +641,15 @@ side sees a head reset also while head_clk is stopped. Once the core side
 sees the flag, the wait ends and the core side discards words until the
 first line start after the flush that follows the head side's release. A
 core reset while the head side is in reset therefore opens the ports after
-the clear. If head_clk stops while the head side is out of reset, the flush
-cannot end, so after a core reset the ports stay closed until head_clk runs
-again or head_rst_n is asserted.
+the clear.
+
+The flush handshake needs head_clk even when the FIFO is empty, because the
+head side takes the request and raises the acknowledge on head_clk. If head_clk
+stops while the head side is out of reset, a core reset leaves the register
+port and the raster port closed until head_clk runs again or head_rst_n is
+asserted, also with an empty FIFO. Register reads are then not acknowledged
+either. The register port of release 1.3 waited for the clear alone and did
+not depend on head_clk.
 
 3.8 Drain logic
 ---------------
