@@ -747,7 +747,7 @@ Liberty views of the SRAMs, and the specification and testbench of release
 1.3. The findings are given in the following table, numbered on from the
 earlier sections. Findings 48 to 50 are fixed in the first step of the
 release, before the testbench is locked, and findings 51 and 52 are carried
-into the closure.
+into the closure. Finding 54 stays open in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -826,6 +826,22 @@ into the closure.
        ends the wait, so a print is never stalled by it.
      - reset_full, which failed before the fix
        (runs/speed130_function.rst)
+   * - 54
+     - The fix of finding 53 makes the register port depend on head_clk. A
+       core reset while head_clk is stopped and head_rst_n is high starts a
+       flush handshake that cannot end, so the register and raster ports
+       stay closed, also with an empty FIFO, and no register access is
+       acknowledged. The register port of release 1.3 waited for the
+       error-row clear alone.
+     - Medium
+     - Kept for release 2.0 as an open weakness, because the locked
+       testbench holds the ports' wait for the flush. The integration notes
+       require head_rst_n to be held asserted while head_clk is stopped,
+       which ends the wait (spec 3.7). In a later release the register port
+       will open after the error-row clear alone, and the first line start
+       of a print will wait for the flush.
+     - reset_full and the access bound after a core reset, with head_clk
+       running. No case stops head_clk.
 
 Finding 53 was found by the head FIFO's designer while sizing it, not by
 the reviewer of the speed grade, and its fix has not had an independent
