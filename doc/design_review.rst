@@ -843,6 +843,6 @@ into the closure. Finding 54 stays open in release 2.0.
      - reset_full and the access bound after a core reset, with head_clk
        running. No case stops head_clk.
 
-Finding 53 was found by the head FIFO's designer while sizing it, not by
-the reviewer of the speed grade, and its fix has not had an independent
-review.
+Finding 53 was found while the head FIFO was sized in the first step of
+release 2.0. Its fix was read in the review of that step, which gave
+finding 54.
