@@ -181,8 +181,15 @@ clock must therefore run while its reset is released. test_mode bypasses the
 synchronizers. Each domain may be reset alone, with the outcomes that the
 interface specification gives in section 5. After rst_n the error row is
 cleared in 512 clk cycles and the head FIFO is flushed, and the register and
-raster ports accept nothing until both have ended. The flush needs head_clk,
-so head_clk must run after rst_n unless head_rst_n is asserted.
+raster ports accept nothing until both have ended.
+
+The flush needs head_clk, also when the head FIFO is empty. head_rst_n must
+therefore be asserted before head_clk is stopped and held asserted until it
+runs again. A core reset while head_clk is stopped and head_rst_n is high
+leaves the register port closed until head_clk runs, and the controller
+cannot then read or write any register (specification 3.7, review finding
+54). In a later release the register port will open after the error-row
+clear alone, and the first line start of a print will wait for the flush.
 
 The chip must keep the following rules, which the block cannot check:
 
