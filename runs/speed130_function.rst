@@ -120,9 +120,11 @@ nde_bench.sv 2240-2244         head_stall's long stall falls in line 10 at      
                                                                                  lower bound on the line time was lost (mutant
                                                                                  103 survived). 250 was 511 - 256 - 5
 nde_bench.sv 71, 189,          A tick in the first cycle after rst_n rises,      A core reset synchronizer bypassed by
-1625-1627, 1631-1632           which the core's reset synchronizer still         test_mode stuck at 1 (mutant 14 of the sky130
-                               holds, must not be counted                        draw) passed the bench before, and fails
-                                                                                 reset_core now (ENC_PERIOD 2 for 0xFFFF)
+1625-1627, 1631-1632           which the core's reset synchronizer still         test_mode stuck at 1 passed the bench before,
+                               holds, must not be counted                        and fails reset_core now (ENC_PERIOD 2 for
+                                                                                 0xFFFF). Written for mutant 14 of the sky130
+                                                                                 draw, which is the register side's and
+                                                                                 survives (section 5)
 nde_bench.sv 88-99, 134,       Drain: the pipeline's untaken lines, STATUS       Release 1.2's patch (drain_next, drain_start,
 195-203, 235-236, 255-256,     DRAIN checks, STATUS bit 2 allowed, and the       drain_one, drain_reset, drain_pulse,
 270-276, 293-353 (part),       six drain cases                                   drain_cancel)
