@@ -141,16 +141,44 @@ returns the depth that the bench read, and the drain's hunks of release 1.2.
 * Runs of the sky130 configuration's own mutants (``signoff run
   signoff/nde_sky130.toml --only mutants,coverage``, outside CI) at commits
   12d542f and c252fd9 passed their thresholds with the same three
-  survivors: 10, a clock inverted at pin CLK of
-  ``u_headout.g_entry[238].u_gate``; 15, the same at
-  ``u_headout.g_read_sync[0].u_sync.stage0``; and 14, test_mode stuck at 1
-  in the reset synchronizer whose output resets the register side (its
-  cone reaches ``u_regs.u_ack_sync``). The reset_core tick of section 4
-  was written for 14 and catches a bypass of the core's own synchronizer
-  (a hand-made copy of that fault on the IHP RTL fails reset_core and
-  passed before), but not the register side's, since the bench does not
-  time the register handshake against the two-cycle release. No test was
-  written for 10 and 15.
+  survivors. The testbench is locked for release 2.0, so they stay open.
+  Each is listed below with the test that it needs. These tests were worked
+  out from the RTL and the sky130 wrappers, and were neither written nor
+  run.
+
+  - 10, clk inverted at pin CLK of ``u_headout.g_entry[238].u_gate.u_icg``.
+    The gate then opens at the falling clk edge, and entry 238 loads its
+    word half a cycle early. The word is the same, and the head side reads
+    the entry only behind the synchronized write pointer, so no port shows
+    the fault in a zero-delay simulation. The test needs a check on every
+    clock-gate wrapper that gclk rises only with a rising edge of clk, in
+    any four-lane run with traffic, because every line of 512 words passes
+    each entry. The mutant fails it at the first write of entry 238.
+  - 15, clk inverted at pin CLK of
+    ``u_headout.g_read_sync[0].u_sync.stage0``. A change of read_gray bit 0
+    in the first half of a clk cycle then reaches the core side one cycle
+    early. The Gray steps still arrive in order, and a read seen one cycle
+    early moves the fill and the hold by one cycle, which the bench's bounds
+    do not show. The test needs a check on every synchronizer wrapper that q
+    equals d as it was two rising clk edges before, in any run with head
+    traffic. The free-running clocks place bit 0's changes in both halves
+    of the clk cycle, and the mutant fails the check at the first change in
+    the first half.
+  - 14, test_mode stuck at 1 at the bypass of ``u_reg_reset``, whose output
+    resets the register side. The report names the shared net
+    ``u_core_reset.test_mode`` and the cone of ``u_regs.u_ack_sync.rst_n``.
+    The register side then leaves reset as soon as reg_rst_n rises, two
+    reg_clk cycles early. The reset_core tick of section 4 was written for
+    this mutant and catches the same bypass of the core's own synchronizer
+    (a hand-made copy of that fault on the IHP RTL fails reset_core and
+    passed before), but not the register side's, since the bench does not
+    time the register handshake against the two-cycle release. The test
+    needs a register read held requested while reg_rst_n rises, with the
+    core out of reset, and a check that reg_ack does not rise before the
+    seventh rising reg_clk edge after reg_rst_n rises. Through the
+    synchronizer the port opens at the third edge and captures the request
+    at the fourth, and the acknowledge takes three more edges to return.
+    The mutant captures at the second edge and acknowledges by the sixth.
 * The two-lane configuration was not simulated. Its depth of 64 and
   allowance of 12 head cycles rest on arithmetic and a FIFO-only test
   outside the repository.
