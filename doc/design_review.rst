@@ -745,9 +745,9 @@ The speed grade of release 2.0 (core clock 130 MHz, 7.692 ns) was reviewed
 as a change to the architecture, against the locked limits, the slow-corner
 Liberty views of the SRAMs, and the specification and testbench of release
 1.3. The findings are given in the following table, numbered on from the
-earlier sections. Findings 48 to 50 are fixed in the first step of the
-release, before the testbench is locked, and findings 51 and 52 are carried
-into the closure. Finding 54 stays open in release 2.0.
+earlier sections. Findings 48 to 50 and 53 are fixed in the first step of
+the release, before the testbench is locked, and findings 51 and 52 are
+carried into the closure. Finding 54 stays open in release 2.0.
 
 .. list-table::
    :header-rows: 1
