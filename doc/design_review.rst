@@ -828,8 +828,9 @@ carried into the closure. Finding 54 stays open in release 2.0.
        (runs/speed130_function.rst)
    * - 54
      - The fix of finding 53 makes the register port depend on head_clk. A
-       core reset while head_clk is stopped and head_rst_n is high starts a
-       flush handshake that cannot end, so the register and raster ports
+       core reset while head_clk is stopped and head_rst_n is high (the
+       head side out of reset) starts a flush handshake that cannot end,
+       so the register and raster ports
        stay closed, also with an empty FIFO, and no register access is
        acknowledged. The register port of release 1.3 waited for the
        error-row clear alone.
