@@ -36,6 +36,8 @@ if {$routed} {
 # ------------------------------------------------------------------------------
 
 set arrivals [dict create flop {} sram {}]
+set macro_arrivals [dict create]
+set macro_master [dict create]
 set timed_macros {}
 foreach pin [all_registers -clock $latency_clock -clock_pins -edge_triggered] {
     set arrival [get_property $pin arrival_max_rise]
@@ -46,6 +48,8 @@ foreach pin [all_registers -clock $latency_clock -clock_pins -edge_triggered] {
     set instance [$pin instance]
     if {[get_property $instance ref_name] in $macro_masters} {
         dict lappend arrivals sram [list $arrival [get_full_name $pin]]
+        dict lappend macro_arrivals [get_full_name $instance] $arrival
+        dict set macro_master [get_full_name $instance] [get_property $instance ref_name]
         lappend timed_macros [[sta::sta_to_db_pin $pin] getInst]
     } else {
         dict lappend arrivals flop [list $arrival [get_full_name $pin]]
@@ -86,4 +90,28 @@ foreach {kind label} {flop flops sram SRAMs} {
         append figures [format ", skew %.3f ns" $skew]
     }
 }
+# ------------------------------------------------------------------------------
+# SRAM offsets
+# ------------------------------------------------------------------------------
+
+# Each SRAM is clocked early by its stated offset, counted from the mean
+# arrival at the flops to the latest of its own clock pins.
+set flop_arrivals [lmap entry [dict get $arrivals flop] { lindex $entry 0 }]
+set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
+puts [format "flop mean %.3f ns" $mean]
+set offsets {}
+foreach macro [lsort [dict keys $macro_arrivals]] {
+    set insertion [tcl::mathfunc::max {*}[dict get $macro_arrivals $macro]]
+    set offset [expr {$mean - $insertion}]
+    set stated [dict get $macro_clock_offset [dict get $macro_master $macro]]
+    lappend offsets $offset
+    puts [format "sram %s insertion %.3f ns offset %.3f ns, stated %.2f ns" $macro $insertion $offset $stated]
+    if {abs($offset - $stated) > $macro_offset_tolerance} {
+        fault [format "SRAM %s offset %.3f ns, stated %.2f +/- %.2f ns" $macro $offset $stated $macro_offset_tolerance]
+    }
+}
+if {[llength $offsets]} {
+    append figures [format ", SRAM offsets %.3f to %.3f ns" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
 verdict latency $figures

@@ -30,6 +30,7 @@ set target_chains {clk 6 head_clk 1 reg_clk 1}
 set latency_clock       clk
 set latency_limit       3.0
 set skew_limit          0.40
+set macro_offset_tolerance 0.10
 
 # Ports whose clock-to-output must fall from the slow to the fast corner in
 # the timing models, read at the port load of the constraints.

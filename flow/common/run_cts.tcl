@@ -66,6 +66,7 @@ puts [format "clock gates: %d moved, %.0f um on average" $gate_count \
 # Trunk
 # ------------------------------------------------------------------------------
 
+set macro_clock_iterms [detach_macro_clocks $block]
 place_clock_trunk $block
 detailed_placement
 
@@ -84,6 +85,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_files(func)
 set_propagated_clock [all_clocks]
 foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
+estimate_parasitics -placement
+attach_macro_clocks $block $macro_clock_iterms
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -99,6 +99,143 @@ proc place_clock_trunk {block} {
 }
 
 # ------------------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------------------
+
+# The SRAMs' clock pins leave the clock net before the tree is built, so the
+# builder balances the flops alone. Each SRAM then gets a branch of its own:
+# one buffer beside its clock pins, fed from the tree net that brings the
+# pins nearest to the mean arrival at the flops less the SRAM's offset. Only
+# nets that reach the clock port through buffers alone can feed a branch, so
+# that no clock gate stops an SRAM.
+set macro_clock_buffer   sg13g2_buf_8
+set macro_clock_terms    {A_CLK B_CLK}
+set macro_clock_trials   8
+
+proc detach_macro_clocks {block} {
+    global macro_masters macro_clock_terms cts_trunk_clock
+    set clock_net [[$block findBTerm $cts_trunk_clock] getNet]
+    set detached {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $macro_masters} continue
+        foreach term $macro_clock_terms {
+            set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getNet] ne $clock_net} { error "macro clock: [$inst getName]/$term is not on $cts_trunk_clock" }
+            $iterm disconnect
+            lappend detached $iterm
+        }
+    }
+    puts "macro clock: [llength $detached] SRAM clock pins taken off $cts_trunk_clock"
+    return $detached
+}
+
+proc pin_arrival {inst term} {
+    set arrival [get_property [get_pins [$inst getName]/$term] arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} { error "macro clock: [$inst getName]/$term has no arrival" }
+    return $arrival
+}
+
+proc buffer_taps {block clock} {
+    set taps {}
+    set frontier [list [[$block findBTerm $clock] getNet]]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match "*_buf_*" [[$inst getMaster] getName]]} continue
+                set output [output_of $inst]
+                if {[$output getNet] eq "NULL"} continue
+                lappend taps [list [$output getNet] $inst [[$output getMTerm] getName]]
+                lappend next [$output getNet]
+            }
+        }
+        set frontier $next
+    }
+    return $taps
+}
+
+proc attach_macro_clocks {block detached} {
+    global macro_clock_offset macro_clock_buffer macro_clock_trials cts_trunk_clock
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+    # Mean arrival at the flops
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $cts_trunk_clock] -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    puts [format "macro clock: mean arrival %.3f ns over %d flops" $mean $count]
+
+    set by_inst [dict create]
+    foreach iterm $detached { dict lappend by_inst [$iterm getInst] $iterm }
+    set taps [buffer_taps $block $cts_trunk_clock]
+    set master [[ord::get_db] findMaster $macro_clock_buffer]
+
+    set index 0
+    foreach inst [dict keys $by_inst] {
+        set iterms [dict get $by_inst $inst]
+        set target [expr {$mean - [dict get $macro_clock_offset [[$inst getMaster] getName]]}]
+
+        # Buffer just outside the pin edge
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
+            set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
+        }
+        set macro_box [$inst getBBox]
+        set outward [expr {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax]) ? -12.0 : 12.0}]
+        set y [expr {$y + $outward * $dbu - ($outward < 0 ? [$master getHeight] : 0)}]
+        set name clock_sram_[incr index]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [output_of $buffer] connect $net
+        foreach iterm $iterms { $iterm connect $net }
+        set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+
+        # Taps ranked by the arrival that they would give, then tried
+        set ranked {}
+        foreach tap $taps {
+            lassign $tap tap_net driver term
+            set box [$driver getBBox]
+            set distance [expr {(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / $dbu}]
+            set guess [expr {[pin_arrival $driver $term] + 0.15 + 0.0003 * $distance}]
+            lappend ranked [list [expr {abs($guess - $target) + 0.0002 * $distance}] $tap_net]
+        }
+        set best ""
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_trials - 1}]] {
+            set tap_net [lindex $entry 1]
+            $input connect $tap_net
+            estimate_parasitics -placement
+            set arrival [pin_arrival $inst [[[lindex $iterms 0] getMTerm] getName]]
+            if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+                set best [list $tap_net $arrival]
+            }
+            $input disconnect
+        }
+        lassign $best tap_net arrival
+        $input connect $tap_net
+        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_nets [$net getName]]
+        puts [format "macro clock: %s from %s, arrival %.3f ns, offset %.3f ns (stated %.2f)" \
+            [$inst getName] [$tap_net getName] $arrival [expr {$mean - $arrival}] \
+            [dict get $macro_clock_offset [[$inst getMaster] getName]]]
+    }
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
 

@@ -35,6 +35,12 @@ set bank_master     RM_IHPSG13_1P_512x64_c2_bm_bist
 set errrow_master   RM_IHPSG13_2P_512x32_c2_bm_bist
 set macro_masters   [list $bank_master $errrow_master]
 
+# Each SRAM is clocked early by a stated offset: the mean arrival at the flops
+# less the SRAM's arrival at its clock pins. An early clock gives its read
+# path the offset and takes it from its write path, which had over 1.1 ns to
+# spare in run r24.
+set macro_clock_offset [dict create $bank_master 0.5 $errrow_master 0.4]
+
 proc kit_view {kind name} {
     set platform $::platform_dir/$kind/$name
     if {[file exists $platform]} { return $platform }
