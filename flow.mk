@@ -29,7 +29,7 @@ BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 PHONY_STAGES = synth floorplan place cts grt route repair-rounds final
-.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture feeds signoff ci-flow clean-flow path-groups FORCE
+.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture congestion-picture feeds signoff ci-flow clean-flow path-groups FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -290,7 +290,8 @@ equivalence: $(FLOW_DIR)/3_place.odb
 
 # Worst slack, failing endpoints and the worst path's depth and wire share of
 # each group of flow/BLOCK/groups.tcl, and each SRAM's read and write windows,
-# at the slow corner. GROUPS_STAGE=4_cts times the clock tree's stage.
+# at the slow corner. GROUPS_STAGE=4_cts times the clock tree's stage, and
+# GROUPS_STAGE=6_final the routed one on its extracted wires.
 GROUPS_STAGE ?= 3_place
 
 path-groups: $(FLOW_DIR)/$(GROUPS_STAGE).odb flow/common/path_groups.tcl flow/$(BLOCK)/groups.tcl
@@ -319,6 +320,18 @@ picture: $(FLOW_DIR)/3_place.odb
 		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "picture in $(FLOW_DIR)/$(BLOCK)_place.png"
+
+# The tree's placement with the gcell edges that the global route after it
+# left over capacity. The stage writes its report only where there are such
+# edges, so its log must show the stage's figure.
+congestion-picture: $(FLOW_DIR)/4_cts.odb
+	@grep -h '^global route:' $(FLOW_DIR)/5_grt.log || { echo "no global route after the tree in $(FLOW_DIR)/5_grt.log"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(FLOW_DIR)/4_cts.def \
+		PICTURE_MARKERS=$(wildcard $(FLOW_DIR)/reports/5_grt_congestion.rpt) \
+		PICTURE_FILE=$(FLOW_DIR)/$(BLOCK)_congestion.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+		$(OPENROAD) -no_init -exit flow/common/picture.tcl > $(FLOW_DIR)/picture_congestion.log 2>&1
+	@grep '^picture:' $(FLOW_DIR)/picture_congestion.log || true
+	@echo "picture in $(FLOW_DIR)/$(BLOCK)_congestion.png"
 
 # ------------------------------------------------------------------------------
 # Supply feed points and sign-off

@@ -18,7 +18,13 @@ if {$stage eq "3_place"} {
 }
 read_wire_rc slow
 set_routing_layers -signal $route_min_layer-$route_max_layer
-estimate_parasitics -placement
+
+# The routed stage is timed on its extracted wires at sign-off's slow scale.
+if {$stage eq "6_final"} {
+    read_spef $::env(FLOW_DIR)/6_final_slow.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
@@ -131,7 +137,8 @@ foreach path_end $path_ends {
 }
 
 set table [open $reports/${stage}_groups.rpt w]
-puts $table "Setup of $stage at the slow corner on placed wires, [llength $path_ends] endpoints"
+set wires [expr {$stage eq "6_final" ? "extracted wires" : "placed wires"}]
+puts $table "Setup of $stage at the slow corner on $wires, [llength $path_ends] endpoints"
 puts $table ""
 puts $table [format "%-31s %6s %6s %8s %6s %6s %8s %6s %8s %8s  %s" \
     Group Ends Fail "WNS ns" Cells Bufs "Path ns" Wire Wire-led "Wire pF" "Latency step"]
