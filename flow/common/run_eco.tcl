@@ -58,6 +58,43 @@ if {$mode eq "func" && [string match *_1_func.odb $::env(ECO_TO)]} {
         incr balanced
     }
     puts [format "eco clock: latest flop %.3f ns, %d leaves balanced" $latest $balanced]
+
+    # An SRAM clocked earlier than its stated offset by more than the trim
+    # aim gets a buffer in front of its clock pins.
+    set flop_arrivals {}
+    foreach item $arrivals {
+        set master [[[sta::sta_to_db_pin [lindex $item 1]] getInst] getMaster]
+        if {![$master isBlock]} { lappend flop_arrivals [lindex $item 0] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
+    set trimmed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $macro_clock_offset $master]} continue
+        set pins {}
+        set insertion 0.0
+        foreach term $macro_clock_terms {
+            if {[$inst findITerm $term] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/$term]
+            lappend pins $pin
+            set insertion [expr {max($insertion, [get_property $pin arrival_max_rise])}]
+        }
+        set offset [expr {$mean - $insertion}]
+        if {$offset <= [dict get $macro_clock_offset $master] + $macro_trim_aim} continue
+        set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        $net setDoNotTouch 0
+        set pin_box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+        set macro_box [$inst getBBox]
+        set outward [expr {[$pin_box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yCenter] ? -12.0 : 12.0}]
+        set x [expr {[$pin_box xCenter] / double($dbu)}]
+        set y [expr {[$pin_box yCenter] / double($dbu) + $outward}]
+        insert_buffer -buffer_cell $macro_trim_buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name clock_trim_$trimmed -net_name clock_trim_$trimmed
+        $net setDoNotTouch 1
+        puts [format "eco clock: %s offset %.3f ns, stated %.2f ns, trimmed" [$inst getName] $offset [dict get $macro_clock_offset $master]]
+        incr trimmed
+    }
+    incr balanced $trimmed
 }
 
 # ------------------------------------------------------------------------------

@@ -18,3 +18,10 @@ set eco_setup_margin 0.1
 set balance_clock  clk
 set balance_aim    0.34
 set balance_buffer sg13g2_buf_4
+
+# SRAM offsets are trimmed in the same round on the extracted wires: one that
+# is early by more than the aim beyond its stated offset gets a buffer of
+# about 0.1 ns in front of its clock pins. Run r26's tree left three banks
+# 0.10 ns beyond their 0.5 ns.
+set macro_trim_aim    0.05
+set macro_trim_buffer sg13g2_buf_2
