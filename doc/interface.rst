@@ -333,9 +333,12 @@ and a short reset the ports therefore open up to 715 clk cycles (5.5 us)
 after rst_n rises. Every line of a print started after the wait reaches the
 head port whole. Only a core reset starts the wait. A head reset during the
 wait ends it, and while the head side is in reset the ports do not wait for
-the flush. The head_rst_n rule of the table then applies. If head_clk stops
-while head_rst_n is high, the flush cannot end, and after a core reset the
-ports stay closed until head_clk runs again or head_rst_n is asserted.
+the flush. The head_rst_n rule of the table then applies. The flush needs
+head_clk even when the FIFO is empty. If head_clk is stopped while the head
+side is out of reset, the flush cannot end, and after a core reset both
+ports stay closed, register reads included, until head_clk runs again or
+head_rst_n is asserted. head_rst_n must therefore be held asserted while
+head_clk is stopped. Release 1.3's register port did not depend on head_clk.
 
 The first cycle after each reset ends is served as follows. A register request
 that is high then is served, after the wait for a core reset. A raster word
