@@ -169,7 +169,7 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 VIEWS_DIR    = build/views
 VIEW_CORNERS = slow typ fast
-VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .sdc _nominal.spef _slow.spef _fast.spef) \
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(BLOCK),.gds .lef .v .sdc _shift.sdc _nominal.spef _slow.spef _fast.spef) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 VIEW_INPUTS  = $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common/views_timing.tcl \
 	$(CONSTRAINTS) $(KIT_COPIES)
@@ -209,6 +209,11 @@ $(VIEWS_DIR)/$(BLOCK)_slow.lib $(VIEWS_DIR)/$(BLOCK).sdc &: $(VIEW_INPUTS)
 
 $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 	$(call write_model,$*)
+
+# The shift mode's constraints, resolved as nde.sdc is, in a session of
+# their own.
+$(VIEWS_DIR)/$(BLOCK)_shift.sdc: $(VIEW_INPUTS)
+	VIEW_MODE=shift VIEW_CORNER=slow $(call layout,flow/common/views_timing.tcl,$(FLOW_DIR)/7_sdc_shift.log)
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

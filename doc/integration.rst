@@ -317,6 +317,7 @@ nde_nominal.spef  Parasitics of the kit's nominal extraction rules   Flat timing
 nde_slow.spef     The same with the slow corner's scale (1.12)      Flat timing, setup
 nde_fast.spef     The same with the fast corner's scale (0.88)      Flat timing, hold
 nde.sdc           Functional constraints as one file                Port budgets, flat timing
+nde_shift.sdc     Shift mode's constraints as one file              Scan shift timing
 ================  ================================================  ===============================
 
 8.1 Abstract
@@ -346,8 +347,9 @@ than the block.
 ``nde.sdc`` is the functional mode with every variable and helper of
 ``constraints/`` resolved, written from the slow corner's session. Each port
 budget counts from one named register clock pin (``-reference_pin``), the
-one nearest the mean arrival of its clock. The shift mode stays in
-``constraints/nde_shift.sdc``.
+one nearest the mean arrival of its clock. ``nde_shift.sdc`` is the shift
+mode (every clock at 50 ns, scan_en and test_mode at 1) resolved in the same
+way, in a layout session of its own.
 
 The kit's extraction rules hold a single nominal model. Sign-off reads the
 slow corner's wire capacitance 12% above it and the fast corner's 12% below,

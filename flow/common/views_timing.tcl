@@ -1,6 +1,9 @@
 # ==============================================================================
 # views_timing.tcl : Liberty model of one corner, chip constraints
 # ==============================================================================
+# VIEW_CORNER names the corner. VIEW_MODE=shift writes the shift mode's
+# constraints alone (nde_shift.sdc); otherwise the session writes the
+# functional model of the corner, and at the slow corner nde.sdc too.
 
 source flow/common/procs.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
@@ -17,7 +20,11 @@ read_db $::env(FLOW_DIR)/6_final.odb
 # sign-off read them.
 rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {}
-read_constraints_after_tree $sdc_files(func)
+set mode func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+    set mode $::env(VIEW_MODE)
+}
+read_constraints_after_tree $sdc_files($mode)
 
 read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
 
@@ -26,9 +33,12 @@ read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
 # ------------------------------------------------------------------------------
 
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name ${design_name}_$corner $::env(VIEWS_DIR)/${design_name}_$corner.lib
-
-# Chip constraints, once
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $::env(VIEWS_DIR)/$design_name.sdc
+if {$mode ne "func"} {
+    write_sdc -no_timestamp $::env(VIEWS_DIR)/${design_name}_$mode.sdc
+} else {
+    write_timing_model -library_name ${design_name}_$corner $::env(VIEWS_DIR)/${design_name}_$corner.lib
+    # Chip constraints, once
+    if {$corner eq "slow"} {
+        write_sdc -no_timestamp $::env(VIEWS_DIR)/$design_name.sdc
+    }
 }
