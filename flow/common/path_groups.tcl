@@ -19,9 +19,16 @@ if {$stage eq "3_place"} {
 read_wire_rc slow
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
-# The routed stage is timed on its extracted wires at sign-off's slow scale.
+# The routed stage is timed on its extracted wires at sign-off's slow scale,
+# or on another extraction of the same layout named by GROUPS_SPEF (such as
+# sign-off's own slow-corner file).
 if {$stage eq "6_final"} {
-    read_spef $::env(FLOW_DIR)/6_final_slow.spef
+    set spef $::env(FLOW_DIR)/6_final_slow.spef
+    if {[info exists ::env(GROUPS_SPEF)] && $::env(GROUPS_SPEF) ne ""} {
+        set spef $::env(GROUPS_SPEF)
+    }
+    puts "path groups: parasitics from $spef"
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
