@@ -29,7 +29,7 @@ BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 PHONY_STAGES = synth floorplan place cts grt route repair-rounds final
-.PHONY: $(PHONY_STAGES) kinds gates views checks checks-cts checks-final checks-views check-cases equivalence early picture congestion-picture feeds signoff ci-flow clean-flow path-groups FORCE
+.PHONY: $(PHONY_STAGES) kinds gates views insertion checks checks-cts checks-final checks-views check-cases equivalence early picture congestion-picture feeds signoff ci-flow clean-flow path-groups FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -214,6 +214,14 @@ $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 # their own.
 $(VIEWS_DIR)/$(BLOCK)_shift.sdc: $(VIEW_INPUTS)
 	VIEW_MODE=shift VIEW_CORNER=slow $(call layout,flow/common/views_timing.tcl,$(FLOW_DIR)/7_sdc_shift.log)
+
+# Insertion delay of each clock at each corner on the final layout, one
+# layout session a corner, for the integration notes.
+insertion: $(FLOW_DIR)/6_final.odb flow/common/insertion.tcl
+	@for corner in $(VIEW_CORNERS); do \
+		INSERTION_CORNER=$$corner $(call layout,flow/common/insertion.tcl,$(FLOW_DIR)/7_insertion_$$corner.log); \
+		grep '^insertion:' $(FLOW_DIR)/7_insertion_$$corner.log || exit 1; \
+	done
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

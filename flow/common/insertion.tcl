@@ -1,0 +1,46 @@
+# ==============================================================================
+# insertion.tcl : insertion delay of each clock at one corner
+# ==============================================================================
+# INSERTION_CORNER names the corner; one corner a session, so that no other
+# corner's delays mix in. For each clock, the late rising arrival at the
+# clock pins of its registers and clock gates, and apart at the SRAMs' clock
+# pins, on the final layout's extraction with sign-off's capacitance scale of
+# the corner. Prints one line a clock and kind, and fails on a clock pin
+# without an arrival.
+
+source flow/common/procs.tcl
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+set_thread_count $thread_count
+
+set corner $::env(INSERTION_CORNER)
+foreach lib $libs($corner) { read_liberty $lib }
+read_db $::env(FLOW_DIR)/6_final.odb
+read_constraints_after_tree $sdc_files(func)
+read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set kinds [dict create registers {} srams {}]
+    foreach pin [all_registers -clock $name -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} {
+            error "insertion: [get_full_name $pin] has no arrival of $name"
+        }
+        set kind registers
+        if {[[sta::sta_to_db_inst [$pin instance]] getMaster] ne "" &&
+            [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            set kind srams
+        }
+        dict lappend kinds $kind $arrival
+    }
+    foreach kind {registers srams} {
+        set values [dict get $kinds $kind]
+        if {![llength $values]} continue
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        set sorted [lsort -real $values]
+        puts [format "insertion: %s %s %s %d pins mean %.3f min %.3f max %.3f ns" \
+            $corner $name $kind [llength $values] [expr {$sum / [llength $values]}] \
+            [lindex $sorted 0] [lindex $sorted end]]
+    }
+}
