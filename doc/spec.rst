@@ -744,7 +744,10 @@ FIFO's flush request and acknowledge and the head side's reset state, each
 through a two-flop synchronizer, and the reset synchronizers. Every flop is on a scan chain. Clock gates are kit cells with a
 test enable (sg13g2_slgcp_1, sky130_fd_sc_hd__sdlclkp_1) driven by scan_en.
 There are eight chains: six on clk, one on head_clk and one on reg_clk. No
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. A clock's chains split its flops
+into vertical strips of equal counts, and each chain runs through its strip
+in bands of 40 um, west to east and back, so that a hop between flops takes
+about 20 um of wire (158 mm for the 7,892 hops of release 2.0).
 
 6. Internal interfaces
 ======================
@@ -861,15 +864,20 @@ that release 1.2's base grew from its tree to its routed layout (run r24).
 That gives 2,959.68 by 1,848.42 um (5.471 mm2, under the die ceiling of
 5.64 mm2), a keep-out of 719.52 by 1,141.56 um and a spine of 653.60 um.
 The west bank column keeps its place, and the pins keep their edges and the
-order of their groups. The outline is sized again from the first routed
-run of release 2.0.
+order of their groups. The first routed layout of release 2.0 (run r27) has
+a utilization of 51.76%, within 0.5 points of the target, so the outline
+stands.
 
 The RTL of releases 1.0 to 1.3 is that of commit 22d8250, with release
 1.2's patch for 1.2 and 1.3. Release 2.0's RTL adds the drain, the
 320-entry head FIFO with its FIFO_DEPTH register, and the ports' wait for
-the FIFO's flush after a core reset. A later change of the RTL needs a
-reason from a report, a review or a failing test, named in its commit
-message.
+the FIFO's flush after a core reset. The RTL is frozen for release 2.0 at
+commit 0d03854. The routed timing of release 2.0 (run r27) needed no RTL
+change: the reset recovery, the gather's read bus and the interpolator's
+subtraction, which the trial placements read first, kept +0.49, +0.15 and
++1.03 ns at the slow corner on extracted wires. A later change of the RTL
+needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 spine's (section 7.2), and the spine's north end was the first place to
@@ -945,8 +953,46 @@ the middle of the sinks north of the bank array (gather, lanes, error row,
 head FIFO, interpolator and register port), and one at the spine's north end
 for the sinks in the array (the SRAM clock pins, the banks' read registers
 and the raster's write path). The trunk is placed by the flow, and the tree
-builder grows a balanced tree under each tap. The SRAMs' clock pins are
-sinks of the same tree as the flops.
+builder grows a balanced tree under each tap over the flops and clock gates.
+The SRAMs are clocked early, each from a branch of its own, as follows.
+
+The SRAMs' read paths bind at 130 MHz. A bank's clock-to-output with the
+late derate is 6.76 to 6.89 ns at the slow corner, and its read register's
+setup 0.32 to 0.38 ns, against a period of 7.692 ns less 0.26 ns of
+uncertainty, while its address, control and data pins had 1.1 ns or more to
+spare (run r24). Each SRAM is therefore clocked earlier than the flops by a
+stated offset, counted from the mean arrival at the flops of clk to the
+latest of its own clock pins: 0.5 ns for the banks and 0.4 ns for the error
+row. The offset adds to the read slack and is taken from the write slack and
+from hold at the read registers. The SRAMs' clock pins leave the clock net
+before the tree is built. After it, each SRAM gets one sg13g2_buf_8 beside
+its clock pins, fed from the buffered net of the tree (no clock gate on the
+way) whose arrival brings the pins nearest to the mean arrival less the
+offset, the best of eight taps tried on the stage's estimates. In the first
+functional repair round after routing, an SRAM that is early by more than
+0.05 ns beyond its offset on extracted wires gets a sg13g2_buf_2 (about
+0.1 ns) in front of its clock pins. The project's latency check reports each
+SRAM's insertion delay and offset and holds the offset to the stated figure
+within 0.10 ns. The following table gives the offsets of release 2.0.
+
+==================  =======  ===========  ===============  ================
+SRAM                Stated   Tree (r27)   Routed (r27)     Routed insertion
+==================  =======  ===========  ===============  ================
+Bank 0              0.50     0.506        0.546            1.255 ns
+Bank 1              0.50     0.500        0.444 (trimmed)  1.357 ns
+Bank 2              0.50     0.510        0.490 (trimmed)  1.311 ns
+Bank 3              0.50     0.501        0.495 (trimmed)  1.306 ns
+Bank 4              0.50     0.550        0.499 (trimmed)  1.302 ns
+Bank 5              0.50     0.485        0.476            1.324 ns
+Bank 6              0.50     0.473        0.525            1.276 ns
+Bank 7              0.50     0.478        0.531            1.270 ns
+Error row 0         0.40     0.428        0.332            1.468 ns
+Error row 1         0.40     0.407        0.409            1.392 ns
+==================  =======  ===========  ===============  ================
+
+The tree figures are the flow's own at the clock-tree stage, the routed ones
+the latency check's on its own extraction at the slow corner, where the
+flops' mean arrival is 1.801 ns.
 
 The RTL's own clock gates (sg13g2_slgcp_1 behind the nde_clkgate wrapper,
 377 of them) clock the gather's staging, the head FIFO's entries and the
@@ -1030,6 +1076,9 @@ On the routed layout of release 1.1 (run r20) the project's latency check
 read 1.664 to 1.999 ns to the flops, 1.607 to 1.778 ns to the SRAMs and
 0.335 ns of skew (release 1.0, run r17: 1.654 to 2.005 ns, 1.593 to 1.846 ns
 and 0.351 ns).
+On the routed layout of release 2.0 (run r27) it read 1.667 to 1.982 ns to
+the flops, 1.255 to 1.468 ns to the SRAMs, with their offsets above, and
+0.315 ns of skew.
 
 7.6 Size
 --------
@@ -1040,25 +1089,28 @@ following table (``make kinds``, fill and tap cells aside). Release 1.2's
 base differs from release 1.1 by its spare cells, their ties and the clock
 balance buffers of section 7.5.
 
-==================  ========  ========  ========  ==========================================
-Kind                r22       r20       r17       Note
-==================  ========  ========  ========  ==========================================
-Macros              10        10        10        eight banks and two error-row macros
-Registers           7,357     7,357     7,357     all scan flops
-Clock gates         615       615       313       313 of the RTL, 302 put in by synthesis
-Logic               20,186    20,161    22,964    synthesized cells
-Spare cells         560                           35 modules of section 7.8
-Tie cells           766       592       2,170     shared, at most eight loads each
-Clock tree          2,069     1,996     1,661     buffers of the three clocks
-Repair              9,763     9,712     9,906     fanout trees, buffers and resized cells
-                                                  of timing, slew, capacitance and hold
-Antenna diodes      12        12        3
-Total               41,338    40,455    44,384
-==================  ========  ========  ========  ==========================================
+==================  ========  ========  ========  ========  ==========================================
+Kind                r27       r22       r20       r17       Note
+==================  ========  ========  ========  ========  ==========================================
+Macros              10        10        10        10        eight banks and two error-row macros
+Registers           7,900     7,357     7,357     7,357     all scan flops
+Clock gates         680       615       615       313       the RTL's gates and those put in by
+                                                            synthesis (section 7.5)
+Logic               21,062    20,186    20,161    22,964    synthesized cells
+Spare cells         560       560                           35 modules of section 7.8
+Tie cells           860       766       592       2,170     shared, at most eight loads each
+Clock tree          2,072     2,069     1,996     1,661     buffers of the three clocks, and the
+                                                            SRAM branches in r27
+Repair              9,836     9,763     9,712     9,906     fanout trees, buffers and resized cells
+                                                            of timing, slew, capacitance and hold
+Antenna diodes      4         12        12        3
+Total               42,984    41,338    40,455    44,384
+==================  ========  ========  ========  ========  ==========================================
 
-Release 2.0's trial placed 39,882 cells (run r24): 7,900 registers, 680
-clock gates, 21,154 logic cells, 560 spares, 853 ties and 8,725 repair cells
-before the clock tree. Its routed count comes with the closure.
+Run r27 is release 2.0 at 130 MHz, with the 320-entry head FIFO, the drain
+and the ports' wait after a core reset. It placed 38,170 cells before the
+clock tree, of which 7,089 were repair cells, against 8,725 in the trial
+(run r24), because the scan chains no longer cross the die (section 5).
 
 Logic, registers and clock gates, 28,158 cells in r22, match the estimate.
 Of the repair cells, about 2,900 are the trees of scan_en and the core
