@@ -179,9 +179,10 @@ returns the depth that the bench read, and the drain's hunks of release 1.2.
     synchronizer the port opens at the third edge and captures the request
     at the fourth, and the acknowledge takes three more edges to return.
     The mutant captures at the second edge and acknowledges by the sixth.
-* The two-lane configuration was not simulated. Its depth of 64 and
-  allowance of 12 head cycles rest on arithmetic and a FIFO-only test
-  outside the repository.
+* The two-lane configuration was not simulated in this step. Its depth of
+  64 and allowance of 12 head cycles rested on arithmetic and a FIFO-only
+  test outside the repository. It was simulated later on the locked bench
+  (``make bench-two-lanes``, runs/two_lanes.rst): 9 of 12 runs pass.
 * The 12 IHP runs took 42 s of simulation at a122bd1, 39.7 s at e6ff475,
   47 s in the CI run of 53047bc and 49 s with the layout running beside
   them, against the 40 s that the plan aims at. The longer line periods of steady prints and reset_full add to

@@ -20,7 +20,7 @@ Core clock                  7.692 ns (``+period_ns=7.692`` added last);
                             head_clk 16.666 ns unless the run sets
                             ``+head_ns``
 Commit                      b997a28 (branch ``lanes``)
-Simulator                   poppy 2026-12-14, ``bench_run`` in
+Simulator                   the simulator of tools/README.rst, ``bench_run`` in
                             ``tools/tools.mk``, one thread a run
 Command                     ``make bench-two-lanes``
 Result                      **9 of 12 runs pass; 3 fail**
