@@ -228,7 +228,7 @@ insertion: $(FLOW_DIR)/6_final.odb flow/common/insertion.tcl
 # ------------------------------------------------------------------------------
 
 OPENROAD ?= openroad
-CHECKS    = utilization keepout macros pins chains layers ties
+CHECKS    = utilization keepout macros pins chains layers ties spares
 
 # $(call run_check,NAME,DEF,LOG): passes only on the check's own PASS line.
 run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \

@@ -36,3 +36,7 @@ set macro_offset_tolerance 0.10
 # the timing models, read at the port load of the constraints.
 set model_ports         {head_valid reg_ack}
 set model_load_pf       0.020
+
+# Spare cells as a share of the logic cells, registers and clock gates, in
+# percent (specification 7.8 plans about 2%).
+set spare_share         {1.5 2.5}
