@@ -4,43 +4,12 @@
 # Every spare module has the planned cells; the spares are about 2% of the
 # logic cells, registers and clock gates; every spare input is tied through a
 # tie cell, but a spare flop's clock pin, which must reach the spare clock's
-# port through clock buffers alone; every spare cell is placed. A spare that
-# drives a net has been taken by a fix and is counted, not failed.
+# port through buffers alone (source_of of common.tcl); every spare cell is
+# placed. A spare that drives a net has been taken by a fix and is counted,
+# not failed.
 
 source checks/common.tcl
 set block [load_placed $::env(CHECK_DEF)]
-
-# The cell that drives a net, or the port name where a port drives it.
-proc net_driver {net} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst]] }
-    }
-    return [list none ""]
-}
-
-# Follows a clock pin's net back through buffers to a port; returns the port
-# name, or a text that says where the trace stopped.
-proc clock_source {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        lassign [net_driver $net] kind driver
-        if {$kind eq "port"} { return $driver }
-        if {$kind eq "none"} { return "undriven net [$net getName]" }
-        set master [[$driver getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
-            return "[$driver getName] ($master)"
-        }
-        set input ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
-        }
-        if {$input eq ""} { return "[$driver getName] with no input" }
-        set net $input
-    }
-    return "a chain of 64 cells"
-}
 
 set spares 0
 set taken 0
@@ -82,13 +51,21 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[regexp {_(sdf|df)} $cell] && [$mterm getName] eq "CLK"} {
-            set source [clock_source $net]
-            if {$source ne $spare_clock} { fault "$pin is clocked from $source, not from port $spare_clock" }
+            # Through buffers alone to the spare clock's port.
+            set source [source_of $iterm]
+            if {$source eq ""} {
+                fault "$pin has no source"
+            } elseif {[string match *dbBTerm* $source]} {
+                if {[$source getName] ne $spare_clock} { fault "$pin is clocked from port [$source getName], not $spare_clock" }
+            } else {
+                set inst [$source getInst]
+                fault "$pin is clocked from [$inst getName] ([[$inst getMaster] getName]), not from port $spare_clock"
+            }
             continue
         }
-        lassign [net_driver $net] kind driver
-        if {$kind ne "inst" || ![string match *tie* [[$driver getMaster] getName]]} {
-            set from [expr {$kind eq "inst" ? [$driver getName] : "$kind $driver"}]
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match *tie* [[[$driver getInst] getMaster] getName]]} {
+            set from [expr {$driver eq "" ? "no cell" : [[$driver getInst] getName]}]
             fault "$pin is driven by $from, not a tie cell"
         }
     }
