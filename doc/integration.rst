@@ -16,17 +16,17 @@ is 130 MHz from release 2.0 (115 MHz in the 1.x releases) at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation, and
 hold is also met at the fast corner.
 
-Release 2.0, in progress at the head of the repository, runs the core
-clock at 130 MHz (7.692 ns) with every other target unchanged, and has a
-head FIFO of 320 entries. Its trial (run r24) sized the outline again to
+Release 2.0 runs the core clock at 130 MHz (7.692 ns) with every other
+target unchanged, and has a head FIFO of 320 entries, the drain in its RTL
+and the ports' wait for the FIFO's flush after a core reset. Its outline is
 2,959.68 by 1,848.42 um, so every pin coordinate, the keep-out and the feed
-points will move from release 1.3's. Its hand-off figures come with its
-closure. The figures below are those of the released layouts, and the
-clock and pin budgets of sections 2 and 3 are release 2.0's.
+points moved from release 1.3's. Its figures come from run r27, the clean
+build that was signed off (``runs/r27_release20.rst``). The clock and pin
+budgets of sections 2 and 3 are release 2.0's.
 
 The outline is sized for 52% utilization, counted as cell and macro area over
-the core less the keep-out, with an aspect ratio of 1.6. The figures of the
-layouts handed over as release 1.0 (clean build of run r17), release 1.1
+the core less the keep-out, with an aspect ratio of 1.6. The figures of
+release 2.0 (run r27) and of the layouts handed over as release 1.0 (clean build of run r17), release 1.1
 (run r21), release 1.2 (run r22, the base with spare cells and its
 metal-only fix) and release 1.3 (run r23, the same base and the fix closed
 at sign-off), all of the frozen RTL of commit 22d8250 and releases 1.2
@@ -39,17 +39,18 @@ missed setup by 3.44 ns at the slow corner and must not be used; release
 release 1.2's column but for the timing of section 3 and the spares of
 section 9.
 
-==========================  ==========================  ==========================  ==========================
-Item                        Releases 1.2 and 1.3        Release 1.1 (r21)           Release 1.0 (r17)
-==========================  ==========================  ==========================  ==========================
-Width                       2,914.08 um                 2,914.08 um                 2,932.32 um
-Height                      1,821.96 um                 1,821.96 um                 1,833.30 um
-Fuse-bank keep-out          708.00 x 1,122.66 um        708.00 x 1,122.66 um        712.80 x 1,130.22 um
-Utilization                 52.34% routed               52.11% routed               51.78% routed
-Cells                       41,338 placed, 560 of them  40,445 placed, fill aside   44,374 placed, fill aside
-                            spare, fill aside
-Macros                      10                          10                          10
-==========================  ==========================  ==========================  ==========================
+==========================  ==========================  ==========================  ==========================  ==========================
+Item                        Release 2.0 (r27)           Releases 1.2 and 1.3        Release 1.1 (r21)           Release 1.0 (r17)
+==========================  ==========================  ==========================  ==========================  ==========================
+Width                       2,959.68 um                 2,914.08 um                 2,914.08 um                 2,932.32 um
+Height                      1,848.42 um                 1,821.96 um                 1,821.96 um                 1,833.30 um
+Die area                    5.471 mm2                   5.309 mm2                   5.309 mm2                   5.376 mm2
+Fuse-bank keep-out          719.52 x 1,141.56 um        708.00 x 1,122.66 um        708.00 x 1,122.66 um        712.80 x 1,130.22 um
+Utilization                 51.76% routed               52.34% routed               52.11% routed               51.78% routed
+Cells                       42,984 placed, 560 of them  41,338 placed, 560 of them  40,445 placed, fill aside   44,374 placed, fill aside
+                            spare, fill aside           spare, fill aside
+Macros                      10                          10                          10                          10
+==========================  ==========================  ==========================  ==========================  ==========================
 
 The keep-out is narrower than it is tall (0.63 to 1), because its width sets
 the width of the routing spine between the bank columns.
@@ -94,40 +95,50 @@ Every input is timed as driven by a sg13g2_buf_4 and every output as driving
 the chip level. In shift mode every port is held to 20 ns of the 50 ns
 period.
 
-The pins of the abstract of release 1.1 lie as given in the following
-table, with release 1.0's beside them. A coordinate is the pin's centre
-along its edge, in um from the die's lower left corner. Every coordinate
-changed with the smaller outline, so a chip floorplanned on release 1.0's
-abstract must take the new one. Pins stand at least 0.84 um apart on the
-west and east edges and 0.96 um apart on the north edge. The supply pins are
-the TopMetal1 stripes.
+The pins of the abstract of release 2.0 lie as given in the following
+table, with those of releases 1.1 to 1.3 beside them. A coordinate is the
+pin's centre along its edge, in um from the die's lower left corner. Every
+coordinate changed with the larger outline, so a chip floorplanned on an
+abstract of release 1.x must take the new one. Each group keeps its edge
+and its place among the groups; inside a group the pin placer orders the
+pins, and that order changed with the outline: release 2.0's register
+group runs from reg_ack to reg_wr in name order, with reg_addr[0] and [1]
+at x 2,929.92 and 2,928.96 (release 1.1 interleaved the register buses,
+with reg_addr[0] and [1] at the group's east end as well). Pins stand at least 0.84 um
+apart on the west and east edges and 0.96 um apart on the north edge. The
+supply pins are the TopMetal1 stripes.
 
 ================  =====  =======  ====  ==========================  ==========================
-Pins              Edge   Layer    Pins  Release 1.1 (r21)           Release 1.0 (r17)
+Pins              Edge   Layer    Pins  Release 2.0 (r27)           Releases 1.1 to 1.3 (r21)
 ================  =====  =======  ====  ==========================  ==========================
-raster_valid      West   Metal3   1     y 357.84                    y 330.96
-raster_ready      West   Metal3   1     y 358.68                    y 331.80
-raster_data       West   Metal3   64    y 312.48 to 794.64          y 332.64 to 809.76
+raster_valid      West   Metal3   1     y 357.84                    y 357.84
+raster_ready      West   Metal3   1     y 358.68                    y 358.68
+raster_data       West   Metal3   64    y 317.52 to 784.56          y 312.48 to 794.64
 scan_in           North  Metal2   8     x 27.84 to 34.56            x 27.84 to 34.56
-scan_out          North  Metal2   8     x 370.56 to 379.20          x 378.24 to 384.96
-test_mode         North  Metal2   1     x 376.32                    x 385.92
-scan_en           North  Metal2   1     x 380.16                    x 386.88
-clk, rst_n        North  Metal2   2     x 1,098.24 and 1,105.92     x 1,104.96 and 1,112.64
-enc_tick          North  Metal2   1     x 1,823.04                  x 1,829.76
-reg_addr          North  Metal2   12    x 1,824.00 to 2,880.00      x 1,830.72 to 2,844.48
-reg_rdata         North  Metal2   32    x 1,829.76 to 1,878.72      x 1,838.40 to 1,893.12
-reg_wdata         North  Metal2   32    x 1,845.12 to 1,897.92      x 1,844.16 to 1,904.64
-reg_req, reg_ack  North  Metal2   2     x 1,851.84 and 1,868.16     x 1,858.56 and 1,862.40
-reg_wr            North  Metal2   1     x 1,898.88                  x 1,905.60
-reg_rst_n         North  Metal2   1     x 1,859.52                  x 1,872.00
-reg_clk           North  Metal2   1     x 1,862.40                  x 1,877.76
-head_valid        East   Metal3   1     y 1,439.76                  y 1,209.60
-head_ready        East   Metal3   1     y 1,437.24                  y 1,213.80
-head_last         East   Metal3   1     y 1,438.92                  y 1,214.64
-head_clk          East   Metal3   1     y 1,447.32                  y 1,250.76
-head_data         East   Metal3   8     y 1,412.04 to 1,417.92      y 1,333.92 to 1,352.40
-head_rst_n        East   Metal3   1     y 1,492.68                  y 1,353.24
+scan_out          North  Metal2   8     x 388.80 to 395.52          x 370.56 to 379.20
+test_mode         North  Metal2   1     x 396.48                    x 376.32
+scan_en           North  Metal2   1     x 397.44                    x 380.16
+clk, rst_n        North  Metal2   2     x 1,115.04 and 1,122.72     x 1,098.24 and 1,105.92
+enc_tick          North  Metal2   1     x 1,840.32                  x 1,823.04
+reg_ack           North  Metal2   1     x 1,841.28                  x 1,868.16
+reg_addr          North  Metal2   12    x 1,842.24 to 2,929.92      x 1,824.00 to 2,880.00
+reg_clk           North  Metal2   1     x 1,851.84                  x 1,862.40
+reg_rdata         North  Metal2   32    x 1,852.80 to 1,882.56      x 1,829.76 to 1,878.72
+reg_req           North  Metal2   1     x 1,883.52                  x 1,851.84
+reg_rst_n         North  Metal2   1     x 1,884.48                  x 1,859.52
+reg_wdata         North  Metal2   32    x 1,885.44 to 1,915.20      x 1,845.12 to 1,897.92
+reg_wr            North  Metal2   1     x 1,916.16                  x 1,898.88
+head_data         East   Metal3   8     y 1,410.36 to 1,430.52      y 1,412.04 to 1,417.92
+head_last         East   Metal3   1     y 1,444.80                  y 1,438.92
+head_ready        East   Metal3   1     y 1,445.64                  y 1,437.24
+head_clk          East   Metal3   1     y 1,449.00                  y 1,447.32
+head_valid        East   Metal3   1     y 1,449.84                  y 1,439.76
+head_rst_n        East   Metal3   1     y 1,495.20                  y 1,492.68
 ================  =====  =======  ====  ==========================  ==========================
+
+The coordinates of release 2.0 are read from the PINS section of the
+routed DEF of run r27 (each pin's placed point, about which its shape is
+centred).
 
 3. Clocks
 =========
@@ -153,23 +164,64 @@ derives one of these clocks by division, its generated clock is defined at
 the block's port, so that the block and its partner see the same clock.
 
 The chip balances its own tree to the block's insertion delay, the mean
-arrival of each clock at the block's registers. Sign-off measured the
-figures of the following table on the routed layout of release 1.1, with
-the block's 5% derates (release 1.0's in brackets). The core clock's latest
-arrival at any flop or SRAM clock pin is 1.999 ns at the slow corner, against
-the 3.0 ns that the chip top allows (project's latency check; 2.005 ns in
-release 1.0). On the base of releases 1.2 and 1.3, whose tree also clocks
-the spare flops and balances its early leaves, the same check gives 1.837
-to 2.173 ns over the flops and 1.717 to 1.896 ns over the SRAMs (run r23);
-the means of the table were not measured again for them.
+arrival of each clock at the block's registers. The figures of release 2.0
+on its routed layout (run r27) are given in the following table, each
+corner in a session of its own on the final extraction with sign-off's
+capacitance scale of the corner (``make insertion``), with the 5% derates.
+The core clock's figures count the registers, clock gates and spare flops
+(7,810 clock pins); the SRAMs are clocked earlier on purpose and are given
+apart below.
 
-==========  ==================  ==================  ==================
-Clock       Slow                Typical             Fast
-==========  ==================  ==================  ==================
-clk         1.711 ns (1.757)    1.094 ns (1.121)    0.744 ns (0.761)
-head_clk    0.529 ns (0.557)    0.334 ns (0.351)    0.223 ns (0.232)
-reg_clk     0.407 ns (0.423)    0.260 ns (0.268)    0.179 ns (0.183)
-==========  ==================  ==================  ==================
+==========  ========================  ========================  ========================
+Clock       Slow: mean (min to max)   Typical                   Fast
+==========  ========================  ========================  ========================
+clk         1.804 (1.673 to 1.976)    1.147 (1.059 to 1.254)    0.778 (0.724 to 0.842)
+head_clk    0.622 (0.619 to 0.626)    0.399 (0.395 to 0.402)    0.276 (0.271 to 0.278)
+reg_clk     0.522 (0.517 to 0.527)    0.327 (0.325 to 0.329)    0.218 (0.216 to 0.220)
+==========  ========================  ========================  ========================
+
+The core clock's latest arrival at any flop or SRAM clock pin is 1.976 ns at
+the slow corner, against the 3.0 ns that the chip top allows, and the
+project's latency check, on its own extraction, reads 1.667 to 1.982 ns
+over the flops and 0.315 ns of skew. Release 1.1's means were 1.711,
+1.094 and 0.744 ns on clk, 0.529, 0.334 and 0.223 ns on head_clk and
+0.407, 0.260 and 0.179 ns on reg_clk (run r21); on the base of releases 1.2
+and 1.3 the latency check gave 1.837 to 2.173 ns over the flops and 1.717 to
+1.896 ns over the SRAMs (run r23).
+
+3.1 SRAM clocks
+---------------
+
+From release 2.0 each SRAM is clocked earlier than the flops by a stated
+offset, from a clock buffer of its own beside its clock pins (specification
+7.5): 0.5 ns at the eight banks and 0.4 ns at the two error-row macros. The
+offset adds to the SRAM's read window and is taken from its input windows,
+which have 1.5 ns or more to spare. Everything is inside the block: the
+chip sees one clock port and times nothing against the SRAMs. Each macro's
+offset and insertion at the slow corner on the routed layout (project's
+latency check, run r27) are given in the following table, with the mean of
+the core clock's flops at 1.801 ns.
+
+=====================================  ======  =========  ==========
+SRAM instance                          Stated  Offset     Insertion
+=====================================  ======  =========  ==========
+u_linebuf.g_bank[0].u_bank.u_mem       0.50    0.546      1.255 ns
+u_linebuf.g_bank[1].u_bank.u_mem       0.50    0.444      1.357 ns
+u_linebuf.g_bank[2].u_bank.u_mem       0.50    0.490      1.311 ns
+u_linebuf.g_bank[3].u_bank.u_mem       0.50    0.495      1.306 ns
+u_linebuf.g_bank[4].u_bank.u_mem       0.50    0.499      1.302 ns
+u_linebuf.g_bank[5].u_bank.u_mem       0.50    0.476      1.324 ns
+u_linebuf.g_bank[6].u_bank.u_mem       0.50    0.525      1.276 ns
+u_linebuf.g_bank[7].u_bank.u_mem       0.50    0.531      1.270 ns
+u_errrow.u_mem.g_half[0]               0.40    0.332      1.468 ns
+u_errrow.u_mem.g_half[1]               0.40    0.409      1.392 ns
+=====================================  ======  =========  ==========
+
+The SRAMs' insertion at the typical and fast corners is 0.801 to 0.925 ns
+and 0.551 to 0.625 ns (``make insertion``). The offsets are held within
+0.10 ns of the stated figure by the latency check; a chip-level flat timing
+run that re-extracts the block will see them as they are here. The
+Liberty models carry the block's arcs with the offsets inside.
 
 4. Resets and traffic
 =====================
@@ -182,6 +234,17 @@ synchronizers. Each domain may be reset alone, with the outcomes that the
 interface specification gives in section 5. After rst_n the error row is
 cleared in 512 clk cycles and the head FIFO is flushed, and the register and
 raster ports accept nothing until both have ended.
+
+The ports' wait after a core reset is the longer of the two. The clear
+ends 514 clk cycles after rst_n rises. The flush of ``N`` words ends about
+``N + 10`` head_clk cycles after rst_n falls, since it does not wait for
+head_ready; a full FIFO (320 words, 330 head cycles at 60 MHz) takes 715
+clk cycles at 130 MHz. The ports are therefore closed for at most 715 clk
+cycles (5.5 us) after rst_n rises, and for 514 when fewer than about 230
+words were left in the FIFO (specification 3.7). In the 1.x releases the
+flush of at most 256 words ended within the clear. The controller polls
+any register: its request is acknowledged once the ports open. A head
+reset alone holds neither port.
 
 The flush needs head_clk, also when the head FIFO is empty. head_rst_n must
 therefore be asserted before head_clk is stopped and held asserted until it
@@ -259,9 +322,11 @@ TopMetal2         None                                                Supply str
 The block's supply pins (VDD and VSS) are its TopMetal1 stripes. The chip's
 horizontal TopMetal2 straps cross them, and the vias at each crossing are the
 only feed points of the block. The block assumes straps of each net at a
-pitch of 100 um or less. Over the core's height of about 1,807 um in release
-1.1 this gives each stripe at least 17 feed points (684 on VDD and 702 on
-VSS in all), and no point of a stripe is farther than 50 um from one. A coarser pitch lengthens the TopMetal1 runs between feeds,
+pitch of 100 um or less. Over the die's height of 1,848.42 um in release
+2.0 this gives each of the 39 stripes of a net at least 18 feed points
+(741 on VDD and 702 on VSS in all, ``signoff/nde.feeds.toml``, written by
+``make feeds`` from the floorplan), and no point of a stripe is farther
+than 50 um from one. Release 1.1's core of about 1,807 um had 684 and 702. A coarser pitch lengthens the TopMetal1 runs between feeds,
 and their extra drop would have to come out of the block's share.
 
 Static IR drop is at most 3% on each rail, counted from the pads to the
@@ -275,16 +340,22 @@ along the whole stripes, and judges the block against its 1.5%.
 =======
 
 The block has eight scan chains, each on a single clock, as listed in the
-following table. The lengths are those of the routed run r21, traced from
-the netlist by the scan flush, and equal release 1.0's.
+following table. The lengths of release 2.0 are those of the routed run
+r27 (the project's chains check); the 320-entry head FIFO's new entries are
+on the clk chains. Release 1.1's lengths (run r21) are given beside them.
 
-=======  ===========================  ========  ===========
-Chain    Ports                        Clock     Length
-=======  ===========================  ========  ===========
-0 to 5   scan_in[0:5], scan_out[0:5]  clk       1,201-1,202
-6        scan_in[6], scan_out[6]      head_clk  65
-7        scan_in[7], scan_out[7]      reg_clk   82
-=======  ===========================  ========  ===========
+=======  ===========================  ========  ===========  ===========
+Chain    Ports                        Clock     Length 2.0   Length 1.1
+=======  ===========================  ========  ===========  ===========
+0 to 5   scan_in[0:5], scan_out[0:5]  clk       1,290 each   1,201-1,202
+6        scan_in[6], scan_out[6]      head_clk  78           65
+7        scan_in[7], scan_out[7]      reg_clk   82           82
+=======  ===========================  ========  ===========  ===========
+
+Each chain runs through a vertical strip of the die in bands of 40 um, so
+that a hop between flops takes about 20 um of wire (specification 5). The
+order of the flops in a chain follows placement and is not stable from one
+layout to the next; the chip's test program takes it from the netlist.
 
 In shift mode scan_en and test_mode are both 1 and held static, and all three
 clocks run at 50 ns. scan_en also enables every clock gate, so the gated
@@ -296,11 +367,11 @@ Shift is the only test mode that is timed.
 
 The views are written from the final routed database by ``make views``,
 which builds the layout first where it is out of date, and are collected in
-``build/views``. Release 1.2 hands over the views of the ECO's database,
-which ``make eco-views`` writes to ``build/views_eco`` with the same names
-(release 1.3 hands over those of its own fix, run r23);
-the abstract is the base's, since the ECO changes no pin, outline or
-obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
+``build/views``. Release 2.0 hands over the views of its clean build, run
+r27. Release 1.2 handed over the views of the ECO's database, which ``make
+eco-views`` wrote to ``build/views_eco`` with the same names at its commit
+(release 1.3 those of its own fix, run r23), with the base's abstract,
+since the ECO changed no pin, outline or obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
 is handed over with them. The files are listed in the following table.
 
 ================  ================================================  ===============================
@@ -376,23 +447,34 @@ models    Clock-to-output of head_valid and reg_ack at 20 fF and the minimum
           period of each clock falling from slow to typical to fast
 ========  =====================================================================
 
-The views of release 1.1 were written from the final database of run r20,
-whose layout the clean build r21 reproduces, and those of release 1.0 from
-run r17's. Their clock-to-output figures at 20 fF (late, rising) and the
-minimum periods are given in the following table (release 1.0's in
-brackets). Both view checks pass on them, and the abstract matches the
-routed DEF: 183 of 183 pins on their layers and positions, supply pins on
-TopMetal1, and the keep-out open on Metal1 to Metal4.
+The views of release 2.0 were written from the final database of run r27
+(its rehearsal build, whose routed DEF has r27's checksum; the clean build
+writes them again). Their clock-to-output figures at 20 fF (late, rising)
+and the minimum periods are given in the following table, with release
+1.1's (run r20, whose layout the clean build r21 reproduces) in brackets.
+Both view checks pass on them, and the abstract matches the routed DEF:
+183 of 183 pins on their layers and positions, supply pins on TopMetal1,
+and the keep-out open on Metal1 to Metal4.
 
 =================  ==================  ==================  ==================
 Figure             Slow                Typical             Fast
 =================  ==================  ==================  ==================
-head_valid         1.353 ns (1.363)    0.845 ns (0.874)    0.556 ns (0.591)
-reg_ack            0.997 ns (0.995)    0.626 ns (0.633)    0.418 ns (0.428)
-clk period         8.519 ns (8.371)    5.194 ns (5.389)    3.357 ns (3.651)
-head_clk period    6.537 ns (6.311)    3.953 ns (4.038)    2.534 ns (2.712)
-reg_clk period     4.104 ns (3.961)    2.601 ns (2.609)    1.753 ns (1.790)
+head_valid         1.908 ns (1.353)    1.150 ns (0.845)    0.733 ns (0.556)
+reg_ack            1.470 ns (0.997)    0.893 ns (0.626)    0.571 ns (0.418)
+clk period         7.544 ns (8.519)    4.600 ns (5.194)    2.993 ns (3.357)
+head_clk period    6.849 ns (6.537)    4.126 ns (3.953)    2.642 ns (2.534)
+reg_clk period     4.354 ns (4.104)    2.651 ns (2.601)    1.726 ns (1.753)
 =================  ==================  ==================  ==================
+
+The clock-to-output of head_valid and reg_ack grew by about 0.5 ns at the
+slow corner, within their budgets of 7.5 ns and 20 ns. In release 2.0 each
+of their flops drives about 0.1 pF of wire to its port's output buffer:
+head_valid through an inv_1 that takes 0.61 ns into 113 fF, and reg_ack
+from the flop's own output, 0.77 ns into 100 fF (report_checks on the
+final extraction at the slow corner); release 1.1's paths were not read
+again for comparison. The clk model's minimum period, 7.544 ns at the slow
+corner, is the flow's extraction of the worst setup path (+0.148 ns at
+7.692 ns).
 
 The timing models rest on the flow's extraction with sign-off's corner
 scale, which read the worst setup ends 0.06 to 0.12 ns later than sign-off
@@ -412,10 +494,12 @@ output is open, and the spare flops are clocked by clk from the tree,
 held in reset and off the scan chains. A fix that takes a spare flop
 leaves it off the chains, so its state is not scanned.
 
-The drain took some of them, and the rest stay free. The cells by kind,
-used and left by release 1.3's fix, are given in the following table
-(the ECO's layout of run r23). ``make spares`` lists every spare cell with
-its place and use (``runs/r23_spares.csv``).
+In release 2.0 the drain is in the RTL, and the spares were placed again
+on the new outline by the same rule. All 560 are free (``make spares``,
+``runs/r27_spares.csv``): 70 each of nand2, nor2, inv and the scan flop,
+and 35 each of the other kinds. In release 1.3 the drain took some of them.
+The cells by kind, used and left by release 1.3's fix, are given in the
+following table (the ECO's layout of run r23, ``runs/r23_spares.csv``).
 
 ==================  ========  ====  ====
 Cell                In base   Used  Left
