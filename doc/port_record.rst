@@ -76,12 +76,28 @@ Inferred clock gate      none              sg13g2_lgcp_1,    sky130_fd_sc_hd__dl
                                            sg13g2_slgcp_1
                                            after the swap
 Synchronizer flop        nde_sync2         sg13g2_dfrbpq_1   sky130_fd_sc_hd__dfrtp_1
+Clock trunk: root and    none (layout)     sg13g2_buf_16     none (not placed)
+two taps
+Clock tree buffers       none (layout)     sg13g2_buf_4,     none (not placed)
+                                           sg13g2_buf_8,
+                                           sg13g2_buf_16
+SRAM clock branch        none (layout)     sg13g2_buf_8      none (not placed)
+SRAM clock trim          none (layout)     sg13g2_buf_2      none (not placed)
 =======================  ================  ================  ==========================
+
+The layout's clock cells are IHP's alone, because the sky130 reference is
+not placed. Release 2.0's routed layout (run r27) holds the trunk's root
+and two taps, 2,058 tree buffers (1,035 sg13g2_buf_4, 421 sg13g2_buf_8 and
+602 sg13g2_buf_16 with the trunk), ten SRAM branch buffers
+(``clock_sram_N``, one beside each SRAM's clock pins, which clock it 0.5 ns
+early at a bank and 0.4 ns at the error row) and four trim buffers
+(``clock_trim_N``, banks 1 to 4), 2,072 clock cells in all (specification
+7.5).
 
 The wrapper gate's test enable (SCE) is driven by scan_en on both kits. On
 IHP the scan swap after the floorplan turns each inferred sg13g2_lgcp_1
-into sg13g2_slgcp_1 with SCE on scan_en, so the IHP layout holds 615
-sg13g2_slgcp_1 in all. The sky130 reference has no scan, and its inferred
+into sg13g2_slgcp_1 with SCE on scan_en, so the IHP layout holds 680
+sg13g2_slgcp_1 in all (615 in releases 1.1 to 1.3). The sky130 reference has no scan, and its inferred
 gates keep the plain sky130_fd_sc_hd__dlclkp_1.
 
 The gates and the registers behind them are counted in the synthesized
@@ -89,26 +105,28 @@ netlists by ``make clock-gates``, which runs
 ``flow/common/clock_gates.tcl`` on each kit's netlist and compares the
 gated registers by name. The figures are given in the following table.
 
-=========================================  ===============  ===============
-Figure                                     IHP (nde)        sky130
-=========================================  ===============  ===============
-Wrapper gates                              313              313
-Registers behind wrapper gates             3,776            3,776
-Inferred gates                             302              300
-Registers behind inferred gates            2,001            1,992
-clk registers behind a gate                5,777 of 7,210   5,768 of 7,210
-head_clk and reg_clk registers behind one  0 of 147         0 of 147
-SRAM macros behind a gate                  0 of 10          0 of 18
-=========================================  ===============  ===============
+=========================================  ===============  ===============  ===============  ===============
+Figure                                     IHP 2.0          sky130 2.0       IHP 1.1 to 1.3   sky130 1.x
+=========================================  ===============  ===============  ===============  ===============
+Wrapper gates                              377              377              313              313
+Registers behind wrapper gates             4,288            4,288            3,776            3,776
+Inferred gates                             303              303              302              300
+Registers behind inferred gates            2,011            2,011            2,001            1,992
+clk registers behind a gate                6,299 of 7,740   6,299 of 7,740   5,777 of 7,210   5,768 of 7,210
+head_clk and reg_clk registers behind one  0 of 160         0 of 160         0 of 147         0 of 147
+SRAM macros behind a gate                  0 of 10          0 of 18          0 of 10          0 of 18
+=========================================  ===============  ===============  ===============  ===============
 
-Every register gated on sky130 is gated on IHP by a gate of the same kind.
-The nine bits of ``u_headout.write_pointer`` are gated on IHP alone, behind
-two inferred gates of five and four bits. Their RTL has no enable, because
-the pointer takes write_pointer + write in every cycle. IHP synthesis draws
-the write strobe out of the sum as one enable of all nine bits. sky130
-synthesis leaves these bits in enable sets of fewer than four bits (64
-such bits against 55 on IHP), which keep their logic. Both netlists hold
-the same 7,357 registers.
+The 2.0 columns are the RTL of release 2.0, synthesized at this record's
+commit (``make clock-gates``): both kits gate the same 6,299 registers with
+gates of the same kinds, and the check finds no register gated on one kit
+only. The 64 new head FIFO entries bring 64 wrapper gates and 512
+registers. Both netlists hold the same 7,900 registers. In the RTL of
+releases 1.x, the nine bits of ``u_headout.write_pointer`` were gated on IHP
+alone, because IHP synthesis drew the write strobe out of the sum
+write_pointer + write as one enable, and sky130 synthesis left those bits
+in enable sets of fewer than four bits. In release 2.0's RTL both kits gate
+the pointer's ten bits by inferred gates.
 
 ``nde_sync2`` is a two-flop synchronizer with an asynchronous clear, and
 ``nde_rst_sync`` is the same pair with its input tied high and a bypass for
@@ -152,6 +170,10 @@ rst_n to its synchronizer, maximum delay    7.692 ns            12.5 ns
 head_rst_n, reg_rst_n, maximum delay        16.666, 50 ns       16.666, 50 ns
 Resets, test_mode on clk, synthesis only    input delay 0       input delay 0
 Core clock insertion delay                  3.0 ns at most      not applicable
+Core clock skew over the flops              0.40 ns at most     not applicable
+SRAM clock offset, early, layout            0.5 ns banks,       not applicable
+                                            0.4 ns error row,
+                                            within 0.10 ns
 Static IR drop on each rail                 3% at most          not applicable
 Utilization, aspect ratio                   52%, 1.6            not applicable
 ==========================================  ==================  ==========================
@@ -171,65 +193,71 @@ gates no enable whose registers' clears it cannot time.
 5. Results
 ==========
 
-The figures of both configurations are given in the following table. They
-are those of the released layouts at 115 MHz. Release 2.0's figures come
-with its closure, and its trial is run r24. The
-synthesized figures are of the frozen RTL (commit 22d8250). The nde layout
-figures come from the sign-off of the clean builds of release 1.0 (run r17),
-release 1.1 (run r21) and release 1.2 (run r22). The nde_sky130 figures come from its synthesis
-with inferred clock gates (``make -f flow.mk BLOCK=nde_sky130 synth``) and
-from the sign-off checks that a synthesized-only design can take (``make
-signoff-reference`` on the same RTL). The gated registers of both kits come
-from ``make clock-gates`` (section 3).
+The figures of both configurations are given in the following table. The
+nde columns are those of the released layouts: releases 1.0 to 1.3 at 115
+MHz and release 2.0 at 130 MHz. The nde_sky130 columns are the reference
+at 80 MHz, synthesized from the RTL of releases 1.x (commit 22d8250) and
+from release 2.0's RTL. The nde layout figures come from the sign-off of
+the clean builds of release 1.0 (run r17), release 1.1 (run r21), release
+1.3 (run r23, whose base is release 1.2's) and release 2.0 (run r27). The
+nde_sky130 figures come from its synthesis with inferred clock gates
+(``make -f flow.mk BLOCK=nde_sky130 synth``) and from the sign-off checks
+that a synthesized-only design can take (``make signoff-reference``). The
+gated registers of both kits come from ``make clock-gates`` (section 3).
 
-=============================================  ==========  ==========  ==========  ===========
-Figure                                         nde 1.0     nde 1.1     nde 1.2     nde_sky130
-=============================================  ==========  ==========  ==========  ===========
-Core clock                                     8.695 ns    8.695 ns    8.695 ns    12.5 ns
-Testbench runs                                 12 pass     12 pass     12 pass     12 pass
-Gate simulation, synthesized netlist           pass        pass        pass        pass
-Gate simulation, routed netlist                pass        pass        pass        not placed
-Synthesized cells, macros aside                31,999      29,131      29,131      22,931
-Synthesized standard-cell area (um2)           599,829     580,022     580,022     296,722
-Registers                                      7,357       7,357       7,357       7,357
-Clock gates                                    313         615         615         613
-Registers behind a clock gate                  3,776       5,777       5,777       5,768
-Synthesis slack estimate, clk                  +0.039 ns   +0.385 ns   +0.385 ns   +0.016 ns
-Placed cells, macros aside                     44,374      40,445      41,328      not placed
-Spare cells                                    none        none        560         none
-Worst setup slack, sign-off                    +0.082 ns   +0.232 ns   +0.132 ns   not run
-Worst hold slack, sign-off                     +0.131 ns   +0.112 ns   +0.105 ns   not run
-Foreign cells in the netlist                   0           0           0           not applicable
-=============================================  ==========  ==========  ==========  ===========
+==========================================  =========  =========  ==========  ==========  ==========  ==========
+Figure                                      nde 1.0    nde 1.1    nde 1.3     nde 2.0     nde_sky130  nde_sky130
+                                                                                          1.x RTL     2.0 RTL
+==========================================  =========  =========  ==========  ==========  ==========  ==========
+Core clock                                  8.695 ns   8.695 ns   8.695 ns    7.692 ns    12.5 ns     12.5 ns
+Testbench runs                              12 pass    12 pass    12 pass     12 pass     12 pass     12 pass
+Gate simulation, synthesized netlist        pass       pass       pass        pass        pass        pass
+Gate simulation, routed netlist             pass       pass       pass        pass        not placed  not placed
+Synthesized cells, macros aside             31,999     29,131     29,131      30,311      22,931      23,815
+Synthesized standard-cell area (um2)        599,829    580,022    580,022     614,696     296,722     311,086
+Registers                                   7,357      7,357      7,357       7,900       7,357       7,900
+Clock gates                                 313        615        615         680         613         680
+Registers behind a clock gate               3,776      5,777      5,777       6,299       5,768       6,299
+Synthesis slack estimate, clk               +0.039 ns  +0.385 ns  +0.385 ns   -0.055 ns   +0.016 ns   +0.027 ns
+Placed cells, macros aside                  44,374     40,445     41,328      42,974      not placed  not placed
+Spare cells                                 none       none       560         560         none        none
+Worst setup slack, sign-off                 +0.082 ns  +0.232 ns  +0.131 ns   +0.232 ns     not run     not run
+Worst hold slack, sign-off                  +0.131 ns  +0.112 ns  +0.105 ns   +0.112 ns      not run     not run
+Foreign cells in the netlist                0          0          0           0           n/a         n/a
+==========================================  =========  =========  ==========  ==========  ==========  ==========
 
-The nde 1.2 column is the base of release 1.2 (run r22), whose RTL is the
-frozen RTL of 1.1, and it is also the base of release 1.3: run r23 rebuilt
-it with the same routed DEF. The metal-only fix, the level nde_eco,
-synthesizes the patched RTL to 29,559 cells for the equivalence check and
-adds no cell to the layout. Release 1.2's fix was timed by sign-off at
--3.440 ns of setup (raster_ready, missed) and must not be used. Release
-1.3's fix on the same base was timed at +0.131 ns of setup (+0.162 ns at
-raster_ready) and +0.105 ns of hold, and passed every sign-off check (run
-r23). The sky130 reference takes the drain only as RTL: its synthesis runs
-on the frozen RTL, and the patch is not applied to it.
+The nde 1.3 column is release 1.2's base (run r22) with release 1.3's
+metal-only fix of the drain, which adds no cell: run r23 rebuilt the base
+with the same routed DEF (+0.132 ns of setup) and timed the fix at +0.131
+ns (+0.162 ns at raster_ready) and +0.105 ns of hold. Release 1.2's own fix
+on the same base was timed at -3.440 ns of setup (raster_ready, missed)
+and must not be used. The sky130 reference of the 1.x RTL took the drain
+only as RTL, and the patch was not applied to it.
 
-Before its synthesis inferred gates, the sky130 reference had 24,789 cells,
-304,552 um2 of standard cells, the 313 wrapper gates alone and a slack
-estimate of +0.020 ns. The inferred gates replace the enable multiplexers
-of 1,992 registers, which saves 1,858 cells. ``make signoff-reference``
-records the same 22,931 synthesized cells, and its gate simulation passed
-every one of the 12 runs from three random starts and from all ones.
+Release 2.0's RTL has the drain in it, the head FIFO of 320 entries and the
+ports' wait for the FIFO's flush, which add 543 registers and 65 clock
+gates on both kits. Its IHP synthesis at 7.692 ns estimates -0.055 ns on
+the interpolator's distance register (u_interp.distance[15] to [17]) and
+-0.082 ns into the register side's reset synchronizer from reg_rst_n, a
+path that the layout and sign-off constraints bound as a reset crossing.
+On the routed layout every interpolator path keeps +1.115 ns or more on
+sign-off's extraction (run r27, ``runs/r27_release20.rst``). The sky130 reference's worst estimated path at 80 MHz runs from the
+gather's step_group[2] register to an entry of row 2's staging (+0.027
+ns). ``make signoff-reference`` at this record's commit passed the bench
+(line 529 cycles, FIFO peak 133, latency 12) and gate simulation of the
+synthesized netlist (12 runs, four starts), and recorded 23,815
+synthesized cells.
+
+Before its synthesis inferred gates, the sky130 reference of the 1.x RTL
+had 24,789 cells, 304,552 um2 of standard cells, the 313 wrapper gates
+alone and a slack estimate of +0.020 ns. The inferred gates replaced the
+enable multiplexers of 1,992 registers, which saved 1,858 cells.
 
 The slack estimates are the synthesis tool's own, for a buffered layout with
-wires estimated from fan-out and placement density. The sky130 figure rests
-on the sky130 SRAM's typical-only view, so it is an estimate. Its worst
-path runs from the tail register of lane 2 to its back-row sum
-(``u_gather.g_lane[2].u_lane.g_back[0].sum_shifted[11]``). Both kits'
+wires estimated from fan-out and placement density. The sky130 figures rest
+on the sky130 SRAM's typical-only view, so they are estimates. Both kits'
 synthesis reads the reset ports and test_mode as timed core-clock inputs
-(section 4). On IHP the estimate then times head_rst_n into its
-synchronizer at -0.230 ns, a path that the layout and sign-off constraints
-bound as a reset crossing instead. On sky130 no reset path is among the
-late ones. Hold is not checked on sky130, because the reference has no
+(section 4). Hold is not checked on sky130, because the reference has no
 clock tree.
 
 6. Foreign cells
