@@ -746,8 +746,9 @@ as a change to the architecture, against the locked limits, the slow-corner
 Liberty views of the SRAMs, and the specification and testbench of release
 1.3. The findings are given in the following table, numbered on from the
 earlier sections. Findings 48 to 50 and 53 are fixed in the first step of
-the release, before the testbench is locked, and findings 51 and 52 are
-carried into the closure. Finding 54 stays open in release 2.0.
+the release, before the testbench is locked, and findings 51 and 52 were
+carried into the closure, which closed them (run r27,
+runs/r27_release20.rst). Finding 54 stays open in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -801,9 +802,13 @@ carried into the closure. Finding 54 stays open in release 2.0.
      - Every macro gets a designed early clock, with about 0.4 ns for the
        error row and 0.5 ns for the banks as a first figure, and its
        inputs are checked against 7.432 ns less the offset less their
-       setup. The offsets are set from the placed wires in the closure.
-     - The read and write windows of each macro in run r24
-       (runs/r24_trial130.rst); the integration notes will give each
+       setup. The closure built a clock branch of its own for each SRAM,
+       tapped for those offsets, and trims an SRAM that the routed wires
+       leave too early (spec 7.5).
+     - Sign-off's slack check on extracted wires (run r27); each macro's
+       routed read (+0.421 to +0.841 ns) and write (+1.548 ns or more)
+       windows in runs/r27_release20.rst; the latency check holds each
+       offset within 0.10 ns; the integration notes (3.1) give each
        macro's offset and insertion
    * - 52
      - Section 7 of the plan gave the block the whole 3% of static drop,
@@ -811,9 +816,9 @@ carried into the closure. Finding 54 stays open in release 2.0.
        drop adds to the block's.
      - Low
      - The block's goal of 1.5% stays in signoff/nde.toml. At 130 MHz the
-       drop is estimated at about 0.07% from release 1.3's 0.061%.
-     - Sign-off's goals check on ir_drop_pct, in the closure's sign-off
-       run (not run in this step)
+       drop was estimated at about 0.07% from release 1.3's 0.061%.
+     - Sign-off's goals check on ir_drop_pct in the closure's sign-off
+       run (run r27: 0.069%, within the goal)
    * - 53
      - A core reset with the head FIFO full starts a flush of 320 words at
        one a head_clk cycle, about 715 core cycles, which outlasts the
