@@ -101,6 +101,14 @@ r24c   5b65d68   as r24a     +0.025    0.000     +0.077    316 edges       n/a  
 r24d   f478965   as r24a     -0.208    -0.208    +0.072    124 edges       n/a       2,324,551        40,106
 r24    ddc586a   as r24a     -0.156    -0.156    +0.075    416 edges       n/a       2,321,450        39,882
 r25    e6ff475   as r24a     +0.106    0.000     +0.076    177 edges       n/a       2,315,637        39,245
+r26    31a9354   GDS, sign-  +0.232    0.000     +0.112    0 edges         not run   not kept         not
+                 off but                                                                              kept
+                 DRC
+r27    792f197   clean       +0.232    0.000     +0.112    0 edges         0         2,375,887        42,984
+                 build,
+                 make
+                 signoff,
+                 release
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -109,6 +117,8 @@ the worst of the fast corner. Overflow is the global route after the clock
 tree. Area is cell and macro area, fill aside. The r24 runs are timed at
 7.692 ns: WNS and TNS are the flow's at placement, hold is the fast
 corner's after the tree, and area and cells are those of the placement.
+r26 and r27 are sign-off's figures at 7.692 ns; r26's build was not kept,
+and its sign-off run was stopped before DRC ended.
 
 The records are:
 
@@ -161,6 +171,12 @@ The records are:
   r22, the outline sized again for the 320-entry FIFO, setup by path group,
   the SRAMs' read and write windows, and the second placed repair
   (``r24_place.png``).
+* ``r27_release20.rst``: release 2.0's closure at 130 MHz: each class of
+  violation with its cause, fix and run (r25 to r27), the stages of r27,
+  the worst routed paths by group, each SRAM's offset, insertion and
+  routed windows, the cells by kind, and the clean build's sign-off
+  (``r27_final.png``, ``r25_congestion.png``, ``r27_congestion.png``,
+  ``r27_spares.csv``).
 * ``eco12_function.rst``: the drain's tests on the patched sources and their
   failures on the base's RTL.
 * ``two_lanes.rst``: the locked testbench's 12 runs on the two-lane design
