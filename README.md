@@ -10,57 +10,65 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 1.3 is the last release: commit 38ce81b, signed off at 115 MHz
-(run r23). The head of the repository holds release 2.0 in progress, a
-faster speed grade of the same block with the core clock at 130 MHz
-(7.692 ns) and every other target kept. Its first step is done here: the
-function at the new clock ratio and a trial placement. It is not signed off.
+Release 2.0 is the last release, signed off at 130 MHz
+(7.692 ns) by run r27, the clean build of commit 792f197, whose build
+inputs are those of the release: the later commits change documents, run
+records and report scripts, and add the project's spares check, which
+passed on r27's routed layout. It is the faster speed grade of the
+block: every target but the core clock is release 1.3's. Release 1.3
+(commit 38ce81b, run r23, 115 MHz) is the release before it.
 
-![Placement of release 2.0 at the head, trial run r25 at 130 MHz](runs/r25_place.png)
+![Routed layout of release 2.0, run r27](runs/r27_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 [doc/integration.rst](doc/integration.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the port record is
-[doc/port_record.rst](doc/port_record.rst).
+[doc/port_record.rst](doc/port_record.rst). The closure of release 2.0 is
+recorded in [runs/r27_release20.rst](runs/r27_release20.rst), and every
+run in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-The table gives each target with release 2.0's limit, release 1.3's signed-off
-figures (run r23, 115 MHz, sign-off's own timing on extracted parasitics in
-both modes at three corners), and the head's figures. The head's function
-figures come from `make bench` and `make mutants` at commit e6ff475, and
-the same figures came again at 3c81511, the head's testbench
-(runs/speed130_function.rst). Its layout figures come from trial run r25 at
-commit e6ff475, the flow's own estimates at placement and after the clock
-tree, with no routing and no sign-off run (runs/r24_trial130.rst, which
-also gives run r24's path groups and SRAM windows).
+The table gives each target with release 2.0's limit, release 1.3's
+signed-off figures (run r23, 8.695 ns) and release 2.0's (run r27, 7.692
+ns). Both columns are sign-off's own figures where sign-off judges the
+target (timing on extracted parasitics in both modes at three corners),
+and the project's checks on the routed layout otherwise. Release 2.0's
+function figures are sign-off's bench in run r27; its mutants and
+coverage are sign-off's in the same run.
 
-| Target | Limit (release 2.0) | Release 1.3 (r23, 8.695 ns) | Head (2.0 step 1, 7.692 ns) |
+| Target | Limit (release 2.0) | Release 1.3 (r23, 8.695 ns) | Release 2.0 (r27, 7.692 ns) |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 | +0.131 ns (signed off) | +0.106 ns placed, +0.117 ns after the tree, a bank read (flow, not signed off); r24 read -0.156 ns with a read register drawn into the spine |
-| Hold slack, every mode and corner | >= 0 | +0.105 ns | +0.076 ns after the tree (flow) |
-| Slew, capacitance, fanout | Liberty limits | clean | not run |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 2.047 to 2.359 ns after the tree, estimated wires |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.311 ns after the tree |
-| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% | not run |
-| DRC, LVS, antenna | clean, no waiver | clean | not run |
-| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean at placement |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 50.44% placed, on an outline sized for an estimated routed area |
+| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.131 ns | +0.232 ns |
+| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.105 ns | +0.112 ns |
+| Slew, capacitance, fanout | Liberty limits | clean | clean |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 1.667 to 1.982 ns at the flops, 1.255 to 1.468 ns at the SRAMs |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.315 ns |
+| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | none (SRAMs on the flops' tree) | 0.444 to 0.546 ns banks, 0.332 and 0.409 ns error row |
+| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% | 0.069% (VSS; VDD 0.054%) |
+| DRC, LVS, antenna | clean, no waiver | clean | clean |
+| Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 51.76% routed, aspect 1.601 |
 | Die area | <= 5.64 mm2 | 5.309 mm2 | 5.471 mm2 |
-| Global route after the clock tree | <= 100 edges over capacity | 73 | 177 (missed) |
-| Power, workload run | <= 40.0 mW (36.0 at 115 MHz) | 30.20 mW | not run |
-| Repair and tie cells | at most 7,000 | 10,529 (missed) | 8,812 placed, before the tree (missed) |
+| Global route after the clock tree | <= 100 edges over capacity | 73 | 0 |
+| Power, workload run | <= 40.0 mW (36.0 at 115 MHz) | 30.20 mW | 32.88 mW |
+| Repair and tie cells | at most 7,000 | 10,529 (missed) | 10,696: 9,836 repair and 860 ties (missed) |
 | Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
 | Head FIFO high-water mark | within its depth | 249 of 256 | 280 of 320 |
 | Latency, strobe to first head word | <= 12 (16 with a flag access) | 12 | 12 |
 | Coverage, lines and branches | 90% | 99.26%, 97.61% | 99.27%, 97.70% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
-| Equivalence of the placed netlist (CI) | proved | proved | proved (r25) |
+| Gate-level simulation of the routed netlist | 12 runs pass | pass | 24 of 24 items pass (synthesized and routed, four starts each) |
+| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560, 60 taken by the fix | 560 in 35 modules, 1.89%, all free (check added after r27, run on its DEF) |
+| Equivalence of the routed netlist with the RTL (project) | proved | proved | proved, and the bad case found its changed gate |
+| Scan flush, reset from an unknown state, foreign cells (project) | pass | pass | pass (8 chains flushed, no unknown output, 0 foreign cells) |
 
-## Release 2.0, step 1
+## Release 2.0
 
-The head changes release 1.3 as follows.
+Release 2.0 changes release 1.3 as follows. Its first step brought the
+function to the new clock ratio; its closure took the layout through
+routing and sign-off.
 
 * The raster drain of releases 1.2 and 1.3 is in the RTL, testbench and
   model, so the base no longer needs the metal-only fix. The level
@@ -72,22 +80,46 @@ The head changes release 1.3 as follows.
   line cycles against the bound of 576). Its depth reads in the new
   FIFO_DEPTH register, and the ID version is 3.
 * After a core reset the ports wait for the head FIFO's flush as well as
-  the error-row clear, because a full FIFO's flush (about 715 core cycles)
-  now outlasts the clear, and a print started before its end lost its
-  first line. The new bench case reset_full fails without the wait.
+  the error-row clear, at most 715 core cycles, because a full FIFO's
+  flush now outlasts the clear and a print started before its end lost
+  its first line. The flush needs head_clk, so head_rst_n must be held
+  while head_clk is stopped (integration notes 4; an open weakness below).
 * The testbench runs the core clock at 7.692 ns by default and reads the
-  FIFO depth from the design. Each changed hunk of tb/ is listed with its
-  reason in runs/speed130_function.rst; the testbench and model are locked
-  after this step.
-* The constraints of both modes are at 7.692 ns, the outline is sized again
-  for 52% (2,959.68 by 1,848.42 um, pins on the same edges in the same
-  order of groups), and the placed repair gains a second setup pass on the
-  legal placement. `make path-groups` gives the setup of each path group
-  and each SRAM's read and write windows (runs/r24_trial130.rst).
+  FIFO depth from the design; the testbench and model are locked as they
+  stood at 988c2dd (runs/speed130_function.rst).
+* The outline is 2,959.68 by 1,848.42 um (5.471 mm2), pins on the same
+  edges in the same order of groups, and the first routed layout confirmed
+  it at 51.76%.
+* Scan chains run through their strips in bands of 40 um (158 mm of scan
+  wire in place of 1,746 mm), which took the global route after the tree
+  from 177 gcell edges over capacity to none.
+* Each SRAM is clocked early from a clock branch of its own (0.5 ns at the
+  banks, 0.4 ns at the error row), and the routed ECO trims an SRAM that
+  the routed wires leave more than 0.05 ns too early; the latency check
+  reports and holds each offset (specification 7.5, integration notes 3.1).
+* The views add the shift mode's constraints (nde_shift.sdc), and `make
+  insertion` gives each clock's insertion at each corner.
+* No RTL was changed for timing: the RTL is frozen for release 2.0 at
+  0d03854, and the reset recovery, the gather's read bus and the
+  interpolator's subtraction kept +0.508, +0.232 and +1.115 ns on
+  sign-off's extraction (runs/r27_release20.rst, section 4).
+
+Run r27 cloned commit 792f197 into an empty folder and ran `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29
+checks with every project script passing, in 99 minutes; `signoff run
+signoff/nde.toml --release` on the same build then gave `SIGNOFF PASS
+nde` on 30 checks, the record's included (runs/r27_release20.rst, section
+7). Release 2.0 is rebuilt from a clean checkout of its commit with
+
+    make signoff THREADS=8
+    signoff run signoff/nde.toml --release
+
+beside the same kits and tools. The routed layout repeats exactly at a
+fixed thread count (r27 and its rehearsal gave the same routed DEF).
 
 ## Release 1.3
 
-Release 1.3 is commit 38ce81b, the last release. Its figures come from run
+Release 1.3 is commit 38ce81b, the release before 2.0, at 115 MHz. Its figures come from run
 r23, the clean build of commit 3180e23 (runs/r23_release13.rst), which gave
 `SIGNOFF PASS nde` on 29 checks and `SIGNOFF PASS nde_eco` on 31 checks with
 every project script passing, and then `SIGNOFF PASS` on 30 and 32 checks
@@ -166,69 +198,76 @@ in runs/r17_clean_signoff.rst.
 
 The project's `make equivalence` proves the placed netlist equal to the RTL
 in CI, and `make equivalence-final` the routed netlist from any start
-state, with `make equivalence-final-case` as its bad case (release 1.3's
-figures: both passed in r23, and the bad case found its difference). No
-routed netlist of release 2.0 exists yet. Sign-off's rtl check leaves some
-of the lanes', compensation units' and interpolator's sums and products to
-its random cycles, which the project's routed proof covers. Shift mode,
-reset from an unknown state and clock glitches are not in the proofs: they
-rest on the scan flush and reset simulations and on sign-off's crossing
-checks.
+state, with `make equivalence-final-case` as its bad case (run r27: the routed proof passed, and the bad case found its changed gate).
+Sign-off's rtl check leaves 539 of 27,297 compare points (the lanes'
+sums) to its random cycles, which the project's routed proof covers.
+Shift mode, reset from an unknown state and clock glitches are not in the
+proofs: they rest on the scan flush and reset simulations and on
+sign-off's crossing checks.
 
 ## Status
 
-Closed at the head (release 2.0, step 1): the drain in the RTL, testbench
-and model, and `nde_eco` removed from the head; the head FIFO of 320
-entries with its FIFO_DEPTH register; the ports' wait for the flush after
-a core reset, with its test; the testbench at 7.692 ns with the depth read
-from the design, all 12 runs passing on IHP and on the sky130 reference;
-mutants and coverage at the thresholds; constraints of both modes at 7.692
-ns; the trial to placement and the clock tree with its path-group and SRAM
-window tables and cell account (runs r24 and r25); the placed netlist
-proved equal to the RTL again once the FIFO's read was defined for every
-address value; review rows 48 to 52 for the speed grade's findings and
-row 53 for the flush fault.
+Closed in release 2.0: the drain in the RTL, testbench and model; the head
+FIFO of 320 entries with its FIFO_DEPTH register; the ports' wait for the
+flush after a core reset, with its test; the testbench at 7.692 ns, all 12
+runs passing on IHP and on the sky130 reference; the global route after
+the tree at 0 edges over capacity by the scan chains' order; the SRAMs'
+early clocks, with each macro's offset, insertion and routed windows
+recorded; routing, the routed ECO and `SIGNOFF PASS nde` at 7.692 ns in
+both modes at every corner, with the `--release` run; the project's
+checks on the routed layout; the views with both modes' constraints; the
+integration notes, port record and run record of release 2.0.
 
 Open:
 
-* Setup at 7.692 ns is not closed. The flow's estimate of r25 meets it
-  (+0.106 ns placed, +0.117 ns after the tree), but the SRAM read windows
-  are thin (+0.117 to +0.248 ns after the tree), and in r24 the placer drew
-  one bank read register 1,200 um into the spine (-0.156 ns). The early
-  macro clocks of the closure answer it (review finding 51). Nothing of
-  release 2.0 is routed or signed off.
-* The global route after the tree has 177 gcell edges over capacity in r25
-  against the flow's gate of 100, along the spine's east edge and beside
-  the keep-out (124 to 451 over the trial's runs, 217 for the 115 MHz flow
-  of the same RTL; `signoff/pending`, `global_route_edges`).
-* The outline is sized from an estimated routed cell area, to be sized
-  again from the first routed run.
 * The target of at most 7,000 repair and tie cells is missed, as in every
-  release: 8,812 placed before the tree in r25, 10,529 routed in r22
-  (`signoff/pending`, `repair_cells`).
+  release: 9,836 repair cells and 860 ties routed in r27 (7,089 and 860
+  placed); scan_en and the core reset alone reach 13,057 pins under IHP's
+  fanout limit of 8 (`signoff/pending`, `repair_cells`).
+* Review finding 54, an open weakness of release 2.0: after a core reset
+  the register port waits for the head FIFO's flush handshake, which needs
+  head_clk. With head_clk stopped and head_rst_n high, the register port
+  stays closed even with an empty FIFO. The integration notes require
+  head_rst_n to be held asserted while head_clk is stopped. The locked
+  testbench holds the ports' wait for the release; the later change is
+  that the register port opens after the clear alone, and a print's first
+  line start waits for the flush. Findings 53 and 54 were found and fixed
+  or kept within release 2.0's first step and read in its review, with no
+  other review.
+* The two-lane configuration (LANES = 2) misses: `make bench-two-lanes`
+  passes 9 of the 12 runs (runs/two_lanes.rst, `signoff/pending`,
+  `two_lanes_bench`). Its first head word comes 13 cycles after the line
+  start (12 at four lanes), so a strobe that meets a FLAGS write gets it
+  after 17 cycles, over the specification's 16; the strobe_steps,
+  reset_core and raster_end cases fail on stimulus timed for four lanes.
+  It is RTL only and not in CI.
 * Runs of the sky130 configuration's own mutants (`signoff run
   signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed
-  their thresholds with three survivors: a clock inverted at one head FIFO
-  entry's gate and at a read-pointer synchronizer stage, and test_mode
-  stuck at 1 in the register side's reset synchronizer
-  (runs/speed130_function.rst). A new reset_core check catches the same
-  bypass of the core's synchronizer, but none was written for these three. IHP's mutants, which CI
-  runs, are all caught.
-* The 12 runs took 39.7 to 49 s of simulation in this step's runs (47 s in
-  the CI run of 53047bc), against the 40 s that the plan aims at.
-* The two-lane configuration (LANES = 2) misses: `make bench-two-lanes`
-  passes 9 of the 12 runs (runs/two_lanes.rst). Its first head word comes
-  13 cycles after the line start (12 at four lanes), so a strobe that meets
-  a FLAGS write gets it after 17 cycles, over the specification's 16; the
-  strobe_steps, reset_core and raster_end cases fail on stimulus timed for
-  four lanes. It is not in CI.
-* The ports' wait for the flush after a core reset (review finding 53) was
-  found and fixed within this step and has had no independent review.
-* The sky130 reference has no routed netlist for gate simulation, because it
-  is synthesized only (`signoff/pending`).
-* The kit's metal density rules are not run, because the block has no metal
-  fill; fill is the chip's (integration notes).
+  their thresholds with three survivors, 10, 14 and 15: a clock inverted
+  at one head FIFO entry's gate and at a read-pointer synchronizer stage,
+  and test_mode stuck at 1 in the register side's reset synchronizer. The
+  testbench is locked for this release, so they stay listed, each with the
+  test that it needs (runs/speed130_function.rst, section 5). IHP's
+  mutants, which CI runs, are all caught.
+* The project's latency check at the clock-tree stage (`make checks-cts`,
+  not in CI or `make signoff`) fails on r27's tree: on its own wire
+  estimate of the placed DEF it reads the flops at 2.107 to 2.469 ns and
+  the SRAM offsets at 0.382 to 0.603 ns, five of them more than 0.10 ns
+  from the stated figure, where the flow's estimate of the same stage gave
+  offsets of 0.407 to 0.550 ns. The routed check, on extraction, passes
+  and is the one that judges the offsets (runs/r27_release20.rst, section
+  8).
+* The sky130 reference has no routed netlist for gate simulation, because
+  it is synthesized only (`signoff/pending`); its bench and gate
+  simulation of the synthesized netlist pass (`make signoff-reference`).
+* The 12 runs took 54 s of simulation in r27's sign-off (87 s with
+  other runs beside it), against the 40 s that the plan aims at.
+* The kit's metal density rules are not run, because the block has no
+  metal fill; fill is the chip's (integration notes 5).
 * Crosstalk is not analysed by sign-off.
+* The pin placer orders the pins inside each group, and that order changed
+  with the outline (integration notes 2); the groups keep their edges and
+  their order.
 
 ## Build and test
 
@@ -243,12 +282,12 @@ flush, the four-state reset check and the foreign-cell check. `make
 signoff` rebuilds the block from a clean checkout to GDS, runs the sign-off
 configuration and the project's own checks, among them the routed
 netlist's proof; `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv from that run (it still holds release 1.3's run r23), and
+runs/signoff.csv from that run (it holds release 2.0's run r27), and
 `make signoff-reference` runs the sky130 reference's checks. Other targets:
 `make bench`, `make synth`, `make place`, `make cts`, `make grt`, `make
 final`, `make path-groups`, `make kinds`, `make account`, `make views`,
-`make spares`, `make picture`, `make own-checks`, `make equivalence-final`,
-`make bench-two-lanes`.
+`make spares`, `make picture`, `make congestion-picture`, `make insertion`,
+`make own-checks`, `make equivalence-final`, `make bench-two-lanes`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
