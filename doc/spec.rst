@@ -875,7 +875,8 @@ the FIFO's flush after a core reset. The RTL is frozen for release 2.0 at
 commit 0d03854. The routed timing of release 2.0 (run r27) needed no RTL
 change: the reset recovery, the gather's read bus and the interpolator's
 subtraction, which the trial placements read first, kept +0.49, +0.15 and
-+1.03 ns at the slow corner on extracted wires. A later change of the RTL
++1.03 ns at the slow corner on the flow's extraction, and +0.51, +0.23 and
++1.12 ns on sign-off's. A later change of the RTL
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
