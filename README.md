@@ -10,7 +10,7 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.0 is the last release, signed off at 130 MHz
+Release 2.0 is the last release: commit 507ea55, signed off at 130 MHz
 (7.692 ns) by run r27, the clean build of commit 792f197, whose build
 inputs are those of the release: the later commits change documents, run
 records and report scripts, and add the project's spares check, which
