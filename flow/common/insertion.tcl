@@ -26,21 +26,14 @@ foreach clock [all_clocks] {
         if {$arrival eq "" || $arrival > 1e6} {
             error "insertion: [get_full_name $pin] has no arrival of $name"
         }
-        set kind registers
-        if {[[sta::sta_to_db_inst [$pin instance]] getMaster] ne "" &&
-            [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            set kind srams
-        }
+        set kind [expr {[get_property [$pin instance] ref_name] in $macro_masters ? "srams" : "registers"}]
         dict lappend kinds $kind $arrival
     }
     foreach kind {registers srams} {
         set values [dict get $kinds $kind]
         if {![llength $values]} continue
-        set sum 0.0
-        foreach value $values { set sum [expr {$sum + $value}] }
-        set sorted [lsort -real $values]
         puts [format "insertion: %s %s %s %d pins mean %.3f min %.3f max %.3f ns" \
-            $corner $name $kind [llength $values] [expr {$sum / [llength $values]}] \
-            [lindex $sorted 0] [lindex $sorted end]]
+            $corner $name $kind [llength $values] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     }
 }
