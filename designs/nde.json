@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
       "+test=encoder +head_ns=4",
-      "+test=regs,drain_one,drain_pulse",
+      "+test=regs,drain_one,drain_pulse,reset_register",
       "+test=flags,dead_spread,dead_banks",
       "+test=reset_core,reset_restart,reset_full,drain_reset",
       "+test=reset_head,reset_drop,drain_cancel",

@@ -2636,6 +2636,97 @@ package nde_bench_pkg;
         fail($sformatf("flag %s during a stall acknowledged after %0d cycles", what, taken));
     endtask
 
+    // =========================================================================
+    // Register-side reset release
+    // =========================================================================
+
+    // a read of ID, edges from the first that samples reg_req to reg_ack
+    task read_id_edges(output int edges, output logic [31:0] data);
+      longint first;
+      int     n = 0;
+
+      @(reg_edge);
+      out_req  = 1;
+      out_wr   = 0;
+      out_addr = ADDR_ID;
+      first    = reg_now + 1;
+      do begin
+        @(reg_edge);
+        n++;
+      end while (seen_ack !== 1'b1 && n < 40);
+      edges = int'(reg_now - first);
+      data  = seen_rdata;
+      if (n >= 40)
+        fail("no acknowledge for a read of ID");
+
+      out_req = 0;
+      n = 0;
+      do begin
+        @(reg_edge);
+        n++;
+      end while (seen_ack === 1'b1 && n < 40);
+    endtask
+
+    // A read held requested while reg_rst_n rises is served only once the
+    // register side has left reset, two reg_clk edges after the port rises.
+    // Its acknowledge therefore comes no sooner than that of a read raised
+    // in the first cycle after the reset.
+    task run_reset_register();
+      int          access = 0;
+      int          edges;
+      int          n = 0;
+      longint      rise;
+      logic [31:0] id;
+
+      while (reg_busy)
+        @(reg_edge);
+      reg_busy = 1;
+
+      // The access moves by a cycle with the phase of clk against reg_clk,
+      // so the longest of a few reads is the reference.
+      for (int i = 0; i < 4; i++) begin
+        read_id_edges(edges, id);
+        if (edges > access)
+          access = edges;
+      end
+
+      // read requested in reset
+      @(reg_edge);
+      out_reg_rst_n = 0;
+      repeat (3) @(reg_edge);
+      out_req  = 1;
+      out_wr   = 0;
+      out_addr = ADDR_ID;
+      repeat (2) @(reg_edge);
+      out_reg_rst_n = 1;
+      @(reg_edge);
+      rise = reg_now;
+      if (!seen_reg_rst_n)
+        fail("reg_rst_n not high at the edge after its release");
+
+      while (seen_ack !== 1'b1 && n < 60) begin
+        @(reg_edge);
+        n++;
+      end
+      note($sformatf("read held through reg_rst_n acknowledged at edge %0d after the release, access %0d",
+                     reg_now - rise, access));
+      if (seen_ack !== 1'b1)
+        fail("no acknowledge for a read held through a register-side reset");
+      else if (reg_now - rise < 2 + access)
+        fail($sformatf("read held through reg_rst_n acknowledged at edge %0d after the release, before %0d",
+                       reg_now - rise, 2 + access));
+      else if (seen_rdata !== id)
+        fail($sformatf("ID %08h after a register-side reset, %08h before", seen_rdata, id));
+
+      out_req = 0;
+      n = 0;
+      do begin
+        @(reg_edge);
+        n++;
+      end while (seen_ack === 1'b1 && n < 40);
+      reg_busy = 0;
+    endtask
+
     task finish_bench();
       int total = errors + sb.errors;
       foreach (figures[i])
@@ -2712,6 +2803,7 @@ package nde_bench_pkg;
         "drain_reset": run_drain_reset();
         "drain_pulse": run_drain_pulse();
         "drain_cancel": run_drain_cancel();
+        "reset_register": run_reset_register();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
