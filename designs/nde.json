@@ -75,7 +75,7 @@
       "+test=reset_core,reset_restart,reset_full,drain_reset",
       "+test=reset_head,reset_drop,drain_cancel",
       "+test=dead_edges,dead_rows",
-      "+test=clamp +head_ns=8",
+      "+test=clamp,read_pointer +head_ns=8",
       "+test=late_end,raster_end,drain_next +head_ns=8",
       "+test=overrun,drop_strobe",
       "+test=head_stall,drain_start"

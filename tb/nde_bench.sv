@@ -36,6 +36,7 @@ package nde_bench_pkg;
     longint         reg_now           = 0;
     real            core_edge_ns      = 0.0;
     real            reg_edge_ns       = 0.0;
+    real            head_edge_ns      = 0.0;
     event           core_edge;
     event           head_edge;
     event           reg_edge;
@@ -101,6 +102,7 @@ package nde_bench_pkg;
     int             head_mode         = HEAD_STEADY;
     longint         head_cycle        = 0;
     longint         stall_until       = 0;      // head cycles
+    longint         stall_step        = -1;     // head cycle that takes a word in a stall
     int             pause_run         = 0;
     int             pause_at[2];
     int             pause_length[2];
@@ -413,7 +415,7 @@ package nde_bench_pkg;
     function void drive_head();
       bit ready = 1;
       longint next_cycle = head_now + 1;
-      if (next_cycle < stall_until)
+      if (next_cycle < stall_until && next_cycle != stall_step)
         ready = 0;
       else if (head_mode == HEAD_ALLOWANCE && pause_run > 0) begin
         ready = 0;
@@ -440,6 +442,7 @@ package nde_bench_pkg;
                               logic [7:0] head_data, logic head_last, logic head_ready);
       head_now++;
       head_cycle = head_now;
+      head_edge_ns = $realtime;
       sample_head_edge(rst_n, head_rst_n, head_valid, head_data, head_last, head_ready);
       -> head_edge;
     endfunction
@@ -2727,6 +2730,145 @@ package nde_bench_pkg;
       reg_busy = 0;
     endtask
 
+    // =========================================================================
+    // Read pointer crossing
+    // =========================================================================
+
+    // Clears FIFO_PEAK in a known core cycle and reads it back. A probe takes
+    // one word at the head port at the first or last head edge in the core
+    // cycle that ends at edge capture + offset.
+    task fifo_peak_sample(real core_period, real reg_period, bit probe, int offset,
+                          bit last_edge, output int value, output bit probed,
+                          output int moved);
+      longint      capture;
+      longint      step  = -1;
+      longint      words = head_words;
+      real         low, high, at;
+      logic [31:0] data;
+
+      wait_capture_edge(core_period, reg_period, capture);
+      if (probe) begin
+        low  = core_edge_ns + real'(capture + offset - 1 - now) * core_period + 0.5;
+        high = low + core_period - 1.0;
+        for (longint m = head_now + 1; m < head_now + 64; m++) begin
+          at = head_edge_ns + real'(m - head_now) * head_ns;
+          if (at > high)
+            break;
+          if (at >= low && at - head_ns / 2.0 > $realtime + 0.1) begin
+            step = m;
+            if (!last_edge)
+              break;
+          end
+        end
+      end
+
+      stall_step = step;
+      write_reg(ADDR_FIFO_PEAK, 0);
+      if (last_write_req != capture)
+        fail($sformatf("FIFO_PEAK write captured at %0d, expected %0d", last_write_req,
+                       capture));
+      stall_step = -1;
+      read_reg(ADDR_FIFO_PEAK, data);
+      value  = int'(data);
+      probed = step >= 0;
+      moved  = int'(head_words - words);
+    endtask
+
+    // The core side counts a word taken at the head port a fixed number of
+    // core edges after the take, whatever the take's phase against clk and
+    // whichever pointer bit it changes. The head side is stalled in the
+    // print's last line with fewer words left than the hold threshold, so
+    // the lanes finish the line and nothing more is written. FIFO_PEAK
+    // cleared in a known cycle then holds that cycle's fill, and a word
+    // taken close to the clear is either counted in it or not.
+    task run_read_pointer();
+      int          length = 1;
+      int          last   = length + HISTORY - 1;
+      int          period = int'(head_in_core(POSITIONS + pause_allowance()));
+      int          rounds;
+      int          fill;
+      int          value;
+      int          moved;
+      int          latest_counted     = -100;
+      int          earliest_uncounted = 100;
+      int          counted[4];
+      int          tried[4];
+      bit          probed;
+      real         core_period, reg_period;
+      string       summary = "";
+
+      if (period < stretch * 700)
+        period = stretch * 700;
+      encoder_start(period);
+      program_print(32'h0000, LEVELS_RESET, 32'h3, length, 32'h0100);
+      fill_pool(length);
+      begin_print();
+      clock_periods(core_period, reg_period);
+
+      // stall in the last line
+      wait_head_words(last, POSITIONS - (fifo_depth - 8) + 24);
+      head_stall(1000000);
+      while (sb.strobe.size() <= last)
+        @(core_edge);
+      wait_until(sb.strobe[last] + START_SLACK + sb.line_max);
+
+      fifo_peak_sample(core_period, reg_period, 0, 0, 0, fill, probed, moved);
+      rounds = (fill - 4) / 16;
+      if (rounds > 4)
+        rounds = 4;
+      if (rounds < 1)
+        fail($sformatf("FIFO holds %0d words in the stall, too few to sample", fill));
+
+      // Each round starts a reg_clk cycle later, so that the head edges fall
+      // at other phases against the capture.
+      foreach (tried[i]) begin
+        tried[i]   = 0;
+        counted[i] = 0;
+      end
+      for (int r = 0; r < rounds; r++) begin
+        @(reg_edge);
+        for (int offset = -1; offset <= 2; offset++)
+          for (int v = 0; v < 4; v++) begin
+            fifo_peak_sample(core_period, reg_period, 1, offset, v[1], value, probed, moved);
+            if (moved != int'(probed))
+              fail($sformatf("%0d words moved at the head port for %0d taken", moved, probed));
+            if (!probed || moved != 1)
+              continue;
+            fill--;
+            if (value != fill && value != fill + 1) begin
+              fail($sformatf("FIFO_PEAK %0d with one word taken from %0d", value, fill + 1));
+              continue;
+            end
+            tried[offset + 1]++;
+            if (value == fill) begin
+              counted[offset + 1]++;
+              if (offset > latest_counted)
+                latest_counted = offset;
+            end else if (offset < earliest_uncounted) begin
+              earliest_uncounted = offset;
+            end
+          end
+      end
+
+      foreach (tried[i])
+        summary = {summary, $sformatf(" %0d:%0d/%0d", i - 1, counted[i], tried[i])};
+      note($sformatf("words counted at the FIFO_PEAK clear, by core edge of the take:%s",
+                     summary));
+      if (latest_counted == -100 || earliest_uncounted == 100)
+        fail("no word taken on both sides of the FIFO_PEAK clear");
+      else if (latest_counted >= earliest_uncounted)
+        fail($sformatf("a word taken at edge %0d of the FIFO_PEAK clear was counted, one at edge %0d was not",
+                       latest_counted, earliest_uncounted));
+      fifo_peak_sample(core_period, reg_period, 0, 0, 0, value, probed, moved);
+      if (value != fill)
+        fail($sformatf("FIFO_PEAK %0d after the samples, expected %0d", value, fill));
+
+      stall_until  = 0;
+      sb.stall_end = now;
+      wait_print_end();
+      encoder_stop();
+    endtask
+
     task finish_bench();
       int total = errors + sb.errors;
       foreach (figures[i])
@@ -2804,6 +2946,7 @@ package nde_bench_pkg;
         "drain_pulse": run_drain_pulse();
         "drain_cancel": run_drain_cancel();
         "reset_register": run_reset_register();
+        "read_pointer": run_read_pointer();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
