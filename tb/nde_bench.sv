@@ -15,6 +15,9 @@ package nde_bench_pkg;
   // ahead of the zero words that complete it
   localparam int PAD_SLACK      = 8;
 
+  // cycles by which a flag access can hold a line start behind its strobe
+  localparam int FLAG_HOLD      = 3;
+
   class nde_bench;
 
     // run
@@ -336,6 +339,13 @@ package nde_bench_pkg;
         fail($sformatf("drain stopped at word %0d of line %0d of %0d", drain_word, drain_line,
                        drain_count));
     endtask
+
+    // Line start to first head word with no bank contention. Two lanes take a
+    // cycle more, because the head word waits for the pair's second segment.
+    // With FLAG_HOLD added this stays within the strobe bound of 16.
+    function int latency_budget();
+      return (lanes == 4) ? 12 : 13;
+    endfunction
 
     // core cycles that a number of head cycles take, rounded up
     function longint head_in_core(int head_cycles);
@@ -1071,10 +1081,8 @@ package nde_bench_pkg;
         wait_head_words(n, 8);
         read_reg(ADDR_LATENCY, data);
         latency[n] = int'(data);
-        // A flag access can delay the line start by 4 cycles, so the latency
-        // from the line start must leave them within the bound of 16.
-        if (data > 12)
-          fail($sformatf("LATENCY %0d over 12 with no bank contention", data));
+        if (data > latency_budget())
+          fail($sformatf("LATENCY %0d over %0d with no bank contention", data, latency_budget()));
         if (data > latency_max)
           latency_max = int'(data);
       end
@@ -1307,11 +1315,12 @@ package nde_bench_pkg;
         seen = {seen, $sformatf(" %0d", held[i])};
         if (held[i] < 0)
           fail($sformatf("line %0d started %0d cycles before its strobe", n, -held[i]));
-        if (held[i] > 4)
-          fail($sformatf("line %0d started %0d cycles after its strobe, over 4", n, held[i]));
-        if (total > 16)
-          fail($sformatf("line %0d: first head word written %0d cycles after its strobe, over 16",
-                         n, total));
+        if (held[i] > FLAG_HOLD)
+          fail($sformatf("line %0d started %0d cycles after its strobe, over %0d", n, held[i],
+                         FLAG_HOLD));
+        if (total > latency_budget() + FLAG_HOLD)
+          fail($sformatf("line %0d: first head word written %0d cycles after its strobe, over %0d",
+                         n, total, latency_budget() + FLAG_HOLD));
         if (met < 0 && i > 0 && held[i] > 0 && held[i - 1] == 0) begin
           met = n;
           note($sformatf("FLAGS write met the strobe of line %0d: start +%0d, first head word +%0d",
