@@ -1204,15 +1204,17 @@ package nde_bench_pkg;
     // A pitch of 1 + 1/256 ticks at 769 cycles a tick leaves strobe k with
     // k/256 of a cycle to spare, since 769 is 1 more than 3 x 256. A product
     // of the interpolator that loses one of its low bits moves the strobe of
-    // line 1, 2, 4 or 8 by a whole cycle.
+    // line 1, 2, 4 or 8 by a whole cycle. Two lanes take 1,537 cycles a tick
+    // (6 x 256 + 1), so that no strobe comes during a line.
     task run_strobe_steps();
       int  length = 1;
+      int  period = stretch * 3 * 256 + 1;
       real offsets[$];
 
-      encoder_start(769);
+      encoder_start(period);
       program_print(32'h2222, 32'hF0A0_5000, 32'h3, length, 32'h0101);
       fill_pool(length);
-      wait_cycles(3 * 769);
+      wait_cycles(3 * period);
       begin_print();
       wait_print_end();
 
