@@ -1701,10 +1701,17 @@ package nde_bench_pkg;
       begin_print();
       while (sb.next_line < 3)
         @(head_edge);
-      head_stall(3000);
+      head_stall(stretch * 3000);
+
+      // At two lanes line 3 starts only after line 2 has moved, so the reset
+      // waits until its first word is held at the port.
+      for (int n = 0; n < 4000 && !(head_prev_valid && !head_prev_moved); n++)
+        @(head_edge);
       core_reset_pulse(24, last_low);
       encoder_stop();
       wait_cycles(2 + 512 + 40);
+      if (!pad_open)
+        fail("no head line left open by the core reset");
 
       // A new print starts while the head still holds that line back, and
       // its words wait behind the completion of the cut line. The held head
