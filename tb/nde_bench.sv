@@ -2362,13 +2362,18 @@ package nde_bench_pkg;
       wait_head_words(last - 2, 100, 40 * period);
       head_stall(5 * period / 2);
 
-      // The three held lines take 768 cycles from shortly after the last
-      // line start, so the print ends while they are being taken.
-      wait_head_words(last - 1, 50, 10 * period);
+      // The three held lines take 768 cycles. They are released about 460
+      // cycles before the last line ends, 50 words into it at four lanes and
+      // 281 at two, so the print ends while they are being taken.
+      wait_head_words(last - 1, POSITIONS - (POSITIONS - 50) / stretch, 10 * period);
       raster_resume_at(now);
       wait_print_end(1);
+      note($sformatf("print ended with the raster at word %0d of line %0d", raster_word,
+                     raster_line));
       if (raster_line >= length)
         fail("the raster took every line before the print ended");
+      else if (raster_line == 1 && raster_word == 0)
+        fail("the raster took no held word before the print ended");
       encoder_stop();
     endtask
 
