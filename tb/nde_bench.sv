@@ -1601,7 +1601,7 @@ package nde_bench_pkg;
             wait_until(tick_next - rng.range(5, 70));
           end
           2: wait_until(tick_last + rng.range(100, 400));
-          3: wait_until(tick_last + rng.range(650, 900));
+          3: wait_until(tick_last + stretch * rng.range(650, 900));
           default: ;
         endcase
         case (rng.range(0, 9))
