@@ -59,7 +59,7 @@ A word moves when raster_valid and raster_ready are both high at a rising
 edge of clk. raster_data must be stable while raster_valid is high and the
 word has not moved. A line is 256 words, counted from a core reset or START.
 The image pipeline sends a line in 256 cycles. raster_ready is low during a
-core reset, until the wait that follows it has ended (section 5), while no print is
+core reset, until the error-row clear that follows it has ended (section 5), while no print is
 running and no drain is open, and while the raster is a line ahead of the
 line start. During a drain raster_ready stays high until the ended print's
 last line has been taken. Within a
@@ -116,7 +116,7 @@ is not in the map reads as 0, ignores writes and is acknowledged.
 ===============  ===========  =====  ===========  ================================================
 Address          Name         Type   Reset        Contents
 ===============  ===========  =====  ===========  ================================================
-0x000            ID           RO     0x4E440304   [31:16] 0x4E44, [15:8] version 3, [7:0] LANES
+0x000            ID           RO     0x4E440404   [31:16] 0x4E44, [15:8] version 4, [7:0] LANES
 0x004            CTRL         RW     0x00000003   [0] COMP_EN, [1] DIFF_EN
 0x008            CMD          WO     0            [0] START (reads 0)
 0x00C            PRINT_LEN    RW     0            [15:0] print length P in lines
@@ -136,7 +136,8 @@ Address          Name         Type   Reset        Contents
 ===============  ===========  =====  ===========  ================================================
 
 The ID register's low byte is LANES (0x04 or 0x02). The version field reads
-3 in release 2.0, 2 in releases 1.2 and 1.3, and 1 in releases 1.1 and 1.0.
+4 in release 2.1, 3 in release 2.0, 2 in releases 1.2 and 1.3, and 1 in
+releases 1.1 and 1.0.
 FIFO_DEPTH reads 320 (0x140) with four lanes and 64 (0x40) with two. Earlier
 releases read 0 at its address, since their FIFO had 256 or 16 entries and no
 such register.
@@ -148,7 +149,8 @@ print takes effect at the next START.
 
 CMD.START starts a print when no print is running and PRINT_LEN is not 0.
 Otherwise it is ignored. A START during a drain is held until the drain ends
-(section 4.5). START clears LINE_COUNT, DROP_COUNT, LATE_COUNT, the
+(section 4.5), and a START during the head FIFO's flush after a core reset is
+held until the flush ends (section 5). START clears LINE_COUNT, DROP_COUNT, LATE_COUNT, the
 sixteen complete flags and the raster's line and word counters.
 
 The STATUS register has the following bits.
@@ -156,16 +158,18 @@ The STATUS register has the following bits.
 =====  ===============  =====  ====================================================
 Bit    Name             Type   Meaning
 =====  ===============  =====  ====================================================
-0      BUSY             RO     A print is running, or a START is held for the drain
+0      BUSY             RO     A print is running, or a START is held for the drain or the flush
 1      LINE_ACTIVE      RO     A line is in progress
 2      DRAIN            RO     Lines of the ended print are being taken and discarded
+3      FLUSH            RO     The head FIFO's flush after a core reset has not ended
 8      STROBE_WAITED    W1C    A strobe arrived while a line was in progress
 9      STROBE_DROPPED   W1C    A strobe was dropped
 10     LATE_LINE        W1C    A line was incomplete at its own line start
 11     FLAG_TIMEOUT     W1C    A flag access timed out and had no effect
 =====  ===============  =====  ====================================================
 
-DRAIN is new in release 1.2 and reads 0 in releases 1.1 and 1.0. A sticky
+DRAIN is new in release 1.2 and reads 0 in releases 1.1 and 1.0. FLUSH is
+new in release 2.1 and reads 0 in earlier releases. A sticky
 bit that is set by an event in the same cycle as a write of 1 stays
 set. Counters saturate at 0xFFFF. At the end of a print LINE_COUNT and
 DROP_COUNT add up to ``P + 14``, one for each line number, unless one of them
@@ -191,11 +195,12 @@ flags of the position, and the down errors are kept.
 ------------------------------
 
 A flag access is served only when no line is in progress, and is in flight
-for 3 cycles. A line does not start while an access is requested or in
-flight. The outcomes are as follows:
+for 3 cycles: read, capture and write. A line does not start while an access
+is requested, reading or capturing, and it can start in the access's write
+cycle. The outcomes are as follows:
 
 * An access that is requested or in flight when a strobe arrives finishes
-  first. The line starts up to 4 cycles later and uses the new flags.
+  first. The line starts up to 3 cycles later and uses the new flags.
 * An access that arrives during a line, or while a strobe is waiting, waits
   for the end of the line. It is then served before the next line starts, and
   that line uses the new flags.
@@ -259,8 +264,8 @@ raster_valid low during the drain       The drain waits with raster_ready high a
                                         long as the pipeline needs. There is no time limit.
 Core reset (rst_n) during the drain     The drain ends and a held START is cancelled. The image
                                         pipeline is reset with the engine (section 2.1).
-Register access in the first cycle      Served after the wait of section 5. STATUS reads 0 in bits 2
-after that reset                        to 0.
+Register access in the first cycle      Served after the error-row clear (section 5). STATUS reads 0
+after that reset                        in bits 2 to 0, and FLUSH as the flush then stands.
 Strobes during the drain                Ignored, as every strobe while no print is running.
 ======================================  ==============================================================
 
@@ -292,9 +297,9 @@ Reset            Outcome
 ===============  ==================================================================
 rst_n            Every core register returns to its reset value and the print
                  stops. A drain ends, and a START held for it is cancelled.
-                 The register and raster ports accept nothing until the wait
-                 given below the table has ended. A register request that is
-                 pending waits and is then served. The head side is not reset.
+                 The register and raster ports accept nothing until the
+                 error-row clear has ended, 514 clk cycles after rst_n rises.
+                 A register request that is pending waits and is then served. The head side is not reset.
                  The line open at the head port is sent on as a run of its own
                  words from its start (a word on offer, and those that cross
                  before the head side sees the reset), then zero words (no
@@ -313,7 +318,7 @@ reg_rst_n        reg_ack drops and the handshake returns to idle. The core
 ===============  ==================================================================
 
 A register access whose acknowledge was still in the core-to-register
-synchronizer when a core reset came is performed again after the wait. Every
+synchronizer when a core reset came is performed again after the clear. Every
 register write is repeatable without harm except CMD.START, which then starts
 a print again.
 
@@ -324,25 +329,35 @@ head port thus receives whole lines of 512 words, with head_last on word 511,
 whatever the core resets. head_valid, head_data and head_last change only on
 rising edges of head_clk, except when head_rst_n clears them.
 
-After a core reset the register and raster ports wait until two things have
-ended: the error-row clear, 514 clk cycles after rst_n rises, and the flush
-of the head FIFO that the reset started. The flush reads out the words left
-in the FIFO at one a head_clk cycle and ends about ``N + 10`` head_clk cycles
-after rst_n falls, ``N`` being the words left. With a full FIFO of 320 words
-and a short reset the ports therefore open up to 715 clk cycles (5.5 us)
-after rst_n rises. Every line of a print started after the wait reaches the
-head port whole. Only a core reset starts the wait. A head reset during the
-wait ends it, and while the head side is in reset the ports do not wait for
-the flush. The head_rst_n rule of the table then applies. The flush needs
-head_clk even when the FIFO is empty. If head_clk is stopped while the head
-side is out of reset, the flush cannot end, and after a core reset both
-ports stay closed, register reads included, until head_clk runs again or
-head_rst_n is asserted. head_rst_n must therefore be held asserted while
-head_clk is stopped. Release 1.3's register port did not depend on head_clk.
+After a core reset the register and raster ports open when the error-row
+clear has ended, 514 clk cycles after rst_n rises, whatever head_clk and the
+head side do. The reset also starts a flush of the head FIFO, which reads out
+the ``N`` words left at one a head_clk cycle and ends about ``N + 10``
+head_clk cycles after rst_n falls. STATUS.FLUSH reads 1 until it has ended.
+A START written while FLUSH is 1 is acknowledged and held, as a START during
+a drain is (section 4.5). BUSY reads 1 from the write on, a PRINT_LEN of 0
+written before it acts cancels it, and a register write in the cycle in which
+it would act holds it one cycle more. It acts in the cycle after FLUSH falls,
+so the print's first strobe, line start and raster line come after the flush,
+and every line of the print reaches the head port whole. With a full FIFO of
+320 words and a short reset a START can be held for up to about 200 clk
+cycles after the ports open.
+
+A head reset during the flush keeps FLUSH at 1 until the head side is out of
+reset and the flush that follows its release has ended. A START held then
+waits for that flush too, so the print's first line is not discarded. A
+START written while the head side is in reset is not held: the print runs,
+and the head_rst_n rule of the table applies to its lines. The flush needs
+head_clk, also with an empty FIFO. If head_clk is stopped while the head side
+is out of reset, FLUSH stays 1 after a core reset until head_clk runs again,
+while register reads and writes are served and a START is held. In release
+2.0 both ports waited for the flush as well, so a core reset with head_clk
+stopped closed the register port until head_clk ran again or head_rst_n was
+asserted.
 
 The first cycle after each reset ends is served as follows. A register request
-that is high then is served, after the wait for a core reset. A raster word
-offered in the first cycle after the wait is taken if a print is running.
+that is high then is served, after the error-row clear for a core reset. A raster word
+offered in the first cycle after the clear is taken if a print is running.
 Apart from the zero words that complete a line cut by a core reset, the head
 side offers no word until a line starts.
 

@@ -17,6 +17,14 @@ module ``nde_top``, on IHP SG13G2 at 130 MHz. A second configuration,
 ``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
 its own memory, clock-gate and synchronizer wrappers and is synthesized only.
 
+Release 2.1 is a functional release of release 2.0 on the same floorplan.
+After a core reset the register and raster ports open when the error-row
+clear has ended, and a START written during the head FIFO's flush is held
+until the flush has ended (section 3.7). STATUS shows the flush, and the ID
+register reads version 4. A flag access holds a line start for at most 3
+cycles (section 2.8), so a two-lane line meets the latency bound (section
+3.5).
+
 Release 2.0 is a new base of the block with the core clock at 130 MHz
 (115 MHz in the 1.x releases). It carries the raster drain in its RTL,
 deepens the head FIFO for the new clock ratio (section 3.7) and adds the
@@ -264,8 +272,8 @@ four cycles lies between the sampled tick and the strobe.
 ---------------------------
 
 A strobe that arrives while no line is in progress starts a line, after a
-flag access that is requested or in flight, if any, has finished (at most 4
-cycles). A strobe
+flag access that is requested or in flight, if any, has read its word (at
+most 3 cycles). A strobe
 that arrives while a line is in progress waits and sets the sticky
 STROBE_WAITED bit. A strobe that waits only for a flag access does not set
 it. A strobe that arrives while one is already waiting is
@@ -291,7 +299,7 @@ strobe.
 The error row holds, for every nozzle, the down error and the dead flag. It
 is cleared to zero (no dead nozzles, no down error) in 512 cycles after a
 core reset. The register port and the raster port accept nothing until the
-clear has ended and the head FIFO's flush that the reset started has ended
+clear has ended. A print started then waits for the head FIFO's flush
 (section 3.7). START does not clear the error row, so the down error of the
 last line of one print carries into the next print.
 
@@ -495,14 +503,32 @@ Packing into the head-word register, which writes FIFO    1
 Total                                                     12
 ========================================================  ======
 
+With two lanes the head-word register writes the FIFO only with the drop of
+each pair's second segment, one cycle after the first, so the first word
+comes a cycle later.
+
 No flag is read ahead at the line start, because the flag ring already holds
-positions 0 to 31 (section 3.3). Four cycles are held in reserve against the
-bound of 16. When no line is in progress and no flag access is requested or
-in flight, a line starts in the cycle of its strobe, so the latency from the
-strobe equals the latency from the line start. A flag access delays the line
-start by at most 4 cycles, when its request and the strobe arrive together
-(the cycle in which the access starts and its three cycles in flight), which
-the reserve covers. The acknowledge cycle does not hold the line start.
+positions 0 to 31 (section 3.3). When no line is in progress and no flag
+access is requested or in flight, a line starts in the cycle of its strobe,
+so the latency from the strobe equals the latency from the line start. A
+flag access delays the line start by at most 3 cycles, when its request and
+the strobe arrive together: the cycle in which the access starts, its read
+and its capture. The line can start in the access's write cycle, because
+the lanes' first error-row read comes one cycle after the line start, when
+the word is written and the read port is free. The acknowledge cycle does
+not hold the line start either. The latency for each lane count is given in
+the following table.
+
+============================================  ===========  =========
+Case                                          Four lanes   Two lanes
+============================================  ===========  =========
+From the line start, no bank contention       12           13
+From a strobe that meets a flag access        15           16
+Bound of the specification                    16           16
+============================================  ===========  =========
+
+In release 2.0 a flag access held the line start for 4 cycles, which gave
+17 cycles at two lanes.
 
 3.6 Diffusion loop
 ------------------
@@ -609,16 +635,23 @@ time, and this register resolves that into a whole write or none, so the
 write pointer never takes a partial increment. A word written in the cycle
 of the reset can lose drops, and it belongs to the line that the reset cuts.
 
-After a core reset the register port and the raster port stay closed until
-the error-row clear and the flush have both ended. A print can therefore
-start only after the flush, and its first line reaches the head port whole.
-The core side of the FIFO holds a flag (``reset_flush``) that the core reset
-sets and that is cleared once the flush handshake is idle. The ports read
-``clearing``, which is the error-row clear or this flag.
+After a core reset the register port and the raster port open when the
+error-row clear has ended, 514 cycles after rst_n rises, as in release 1.3,
+whatever the head side does. What waits for the flush is the print. The
+core side of the FIFO holds a flag (``flush_wait``) that the core reset sets
+and that is cleared once the flush handshake is idle with both sides out of
+reset, which is when the core side stops discarding words. STATUS bit 3
+(FLUSH) reads it. A START written while it is set is held, as a START
+written during a drain is (section 3.8), and acts in the cycle after the
+flag falls. The print's first tick, strobe and line start thus come
+after the flush, its first line reaches the head port whole, and the
+latency of section 3.5 holds from its first strobe.
+
+Holding the strobe or the line start instead would break the latency bound.
 The flush of ``N`` words ends about ``N + 10`` head cycles after rst_n falls:
 ``N`` for the read-out, and the rest for the request, the acknowledge and
 their synchronizers. The read-out does not wait for head_ready. The longest
-wait follows a short reset with a full FIFO, as derived in the following
+flush follows a short reset with a full FIFO, as derived in the following
 table.
 
 =====================================================  ============
@@ -626,30 +659,28 @@ Item                                                   Core cycles
 =====================================================  ============
 Flush of 320 words, from rst_n falling (330 head)      715
 Error-row clear, from rst_n rising                     514
-Ports closed after rst_n rises, at most                715 (5.5 us)
+Ports closed after rst_n rises                         514
+START held after the ports open, at most               201
 =====================================================  ============
 
-With more than about 230 words left at a reset of a few cycles the flush
-outlasts the clear. At 115 MHz the drain of at most 256 words ended within
-the clear, so the ports waited for the clear alone.
+A strobe held for the rest of such a flush would reach its first word about
+200 cycles late, against the bound of 16.
 
-Only the flush that a core reset starts holds the ports. The flush after a
-head reset alone does not, because the ports may be in mid-print, and the core
-side discards the rest of the line instead. The head side's pending flag is
-set asynchronously by head_rst_n through its reset synchronizer, so the core
-side sees a head reset also while head_clk is stopped. Once the core side
-sees the flag, the wait ends and the core side discards words until the
-first line start after the flush that follows the head side's release. A
-core reset while the head side is in reset therefore opens the ports after
-the clear.
+A head reset during the flush keeps FLUSH set. The flag falls only when the
+head side is out of reset and the flush that follows its release has ended,
+so a held START never acts while the core side still discards the words of
+a head reset. While the core side sees the head side in reset, a START is
+not held. The print then runs, and the core side discards its words until
+the first line start after the head side's flush, which is the rule for a
+head reset alone.
 
 The flush handshake needs head_clk even when the FIFO is empty, because the
-head side takes the request and raises the acknowledge on head_clk. If head_clk
-stops while the head side is out of reset, a core reset leaves the register
-port and the raster port closed until head_clk runs again or head_rst_n is
-asserted, also with an empty FIFO. Register reads are then not acknowledged
-either. The register port of release 1.3 waited for the clear alone and did
-not depend on head_clk.
+head side takes the request and raises the acknowledge on head_clk. If
+head_clk stops while the head side is out of reset, FLUSH stays set after a
+core reset until head_clk runs again. The register port is served
+throughout, and a START is held until the flush ends. Release 2.0's ports
+waited for the flush as well, so there a core reset with head_clk stopped
+closed the register port.
 
 3.8 Drain logic
 ---------------
@@ -670,7 +701,9 @@ is that of release 1.1.
 
 The register unit has one new flop, which holds a START written during the
 drain, and holds it one cycle more where a register write meets the cycle in
-which it would act. START is issued only while ``draining`` is low. STATUS
+which it would act. START is issued only while ``draining`` is low. In
+release 2.1 the same flop holds a START written during the flush after a
+core reset, and START is issued only while ``flush_wait`` is low as well. STATUS
 bit 2 reads ``draining``, and BUSY reads the print's busy state, the start
 pulse and the held START. Registers behind clock gates keep their enables,
 and the register port's crossing is unchanged. The change thus has three
