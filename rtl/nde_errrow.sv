@@ -118,12 +118,14 @@ module nde_errrow (
         end
     end
 
-    assign flag_busy = (flag_state == FLAG_READ) || (flag_state == FLAG_CAPTURE) || (flag_state == FLAG_WRITE);
+    // The write cycle does not hold a line start, because the lanes' first
+    // read comes a cycle after it.
+    assign flag_busy = (flag_state == FLAG_READ) || (flag_state == FLAG_CAPTURE);
     assign flag_ack  = (flag_state == FLAG_ACK);
 
     // A request not yet started holds off a line start, so that an access
     // pending at the end of a line is served first. The acknowledge cycle
-    // does not, which keeps the line start within four cycles of a request.
+    // does not, which keeps the line start within three cycles of a request.
     assign flag_wait = (flag_state == FLAG_IDLE) && flag_req;
 
     // ========================================================================
@@ -242,6 +244,6 @@ module nde_errrow (
         (memory_read && memory_write) |-> (memory_read_addr != memory_write_addr));
 
     a_one_owner : assert property (@(posedge clk) disable iff (!rst_n)
-        (lane_read || lane_write) |-> (!row_clearing && !flag_busy));
+        (lane_read || lane_write) |-> (!row_clearing && !flag_busy && flag_state != FLAG_WRITE));
 
 endmodule

@@ -19,7 +19,8 @@ module nde_headout #(
     output logic        last_written,
     output logic [8:0]  fifo_level,
     output logic [15:0] fifo_depth,
-    output logic        reset_flush,
+    output logic        flush_wait,
+    output logic        head_reset_seen,
 
     input  logic        head_clk,
     input  logic        head_rst_n,
@@ -155,16 +156,16 @@ module nde_headout #(
         else if (line_start)
             discard <= 1'b0;
 
-    // Keep the ports closed after a core reset until its flush has ended,
-    // because with a full FIFO the flush outlasts the error-row clear and a
-    // line started before its end would be discarded. A head reset ends the
-    // wait, since the core then follows the head reset's rule, which never
-    // stalls a print.
+    // Flush after a core reset. A START written meanwhile waits for it, so
+    // that the print's first line is not discarded. A head reset keeps the
+    // wait until its own flush has ended.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
-            reset_flush <= 1'b1;
-        else if (head_pending_seen || !(reset_pending || flush_request || flush_release))
-            reset_flush <= 1'b0;
+            flush_wait <= 1'b1;
+        else if (!(reset_pending || flush_request || flush_release))
+            flush_wait <= 1'b0;
+
+    assign head_reset_seen = head_pending_seen;
 
     logic                    write;
     logic [POINTER_BITS-1:0] write_pointer;
@@ -393,9 +394,6 @@ module nde_headout #(
 
     a_no_overflow : assert property (@(posedge clk) disable iff (!fifo_rst_n)
         write |-> fill(write_pointer, read_pointer_seen) < POINTER_BITS'(DEPTH));
-
-    a_no_line_in_reset_flush : assert property (@(posedge clk) disable iff (!rst_n)
-        reset_flush |-> !line_start);
 
     a_flush_leaves_empty : assert property (@(posedge head_clk) disable iff (!head_fifo_rst_n)
         flush_ack |-> read_gray == write_gray_seen);

@@ -17,6 +17,8 @@ module nde_regs #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clearing,
+    input  logic        flush_wait,
+    input  logic        head_reset_seen,
 
     output logic        start,
     output logic [15:0] print_len,
@@ -50,7 +52,7 @@ module nde_regs #(
     input  logic        flag_timeout
 );
 
-    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h03, 8'(LANES)};
+    localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h04, 8'(LANES)};
 
     // Word addresses (byte address bits 11 to 2)
     localparam logic [9:0] ADDR_ID         = 10'h000;
@@ -252,6 +254,13 @@ module nde_regs #(
 
     assign release_write = start_held && write;
 
+    // A START waits for the flush after a core reset, and once held it also
+    // waits out a head reset, whose discard would take the first line. A
+    // START written while the head side is in reset runs at once.
+    logic flush_hold;
+
+    assign flush_hold = flush_wait && (start_held || !head_reset_seen);
+
     // A delay of 15 is stored as 14
     for (genvar r = 0; r < 4; r++) begin : g_delay
         assign delays_written[4*r +: 4] = (access_wdata[4*r +: 4] == 4'hF) ? 4'hE : access_wdata[4*r +: 4];
@@ -289,17 +298,17 @@ module nde_regs #(
             start <= 1'b0;
             line_time_clear <= 1'b0;
         end else begin
-            start <= start_asked && !draining && !release_write && print_len != 16'd0;
+            start <= start_asked && !draining && !flush_hold && !release_write && print_len != 16'd0;
             line_time_clear <= write && access_addr == ADDR_LINE_TIME;
         end
 
-    // START during a drain is held until the drain ends, and a PRINT_LEN of
-    // 0 written meanwhile cancels it
+    // START during a drain or the flush is held until it ends, and a
+    // PRINT_LEN of 0 written meanwhile cancels it
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             start_held <= 1'b0;
         else
-            start_held <= start_asked && (draining || release_write) && print_len != 16'd0;
+            start_held <= start_asked && (draining || flush_hold || release_write) && print_len != 16'd0;
 
     // Sticky status bits 8 to 11. An event in the cycle of a write of 1 wins.
     assign sticky_set = {flag_ack && flag_timeout, late_line, strobe_dropped, strobe_waited};
@@ -337,7 +346,7 @@ module nde_regs #(
                 ADDR_LINE_PITCH: read_value = {16'd0, line_pitch};
                 ADDR_DELAYS:     read_value = {16'd0, delays};
                 ADDR_LEVELS:     read_value = levels;
-                ADDR_STATUS:     read_value = {20'd0, sticky, 5'd0, draining, line_active, status_busy};
+                ADDR_STATUS:     read_value = {20'd0, sticky, 4'd0, flush_wait, draining, line_active, status_busy};
                 ADDR_LINE_COUNT: read_value = {16'd0, line_count};
                 ADDR_DROP_COUNT: read_value = {16'd0, drop_count};
                 ADDR_LATE_COUNT: read_value = {16'd0, late_count};
@@ -350,5 +359,12 @@ module nde_regs #(
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    a_start_after_flush : assert property (@(posedge clk) disable iff (!rst_n)
+        start |-> $past(!flush_wait || head_reset_seen));
 
 endmodule

@@ -163,7 +163,8 @@ module nde_top #(
     logic [8:0]      flag_update_pos;
     logic [3:0]      flag_update_data;
     logic            row_clearing;
-    logic            reset_flush;
+    logic            flush_wait;
+    logic            head_reset_seen;
     logic            clearing;
 
     // ------------------------------------------------------------------------
@@ -171,7 +172,7 @@ module nde_top #(
     // ------------------------------------------------------------------------
 
     // Ports closed after a core reset
-    assign clearing = row_clearing || reset_flush;
+    assign clearing = row_clearing;
 
     nde_regs #(
         .LANES (LANES)
@@ -187,6 +188,8 @@ module nde_top #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .clearing        (clearing),
+        .flush_wait      (flush_wait),
+        .head_reset_seen (head_reset_seen),
         .start           (start),
         .print_len       (print_len),
         .line_pitch      (line_pitch),
@@ -379,7 +382,8 @@ module nde_top #(
         .last_written    (last_written),
         .fifo_level      (fifo_level),
         .fifo_depth      (fifo_depth),
-        .reset_flush     (reset_flush),
+        .flush_wait      (flush_wait),
+        .head_reset_seen (head_reset_seen),
         .head_clk        (head_clk),
         .head_rst_n      (head_side_rst_n),
         .head_fifo_rst_n (fifo_head_rst_n),
