@@ -232,27 +232,23 @@ so the logic leaves reset two cycles of its clock after the port rises. Each
 clock must therefore run while its reset is released. test_mode bypasses the
 synchronizers. Each domain may be reset alone, with the outcomes that the
 interface specification gives in section 5. After rst_n the error row is
-cleared in 512 clk cycles and the head FIFO is flushed, and the register and
-raster ports accept nothing until both have ended.
+cleared in 512 clk cycles and the head FIFO is flushed. The register and
+raster ports accept nothing until the clear has ended, 514 clk cycles after
+rst_n rises, whatever head_clk does. The controller polls any register: its
+request is acknowledged once the clear has ended. A head reset alone holds
+neither port.
 
-The ports' wait after a core reset is the longer of the two. The clear
-ends 514 clk cycles after rst_n rises. The flush of ``N`` words ends about
-``N + 10`` head_clk cycles after rst_n falls, since it does not wait for
-head_ready; a full FIFO (320 words, 330 head cycles at 60 MHz) takes 715
-clk cycles at 130 MHz. The ports are therefore closed for at most 715 clk
-cycles (5.5 us) after rst_n rises, and for 514 when fewer than about 230
-words were left in the FIFO (specification 3.7). In the 1.x releases the
-flush of at most 256 words ended within the clear. The controller polls
-any register: its request is acknowledged once the ports open. A head
-reset alone holds neither port.
-
-The flush needs head_clk, also when the head FIFO is empty. head_rst_n must
-therefore be asserted before head_clk is stopped and held asserted until it
-runs again. A core reset while head_clk is stopped and head_rst_n is high
-leaves the register port closed until head_clk runs, and the controller
-cannot then read or write any register (specification 3.7, review finding
-54). In a later release the register port will open after the error-row
-clear alone, and the first line start of a print will wait for the flush.
+The flush of ``N`` words ends about ``N + 10`` head_clk cycles after rst_n
+falls, since it does not wait for head_ready. A full FIFO (320 words, 330
+head cycles at 60 MHz) takes 715 clk cycles at 130 MHz, about 200 more than
+the clear. STATUS.FLUSH reads 1 until the flush has ended. A START written
+before then is acknowledged and held, BUSY reads 1, and the print begins
+when the flush has ended, so its first line reaches the head whole. The
+flush needs head_clk, also when the head FIFO is empty. While head_clk is
+stopped with head_rst_n high, FLUSH stays 1 and a START stays held, but
+every register is read and written as usual. Release 2.0's ports waited for
+the flush as well, and its notes required head_rst_n to be held asserted
+while head_clk was stopped. From release 2.1 that rule is withdrawn.
 
 The chip must keep the following rules, which the block cannot check:
 
