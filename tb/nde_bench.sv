@@ -360,12 +360,10 @@ package nde_bench_pkg;
       return stretch * ((head_line > 1000) ? head_line : 1000);
     endfunction
 
-    // After a core reset the ports wait for the error-row clear and for the
-    // flush of the head FIFO, which reads out at most its depth at one word
-    // a head cycle.
+    // After a core reset the ports wait for the error-row clear alone. The
+    // head FIFO's flush holds back only a START.
     function longint ports_closed_until();
-      longint flush = head_in_core(fifo_depth + 12);
-      return core_reset_last + ((flush > 2 + 512) ? flush : 2 + 512);
+      return core_reset_last + 2 + 512;
     endfunction
 
     task encoder_start(int period, int first = 20);
@@ -732,7 +730,7 @@ package nde_bench_pkg;
       end
       if (addr[11:2] == ADDR_STATUS[11:2]) begin
         status_reads.push_back('{req_cycle, ack_cycle, data});
-        if (data & ~32'h0000_0F07)
+        if (data & ~32'h0000_0F0F)
           fail($sformatf("STATUS unused bits set: %08h", data));
       end
     endtask
