@@ -1754,13 +1754,15 @@ package nde_bench_pkg;
       encoder_stop();
     endtask
 
-    // A core reset while the head side holds the FIFO full. The flush of
-    // its words outlasts the error-row clear, so the ports must wait for it,
-    // and a print started as soon as they accept loses no line.
+    // A core reset while the head side holds the FIFO full. At four lanes the
+    // flush of its words outlasts the error-row clear. The ports open after
+    // the clear all the same, and a print started as soon as they accept is
+    // held until the flush ends and loses no line.
     task run_reset_full();
       int     period = stretch * 1100;
       longint last_low;
       longint opened;
+      longint flush_end;
 
       encoder_start(period);
       program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
@@ -1776,15 +1778,18 @@ package nde_bench_pkg;
         write_reg(ADDR_PRINT_LEN, 2);
         wait_cycles(2);
       join
-      // The flush reads out at least the hold level's words, one a head
-      // cycle from the reset's start, 24 cycles before its end.
+      // served within 16 register cycles of the clear's end
       opened = last_write_ack;
-      if (opened < last_low - 24 + head_in_core(fifo_depth - 8))
-        fail($sformatf("register write acknowledged %0d cycles after a core reset, before the flush of a full FIFO could end",
+      if (opened > ports_closed_until() + 104)
+        fail($sformatf("register write acknowledged %0d cycles after a core reset, later than the clear",
                        opened - last_low));
       fill_pool(2);
       begin_print();
-      encoder_start(period, 10);
+
+      // The first tick comes after the longest flush, because the design
+      // tracks the encoder only once the held START has acted.
+      flush_end = last_low + head_in_core(fifo_depth + 12);
+      encoder_start(period, (flush_end > now) ? int'(flush_end - now) + 10 : 10);
       wait_print_end(1);
       encoder_stop();
     endtask
