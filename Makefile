@@ -33,13 +33,9 @@ mutants:
 # Function: the two-lane configuration
 # ----------------------------------------------------------------------------
 
-# Sign-off's bench builds with no parameter override, so the two-lane design
-# (LANES = 2) runs the testbench under the simulator of tools/tools.mk, with
-# checks/two_lanes/nde_tb_two_lanes.sv setting LANES at the testbench's dut.
-# The files, the runs and the core period (added last, as sign-off adds it)
-# are read from designs/nde.json, so these are the runs of `make bench`. A run
-# passes as in sign-off: BENCH PASS as its last line, no BENCH FAIL or ERROR.
-# BENCH_TOP=nde_tb runs the four-lane design the same way, as a control.
+# Sign-off's bench takes no parameter override, so the two-lane design runs
+# the runs of designs/nde.json under the simulator of tools/tools.mk, with
+# LANES set by a configuration. BENCH_TOP=nde_tb runs four lanes the same way.
 
 .PHONY: bench-two-lanes
 
@@ -67,7 +63,7 @@ bench-two-lanes: $(CELL_MODELS)
 		[ $$verdict = PASS ] || grep -m 8 -e '^ERROR' -e 'BENCH FAIL' -e 'rror' "$$log" | sed 's/^/        /'; \
 	done; \
 	echo "$$(( $${#runs[@]} - failed )) of $${#runs[@]} runs passed in $$((SECONDS - start)) s"; \
-	test $$failed -eq 0
+	test $${#runs[@]} -gt 0 && test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -75,7 +71,7 @@ bench-two-lanes: $(CELL_MODELS)
 
 .PHONY: ci
 
-ci: bench bench-sky130 mutants ci-flow own-checks own-check-cases
+ci: bench bench-sky130 bench-two-lanes mutants ci-flow own-checks own-check-cases
 
 # ----------------------------------------------------------------------------
 # sky130 reference: the checks that a synthesized-only design can take
