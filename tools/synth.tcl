@@ -34,7 +34,11 @@ if {[info exists synth_gate_cell]} {
     set_clock_gating -cells $synth_gate_cell -min_bits $synth_gate_min_bits -max_bits $synth_gate_max_bits
 }
 
-read_rtl -top $design_top {*}$sources
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $parameter }
+}
+read_rtl -top $design_top {*}$parameters {*}$sources
 if {![info exists sdc_files(synth)]} { set sdc_files(synth) $sdc_files(func) }
 foreach sdc $sdc_files(synth) { read_sdc -read_dir /opt/signoff $sdc }
 

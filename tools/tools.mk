@@ -11,8 +11,10 @@ EQUIV_TOOL  ?= eqcheck
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# $(call synthesize,BLOCK,OUT_DIR,SOURCES)
-synthesize = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
+# $(call synthesize,BLOCK,OUT_DIR,SOURCES); SYNTH_PARAMETERS overrides
+# parameters of the top, such as LANES=2.
+synthesize = SYNTH_THREADS=$(FLOW_THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 \
 	|| { tail -30 $(2)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
