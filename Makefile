@@ -65,6 +65,14 @@ bench-two-lanes: $(CELL_MODELS)
 	echo "$$(( $${#runs[@]} - failed )) of $${#runs[@]} runs passed in $$((SECONDS - start)) s"; \
 	test $${#runs[@]} -gt 0 && test $$failed -eq 0
 
+# The two-lane design is synthesized for its cell count alone and is not laid
+# out.
+.PHONY: synth-two-lanes
+
+synth-two-lanes:
+	$(MAKE) --no-print-directory -f flow.mk BLOCK=nde THREADS=$(THREADS) SYNTH_DIR=build/synth/nde_two_lanes \
+		SYNTH_PARAMETERS=LANES=2 synth
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
