@@ -1778,9 +1778,9 @@ package nde_bench_pkg;
         write_reg(ADDR_PRINT_LEN, 2);
         wait_cycles(2);
       join
-      // served within 16 register cycles of the clear's end
+      // served within 16 register cycles of 50 ns after the clear's end
       opened = last_write_ack;
-      if (opened > ports_closed_until() + 104)
+      if (opened > ports_closed_until() + longint'($ceil(16 * 50.0 / clk_ns)))
         fail($sformatf("register write acknowledged %0d cycles after a core reset, later than the clear",
                        opened - last_low));
       fill_pool(2);
