@@ -180,4 +180,101 @@ a design fault that the bench reports.
   synthesis and layout. The design review keeps LANES at 4 (finding on the
   line bound), so the two-lane design has no netlist.
 
-The target is not in CI, since it fails. It takes about 15 s.
+Section 6 gives the bench after its scaling, on the RTL of release 2.1.
+
+6. Release 2.1 with the scaled bench
+====================================
+
+The testbench was unlocked for release 2.1 and now takes its latency bounds
+and the timing of its stimulus from the lane count that the ID register
+reports. The release's RTL cuts the flag access's hold of the line start
+from 4 cycles to 3, which brings the flag case to 16 cycles at two lanes.
+Each change below was seen to fail once on a bad input.
+
+=========================  ==============================================  ===============================================
+Case                       Change in the bench                             Seen to fail on
+=========================  ==============================================  ===============================================
+latency                    LATENCY at most 12 at four lanes, 13 at two     a gather copy with one more head-word stage:
+                                                                           ``LATENCY 13 over 12`` (four lanes),
+                                                                           ``LATENCY 14 over 13`` (two lanes)
+flag_meets_strobe          line start held at most 3 cycles, first head    the 2.0 RTL: ``line 8 started 4 cycles after
+                           word at most 15 cycles after the strobe at      its strobe, over 3`` at both lane counts,
+                           four lanes and 16 at two                        ``17 cycles after its strobe, over 16`` (two
+                                                                           lanes) and ``16 ..., over 15`` (four)
+strobe_steps               3 x 256 + 1 cycles a tick per lane pair (769    the unscaled stimulus, section 3.2
+                           and 1,537), so no strobe comes during a line
+reset_core                 stall of 3,000 cycles per lane pair, the reset  the reset without the wait: ``no head line left
+                           taken once line 3's first word is held at the   open by the core reset``
+                           head port, and a check that a line is left
+                           open by it
+raster_end                 raster released about 460 cycles before the     a release 100,000 cycles late: ``the raster took
+                           last line ends (word 50 at four lanes, 281 at   no held word before the print ended``
+                           two), and a check that a held word was taken
+flags                      accesses after a line at 650 to 900 cycles per  not judged by a check of its own (section 7)
+                           lane pair after the tick
+reset_full                 the write pending through the reset served      the 2.0 RTL at four lanes: ``register write
+                           within 16 register cycles of the clear's end,   acknowledged 707 cycles after a core reset,
+                           and the encoder started after the longest       later than the clear``
+                           flush
+=========================  ==============================================  ===============================================
+
+The register rules of release 2.1 (ID version 4, STATUS bit 3 and the
+register access bound after a core reset, which is the clear alone) are
+followed by the bench and model as well. The 2.0 RTL fails that bound with
+``access to 014 took 21 register cycles``.
+
+The following table gives ``make bench-two-lanes`` before the scaling
+(release 2.0) and after it (release 2.1, merged at c0e826e).
+
+======================  ===========================  ===========================
+Figure                  Before (2.0, locked bench)   After (2.1, scaled bench)
+======================  ===========================  ===========================
+Runs passed, two lanes  9 of 12                      12 of 12 (23 s)
+Runs passed, four       12 of 12                     12 of 12 (19 s)
+lanes (``nde_tb``)
+latency_cycles          13 (two), 12 (four)          13 (two), 12 (four)
+Flag case, strobe to    17 (two), 16 (four)          16 (two), 15 (four)
+first head word
+line_cycles             1,039 (two), 529 (four)      1,039 (two), 529 (four)
+fifo_peak               44 of 64, 280 of 320         44 of 64, 280 of 320
+raster_cycles           351 (two), 511 (four)        351 (two), 511 (four)
+======================  ===========================  ===========================
+
+Sign-off's bench (``make bench``, four lanes) gave 17 of 17 items in 46 s
+with ``bench_line_cycles=529 bench_fifo_peak=280 bench_raster_cycles=511
+bench_latency_cycles=12``. It noted that the runs took 55 s in all, over
+the 40 s that keeps mutants and gate simulation quick. A second run took
+54 s at a load average of 18 to 26 on the 15 cores. At four lanes the
+scaling adds only about 150 simulated cycles, in reset_full, so the time
+over 40 s is the machine's load.
+
+The two-lane design was synthesized once (``make synth-two-lanes``) with the
+script and constraints of ``make synth``. It is not laid out. The following
+table gives the synthesis report beside the four-lane design of the same
+commit.
+
+=======================  ==========  =========
+Item                     Two lanes   Four lanes
+=======================  ==========  =========
+Cells                    23,812      30,409
+Cells without ties       23,810      30,407
+SRAM macros              10          10
+Registers                5,509       7,900
+Clock gates              428         680
+=======================  ==========  =========
+
+Scan flops are swapped in after the floorplan, so the synthesis report has
+no scan cells to split off.
+
+7. Not checked
+==============
+
+* The line bound of 576 cycles is applied at four lanes only.
+* reset_full cannot make the flush outlast the clear at two lanes, because
+  64 entries flush in about 160 cycles. The START held for the flush is
+  exercised at four lanes only.
+* The flags change has no check of its own that the late accesses fall
+  between lines. With the scaling, seven of the eight such flag writes of
+  the run were served at once at two lanes, against four before.
+* Mutants, coverage, gate simulation and the sky130 reference at two lanes,
+  and layout of the two-lane design.

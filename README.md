@@ -234,13 +234,12 @@ Open:
   line start waits for the flush. Findings 53 and 54 were found and fixed
   or kept within release 2.0's first step and read in its review, with no
   other review.
-* The two-lane configuration (LANES = 2) misses: `make bench-two-lanes`
-  passes 9 of the 12 runs (runs/two_lanes.rst, `signoff/pending`,
-  `two_lanes_bench`). Its first head word comes 13 cycles after the line
-  start (12 at four lanes), so a strobe that meets a FLAGS write gets it
-  after 17 cycles, over the specification's 16; the strobe_steps,
-  reset_core and raster_end cases fail on stimulus timed for four lanes.
-  It is RTL only and not in CI.
+* The two-lane configuration (LANES = 2) passes the 12 runs of
+  `make bench-two-lanes` in CI with release 2.1's RTL, whose flag access
+  holds the line start for 3 cycles, so a strobe that meets one gets its
+  first head word after 16 cycles (runs/two_lanes.rst). Under release 2.0
+  it took 17. It is synthesized once (`make synth-two-lanes`, 23,812 cells
+  with the ten SRAMs) and not laid out.
 * Runs of the sky130 configuration's own mutants (`signoff run
   signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed
   their thresholds with three survivors, 10, 14 and 15: a clock inverted
