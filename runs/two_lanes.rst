@@ -246,7 +246,8 @@ bench_latency_cycles=12``. It noted that the runs took 55 s in all, over
 the 40 s that keeps mutants and gate simulation quick. A second run took
 54 s at a load average of 18 to 26 on the 15 cores. At four lanes the
 scaling adds only about 150 simulated cycles, in reset_full, so the time
-over 40 s is the machine's load.
+over 40 s is most likely the machine's load. It was not measured on an idle
+machine.
 
 The two-lane design was synthesized once (``make synth-two-lanes``) with the
 script and constraints of ``make synth``. It is not laid out. The following
