@@ -244,10 +244,10 @@ Sign-off's bench (``make bench``, four lanes) gave 17 of 17 items in 46 s
 with ``bench_line_cycles=529 bench_fifo_peak=280 bench_raster_cycles=511
 bench_latency_cycles=12``. It noted that the runs took 55 s in all, over
 the 40 s that keeps mutants and gate simulation quick. A second run took
-54 s at a load average of 18 to 26 on the 15 cores. At four lanes the
-scaling adds only about 150 simulated cycles, in reset_full, so the time
-over 40 s is most likely the machine's load. It was not measured on an idle
-machine.
+54 s at a load average of 18 to 26 on the 15 cores. At four lanes each of
+the 12 runs ends in the same core cycle as the locked bench's run on the
+2.0 RTL (130,602 for the reset run), so the time over 40 s is most likely
+the machine's load. It was not measured on an idle machine.
 
 The two-lane design was synthesized once (``make synth-two-lanes``) with the
 script and constraints of ``make synth``. It is not laid out. The following
