@@ -38,7 +38,7 @@ package nde_model_pkg;
   localparam logic [11:0] ADDR_FIFO_DEPTH = 12'h03C;
   localparam logic [11:0] ADDR_FLAGS      = 12'h800;
 
-  localparam logic [31:0] ID_UPPER        = 32'h4E44_0300;
+  localparam logic [31:0] ID_UPPER        = 32'h4E44_0400;
   localparam logic [31:0] CTRL_RESET      = 32'h0000_0003;
   localparam logic [31:0] PITCH_RESET     = 32'h0000_0100;
   localparam logic [31:0] LEVELS_RESET    = 32'hFFAA_5500;
@@ -46,6 +46,7 @@ package nde_model_pkg;
   localparam int STATUS_BUSY    = 0;
   localparam int STATUS_ACTIVE  = 1;
   localparam int STATUS_DRAIN   = 2;
+  localparam int STATUS_FLUSH   = 3;
   localparam int STATUS_WAITED  = 8;
   localparam int STATUS_DROPPED = 9;
   localparam int STATUS_LATE    = 10;
