@@ -154,6 +154,13 @@ package nde_bench_pkg;
     int             sticky_late       = 0;
     int             sticky_timeout    = 0;
 
+    // head FIFO flush after a core reset
+    bit             head_clock_on     = 1;
+    bit             core_reset_missed = 0;
+    longint         head_at_reset     = -100000;
+    bit             ticks_held        = 0;
+    bit             last_start_held   = 0;
+
     function void fail(string text);
       errors++;
       if (messages < 40)
@@ -183,7 +190,7 @@ package nde_bench_pkg;
       bit     tick = 0;
 
       if (encoder_on && c >= tick_next) begin
-        tick = 1;
+        tick = !ticks_held;
         tick_next = c + tick_period;
       end
       if (c == tick_extra || c == tick_early)
@@ -226,6 +233,9 @@ package nde_bench_pkg;
                                    logic raster_ready);
 
       if (!rst_n) begin
+        if (core_reset_last != c - 1)
+          core_reset_missed = 1;
+        head_at_reset   = head_now;
         core_reset_last = c;
         print_may_run   = 0;
         raster_on       = 0;
@@ -350,12 +360,15 @@ package nde_bench_pkg;
       return stretch * ((head_line > 1000) ? head_line : 1000);
     endfunction
 
-    // After a core reset the ports wait for the error-row clear and for the
-    // flush of the head FIFO, which reads out at most its depth at one word
-    // a head cycle.
+    // After a core reset the ports wait for the error-row clear alone
     function longint ports_closed_until();
-      longint flush = head_in_core(fifo_depth + 12);
-      return core_reset_last + ((flush > 2 + 512) ? flush : 2 + 512);
+      return core_reset_last + 2 + 512;
+    endfunction
+
+    // The flush that a core reset starts reads out at most the FIFO's depth,
+    // one word a head cycle, and a head reset during it starts it again.
+    function bit flush_may_run();
+      return head_now - head_at_reset < fifo_depth + 20;
     endfunction
 
     task encoder_start(int period, int first = 20);
@@ -450,6 +463,13 @@ package nde_bench_pkg;
 
       if (!head_rst_n) begin
         head_reset_last = head_cycle;
+        core_reset_missed = 0;
+        if (pad_open) begin
+          pad_open   = 0;
+          sb.pad_end = now;
+        end
+        if (flush_may_run())
+          head_at_reset = head_now;
         if (!head_cut_open) begin
           sb.head_cut(now);
           head_cut_open = 1;
@@ -475,8 +495,11 @@ package nde_bench_pkg;
 
       // The head side does not see a core reset, so its own word count goes
       // on. A line open at the reset must be completed with zero words,
-      // after the few that were on their way.
-      if (core_low_heads == 4) begin
+      // after the few that were on their way. A core reset shorter than four
+      // head cycles, or one while head_clk was stopped, is taken at the first
+      // head edge after it.
+      if (core_low_heads == 4 || (core_reset_missed && rst_n)) begin
+        core_reset_missed = 0;
         sb.head_cut(now);
         sb.core_reset();
         head_quiet    = 1;
@@ -599,6 +622,7 @@ package nde_bench_pkg;
                       output longint ack_cycle, output bit acked, output nde_event ev);
       int     limit = 2000;
       longint req_reg;
+      longint opened;
 
       while (reg_busy)
         @(reg_edge);
@@ -614,8 +638,13 @@ package nde_bench_pkg;
       if (write && (nde_registers::is_flags(addr) || shapes_lines(addr)))
         ev = sb.open_write(addr, wdata, now);
 
-      acked = 0;
+      acked  = 0;
+      opened = -1;
       for (int n = 0; n < limit; n++) begin
+        if (now <= ports_closed_until())
+          opened = -1;
+        else if (opened < 0)
+          opened = reg_now;
         if (!seen_reg_rst_n)
           break;
         if (seen_ack === 1'b1) begin
@@ -628,9 +657,11 @@ package nde_bench_pkg;
       rdata = seen_rdata;
       if (!acked && seen_reg_rst_n)
         fail($sformatf("no acknowledge for %s of %03h", write ? "a write" : "a read", addr));
-      if (acked && !nde_registers::is_flags(addr) && reg_now - req_reg > 16 &&
-          ports_closed_until() < req_cycle)
-        fail($sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg));
+      if (acked && !nde_registers::is_flags(addr) && opened >= 0 && reg_now - opened > 16)
+        fail((opened == req_reg) ?
+             $sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg) :
+             $sformatf("access to %03h acknowledged %0d register cycles after the error-row clear",
+                       addr, reg_now - opened));
 
       out_req = 0;
       if (acked) begin
@@ -722,7 +753,7 @@ package nde_bench_pkg;
       end
       if (addr[11:2] == ADDR_STATUS[11:2]) begin
         status_reads.push_back('{req_cycle, ack_cycle, data});
-        if (data & ~32'h0000_0F07)
+        if (data & ~32'h0000_0F0F)
           fail($sformatf("STATUS unused bits set: %08h", data));
       end
     endtask
@@ -787,6 +818,8 @@ package nde_bench_pkg;
           fail($sformatf("STATUS read at %0d: BUSY low during a print", r.req));
         if (last_end != NEVER && r.req > last_end + 64 && busy)
           fail($sformatf("STATUS read at %0d: BUSY high after the print", r.req));
+        if (r.req > print_start_ack + 4 && r.value[STATUS_FLUSH])
+          fail($sformatf("STATUS read at %0d: FLUSH high during a print", r.req));
       end
       status_reads.delete();
     endfunction
@@ -830,6 +863,7 @@ package nde_bench_pkg;
       @(core_edge);
       out_rst_n = 1;
       wait_cycles(2 + 512 + 4);
+      head_at_reset = -100000;
     endtask
 
     // core reset alone; returns the last rising edge in reset
@@ -884,6 +918,12 @@ package nde_bench_pkg;
       bit          acked;
       nde_event    ev;
 
+      last_start_held = 0;
+      if (flush_may_run() && out_head_rst_n) begin
+        start_held(last_start_held);
+        start_release(extra_lines);
+        return;
+      end
       wait_tick_gap(200);
       print_may_run = 1;
       drain_armed   = 1;
@@ -940,7 +980,7 @@ package nde_bench_pkg;
       wait_print_done(limit);
       wait_cycles(300);
       read_reg(ADDR_STATUS, data);
-      if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
+      if (data[STATUS_BUSY] || data[STATUS_ACTIVE] || data[STATUS_FLUSH])
         fail($sformatf("STATUS %08h after the print's last line", data));
       if (data[STATUS_DRAIN] && !drain_open)
         fail($sformatf("STATUS %08h shows a drain with every line taken", data));
@@ -1739,12 +1779,12 @@ package nde_bench_pkg;
     endtask
 
     // A core reset while the head side holds the FIFO full. The flush of
-    // its words outlasts the error-row clear, so the ports must wait for it,
-    // and a print started as soon as they accept loses no line.
+    // its words outlasts the error-row clear, but the ports open when the
+    // clear ends. A START written then is held for the flush, so the print
+    // loses no line.
     task run_reset_full();
       int     period = stretch * 1100;
       longint last_low;
-      longint opened;
 
       encoder_start(period);
       program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
@@ -1760,12 +1800,6 @@ package nde_bench_pkg;
         write_reg(ADDR_PRINT_LEN, 2);
         wait_cycles(2);
       join
-      // The flush reads out at least the hold level's words, one a head
-      // cycle from the reset's start, 24 cycles before its end.
-      opened = last_write_ack;
-      if (opened < last_low - 24 + head_in_core(fifo_depth - 8))
-        fail($sformatf("register write acknowledged %0d cycles after a core reset, before the flush of a full FIFO could end",
-                       opened - last_low));
       fill_pool(2);
       begin_print();
       encoder_start(period, 10);
@@ -2184,7 +2218,7 @@ package nde_bench_pkg;
       wait_cycles(3 * period);
       expect_reg(ADDR_LINE_COUNT, length + HISTORY);
       expect_reg(ADDR_DROP_COUNT, 0);
-      expect_reg(ADDR_STATUS, 0, 32'h0000_0303);
+      expect_reg(ADDR_STATUS, 0, 32'h0000_030B);
       if (sb.late_min < 2)
         fail($sformatf("only %0d late lines made", sb.late_min));
       encoder_stop();
@@ -2374,7 +2408,8 @@ package nde_bench_pkg;
     task expect_drain_status(bit busy, bit drain, string when);
       logic [31:0] data;
       read_reg(ADDR_STATUS, data);
-      if (data[STATUS_BUSY] != busy || data[STATUS_DRAIN] != drain || data[STATUS_ACTIVE])
+      if (data[STATUS_BUSY] != busy || data[STATUS_DRAIN] != drain || data[STATUS_ACTIVE] ||
+          data[STATUS_FLUSH])
         fail($sformatf("STATUS %08h %s, expected BUSY %0d and DRAIN %0d", data, when, busy,
                        drain));
     endtask
@@ -2512,7 +2547,7 @@ package nde_bench_pkg;
         begin
           repeat (8) @(core_edge);
           read_reg(ADDR_STATUS, data);
-          if (data[2:0] != 0)
+          if (data[3:0] != 0)
             fail($sformatf("STATUS %08h in the first access after a core reset", data));
           if (last_ack < last_low + 2 + 512)
             fail("STATUS read answered inside the clear");
@@ -2615,7 +2650,7 @@ package nde_bench_pkg;
         fail("last drained word not taken");
       wait_cycles(40);
       read_reg(ADDR_STATUS, data);
-      if (data[2:0] != 0) begin
+      if (data[3:0] != 0) begin
         fail($sformatf("STATUS %08h after PRINT_LEN 0 met the held START", data));
         core_reset_pulse(24, last_low);
         wait_cycles(600);
@@ -2628,6 +2663,109 @@ package nde_bench_pkg;
       begin_print();
       wait_print_end();
       encoder_stop();
+    endtask
+
+    // =========================================================================
+    // Flush of the head FIFO after a core reset
+    // =========================================================================
+
+    task head_clock_stop();
+      head_clock_on = 0;
+      sb.stall_end  = NEVER;
+    endtask
+
+    task head_clock_start();
+      head_clock_on = 1;
+      @(head_edge);
+      sb.stall_end = now;
+    endtask
+
+    // A START written while the flush may still run. The cycle in which a
+    // held START acts is known only from STATUS, so ticks are held back from
+    // the write until the model's print begins. A tick placed in the hold
+    // comes before STATUS shows the flush, and must be ignored.
+    task start_held(output bit held, input bit tick_in_hold = 0);
+      logic [31:0] data;
+      longint      req_cycle, ack_cycle;
+      bit          acked;
+      nde_event    ev;
+
+      wait_tick_gap(200);
+      ticks_held    = 1;
+      print_may_run = 1;
+      status_reads.delete();
+      flag_accesses.delete();
+      reg_transfer(1, ADDR_CMD, 1, data, req_cycle, ack_cycle, acked, ev);
+      if (tick_in_hold) begin
+        tick_extra = now + 2;
+        wait_cycles(6);
+      end
+      read_reg(ADDR_STATUS, data);
+      held = data[STATUS_FLUSH];
+      if (!data[STATUS_BUSY] || data[STATUS_ACTIVE])
+        fail($sformatf("STATUS %08h after a START in the flush, expected BUSY 1 and LINE_ACTIVE 0",
+                       data));
+      if (tick_in_hold && !held)
+        fail($sformatf("STATUS %08h after a tick in the hold, FLUSH already low", data));
+    endtask
+
+    // Once STATUS shows FLUSH low, the held START has acted and the model's
+    // print begins.
+    task start_release(int extra_lines = 0, int limit = 40000);
+      logic [31:0] data;
+      longint      deadline = now + limit;
+      int          length   = int'(port_regs.print_len);
+
+      do begin
+        read_reg(ADDR_STATUS, data);
+        if (!data[STATUS_BUSY]) begin
+          fail($sformatf("STATUS %08h with a START held for the flush", data));
+          break;
+        end
+      end while (data[STATUS_FLUSH] && now < deadline);
+      if (data[STATUS_FLUSH])
+        fail($sformatf("FLUSH still high %0d cycles after a core reset", now - core_reset_last));
+
+      drain_armed = 1;
+      sb.start(length, raster_pool, now);
+      interp.start(port_regs.line_pitch);
+      raster_arm(length + extra_lines);
+      quiet_release   = now;
+      print_start_ack = now;
+      ticks_held      = 0;
+    endtask
+
+    // A print whose head side stalls in line 1 until the lanes hold with the
+    // FIFO full, cut by a core reset
+    task reset_with_full_fifo(int cycles, output longint last_low);
+      encoder_start(stretch * 1100);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 8);
+      head_stall(1500);
+      wait_cycles(700);
+      core_reset_pulse(cycles, last_low);
+      encoder_stop();
+    endtask
+
+    // Stops head_clk for as long as a flush of a number of words, begun when
+    // rst_n fell, needs to outlast the error-row clear by a margin. A full
+    // FIFO at four lanes and 60 MHz needs no stop, but two lanes or a faster
+    // head clock do, and the tests that need a held START then still get one.
+    task hold_flush_past_clear(longint fell, int words, int margin);
+      longint flush_end = fell + head_in_core(words);
+      longint target    = core_reset_last + 2 + 512 + margin;
+      if (flush_end >= target)
+        return;
+      head_clock_stop();
+      wait_cycles(int'(target - flush_end));
+      head_clock_start();
+    endtask
+
+    task expect_flush_alone(logic [31:0] data, string when);
+      if (data[3:0] != 4'b1000)
+        fail($sformatf("STATUS %08h %s, expected FLUSH alone in bits 3 to 0", data, when));
     endtask
 
     task check_timeout(longint req_cycle, longint ack_cycle, string what);

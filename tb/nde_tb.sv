@@ -66,7 +66,7 @@ module nde_tb;
   );
 
   // The clocks toggle with constant delays, one branch for each period that
-  // the runs use. A delay read from a variable would make the simulator
+  // the runs use. head_clk stops low while the bench clears head_clock_on. A delay read from a variable would make the simulator
   // evaluate the whole design in its active region and run about three
   // times slower.
   initial begin
@@ -84,10 +84,10 @@ module nde_tb;
       begin
         #6.1;
         case (int'(bench.head_ns * 1000.0))
-          16666:   forever #8.333 head_clk = ~head_clk;
-          2500:    forever #1.25  head_clk = ~head_clk;
-          4000:    forever #2.0   head_clk = ~head_clk;
-          8000:    forever #4.0   head_clk = ~head_clk;
+          16666:   forever #8.333 head_clk = ~head_clk & bench.head_clock_on;
+          2500:    forever #1.25  head_clk = ~head_clk & bench.head_clock_on;
+          4000:    forever #2.0   head_clk = ~head_clk & bench.head_clock_on;
+          8000:    forever #4.0   head_clk = ~head_clk & bench.head_clock_on;
           default: bench.fail($sformatf("no clock for a period of %.3f ns", bench.head_ns));
         endcase
       end
