@@ -68,17 +68,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency,strobe_steps,flag_meets_strobe +head_ns=2.5",
-      "+test=encoder +head_ns=4",
-      "+test=regs,drain_one,drain_pulse",
-      "+test=flags,dead_spread,dead_banks",
+      "+test=latency,strobe_steps,flag_meets_strobe,flush_start_flag +head_ns=2.5",
+      "+test=encoder,reset_first_access +head_ns=4",
+      "+test=regs,drain_one,drain_pulse,flush_drain_reset",
+      "+test=flags,dead_spread,dead_banks,flush_start",
       "+test=reset_core,reset_restart,reset_full,drain_reset",
-      "+test=reset_head,reset_drop,drain_cancel",
+      "+test=reset_head,reset_drop,drain_cancel,flush_head_reset",
       "+test=dead_edges,dead_rows",
-      "+test=clamp +head_ns=8",
+      "+test=clamp,flush_clock_stop +head_ns=8",
       "+test=late_end,raster_end,drain_next +head_ns=8",
       "+test=overrun,drop_strobe",
-      "+test=head_stall,drain_start"
+      "+test=head_stall,drain_start,flush_second_reset"
     ],
     "timescale": "1ns/1ps"
   },

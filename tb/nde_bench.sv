@@ -2768,6 +2768,368 @@ package nde_bench_pkg;
         fail($sformatf("STATUS %08h %s, expected FLUSH alone in bits 3 to 0", data, when));
     endtask
 
+    // head_clk stops with the head side out of reset and the FIFO holding
+    // words, and a core reset follows. The register port works after the
+    // clear, FLUSH stays high while head_clk is stopped and a START is held,
+    // also against ticks. Once head_clk runs the flush ends and the print
+    // follows whole.
+    task run_flush_clock_stop();
+      int          period = stretch * 1000;
+      int          earlier_errors;
+      longint      last_low;
+      logic [31:0] data;
+      bit          held;
+
+      encoder_start(period);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 100);
+      head_clock_stop();
+      wait_cycles(600);
+
+      earlier_errors = errors;
+      fork
+        core_reset_pulse(24, last_low);
+        begin
+          repeat (8) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a core reset with head_clk stopped");
+        end
+      join
+      encoder_stop();
+      if (errors > earlier_errors) begin
+        head_clock_start();
+        return;
+      end
+
+      // reads and writes while head_clk stays stopped
+      program_print(32'hC840, random_levels(), 32'h3, 3, 32'h0100);
+      read_reg(ADDR_DELAYS, data);
+      read_reg(ADDR_LEVELS, data);
+      read_reg(ADDR_PRINT_LEN, data);
+      read_reg(ADDR_ID, data);
+      wait_cycles(2000);
+      read_reg(ADDR_STATUS, data);
+      expect_flush_alone(data, "with head_clk stopped 2000 cycles");
+
+      // START held, and ticks ignored while the flush cannot end
+      fill_pool(3);
+      start_held(held);
+      if (!held)
+        fail("START with head_clk stopped not held for the flush");
+      ticks_held = 0;
+      encoder_start(period, 20);
+      wait_cycles(3 * period);
+      ticks_held = 1;
+      read_reg(ADDR_STATUS, data);
+      if (data[3:0] != 4'b1001)
+        fail($sformatf("STATUS %08h with START held and head_clk stopped, expected FLUSH and BUSY",
+                       data));
+      expect_reg(ADDR_LINE_COUNT, 0);
+
+      head_clock_start();
+      start_release();
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // START as soon as the ports open after a full FIFO's core reset. It is
+    // held for the flush, a tick in the hold is ignored, and the first strobe
+    // after the flush starts line 0 at once, within the latency bound.
+    task run_flush_start();
+      int          period = stretch * 1100;
+      int          bound  = (lanes == 4) ? 12 : 13;
+      longint      last_low;
+      longint      deadline;
+      longint      offset;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 150);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held, 1);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      start_release();
+
+      // the cut line's completion and raster line 0 come first
+      deadline = now + 20000;
+      while ((pad_open || !head_clock_on) && now < deadline)
+        @(core_edge);
+      wait_cycles(300);
+
+      encoder_start(period, 20);
+      wait_head_words(0, 8);
+      read_reg(ADDR_LATENCY, data);
+      offset = sb.collected_first - sb.strobe[0];
+      note($sformatf("first strobe after a START held for the flush: LATENCY %0d, first head word +%0d",
+                     data, offset));
+      if (data > bound)
+        fail($sformatf("LATENCY %0d of the first line after a START held for the flush, over %0d",
+                       data, bound));
+      if (offset < data || offset > data + 1 + head_in_core(3))
+        fail($sformatf("first head word %0d cycles after the first strobe, LATENCY %0d", offset,
+                       data));
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // The same with a FLAGS write that meets the first strobe after the
+    // flush. Its line start is found against a plain line 1 at the head port.
+    task run_flush_start_flag();
+      int          position = 6;
+      int          latency[2];
+      int          total;
+      longint      last_low;
+      longint      capture;
+      longint      deadline;
+      real         core_period, reg_period;
+      logic [31:0] data;
+      bit          held;
+      bit          shown;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 150);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held, 1);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      start_release();
+      deadline = now + 20000;
+      while ((pad_open || !head_clock_on) && now < deadline)
+        @(core_edge);
+      wait_cycles(300);
+      clock_periods(core_period, reg_period);
+
+      // line 0 behind the FLAGS write, line 1 plain
+      wait_capture_edge(core_period, reg_period, capture);
+      tick_extra = capture + 2;
+      write_flags(position, 4'b1001);
+      if (flag_accesses[$].req != capture)
+        fail($sformatf("FLAGS write captured at %0d, expected %0d", flag_accesses[$].req, capture));
+      read_reg(ADDR_LATENCY, data);
+      latency[0] = int'(data);
+      wait_line(0, shown);
+      wait_cycles(400);
+      tick_extra = now + 4;
+      wait_cycles(100);
+      read_reg(ADDR_LATENCY, data);
+      latency[1] = int'(data);
+      wait_line(1, shown);
+      if (!shown || !sb.line_first_ns.exists(0))
+        return;
+
+      total = latency[1] + int'((offset_ns(0) - offset_ns(1)) / core_period);
+      note($sformatf("FLAGS write at the first strobe after the flush: start +%0d, first head word +%0d",
+                     total - latency[0], total));
+      if (total - latency[0] <= 0)
+        fail("the FLAGS write did not hold the first line start after the flush");
+      if (total > 16)
+        fail($sformatf("first line after the flush: first head word written %0d cycles after its strobe with a flag access, over 16",
+                       total));
+      encoder_start(stretch * 600);
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // A second core reset during the flush, with a START held. head_clk is
+    // stopped from the first reset on, so the flush is still running at the
+    // second. The second clear cancels the START and FLAGS stays high until
+    // head_clk runs and the flush ends.
+    task run_flush_second_reset();
+      int          earlier_errors;
+      longint      first_low, second_low;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, first_low);
+      head_clock_stop();
+      earlier_errors = errors;
+      write_reg(ADDR_PRINT_LEN, 2);
+      if (errors > earlier_errors) begin
+        head_clock_start();
+        return;
+      end
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START after a core reset not held for the flush");
+
+      fork
+        core_reset_pulse(4, second_low);
+        begin
+          repeat (2) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a second core reset in the flush");
+        end
+      join
+      read_reg(ADDR_PRINT_LEN, data);
+      wait_cycles(1000);
+      read_reg(ADDR_STATUS, data);
+      expect_flush_alone(data, "1000 cycles after a second core reset in the flush");
+
+      write_reg(ADDR_PRINT_LEN, 2);
+      start_held(held);
+      if (!held)
+        fail("START after a second core reset not held for the flush");
+      head_clock_start();
+      start_release();
+      encoder_start(stretch * 1100, 20);
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // A short head reset while a START is held for the flush. The START acts
+    // only after the head side's own flush, so line 0 reaches the head whole.
+    task run_flush_head_reset();
+      longint      last_low;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 300);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      head_reset_pulse(3);
+      read_reg(ADDR_STATUS, data);
+      if (!data[STATUS_BUSY])
+        fail($sformatf("STATUS %08h after a head reset with START held", data));
+      start_release();
+      encoder_start(stretch * 1100, 20);
+      wait_print_end();
+      if (!sb.printed.exists(0) || sb.printed[0].size() != POSITIONS)
+        fail("line 0 of a START held through a head reset did not reach the head port whole");
+      encoder_stop();
+    endtask
+
+    // A core reset in the drain of a print whose last line ended with the
+    // head side stalled, so the FIFO holds its tail, and with a START held for
+    // the drain. The reset cancels that START, and after the clear STATUS
+    // shows the flush alone.
+    task run_flush_drain_reset();
+      int          period = stretch * 1217;
+      int          words  = fifo_depth - 16;
+      longint      last_low;
+      longint      deadline;
+      logic [31:0] data;
+
+      encoder_start(period);
+      program_print(32'h3210, random_levels(), 32'h3, 1, 32'h0100);
+      fill_pool(1);
+      begin_print();
+      raster_stop_at(0, 100);
+      drop_last_number(period);
+      wait_head_words(sb.last_line() - 1, POSITIONS - words, 10 * period);
+      head_stall(40000);
+      encoder_stop();
+
+      deadline = now + 4000;
+      do
+        read_reg(ADDR_STATUS, data);
+      while (!data[STATUS_DRAIN] && now < deadline);
+      if (!data[STATUS_DRAIN])
+        fail($sformatf("STATUS %08h, no drain after the last line with the head side stalled",
+                       data));
+      write_reg(ADDR_CMD, 1);
+      expect_drain_status(1, 1, "with START held in the drain");
+
+      fork
+        begin
+          core_reset_pulse(4, last_low);
+          fork
+            hold_flush_past_clear(last_low - 4, words, 100);
+          join_none
+        end
+        begin
+          repeat (2) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a core reset in the drain");
+        end
+      join
+
+      // the cancelled START stays cancelled after the flush
+      deadline = now + 20000;
+      do begin
+        read_reg(ADDR_STATUS, data);
+        if (data[STATUS_BUSY])
+          fail($sformatf("STATUS %08h, a START cancelled by a core reset is held", data));
+      end while (data[STATUS_FLUSH] && now < deadline && !data[STATUS_BUSY]);
+      head_stall(0);
+      encoder_start(period, 100);
+      wait_cycles(3 * period);
+      expect_reg(ADDR_STATUS, 0, 32'h0000_000F);
+      expect_reg(ADDR_LINE_COUNT, 0);
+
+      program_print(32'h3210, random_levels(), 32'h3, 2, 32'h0100);
+      fill_pool(2);
+      begin_print();
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // Accesses in the first cycle after a register reset and after a head
+    // reset. A write in the register side's first cycle out of reset takes
+    // effect, and a line that starts just after the head side's window of
+    // RELEASE_MARGIN cycles reaches the head whole.
+    task run_reset_first_access();
+      int          period = stretch * 1000;
+      int          number;
+      logic [31:0] data;
+
+      encoder_stop();
+      fork
+        begin
+          @(reg_edge);
+          out_reg_rst_n = 0;
+          @(reg_edge);
+          out_reg_rst_n = 1;
+        end
+        begin
+          repeat (4) @(reg_edge);
+          write_reg(ADDR_LINE_PITCH, 32'h0180);
+        end
+      join
+      expect_reg(ADDR_LINE_PITCH, 32'h0180);
+      write_reg(ADDR_LINE_PITCH, 32'h0100);
+
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 4, 32'h0100);
+      fill_pool(4);
+      begin_print();
+      tick_extra = now + 20;
+      wait_lines(1);
+      wait_cycles(period);
+      tick_extra = now + 4;
+      wait_lines(2);
+      wait_cycles(period);
+
+      // the release seen at the head port, then a strobe just past the window
+      head_reset_pulse(2);
+      while (head_cut_open)
+        @(head_edge);
+      tick_extra = sb.cut_release + RELEASE_MARGIN + 1;
+      number = sb.strobe.size();
+      wait_cycles(RELEASE_MARGIN + 40);
+      encoder_start(period, period);
+      wait_print_end();
+      if (!sb.printed.exists(number) || sb.printed[number].size() != POSITIONS)
+        fail($sformatf("line %0d, started %0d cycles after the head side left reset, not printed whole",
+                       number, RELEASE_MARGIN + 1));
+      encoder_stop();
+    endtask
+
     task check_timeout(longint req_cycle, longint ack_cycle, string what);
       longint taken = ack_cycle - req_cycle;
       if (taken < FLAG_WAIT || taken > FLAG_WAIT + 120)
@@ -2850,6 +3212,13 @@ package nde_bench_pkg;
         "drain_reset": run_drain_reset();
         "drain_pulse": run_drain_pulse();
         "drain_cancel": run_drain_cancel();
+        "flush_clock_stop": run_flush_clock_stop();
+        "flush_start": run_flush_start();
+        "flush_start_flag": run_flush_start_flag();
+        "flush_second_reset": run_flush_second_reset();
+        "flush_head_reset": run_flush_head_reset();
+        "flush_drain_reset": run_flush_drain_reset();
+        "reset_first_access": run_reset_first_access();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
