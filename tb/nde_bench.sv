@@ -157,6 +157,7 @@ package nde_bench_pkg;
     // head FIFO flush after a core reset
     bit             head_clock_on     = 1;
     bit             core_reset_missed = 0;
+    bit             scoreboard_reset  = 0;
     longint         head_at_reset     = -100000;
     bit             ticks_held        = 0;
     bit             last_start_held   = 0;
@@ -233,8 +234,11 @@ package nde_bench_pkg;
                                    logic raster_ready);
 
       if (!rst_n) begin
-        if (core_reset_last != c - 1)
+        if (core_reset_last != c - 1) begin
           core_reset_missed = 1;
+          if (!head_clock_on)
+            reset_scoreboard_early();
+        end
         head_at_reset   = head_now;
         core_reset_last = c;
         print_may_run   = 0;
@@ -500,8 +504,11 @@ package nde_bench_pkg;
       // head edge after it.
       if (core_low_heads == 4 || (core_reset_missed && rst_n)) begin
         core_reset_missed = 0;
-        sb.head_cut(now);
-        sb.core_reset();
+        if (!scoreboard_reset) begin
+          sb.head_cut(now);
+          sb.core_reset();
+        end
+        scoreboard_reset = 0;
         head_quiet    = 1;
         quiet_release = NEVER;
         pad_open      = (head_index != 0) || (head_valid === 1'b1);
@@ -2669,9 +2676,22 @@ package nde_bench_pkg;
     // Flush of the head FIFO after a core reset
     // =========================================================================
 
+    // While head_clk is stopped the head side cannot take a core reset, but
+    // the registers written after it must reach a fresh scoreboard, so the
+    // cut and the scoreboard's reset are taken at once.
+    function void reset_scoreboard_early();
+      if (scoreboard_reset)
+        return;
+      sb.head_cut(now);
+      sb.core_reset();
+      scoreboard_reset = 1;
+    endfunction
+
     task head_clock_stop();
       head_clock_on = 0;
       sb.stall_end  = NEVER;
+      if (core_reset_missed)
+        reset_scoreboard_early();
     endtask
 
     task head_clock_start();
@@ -2763,6 +2783,17 @@ package nde_bench_pkg;
       head_clock_start();
     endtask
 
+    // The cut line's completion with zero words, the end of a head stall and
+    // raster line 0 come before the first strobe of a print after a reset.
+    task wait_completion(int limit = 20000);
+      longint deadline = now + limit;
+      while ((pad_open || !head_clock_on || head_now < stall_until) && now < deadline)
+        @(core_edge);
+      if (pad_open)
+        fail("the completion of a line cut by a core reset did not end");
+      wait_cycles(300);
+    endtask
+
     task expect_flush_alone(logic [31:0] data, string when);
       if (data[3:0] != 4'b1000)
         fail($sformatf("STATUS %08h %s, expected FLUSH alone in bits 3 to 0", data, when));
@@ -2838,10 +2869,9 @@ package nde_bench_pkg;
     // held for the flush, a tick in the hold is ignored, and the first strobe
     // after the flush starts line 0 at once, within the latency bound.
     task run_flush_start();
-      int          period = stretch * 1100;
+      int          period = steady_period();
       int          bound  = (lanes == 4) ? 12 : 13;
       longint      last_low;
-      longint      deadline;
       longint      offset;
       logic [31:0] data;
       bit          held;
@@ -2857,11 +2887,7 @@ package nde_bench_pkg;
         fail("START after a full FIFO's core reset not held for the flush");
       start_release();
 
-      // the cut line's completion and raster line 0 come first
-      deadline = now + 20000;
-      while ((pad_open || !head_clock_on) && now < deadline)
-        @(core_edge);
-      wait_cycles(300);
+      wait_completion();
 
       encoder_start(period, 20);
       wait_head_words(0, 8);
@@ -2872,7 +2898,9 @@ package nde_bench_pkg;
       if (data > bound)
         fail($sformatf("LATENCY %0d of the first line after a START held for the flush, over %0d",
                        data, bound));
-      if (offset < data || offset > data + 1 + head_in_core(3))
+      // The word crosses behind the write pointer's register, up to a head
+      // cycle of phase, two synchronizer stages and head_valid's register.
+      if (offset < data || offset > data + 3 + head_in_core(4))
         fail($sformatf("first head word %0d cycles after the first strobe, LATENCY %0d", offset,
                        data));
       wait_print_end();
@@ -2887,7 +2915,6 @@ package nde_bench_pkg;
       int          total;
       longint      last_low;
       longint      capture;
-      longint      deadline;
       real         core_period, reg_period;
       logic [31:0] data;
       bit          held;
@@ -2903,10 +2930,7 @@ package nde_bench_pkg;
       if (!held)
         fail("START after a full FIFO's core reset not held for the flush");
       start_release();
-      deadline = now + 20000;
-      while ((pad_open || !head_clock_on) && now < deadline)
-        @(core_edge);
-      wait_cycles(300);
+      wait_completion();
       clock_periods(core_period, reg_period);
 
       // line 0 behind the FLAGS write, line 1 plain
@@ -2982,7 +3006,8 @@ package nde_bench_pkg;
         fail("START after a second core reset not held for the flush");
       head_clock_start();
       start_release();
-      encoder_start(stretch * 1100, 20);
+      wait_completion();
+      encoder_start(steady_period(), 20);
       wait_print_end();
       encoder_stop();
     endtask
@@ -3008,7 +3033,8 @@ package nde_bench_pkg;
       if (!data[STATUS_BUSY])
         fail($sformatf("STATUS %08h after a head reset with START held", data));
       start_release();
-      encoder_start(stretch * 1100, 20);
+      wait_completion();
+      encoder_start(steady_period(), 20);
       wait_print_end();
       if (!sb.printed.exists(0) || sb.printed[0].size() != POSITIONS)
         fail("line 0 of a START held through a head reset did not reach the head port whole");
