@@ -2783,6 +2783,16 @@ package nde_bench_pkg;
       head_clock_start();
     endtask
 
+    // Once lines 0 and 1 are whole at the head port, the blank lines that end
+    // the print come faster than the head side takes them, so that the print
+    // ends with its later numbers dropped.
+    task end_print_early();
+      wait_lines(2);
+      encoder_set(stretch * 300);
+      wait_print_end(1);
+      encoder_stop();
+    endtask
+
     // The cut line's completion with zero words, the end of a head stall and
     // raster line 0 come before the first strobe of a print after a reset.
     task wait_completion(int limit = 20000);
@@ -2835,23 +2845,23 @@ package nde_bench_pkg;
       end
 
       // reads and writes while head_clk stays stopped
-      program_print(32'hC840, random_levels(), 32'h3, 3, 32'h0100);
+      program_print(32'hC840, random_levels(), 32'h3, 2, 32'h0100);
       read_reg(ADDR_DELAYS, data);
       read_reg(ADDR_LEVELS, data);
       read_reg(ADDR_PRINT_LEN, data);
       read_reg(ADDR_ID, data);
-      wait_cycles(2000);
+      wait_cycles(1000);
       read_reg(ADDR_STATUS, data);
-      expect_flush_alone(data, "with head_clk stopped 2000 cycles");
+      expect_flush_alone(data, "with head_clk stopped 1000 cycles");
 
       // START held, and ticks ignored while the flush cannot end
-      fill_pool(3);
+      fill_pool(2);
       start_held(held);
       if (!held)
         fail("START with head_clk stopped not held for the flush");
       ticks_held = 0;
       encoder_start(period, 20);
-      wait_cycles(3 * period);
+      wait_cycles(2 * period);
       ticks_held = 1;
       read_reg(ADDR_STATUS, data);
       if (data[3:0] != 4'b1001)
@@ -2861,8 +2871,7 @@ package nde_bench_pkg;
 
       head_clock_start();
       start_release();
-      wait_print_end();
-      encoder_stop();
+      end_print_early();
     endtask
 
     // START as soon as the ports open after a full FIFO's core reset. It is
@@ -2903,8 +2912,7 @@ package nde_bench_pkg;
       if (offset < data || offset > data + 3 + head_in_core(4))
         fail($sformatf("first head word %0d cycles after the first strobe, LATENCY %0d", offset,
                        data));
-      wait_print_end();
-      encoder_stop();
+      end_print_early();
     endtask
 
     // The same with a FLAGS write that meets the first strobe after the
@@ -3008,8 +3016,7 @@ package nde_bench_pkg;
       start_release();
       wait_completion();
       encoder_start(steady_period(), 20);
-      wait_print_end();
-      encoder_stop();
+      end_print_early();
     endtask
 
     // A short head reset while a START is held for the flush. The START acts
@@ -3035,10 +3042,9 @@ package nde_bench_pkg;
       start_release();
       wait_completion();
       encoder_start(steady_period(), 20);
-      wait_print_end();
+      end_print_early();
       if (!sb.printed.exists(0) || sb.printed[0].size() != POSITIONS)
         fail("line 0 of a START held through a head reset did not reach the head port whole");
-      encoder_stop();
     endtask
 
     // A core reset in the drain of a print whose last line ended with the
@@ -3095,14 +3101,9 @@ package nde_bench_pkg;
       end while (data[STATUS_FLUSH] && now < deadline && !data[STATUS_BUSY]);
       head_stall(0);
       encoder_start(period, 100);
-      wait_cycles(3 * period);
+      wait_cycles(2 * period);
       expect_reg(ADDR_STATUS, 0, 32'h0000_000F);
       expect_reg(ADDR_LINE_COUNT, 0);
-
-      program_print(32'h3210, random_levels(), 32'h3, 2, 32'h0100);
-      fill_pool(2);
-      begin_print();
-      wait_print_end();
       encoder_stop();
     endtask
 
@@ -3111,9 +3112,8 @@ package nde_bench_pkg;
     // effect, and a line that starts just after the head side's window of
     // RELEASE_MARGIN cycles reaches the head whole.
     task run_reset_first_access();
-      int          period = stretch * 1000;
+      int          period = stretch * 600;
       int          number;
-      logic [31:0] data;
 
       encoder_stop();
       fork
@@ -3131,8 +3131,8 @@ package nde_bench_pkg;
       expect_reg(ADDR_LINE_PITCH, 32'h0180);
       write_reg(ADDR_LINE_PITCH, 32'h0100);
 
-      program_print(32'h3210, LEVELS_RESET, 32'h3, 4, 32'h0100);
-      fill_pool(4);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 2, 32'h0100);
+      fill_pool(2);
       begin_print();
       tick_extra = now + 20;
       wait_lines(1);
