@@ -46,6 +46,7 @@ package nde_model_pkg;
   localparam int STATUS_BUSY    = 0;
   localparam int STATUS_ACTIVE  = 1;
   localparam int STATUS_DRAIN   = 2;
+  localparam int STATUS_FLUSH   = 3;
   localparam int STATUS_WAITED  = 8;
   localparam int STATUS_DROPPED = 9;
   localparam int STATUS_LATE    = 10;

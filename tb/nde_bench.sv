@@ -157,6 +157,14 @@ package nde_bench_pkg;
     int             sticky_late       = 0;
     int             sticky_timeout    = 0;
 
+    // head FIFO flush after a core reset
+    bit             head_clock_on     = 1;
+    bit             core_reset_missed = 0;
+    bit             scoreboard_reset  = 0;
+    longint         head_at_reset     = -100000;
+    bit             ticks_held        = 0;
+    bit             last_start_held   = 0;
+
     function void fail(string text);
       errors++;
       if (messages < 40)
@@ -186,7 +194,7 @@ package nde_bench_pkg;
       bit     tick = 0;
 
       if (encoder_on && c >= tick_next) begin
-        tick = 1;
+        tick = !ticks_held;
         tick_next = c + tick_period;
       end
       if (c == tick_extra || c == tick_early)
@@ -229,6 +237,12 @@ package nde_bench_pkg;
                                    logic raster_ready);
 
       if (!rst_n) begin
+        if (core_reset_last != c - 1) begin
+          core_reset_missed = 1;
+          if (!head_clock_on)
+            reset_scoreboard_early();
+        end
+        head_at_reset   = head_now;
         core_reset_last = c;
         print_may_run   = 0;
         raster_on       = 0;
@@ -360,10 +374,15 @@ package nde_bench_pkg;
       return stretch * ((head_line > 1000) ? head_line : 1000);
     endfunction
 
-    // After a core reset the ports wait for the error-row clear alone. The
-    // head FIFO's flush holds back only a START.
+    // After a core reset the ports wait for the error-row clear alone
     function longint ports_closed_until();
       return core_reset_last + 2 + 512;
+    endfunction
+
+    // The flush that a core reset starts reads out at most the FIFO's depth,
+    // one word a head cycle, and a head reset during it starts it again.
+    function bit flush_may_run();
+      return head_now - head_at_reset < fifo_depth + 20;
     endfunction
 
     task encoder_start(int period, int first = 20);
@@ -458,6 +477,13 @@ package nde_bench_pkg;
 
       if (!head_rst_n) begin
         head_reset_last = head_cycle;
+        core_reset_missed = 0;
+        if (pad_open) begin
+          pad_open   = 0;
+          sb.pad_end = now;
+        end
+        if (flush_may_run())
+          head_at_reset = head_now;
         if (!head_cut_open) begin
           sb.head_cut(now);
           head_cut_open = 1;
@@ -483,10 +509,16 @@ package nde_bench_pkg;
 
       // The head side does not see a core reset, so its own word count goes
       // on. A line open at the reset must be completed with zero words,
-      // after the few that were on their way.
-      if (core_low_heads == 4) begin
-        sb.head_cut(now);
-        sb.core_reset();
+      // after the few that were on their way. A core reset shorter than four
+      // head cycles, or one while head_clk was stopped, is taken at the first
+      // head edge after it.
+      if (core_low_heads == 4 || (core_reset_missed && rst_n)) begin
+        core_reset_missed = 0;
+        if (!scoreboard_reset) begin
+          sb.head_cut(now);
+          sb.core_reset();
+        end
+        scoreboard_reset = 0;
         head_quiet    = 1;
         quiet_release = NEVER;
         pad_open      = (head_index != 0) || (head_valid === 1'b1);
@@ -607,6 +639,7 @@ package nde_bench_pkg;
                       output longint ack_cycle, output bit acked, output nde_event ev);
       int     limit = 2000;
       longint req_reg;
+      longint opened;
 
       while (reg_busy)
         @(reg_edge);
@@ -622,8 +655,13 @@ package nde_bench_pkg;
       if (write && (nde_registers::is_flags(addr) || shapes_lines(addr)))
         ev = sb.open_write(addr, wdata, now);
 
-      acked = 0;
+      acked  = 0;
+      opened = -1;
       for (int n = 0; n < limit; n++) begin
+        if (now <= ports_closed_until())
+          opened = -1;
+        else if (opened < 0)
+          opened = reg_now;
         if (!seen_reg_rst_n)
           break;
         if (seen_ack === 1'b1) begin
@@ -636,9 +674,11 @@ package nde_bench_pkg;
       rdata = seen_rdata;
       if (!acked && seen_reg_rst_n)
         fail($sformatf("no acknowledge for %s of %03h", write ? "a write" : "a read", addr));
-      if (acked && !nde_registers::is_flags(addr) && reg_now - req_reg > 16 &&
-          ports_closed_until() < req_cycle)
-        fail($sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg));
+      if (acked && !nde_registers::is_flags(addr) && opened >= 0 && reg_now - opened > 16)
+        fail((opened == req_reg) ?
+             $sformatf("access to %03h took %0d register cycles", addr, reg_now - req_reg) :
+             $sformatf("access to %03h acknowledged %0d register cycles after the error-row clear",
+                       addr, reg_now - opened));
 
       out_req = 0;
       if (acked) begin
@@ -795,6 +835,8 @@ package nde_bench_pkg;
           fail($sformatf("STATUS read at %0d: BUSY low during a print", r.req));
         if (last_end != NEVER && r.req > last_end + 64 && busy)
           fail($sformatf("STATUS read at %0d: BUSY high after the print", r.req));
+        if (r.req > print_start_ack + 4 && r.value[STATUS_FLUSH])
+          fail($sformatf("STATUS read at %0d: FLUSH high during a print", r.req));
       end
       status_reads.delete();
     endfunction
@@ -838,6 +880,7 @@ package nde_bench_pkg;
       @(core_edge);
       out_rst_n = 1;
       wait_cycles(2 + 512 + 4);
+      head_at_reset = -100000;
     endtask
 
     // core reset alone; returns the last rising edge in reset
@@ -892,6 +935,12 @@ package nde_bench_pkg;
       bit          acked;
       nde_event    ev;
 
+      last_start_held = 0;
+      if (flush_may_run() && out_head_rst_n) begin
+        start_held(last_start_held);
+        start_release(extra_lines);
+        return;
+      end
       wait_tick_gap(200);
       print_may_run = 1;
       drain_armed   = 1;
@@ -948,7 +997,7 @@ package nde_bench_pkg;
       wait_print_done(limit);
       wait_cycles(300);
       read_reg(ADDR_STATUS, data);
-      if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
+      if (data[STATUS_BUSY] || data[STATUS_ACTIVE] || data[STATUS_FLUSH])
         fail($sformatf("STATUS %08h after the print's last line", data));
       if (data[STATUS_DRAIN] && !drain_open)
         fail($sformatf("STATUS %08h shows a drain with every line taken", data));
@@ -2205,7 +2254,7 @@ package nde_bench_pkg;
       wait_cycles(3 * period);
       expect_reg(ADDR_LINE_COUNT, length + HISTORY);
       expect_reg(ADDR_DROP_COUNT, 0);
-      expect_reg(ADDR_STATUS, 0, 32'h0000_0303);
+      expect_reg(ADDR_STATUS, 0, 32'h0000_030B);
       if (sb.late_min < 2)
         fail($sformatf("only %0d late lines made", sb.late_min));
       encoder_stop();
@@ -2400,7 +2449,8 @@ package nde_bench_pkg;
     task expect_drain_status(bit busy, bit drain, string when);
       logic [31:0] data;
       read_reg(ADDR_STATUS, data);
-      if (data[STATUS_BUSY] != busy || data[STATUS_DRAIN] != drain || data[STATUS_ACTIVE])
+      if (data[STATUS_BUSY] != busy || data[STATUS_DRAIN] != drain || data[STATUS_ACTIVE] ||
+          data[STATUS_FLUSH])
         fail($sformatf("STATUS %08h %s, expected BUSY %0d and DRAIN %0d", data, when, busy,
                        drain));
     endtask
@@ -2538,7 +2588,7 @@ package nde_bench_pkg;
         begin
           repeat (8) @(core_edge);
           read_reg(ADDR_STATUS, data);
-          if (data[2:0] != 0)
+          if (data[3:0] != 0)
             fail($sformatf("STATUS %08h in the first access after a core reset", data));
           if (last_ack < last_low + 2 + 512)
             fail("STATUS read answered inside the clear");
@@ -2641,7 +2691,7 @@ package nde_bench_pkg;
         fail("last drained word not taken");
       wait_cycles(40);
       read_reg(ADDR_STATUS, data);
-      if (data[2:0] != 0) begin
+      if (data[3:0] != 0) begin
         fail($sformatf("STATUS %08h after PRINT_LEN 0 met the held START", data));
         core_reset_pulse(24, last_low);
         wait_cycles(600);
@@ -2653,6 +2703,490 @@ package nde_bench_pkg;
       fill_pool(2);
       begin_print();
       wait_print_end();
+      encoder_stop();
+    endtask
+
+    // =========================================================================
+    // Flush of the head FIFO after a core reset
+    // =========================================================================
+
+    // While head_clk is stopped the head side cannot take a core reset, but
+    // the registers written after it must reach a fresh scoreboard, so the
+    // cut and the scoreboard's reset are taken at once.
+    function void reset_scoreboard_early();
+      if (scoreboard_reset)
+        return;
+      sb.head_cut(now);
+      sb.core_reset();
+      scoreboard_reset = 1;
+    endfunction
+
+    task head_clock_stop();
+      head_clock_on = 0;
+      sb.stall_end  = NEVER;
+      if (core_reset_missed)
+        reset_scoreboard_early();
+    endtask
+
+    task head_clock_start();
+      head_clock_on = 1;
+      @(head_edge);
+      sb.stall_end = now;
+    endtask
+
+    // A START written while the flush may still run. The cycle in which a
+    // held START acts is known only from STATUS, so ticks are held back from
+    // the write until the model's print begins. A tick placed in the hold
+    // comes before STATUS shows the flush, and must be ignored.
+    task start_held(output bit held, input bit tick_in_hold = 0);
+      logic [31:0] data;
+      longint      req_cycle, ack_cycle;
+      bit          acked;
+      nde_event    ev;
+
+      wait_tick_gap(200);
+      ticks_held    = 1;
+      print_may_run = 1;
+      status_reads.delete();
+      flag_accesses.delete();
+      reg_transfer(1, ADDR_CMD, 1, data, req_cycle, ack_cycle, acked, ev);
+      if (tick_in_hold) begin
+        tick_extra = now + 2;
+        wait_cycles(6);
+      end
+      read_reg(ADDR_STATUS, data);
+      held = data[STATUS_FLUSH];
+      if (!data[STATUS_BUSY] || data[STATUS_ACTIVE])
+        fail($sformatf("STATUS %08h after a START in the flush, expected BUSY 1 and LINE_ACTIVE 0",
+                       data));
+      if (tick_in_hold && !held)
+        fail($sformatf("STATUS %08h after a tick in the hold, FLUSH already low", data));
+    endtask
+
+    // Once STATUS shows FLUSH low, the held START has acted and the model's
+    // print begins.
+    task start_release(int extra_lines = 0, int limit = 40000);
+      logic [31:0] data;
+      longint      deadline = now + limit;
+      int          length   = int'(port_regs.print_len);
+
+      do begin
+        read_reg(ADDR_STATUS, data);
+        if (!data[STATUS_BUSY]) begin
+          fail($sformatf("STATUS %08h with a START held for the flush", data));
+          break;
+        end
+      end while (data[STATUS_FLUSH] && now < deadline);
+      if (data[STATUS_FLUSH])
+        fail($sformatf("FLUSH still high %0d cycles after a core reset", now - core_reset_last));
+
+      drain_armed = 1;
+      sb.start(length, raster_pool, now);
+      interp.start(port_regs.line_pitch);
+      raster_arm(length + extra_lines);
+      quiet_release   = now;
+      print_start_ack = now;
+      ticks_held      = 0;
+    endtask
+
+    // A print whose head side stalls in line 1 until the lanes hold with the
+    // FIFO full, cut by a core reset
+    task reset_with_full_fifo(int cycles, output longint last_low);
+      encoder_start(stretch * 1100);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 8);
+      head_stall(1500);
+      wait_cycles(700);
+      core_reset_pulse(cycles, last_low);
+      encoder_stop();
+    endtask
+
+    // Stops head_clk for as long as a flush of a number of words, begun when
+    // rst_n fell, needs to outlast the error-row clear by a margin. A full
+    // FIFO at four lanes and 60 MHz needs no stop, but two lanes or a faster
+    // head clock do, and the tests that need a held START then still get one.
+    task hold_flush_past_clear(longint fell, int words, int margin);
+      longint flush_end = fell + head_in_core(words);
+      longint target    = core_reset_last + 2 + 512 + margin;
+      if (flush_end >= target)
+        return;
+      head_clock_stop();
+      wait_cycles(int'(target - flush_end));
+      head_clock_start();
+    endtask
+
+    // Once lines 0 and 1 are whole at the head port, the blank lines that end
+    // the print come faster than the head side takes them, so that the print
+    // ends with its later numbers dropped.
+    task end_print_early();
+      wait_lines(2);
+      encoder_set(stretch * 300);
+      wait_print_end(1);
+      encoder_stop();
+    endtask
+
+    // The cut line's completion with zero words, the end of a head stall and
+    // raster line 0 come before the first strobe of a print after a reset.
+    task wait_completion(int limit = 20000);
+      longint deadline = now + limit;
+      while ((pad_open || !head_clock_on || head_now < stall_until) && now < deadline)
+        @(core_edge);
+      if (pad_open)
+        fail("the completion of a line cut by a core reset did not end");
+      wait_cycles(300);
+    endtask
+
+    task expect_flush_alone(logic [31:0] data, string when);
+      if (data[3:0] != 4'b1000)
+        fail($sformatf("STATUS %08h %s, expected FLUSH alone in bits 3 to 0", data, when));
+    endtask
+
+    // head_clk stops with the head side out of reset and the FIFO holding
+    // words, and a core reset follows. The register port works after the
+    // clear, FLUSH stays high while head_clk is stopped and a START is held,
+    // also against ticks. Once head_clk runs the flush ends and the print
+    // follows whole.
+    task run_flush_clock_stop();
+      int          period = stretch * 1000;
+      int          earlier_errors;
+      longint      last_low;
+      logic [31:0] data;
+      bit          held;
+
+      encoder_start(period);
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      wait_head_words(1, 100);
+      head_clock_stop();
+      wait_cycles(600);
+
+      earlier_errors = errors;
+      fork
+        core_reset_pulse(24, last_low);
+        begin
+          repeat (8) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a core reset with head_clk stopped");
+        end
+      join
+      encoder_stop();
+      if (errors > earlier_errors) begin
+        head_clock_start();
+        return;
+      end
+
+      // reads and writes while head_clk stays stopped
+      program_print(32'hC840, random_levels(), 32'h3, 2, 32'h0100);
+      read_reg(ADDR_DELAYS, data);
+      read_reg(ADDR_LEVELS, data);
+      read_reg(ADDR_PRINT_LEN, data);
+      read_reg(ADDR_ID, data);
+      wait_cycles(1000);
+      read_reg(ADDR_STATUS, data);
+      expect_flush_alone(data, "with head_clk stopped 1000 cycles");
+
+      // START held, and ticks ignored while the flush cannot end
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START with head_clk stopped not held for the flush");
+      ticks_held = 0;
+      encoder_start(period, 20);
+      wait_cycles(2 * period);
+      ticks_held = 1;
+      read_reg(ADDR_STATUS, data);
+      if (data[3:0] != 4'b1001)
+        fail($sformatf("STATUS %08h with START held and head_clk stopped, expected FLUSH and BUSY",
+                       data));
+      expect_reg(ADDR_LINE_COUNT, 0);
+
+      head_clock_start();
+      start_release();
+      end_print_early();
+    endtask
+
+    // START as soon as the ports open after a full FIFO's core reset. It is
+    // held for the flush, a tick in the hold is ignored, and the first strobe
+    // after the flush starts line 0 at once, within the latency bound.
+    task run_flush_start();
+      int          period = steady_period();
+      int          bound  = (lanes == 4) ? 12 : 13;
+      longint      last_low;
+      longint      offset;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 150);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held, 1);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      start_release();
+
+      wait_completion();
+
+      encoder_start(period, 20);
+      wait_head_words(0, 8);
+      read_reg(ADDR_LATENCY, data);
+      offset = sb.collected_first - sb.strobe[0];
+      note($sformatf("first strobe after a START held for the flush: LATENCY %0d, first head word +%0d",
+                     data, offset));
+      if (data > bound)
+        fail($sformatf("LATENCY %0d of the first line after a START held for the flush, over %0d",
+                       data, bound));
+      // The word crosses behind the write pointer's register, up to a head
+      // cycle of phase, two synchronizer stages and head_valid's register.
+      if (offset < data || offset > data + 3 + head_in_core(4))
+        fail($sformatf("first head word %0d cycles after the first strobe, LATENCY %0d", offset,
+                       data));
+      end_print_early();
+    endtask
+
+    // The same with a FLAGS write that meets the first strobe after the
+    // flush. Its line start is found against a plain line 1 at the head port.
+    task run_flush_start_flag();
+      int          position = 6;
+      int          latency[2];
+      int          total;
+      longint      last_low;
+      longint      capture;
+      real         core_period, reg_period;
+      logic [31:0] data;
+      bit          held;
+      bit          shown;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 150);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held, 1);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      start_release();
+      wait_completion();
+      clock_periods(core_period, reg_period);
+
+      // line 0 behind the FLAGS write, line 1 plain
+      wait_capture_edge(core_period, reg_period, capture);
+      tick_extra = capture + 2;
+      write_flags(position, 4'b1001);
+      if (flag_accesses[$].req != capture)
+        fail($sformatf("FLAGS write captured at %0d, expected %0d", flag_accesses[$].req, capture));
+      read_reg(ADDR_LATENCY, data);
+      latency[0] = int'(data);
+      wait_line(0, shown);
+      wait_cycles(400);
+      tick_extra = now + 4;
+      wait_cycles(100);
+      read_reg(ADDR_LATENCY, data);
+      latency[1] = int'(data);
+      wait_line(1, shown);
+      if (!shown || !sb.line_first_ns.exists(0))
+        return;
+
+      total = latency[1] + int'((offset_ns(0) - offset_ns(1)) / core_period);
+      note($sformatf("FLAGS write at the first strobe after the flush: start +%0d, first head word +%0d",
+                     total - latency[0], total));
+      if (total - latency[0] <= 0)
+        fail("the FLAGS write did not hold the first line start after the flush");
+      if (total > 16)
+        fail($sformatf("first line after the flush: first head word written %0d cycles after its strobe with a flag access, over 16",
+                       total));
+      encoder_start(stretch * 600);
+      wait_print_end();
+      encoder_stop();
+    endtask
+
+    // A second core reset during the flush, with a START held. head_clk is
+    // stopped from the first reset on, so the flush is still running at the
+    // second. The second clear cancels the START and FLAGS stays high until
+    // head_clk runs and the flush ends.
+    task run_flush_second_reset();
+      int          earlier_errors;
+      longint      first_low, second_low;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, first_low);
+      head_clock_stop();
+      earlier_errors = errors;
+      write_reg(ADDR_PRINT_LEN, 2);
+      if (errors > earlier_errors) begin
+        head_clock_start();
+        return;
+      end
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START after a core reset not held for the flush");
+
+      fork
+        core_reset_pulse(4, second_low);
+        begin
+          repeat (2) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a second core reset in the flush");
+        end
+      join
+      read_reg(ADDR_PRINT_LEN, data);
+      wait_cycles(1000);
+      read_reg(ADDR_STATUS, data);
+      expect_flush_alone(data, "1000 cycles after a second core reset in the flush");
+
+      write_reg(ADDR_PRINT_LEN, 2);
+      start_held(held);
+      if (!held)
+        fail("START after a second core reset not held for the flush");
+      head_clock_start();
+      start_release();
+      wait_completion();
+      encoder_start(steady_period(), 20);
+      end_print_early();
+    endtask
+
+    // A short head reset while a START is held for the flush. The START acts
+    // only after the head side's own flush, so line 0 reaches the head whole.
+    task run_flush_head_reset();
+      longint      last_low;
+      logic [31:0] data;
+      bit          held;
+
+      reset_with_full_fifo(4, last_low);
+      fork
+        hold_flush_past_clear(last_low - 4, fifo_depth - 8, 300);
+      join_none
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START after a full FIFO's core reset not held for the flush");
+      head_reset_pulse(3);
+      read_reg(ADDR_STATUS, data);
+      if (!data[STATUS_BUSY])
+        fail($sformatf("STATUS %08h after a head reset with START held", data));
+      start_release();
+      wait_completion();
+      encoder_start(steady_period(), 20);
+      end_print_early();
+      if (!sb.printed.exists(0) || sb.printed[0].size() != POSITIONS)
+        fail("line 0 of a START held through a head reset did not reach the head port whole");
+    endtask
+
+    // A core reset in the drain of a print whose last line ended with the
+    // head side stalled, so the FIFO holds its tail, and with a START held for
+    // the drain. The reset cancels that START, and after the clear STATUS
+    // shows the flush alone.
+    task run_flush_drain_reset();
+      int          period = stretch * 1217;
+      int          words  = fifo_depth - 16;
+      longint      last_low;
+      longint      deadline;
+      logic [31:0] data;
+
+      encoder_start(period);
+      program_print(32'h3210, random_levels(), 32'h3, 1, 32'h0100);
+      fill_pool(1);
+      begin_print();
+      raster_stop_at(0, 100);
+      drop_last_number(period);
+      wait_head_words(sb.last_line() - 1, POSITIONS - words, 10 * period);
+      head_stall(40000);
+      encoder_stop();
+
+      deadline = now + 4000;
+      do
+        read_reg(ADDR_STATUS, data);
+      while (!data[STATUS_DRAIN] && now < deadline);
+      if (!data[STATUS_DRAIN])
+        fail($sformatf("STATUS %08h, no drain after the last line with the head side stalled",
+                       data));
+      write_reg(ADDR_CMD, 1);
+      expect_drain_status(1, 1, "with START held in the drain");
+
+      fork
+        begin
+          core_reset_pulse(4, last_low);
+          fork
+            hold_flush_past_clear(last_low - 4, words, 100);
+          join_none
+        end
+        begin
+          repeat (2) @(core_edge);
+          read_reg(ADDR_STATUS, data);
+          expect_flush_alone(data, "in the first access after a core reset in the drain");
+        end
+      join
+
+      // the cancelled START stays cancelled after the flush
+      deadline = now + 20000;
+      do begin
+        read_reg(ADDR_STATUS, data);
+        if (data[STATUS_BUSY])
+          fail($sformatf("STATUS %08h, a START cancelled by a core reset is held", data));
+      end while (data[STATUS_FLUSH] && now < deadline && !data[STATUS_BUSY]);
+      head_stall(0);
+      encoder_start(period, 100);
+      wait_cycles(2 * period);
+      expect_reg(ADDR_STATUS, 0, 32'h0000_000F);
+      expect_reg(ADDR_LINE_COUNT, 0);
+      encoder_stop();
+    endtask
+
+    // Accesses in the first cycle after a register reset and after a head
+    // reset. A write in the register side's first cycle out of reset takes
+    // effect, and a line that starts just after the head side's window of
+    // RELEASE_MARGIN cycles reaches the head whole.
+    task run_reset_first_access();
+      int          period = stretch * 600;
+      int          number;
+
+      encoder_stop();
+      fork
+        begin
+          @(reg_edge);
+          out_reg_rst_n = 0;
+          @(reg_edge);
+          out_reg_rst_n = 1;
+        end
+        begin
+          repeat (4) @(reg_edge);
+          write_reg(ADDR_LINE_PITCH, 32'h0180);
+        end
+      join
+      expect_reg(ADDR_LINE_PITCH, 32'h0180);
+      write_reg(ADDR_LINE_PITCH, 32'h0100);
+
+      program_print(32'h3210, LEVELS_RESET, 32'h3, 2, 32'h0100);
+      fill_pool(2);
+      begin_print();
+      tick_extra = now + 20;
+      wait_lines(1);
+      wait_cycles(period);
+      tick_extra = now + 4;
+      wait_lines(2);
+      wait_cycles(period);
+
+      // the release seen at the head port, then a strobe just past the window
+      head_reset_pulse(2);
+      while (head_cut_open)
+        @(head_edge);
+      tick_extra = sb.cut_release + RELEASE_MARGIN + 1;
+      number = sb.strobe.size();
+      wait_cycles(RELEASE_MARGIN + 40);
+      encoder_start(period, period);
+      wait_print_end();
+      if (!sb.printed.exists(number) || sb.printed[number].size() != POSITIONS)
+        fail($sformatf("line %0d, started %0d cycles after the head side left reset, not printed whole",
+                       number, RELEASE_MARGIN + 1));
       encoder_stop();
     endtask
 
@@ -2738,6 +3272,13 @@ package nde_bench_pkg;
         "drain_reset": run_drain_reset();
         "drain_pulse": run_drain_pulse();
         "drain_cancel": run_drain_cancel();
+        "flush_clock_stop": run_flush_clock_stop();
+        "flush_start": run_flush_start();
+        "flush_start_flag": run_flush_start_flag();
+        "flush_second_reset": run_flush_second_reset();
+        "flush_head_reset": run_flush_head_reset();
+        "flush_drain_reset": run_flush_drain_reset();
+        "reset_first_access": run_reset_first_access();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
