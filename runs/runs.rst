@@ -184,5 +184,8 @@ The records are:
   no row in the table above): 9 pass, and latency, reset_core and
   raster_end's runs fail. With the bench scaled by lane count and release
   2.1's RTL all 12 pass, and the two-lane synthesis has 23,812 cells.
+* ``sky130_mutants.rst``: the sky130 configuration's mutants before and
+  after the tests reset_register and read_pointer (29 of 30 caught), and
+  why survivor 10 shows at no port.
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.

@@ -240,14 +240,14 @@ Open:
   first head word after 16 cycles (runs/two_lanes.rst). Under release 2.0
   it took 17. It is synthesized once (`make synth-two-lanes`, 23,812 cells
   with the ten SRAMs) and not laid out.
-* Runs of the sky130 configuration's own mutants (`signoff run
-  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) passed
-  their thresholds with three survivors, 10, 14 and 15: a clock inverted
-  at one head FIFO entry's gate and at a read-pointer synchronizer stage,
-  and test_mode stuck at 1 in the register side's reset synchronizer. The
-  testbench is locked for this release, so they stay listed, each with the
-  test that it needs (runs/speed130_function.rst, section 5). IHP's
-  mutants, which CI runs, are all caught.
+* The sky130 configuration's own mutants (`signoff run
+  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) are caught
+  29 of 30. The tests reset_register and read_pointer catch 14 (test_mode
+  stuck at 1 in the register side's reset synchronizer) and 15 (a clock
+  inverted at a read-pointer synchronizer stage). Survivor 10, a clock
+  inverted at one head FIFO entry's gate, loads the same word half a cycle
+  early and shows at no port in a zero-delay simulation
+  (runs/sky130_mutants.rst). IHP's mutants, which CI runs, are all caught.
 * The project's latency check at the clock-tree stage (`make checks-cts`,
   not in CI or `make signoff`) fails on r27's tree: on its own wire
   estimate of the placed DEF it reads the flops at 2.107 to 2.469 ns and
