@@ -913,6 +913,12 @@ subtraction, which the trial placements read first, kept +0.49, +0.15 and
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
+Release 2.1 keeps release 2.0's outline, keep-out, macro places, pins, scan
+bands and SRAM clock branches. Its RTL changes the register port's START
+hold, the flush flag that STATUS reads, the ports' wait after a core reset
+and the flag access's hold of the line start (review findings 54 to 56),
+which add a few gates and no flop to the register port and the error row.
+
 The keep-out is narrower than it is tall, 0.63 to 1. Its width sets the
 spine's (section 7.2), and the spine's north end was the first place to
 overflow in every placement of run r11 with a keep-out of 1.04 to 1.
