@@ -748,7 +748,8 @@ Liberty views of the SRAMs, and the specification and testbench of release
 earlier sections. Findings 48 to 50 and 53 are fixed in the first step of
 the release, before the testbench is locked, and findings 51 and 52 were
 carried into the closure, which closed them (run r27,
-runs/r27_release20.rst). Finding 54 stays open in release 2.0.
+runs/r27_release20.rst). Finding 54 stayed open in release 2.0 and is
+closed by release 2.1 (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -840,15 +841,75 @@ runs/r27_release20.rst). Finding 54 stays open in release 2.0.
        acknowledged. The register port of release 1.3 waited for the
        error-row clear alone.
      - Medium
-     - Kept for release 2.0 as an open weakness, because the locked
-       testbench holds the ports' wait for the flush. The integration notes
-       require head_rst_n to be held asserted while head_clk is stopped,
-       which ends the wait (spec 3.7). In a later release the register port
-       will open after the error-row clear alone, and the first line start
-       of a print will wait for the flush.
-     - reset_full and the access bound after a core reset, with head_clk
-       running. No case stops head_clk.
+     - Open in release 2.0, whose locked testbench held the ports' wait
+       for the flush, with head_rst_n to be held asserted while head_clk
+       was stopped. Closed in release 2.1: the ports open after the
+       error-row clear alone, and a START written during the flush is held
+       until it ends (spec 3.7, interface 5, findings 55 and 56).
+     - flush_clock_stop (head_clk stopped through a core reset, registers
+       read and written, STATUS.FLUSH, then the print whole),
+       flush_second_reset, and the access bound of the clear alone in
+       every core reset test
 
 Finding 53 was found while the head FIFO was sized in the first step of
 release 2.0. Its fix was read in the review of that step, which gave
 finding 54.
+
+11. Review of release 2.1
+=========================
+
+Release 2.1 changes the register port's wait after a core reset and the
+flag access's hold of the line start, on release 2.0's floorplan. The change
+was reviewed against the requirements, sections 5 and 9 of the
+specification and release 2.0's interface, by working resets, head clock
+stops and the two-lane bounds through it. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 55
+     - A short core reset with 280 to 320 words in the head FIFO. The flush
+       ends 630 to 715 core cycles after rst_n falls and the clear about
+       520, so a START taken when the ports open gives a first strobe up to
+       about 200 cycles before the flush ends. Holding that strobe or its
+       line start gives about 212 cycles from strobe to first word against
+       16, and an idle line no longer starts in its strobe's cycle. With
+       head_clk stopped the strobe waits for the whole stop, every later
+       strobe drops, and line 0 prints wherever the paper then is.
+     - Medium
+     - The ports open after the clear, and a START written during the flush
+       is acknowledged and held, as one held for a drain is (BUSY shows
+       it, PRINT_LEN 0 cancels it). The print begins when the flush has
+       ended (spec 3.7, interface 5).
+     - flush_start and flush_start_flag (START during a full FIFO's
+       flush, first strobe's latency within 12, and 15 with a flag
+       access), flush_clock_stop, flush_cancel, flush_release_write,
+       flush_start_again
+   * - 56
+     - Core reset, clear ended, START held for the flush, then a short
+       head_rst_n pulse. If the wait ended when the head reset is seen, the
+       print would begin while the core side still discards words after
+       the head reset, and all 512 words of line 0 would be lost.
+     - Low
+     - The held START is released only when the head side is out of reset
+       and its own flush has ended, which is when the discard stops. While
+       the head side is held in reset, a START is not held, and the head
+       reset's rule applies (spec 3.7).
+     - flush_head_reset (line 0 whole), flush_head_held
+
+The review found the following sound: the 64-entry FIFO at two lanes (peak
+39, 44 as the core side sees it, hold at 56, pause allowance 12 head
+cycles), a second core reset during the flush, and a drain in progress at
+the core reset (flush_second_reset and flush_drain_reset cover them). It
+noted that a cut of the flag access's hold of the line start must not let a
+flag read take the error-row port from the lanes' first read, one cycle
+after the line start. The line now starts in the access's write cycle, so
+the access's read is two cycles behind it, and the error row's one-owner
+assertion holds in every run of the testbench.
