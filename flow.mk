@@ -230,8 +230,9 @@ insertion: $(FLOW_DIR)/6_final.odb flow/common/insertion.tcl
 OPENROAD ?= openroad
 CHECKS    = utilization keepout macros pins chains layers ties spares
 
-# $(call run_check,NAME,DEF,LOG): passes only on the check's own PASS line.
-run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
+# $(call run_check,NAME,DEF,LOG[,SESSION]): passes only on the check's own PASS
+# line. SESSION is the program that runs it, OpenROAD unless given.
+run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(or $(4),$(OPENROAD)) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(CHECK|FAIL)' $(3) | head -20; grep -q "^CHECK $(1) PASS" $(3) && exit $$status; exit 1
 
 checks: $(FLOW_DIR)/3_place.odb
@@ -239,21 +240,28 @@ checks: $(FLOW_DIR)/3_place.odb
 		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 
-# The clock tree is held to its limits on the stage's own DEF, with estimated
-# wires.
+# The clock tree is held to its limits on the stage's own DEF, with the wires
+# estimated in the layout tool as the stage estimated them when it chose the
+# SRAM clock taps. OpenROAD's own estimate of r27's tree put the flops 0.27 ns
+# later on average and the SRAM offsets at 0.382 to 0.603 ns, against the
+# stage's 0.407 to 0.550 ns.
+LAYOUT_SESSION = $(LAYOUT_TOOL) -threads $(FLOW_THREADS)
+
 checks-cts: $(FLOW_DIR)/4_cts.odb
-	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log)
+	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log,$(LAYOUT_SESSION))
 
 # Each check must fail on its own small bad case, named check_NAME_*.def, or
-# for the timing models check_models_*_CORNER.lib. The fanout tree builder
-# must keep the ports of its case, which sit behind placer buffers, on their
-# drivers with the same polarity.
+# for the timing models check_models_*_CORNER.lib. The latency cases are
+# placed, so they run as checks-cts runs. The fanout tree builder must keep
+# the ports of its case, which sit behind placer buffers, on their drivers
+# with the same polarity.
 TREE_CASE = tests/cases/fanout_trees_port.tcl
 
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
 		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
-		if ( $(call run_check,$$check,$$case,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
+		session="$(OPENROAD)"; [ $$check = latency ] && session="$(LAYOUT_SESSION)"; \
+		if ( $(call run_check,$$check,$$case,build/cases/$$name.log,$$session) ); then failed="$$failed $$name"; fi; \
 	done; \
 	for case in tests/cases/check_models_*_fast.lib; do \
 		name=$$(basename $$case _fast.lib); \
@@ -369,7 +377,7 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 SIGNOFF_OUT     = build/signoff/$(BLOCK)
 # --record renews runs/signoff.csv from this run, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-OWN_TARGETS  = checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
+OWN_TARGETS  = checks-cts checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit

@@ -15,19 +15,22 @@ set ::clock_tree_built 1
 foreach file $constraints { read_sdc $file }
 set_propagated_clock [all_clocks]
 source flow/common/procs.tcl
-read_wire_rc slow
 
-# Routed wires are extracted, a placed case is estimated, both at the slow
-# corner's capacitance scale.
+# Routed wires are extracted, a placed case is estimated as the flow's own
+# stages estimate it, both at the slow corner's capacitance scale.
 set routed 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
 if {$routed} {
+    read_wire_rc slow
     define_process_corner -ext_model_index 0 X
     set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] latency_[pid].spef]
     extract_routed $rcx_rules $spef {}
     read_spef [scaled_spef $spef slow]
     file delete $spef [file rootname $spef]_slow.spef
 } else {
+    # A small case comes without tracks, which the routing layers need.
+    if {![llength [$block getTrackGrids]]} { make_tracks }
+    read_wire_estimate slow
     estimate_parasitics -placement
 }
 

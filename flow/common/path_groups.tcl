@@ -16,8 +16,7 @@ if {$stage eq "3_place"} {
 } else {
     read_constraints_after_tree $sdc_files(func)
 }
-read_wire_rc slow
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate slow
 
 # The routed stage is timed on its extracted wires at sign-off's slow scale,
 # or on another extraction of the same layout named by GROUPS_SPEF (such as

@@ -234,6 +234,14 @@ proc read_wire_rc {corners} {
     }
 }
 
+# The wire estimate of every layout stage and of the tree stage's latency
+# check. The layout tool prices clock wires by the signal layers, so they are
+# set with the values.
+proc read_wire_estimate {corners} {
+    read_wire_rc $corners
+    set_routing_layers -signal $::route_min_layer-$::route_max_layer
+}
+
 # A copy of an extracted SPEF with the capacitance scale of one corner, as
 # sign-off reads it: the rules of the kit are nominal only.
 proc scaled_spef {spef corner} {

@@ -13,8 +13,7 @@ foreach lib $libs(fast) { read_liberty -corner fast $lib }
 read_db $::env(FLOW_DIR)/3_place.odb
 read_constraints $sdc_files(func)
 require_constrained
-read_wire_rc {slow fast}
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate {slow fast}
 set_dont_use $repair_dont_use
 
 # ------------------------------------------------------------------------------

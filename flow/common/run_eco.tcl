@@ -16,8 +16,7 @@ read_constraints_after_tree $sdc_files($mode)
 if {$mode eq "func"} {
     foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
 }
-read_wire_rc {slow fast}
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate {slow fast}
 set_dont_use $repair_dont_use
 
 extract_routed $rcx_rules $::env(FLOW_DIR)/eco_$mode.spef {slow fast}

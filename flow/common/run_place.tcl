@@ -11,8 +11,7 @@ set_thread_count $thread_count
 foreach lib $libs(slow) { read_liberty $lib }
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 read_constraints $sdc_files(func)
-read_wire_rc slow
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate slow
 set_dont_use $repair_dont_use
 
 source flow/$::env(FLOW_BLOCK)/place.tcl

@@ -10,8 +10,7 @@ set_thread_count $thread_count
 read_corners
 read_db $::env(FLOW_DIR)/5_grt.odb
 read_constraints_after_tree $sdc_files(func)
-read_wire_rc {slow fast}
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate {slow fast}
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
