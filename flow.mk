@@ -254,8 +254,11 @@ checks-cts: $(FLOW_DIR)/4_cts.odb
 # for the timing models check_models_*_CORNER.lib. The latency cases are
 # placed, so they run as checks-cts runs. The fanout tree builder must keep
 # the ports of its case, which sit behind placer buffers, on their drivers
-# with the same polarity.
+# with the same polarity. The global route gate must pass its met case and
+# stop on a missing or unreadable table, on tracks over capacity without a
+# report and on more edges over capacity than its limit.
 TREE_CASE = tests/cases/fanout_trees_port.tcl
+GRT_CASE  = tests/cases/grt_gate.tcl
 
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
@@ -270,6 +273,9 @@ check-cases:
 	$(OPENROAD) -no_init -exit $(TREE_CASE) > build/cases/fanout_trees_port.log 2>&1; \
 	grep -E '^(CASE|FAIL)' build/cases/fanout_trees_port.log; \
 	grep -q '^CASE fanout_trees_port PASS' build/cases/fanout_trees_port.log || failed="$$failed fanout_trees_port"; \
+	tclsh $(GRT_CASE) > build/cases/grt_gate.log 2>&1; \
+	grep -E '^(case|CASE|FAIL)' build/cases/grt_gate.log; \
+	grep -q '^CASE grt_gate PASS' build/cases/grt_gate.log || failed="$$failed grt_gate"; \
 	test -z "$$failed" || { echo "bad cases not met:$$failed"; exit 1; }
 
 # The routed database meets the same checks, and the clock's insertion delay

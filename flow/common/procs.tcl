@@ -155,26 +155,38 @@ proc require_supplies {block} {
     foreach net {VDD VSS} { check_power_grid -net $net }
 }
 
-# Gcell edges over capacity after a global route. The router writes its
-# congestion report only where some edge is over, so a report left by an
-# earlier run is removed first, and the router's own total from its final
-# table must agree with the report.
-proc global_route_overflow {report} {
+# Runs the global route or closes its incremental session, and returns what
+# the router printed. The router writes its congestion report only where some
+# edge is over, so a report left by an earlier run is removed first.
+proc global_route_logged {report args} {
     file delete $report
-    tee -quiet -variable ::global_route_output [list global_route -allow_congestion -verbose -congestion_report_file $report]
-    set total_line [regexp -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+\s*$} $::global_route_output]
-    if {![llength $total_line]} { error "global route: no final congestion table in the router's output" }
-    set total_line [string trim [lindex $total_line 0]]
+    tee -quiet -variable ::global_route_output [list global_route {*}$args -verbose -congestion_report_file $report]
+    return $::global_route_output
+}
+
+# Gcell edges over capacity, counted in the router's report, with the tracks
+# over capacity from the last congestion table in its output. A missing or
+# unreadable table stops the stage, and so do tracks over capacity without a
+# report, and a count over the limit where one is given. After an incremental
+# route the report can hold edges that the table no longer counts (two in the
+# first run of release 2.1), and the report's count is then taken.
+proc global_route_overflow {output report {limit ""}} {
+    set total_lines [regexp -all -inline -line {^Total\s+.*$} $output]
+    if {![llength $total_lines]} { error "global route: no final congestion table in the router's output" }
+    set total_line [string trim [lindex $total_lines end]]
+    if {![regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$} $total_line -> tracks]} {
+        error "global route: cannot read the congestion total \"$total_line\""
+    }
     puts $total_line
-    set tracks [string trim [lindex [split $total_line /] end]]
     set edges 0
     if {[file exists $report]} {
         set file [open $report]
         set edges [regexp -all {violation type:} [read $file]]
         close $file
     }
-    if {($tracks > 0) != ($edges > 0)} { error "global route: $tracks tracks over capacity, but $edges gcell edges in the report" }
+    if {$tracks > 0 && $edges == 0} { error "global route: $tracks tracks over capacity, but no gcell edge in the report" }
     puts "global route: $edges gcell edges over capacity by $tracks tracks"
+    if {$limit ne "" && $edges > $limit} { error "global route: $edges gcell edges over capacity, limit $limit" }
     return $edges
 }
 

@@ -23,10 +23,8 @@ file mkdir $reports
 foreach {layer adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set crowded [global_route_overflow $reports/5_grt_congestion.rpt]
-if {$crowded > $grt_overflow_limit} {
-    error "global route: $crowded gcell edges over capacity, limit $grt_overflow_limit"
-}
+set report $reports/5_grt_congestion.rpt
+global_route_overflow [global_route_logged $report -allow_congestion] $report
 
 # ------------------------------------------------------------------------------
 # Repair on routed estimates
@@ -39,7 +37,11 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
-global_route -end_incremental
+
+# The stage is judged on the routes that it writes, after the repair and the
+# incremental route have rerouted around the new cells.
+set report $reports/5_grt_congestion_repaired.rpt
+global_route_overflow [global_route_logged $report -end_incremental] $report $grt_overflow_limit
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -63,4 +63,5 @@ write_verilog $::env(FLOW_DIR)/3_place.v
 # A global route after the stage is written, to judge the channels and the
 # spine at placement. Its routes are not kept.
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
-global_route_overflow $reports/3_place_congestion.rpt
+set report $reports/3_place_congestion.rpt
+global_route_overflow [global_route_logged $report -allow_congestion] $report

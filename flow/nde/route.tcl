@@ -15,11 +15,11 @@ set grt_adjustments {
     Metal5  0.10
 }
 
-# The global route must leave no more gcell edges over capacity than the
-# plan's judge of a placement before detailed routing starts. Release 1.0
-# left 492 at the spine's edges and ran with a gate of 1,000. The fanout
-# trees and the smaller tree of repair buffers of release 1.1 leave 64 (run
-# r20).
+# The global route, as the stage's repair and incremental route leave it,
+# must have no more gcell edges over capacity than the plan's judge of a
+# placement before detailed routing starts. Release 1.0 left 492 at the
+# spine's edges and ran with a gate of 1,000. The fanout trees and the
+# smaller tree of repair buffers of release 1.1 leave 64 (run r20).
 set grt_overflow_limit  100
 
 # ------------------------------------------------------------------------------
