@@ -256,9 +256,11 @@ checks-cts: $(FLOW_DIR)/4_cts.odb
 # the ports of its case, which sit behind placer buffers, on their drivers
 # with the same polarity. The global route gate must pass its met case and
 # stop on a missing or unreadable table, on tracks over capacity without a
-# report and on more edges over capacity than its limit.
-TREE_CASE = tests/cases/fanout_trees_port.tcl
-GRT_CASE  = tests/cases/grt_gate.tcl
+# report and on more edges over capacity than its limit. The insertion
+# report must stop on its case, a flop that clk reaches with no edge.
+TREE_CASE      = tests/cases/fanout_trees_port.tcl
+GRT_CASE       = tests/cases/grt_gate.tcl
+INSERTION_CASE = tests/cases/insertion_no_arrival
 
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
@@ -276,6 +278,9 @@ check-cases:
 	tclsh $(GRT_CASE) > build/cases/grt_gate.log 2>&1; \
 	grep -E '^(case|CASE|FAIL)' build/cases/grt_gate.log; \
 	grep -q '^CASE grt_gate PASS' build/cases/grt_gate.log || failed="$$failed grt_gate"; \
+	INSERTION_CORNER=slow INSERTION_CASE=$(INSERTION_CASE) $(LAYOUT_SESSION) -no_init -exit flow/common/insertion.tcl \
+		> build/cases/insertion_no_arrival.log 2>&1 && failed="$$failed insertion_no_arrival"; \
+	grep -h '^Error.*has no arrival' build/cases/insertion_no_arrival.log || failed="$$failed insertion_no_arrival"; \
 	test -z "$$failed" || { echo "bad cases not met:$$failed"; exit 1; }
 
 # The routed database meets the same checks, and the clock's insertion delay

@@ -14,16 +14,28 @@ set_thread_count $thread_count
 
 set corner $::env(INSERTION_CORNER)
 foreach lib $libs($corner) { read_liberty $lib }
-read_db $::env(FLOW_DIR)/6_final.odb
-read_constraints_after_tree $sdc_files(func)
-read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
+
+# A bad case brings a placed DEF and its own constraints, and is timed
+# without wires.
+if {[info exists ::env(INSERTION_CASE)]} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    read_def $::env(INSERTION_CASE).def
+    read_constraints_after_tree [list $::env(INSERTION_CASE).sdc]
+} else {
+    read_db $::env(FLOW_DIR)/6_final.odb
+    read_constraints_after_tree $sdc_files(func)
+    read_spef [scaled_spef $::env(FLOW_DIR)/6_final.spef $corner]
+}
 
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set kinds [dict create registers {} srams {}]
     foreach pin [all_registers -clock $name -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e6} {
+        # A pin that no edge reaches reads -INF, not empty.
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             error "insertion: [get_full_name $pin] has no arrival of $name"
         }
         set kind [expr {[get_property [$pin instance] ref_name] in $macro_masters ? "srams" : "registers"}]
