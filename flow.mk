@@ -386,7 +386,9 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 # sign-off command and the project's own scripts. Each part runs even where
 # an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT     = build/signoff/$(BLOCK)
-# --record renews runs/signoff.csv from this run, after a change that moves the figures.
+# --record renews runs/signoff.csv from this run, after a change that moves
+# the figures. Sign-off keeps the rows of levels that it does not run, so the
+# file is removed first and holds this run's level alone.
 SIGNOFF_FLAGS ?=
 OWN_TARGETS  = checks-cts checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
 
@@ -394,6 +396,7 @@ signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
 	@failed=""; mkdir -p build/signoff; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),rm -f runs/signoff.csv;) \
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(SIGNOFF_OUT).log; \
 	for target in $(OWN_TARGETS); do \
