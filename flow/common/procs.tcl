@@ -209,6 +209,43 @@ proc write_stage {name} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Mean arrival at the clock pins of a clock's flops. SRAM clock pins are left
+# out, and so are pins that the clock does not reach.
+proc mean_flop_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} { error "mean_flop_arrival: no flop of $clock has an arrival" }
+    return [expr {$sum / $count}]
+}
+
+# The point 12 um outside an SRAM's pin edge, level with the middle of the
+# given pins, in database units, and the side of the macro that the pins are
+# on (-1 for its bottom edge, 1 for its top).
+proc pin_edge_point {inst iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
+        set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
+    }
+    set macro_box [$inst getBBox]
+    set side [expr {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax]) ? -1 : 1}]
+    return [list $x [expr {$y + $side * 12.0 * $dbu}] $side]
+}
+
+# ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 

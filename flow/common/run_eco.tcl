@@ -34,6 +34,7 @@ if {$mode eq "func" && [string match *_1_func.odb $::env(ECO_TO)]} {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival]} { lappend arrivals [list $arrival $pin] }
     }
+    set mean [mean_flop_arrival $balance_clock]
     set latest [tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 0 }]]
     set leaves {}
     foreach item $arrivals {
@@ -60,12 +61,6 @@ if {$mode eq "func" && [string match *_1_func.odb $::env(ECO_TO)]} {
 
     # An SRAM clocked earlier than its stated offset by more than the trim
     # aim gets a buffer in front of its clock pins.
-    set flop_arrivals {}
-    foreach item $arrivals {
-        set master [[[sta::sta_to_db_pin [lindex $item 1]] getInst] getMaster]
-        if {![$master isBlock]} { lappend flop_arrivals [lindex $item 0] }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
     set trimmed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -82,12 +77,9 @@ if {$mode eq "func" && [string match *_1_func.odb $::env(ECO_TO)]} {
         if {$offset <= [dict get $macro_clock_offset $master] + $macro_trim_aim} continue
         set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
         $net setDoNotTouch 0
-        set pin_box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
-        set macro_box [$inst getBBox]
-        set outward [expr {[$pin_box yCenter] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yCenter] ? -12.0 : 12.0}]
-        set x [expr {[$pin_box xCenter] / double($dbu)}]
-        set y [expr {[$pin_box yCenter] / double($dbu) + $outward}]
-        insert_buffer -buffer_cell $macro_trim_buffer -load_pins $pins -location [list $x $y] \
+        lassign [pin_edge_point $inst [lmap pin $pins { sta::sta_to_db_pin $pin }]] x y
+        insert_buffer -buffer_cell $macro_trim_buffer -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clock_trim_$trimmed -net_name clock_trim_$trimmed
         $net setDoNotTouch 1
         puts [format "eco clock: %s offset %.3f ns, stated %.2f ns, trimmed" [$inst getName] $offset [dict get $macro_clock_offset $master]]

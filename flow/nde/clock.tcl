@@ -161,17 +161,8 @@ proc attach_macro_clocks {block detached} {
     global macro_clock_offset macro_clock_buffer macro_clock_trials cts_trunk_clock
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-    # Mean arrival at the flops
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock [get_clocks $cts_trunk_clock] -clock_pins -edge_triggered] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival > 1e6} continue
-        set sum [expr {$sum + $arrival}]
-        incr count
-    }
-    set mean [expr {$sum / $count}]
-    puts [format "macro clock: mean arrival %.3f ns over %d flops" $mean $count]
+    set mean [mean_flop_arrival $cts_trunk_clock]
+    puts [format "macro clock: mean arrival %.3f ns over the flops" $mean]
 
     set by_inst [dict create]
     foreach iterm $detached { dict lappend by_inst [$iterm getInst] $iterm }
@@ -184,16 +175,8 @@ proc attach_macro_clocks {block detached} {
         set target [expr {$mean - [dict get $macro_clock_offset [[$inst getMaster] getName]]}]
 
         # Buffer just outside the pin edge
-        set x 0.0
-        set y 0.0
-        foreach iterm $iterms {
-            set box [$iterm getBBox]
-            set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
-            set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
-        }
-        set macro_box [$inst getBBox]
-        set outward [expr {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax]) ? -12.0 : 12.0}]
-        set y [expr {$y + $outward * $dbu - ($outward < 0 ? [$master getHeight] : 0)}]
+        lassign [pin_edge_point $inst $iterms] x y side
+        if {$side < 0} { set y [expr {$y - [$master getHeight]}] }
         set name clock_sram_[incr index]
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
