@@ -18,6 +18,9 @@ source flow/$::env(FLOW_BLOCK)/place.tcl
 share_ties [ord::get_db_block] $tie_max_loads $tie_max_span
 global_placement -timing_driven -density $place_density
 
+# Port flops move to their pins before the chains are stitched.
+place_port_flops [ord::get_db_block] $port_flop_ports
+
 # Chains follow the placement, so the stitch comes after it.
 scan_stitch [ord::get_db_block] $scan_chains $scan_band
 require_constrained

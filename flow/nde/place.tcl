@@ -110,75 +110,80 @@ create_blockage -region [list [expr {$spine_llx - 60.0}] $array_top [expr {$spin
 # Port flops at their pins
 # ------------------------------------------------------------------------------
 
-# The flops that drive the head and register outputs are placed in the row
-# nearest their pin and kept there (FIRM). Left to the placer they sat 430 to
-# 855 um from their pins in run r27, and head_valid and reg_ack each drove
-# about 0.1 pF of wire to the port, 0.5 ns of clock-to-output more than in
-# release 1.1. The wire moves to the flops' inputs, on head_clk and reg_clk.
+# The flops that drive the head and register outputs are moved to the row
+# nearest their pin once the rest is placed, and kept there (FIRM). Left to
+# the placer they sat 430 to 855 um from their pins in run r27, and
+# head_valid and reg_ack each drove about 0.1 pF of wire to the port, 0.5 ns
+# of clock-to-output more than in release 1.1. Fixed before global
+# placement instead, they moved the gather's placement and cost its paths
+# 0.39 ns of routed setup.
 set port_flop_ports {head_* reg_*}
 
-set registers [dict create]
-foreach cell [all_registers -edge_triggered] { dict set registers [[sta::sta_to_db_inst $cell] getName] 1 }
+proc place_port_flops {block patterns} {
+    set dbu [$block getDbUnitsPerMicron]
+    set registers [dict create]
+    foreach cell [all_registers -edge_triggered] { dict set registers [[sta::sta_to_db_inst $cell] getName] 1 }
 
-set port_flops {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set name [$bterm getName]
-    if {![llength [lmap pattern $port_flop_ports { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
-    set net [$bterm getNet]
-    set flop ""
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {[dict exists $registers [$inst getName]]} { set flop $inst; break }
-        if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
-        set net [[$inst findITerm A] getNet]
-    }
-    if {$flop eq ""} { error "place: output $name is not driven by a flop through buffers" }
-    set box [$bterm getBBox]
-    lappend port_flops [list $name $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Each flop takes the free sites closest to its pin in the nearest rows.
-set rows [lmap row [$block getRows] { list $row [[$row getBBox] yMin] [[$row getBBox] yMax] }]
-set taken [dict create]
-set farthest 0.0
-foreach entry $port_flops {
-    lassign $entry name flop pin_x pin_y
-    set width [[$flop getMaster] getWidth]
-    set nearest [lsort -real -index 0 [lmap row $rows {
-        lassign $row handle low high
-        list [expr {abs(($low + $high) / 2.0 - $pin_y)}] $handle
-    }]]
-    set best ""
-    foreach candidate [lrange $nearest 0 11] {
-        lassign $candidate row_distance row
-        set row_box [$row getBBox]
-        set site    [[$row getSite] getWidth]
-        set start   [expr {max([$row_box xMin], min([$row_box xMax] - $width, $pin_x - $width / 2))}]
-        set start   [expr {[$row_box xMin] + (($start - [$row_box xMin]) / $site) * $site}]
-        set spans   [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
-        for {set step 0} {$step < 800} {incr step} {
-            set x [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
-            if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-            set free 1
-            foreach span $spans {
-                if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
-            }
-            if {!$free} continue
-            set distance [expr {abs($x + $width / 2.0 - $pin_x) + $row_distance}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row $x] }
-            break
+    set port_flops {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        set name [$bterm getName]
+        if {![llength [lmap pattern $patterns { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+        set net [$bterm getNet]
+        set flop ""
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            if {[dict exists $registers [$inst getName]]} { set flop $inst; break }
+            if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm A] getNet]
         }
+        if {$flop eq ""} { error "place: output $name is not driven by a flop through buffers" }
+        set box [$bterm getBBox]
+        lappend port_flops [list $name $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {$best eq ""} { error "place: no free site near output $name" }
-    lassign $best distance row x
-    dict lappend taken $row [list $x [expr {$x + $width}]]
-    $flop setOrient [$row getOrient]
-    $flop setLocation $x [[$row getBBox] yMin]
-    $flop setPlacementStatus FIRM
-    set farthest [expr {max($farthest, $distance / $dbu)}]
+
+    # Each flop takes the free sites closest to its pin in the nearest rows.
+    set rows [lmap row [$block getRows] { list $row [[$row getBBox] yMin] [[$row getBBox] yMax] }]
+    set taken [dict create]
+    set farthest 0.0
+    foreach entry $port_flops {
+        lassign $entry name flop pin_x pin_y
+        set width [[$flop getMaster] getWidth]
+        set nearest [lsort -real -index 0 [lmap row $rows {
+            lassign $row handle low high
+            list [expr {abs(($low + $high) / 2.0 - $pin_y)}] $handle
+        }]]
+        set best ""
+        foreach candidate [lrange $nearest 0 11] {
+            lassign $candidate row_distance row
+            set row_box [$row getBBox]
+            set site    [[$row getSite] getWidth]
+            set start   [expr {max([$row_box xMin], min([$row_box xMax] - $width, $pin_x - $width / 2))}]
+            set start   [expr {[$row_box xMin] + (($start - [$row_box xMin]) / $site) * $site}]
+            set spans   [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+            for {set step 0} {$step < 800} {incr step} {
+                set x [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site}]
+                if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+                set free 1
+                foreach span $spans {
+                    if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+                }
+                if {!$free} continue
+                set distance [expr {abs($x + $width / 2.0 - $pin_x) + $row_distance}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row $x] }
+                break
+            }
+        }
+        if {$best eq ""} { error "place: no free site near output $name" }
+        lassign $best distance row x
+        dict lappend taken $row [list $x [expr {$x + $width}]]
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [[$row getBBox] yMin]
+        $flop setPlacementStatus FIRM
+        set farthest [expr {max($farthest, $distance / $dbu)}]
+    }
+    puts [format "port flops: %d placed at their pins, at most %.1f um from the pin" [llength $port_flops] $farthest]
 }
-puts [format "port flops: %d placed at their pins, at most %.1f um from the pin" [llength $port_flops] $farthest]
