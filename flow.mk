@@ -230,8 +230,9 @@ insertion: $(FLOW_DIR)/6_final.odb flow/common/insertion.tcl
 OPENROAD ?= openroad
 CHECKS    = utilization keepout macros pins chains layers ties spares
 
-# $(call run_check,NAME,DEF,LOG): passes only on the check's own PASS line.
-run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(OPENROAD) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
+# $(call run_check,NAME,DEF,LOG[,SESSION]): passes only on the check's own PASS
+# line. SESSION is the program that runs it, OpenROAD unless given.
+run_check = CHECK_BLOCK=$(BLOCK) CHECK_DEF=$(2) $(or $(4),$(OPENROAD)) -no_init -exit checks/$(1).tcl > $(3) 2>&1; \
 	status=$$?; grep -E '^(CHECK|FAIL)' $(3) | head -20; grep -q "^CHECK $(1) PASS" $(3) && exit $$status; exit 1
 
 checks: $(FLOW_DIR)/3_place.odb
@@ -239,21 +240,33 @@ checks: $(FLOW_DIR)/3_place.odb
 		( $(call run_check,$$check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_$$check.log) ) || failed="$$failed $$check"; \
 	done; test -z "$$failed" || { echo "failed checks:$$failed"; exit 1; }
 
-# The clock tree is held to its limits on the stage's own DEF, with estimated
-# wires.
+# The clock tree is held to its limits on the stage's own DEF, with the wires
+# estimated in the layout tool as the stage estimated them when it chose the
+# SRAM clock taps. OpenROAD's own estimate of r27's tree put the flops 0.27 ns
+# later on average and the SRAM offsets at 0.382 to 0.603 ns, against the
+# stage's 0.407 to 0.550 ns.
+LAYOUT_SESSION = $(LAYOUT_TOOL) -threads $(FLOW_THREADS)
+
 checks-cts: $(FLOW_DIR)/4_cts.odb
-	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log)
+	@$(call run_check,latency,$(FLOW_DIR)/4_cts.def,$(FLOW_DIR)/cts_check_latency.log,$(LAYOUT_SESSION))
 
 # Each check must fail on its own small bad case, named check_NAME_*.def, or
-# for the timing models check_models_*_CORNER.lib. The fanout tree builder
-# must keep the ports of its case, which sit behind placer buffers, on their
-# drivers with the same polarity.
-TREE_CASE = tests/cases/fanout_trees_port.tcl
+# for the timing models check_models_*_CORNER.lib. The latency cases are
+# placed, so they run as checks-cts runs. The fanout tree builder must keep
+# the ports of its case, which sit behind placer buffers, on their drivers
+# with the same polarity. The global route gate must pass its met case and
+# stop on a missing or unreadable table, on tracks over capacity without a
+# report and on more edges over capacity than its limit. The insertion
+# report must stop on its case, a flop that clk reaches with no edge.
+TREE_CASE      = tests/cases/fanout_trees_port.tcl
+GRT_CASE       = tests/cases/grt_gate.tcl
+INSERTION_CASE = tests/cases/insertion_no_arrival
 
 check-cases:
 	@mkdir -p build/cases; failed=""; for case in tests/cases/check_*.def; do \
 		name=$$(basename $$case .def); check=$$(echo $$name | cut -d_ -f2); \
-		if ( $(call run_check,$$check,$$case,build/cases/$$name.log) ); then failed="$$failed $$name"; fi; \
+		session="$(OPENROAD)"; [ $$check = latency ] && session="$(LAYOUT_SESSION)"; \
+		if ( $(call run_check,$$check,$$case,build/cases/$$name.log,$$session) ); then failed="$$failed $$name"; fi; \
 	done; \
 	for case in tests/cases/check_models_*_fast.lib; do \
 		name=$$(basename $$case _fast.lib); \
@@ -262,6 +275,12 @@ check-cases:
 	$(OPENROAD) -no_init -exit $(TREE_CASE) > build/cases/fanout_trees_port.log 2>&1; \
 	grep -E '^(CASE|FAIL)' build/cases/fanout_trees_port.log; \
 	grep -q '^CASE fanout_trees_port PASS' build/cases/fanout_trees_port.log || failed="$$failed fanout_trees_port"; \
+	tclsh $(GRT_CASE) > build/cases/grt_gate.log 2>&1; \
+	grep -E '^(case|CASE|FAIL)' build/cases/grt_gate.log; \
+	grep -q '^CASE grt_gate PASS' build/cases/grt_gate.log || failed="$$failed grt_gate"; \
+	INSERTION_CORNER=slow INSERTION_CASE=$(INSERTION_CASE) $(LAYOUT_SESSION) -no_init -exit flow/common/insertion.tcl \
+		> build/cases/insertion_no_arrival.log 2>&1 && failed="$$failed insertion_no_arrival"; \
+	grep -h '^Error.*has no arrival' build/cases/insertion_no_arrival.log || failed="$$failed insertion_no_arrival"; \
 	test -z "$$failed" || { echo "bad cases not met:$$failed"; exit 1; }
 
 # The routed database meets the same checks, and the clock's insertion delay
@@ -367,14 +386,17 @@ feeds: $(FLOW_DIR)/2_floorplan.odb
 # sign-off command and the project's own scripts. Each part runs even where
 # an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT     = build/signoff/$(BLOCK)
-# --record renews runs/signoff.csv from this run, after a change that moves the figures.
+# --record renews runs/signoff.csv from this run, after a change that moves
+# the figures. Sign-off keeps the rows of levels that it does not run, so the
+# file is removed first and holds this run's level alone.
 SIGNOFF_FLAGS ?=
-OWN_TARGETS  = checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
+OWN_TARGETS  = checks-cts checks-final check-cases views checks-views equivalence-final equivalence-final-case $(if $(wildcard checks.mk),own-checks)
 
 signoff:
 	rm -rf $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR) $(VIEWS_DIR) build/kit
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
 	@failed=""; mkdir -p build/signoff; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),rm -f runs/signoff.csv;) \
 	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(SIGNOFF_OUT).log; \
 	for target in $(OWN_TARGETS); do \

@@ -155,26 +155,38 @@ proc require_supplies {block} {
     foreach net {VDD VSS} { check_power_grid -net $net }
 }
 
-# Gcell edges over capacity after a global route. The router writes its
-# congestion report only where some edge is over, so a report left by an
-# earlier run is removed first, and the router's own total from its final
-# table must agree with the report.
-proc global_route_overflow {report} {
+# Runs the global route or closes its incremental session, and returns what
+# the router printed. The router writes its congestion report only where some
+# edge is over, so a report left by an earlier run is removed first.
+proc global_route_logged {report args} {
     file delete $report
-    tee -quiet -variable ::global_route_output [list global_route -allow_congestion -verbose -congestion_report_file $report]
-    set total_line [regexp -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+\s*$} $::global_route_output]
-    if {![llength $total_line]} { error "global route: no final congestion table in the router's output" }
-    set total_line [string trim [lindex $total_line 0]]
+    tee -quiet -variable ::global_route_output [list global_route {*}$args -verbose -congestion_report_file $report]
+    return $::global_route_output
+}
+
+# Gcell edges over capacity, counted in the router's report, with the tracks
+# over capacity from the last congestion table in its output. A missing or
+# unreadable table stops the stage, and so do tracks over capacity without a
+# report, and a count over the limit where one is given. After an incremental
+# route the report can hold edges that the table no longer counts (two in the
+# first run of release 2.1), and the report's count is then taken.
+proc global_route_overflow {output report {limit ""}} {
+    set total_lines [regexp -all -inline -line {^Total\s+.*$} $output]
+    if {![llength $total_lines]} { error "global route: no final congestion table in the router's output" }
+    set total_line [string trim [lindex $total_lines end]]
+    if {![regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)$} $total_line -> tracks]} {
+        error "global route: cannot read the congestion total \"$total_line\""
+    }
     puts $total_line
-    set tracks [string trim [lindex [split $total_line /] end]]
     set edges 0
     if {[file exists $report]} {
         set file [open $report]
         set edges [regexp -all {violation type:} [read $file]]
         close $file
     }
-    if {($tracks > 0) != ($edges > 0)} { error "global route: $tracks tracks over capacity, but $edges gcell edges in the report" }
+    if {$tracks > 0 && $edges == 0} { error "global route: $tracks tracks over capacity, but no gcell edge in the report" }
     puts "global route: $edges gcell edges over capacity by $tracks tracks"
+    if {$limit ne "" && $edges > $limit} { error "global route: $edges gcell edges over capacity, limit $limit" }
     return $edges
 }
 
@@ -194,6 +206,43 @@ proc write_stage {name} {
     set dir $::env(FLOW_DIR)
     write_db  $dir/$name.odb
     write_def $dir/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Mean arrival at the clock pins of a clock's flops. SRAM clock pins are left
+# out, and so are pins that the clock does not reach.
+proc mean_flop_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {!$count} { error "mean_flop_arrival: no flop of $clock has an arrival" }
+    return [expr {$sum / $count}]
+}
+
+# The point 12 um outside an SRAM's pin edge, level with the middle of the
+# given pins, in database units, and the side of the macro that the pins are
+# on (-1 for its bottom edge, 1 for its top).
+proc pin_edge_point {inst iterms} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + [$box xCenter] / double([llength $iterms])}]
+        set y [expr {$y + [$box yCenter] / double([llength $iterms])}]
+    }
+    set macro_box [$inst getBBox]
+    set side [expr {abs($y - [$macro_box yMin]) < abs($y - [$macro_box yMax]) ? -1 : 1}]
+    return [list $x [expr {$y + $side * 12.0 * $dbu}] $side]
 }
 
 # ------------------------------------------------------------------------------
@@ -232,6 +281,14 @@ proc read_wire_rc {corners} {
             rename ::platform_$command ::$command
         }
     }
+}
+
+# The wire estimate of every layout stage and of the tree stage's latency
+# check. The layout tool prices clock wires by the signal layers, so they are
+# set with the values.
+proc read_wire_estimate {corners} {
+    read_wire_rc $corners
+    set_routing_layers -signal $::route_min_layer-$::route_max_layer
 }
 
 # A copy of an extracted SPEF with the capacitance scale of one corner, as

@@ -11,13 +11,15 @@ set_thread_count $thread_count
 foreach lib $libs(slow) { read_liberty $lib }
 read_db $::env(FLOW_DIR)/2_floorplan.odb
 read_constraints $sdc_files(func)
-read_wire_rc slow
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate slow
 set_dont_use $repair_dont_use
 
 source flow/$::env(FLOW_BLOCK)/place.tcl
 share_ties [ord::get_db_block] $tie_max_loads $tie_max_span
 global_placement -timing_driven -density $place_density
+
+# Port flops move to their pins before the chains are stitched.
+place_port_flops [ord::get_db_block] $port_flop_ports
 
 # Chains follow the placement, so the stitch comes after it.
 scan_stitch [ord::get_db_block] $scan_chains $scan_band

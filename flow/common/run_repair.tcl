@@ -10,8 +10,7 @@ set_thread_count $thread_count
 foreach lib $libs(slow) { read_liberty $lib }
 read_db $::env(FLOW_DIR)/3_global.odb
 read_constraints $sdc_files(func)
-read_wire_rc slow
-set_routing_layers -signal $route_min_layer-$route_max_layer
+read_wire_estimate slow
 set_dont_use $repair_dont_use
 
 # ------------------------------------------------------------------------------
@@ -64,4 +63,5 @@ write_verilog $::env(FLOW_DIR)/3_place.v
 # A global route after the stage is written, to judge the channels and the
 # spine at placement. Its routes are not kept.
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
-global_route_overflow $reports/3_place_congestion.rpt
+set report $reports/3_place_congestion.rpt
+global_route_overflow [global_route_logged $report -allow_congestion] $report
