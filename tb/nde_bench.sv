@@ -273,6 +273,11 @@ package nde_bench_pkg;
           ;
         else if (!print_may_run)
           fail("raster_ready high while no print is running");
+        // A START held for the flush acts a few cycles before a STATUS read
+        // shows FLUSH low and the model's print begins, so line 0 may be
+        // asked for early.
+        else if (!sb.running && raster_line == 0)
+          ;
         else if (sb.finished && c > sb.last_word + WRITE_BACK + 2)
           fail("raster_ready high after the print's last line");
         else if (raster_line >= sb.length)
@@ -2779,7 +2784,11 @@ package nde_bench_pkg;
       end while (data[STATUS_FLUSH] && now < deadline);
       if (data[STATUS_FLUSH])
         fail($sformatf("FLUSH still high %0d cycles after a core reset", now - core_reset_last));
+      model_print_start(length, extra_lines);
+    endtask
 
+    // the model's print of a START that has acted, with ticks let through
+    task model_print_start(int length, int extra_lines = 0);
       drain_armed = 1;
       sb.start(length, raster_pool, now);
       interp.start(port_regs.line_pitch);
