@@ -69,13 +69,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,strobe_steps,flag_meets_strobe,flush_start_flag +head_ns=2.5",
-      "+test=encoder,reset_first_access +head_ns=4",
+      "+test=encoder,reset_first_access,flush_head_held +head_ns=4",
       "+test=regs,drain_one,drain_pulse,flush_drain_reset",
       "+test=flags,dead_spread,dead_banks,flush_start",
       "+test=reset_core,reset_restart,reset_full,drain_reset",
       "+test=reset_head,reset_drop,drain_cancel,flush_head_reset",
-      "+test=dead_edges,dead_rows",
-      "+test=clamp,flush_clock_stop +head_ns=8",
+      "+test=dead_edges,dead_rows,flush_release_write",
+      "+test=clamp,flush_clock_stop,flush_cancel,flush_start_again +head_ns=8",
       "+test=late_end,raster_end,drain_next +head_ns=8",
       "+test=overrun,drop_strobe",
       "+test=head_stall,drain_start,flush_second_reset"

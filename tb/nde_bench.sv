@@ -3150,6 +3150,216 @@ package nde_bench_pkg;
       encoder_stop();
     endtask
 
+    // polls STATUS until FLUSH falls, with no START held
+    task wait_flush_idle(string when, int limit = 20000);
+      logic [31:0] data;
+      longint      deadline = now + limit;
+
+      do begin
+        read_reg(ADDR_STATUS, data);
+        if (data[STATUS_BUSY] || data[STATUS_ACTIVE])
+          fail($sformatf("STATUS %08h %s, expected BUSY 0", data, when));
+      end while (data[STATUS_FLUSH] && now < deadline);
+      if (data[STATUS_FLUSH])
+        fail($sformatf("FLUSH still high %0d cycles after a core reset", now - core_reset_last));
+    endtask
+
+    // PRINT_LEN 0 cancels a START held for the flush. No print runs once the
+    // flush has ended, and the next START prints.
+    task run_flush_cancel();
+      int          period = steady_period();
+      longint      last_low;
+      longint      words;
+      logic [31:0] data;
+      bit          held;
+
+      head_clock_stop();
+      core_reset_pulse(4, last_low);
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START with head_clk stopped not held for the flush");
+      write_reg(ADDR_PRINT_LEN, 0);
+      read_reg(ADDR_STATUS, data);
+      expect_flush_alone(data, "after PRINT_LEN 0 with a START held for the flush");
+
+      // flush ended, ticks, and nothing printed
+      print_may_run = 0;
+      words = head_words;
+      head_clock_start();
+      wait_flush_idle("after a START held for the flush was cancelled");
+      ticks_held = 0;
+      encoder_start(period, 20);
+      wait_cycles(3 * period);
+      encoder_stop();
+      expect_reg(ADDR_STATUS, 0, 32'h0000_000F);
+      expect_reg(ADDR_LINE_COUNT, 0);
+      if (head_words != words)
+        fail($sformatf("%0d head words after a cancelled START", head_words - words));
+
+      // next START
+      write_reg(ADDR_PRINT_LEN, 2);
+      fill_pool(2);
+      begin_print();
+      encoder_start(period, 20);
+      end_print_early();
+    endtask
+
+    // PRINT_LEN 0 written around the cycle in which a START held for the
+    // flush acts. head_clk restarts one core cycle earlier against the write
+    // on each try. A write up to and in that cycle cancels the START, and the
+    // first later one leaves a print of the length sampled at START.
+    task run_flush_release_write();
+      int          cancelled = 0;
+      longint      lead      = -1;
+      longint      last_low;
+      longint      restart;
+      longint      reference;
+      logic [31:0] data;
+      bit          held;
+
+      for (int offset = 24; offset >= 0 && lead < 0; offset--) begin
+        head_clock_stop();
+        core_reset_pulse(4, last_low);
+        write_reg(ADDR_PRINT_LEN, 2);
+        fill_pool(2);
+        start_held(held);
+        if (!held) begin
+          fail("START with head_clk stopped not held for the flush");
+          head_clock_start();
+          return;
+        end
+
+        // the write is captured at the sixth reg_clk edge from here
+        @(reg_edge);
+        reference = now;
+        fork
+          begin
+            wait_until(reference + offset);
+            head_clock_on = 1;
+            sb.stall_end  = now;
+            restart       = now;
+          end
+          begin
+            repeat (5) @(reg_edge);
+            write_reg(ADDR_PRINT_LEN, 0);
+          end
+        join
+        wait_cycles(40);
+        read_reg(ADDR_STATUS, data);
+        if (data[3:0] == 4'b0000) begin
+          cancelled++;
+          print_may_run = 0;
+          expect_reg(ADDR_LINE_COUNT, 0);
+        end else if (data[3:0] == 4'b0001) begin
+          lead = last_write_req - restart;
+          note($sformatf("PRINT_LEN 0 captured %0d cycles after head_clk restarted: START acted, %0d earlier writes cancelled it",
+                         lead, cancelled));
+        end else begin
+          fail($sformatf("STATUS %08h after PRINT_LEN 0 met a START held for the flush", data));
+          head_clock_start();
+          return;
+        end
+      end
+      if (cancelled == 0)
+        fail("PRINT_LEN 0 never met a START held for the flush before it acted");
+      if (lead < 0) begin
+        fail("a START held for the flush was cancelled by every PRINT_LEN 0");
+        return;
+      end
+
+      // the print keeps the length sampled at START
+      model_print_start(2);
+      wait_completion();
+      encoder_start(steady_period(), 20);
+      end_print_early();
+    endtask
+
+    // A further START while one is held for the flush changes nothing, and
+    // the held START takes PRINT_LEN as it stands when it acts
+    task run_flush_start_again();
+      longint      last_low;
+      logic [31:0] data;
+      bit          held;
+
+      head_clock_stop();
+      core_reset_pulse(4, last_low);
+      write_reg(ADDR_PRINT_LEN, 3);
+      fill_pool(2);
+      start_held(held);
+      if (!held)
+        fail("START with head_clk stopped not held for the flush");
+      write_reg(ADDR_PRINT_LEN, 2);
+      write_reg(ADDR_CMD, 1);
+      read_reg(ADDR_STATUS, data);
+      if (data[3:0] != 4'b1001)
+        fail($sformatf("STATUS %08h after a second START held for the flush, expected FLUSH and BUSY",
+                       data));
+      expect_reg(ADDR_LINE_COUNT, 0);
+
+      head_clock_start();
+      start_release();
+      wait_completion();
+      encoder_start(steady_period(), 20);
+      end_print_early();
+    endtask
+
+    // A core reset with the head side held in reset, and a START after the
+    // clear. It is not held: the print runs while the core side discards its
+    // words, and the lines that start after the head side's flush reach the
+    // head whole.
+    task run_flush_head_held();
+      int          period = steady_period();
+      int          first_after;
+      longint      last_low;
+      longint      deadline;
+      logic [31:0] data;
+
+      out_head_rst_n = 0;
+      wait_cycles(40);
+      core_reset_pulse(24, last_low);
+
+      // The head side in reset takes no core reset, so the scoreboard takes
+      // it here and stays cut until the release.
+      reset_scoreboard_early();
+      scoreboard_reset = 0;
+      sb.head_cut(now);
+      wait_cycles(2 + 512);
+      read_reg(ADDR_STATUS, data);
+      void'(status_reads.pop_back());
+      expect_flush_alone(data, "after a core reset with the head side in reset");
+
+      // START not held, lines counted while the head side is in reset
+      program_print(32'h3210, random_levels(), 32'h3, 3, 32'h0100);
+      fill_pool(3);
+      begin_print();
+      read_reg(ADDR_STATUS, data);
+      void'(status_reads.pop_back());
+      if (data[3:0] != 4'b1001)
+        fail($sformatf("STATUS %08h after a START with the head side in reset, expected BUSY and FLUSH",
+                       data));
+      encoder_start(period, 20);
+      wait_until(tick_next + 2 * period + 200);
+      read_reg(ADDR_LINE_COUNT, data);
+      if (data < 2)
+        fail($sformatf("LINE_COUNT %0d after three strobes with the head side in reset", data));
+
+      // release between strobes, then two lines whole and the rest dropped
+      wait_until(tick_next + period / 2);
+      out_head_rst_n = 1;
+      first_after = sb.strobe.size();
+      deadline = now + 4 * period;
+      while (!sb.printed.exists(first_after + 1) && now < deadline)
+        @(core_edge);
+      encoder_set(stretch * 300);
+      wait_print_end(1);
+      encoder_stop();
+      for (int n = first_after; n <= first_after + 1; n++)
+        if (!sb.printed.exists(n) || sb.printed[n].size() != POSITIONS)
+          fail($sformatf("line %0d, started after the head side's flush, not printed whole", n));
+    endtask
+
     // Accesses in the first cycle after a register reset and after a head
     // reset. A write in the register side's first cycle out of reset takes
     // effect, and a line that starts just after the head side's window of
@@ -3288,6 +3498,10 @@ package nde_bench_pkg;
         "flush_head_reset": run_flush_head_reset();
         "flush_drain_reset": run_flush_drain_reset();
         "reset_first_access": run_reset_first_access();
+        "flush_cancel": run_flush_cancel();
+        "flush_release_write": run_flush_release_write();
+        "flush_start_again": run_flush_start_again();
+        "flush_head_held": run_flush_head_held();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
