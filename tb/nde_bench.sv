@@ -3191,7 +3191,7 @@ package nde_bench_pkg;
       wait_flush_idle("after a START held for the flush was cancelled");
       ticks_held = 0;
       encoder_start(period, 20);
-      wait_cycles(3 * period);
+      wait_cycles(2 * period);
       encoder_stop();
       expect_reg(ADDR_STATUS, 0, 32'h0000_000F);
       expect_reg(ADDR_LINE_COUNT, 0);
@@ -3215,7 +3215,7 @@ package nde_bench_pkg;
       longint      lead      = -1;
       longint      last_low;
       longint      restart;
-      longint      reference;
+      longint      edge_cycle;
       logic [31:0] data;
       bit          held;
 
@@ -3233,10 +3233,10 @@ package nde_bench_pkg;
 
         // the write is captured at the sixth reg_clk edge from here
         @(reg_edge);
-        reference = now;
+        edge_cycle = now;
         fork
           begin
-            wait_until(reference + offset);
+            wait_until(edge_cycle + offset);
             head_clock_on = 1;
             sb.stall_end  = now;
             restart       = now;
