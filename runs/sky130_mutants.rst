@@ -12,27 +12,32 @@ Sky130 Mutants: Tests for Survivors 14 and 15
 The sky130 configuration draws its own mutants from its own wrappers
 (rtl/sky130/), so its draw differs from IHP's. Before this change it passed
 its thresholds with three survivors. Two new tests now catch 14 and 15, and
-10 stays. The runs are given in the following table. Both used
+10 stays. The runs are given in the following table. Each used
 ``signoff run signoff/nde_sky130.toml -j 4 --only mutants,coverage`` outside
-CI.
+CI. The last column is the final testbench of release 2.1, in which the
+sky130 runs also hold the release's flush tests.
 
-==========================  ======================  ======================
-Item                        Before                  After
-==========================  ======================  ======================
-Commit                      5461404 (RTL 2.0)       cb9b236 (RTL 2.1)
-All mutants caught          27 of 30 (90.0%)        29 of 30 (96.7%)
-Control mutants caught      20 of 20                20 of 20
-Survivors                   10, 14, 15              10
-Lines covered               1,094 of 1,102          1,094 of 1,102
-                            (99.27%)                (99.27%)
-Branches covered            509 of 521 (97.70%)     509 of 521 (97.70%)
-Run time (coverage and      714 s                   656 s
-mutants, 4 cores)
-==========================  ======================  ======================
+==========================  ==================  ==================  ==================
+Item                        Before              With the tests      Final testbench
+==========================  ==================  ==================  ==================
+Commit                      5461404 (RTL 2.0)   cb9b236 (RTL 2.1)   0bf3c4c (RTL 2.1)
+All mutants caught          27 of 30 (90.0%)    29 of 30 (96.7%)    29 of 30 (96.7%)
+Control mutants caught      20 of 20            20 of 20            20 of 20
+Survivors                   10, 14, 15          10                  10
+Lines covered               1,094 of 1,102      1,094 of 1,102      1,094 of 1,102
+                            (99.27%)            (99.27%)            (99.27%)
+Branches covered            509 of 521          509 of 521          509 of 521
+                            (97.70%)            (97.70%)            (97.70%)
+Run time (coverage and      714 s               656 s               765 s (coverage
+mutants, 4 cores)                                                   135 s, mutants
+                                                                    763 s)
+==========================  ==================  ==================  ==================
 
-The draw kept its numbers across the RTL change. The before column was
-taken on release 2.0's RTL, and the configuration was not run again on
-release 2.1's RTL without the new tests.
+The draw kept its numbers across the RTL change and the added tests. The
+before column was taken on release 2.0's RTL, and the configuration was not
+run again on release 2.1's RTL without the new tests. At 0bf3c4c mutant 14
+was caught in the regs run and 15 in the clamp run, by the same messages
+as at cb9b236 (section 2).
 
 2. Survivors and Tests
 ======================
@@ -52,10 +57,12 @@ No.    Mutation                                    Test             Message on t
 =====  ==========================================  ===============  ==========================================
 
 The mutations sit in rtl/sky130/nde_rst_sync.sv line 29, nde_sync2.sv line
-14 and nde_clkgate.sv line 12. reset_register is placed in the run
-``test=regs,drain_one,drain_pulse,reset_register`` and read_pointer in
-``test=clamp,read_pointer +head_ns=8``. On IHP they follow that
-configuration's own tests in the same two runs.
+14 and nde_clkgate.sv line 12. On both kits reset_register is placed in the
+run ``test=regs,drain_one,drain_pulse,flush_drain_reset,reset_register``
+and read_pointer in
+``test=clamp,flush_clock_stop,flush_cancel,flush_start_again,read_pointer
++head_ns=8``. In the final run the two messages came at cycles 132240 and
+73596 of those runs.
 
 Mutant 14 makes the register side leave reset as soon as reg_rst_n rises,
 two reg_clk edges early. The bench checked that reg_ack stays low while the
@@ -112,23 +119,25 @@ the bench does not do. The mutant stays a survivor, within the bar of 26 of
 4. Other Runs
 =============
 
-The other runs at cb9b236 are given in the following table. Each used the
-command of its make target with ``-j 4`` added.
+The other runs at 0bf3c4c, the final testbench of release 2.1, are given in
+the following table. Each sign-off run used the command of its make target
+with ``-j 4`` added.
 
 ===========================================  ==========================================
 Run                                          Result
 ===========================================  ==========================================
 IHP mutants and coverage (``make mutants``)  30 of 30 and 20 of 20 caught, lines 99.27%,
-                                             branches 97.70%, 461 s
-IHP bench (``make bench``)                   17 of 17 items, 12 runs in 63 s
-sky130 bench (``make bench-sky130``)         17 of 17 items, 12 runs in 96 s
-Two lanes (``make bench-two-lanes``)         12 of 12 runs
+                                             branches 97.70%, 458 s
+IHP bench (``make bench``)                   17 of 17 items, 12 runs in 57 s
+sky130 bench (``make bench-sky130``)         17 of 17 items, 12 runs in 111 s
+Two lanes (``make bench-two-lanes``)         12 of 12 runs in 21 s
 ===========================================  ==========================================
 
-The run times were taken with other work on the machine. read_pointer adds
-196 us of simulation to the sky130 clamp run (336 us before, 532 us after)
-and about 150 us at 7.692 ns. reset_register adds about 1 us to the regs
-run. read_pointer takes its capture edge from the same search as
-drain_pulse, which finds no reg_clk edge clear of the core edges at a 10 ns
-core clock. No run uses that clock. The sky130 configuration's runs do not
-hold IHP's flush tests of release 2.1, so only IHP runs them.
+The run times were taken with other work on the machine. At cb9b236 the
+sky130 runs took 96 s, before they held release 2.1's flush tests. The share
+of the rise that the flush tests take was not measured. read_pointer adds
+196 us of simulation to the sky130 clamp run (336 us before, 532 us after,
+measured at cb9b236) and about 150 us at 7.692 ns. reset_register adds about
+1 us to the regs run. read_pointer takes its capture edge from the same
+search as drain_pulse, which finds no reg_clk edge clear of the core edges
+at a 10 ns core clock. No run uses that clock.
