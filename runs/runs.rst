@@ -187,5 +187,10 @@ The records are:
 * ``sky130_mutants.rst``: the sky130 configuration's mutants before and
   after the tests reset_register and read_pointer (29 of 30 caught), and
   why survivor 10 shows at no port.
+* ``release21_function.rst``: release 2.1's testbench and model against
+  release 2.0's (commit 5461404) hunk by hunk, the thirteen new tests and
+  their failures on release 2.0's RTL, and both benches, the two-lane
+  bench, mutants and coverage on release 2.1's RTL at 0bf3c4c (RTL only,
+  no layout, so no row in the table above).
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.
