@@ -225,10 +225,12 @@ proc attach_macro_clocks {block detached} {
 # The estimates and the extracted wires are scaled as sign-off's corners are.
 # On run r17's layout the flow's extraction then read the 200 worst setup
 # ends 0.04 to 0.16 ns later than sign-off, and was at most 0.045 ns kinder
-# on setup and 0.021 ns on hold over all ends. Setup behind the tree is
-# padded by 0.1 ns, and hold by 0.075 ns, sign-off's aim of 0.05 ns with the
-# hold difference on top.
-set cts_setup_margin    0.1
+# on setup and 0.021 ns on hold over all ends. Hold behind the tree is padded
+# by 0.075 ns, sign-off's aim of 0.05 ns with the hold difference on top.
+# Setup is padded by 0.3 ns, because the gather's wires read up to half again
+# their estimate once routed (run r29), which a margin of 0.1 ns left to the
+# routed repair, and that repair found no move.
+set cts_setup_margin    0.3
 set cts_hold_margin     0.075
 
 # Scan enable and test mode are left free while repairing, so that the shift

@@ -22,6 +22,11 @@ set grt_adjustments {
 # smaller tree of repair buffers of release 1.1 leave 64 (run r20).
 set grt_overflow_limit  100
 
+# Setup repair on the global routes aims at 0.3 ns. Run r29's worst gather
+# path read +0.206 ns here and -0.371 ns on the routed wires, because its
+# a22oi_1 drove 0.054 pF of extracted wire where the estimate gave 0.035 pF.
+set grt_setup_margin    0.3
+
 # ------------------------------------------------------------------------------
 # Antennas and fill
 # ------------------------------------------------------------------------------
