@@ -3020,7 +3020,7 @@ package nde_bench_pkg;
 
     // A second core reset during the flush, with a START held. head_clk is
     // stopped from the first reset on, so the flush is still running at the
-    // second. The second clear cancels the START and FLAGS stays high until
+    // second. The second clear cancels the START and FLUSH stays high until
     // head_clk runs and the flush ends.
     task run_flush_second_reset();
       int          earlier_errors;
