@@ -29,7 +29,7 @@ BLOCK_SETUP   = flow/$(BLOCK)/setup.tcl
 COMMON_TCL    = flow/common/procs.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 PHONY_STAGES = synth floorplan place cts grt route repair-rounds final
-.PHONY: $(PHONY_STAGES) kinds gates views insertion checks checks-cts checks-final checks-views check-cases equivalence early picture congestion-picture feeds signoff ci-flow clean-flow path-groups FORCE
+.PHONY: $(PHONY_STAGES) kinds gates pin-table views insertion checks checks-cts checks-final checks-views check-cases equivalence early picture congestion-picture feeds signoff ci-flow clean-flow path-groups FORCE
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -48,7 +48,7 @@ $(SYNTH_DIR)/synth.key: $(RTL_FILES) tools/synth.tcl $(BLOCK_SETUP) $(CONSTRAINT
 	$(content_key)
 
 $(FLOW_DIR)/floorplan.key: $(SYNTH_DIR)/synth.key $(COMMON_TCL) $(BLOCK_SETUP) flow/common/run_floorplan.tcl \
-		flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl $(CONSTRAINTS) FORCE
+		flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/grid.tcl $(wildcard flow/$(BLOCK)/pin_places.tcl) $(CONSTRAINTS) FORCE
 	$(content_key)
 
 $(FLOW_DIR)/global.key: $(FLOW_DIR)/floorplan.key flow/common/run_place.tcl flow/$(BLOCK)/place.tcl FORCE
@@ -376,6 +376,19 @@ KINDS_STAGE ?= 6_final
 kinds: $(FLOW_DIR)/$(KINDS_STAGE).def
 	FLOW_BLOCK=$(BLOCK) KINDS_DEF=$(FLOW_DIR)/$(KINDS_STAGE).def $(OPENROAD) -no_init -exit flow/common/cell_kinds.tcl \
 		> $(FLOW_DIR)/cell_kinds.log 2>&1; status=$$?; grep -v '^\[' $(FLOW_DIR)/cell_kinds.log | tail -12; exit $$status
+
+# The pin table that the floorplan places the pins from, written from a
+# routed DEF: PIN_DEF names it and PIN_SOURCE the run, as the table's
+# header gives them. It is release 2.0's (run r27) and is kept, since the
+# chip's floorplan follows its pin order.
+PIN_DEF    ?= $(FLOW_DIR)/6_final.def
+PIN_SOURCE ?= this build
+
+pin-table:
+	FLOW_BLOCK=$(BLOCK) PIN_DEF=$(PIN_DEF) PIN_FILE=flow/$(BLOCK)/pin_places.tcl PIN_SOURCE="$(PIN_SOURCE)" \
+		$(OPENROAD) -no_init -exit flow/common/pin_table.tcl > $(FLOW_DIR)/pin_table.log 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/pin_table.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/pin_table.log
 
 # The drop check's feed points follow the supply pins of the floorplan.
 feeds: $(FLOW_DIR)/2_floorplan.odb

@@ -210,30 +210,43 @@ foreach span $row_spans {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Raster data enters the channels' west ends, half a word into each channel.
-set raster_low  [list raster_valid raster_ready {*}[bus_bits raster_data 0 31]]
-set raster_high [bus_bits raster_data 32 63]
-set_io_pin_constraint -pin_names $raster_low  -region [format "left:%.2f-%.2f" {*}$channel_a]
-set_io_pin_constraint -pin_names $raster_high -region [format "left:%.2f-%.2f" {*}$channel_b]
+# Each group's span on its edge. Raster data enters the channels' west ends,
+# half a word into each channel, and the head side stands on the east edge
+# above the keep-out. The core clock and reset sit between the error-row
+# macros over the spine, the encoder and register port east of the error
+# row, and the test ports west of it.
+set ::pin_spans {}
+proc add_pin_span {pins edge low high} {
+    foreach pin $pins { dict set ::pin_spans $pin [list $edge $low $high] }
+}
+add_pin_span [list raster_valid raster_ready {*}[bus_bits raster_data 0 31]] left {*}$channel_a
+add_pin_span [bus_bits raster_data 32 63] left {*}$channel_b
+add_pin_span [list head_clk head_rst_n head_valid head_last head_ready {*}[bus_bits head_data 0 7]] \
+    right [expr {$keepout_ury + 20.0}] [expr {$core_ury - 20.0}]
+add_pin_span clk   top [expr {$spine_mid - 3.84}] [expr {$spine_mid - 3.84}]
+add_pin_span rst_n top [expr {$spine_mid + 3.84}] [expr {$spine_mid + 3.84}]
+add_pin_span [list enc_tick reg_clk reg_rst_n reg_req reg_wr reg_ack {*}[bus_bits reg_addr 0 11] \
+    {*}[bus_bits reg_wdata 0 31] {*}[bus_bits reg_rdata 0 31]] top [expr {$errrow_urx + 20.0}] [expr {$core_urx - 20.0}]
+add_pin_span [list test_mode scan_en {*}[bus_bits scan_in 0 7] {*}[bus_bits scan_out 0 7]] \
+    top [expr {$core_llx + 20.0}] [expr {$errrow_llx - 20.0}]
 
-# Head side on the east edge above the keep-out.
-set head_pins [list head_clk head_rst_n head_valid head_last head_ready {*}[bus_bits head_data 0 7]]
-set_io_pin_constraint -pin_names $head_pins \
-    -region [format "right:%.2f-%.2f" [expr {$keepout_ury + 20.0}] [expr {$core_ury - 20.0}]]
-
-# Core clock and reset between the error-row macros, over the spine.
-place_pin -pin_name clk   -layer $pin_ver_layer -location [list [expr {$spine_mid - 3.84}] $die_h] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_ver_layer -location [list [expr {$spine_mid + 3.84}] $die_h] -force_to_die_boundary
-
-# Encoder, register port and its clock in the northeast, east of the error row.
-set register_pins [list enc_tick reg_clk reg_rst_n reg_req reg_wr reg_ack \
-    {*}[bus_bits reg_addr 0 11] {*}[bus_bits reg_wdata 0 31] {*}[bus_bits reg_rdata 0 31]]
-set_io_pin_constraint -pin_names $register_pins \
-    -region [format "top:%.2f-%.2f" [expr {$errrow_urx + 20.0}] [expr {$core_urx - 20.0}]]
-
-# Test ports in the northwest, west of the error row.
-set test_pins [list test_mode scan_en {*}[bus_bits scan_in 0 7] {*}[bus_bits scan_out 0 7]]
-set_io_pin_constraint -pin_names $test_pins \
-    -region [format "top:%.2f-%.2f" [expr {$core_llx + 20.0}] [expr {$errrow_llx - 20.0}]]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+# Every pin stands where release 2.0's pin placer put it (pin_places.tcl), so
+# that the abstract keeps its pin order from one release to the next. A pin
+# off its group's span or edge stops the floorplan; the span is widened by
+# half a track, since the pin placer put pins on the track grid.
+source flow/$::env(FLOW_BLOCK)/pin_places.tcl
+set placed 0
+foreach {name layer x y width height} $pin_places {
+    if {![dict exists $::pin_spans $name]} { error "floorplan: pin $name has no group" }
+    lassign [dict get $::pin_spans $name] edge low high
+    set along [expr {$edge in {left right} ? $y : $x}]
+    set edge_ok [dict get [dict create left [expr {$x < 1.0}] right [expr {$x > $die_w - 1.0}] \
+        top [expr {$y > $die_h - 1.0}]] $edge]
+    if {!$edge_ok || $along < $low - 0.25 || $along > $high + 0.25} {
+        error [format "floorplan: pin %s at %.3f %.3f is off its %s span %.2f to %.2f" $name $x $y $edge $low $high]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+        -force_to_die_boundary
+    incr placed
+}
+if {$placed != [dict size $::pin_spans]} { error "floorplan: $placed pins placed of [dict size $::pin_spans]" }
