@@ -968,6 +968,12 @@ Raster pins are on the west edge, head pins (with head_clk and head_rst_n) on
 the east edge, and the encoder, register port, the other clocks and resets
 and the test pins on the north edge.
 
+Up to release 2.0 the pin placer ordered the pins inside each group's span.
+From release 2.1 the floorplan places every pin at release 2.0's point, with
+its layer and shape, from a table written from run r27's routed DEF, and
+stops on a pin outside its group's span. The abstract's pin order thus stays
+that of release 2.0, which the chip's floorplan follows.
+
 7.4 Power and routing
 ---------------------
 
