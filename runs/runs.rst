@@ -109,6 +109,34 @@ r27    792f197   clean       +0.232    0.000     +0.112    0 edges         0    
                  make
                  signoff,
                  release
+r28    95f234d   GDS, sign-  +0.230    0.000     +0.108    not read        not run   2,389,038        not
+                 off slack                                                                            kept
+                 only
+r29    8bc776b   GDS, flow   -0.179    -3.863    +0.118    not read        not run   2,376,702        not
+                 only                                                                                 kept
+r30    0bf3c4c   GDS, flow   +0.119    0.000     +0.113    1 edge (10      not run   2,379,182        not
+       and a     only                                      before the                                 kept
+       working                                             repair)
+       tree
+r31    0bf3c4c   GDS, sign-  +0.425    0.000     +0.112    0 edges         not run   2,374,510        42,982
+       with the  off slack
+       margins   only
+       of
+       8869da8
+r32    8869da8   clean       +0.425    0.000     +0.112    0 edges         stopped   2,374,510        42,982
+                 build,
+                 make
+                 signoff,
+                 stopped
+                 in DRC
+r33    fb1c893   GDS, sign-  +0.248    0.000     +0.110    6 edges         not run   2,372,587        42,233
+                 off slack
+                 only
+r34    fb1c893   clean       +0.248    0.000     +0.110    6 edges         0         2,372,587        42,233
+                 build,
+                 make
+                 signoff,
+                 release
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -118,7 +146,12 @@ tree. Area is cell and macro area, fill aside. The r24 runs are timed at
 7.692 ns: WNS and TNS are the flow's at placement, hold is the fast
 corner's after the tree, and area and cells are those of the placement.
 r26 and r27 are sign-off's figures at 7.692 ns; r26's build was not kept,
-and its sign-off run was stopped before DRC ended.
+and its sign-off run was stopped before DRC ended. From r28 on the runs
+are at 7.692 ns; WNS and hold are sign-off's where its slack check ran
+(r28, r31 to r34) and the flow's own extraction otherwise (r29, r30). r32
+passed every sign-off check up to LVS and was stopped in DRC, because its
+pins had left release 2.0's order; r31 and r32, and r33 and r34, have the
+same routed DEF.
 
 The records are:
 
@@ -192,5 +225,11 @@ The records are:
   their failures on release 2.0's RTL, and both benches, the two-lane
   bench, mutants and coverage on release 2.1's RTL at 0bf3c4c (RTL only,
   no layout, so no row in the table above).
+* ``r34_release21.rst``: release 2.1's layout and sign-off at 130 MHz on
+  release 2.0's floorplan (runs r28 to r34): the gather's routed setup and
+  the repair margin, the pin order and the pin table, the stages of r34,
+  the worst routed paths by group, each SRAM's offset and windows, the
+  output ports' clock-to-output, the cells by kind, and the clean build's
+  sign-off (``r34_final.png``).
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.
