@@ -10,63 +10,124 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.0 is the last release: commit 507ea55, signed off at 130 MHz
-(7.692 ns) by run r27, the clean build of commit 792f197, whose build
+Release 2.1 is the last release, signed off at 130 MHz
+(7.692 ns) by run r34, the clean build of commit fb1c893, whose build
 inputs are those of the release: the later commits change documents, run
-records and report scripts, and add the project's spares check, which
-passed on r27's routed layout. It is the faster speed grade of the
-block: every target but the core clock is release 1.3's. Release 1.3
-(commit 38ce81b, run r23, 115 MHz) is the release before it.
+records, tool log lines and the record of sign-off's figures. It is a functional release of
+release 2.0 on the same floorplan and pins: after a core reset the register
+port opens after the error-row clear, whatever the head clock does, and a
+two-lane design meets the latency bound. Release 2.0 (commit 507ea55, run
+r27) is the release before it.
 
-![Routed layout of release 2.0, run r27](runs/r27_final.png)
+![Routed layout of release 2.1, run r34](runs/r34_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 [doc/integration.rst](doc/integration.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the port record is
-[doc/port_record.rst](doc/port_record.rst). The closure of release 2.0 is
-recorded in [runs/r27_release20.rst](runs/r27_release20.rst), and every
-run in [runs/runs.rst](runs/runs.rst).
+[doc/port_record.rst](doc/port_record.rst). Release 2.1's function step is
+recorded in [runs/release21_function.rst](runs/release21_function.rst), its
+layout and sign-off in [runs/r34_release21.rst](runs/r34_release21.rst),
+and every run in [runs/runs.rst](runs/runs.rst). The tools that run each
+step are named in [tools/](tools/README.rst).
 
 ## Targets and results
 
-The table gives each target with release 2.0's limit, release 1.3's
-signed-off figures (run r23, 8.695 ns) and release 2.0's (run r27, 7.692
-ns). Both columns are sign-off's own figures where sign-off judges the
-target (timing on extracted parasitics in both modes at three corners),
-and the project's checks on the routed layout otherwise. Release 2.0's
-function figures are sign-off's bench in run r27; its mutants and
-coverage are sign-off's in the same run.
+The table gives each target with its limit, release 2.0's signed-off
+figures (run r27) and release 2.1's (run r34), both at 7.692 ns. Both
+columns are sign-off's own figures where sign-off judges the target
+(timing on extracted parasitics in both modes at three corners), and the
+project's checks on the routed layout otherwise. The function figures are
+sign-off's bench in each run; mutants and coverage are sign-off's in the
+same run.
 
-| Target | Limit (release 2.0) | Release 1.3 (r23, 8.695 ns) | Release 2.0 (r27, 7.692 ns) |
+| Target | Limit | Release 2.0 (r27) | Release 2.1 (r34) |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.131 ns | +0.232 ns |
-| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.105 ns | +0.112 ns |
+| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.232 ns | +0.248 ns |
+| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.112 ns | +0.110 ns |
 | Slew, capacitance, fanout | Liberty limits | clean | clean |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.837 to 2.173 ns | 1.667 to 1.982 ns at the flops, 1.255 to 1.468 ns at the SRAMs |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.336 ns | 0.315 ns |
-| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | none (SRAMs on the flops' tree) | 0.444 to 0.546 ns banks, 0.332 and 0.409 ns error row |
-| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% | 0.069% (VSS; VDD 0.054%) |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.667 to 1.982 ns at the flops, 1.255 to 1.468 ns at the SRAMs | 1.782 to 2.063 ns at the flops, 1.330 to 1.462 ns at the SRAMs |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.315 ns | 0.281 ns |
+| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | 0.444 to 0.546 ns banks, 0.332 and 0.409 ns error row | 0.485 to 0.519 ns banks, 0.387 and 0.410 ns error row |
+| The same at the tree stage, on the flow's wire estimate (project's check) | as above | failed (0.382 to 0.603 ns, another estimate, not in `make signoff`) | pass, 0.400 to 0.514 ns (in `make signoff`) |
+| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.069% (VSS; VDD 0.054%) | 0.061% (VDD; VSS 0.057%) |
 | DRC, LVS, antenna | clean, no waiver | clean | clean |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 52.34% routed | 51.76% routed, aspect 1.601 |
-| Die area | <= 5.64 mm2 | 5.309 mm2 | 5.471 mm2 |
-| Global route after the clock tree | <= 100 edges over capacity | 73 | 0 |
-| Power, workload run | <= 40.0 mW (36.0 at 115 MHz) | 30.20 mW | 32.88 mW |
-| Repair and tie cells | at most 7,000 | 10,529 (missed) | 10,696: 9,836 repair and 860 ties (missed) |
+| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 51.76% routed, aspect 1.601 | 51.68% routed, aspect 1.601 |
+| Die area | <= 5.64 mm2 | 5.471 mm2 | 5.471 mm2 |
+| Outline and pins against release 2.0 | unchanged | (release 2.0) | same outline; all 181 pins at release 2.0's points and shapes |
+| Global route after the clock tree | <= 100 edges over capacity | 0 (read before the stage's repair) | 6, after the stage's repair and incremental route (1 before) |
+| Power, workload run | <= 40.0 mW | 32.88 mW | 32.88 mW |
+| Repair and tie cells | at most 7,000 | 10,696: 9,836 repair and 860 ties (missed) | 10,140: 9,293 repair and 847 ties (missed) |
 | Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
-| Head FIFO high-water mark | within its depth | 249 of 256 | 280 of 320 |
-| Latency, strobe to first head word | <= 12 (16 with a flag access) | 12 | 12 |
-| Coverage, lines and branches | 90% | 99.26%, 97.61% | 99.27%, 97.70% |
+| Head FIFO high-water mark | within its depth | 280 of 320 | 280 of 320 |
+| Latency, strobe to first head word, four lanes | <= 12 (16 with a flag access) | 12 (16) | 12 (15) |
+| Two lanes (`make bench-two-lanes`) | 12 runs pass | 9 of 12 (17 cycles with a flag access) | 12 of 12 in CI (13, and 16 with a flag access) |
+| Coverage, lines and branches | 90% | 99.27%, 97.70% | 99.27%, 97.70% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
-| Gate-level simulation of the routed netlist | 12 runs pass | pass | 24 of 24 items pass (synthesized and routed, four starts each) |
-| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560, 60 taken by the fix | 560 in 35 modules, 1.89%, all free (check added after r27, run on its DEF) |
-| Equivalence of the routed netlist with the RTL (project) | proved | proved | proved, and the bad case found its changed gate |
-| Scan flush, reset from an unknown state, foreign cells (project) | pass | pass | pass (8 chains flushed, no unknown output, 0 foreign cells) |
+| Gate-level simulation of the routed netlist | 12 runs pass | 24 of 24 items pass (synthesized and routed, four starts each) | 24 of 24 items pass (synthesized and routed, four starts each) |
+| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560 in 35 modules, 1.89%, all free | 560 in 35 modules, 1.90%, all free |
+| Equivalence of the routed netlist with the RTL (project) | proved | proved, and the bad case found its changed gate | proved, and the bad case found its changed gate |
+| Scan flush, reset from an unknown state, foreign cells (project) | pass | pass (8 chains flushed, no unknown output, 0 foreign cells) | pass (8 chains flushed, no unknown output, 0 foreign cells) |
+
+## Release 2.1
+
+Release 2.1 changes release 2.0 as follows. The function step changed the
+RTL, specification, testbench and model; the layout took in the flow's
+mends and closed again at 130 MHz.
+
+* After a core reset the register and raster ports open when the
+  error-row clear ends, 514 core cycles after rst_n rises, as in release
+  1.3. A START written during the head FIFO's flush is acknowledged and
+  held until the flush ends, as a START during a drain is, and through a
+  head reset that comes while it is held. STATUS bit 3 (FLUSH) shows the
+  flush, and the ID register reads version 4. The rule that head_rst_n be
+  held while head_clk is stopped is withdrawn (specification 3.7,
+  interface 5, integration notes 4; review findings 54 to 56).
+* A flag access holds a line start for at most 3 cycles in place of 4, so a
+  strobe that meets one gets its first head word after 15 cycles at four
+  lanes and 16 at two; the specification gives the latency for each lane
+  count (3.5).
+* The testbench and model were unlocked for the release: 13 new tests of
+  the reset rules and of sky130 mutants 14 and 15, stimulus scaled from the
+  lane count that the design reports, the latency bounds of the table, and
+  the register-access bound of the clear alone. No check was weakened; the
+  change is listed hunk by hunk in runs/release21_function.rst. The sky130
+  configuration runs the same twelve runs.
+* The two-lane design passes `make bench-two-lanes` in CI and is
+  synthesized once (`make synth-two-lanes`, 23,812 cells).
+* The flow: the global route gate reads the route after the stage's repair
+  and incremental route; the tree-stage latency check shares the flow's
+  wire estimate and runs in `make signoff`; the head and register output
+  flops are moved to their pins after global placement; the mean flop
+  arrival and the SRAM trim point are written once; the insertion report
+  stops on a pin with no arrival; `--record` starts from an empty
+  runs/signoff.csv.
+* Setup repair after the tree and on the global routes aims at 0.3 ns,
+  because the gather's routed wires read up to half again their estimate
+  (run r29, -0.179 ns).
+* The floorplan places every pin from a table of release 2.0's places
+  (`flow/nde/pin_places.tcl`, `make pin-table`), because the pin placer
+  reordered 113 pins inside their groups (run r32).
+
+Run r34 cloned commit fb1c893 into an empty folder and ran `make signoff
+THREADS=4 SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29 checks with every
+project script passing, in 108 minutes; `signoff run
+signoff/nde.toml --release` on the same build then gave `SIGNOFF PASS nde` on 30
+checks, the record's included, in 24 minutes
+(runs/r34_release21.rst, section 7). Release 2.1 is rebuilt from a clean
+checkout of its commit with
+
+    make signoff THREADS=4
+    signoff run signoff/nde.toml --release
+
+beside the same kits and tools. The routed layout repeats exactly at a
+fixed thread count (r33 and r34 gave the same routed DEF), so the thread
+count is part of the recipe.
 
 ## Release 2.0
 
-Release 2.0 changes release 1.3 as follows. Its first step brought the
+Release 2.0 is commit 507ea55 (run r27). It changes release 1.3 as follows. Its first step brought the
 function to the new clock ratio; its closure took the layout through
 routing and sign-off.
 
@@ -82,8 +143,8 @@ routing and sign-off.
 * After a core reset the ports wait for the head FIFO's flush as well as
   the error-row clear, at most 715 core cycles, because a full FIFO's
   flush now outlasts the clear and a print started before its end lost
-  its first line. The flush needs head_clk, so head_rst_n must be held
-  while head_clk is stopped (integration notes 4; an open weakness below).
+  its first line. The flush needs head_clk, so head_rst_n had to be held
+  while head_clk was stopped (review finding 54, closed in release 2.1).
 * The testbench runs the core clock at 7.692 ns by default and reads the
   FIFO depth from the design; the testbench and model are locked as they
   stood at 988c2dd (runs/speed130_function.rst).
@@ -198,75 +259,69 @@ in runs/r17_clean_signoff.rst.
 
 The project's `make equivalence` proves the placed netlist equal to the RTL
 in CI, and `make equivalence-final` the routed netlist from any start
-state, with `make equivalence-final-case` as its bad case (run r27: the routed proof passed, and the bad case found its changed gate).
-Sign-off's rtl check leaves 539 of 27,297 compare points (the lanes'
-sums) to its random cycles, which the project's routed proof covers.
+state, with `make equivalence-final-case` as its bad case (run r34: the routed proof passed, and the bad case named its changed gate as the suspect).
+Sign-off's rtl check leaves 552 of 27,297 compare points (the lanes'
+sums) to its random cycles in run r34 (539 in r27), which the project's
+routed proof covers.
 Shift mode, reset from an unknown state and clock glitches are not in the
 proofs: they rest on the scan flush and reset simulations and on
 sign-off's crossing checks.
 
 ## Status
 
-Closed in release 2.0: the drain in the RTL, testbench and model; the head
-FIFO of 320 entries with its FIFO_DEPTH register; the ports' wait for the
-flush after a core reset, with its test; the testbench at 7.692 ns, all 12
-runs passing on IHP and on the sky130 reference; the global route after
-the tree at 0 edges over capacity by the scan chains' order; the SRAMs'
-early clocks, with each macro's offset, insertion and routed windows
-recorded; routing, the routed ECO and `SIGNOFF PASS nde` at 7.692 ns in
-both modes at every corner, with the `--release` run; the project's
-checks on the routed layout; the views with both modes' constraints; the
-integration notes, port record and run record of release 2.0.
+Closed in release 2.1: the register port after a core reset, free of the
+head clock (review findings 54 to 56), with its tests; the flag access's
+hold of a line start cut to 3 cycles, and the two-lane design passing all
+12 runs in CI; sky130 mutants 14 and 15 caught; the global route gate
+after the stage's repair; the tree-stage latency check on the flow's wire
+estimate, in `make signoff`; the mean flop arrival and SRAM trim point
+written once; the insertion report's stop tried on a bad case;
+runs/signoff.csv holding only the level that exists; `SIGNOFF PASS nde` at
+7.692 ns in both modes at every corner with the `--release` run, on
+release 2.0's outline and pins; the sky130 reference synthesized from the
+same RTL and passing the testbench and gate simulation of its netlist
+(`make signoff-reference` at fb1c893); the views, integration notes, port
+record, review table and run records of release 2.1.
 
 Open:
 
 * The target of at most 7,000 repair and tie cells is missed, as in every
-  release: 9,836 repair cells and 860 ties routed in r27 (7,089 and 860
-  placed); scan_en and the core reset alone reach 13,057 pins under IHP's
-  fanout limit of 8 (`signoff/pending`, `repair_cells`).
-* Review finding 54, an open weakness of release 2.0: after a core reset
-  the register port waits for the head FIFO's flush handshake, which needs
-  head_clk. With head_clk stopped and head_rst_n high, the register port
-  stays closed even with an empty FIFO. The integration notes require
-  head_rst_n to be held asserted while head_clk is stopped. The locked
-  testbench holds the ports' wait for the release; the later change is
-  that the register port opens after the clear alone, and a print's first
-  line start waits for the flush. Findings 53 and 54 were found and fixed
-  or kept within release 2.0's first step and read in its review, with no
-  other review.
-* The two-lane configuration (LANES = 2) passes the 12 runs of
-  `make bench-two-lanes` in CI with release 2.1's RTL, whose flag access
-  holds the line start for 3 cycles, so a strobe that meets one gets its
-  first head word after 16 cycles (runs/two_lanes.rst). Under release 2.0
-  it took 17. It is synthesized once (`make synth-two-lanes`, 23,812 cells
-  with the ten SRAMs) and not laid out.
-* The sky130 configuration's own mutants (`signoff run
-  signoff/nde_sky130.toml --only mutants,coverage`, outside CI) are caught
-  29 of 30. The tests reset_register and read_pointer catch 14 (test_mode
-  stuck at 1 in the register side's reset synchronizer) and 15 (a clock
-  inverted at a read-pointer synchronizer stage). Survivor 10, a clock
-  inverted at one head FIFO entry's gate, loads the same word half a cycle
-  early and shows at no port in a zero-delay simulation
-  (runs/sky130_mutants.rst). IHP's mutants, which CI runs, are all caught.
-* The project's latency check at the clock-tree stage (`make checks-cts`,
-  not in CI or `make signoff`) fails on r27's tree: on its own wire
-  estimate of the placed DEF it reads the flops at 2.107 to 2.469 ns and
-  the SRAM offsets at 0.382 to 0.603 ns, five of them more than 0.10 ns
-  from the stated figure, where the flow's estimate of the same stage gave
-  offsets of 0.407 to 0.550 ns. The routed check, on extraction, passes
-  and is the one that judges the offsets (runs/r27_release20.rst, section
-  8).
+  release: 9,293 repair cells and 847 ties routed in r34; scan_en and the
+  core reset alone reach about 13,000 pins under IHP's fanout limit of 8
+  (`signoff/pending`, `repair_cells`).
+* The head and register output flops stand at their pins, but each also
+  drives logic inside the block: head_valid reaches its pin 1.714 ns after
+  the clock edge and reg_ack 1.798 ns (r27: 2.097 and 1.688 ns; release
+  1.1's models 1.353 and 0.997 ns), with 0.092 and 0.115 pF on the flops.
+  Both are far inside their budgets of 7.5 and 20 ns. A second flop for
+  each port, or a buffer for the inside loads, would take the wire off; a
+  buffer kept beside each flop was tried and broke the clock tree and the
+  routed ECO for a cause not found (runs/r34_release21.rst, section 5).
+* The sky130 configuration's mutants are caught 29 of 30 (outside CI).
+  Survivor 10, a clock inverted at one head FIFO entry's gate, loads the
+  same word half a cycle early and shows at no port in a zero-delay
+  simulation; it needs a structural check of the gate's clock pin or
+  static timing of the reference (runs/sky130_mutants.rst). IHP's
+  mutants, which CI runs, are all caught.
+* The testbench accepts raster_ready for line 0 between a held START and
+  the start of the bench's own print model, and checks a register write
+  in the cycle in which a held START acts with PRINT_LEN 0 only
+  (runs/release21_function.rst, section 6).
+* The two-lane design is synthesized and simulated only; its line bound
+  of 576 cycles does not apply (a two-lane line takes about 1,040), and
+  its mutants, coverage and gate simulation were not run.
 * The sky130 reference has no routed netlist for gate simulation, because
   it is synthesized only (`signoff/pending`); its bench and gate
   simulation of the synthesized netlist pass (`make signoff-reference`).
-* The 12 runs took 54 s of simulation in r27's sign-off (87 s with
-  other runs beside it), against the 40 s that the plan aims at.
+* The 12 runs took 59 s of simulation in r34's sign-off, against the
+  40 s that the plan aims at; the new tests added about 4% of simulated
+  cycles, and the rest of the time is the design's own simulation.
+* The global route's report and its congestion table can disagree: on
+  layouts of the flow's mends the report listed 2 edges where the table
+  counted 0 tracks over capacity, and the gate takes the report's count.
 * The kit's metal density rules are not run, because the block has no
   metal fill; fill is the chip's (integration notes 5).
 * Crosstalk is not analysed by sign-off.
-* The pin placer orders the pins inside each group, and that order changed
-  with the outline (integration notes 2); the groups keep their edges and
-  their order.
 
 ## Build and test
 
@@ -274,24 +329,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the testbench on both kits, mutants and coverage, the flow through
-global placement with its floorplan, tie and scan checks, the equivalence
-proof of the placed netlist, the early sign-off run on both kits, the scan
-flush, the four-state reset check and the foreign-cell check. `make
-signoff` rebuilds the block from a clean checkout to GDS, runs the sign-off
-configuration and the project's own checks, among them the routed
-netlist's proof; `make signoff SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv from that run (it holds release 2.0's run r27), and
-`make signoff-reference` runs the sky130 reference's checks. Other targets:
-`make bench`, `make synth`, `make place`, `make cts`, `make grt`, `make
-final`, `make path-groups`, `make kinds`, `make account`, `make views`,
-`make spares`, `make picture`, `make congestion-picture`, `make insertion`,
-`make own-checks`, `make equivalence-final`, `make bench-two-lanes`.
+It runs the testbench on both kits and on the two-lane design, mutants and
+coverage, the flow through global placement with its floorplan, tie and
+scan checks, the bad cases of the project's checks and gates, the
+equivalence proof of the placed netlist, the early sign-off run on both
+kits, the scan flush, the four-state reset check and the foreign-cell
+check. `make signoff` rebuilds the block from a clean checkout to GDS, runs
+the sign-off configuration and the project's own checks, among them the
+tree-stage and routed latency checks and the routed netlist's proof; `make
+signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run (it
+holds release 2.1's run r34), and `make signoff-reference` runs the sky130
+reference's checks. Other targets: `make bench`, `make synth`, `make
+synth-two-lanes`, `make place`, `make cts`, `make grt`, `make final`, `make
+path-groups`, `make kinds`, `make account`, `make views`, `make spares`,
+`make picture`, `make congestion-picture`, `make insertion`, `make
+pin-table`, `make own-checks`, `make equivalence-final`, `make
+bench-two-lanes`.
 
 The project needs the installed sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
-OpenROAD, Verilator, KLayout, Python 3 with NumPy and `patch`, and the IHP
-SG13G2 and sky130 kits under `$PDK_ROOT`. Build outputs go to `build/`.
+OpenROAD, Verilator, KLayout, Python 3 with NumPy, `patch` and `jq`, and
+the IHP SG13G2 and sky130 kits under `$PDK_ROOT`. Build outputs go to
+`build/`.
 
 ## Layout of the repository
 
