@@ -10,7 +10,7 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.1 is the last release, signed off at 130 MHz
+Release 2.1 is the last release: commit 6757521, signed off at 130 MHz
 (7.692 ns) by run r34, the clean build of commit fb1c893, whose build
 inputs are those of the release: the later commits change documents, run
 records, tool log lines and the record of sign-off's figures. It is a functional release of
