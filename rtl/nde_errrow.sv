@@ -24,6 +24,7 @@ module nde_errrow (
     input  logic         flag_grant,
     output logic         flag_busy,
     output logic         flag_wait,
+    output logic         flag_queued,
     output logic         flag_update,
     output logic [8:0]   flag_update_pos,
     output logic [3:0]   flag_update_data,
@@ -127,6 +128,9 @@ module nde_errrow (
     // pending at the end of a line is served first. The acknowledge cycle
     // does not, which keeps the line start within three cycles of a request.
     assign flag_wait = (flag_state == FLAG_IDLE) && flag_req;
+
+    // Pending, and neither starting nor timing out in this cycle
+    assign flag_queued = flag_wait && !flag_start && !flag_expire;
 
     // ========================================================================
     // Memory port

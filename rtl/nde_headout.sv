@@ -209,16 +209,21 @@ module nde_headout #(
         else
             read_pointer_seen <= from_code(read_gray_seen);
 
-    // Words left from before a reset are not counted in the fill.
+    // Words left from before a reset are not counted in the fill. discard
+    // follows a core reset only through u_core_running, so flush_wait, which
+    // rst_n sets at once, also clears the fill until the flush has ended.
+    logic uncounted;
+
     assign level_next = fill(write_pointer_next, read_pointer_seen);
+    assign uncounted = discard || flush_wait;
 
     always_ff @(posedge clk or negedge fifo_rst_n)
         if (!fifo_rst_n) begin
             fifo_level <= 9'd0;
             fifo_hold <= 1'b0;
         end else begin
-            fifo_level <= discard ? 9'd0 : 9'(level_next);
-            fifo_hold <= !discard && level_next >= HOLD_LEVEL;
+            fifo_level <= uncounted ? 9'd0 : 9'(level_next);
+            fifo_hold <= !uncounted && level_next >= HOLD_LEVEL;
         end
 
     // Line framing, discarded words included

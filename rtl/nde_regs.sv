@@ -49,7 +49,8 @@ module nde_regs #(
     output logic [3:0]  flag_wdata,
     input  logic        flag_ack,
     input  logic [3:0]  flag_rdata,
-    input  logic        flag_timeout
+    input  logic        flag_timeout,
+    input  logic        flag_queued
 );
 
     localparam logic [31:0] ID_VALUE = {16'h4E44, 8'h04, 8'(LANES)};
@@ -172,14 +173,16 @@ module nde_regs #(
         end
 
     // An access whose request falls before it ends was cut short by a
-    // register-side reset. It is completed, but not acknowledged.
+    // register-side reset. It is completed, but not acknowledged. A flag
+    // access that the error row has not started is withdrawn instead, in a
+    // cycle in which it cannot start, so that the next access does not wait
+    // for its time-out.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             state <= IDLE;
             ack <= 1'b0;
             flag_req <= 1'b0;
             dropped <= 1'b0;
-            rdata_held <= 32'd0;
         end else begin
             case (state)
                 IDLE: begin
@@ -193,7 +196,6 @@ module nde_regs #(
                         state <= FLAG;
                     end else if (request_seen) begin
                         ack <= 1'b1;
-                        rdata_held <= read_value;
                         state <= DONE;
                     end else begin
                         state <= IDLE;
@@ -202,13 +204,15 @@ module nde_regs #(
                 FLAG: begin
                     if (flag_ack) begin
                         flag_req <= 1'b0;
-                        rdata_held <= (access_wr || flag_timeout) ? 32'd0 : {28'd0, flag_rdata};
                         if (dropped || !request_seen) begin
                             state <= IDLE;
                         end else begin
                             ack <= 1'b1;
                             state <= DONE;
                         end
+                    end else if ((dropped || !request_seen) && flag_queued) begin
+                        flag_req <= 1'b0;
+                        state <= IDLE;
                     end else if (!request_seen) begin
                         dropped <= 1'b1;
                     end
@@ -224,6 +228,16 @@ module nde_regs #(
                 end
             endcase
         end
+
+    // Read data for the register side. It is off the core reset, because an
+    // acknowledge already in the register side's synchronizer when rst_n
+    // falls still completes there and loads reg_rdata from it. Nothing loads
+    // it again before the error-row clear has ended.
+    always_ff @(posedge clk)
+        if (state == ACCESS && !access_addr[9] && request_seen)
+            rdata_held <= read_value;
+        else if (state == FLAG && flag_ack)
+            rdata_held <= (access_wr || flag_timeout) ? 32'd0 : {28'd0, flag_rdata};
 
     assign flag_wr = access_wr;
     assign flag_pos = access_addr[8:0];

@@ -159,6 +159,7 @@ module nde_top #(
     logic            flag_grant;
     logic            flag_busy;
     logic            flag_wait;
+    logic            flag_queued;
     logic            flag_update;
     logic [8:0]      flag_update_pos;
     logic [3:0]      flag_update_data;
@@ -217,7 +218,8 @@ module nde_top #(
         .flag_wdata      (flag_wdata),
         .flag_ack        (flag_ack),
         .flag_rdata      (flag_rdata),
-        .flag_timeout    (flag_timeout)
+        .flag_timeout    (flag_timeout),
+        .flag_queued     (flag_queued)
     );
 
     nde_interp u_interp (
@@ -356,6 +358,7 @@ module nde_top #(
         .flag_grant      (flag_grant),
         .flag_busy       (flag_busy),
         .flag_wait       (flag_wait),
+        .flag_queued     (flag_queued),
         .flag_update     (flag_update),
         .flag_update_pos (flag_update_pos),
         .flag_update_data(flag_update_data),
