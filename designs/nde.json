@@ -72,12 +72,12 @@
       "+test=encoder,reset_first_access,flush_head_held +head_ns=4",
       "+test=regs,drain_one,drain_pulse,flush_drain_reset,reset_register",
       "+test=flags,dead_spread,dead_banks,flush_start",
-      "+test=reset_core,reset_restart,reset_full,drain_reset",
+      "+test=reset_core,reset_restart,reset_full,drain_reset,reset_peak",
       "+test=reset_head,reset_drop,drain_cancel,flush_head_reset",
-      "+test=dead_edges,dead_rows,flush_release_write",
+      "+test=dead_edges,dead_rows,flush_release_write,reset_ack",
       "+test=clamp,flush_clock_stop,flush_cancel,flush_start_again,read_pointer +head_ns=8",
       "+test=late_end,raster_end,drain_next +head_ns=8",
-      "+test=overrun,drop_strobe",
+      "+test=overrun,drop_strobe,flag_abandon",
       "+test=head_stall,drain_start,flush_second_reset"
     ],
     "timescale": "1ns/1ps"

@@ -240,6 +240,10 @@ package nde_bench_pkg;
 
       if (!rst_n) begin
         if (core_reset_last != c - 1) begin
+          // A reset shorter than a reg_clk cycle can fall between two
+          // register edges, so its fall is also taken from here.
+          if (core_fell_reg < reg_now)
+            core_fell_reg = reg_now;
           core_reset_missed = 1;
           if (!head_clock_on)
             reset_scoreboard_early();
@@ -896,6 +900,23 @@ package nde_bench_pkg;
       out_rst_n = 0;
       clear_after_reset();
       repeat (cycles) @(core_edge);
+      out_rst_n = 1;
+      last_low = now;
+    endtask
+
+    // The same, low for exactly that many rising edges. It starts at an edge
+    // that has been sampled, since a wait for core_edge can return at once
+    // when a register edge falls at the same time.
+    task core_reset_cycles(int cycles, output longint last_low);
+      longint first = now;
+
+      while (now == first)
+        @(core_edge);
+      first = now;
+      out_rst_n = 0;
+      clear_after_reset();
+      while (now < first + cycles)
+        @(core_edge);
       out_rst_n = 1;
       last_low = now;
     endtask
@@ -3510,6 +3531,169 @@ package nde_bench_pkg;
     endtask
 
     // =========================================================================
+    // Register accesses across resets
+    // =========================================================================
+
+    // A core reset falls at each core cycle of an access in turn. An access
+    // acknowledged before the error-row clear has ended was performed before
+    // the reset: a read returns the value from before it, and a write is
+    // undone by it. Any other is performed again after the clear.
+    task run_reset_ack();
+      string       kinds[3] = '{"read of ID", "read of LINE_PITCH", "write of LINE_PITCH"};
+      logic [31:0] id;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] pitch_written = 32'h0000_0180;
+      longint      req_cycle, ack_cycle;
+      longint      fell, last_low;
+      bit          acked;
+      bit          early;
+      nde_event    ev;
+      int          kind;
+      int          across[3];
+      int          again[3];
+
+      encoder_stop();
+      read_reg(ADDR_ID, id);
+      foreach (across[k]) begin
+        across[k] = 0;
+        again[k]  = 0;
+      end
+
+      for (int offset = 0; offset < 45; offset++) begin
+        kind = offset % 3;
+        if (kind == 1)
+          write_reg(ADDR_LINE_PITCH, pitch_written);
+        fork
+          reg_transfer(kind == 2, (kind == 0) ? ADDR_ID : ADDR_LINE_PITCH, pitch_written, data,
+                       req_cycle, ack_cycle, acked, ev);
+          begin
+            while (!out_req)
+              @(core_edge);
+            wait_cycles(offset);
+            core_reset_cycles(1 + offset % 14, last_low);
+            fell = last_low - (1 + offset % 14);
+          end
+        join
+        wait_until(ports_closed_until() + 4);
+
+        if (!acked) begin
+          fail($sformatf("%s with a core reset %0d cycles in not acknowledged", kinds[kind],
+                         offset));
+          continue;
+        end
+        early = ack_cycle < ports_closed_until();
+        if (ack_cycle > fell && early)
+          across[kind]++;
+        else if (!early)
+          again[kind]++;
+
+        case (kind)
+          0: expected = id;
+          1: expected = early ? pitch_written : 32'h0000_0100;
+          default: expected = 0;
+        endcase
+        if (data !== expected)
+          fail($sformatf("%s acknowledged %0d cycles after rst_n fell returned %08h, expected %08h",
+                         kinds[kind], ack_cycle - fell, data, expected));
+
+        if (kind == 2) begin
+          expected = early ? 32'h0000_0100 : pitch_written;
+          read_reg(ADDR_LINE_PITCH, data, 0, 0);
+          if (data !== expected)
+            fail($sformatf("LINE_PITCH %08h after a write acknowledged %0d cycles after rst_n fell, expected %08h",
+                           data, ack_cycle - fell, expected));
+          write_reg(ADDR_LINE_PITCH, 32'h0000_0100);
+        end
+      end
+
+      foreach (kinds[k]) begin
+        note($sformatf("%s: %0d acknowledged across a core reset, %0d performed again after the clear",
+                       kinds[k], across[k], again[k]));
+        if (across[k] == 0 || again[k] == 0)
+          fail($sformatf("%s: the core resets did not fall on both sides of the acknowledge",
+                         kinds[k]));
+      end
+    endtask
+
+    // A short core reset while the head FIFO is full. No word is written
+    // after it, so FIFO_PEAK reads 0 at the first access after the clear.
+    task run_reset_peak();
+      longint      last_low;
+      logic [31:0] data;
+      int          lengths[3] = '{1, 2, 4};
+
+      foreach (lengths[i]) begin
+        encoder_start(stretch * 1100);
+        program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+        fill_pool(3);
+        begin_print();
+        wait_head_words(1, 100);
+        head_stall(3000);
+        wait_cycles(stretch * 700);
+        read_reg(ADDR_FIFO_PEAK, data);
+        note($sformatf("FIFO_PEAK %0d in a head stall, core reset next", data));
+        if (data < fifo_depth - 8)
+          fail($sformatf("FIFO_PEAK %0d in a head stall, the FIFO not full", data));
+
+        core_reset_cycles(lengths[i], last_low);
+        encoder_stop();
+        read_reg(ADDR_FIFO_PEAK, data);
+        note($sformatf("FIFO_PEAK %0d after a core reset of %0d cycles with a full FIFO",
+                       data, lengths[i]));
+        if (data !== 0)
+          fail($sformatf("FIFO_PEAK %0d after a core reset of %0d cycles, no word written since",
+                         data, lengths[i]));
+        wait_completion();
+      end
+    endtask
+
+    // A flag read waits for the end of a line that a head stall holds, and
+    // a register-side reset cuts it. A flag read raised as the register side
+    // leaves reset times out after its own wait alone.
+    task run_flag_abandon();
+      int          delays[2] = '{20, 600};
+      int          lengths[2] = '{1, 4};
+      logic [31:0] data;
+      longint      req_cycle, ack_cycle;
+      bit          acked;
+      nde_event    ev;
+
+      foreach (delays[i]) begin
+        encoder_start(2434);
+        program_print(32'h3210, LEVELS_RESET, 32'h3, 3, 32'h0100);
+        fill_pool(3);
+        begin_print();
+        wait_head_words(1, 150);
+        head_stall(6000);
+        wait_cycles(20);
+
+        fork
+          begin
+            reg_transfer(0, ADDR_FLAGS + 12'h014, 0, data, req_cycle, ack_cycle, acked, ev);
+            if (acked)
+              fail("flag read cut by a register-side reset was acknowledged");
+          end
+          begin
+            wait_cycles(delays[i] + 6);
+            out_reg_rst_n = 0;
+            repeat (lengths[i]) @(reg_edge);
+            out_reg_rst_n = 1;
+          end
+        join
+        read_reg(ADDR_FLAGS + 12'h024, data, 1);
+        note($sformatf("flag read raised after a register-side reset %0d cycles into a waiting flag read: acknowledged after %0d cycles",
+                       delays[i], last_ack - last_req));
+        check_timeout(last_req, last_ack, "read raised as the register side left reset");
+        sticky_timeout = 1;
+        wait_print_end(1);
+        expect_sticky();
+        write_reg(ADDR_STATUS, 32'h0000_0F00);
+        encoder_stop();
+      end
+    endtask
+
+    // =========================================================================
     // Read pointer crossing
     // =========================================================================
 
@@ -3737,6 +3921,9 @@ package nde_bench_pkg;
         "flush_release_write": run_flush_release_write();
         "flush_start_again": run_flush_start_again();
         "flush_head_held": run_flush_head_held();
+        "reset_ack":   run_reset_ack();
+        "reset_peak":  run_reset_peak();
+        "flag_abandon": run_flag_abandon();
         default:       fail($sformatf("no run named %s", name));
       endcase
     endtask
