@@ -65,8 +65,13 @@ line start. During a drain raster_ready stays high until the ended print's
 last line has been taken. Within a
 line it falls only when gather reads take the bank that the raster writes,
 which happens only while a row reads a line of that bank, and can stretch the
-line to 512 cycles. Otherwise a line sent without gaps takes exactly 256
-cycles.
+line to 512 cycles. Between the lines of a print it falls only while the
+raster is a line ahead of the line start. Because the raster holds two words
+ahead of its bank writes, reads of one line's bank can also hold the first
+words of the next line. The reads that follow a line start take the bank
+that the raster writes for at most 12 cycles in a row, and later reads for
+at most 4, so these words wait for up to 12 cycles. Otherwise a line sent
+without gaps takes exactly 256 cycles.
 
 The image pipeline runs on the core clock and its reset. After rst_n, both
 start at a line boundary, so a core reset in mid-line costs that line's
@@ -91,7 +96,11 @@ The register port uses a four-phase handshake on reg_clk:
 #. The engine lowers reg_ack. The host may raise reg_req again once reg_ack
    is low.
 
-An ordinary access takes about eight reg_clk cycles from reg_req to reg_ack.
+An ordinary access takes at most 5 reg_clk cycles from reg_req to reg_ack,
+so reg_ack is high at the latest at the fifth rising edge of reg_clk after
+the first one at which reg_req is high. With the core clock at 115 MHz or
+more it takes 4. The fifth cycle is needed only with a slower core clock,
+such as the 80 MHz of the sky130 reference.
 A dead-flag access also waits for the error row (section 4.1).
 
 2.4 Head port
@@ -171,14 +180,15 @@ Bit    Name             Type   Meaning
 DRAIN is new in release 1.2 and reads 0 in releases 1.1 and 1.0. FLUSH is
 new in release 2.1 and reads 0 in earlier releases. A sticky
 bit that is set by an event in the same cycle as a write of 1 stays
-set. Counters saturate at 0xFFFF. At the end of a print LINE_COUNT and
-DROP_COUNT add up to ``P + 14``, one for each line number, unless one of them
-has saturated.
+set. LINE_COUNT, DROP_COUNT and LATE_COUNT saturate at 0xFFFF. At the end of
+a print LINE_COUNT and DROP_COUNT add up to ``P + 14``, one for each line
+number, unless one of them has saturated.
 
 LINE_TIME is the longest number of core cycles from a line start to the
 writing of the line's last word into the head FIFO, or its discarding after a
 head reset. LATENCY is the number of core cycles from the last line start to
-the writing of that line's first word into the head FIFO. FIFO_PEAK is the
+the writing of that line's first word into the head FIFO. LINE_TIME and
+LATENCY saturate at 0xFFFF. FIFO_PEAK is the
 highest number of words that the core side has seen in the head FIFO, not
 counting words left from before a reset. Writing
 any value to LINE_TIME or FIFO_PEAK clears it. A measurement in the same cycle
@@ -197,7 +207,10 @@ flags of the position, and the down errors are kept.
 A flag access is served only when no line is in progress, and is in flight
 for 3 cycles: read, capture and write. A line does not start while an access
 is requested, reading or capturing, and it can start in the access's write
-cycle. The outcomes are as follows:
+cycle. An access counts as arrived once it is requested at the error row,
+at most 5 clk cycles after the first rising edge of reg_clk at which reg_req
+is high. It arrives after 4 cycles unless the register port's synchronizer
+takes a cycle more. The outcomes are as follows:
 
 * An access that is requested or in flight when a strobe arrives finishes
   first. The line starts up to 3 cycles later and uses the new flags.
@@ -205,8 +218,9 @@ cycle. The outcomes are as follows:
   for the end of the line. It is then served before the next line starts, and
   that line uses the new flags.
 * Every line uses either all old or all new flags of a position. A line that
-  starts after reg_ack rises uses the new flags. For a line that starts while
-  the access is pending the order is free.
+  starts after the access has arrived uses the new flags, unless the access
+  times out. A line that starts before reg_req rises uses the old flags. For
+  a line that starts between the two the order is free.
 * An access that has waited 2,434 core cycles is acknowledged without effect.
   A read then returns 0. FLAG_TIMEOUT is set. An access that may start in the
   cycle in which its count reaches 2,434 is served instead.
@@ -218,7 +232,9 @@ Bank reads take priority over raster writes on the same bank. A read and a
 write never meet on one address, because the raster only writes the slot that
 no row reads. The order of a read and a write on different addresses is
 free, and neither changes the other's data. The raster can be held to half of
-one bank's cycles, which bounds its line at 512 cycles.
+one bank's cycles, which bounds its line at 512 cycles. A raster write that
+waits also holds the words behind it, the first words of the next line
+included (section 2.1).
 
 4.3 Strobes
 -----------
@@ -302,8 +318,9 @@ rst_n            Every core register returns to its reset value and the print
                  A register request that is pending waits and is then served. The head side is not reset.
                  The line open at the head port is sent on as a run of its own
                  words from its start (a word on offer, and those that cross
-                 before the head side sees the reset), then zero words (no
-                 drops) up to word 511 with head_last. That line can be the one the reset cut or an earlier
+                 before the head side sees the reset, at most 5 words after
+                 rst_n falls, or 6 on the sky130 reference at 80 MHz), then
+                 zero words (no drops) up to word 511 with head_last. That line can be the one the reset cut or an earlier
                  one whose tail was still in the FIFO. The other words left in
                  the FIFO are discarded. The words of a new print wait behind
                  the completed line.
@@ -312,15 +329,20 @@ head_rst_n       head_valid is low, and the head side's word count restarts at
                  discards the rest of the current line, and the lanes finish it
                  without stalling, so the error row stays in step. Output resumes
                  at the first line start after the head side has left reset and
-                 the flush that follows it has ended, a few cycles later.
+                 the flush that follows it has ended. The flush reads out the
+                 N words left in the FIFO in about N + 4 head_clk cycles from
+                 head_rst_n falling. If the reset lasts longer, the flush ends
+                 at most 10 head_clk cycles after head_rst_n rises (12 on the
+                 sky130 reference at 80 MHz). After a shorter reset it ends
+                 about N + 10 head_clk cycles after head_rst_n falls (N + 13
+                 on the sky130 reference).
 reg_rst_n        reg_ack drops and the handshake returns to idle. The core
                  completes an access in flight without acknowledging it.
 ===============  ==================================================================
 
 A register access whose acknowledge was still in the core-to-register
-synchronizer when a core reset came is performed again after the clear. Every
-register write is repeatable without harm except CMD.START, which then starts
-a print again.
+synchronizer when a core reset came is performed again after the clear. A
+START performed again is ignored, since the reset has set PRINT_LEN to 0.
 
 rst_n and head_rst_n must be asserted together at power-up, which clears the
 head FIFO's pointers. A reset of one side alone empties the FIFO through a
