@@ -244,7 +244,10 @@ ticks (LINE_PITCH, 0 read as 1/256).
 
 The interpolator keeps the distance ``D`` from the position of the last tick
 to the next line, in 1/256 of a tick, and the time ``A`` to the next strobe,
-in 1/256 of a cycle. START sets ``D = 256``. On every core cycle of a print:
+in 1/256 of a cycle. START sets ``D = 256``. A tick sampled at the clock
+edge at which START sets ``D`` is the print's first tick, also for a START
+held for a drain or the flush. A tick sampled at an earlier edge belongs to
+no print, although it still gives ``T``. On every core cycle of a print:
 
 .. code-block:: text
 
@@ -261,7 +264,11 @@ in 1/256 of a cycle. START sets ``D = 256``. On every core cycle of a print:
 
 At most one strobe is issued on a cycle. ``D`` is held in 18 bits and ``A``
 in 36 bits. ``A`` stops falling at -2^34 while the encoder stands still, a
-limit that no line period of one cycle or more reaches. ``D < 256`` means that the line lies
+limit that no line period of one cycle or more reaches. A line period under
+one cycle (``PITCH x T < 256``) is not allowed. With one, ``D`` would fall at
+every tick. The interpolator stops lowering it below -130,816 (511 ticks),
+so it cannot wrap, but the strobes then come faster than lines can start and
+nearly all are dropped. ``D < 256`` means that the line lies
 before the next expected tick, so interpolation never runs past it and
 strobes stop when the encoder stops. With a steady encoder, line ``i`` falls
 ``i x PITCH`` ticks after the first tick of the print, and its strobe comes on
@@ -279,7 +286,9 @@ STROBE_WAITED bit. A strobe that waits only for a flag access does not set
 it. A strobe that arrives while one is already waiting is
 dropped, counted in DROP_COUNT and sets the sticky STROBE_DROPPED bit. A line
 is in progress from its line start until its last head word has been written
-into the head FIFO and its down errors have been written back. Each of these
+into the head FIFO and its down errors have been written back. The
+write-back ends 3 cycles after the last head word is written (or discarded
+after a head reset), and the line ends in the cycle after that. Each of these
 strobes has taken its line number on arrival (section 2.1).
 
 For example, the head side stalls during line 100 for more than two line
