@@ -14,7 +14,10 @@ top module ``nde_top``, on IHP SG13G2. The chip carries four instances, one
 for each ink channel. The block contains ten SRAM macros. Its timing target
 is 130 MHz from release 2.0 (115 MHz in the 1.x releases) at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation, and
-hold is also met at the fast corner.
+hold is also met at the fast corner. The chip may also run the core clock
+at 115 MHz, the clock of the requirements. The block's function holds at
+both clocks, and the figures that depend on the clock, among them the head
+side's pause allowance of section 4, are given for each.
 
 Release 2.1 changes the register port's wait after a core reset and the
 flag access's hold of a line start (section 4), and is laid out again on
@@ -169,6 +172,10 @@ head_clk    East   16.666 ns (60 MHz)  50 ns         Head interface
 reg_clk     North  50 ns (20 MHz)      50 ns         Register host
 ==========  =====  ==================  ============  =====================================
 
+clk may also run at 8.696 ns (115 MHz), where the block meets the same
+figures in clk cycles and those of specification 3.7 that depend on the
+clock. The block is timed at 7.692 ns, so the longer period only adds slack.
+
 The image pipeline and the motion block launch raster_data, raster_valid and
 enc_tick from clk, and the head interface and register host work on the
 clocks delivered at the block's head_clk and reg_clk ports. Where the chip
@@ -259,7 +266,8 @@ neither port.
 The flush of ``N`` words ends about ``N + 10`` head_clk cycles after rst_n
 falls, since it does not wait for head_ready. A full FIFO (320 words, 330
 head cycles at 60 MHz) takes 715 clk cycles at 130 MHz, about 200 more than
-the clear. STATUS.FLUSH reads 1 until the flush has ended. A START written
+the clear, and 633 at 115 MHz, about 120 more. STATUS.FLUSH reads 1 until
+the flush has ended. A START written
 before then is acknowledged and held, BUSY reads 1, and the print begins
 when the flush has ended, so its first line reaches the head whole. The
 flush needs head_clk, also when the head FIFO is empty. While head_clk is
@@ -279,7 +287,8 @@ The chip must keep the following rules, which the block cannot check:
 * enc_tick is high for one clk cycle for each tick, and ticks are at least
   two cycles apart.
 * The head side holds head_ready low for at most 31 head_clk cycles in a
-  line (12 in the 1.x releases, whose FIFO had 256 entries at 115 MHz).
+  line with four lanes and 11 with two, or 62 and 52 with clk at 115 MHz
+  (12 in the 1.x releases, whose FIFO had 256 entries at 115 MHz).
   Longer pauses fill the head FIFO, stall the lanes and delay the end
   of the line, so later strobes wait or are dropped.
 * The register host keeps to the four-phase handshake and holds reg_wr,

@@ -15,13 +15,19 @@ FIFO_DEPTH register. Release 1.2, a metal-only ECO of release 1.1, added the
 raster drain (section 4.5). The ports are the same in every release. Where an
 older release differs, the section says so.
 
+The figures of this specification hold with the core clock at 130 MHz, at
+which release 2.x is signed off, and at 115 MHz, the clock of the
+requirements. Figures in clk cycles are the same at both clocks. Where a
+figure depends on the ratio of clk to head_clk, its value at 115 MHz is
+given beside it, and section 3.7 of the specification derives both.
+
 The engine has the ports in the following table. Every input is sampled and
 every output is driven on the rising edge of the clock named beside it.
 
 ==================  =====  ======  ========  ==================================================
 Port                Dir    Width   Clock     Function
 ==================  =====  ======  ========  ==================================================
-clk                 in     1                 Core clock, 130 MHz
+clk                 in     1                 Core clock, 130 or 115 MHz
 rst_n               in     1       (async)   Core reset, active low
 head_clk            in     1                 Head-fire clock, 60 MHz
 head_rst_n          in     1       (async)   Head-side reset, active low
@@ -111,9 +117,15 @@ head_clk. head_data and head_last are stable while head_valid is high and the
 word has not moved. Every line is 512 words, with head_last on word 511.
 With four lanes the head side may hold head_ready low for up to 31 head_clk
 cycles a line without holding the lanes, so the line bound of 576 cycles
-holds. With two lanes the figure is 12 head_clk cycles. Longer pauses fill
+holds. With two lanes the figure is 11 head_clk cycles. At a core clock of
+115 MHz the figures are 62 and 52 head_clk cycles. Longer pauses fill
 the FIFO and stall the lanes, which delays the end of the line and makes
 later strobes wait.
+
+From a line's first word to word 511 head_valid stays high, except with two
+lanes at 115 MHz. Those lanes write 57.5 M words a second against the head
+side's 60 M, so head_valid falls between words for about 22 head_clk cycles
+a line, and a line takes about 8.9 us in place of 8.53 us.
 
 3. Registers
 ============
@@ -363,7 +375,7 @@ it would act holds it one cycle more. It acts in the cycle after FLUSH falls,
 so the print's first strobe, line start and raster line come after the flush,
 and every line of the print reaches the head port whole. With a full FIFO of
 320 words and a short reset a START can be held for up to about 200 clk
-cycles after the ports open.
+cycles after the ports open, or about 120 at 115 MHz.
 
 A head reset during the flush keeps FLUSH at 1 until the head side is out of
 reset and the flush that follows its release has ended. A START held then

@@ -16,6 +16,9 @@ nozzles. The block is implemented flat as one level, ``nde``, with the top
 module ``nde_top``, on IHP SG13G2 at 130 MHz. A second configuration,
 ``nde_sky130``, is the sky130 reference at 80 MHz. It uses the same RTL with
 its own memory, clock-gate and synchronizer wrappers and is synthesized only.
+The requirements set the core clock at 115 MHz. The block's figures hold at
+both 115 and 130 MHz, and those that depend on the ratio of the core clock to
+the head clock are given for each in section 3.7.
 
 Release 2.1 is a functional release of release 2.0 on the same floorplan.
 After a core reset the register and raster ports open when the error-row
@@ -471,23 +474,27 @@ take up to 512 cycles.
 ---------------
 
 A line is 512 positions for each of four lanes. The time from line start to
-the last word written into the head FIFO is budgeted as follows.
+the last word written into the head FIFO is budgeted as follows. Two lanes
+take two cycles a position and write the first word a cycle later (section
+3.5), and the same budget gives their bound.
 
-============================================  ======
-Item                                          Cycles
-============================================  ======
-Lane positions                                512
-First group fetch in the busiest bank case    8
-Pipeline depth, gather to FIFO write          12
-Scheduling loss allowed                       44
-Total, the specification's bound              576
-============================================  ======
+============================================  ==========  =========
+Item                                          Four lanes  Two lanes
+============================================  ==========  =========
+Lane positions                                512         1,024
+First group fetch in the busiest bank case    8           8
+Pipeline depth, gather to FIFO write          12          13
+Scheduling loss allowed                       44          44
+Total, the line bound                         576         1,089
+============================================  ==========  =========
 
-Against the line period of 1,376 cycles (1,200 dpi at 2.0 m/s at 130 MHz),
-the line leaves 800 cycles for the error-row write-back to drain and for
-register access to the dead flags. With two lanes a line takes about 1,060
-cycles. The bound holds while the head side keeps within its pause
-allowance (section 3.7).
+The bound of 576 cycles is the specification's. Against the line period of
+1,376 cycles (1,200 dpi at 2.0 m/s at 130 MHz), the line leaves 800 cycles
+for the error-row write-back to drain and for register access to the dead
+flags. The workload run's line takes 529 cycles at four lanes and 1,039 at
+two in the busiest bank case, and 523 and 1,035 cycles on lines without it.
+The bound holds while the head side keeps within its pause allowance
+(section 3.7).
 
 3.5 Latency budget
 ------------------
@@ -525,14 +532,17 @@ the strobe arrive together: the cycle in which the access starts, its read
 and its capture. The line can start in the access's write cycle, because
 the lanes' first error-row read comes one cycle after the line start, when
 the word is written and the read port is free. The acknowledge cycle does
-not hold the line start either. The latency for each lane count is given in
-the following table.
+not hold the line start either. In the busiest bank case (two delays 8
+apart) the first block takes eight steps in place of four, which adds 4
+cycles. The bound of the specification applies without bank contention. The
+latency for each lane count is given in the following table.
 
 ============================================  ===========  =========
 Case                                          Four lanes   Two lanes
 ============================================  ===========  =========
 From the line start, no bank contention       12           13
 From a strobe that meets a flag access        15           16
+From the line start, busiest bank case        16           17
 Bound of the specification                    16           16
 ============================================  ===========  =========
 
@@ -554,7 +564,7 @@ of the down error lies outside the loop, at write-back.
 The head side drains one word per 60 MHz cycle, so a line leaves in 8.53 us
 against a line period of 10.58 us. In core cycles the head side drains 60/130
 of a word a cycle. The FIFO fills most on the fastest line, 512 words in 512
-core cycles, and the core side sees the read pointer about five words late
+core cycles, and the core side sees the read pointer about four words late
 through the synchronizers. With four lanes the FIFO has 320 entries of 8
 bits, sized as in the following table.
 
@@ -564,9 +574,10 @@ Item                                                Words
 Written on the fastest line                         512
 Drained by the head side in those 512 cycles        236
 Peak fill                                           276
-Read pointer lag through the synchronizers          5
-Peak fill as the core side sees it                  281
+Read pointer lag through the synchronizers          4
+Peak fill as the core side sees it                  280
 Hold threshold, 320 less the lanes' skid of 8       312
+Highest fill that holds no lane, 312 less 1         311
 Margin, the head side's pause allowance             31
 ==================================================  =====
 
@@ -591,7 +602,40 @@ With two lanes the lanes write one word every two cycles, 65 M words/s at
 no longer serve. The fastest two-lane line writes 512 words in 1,024 cycles
 while the head side drains 473. Its peak is 39 words, or 44 as the core side
 sees it. The FIFO has 64 entries at two lanes, which puts the hold threshold
-at 56 and leaves a pause allowance of 12 head cycles.
+at 56. The fill must stay at 55 or below, which leaves a pause allowance of
+11 head cycles.
+
+These figures hold at 130 MHz, at which release 2.x is closed. The
+requirements' clock is 115 MHz, at which the head side drains 60/115 of a
+word a core cycle. Figures in core cycles, such as the line and latency
+bounds, are the same at both clocks. Those that depend on the ratio of the
+clocks are given in the following table. The peaks and allowances were
+simulated on the testbench at 7.692 and 8.695 ns, with one pause a line
+placed where it raises the peak most. An allowance is the longest pause that
+holds no lane.
+
+==================================================  =======  =======
+Figure                                              130 MHz  115 MHz
+==================================================  =======  =======
+Line period at 1,200 dpi and 2.0 m/s, cycles        1,376    1,217
+Peak fill as the core side sees it, four lanes      280      249
+Pause allowance, four lanes, head cycles            31       62
+Peak fill as the core side sees it, two lanes       44       5
+Pause allowance, two lanes, head cycles             11       52
+Head line without gaps, four lanes                  yes      yes
+Head line without gaps, two lanes                   yes      no
+START held after the ports open, at most, cycles    201      119
+==================================================  =======  =======
+
+At 115 MHz the fastest four-lane line writes 512 words while the head side
+drains 267, so its peak is 245 words, or 249 as the core side sees it. Two
+lanes write 57.5 M words a second against the head side's 60 M, so the FIFO
+runs dry within a line. head_valid then falls between words for about 22
+head cycles a line, and a line leaves in about 8.9 us, within the line period
+of 10.58 us. A two-lane pause raises the fill only by the 0.96 words that
+the lanes write in each head cycle of it, so 52 head cycles take the peak of
+5 to 55. The START hold follows from the flush table below, in which 330
+head cycles take 633 core cycles at 115 MHz.
 
 The pointers cross the clock domains in Gray code. Because 320 is not a
 power of two, each pointer counts through a window of 640 values in the

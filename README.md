@@ -308,8 +308,9 @@ Open:
   in the cycle in which a held START acts with PRINT_LEN 0 only
   (runs/release21_function.rst, section 6).
 * The two-lane design is synthesized and simulated only; its line bound
-  of 576 cycles does not apply (a two-lane line takes about 1,040), and
-  its mutants, coverage and gate simulation were not run.
+  is 1,089 cycles in place of 576 (specification 3.4; the workload's
+  busiest line takes 1,039), and its mutants, coverage and gate
+  simulation were not run.
 * The sky130 reference has no routed netlist for gate simulation, because
   it is synthesized only (`signoff/pending`); its bench and gate
   simulation of the synthesized netlist pass (`make signoff-reference`).
