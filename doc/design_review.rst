@@ -913,3 +913,55 @@ flag read take the error-row port from the lanes' first read, one cycle
 after the line start. The line now starts in the access's write cycle, so
 the access's read is two cycles behind it, and the error row's one-owner
 assertion holds in every run of the testbench.
+
+12. Defects of release 2.1
+==========================
+
+Three defects of the register port around resets were found in directed
+simulations of nde_top on release 2.1, at four and two lanes and on the
+sky130 reference alike. Each was mended in the RTL at its cause for release
+2.2, and each has a test that fails on release 2.1's RTL. They are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 57
+     - A read of ID is pending, and rst_n falls after the register side's
+       first synchronizer stage has taken the core's acknowledge and before
+       reg_ack rises. The core reset had cleared the held read data, so
+       reg_ack rose with reg_rdata 0x00000000. Reads of LEVELS and CTRL
+       returned 0, a value neither register held.
+     - High
+     - The held read data is off the core reset. Nothing loads it again
+       before the error-row clear ends, so an acknowledge that completes
+       across the reset returns the value read before it (interface 5).
+       The acknowledge is the only other value that the register side takes
+       from the core side.
+     - reset_ack
+   * - 58
+     - The head FIFO is full (316 words as the core side sees them) and
+       rst_n is low for one core cycle. The fill followed the reset only
+       through a synchronizer, so FIFO_PEAK took the old fill when rst_n
+       rose and read 316 with no word written since.
+     - Medium
+     - The fill and the lanes' hold are cleared while the flush after a
+       core reset has not ended, which rst_n sets at once.
+     - reset_peak
+   * - 59
+     - A flag read waits for the end of a line that the head holds back,
+       and reg_rst_n cuts it. The core side kept the request up until the
+       error row timed it out, so a flag read raised as the register side
+       left reset was acknowledged after up to 4,823 core cycles, against
+       the bound of 2,434.
+     - Medium
+     - A flag access that the error row has not started is withdrawn by a
+       register-side reset, in a cycle in which it cannot start, and has no
+       effect (interface 4.1 and 5).
+     - flag_abandon

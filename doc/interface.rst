@@ -157,7 +157,7 @@ Address          Name         Type   Reset        Contents
 ===============  ===========  =====  ===========  ================================================
 
 The ID register's low byte is LANES (0x04 or 0x02). The version field reads
-4 in release 2.1, 3 in release 2.0, 2 in releases 1.2 and 1.3, and 1 in
+4 in releases 2.1 and 2.2, 3 in release 2.0, 2 in releases 1.2 and 1.3, and 1 in
 releases 1.1 and 1.0.
 FIFO_DEPTH reads 320 (0x140) with four lanes and 64 (0x40) with two. Earlier
 releases read 0 at its address, since their FIFO had 256 or 16 entries and no
@@ -202,7 +202,8 @@ head reset. LATENCY is the number of core cycles from the last line start to
 the writing of that line's first word into the head FIFO. LINE_TIME and
 LATENCY saturate at 0xFFFF. FIFO_PEAK is the
 highest number of words that the core side has seen in the head FIFO, not
-counting words left from before a reset. Writing
+counting words left from before a reset, so after a core reset it reads 0
+until a word is written. Writing
 any value to LINE_TIME or FIFO_PEAK clears it. A measurement in the same cycle
 as the clear is kept.
 
@@ -236,6 +237,9 @@ takes a cycle more. The outcomes are as follows:
 * An access that has waited 2,434 core cycles is acknowledged without effect.
   A read then returns 0. FLAG_TIMEOUT is set. An access that may start in the
   cycle in which its count reaches 2,434 is served instead.
+* An access that a register-side reset cuts short while it waits is
+  withdrawn and has no effect (section 5), so the next access waits only for
+  its own turn.
 
 4.2 Bank reads and raster writes
 --------------------------------
@@ -349,12 +353,20 @@ head_rst_n       head_valid is low, and the head side's word count restarts at
                  about N + 10 head_clk cycles after head_rst_n falls (N + 13
                  on the sky130 reference).
 reg_rst_n        reg_ack drops and the handshake returns to idle. The core
-                 completes an access in flight without acknowledging it.
+                 completes an access in flight without acknowledging it. A
+                 flag access still waiting for the end of a line is withdrawn
+                 instead and has no effect, and FLAG_TIMEOUT is not set for
+                 it.
 ===============  ==================================================================
 
-A register access whose acknowledge was still in the core-to-register
-synchronizer when a core reset came is performed again after the clear. A
-START performed again is ignored, since the reset has set PRINT_LEN to 0.
+A register access that is pending when rst_n falls ends in one of two ways.
+If the core's acknowledge has already reached the register side, reg_ack
+rises at the latest at the second rising edge of reg_clk after rst_n falls.
+The access was performed before the reset, so a read returns the value read
+then, and a written register is returned to its reset value by the reset.
+Otherwise the register side keeps the request, and the access is performed,
+or performed again, after the clear. A START performed again is ignored,
+since the reset has set PRINT_LEN to 0.
 
 rst_n and head_rst_n must be asserted together at power-up, which clears the
 head FIFO's pointers. A reset of one side alone empties the FIFO through a

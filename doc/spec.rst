@@ -20,6 +20,13 @@ The requirements set the core clock at 115 MHz. The block's figures hold at
 both 115 and 130 MHz, and those that depend on the ratio of the core clock to
 the head clock are given for each in section 3.7.
 
+Release 2.2 mends three faults of release 2.1's register port around
+resets and is laid out again on the same floorplan and pins. A read
+acknowledged across a core reset returns the value read before it, FIFO_PEAK
+counts no word from before a short core reset, and a flag access that a
+register-side reset cuts short while it waits is withdrawn (interface 4.1
+and 5). The ID register still reads version 4.
+
 Release 2.1 is a functional release of release 2.0 on the same floorplan.
 After a core reset the register and raster ports open when the error-row
 clear has ended, and a START written during the head FIFO's flush is held
