@@ -137,6 +137,11 @@ r34    fb1c893   clean       +0.248    0.000     +0.110    6 edges         0    
                  make
                  signoff,
                  release
+r35    01c8b9d   clean       +0.143    0.000     +0.107    9 edges         0         2,362,829        41,556
+                 build,
+                 make
+                 signoff,
+                 release
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -148,7 +153,7 @@ corner's after the tree, and area and cells are those of the placement.
 r26 and r27 are sign-off's figures at 7.692 ns; r26's build was not kept,
 and its sign-off run was stopped before DRC ended. From r28 on the runs
 are at 7.692 ns; WNS and hold are sign-off's where its slack check ran
-(r28, r31 to r34) and the flow's own extraction otherwise (r29, r30). r32
+(r28, r31 to r35) and the flow's own extraction otherwise (r29, r30). r32
 passed every sign-off check up to LVS and was stopped in DRC, because its
 pins had left release 2.0's order; r31 and r32, and r33 and r34, have the
 same routed DEF.
@@ -231,5 +236,11 @@ The records are:
   the worst routed paths by group, each SRAM's offset and windows, the
   output ports' clock-to-output, the cells by kind, and the clean build's
   sign-off (``r34_final.png``).
+* ``r35_release22.rst``: release 2.2's three register port mends and
+  their tests against release 2.1's RTL, and its layout and sign-off on
+  release 2.1's floorplan and pins: the stages of r35, the worst routed
+  paths by group, each SRAM's offset, the cells by kind, the clean build's
+  sign-off and the routed utilization that misses the project's band
+  (``r35_final.png``).
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.
