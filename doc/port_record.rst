@@ -272,7 +272,7 @@ named above. Sign-off of the routed layout gives +0.143 ns of setup, from
 bank 4's read data register into an entry of row 0's staging at the slow
 corner, and +0.107 ns of hold, from enc_tick into u_interp.tick at the
 fast corner in both modes. The sky130 reference, synthesized at commit
-ab3e26d, whose RTL is release 2.2's, gives 23,936 cells with its 18 SRAMs
+01c8b9d, whose RTL is release 2.2's, gives 23,936 cells with its 18 SRAMs
 and +0.05 ns from the gather's row select into an entry of row 0's
 staging. ``make signoff-reference`` at that commit passed its bench (line
 529 cycles, FIFO peak 133, latency 12) and gate simulation of the

@@ -10,65 +10,110 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.1 is the last release: commit 6757521, signed off at 130 MHz
-(7.692 ns) by run r34, the clean build of commit fb1c893, whose build
-inputs are those of the release: the later commits change documents, run
-records, tool log lines and the record of sign-off's figures. It is a functional release of
-release 2.0 on the same floorplan and pins: after a core reset the register
-port opens after the error-row clear, whatever the head clock does, and a
-two-lane design meets the latency bound. Release 2.0 (commit 507ea55, run
-r27) is the release before it.
+Release 2.2 is the last release, laid out again at 130 MHz (7.692 ns) on
+release 2.1's floorplan and pins by run r35, the clean build of commit
+01c8b9d, whose build inputs are those of the release: the later commits
+change documents, run records, tool log lines, the pending list and the
+record of sign-off's figures. It mends three faults of release 2.1's
+register port around resets. Sign-off gave `SIGNOFF PASS nde` on every check, and every project
+script passed but one: the routed utilization is 51.47%, 0.03 points under
+the project's band of 51.5% to 52.5%, on the outline that the pins keep.
+Release 2.2 is therefore not signed off in full, and the miss stands in
+`signoff/pending`. Release 2.1 (commit 6757521, run r34) is the release
+before it, signed off in full.
 
-![Routed layout of release 2.1, run r34](runs/r34_final.png)
+![Routed layout of release 2.2, run r35](runs/r35_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 [doc/integration.rst](doc/integration.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the port record is
-[doc/port_record.rst](doc/port_record.rst). Release 2.1's function step is
-recorded in [runs/release21_function.rst](runs/release21_function.rst), its
+[doc/port_record.rst](doc/port_record.rst). Release 2.2's mends, tests,
+layout and sign-off are recorded in
+[runs/r35_release22.rst](runs/r35_release22.rst), release 2.1's function
+step in [runs/release21_function.rst](runs/release21_function.rst) and its
 layout and sign-off in [runs/r34_release21.rst](runs/r34_release21.rst),
 and every run in [runs/runs.rst](runs/runs.rst). The tools that run each
 step are named in [tools/](tools/README.rst).
 
 ## Targets and results
 
-The table gives each target with its limit, release 2.0's signed-off
-figures (run r27) and release 2.1's (run r34), both at 7.692 ns. Both
+The table gives each target with its limit, release 2.1's signed-off
+figures (run r34) and release 2.2's (run r35), both at 7.692 ns. Both
 columns are sign-off's own figures where sign-off judges the target
 (timing on extracted parasitics in both modes at three corners), and the
 project's checks on the routed layout otherwise. The function figures are
 sign-off's bench in each run; mutants and coverage are sign-off's in the
 same run.
 
-| Target | Limit | Release 2.0 (r27) | Release 2.1 (r34) |
+| Target | Limit | Release 2.1 (r34) | Release 2.2 (r35) |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.232 ns | +0.248 ns |
-| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.112 ns | +0.110 ns |
+| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.248 ns | +0.143 ns |
+| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.110 ns | +0.107 ns |
 | Slew, capacitance, fanout | Liberty limits | clean | clean |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.667 to 1.982 ns at the flops, 1.255 to 1.468 ns at the SRAMs | 1.782 to 2.063 ns at the flops, 1.330 to 1.462 ns at the SRAMs |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.315 ns | 0.281 ns |
-| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | 0.444 to 0.546 ns banks, 0.332 and 0.409 ns error row | 0.485 to 0.519 ns banks, 0.387 and 0.410 ns error row |
-| The same at the tree stage, on the flow's wire estimate (project's check) | as above | failed (0.382 to 0.603 ns, another estimate, not in `make signoff`) | pass, 0.400 to 0.514 ns (in `make signoff`) |
-| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.069% (VSS; VDD 0.054%) | 0.061% (VDD; VSS 0.057%) |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.782 to 2.063 ns at the flops, 1.330 to 1.462 ns at the SRAMs | 1.709 to 2.031 ns at the flops, 1.317 to 1.426 ns at the SRAMs |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.281 ns | 0.322 ns |
+| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | 0.485 to 0.519 ns banks, 0.387 and 0.410 ns error row | 0.441 to 0.520 ns banks, 0.411 and 0.419 ns error row |
+| The same at the tree stage, on the flow's wire estimate (project's check) | as above | 0.400 to 0.514 ns | 0.418 to 0.580 ns |
+| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% (VDD; VSS 0.057%) | 0.055% (VSS; VDD 0.051%) |
 | DRC, LVS, antenna | clean, no waiver | clean | clean |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean |
-| Utilization, cells and macros over core less keep-out | 52.0% +/- 0.5 | 51.76% routed, aspect 1.601 | 51.68% routed, aspect 1.601 |
+| Utilization, cells and macros over core less keep-out (project's check) | 52.0% +/- 0.5 | 51.68% routed, aspect 1.601 | 51.47% routed, aspect 1.601 (missed by 0.03 points) |
 | Die area | <= 5.64 mm2 | 5.471 mm2 | 5.471 mm2 |
-| Outline and pins against release 2.0 | unchanged | (release 2.0) | same outline; all 181 pins at release 2.0's points and shapes |
-| Global route after the clock tree | <= 100 edges over capacity | 0 (read before the stage's repair) | 6, after the stage's repair and incremental route (1 before) |
-| Power, workload run | <= 40.0 mW | 32.88 mW | 32.88 mW |
-| Repair and tie cells | at most 7,000 | 10,696: 9,836 repair and 860 ties (missed) | 10,140: 9,293 repair and 847 ties (missed) |
+| Outline and pins against release 2.0 | unchanged | same outline; all 181 signal pins at release 2.0's points and shapes | same outline; all 181 signal pins at the pin table's points and shapes, which are release 2.0's |
+| Global route after the clock tree | <= 100 edges over capacity | 6, after the stage's repair (1 before) | 9, after the stage's repair (0 before) |
+| Power, workload run | <= 40.0 mW | 32.88 mW | 33.12 mW |
+| Repair and tie cells | at most 7,000 | 10,140: 9,293 repair and 847 ties (missed) | 9,141: 8,290 repair and 851 ties (missed) |
 | Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
 | Head FIFO high-water mark | within its depth | 280 of 320 | 280 of 320 |
-| Latency, strobe to first head word, four lanes | <= 12 (16 with a flag access) | 12 (16) | 12 (15) |
-| Two lanes (`make bench-two-lanes`) | 12 runs pass | 9 of 12 (17 cycles with a flag access) | 12 of 12 in CI (13, and 16 with a flag access) |
-| Coverage, lines and branches | 90% | 99.27%, 97.70% | 99.27%, 97.70% |
+| Latency, strobe to first head word, four lanes | <= 12 (16 with a flag access) | 12 (15) | 12 (15) |
+| Two lanes (`make bench-two-lanes`) | 12 runs pass | 12 of 12 in CI | 12 of 12 in CI |
+| Coverage, lines and branches | 90% | 99.27%, 97.70% | 99.28%, 97.71% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
 | Gate-level simulation of the routed netlist | 12 runs pass | 24 of 24 items pass (synthesized and routed, four starts each) | 24 of 24 items pass (synthesized and routed, four starts each) |
-| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560 in 35 modules, 1.89%, all free | 560 in 35 modules, 1.90%, all free |
+| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560 in 35 modules, 1.90%, all free | 560 in 35 modules, 1.88%, all free |
 | Equivalence of the routed netlist with the RTL (project) | proved | proved, and the bad case found its changed gate | proved, and the bad case found its changed gate |
 | Scan flush, reset from an unknown state, foreign cells (project) | pass | pass (8 chains flushed, no unknown output, 0 foreign cells) | pass (8 chains flushed, no unknown output, 0 foreign cells) |
+
+## Release 2.2
+
+Release 2.2 changes release 2.1 as follows, with the specification's
+figures otherwise as they were.
+
+* A read acknowledged across a core reset returns the value read before
+  the reset. The register side's read data is off the core reset, where
+  a reset that met the acknowledge in the register side's synchronizer
+  made reg_ack rise with 0x00000000 (interface 5).
+* FIFO_PEAK counts no word from before a core reset. The FIFO's fill and
+  the lanes' hold are cleared from the moment rst_n falls, where a reset
+  of one to four cycles let FIFO_PEAK take the old fill (interface 3).
+* A flag access that a register-side reset cuts short while it waits for
+  the end of a line is withdrawn and has no effect, so the next flag
+  access waits only for its own time-out of 2,434 cycles (interface 4.1
+  and 5).
+* The testbench's reset_ack, reset_peak and flag_abandon tests each fail
+  on release 2.1's RTL at four and two lanes, and pass on 2.2's on both
+  kits and at two lanes. The ID register still reads version 4.
+* The interface and specification state fourteen figures and rules that
+  were missing or wrong, among them the figures at the requirements' 115
+  MHz, the two-lane line bound of 1,089 cycles and pause allowance of 11
+  head_clk cycles, and the bound of 5 reg_clk cycles on an ordinary
+  register access.
+
+The layout is a new run, not an ECO: the floorplan, pin table, flow and
+margins are release 2.1's, so no ECO script or patch belongs to this
+release. Run r35 cloned commit 01c8b9d into an empty folder and ran `make
+signoff THREADS=4 SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde`
+on 29 checks and ended with `failed: checks-final` on the utilization
+alone, in 44 minutes; `signoff run signoff/nde.toml --release` on the
+same build then gave `SIGNOFF PASS nde` on 30 checks, the record's
+included, in 10 minutes (runs/r35_release22.rst, section 7). Release 2.2
+is rebuilt from a clean checkout of its commit with
+
+    make signoff THREADS=4
+    signoff run signoff/nde.toml --release
+
+beside the same kits and tools.
 
 ## Release 2.1
 
@@ -259,54 +304,67 @@ in runs/r17_clean_signoff.rst.
 
 The project's `make equivalence` proves the placed netlist equal to the RTL
 in CI, and `make equivalence-final` the routed netlist from any start
-state, with `make equivalence-final-case` as its bad case (run r34: the routed proof passed, and the bad case named its changed gate as the suspect).
-Sign-off's rtl check leaves 552 of 27,297 compare points (the lanes'
-sums) to its random cycles in run r34 (539 in r27), which the project's
-routed proof covers.
-Shift mode, reset from an unknown state and clock glitches are not in the
-proofs: they rest on the scan flush and reset simulations and on
-sign-off's crossing checks.
+state, with `make equivalence-final-case` as its bad case (run r35: the
+routed proof passed, and the bad case named its changed gate as the
+suspect). Sign-off's rtl check leaves 565 of 27,297 compare points (the
+lanes' sums) to its random cycles in run r35 (552 in r34), which the
+project's routed proof covers. Shift mode, reset from an unknown state and
+clock glitches are not in the proofs: they rest on the scan flush and
+reset simulations and on sign-off's crossing checks.
 
 ## Status
 
-Closed in release 2.1: the register port after a core reset, free of the
-head clock (review findings 54 to 56), with its tests; the flag access's
-hold of a line start cut to 3 cycles, and the two-lane design passing all
-12 runs in CI; sky130 mutants 14 and 15 caught; the global route gate
-after the stage's repair; the tree-stage latency check on the flow's wire
-estimate, in `make signoff`; the mean flop arrival and SRAM trim point
-written once; the insertion report's stop tried on a bad case;
-runs/signoff.csv holding only the level that exists; `SIGNOFF PASS nde` at
-7.692 ns in both modes at every corner with the `--release` run, on
-release 2.0's outline and pins; the sky130 reference synthesized from the
-same RTL and passing the testbench and gate simulation of its netlist
-(`make signoff-reference` at fb1c893); the views, integration notes, port
-record, review table and run records of release 2.1.
+Closed in release 2.2: the read data of an access acknowledged across a
+core reset, FIFO_PEAK after a short core reset, and a flag access cut by a
+register-side reset (review findings 57 to 59), each mended in the RTL with
+a test that fails on release 2.1's RTL; the fourteen statements of the
+interface and specification; the layout on release 2.1's floorplan and
+pins with `SIGNOFF PASS nde` at 7.692 ns in both modes at every corner,
+with the `--release` run; the sky130 reference synthesized from the same
+RTL and passing the testbench and gate simulation of its netlist (`make
+signoff-reference` at 01c8b9d); the views, integration notes, port record,
+review table and run records of release 2.2.
 
 Open:
 
+* The routed utilization is 51.47%, under the project's band of 51.5% to
+  52.5% around the specification's 52%, so `make signoff` ends with
+  `failed: checks-final` and release 2.2 is not signed off in full. The
+  outline, keep-out and pins are release 2.0's, kept so that the chip
+  takes the abstract unchanged; the layout has 1,003 repair cells fewer
+  than release 2.1's (`signoff/pending`, `utilization`).
 * The target of at most 7,000 repair and tie cells is missed, as in every
-  release: 9,293 repair cells and 847 ties routed in r34; scan_en and the
+  release: 8,290 repair cells and 851 ties routed in r35; scan_en and the
   core reset alone reach about 13,000 pins under IHP's fanout limit of 8
   (`signoff/pending`, `repair_cells`).
 * The head and register output flops stand at their pins, but each also
-  drives logic inside the block: head_valid reaches its pin 1.714 ns after
-  the clock edge and reg_ack 1.798 ns (r27: 2.097 and 1.688 ns; release
-  1.1's models 1.353 and 0.997 ns), with 0.092 and 0.115 pF on the flops.
-  Both are far inside their budgets of 7.5 and 20 ns. A second flop for
-  each port, or a buffer for the inside loads, would take the wire off; a
-  buffer kept beside each flop was tried and broke the clock tree and the
-  routed ECO for a cause not found (runs/r34_release21.rst, section 5).
-* The sky130 configuration's mutants are caught 29 of 30 (outside CI).
-  Survivor 10, a clock inverted at one head FIFO entry's gate, loads the
-  same word half a cycle early and shows at no port in a zero-delay
-  simulation; it needs a structural check of the gate's clock pin or
-  static timing of the reference (runs/sky130_mutants.rst). IHP's
-  mutants, which CI runs, are all caught.
-* The testbench accepts raster_ready for line 0 between a held START and
-  the start of the bench's own print model, and checks a register write
-  in the cycle in which a held START acts with PRINT_LEN 0 only
-  (runs/release21_function.rst, section 6).
+  drives logic inside the block. The views give 1.148 ns of clock to
+  output for head_valid and 1.532 ns for reg_ack at 20 fF (release 1.1's
+  models 1.353 and 0.997 ns), far inside the budgets of 7.5 and 20 ns. A
+  buffer kept beside each flop was tried in release 2.1 and broke the
+  clock tree and the routed ECO for a cause not found
+  (runs/r34_release21.rst, section 5).
+* The sky130 configuration's mutants are caught 29 of 30 (outside CI,
+  last run on release 2.1's RTL). Survivor 10, a clock inverted at one
+  head FIFO entry's gate, shows at no port in a zero-delay simulation; it
+  needs a structural check of the gate's clock pin or static timing of the
+  reference (runs/sky130_mutants.rst). IHP's mutants, which CI runs, are
+  all caught.
+* Testbench weaknesses: raster_ready for line 0 is not judged between a
+  held START and the start of the bench's own print model; a register
+  write in the cycle in which a held START acts is checked with PRINT_LEN
+  0 only (runs/release21_function.rst, section 6); the two-lane pause
+  allowance of the bench's head model is 12 head_clk cycles, where the
+  specification now gives 11, and only the four-lane line bound is
+  checked; with the mends no test reaches a register-side reset that cuts
+  a flag access after the error row has started it, or a plain access in
+  its one access cycle (coverage lists nde_regs.sv lines 200, 207 and
+  216).
+* The two-lane bench fails one check in the run of reset_core to
+  reset_peak with the core clock at 8.695 and 12.5 ns: the bench expects
+  STROBE_WAITED after every print that may overrun, and reset_full's
+  second print at two lanes has no waiting strobe at those clocks. It
+  passes at 7.692 ns, the clock of CI.
 * The two-lane design is synthesized and simulated only; its line bound
   is 1,089 cycles in place of 576 (specification 3.4; the workload's
   busiest line takes 1,039), and its mutants, coverage and gate
@@ -314,9 +372,8 @@ Open:
 * The sky130 reference has no routed netlist for gate simulation, because
   it is synthesized only (`signoff/pending`); its bench and gate
   simulation of the synthesized netlist pass (`make signoff-reference`).
-* The 12 runs took 59 s of simulation in r34's sign-off, against the
-  40 s that the plan aims at; the new tests added about 4% of simulated
-  cycles, and the rest of the time is the design's own simulation.
+* The 12 runs took 40 s of simulation in r35's sign-off, at the 40 s that
+  the plan aims at, and 64 s on the sky130 reference.
 * The global route's report and its congestion table can disagree: on
   layouts of the flow's mends the report listed 2 edges where the table
   counted 0 tracks over capacity, and the gate takes the report's count.
@@ -339,7 +396,7 @@ check. `make signoff` rebuilds the block from a clean checkout to GDS, runs
 the sign-off configuration and the project's own checks, among them the
 tree-stage and routed latency checks and the routed netlist's proof; `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run (it
-holds release 2.1's run r34), and `make signoff-reference` runs the sky130
+holds release 2.2's run r35), and `make signoff-reference` runs the sky130
 reference's checks. Other targets: `make bench`, `make synth`, `make
 synth-two-lanes`, `make place`, `make cts`, `make grt`, `make final`, `make
 path-groups`, `make kinds`, `make account`, `make views`, `make spares`,
