@@ -10,17 +10,17 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.2 is the last release, laid out again at 130 MHz (7.692 ns) on
-release 2.1's floorplan and pins by run r35, the clean build of commit
-01c8b9d, whose build inputs are those of the release: the later commits
-change documents, run records, tool log lines, the pending list and the
-record of sign-off's figures. It mends three faults of release 2.1's
-register port around resets. Sign-off gave `SIGNOFF PASS nde` on every check, and every project
-script passed but one: the routed utilization is 51.47%, 0.03 points under
-the project's band of 51.5% to 52.5%, on the outline that the pins keep.
-Release 2.2 is therefore not signed off in full, and the miss stands in
-`signoff/pending`. Release 2.1 (commit 6757521, run r34) is the release
-before it, signed off in full.
+Release 2.2 is the last release: commit aa8f8a8, laid out again at 130 MHz
+(7.692 ns) on release 2.1's floorplan and pins by run r35, the clean build
+of commit 01c8b9d, whose build inputs are those of the release: the later
+commits change documents, run records, tool log lines, the pending list and
+the record of sign-off's figures. It mends three faults of release 2.1's
+register port around resets. Sign-off gave `SIGNOFF PASS nde` on every
+check, and every project script passed but one: the routed utilization is
+51.47%, 0.03 points under the project's band of 51.5% to 52.5%, on the
+outline that the pins keep. Release 2.2 is therefore not signed off in
+full, and the miss stands in `signoff/pending`. Release 2.1 (commit
+6757521, run r34) is the release before it, signed off in full.
 
 ![Routed layout of release 2.2, run r35](runs/r35_final.png)
 
