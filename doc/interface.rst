@@ -354,9 +354,11 @@ head_rst_n       head_valid is low, and the head side's word count restarts at
                  on the sky130 reference).
 reg_rst_n        reg_ack drops and the handshake returns to idle. The core
                  completes an access in flight without acknowledging it. A
-                 flag access still waiting for the end of a line is withdrawn
-                 instead and has no effect, and FLAG_TIMEOUT is not set for
-                 it.
+                 flag access still waiting for the end of a line when the
+                 reset reaches the core side is withdrawn instead and has no
+                 effect. One that starts or times out in that cycle is
+                 completed as an access in flight, and its time-out sets
+                 FLAG_TIMEOUT.
 ===============  ==================================================================
 
 A register access that is pending when rst_n falls ends in one of two ways.
