@@ -106,7 +106,9 @@ An ordinary access takes at most 5 reg_clk cycles from reg_req to reg_ack,
 so reg_ack is high at the latest at the fifth rising edge of reg_clk after
 the first one at which reg_req is high. With the core clock at 115 MHz or
 more it takes 4. The fifth cycle is needed only with a slower core clock,
-such as the 80 MHz of the sky130 reference.
+such as the 80 MHz of the sky130 reference. An access whose reg_req is high
+before the fourth rising edge of reg_clk after reg_rst_n rises is taken at
+that edge, so it takes up to 3 cycles more.
 A dead-flag access also waits for the error row (section 4.1).
 
 2.4 Head port
@@ -284,10 +286,13 @@ Event                                   Outcome
 ======================================  ==============================================================
 START during the drain                  Acknowledged and held. It acts as a START written two
                                         cycles after the last drained word is taken, with PRINT_LEN
-                                        and LINE_PITCH as they then stand. A register write in the
-                                        cycle in which it would act holds it one cycle more. STATUS
-                                        reads BUSY 1 from the write on. A further START changes
-                                        nothing.
+                                        and LINE_PITCH as they then stand. It sets D (section 2.7
+                                        of the specification) at the third rising edge of clk after
+                                        the one at which the last drained word is taken, so a tick
+                                        sampled at that edge is the print's first. A register write
+                                        in the cycle in which it would act holds it one cycle more.
+                                        STATUS reads BUSY 1 from the write on. A further START
+                                        changes nothing.
 START after the drain                   Starts the print at once, as in release 1.1.
 PRINT_LEN written during the drain      The drain still takes the ended print's lines. A held START
                                         is cancelled when PRINT_LEN is 0 in any cycle before it acts,
