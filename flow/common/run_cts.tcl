@@ -94,7 +94,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}$tree_setup_moves
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

@@ -34,7 +34,7 @@ foreach port $repair_free_ports { unset_case_analysis [get_ports $port] }
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -setup -setup_margin $grt_setup_margin {*}$tree_setup_moves
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 

@@ -231,6 +231,11 @@ proc attach_macro_clocks {block detached} {
 # their estimate once routed (run r29), which a margin of 0.1 ns left to the
 # routed repair, and that repair found no move.
 set cts_setup_margin    0.3
+
+# Behind the tree the setup repair neither downsizes cells nor removes
+# buffers. Area is recovered at placement, and slack given back here for area
+# is slack that the routed wires of the gather then lack.
+set tree_setup_moves    {-skip_size_down -skip_buffer_removal}
 set cts_hold_margin     0.075
 
 # Scan enable and test mode are left free while repairing, so that the shift
