@@ -19,18 +19,23 @@ at 115 MHz, the clock of the requirements. The block's function holds at
 both clocks, and the figures that depend on the clock, among them the head
 side's pause allowance of section 4, are given for each.
 
+Release 2.3 is release 2.2's RTL laid out again with a flow whose setup
+repair after the clock tree and on the global routes keeps the slack of
+paths that already meet instead of downsizing their cells and removing
+their buffers. It has the outline, keep-out and pins of releases 2.0 to
+2.2, so a chip floorplanned on any of their abstracts takes release 2.3's
+as it is. Its figures come from run r37, the clean build of commit 688a3bc
+(``runs/r37_release23.rst``). Sign-off passed on that build, and so did
+every one of the project's scripts.
+
 Release 2.2 mends three faults of the register port across resets
 (interface specification, section 5). A read whose acknowledge has reached
 the register side when rst_n falls returns the value read before the
 reset, FIFO_PEAK reads 0 after a core reset until a word is written, and a
 flag access still waiting when reg_rst_n falls is withdrawn. The ID
-register's version field still reads 4. Release 2.2 is laid out again on
-release 2.1's floorplan and pin table, and its abstract has the outline,
-keep-out and pins of releases 2.0 and 2.1, so a chip floorplanned on the
-abstract of release 2.0 or 2.1 takes release 2.2's as it is. Its figures come from run r35, the clean build of commit
-01c8b9d (``runs/r35_release22.rst``). Sign-off passed on that build, and
-so did the project's scripts but for the utilization check, which the
-routed layout misses by 0.03 points (see below).
+register's version field still reads 4. Its layout, run r35 on release
+2.1's floorplan, routed at 51.47% utilization, under the band that the
+project's utilization check allows, and release 2.3 replaces it.
 
 Release 2.1 changes the register port's wait after a core reset and the
 flag access's hold of a line start (section 4), and is laid out again on
@@ -46,40 +51,41 @@ and the ports' wait for the FIFO's flush after a core reset. Its outline is
 2,959.68 by 1,848.42 um, so every pin coordinate, the keep-out and the feed
 points moved from release 1.3's. Its figures come from run r27
 (``runs/r27_release20.rst``). The clock and pin budgets of sections 2 and 3
-are those of releases 2.0 to 2.2.
+are those of releases 2.0 to 2.3.
 
-The outline is sized for 52% utilization, counted as cell and macro area over
-the core less the keep-out, with an aspect ratio of 1.6. The figures of
-release 2.2 (run r35), release 2.1 (run r34), release 2.0 (run r27) and of the layouts handed over as release 1.0 (clean build of run r17), release 1.1
-(run r21), release 1.2 (run r22, the base with spare cells and its
-metal-only fix) and release 1.3 (run r23, the same base and the fix closed
-at sign-off), all of the frozen RTL of commit 22d8250 and releases 1.2
-and 1.3 with its patch, are given in the following table. Release 1.1
-recovered cell area, so its outline is smaller, and every pin coordinate,
-the keep-out and the feed points moved with it. Releases 1.2 and 1.3 keep
-release 1.1's outline, pins, keep-out and feed points. Release 1.2's fix
-missed setup by 3.44 ns at the slow corner and must not be used; release
-1.3's fix replaces it on the same base, and its figures are those of
-release 1.2's column but for the timing of section 3 and the spares of
-section 9.
+The outline is sized for 52% utilization, counted as cell and macro area
+over the core less the keep-out, with an aspect ratio of 1.6. The figures
+of release 2.3 (run r37), release 2.2 (run r35), release 2.1 (run r34),
+release 2.0 (run r27) and of the layouts handed over as release 1.0 (clean
+build of run r17), release 1.1 (run r21), release 1.2 (run r22, the base
+with spare cells and its metal-only fix) and release 1.3 (run r23, the same
+base and the fix closed at sign-off), all of the frozen RTL of commit
+22d8250 and releases 1.2 and 1.3 with its patch, are given in the following
+table. Release 1.1 recovered cell area, so its outline is smaller, and
+every pin coordinate, the keep-out and the feed points moved with it.
+Releases 1.2 and 1.3 keep release 1.1's outline, pins, keep-out and feed
+points. Release 1.2's fix missed setup by 3.44 ns at the slow corner and
+must not be used; release 1.3's fix replaces it on the same base, and its
+figures are those of release 1.2's column but for the timing of section 3
+and the spares of section 9.
 
-==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
-Item                        Release 2.2 (r35)           Release 2.1 (r34)           Release 2.0 (r27)           Releases 1.2 and 1.3        Release 1.1 (r21)           Release 1.0 (r17)
-==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
-Width                       2,959.68 um                 2,959.68 um                 2,959.68 um                 2,914.08 um                 2,914.08 um                 2,932.32 um
-Height                      1,848.42 um                 1,848.42 um                 1,848.42 um                 1,821.96 um                 1,821.96 um                 1,833.30 um
-Die area                    5.471 mm2                   5.471 mm2                   5.471 mm2                   5.309 mm2                   5.309 mm2                   5.376 mm2
-Fuse-bank keep-out          719.52 x 1,141.56 um        719.52 x 1,141.56 um        719.52 x 1,141.56 um        708.00 x 1,122.66 um        708.00 x 1,122.66 um        712.80 x 1,130.22 um
-Utilization                 51.47% routed               51.68% routed               51.76% routed               52.34% routed               52.11% routed               51.78% routed
-Cells                       41,556 placed, 560 of them  42,233 placed, 560 of them  42,984 placed, 560 of them  41,338 placed, 560 of them  40,445 placed, fill aside   44,374 placed, fill aside
-                            spare, fill aside           spare, fill aside           spare, fill aside           spare, fill aside
-Macros                      10                          10                          10                          10                          10                          10
-==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
+==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
+Item                        Release 2.3 (r37)           Release 2.2 (r35)           Release 2.1 (r34)           Release 2.0 (r27)           Releases 1.2 and 1.3        Release 1.1 (r21)           Release 1.0 (r17)
+==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
+Width                       2,959.68 um                 2,959.68 um                 2,959.68 um                 2,959.68 um                 2,914.08 um                 2,914.08 um                 2,932.32 um
+Height                      1,848.42 um                 1,848.42 um                 1,848.42 um                 1,848.42 um                 1,821.96 um                 1,821.96 um                 1,833.30 um
+Die area                    5.471 mm2                   5.471 mm2                   5.471 mm2                   5.471 mm2                   5.309 mm2                   5.309 mm2                   5.376 mm2
+Fuse-bank keep-out          719.52 x 1,141.56 um        719.52 x 1,141.56 um        719.52 x 1,141.56 um        719.52 x 1,141.56 um        708.00 x 1,122.66 um        708.00 x 1,122.66 um        712.80 x 1,130.22 um
+Utilization                 51.85% routed               51.47% routed               51.68% routed               51.76% routed               52.34% routed               52.11% routed               51.78% routed
+Cells                       42,494 placed, 560 of them  41,556 placed, 560 of them  42,233 placed, 560 of them  42,984 placed, 560 of them  41,338 placed, 560 of them  40,445 placed, fill aside   44,374 placed, fill aside
+                            spare, fill aside           spare, fill aside           spare, fill aside           spare, fill aside           spare, fill aside
+Macros                      10                          10                          10                          10                          10                          10                          10
+==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================  ==========================
 
-Release 2.2's routed utilization lies 0.03 points below the 51.5% to 52.5%
-that the project's utilization check allows, so that check failed on run
-r35. Its outline is release 2.1's, and the timing repair of its layout
-added 8,290 cells where release 2.1's added 9,293 (``make kinds``).
+The project's utilization check allows 51.5% to 52.5% on the routed
+layout, and release 2.3 meets it at 51.85%. On the same outline the timing
+repair of release 2.3 added 9,182 cells, against 8,290 in release 2.2 and
+9,293 in release 2.1 (``make kinds``).
 
 The keep-out is narrower than it is tall (0.63 to 1), because its width sets
 the width of the routing spine between the bank columns.
@@ -124,12 +130,11 @@ Every input is timed as driven by a sg13g2_buf_4 and every output as driving
 the chip level. In shift mode every port is held to 20 ns of the 50 ns
 period.
 
-The pins of the abstracts of releases 2.0 to 2.2 lie as given in the
+The pins of the abstracts of releases 2.0 to 2.3 lie as given in the
 following table, with those of releases 1.1 to 1.3 beside them. The pins
-of releases 2.1 and 2.2 stand at release 2.0's points with release 2.0's
+of releases 2.1 to 2.3 stand at release 2.0's points with release 2.0's
 shapes, because the floorplan places every pin from a table of release
-2.0's places
-(``flow/nde/pin_places.tcl``). A coordinate is the
+2.0's places (``flow/nde/pin_places.tcl``). A coordinate is the
 pin's centre along its edge, in um from the die's lower left corner. Every
 coordinate changed with the larger outline, so a chip floorplanned on an
 abstract of release 1.x must take the new one. Each group keeps its edge
@@ -137,12 +142,12 @@ and its place among the groups; inside a group the pin placer orders the
 pins, and that order changed with the outline: release 2.0's register
 group runs from reg_ack to reg_wr in name order, with reg_addr[0] and [1]
 at x 2,929.92 and 2,928.96 (release 1.1 interleaved the register buses,
-with reg_addr[0] and [1] at the group's east end as well). Pins stand at least 0.84 um
-apart on the west and east edges and 0.96 um apart on the north edge. The
-supply pins are the TopMetal1 stripes.
+with reg_addr[0] and [1] at the group's east end as well). Pins stand at
+least 0.84 um apart on the west and east edges and 0.96 um apart on the
+north edge. The supply pins are the TopMetal1 stripes.
 
 ================  =====  =======  ====  ==========================  ==========================
-Pins              Edge   Layer    Pins  Releases 2.0 to 2.2         Releases 1.1 to 1.3 (r21)
+Pins              Edge   Layer    Pins  Releases 2.0 to 2.3         Releases 1.1 to 1.3 (r21)
 ================  =====  =======  ====  ==========================  ==========================
 raster_valid      West   Metal3   1     y 357.84                    y 357.84
 raster_ready      West   Metal3   1     y 358.68                    y 358.68
@@ -172,10 +177,10 @@ head_rst_n        East   Metal3   1     y 1,495.20                  y 1,492.68
 The coordinates of release 2.0 are read from the PINS section of the
 routed DEF of run r27 (each pin's placed point, about which its shape is
 centred). The PINS section of the routed DEF of run r34 holds the same
-points, orientations and shapes for all 181 signal pins, and so does that
-of run r35, which has no other signal pin. The LEF abstract of run r35
-gives each of the 181 pins one rectangle of the same layer, centre and
-size, and VDD and VSS 39 TopMetal1 stripes each.
+points, orientations and shapes for all 181 signal pins, and so do those
+of runs r35 and r37, which have no other signal pin. The LEF abstract of
+run r37 gives each of the 181 pins one rectangle of the same layer, centre
+and size, and VDD and VSS 39 TopMetal1 stripes each.
 
 3. Clocks
 =========
@@ -205,36 +210,38 @@ derives one of these clocks by division, its generated clock is defined at
 the block's port, so that the block and its partner see the same clock.
 
 The chip balances its own tree to the block's insertion delay, the mean
-arrival of each clock at the block's registers. The figures of release 2.2
-on its routed layout (run r35) are given in the following table, each
+arrival of each clock at the block's registers. The figures of release 2.3
+on its routed layout (run r37) are given in the following table, each
 corner in a session of its own on the final extraction with sign-off's
 capacitance scale of the corner (``make insertion``), with the 5% derates.
-The core clock's figures count the registers, clock gates and spare flops
-(7,810 clock pins); the SRAMs are clocked earlier on purpose and are given
-apart below.
+They were taken on the build of run r36, whose routed DEF and extraction
+run r37 repeated byte for byte. The core clock's figures count the
+registers, clock gates and spare flops (7,810 clock pins); the SRAMs are
+clocked earlier on purpose and are given apart below.
 
 ==========  ========================  ========================  ========================
 Clock       Slow: mean (min to max)   Typical                   Fast
 ==========  ========================  ========================  ========================
-clk         1.842 (1.716 to 2.032)    1.174 (1.095 to 1.301)    0.797 (0.743 to 0.883)
-head_clk    0.644 (0.639 to 0.649)    0.414 (0.408 to 0.417)    0.286 (0.281 to 0.290)
-reg_clk     0.544 (0.537 to 0.552)    0.342 (0.336 to 0.349)    0.229 (0.223 to 0.236)
+clk         1.857 (1.735 to 2.056)    1.183 (1.105 to 1.316)    0.802 (0.748 to 0.894)
+head_clk    0.649 (0.645 to 0.651)    0.415 (0.412 to 0.418)    0.286 (0.282 to 0.289)
+reg_clk     0.539 (0.533 to 0.545)    0.338 (0.334 to 0.344)    0.227 (0.221 to 0.232)
 ==========  ========================  ========================  ========================
 
-The core clock's latest arrival at any flop or SRAM clock pin is 2.032 ns at
-the slow corner, against the 3.0 ns that the chip top allows, and the
-project's latency check, on its own extraction, reads 1.709 to 2.031 ns
-over the flops and 0.322 ns of skew. The chip must balance to release
-2.2's figures, which differ from release 2.1's by up to 0.02 ns in the
-mean. Release 2.1's means were 1.852, 1.191 and 0.817 ns on clk, 0.627,
-0.407 and 0.284 ns on head_clk and 0.554, 0.348 and 0.232 ns on reg_clk
-(run r34), and release 2.0's 1.804, 1.147 and 0.778 ns on clk, 0.622,
-0.399 and 0.276 ns on head_clk and 0.522, 0.327 and 0.218 ns on reg_clk
-(run r27). Release 1.1's means were 1.711,
-1.094 and 0.744 ns on clk, 0.529, 0.334 and 0.223 ns on head_clk and
-0.407, 0.260 and 0.179 ns on reg_clk (run r21); on the base of releases 1.2
-and 1.3 the latency check gave 1.837 to 2.173 ns over the flops and 1.717 to
-1.896 ns over the SRAMs (run r23).
+The core clock's latest arrival at any flop or SRAM clock pin is 2.056 ns
+at the slow corner, against the 3.0 ns that the chip top allows, and the
+project's latency check, on its own extraction, reads 1.729 to 2.047 ns
+over the flops and 0.318 ns of skew. The chip must balance to release 2.3's
+figures, which differ from release 2.2's by up to 0.02 ns in the mean.
+Release 2.2's means were 1.842, 1.174 and 0.797 ns on clk, 0.644, 0.414 and
+0.286 ns on head_clk and 0.544, 0.342 and 0.229 ns on reg_clk (run r35),
+release 2.1's were 1.852, 1.191 and 0.817 ns on clk, 0.627, 0.407 and 0.284
+ns on head_clk and 0.554, 0.348 and 0.232 ns on reg_clk (run r34), and
+release 2.0's 1.804, 1.147 and 0.778 ns on clk, 0.622, 0.399 and 0.276 ns
+on head_clk and 0.522, 0.327 and 0.218 ns on reg_clk (run r27). Release
+1.1's means were 1.711, 1.094 and 0.744 ns on clk, 0.529, 0.334 and 0.223
+ns on head_clk and 0.407, 0.260 and 0.179 ns on reg_clk (run r21); on the
+base of releases 1.2 and 1.3 the latency check gave 1.837 to 2.173 ns over
+the flops and 1.717 to 1.896 ns over the SRAMs (run r23).
 
 3.1 SRAM clocks
 ---------------
@@ -246,37 +253,39 @@ offset adds to the SRAM's read window and is taken from its input windows,
 which have 1.3 ns or more to spare. Everything is inside the block: the
 chip sees one clock port and times nothing against the SRAMs. Each macro's
 offset and insertion at the slow corner on the routed layout (project's
-latency check) are given in the following table for release 2.2 (run r35,
-flops' mean 1.837 ns), release 2.1 (run r34, flops' mean 1.849 ns) and
-release 2.0 (run r27, flops' mean 1.801 ns).
+latency check) are given in the following table for release 2.3 (run r37,
+flops' mean 1.849 ns), release 2.2 (run r35, flops' mean 1.837 ns),
+release 2.1 (run r34, flops' mean 1.849 ns) and release 2.0 (run r27,
+flops' mean 1.801 ns).
 
-=====================================  ======  =============  =============  =============  =============  =============  =============
-SRAM instance                          Stated  Offset (2.2)   Insertion      Offset (2.1)   Insertion      Offset (2.0)   Insertion
-                                                              (2.2)                         (2.1)                         (2.0)
-=====================================  ======  =============  =============  =============  =============  =============  =============
-u_linebuf.g_bank[0].u_bank.u_mem       0.50    0.520          1.317 ns       0.491          1.358 ns       0.546          1.255 ns
-u_linebuf.g_bank[1].u_bank.u_mem       0.50    0.520          1.317 ns       0.492          1.357 ns       0.444          1.357 ns
-u_linebuf.g_bank[2].u_bank.u_mem       0.50    0.441          1.396 ns       0.487          1.363 ns       0.490          1.311 ns
-u_linebuf.g_bank[3].u_bank.u_mem       0.50    0.448          1.389 ns       0.485          1.364 ns       0.495          1.306 ns
-u_linebuf.g_bank[4].u_bank.u_mem       0.50    0.474          1.363 ns       0.518          1.331 ns       0.499          1.302 ns
-u_linebuf.g_bank[5].u_bank.u_mem       0.50    0.473          1.364 ns       0.519          1.330 ns       0.476          1.324 ns
-u_linebuf.g_bank[6].u_bank.u_mem       0.50    0.469          1.368 ns       0.511          1.338 ns       0.525          1.276 ns
-u_linebuf.g_bank[7].u_bank.u_mem       0.50    0.474          1.364 ns       0.510          1.339 ns       0.531          1.270 ns
-u_errrow.u_mem.g_half[0]               0.40    0.411          1.426 ns       0.387          1.462 ns       0.332          1.468 ns
-u_errrow.u_mem.g_half[1]               0.40    0.419          1.418 ns       0.410          1.440 ns       0.409          1.392 ns
-=====================================  ======  =============  =============  =============  =============  =============  =============
+=====================================  ======  =============  =============  =============  =============  =============  =============  =============  =============
+SRAM instance                          Stated  Offset (2.3)   Insertion      Offset (2.2)   Insertion      Offset (2.1)   Insertion      Offset (2.0)   Insertion
+                                                              (2.3)                         (2.2)                         (2.1)                         (2.0)
+=====================================  ======  =============  =============  =============  =============  =============  =============  =============  =============
+u_linebuf.g_bank[0].u_bank.u_mem       0.50    0.529          1.320 ns       0.520          1.317 ns       0.491          1.358 ns       0.546          1.255 ns
+u_linebuf.g_bank[1].u_bank.u_mem       0.50    0.525          1.325 ns       0.520          1.317 ns       0.492          1.357 ns       0.444          1.357 ns
+u_linebuf.g_bank[2].u_bank.u_mem       0.50    0.539          1.310 ns       0.441          1.396 ns       0.487          1.363 ns       0.490          1.311 ns
+u_linebuf.g_bank[3].u_bank.u_mem       0.50    0.521          1.328 ns       0.448          1.389 ns       0.485          1.364 ns       0.495          1.306 ns
+u_linebuf.g_bank[4].u_bank.u_mem       0.50    0.462          1.387 ns       0.474          1.363 ns       0.518          1.331 ns       0.499          1.302 ns
+u_linebuf.g_bank[5].u_bank.u_mem       0.50    0.463          1.387 ns       0.473          1.364 ns       0.519          1.330 ns       0.476          1.324 ns
+u_linebuf.g_bank[6].u_bank.u_mem       0.50    0.481          1.369 ns       0.469          1.368 ns       0.511          1.338 ns       0.525          1.276 ns
+u_linebuf.g_bank[7].u_bank.u_mem       0.50    0.446          1.403 ns       0.474          1.364 ns       0.510          1.339 ns       0.531          1.270 ns
+u_errrow.u_mem.g_half[0]               0.40    0.396          1.453 ns       0.411          1.426 ns       0.387          1.462 ns       0.332          1.468 ns
+u_errrow.u_mem.g_half[1]               0.40    0.423          1.426 ns       0.419          1.418 ns       0.410          1.440 ns       0.409          1.392 ns
+=====================================  ======  =============  =============  =============  =============  =============  =============  =============  =============
 
-In run r35 the routed ECO found seven banks (0 and 2 to 7) early by 0.555
-to 0.627 ns on its own extraction, more than 0.05 ns beyond their stated
-0.5 ns, and put a buffer of about 0.1 ns (sg13g2_buf_2) in front of the
-clock pins of each. The table gives the offsets after that trim. Release
-2.2's SRAMs' insertion at the typical and fast corners is 0.840 to 0.913 ns
-and 0.580 to 0.640 ns (``make insertion``), against 0.858 to 0.938 ns and
-0.593 to 0.646 ns in release 2.1 and 0.801 to 0.925 ns and 0.551 to 0.625
-ns in release 2.0. The offsets are held within
-0.10 ns of the stated figure by the latency check; a chip-level flat timing
-run that re-extracts the block will see them as they are here. The
-Liberty models carry the block's arcs with the offsets inside.
+In run r37 the routed ECO found five banks (0 and 4 to 7) early by 0.563 to
+0.638 ns on its own extraction, more than 0.05 ns beyond their stated 0.5
+ns, and put a buffer of about 0.1 ns (sg13g2_buf_2) in front of the clock
+pins of each. The table gives the offsets after that trim. Release 2.3's
+SRAMs' insertion at the typical and fast corners is 0.822 to 0.924 ns and
+0.556 to 0.648 ns (``make insertion``), against 0.840 to 0.913 ns and 0.580
+to 0.640 ns in release 2.2, 0.858 to 0.938 ns and 0.593 to 0.646 ns in
+release 2.1 and 0.801 to 0.925 ns and 0.551 to 0.625 ns in release 2.0. The
+offsets are held within 0.10 ns of the stated figure by the latency check;
+a chip-level flat timing run that re-extracts the block will see them as
+they are here. The Liberty models carry the block's arcs with the offsets
+inside.
 
 4. Resets and traffic
 =====================
@@ -393,10 +402,10 @@ along the whole stripes, and judges the block against its 1.5%.
 =======
 
 The block has eight scan chains, each on a single clock, as listed in the
-following table. The lengths of releases 2.0 to 2.2 are those of the
-routed runs r27, r34 and r35 (the project's chains check), which are the
-same. The 320-entry head FIFO's new entries are on the clk chains. Release 1.1's
-lengths (run r21) are given beside them.
+following table. The lengths of releases 2.0 to 2.3 are those of the routed
+runs r27, r34, r35 and r37 (the project's chains check), which are the
+same. The 320-entry head FIFO's new entries are on the clk chains. Release
+1.1's lengths (run r21) are given beside them.
 
 =======  ===========================  ========  ===========  ===========
 Chain    Ports                        Clock     Length 2.x   Length 1.1
@@ -421,12 +430,13 @@ Shift is the only test mode that is timed.
 
 The views are written from the final routed database by ``make views``,
 which builds the layout first where it is out of date, and are collected in
-``build/views``. Release 2.2 hands over the views of its clean build, run
-r35, release 2.1 handed over those of run r34, and release 2.0 those of run
-r27. Release 1.2 handed over the views of the ECO's database, which ``make
-eco-views`` wrote to ``build/views_eco`` with the same names at its commit
-(release 1.3 those of its own fix, run r23), with the base's abstract,
-since the ECO changed no pin, outline or obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
+``build/views``. Release 2.3 hands over the views of its clean build, run
+r37. Release 2.2 handed over those of run r35, release 2.1 those of run
+r34, and release 2.0 those of run r27. Release 1.2 handed over the views of
+the ECO's database, which ``make eco-views`` wrote to ``build/views_eco``
+with the same names at its commit (release 1.3 those of its own fix, run
+r23), with the base's abstract, since the ECO changed no pin, outline or
+obstruction. The port record from sky130 to IHP (``doc/port_record.rst``)
 is handed over with them. The files are listed in the following table.
 
 ================  ================================================  ===============================
@@ -502,37 +512,39 @@ models    Clock-to-output of head_valid and reg_ack at 20 fF and the minimum
           period of each clock falling from slow to typical to fast
 ========  =====================================================================
 
-The views of release 2.2 were written from the final database of its
-clean build, run r35. Their clock-to-output figures at 20 fF (late, rising)
+The views of release 2.3 were written from the final database of its
+clean build, run r37. Their clock-to-output figures at 20 fF (late, rising)
 and the minimum periods are given in the following table, with release
-2.1's (run r34) in brackets. Both view checks pass on them, and the
+2.2's (run r35) in brackets. Both view checks pass on them, and the
 abstract matches the routed DEF: 183 of 183 pins on their layers and
 positions, supply pins on TopMetal1, and the keep-out open on Metal1 to
-Metal4. Its SIZE, 2,959.68 by 1,848.42 um, is that of releases 2.0 and
-2.1, and its 181 signal pins stand at the places of release 2.0's pin
-table, as those of release 2.1's LEF did (section 2), so the outline and
+Metal4. Its SIZE, 2,959.68 by 1,848.42 um, is that of releases 2.0 to
+2.2, and its 181 signal pins stand at the places of release 2.0's pin
+table (section 2). Apart from the pins' antenna areas, the abstract is
+line for line that of release 2.2, so the outline, the obstructions and
 the pin order are unchanged.
 
 =================  ==================  ==================  ==================
 Figure             Slow                Typical             Fast
 =================  ==================  ==================  ==================
-head_valid         1.148 ns (1.572)    0.723 ns (0.962)    0.487 ns (0.622)
-reg_ack            1.532 ns (1.557)    0.927 ns (0.942)    0.589 ns (0.598)
-clk period         7.609 ns (7.518)    4.623 ns (4.648)    2.996 ns (3.033)
-head_clk period    6.098 ns (6.479)    3.735 ns (3.927)    2.404 ns (2.536)
-reg_clk period     4.946 ns (5.370)    2.994 ns (3.281)    1.929 ns (2.167)
+head_valid         1.151 ns (1.148)    0.726 ns (0.723)    0.488 ns (0.487)
+reg_ack            1.496 ns (1.532)    0.908 ns (0.927)    0.579 ns (0.589)
+clk period         7.269 ns (7.609)    4.477 ns (4.623)    2.946 ns (2.996)
+head_clk period    6.652 ns (6.098)    4.022 ns (3.735)    2.550 ns (2.404)
+reg_clk period     4.568 ns (4.946)    2.799 ns (2.994)    1.850 ns (1.929)
 =================  ==================  ==================  ==================
 
-Release 2.0's figures were 1.908 and 1.470 ns for head_valid and reg_ack
-at the slow corner, and release 1.1's 1.353 and 0.997 ns. From release 2.1
-the flops of the head and register outputs are placed at their pins, and
-each of them also drives logic inside the block. In the layout of release
-2.2 a buffer of the timing repair stands between head_valid's flop and
-those loads, so the flop drives 150 um of wire and head_valid is 0.42 ns
-faster than in release 2.1. The flop of reg_ack drives its inside loads
-itself, over 490 um of wire. Both stay far inside their budgets of 7.5 ns and 20 ns. The clk
-model's minimum period, 7.609 ns at the slow corner, is the flow's
-extraction of the worst setup path (+0.083 ns at 7.692 ns).
+At the slow corner, head_valid and reg_ack took 1.572 and 1.557 ns in
+release 2.1, 1.908 and 1.470 ns in release 2.0 and 1.353 and 0.997 ns in
+release 1.1. From release 2.1 the flops of the head and register outputs
+are placed at their pins, and each of them also drives logic inside the
+block. From release 2.2 a buffer of the timing repair stands between
+head_valid's flop and those loads, so in the routed DEF of run r37 the flop
+drives 153 um of wire. The flop of reg_ack drives its inside loads itself,
+over 488 um of wire. Both stay far inside their budgets of
+7.5 ns and 20 ns. The clk model's minimum period, 7.269 ns at the slow
+corner, is the flow's extraction of the worst setup path (+0.423 ns at
+7.692 ns).
 
 The timing models rest on the flow's extraction with sign-off's corner
 scale, which read the worst setup ends 0.06 to 0.12 ns later than sign-off
@@ -555,10 +567,11 @@ leaves it off the chains, so its state is not scanned.
 In release 2.0 the drain is in the RTL, and the spares were placed again
 on the new outline by the same rule. All 560 are free (``make spares``,
 ``runs/r27_spares.csv``): 70 each of nand2, nor2, inv and the scan flop,
-and 35 each of the other kinds. Releases 2.1 and 2.2 place them by the
+and 35 each of the other kinds. Releases 2.1 to 2.3 place them by the
 same rule on the same outline. The project's spares check finds 560 in 35
 modules with no output taken on the routed layouts of run r34 (1.90% of
-the logic) and run r35 (1.88% of the logic). In release 1.3 the drain took some of them.
+the logic), run r35 (1.88%) and run r37 (1.87%). In release 1.3 the drain
+took some of them.
 The cells by kind, used and left by release 1.3's fix, are given in the
 following table (the ECO's layout of run r23, ``runs/r23_spares.csv``).
 
