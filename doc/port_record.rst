@@ -195,37 +195,37 @@ gates no enable whose registers' clears it cannot time.
 
 The figures of both configurations are given in the following table. The
 nde columns are those of the released layouts: releases 1.0 to 1.3 at 115
-MHz and releases 2.0 to 2.2 at 130 MHz. The nde_sky130 columns are the
+MHz and releases 2.0 to 2.3 at 130 MHz. The nde_sky130 columns are the
 reference at 80 MHz, synthesized from the RTL of releases 1.x (commit
 22d8250), 2.0, 2.1 and 2.2. The nde layout figures come from the sign-off
 of the clean builds of release 1.0 (run r17), release 1.1 (run r21),
 release 1.3 (run r23, whose base is release 1.2's), release 2.0 (run r27),
-release 2.1 (run r34) and release 2.2 (run r35). The
+release 2.1 (run r34), release 2.2 (run r35) and release 2.3 (run r37). The
 nde_sky130 figures come from its synthesis with inferred clock gates
 (``make -f flow.mk BLOCK=nde_sky130 synth``) and from the sign-off checks
 that a synthesized-only design can take (``make signoff-reference``). The
 gated registers of both kits come from ``make clock-gates`` (section 3).
 
-==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Figure                                      nde 1.0    nde 1.1    nde 1.3     nde 2.0     nde 2.1     nde 2.2     nde_sky130  nde_sky130  nde_sky130  nde_sky130
-                                                                                                                  1.x RTL     2.0 RTL     2.1 RTL     2.2 RTL
-==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Core clock                                  8.695 ns   8.695 ns   8.695 ns    7.692 ns    7.692 ns    7.692 ns    12.5 ns     12.5 ns     12.5 ns     12.5 ns
-Testbench runs                              12 pass    12 pass    12 pass     12 pass     12 pass     12 pass     12 pass     12 pass     12 pass     12 pass
-Gate simulation, synthesized netlist        pass       pass       pass        pass        pass        pass        pass        pass        pass        pass
-Gate simulation, routed netlist             pass       pass       pass        pass        pass        pass        not placed  not placed  not placed  not placed
-Synthesized cells, macros aside             31,999     29,131     29,131      30,311      30,399      30,392      22,931      23,815      23,945      23,918
-Synthesized standard-cell area (um2)        599,829    580,022    580,022     614,696     615,275     615,471     296,722     311,086     312,208     311,576
-Registers                                   7,357      7,357      7,357       7,900       7,900       7,900       7,357       7,900       7,900       7,900
-Clock gates                                 313        615        615         680         680         680         613         680         680         680
-Registers behind a clock gate               3,776      5,777      5,777       6,299       6,299       6,299       5,768       6,299       6,299       6,299
-Synthesis slack estimate, clk               +0.039 ns  +0.385 ns  +0.385 ns   -0.055 ns   -0.11 ns    -0.13 ns    +0.016 ns   +0.027 ns   +0.03 ns    +0.05 ns
-Placed cells, macros aside                  44,374     40,445     41,328      42,974      42,223      41,546      not placed  not placed  not placed  not placed
-Spare cells                                 none       none       560         560         560         560         none        none        none        none
-Worst setup slack, sign-off                 +0.082 ns  +0.232 ns  +0.131 ns   +0.232 ns   +0.248 ns   +0.143 ns   not run     not run     not run     not run
-Worst hold slack, sign-off                  +0.131 ns  +0.112 ns  +0.105 ns   +0.112 ns   +0.110 ns   +0.107 ns   not run     not run     not run     not run
-Foreign cells in the netlist                0          0          0           0           0           0           n/a         n/a         n/a         n/a
-==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                                      nde 1.0    nde 1.1    nde 1.3     nde 2.0     nde 2.1     nde 2.2     nde 2.3     nde_sky130  nde_sky130  nde_sky130  nde_sky130
+                                                                                                                              1.x RTL     2.0 RTL     2.1 RTL     2.2 RTL
+==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Core clock                                  8.695 ns   8.695 ns   8.695 ns    7.692 ns    7.692 ns    7.692 ns    7.692 ns    12.5 ns     12.5 ns     12.5 ns     12.5 ns
+Testbench runs                              12 pass    12 pass    12 pass     12 pass     12 pass     12 pass     12 pass     12 pass     12 pass     12 pass     12 pass
+Gate simulation, synthesized netlist        pass       pass       pass        pass        pass        pass        pass        pass        pass        pass        pass
+Gate simulation, routed netlist             pass       pass       pass        pass        pass        pass        pass        not placed  not placed  not placed  not placed
+Synthesized cells, macros aside             31,999     29,131     29,131      30,311      30,399      30,392      30,392      22,931      23,815      23,945      23,918
+Synthesized standard-cell area (um2)        599,829    580,022    580,022     614,696     615,275     615,471     615,471     296,722     311,086     312,208     311,576
+Registers                                   7,357      7,357      7,357       7,900       7,900       7,900       7,900       7,357       7,900       7,900       7,900
+Clock gates                                 313        615        615         680         680         680         680         613         680         680         680
+Registers behind a clock gate               3,776      5,777      5,777       6,299       6,299       6,299       6,299       5,768       6,299       6,299       6,299
+Synthesis slack estimate, clk               +0.039 ns  +0.385 ns  +0.385 ns   -0.055 ns   -0.11 ns    -0.13 ns    -0.13 ns    +0.016 ns   +0.027 ns   +0.03 ns    +0.05 ns
+Placed cells, macros aside                  44,374     40,445     41,328      42,974      42,223      41,546      42,484      not placed  not placed  not placed  not placed
+Spare cells                                 none       none       560         560         560         560         560         none        none        none        none
+Worst setup slack, sign-off                 +0.082 ns  +0.232 ns  +0.131 ns   +0.232 ns   +0.248 ns   +0.143 ns   +0.430 ns   not run     not run     not run     not run
+Worst hold slack, sign-off                  +0.131 ns  +0.112 ns  +0.105 ns   +0.112 ns   +0.110 ns   +0.107 ns   +0.110 ns   not run     not run     not run     not run
+Foreign cells in the netlist                0          0          0           0           0           0           0           n/a         n/a         n/a         n/a
+==========================================  =========  =========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The nde 1.3 column is release 1.2's base (run r22) with release 1.3's
 metal-only fix of the drain, which adds no cell: run r23 rebuilt the base
@@ -279,6 +279,19 @@ staging. ``make signoff-reference`` at that commit passed its bench (line
 synthesized netlist (12 runs, four starts), and recorded 23,918
 synthesized cells. Its gate simulation of a routed netlist stays open,
 because the reference is not placed.
+
+Release 2.3 lays out release 2.2's RTL again. Its synthesis (run r37)
+writes the same netlist as release 2.2's, so the synthesized figures and
+the gated registers are unchanged. The routed layout holds 42,484 cells
+with the macros aside (``make kinds``), 938 more than release 2.2's, most
+of them cells of the timing repair, which now keeps the slack of met paths
+after the clock tree and on the global routes. Sign-off of the routed
+layout gives +0.430 ns of setup, from bank 2's SRAM output into its read
+data register at the slow corner. Its worst minimum-delay check is +0.110
+ns, the removal of the register side's reset synchronizer from reg_rst_n at
+the fast corner in shift mode. The worst hold check proper is +0.116 ns,
+from one tail register of the gather's row 3 into the scan input of another
+at the fast corner in both modes.
 
 The two-lane design (LANES = 2), which is synthesized but not laid out,
 gives 23,542 cells with the ten SRAMs, 5,509 registers and 1,950,711 um2
