@@ -20,6 +20,9 @@ The requirements set the core clock at 115 MHz. The block's figures hold at
 both 115 and 130 MHz, and those that depend on the ratio of the core clock to
 the head clock are given for each in section 3.7.
 
+Release 2.3 is release 2.2's RTL laid out again on the same floorplan and
+pins, with the same function and figures.
+
 Release 2.2 mends three faults of release 2.1's register port around
 resets and is laid out again on the same floorplan and pins. A read
 acknowledged across a core reset returns the value read before it, FIFO_PEAK

@@ -142,6 +142,15 @@ r35    01c8b9d   clean       +0.143    0.000     +0.107    9 edges         0    
                  make
                  signoff,
                  release
+r36    688a3bc   GDS, flow   +0.423    0.000     +0.118    25 edges        router 0  2,380,287        42,494
+       on r35's  figures
+       place-
+       ment
+r37    688a3bc   clean       +0.430    0.000     +0.110    25 edges        0         2,380,287        42,494
+                 build,
+                 make
+                 signoff,
+                 release
 =====  ========  ==========  ========  ========  ========  ==============  ========  ===============  ======
 
 From r04 on, WNS and hold are sign-off's worst over both modes and all
@@ -153,10 +162,11 @@ corner's after the tree, and area and cells are those of the placement.
 r26 and r27 are sign-off's figures at 7.692 ns; r26's build was not kept,
 and its sign-off run was stopped before DRC ended. From r28 on the runs
 are at 7.692 ns; WNS and hold are sign-off's where its slack check ran
-(r28, r31 to r35) and the flow's own extraction otherwise (r29, r30). r32
+(r28, r31 to r35, r37) and the flow's own extraction otherwise (r29, r30,
+r36). r32
 passed every sign-off check up to LVS and was stopped in DRC, because its
-pins had left release 2.0's order; r31 and r32, and r33 and r34, have the
-same routed DEF.
+pins had left release 2.0's order; r31 and r32, r33 and r34, and r36 and
+r37 have the same routed DEF.
 
 The records are:
 
@@ -242,5 +252,10 @@ The records are:
   paths by group, each SRAM's offset, the cells by kind, the clean build's
   sign-off and the routed utilization that misses the project's band
   (``r35_final.png``).
+* ``r37_release23.rst``: release 2.3, release 2.2's RTL laid out again:
+  why r35's repair behind the tree was smaller than r34's and gave its
+  slack back for area, the repair that now keeps it, the stages of r37
+  beside r35, the worst routed paths by group, each SRAM's offset, the
+  cells by kind and the clean build's sign-off (``r37_final.png``).
 * ``r21_release.rst``: ``make signoff`` with the release bars from a clean
   checkout, the figures of release 1.1.
