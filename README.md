@@ -10,26 +10,25 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.2 is the last release: commit aa8f8a8, laid out again at 130 MHz
-(7.692 ns) on release 2.1's floorplan and pins by run r35, the clean build
-of commit 01c8b9d, whose build inputs are those of the release: the later
-commits change documents, run records, tool log lines, the pending list and
-the record of sign-off's figures. It mends three faults of release 2.1's
-register port around resets. Sign-off gave `SIGNOFF PASS nde` on every
-check, and every project script passed but one: the routed utilization is
-51.47%, 0.03 points under the project's band of 51.5% to 52.5%, on the
-outline that the pins keep. Release 2.2 is therefore not signed off in
-full, and the miss stands in `signoff/pending`. Release 2.1 (commit
-6757521, run r34) is the release before it, signed off in full.
+Release 2.3 is the last release: the commit that brings this README,
+release 2.2's RTL laid out again at 130 MHz (7.692 ns) on the same floorplan, outline and pins by
+run r37, the clean build of commit 688a3bc, whose build inputs are those of
+the release: the later commits change documents, run records, tool log
+lines, the pending list and the record of sign-off's figures. Sign-off
+gave `SIGNOFF PASS nde` on every check, also with `--release`, and every
+project script passed. Release 2.2 (commit aa8f8a8, run r35) is the
+release before it; its layout routed at 51.47%, under the project's
+utilization band, and release 2.3 replaces it.
 
-![Routed layout of release 2.2, run r35](runs/r35_final.png)
+![Routed layout of release 2.3, run r37](runs/r37_final.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the chip-level notes are in
 [doc/integration.rst](doc/integration.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the port record is
-[doc/port_record.rst](doc/port_record.rst). Release 2.2's mends, tests,
-layout and sign-off are recorded in
+[doc/port_record.rst](doc/port_record.rst). Release 2.3's layout and
+sign-off are recorded in [runs/r37_release23.rst](runs/r37_release23.rst),
+release 2.2's mends, tests, layout and sign-off in
 [runs/r35_release22.rst](runs/r35_release22.rst), release 2.1's function
 step in [runs/release21_function.rst](runs/release21_function.rst) and its
 layout and sign-off in [runs/r34_release21.rst](runs/r34_release21.rst),
@@ -38,42 +37,68 @@ step are named in [tools/](tools/README.rst).
 
 ## Targets and results
 
-The table gives each target with its limit, release 2.1's signed-off
-figures (run r34) and release 2.2's (run r35), both at 7.692 ns. Both
-columns are sign-off's own figures where sign-off judges the target
+The table gives each target with its limit, release 2.2's figures (run
+r35) and release 2.3's signed-off figures (run r37), both at 7.692 ns.
+Both columns are sign-off's own figures where sign-off judges the target
 (timing on extracted parasitics in both modes at three corners), and the
 project's checks on the routed layout otherwise. The function figures are
 sign-off's bench in each run; mutants and coverage are sign-off's in the
 same run.
 
-| Target | Limit | Release 2.1 (r34) | Release 2.2 (r35) |
+| Target | Limit | Release 2.2 (r35) | Release 2.3 (r37) |
 |---|---|---|---|
-| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.248 ns | +0.143 ns |
-| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.110 ns | +0.107 ns |
+| Setup slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.143 ns | +0.430 ns |
+| Hold slack, every mode and corner | >= 0 (aim +0.05 ns) | +0.107 ns | +0.110 ns (reset removal; hold proper +0.116 ns) |
 | Slew, capacitance, fanout | Liberty limits | clean | clean |
-| Core clock insertion delay (project's check) | <= 3.0 ns | 1.782 to 2.063 ns at the flops, 1.330 to 1.462 ns at the SRAMs | 1.709 to 2.031 ns at the flops, 1.317 to 1.426 ns at the SRAMs |
-| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.281 ns | 0.322 ns |
-| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | 0.485 to 0.519 ns banks, 0.387 and 0.410 ns error row | 0.441 to 0.520 ns banks, 0.411 and 0.419 ns error row |
-| The same at the tree stage, on the flow's wire estimate (project's check) | as above | 0.400 to 0.514 ns | 0.418 to 0.580 ns |
-| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.061% (VDD; VSS 0.057%) | 0.055% (VSS; VDD 0.051%) |
+| Core clock insertion delay (project's check) | <= 3.0 ns | 1.709 to 2.031 ns at the flops, 1.317 to 1.426 ns at the SRAMs | 1.729 to 2.047 ns at the flops, 1.310 to 1.453 ns at the SRAMs |
+| Core clock skew over the flops (project's check) | <= 0.40 ns | 0.322 ns | 0.318 ns |
+| SRAM early clock offsets (project's check) | 0.5 ns banks, 0.4 ns error row, within 0.10 ns | 0.441 to 0.520 ns banks, 0.411 and 0.419 ns error row | 0.446 to 0.539 ns banks, 0.396 and 0.423 ns error row |
+| The same at the tree stage, on the flow's wire estimate (project's check) | as above | 0.418 to 0.580 ns | 0.418 to 0.580 ns |
+| Static IR drop, worst rail | <= 3% (block goal 1.5%) | 0.055% (VSS; VDD 0.051%) | 0.055% (VDD 0.657 mV; VSS 0.646 mV) |
 | DRC, LVS, antenna | clean, no waiver | clean | clean |
 | Keep-out clear of cells and Metal1 to Metal4 | clean | clean | clean |
-| Utilization, cells and macros over core less keep-out (project's check) | 52.0% +/- 0.5 | 51.68% routed, aspect 1.601 | 51.47% routed, aspect 1.601 (missed by 0.03 points) |
+| Utilization, cells and macros over core less keep-out (project's check) | 52.0% +/- 0.5 | 51.47% routed, aspect 1.601 (missed by 0.03 points) | 51.85% routed, aspect 1.601 |
 | Die area | <= 5.64 mm2 | 5.471 mm2 | 5.471 mm2 |
-| Outline and pins against release 2.0 | unchanged | same outline; all 181 signal pins at release 2.0's points and shapes | same outline; all 181 signal pins at the pin table's points and shapes, which are release 2.0's |
-| Global route after the clock tree | <= 100 edges over capacity | 6, after the stage's repair (1 before) | 9, after the stage's repair (0 before) |
-| Power, workload run | <= 40.0 mW | 32.88 mW | 33.12 mW |
-| Repair and tie cells | at most 7,000 | 10,140: 9,293 repair and 847 ties (missed) | 9,141: 8,290 repair and 851 ties (missed) |
+| Outline and pins against release 2.0 | unchanged | same outline; all 181 signal pins at the pin table's points and shapes, which are release 2.0's | same outline; all 181 signal pins at the pin table's points and shapes, which are release 2.0's |
+| Global route after the clock tree | <= 100 edges over capacity | 9, after the stage's repair (0 before) | 25, after the stage's repair (22 before) |
+| Power, workload run | <= 40.0 mW | 33.12 mW | 33.27 mW |
+| Repair and tie cells | at most 7,000 | 9,141: 8,290 repair and 851 ties (missed) | 10,033: 9,182 repair and 851 ties (missed) |
 | Line time, busiest bank case | <= 576 cycles | 529 cycles | 529 cycles |
 | Head FIFO high-water mark | within its depth | 280 of 320 | 280 of 320 |
 | Latency, strobe to first head word, four lanes | <= 12 (16 with a flag access) | 12 (15) | 12 (15) |
 | Two lanes (`make bench-two-lanes`) | 12 runs pass | 12 of 12 in CI | 12 of 12 in CI |
-| Coverage, lines and branches | 90% | 99.27%, 97.70% | 99.28%, 97.71% |
+| Coverage, lines and branches | 90% | 99.28%, 97.71% | 99.28%, 97.71% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100%, 100% | 100%, 100% |
 | Gate-level simulation of the routed netlist | 12 runs pass | 24 of 24 items pass (synthesized and routed, four starts each) | 24 of 24 items pass (synthesized and routed, four starts each) |
-| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560 in 35 modules, 1.90%, all free | 560 in 35 modules, 1.88%, all free |
+| Spare cells (project's check) | about 2%, inputs tied, flops on the tree | 560 in 35 modules, 1.88%, all free | 560 in 35 modules, 1.87%, all free |
 | Equivalence of the routed netlist with the RTL (project) | proved | proved, and the bad case found its changed gate | proved, and the bad case found its changed gate |
 | Scan flush, reset from an unknown state, foreign cells (project) | pass | pass (8 chains flushed, no unknown output, 0 foreign cells) | pass (8 chains flushed, no unknown output, 0 foreign cells) |
+
+## Release 2.3
+
+Release 2.3 is release 2.2's RTL, testbench and model, laid out again. The
+setup repair after the clock tree and on the global routes now neither
+downsizes cells nor removes buffers on paths that meet (`tree_setup_moves`
+in `flow/nde/clock.tcl`); area is still recovered at placement. The
+margins, floorplan, outline, keep-out, pin table and RTL are release
+2.2's, and no cell was added for area. The gather's routed setup rose from
++0.143 to +0.570 ns, and the routed utilization to 51.85%. The interface
+also gives the access bound after a register-side reset (section 2.3) and
+the clock edge at which a START held for a drain acts (section 4.5).
+
+Run r37 cloned commit 688a3bc into an empty folder and ran `make signoff
+THREADS=4 SIGNOFF_FLAGS=--record`, which gave `SIGNOFF PASS nde` on 29
+checks with every project script passing, in 43 minutes; `signoff run
+signoff/nde.toml --release` on the same build then gave `SIGNOFF PASS nde`
+on 30 checks, the record's included, in 9 minutes
+(runs/r37_release23.rst, section 7). Release 2.3 is rebuilt from a clean
+checkout of its commit with
+
+    make signoff THREADS=4
+    signoff run signoff/nde.toml --release
+
+beside the same kits and tools. No ECO script or patch belongs to release
+2.2 or 2.3: both layouts are new runs of the flow.
 
 ## Release 2.2
 
@@ -304,42 +329,39 @@ in runs/r17_clean_signoff.rst.
 
 The project's `make equivalence` proves the placed netlist equal to the RTL
 in CI, and `make equivalence-final` the routed netlist from any start
-state, with `make equivalence-final-case` as its bad case (run r35: the
+state, with `make equivalence-final-case` as its bad case (run r37: the
 routed proof passed, and the bad case named its changed gate as the
-suspect). Sign-off's rtl check leaves 565 of 27,297 compare points (the
-lanes' sums) to its random cycles in run r35 (552 in r34), which the
-project's routed proof covers. Shift mode, reset from an unknown state and
+suspect). Sign-off's rtl check leaves 90 of 27,297 compare points (bits of
+the interpolator's remaining count) to its random cycles in run r37 (565 in
+r35, the lanes' sums), which the project's routed proof covers. Shift mode, reset from an unknown state and
 clock glitches are not in the proofs: they rest on the scan flush and
 reset simulations and on sign-off's crossing checks.
 
 ## Status
 
+Closed in release 2.3: a layout of release 2.2's RTL on release 2.1's
+floorplan, outline and pins that passes every project check at 51.85%
+utilization, with `SIGNOFF PASS nde` at 7.692 ns in both modes at every
+corner, also with `--release`; the interface's access bound after a
+register-side reset and the edge at which a START held for a drain acts;
+the views, integration notes, port record and run record of release 2.3.
 Closed in release 2.2: the read data of an access acknowledged across a
 core reset, FIFO_PEAK after a short core reset, and a flag access cut by a
 register-side reset (review findings 57 to 59), each mended in the RTL with
 a test that fails on release 2.1's RTL; the fourteen statements of the
-interface and specification; the layout on release 2.1's floorplan and
-pins with `SIGNOFF PASS nde` at 7.692 ns in both modes at every corner,
-with the `--release` run; the sky130 reference synthesized from the same
-RTL and passing the testbench and gate simulation of its netlist (`make
-signoff-reference` at 01c8b9d); the views, integration notes, port record,
-review table and run records of release 2.2.
+interface and specification; the sky130 reference synthesized from the
+same RTL and passing the testbench and gate simulation of its netlist
+(`make signoff-reference` at 01c8b9d).
 
 Open:
 
-* The routed utilization is 51.47%, under the project's band of 51.5% to
-  52.5% around the specification's 52%, so `make signoff` ends with
-  `failed: checks-final` and release 2.2 is not signed off in full. The
-  outline, keep-out and pins are release 2.0's, kept so that the chip
-  takes the abstract unchanged; the layout has 1,003 repair cells fewer
-  than release 2.1's (`signoff/pending`, `utilization`).
 * The target of at most 7,000 repair and tie cells is missed, as in every
-  release: 8,290 repair cells and 851 ties routed in r35; scan_en and the
+  release: 9,182 repair cells and 851 ties routed in r37; scan_en and the
   core reset alone reach about 13,000 pins under IHP's fanout limit of 8
   (`signoff/pending`, `repair_cells`).
 * The head and register output flops stand at their pins, but each also
-  drives logic inside the block. The views give 1.148 ns of clock to
-  output for head_valid and 1.532 ns for reg_ack at 20 fF (release 1.1's
+  drives logic inside the block. The views give 1.151 ns of clock to
+  output for head_valid and 1.496 ns for reg_ack at 20 fF (release 1.1's
   models 1.353 and 0.997 ns), far inside the budgets of 7.5 and 20 ns. A
   buffer kept beside each flop was tried in release 2.1 and broke the
   clock tree and the routed ECO for a cause not found
@@ -372,8 +394,9 @@ Open:
 * The sky130 reference has no routed netlist for gate simulation, because
   it is synthesized only (`signoff/pending`); its bench and gate
   simulation of the synthesized netlist pass (`make signoff-reference`).
-* The 12 runs took 40 s of simulation in r35's sign-off, at the 40 s that
-  the plan aims at, and 64 s on the sky130 reference.
+* The 12 runs took 48 s of simulation in r37's `make signoff` and 39 s in
+  its `--release` run, against the 40 s that the plan aims at, and 64 s on
+  the sky130 reference.
 * The global route's report and its congestion table can disagree: on
   layouts of the flow's mends the report listed 2 edges where the table
   counted 0 tracks over capacity, and the gate takes the report's count.
@@ -396,7 +419,7 @@ check. `make signoff` rebuilds the block from a clean checkout to GDS, runs
 the sign-off configuration and the project's own checks, among them the
 tree-stage and routed latency checks and the routed netlist's proof; `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv from that run (it
-holds release 2.2's run r35), and `make signoff-reference` runs the sky130
+holds release 2.3's run r37), and `make signoff-reference` runs the sky130
 reference's checks. Other targets: `make bench`, `make synth`, `make
 synth-two-lanes`, `make place`, `make cts`, `make grt`, `make final`, `make
 path-groups`, `make kinds`, `make account`, `make views`, `make spares`,
