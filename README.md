@@ -10,8 +10,8 @@ clock. The block is one flat level, `nde` (top module `nde_top`), on IHP SG13G2
 with ten SRAM macros. A sky130 reference configuration, `nde_sky130`, uses the
 same RTL at 80 MHz and is synthesized only.
 
-Release 2.3 is the last release: the commit that brings this README,
-release 2.2's RTL laid out again at 130 MHz (7.692 ns) on the same floorplan, outline and pins by
+Release 2.3 is the last release: commit 441cf1c, release 2.2's RTL laid
+out again at 130 MHz (7.692 ns) on the same floorplan, outline and pins by
 run r37, the clean build of commit 688a3bc, whose build inputs are those of
 the release: the later commits change documents, run records, tool log
 lines, the pending list and the record of sign-off's figures. Sign-off
